@@ -120,8 +120,11 @@ Ports
      - scan_clk
      - sixteen scan chains; ``scan_out`` is 0 while ``test_mode`` is low
 
-All outputs come from flip-flops. ``axi_awready`` and ``axi_wready`` are used
-in the cycle that they arrive, so a transfer is never repeated.
+All outputs come from flip-flops. ``prim_ready``, ``axi_awvalid``,
+``axi_wvalid`` and ``apb_pready`` then pass an AND gate with their domain's
+reset pin, and ``scan_out`` one with ``test_mode``. ``axi_awready`` and
+``axi_wready`` are used in the cycle that they arrive, so a transfer is never
+repeated.
 
 Primitive word
 --------------
@@ -290,7 +293,8 @@ free. Two writes of one half carry disjoint strobes, and the earlier write is
 issued first.
 
 A write to a line whose number is ``HEAP_LINES`` or more is suppressed, and
-sets ``EVENTS.HEAP_OVERFLOW``. Everything else goes on as usual, so links and
+sets ``EVENTS.HEAP_OVERFLOW``. The allocator stops at line 16,777,215, which is
+never below ``HEAP_LINES``, so line numbers never wrap. Everything else goes on as usual, so links and
 the bin table can name such lines, and the pass completes normally.
 
 Bin table
@@ -398,13 +402,14 @@ a read-only register is ignored and answers with ``apb_pslverr``.
    * - 0x018
      - ``HEAP_LINES``
      - RW
-     - 0x0100_0000
-     - bits 24:0, the number of lines in the heap
+     - 0x00FF_FFFF
+     - bits 23:0, the number of lines in the heap
    * - 0x020
      - ``BINTAB_BASE_LO``
      - RW
      - 0
-     - bits 31:7 of the bin table base; bits 6:0 read 0
+     - bits 31:8 of the bin table base; bits 7:0 read 0, so no dump burst
+       crosses a 4 KB boundary
    * - 0x024
      - ``BINTAB_BASE_HI``
      - RW
@@ -548,7 +553,13 @@ transfer: ``prim_ready`` is low from the falling edge of ``rst_core_n``,
      - ``apb_pready`` rises 4 ``pclk`` cycles after ``rst_apb_n`` rises
 
 The minimum of ``rst_core_n`` is three ``pclk`` periods, so that the ``pclk``
-domain sees every ``clk_core`` reset and can flag a dropped pass.
+domain sees every ``clk_core`` reset and can flag a dropped pass. The ``pclk``
+domain decides from its own copy of the pass-open status, so a pass begin or
+pass end that the core took within 12 ``pclk`` cycles before ``rst_core_n``
+fell may or may not count.
+
+``rst_fab_n`` is meant to reset the fabric's port of this block too, as AXI4
+requires of a reset. A burst cut short by it is left to the fabric.
 
 After a reset of ``clk_core``, and after a pass dropped by a reset of
 ``clk_fab``, the block discards every word up to the next pass begin word
