@@ -228,12 +228,12 @@ software drives each pass as follows.
 The buffers are sized as follows.
 
 - The heap needs 1,344 lines for the first lines of the bins, plus the lines
-  that a pass allocates, which ``LINE_COUNT`` reports. ``HEAP_LINES`` must not
-  exceed 2^24, the reach of the 24-bit line number. As an example, a heap of
+  that a pass allocates, which ``LINE_COUNT`` reports. ``HEAP_LINES`` has 24 bits,
+  the reach of the line number. As an example, a heap of
   65,536 lines (2 MB) holds about 13,000 full-window primitives, each of which
   is written to all 64 4x4 cells.
-- The bin table takes 10,752 bytes (1,344 entries of 8 bytes). Its base must
-  lie on a 256-byte boundary, because it is written in 256-byte bursts and no
-  burst may cross a 4 KB boundary.
+- The bin table takes 10,752 bytes (1,344 entries of 8 bytes). Its base lies on a
+  256-byte boundary (the register holds bits 39:8), because it is written in
+  256-byte bursts and no burst may cross a 4 KB boundary.
 - The state log takes 32 bytes for each line of ``STATELOG_LINES``, which
   holds four records. ``STATE_COUNT`` reports the records of a pass.
