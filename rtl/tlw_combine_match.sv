@@ -1,0 +1,311 @@
+// S2: tag match of the combine buffer, pseudo-LRU and the miss sequence.
+// Every tag is compared in the cycle a cell arrives, which is also the cycle
+// its table word is read. A miss takes one more cycle, in which the victim's
+// tail is written back to its table, its unwritten bytes are queued for the
+// FIFO and the new tag is installed. The pseudo-LRU tree is touched by every
+// cell that passes, so the last six entries touched are never the victim and
+// no entry with a word in S3 to S5 is evicted. The pass-end sequence uses the
+// same write-back path for every entry in turn.
+module tlw_combine_match
+  import tlw_pkg::*;
+  import tlw_core_pkg::*;
+#(
+  parameter int ENTRIES = 64
+) (
+  input  logic                 clk,
+  input  logic                 rst,
+  input  logic                 kill,
+  input  logic                 freeze,
+
+  input  logic                 cell_move,
+  input  logic [10:0]          cell_bin,
+  input  logic [31:0]          cell_stamp,
+  input  logic [3:0]           cell_used,
+  input  logic                 cell_single,
+  input  logic [5:0]           cell_tag,
+  output logic                 cell_ready,
+
+  output logic                 s3_load,
+  output logic [5:0]           s3_entry,
+  output logic [ENTRIES-1:0]   s3_select,
+  output logic                 s3_from_table,
+  output logic [63:0]          s3_table_word,
+  output logic [10:0]          s3_bin,
+  output logic [31:0]          s3_stamp,
+  output logic [3:0]           s3_used,
+  output logic                 s3_single,
+  output logic [5:0]           s3_tag,
+
+  output logic                 lookup_enable,
+  output logic [10:0]          lookup_bin,
+  input  logic [63:0]          lookup_word,
+
+  output logic                 writeback_enable,
+  output logic [10:0]          writeback_bin,
+  output logic [63:0]          writeback_word,
+
+  output logic [5:0]           evict_index,
+  input  tail_t                evict_tail,
+  output logic                 evict_valid,
+  output writeout_t            evict_request,
+  output logic [1:0]           evict_words,
+  output logic                 evict_reserved,
+  input  logic                 evict_ready,
+
+  input  logic                 flush_evict,
+  input  logic [5:0]           flush_index,
+  output logic                 flush_evict_done,
+  input  logic                 flush_clear,
+
+  input  logic [2:0]           busy_valid,
+  input  logic [5:0]           busy_entry [3],
+  output logic                 s2_busy
+);
+
+  localparam int LEVELS = $clog2(ENTRIES);
+
+  typedef enum logic [1:0] {
+    S2_EMPTY,
+    S2_LOOKUP,
+    S2_EVICT,
+    S2_INSTALLED
+  } s2_state_t;
+
+  s2_state_t state_q;
+  logic evict_first_q;
+  logic [10:0] bin_q;
+  logic [31:0] stamp_q;
+  logic [3:0] used_q;
+  logic single_q;
+  logic [5:0] tag_q;
+  logic [LEVELS-1:0] victim_q;
+  logic [63:0] fill_word_q;
+
+  logic tag_valid_q [ENTRIES];
+  logic [10:0] tag_bin_q [ENTRIES];
+  logic [ENTRIES-1:1] plru_q;
+
+  // Tag match
+  logic [ENTRIES-1:0] hit_vector;
+  logic hit;
+  logic [LEVELS-1:0] hit_index;
+
+  always_comb begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      hit_vector[i] = tag_valid_q[i] && tag_bin_q[i] == bin_q;
+    end
+  end
+
+  assign hit = |hit_vector;
+
+  always_comb begin
+    hit_index = '0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      if (hit_vector[i]) begin
+        hit_index = hit_index | LEVELS'(i);
+      end
+    end
+  end
+
+  // Pseudo-LRU victim
+  logic [LEVELS-1:0] plru_victim;
+
+  always_comb begin
+    int node;
+    node = 1;
+    for (int level = 0; level < LEVELS; level++) begin
+      node = 2 * node + int'(plru_q[node]);
+    end
+    plru_victim = LEVELS'(node - ENTRIES);
+  end
+
+  // Eviction of the victim, or of an entry during the pass-end sequence
+  logic [LEVELS-1:0] evict_slot;
+  logic evict_tag_valid;
+  logic evict_dirty;
+  logic evict_ok;
+  logic evict_fire;
+  logic miss_done;
+
+  assign evict_slot = flush_evict ? flush_index[LEVELS-1:0] : victim_q;
+  assign evict_index = 6'(evict_slot);
+  assign evict_tag_valid = tag_valid_q[evict_slot];
+  assign evict_dirty = evict_tail.written < evict_tail.fill;
+  assign evict_ok = ~(evict_tag_valid & evict_dirty) | evict_ready;
+  assign miss_done = state_q == S2_EVICT && evict_ok;
+  assign evict_fire = miss_done | (flush_evict & evict_ok);
+  assign flush_evict_done = flush_evict & evict_ok;
+
+  assign writeback_enable = evict_fire & evict_tag_valid;
+  assign writeback_bin = tag_bin_q[evict_slot];
+  assign writeback_word = table_word(evict_tail.line, evict_tail.fill, evict_tail.last);
+
+  logic [4:0] evict_end;
+  assign evict_end = evict_tail.fill - 5'd1;
+
+  always_comb begin
+    evict_request.entry = evict_index;
+    evict_request.half = evict_tail.written[4];
+    evict_request.first = evict_tail.written[3:0];
+    evict_request.last = evict_end[3:0];
+    evict_request.line = evict_tail.line;
+    evict_request.close = 1'b0;
+    evict_request.fill = evict_tail.fill;
+    evict_request.stamp = evict_tail.fill == 5'd4;
+    evict_request.extra = evict_tail.last;
+    evict_request.read = evict_tail.fill > 5'd4;
+  end
+
+  assign evict_valid = evict_fire & evict_tag_valid & evict_dirty;
+  assign evict_words = writeout_words(evict_request.first[3], evict_request.last[3]);
+  assign evict_reserved = ~flush_evict;
+
+  // Transfer to S3
+  logic hit_move;
+  assign hit_move = state_q == S2_LOOKUP && hit && !freeze;
+  assign s3_load = hit_move
+                || (miss_done && !freeze)
+                || (state_q == S2_INSTALLED && !freeze);
+  assign cell_ready = state_q == S2_EMPTY || s3_load;
+  assign s2_busy = state_q != S2_EMPTY;
+
+  assign s3_entry = 6'(state_q == S2_LOOKUP ? hit_index : victim_q);
+  assign s3_from_table = state_q != S2_LOOKUP;
+  assign s3_table_word = state_q == S2_EVICT && evict_first_q ? lookup_word : fill_word_q;
+  assign s3_bin = bin_q;
+  assign s3_stamp = stamp_q;
+  assign s3_used = used_q + (evict_valid && !flush_evict ? {2'b00, evict_words} : 4'd0);
+  assign s3_single = single_q;
+  assign s3_tag = tag_q;
+
+  always_comb begin
+    if (state_q == S2_LOOKUP) begin
+      s3_select = hit_vector;
+    end else begin
+      s3_select = '0;
+      s3_select[victim_q] = 1'b1;
+    end
+  end
+
+  // Every cell reads its table word while its tags are compared
+  assign lookup_enable = state_q == S2_LOOKUP;
+  assign lookup_bin = bin_q;
+
+  // Stage state
+  always_ff @(posedge clk) begin
+    if (rst || kill) begin
+      state_q <= S2_EMPTY;
+    end else begin
+      case (state_q)
+        S2_LOOKUP: begin
+          if (!hit) begin
+            state_q <= S2_EVICT;
+          end else if (!freeze) begin
+            state_q <= cell_move ? S2_LOOKUP : S2_EMPTY;
+          end
+        end
+        S2_EVICT: begin
+          if (evict_ok) begin
+            if (freeze) begin
+              state_q <= S2_INSTALLED;
+            end else begin
+              state_q <= cell_move ? S2_LOOKUP : S2_EMPTY;
+            end
+          end
+        end
+        S2_INSTALLED: begin
+          if (!freeze) begin
+            state_q <= cell_move ? S2_LOOKUP : S2_EMPTY;
+          end
+        end
+        default: begin
+          if (cell_move) begin
+            state_q <= S2_LOOKUP;
+          end
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (cell_move) begin
+      bin_q <= cell_bin;
+      stamp_q <= cell_stamp;
+      used_q <= cell_used;
+      single_q <= cell_single;
+      tag_q <= cell_tag;
+    end else if (miss_done) begin
+      used_q <= s3_used;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (state_q == S2_LOOKUP && !hit) begin
+      victim_q <= plru_victim;
+    end
+  end
+
+  // The table word is valid only in the cycle after the read
+  always_ff @(posedge clk) begin
+    evict_first_q <= state_q == S2_LOOKUP && !hit;
+    if (evict_first_q) begin
+      fill_word_q <= lookup_word;
+    end
+  end
+
+  // Tags
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      if (rst || kill || flush_clear) begin
+        tag_valid_q[i] <= 1'b0;
+      end else if (miss_done && victim_q == LEVELS'(i)) begin
+        tag_valid_q[i] <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      if (miss_done && victim_q == LEVELS'(i)) begin
+        tag_bin_q[i] <= bin_q;
+      end
+    end
+  end
+
+  // Pseudo-LRU touch: every node on the path points away from the entry
+  logic touch;
+  logic [LEVELS-1:0] touch_index;
+  assign touch = hit_move | miss_done;
+  assign touch_index = hit_move ? hit_index : victim_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      plru_q <= '0;
+    end else if (touch) begin
+      for (int level = 0; level < LEVELS; level++) begin
+        plru_q[(ENTRIES + int'(touch_index)) >> (LEVELS - level)] <=
+          ~touch_index[LEVELS - 1 - level];
+      end
+    end
+  end
+
+`ifndef SYNTHESIS
+  // The victim never has a word in S3 to S5
+  for (genvar stage = 0; stage < 3; stage++) begin : g_victim_free
+    assert property (@(posedge clk) disable iff (rst)
+      state_q == S2_EVICT |-> !(busy_valid[stage] && busy_entry[stage] == 6'(victim_q)))
+      else $error("victim entry %0d has a word in S%0d", victim_q, stage + 3);
+  end
+
+  // A victim's unwritten bytes lie in one half
+  assert property (@(posedge clk) disable iff (rst)
+    evict_valid |-> evict_tail.written[4] == evict_end[4])
+    else $error("unwritten bytes of entry %0d span both halves", evict_index);
+
+  initial begin
+    assert (ENTRIES == 2 ** LEVELS && ENTRIES >= 32 && ENTRIES <= 64)
+      else $fatal(1, "COMBINE_ENTRIES must be 32 or 64");
+  end
+`endif
+
+endmodule
