@@ -1,0 +1,86 @@
+// Open lines of the combine entries, words 0 and 2 in one macro and 1 and 3
+// in the other, so an entry that straddles a word boundary writes both in the
+// same cycle
+module tlw_line_store (
+  input  logic         clk,
+
+  input  logic         write_enable,
+  input  logic [5:0]   write_entry,
+  input  logic [4:0]   write_offset,
+  input  logic [2:0]   write_size,
+  input  logic [31:0]  write_bytes,
+  input  logic         write_stamp,
+  input  logic [31:0]  write_stamp_value,
+
+  input  logic         read_enable,
+  input  logic [5:0]   read_entry,
+  input  logic         read_half,
+  output logic [127:0] read_data
+);
+
+  logic [4:0] end_byte;
+  assign end_byte = write_offset + 5'(write_size) - 5'd1;
+
+  // Entry bytes repeated so that byte j of any word is byte j - offset
+  logic [31:0] rotated;
+  logic [63:0] lanes;
+  assign rotated = (write_bytes << {write_offset[1:0], 3'b000})
+                 | (write_bytes >> {~write_offset[1:0] + 2'd1, 3'b000});
+  assign lanes = write_offset[1:0] == 2'd0 ? {2{write_bytes}} : {2{rotated}};
+
+  logic [1:0] word_index [2];
+  logic word_write [2];
+  logic [63:0] word_data [2];
+  logic [63:0] word_mask [2];
+
+  for (genvar macro = 0; macro < 2; macro++) begin : g_word
+    always_comb begin
+      if (write_offset[3] == 1'(macro)) begin
+        word_index[macro] = write_offset[4:3];
+        word_write[macro] = write_enable;
+      end else begin
+        word_index[macro] = end_byte[4:3];
+        word_write[macro] = write_enable && end_byte[3] == 1'(macro);
+      end
+
+      word_data[macro] = lanes;
+      word_mask[macro] = '0;
+      for (int j = 0; j < 8; j++) begin
+        if (5'({word_index[macro], 3'(j)}) >= write_offset
+            && 5'({word_index[macro], 3'(j)}) <= end_byte) begin
+          word_mask[macro][8*j +: 8] = 8'hff;
+        end
+      end
+
+      if (macro == 0 && write_stamp) begin
+        word_data[macro][31:0] = write_stamp_value;
+        word_mask[macro][31:0] = 32'hffff_ffff;
+      end
+    end
+  end
+
+  tlw_regfile_128x64 u_line_even (
+    .wclk  (clk),
+    .wen   (word_write[0]),
+    .waddr ({write_entry, word_index[0][1]}),
+    .wdata (word_data[0]),
+    .wmask (word_mask[0]),
+    .rclk  (clk),
+    .ren   (read_enable),
+    .raddr ({read_entry, read_half}),
+    .rdata (read_data[63:0])
+  );
+
+  tlw_regfile_128x64 u_line_odd (
+    .wclk  (clk),
+    .wen   (word_write[1]),
+    .waddr ({write_entry, word_index[1][1]}),
+    .wdata (word_data[1]),
+    .wmask (word_mask[1]),
+    .rclk  (clk),
+    .ren   (read_enable),
+    .raddr ({read_entry, read_half}),
+    .rdata (read_data[127:64])
+  );
+
+endmodule
