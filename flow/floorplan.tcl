@@ -1,0 +1,167 @@
+# Floorplan of jwaneng_tlw
+#
+# Outline
+# Utilization counts the placed cells, taps and macros over the core, and the
+# core is sized so that the final layout reads 54% at a 1.2:1 aspect. From
+# the first synthesis of the full RTL:
+#
+#   standard cells after synthesis                  5,325 um2
+#   scan swap, 9,514 flops at 0.073 um2 each          695
+#   repair and taps in placement, measured            450
+#   clock tree and hold buffers, 3% of cells          160
+#   macros, 5 x 702.2 + 344.0 + 2 x 275.2 + 2 x 229.3   4,902
+#   total                                          11,532 um2
+#
+# 11,532 / 0.54 = 21,356 um2, or 160.1 x 133.4 um at 1.2:1. Rounded to whole
+# sites (0.054 um) and rows (0.27 um) that is 160.056 x 133.38 um, the
+# CORE_WIDTH and CORE_HEIGHT of flow/flow.mk. The plan's first estimate was
+# 164 x 137 um, from 6,500 um2 of cells before scan.
+
+source $::env(FLOW_DIR)/read.tcl
+
+set margin $::env(CORE_MARGIN)
+set core_width $::env(CORE_WIDTH)
+set core_height $::env(CORE_HEIGHT)
+set die_width [expr {$core_width + 2 * $margin}]
+set die_height [expr {$core_height + 2 * $margin}]
+initialize_floorplan -site $::env(PLACE_SITE) \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set dbu [$block getDbUnitsPerMicron]
+set core_left [expr {[$core xMin] / double($dbu)}]
+set core_bottom [expr {[$core yMin] / double($dbu)}]
+set core_right [expr {[$core xMax] / double($dbu)}]
+set core_top [expr {[$core yMax] / double($dbu)}]
+
+# Macro queries
+proc macros_of {master_name} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} {
+      lappend found [$inst getName]
+    }
+  }
+  return [lsort -dictionary $found]
+}
+
+proc macro_size {name} {
+  set master [[[ord::get_db_block] findInst $name] getMaster]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  list [expr {[$master getWidth] / double($dbu)}] [expr {[$master getHeight] / double($dbu)}]
+}
+
+# Places a macro of the north row with its top edge on the core's. The
+# placer snaps the macro to its pin tracks, which can lift it past the core,
+# so it is lowered one M4 pitch at a time until it fits.
+proc place_north {name x orientation} {
+  global core_top dbu
+  lassign [macro_size $name] width height
+  set y [expr {$core_top - $height}]
+  while {1} {
+    place_macro -macro_name $name -location [list $x $y] -orientation $orientation
+    set top [expr {[[[[ord::get_db_block] findInst $name] getBBox] yMax] / double($dbu)}]
+    if {$top <= $core_top + 1e-6} break
+    [[ord::get_db_block] findInst $name] setPlacementStatus PLACED
+    set y [expr {$y - 0.048}]
+  }
+}
+
+set tables [macros_of fakeram_256x64]
+set table_2x2 [lsearch -inline -glob $tables *2x2*]
+set tile_tables [lsearch -all -inline -not -glob $tables *2x2*]
+set table_4x4 [macros_of fakeram7_128x64]
+set line_store [macros_of fakeregfile_128x64]
+set fifo [macros_of fakeregfile_64x64]
+if {[llength $tile_tables] != 4 || $table_2x2 eq "" || [llength $table_4x4] != 1
+    || [llength $line_store] != 2 || [llength $fifo] != 2} {
+  error "floorplan: expected 4 tile tables, a 2x2 and a 4x4 table, 2 line store and 2 FIFO macros"
+}
+
+# North row
+# Every macro has its pins on the west edge on M4. The left macro of each pair
+# is mirrored (MY), so both pins columns face the 8 um channel between them.
+# Pairs abut back to back and the row starts at the west edge of the core.
+set pairs [list \
+  [lrange $tile_tables 0 1] \
+  [lrange $tile_tables 2 3] \
+  [list $table_2x2 $table_4x4] \
+  $line_store]
+set channel $::env(MACRO_CHANNEL)
+set halo $::env(MACRO_HALO)
+set x $core_left
+set row_bottom $core_top
+set channels {}
+foreach pair $pairs {
+  lassign $pair left right
+  lassign [macro_size $left] left_width left_height
+  lassign [macro_size $right] right_width right_height
+  place_north $left $x MY
+  set x [expr {$x + $left_width}]
+  set pair_bottom [expr {$core_top - max($left_height, $right_height)}]
+  lappend channels [list $x $pair_bottom [expr {$x + $channel}] $core_top]
+  set x [expr {$x + $channel}]
+  place_north $right $x R0
+  set x [expr {$x + $right_width}]
+  set row_bottom [expr {min($row_bottom, $pair_bottom)}]
+}
+set row_right $x
+
+# East FIFO column
+# R0 puts the pins on the west edge, facing the core. The two macros stand
+# one above the other, centred on the span that the AXI pins use.
+lassign [macro_size [lindex $fifo 0]] fifo_width fifo_height
+set fifo_x [expr {$core_right - $fifo_width}]
+set fifo_gap [expr {2 * $halo}]
+set fifo_center [expr {($core_bottom + $row_bottom) / 2}]
+set fifo_y [expr {$fifo_center - $fifo_height - $fifo_gap / 2}]
+foreach macro $fifo {
+  place_macro -macro_name $macro -location [list $fifo_x $fifo_y] -orientation R0
+  set fifo_y [expr {$fifo_y + $fifo_height + $fifo_gap}]
+}
+
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus FIRM
+  }
+}
+
+# Taps
+tapcell -distance $::env(TAP_DISTANCE) \
+  -tapcell_master $::env(TAP_CELL) -endcap_master $::env(TAP_CELL) \
+  -halo_width_x $halo -halo_width_y $halo
+
+# Keep-outs
+# The band of the north row, down to its lowest macro edge and a halo, is a
+# hard blockage: the pin channels stay free for wiring, and the pockets under
+# the shorter macros and east of the row are too narrow for tapped rows. The
+# rows stay, so that they still span the whole core, but lose their taps.
+# Soft blockages in front of each channel mouth keep global placement from
+# crowding the wires that leave it.
+set band_bottom [expr {$row_bottom - $halo}]
+create_blockage -region [list $core_left $band_bottom $core_right $core_top]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $::env(TAP_CELL)} continue
+  if {[[$inst getBBox] yMax] > round($band_bottom * $dbu)} {
+    odb::dbInst_destroy $inst
+  }
+}
+set mouth_depth $::env(CHANNEL_MOUTH)
+foreach region $channels {
+  lassign $region left bottom right top
+  create_blockage -soft -region [list $left [expr {$band_bottom - $mouth_depth}] $right $band_bottom]
+}
+
+# Power grid
+source $::env(FLOW_DIR)/pdn.tcl
+
+# Pins
+source $::env(FLOW_DIR)/pins.tcl
+
+# Scan flops
+source $::env(FLOW_DIR)/scan_swap.tcl
+
+write_db $::env(STAGE_OUTPUT)
