@@ -1,0 +1,41 @@
+include = "signoff/jwaneng_tlw.limits.toml"
+design = "design.json"
+patience = 3
+
+[files]
+synth = "build/jwaneng_tlw/synth/jwaneng_tlw.v"
+def = "build/jwaneng_tlw/final/jwaneng_tlw.def"
+gds = "build/jwaneng_tlw/final/jwaneng_tlw.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "scan_shift"
+sdc = ["constraints/scan_shift.sdc"]
+
+# Macros with the project's own models
+[[macro]]
+name = "fakeram_256x64"
+model = ["models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["models/fakeram7_128x64.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.sv"]
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the chains are stitched by location after global placement"
