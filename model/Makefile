@@ -1,7 +1,7 @@
 # Protocol models, checked with rumur
 
 OUT ?= ../build/model
-THREADS ?= 2
+MODEL_THREADS ?= 2
 TIMEOUT ?= 300
 MODELS := combine fifo_reset
 
@@ -10,7 +10,7 @@ MODELS := combine fifo_reset
 all: $(MODELS:%=$(OUT)/%.log)
 
 $(OUT)/%.c: %.m | $(OUT)
-	rumur --threads $(THREADS) --colour off --output $@ $<
+	rumur --threads $(MODEL_THREADS) --colour off --output $@ $<
 
 $(OUT)/%: $(OUT)/%.c
 	cc -O2 -mcx16 -o $@ $< -lpthread
