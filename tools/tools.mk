@@ -1,1 +1,80 @@
-# placeholder, replaced by its owner
+# Command lines of the team's tools: gatesyn synthesizes, laypnr places and
+# routes, eqcheck proves equivalence. The rules that call these stand in
+# flow/flow.mk, which also names the prerequisites of ci-equiv.
+
+GATESYN := gatesyn
+LAYPNR := laypnr
+EQCHECK := eqcheck
+
+# Synthesis
+define run_synthesis
+	@test -n "$(RTL_FILES)" || { echo "synth: no RTL files in $(DESIGN_JSON)"; exit 1; }
+	@rm -rf $(SYNTH_DIR) && mkdir -p $(SYNTH_DIR) $(LOG_DIR)
+	printf '%s\n' $(addprefix -I,$(RTL_INCLUDES)) $(RTL_FILES) > $(SYNTH_DIR)/files.f
+	SYNTH_DIR=$(SYNTH_DIR) SYNTH_FILE_LIST=$(SYNTH_DIR)/files.f SYNTH_SDC=$(SDC_FUNC) \
+	  SYNTH_LIBS="$(CELL_LIBS)" $(GATESYN) --run-record $(SYNTH_DIR)/run.json \
+	  tools/synth.tcl > $(LOG_DIR)/synth.log 2>&1 || { tail -20 $(LOG_DIR)/synth.log; exit 1; }
+	@grep -E 'FLOW-040|FLOW-046' $(LOG_DIR)/synth.log
+endef
+
+# Layout stages: $(1) stage, $(2) input database, $(3) output database
+define run_layout
+	@mkdir -p $(LOG_DIR) $(REPORT_DIR)
+	STAGE_INPUT=$(2) STAGE_OUTPUT=$(3) REPORT_DIR=$(REPORT_DIR) STAGE_DIR=$(STAGE_DIR) \
+	  $(LAYPNR) -threads $(THREADS) -no_splash -exit $(FLOW_DIR)/$(1).tcl > $(LOG_DIR)/$(1).log 2>&1 \
+	  || { tail -30 $(LOG_DIR)/$(1).log; exit 1; }
+endef
+
+# Own checks on a stage database: $(1) script, $(2) database, $(3) log name
+define run_check
+	STAGE_INPUT=$(2) REPORT_DIR=$(REPORT_DIR) STAGE_DIR=$(STAGE_DIR) \
+	  $(LAYPNR) -threads $(THREADS) -no_splash -exit $(1) > $(LOG_DIR)/$(3).log 2>&1 \
+	  || { grep -E '^FAIL|Error' $(LOG_DIR)/$(3).log | head -40; exit 1; }
+	@tail -1 $(LOG_DIR)/$(3).log
+endef
+
+# Equivalence of the last netlist of the CI flow against the RTL. eqcheck
+# refuses paths through symbolic links and inputs in its working folder, so
+# it runs in the real stage folder with its inputs in equiv/. Scan is held off
+# by scan_en and the scan outputs leave both designs. With several clocks the
+# pulse rule is off, so glitches and crossings are left to sign-off. The three
+# resets are named and held for eight ticks, past the three-flop
+# synchronizers, since without them the check finds no relation between the
+# registers.
+EQUIV_DIR = $(STAGE_DIR)/equiv
+define run_equivalence
+	@rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR) $(LOG_DIR)
+	$(GATESYN) ref --top $(TOP) $(addprefix --lib ,$(CELL_LIBS) $(MACRO_LIBS)) \
+	  --remove-port scan_out -o $(EQUIV_DIR)/ref.v $(RTL_FILES) > $(LOG_DIR)/equiv_ref.log 2>&1 \
+	  || { tail -20 $(LOG_DIR)/equiv_ref.log; exit 1; }
+	perl -0777 -pe 's/(module $(TOP)\s*\([^;]*?),\s*scan_out\s*\)/$$1)/s; s/(module $(TOP)\s*\([^;]*?)\bscan_out\s*,\s*/$$1/s;' \
+	  -e 's/^(\s*)output (\[15:0\] )?scan_out;/$$1wire $$2scan_out;/m' $(EQUIV_NETLIST) > $(EQUIV_DIR)/net.v
+	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/stages
+	printf '%s\n' \
+	  "input_paths:" "  - ['equiv/ref.v', 'equiv/ref.v.boxes']" "  - ['equiv/net.v', 'equiv/ref.v.boxes']" \
+	  "verilog_design1_top: $(TOP)" \
+	  "verilog_design2_top: $(TOP)" \
+	  "liberty_files: [$(subst $(space),$(comma) ,$(patsubst %,'%',$(strip $(CELL_LIBS) $(MACRO_LIBS))))]" \
+	  "mode: replace" \
+	  "golden_x: free" \
+	  "coarse_cells: true" \
+	  "clock: [clk_core, clk_fab, pclk, scan_clk]" \
+	  "control_rule: off" \
+	  "constants: {scan_en: 0}" \
+	  "reset: {rst_core_n: 0, rst_fab_n: 0, rst_apb_n: 0}" \
+	  "reset_cycles: 8" \
+	  "hints: ['equiv/stages']" \
+	  "threads: $(THREADS)" \
+	  "budget_wall_s: 1800" \
+	  "report_json: equiv/report.json" > $(EQUIV_DIR)/job.yaml
+	cd $$(realpath $(STAGE_DIR)) && $(EQCHECK) --config equiv/job.yaml > $(realpath $(LOG_DIR))/equiv.log 2>&1 \
+	  || { tail -20 $(LOG_DIR)/equiv.log; exit 1; }
+	@tail -3 $(LOG_DIR)/equiv.log
+endef
+
+comma := ,
+space := $(subst ,, )
+
+.PHONY: ci-equiv
+ci-equiv:
+	$(run_equivalence)
