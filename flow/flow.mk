@@ -133,6 +133,10 @@ ci-flow: $(STAGE_DIR)/3_1_global.odb
 	MODE_SDC=$(SDC_FUNC) $(call run_check,scripts/check_stage.tcl,$<,check_func)
 	MODE_SDC=$(SDC_SHIFT) $(call run_check,scripts/check_stage.tcl,$<,check_scan_shift)
 
+# Equivalence of the CI flow's netlist against the RTL
+EQUIV_NETLIST = $(STAGE_DIR)/3_1_global.v
+ci-equiv: $(STAGE_DIR)/3_1_global.odb $(NETLIST)
+
 # Picture of the placed layout, from the DEF in an OpenROAD session
 image: $(STAGE_DIR)/3_3_detail.odb
 	QT_QPA_PLATFORM=offscreen PLACED_DEF=$(STAGE_DIR)/3_placed.def IMAGE=$(STAGE_DIR)/placed.png \
