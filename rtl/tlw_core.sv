@@ -53,6 +53,7 @@ module tlw_core
 );
 
   localparam int ENTRIES = COMBINE_ENTRIES;
+  localparam logic [7:0] BACKLOG_WORDS = 8'd28;
 
   // Pass state and sampled configuration
   logic pass_open_q;
@@ -127,7 +128,9 @@ module tlw_core
   logic head_take;
   logic cell_move;
 
-  assign admit_enable = fifo_ready & ~sweeping & ~flush_busy;
+  // Words are also held back while the push port is behind, so that a word
+  // once taken rarely finds the write-out queue full or a half still unread
+  assign admit_enable = fifo_ready & ~sweeping & ~flush_busy & (pending_q <= BACKLOG_WORDS);
 
   tlw_prim_in u_prim_in (
     .clk          (clk),
@@ -451,10 +454,12 @@ module tlw_core
     .read_data         (store_read_data)
   );
 
+  logic line_enable;
   logic line_valid;
-  logic [1:0] line_words;
-  logic [63:0] line_word [3];
-  logic line_pop;
+  logic line_started;
+  logic [1:0] line_count;
+  logic [63:0] line_data [2];
+  logic line_commit;
   logic heap_overflow;
   logic [1:0] line_dropped;
   logic line_idle;
@@ -482,10 +487,12 @@ module tlw_core
     .heap_lines       (heap_lines_q),
     .axi_cache        (axi_cache_q),
     .axi_prot         (axi_prot_q),
-    .record_valid     (line_valid),
-    .record_words     (line_words),
-    .record_word      (line_word),
-    .record_pop       (line_pop),
+    .stream_enable    (line_enable),
+    .stream_valid     (line_valid),
+    .stream_started   (line_started),
+    .stream_count     (line_count),
+    .stream_data      (line_data),
+    .stream_commit    (line_commit),
     .ev_heap_overflow (heap_overflow),
     .dropped_words    (line_dropped),
     .idle             (line_idle)
@@ -597,68 +604,52 @@ module tlw_core
     .ev_parity        (dump_parity)
   );
 
-  // FIFO push: one record at a time, two words a cycle
-  typedef enum logic [1:0] {
-    PUSH_NONE,
-    PUSH_LINE,
-    PUSH_LOG
-  } push_source_t;
-
-  push_source_t owner_q;
-  push_source_t source;
-  logic [2:0] index_q;
-  logic [2:0] index;
-  logic [2:0] total;
-  logic [2:0] remaining;
+  // FIFO push, two words a cycle. Line records stream back to back, while a
+  // state line goes out alone between two line records.
+  logic log_owner_q;
+  logic log_start;
+  logic log_active;
+  logic [2:0] log_index_q;
+  logic [2:0] log_index;
+  logic [2:0] log_remaining;
+  logic log_done;
   logic prefer_log_q;
-  logic push_done;
-  logic [63:0] source_word [8];
+  logic [63:0] log_pick [8];
+
+  assign log_start = ~log_owner_q & fifo_ready & ~dump_active & log_valid & ~line_started
+                   & (prefer_log_q | ~line_valid) & fifo_free >= 8'd5;
+  assign log_active = log_owner_q | log_start;
+  assign log_index = log_owner_q ? log_index_q : 3'd0;
+  assign log_remaining = 3'd5 - log_index;
+  assign log_done = log_active & log_remaining <= 3'd2;
+  assign log_pop = log_done;
+  assign push_busy = log_owner_q | line_started;
+
+  // The line stream pushes only while the FIFO has room for the rest of a
+  // record and a whole following one
+  assign line_enable = fifo_ready & ~dump_active & ~log_active & fifo_free >= 8'd6;
 
   always_comb begin
-    source = owner_q;
-    if (owner_q == PUSH_NONE && fifo_ready && !dump_active) begin
-      if (log_valid && (prefer_log_q || !line_valid) && fifo_free >= 8'd5) begin
-        source = PUSH_LOG;
-      end else if (line_valid && fifo_free >= 8'(line_words)) begin
-        source = PUSH_LINE;
-      end
+    for (int i = 0; i < 5; i++) begin
+      log_pick[i] = log_word[i];
     end
-  end
-
-  assign index = owner_q == PUSH_NONE ? 3'd0 : index_q;
-  assign total = source == PUSH_LOG ? 3'd5 : 3'(line_words);
-  assign remaining = total - index;
-  assign push_done = source != PUSH_NONE && remaining <= 3'd2;
-  assign push_busy = owner_q != PUSH_NONE;
-  assign line_pop = push_done && source == PUSH_LINE;
-  assign log_pop = push_done && source == PUSH_LOG;
-
-  always_comb begin
-    source_word[0] = log_word[0];
-    source_word[1] = log_word[1];
-    source_word[2] = log_word[2];
-    source_word[3] = log_word[3];
-    source_word[4] = log_word[4];
-    source_word[5] = '0;
-    source_word[6] = '0;
-    source_word[7] = '0;
-    if (source != PUSH_LOG) begin
-      source_word[0] = line_word[0];
-      source_word[1] = line_word[1];
-      source_word[2] = line_word[2];
-    end
+    log_pick[5] = '0;
+    log_pick[6] = '0;
+    log_pick[7] = '0;
   end
 
   always_ff @(posedge clk) begin
     if (rst || drop) begin
-      owner_q <= PUSH_NONE;
-      index_q <= '0;
+      log_owner_q <= 1'b0;
+      log_index_q <= '0;
       prefer_log_q <= 1'b0;
     end else begin
-      owner_q <= push_done ? PUSH_NONE : source;
-      index_q <= index + 3'd2;
-      if (push_done) begin
-        prefer_log_q <= source == PUSH_LINE;
+      log_owner_q <= log_active & ~log_done;
+      log_index_q <= log_index + 3'd2;
+      if (log_done) begin
+        prefer_log_q <= 1'b0;
+      end else if (line_commit) begin
+        prefer_log_q <= 1'b1;
       end
     end
   end
@@ -669,11 +660,16 @@ module tlw_core
       fifo_push_data0 = dump_push_data[0];
       fifo_push_data1 = dump_push_data[1];
       fifo_push_commit = dump_push_commit;
+    end else if (log_active) begin
+      fifo_push_count = log_remaining >= 3'd2 ? 2'd2 : 2'd1;
+      fifo_push_data0 = log_pick[log_index];
+      fifo_push_data1 = log_pick[log_index + 3'd1];
+      fifo_push_commit = log_done;
     end else begin
-      fifo_push_count = source == PUSH_NONE ? 2'd0 : remaining >= 3'd2 ? 2'd2 : 2'd1;
-      fifo_push_data0 = source_word[index];
-      fifo_push_data1 = source_word[index + 3'd1];
-      fifo_push_commit = push_done;
+      fifo_push_count = line_count;
+      fifo_push_data0 = line_data[0];
+      fifo_push_data1 = line_data[1];
+      fifo_push_commit = line_commit;
     end
   end
 
@@ -684,7 +680,7 @@ module tlw_core
   assign queued_words = (s5_commit ? 8'(s5_request_words) : 8'd0)
                       + (evict_valid ? 8'(evict_words) : 8'd0)
                       + (log_queued ? 8'd5 : 8'd0);
-  assign reserved_words = (s5_commit ? 8'(CELL_RESERVE_WORDS) - 8'(s5_used) + 8'(s5_request_words) : 8'd0)
+  assign reserved_words = (s5_commit ? 8'(CELL_RESERVE_WORDS) - 8'(s5_used) : 8'd0)
                         + (evict_valid && evict_reserved ? 8'(evict_words) : 8'd0)
                         + (log_queued_reserved ? 8'd5 : 8'd0);
   assign pushed_words = dump_active ? 8'd0 : 8'(fifo_push_count) + 8'(line_dropped);
