@@ -2,10 +2,9 @@
 // Every tag is compared in the cycle a cell arrives, which is also the cycle
 // its table word is read. A miss takes one more cycle, in which the victim's
 // tail is written back to its table, its unwritten bytes are queued for the
-// FIFO and the new tag is installed. The pseudo-LRU tree is touched by every
-// cell that passes, so the last six entries touched are never the victim and
-// no entry with a word in S3 to S5 is evicted. The pass-end sequence uses the
-// same write-back path for every entry in turn.
+// FIFO and the new tag is installed. Every cell that passes touches the
+// pseudo-LRU tree, so the last five entries touched (six with 64 entries) are
+// never the victim, and no entry with a word in S3 to S5 is evicted.
 module tlw_combine_match
   import tlw_pkg::*;
   import tlw_core_pkg::*;
@@ -78,7 +77,6 @@ module tlw_combine_match
   logic [3:0] used_q;
   logic single_q;
   logic [5:0] tag_q;
-  logic [LEVELS-1:0] victim_q;
   logic [63:0] fill_word_q;
 
   logic tag_valid_q [ENTRIES];
@@ -119,44 +117,70 @@ module tlw_combine_match
     plru_victim = LEVELS'(node - ENTRIES);
   end
 
-  // Eviction of the victim, or of an entry during the pass-end sequence
-  logic [LEVELS-1:0] evict_slot;
-  logic evict_tag_valid;
+  // Eviction of the victim, or of an entry during the pass-end sequence.
+  // The entry's tag and tail are registered a cycle ahead of the eviction,
+  // which is safe because neither can change in between: the victim has no
+  // word in S3 to S5, and the pass-end sequence runs on a drained pipeline.
+  logic [LEVELS-1:0] evict_slot_q;
+  logic evict_tag_valid_q;
+  logic [10:0] evict_bin_q;
+  tail_t evict_tail_q;
+  logic flush_loaded_q;
+  logic miss_load;
+  logic flush_load;
   logic evict_dirty;
   logic evict_ok;
   logic evict_fire;
   logic miss_done;
 
-  assign evict_slot = flush_evict ? flush_index[LEVELS-1:0] : victim_q;
-  assign evict_index = 6'(evict_slot);
-  assign evict_tag_valid = tag_valid_q[evict_slot];
-  assign evict_dirty = evict_tail.written < evict_tail.fill;
-  assign evict_ok = ~(evict_tag_valid & evict_dirty) | evict_ready;
-  assign miss_done = state_q == S2_EVICT && evict_ok;
-  assign evict_fire = miss_done | (flush_evict & evict_ok);
-  assign flush_evict_done = flush_evict & evict_ok;
+  assign miss_load = state_q == S2_LOOKUP && !hit;
+  assign flush_load = flush_evict & ~flush_loaded_q;
+  assign evict_index = 6'(flush_evict ? flush_index[LEVELS-1:0] : plru_victim);
 
-  assign writeback_enable = evict_fire & evict_tag_valid;
-  assign writeback_bin = tag_bin_q[evict_slot];
-  assign writeback_word = table_word(evict_tail.line, evict_tail.fill, evict_tail.last);
-
-  logic [4:0] evict_end;
-  assign evict_end = evict_tail.fill - 5'd1;
-
-  always_comb begin
-    evict_request.entry = evict_index;
-    evict_request.half = evict_tail.written[4];
-    evict_request.first = evict_tail.written[3:0];
-    evict_request.last = evict_end[3:0];
-    evict_request.line = evict_tail.line;
-    evict_request.close = 1'b0;
-    evict_request.fill = evict_tail.fill;
-    evict_request.stamp = evict_tail.fill == 5'd4;
-    evict_request.extra = evict_tail.last;
-    evict_request.read = evict_tail.fill > 5'd4;
+  always_ff @(posedge clk) begin
+    if (miss_load || flush_load) begin
+      evict_slot_q <= evict_index[LEVELS-1:0];
+      evict_tag_valid_q <= tag_valid_q[evict_index[LEVELS-1:0]];
+      evict_bin_q <= tag_bin_q[evict_index[LEVELS-1:0]];
+      evict_tail_q <= evict_tail;
+    end
   end
 
-  assign evict_valid = evict_fire & evict_tag_valid & evict_dirty;
+  always_ff @(posedge clk) begin
+    if (rst || kill || flush_evict_done) begin
+      flush_loaded_q <= 1'b0;
+    end else if (flush_load) begin
+      flush_loaded_q <= 1'b1;
+    end
+  end
+
+  assign evict_dirty = evict_tail_q.written < evict_tail_q.fill;
+  assign evict_ok = ~(evict_tag_valid_q & evict_dirty) | evict_ready;
+  assign miss_done = state_q == S2_EVICT && evict_ok;
+  assign flush_evict_done = flush_evict & flush_loaded_q & evict_ok;
+  assign evict_fire = miss_done | flush_evict_done;
+
+  assign writeback_enable = evict_fire & evict_tag_valid_q;
+  assign writeback_bin = evict_bin_q;
+  assign writeback_word = table_word(evict_tail_q.line, evict_tail_q.fill, evict_tail_q.last);
+
+  logic [4:0] evict_end;
+  assign evict_end = evict_tail_q.fill - 5'd1;
+
+  always_comb begin
+    evict_request.entry = 6'(evict_slot_q);
+    evict_request.half = evict_tail_q.written[4];
+    evict_request.first = evict_tail_q.written[3:0];
+    evict_request.last = evict_end[3:0];
+    evict_request.line = evict_tail_q.line;
+    evict_request.close = 1'b0;
+    evict_request.fill = evict_tail_q.fill;
+    evict_request.stamp = evict_tail_q.fill == 5'd4;
+    evict_request.extra = evict_tail_q.last;
+    evict_request.read = evict_tail_q.fill > 5'd4;
+  end
+
+  assign evict_valid = evict_fire & evict_tag_valid_q & evict_dirty;
   assign evict_words = writeout_words(evict_request.first[3], evict_request.last[3]);
   assign evict_reserved = ~flush_evict;
 
@@ -169,7 +193,7 @@ module tlw_combine_match
   assign cell_ready = state_q == S2_EMPTY || s3_load;
   assign s2_busy = state_q != S2_EMPTY;
 
-  assign s3_entry = 6'(state_q == S2_LOOKUP ? hit_index : victim_q);
+  assign s3_entry = 6'(state_q == S2_LOOKUP ? hit_index : evict_slot_q);
   assign s3_from_table = state_q != S2_LOOKUP;
   assign s3_table_word = state_q == S2_EVICT && evict_first_q ? lookup_word : fill_word_q;
   assign s3_bin = bin_q;
@@ -183,7 +207,7 @@ module tlw_combine_match
       s3_select = hit_vector;
     end else begin
       s3_select = '0;
-      s3_select[victim_q] = 1'b1;
+      s3_select[evict_slot_q] = 1'b1;
     end
   end
 
@@ -239,12 +263,6 @@ module tlw_combine_match
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (state_q == S2_LOOKUP && !hit) begin
-      victim_q <= plru_victim;
-    end
-  end
-
   // The table word is valid only in the cycle after the read
   always_ff @(posedge clk) begin
     evict_first_q <= state_q == S2_LOOKUP && !hit;
@@ -258,7 +276,7 @@ module tlw_combine_match
     for (int i = 0; i < ENTRIES; i++) begin
       if (rst || kill || flush_clear) begin
         tag_valid_q[i] <= 1'b0;
-      end else if (miss_done && victim_q == LEVELS'(i)) begin
+      end else if (miss_done && evict_slot_q == LEVELS'(i)) begin
         tag_valid_q[i] <= 1'b1;
       end
     end
@@ -266,7 +284,7 @@ module tlw_combine_match
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < ENTRIES; i++) begin
-      if (miss_done && victim_q == LEVELS'(i)) begin
+      if (miss_done && evict_slot_q == LEVELS'(i)) begin
         tag_bin_q[i] <= bin_q;
       end
     end
@@ -276,7 +294,7 @@ module tlw_combine_match
   logic touch;
   logic [LEVELS-1:0] touch_index;
   assign touch = hit_move | miss_done;
-  assign touch_index = hit_move ? hit_index : victim_q;
+  assign touch_index = hit_move ? hit_index : evict_slot_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -293,13 +311,13 @@ module tlw_combine_match
   // The victim never has a word in S3 to S5
   for (genvar stage = 0; stage < 3; stage++) begin : g_victim_free
     assert property (@(posedge clk) disable iff (rst)
-      state_q == S2_EVICT |-> !(busy_valid[stage] && busy_entry[stage] == 6'(victim_q)))
-      else $error("victim entry %0d has a word in S%0d", victim_q, stage + 3);
+      state_q == S2_EVICT |-> !(busy_valid[stage] && busy_entry[stage] == 6'(evict_slot_q)))
+      else $error("victim entry %0d has a word in S%0d", evict_slot_q, stage + 3);
   end
 
   // A victim's unwritten bytes lie in one half
   assert property (@(posedge clk) disable iff (rst)
-    evict_valid |-> evict_tail.written[4] == evict_end[4])
+    evict_valid |-> evict_tail_q.written[4] == evict_end[4])
     else $error("unwritten bytes of entry %0d span both halves", evict_index);
 
   initial begin

@@ -208,7 +208,7 @@ module tlw_entry_encode
       s5_request_count <= request_count;
       s5_request <= request;
       s5_request_words <= request_words;
-      s5_used <= used_q + request_words;
+      s5_used <= used_q;
       s5_single <= single_q;
       s5_tag <= tag_q;
     end

@@ -63,6 +63,7 @@ module tlw_flush
   localparam int BURSTS = BIN_COUNT / 32;
 
   flush_state_t state_q;
+  logic entries_q;
   logic [7:0] step_q;
   logic [5:0] burst_q;
 
@@ -104,32 +105,36 @@ module tlw_flush
     end
   end
 
+  // A tail with bad parity goes out as an empty bin
+  logic [1:0] parity_bad;
+  assign parity_bad[0] = ^dump_word[0][62:0];
+  assign parity_bad[1] = ^dump_word[1][62:0] & arrive_pair_q;
+  assign ev_parity = arrive_q & |parity_bad;
+
   always_ff @(posedge clk) begin
     if (arrive_q) begin
-      data_q <= dump_word;
+      data_q[0] <= parity_bad[0] ? 64'h0 : dump_word[0];
+      data_q[1] <= parity_bad[1] ? 64'h0 : dump_word[1];
     end
     arrive_pair_q <= dump_tile;
     pair_q <= arrive_pair_q;
   end
 
-  // A tail with bad parity goes out as an empty bin
-  logic [1:0] parity_bad;
-  assign parity_bad[0] = ^data_q[0][62:0];
-  assign parity_bad[1] = ^data_q[1][62:0] & pair_q;
-  assign ev_parity = push_q & |parity_bad;
-
-  logic [35:0] header_address;
-  assign header_address = {bintab_base, 3'b000} + {26'h0, burst_q, 4'h0};
+  logic [63:0] header_q;
+  always_ff @(posedge clk) begin
+    header_q <= {6'h00, axi_prot, axi_cache, 1'b1, 10'h000, 4'hf,
+                 {bintab_base, 3'b000} + {26'h0, burst_q, 4'h0}};
+  end
 
   always_comb begin
     dump_push_count = 2'd0;
-    dump_push_data[0] = {6'h00, axi_prot, axi_cache, 1'b1, 10'h000, 4'hf, header_address};
+    dump_push_data[0] = header_q;
     dump_push_data[1] = '0;
     dump_push_commit = 1'b0;
     if (push_q) begin
       dump_push_count = pair_q ? 2'd2 : 2'd1;
-      dump_push_data[0] = parity_bad[0] ? 64'h0 : data_q[0];
-      dump_push_data[1] = parity_bad[1] ? 64'h0 : data_q[1];
+      dump_push_data[0] = data_q[0];
+      dump_push_data[1] = data_q[1];
       dump_push_commit = last_push_q;
     end else if (dump_header) begin
       dump_push_count = 2'd1;
@@ -146,16 +151,17 @@ module tlw_flush
   assign busy = state_q != FLUSH_SWEEP && state_q != FLUSH_IDLE;
   assign sweep_enable = state_q == FLUSH_SWEEP || state_q == FLUSH_CLEAR;
   assign sweep_address = step_q;
-  assign flush_evict = state_q == FLUSH_ENTRIES;
   assign flush_index = 6'(step_q);
+  assign flush_evict = entries_q;
   assign log_flush = state_q == FLUSH_LOG;
-  assign flush_clear = state_q == FLUSH_ENTRIES && flush_evict_done
+  assign flush_clear = entries_q && flush_evict_done
                     && step_q == 8'(ENTRIES - 1);
   assign ev_pass_done = state_q == FLUSH_ANSWERS && writes_idle && !writes_busy;
 
   always_ff @(posedge clk) begin
     if (rst || drop) begin
       state_q <= FLUSH_SWEEP;
+      entries_q <= 1'b0;
       step_q <= '0;
     end else begin
       case (state_q)
@@ -173,6 +179,7 @@ module tlw_flush
         FLUSH_DRAIN: begin
           if (!pipeline_busy) begin
             state_q <= FLUSH_ENTRIES;
+            entries_q <= 1'b1;
             step_q <= '0;
           end
         end
@@ -181,6 +188,7 @@ module tlw_flush
             step_q <= step_q + 8'd1;
             if (step_q == 8'(ENTRIES - 1)) begin
               state_q <= FLUSH_LOG;
+              entries_q <= 1'b0;
             end
           end
         end

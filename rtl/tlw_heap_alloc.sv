@@ -1,4 +1,5 @@
-// Bump allocator of list lines, restarted at every pass begin
+// Bump allocator of list lines, restarted at every pass begin and stopped at
+// the last line number so that numbers never wrap
 module tlw_heap_alloc
   import tlw_pkg::*;
 (
@@ -11,16 +12,19 @@ module tlw_heap_alloc
 );
 
   logic [23:0] next_q;
+  logic [23:0] count_q;
 
   always_ff @(posedge clk) begin
     if (rst || pass_begin) begin
       next_q <= 24'(FIRST_FREE_LINE);
-    end else if (take) begin
+      count_q <= '0;
+    end else if (take && next_q != 24'hff_ffff) begin
       next_q <= next_q + 24'd1;
+      count_q <= count_q + 24'd1;
     end
   end
 
   assign line = next_q;
-  assign count = {8'h0, next_q - 24'(FIRST_FREE_LINE)};
+  assign count = {8'h0, count_q};
 
 endmodule

@@ -76,8 +76,9 @@ module tlw_state_log
 
   // Line on its way to the FIFO
   logic [41:0] send_q [4];
-  logic [23:0] send_line_q;
-  logic [1:0] send_last_q;
+  logic [63:0] header_q;
+  logic [35:0] address;
+  assign address = {base, 1'b0} + {11'h000, index_q[25:2], 1'b0};
 
   always_ff @(posedge clk) begin
     if (rst || kill) begin
@@ -95,19 +96,16 @@ module tlw_state_log
       send_q[1] <= record_q[1];
       send_q[2] <= record_q[2];
       send_q[3] <= {state, stamp};
-      send_line_q <= index_q[25:2];
-      send_last_q <= line_full ? 2'd3 : index_q[1:0] - 2'd1;
+      header_q <= {6'h00, axi_prot, axi_cache, 1'b0,
+                   line_full ? 2'd3 : index_q[1:0] - 2'd1, 3'b111, 5'd0,
+                   4'd1, address};
     end
   end
 
   assign queued = line_full | partial_move;
   assign queued_reserved = line_full;
 
-  logic [35:0] address;
-  assign address = {base, 1'b0} + {11'h000, send_line_q, 1'b0};
-  assign record_word[0] = {6'h00, axi_prot, axi_cache, 1'b0,
-                           send_last_q, 3'b111, 5'd0,
-                           4'd1, address};
+  assign record_word[0] = header_q;
 
   for (genvar i = 0; i < 4; i++) begin : g_word
     assign record_word[i + 1] = {22'h0, send_q[i]};
