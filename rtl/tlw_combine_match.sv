@@ -307,7 +307,6 @@ module tlw_combine_match
     end
   end
 
-`ifndef SYNTHESIS
   // The victim never has a word in S3 to S5
   for (genvar stage = 0; stage < 3; stage++) begin : g_victim_free
     assert property (@(posedge clk) disable iff (rst)
@@ -320,10 +319,8 @@ module tlw_combine_match
     evict_valid |-> evict_tail_q.written[4] == evict_end[4])
     else $error("unwritten bytes of entry %0d span both halves", evict_index);
 
-  initial begin
-    assert (ENTRIES == 2 ** LEVELS && ENTRIES >= 32 && ENTRIES <= 64)
-      else $fatal(1, "COMBINE_ENTRIES must be 32 or 64");
-  end
-`endif
+  // The pseudo-LRU tree needs a power of two
+  assert property (@(posedge clk) ENTRIES == 2 ** LEVELS && ENTRIES >= 32 && ENTRIES <= 64)
+    else $error("COMBINE_ENTRIES must be 32 or 64");
 
 endmodule
