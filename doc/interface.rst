@@ -164,7 +164,9 @@ and sets ``EVENTS.SEQUENCE``. A pass begin word that arrives while a pass is
 open is discarded and sets ``EVENTS.SEQUENCE``. A word with the reserved marker
 is discarded and sets ``EVENTS.MARKER``. A primitive whose box has ``x0 > x1``
 or ``y0 > y1`` is discarded and sets ``EVENTS.BOX``. A discarded word writes
-nothing.
+nothing. A word is checked in this order: the reserved marker first (``MARKER``
+is raised even while the block discards after a reset), then the pass state,
+then the box, which is checked only inside a pass.
 
 Bins and levels
 ---------------
@@ -322,7 +324,9 @@ is free.
    * - 63
      - valid: the bin was written in this pass
 
-A bin that got no primitive in the pass has an all-zero entry.
+A bin that got no primitive in the pass has an all-zero entry. A table word
+with bad parity found during the dump is written as all zeros and raises
+``EVENTS.PARITY``.
 
 State log
 ---------
@@ -448,7 +452,7 @@ a read-only register is ignored and answers with ``apb_pslverr``.
    * - 0x048
      - ``STATUS``
      - RO
-     - 0
+     - 0x0000_0004
      - bit 0 pass open, bit 1 pass end in progress, bit 2 discarding until pass begin
    * - 0x050
      - ``PRIM_COUNT``
@@ -459,12 +463,13 @@ a read-only register is ignored and answers with ``apb_pslverr``.
      - ``LINE_COUNT``
      - RO
      - 0
-     - lines allocated from 1,344 in the current or last pass
+     - lines allocated from 1,344 in the current or last pass; it stops
+       with the allocator
    * - 0x058
      - ``STATE_COUNT``
      - RO
      - 0
-     - state records of the current or last pass
+     - state records of the current or last pass, dropped ones included
 
 .. list-table:: ``EVENTS`` bits
    :header-rows: 1
