@@ -14,6 +14,8 @@ set_clock_uncertainty -hold 8 [get_clocks {clk_core clk_fab pclk}]
 set_case_analysis 0 [get_ports test_mode]
 # scan_en is tied low in functional use, so every scan flop loads its D input
 set_case_analysis 0 [get_ports scan_en]
+# scan_in reaches only SI pins, which scan_en deselects here, so it is held at 0
+set_case_analysis 0 [get_ports {scan_in[*]}]
 
 # Derates
 set_timing_derate -early 0.95 -cell_delay
