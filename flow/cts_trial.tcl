@@ -32,9 +32,10 @@ report_clock_skew -setup -clocks {clk_core clk_fab pclk} -digits 1 >> $report.la
 report_cts -out_file $report.cts.rpt
 
 # Insertion split of clk_core
-# Late rise arrivals at the slow corner. The root mux is the first cell after
-# the pin that is not a buffer. The trunk runs from its output through cells
-# that each drive a single cell, and the tree is everything below.
+# Late rise arrivals at the slow corner. The root mux is the AO22 cell of the
+# clock mux wrapper, whose A1 input takes clk_core. The trunk runs from its
+# output through cells that each drive a single cell, and the tree is
+# everything below.
 proc rise_arrival {pin} {
   with_output_to_variable text {report_arrival $pin}
   if {![regexp {\(clk_core \^\) r [-0-9.]+:([-0-9.]+)} $text -> late]} {
@@ -54,14 +55,8 @@ proc single_cell_load {pin} {
   return [lindex $loads 0]
 }
 
-set load [lindex [get_pins -of_objects [get_nets -of_objects [get_ports clk_core]] -filter "direction == input"] 0]
-while {[get_property [get_cells -of_objects $load] is_buffer]} {
-  set load [single_cell_load [get_pins -of_objects [get_cells -of_objects $load] -filter "direction == output"]]
-  if {$load eq ""} {
-    error "cts_trial: the clk_core tree branches before its root mux"
-  }
-}
-set mux [get_cells -of_objects $load]
+set mux [get_cells u_clk_core_mux.u_mux]
+set load [get_pins u_clk_core_mux.u_mux/A1]
 set mux_out [get_pins -of_objects $mux -filter "direction == output"]
 set trunk_end $mux_out
 while {[set next [single_cell_load $trunk_end]] ne ""} {

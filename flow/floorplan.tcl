@@ -5,17 +5,17 @@
 # core is sized so that the final layout reads 54% at a 1.2:1 aspect. From
 # the first synthesis of the full RTL:
 #
-#   standard cells after synthesis                  5,325 um2
-#   scan swap, 9,514 flops at 0.073 um2 each          695
-#   repair and taps in placement, measured            450
-#   clock tree and hold buffers, 3% of cells          160
-#   macros, 5 x 702.2 + 344.0 + 2 x 275.2 + 2 x 229.3   4,902
-#   total                                          11,532 um2
+#   standard cells after synthesis                  7,247 um2
+#   scan swap, 12,774 flops at 0.073 um2 each         932
+#   repair and taps in placement, measured            363
+#   clock tree and hold buffers, 3% of cells          217
+#   macros, 5 x 702.2 + 361.2 + 2 x 280.9 + 2 x 234.1   4,902
+#   total                                          13,661 um2
 #
-# 11,532 / 0.54 = 21,356 um2, or 160.1 x 133.4 um at 1.2:1. Rounded to whole
-# sites (0.054 um) and rows (0.27 um) that is 160.056 x 133.38 um, the
+# 13,661 / 0.54 = 25,298 um2, or 174.2 x 145.2 um at 1.2:1. Rounded to whole
+# sites (0.054 um) and rows (0.27 um) that is 174.204 x 145.26 um, the
 # CORE_WIDTH and CORE_HEIGHT of flow/flow.mk. The plan's first estimate was
-# 164 x 137 um, from 6,500 um2 of cells before scan.
+# 164 x 137 um, from 6,500 um2 of cells and 7,000 flops before scan.
 
 source $::env(FLOW_DIR)/read.tcl
 
@@ -130,25 +130,18 @@ foreach inst [$block getInsts] {
 }
 
 # Taps
+# Rows are cut around every macro by its halo, and row pieces narrower than
+# 14 um are dropped, since such rows beside a macro take no taps. That empties
+# the pin channels and the pockets under the shorter macros of the north row.
 tapcell -distance $::env(TAP_DISTANCE) \
   -tapcell_master $::env(TAP_CELL) -endcap_master $::env(TAP_CELL) \
-  -halo_width_x $halo -halo_width_y $halo
+  -halo_width_x $halo -halo_width_y $halo -row_min_width $::env(ROW_MIN_WIDTH)
 
 # Keep-outs
-# The band of the north row, down to its lowest macro edge and a halo, is a
-# hard blockage: the pin channels stay free for wiring, and the pockets under
-# the shorter macros and east of the row are too narrow for tapped rows. The
-# rows stay, so that they still span the whole core, but lose their taps.
-# Soft blockages in front of each channel mouth keep global placement from
+# The halos and the dropped rows keep cells out of the channels. Soft
+# blockages in front of each channel mouth keep global placement from
 # crowding the wires that leave it.
 set band_bottom [expr {$row_bottom - $halo}]
-create_blockage -region [list $core_left $band_bottom $core_right $core_top]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne $::env(TAP_CELL)} continue
-  if {[[$inst getBBox] yMax] > round($band_bottom * $dbu)} {
-    odb::dbInst_destroy $inst
-  }
-}
 set mouth_depth $::env(CHANNEL_MOUTH)
 foreach region $channels {
   lassign $region left bottom right top
