@@ -125,28 +125,35 @@ for {set index 0} {$index + 1 < [llength $row]} {incr index 2} {
 }
 
 # Keep-outs
-# No standard cell lies within a macro's halo, and none lies in the band of
-# the north row.
+# No standard cell but a tap lies within a macro's halo or in a pin channel,
+# which spans the height where both macros of a pair face each other.
 set halo [setting MACRO_HALO]
-set band_bottom [expr {[tcl::mathfunc::min {*}[lmap inst $north {um [[$inst getBBox] yMin]}]] - $halo}]
-set intruders 0
+set keep_outs {}
+foreach inst [concat $north $east] {
+  set box [$inst getBBox]
+  lappend keep_outs [list [expr {[um [$box xMin]] - $halo}] [expr {[um [$box yMin]] - $halo}] \
+    [expr {[um [$box xMax]] + $halo}] [expr {[um [$box yMax]] + $halo}]]
+}
+for {set index 0} {$index + 1 < [llength $row]} {incr index 2} {
+  set left [[lindex $row $index 0] getBBox]
+  set right [[lindex $row [expr {$index + 1}] 0] getBBox]
+  lappend keep_outs [list [um [$left xMax]] [expr {max([um [$left yMin]], [um [$right yMin]])}] [um [$right xMin]] $core_top]
+}
+set intruders {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master isBlock]} continue
+  if {[$master isBlock] || [$master getName] eq [setting TAP_CELL]} continue
   set box [$inst getBBox]
-  if {[um [$box yMax]] > $band_bottom + $tolerance} {
-    incr intruders
-    continue
-  }
-  foreach macro $east {
-    set keep [$macro getBBox]
-    if {[um [$box xMax]] > [um [$keep xMin]] - $halo + $tolerance && [um [$box yMax]] > [um [$keep yMin]] - $halo + $tolerance
-        && [um [$box yMin]] < [um [$keep yMax]] + $halo - $tolerance} {
-      incr intruders
+  foreach region $keep_outs {
+    lassign $region left bottom right top
+    if {[um [$box xMax]] > $left + $tolerance && [um [$box xMin]] < $right - $tolerance
+        && [um [$box yMax]] > $bottom + $tolerance && [um [$box yMin]] < $top - $tolerance} {
+      lappend intruders [$inst getName]
+      break
     }
   }
 }
-check [expr {$intruders == 0}] "$intruders cells in the north band or a macro halo"
+check [expr {[llength $intruders] == 0}] "[llength $intruders] cells in a macro halo or pin channel [lrange $intruders 0 2]"
 
 # Pins
 proc port_side {bterm} {
