@@ -39,8 +39,8 @@ endef
 # by scan_en and the scan outputs leave both designs. With several clocks the
 # pulse rule is off, so glitches and crossings are left to sign-off. The three
 # resets are named and held for eight ticks, past the three-flop
-# synchronizers, since without them the check finds no relation between the
-# registers.
+# synchronizers, and registers without a reset may take any value after it,
+# since otherwise the check finds no relation between the registers.
 EQUIV_DIR = $(STAGE_DIR)/equiv
 define run_equivalence
 	@rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR) $(LOG_DIR)
@@ -63,6 +63,7 @@ define run_equivalence
 	  "constants: {scan_en: 0}" \
 	  "reset: {rst_core_n: 0, rst_fab_n: 0, rst_apb_n: 0}" \
 	  "reset_cycles: 8" \
+	  "unset_registers: chosen_after_reset" \
 	  "hints: ['equiv/stages']" \
 	  "threads: $(THREADS)" \
 	  "budget_wall_s: 1800" \
