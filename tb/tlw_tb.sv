@@ -1,0 +1,1865 @@
+// Self-checking top-level testbench of jwaneng_tlw
+module tlw_tb;
+  import tlw_tb_pkg::*;
+  import tlw_ref_pkg::*;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  // Clocks and resets
+  logic clk_core;
+  logic clk_fab;
+  logic pclk;
+  logic scan_clk;
+  logic rst_core_n;
+  logic rst_fab_n;
+  logic rst_apb_n;
+
+  real core_ns = 0.889;
+  real fab_ns = 1.0;
+  real apb_ns = 10.0;
+  real scan_ns = 10.0;
+  bit clocks_enabled = 1'b0;
+
+  // Primitive stream
+  logic        prim_valid;
+  logic        prim_ready;
+  logic [63:0] prim_data;
+
+  // AXI4 write
+  logic         axi_awvalid;
+  logic         axi_awready;
+  logic [39:0]  axi_awaddr;
+  logic [7:0]   axi_awlen;
+  logic [2:0]   axi_awsize;
+  logic [1:0]   axi_awburst;
+  logic [3:0]   axi_awcache;
+  logic [2:0]   axi_awprot;
+  logic         axi_wvalid;
+  logic         axi_wready;
+  logic [127:0] axi_wdata;
+  logic [15:0]  axi_wstrb;
+  logic         axi_wlast;
+  logic         axi_bvalid;
+  logic         axi_bready;
+  logic [1:0]   axi_bresp;
+
+  // APB
+  logic        apb_psel;
+  logic        apb_penable;
+  logic        apb_pwrite;
+  logic [11:0] apb_paddr;
+  logic [31:0] apb_pwdata;
+  logic [31:0] apb_prdata;
+  logic        apb_pready;
+  logic        apb_pslverr;
+  logic        apb_irq;
+
+  // Test
+  logic        test_mode;
+  logic        scan_en;
+  logic [15:0] scan_in;
+  logic [15:0] scan_out;
+
+  jwaneng_tlw dut (
+    .clk_core    (clk_core),
+    .clk_fab     (clk_fab),
+    .pclk        (pclk),
+    .scan_clk    (scan_clk),
+    .rst_core_n  (rst_core_n),
+    .rst_fab_n   (rst_fab_n),
+    .rst_apb_n   (rst_apb_n),
+    .prim_valid  (prim_valid),
+    .prim_ready  (prim_ready),
+    .prim_data   (prim_data),
+    .axi_awvalid (axi_awvalid),
+    .axi_awready (axi_awready),
+    .axi_awaddr  (axi_awaddr),
+    .axi_awlen   (axi_awlen),
+    .axi_awsize  (axi_awsize),
+    .axi_awburst (axi_awburst),
+    .axi_awcache (axi_awcache),
+    .axi_awprot  (axi_awprot),
+    .axi_wvalid  (axi_wvalid),
+    .axi_wready  (axi_wready),
+    .axi_wdata   (axi_wdata),
+    .axi_wstrb   (axi_wstrb),
+    .axi_wlast   (axi_wlast),
+    .axi_bvalid  (axi_bvalid),
+    .axi_bready  (axi_bready),
+    .axi_bresp   (axi_bresp),
+    .apb_psel    (apb_psel),
+    .apb_penable (apb_penable),
+    .apb_pwrite  (apb_pwrite),
+    .apb_paddr   (apb_paddr),
+    .apb_pwdata  (apb_pwdata),
+    .apb_prdata  (apb_prdata),
+    .apb_pready  (apb_pready),
+    .apb_pslverr (apb_pslverr),
+    .apb_irq     (apb_irq),
+    .test_mode   (test_mode),
+    .scan_en     (scan_en),
+    .scan_in     (scan_in),
+    .scan_out    (scan_out)
+  );
+
+  tlw_prim_driver u_prim (
+    .clk   (clk_core),
+    .valid (prim_valid),
+    .data  (prim_data),
+    .ready (prim_ready)
+  );
+
+  tlw_apb_driver u_apb (
+    .pclk    (pclk),
+    .psel    (apb_psel),
+    .penable (apb_penable),
+    .pwrite  (apb_pwrite),
+    .paddr   (apb_paddr),
+    .pwdata  (apb_pwdata),
+    .prdata  (apb_prdata),
+    .pready  (apb_pready),
+    .pslverr (apb_pslverr)
+  );
+
+  tlw_axi_memory u_memory (
+    .clk     (clk_fab),
+    .rst_n   (rst_fab_n),
+    .awvalid (axi_awvalid),
+    .awready (axi_awready),
+    .awaddr  (axi_awaddr),
+    .awlen   (axi_awlen),
+    .awsize  (axi_awsize),
+    .awburst (axi_awburst),
+    .awcache (axi_awcache),
+    .awprot  (axi_awprot),
+    .wvalid  (axi_wvalid),
+    .wready  (axi_wready),
+    .wdata   (axi_wdata),
+    .wstrb   (axi_wstrb),
+    .wlast   (axi_wlast),
+    .bvalid  (axi_bvalid),
+    .bready  (axi_bready),
+    .bresp   (axi_bresp)
+  );
+
+  // Bench state
+  tlw_ref_model model;
+  tlw_random rng;
+  string test_name;
+  int unsigned seed;
+  bit checks_on;
+  bit trace;
+  bit finishing;
+  realtime watchdog_ns;
+  realtime config_changed_at;
+
+  bit [31:0] stamp;
+  bit [9:0] state_id;
+  int unsigned passes_checked;
+
+  longint core_cycle;
+  longint fab_cycle;
+  longint apb_cycle;
+
+  // Handshake records
+  bit record_accepts;
+  longint accept_cycles[$];
+  longint last_accept_cycle;
+  longint end_accept_cycle;
+  realtime last_marker_time;
+  longint last_aw_cycle;
+  bit [7:0] last_aw_len;
+  int unsigned aw_handshakes;
+  int unsigned w_handshakes;
+  int unsigned fab_cycles_out_of_reset;
+  longint ready_low_cycles;
+
+  // Clock generation
+  function automatic int high_ps(real period);
+    return $rtoi(period * 1000.0 + 0.5) / 2;
+  endfunction
+
+  function automatic int low_ps(real period);
+    return $rtoi(period * 1000.0 + 0.5) - high_ps(period);
+  endfunction
+
+  initial begin
+    clk_core = 1'b0;
+    wait (clocks_enabled);
+    #(0.137);
+    forever begin
+      #(real'(low_ps(core_ns)) / 1000.0) clk_core = 1'b1;
+      #(real'(high_ps(core_ns)) / 1000.0) clk_core = 1'b0;
+    end
+  end
+
+  initial begin
+    clk_fab = 1'b0;
+    wait (clocks_enabled);
+    #(0.311);
+    forever begin
+      #(real'(low_ps(fab_ns)) / 1000.0) clk_fab = 1'b1;
+      #(real'(high_ps(fab_ns)) / 1000.0) clk_fab = 1'b0;
+    end
+  end
+
+  initial begin
+    pclk = 1'b0;
+    wait (clocks_enabled);
+    #(1.013);
+    forever begin
+      #(real'(low_ps(apb_ns)) / 1000.0) pclk = 1'b1;
+      #(real'(high_ps(apb_ns)) / 1000.0) pclk = 1'b0;
+    end
+  end
+
+  initial begin
+    scan_clk = 1'b0;
+    wait (clocks_enabled);
+    #(2.71);
+    forever begin
+      #(real'(low_ps(scan_ns)) / 1000.0) scan_clk = 1'b1;
+      #(real'(high_ps(scan_ns)) / 1000.0) scan_clk = 1'b0;
+    end
+  end
+
+  always @(posedge clk_fab)
+    fab_cycle++;
+
+  always @(posedge pclk)
+    apb_cycle++;
+
+  // Scan inputs toggle, and must do nothing, while test_mode is low
+  always @(posedge scan_clk)
+    scan_in <= 16'(rng.next());
+
+  // Primitive monitor
+  always @(posedge clk_core) begin
+    core_cycle++;
+    if (checks_on && rst_core_n === 1'b1 && $isunknown(prim_ready))
+      tlw_log::error("prim_ready unknown out of reset");
+    if (rst_core_n !== 1'b1 && prim_ready !== 1'b0 && checks_on)
+      tlw_log::error("prim_ready not low while rst_core_n is low");
+    if (rst_core_n === 1'b1 && prim_ready === 1'b0)
+      ready_low_cycles++;
+    if (prim_valid === 1'b1 && prim_ready === 1'b1 && rst_core_n === 1'b1) begin
+      if (prim_data[63:62] == MARKER_BEGIN && (!model.pass_open || model.discarding)
+          && $realtime - config_changed_at < 13.0 * apb_ns)
+        tlw_log::error("bench: pass begin taken too soon after a configuration write");
+      if (prim_data[63:62] == MARKER_END)
+        end_accept_cycle = core_cycle;
+      if (prim_data[63:62] == MARKER_BEGIN || prim_data[63:62] == MARKER_END)
+        last_marker_time = $realtime;
+      if (trace)
+        $display("TRACE %0.3f ns cycle %0d word %h", $realtime, core_cycle, prim_data);
+      model.accept(prim_data);
+      last_accept_cycle = core_cycle;
+      if (record_accepts)
+        accept_cycles.push_back(core_cycle);
+    end
+  end
+
+  // AXI handshakes seen by the bench
+  always @(posedge clk_fab) begin
+    if (rst_fab_n === 1'b1 && axi_awvalid === 1'b1 && axi_awready === 1'b1) begin
+      if (trace)
+        $display("TRACE %0.3f ns AW %h len %0d", $realtime, axi_awaddr, axi_awlen);
+      aw_handshakes++;
+      last_aw_cycle = core_cycle;
+      last_aw_len = axi_awlen;
+    end
+    if (rst_fab_n === 1'b1 && axi_wvalid === 1'b1 && axi_wready === 1'b1)
+      w_handshakes++;
+    if (rst_fab_n !== 1'b1)
+      fab_cycles_out_of_reset = 0;
+    else
+      fab_cycles_out_of_reset++;
+    if (checks_on && fab_cycles_out_of_reset > 6 && axi_bready !== 1'b1)
+      tlw_log::error("axi_bready not high out of reset");
+  end
+
+  // Outputs forced low from the reset edge
+  always @(negedge rst_core_n) begin
+    #(0.001);
+    if (prim_ready !== 1'b0)
+      tlw_log::error("prim_ready not low just after rst_core_n fell");
+  end
+
+  always @(negedge rst_fab_n) begin
+    #(0.001);
+    if (axi_awvalid !== 1'b0 || axi_wvalid !== 1'b0)
+      tlw_log::error("AXI valid not low just after rst_fab_n fell");
+  end
+
+  always @(negedge rst_apb_n) begin
+    #(0.001);
+    if (apb_pready !== 1'b0)
+      tlw_log::error("apb_pready not low just after rst_apb_n fell");
+  end
+
+  always @(posedge pclk) begin
+    if (checks_on && rst_apb_n !== 1'b1 && apb_pready !== 1'b0)
+      tlw_log::error("apb_pready not low while rst_apb_n is low");
+    if (checks_on && test_mode === 1'b0 && scan_out !== 16'h0)
+      tlw_log::error($sformatf("scan_out %h while test_mode is low", scan_out));
+    if (checks_on && rst_apb_n === 1'b1 && $isunknown(apb_irq))
+      tlw_log::error("apb_irq unknown out of reset");
+  end
+
+  // Stop early once the log is long enough to act on
+  always @(posedge clk_fab)
+    if (tlw_log::errors >= 25 && !finishing)
+      finish_bench();
+
+  initial begin
+    #(1.0);
+    wait (watchdog_ns > 0.0);
+    #(watchdog_ns);
+    tlw_log::error($sformatf("watchdog: test %s still running", test_name));
+    finish_bench();
+  end
+
+  task automatic finish_bench();
+    finishing = 1'b1;
+    $display("SUMMARY test=%s seed=%0d passes=%0d words=%0d bursts=%0d/%0d/%0d beats=%0d responses=%0d errors_sent=%0d max_outstanding=%0d",
+             test_name, seed, passes_checked, model.words_accepted, u_memory.bursts_by_length[0],
+             u_memory.bursts_by_length[1], u_memory.bursts_by_length[2], u_memory.w_count,
+             u_memory.b_count, u_memory.error_count, u_memory.max_outstanding);
+    if (tlw_log::errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL test %s: %0d errors", test_name, tlw_log::errors);
+      $error("test %s failed", test_name);
+    end
+    $finish;
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Waiting
+
+  task automatic core_cycles(int count);
+    repeat (count)
+      @(posedge clk_core);
+  endtask
+
+  task automatic fab_cycles(int count);
+    repeat (count)
+      @(posedge clk_fab);
+  endtask
+
+  task automatic apb_cycles(int count);
+    repeat (count)
+      @(posedge pclk);
+  endtask
+
+  // Off the clock edges, so that a reset never meets an edge
+  task automatic between_core_edges();
+    @(posedge clk_core);
+    #(core_ns / 4.0);
+  endtask
+
+  task automatic wait_sent(int limit = 200000);
+    int waited;
+    waited = 0;
+    while (!u_prim.idle()) begin
+      @(posedge clk_core);
+      waited++;
+      if (waited == limit) begin
+        tlw_log::error($sformatf("%0d words still waiting at the primitive port after %0d cycles",
+                                 u_prim.items.size(), limit));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_accepted(int unsigned count, int limit = 200000);
+    int waited;
+    waited = 0;
+    while (u_prim.accepted < count) begin
+      @(posedge clk_core);
+      waited++;
+      if (waited == limit) begin
+        tlw_log::error($sformatf("only %0d of %0d words taken", u_prim.accepted, count));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_prim_ready(string what, int limit = 400);
+    int waited;
+    waited = 0;
+    while (prim_ready !== 1'b1) begin
+      @(posedge clk_core);
+      waited++;
+      if (waited > limit) begin
+        tlw_log::error($sformatf("prim_ready still low %0d clk_core cycles after %s", limit, what));
+        return;
+      end
+    end
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Registers
+
+  task automatic apb_write(bit [11:0] address, bit [31:0] value, bit expect_error = 1'b0);
+    bit [31:0] unused;
+    bit error;
+    int wait_states;
+    bit timed_out;
+    u_apb.transfer(1'b1, address, value, unused, error, wait_states, timed_out);
+    if (timed_out)
+      tlw_log::error($sformatf("APB write to %h: no apb_pready", address));
+    else if (wait_states != 0)
+      tlw_log::error($sformatf("APB write to %h took %0d wait states", address, wait_states));
+    if (error != expect_error)
+      tlw_log::error($sformatf("APB write to %h: pslverr %0d, expected %0d", address, error, expect_error));
+    model.write_register(address, value);
+    if (is_writable(address) && address != REG_IRQ_ENABLE)
+      config_changed_at = $realtime;
+  endtask
+
+  task automatic apb_read(bit [11:0] address, output bit [31:0] value, input bit expect_error = 1'b0);
+    bit error;
+    int wait_states;
+    bit timed_out;
+    u_apb.transfer(1'b0, address, 32'h0, value, error, wait_states, timed_out);
+    if (timed_out)
+      tlw_log::error($sformatf("APB read of %h: no apb_pready", address));
+    else if (wait_states != 0)
+      tlw_log::error($sformatf("APB read of %h took %0d wait states", address, wait_states));
+    if (error != expect_error)
+      tlw_log::error($sformatf("APB read of %h: pslverr %0d, expected %0d", address, error, expect_error));
+    if ($isunknown(apb_prdata))
+      tlw_log::error($sformatf("APB read of %h returned unknown bits", address));
+  endtask
+
+  task automatic check_register(bit [11:0] address, bit [31:0] expected, bit [31:0] mask, string what);
+    bit [31:0] value;
+    apb_read(address, value);
+    if ((value & mask) != (expected & mask))
+      tlw_log::error($sformatf("%s: register %h reads %h, expected %h (mask %h)",
+                               what, address, value, expected, mask));
+  endtask
+
+  // Events take up to 12 pclk cycles to arrive, so they are read after that
+  task automatic check_events(string what, bit [31:0] care = 32'h1FF);
+    bit [31:0] value;
+    apb_cycles(14);
+    apb_read(REG_EVENTS, value);
+    care = care & ~{23'h0, model.uncertain};
+    if ((value & care) != ({23'h0, model.events} & care))
+      tlw_log::error($sformatf("%s: EVENTS %h, expected %h", what, value & care, {23'h0, model.events} & care));
+  endtask
+
+  task automatic clear_events();
+    bit [31:0] value;
+    apb_read(REG_EVENTS, value);
+    apb_write(REG_EVENTS, value);
+    model.events = '0;
+  endtask
+
+  task automatic configure(bit [39:0] heap_base, bit [23:0] heap_lines, bit [39:0] bintab_base,
+                           bit [39:0] statelog_base, bit [23:0] statelog_lines, bit [6:0] attr);
+    apb_write(REG_HEAP_BASE_LO, heap_base[31:0]);
+    apb_write(REG_HEAP_BASE_HI, {24'h0, heap_base[39:32]});
+    apb_write(REG_HEAP_LINES, {8'h0, heap_lines});
+    apb_write(REG_BINTAB_BASE_LO, bintab_base[31:0]);
+    apb_write(REG_BINTAB_BASE_HI, {24'h0, bintab_base[39:32]});
+    apb_write(REG_STATELOG_BASE_LO, statelog_base[31:0]);
+    apb_write(REG_STATELOG_BASE_HI, {24'h0, statelog_base[39:32]});
+    apb_write(REG_STATELOG_LINES, {8'h0, statelog_lines});
+    apb_write(REG_AXI_ATTR, {25'h0, attr});
+  endtask
+
+  // Heap, bin table and state log in one 16 MB region
+  task automatic configure_region(bit [39:0] base, bit [23:0] heap_lines = 24'd65536,
+                                  bit [23:0] statelog_lines = 24'd4096, bit [6:0] attr = 7'h03);
+    configure(base, heap_lines, base + 40'h40_0000, base + 40'h80_0000, statelog_lines, attr);
+  endtask
+
+  function automatic bit [39:0] region(int index);
+    return {8'(8'h10 + index), 32'h0} + {8'h0, 4'(rng.next()), 28'h0};
+  endfunction
+
+  //--------------------------------------------------------------------------
+  // Words
+
+  task automatic send(bit [63:0] word, int idle_before = 0);
+    u_prim.push(word, idle_before);
+  endtask
+
+  task automatic send_begin(int idle_before = 0);
+    while ($realtime - config_changed_at < 14.0 * apb_ns)
+      @(posedge pclk);
+    send(marker_word(MARKER_BEGIN, 62'(rng.next()) << 17 ^ 62'(rng.next())), idle_before);
+  endtask
+
+  task automatic send_end(int idle_before = 0);
+    send(marker_word(MARKER_END, 62'(rng.next()) << 21 ^ 62'(rng.next())), idle_before);
+  endtask
+
+  task automatic send_box(bit [4:0] x0, bit [4:0] y0, bit [4:0] x1, bit [4:0] y1,
+                          bit [31:0] step = 1, int idle_before = 0);
+    stamp = stamp + step;
+    send(primitive_word(stamp, x0, y0, x1, y1, state_id), idle_before);
+  endtask
+
+  task automatic send_bin(int b, bit [31:0] step = 1, int idle_before = 0);
+    bit [4:0] x0, y0, x1, y1;
+    bin_box(b, x0, y0, x1, y1);
+    send_box(x0, y0, x1, y1, step, idle_before);
+  endtask
+
+  // Stamp steps: mostly small, with every width class and the early closes
+  function automatic bit [31:0] random_step();
+    int unsigned pick;
+    pick = rng.range(0, 99);
+    if (pick < 62)
+      return rng.range(1, 4);
+    if (pick < 74)
+      return rng.range(5, 127);
+    if (pick < 84)
+      return rng.range(128, 16383);
+    if (pick < 92)
+      return rng.range(16384, 1 << 22);
+    if (pick < 95)
+      return rng.range(32'h4000_0000, 32'h7FFF_FFFF);
+    if (pick < 98)
+      return 0;
+    return rng.next();
+  endfunction
+
+  typedef struct {
+    bit [4:0] x0;
+    bit [4:0] y0;
+    bit [4:0] x1;
+    bit [4:0] y1;
+  } box_t;
+
+  typedef struct {
+    int unsigned tile;
+    int unsigned quad;
+    int unsigned block;
+    int unsigned walker;
+    int unsigned full;
+    int unsigned hit;
+    int unsigned gap;
+    int unsigned state;
+    int unsigned hot_size;
+  } mix_t;
+
+  box_t hot[$];
+
+  function automatic box_t swap_axes(box_t box);
+    box_t swapped;
+    swapped.x0 = box.y0;
+    swapped.y0 = box.x0;
+    swapped.x1 = box.y1;
+    swapped.y1 = box.x1;
+    return swapped;
+  endfunction
+
+  // kind: 0 tile, 1 2x2, 2 4x4, 3 walker, 4 full window
+  function automatic box_t random_box(int kind);
+    box_t box;
+    bit [4:0] a, b;
+    int cell_x, cell_y;
+    case (kind)
+      0: begin
+        box.x0 = 5'(rng.range(0, 31));
+        box.y0 = 5'(rng.range(0, 31));
+        box.x1 = box.x0;
+        box.y1 = box.y0;
+      end
+      1: begin
+        cell_x = rng.range(0, 15);
+        cell_y = rng.range(0, 15);
+        box.x0 = 5'(2 * cell_x + int'(rng.range(0, 1)));
+        box.x1 = 5'(2 * cell_x + 1);
+        box.y0 = 5'(2 * cell_y + int'(rng.range(0, 1)));
+        box.y1 = 5'(2 * cell_y + 1);
+        if (box.x0 == box.x1 && box.y0 == box.y1)
+          box.x0 = 5'(2 * cell_x);
+      end
+      2: begin
+        cell_x = rng.range(0, 7);
+        cell_y = rng.range(0, 7);
+        box.x0 = 5'(4 * cell_x + int'(rng.range(0, 1)));
+        box.x1 = 5'(4 * cell_x + 2 + int'(rng.range(0, 1)));
+        a = 5'(4 * cell_y + int'(rng.range(0, 3)));
+        b = 5'(4 * cell_y + int'(rng.range(0, 3)));
+        box.y0 = a < b ? a : b;
+        box.y1 = a < b ? b : a;
+        if (rng.chance(50))
+          box = swap_axes(box);
+      end
+      3: begin
+        box.x0 = 5'(rng.range(0, 27));
+        box.x1 = 5'(int'(box.x0) + int'(rng.range(1, 8)) > 31 ? 31 : int'(box.x0) + int'(rng.range(1, 8)));
+        if (box.x0[4:2] == box.x1[4:2])
+          box.x1 = {box.x0[4:2] + 3'd1, 2'd0};
+        box.y0 = 5'(rng.range(0, 31));
+        box.y1 = 5'(int'(box.y0) + int'(rng.range(0, 6)) > 31 ? 31 : int'(box.y0) + int'(rng.range(0, 6)));
+        if (rng.chance(50))
+          box = swap_axes(box);
+      end
+      default: begin
+        box.x0 = 5'd0;
+        box.y0 = 5'd0;
+        box.x1 = 5'd31;
+        box.y1 = 5'd31;
+      end
+    endcase
+    return box;
+  endfunction
+
+  function automatic mix_t default_mix();
+    mix_t mix;
+    mix.tile = 50;
+    mix.quad = 20;
+    mix.block = 15;
+    mix.walker = 12;
+    mix.full = 3;
+    mix.hit = 60;
+    mix.gap = 10;
+    mix.state = 8;
+    mix.hot_size = 40;
+    return mix;
+  endfunction
+
+  task automatic send_random(int count, mix_t mix);
+    box_t box;
+    int unsigned pick;
+    int kind;
+    int idle;
+    for (int i = 0; i < count; i++) begin
+      if (hot.size() > 0 && rng.chance(mix.hit)) begin
+        box = hot[rng.range(0, hot.size() - 1)];
+      end else begin
+        pick = rng.range(0, mix.tile + mix.quad + mix.block + mix.walker + mix.full - 1);
+        if (pick < mix.tile)
+          kind = 0;
+        else if (pick < mix.tile + mix.quad)
+          kind = 1;
+        else if (pick < mix.tile + mix.quad + mix.block)
+          kind = 2;
+        else if (pick < mix.tile + mix.quad + mix.block + mix.walker)
+          kind = 3;
+        else
+          kind = 4;
+        box = random_box(kind);
+        hot.push_back(box);
+        if (hot.size() > mix.hot_size)
+          void'(hot.pop_front());
+      end
+      if (rng.chance(mix.state))
+        state_id = 10'(rng.next());
+      idle = rng.chance(mix.gap) ? int'(rng.range(1, 4)) : 0;
+      send_box(box.x0, box.y0, box.x1, box.y1, random_step(), idle);
+    end
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Passes
+
+  task automatic wait_pass_done(bit use_irq, realtime limit_ns, output bit [31:0] events);
+    realtime start;
+    start = $realtime;
+    events = 32'h0;
+    forever begin
+      if (use_irq) begin
+        while (apb_irq !== 1'b1 && $realtime - start < limit_ns)
+          @(posedge pclk);
+      end else begin
+        apb_cycles(4);
+      end
+      apb_read(REG_EVENTS, events);
+      if (events[EV_PASS_DONE])
+        return;
+      if ($realtime - start >= limit_ns) begin
+        tlw_log::error($sformatf("no PASS_DONE within %0.0f ns (EVENTS %h)", limit_ns, events));
+        return;
+      end
+    end
+  endtask
+
+  // Memory, EVENTS, counters and STATUS after a pass
+  task automatic check_pass_result(string what);
+    tlw_pass_result result;
+    bit [31:0] care;
+    bit [31:0] value;
+    bit quiet;
+
+    result = model.pass_done();
+    if (result == null) begin
+      tlw_log::error($sformatf("%s: PASS_DONE with no pass ended", what));
+      return;
+    end
+    void'(u_memory.check_pass(result));
+    passes_checked++;
+
+    // Another pass already under way changes every bit but PASS_DONE
+    quiet = !model.pass_open && !model.discarding && model.finished.size() == 0 && u_prim.idle();
+    care = quiet ? 32'h1FF : 32'h1;
+    apb_cycles(14);
+    apb_read(REG_EVENTS, value);
+    care = care & ~{23'h0, model.uncertain};
+    if ((value & care) != ({23'h0, model.events} & care))
+      tlw_log::error($sformatf("%s: pass %0d EVENTS %h, expected %h", what, result.pass_index,
+                               value & care, {23'h0, model.events} & care));
+    apb_write(REG_EVENTS, value & (quiet ? 32'h1FF : 32'h1));
+
+    if (quiet) begin
+      check_register(REG_PRIM_COUNT, result.prim_count, 32'hFFFF_FFFF, {what, " PRIM_COUNT"});
+      check_register(REG_LINE_COUNT, result.line_count, 32'hFFFF_FFFF, {what, " LINE_COUNT"});
+      if (!result.statelog_overflow)
+        check_register(REG_STATE_COUNT, result.state_count, 32'hFFFF_FFFF, {what, " STATE_COUNT"});
+      check_register(REG_STATUS, 32'h0, 32'h7, {what, " STATUS"});
+    end
+  endtask
+
+  task automatic wait_pass_open(int limit = 200000);
+    int waited;
+    waited = 0;
+    while (!model.pass_open) begin
+      @(posedge clk_core);
+      waited++;
+      if (waited == limit) begin
+        tlw_log::error("pass begin not taken");
+        return;
+      end
+    end
+  endtask
+
+  // Several passes can be queued, and PASS_DONE is one sticky bit, so each
+  // pass is checked as soon as its pass end word has been taken.
+  task automatic finish_pass(string what, bit use_irq = 1'b0, realtime limit_ns = 400000.0);
+    bit [31:0] events;
+    int waited;
+    waited = 0;
+    while (model.finished.size() == 0) begin
+      @(posedge clk_core);
+      waited++;
+      if (waited == 400000) begin
+        tlw_log::error($sformatf("%s: pass end word not taken", what));
+        return;
+      end
+    end
+    wait_pass_done(use_irq, limit_ns, events);
+    if (events[EV_PASS_DONE])
+      check_pass_result(what);
+  endtask
+
+  // A pass with a few primitives to check that the block works again
+  task automatic short_pass(string what, int count = 12);
+    send_begin();
+    for (int i = 0; i < count; i++)
+      send_bin(int'(rng.range(0, BIN_COUNT - 1)), random_step());
+    send_end();
+    finish_pass(what);
+  endtask
+
+  task automatic fabric(int unsigned ready_percent, int unsigned delay_max, int unsigned error_percent = 0);
+    u_memory.aw_ready_percent = ready_percent;
+    u_memory.w_ready_percent = ready_percent;
+    u_memory.b_delay_min = 0;
+    u_memory.b_delay_max = delay_max;
+    u_memory.error_percent = error_percent;
+    u_memory.hold_ready_low = 1'b0;
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Resets
+
+  function automatic realtime core_reset_minimum();
+    return 40.0 * core_ns > 3.0 * apb_ns ? 40.0 * core_ns : 3.0 * apb_ns;
+  endfunction
+
+  // The pclk side may or may not count a pass begin or end that the core took
+  // within 12 pclk cycles before the reset, so PASS_DROPPED is left open then.
+  task automatic core_reset(realtime length);
+    if ($realtime - last_marker_time < 12.5 * apb_ns)
+      model.uncertain[EV_PASS_DROPPED] = 1'b1;
+    model.reset_core();
+    rst_core_n = 1'b0;
+    #(length);
+    rst_core_n = 1'b1;
+    wait_prim_ready("rst_core_n rose");
+  endtask
+
+  task automatic fab_reset(realtime length);
+    model.reset_fab();
+    rst_fab_n = 1'b0;
+    #(length);
+    rst_fab_n = 1'b1;
+    wait_prim_ready("rst_fab_n rose");
+  endtask
+
+  // apb_pready must come back 4 pclk cycles after the reset
+  task automatic apb_reset(realtime length);
+    bit [31:0] value;
+    bit error;
+    int wait_states;
+    bit timed_out;
+    int edge_count;
+    model.reset_apb();
+    @(posedge pclk);
+    #(apb_ns / 4.0);
+    rst_apb_n = 1'b0;
+    #(length);
+    @(posedge pclk);
+    #(apb_ns / 4.0);
+    rst_apb_n = 1'b1;
+    config_changed_at = $realtime;
+    u_apb.transfer(1'b0, REG_ID, 32'h0, value, error, wait_states, timed_out);
+    edge_count = 3 + wait_states;
+    if (timed_out || edge_count < 4 || edge_count > 6)
+      tlw_log::error($sformatf("apb_pready first seen %0d pclk edges after rst_apb_n rose", edge_count));
+    if (!timed_out && (value != ID_VALUE || error))
+      tlw_log::error($sformatf("ID reads %h after the pclk reset", value));
+  endtask
+
+  // All three together, from whatever state the design is in
+  task automatic reset_all(bit minimum);
+    realtime core_length, fab_length, apb_length;
+    core_length = core_reset_minimum();
+    fab_length = 8.0 * fab_ns;
+    apb_length = 4.0 * apb_ns;
+    if (!minimum) begin
+      core_length = 3.0 * core_length;
+      fab_length = 3.0 * fab_length;
+      apb_length = 3.0 * apb_length;
+    end
+    u_memory.active = 1'b0;
+    model.reset_all();
+    rst_core_n = 1'b0;
+    rst_fab_n = 1'b0;
+    rst_apb_n = 1'b0;
+    u_prim.flush();
+    fork
+      begin
+        #(core_length);
+        rst_core_n = 1'b1;
+      end
+      begin
+        #(fab_length);
+        rst_fab_n = 1'b1;
+      end
+      begin
+        #(apb_length);
+        rst_apb_n = 1'b1;
+      end
+    join
+    config_changed_at = $realtime;
+    checks_on = 1'b1;
+    fab_cycles(2);
+    u_memory.active = 1'b1;
+    wait_prim_ready("the resets rose");
+    apb_cycles(6);
+  endtask
+
+  task automatic check_register_defaults(string what);
+    bit [11:0] address;
+    for (int i = 0; i < 'h60; i += 4) begin
+      address = 12'(i);
+      if (is_writable(address) || address == REG_ID)
+        check_register(address, register_reset(address), 32'hFFFF_FFFF, what);
+    end
+  endtask
+
+  task automatic check_dropped(string what);
+    wait_sent();
+    check_events({what, ", after the dropped pass"});
+    check_register(REG_STATUS, model.status(), 32'h7, {what, " STATUS"});
+    clear_events();
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Tests
+
+  task automatic test_workload();
+    longint hit_cycles;
+    longint miss_cycles;
+    mix_t mix;
+    watchdog_ns = 2.0e6;
+    configure_region(region(0));
+    fabric(100, 4);
+    u_prim.gap_percent = 0;
+
+    // Hits: 48 tile bins in rotation stay in the combine buffer
+    send_begin();
+    for (int b = 0; b < 48; b++)
+      send_bin(b, 1);
+    wait_sent();
+    accept_cycles.delete();
+    record_accepts = 1'b1;
+    for (int i = 0; i < 1200; i++) begin
+      if (i % 4 == 0)
+        state_id = 10'(rng.next());
+      send_bin(i % 48, 1);
+    end
+    wait_sent();
+    record_accepts = 1'b0;
+    hit_cycles = accept_cycles.size() > 1100 ? accept_cycles[1100] - accept_cycles[100] : -1;
+    send_end();
+    finish_pass("hit workload");
+
+    // Misses: 1,024 tile bins in rotation, each victim written to since it came in
+    send_begin();
+    wait_sent();
+    accept_cycles.delete();
+    record_accepts = 1'b1;
+    for (int i = 0; i < 2200; i++) begin
+      if (i % 4 == 0)
+        state_id = 10'(rng.next());
+      send_bin(i % 1024, 1);
+    end
+    wait_sent();
+    record_accepts = 1'b0;
+    miss_cycles = accept_cycles.size() > 2100 ? accept_cycles[2100] - accept_cycles[1100] : -1;
+    send_end();
+    finish_pass("miss workload");
+
+    if (hit_cycles < 0 || miss_cycles < 0)
+      tlw_log::error("too few primitives taken to measure throughput");
+    else begin
+      $display("FIGURE hit_cycles_per_kprim %0d", hit_cycles);
+      $display("FIGURE miss_cycles_per_kprim %0d", miss_cycles);
+    end
+
+    // Sustained pass with realistic traffic for the power estimate, and a
+    // stretch with a new state on every primitive
+    apb_write(REG_IRQ_ENABLE, 32'h1 << EV_PASS_DONE);
+    fabric(90, 12);
+    u_prim.gap_percent = 5;
+    mix = default_mix();
+    mix.walker = 6;
+    mix.full = 1;
+    mix.hit = 70;
+    send_begin();
+    send_random(1500, mix);
+    mix.state = 100;
+    send_random(500, mix);
+    mix.state = 8;
+    send_random(1500, mix);
+    send_end();
+    finish_pass("sustained workload", 1'b1);
+  endtask
+
+  task automatic test_random();
+    mix_t mix;
+    bit chained;
+    bit next_chained;
+    int passes;
+    watchdog_ns = 2.5e6;
+    passes = 6;
+    chained = 1'b0;
+    for (int p = 0; p < passes; p++) begin
+      next_chained = (p == 1 || p == 3);
+      if (!chained) begin
+        configure_region(region(p), 24'(1344 + rng.range(1500, 6000)), 24'(rng.range(16, 1024)), 7'(rng.next()));
+        send_begin();
+      end
+      wait_pass_open();
+
+      // The next pass's configuration, written while this one runs
+      if (next_chained)
+        configure_region(region(p + 1), 24'(1344 + rng.range(1500, 6000)), 24'(rng.range(16, 1024)), 7'(rng.next()));
+
+      fabric(rng.range(30, 100), rng.range(0, 30));
+      u_prim.gap_percent = rng.range(0, 20);
+      mix = default_mix();
+      case (p % 4)
+        1: begin
+          mix.hit = 85;
+          mix.hot_size = 24;
+        end
+        2: mix.hit = 15;
+        3: begin
+          mix.walker = 30;
+          mix.full = 8;
+        end
+        default: ;
+      endcase
+      send_random(int'(rng.range(250, 500)), mix);
+
+      // The front end sends pass end 8 cycles after its last primitive
+      if (p % 2 == 1)
+        send_end(7);
+      else
+        send_end();
+      if (next_chained)
+        send_begin();
+      finish_pass($sformatf("random pass %0d", p));
+      chained = next_chained;
+    end
+  endtask
+
+  // Fills bin b up to the fill given with its smallest entries, then sends
+  // the closing primitive and two hits right behind it.
+  task automatic close_then_hit(int b, int fill, bit [31:0] closing_step);
+    int current;
+    bit coarse;
+    coarse = b >= 1024;
+    send_bin(b, 1);
+    current = 4;
+    while (current < fill) begin
+      send_bin(b, 1);
+      current += coarse ? 2 : 1;
+    end
+    send_bin(b, closing_step);
+    send_bin(b, 1);
+    send_bin(b, 1);
+  endtask
+
+  // A miss on a bin that was evicted at fill 4, with a delta of 2^30 and a
+  // new state, while the fabric stalls behind a number of queued writes
+  task automatic stalled_early_close(int queued, string what);
+    send_begin();
+    send_bin(1000, 1);
+    for (int b = 0; b < 80; b++)
+      send_bin(b, 1);
+    wait_sent();
+    u_memory.hold_ready_low = 1'b1;
+    for (int i = 0; i < queued; i++)
+      send_bin(100 + i, 1);
+    state_id = state_id + 10'd1;
+    send_bin(1000, 32'h4000_0000);
+    repeat (3)
+      send_bin(1000, 1);
+    fab_cycles(300);
+    fabric(20, 3);
+    wait_sent();
+    fabric(100, 4);
+    send_end();
+    finish_pass(what);
+  endtask
+
+  task automatic test_directed();
+    bit [39:0] base;
+    bit [39:0] address;
+    bit [7:0] example[11];
+    bit [63:0] entry;
+    watchdog_ns = 1.5e6;
+    base = region(0);
+    configure_region(base);
+    fabric(100, 3);
+    u_prim.gap_percent = 0;
+
+    // State 0 right after reset still gets a record
+    state_id = 10'd0;
+    send_begin();
+
+    // The specification's example in tile bin 0
+    send(primitive_word(32'd100, 5'd0, 5'd0, 5'd0, 5'd0, state_id));
+    send(primitive_word(32'd101, 5'd0, 5'd0, 5'd0, 5'd0, state_id));
+    send(primitive_word(32'd300, 5'd0, 5'd0, 5'd0, 5'd0, state_id));
+    send(primitive_word(32'd70000, 5'd0, 5'd0, 5'd0, 5'd0, state_id));
+    stamp = 32'd80000;
+
+    // Fill 27, then a medium entry closes the line (first allocated line)
+    close_then_hit(1, 27, 200);
+
+    // Back-to-back hits where the first closes the line, every width class
+    close_then_hit(2, 28, 1);
+    close_then_hit(3, 27, 200);
+    close_then_hit(4, 25, 20000);
+    close_then_hit(5, 20, 32'h4000_0000);
+    close_then_hit(6, 9, 0);
+    close_then_hit(1030, 28, 1);
+    close_then_hit(1031, 26, 20000);
+    close_then_hit(1032, 12, 32'h4000_0000);
+    close_then_hit(1290, 28, 1);
+    close_then_hit(1291, 26, 20000);
+    close_then_hit(1292, 16, 0);
+
+    // Delta boundaries, at the tile and a coarse level
+    state_id = 10'd3;
+    send_bin(400, 1);
+    send_bin(400, 127);
+    send_bin(400, 128);
+    send_bin(400, 16383);
+    send_bin(400, 16384);
+    send_bin(400, 32'h3FFF_FFFF);
+    send_bin(400, 1);
+    send_bin(400, 32'h4000_0000);
+    send_bin(400, 0);
+    send_bin(400, 0);
+    send_bin(1100, 1);
+    send_bin(1100, 1);
+    send_bin(1100, 16383);
+    send_bin(1100, 16384);
+    send_bin(1100, 32'h3FFF_FFFF);
+    send_bin(1100, 32'h4000_0000);
+
+    // Stamps that wrap
+    stamp = 32'hFFFF_FFF0;
+    send_bin(401, 1);
+    send_bin(401, 20);
+    send_bin(401, 3);
+
+    // Evictions at fill 5, 10, 16 and 17, then more entries and a close
+    send_bin(100, 1);
+    send_bin(100, 1);
+    send_bin(101, 1);
+    repeat (6)
+      send_bin(101, 1);
+    send_bin(102, 1);
+    repeat (12)
+      send_bin(102, 1);
+    send_bin(103, 1);
+    repeat (13)
+      send_bin(103, 1);
+    for (int b = 200; b < 320; b++)
+      send_bin(b, 1);
+    for (int b = 100; b < 104; b++) begin
+      repeat (5)
+        send_bin(b, 3);
+      send_bin(b, 32'h4000_0000);
+      send_bin(b, 2);
+    end
+
+    // The walker x 3 to 4, y 3 to 4 closes four full lines, which must open
+    // new lines in row order
+    for (int b = 1280; b < 1290; b++)
+      if (b == 1280 || b == 1281 || b == 1288 || b == 1289) begin
+        send_bin(b, 1);
+        repeat (12)
+          send_bin(b, 1);
+      end
+    send_box(5'd3, 5'd3, 5'd4, 5'd4, 1);
+    send_box(5'd3, 5'd3, 5'd4, 5'd4, 1);
+
+    // A full-window walker followed at once by hits
+    for (int b = 700; b < 708; b++)
+      send_bin(b, 1);
+    send_box(5'd0, 5'd0, 5'd31, 5'd31, 5);
+    for (int i = 0; i < 16; i++)
+      send_bin(700 + i % 8, 1);
+
+    // Short lines left open at pass end
+    for (int b = 500; b < 507; b++) begin
+      send_bin(b, 1);
+      repeat (int'(b - 500) * 4)
+        send_bin(b, 1);
+    end
+
+    state_id = 10'd44;
+    send_bin(600, 1);
+    send_end();
+    finish_pass("line cases");
+
+    // Typed-in bytes of the specification's example
+    example = '{8'h64, 8'h00, 8'h00, 8'h00, 8'h01, 8'h80, 8'hC7, 8'hC0, 8'h01, 8'h10, 8'h44};
+    foreach (example[i])
+      if (u_memory.peek(base + 40'(i)) != example[i])
+        tlw_log::error($sformatf("example line byte %0d is %h, expected %h",
+                                 i, u_memory.peek(base + 40'(i)), example[i]));
+    for (int i = 0; i < 8; i++)
+      entry[8*i +: 8] = u_memory.peek(base + 40'h40_0000 + 40'(i));
+    if (entry[63] != 1'b1 || entry[36:32] != 5'd11 || entry[60:37] != 24'd0 || entry[31:0] != 32'd70000
+        || entry[62] != ^entry[61:0])
+      tlw_log::error($sformatf("bin table entry of the example bin is %h", entry));
+    address = base + 40'd32 + 40'd27;
+    if (u_memory.peek(address) != 8'h00 || u_memory.peek(address + 1) != 8'h40 || u_memory.peek(address + 2) != 8'h05)
+      tlw_log::error("line closed at fill 27 lacks its padding or its link to line 1,344");
+
+    // The next pass starts in the state that this one ended in
+    send_begin();
+    send_bin(7, 1);
+    send_bin(8, 1);
+    send_end();
+    finish_pass("state record at pass begin");
+    if (u_memory.peek(base + 40'h80_0004) != 8'd44)
+      tlw_log::error("no state record for the first primitive of the pass");
+
+    // The 14-word miss with the fabric stalled, behind more or fewer writes
+    for (int queued = 40; queued < 46; queued += 2)
+      stalled_early_close(queued, $sformatf("early close on a miss behind %0d misses", queued));
+  endtask
+
+  task automatic test_errors();
+    bit [31:0] value;
+    bit [11:0] unmapped[12];
+    bit [11:0] address;
+    bit [31:0] pattern;
+    bit [39:0] base;
+    watchdog_ns = 2.0e6;
+
+    // Reset values
+    check_register_defaults("after reset");
+    check_register(REG_EVENTS, 32'h0, 32'hFFFF_FFFF, "EVENTS after reset");
+    check_register(REG_STATUS, 32'h0, 32'h3, "STATUS after reset");
+    check_register(REG_PRIM_COUNT, 32'h0, 32'hFFFF_FFFF, "PRIM_COUNT after reset");
+    check_register(REG_LINE_COUNT, 32'h0, 32'hFFFF_FFFF, "LINE_COUNT after reset");
+    check_register(REG_STATE_COUNT, 32'h0, 32'hFFFF_FFFF, "STATE_COUNT after reset");
+    if (apb_irq !== 1'b0)
+      tlw_log::error("apb_irq high after reset");
+
+    // Unmapped addresses read 0 and answer with pslverr
+    unmapped = '{12'h004, 12'h008, 12'h00C, 12'h01C, 12'h038, 12'h03C, 12'h04C, 12'h05C,
+                 12'h060, 12'h100, 12'h7FC, 12'hFFC};
+    foreach (unmapped[i]) begin
+      apb_read(unmapped[i], value, 1'b1);
+      if (value != 32'h0)
+        tlw_log::error($sformatf("unmapped %h reads %h", unmapped[i], value));
+      apb_write(unmapped[i], 32'hFFFF_FFFF, 1'b1);
+    end
+    check_register_defaults("after writes to unmapped addresses");
+
+    // Read-only registers ignore writes
+    apb_write(REG_ID, 32'h0, 1'b1);
+    apb_write(REG_STATUS, 32'h7, 1'b1);
+    apb_write(REG_PRIM_COUNT, 32'hFFFF_FFFF, 1'b1);
+    apb_write(REG_LINE_COUNT, 32'hFFFF_FFFF, 1'b1);
+    apb_write(REG_STATE_COUNT, 32'hFFFF_FFFF, 1'b1);
+    check_register(REG_ID, ID_VALUE, 32'hFFFF_FFFF, "ID after a write");
+    check_register(REG_STATUS, 32'h0, 32'h3, "STATUS after a write");
+    check_register(REG_PRIM_COUNT, 32'h0, 32'hFFFF_FFFF, "PRIM_COUNT after a write");
+    check_register(REG_LINE_COUNT, 32'h0, 32'hFFFF_FFFF, "LINE_COUNT after a write");
+    check_register(REG_STATE_COUNT, 32'h0, 32'hFFFF_FFFF, "STATE_COUNT after a write");
+
+    // Writable fields
+    for (int i = 0; i < 'h60; i += 4) begin
+      address = 12'(i);
+      if (!is_writable(address))
+        continue;
+      apb_write(address, 32'hFFFF_FFFF);
+      check_register(address, register_mask(address), 32'hFFFF_FFFF, "all ones written");
+      pattern = rng.next();
+      apb_write(address, pattern);
+      check_register(address, pattern & register_mask(address), 32'hFFFF_FFFF, "pattern written");
+      apb_write(address, 32'h0);
+      check_register(address, 32'h0, 32'hFFFF_FFFF, "zero written");
+    end
+
+    base = region(0);
+    configure_region(base);
+    fabric(100, 4);
+    u_prim.gap_percent = 0;
+
+    // A pass for the counters before the error cases
+    send_begin();
+    send_random(150, default_mix());
+    send_end();
+    finish_pass("first pass");
+
+    // Words outside a pass
+    send_bin(5, 1);
+    send_end();
+    wait_sent();
+    check_events("primitive and pass end outside a pass");
+    clear_events();
+
+    // Reserved marker, with its interrupt masked, then enabled
+    apb_write(REG_IRQ_ENABLE, 32'h0);
+    send_begin();
+    send_random(20, default_mix());
+    send(marker_word(MARKER_RESERVED, 62'(rng.next())));
+    wait_sent();
+    check_events("reserved marker", 32'h1FE);
+    apb_cycles(3);
+    if (apb_irq !== 1'b0)
+      tlw_log::error("apb_irq high with IRQ_ENABLE clear");
+    apb_write(REG_IRQ_ENABLE, 32'h1 << EV_MARKER);
+    apb_cycles(3);
+    if (apb_irq !== 1'b1)
+      tlw_log::error("apb_irq low with MARKER set and enabled");
+
+    // Writing 1 to a clear bit, and 0 to a set one, changes nothing
+    apb_write(REG_EVENTS, 32'h1 << EV_BOX);
+    apb_write(REG_EVENTS, 32'h0);
+    check_events("EVENTS after writes that clear nothing", 32'h1FE);
+    apb_cycles(3);
+    if (apb_irq !== 1'b1)
+      tlw_log::error("apb_irq fell without a clear");
+    apb_write(REG_EVENTS, 32'h1 << EV_MARKER);
+    apb_cycles(3);
+    if (apb_irq !== 1'b0)
+      tlw_log::error("apb_irq still high after MARKER was cleared");
+    check_events("EVENTS after the MARKER clear", 32'h1FE);
+
+    // Bad boxes, one axis at a time and both
+    send_box(5'd9, 5'd2, 5'd8, 5'd2, 1);
+    send_box(5'd2, 5'd9, 5'd2, 5'd8, 1);
+    send_box(5'd31, 5'd31, 5'd0, 5'd0, 1);
+    send_random(20, default_mix());
+    wait_sent();
+    check_events("bad boxes", 32'h1FE);
+    apb_write(REG_IRQ_ENABLE, 32'h1 << EV_BOX);
+    apb_cycles(3);
+    if (apb_irq !== 1'b1)
+      tlw_log::error("apb_irq low with BOX set and enabled");
+
+    // Pass begin inside a pass, then two events in adjacent cycles
+    send_begin();
+    send_random(20, default_mix());
+    send(marker_word(MARKER_RESERVED, 62'(rng.next())));
+    send_box(5'd7, 5'd1, 5'd6, 5'd1, 1);
+    send_random(20, default_mix());
+    send_end();
+    apb_write(REG_IRQ_ENABLE, 32'h1FF);
+    finish_pass("pass with discarded words", 1'b1);
+    apb_cycles(3);
+    if (apb_irq !== 1'b0)
+      tlw_log::error("apb_irq still high after EVENTS was cleared");
+    apb_write(REG_IRQ_ENABLE, 32'h0);
+
+    // Error responses: SLVERR and DECERR
+    fabric(80, 10, 20);
+    send_begin();
+    send_random(250, default_mix());
+    send_end();
+    finish_pass("pass with error responses");
+    if (u_memory.error_count == 0)
+      tlw_log::error("bench: no error response was sent");
+    fabric(100, 6);
+    short_pass("pass after error responses");
+
+    // Heap limit among the allocated lines
+    configure_region(base, 24'd1400);
+    send_begin();
+    for (int i = 0; i < 30; i++)
+      for (int b = 0; b < 20; b++)
+        send_bin(40 * b, 20000 + i);
+    send_end();
+    finish_pass("heap limit at line 1,400");
+
+    // Heap limit below the first lines
+    configure_region(base, 24'd1000);
+    send_begin();
+    for (int i = 0; i < 10; i++)
+      for (int b = 990; b < 1010; b++)
+        send_bin(b, 20000);
+    send_bin(1100, 1);
+    send_bin(1300, 1);
+    send_end();
+    finish_pass("heap limit at line 1,000");
+
+    // No allocated line fits, then no line at all
+    configure_region(base, 24'd1344);
+    send_begin();
+    for (int i = 0; i < 12; i++)
+      send_bin(1343, 20000);
+    send_end();
+    finish_pass("heap limit at line 1,344");
+    configure_region(base, 24'd0);
+    short_pass("heap of no lines");
+
+    // State log of two lines, thirteen records
+    configure_region(base, 24'd65536, 24'd2);
+    send_begin();
+    for (int i = 0; i < 13; i++) begin
+      state_id = 10'(100 + i);
+      send_bin(int'(rng.range(0, BIN_COUNT - 1)), 1);
+    end
+    send_end();
+    finish_pass("state log limit");
+
+    // Exactly four records in one line
+    configure_region(base, 24'd65536, 24'd1);
+    send_begin();
+    for (int i = 0; i < 4; i++) begin
+      state_id = 10'(200 + i);
+      send_bin(int'(rng.range(0, BIN_COUNT - 1)), 1);
+    end
+    send_end();
+    finish_pass("state log exactly full");
+
+    // Passes back to back on one state ID, with small limits: the allocators
+    // restart and the first primitive of each pass gets a record
+    configure_region(region(1), 24'd1360, 24'd1);
+    state_id = 10'd300;
+    for (int p = 0; p < 3; p++) begin
+      send_begin();
+      for (int i = 0; i < 40; i++) begin
+        if (i % 8 == 7)
+          state_id = state_id + 10'd1;
+        send_bin(10 + p, 30000);
+      end
+      send_end();
+    end
+    for (int p = 0; p < 3; p++)
+      finish_pass($sformatf("back-to-back pass %0d", p));
+  endtask
+
+  task automatic test_stall();
+    mix_t mix;
+    watchdog_ns = 2.5e6;
+    configure_region(region(0));
+    fabric(100, 4);
+    u_prim.gap_percent = 0;
+
+    // Full-window walkers and hits with awready and wready low for 2,000 cycles
+    send_begin();
+    wait_pass_open();
+    for (int i = 0; i < 30; i++)
+      send_bin(int'(rng.range(0, BIN_COUNT - 1)), 1);
+    wait_sent();
+    u_memory.hold_ready_low = 1'b1;
+    ready_low_cycles = 0;
+    for (int i = 0; i < 24; i++) begin
+      send_box(5'd0, 5'd0, 5'd31, 5'd31, random_step());
+      send_bin(int'(rng.range(0, 63)), 1);
+      send_bin(int'(rng.range(0, 63)), 1);
+    end
+    fab_cycles(2000);
+    tlw_log::note($sformatf("prim_ready low for %0d cycles while the fabric stalled", ready_low_cycles));
+    if (ready_low_cycles == 0)
+      tlw_log::error("prim_ready never fell while the fabric stalled");
+    u_memory.hold_ready_low = 1'b0;
+    send_end();
+    finish_pass("full-window walkers, fabric stalled");
+
+    // Hits arriving while the FIFO is full
+    send_begin();
+    for (int b = 0; b < 40; b++)
+      repeat (12)
+        send_bin(b, 1);
+    wait_sent();
+    u_memory.hold_ready_low = 1'b1;
+    for (int b = 0; b < 40; b++)
+      send_bin(b, 1);
+    for (int i = 0; i < 200; i++)
+      send_bin(i % 40, 1);
+    fab_cycles(600);
+    fabric(15, 2);
+    wait_sent();
+    fabric(100, 4);
+    send_end();
+    finish_pass("hits while the FIFO is full");
+
+    // The 14-word miss behind a range of queued writes
+    for (int queued = 30; queued < 66; queued += 5)
+      stalled_early_close(queued, $sformatf("early close on a miss behind %0d misses", queued));
+
+    // Random traffic under heavy back-pressure and slow responses
+    fabric(10, 40);
+    mix = default_mix();
+    mix.walker = 25;
+    mix.full = 5;
+    send_begin();
+    send_random(200, mix);
+    send_end();
+    finish_pass("heavy back-pressure");
+    fabric(100, 4);
+  endtask
+
+  task automatic test_reset_core();
+    mix_t mix;
+    int unsigned target;
+    longint start_cycle;
+    longint aw_offset;
+    watchdog_ns = 2.5e6;
+    mix = default_mix();
+    configure_region(region(0));
+    fabric(70, 10);
+    u_prim.gap_percent = 5;
+
+    // Mid-pass; the words behind stay on offer through the reset
+    target = u_prim.accepted + 250;
+    send_begin();
+    send_random(600, mix);
+    send_end();
+    wait_accepted(target);
+    between_core_edges();
+    core_reset(50.0 * core_ns);
+    check_dropped("clk_core reset in mid-pass");
+    if (model.words_discarded == 0)
+      tlw_log::error("bench: no word of the dropped pass was left to discard");
+    fab_cycles(3000);
+    check_events("no PASS_DONE for the dropped pass");
+
+    configure_region(region(1));
+    send_begin();
+    send_random(500, mix);
+    send_end();
+    finish_pass("pass after a clk_core reset");
+
+    // With no pass open
+    between_core_edges();
+    core_reset(core_reset_minimum());
+    send_bin(3, 1);
+    send_bin(4, 1);
+    send_end();
+    check_dropped("clk_core reset with no pass open");
+    short_pass("pass after the idle clk_core reset");
+
+    // In the pass end sequence, with the next pass begin waiting at the port
+    target = u_prim.accepted + 151;
+    send_begin();
+    send_random(150, mix);
+    send_end();
+    wait_accepted(target);
+    apb_cycles(13);
+    send_begin();
+    between_core_edges();
+    core_reset(core_reset_minimum());
+    send_random(100, mix);
+    send_end();
+    finish_pass("pass after a reset in the pass end sequence");
+
+    // Where a half-line write goes out, counted from the primitive that fills 16 bytes
+    fabric(100, 3);
+    u_prim.gap_percent = 0;
+    send_begin();
+    repeat (12)
+      send_bin(77, 1);
+    wait_sent();
+    target = u_prim.accepted + 1;
+    send_bin(77, 1);
+    wait_accepted(target);
+    start_cycle = last_accept_cycle;
+    while (!(last_aw_len == 8'd0 && last_aw_cycle > start_cycle))
+      @(posedge clk_fab);
+    aw_offset = last_aw_cycle - start_cycle;
+    send_end();
+    finish_pass("timing of a half-line write");
+    tlw_log::note($sformatf("half-line write issued %0d clk_core cycles after its primitive", aw_offset));
+
+    // A reset in each cycle from that primitive to its write on the fabric
+    for (longint offset = 0; offset <= aw_offset + 6; offset++) begin
+      send_begin();
+      repeat (12)
+        send_bin(77, 1);
+      wait_sent();
+      apb_cycles(13);
+      target = u_prim.accepted + 1;
+      send_bin(77, 1);
+      wait_accepted(target);
+      start_cycle = last_accept_cycle;
+      while (core_cycle < start_cycle + offset)
+        @(posedge clk_core);
+      send_begin();
+      #(core_ns / 4.0);
+      core_reset(core_reset_minimum());
+      repeat (3)
+        send_bin(int'(rng.range(0, BIN_COUNT - 1)), 1);
+      send_end();
+      finish_pass($sformatf("clk_core reset %0d cycles after a half-line write", offset));
+    end
+  endtask
+
+  // Waits for a bin table burst at least 13 pclk cycles after pass end, then
+  // for some of its beats
+  task automatic wait_dump_beats(int unsigned beats);
+    realtime end_time;
+    int unsigned seen;
+    end_time = last_marker_time;
+    while ($realtime - end_time < 13.0 * apb_ns)
+      @(posedge clk_fab);
+    seen = aw_handshakes;
+    while (!(aw_handshakes > seen && last_aw_len == 8'd15))
+      @(posedge clk_fab);
+    seen = w_handshakes + beats;
+    while (w_handshakes < seen)
+      @(posedge clk_fab);
+  endtask
+
+  task automatic test_reset_fab();
+    mix_t mix;
+    int unsigned target;
+    watchdog_ns = 2.5e6;
+    mix = default_mix();
+    configure_region(region(0));
+    fabric(70, 10);
+    u_prim.gap_percent = 5;
+
+    // Mid-pass
+    target = u_prim.accepted + 250;
+    send_begin();
+    send_random(600, mix);
+    send_end();
+    wait_accepted(target);
+    between_core_edges();
+    fab_reset(12.0 * fab_ns);
+    check_dropped("clk_fab reset in mid-pass");
+    fab_cycles(3000);
+    check_events("no PASS_DONE for the dropped pass");
+
+    configure_region(region(1));
+    send_begin();
+    send_random(400, mix);
+    send_end();
+    finish_pass("pass after a clk_fab reset");
+
+    // Within a 16-beat bin table burst, after a number of its beats
+    fabric(100, 4);
+    for (int beats = 0; beats < 16; beats += 3) begin
+      target = u_prim.accepted + 41;
+      send_begin();
+      send_random(40, mix);
+      send_end();
+      wait_accepted(target);
+      wait_dump_beats(beats);
+      send_begin();
+      #(fab_ns / 4.0);
+      fab_reset(8.0 * fab_ns);
+      send_random(40, mix);
+      send_end();
+      finish_pass($sformatf("pass after a reset %0d beats into a bin table burst", beats));
+    end
+
+    // With no pass open nothing is dropped, so a primitive is a sequence error
+    between_core_edges();
+    fab_reset(8.0 * fab_ns);
+    check_register(REG_STATUS, 32'h0, 32'h7, "STATUS after an idle clk_fab reset");
+    send_bin(9, 1);
+    wait_sent();
+    check_events("primitive after an idle clk_fab reset");
+    clear_events();
+    short_pass("pass after the idle clk_fab reset");
+  endtask
+
+  task automatic test_reset_apb();
+    mix_t mix;
+    int unsigned target;
+    watchdog_ns = 2.0e6;
+    mix = default_mix();
+    configure_region(region(0), 24'd20000, 24'd512, 7'h5A);
+    fabric(40, 20);
+    u_prim.gap_percent = 5;
+
+    // Two configuration writes during the pass, then the reset
+    target = u_prim.accepted + 150;
+    send_begin();
+    send_random(500, mix);
+    wait_accepted(target);
+    apb_write(REG_AXI_ATTR, 32'h21);
+    apb_write(REG_HEAP_BASE_LO, 32'h7700_0000);
+    apb_reset(4.0 * apb_ns);
+    check_register_defaults("after the pclk reset");
+    send_end();
+    finish_pass("pass across a pclk reset");
+
+    // The next pass runs on the defaults, with every table at address 0
+    fabric(100, 4);
+    short_pass("pass on the default configuration");
+
+    // Two events in adjacent cycles
+    configure_region(region(1));
+    u_prim.gap_percent = 0;
+    send_begin();
+    send_random(30, mix);
+    send(marker_word(MARKER_RESERVED, 62'(rng.next())));
+    send_box(5'd7, 5'd1, 5'd6, 5'd1, 1);
+    send_random(30, mix);
+    send_box(5'd1, 5'd7, 5'd1, 5'd6, 1);
+    send_begin();
+    send_random(30, mix);
+    send_end();
+    finish_pass("events in adjacent cycles");
+
+    // An event still on its way survives a pclk reset
+    send_begin();
+    send_random(40, mix);
+    target = u_prim.accepted + 42;
+    send_box(5'd20, 5'd3, 5'd19, 5'd3, 1);
+    wait_accepted(target);
+    apb_reset(4.0 * apb_ns);
+    send_random(40, mix);
+    send_end();
+    finish_pass("event across a pclk reset");
+  endtask
+
+  task automatic test_reset_min();
+    mix_t mix;
+    int unsigned target;
+    longint start_cycle;
+    longint aw_offset;
+    watchdog_ns = 2.8e6;
+    mix = default_mix();
+    fabric(100, 3);
+    u_prim.gap_percent = 0;
+
+    // From the minimum power-up reset
+    check_register_defaults("after the minimum reset");
+    short_pass("first pass after power-up");
+    configure_region(region(0));
+
+    // Each reset alone at its minimum in mid-pass, with the next word on
+    // offer in the first cycle after it
+    target = u_prim.accepted + 100;
+    send_begin();
+    send_random(300, mix);
+    send_end();
+    wait_accepted(target);
+    between_core_edges();
+    core_reset(core_reset_minimum());
+    check_dropped("minimum clk_core reset");
+    short_pass("pass after the minimum clk_core reset");
+
+    target = u_prim.accepted + 100;
+    send_begin();
+    send_random(300, mix);
+    send_end();
+    wait_accepted(target);
+    @(posedge clk_fab);
+    #(fab_ns / 4.0);
+    fab_reset(8.0 * fab_ns);
+    check_dropped("minimum clk_fab reset");
+    short_pass("pass after the minimum clk_fab reset");
+
+    target = u_prim.accepted + 100;
+    send_begin();
+    send_random(300, mix);
+    wait_accepted(target);
+    apb_reset(4.0 * apb_ns);
+    send_end();
+    finish_pass("pass across the minimum pclk reset");
+    check_register_defaults("after the minimum pclk reset");
+
+    // All three together at their minimum, in mid-pass
+    configure_region(region(1));
+    target = u_prim.accepted + 100;
+    send_begin();
+    send_random(300, mix);
+    send_end();
+    wait_accepted(target);
+    between_core_edges();
+    reset_all(1'b1);
+    check_register_defaults("after the minimum resets together");
+    check_events("no event after the resets together");
+    configure_region(region(2));
+    short_pass("pass after the resets together");
+
+    // Where the first bin table burst starts, counted from the pass end word
+    target = u_prim.accepted + 5;
+    send_begin();
+    repeat (3)
+      send_bin(int'(rng.range(0, BIN_COUNT - 1)), 1);
+    send_end();
+    wait_accepted(target);
+    while (!(last_aw_len == 8'd15 && last_aw_cycle > end_accept_cycle))
+      @(posedge clk_fab);
+    aw_offset = last_aw_cycle - end_accept_cycle;
+    finish_pass("timing of the first bin table burst");
+    tlw_log::note($sformatf("first bin table burst issued %0d clk_core cycles after pass end", aw_offset));
+
+    // A minimum clk_core reset in each cycle while that burst crosses to clk_fab
+    for (longint offset = aw_offset > 37 ? aw_offset - 36 : 1; offset <= aw_offset + 18; offset++) begin
+      target = u_prim.accepted + 5;
+      send_begin();
+      repeat (3)
+        send_bin(int'(rng.range(0, BIN_COUNT - 1)), 1);
+      send_end();
+      wait_accepted(target);
+      start_cycle = end_accept_cycle;
+      while (core_cycle < start_cycle + offset)
+        @(posedge clk_core);
+      send_begin();
+      #(core_ns / 4.0);
+      core_reset(core_reset_minimum());
+      repeat (3)
+        send_bin(int'(rng.range(0, BIN_COUNT - 1)), 1);
+      send_end();
+      finish_pass($sformatf("clk_core reset %0d cycles after pass end", offset));
+    end
+  endtask
+
+  task automatic test_clock_ratio();
+    mix_t mix;
+    real core_periods[4];
+    real fab_periods[4];
+    watchdog_ns = 2.5e6;
+    core_periods = '{0.889, 0.889, 3.1, 6.7};
+    fab_periods = '{3.7, 7.9, 1.0, 0.9};
+    mix = default_mix();
+    mix.walker = 25;
+    mix.full = 5;
+    foreach (core_periods[i]) begin
+      core_ns = core_periods[i];
+      fab_ns = fab_periods[i];
+      core_cycles(4);
+      fab_cycles(4);
+      configure_region(region(i));
+      fabric(rng.range(20, 100), rng.range(0, 40));
+      u_prim.gap_percent = rng.range(0, 15);
+      send_begin();
+      send_random(400, mix);
+      send_end();
+      finish_pass($sformatf("clk_core %0.3f ns, clk_fab %0.3f ns", core_ns, fab_ns), 1'b0, 1.5e6);
+    end
+    core_ns = 0.889;
+    fab_ns = 1.0;
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Run
+
+  initial begin
+    real period;
+    checks_on = 1'b0;
+    finishing = 1'b0;
+    watchdog_ns = 0.0;
+    passes_checked = 0;
+    core_cycle = 0;
+    fab_cycle = 0;
+    apb_cycle = 0;
+    record_accepts = 1'b0;
+    ready_low_cycles = 0;
+    aw_handshakes = 0;
+    w_handshakes = 0;
+    fab_cycles_out_of_reset = 0;
+    last_aw_cycle = 0;
+    last_aw_len = 8'h0;
+    end_accept_cycle = 0;
+    last_accept_cycle = 0;
+    config_changed_at = 0.0;
+    stamp = 32'h0;
+    state_id = 10'h0;
+    rst_core_n = 1'b1;
+    rst_fab_n = 1'b1;
+    rst_apb_n = 1'b1;
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_in = 16'h0;
+
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "random";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    trace = $test$plusargs("trace");
+    if ($value$plusargs("period_ns=%f", period))
+      core_ns = period;
+    rng = new({32'(seed), 32'h7D1A_0C05});
+    model = new();
+    u_memory.model = model;
+    u_memory.seed({32'(seed), 32'h0B5E_55ED});
+    stamp = rng.next();
+    state_id = 10'(rng.next());
+    watchdog_ns = 3.0e6;
+    clocks_enabled = 1'b1;
+
+    // Random start: the resets fall at a random time with inputs moving
+    #(real'(rng.range(3000, 20000)) / 1000.0);
+    reset_all(test_name == "reset_min");
+
+    case (test_name)
+      "workload": test_workload();
+      "random": test_random();
+      "directed": test_directed();
+      "errors": test_errors();
+      "stall": test_stall();
+      "reset_core": test_reset_core();
+      "reset_fab": test_reset_fab();
+      "reset_apb": test_reset_apb();
+      "reset_min": test_reset_min();
+      "clock_ratio": test_clock_ratio();
+      default: tlw_log::error($sformatf("unknown test %s", test_name));
+    endcase
+
+    // Nothing may be left over
+    wait_sent();
+    fab_cycles(200);
+    if (model.finished.size() != 0)
+      tlw_log::error($sformatf("%0d ended passes never reported PASS_DONE", model.finished.size()));
+    if (u_memory.unchecked_bytes() != 0)
+      tlw_log::error($sformatf("%0d bytes written that no pass check covered", u_memory.unchecked_bytes()));
+    if (!u_memory.quiet())
+      tlw_log::error("AXI traffic still open at the end");
+    finish_bench();
+  end
+
+endmodule
