@@ -225,8 +225,12 @@ module tlw_flush
     end
   end
 
+  // The header register follows burst_q a cycle late, so burst_q is held at
+  // 0 in every state but the dump. Clearing it only in FLUSH_LOG sent the
+  // first burst to the previous pass's last address whenever that state
+  // lasted one cycle.
   always_ff @(posedge clk) begin
-    if (state_q == FLUSH_LOG) begin
+    if (state_q != FLUSH_DUMP) begin
       burst_q <= '0;
     end else if (dump_last_read) begin
       burst_q <= burst_q + 6'd1;
