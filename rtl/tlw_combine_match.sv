@@ -2,7 +2,8 @@
 // Every tag is compared in the cycle a cell arrives, which is also the cycle
 // its table word is read. A miss takes one more cycle, in which the victim's
 // tail is written back to its table, its unwritten bytes are queued for the
-// FIFO and the new tag is installed. Every cell that passes touches the
+// FIFO and the new tag is installed. Nothing behind S2 waits, so a cell
+// spends at most two cycles here. Every cell that passes touches the
 // pseudo-LRU tree, so the last five entries touched (six with 64 entries) are
 // never the victim, and no entry with a word in S3 to S5 is evicted.
 module tlw_combine_match
@@ -14,7 +15,6 @@ module tlw_combine_match
   input  logic                 clk,
   input  logic                 rst,
   input  logic                 kill,
-  input  logic                 freeze,
 
   input  logic                 cell_move,
   input  logic [10:0]          cell_bin,
@@ -46,6 +46,7 @@ module tlw_combine_match
   output logic [5:0]           evict_index,
   input  tail_t                evict_tail,
   output logic                 evict_valid,
+  output logic [5:0]           evict_entry,
   output writeout_t            evict_request,
   output logic [1:0]           evict_words,
   output logic                 evict_reserved,
@@ -66,8 +67,7 @@ module tlw_combine_match
   typedef enum logic [1:0] {
     S2_EMPTY,
     S2_LOOKUP,
-    S2_EVICT,
-    S2_INSTALLED
+    S2_EVICT
   } s2_state_t;
 
   s2_state_t state_q;
@@ -155,7 +155,10 @@ module tlw_combine_match
   end
 
   assign evict_dirty = evict_tail_q.written < evict_tail_q.fill;
-  assign evict_ok = ~(evict_tag_valid_q & evict_dirty) | evict_ready;
+  // A miss never waits for write-out room, because its cell reserved a slot
+  // and its FIFO words in S1. Only the pass-end flush, which reserves
+  // nothing, waits for a free slot.
+  assign evict_ok = ~flush_evict | ~(evict_tag_valid_q & evict_dirty) | evict_ready;
   assign miss_done = state_q == S2_EVICT && evict_ok;
   assign flush_evict_done = flush_evict & flush_loaded_q & evict_ok;
   assign evict_fire = miss_done | flush_evict_done;
@@ -168,28 +171,28 @@ module tlw_combine_match
   assign evict_end = evict_tail_q.fill - 5'd1;
 
   always_comb begin
-    evict_request.entry = 6'(evict_slot_q);
     evict_request.half = evict_tail_q.written[4];
     evict_request.first = evict_tail_q.written[3:0];
     evict_request.last = evict_end[3:0];
     evict_request.line = evict_tail_q.line;
     evict_request.close = 1'b0;
+    evict_request.pair = 1'b0;
     evict_request.fill = evict_tail_q.fill;
     evict_request.stamp = evict_tail_q.fill == 5'd4;
-    evict_request.extra = evict_tail_q.last;
+    evict_request.opening = evict_tail_q.last;
+    evict_request.link = '0;
     evict_request.read = evict_tail_q.fill > 5'd4;
   end
 
   assign evict_valid = evict_fire & evict_tag_valid_q & evict_dirty;
+  assign evict_entry = 6'(evict_slot_q);
   assign evict_words = writeout_words(evict_request.first[3], evict_request.last[3]);
   assign evict_reserved = ~flush_evict;
 
   // Transfer to S3
   logic hit_move;
-  assign hit_move = state_q == S2_LOOKUP && hit && !freeze;
-  assign s3_load = hit_move
-                || (miss_done && !freeze)
-                || (state_q == S2_INSTALLED && !freeze);
+  assign hit_move = state_q == S2_LOOKUP && hit;
+  assign s3_load = hit_move || miss_done;
   assign cell_ready = state_q == S2_EMPTY || s3_load;
   assign s2_busy = state_q != S2_EMPTY;
 
@@ -224,21 +227,12 @@ module tlw_combine_match
         S2_LOOKUP: begin
           if (!hit) begin
             state_q <= S2_EVICT;
-          end else if (!freeze) begin
+          end else begin
             state_q <= cell_move ? S2_LOOKUP : S2_EMPTY;
           end
         end
         S2_EVICT: begin
           if (evict_ok) begin
-            if (freeze) begin
-              state_q <= S2_INSTALLED;
-            end else begin
-              state_q <= cell_move ? S2_LOOKUP : S2_EMPTY;
-            end
-          end
-        end
-        S2_INSTALLED: begin
-          if (!freeze) begin
             state_q <= cell_move ? S2_LOOKUP : S2_EMPTY;
           end
         end

@@ -12,7 +12,6 @@ module tlw_combine_read
   input  logic               clk,
   input  logic               rst,
   input  logic               kill,
-  input  logic               freeze,
 
   input  logic               s3_load,
   input  logic [5:0]         s3_entry,
@@ -59,13 +58,13 @@ module tlw_combine_read
   always_ff @(posedge clk) begin
     if (rst || kill) begin
       valid_q <= 1'b0;
-    end else if (!freeze) begin
+    end else begin
       valid_q <= s3_load;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!freeze && s3_load) begin
+    if (s3_load) begin
       entry <= s3_entry;
       read_select <= s3_select;
       from_table_q <= s3_from_table;
@@ -89,7 +88,7 @@ module tlw_combine_read
   assign table_tail.written = table_word_q[36:32];
   assign table_tail.last = table_word_q[31:0];
 
-  assign ev_parity = valid_q & ~freeze & from_table_q & ~parity_ok;
+  assign ev_parity = valid_q & from_table_q & ~parity_ok;
 
   // Forwarding
   logic from_s5;

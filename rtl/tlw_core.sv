@@ -2,8 +2,9 @@
 // Primitives pass S0 (input buffer), S1 (level and bin), S2 (combine match),
 // S3 (tail read and delta), S4 (append decision) and S5 (line store and tail
 // update). Half-line records, state lines and the bin table dump share the
-// write side of the FIFO, and every cell reserves its worst case of FIFO words
-// before it leaves S1, so nothing behind S1 waits for FIFO space.
+// write side of the FIFO. Every cell reserves its worst case of FIFO words and
+// write-out slots before it leaves S1, and prim_ready admits a word only when
+// the unreserved space covers it, so nothing behind S1 ever waits.
 module tlw_core
   import tlw_pkg::*;
   import tlw_core_pkg::*;
@@ -53,7 +54,8 @@ module tlw_core
 );
 
   localparam int ENTRIES = COMBINE_ENTRIES;
-  localparam logic [7:0] BACKLOG_WORDS = 8'd28;
+  localparam int SLOT_WIDTH = $clog2(WRITEOUT_DEPTH) + 1;
+  localparam logic signed [6:0] CELL_SLOTS = 7'(CELL_RESERVE_SLOTS);
 
   // Pass state and sampled configuration
   logic pass_open_q;
@@ -118,6 +120,14 @@ module tlw_core
   assign avail = $signed({2'b00, fifo_free}) - $signed({2'b00, pending_q})
                - $signed({2'b00, reserved_q});
 
+  // Write-out slots: in use or on their way in, and reserved by cells still
+  // in S2 to S5
+  logic [SLOT_WIDTH-1:0] slots_occupied;
+  logic [SLOT_WIDTH-1:0] slots_reserved_q;
+  logic signed [6:0] slot_avail;
+  assign slot_avail = 7'(WRITEOUT_DEPTH) - $signed(7'(slots_occupied))
+                    - $signed(7'(slots_reserved_q));
+
   // S0
   logic sweeping;
   logic flush_busy;
@@ -128,9 +138,7 @@ module tlw_core
   logic head_take;
   logic cell_move;
 
-  // Words are also held back while the push port is behind, so that a word
-  // once taken rarely finds the write-out queue full or a half still unread
-  assign admit_enable = fifo_ready & ~sweeping & ~flush_busy & (pending_q <= BACKLOG_WORDS);
+  assign admit_enable = fifo_ready & ~sweeping & ~flush_busy;
 
   tlw_prim_in u_prim_in (
     .clk          (clk),
@@ -141,6 +149,7 @@ module tlw_core
     .prim_ready   (prim_ready),
     .admit_enable (admit_enable),
     .avail        (avail),
+    .slot_avail   (slot_avail),
     .cell_reserve (cell_move),
     .cycle_tag    (cycle_q),
     .head_valid   (head_valid),
@@ -178,7 +187,8 @@ module tlw_core
     .discarding    (discarding_q),
     .begin_hold    (sweeping | flush_busy | ~fifo_ready),
     .cell_ready    (cell_ready),
-    .cell_room     (avail >= 10'(CELL_RESERVE_WORDS)),
+    .cell_room     (avail >= 10'(CELL_RESERVE_WORDS)
+                    && slot_avail >= CELL_SLOTS),
     .log_ready     (log_ready),
     .log_completes (log_completes),
     .cell_move     (cell_move),
@@ -199,7 +209,6 @@ module tlw_core
   );
 
   // S2
-  logic freeze;
   logic s3_load;
   logic [5:0] s3_entry;
   logic [ENTRIES-1:0] s3_select;
@@ -219,6 +228,7 @@ module tlw_core
   logic [5:0] evict_index;
   tail_t evict_tail;
   logic evict_valid;
+  logic [5:0] evict_entry;
   writeout_t evict_request;
   logic [1:0] evict_words;
   logic evict_reserved;
@@ -246,7 +256,6 @@ module tlw_core
     .clk              (clk),
     .rst              (rst),
     .kill             (drop),
-    .freeze           (freeze),
     .cell_move        (cell_move),
     .cell_bin         (cell_bin),
     .cell_stamp       (cell_stamp),
@@ -273,6 +282,7 @@ module tlw_core
     .evict_index      (evict_index),
     .evict_tail       (evict_tail),
     .evict_valid      (evict_valid),
+    .evict_entry      (evict_entry),
     .evict_request    (evict_request),
     .evict_words      (evict_words),
     .evict_reserved   (evict_reserved),
@@ -327,7 +337,6 @@ module tlw_core
     .clk           (clk),
     .rst           (rst),
     .kill          (drop),
-    .freeze        (freeze),
     .s3_load       (s3_load),
     .s3_entry      (s3_entry),
     .s3_select     (s3_select),
@@ -371,11 +380,10 @@ module tlw_core
   logic [31:0] s5_bytes;
   logic s5_stamp_write;
   logic [31:0] s5_prev_last;
-  logic s5_touch_lower;
-  logic s5_touch_upper;
-  logic [1:0] s5_request_count;
-  writeout_t s5_request [2];
-  logic [3:0] s5_request_words;
+  logic s5_crossing;
+  logic s5_request_valid;
+  writeout_t s5_request;
+  logic [2:0] s5_request_words;
   logic [3:0] s5_used;
   logic s5_single;
   logic [5:0] s5_tag;
@@ -384,7 +392,6 @@ module tlw_core
     .clk              (clk),
     .rst              (rst),
     .kill             (drop),
-    .freeze           (freeze),
     .s3_valid         (s3_valid),
     .s3_entry         (s3_entry_q),
     .s3_bin           (s3_bin_q),
@@ -412,9 +419,8 @@ module tlw_core
     .s5_bytes         (s5_bytes),
     .s5_stamp_write   (s5_stamp_write),
     .s5_prev_last     (s5_prev_last),
-    .s5_touch_lower   (s5_touch_lower),
-    .s5_touch_upper   (s5_touch_upper),
-    .s5_request_count (s5_request_count),
+    .s5_crossing      (s5_crossing),
+    .s5_request_valid (s5_request_valid),
     .s5_request       (s5_request),
     .s5_request_words (s5_request_words),
     .s5_used          (s5_used),
@@ -422,7 +428,7 @@ module tlw_core
     .s5_tag           (s5_tag)
   );
 
-  assign s5_commit = s5_valid & ~freeze;
+  assign s5_commit = s5_valid;
 
   tlw_heap_alloc u_heap_alloc (
     .clk        (clk),
@@ -448,6 +454,7 @@ module tlw_core
     .write_bytes       (s5_bytes),
     .write_stamp       (s5_stamp_write),
     .write_stamp_value (s5_prev_last),
+    .write_upper_only  (s5_crossing),
     .read_enable       (store_read_enable),
     .read_entry        (store_read_entry),
     .read_half         (store_read_half),
@@ -468,17 +475,15 @@ module tlw_core
     .clk              (clk),
     .rst              (rst),
     .kill             (drop),
-    .s5_valid         (s5_valid),
+    .s5_request_valid (s5_commit & s5_request_valid),
     .s5_entry         (s5_entry),
-    .s5_touch_lower   (s5_touch_lower),
-    .s5_touch_upper   (s5_touch_upper),
-    .s5_request_count (s5_request_count),
     .s5_request       (s5_request),
-    .s5_commit        (s5_commit),
-    .s5_hold          (freeze),
+    .s5_crossing      (s5_crossing),
+    .s5_bytes         (s5_bytes),
     .evict_valid      (evict_valid),
+    .evict_entry      (evict_entry),
     .evict_request    (evict_request),
-    .evict_ready      (evict_ready),
+    .occupied         (slots_occupied),
     .read_enable      (store_read_enable),
     .read_entry       (store_read_entry),
     .read_half        (store_read_half),
@@ -488,6 +493,7 @@ module tlw_core
     .axi_cache        (axi_cache_q),
     .axi_prot         (axi_prot_q),
     .stream_enable    (line_enable),
+    .stream_follow    (~log_valid),
     .stream_valid     (line_valid),
     .stream_started   (line_started),
     .stream_count     (line_count),
@@ -604,8 +610,10 @@ module tlw_core
     .ev_parity        (dump_parity)
   );
 
-  // FIFO push, two words a cycle. Line records stream back to back, while a
-  // state line goes out alone between two line records.
+  // FIFO push, two words a cycle. Line records stream back to back. A state
+  // line that waits goes out at the next record boundary, ahead of any further
+  // line record, so it has left before the next one can be complete. A line
+  // record that waits for it holds only its reserved slot.
   logic log_owner_q;
   logic log_start;
   logic log_active;
@@ -613,15 +621,14 @@ module tlw_core
   logic [2:0] log_index;
   logic [2:0] log_remaining;
   logic log_done;
-  logic prefer_log_q;
   logic [63:0] log_pick [8];
 
   assign log_start = ~log_owner_q & fifo_ready & ~dump_active & log_valid & ~line_started
-                   & (prefer_log_q | ~line_valid) & fifo_free >= 8'd5;
+                   & fifo_free >= 8'd5;
   assign log_active = log_owner_q | log_start;
   assign log_index = log_owner_q ? log_index_q : 3'd0;
   assign log_remaining = 3'd5 - log_index;
-  assign log_done = log_active & log_remaining <= 3'd2;
+  assign log_done = log_owner_q & log_remaining <= 3'd2;
   assign log_pop = log_done;
   assign push_busy = log_owner_q | line_started;
 
@@ -642,15 +649,9 @@ module tlw_core
     if (rst || drop) begin
       log_owner_q <= 1'b0;
       log_index_q <= '0;
-      prefer_log_q <= 1'b0;
     end else begin
       log_owner_q <= log_active & ~log_done;
       log_index_q <= log_index + 3'd2;
-      if (log_done) begin
-        prefer_log_q <= 1'b0;
-      end else if (line_commit) begin
-        prefer_log_q <= 1'b1;
-      end
     end
   end
 
@@ -677,7 +678,7 @@ module tlw_core
   logic [7:0] queued_words;
   logic [7:0] reserved_words;
   logic [7:0] pushed_words;
-  assign queued_words = (s5_commit ? 8'(s5_request_words) : 8'd0)
+  assign queued_words = (s5_commit && s5_request_valid ? 8'(s5_request_words) : 8'd0)
                       + (evict_valid ? 8'(evict_words) : 8'd0)
                       + (log_queued ? 8'd5 : 8'd0);
   assign reserved_words = (s5_commit ? 8'(CELL_RESERVE_WORDS) - 8'(s5_used) : 8'd0)
@@ -692,6 +693,23 @@ module tlw_core
     end else begin
       pending_q <= pending_q + queued_words - pushed_words;
       reserved_q <= reserved_q + (cell_move ? 8'(CELL_RESERVE_WORDS) : 8'd0) - reserved_words;
+    end
+  end
+
+  // Accounting of write-out slots. A cell hands back one slot as it leaves
+  // S2, where a dirty victim starts to count as occupied, and the other as it
+  // leaves S5, where its own request does. The pass-end flush reserves
+  // nothing and waits for a free slot instead.
+  logic [SLOT_WIDTH-1:0] slots_returned;
+  assign slots_returned = SLOT_WIDTH'(s3_load) + SLOT_WIDTH'(s5_commit);
+  assign evict_ready = slot_avail > 7'sd0;
+
+  always_ff @(posedge clk) begin
+    if (rst || drop) begin
+      slots_reserved_q <= '0;
+    end else begin
+      slots_reserved_q <= slots_reserved_q + (cell_move ? SLOT_WIDTH'(CELL_RESERVE_SLOTS) : '0)
+                        - slots_returned;
     end
   end
 
@@ -743,9 +761,13 @@ module tlw_core
     8'(fifo_push_count) <= fifo_free)
     else $error("push of %0d words with %0d free", fifo_push_count, fifo_free);
 
-  // Reservations cover every queued word
+  // Reservations cover every queued word and slot
   assert property (@(posedge clk) disable iff (rst)
     pass_open_q && !flush_busy |-> avail >= 10'sd0)
     else $error("reserved and queued words exceed the free space");
+
+  assert property (@(posedge clk) disable iff (rst)
+    slot_avail >= 7'sd0)
+    else $error("reserved and occupied write-out slots exceed the queue");
 
 endmodule

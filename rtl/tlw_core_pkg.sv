@@ -9,28 +9,42 @@ package tlw_core_pkg;
     logic [31:0] last;
   } tail_t;
 
-  // Half-line write on its way to the FIFO. Bytes from fill up to 27 are
-  // padding and bytes 28 to 31 the link when close is set; bytes 0 to 3 come
-  // from extra when stamp is set, because a line that holds only its opening
-  // stamp has not been written to the line store yet.
+  // Half-line write on its way to the FIFO. A close pads the line from fill
+  // up to byte 27 and puts the link in bytes 28 to 31. A line that holds only
+  // its opening stamp has not been written to the line store yet, so the stamp
+  // travels with the request. A close below fill 16 also writes the upper
+  // half, which then holds only padding and the link, as a second record of
+  // the same request (pair).
   typedef struct packed {
-    logic [5:0] entry;
     logic half;
     logic [3:0] first;
     logic [3:0] last;
     logic [23:0] line;
     logic close;
+    logic pair;
     logic [4:0] fill;
     logic stamp;
-    logic [31:0] extra;
+    logic [31:0] opening;
+    logic [23:0] link;
     logic read;
   } writeout_t;
 
   localparam int LINE_LINK_BYTE = 28;
 
+  // Write-out queue slots, and the slots that each cell reserves in S1: one
+  // for its victim and one for its own close or crossing
+  localparam int WRITEOUT_DEPTH = 16;
+  localparam int CELL_RESERVE_SLOTS = 2;
+
   // Words of a one-beat record: header, then the data words holding a strobed byte
   function automatic logic [1:0] writeout_words(input logic first_high, input logic last_high);
     return 2'd1 + {1'b0, ~first_high} + {1'b0, last_high};
+  endfunction
+
+  // Words of a request, with the padding record of a pair
+  function automatic logic [2:0] request_words(input writeout_t request);
+    return {1'b0, writeout_words(request.first[3], request.last[3])}
+         + (request.pair ? 3'd3 : 3'd0);
   endfunction
 
   // Table word of a valid tail, with parity over bits 61:0

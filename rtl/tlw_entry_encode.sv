@@ -3,8 +3,8 @@
 // fill offset and closing the line for a newly allocated one. When the word
 // ahead is for the same entry, the fill, line and written-out offset come from
 // the S5 register, which is the only one-cycle loop of the pipeline. The
-// half-line writes that the decision calls for, and the bytes to write, are
-// registered into S5 with the new tail.
+// half-line write that the decision calls for, and the bytes to append, are
+// registered into S5 with the new tail, and S5 never waits.
 module tlw_entry_encode
   import tlw_pkg::*;
   import tlw_core_pkg::*;
@@ -12,7 +12,6 @@ module tlw_entry_encode
   input  logic        clk,
   input  logic        rst,
   input  logic        kill,
-  input  logic        freeze,
 
   input  logic        s3_valid,
   input  logic [5:0]  s3_entry,
@@ -44,11 +43,10 @@ module tlw_entry_encode
   output logic [31:0] s5_bytes,
   output logic        s5_stamp_write,
   output logic [31:0] s5_prev_last,
-  output logic        s5_touch_lower,
-  output logic        s5_touch_upper,
-  output logic [1:0]  s5_request_count,
-  output writeout_t   s5_request [2],
-  output logic [3:0]  s5_request_words,
+  output logic        s5_crossing,
+  output logic        s5_request_valid,
+  output writeout_t   s5_request,
+  output logic [2:0]  s5_request_words,
   output logic [3:0]  s5_used,
   output logic        s5_single,
   output logic [5:0]  s5_tag
@@ -70,13 +68,13 @@ module tlw_entry_encode
   always_ff @(posedge clk) begin
     if (rst || kill) begin
       valid_q <= 1'b0;
-    end else if (!freeze) begin
+    end else begin
       valid_q <= s3_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!freeze && s3_valid) begin
+    if (s3_valid) begin
       s4_entry <= s3_entry;
       bin_q <= s3_bin;
       s4_stamp <= s3_stamp;
@@ -116,7 +114,7 @@ module tlw_entry_encode
   assign append = present & ~close;
   assign crossing = append & ~fill[4] & sum[4];
 
-  assign alloc_take = valid_q & ~freeze & close;
+  assign alloc_take = valid_q & close;
 
   tail_t next_tail;
   always_comb begin
@@ -136,65 +134,38 @@ module tlw_entry_encode
     end
   end
 
-  // Half-line writes: the lower half at a crossing of byte 16, and both
-  // halves of a closed line that still hold unwritten bytes
-  writeout_t lower;
-  writeout_t upper;
-  logic lower_needed;
-  assign lower_needed = crossing | (close & ~written[4]);
+  // Half-line write: the lower half at a crossing of byte 16, or the half of a
+  // closed line that still holds unwritten bytes. Below fill 16 a close also
+  // writes the upper half as padding and link, paired with the lower one.
+  writeout_t request;
+  logic request_valid;
+  assign request_valid = crossing | close;
 
   always_comb begin
-    lower.entry = s4_entry;
-    lower.half = 1'b0;
-    lower.first = written[3:0];
-    lower.last = 4'd15;
-    lower.line = line;
-    lower.close = close;
-    lower.fill = fill;
-    lower.stamp = close && fill == 5'd4;
-    lower.extra = tail_q.last;
-    lower.read = crossing || (fill > 5'd4 && written < fill);
-
-    upper.entry = s4_entry;
-    upper.half = 1'b1;
-    upper.first = written[4] ? written[3:0] : 4'd0;
-    upper.last = 4'd15;
-    upper.line = line;
-    upper.close = 1'b1;
-    upper.fill = fill;
-    upper.stamp = 1'b0;
-    upper.extra = {8'h0, alloc_line};
-    upper.read = fill > 5'd16 && written < fill;
-  end
-
-  writeout_t request [2];
-  logic [1:0] request_count;
-  logic [3:0] request_words;
-
-  always_comb begin
-    request[0] = lower_needed ? lower : upper;
-    request[1] = upper;
-    request_count = {1'b0, lower_needed} + {1'b0, close};
-    request_words = 4'd0;
-    if (lower_needed) begin
-      request_words = request_words + {2'b00, writeout_words(lower.first[3], lower.last[3])};
-    end
-    if (close) begin
-      request_words = request_words + {2'b00, writeout_words(upper.first[3], upper.last[3])};
-    end
+    request.half = close & written[4];
+    request.first = written[3:0];
+    request.last = 4'd15;
+    request.line = line;
+    request.close = close;
+    request.pair = close & ~written[4];
+    request.fill = fill;
+    request.stamp = close && fill == 5'd4;
+    request.opening = tail_q.last;
+    request.link = alloc_line;
+    request.read = crossing || (close && fill > 5'd4 && written < fill);
   end
 
   // S5 register
   always_ff @(posedge clk) begin
     if (rst || kill) begin
       s5_valid <= 1'b0;
-    end else if (!freeze) begin
+    end else begin
       s5_valid <= valid_q;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!freeze && valid_q) begin
+    if (valid_q) begin
       s5_entry <= s4_entry;
       s5_tail <= next_tail;
       s5_write <= append;
@@ -203,11 +174,10 @@ module tlw_entry_encode
       s5_bytes <= bytes_q;
       s5_stamp_write <= append && fill == 5'd4;
       s5_prev_last <= tail_q.last;
-      s5_touch_lower <= append & ~fill[4];
-      s5_touch_upper <= append & (sum > 6'd16);
-      s5_request_count <= request_count;
+      s5_crossing <= crossing;
+      s5_request_valid <= request_valid;
       s5_request <= request;
-      s5_request_words <= request_words;
+      s5_request_words <= request_words(request);
       s5_used <= used_q;
       s5_single <= single_q;
       s5_tag <= tag_q;

@@ -11,6 +11,7 @@ module tlw_line_store (
   input  logic [31:0]  write_bytes,
   input  logic         write_stamp,
   input  logic [31:0]  write_stamp_value,
+  input  logic         write_upper_only,
 
   input  logic         read_enable,
   input  logic [5:0]   read_entry,
@@ -33,6 +34,9 @@ module tlw_line_store (
   logic [63:0] word_data [2];
   logic [63:0] word_mask [2];
 
+  // A crossing append skips the lower half. Its write-out reads that half in
+  // the same cycle and takes these bytes from the append instead, so a word
+  // is never read and written on one edge.
   for (genvar macro = 0; macro < 2; macro++) begin : g_word
     always_comb begin
       if (write_offset[3] == 1'(macro)) begin
@@ -41,6 +45,9 @@ module tlw_line_store (
       end else begin
         word_index[macro] = end_byte[4:3];
         word_write[macro] = write_enable && end_byte[3] == 1'(macro);
+      end
+      if (write_upper_only && !word_index[macro][1]) begin
+        word_write[macro] = 1'b0;
       end
 
       word_data[macro] = lanes;

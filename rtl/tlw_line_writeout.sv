@@ -1,33 +1,32 @@
 // Half-line write-out: request queue, line store reads and record build.
-// Requests from S5, from evictions and from the pass-end sequence enter an
-// in-order queue, and a read pointer that runs ahead of the FIFO side copies
-// each request's half from the line store into its slot, one a cycle. The
-// oldest slot is merged with padding, link and opening stamp into a one-beat
-// record, and two records are held so that a header can follow the last word
-// of the record before in the same cycle. S5 waits while a queued request has
-// still to read a half that S5 is about to write, or while the queue is full.
+// Each request reads its half from the line store in the cycle it enters the
+// queue, and the data, merged with padding, link, opening stamp or the bytes
+// of a crossing append, lands in its slot in the next cycle. S5 requests enter
+// in their S5 cycle. An eviction enters two cycles after its miss, when S5 is
+// empty behind the miss, so the one read port is never asked twice and no
+// half is overwritten before it is read. The oldest slot then becomes one or
+// two one-beat records, and two records are held so that a header can follow
+// the last word of the record before in the same cycle.
 module tlw_line_writeout
   import tlw_pkg::*;
   import tlw_core_pkg::*;
 #(
-  parameter int DEPTH = 16
+  parameter int DEPTH = WRITEOUT_DEPTH
 ) (
   input  logic         clk,
   input  logic         rst,
   input  logic         kill,
 
-  input  logic         s5_valid,
+  input  logic         s5_request_valid,
   input  logic [5:0]   s5_entry,
-  input  logic         s5_touch_lower,
-  input  logic         s5_touch_upper,
-  input  logic [1:0]   s5_request_count,
-  input  writeout_t    s5_request [2],
-  input  logic         s5_commit,
-  output logic         s5_hold,
+  input  writeout_t    s5_request,
+  input  logic         s5_crossing,
+  input  logic [31:0]  s5_bytes,
 
   input  logic         evict_valid,
+  input  logic [5:0]   evict_entry,
   input  writeout_t    evict_request,
-  output logic         evict_ready,
+  output logic [$clog2(DEPTH):0] occupied,
 
   output logic         read_enable,
   output logic [5:0]   read_entry,
@@ -40,6 +39,7 @@ module tlw_line_writeout
   input  logic [2:0]   axi_prot,
 
   input  logic         stream_enable,
+  input  logic         stream_follow,
   output logic         stream_valid,
   output logic         stream_started,
   output logic [1:0]   stream_count,
@@ -53,202 +53,209 @@ module tlw_line_writeout
 
   localparam int POINTER = $clog2(DEPTH);
 
-  // Request queue
-  writeout_t slot_q [DEPTH];
-  logic [127:0] slot_data_q [DEPTH];
-  logic [DEPTH-1:0] slot_valid_q;
-  logic [DEPTH-1:0] slot_read_q;
-  logic [POINTER-1:0] head_q;
-  logic [POINTER-1:0] reader_q;
-  logic [POINTER-1:0] tail_q;
-  logic [POINTER:0] count_q;
-  logic [POINTER:0] unread_q;
-  logic [POINTER:0] free;
-  assign free = (POINTER + 1)'(DEPTH) - count_q;
-
-  logic [1:0] s5_pushes;
-  logic [1:0] pushes;
-  logic pop;
-  logic read_step;
-  assign s5_pushes = s5_commit ? s5_request_count : 2'd0;
-  assign pushes = s5_pushes + {1'b0, evict_valid};
-
-  // Room for an eviction beside whatever S5 may queue in the same cycle
-  assign evict_ready = free > (POINTER + 1)'(s5_valid ? s5_request_count : 2'd0);
-
-  // S5 must not write a half whose read is still to come
-  logic hazard;
-  always_comb begin
-    hazard = 1'b0;
-    for (int i = 0; i < DEPTH; i++) begin
-      if (slot_valid_q[i] && !slot_read_q[i] && slot_q[i].entry == s5_entry
-          && (slot_q[i].half ? s5_touch_upper : s5_touch_lower)) begin
-        hazard = 1'b1;
-      end
-    end
-  end
-
-  assign s5_hold = s5_valid & (hazard | free < (POINTER + 1)'(s5_request_count));
+  // Evictions wait two cycles for the bubble that their miss leaves in S5
+  logic delay_valid_q [2];
+  logic [5:0] delay_entry_q [2];
+  writeout_t delay_request_q [2];
 
   always_ff @(posedge clk) begin
-    if (s5_pushes != 2'd0) begin
-      slot_q[tail_q] <= s5_request[0];
-    end
-    if (s5_pushes == 2'd2) begin
-      slot_q[tail_q + POINTER'(1)] <= s5_request[1];
-    end
-    if (evict_valid) begin
-      slot_q[tail_q + POINTER'(s5_pushes)] <= evict_request;
+    if (rst || kill) begin
+      delay_valid_q[0] <= 1'b0;
+      delay_valid_q[1] <= 1'b0;
+    end else begin
+      delay_valid_q[0] <= evict_valid;
+      delay_valid_q[1] <= delay_valid_q[0];
     end
   end
 
-  // A request that needs no store data counts as read and captured from the
-  // start. Reads go one slot a cycle in queue order, and the data is taken in
-  // the cycle after the read, since the macro output is valid only then.
+  always_ff @(posedge clk) begin
+    delay_entry_q[0] <= evict_entry;
+    delay_request_q[0] <= evict_request;
+    delay_entry_q[1] <= delay_entry_q[0];
+    delay_request_q[1] <= delay_request_q[0];
+  end
+
+  // Request of this cycle
+  logic enter;
+  logic [5:0] enter_entry;
+  writeout_t enter_request;
+  logic enter_crossing;
+
+  assign enter = s5_request_valid | delay_valid_q[1];
+  assign enter_entry = s5_request_valid ? s5_entry : delay_entry_q[1];
+  assign enter_request = s5_request_valid ? s5_request : delay_request_q[1];
+  assign enter_crossing = s5_request_valid & s5_crossing;
+
+  assign read_enable = enter & enter_request.read;
+  assign read_entry = enter_entry;
+  assign read_half = enter_request.half;
+
+  // Request queue
+  logic slot_half_q [DEPTH];
+  logic [3:0] slot_first_q [DEPTH];
+  logic [3:0] slot_last_q [DEPTH];
+  logic [23:0] slot_line_q [DEPTH];
+  logic slot_pair_q [DEPTH];
+  logic [23:0] slot_link_q [DEPTH];
+  logic [127:0] slot_data_q [DEPTH];
+  logic [DEPTH-1:0] captured_q;
+  logic [POINTER-1:0] head_q;
+  logic [POINTER-1:0] tail_q;
+  logic [POINTER:0] count_q;
+  logic take;
+  logic pop;
+
+  always_ff @(posedge clk) begin
+    if (enter) begin
+      slot_half_q[tail_q] <= enter_request.half;
+      slot_first_q[tail_q] <= enter_request.first;
+      slot_last_q[tail_q] <= enter_request.last;
+      slot_line_q[tail_q] <= enter_request.line;
+      slot_pair_q[tail_q] <= enter_request.pair;
+      slot_link_q[tail_q] <= enter_request.link;
+    end
+  end
+
+  // Capture, one cycle after the read since the macro output is valid only then
   logic capture_q;
   logic [POINTER-1:0] capture_slot_q;
-  logic [DEPTH-1:0] captured_q;
+  logic capture_read_q;
+  logic capture_half_q;
+  logic capture_close_q;
+  logic [4:0] capture_fill_q;
+  logic capture_stamp_q;
+  logic [31:0] capture_opening_q;
+  logic [23:0] capture_link_q;
+  logic capture_crossing_q;
+  logic [31:0] capture_bytes_q;
 
-  assign read_step = unread_q != '0;
-  assign read_enable = read_step & slot_q[reader_q].read;
-  assign read_entry = slot_q[reader_q].entry;
-  assign read_half = slot_q[reader_q].half;
+  always_ff @(posedge clk) begin
+    if (rst || kill) begin
+      capture_q <= 1'b0;
+    end else begin
+      capture_q <= enter;
+    end
+  end
 
-  logic [DEPTH-1:0] enqueue;
-  logic [DEPTH-1:0] enqueue_read;
+  always_ff @(posedge clk) begin
+    if (enter) begin
+      capture_slot_q <= tail_q;
+      capture_read_q <= enter_request.read;
+      capture_half_q <= enter_request.half;
+      capture_close_q <= enter_request.close;
+      capture_fill_q <= enter_request.fill;
+      capture_stamp_q <= enter_request.stamp;
+      capture_opening_q <= enter_request.opening;
+      capture_link_q <= enter_request.link;
+      capture_crossing_q <= enter_crossing;
+      capture_bytes_q <= s5_bytes;
+    end
+  end
+
+  // A crossing entry starts at the fill, and its byte k - fill (mod 4) lands at k
+  logic [7:0] merged_byte [16];
+  logic [127:0] merged;
   always_comb begin
-    enqueue = '0;
-    enqueue_read = '0;
-    if (s5_pushes != 2'd0) begin
-      enqueue[tail_q] = 1'b1;
-      enqueue_read[tail_q] = s5_request[0].read;
+    for (int k = 0; k < 16; k++) begin
+      logic [4:0] position;
+      logic [1:0] lane;
+      position = {capture_half_q, 4'(k)};
+      lane = 2'(k) - capture_fill_q[1:0];
+      if (capture_close_q && position >= 5'(LINE_LINK_BYTE)) begin
+        merged_byte[k] = k == 15 ? 8'h00 : capture_link_q[8 * (k % 4) +: 8];
+      end else if (capture_close_q && position >= capture_fill_q) begin
+        merged_byte[k] = 8'h00;
+      end else if (capture_stamp_q && position < 5'd4) begin
+        merged_byte[k] = capture_opening_q[8 * (k % 4) +: 8];
+      end else if (capture_crossing_q && position >= capture_fill_q) begin
+        merged_byte[k] = capture_bytes_q[8 * lane +: 8];
+      end else if (capture_read_q) begin
+        merged_byte[k] = read_data[8 * k +: 8];
+      end else begin
+        merged_byte[k] = 8'h00;
+      end
+      merged[8 * k +: 8] = merged_byte[k];
     end
-    if (s5_pushes == 2'd2) begin
-      enqueue[tail_q + POINTER'(1)] = 1'b1;
-      enqueue_read[tail_q + POINTER'(1)] = s5_request[1].read;
-    end
-    if (evict_valid) begin
-      enqueue[tail_q + POINTER'(s5_pushes)] = 1'b1;
-      enqueue_read[tail_q + POINTER'(s5_pushes)] = evict_request.read;
+  end
+
+  always_ff @(posedge clk) begin
+    if (capture_q) begin
+      slot_data_q[capture_slot_q] <= merged;
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst || kill) begin
-      slot_valid_q <= '0;
-      slot_read_q <= '0;
       captured_q <= '0;
-      capture_q <= 1'b0;
       head_q <= '0;
-      reader_q <= '0;
       tail_q <= '0;
       count_q <= '0;
-      unread_q <= '0;
     end else begin
       for (int i = 0; i < DEPTH; i++) begin
-        if (enqueue[i]) begin
-          slot_valid_q[i] <= 1'b1;
-          slot_read_q[i] <= ~enqueue_read[i];
-          captured_q[i] <= ~enqueue_read[i];
-        end else begin
-          if (pop && head_q == POINTER'(i)) begin
-            slot_valid_q[i] <= 1'b0;
-          end
-          if (read_step && reader_q == POINTER'(i)) begin
-            slot_read_q[i] <= 1'b1;
-          end
-          if (capture_q && capture_slot_q == POINTER'(i)) begin
-            captured_q[i] <= 1'b1;
-          end
+        if (capture_q && capture_slot_q == POINTER'(i)) begin
+          captured_q[i] <= 1'b1;
+        end else if (pop && head_q == POINTER'(i)) begin
+          captured_q[i] <= 1'b0;
         end
       end
-      capture_q <= read_enable;
       head_q <= head_q + POINTER'(pop);
-      reader_q <= reader_q + POINTER'(read_step);
-      tail_q <= tail_q + POINTER'(pushes);
-      count_q <= count_q + (POINTER + 1)'(pushes) - (POINTER + 1)'(pop);
-      unread_q <= unread_q + (POINTER + 1)'(pushes) - (POINTER + 1)'(read_step);
+      tail_q <= tail_q + POINTER'(enter);
+      count_q <= count_q + (POINTER + 1)'(enter) - (POINTER + 1)'(pop);
     end
   end
 
-  always_ff @(posedge clk) begin
-    capture_slot_q <= reader_q;
-    for (int i = 0; i < DEPTH; i++) begin
-      if (capture_q && capture_slot_q == POINTER'(i)) begin
-        slot_data_q[i] <= read_data;
-      end
-    end
-  end
+  assign occupied = count_q + (POINTER + 1)'(delay_valid_q[0]) + (POINTER + 1)'(delay_valid_q[1]);
 
-  // The oldest slot moves to the build register once its data is in, and
-  // from there into the record buffer as a finished record
+  // The oldest slot moves to the build register once its data is in. A pair
+  // moves twice, first its own half, then the upper half of padding and link.
   logic build_valid_q;
+  logic second_q;
   logic pending_half;
   logic [3:0] pending_first;
   logic [3:0] pending_last;
   logic [23:0] pending_line;
-  logic pending_close;
-  logic [4:0] pending_fill;
-  logic pending_stamp;
-  logic [31:0] pending_extra;
   logic [127:0] pending_data;
   logic room;
   logic build_move;
 
   assign build_move = build_valid_q & room;
-  assign pop = count_q != '0 && captured_q[head_q] && (!build_valid_q || build_move);
+  assign take = count_q != '0 && captured_q[head_q] && (!build_valid_q || build_move);
+  assign pop = take & (~slot_pair_q[head_q] | second_q);
 
   always_ff @(posedge clk) begin
     if (rst || kill) begin
       build_valid_q <= 1'b0;
-    end else if (pop) begin
-      build_valid_q <= 1'b1;
-    end else if (build_move) begin
-      build_valid_q <= 1'b0;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (pop) begin
-      pending_half <= slot_q[head_q].half;
-      pending_first <= slot_q[head_q].first;
-      pending_last <= slot_q[head_q].last;
-      pending_line <= slot_q[head_q].line;
-      pending_close <= slot_q[head_q].close;
-      pending_fill <= slot_q[head_q].fill;
-      pending_stamp <= slot_q[head_q].stamp;
-      pending_extra <= slot_q[head_q].extra;
-      pending_data <= slot_data_q[head_q];
-    end
-  end
-
-  // Record build
-  logic [7:0] data_byte [16];
-  always_comb begin
-    for (int k = 0; k < 16; k++) begin
-      logic [4:0] position;
-      position = {pending_half, 4'(k)};
-      if (pending_close && position >= 5'(LINE_LINK_BYTE)) begin
-        data_byte[k] = pending_extra[8 * (k % 4) +: 8];
-      end else if (pending_close && position >= pending_fill) begin
-        data_byte[k] = 8'h00;
-      end else if (pending_stamp && position < 5'd4) begin
-        data_byte[k] = pending_extra[8 * (k % 4) +: 8];
-      end else begin
-        data_byte[k] = pending_data[8 * k +: 8];
+      second_q <= 1'b0;
+    end else begin
+      if (take) begin
+        build_valid_q <= 1'b1;
+      end else if (build_move) begin
+        build_valid_q <= 1'b0;
+      end
+      if (take) begin
+        second_q <= slot_pair_q[head_q] & ~second_q;
       end
     end
   end
 
-  logic [63:0] low_word;
-  logic [63:0] high_word;
-  always_comb begin
-    for (int k = 0; k < 8; k++) begin
-      low_word[8 * k +: 8] = data_byte[k];
-      high_word[8 * k +: 8] = data_byte[8 + k];
+  always_ff @(posedge clk) begin
+    if (take) begin
+      pending_line <= slot_line_q[head_q];
+      if (second_q) begin
+        pending_half <= 1'b1;
+        pending_first <= 4'd0;
+        pending_last <= 4'd15;
+        pending_data <= {8'h00, slot_link_q[head_q], 96'h0};
+      end else begin
+        pending_half <= slot_half_q[head_q];
+        pending_first <= slot_first_q[head_q];
+        pending_last <= slot_last_q[head_q];
+        pending_data <= slot_data_q[head_q];
+      end
     end
   end
 
+  // Record build
   logic [35:0] address;
   logic [63:0] header;
   assign address = {heap_base, 8'h00} + {11'h000, pending_line, pending_half};
@@ -275,7 +282,8 @@ module tlw_line_writeout
   assign stream_valid = buffer_valid_q[0];
   assign stream_started = index_q != 2'd0;
   assign done = stream_enable & buffer_valid_q[0] & remaining <= 2'd2;
-  assign follow = stream_enable & buffer_valid_q[0] & remaining == 2'd1 & buffer_valid_q[1];
+  assign follow = stream_enable & stream_follow & buffer_valid_q[0] & remaining == 2'd1
+                & buffer_valid_q[1];
 
   logic [63:0] second;
   always_comb begin
@@ -312,7 +320,11 @@ module tlw_line_writeout
   assign held = {1'b0, buffer_valid_q[0]} + {1'b0, buffer_valid_q[1]} - {1'b0, done};
   assign room = held < 2'd2;
 
+  logic [63:0] low_word;
+  logic [63:0] high_word;
   logic [63:0] built_word [3];
+  assign low_word = pending_data[63:0];
+  assign high_word = pending_data[127:64];
   assign built_word[0] = header;
   assign built_word[1] = pending_first[3] ? high_word : low_word;
   assign built_word[2] = high_word;
@@ -345,6 +357,16 @@ module tlw_line_writeout
     end
   end
 
-  assign idle = count_q == '0 && !build_valid_q && buffer_valid_q == '0;
+  assign idle = occupied == '0 && !build_valid_q && buffer_valid_q == '0;
+
+  // One request a cycle: an eviction enters only in the bubble behind its miss
+  assert property (@(posedge clk) disable iff (rst)
+    !(s5_request_valid && delay_valid_q[1]))
+    else $error("eviction of entry %0d meets an S5 request", delay_entry_q[1]);
+
+  // No request finds the queue full
+  assert property (@(posedge clk) disable iff (rst)
+    enter |-> count_q < (POINTER + 1)'(DEPTH) || pop)
+    else $error("write-out queue full");
 
 endmodule

@@ -2,10 +2,11 @@
 // prim_ready is a flop whose next value is decoded from the word at the pins
 // and from the pipeline, so the word at the pins is counted before it is taken.
 // A word is admitted only while at most one other waits here, while the FIFO
-// space that nobody has reserved covers every waiting word, and while no
-// walker or pass end is waiting.
+// space and the write-out slots that nobody has reserved cover every waiting
+// word, and while no walker or pass end is waiting.
 module tlw_prim_in
   import tlw_pkg::*;
+  import tlw_core_pkg::*;
 (
   input  logic               clk,
   input  logic               rst,
@@ -17,6 +18,7 @@ module tlw_prim_in
 
   input  logic               admit_enable,
   input  logic signed [9:0]  avail,
+  input  logic signed [6:0]  slot_avail,
   input  logic               cell_reserve,
   input  logic [5:0]         cycle_tag,
 
@@ -101,12 +103,15 @@ module tlw_prim_in
 
   // Reservation headroom after this cycle's cell reservation
   logic signed [9:0] headroom;
+  logic signed [6:0] slot_headroom;
   logic room_one;
   logic room_two;
   localparam logic signed [9:0] CELL = 10'(CELL_RESERVE_WORDS);
+  localparam logic signed [6:0] CELL_SLOTS = 7'(CELL_RESERVE_SLOTS);
   assign headroom = avail - (cell_reserve ? CELL : 10'sd0);
-  assign room_one = headroom >= CELL;
-  assign room_two = headroom >= 2 * CELL;
+  assign slot_headroom = slot_avail - (cell_reserve ? CELL_SLOTS : 7'sd0);
+  assign room_one = headroom >= CELL && slot_headroom >= CELL_SLOTS;
+  assign room_two = headroom >= 2 * CELL && slot_headroom >= 2 * CELL_SLOTS;
 
   // Occupancy after this cycle without the word at the pins
   logic [1:0] remaining;

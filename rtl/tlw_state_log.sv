@@ -44,7 +44,9 @@ module tlw_state_log
   assign partial = index_q[1:0] != 2'd0 && allowed && !flushed_q;
   assign partial_move = flush & partial & ~record_valid;
 
-  assign ready = ~record_valid | index_q[1:0] != 2'd3;
+  // The line on its way leaves in the cycle of its last push, so the next line
+  // can take its place on the same edge
+  assign ready = ~record_valid | record_pop | index_q[1:0] != 2'd3;
   assign completes = allowed && index_q[1:0] == 2'd3;
   assign ev_overflow = write && index_q[1:0] == 2'd0 && index_q[31:26] == '0
                     && index_q[25:2] == lines;
