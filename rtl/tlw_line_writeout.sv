@@ -198,8 +198,12 @@ module tlw_line_writeout
           captured_q[i] <= 1'b0;
         end
       end
-      head_q <= head_q + POINTER'(pop);
-      tail_q <= tail_q + POINTER'(enter);
+      if (pop) begin
+        head_q <= head_q == POINTER'(DEPTH - 1) ? '0 : head_q + POINTER'(1);
+      end
+      if (enter) begin
+        tail_q <= tail_q == POINTER'(DEPTH - 1) ? '0 : tail_q + POINTER'(1);
+      end
       count_q <= count_q + (POINTER + 1)'(enter) - (POINTER + 1)'(pop);
     end
   end
