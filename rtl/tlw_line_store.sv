@@ -90,4 +90,11 @@ module tlw_line_store (
     .rdata (read_data[127:64])
   );
 
+  // No word is read and written on one edge
+  for (genvar macro = 0; macro < 2; macro++) begin : g_no_collision
+    assert property (@(posedge clk)
+      !(read_enable && word_write[macro] && {write_entry, word_index[macro][1]} == {read_entry, read_half}))
+      else $error("line store word of entry %0d read and written on one edge", read_entry);
+  end
+
 endmodule
