@@ -1,1 +1,48 @@
-# placeholder, replaced by its owner
+# Testbench runs on the RTL: make sim runs all of them, make sim-NAME one
+
+SIM_DIR := $(BUILD)/sim
+SIM_JOBS ?= 3
+TB_TOP := tlw_tb
+TB_FILES := tb/tlw_tb_pkg.sv tb/tlw_ref_model.sv tb/tlw_apb_driver.sv \
+  tb/tlw_prim_driver.sv tb/tlw_axi_memory.sv tb/tlw_tb.sv
+TB_MODELS := $(wildcard models/*.sv)
+TB_BIN := $(SIM_DIR)/obj/$(TB_TOP)
+
+# Runs and their plusargs. The period of clk_core comes last, as in sign-off.
+TB_RUNS := workload random-1 random-2 directed errors stall reset_core \
+  reset_fab reset_apb reset_min clock_ratio
+TB_ARGS_workload := +test=workload
+TB_ARGS_random-1 := +test=random +seed=1
+TB_ARGS_random-2 := +test=random +seed=2
+TB_ARGS_directed := +test=directed
+TB_ARGS_errors := +test=errors
+TB_ARGS_stall := +test=stall
+TB_ARGS_reset_core := +test=reset_core
+TB_ARGS_reset_fab := +test=reset_fab
+TB_ARGS_reset_apb := +test=reset_apb
+TB_ARGS_reset_min := +test=reset_min
+TB_ARGS_clock_ratio := +test=clock_ratio
+TB_PERIOD := +period_ns=0.889
+TB_TIMEOUT := 300
+
+.PHONY: sim $(addprefix sim-,$(TB_RUNS))
+
+$(TB_BIN): $(TB_FILES) $(RTL_FILES) $(TB_MODELS)
+	@mkdir -p $(SIM_DIR)
+	$(VERILATOR) --binary --timing -Wno-fatal -j $(SIM_JOBS) --top-module $(TB_TOP) \
+	  -Mdir $(SIM_DIR)/obj -o $(TB_TOP) $(TB_MODELS) $(RTL_FILES) $(TB_FILES) \
+	  > $(SIM_DIR)/build.log 2>&1 || { tail -n 20 $(SIM_DIR)/build.log; exit 1; }
+
+# A run passes with a BENCH PASS line, no BENCH FAIL or simulator error, and exit 0
+$(addprefix sim-,$(TB_RUNS)): sim-%: $(TB_BIN)
+	@start=$$(date +%s.%N); \
+	  timeout $(TB_TIMEOUT) $(TB_BIN) $(TB_ARGS_$*) $(TB_PERIOD) > $(SIM_DIR)/$*.log 2>&1; \
+	  status=$$?; \
+	  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+	  verdict=$$(grep -E '^BENCH (PASS|FAIL)' $(SIM_DIR)/$*.log | tail -n 1); \
+	  printf '%-12s %6.1f s  %s\n' $* $$seconds "$${verdict:-no verdict, exit $$status}"; \
+	  test $$status -eq 0 && test "$$verdict" = "BENCH PASS" \
+	    && ! grep -qE 'BENCH FAIL|%Error' $(SIM_DIR)/$*.log
+
+sim: $(TB_BIN)
+	@printf '%s\n' $(TB_RUNS) | xargs -P $(SIM_JOBS) -I{} $(MAKE) --no-print-directory sim-{}

@@ -335,7 +335,7 @@ module tlw_axi_memory
       return 1'b1;
     end
     if (earlier.exists(address))
-      foreach (earlier[address][i])
+      for (int i = 0; i < earlier[address].size(); i++)
         if (int'(earlier[address][i].pass) == pass) begin
           found = earlier[address][i];
           return 1'b1;

@@ -1,10 +1,10 @@
 // Self-checking top-level testbench of jwaneng_tlw
 module tlw_tb;
-  import tlw_tb_pkg::*;
-  import tlw_ref_pkg::*;
-
   timeunit 1ns;
   timeprecision 1ps;
+
+  import tlw_tb_pkg::*;
+  import tlw_ref_pkg::*;
 
   // Clocks and resets
   logic clk_core;
@@ -312,12 +312,15 @@ module tlw_tb;
     if (tlw_log::errors >= 25 && !finishing)
       finish_bench();
 
+  // Each test sets its own limit
   initial begin
-    #(1.0);
-    wait (watchdog_ns > 0.0);
-    #(watchdog_ns);
-    tlw_log::error($sformatf("watchdog: test %s still running", test_name));
-    finish_bench();
+    forever begin
+      #(1000.0);
+      if (watchdog_ns > 0.0 && $realtime > watchdog_ns) begin
+        tlw_log::error($sformatf("watchdog: test %s still running", test_name));
+        finish_bench();
+      end
+    end
   end
 
   task automatic finish_bench();
@@ -359,7 +362,7 @@ module tlw_tb;
     #(core_ns / 4.0);
   endtask
 
-  task automatic wait_sent(int limit = 200000);
+  task automatic wait_sent(int limit = 60000);
     int waited;
     waited = 0;
     while (!u_prim.idle()) begin
@@ -368,12 +371,12 @@ module tlw_tb;
       if (waited == limit) begin
         tlw_log::error($sformatf("%0d words still waiting at the primitive port after %0d cycles",
                                  u_prim.items.size(), limit));
-        return;
+        finish_bench();
       end
     end
   endtask
 
-  task automatic wait_accepted(int unsigned count, int limit = 200000);
+  task automatic wait_accepted(int unsigned count, int limit = 60000);
     int waited;
     waited = 0;
     while (u_prim.accepted < count) begin
@@ -381,7 +384,7 @@ module tlw_tb;
       waited++;
       if (waited == limit) begin
         tlw_log::error($sformatf("only %0d of %0d words taken", u_prim.accepted, count));
-        return;
+        finish_bench();
       end
     end
   endtask
@@ -679,7 +682,7 @@ module tlw_tb;
         return;
       if ($realtime - start >= limit_ns) begin
         tlw_log::error($sformatf("no PASS_DONE within %0.0f ns (EVENTS %h)", limit_ns, events));
-        return;
+        finish_bench();
       end
     end
   endtask
@@ -719,7 +722,7 @@ module tlw_tb;
     end
   endtask
 
-  task automatic wait_pass_open(int limit = 200000);
+  task automatic wait_pass_open(int limit = 60000);
     int waited;
     waited = 0;
     while (!model.pass_open) begin
@@ -727,23 +730,23 @@ module tlw_tb;
       waited++;
       if (waited == limit) begin
         tlw_log::error("pass begin not taken");
-        return;
+        finish_bench();
       end
     end
   endtask
 
   // Several passes can be queued, and PASS_DONE is one sticky bit, so each
   // pass is checked as soon as its pass end word has been taken.
-  task automatic finish_pass(string what, bit use_irq = 1'b0, realtime limit_ns = 400000.0);
+  task automatic finish_pass(string what, bit use_irq = 1'b0, realtime limit_ns = 100000.0);
     bit [31:0] events;
     int waited;
     waited = 0;
     while (model.finished.size() == 0) begin
       @(posedge clk_core);
       waited++;
-      if (waited == 400000) begin
+      if (waited == 60000) begin
         tlw_log::error($sformatf("%s: pass end word not taken", what));
-        return;
+        finish_bench();
       end
     end
     wait_pass_done(use_irq, limit_ns, events);
@@ -789,6 +792,8 @@ module tlw_tb;
   endtask
 
   task automatic fab_reset(realtime length);
+    if ($realtime - last_marker_time < 12.5 * apb_ns)
+      model.uncertain[EV_PASS_DROPPED] = 1'b1;
     model.reset_fab();
     rst_fab_n = 1'b0;
     #(length);
@@ -866,6 +871,15 @@ module tlw_tb;
       if (is_writable(address) || address == REG_ID)
         check_register(address, register_reset(address), 32'hFFFF_FFFF, what);
     end
+  endtask
+
+  // A pass long enough to be reset in its middle, well clear of its markers
+  task automatic start_long_pass(mix_t mix);
+    send_begin();
+    send_random(600, mix);
+    send_end();
+    wait_pass_open();
+    apb_cycles(13);
   endtask
 
   task automatic check_dropped(string what);
@@ -1680,31 +1694,23 @@ module tlw_tb;
 
     // Each reset alone at its minimum in mid-pass, with the next word on
     // offer in the first cycle after it
-    target = u_prim.accepted + 100;
-    send_begin();
-    send_random(300, mix);
-    send_end();
-    wait_accepted(target);
+    start_long_pass(mix);
     between_core_edges();
     core_reset(core_reset_minimum());
     check_dropped("minimum clk_core reset");
     short_pass("pass after the minimum clk_core reset");
 
-    target = u_prim.accepted + 100;
-    send_begin();
-    send_random(300, mix);
-    send_end();
-    wait_accepted(target);
+    start_long_pass(mix);
     @(posedge clk_fab);
     #(fab_ns / 4.0);
     fab_reset(8.0 * fab_ns);
     check_dropped("minimum clk_fab reset");
     short_pass("pass after the minimum clk_fab reset");
 
-    target = u_prim.accepted + 100;
     send_begin();
-    send_random(300, mix);
-    wait_accepted(target);
+    send_random(600, mix);
+    wait_pass_open();
+    apb_cycles(13);
     apb_reset(4.0 * apb_ns);
     send_end();
     finish_pass("pass across the minimum pclk reset");
@@ -1712,11 +1718,7 @@ module tlw_tb;
 
     // All three together at their minimum, in mid-pass
     configure_region(region(1));
-    target = u_prim.accepted + 100;
-    send_begin();
-    send_random(300, mix);
-    send_end();
-    wait_accepted(target);
+    start_long_pass(mix);
     between_core_edges();
     reset_all(1'b1);
     check_register_defaults("after the minimum resets together");
