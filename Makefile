@@ -14,7 +14,11 @@ include tools/tools.mk
 include flow/flow.mk
 include tb/tb.mk
 
-.PHONY: help model ci signoff clean
+.PHONY: help model ci ci-function ci-early signoff clean
+
+SIGNOFF_CONFIG := signoff/$(TOP).toml
+SIGNOFF_OUT := $(BUILD)/signoff
+CI_CHECKS := lock,design,bench
 
 help:
 	@echo "make sim        testbench runs on the RTL"
@@ -22,6 +26,16 @@ help:
 	@echo "make place      synthesis, floorplan and placement"
 	@echo "make ci         what CI runs"
 	@echo "make signoff    every stage to GDS, then the sign-off run and own checks"
+
+# CI: function checks, the flow through placement with its checks,
+# equivalence of the placed netlist, and the early constraint run
+ci: ci-function ci-flow test-check-floorplan check-floorplan ci-early ci-equiv
+
+ci-function:
+	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) --out $(SIGNOFF_OUT)/ci_function
+
+ci-early: $(STAGE_DIR)/3_3_detail.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(STAGE_DIR)/3_placed.def --out $(SIGNOFF_OUT)/ci_early
 
 model:
 	$(MAKE) -C model

@@ -39,3 +39,17 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the chains are stitched by location after global placement"
+
+# Port budgets that the specification leaves open
+# prim_ready goes to the adjacent front end, like the primitive inputs
+[[timing.port]]
+name = "prim_ready"
+modes = ["func"]
+output_ns = [0.0, 0.355]
+
+# In scan shift every port is timed against scan_clk with a fifth of its period
+[[timing.port]]
+name = "*"
+modes = ["scan_shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
