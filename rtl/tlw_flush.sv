@@ -225,10 +225,8 @@ module tlw_flush
     end
   end
 
-  // The header register follows burst_q a cycle late, so burst_q is held at
-  // 0 in every state but the dump. Clearing it only in FLUSH_LOG sent the
-  // first burst to the previous pass's last address whenever that state
-  // lasted one cycle.
+  // Hold burst_q at 0 outside the dump, because the header register follows
+  // it a cycle late and FLUSH_LOG can last a single cycle.
   always_ff @(posedge clk) begin
     if (state_q != FLUSH_DUMP) begin
       burst_q <= '0;
