@@ -25,18 +25,23 @@ TB_ARGS_clock_ratio := +test=clock_ratio
 TB_PERIOD := +period_ns=0.889
 TB_TIMEOUT := 300
 
+# Every flop, memory and bench variable starts from random values
+TB_SEED ?= 1
+TB_RANDOM_START := +verilator+rand+reset+2 +verilator+seed+$(TB_SEED)
+
 .PHONY: sim $(addprefix sim-,$(TB_RUNS))
 
 $(TB_BIN): $(TB_FILES) $(RTL_FILES) $(TB_MODELS)
 	@mkdir -p $(SIM_DIR)
-	$(VERILATOR) --binary --timing -Wno-fatal -j $(SIM_JOBS) --top-module $(TB_TOP) \
+	$(VERILATOR) --binary --timing -Wno-fatal -j $(SIM_JOBS) --x-assign unique --x-initial unique \
+	  --top-module $(TB_TOP) \
 	  -Mdir $(SIM_DIR)/obj -o $(TB_TOP) $(TB_MODELS) $(RTL_FILES) $(TB_FILES) \
 	  > $(SIM_DIR)/build.log 2>&1 || { tail -n 20 $(SIM_DIR)/build.log; exit 1; }
 
 # A run passes with a BENCH PASS line, no BENCH FAIL or simulator error, and exit 0
 $(addprefix sim-,$(TB_RUNS)): sim-%: $(TB_BIN)
 	@start=$$(date +%s.%N); \
-	  timeout $(TB_TIMEOUT) $(TB_BIN) $(TB_ARGS_$*) $(TB_PERIOD) > $(SIM_DIR)/$*.log 2>&1; \
+	  timeout $(TB_TIMEOUT) $(TB_BIN) $(TB_RANDOM_START) $(TB_ARGS_$*) $(TB_PERIOD) > $(SIM_DIR)/$*.log 2>&1; \
 	  status=$$?; \
 	  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
 	  verdict=$$(grep -E '^BENCH (PASS|FAIL)' $(SIM_DIR)/$*.log | tail -n 1); \

@@ -103,6 +103,7 @@ package tlw_ref_pkg;
       REG_HEAP_LINES: return 32'h00FF_FFFF;
       REG_STATELOG_LINES: return 32'h0001_0000;
       REG_AXI_ATTR: return 32'h0000_0003;
+      REG_STATUS: return 32'h0000_0004;
       default: return 32'h0;
     endcase
   endfunction
@@ -115,7 +116,6 @@ package tlw_ref_pkg;
     int unsigned prim_count;
     int unsigned line_count;
     int unsigned state_count;
-    bit statelog_overflow;
 
     function void expect_byte(bit [39:0] address, bit [7:0] value);
       tlw_expected_t entry;
@@ -224,7 +224,7 @@ package tlw_ref_pkg;
       uncertain = '0;
       pass_open = 1'b0;
       end_pending = 1'b0;
-      discarding = 1'b0;
+      discarding = 1'b1;
       prim_count = 0;
       line_count = 0;
       state_count = 0;
@@ -267,6 +267,12 @@ package tlw_ref_pkg;
       marker = word[63:62];
       words_accepted++;
 
+      // The reserved marker is checked first, even while discarding
+      if (marker == 2'd3) begin
+        events[EV_MARKER] = 1'b1;
+        return;
+      end
+
       if (discarding) begin
         if (marker == 2'd1) begin
           discarding = 1'b0;
@@ -290,7 +296,6 @@ package tlw_ref_pkg;
           else
             close_pass();
         end
-        2'd3: events[EV_MARKER] = 1'b1;
         default: begin
           if (!pass_open)
             events[EV_SEQUENCE] = 1'b1;
@@ -352,10 +357,8 @@ package tlw_ref_pkg;
       if (state_count < limit)
         current.expect_word(pass_config.statelog_base + 40'(8 * longint'(state_count)),
                             {16'h0, 6'h0, state, stamp}, 8);
-      else if (state_count == limit) begin
+      else if (state_count == limit)
         events[EV_STATELOG_OVERFLOW] = 1'b1;
-        current.statelog_overflow = 1'b1;
-      end
       state_count++;
       state_known = 1'b1;
       last_state = state;
@@ -385,9 +388,10 @@ package tlw_ref_pkg;
       if (delta == 0 || delta >= 32'h4000_0000 || fill + size > 28) begin
         // The allocator stops at the last line number instead of wrapping
         new_line = 24'(next_line);
-        if (next_line < 24'hFF_FFFF)
+        if (next_line < 24'hFF_FFFF) begin
           next_line++;
-        line_count++;
+          line_count++;
+        end
         close_line(b, new_line);
         open_line(b, new_line, stamp);
         return;
@@ -476,7 +480,12 @@ package tlw_ref_pkg;
     endfunction
 
     function bit [31:0] status();
-      return {29'h0, discarding, end_pending, pass_open};
+      bit [31:0] value;
+      value = 32'h0;
+      value[STATUS_PASS_OPEN] = pass_open;
+      value[STATUS_PASS_END] = end_pending;
+      value[STATUS_DISCARDING] = discarding;
+      return value;
     endfunction
   endclass
 

@@ -460,6 +460,7 @@ module tlw_tb;
     apb_read(REG_EVENTS, value);
     apb_write(REG_EVENTS, value);
     model.events = '0;
+    model.uncertain = '0;
   endtask
 
   task automatic configure(bit [39:0] heap_base, bit [23:0] heap_lines, bit [39:0] bintab_base,
@@ -716,8 +717,7 @@ module tlw_tb;
     if (quiet) begin
       check_register(REG_PRIM_COUNT, result.prim_count, 32'hFFFF_FFFF, {what, " PRIM_COUNT"});
       check_register(REG_LINE_COUNT, result.line_count, 32'hFFFF_FFFF, {what, " LINE_COUNT"});
-      if (!result.statelog_overflow)
-        check_register(REG_STATE_COUNT, result.state_count, 32'hFFFF_FFFF, {what, " STATE_COUNT"});
+      check_register(REG_STATE_COUNT, result.state_count, 32'hFFFF_FFFF, {what, " STATE_COUNT"});
       check_register(REG_STATUS, 32'h0, 32'h7, {what, " STATUS"});
     end
   endtask
@@ -1195,7 +1195,7 @@ module tlw_tb;
 
   task automatic test_errors();
     bit [31:0] value;
-    bit [11:0] unmapped[12];
+    bit [11:0] unmapped[$];
     bit [11:0] address;
     bit [31:0] pattern;
     bit [39:0] base;
@@ -1204,7 +1204,7 @@ module tlw_tb;
     // Reset values
     check_register_defaults("after reset");
     check_register(REG_EVENTS, 32'h0, 32'hFFFF_FFFF, "EVENTS after reset");
-    check_register(REG_STATUS, 32'h0, 32'h3, "STATUS after reset");
+    check_register(REG_STATUS, model.status(), 32'hFFFF_FFFF, "STATUS after reset");
     check_register(REG_PRIM_COUNT, 32'h0, 32'hFFFF_FFFF, "PRIM_COUNT after reset");
     check_register(REG_LINE_COUNT, 32'h0, 32'hFFFF_FFFF, "LINE_COUNT after reset");
     check_register(REG_STATE_COUNT, 32'h0, 32'hFFFF_FFFF, "STATE_COUNT after reset");
@@ -1212,8 +1212,12 @@ module tlw_tb;
       tlw_log::error("apb_irq high after reset");
 
     // Unmapped addresses read 0 and answer with pslverr
-    unmapped = '{12'h004, 12'h008, 12'h00C, 12'h01C, 12'h038, 12'h03C, 12'h04C, 12'h05C,
-                 12'h060, 12'h100, 12'h7FC, 12'hFFC};
+    for (int i = 0; i < 'h80; i += 4)
+      if (!is_mapped(12'(i)))
+        unmapped.push_back(12'(i));
+    unmapped.push_back(12'h100);
+    unmapped.push_back(12'h7FC);
+    unmapped.push_back(12'hFFC);
     foreach (unmapped[i]) begin
       apb_read(unmapped[i], value, 1'b1);
       if (value != 32'h0)
@@ -1229,7 +1233,7 @@ module tlw_tb;
     apb_write(REG_LINE_COUNT, 32'hFFFF_FFFF, 1'b1);
     apb_write(REG_STATE_COUNT, 32'hFFFF_FFFF, 1'b1);
     check_register(REG_ID, ID_VALUE, 32'hFFFF_FFFF, "ID after a write");
-    check_register(REG_STATUS, 32'h0, 32'h3, "STATUS after a write");
+    check_register(REG_STATUS, model.status(), 32'hFFFF_FFFF, "STATUS after a write");
     check_register(REG_PRIM_COUNT, 32'h0, 32'hFFFF_FFFF, "PRIM_COUNT after a write");
     check_register(REG_LINE_COUNT, 32'h0, 32'hFFFF_FFFF, "LINE_COUNT after a write");
     check_register(REG_STATE_COUNT, 32'h0, 32'hFFFF_FFFF, "STATE_COUNT after a write");
@@ -1247,6 +1251,13 @@ module tlw_tb;
       apb_write(address, 32'h0);
       check_register(address, 32'h0, 32'hFFFF_FFFF, "zero written");
     end
+
+    // Words before the first pass begin are discarded without an event
+    send_bin(5, 1);
+    send_end();
+    wait_sent();
+    check_events("words before the first pass");
+    check_register(REG_STATUS, model.status(), 32'hFFFF_FFFF, "STATUS while discarding");
 
     base = region(0);
     configure_region(base);
@@ -1491,10 +1502,11 @@ module tlw_tb;
     send_end();
     finish_pass("pass after a clk_core reset");
 
-    // With no pass open
+    // With no pass open; a reserved marker still counts while discarding
     between_core_edges();
     core_reset(core_reset_minimum());
     send_bin(3, 1);
+    send(marker_word(MARKER_RESERVED, 62'(rng.next())));
     send_bin(4, 1);
     send_end();
     check_dropped("clk_core reset with no pass open");
