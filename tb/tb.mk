@@ -1,4 +1,4 @@
-# Testbench runs on the RTL: make sim runs all of them, make sim-NAME one
+# Testbench runs on the RTL, all with make sim or one with make sim-NAME
 
 SIM_DIR := $(BUILD)/sim
 SIM_JOBS ?= 3

@@ -23,8 +23,8 @@ module tlw_apb_driver (
     pwdata = '0;
   end
 
-  // Wait states counts the access cycles with pready low; timed_out is set
-  // when pready never came.
+  // wait_states counts the access cycles with pready low, and timed_out is
+  // set when pready never came
   task automatic transfer(input bit write, input bit [11:0] address, input bit [31:0] write_data,
                           output bit [31:0] read_data, output bit error, output int wait_states,
                           output bit timed_out);

@@ -52,7 +52,7 @@ module tlw_axi_memory
   int max_outstanding;
   longint cycle;
 
-  // Memory: value, pass that last wrote the byte, and how often it did
+  // Memory bytes with the pass that last wrote each and how often it did
   typedef struct packed {
     bit [7:0]  value;
     bit [15:0] pass;

@@ -389,6 +389,17 @@ module tlw_tb;
     end
   endtask
 
+  // Counts one clk_fab cycle of a wait on the AXI side and ends the run when
+  // the wait has gone on too long
+  task automatic fab_wait(ref int waited, input string what);
+    @(posedge clk_fab);
+    waited++;
+    if (waited == 20000) begin
+      tlw_log::error($sformatf("no %s within %0d clk_fab cycles", what, waited));
+      finish_bench();
+    end
+  endtask
+
   task automatic wait_prim_ready(string what, int limit = 400);
     int waited;
     waited = 0;
@@ -515,7 +526,7 @@ module tlw_tb;
     send_box(x0, y0, x1, y1, step, idle_before);
   endtask
 
-  // Stamp steps: mostly small, with every width class and the early closes
+  // Stamp steps, mostly small, with every width class and the early closes
   function automatic bit [31:0] random_step();
     int unsigned pick;
     pick = rng.range(0, 99);
@@ -564,7 +575,7 @@ module tlw_tb;
     return swapped;
   endfunction
 
-  // kind: 0 tile, 1 2x2, 2 4x4, 3 walker, 4 full window
+  // Kinds are 0 tile, 1 2x2, 2 4x4, 3 walker and 4 full window
   function automatic box_t random_box(int kind);
     box_t box;
     bit [4:0] a, b;
@@ -841,7 +852,10 @@ module tlw_tb;
     rst_core_n = 1'b0;
     rst_fab_n = 1'b0;
     rst_apb_n = 1'b0;
+
+    // A word waits through the reset and is discarded after it
     u_prim.flush();
+    send_bin(int'(rng.range(0, BIN_COUNT - 1)), 1);
     fork
       begin
         #(core_length);
@@ -901,7 +915,7 @@ module tlw_tb;
     fabric(100, 4);
     u_prim.gap_percent = 0;
 
-    // Hits: 48 tile bins in rotation stay in the combine buffer
+    // Hits, with 48 tile bins in rotation that stay in the combine buffer
     send_begin();
     for (int b = 0; b < 48; b++)
       send_bin(b, 1);
@@ -919,7 +933,7 @@ module tlw_tb;
     send_end();
     finish_pass("hit workload");
 
-    // Misses: 1,024 tile bins in rotation, each victim written to since it came in
+    // Misses over 1,024 tile bins in rotation, each victim written to since it came in
     send_begin();
     wait_sent();
     accept_cycles.delete();
@@ -1331,7 +1345,7 @@ module tlw_tb;
       tlw_log::error("apb_irq still high after EVENTS was cleared");
     apb_write(REG_IRQ_ENABLE, 32'h0);
 
-    // Error responses: SLVERR and DECERR
+    // SLVERR and DECERR responses
     fabric(80, 10, 20);
     send_begin();
     send_random(250, default_mix());
@@ -1392,7 +1406,7 @@ module tlw_tb;
     send_end();
     finish_pass("state log exactly full");
 
-    // Passes back to back on one state ID, with small limits: the allocators
+    // Passes back to back on one state ID and with small limits. The allocators
     // restart and the first primitive of each pass gets a record
     configure_region(region(1), 24'd1360, 24'd1);
     state_id = 10'd300;
@@ -1472,6 +1486,7 @@ module tlw_tb;
   endtask
 
   task automatic test_reset_core();
+    int waited;
     mix_t mix;
     int unsigned target;
     longint start_cycle;
@@ -1482,7 +1497,7 @@ module tlw_tb;
     fabric(70, 10);
     u_prim.gap_percent = 5;
 
-    // Mid-pass; the words behind stay on offer through the reset
+    // Mid-pass, with the words behind on offer through the reset
     target = u_prim.accepted + 250;
     send_begin();
     send_random(600, mix);
@@ -1502,7 +1517,7 @@ module tlw_tb;
     send_end();
     finish_pass("pass after a clk_core reset");
 
-    // With no pass open; a reserved marker still counts while discarding
+    // With no pass open, where a reserved marker still counts while discarding
     between_core_edges();
     core_reset(core_reset_minimum());
     send_bin(3, 1);
@@ -1513,7 +1528,7 @@ module tlw_tb;
     short_pass("pass after the idle clk_core reset");
 
     // In the pass end sequence, with the next pass begin waiting at the port
-    target = u_prim.accepted + 151;
+    target = u_prim.accepted + 152;
     send_begin();
     send_random(150, mix);
     send_end();
@@ -1537,8 +1552,9 @@ module tlw_tb;
     send_bin(77, 1);
     wait_accepted(target);
     start_cycle = last_accept_cycle;
+    waited = 0;
     while (!(last_aw_len == 8'd0 && last_aw_cycle > start_cycle))
-      @(posedge clk_fab);
+      fab_wait(waited, "half-line write");
     aw_offset = last_aw_cycle - start_cycle;
     send_end();
     finish_pass("timing of a half-line write");
@@ -1570,17 +1586,19 @@ module tlw_tb;
   // Waits for a bin table burst at least 13 pclk cycles after pass end, then
   // for some of its beats
   task automatic wait_dump_beats(int unsigned beats);
+    int waited;
     realtime end_time;
     int unsigned seen;
     end_time = last_marker_time;
+    waited = 0;
     while ($realtime - end_time < 13.0 * apb_ns)
       @(posedge clk_fab);
     seen = aw_handshakes;
     while (!(aw_handshakes > seen && last_aw_len == 8'd15))
-      @(posedge clk_fab);
+      fab_wait(waited, "bin table burst");
     seen = w_handshakes + beats;
     while (w_handshakes < seen)
-      @(posedge clk_fab);
+      fab_wait(waited, "bin table beat");
   endtask
 
   task automatic test_reset_fab();
@@ -1613,7 +1631,7 @@ module tlw_tb;
     // Within a 16-beat bin table burst, after a number of its beats
     fabric(100, 4);
     for (int beats = 0; beats < 16; beats += 3) begin
-      target = u_prim.accepted + 41;
+      target = u_prim.accepted + 42;
       send_begin();
       send_random(40, mix);
       send_end();
@@ -1690,6 +1708,7 @@ module tlw_tb;
   endtask
 
   task automatic test_reset_min();
+    int waited;
     mix_t mix;
     int unsigned target;
     longint start_cycle;
@@ -1745,8 +1764,9 @@ module tlw_tb;
       send_bin(int'(rng.range(0, BIN_COUNT - 1)), 1);
     send_end();
     wait_accepted(target);
+    waited = 0;
     while (!(last_aw_len == 8'd15 && last_aw_cycle > end_accept_cycle))
-      @(posedge clk_fab);
+      fab_wait(waited, "bin table burst");
     aw_offset = last_aw_cycle - end_accept_cycle;
     finish_pass("timing of the first bin table burst");
     tlw_log::note($sformatf("first bin table burst issued %0d clk_core cycles after pass end", aw_offset));
@@ -1846,7 +1866,7 @@ module tlw_tb;
     watchdog_ns = 3.0e6;
     clocks_enabled = 1'b1;
 
-    // Random start: the resets fall at a random time with inputs moving
+    // The resets fall at a random time, from a random start
     #(real'(rng.range(3000, 20000)) / 1000.0);
     reset_all(test_name == "reset_min");
 

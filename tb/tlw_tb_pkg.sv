@@ -70,7 +70,7 @@ package tlw_tb_pkg;
     return {marker, junk};
   endfunction
 
-  // Box of a whole index of bin b, which lands in exactly that bin
+  // Box that covers the cell of bin b, so it lands in exactly that bin
   function automatic void bin_box(int b, output bit [4:0] x0, output bit [4:0] y0,
                                   output bit [4:0] x1, output bit [4:0] y1);
     int index;
