@@ -33,6 +33,33 @@ define run_check
 	@tail -1 $(LOG_DIR)/$(3).log
 endef
 
+# Own checks that must pass: $(1) script, $(2) database, $(3) name of its
+# log and report
+define run_own_check
+	@mkdir -p $(LOG_DIR) $(REPORT_DIR)
+	STAGE_INPUT=$(2) CHECK_NAME=$(3) REPORT_DIR=$(REPORT_DIR) STAGE_DIR=$(STAGE_DIR) \
+	  $(LAYPNR) -threads $(THREADS) -no_splash -exit $(1) > $(LOG_DIR)/$(3).log 2>&1 \
+	  || { grep -E '^FAIL|Error' $(LOG_DIR)/$(3).log | head -40; exit 1; }
+	@grep -E '^(check|report)_[a-z_]+: ' $(LOG_DIR)/$(3).log | tail -1
+endef
+
+# The same check on a bad case, whose settings come from the file $(4) of
+# NAME=value lines; it must end in failure with at least one FAIL line
+define expect_own_failure
+	@mkdir -p $(LOG_DIR) $(REPORT_DIR)
+	! env $$(grep -v '^#' $(4)) STAGE_INPUT=$(2) CHECK_NAME=$(3) REPORT_DIR=$(REPORT_DIR) STAGE_DIR=$(STAGE_DIR) \
+	  $(LAYPNR) -threads $(THREADS) -no_splash -exit $(1) > $(LOG_DIR)/$(3).log 2>&1
+	grep -m 5 '^FAIL' $(LOG_DIR)/$(3).log
+endef
+
+# Hand-off views: $(1) kind (liberty, constraints, layout), $(2) corner, $(3) mode
+define run_views
+	@mkdir -p $(LOG_DIR) $(VIEWS_DIR)
+	STAGE_INPUT=$(FINAL).odb VIEWS_DIR=$(VIEWS_DIR) VIEW_KIND=$(1) VIEW_CORNER=$(2) VIEW_MODE=$(3) \
+	  $(LAYPNR) -threads $(THREADS) -no_splash -exit $(FLOW_DIR)/views.tcl > $(LOG_DIR)/views_$(1)_$(2)_$(3).log 2>&1 \
+	  || { tail -30 $(LOG_DIR)/views_$(1)_$(2)_$(3).log; exit 1; }
+endef
+
 # Equivalence of the last netlist of the CI flow against the RTL. eqcheck
 # refuses paths through symbolic links and inputs in its working folder, so
 # it runs in the real stage folder with its inputs in equiv/. Scan is held off
