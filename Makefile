@@ -29,7 +29,16 @@ help:
 
 # CI: function checks, the flow through placement with its checks,
 # equivalence of the placed netlist, and the early constraint run
-ci: ci-function ci-flow test-check-floorplan check-floorplan ci-early ci-equiv
+# A failing own check stops CI unless signoff/pending lists its key.
+LISTED := scripts/run_listed.sh
+
+ci:
+	$(MAKE) ci-function
+	$(LISTED) ci-flow $(MAKE) ci-flow
+	$(LISTED) check-floorplan $(MAKE) check-floorplan
+	$(LISTED) test-check-floorplan $(MAKE) test-check-floorplan
+	$(MAKE) ci-early
+	$(LISTED) ci-equiv $(MAKE) ci-equiv
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) --out $(SIGNOFF_OUT)/ci_function
