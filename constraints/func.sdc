@@ -9,6 +9,11 @@ set_clock_uncertainty -setup 27 [get_clocks clk_core]
 set_clock_uncertainty -setup 30 [get_clocks {clk_fab pclk}]
 set_clock_uncertainty -hold 8 [get_clocks {clk_core clk_fab pclk}]
 
+# Clock edges are held to 60 ps at every corner, the limit that the kit's
+# clock pins get at the typical corner, so the trees are built to it at the
+# slow corner
+set_max_transition 60 -clock_path [all_clocks]
+
 # Mode
 # test_mode is tied low in functional use, so every root mux selects its functional clock
 set_case_analysis 0 [get_ports test_mode]

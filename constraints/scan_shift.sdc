@@ -8,6 +8,11 @@ create_clock -name scan_clk -period 10000 [get_ports scan_clk]
 set_clock_uncertainty -setup 30 [get_clocks scan_clk]
 set_clock_uncertainty -hold 8 [get_clocks scan_clk]
 
+# Clock edges are held to 60 ps at every corner, the limit that the kit's
+# clock pins get at the typical corner, so the trees are built to it at the
+# slow corner
+set_max_transition 60 -clock_path [all_clocks]
+
 # Mode
 # test_mode is high while shifting, so every root mux selects scan_clk
 set_case_analysis 1 [get_ports test_mode]
