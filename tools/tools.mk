@@ -62,42 +62,44 @@ endef
 
 # Equivalence of the last netlist of the CI flow against the RTL. eqcheck
 # refuses paths through symbolic links and inputs in its working folder, so
-# it runs in the real stage folder with its inputs in equiv/. Scan is held off
-# by scan_en and the scan outputs leave both designs. With several clocks the
-# pulse rule is off, so glitches and crossings are left to sign-off. The three
-# resets are named and held for eight ticks, past the three-flop
-# synchronizers, and registers without a reset may take any value after it,
-# since otherwise the check finds no relation between the registers.
-EQUIV_DIR = $(STAGE_DIR)/equiv
+# it runs in the real stage folder with its inputs one folder below. Scan is
+# held off by scan_en and the scan outputs leave both designs. With several
+# clocks the pulse rule is off, so glitches and crossings are left to
+# sign-off. No reset is named: every power-up of the netlist must act as one
+# of the RTL.
+# The reference writes x for the defaults of unique case statements and for
+# undriven nets. Under golden_x: free the netlist would have to match every
+# value of such an x, and no relation between the registers is found, so an
+# x may take whatever value serves (golden_x: dont_care).
+EQUIV_NAME ?= equiv
+EQUIV_DIR = $(STAGE_DIR)/$(EQUIV_NAME)
 define run_equivalence
 	@rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR) $(LOG_DIR)
 	$(GATESYN) ref --top $(TOP) $(addprefix --lib ,$(CELL_LIBS) $(MACRO_LIBS)) \
-	  --remove-port scan_out -o $(EQUIV_DIR)/ref.v $(RTL_FILES) > $(LOG_DIR)/equiv_ref.log 2>&1 \
-	  || { tail -20 $(LOG_DIR)/equiv_ref.log; exit 1; }
+	  --remove-port scan_out --findings $(EQUIV_DIR)/findings.txt -o $(EQUIV_DIR)/ref.v $(RTL_FILES) \
+	  > $(LOG_DIR)/$(EQUIV_NAME)_ref.log 2>&1 || { tail -20 $(LOG_DIR)/$(EQUIV_NAME)_ref.log; exit 1; }
 	perl -0777 -pe 's/(module $(TOP)\s*\([^;]*?),\s*scan_out\s*\)/$$1)/s; s/(module $(TOP)\s*\([^;]*?)\bscan_out\s*,\s*/$$1/s;' \
 	  -e 's/^(\s*)output (\[15:0\] )?scan_out;/$$1wire $$2scan_out;/m' $(EQUIV_NETLIST) > $(EQUIV_DIR)/net.v
 	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/stages
 	printf '%s\n' \
-	  "input_paths:" "  - ['equiv/ref.v', 'equiv/ref.v.boxes']" "  - ['equiv/net.v', 'equiv/ref.v.boxes']" \
+	  "input_paths:" "  - ['$(EQUIV_NAME)/ref.v', '$(EQUIV_NAME)/ref.v.boxes']" \
+	  "  - ['$(EQUIV_NAME)/net.v', '$(EQUIV_NAME)/ref.v.boxes']" \
 	  "verilog_design1_top: $(TOP)" \
 	  "verilog_design2_top: $(TOP)" \
 	  "liberty_files: [$(subst $(space),$(comma) ,$(patsubst %,'%',$(strip $(CELL_LIBS) $(MACRO_LIBS))))]" \
 	  "mode: replace" \
-	  "golden_x: free" \
+	  "golden_x: dont_care" \
 	  "coarse_cells: true" \
 	  "clock: [clk_core, clk_fab, pclk, scan_clk]" \
 	  "control_rule: off" \
 	  "constants: {scan_en: 0}" \
-	  "reset: {rst_core_n: 0, rst_fab_n: 0, rst_apb_n: 0}" \
-	  "reset_cycles: 8" \
-	  "unset_registers: chosen_after_reset" \
-	  "hints: ['equiv/stages']" \
+	  "hints: ['$(EQUIV_NAME)/stages']" \
 	  "threads: $(THREADS)" \
-	  "budget_wall_s: 1800" \
-	  "report_json: equiv/report.json" > $(EQUIV_DIR)/job.yaml
-	cd $$(realpath $(STAGE_DIR)) && $(EQCHECK) --config equiv/job.yaml > $(realpath $(LOG_DIR))/equiv.log 2>&1 \
-	  || { tail -20 $(LOG_DIR)/equiv.log; exit 1; }
-	@tail -3 $(LOG_DIR)/equiv.log
+	  "budget_wall_s: 600" \
+	  "report_json: $(EQUIV_NAME)/report.json" > $(EQUIV_DIR)/job.yaml
+	cd $$(realpath $(STAGE_DIR)) && $(EQCHECK) --config $(EQUIV_NAME)/job.yaml > $(abspath $(LOG_DIR))/$(EQUIV_NAME).log 2>&1 \
+	  || { grep -v 'search is at work' $(abspath $(LOG_DIR))/$(EQUIV_NAME).log | tail -12; exit 1; }
+	@grep -m 1 'Verdict' $(LOG_DIR)/$(EQUIV_NAME).log
 endef
 
 comma := ,
