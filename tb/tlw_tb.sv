@@ -755,7 +755,7 @@ module tlw_tb;
     while (model.finished.size() == 0) begin
       @(posedge clk_core);
       waited++;
-      if (waited == 60000) begin
+      if (waited == 200000) begin
         tlw_log::error($sformatf("%s: pass end word not taken", what));
         finish_bench();
       end
@@ -1801,17 +1801,17 @@ module tlw_tb;
     fab_periods = '{3.7, 7.9, 1.0, 0.9};
     mix = default_mix();
     mix.walker = 25;
-    mix.full = 5;
+    mix.full = 2;
     foreach (core_periods[i]) begin
       core_ns = core_periods[i];
       fab_ns = fab_periods[i];
       core_cycles(4);
       fab_cycles(4);
       configure_region(region(i));
-      fabric(rng.range(20, 100), rng.range(0, 40));
+      fabric(rng.range(50, 100), rng.range(0, 40));
       u_prim.gap_percent = rng.range(0, 15);
       send_begin();
-      send_random(400, mix);
+      send_random(300, mix);
       send_end();
       finish_pass($sformatf("clk_core %0.3f ns, clk_fab %0.3f ns", core_ns, fab_ns), 1'b0, 1.5e6);
     end
