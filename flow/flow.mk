@@ -11,10 +11,11 @@ export FLOW_DIR TOP THREADS
 # Kit
 export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 export TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
-export CELL_LEFS := $(foreach vt,R L,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+export CELL_LEFS := $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 CELL_LIB_GROUPS := AO_%_SS_nldm_211120.lib.gz INVBUF_%_SS_nldm_220122.lib.gz \
   OA_%_SS_nldm_211120.lib.gz SIMPLE_%_SS_nldm_211120.lib.gz SEQ_%_SS_nldm_220123.lib
 export CELL_LIBS := $(foreach vt,RVT LVT,$(addprefix $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_,$(subst %,$(vt),$(CELL_LIB_GROUPS))))
+export CLOCK_LIBS := $(addprefix $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_,$(subst %,SLVT,AO_%_SS_nldm_211120.lib.gz INVBUF_%_SS_nldm_220122.lib.gz SEQ_%_SS_nldm_220123.lib))
 MACROS := fakeram_256x64 fakeram7_128x64 fakeregfile_128x64 fakeregfile_64x64
 export MACRO_LEFS := $(MACROS:%=$(PLATFORM_DIR)/lef/%.lef)
 export MACRO_LIBS := $(MACROS:%=$(PLATFORM_DIR)/lib/NLDM/%.lib)
@@ -26,6 +27,7 @@ export DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFA
 SDC_FUNC := constraints/func.sdc
 SDC_SHIFT := constraints/scan_shift.sdc
 export SDC_FILE := $(SDC_FUNC)
+export SDC_FUNC SDC_SHIFT
 
 # Synthesis
 DESIGN_JSON ?= design.json
@@ -54,13 +56,75 @@ export MAX_ROUTING_LAYER := M7
 # Placement
 export SCAN_CHAINS := 16
 export PLACE_DENSITY := 0.62
-PLACE_SETTINGS := SCAN_CHAINS PLACE_DENSITY
+export PORT_BUFFER := BUFx2_ASAP7_75t_R
+PLACE_SETTINGS := SCAN_CHAINS PLACE_DENSITY PORT_BUFFER
 
 # Trial clock tree
 export CTS_BUFFERS := BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R
 export CTS_ROOT_BUFFER := BUFx12_ASAP7_75t_R
 export INSERTION_BUDGET := 350
 CTS_SETTINGS := CTS_BUFFERS CTS_ROOT_BUFFER INSERTION_BUDGET
+
+# Clock trees
+export CLOCK_WIRE_LAYER := M5
+export CLOCK_MUX_CELL := AO22x2_ASAP7_75t_SL
+export CLOCK_GATE_CELL := ICGx4_ASAP7_75t_SL
+export CLOCK_BUFFERS := BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
+export CLOCK_ROOT_BUFFER := BUFx16f_ASAP7_75t_SL
+export TRUNK_BUFFER := BUFx16f_ASAP7_75t_SL
+export TRUNK_STEP := 200
+# The M6 and M7 width tables step from 0.032 to 0.16 um, so the trunk takes
+# 0.16 um where twice the minimum width is not allowed, at twice the spacing
+export TRUNK_WIDTH := 0.16
+export COMBINE_PATTERN := u_core.u_combine_*
+export GATE_BUFFER := BUFx12f_ASAP7_75t_SL
+export GATE_GROUP_SIZE := 10
+export MACRO_CLOCK_BUFFER := BUFx12f_ASAP7_75t_SL
+export CTS_MAX_SKEW := 40
+export CTS_OPTIONS :=
+export SCAN_DELAY_BUFFER := BUFx2_ASAP7_75t_SL
+export SCAN_DELAY_LIMIT := 40
+export SCAN_BALANCE_STEP := 10
+TREE_SETTINGS := CLOCK_WIRE_LAYER CLOCK_MUX_CELL CLOCK_GATE_CELL CLOCK_BUFFERS CLOCK_ROOT_BUFFER TRUNK_BUFFER \
+  TRUNK_STEP TRUNK_WIDTH COMBINE_PATTERN GATE_BUFFER GATE_GROUP_SIZE MACRO_CLOCK_BUFFER CTS_MAX_SKEW CTS_OPTIONS SCAN_DELAY_BUFFER \
+  SCAN_DELAY_LIMIT SCAN_BALANCE_STEP MACRO_HALO
+
+# Repair behind the tree and on routed wires
+export SETUP_MARGIN := 10
+export HOLD_MARGIN := 5
+export HOLD_BUFFER_PERCENT := 20
+REPAIR_SETTINGS := SETUP_MARGIN HOLD_MARGIN HOLD_BUFFER_PERCENT CLOCK_WIRE_LAYER
+
+# Routing
+export MIN_CLOCK_TRUNK_LAYER := M6
+export ROUTING_ADJUSTMENT := 0.3
+# Plain fillers of each flavor, no decaps, since decaps laid after routing
+# can break spacing to the wires
+export FILL_CELLS := $(foreach vt,R L SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
+ROUTE_SETTINGS := MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_TRUNK_LAYER ROUTING_ADJUSTMENT FILL_CELLS \
+  $(REPAIR_SETTINGS)
+
+# ECO
+export ECO_PARASITICS ?=
+export ECO_SETUP_MARGIN := 5
+export ECO_HOLD_MARGIN := 3
+export ECO_DELAY_CELL := HB2xp67_ASAP7_75t_R
+ECO_SETTINGS := ECO_PARASITICS ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_DELAY_CELL HOLD_BUFFER_PERCENT $(ROUTE_SETTINGS)
+
+# Targets of the own checks
+# The core was sized for 54% from the first synthesis. The netlist still moves
+# by a few hundred square microns, so utilization is held within 2 points
+# (about 500 um2) of the target.
+export SKEW_LIMIT := 80
+export UTILIZATION_TARGET := 54
+export UTILIZATION_TOLERANCE := 2
+export SLVT_LIMIT := 28
+export HOLD_AREA_LIMIT := 8
+
+# GDS
+export LAYER_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
+export CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+export GDS_ALLOW_EMPTY := fake.*
 
 # Content stamps
 # A stage runs again when the stamp of its inputs changes. The stamp is
@@ -118,6 +182,114 @@ CTS_INPUTS := $(FLOW_DIR)/cts_trial.tcl $(FLOW_DIR)/report_timing.tcl $(READ_SCR
 $(eval $(call stamp_rule,cts_trial,$(CTS_INPUTS),$(CTS_SETTINGS)))
 $(STAGE_DIR)/4_cts_trial.odb: $(STAGE_DIR)/stamps/cts_trial.sum
 	$(call run_layout,cts_trial,$(STAGE_DIR)/3_3_detail.odb,$@)
+
+# Clock trees, and the scan_clk branches balanced in scan_shift
+CTS_STAGE_INPUTS := $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/clock_nets.tcl $(READ_SCRIPTS) $(SDC_SHIFT) $(STAGE_DIR)/3_3_detail.odb
+$(eval $(call stamp_rule,cts,$(CTS_STAGE_INPUTS),$(TREE_SETTINGS)))
+$(STAGE_DIR)/4_cts.odb: $(STAGE_DIR)/stamps/cts.sum
+	$(call run_layout,cts,$(STAGE_DIR)/3_3_detail.odb,$@)
+
+# Setup and hold repair behind the tree, both modes at both corners
+SCENE_SCRIPTS := $(FLOW_DIR)/read_scenes.tcl $(FLOW_DIR)/report_scenes.tcl $(SDC_FUNC) $(SDC_SHIFT)
+CTS_REPAIR_INPUTS := $(FLOW_DIR)/cts_repair.tcl $(SCENE_SCRIPTS) $(STAGE_DIR)/4_cts.odb
+$(eval $(call stamp_rule,cts_repair,$(CTS_REPAIR_INPUTS),$(REPAIR_SETTINGS)))
+$(STAGE_DIR)/5_repair.odb: $(STAGE_DIR)/stamps/cts_repair.sum
+	$(call run_layout,cts_repair,$(STAGE_DIR)/4_cts.odb,$@)
+
+# Global route with repair, detailed route, fill
+GROUTE_INPUTS := $(FLOW_DIR)/route_global.tcl $(SCENE_SCRIPTS) $(STAGE_DIR)/5_repair.odb
+$(eval $(call stamp_rule,route_global,$(GROUTE_INPUTS),$(ROUTE_SETTINGS)))
+$(STAGE_DIR)/6_1_groute.odb: $(STAGE_DIR)/stamps/route_global.sum
+	$(call run_layout,route_global,$(STAGE_DIR)/5_repair.odb,$@)
+
+DROUTE_INPUTS := $(FLOW_DIR)/route_detail.tcl $(SCENE_SCRIPTS) $(STAGE_DIR)/6_1_groute.odb
+$(eval $(call stamp_rule,route_detail,$(DROUTE_INPUTS),$(ROUTE_SETTINGS)))
+$(STAGE_DIR)/6_2_droute.odb: $(STAGE_DIR)/stamps/route_detail.sum
+	$(call run_layout,route_detail,$(STAGE_DIR)/6_1_groute.odb,$@)
+
+FILL_INPUTS := $(FLOW_DIR)/fill.tcl $(READ_SCRIPTS) $(STAGE_DIR)/6_2_droute.odb
+$(eval $(call stamp_rule,fill,$(FILL_INPUTS),FILL_CELLS))
+$(STAGE_DIR)/6_3_fill.odb: $(STAGE_DIR)/stamps/fill.sum
+	$(call run_layout,fill,$(STAGE_DIR)/6_2_droute.odb,$@)
+
+# ECO on the routed layout, with the sign-off run's parasitics where
+# ECO_PARASITICS names a folder that holds them
+ECO_INPUTS := $(FLOW_DIR)/eco.tcl $(SCENE_SCRIPTS) $(STAGE_DIR)/6_3_fill.odb \
+  $(wildcard $(addprefix $(ECO_PARASITICS)/,SS.spef FF.spef))
+$(eval $(call stamp_rule,eco,$(ECO_INPUTS),$(ECO_SETTINGS)))
+$(STAGE_DIR)/7_eco.odb: $(STAGE_DIR)/stamps/eco.sum
+	$(call run_layout,eco,$(STAGE_DIR)/6_3_fill.odb,$@)
+
+# Final database, DEF, netlist, GDS and picture
+FINAL_DIR = $(STAGE_DIR)/final
+FINAL = $(FINAL_DIR)/$(TOP)
+export FINAL_DIR
+$(FINAL).def: $(STAGE_DIR)/7_eco.odb $(FLOW_DIR)/final.tcl
+	@mkdir -p $(FINAL_DIR)
+	$(call run_layout,final,$<,)
+
+$(FINAL).gds: $(FINAL).def $(FLOW_DIR)/gds.py
+	LEF_FILES="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" \
+	  klayout -zz -r $(FLOW_DIR)/gds.py -rd def=$< -rd out=$@ > $(LOG_DIR)/gds.log 2>&1 \
+	  || { tail -20 $(LOG_DIR)/gds.log; rm -f $@; exit 1; }
+	@tail -1 $(LOG_DIR)/gds.log
+
+$(FINAL).png: $(FINAL).def scripts/save_image.tcl
+	QT_QPA_PLATFORM=offscreen PLACED_DEF=$< IMAGE=$@ \
+	  openroad -no_splash -exit scripts/save_image.tcl > $(LOG_DIR)/final_image.log 2>&1 \
+	  || { tail -20 $(LOG_DIR)/final_image.log; exit 1; }
+
+# Hand-off views
+VIEWS_DIR = $(STAGE_DIR)/views
+export VIEWS_DIR
+VIEW_FILES = $(addprefix $(VIEWS_DIR)/$(TOP),_slow.lib _fast.lib _func.sdc _scan_shift.sdc .lef .v .spef)
+$(VIEWS_DIR)/$(TOP)_%.lib: $(FINAL).def $(FLOW_DIR)/views.tcl $(SDC_FUNC)
+	$(call run_views,liberty,$*,func)
+
+$(VIEWS_DIR)/$(TOP)_%.sdc: $(FINAL).def $(FLOW_DIR)/views.tcl $(SDC_FUNC) $(SDC_SHIFT)
+	$(call run_views,constraints,slow,$*)
+
+$(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP).spef &: $(FINAL).def $(FLOW_DIR)/views.tcl
+	$(call run_views,layout,slow,func)
+
+# Own checks: clock trees on the tree database and the final layout, clock
+# slew, utilization and SLVT share, and the hold-fix report, each also run
+# on a bad case from tests/cases that it must reject
+TREE_DB = $(STAGE_DIR)/5_repair.odb
+.PHONY: signoff-scripts check-clock-tree check-clock-slew check-utilization report-hold-fix test-signoff-scripts
+signoff-scripts: check-clock-tree check-clock-slew check-utilization report-hold-fix test-signoff-scripts
+
+check-clock-tree: $(TREE_DB) $(FINAL).def
+	$(call run_own_check,scripts/check_clock_tree.tcl,$(TREE_DB),check_clock_tree_cts)
+	$(call run_own_check,scripts/check_clock_tree.tcl,$(FINAL).odb,check_clock_tree_final)
+
+check-clock-slew: $(FINAL).def
+	$(call run_own_check,scripts/check_clock_slew.tcl,$(FINAL).odb,check_clock_slew)
+
+check-utilization: $(FINAL).def
+	$(call run_own_check,scripts/check_utilization.tcl,$(FINAL).odb,check_utilization)
+
+report-hold-fix: $(FINAL).def
+	$(call run_own_check,scripts/report_hold_fix.tcl,$(FINAL).odb,hold_fix)
+
+test-signoff-scripts: $(TREE_DB) $(FINAL).def
+	$(call expect_own_failure,scripts/check_clock_tree.tcl,$(TREE_DB),test_check_clock_tree,tests/cases/clock_tree_bad.env)
+	$(call expect_own_failure,scripts/check_clock_slew.tcl,$(FINAL).odb,test_check_clock_slew,tests/cases/clock_slew_bad.env)
+	$(call expect_own_failure,scripts/check_utilization.tcl,$(FINAL).odb,test_check_utilization,tests/cases/utilization_bad.env)
+	$(call expect_own_failure,scripts/report_hold_fix.tcl,$(FINAL).odb,test_hold_fix,tests/cases/hold_fix_bad.env)
+
+.PHONY: cts route eco final views layout
+cts: $(STAGE_DIR)/5_repair.odb
+
+route: $(STAGE_DIR)/6_3_fill.odb
+
+eco: $(STAGE_DIR)/7_eco.odb
+
+final: $(FINAL).def $(FINAL).gds $(FINAL).png
+
+views: $(VIEW_FILES)
+
+layout: final views
 
 .PHONY: synth floorplan place cts-trial ci-flow ci-equiv image
 

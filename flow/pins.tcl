@@ -43,22 +43,25 @@ proc on_track {layer_name coordinate} {
 
 # Spreads pins evenly over a span of one die edge. Horizontal layers serve the
 # west and east edges, vertical layers the south edge.
-proc spread_pins {names side layer from to} {
+proc spread_pins {names side layer_name from to} {
   global die_right die_top
   set count [llength $names]
   if {$count == 0} {
     error "pins: nothing to place on the $side edge between $from and $to"
   }
   set step [expr {($to - $from) / double($count)}]
+  # Pin shapes take the layer's own width, the first entry of its width table
+  set layer [[[ord::get_db] getTech] findLayer $layer_name]
+  set width [expr {[$layer getWidth] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
   set position [expr {$from + $step / 2}]
   foreach name $names {
-    set along [on_track $layer $position]
+    set along [on_track $layer_name $position]
     switch $side {
-      west { set location [list 0 $along]; set size {0.4 0.032} }
-      east { set location [list $die_right $along]; set size {0.4 0.032} }
-      south { set location [list $along 0]; set size {0.032 0.4} }
+      west { set location [list 0 $along]; set size [list 0.4 $width] }
+      east { set location [list $die_right $along]; set size [list 0.4 $width] }
+      south { set location [list $along 0]; set size [list $width 0.4] }
     }
-    place_pin -pin_name $name -layer $layer -location $location -pin_size $size -force_to_die_boundary
+    place_pin -pin_name $name -layer $layer_name -location $location -pin_size $size -force_to_die_boundary
     set position [expr {$position + $step}]
   }
 }

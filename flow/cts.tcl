@@ -1,0 +1,242 @@
+# Clock trees: root muxes at their pins, the clk_core trunk, trees below the taps
+
+set stage_input $::env(STAGE_INPUT)
+source $::env(FLOW_DIR)/read.tcl
+source $::env(FLOW_DIR)/clock_nets.tcl
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# The platform's clock wire figure is a blend that overstates the resistance
+# of the upper layers that clock nets take.
+set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
+
+# Clock cells
+# The clock network is built of SLVT cells, which at the slow corner are
+# about a fifth faster than LVT. Data paths keep to RVT and LVT.
+unset_dont_use [concat $::env(CLOCK_BUFFERS) $::env(TRUNK_BUFFER) $::env(GATE_BUFFER) \
+  $::env(MACRO_CLOCK_BUFFER) $::env(CLOCK_GATE_CELL) $::env(CLOCK_MUX_CELL)]
+
+# Root muxes
+# Each mux stands on the first row next to its clock pin, so no buffer goes
+# in ahead of it and the pin wire is a few microns long.
+set mux_master [[ord::get_db] findMaster $::env(CLOCK_MUX_CELL)]
+foreach {mux port} {u_clk_core_mux.u_mux clk_core u_clk_fab_mux.u_mux clk_fab u_pclk_mux.u_mux pclk} {
+  [$block findInst $mux] swapMaster $mux_master
+  place_beside_port $mux $port
+}
+
+# Macro clock pins
+# The builder would give the SRAMs a macro tree of their own, clocked well
+# ahead of the flops. They leave the root nets now and join the nearest leaf
+# net of the register tree once it is built.
+set macro_clocks {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![clock_pin_name [[$iterm getMTerm] getName]]} continue
+    lappend macro_clocks [list $iterm [$net getName]]
+    $iterm disconnect
+  }
+}
+
+# Per-entry clock gates
+# Each gate drives the 66 flops of its entry through a single level of
+# buffers. The flops of one entry are bit slices spread over the whole
+# combine buffer, about 55 by 65 um, so they are split by location into
+# groups of GATE_GROUP_SIZE with a buffer at each group's centroid. The
+# builder balances the tree against the delay behind the gates, so the gated
+# nets stay out of its list.
+set gate_master [[ord::get_db] findMaster $::env(CLOCK_GATE_CELL)]
+set gate_buffer [[ord::get_db] findMaster $::env(GATE_BUFFER)]
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  $inst swapMaster $gate_master
+  set gated [[$inst findITerm GCLK] getNet]
+  set loads {}
+  foreach iterm [$gated getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  set index 0
+  foreach group [split_by_location $loads $::env(GATE_GROUP_SIZE)] {
+    lassign $group x y members
+    set name [regsub -all {[^A-Za-z0-9]+} [$inst getName] _]_$index
+    set buffer [odb::dbInst_create $block $gate_buffer clkbuf_$name]
+    set net [odb::dbNet_create $block clknet_$name]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $gated
+    [$buffer findITerm Y] connect $net
+    foreach iterm $members {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+    $buffer setPlacementStatus PLACED
+    incr index
+  }
+}
+
+# clk_core trunk
+# The trunk runs from the root mux to a tap at the centroid of the combine
+# buffer's flops. Its first buffer stands beside the mux, which then drives
+# a few microns of wire, and the rest are spread evenly up to the tap, one
+# every TRUNK_STEP microns at most. Its nets take the trunk rule and keep to
+# M6 and M7, which the router gives to every clock net that reaches no
+# register.
+set combine_x 0.0
+set combine_y 0.0
+set combine_count 0
+foreach inst [$block getInsts] {
+  if {![string match $::env(COMBINE_PATTERN) [$inst getName]]} continue
+  if {![[$inst getMaster] isSequential]} continue
+  lassign [$inst getLocation] x y
+  set combine_x [expr {$combine_x + $x}]
+  set combine_y [expr {$combine_y + $y}]
+  incr combine_count
+}
+if {$combine_count == 0} {
+  error "cts: no flops match $::env(COMBINE_PATTERN)"
+}
+set tap_x [expr {$combine_x / $combine_count / $dbu}]
+set tap_y [expr {$combine_y / $combine_count / $dbu}]
+
+set root_mux [$block findInst u_clk_core_mux.u_mux]
+set root_net [[$root_mux findITerm Y] getNet]
+lassign [$root_mux getLocation] mux_x mux_y
+set mux_x [expr {$mux_x / double($dbu)}]
+set mux_y [expr {$mux_y / double($dbu)}]
+set trunk_length [expr {abs($tap_x - $mux_x) + abs($tap_y - $mux_y)}]
+set trunk_buffers [expr {1 + int(ceil($trunk_length / $::env(TRUNK_STEP)))}]
+
+create_ndr -name clock_trunk -width [list M6:M7 $::env(TRUNK_WIDTH)] -spacing {M6:M7 *2}
+set trunk_master [[ord::get_db] findMaster $::env(TRUNK_BUFFER)]
+set trunk_nets [list [$root_net getName]]
+set feed $root_net
+set loads {}
+foreach iterm [$root_net getITerms] {
+  if {[$iterm isInputSignal]} {
+    lappend loads $iterm
+  }
+}
+for {set index 1} {$index <= $trunk_buffers} {incr index} {
+  set share [expr {$trunk_buffers > 1 ? double($index - 1) / ($trunk_buffers - 1) : 0.0}]
+  set x [expr {$mux_x + $share * ($tap_x - $mux_x)}]
+  set y [expr {$mux_y + $share * ($tap_y - $mux_y)}]
+  set buffer [odb::dbInst_create $block $trunk_master clk_core_trunk_$index]
+  set out [odb::dbNet_create $block clk_core_trunk_$index]
+  $out setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $out
+  $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $buffer setPlacementStatus PLACED
+  lappend trunk_nets [$out getName]
+  set feed $out
+}
+foreach iterm $loads {
+  $iterm disconnect
+  $iterm connect $feed
+}
+set tap_net $feed
+foreach net [lrange $trunk_nets 0 end-1] {
+  assign_ndr -ndr clock_trunk -net $net
+}
+puts [format "cts: trunk of %d buffers over %.1f um to the tap at (%.1f, %.1f)" \
+  $trunk_buffers $trunk_length $tap_x $tap_y]
+global_connect
+detailed_placement
+
+# Trees below the tap and the other two roots
+set tree_nets [list [$tap_net getName]]
+foreach mux {u_clk_fab_mux.u_mux u_pclk_mux.u_mux} {
+  lappend tree_nets [[[[$block findInst $mux] findITerm Y] getNet] getName]
+}
+clock_tree_synthesis -clk_nets [lmap name $tree_nets {get_nets $name}] \
+  -buf_list $::env(CLOCK_BUFFERS) -root_buf $::env(CLOCK_ROOT_BUFFER) \
+  -max_skew $::env(CTS_MAX_SKEW) -no_gate_clones {*}$::env(CTS_OPTIONS)
+
+# Macros join the register tree
+# Each macro clock pin gets a buffer of its own, fed from the net above the
+# nearest leaf buffer, so it sits at the leaf level of the tree. The buffer
+# stands in the first free row beside the macro. Hung on a leaf net directly,
+# the pin and its long wire slowed that net's flops by over 100 ps.
+set macro_master [[ord::get_db] findMaster $::env(MACRO_CLOCK_BUFFER)]
+foreach entry $macro_clocks {
+  lassign $entry iterm old_name
+  set leaf [nearest_leaf_net $iterm $old_name]
+  set feed [[[[driver_of $leaf] getInst] findITerm A] getNet]
+  set name [regsub -all {[^A-Za-z0-9]+} [[$iterm getInst] getName] _]_[[$iterm getMTerm] getName]
+  set buffer [odb::dbInst_create $block $macro_master clkbuf_$name]
+  set net [odb::dbNet_create $block clknet_$name]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  $buffer setLocation {*}[beside_macro_pin $iterm]
+  $buffer setPlacementStatus PLACED
+  puts "cts: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] beside [$leaf getName]"
+}
+
+set_propagated_clock [all_clocks]
+detailed_placement
+
+# scan_clk branches
+# In scan_shift, scan_clk enters all three trees through the root muxes. A
+# buffer beside the scan_clk pin drives the three branches, and the branches
+# into the clk_fab and pclk muxes get chains of small buffers until their
+# flops see scan_clk at the mean time of the clk_core flops. SLVT chains
+# track the SLVT trees from the slow to the fast corner.
+set domain_pins {}
+foreach clock {clk_core clk_fab pclk} {
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    if {![get_property [get_cells -of_objects $pin] is_macro]} {
+      dict lappend domain_pins $clock $pin
+    }
+  }
+}
+read_sdc -mode scan_shift $::env(SDC_SHIFT)
+set_mode scan_shift
+define_scene shift_slow -mode scan_shift -liberty [concat $::env(CELL_LIBS) $::env(CLOCK_LIBS) $::env(MACRO_LIBS)]
+set_propagated_clock [all_clocks]
+
+proc mean_shift_arrival {pins} {
+  set total 0.0
+  foreach pin $pins {
+    with_output_to_variable text {report_arrival $pin}
+    if {![regexp {\(scan_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+      error "cts: no scan_clk arrival at [get_full_name $pin]"
+    }
+    set total [expr {$total + ($early + $late) / 2}]
+  }
+  expr {$total / [llength $pins]}
+}
+
+lassign [port_center scan_clk] port_x port_y
+insert_buffer -net [get_nets -of_objects [get_ports scan_clk]] -buffer_cell [get_lib_cells */$::env(CLOCK_ROOT_BUFFER)] \
+  -location [list [expr {$port_x / double($dbu)}] [expr {$port_y / double($dbu) + 1.0}]] \
+  -buffer_name scan_clk_root -net_name scan_clk_branch
+unset_dont_use $::env(SCAN_DELAY_BUFFER)
+set delay_cell [get_lib_cells */$::env(SCAN_DELAY_BUFFER)]
+foreach {clock mux} {clk_fab u_clk_fab_mux.u_mux pclk u_pclk_mux.u_mux} {
+  lassign [[$block findInst $mux] getLocation] mux_x mux_y
+  set location [list [expr {$mux_x / double($dbu)}] [expr {$mux_y / double($dbu)}]]
+  for {set count 0} {$count < $::env(SCAN_DELAY_LIMIT)} {incr count} {
+    estimate_parasitics -placement
+    set gap [expr {[mean_shift_arrival [dict get $domain_pins clk_core]] - [mean_shift_arrival [dict get $domain_pins $clock]]}]
+    if {$gap < $::env(SCAN_BALANCE_STEP)} break
+    insert_buffer -load_pins [get_pins $mux/B1] -buffer_cell $delay_cell -location $location \
+      -buffer_name scan_clk_delay_$clock -net_name scan_clk_delay_$clock
+  }
+  puts [format "cts: %d delay buffers ahead of %s, %.1f ps left" $count $mux $gap]
+}
+set_mode func
+
+detailed_placement
+global_connect
+write_db $::env(STAGE_OUTPUT)
+
+estimate_parasitics -placement
+report_clock_latency -clocks {clk_core clk_fab pclk} -digits 1 > $::env(REPORT_DIR)/cts.latency.rpt
+report_cts -out_file $::env(REPORT_DIR)/cts.cts.rpt

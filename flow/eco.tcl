@@ -1,0 +1,77 @@
+# ECO on the routed layout: last setup, hold and slew repairs, then an
+# incremental route of what changed
+
+set stage_input $::env(STAGE_INPUT)
+source $::env(FLOW_DIR)/read_scenes.tcl
+set ::clock_tree_built 1
+read_modes
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(MIN_CLOCK_TRUNK_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# Parasitics
+# The router's extraction covers every net. Where the sign-off run's own
+# files are given, one a corner, they replace it on the nets that they hold.
+extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+set spef_dir $::env(ECO_PARASITICS)
+if {$spef_dir ne "" && [file exists $spef_dir/SS.spef] && [file exists $spef_dir/FF.spef]} {
+  foreach {scene corner} {func_slow SS shift_slow SS func_fast FF shift_fast FF} {
+    read_spef -corner $scene $spef_dir/$corner.spef
+  }
+  puts "eco: parasitics from $spef_dir"
+}
+set report $::env(REPORT_DIR)/eco_before
+source $::env(FLOW_DIR)/report_scenes.tcl
+
+# Repairs
+# Cells that stand now are locked, so that legalization moves only the new
+# and resized ones.
+remove_fillers
+set block [ord::get_db_block]
+set standing {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    lappend standing $inst
+  }
+}
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+
+# Hold repair can leave a few ends in every round. Each one left gets a delay
+# cell ahead of its pin.
+set delay_cell [get_lib_cells */$::env(ECO_DELAY_CELL)]
+unset_dont_use $::env(ECO_DELAY_CELL)
+set patched 0
+foreach scene {func_fast shift_fast func_slow shift_slow} {
+  foreach path [find_timing_paths -path_delay min -scenes $scene -group_path_count 200 -endpoint_path_count 1 -slack_max 0] {
+    set pin [get_property $path endpoint]
+    if {[get_property $pin is_port]} continue
+    insert_buffer -load_pins $pin -buffer_cell $delay_cell -buffer_name eco_hold -net_name eco_hold
+    incr patched
+  }
+}
+puts "eco: $patched delay cells ahead of hold ends that repair left"
+
+foreach inst $standing {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst $standing {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+global_route -end_incremental
+
+detailed_route -output_drc $::env(REPORT_DIR)/eco_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+  -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+write_db $::env(STAGE_OUTPUT)
+
+extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+set report $::env(REPORT_DIR)/eco
+source $::env(FLOW_DIR)/report_scenes.tcl

@@ -1,0 +1,33 @@
+# Global route, repair on routed wires, and the congestion map
+
+set stage_input $::env(STAGE_INPUT)
+source $::env(FLOW_DIR)/read_scenes.tcl
+set ::clock_tree_built 1
+read_modes
+
+# The trunk and the upper levels of the trees reach no register, so they
+# take M6 and M7 with the trunk's double width and spacing.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(MIN_CLOCK_TRUNK_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_ADJUSTMENT)
+
+global_route -congestion_report_file $::env(REPORT_DIR)/congestion.rpt -verbose
+estimate_parasitics -global_routing
+set report $::env(REPORT_DIR)/route_global_before
+source $::env(FLOW_DIR)/report_scenes.tcl
+
+# Repair on the routed estimate
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_pin_swap
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/congestion_repair.rpt
+
+check_antennas
+global_connect
+write_db $::env(STAGE_OUTPUT)
+write_guides $::env(STAGE_DIR)/route.guide
+
+estimate_parasitics -global_routing
+set report $::env(REPORT_DIR)/route_global
+source $::env(FLOW_DIR)/report_scenes.tcl
