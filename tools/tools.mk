@@ -1,10 +1,12 @@
 # Command lines of the team's tools: gatesyn synthesizes, laypnr places and
-# routes, eqcheck proves equivalence. The rules that call these stand in
-# flow/flow.mk, which also names the prerequisites of ci-equiv.
+# routes, eqcheck proves equivalence, poppy simulates. The rules that call
+# these stand in flow/flow.mk, which also names the prerequisites of ci-equiv,
+# and in tests/tests.mk.
 
 GATESYN := gatesyn
 LAYPNR := laypnr
 EQCHECK := eqcheck
+POPPY := poppy
 
 # Synthesis
 define run_synthesis
@@ -108,3 +110,16 @@ space := $(subst ,, )
 .PHONY: ci-equiv
 ci-equiv:
 	$(run_equivalence)
+
+# Four-state simulation: $(1) argument file, $(2) top, $(3) log, $(4) more
+# options. It exits 1 on $error or a failed assertion. Gate-level runs take
+# the kit's cell models without their timing.
+SIM_THREADS ?= 3
+GATE_SIM_OPTIONS := -nospecify
+
+# The RTL's assertions are written for two-state runs and fail on the unknown
+# state before the resets, so the four-state reset run leaves them out.
+RESET_SIM_OPTIONS := --no-assert
+define simulate
+$(POPPY) sim -f $(1) --top $(2) --seed $(SIM_SEED) --threads $(SIM_THREADS) $(4) > $(3) 2>&1
+endef
