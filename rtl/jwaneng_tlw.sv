@@ -178,6 +178,7 @@ module jwaneng_tlw #(
   logic        read_run;
   logic [1:0]  read_take;
   logic [5:0]  record_remaining;
+  logic [5:0]  retired_words;
   logic        master_idle;
 
   tlw_fifo u_fifo (
@@ -200,6 +201,7 @@ module jwaneng_tlw #(
     .read_run         (read_run),
     .read_take        (read_take),
     .record_remaining (record_remaining),
+    .retired_words    (retired_words),
     .master_idle      (master_idle)
   );
 
@@ -218,6 +220,7 @@ module jwaneng_tlw #(
     .run              (read_run),
     .take             (read_take),
     .record_remaining (record_remaining),
+    .retired_words    (retired_words),
     .idle             (master_idle),
     .ev_axi_error     (ev_axi_error),
     .axi_awvalid      (axi_awvalid),

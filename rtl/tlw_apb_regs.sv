@@ -1,0 +1,339 @@
+// APB registers with the crossings of configuration, events, status and
+// counters. Transfers complete without wait states: read data and the error
+// flag are registered in the setup phase and writes take effect in the access
+// phase. Configuration is sent to clk_core again and again as a held bus, as
+// are status and counters in the other direction, so a reset of either side
+// is followed by a fresh copy. Events arrive as pulses and collect in EVENTS.
+module tlw_apb_regs
+  import tlw_pkg::*;
+(
+  input  logic         clk,
+  input  logic         rst,
+  input  logic         rst_pin_n,
+
+  input  logic         apb_psel,
+  input  logic         apb_penable,
+  input  logic         apb_pwrite,
+  input  logic [11:0]  apb_paddr,
+  input  logic [31:0]  apb_pwdata,
+  output logic [31:0]  apb_prdata,
+  output logic         apb_pready,
+  output logic         apb_pslverr,
+  output logic         apb_irq,
+
+  input  logic         core_clk,
+  input  logic         core_rst,
+  output logic [39:12] cfg_heap_base,
+  output logic [24:0]  cfg_heap_lines,
+  output logic [39:7]  cfg_bintab_base,
+  output logic [39:5]  cfg_statelog_base,
+  output logic [23:0]  cfg_statelog_lines,
+  output logic [3:0]   cfg_axi_cache,
+  output logic [2:0]   cfg_axi_prot,
+  input  logic         ev_pass_done,
+  input  logic         ev_pass_dropped,
+  input  logic         ev_heap_overflow,
+  input  logic         ev_statelog_overflow,
+  input  logic         ev_parity,
+  input  logic         ev_marker,
+  input  logic         ev_box,
+  input  logic         ev_sequence,
+  input  logic         st_pass_open,
+  input  logic         st_pass_end_busy,
+  input  logic         st_discarding,
+  input  logic [31:0]  cnt_prims,
+  input  logic [31:0]  cnt_lines,
+  input  logic [31:0]  cnt_states,
+
+  input  logic         fab_clk,
+  input  logic         fab_rst,
+  input  logic         ev_axi_error
+);
+
+  // Register map
+  localparam logic [11:0] ADDR_ID               = 12'h000;
+  localparam logic [11:0] ADDR_HEAP_BASE_LO     = 12'h010;
+  localparam logic [11:0] ADDR_HEAP_BASE_HI     = 12'h014;
+  localparam logic [11:0] ADDR_HEAP_LINES       = 12'h018;
+  localparam logic [11:0] ADDR_BINTAB_BASE_LO   = 12'h020;
+  localparam logic [11:0] ADDR_BINTAB_BASE_HI   = 12'h024;
+  localparam logic [11:0] ADDR_STATELOG_BASE_LO = 12'h028;
+  localparam logic [11:0] ADDR_STATELOG_BASE_HI = 12'h02C;
+  localparam logic [11:0] ADDR_STATELOG_LINES   = 12'h030;
+  localparam logic [11:0] ADDR_AXI_ATTR         = 12'h034;
+  localparam logic [11:0] ADDR_EVENTS           = 12'h040;
+  localparam logic [11:0] ADDR_IRQ_ENABLE       = 12'h044;
+  localparam logic [11:0] ADDR_STATUS           = 12'h048;
+  localparam logic [11:0] ADDR_PRIM_COUNT       = 12'h050;
+  localparam logic [11:0] ADDR_LINE_COUNT       = 12'h054;
+  localparam logic [11:0] ADDR_STATE_COUNT      = 12'h058;
+
+  localparam logic [31:0] BLOCK_ID = 32'h544C_5701;
+
+  // Crossing widths
+  localparam int CONFIG_WIDTH = 152;
+  localparam int STATUS_WIDTH = 99;
+  localparam int CORE_EVENTS = 8;
+
+  // Register state
+  logic [39:12]           heap_base;
+  logic [24:0]            heap_lines;
+  logic [39:7]            bintab_base;
+  logic [39:5]            statelog_base;
+  logic [23:0]            statelog_lines;
+  logic [3:0]             axi_cache;
+  logic [2:0]             axi_prot;
+  logic [EVENT_COUNT-1:0] events;
+  logic [EVENT_COUNT-1:0] irq_enable;
+
+  // Copies of core status and counters
+  logic        pass_open;
+  logic        pass_end_busy;
+  logic        discarding;
+  logic [31:0] prim_count;
+  logic [31:0] line_count;
+  logic [31:0] state_count;
+
+  // Address decode
+  logic mapped;
+  logic read_only;
+
+  always_comb begin
+    mapped = 1'b1;
+    read_only = 1'b0;
+    case (apb_paddr)
+      ADDR_ID,
+      ADDR_STATUS,
+      ADDR_PRIM_COUNT,
+      ADDR_LINE_COUNT,
+      ADDR_STATE_COUNT: read_only = 1'b1;
+      ADDR_HEAP_BASE_LO,
+      ADDR_HEAP_BASE_HI,
+      ADDR_HEAP_LINES,
+      ADDR_BINTAB_BASE_LO,
+      ADDR_BINTAB_BASE_HI,
+      ADDR_STATELOG_BASE_LO,
+      ADDR_STATELOG_BASE_HI,
+      ADDR_STATELOG_LINES,
+      ADDR_AXI_ATTR,
+      ADDR_EVENTS,
+      ADDR_IRQ_ENABLE: read_only = 1'b0;
+      default: mapped = 1'b0;
+    endcase
+  end
+
+  // Read mux
+  logic [31:0] read_value;
+
+  always_comb begin
+    read_value = '0;
+    case (apb_paddr)
+      ADDR_ID:               read_value = BLOCK_ID;
+      ADDR_HEAP_BASE_LO:     read_value[31:12] = heap_base[31:12];
+      ADDR_HEAP_BASE_HI:     read_value[7:0] = heap_base[39:32];
+      ADDR_HEAP_LINES:       read_value[24:0] = heap_lines;
+      ADDR_BINTAB_BASE_LO:   read_value[31:7] = bintab_base[31:7];
+      ADDR_BINTAB_BASE_HI:   read_value[7:0] = bintab_base[39:32];
+      ADDR_STATELOG_BASE_LO: read_value[31:5] = statelog_base[31:5];
+      ADDR_STATELOG_BASE_HI: read_value[7:0] = statelog_base[39:32];
+      ADDR_STATELOG_LINES:   read_value[23:0] = statelog_lines;
+      ADDR_AXI_ATTR:         read_value[6:0] = {axi_prot, axi_cache};
+      ADDR_EVENTS:           read_value[EVENT_COUNT-1:0] = events;
+      ADDR_IRQ_ENABLE:       read_value[EVENT_COUNT-1:0] = irq_enable;
+      ADDR_STATUS:           read_value[2:0] = {discarding, pass_end_busy, pass_open};
+      ADDR_PRIM_COUNT:       read_value = prim_count;
+      ADDR_LINE_COUNT:       read_value = line_count;
+      ADDR_STATE_COUNT:      read_value = state_count;
+      default:               read_value = '0;
+    endcase
+  end
+
+  // Transfer phases
+  logic pready_q;
+  logic access;
+  logic write;
+
+  assign access = apb_psel && apb_penable && pready_q;
+  assign write = access && apb_pwrite && mapped && !read_only;
+
+  // Response registers, loaded until the access phase completes
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pready_q <= 1'b0;
+      apb_prdata <= '0;
+      apb_pslverr <= 1'b0;
+    end else begin
+      pready_q <= 1'b1;
+      if (apb_psel && !access) begin
+        apb_prdata <= apb_pwrite ? '0 : read_value;
+        apb_pslverr <= !mapped || (apb_pwrite && read_only);
+      end
+    end
+  end
+
+  // pready falls with the reset pin, three cycles before the reset acts
+  assign apb_pready = pready_q && rst_pin_n;
+
+  // Configuration registers
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      heap_base <= '0;
+      heap_lines <= 25'h100_0000;
+      bintab_base <= '0;
+      statelog_base <= '0;
+      statelog_lines <= 24'h01_0000;
+      axi_cache <= 4'h3;
+      axi_prot <= 3'h0;
+      irq_enable <= '0;
+    end else if (write) begin
+      case (apb_paddr)
+        ADDR_HEAP_BASE_LO:     heap_base[31:12] <= apb_pwdata[31:12];
+        ADDR_HEAP_BASE_HI:     heap_base[39:32] <= apb_pwdata[7:0];
+        ADDR_HEAP_LINES:       heap_lines <= apb_pwdata[24:0];
+        ADDR_BINTAB_BASE_LO:   bintab_base[31:7] <= apb_pwdata[31:7];
+        ADDR_BINTAB_BASE_HI:   bintab_base[39:32] <= apb_pwdata[7:0];
+        ADDR_STATELOG_BASE_LO: statelog_base[31:5] <= apb_pwdata[31:5];
+        ADDR_STATELOG_BASE_HI: statelog_base[39:32] <= apb_pwdata[7:0];
+        ADDR_STATELOG_LINES:   statelog_lines <= apb_pwdata[23:0];
+        ADDR_AXI_ATTR:         {axi_prot, axi_cache} <= apb_pwdata[6:0];
+        ADDR_IRQ_ENABLE:       irq_enable <= apb_pwdata[EVENT_COUNT-1:0];
+        default: ;
+      endcase
+    end
+  end
+
+  // Configuration to clk_core
+  logic [CONFIG_WIDTH-1:0] config_send;
+  logic [CONFIG_WIDTH-1:0] config_core;
+
+  assign config_send = {axi_prot, axi_cache, statelog_lines, statelog_base,
+                        bintab_base, heap_lines, heap_base};
+
+  tlw_bus_sync #(
+    .WIDTH (CONFIG_WIDTH)
+  ) u_config_sync (
+    .send_clk   (clk),
+    .send_rst   (rst),
+    .send_valid (1'b1),
+    .send_data  (config_send),
+    .send_ready (),
+    .recv_clk   (core_clk),
+    .recv_rst   (core_rst),
+    .recv_valid (),
+    .recv_data  (config_core)
+  );
+
+  assign {cfg_axi_prot, cfg_axi_cache, cfg_statelog_lines, cfg_statelog_base,
+          cfg_bintab_base, cfg_heap_lines, cfg_heap_base} = config_core;
+
+  // Status and counters from clk_core
+  logic [STATUS_WIDTH-1:0] status_core;
+
+  assign status_core = {st_discarding, st_pass_end_busy, st_pass_open,
+                        cnt_states, cnt_lines, cnt_prims};
+
+  tlw_bus_sync #(
+    .WIDTH          (STATUS_WIDTH),
+    .GUARD_CYCLES   (32),
+    .CLEAR_ON_RESET (1'b1)
+  ) u_status_sync (
+    .send_clk   (core_clk),
+    .send_rst   (core_rst),
+    .send_valid (1'b1),
+    .send_data  (status_core),
+    .send_ready (),
+    .recv_clk   (clk),
+    .recv_rst   (rst),
+    .recv_valid (),
+    .recv_data  ({discarding, pass_end_busy, pass_open,
+                  state_count, line_count, prim_count})
+  );
+
+  // Events from clk_core and clk_fab
+  logic [CORE_EVENTS-1:0] core_events;
+  logic [CORE_EVENTS-1:0] core_events_taken;
+  logic                   fab_error_taken;
+
+  assign core_events = {ev_sequence, ev_box, ev_marker, ev_parity,
+                        ev_statelog_overflow, ev_heap_overflow,
+                        ev_pass_dropped, ev_pass_done};
+
+  tlw_event_sync #(
+    .WIDTH        (CORE_EVENTS),
+    .GUARD_CYCLES (32)
+  ) u_core_event_sync (
+    .send_clk    (core_clk),
+    .send_rst    (core_rst),
+    .events      (core_events),
+    .recv_clk    (clk),
+    .recv_rst    (rst),
+    .recv_events (core_events_taken)
+  );
+
+  tlw_event_sync #(
+    .WIDTH        (1),
+    .GUARD_CYCLES (64)
+  ) u_fab_event_sync (
+    .send_clk    (fab_clk),
+    .send_rst    (fab_rst),
+    .events      (ev_axi_error),
+    .recv_clk    (clk),
+    .recv_rst    (rst),
+    .recv_events (fab_error_taken)
+  );
+
+  // A clk_core reset that finds a pass open drops it
+  logic core_reset_seen;
+  logic core_reset_seen_last;
+  logic core_reset_drop;
+
+  tlw_sync_bit u_core_reset_seen_sync (
+    .clk      (clk),
+    .async_in (core_rst),
+    .sync_out (core_reset_seen)
+  );
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      core_reset_seen_last <= 1'b0;
+    end else begin
+      core_reset_seen_last <= core_reset_seen;
+    end
+  end
+
+  assign core_reset_drop = core_reset_seen && !core_reset_seen_last && pass_open;
+
+  // EVENTS and the interrupt
+  logic [EVENT_COUNT-1:0] events_raised;
+  logic [EVENT_COUNT-1:0] events_cleared;
+  logic [EVENT_COUNT-1:0] events_next;
+  logic [EVENT_COUNT-1:0] irq_enable_next;
+
+  always_comb begin
+    events_raised = '0;
+    events_raised[EV_PASS_DONE] = core_events_taken[0];
+    events_raised[EV_PASS_DROPPED] = core_events_taken[1] || core_reset_drop;
+    events_raised[EV_HEAP_OVERFLOW] = core_events_taken[2];
+    events_raised[EV_STATELOG_OVERFLOW] = core_events_taken[3];
+    events_raised[EV_AXI_ERROR] = fab_error_taken;
+    events_raised[EV_PARITY] = core_events_taken[4];
+    events_raised[EV_MARKER] = core_events_taken[5];
+    events_raised[EV_BOX] = core_events_taken[6];
+    events_raised[EV_SEQUENCE] = core_events_taken[7];
+  end
+
+  assign events_cleared = (write && apb_paddr == ADDR_EVENTS) ? apb_pwdata[EVENT_COUNT-1:0] : '0;
+  assign events_next = (events & ~events_cleared) | events_raised;
+  assign irq_enable_next = (write && apb_paddr == ADDR_IRQ_ENABLE) ? apb_pwdata[EVENT_COUNT-1:0] : irq_enable;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      events <= '0;
+      apb_irq <= 1'b0;
+    end else begin
+      events <= events_next;
+      apb_irq <= |(events_next & irq_enable_next);
+    end
+  end
+
+endmodule

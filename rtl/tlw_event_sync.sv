@@ -1,0 +1,53 @@
+// Event pulses into the APB clock domain. Events collect in their own domain
+// until the bus is free, then cross as a held bus; each one reaches the
+// receiver as a single-cycle pulse. A reset of the sending domain loses the
+// events that the receiver has not yet taken.
+module tlw_event_sync #(
+  parameter int WIDTH = 1,
+  parameter int GUARD_CYCLES = 32
+) (
+  input  logic             send_clk,
+  input  logic             send_rst,
+  input  logic [WIDTH-1:0] events,
+
+  input  logic             recv_clk,
+  input  logic             recv_rst,
+  output logic [WIDTH-1:0] recv_events
+);
+
+  logic [WIDTH-1:0] pending;
+  logic             send_ready;
+  logic             send_valid;
+  logic             recv_valid;
+  logic [WIDTH-1:0] recv_data;
+
+  assign send_valid = |pending;
+
+  always_ff @(posedge send_clk) begin
+    if (send_rst) begin
+      pending <= '0;
+    end else if (send_ready && send_valid) begin
+      pending <= events;
+    end else begin
+      pending <= pending | events;
+    end
+  end
+
+  tlw_bus_sync #(
+    .WIDTH        (WIDTH),
+    .GUARD_CYCLES (GUARD_CYCLES)
+  ) u_bus (
+    .send_clk   (send_clk),
+    .send_rst   (send_rst),
+    .send_valid (send_valid),
+    .send_data  (pending),
+    .send_ready (send_ready),
+    .recv_clk   (recv_clk),
+    .recv_rst   (recv_rst),
+    .recv_valid (recv_valid),
+    .recv_data  (recv_data)
+  );
+
+  assign recv_events = recv_valid ? recv_data : '0;
+
+endmodule
