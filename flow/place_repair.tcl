@@ -7,15 +7,16 @@ estimate_parasitics -placement
 
 # Port buffers
 # Every port that switches meets a buffer first. buffer_ports passes over
-# clocks and the inputs held by case analysis, and test_mode, scan_en and
-# scan_in switch in scan shift, so these get theirs from insert_buffer.
+# clocks and the ports that case analysis holds in the functional mode, and
+# test_mode, scan_en, scan_in and scan_out switch in scan shift, so these get
+# theirs from insert_buffer.
 buffer_ports -inputs -outputs
 set buffer_cell [get_lib_cells */$::env(PORT_BUFFER)]
-foreach port [get_ports {test_mode scan_en scan_in[*]}] {
+foreach port [get_ports {test_mode scan_en scan_in[*] scan_out[*]}] {
   set net [get_nets -of_objects $port]
-  set loads [get_pins -of_objects $net -filter "direction == input"]
-  if {[llength $loads] == 1 && [get_property [get_cells -of_objects $loads] is_buffer]} continue
-  insert_buffer -net $net -buffer_cell $buffer_cell -buffer_name input_[get_name $port] -net_name [get_name $port]_buffered
+  set pins [get_pins -of_objects $net]
+  if {[llength $pins] == 1 && [get_property [get_cells -of_objects $pins] is_buffer]} continue
+  insert_buffer -net $net -buffer_cell $buffer_cell -buffer_name port_[get_name $port] -net_name [get_name $port]_buffered
 }
 
 # scan_en fans out to every flop but is constant in the functional mode, so

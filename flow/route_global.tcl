@@ -31,3 +31,12 @@ write_guides $::env(STAGE_DIR)/route.guide
 estimate_parasitics -global_routing
 set report $::env(REPORT_DIR)/route_global
 source $::env(FLOW_DIR)/report_scenes.tcl
+
+# Detailed routing starts only from a route without overflow, which
+# global_route enforces, and with setup nearly met in every scene
+foreach scene [lmap item [get_scenes] {get_name $item}] {
+  set worst [lindex [find_timing_paths -path_delay max -scenes $scene -group_path_count 1] 0]
+  if {[get_property $worst slack] < -$::env(ROUTE_SLACK_LIMIT)} {
+    error "route_global: setup misses by [get_property $worst slack] ps in $scene, too far to route in detail"
+  }
+}
