@@ -9,10 +9,12 @@ SHELL := /bin/bash
 TOP := jwaneng_tlw
 BUILD := build
 THREADS ?= 8
+VERILATOR ?= verilator
 
 include tools/tools.mk
 include flow/flow.mk
 include tb/tb.mk
+include tests/tests.mk
 
 .PHONY: help model ci ci-function ci-early signoff clean
 

@@ -301,15 +301,23 @@ module tlw_combine_match
     end
   end
 
+  // Assertions start at the first reset, because flops power up at random
+  logic checks_on;
+  initial checks_on = 1'b0;
+  always_ff @(posedge clk) begin
+    if (rst)
+      checks_on <= 1'b1;
+  end
+
   // The victim never has a word in S3 to S5
   for (genvar stage = 0; stage < 3; stage++) begin : g_victim_free
-    assert property (@(posedge clk) disable iff (rst)
+    assert property (@(posedge clk) disable iff (rst || !checks_on)
       state_q == S2_EVICT |-> !(busy_valid[stage] && busy_entry[stage] == 6'(evict_slot_q)))
       else $error("victim entry %0d has a word in S%0d", evict_slot_q, stage + 3);
   end
 
   // A victim's unwritten bytes lie in one half
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst || !checks_on)
     evict_valid |-> evict_tail_q.written[4] == evict_end[4])
     else $error("unwritten bytes of entry %0d span both halves", evict_index);
 

@@ -751,22 +751,30 @@ module tlw_core
     end
   end
 
+  // Assertions start at the first reset, because flops power up at random
+  logic checks_on;
+  initial checks_on = 1'b0;
+  always_ff @(posedge clk) begin
+    if (rst)
+      checks_on <= 1'b1;
+  end
+
   // A single-cell word updates its tail within eight cycles of its handshake
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst || !checks_on)
     s5_commit && s5_single |-> 6'(cycle_q - s5_tag) <= 6'd8)
     else $error("tail update %0d cycles after the handshake", 6'(cycle_q - s5_tag));
 
   // No push exceeds the free space
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst || !checks_on)
     8'(fifo_push_count) <= fifo_free)
     else $error("push of %0d words with %0d free", fifo_push_count, fifo_free);
 
   // Reservations cover every queued word and slot
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst || !checks_on)
     pass_open_q && !flush_busy |-> avail >= 10'sd0)
     else $error("reserved and queued words exceed the free space");
 
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst || !checks_on)
     slot_avail >= 7'sd0)
     else $error("reserved and occupied write-out slots exceed the queue");
 

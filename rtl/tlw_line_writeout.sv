@@ -363,13 +363,21 @@ module tlw_line_writeout
 
   assign idle = occupied == '0 && !build_valid_q && buffer_valid_q == '0;
 
+  // Assertions start at the first reset, because flops power up at random
+  logic checks_on;
+  initial checks_on = 1'b0;
+  always_ff @(posedge clk) begin
+    if (rst)
+      checks_on <= 1'b1;
+  end
+
   // One request a cycle: an eviction enters only in the bubble behind its miss
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst || !checks_on)
     !(s5_request_valid && delay_valid_q[1]))
     else $error("eviction of entry %0d meets an S5 request", delay_entry_q[1]);
 
   // No request finds the queue full
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst || !checks_on)
     enter |-> count_q < (POINTER + 1)'(DEPTH) || pop)
     else $error("write-out queue full");
 
