@@ -312,7 +312,7 @@ module tlw_tb;
     if (tlw_log::errors >= 25 && !finishing)
       finish_bench();
 
-  // Each test sets its own limit
+  // Each test sets its own limit, about four times its simulated time
   initial begin
     forever begin
       #(1000.0);
@@ -910,7 +910,7 @@ module tlw_tb;
     longint hit_cycles;
     longint miss_cycles;
     mix_t mix;
-    watchdog_ns = 2.0e6;
+    watchdog_ns = 2.0e5;
     configure_region(region(0));
     fabric(100, 4);
     u_prim.gap_percent = 0;
@@ -980,7 +980,7 @@ module tlw_tb;
     bit chained;
     bit next_chained;
     int passes;
-    watchdog_ns = 2.5e6;
+    watchdog_ns = 3.0e5;
     passes = 6;
     chained = 1'b0;
     for (int p = 0; p < passes; p++) begin
@@ -1069,7 +1069,7 @@ module tlw_tb;
     bit [39:0] address;
     bit [7:0] example[11];
     bit [63:0] entry;
-    watchdog_ns = 1.5e6;
+    watchdog_ns = 2.0e5;
     base = region(0);
     configure_region(base);
     fabric(100, 3);
@@ -1213,7 +1213,7 @@ module tlw_tb;
     bit [11:0] address;
     bit [31:0] pattern;
     bit [39:0] base;
-    watchdog_ns = 2.0e6;
+    watchdog_ns = 3.0e5;
 
     // Reset values
     check_register_defaults("after reset");
@@ -1425,7 +1425,7 @@ module tlw_tb;
 
   task automatic test_stall();
     mix_t mix;
-    watchdog_ns = 2.5e6;
+    watchdog_ns = 3.0e5;
     configure_region(region(0));
     fabric(100, 4);
     u_prim.gap_percent = 0;
@@ -1491,7 +1491,7 @@ module tlw_tb;
     int unsigned target;
     longint start_cycle;
     longint aw_offset;
-    watchdog_ns = 2.5e6;
+    watchdog_ns = 4.0e5;
     mix = default_mix();
     configure_region(region(0));
     fabric(70, 10);
@@ -1604,7 +1604,7 @@ module tlw_tb;
   task automatic test_reset_fab();
     mix_t mix;
     int unsigned target;
-    watchdog_ns = 2.5e6;
+    watchdog_ns = 3.0e5;
     mix = default_mix();
     configure_region(region(0));
     fabric(70, 10);
@@ -1659,7 +1659,7 @@ module tlw_tb;
   task automatic test_reset_apb();
     mix_t mix;
     int unsigned target;
-    watchdog_ns = 2.0e6;
+    watchdog_ns = 3.0e5;
     mix = default_mix();
     configure_region(region(0), 24'd20000, 24'd512, 7'h5A);
     fabric(40, 20);
@@ -1713,7 +1713,7 @@ module tlw_tb;
     int unsigned target;
     longint start_cycle;
     longint aw_offset;
-    watchdog_ns = 2.8e6;
+    watchdog_ns = 6.0e5;
     mix = default_mix();
     fabric(100, 3);
     u_prim.gap_percent = 0;
@@ -1796,7 +1796,7 @@ module tlw_tb;
     mix_t mix;
     real core_periods[4];
     real fab_periods[4];
-    watchdog_ns = 2.5e6;
+    watchdog_ns = 6.0e5;
     core_periods = '{0.889, 0.889, 3.1, 6.7};
     fab_periods = '{3.7, 7.9, 1.0, 0.9};
     mix = default_mix();
@@ -1863,7 +1863,7 @@ module tlw_tb;
     u_memory.seed({32'(seed), 32'h0B5E_55ED});
     stamp = rng.next();
     state_id = 10'(rng.next());
-    watchdog_ns = 3.0e6;
+    watchdog_ns = 2.0e5;
     clocks_enabled = 1'b1;
 
     // The resets fall at a random time, from a random start
