@@ -85,7 +85,17 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=directed",
+      "+test=errors",
+      "+test=stall",
+      "+test=reset_core",
+      "+test=reset_fab",
+      "+test=reset_apb",
+      "+test=reset_min",
+      "+test=clock_ratio"
     ]
   },
   "spec": "doc/specification.rst",
