@@ -48,6 +48,22 @@ ci-function:
 ci-early: $(STAGE_DIR)/3_3_detail.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(STAGE_DIR)/3_placed.def --out $(SIGNOFF_OUT)/ci_early
 
+# Sign-off: every stage to GDS and the views, the sign-off run on the final
+# layout, then the project's own checks of what that run does not measure
+signoff:
+	$(MAKE) layout
+	signoff run $(SIGNOFF_CONFIG)
+	$(LISTED) check-floorplan $(MAKE) check-floorplan
+	$(LISTED) check-clock-tree $(MAKE) check-clock-tree
+	$(LISTED) check-clock-slew $(MAKE) check-clock-slew
+	$(LISTED) check-utilization $(MAKE) check-utilization
+	$(LISTED) report-hold-fix $(MAKE) report-hold-fix
+	$(LISTED) test-signoff-scripts $(MAKE) test-signoff-scripts
+	$(LISTED) scan-sim $(MAKE) scan-sim
+	$(LISTED) test-scan-sim $(MAKE) test-scan-sim
+	$(LISTED) reset-x-sim $(MAKE) reset-x-sim
+	$(LISTED) test-reset-x-sim $(MAKE) test-reset-x-sim
+
 model:
 	$(MAKE) -C model
 
