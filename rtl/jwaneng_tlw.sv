@@ -136,6 +136,7 @@ module jwaneng_tlw #(
     .clk                  (core_clock),
     .rst                  (core_reset),
     .rst_pin_n            (rst_core_n),
+    .scan_en              (scan_en),
     .prim_valid           (prim_valid),
     .prim_data            (prim_data),
     .prim_ready           (prim_ready),

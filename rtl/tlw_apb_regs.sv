@@ -71,14 +71,17 @@ module tlw_apb_regs
   localparam logic [31:0] BLOCK_ID = 32'h544C_5701;
 
   // Crossing widths
-  localparam int CONFIG_WIDTH = 152;
+  localparam int CONFIG_WIDTH = 150;
   localparam int STATUS_WIDTH = 99;
   localparam int CORE_EVENTS = 8;
 
+  // STATUS reads discarding until the core has sent its own status
+  localparam logic [STATUS_WIDTH-1:0] STATUS_RESET = {3'b100, 96'd0};
+
   // Register state
   logic [39:12]           heap_base;
-  logic [24:0]            heap_lines;
-  logic [39:7]            bintab_base;
+  logic [23:0]            heap_lines;
+  logic [39:8]            bintab_base;
   logic [39:5]            statelog_base;
   logic [23:0]            statelog_lines;
   logic [3:0]             axi_cache;
@@ -131,8 +134,8 @@ module tlw_apb_regs
       ADDR_ID:               read_value = BLOCK_ID;
       ADDR_HEAP_BASE_LO:     read_value[31:12] = heap_base[31:12];
       ADDR_HEAP_BASE_HI:     read_value[7:0] = heap_base[39:32];
-      ADDR_HEAP_LINES:       read_value[24:0] = heap_lines;
-      ADDR_BINTAB_BASE_LO:   read_value[31:7] = bintab_base[31:7];
+      ADDR_HEAP_LINES:       read_value[23:0] = heap_lines;
+      ADDR_BINTAB_BASE_LO:   read_value[31:8] = bintab_base[31:8];
       ADDR_BINTAB_BASE_HI:   read_value[7:0] = bintab_base[39:32];
       ADDR_STATELOG_BASE_LO: read_value[31:5] = statelog_base[31:5];
       ADDR_STATELOG_BASE_HI: read_value[7:0] = statelog_base[39:32];
@@ -178,7 +181,7 @@ module tlw_apb_regs
   always_ff @(posedge clk) begin
     if (rst) begin
       heap_base <= '0;
-      heap_lines <= 25'h100_0000;
+      heap_lines <= 24'hFF_FFFF;
       bintab_base <= '0;
       statelog_base <= '0;
       statelog_lines <= 24'h01_0000;
@@ -189,8 +192,8 @@ module tlw_apb_regs
       case (apb_paddr)
         ADDR_HEAP_BASE_LO:     heap_base[31:12] <= apb_pwdata[31:12];
         ADDR_HEAP_BASE_HI:     heap_base[39:32] <= apb_pwdata[7:0];
-        ADDR_HEAP_LINES:       heap_lines <= apb_pwdata[24:0];
-        ADDR_BINTAB_BASE_LO:   bintab_base[31:7] <= apb_pwdata[31:7];
+        ADDR_HEAP_LINES:       heap_lines <= apb_pwdata[23:0];
+        ADDR_BINTAB_BASE_LO:   bintab_base[31:8] <= apb_pwdata[31:8];
         ADDR_BINTAB_BASE_HI:   bintab_base[39:32] <= apb_pwdata[7:0];
         ADDR_STATELOG_BASE_LO: statelog_base[31:5] <= apb_pwdata[31:5];
         ADDR_STATELOG_BASE_HI: statelog_base[39:32] <= apb_pwdata[7:0];
@@ -224,7 +227,11 @@ module tlw_apb_regs
   );
 
   assign {cfg_axi_prot, cfg_axi_cache, cfg_statelog_lines, cfg_statelog_base,
-          cfg_bintab_base, cfg_heap_lines, cfg_heap_base} = config_core;
+          cfg_bintab_base[39:8], cfg_heap_lines[23:0], cfg_heap_base} = config_core;
+
+  // Bins are dumped from a 256-byte boundary, and HEAP_LINES has 24 bits
+  assign cfg_bintab_base[7] = 1'b0;
+  assign cfg_heap_lines[24] = 1'b0;
 
   // Status and counters from clk_core
   logic [STATUS_WIDTH-1:0] status_core;
@@ -233,9 +240,10 @@ module tlw_apb_regs
                         cnt_states, cnt_lines, cnt_prims};
 
   tlw_bus_sync #(
-    .WIDTH          (STATUS_WIDTH),
-    .GUARD_CYCLES   (32),
-    .CLEAR_ON_RESET (1'b1)
+    .WIDTH        (STATUS_WIDTH),
+    .GUARD_CYCLES (32),
+    .RESET_DATA   (1'b1),
+    .RESET_VALUE  (STATUS_RESET)
   ) u_status_sync (
     .send_clk   (core_clk),
     .send_rst   (core_rst),

@@ -273,12 +273,26 @@ module tlw_axi_master
 
   assign idle = outstanding == 5'd0 && !axi_awvalid_q && !axi_wvalid_q && !in_record;
 
-  // Protocol checks on the AXI outputs
+  // Protocol checks on the AXI outputs, armed by three cycles of reset
+  logic [2:0] reset_cycles;
+  logic       checked;
   logic [3:0] check_lengths [32];
   logic [4:0] check_loaded;
   logic [4:0] check_finished;
   logic [4:0] check_beats;
   logic [5:0] check_outstanding;
+
+  initial begin
+    reset_cycles = '0;
+    checked = 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    reset_cycles <= {reset_cycles[1:0], rst};
+    if (reset_cycles == 3'b111) begin
+      checked <= 1'b1;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -306,22 +320,22 @@ module tlw_axi_master
     end
   end
 
-  assert property (@(posedge clk) disable iff (rst || !rst_pin_n)
+  assert property (@(posedge clk) disable iff (rst || !rst_pin_n || !checked)
                    axi_awvalid && !axi_awready |=> axi_awvalid
                    && $stable({axi_awaddr, axi_awlen, axi_awcache, axi_awprot}))
     else $error("AW changed before it was accepted");
 
-  assert property (@(posedge clk) disable iff (rst || !rst_pin_n)
+  assert property (@(posedge clk) disable iff (rst || !rst_pin_n || !checked)
                    axi_wvalid && !axi_wready |=> axi_wvalid
                    && $stable({axi_wdata, axi_wstrb, axi_wlast}))
     else $error("W changed before it was accepted");
 
-  assert property (@(posedge clk) disable iff (rst || !rst_pin_n)
+  assert property (@(posedge clk) disable iff (rst || !rst_pin_n || !checked)
                    axi_wvalid && axi_wready |->
                    axi_wlast == (check_beats == 5'(check_lengths[check_finished])))
     else $error("wlast does not match the burst length");
 
-  assert property (@(posedge clk) disable iff (rst || !rst_pin_n)
+  assert property (@(posedge clk) disable iff (rst || !rst_pin_n || !checked)
                    check_outstanding <= 6'(MAX_OUTSTANDING))
     else $error("more than 16 bursts outstanding");
 

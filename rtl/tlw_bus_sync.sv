@@ -7,7 +7,8 @@
 module tlw_bus_sync #(
   parameter int WIDTH = 8,
   parameter int GUARD_CYCLES = 0,
-  parameter bit CLEAR_ON_RESET = 1'b0
+  parameter bit RESET_DATA = 1'b0,
+  parameter logic [WIDTH-1:0] RESET_VALUE = '0
 ) (
   input  logic             send_clk,
   input  logic             send_rst,
@@ -96,8 +97,8 @@ module tlw_bus_sync #(
   end
 
   always_ff @(posedge recv_clk) begin
-    if (CLEAR_ON_RESET && recv_rst) begin
-      recv_data <= '0;
+    if (RESET_DATA && recv_rst) begin
+      recv_data <= RESET_VALUE;
     end else if (take) begin
       recv_data <= held_data;
     end

@@ -62,11 +62,7 @@ module tlw_fifo (
 
   // Steps between two 7-bit Gray values
   function automatic logic [6:0] gray_distance(input logic [6:0] later, input logic [6:0] earlier);
-    logic [8:0] later_value;
-    logic [8:0] earlier_value;
-    later_value = from_gray(9'(later));
-    earlier_value = from_gray(9'(earlier));
-    return 7'(later_value) - 7'(earlier_value);
+    return 7'(from_gray(9'(later)) - from_gray(9'(earlier)));
   endfunction
 
   // Words of macro 0 and macro 1 among the first `index` stream words
@@ -232,13 +228,13 @@ module tlw_fifo (
       CORE_IDLE:    if (core_rst || fab_view[0]) core_state_next = CORE_STOP;
       CORE_STOP:    if (quiet_count == 2'd3) core_state_next = CORE_SETTLED;
       CORE_SETTLED: if (!core_rst && fab_view == FAB_ALIGNED) core_state_next = CORE_RELEASE;
-      CORE_RELEASE: if (!fab_view[0]) core_state_next = CORE_IDLE;
+      CORE_RELEASE: if (fab_view != FAB_ALIGNED) core_state_next = CORE_IDLE;
       default:      core_state_next = CORE_STOP;
     endcase
 
-    // Only legal one-bit steps are taken on reset, since the fab side reads
-    // these two bits through separate synchronizers.
-    if (core_rst && core_state != CORE_SETTLED && core_state != CORE_RELEASE) begin
+    // A reset leaves RELEASE through IDLE, because the fab side reads these
+    // two bits through separate synchronizers and must see one-bit steps.
+    if (core_rst && core_state != CORE_RELEASE) begin
       core_state_next = CORE_STOP;
     end
   end
@@ -276,15 +272,22 @@ module tlw_fifo (
                   && retired_core[1] == macro1_words(commit_index_next);
   end
 
+  // The free count holds while the pointers realign, and is computed afresh
+  // as the FIFO comes back. Realignment only empties the FIFO, so the count
+  // held is never more than the space there is.
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
       ready <= 1'b0;
-      free_words <= '0;
       writes_idle <= 1'b0;
     end else begin
       ready <= core_state_next == CORE_IDLE;
-      free_words <= (core_state_next == CORE_IDLE) ? room_words : '0;
       writes_idle <= core_state_next == CORE_IDLE && retired_all;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (core_state == CORE_IDLE || core_state_next == CORE_IDLE) begin
+      free_words <= room_words;
     end
   end
 
@@ -517,15 +520,16 @@ module tlw_fifo (
       FAB_ALIGNED: begin
         if (!core_view[0]) begin
           fab_state_next = FAB_STOPPED;
-        end else if (!fab_rst && core_view == CORE_RELEASE) begin
+        end else if (core_view == CORE_RELEASE) begin
           fab_state_next = FAB_LEAVING;
         end
       end
-      FAB_LEAVING: if (!core_view[0]) fab_state_next = FAB_RUN;
+      FAB_LEAVING: if (core_view != CORE_RELEASE) fab_state_next = FAB_RUN;
       default:     fab_state_next = FAB_STOPPED;
     endcase
 
-    if (fab_rst && fab_state != FAB_ALIGNED && fab_state != FAB_LEAVING) begin
+    // A reset leaves LEAVING through RUN, for the same reason as on the core side
+    if (fab_rst && fab_state != FAB_LEAVING) begin
       fab_state_next = FAB_STOPPED;
     end
   end
@@ -544,19 +548,46 @@ module tlw_fifo (
   end
 
   // Every Gray pointer stays or moves one step forward, except in the jumps
-  // that the handshake allows while the other side does not look
+  // that the handshake allows while the other side does not look. The checks
+  // start after three cycles of reset, since the pointers power up at random.
+  logic [2:0] core_reset_cycles;
+  logic [2:0] fab_reset_cycles;
+  logic       core_checked;
+  logic       fab_checked;
+
+  initial begin
+    core_reset_cycles = '0;
+    fab_reset_cycles = '0;
+    core_checked = 1'b0;
+    fab_checked = 1'b0;
+  end
+
+  always_ff @(posedge core_clk) begin
+    core_reset_cycles <= {core_reset_cycles[1:0], core_rst};
+    if (core_reset_cycles == 3'b111) begin
+      core_checked <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge fab_clk) begin
+    fab_reset_cycles <= {fab_reset_cycles[1:0], fab_rst};
+    if (fab_reset_cycles == 3'b111) begin
+      fab_checked <= 1'b1;
+    end
+  end
+
   for (genvar macro = 0; macro < 2; macro++) begin : g_gray_checks
-    assert property (@(posedge core_clk) disable iff (core_rst)
+    assert property (@(posedge core_clk) disable iff (core_rst || !core_checked)
                      !$past(zero_now) |->
                      gray_distance(commit_gray[macro], $past(commit_gray[macro])) <= 7'd1)
       else $error("commit pointer %0d moved more than one step", macro);
 
-    assert property (@(posedge fab_clk) disable iff (fab_rst)
+    assert property (@(posedge fab_clk) disable iff (fab_rst || !fab_checked)
                      !$past(realign) |->
                      gray_distance(issue_gray[macro], $past(issue_gray[macro])) <= 7'd1)
       else $error("issue pointer %0d moved more than one step", macro);
 
-    assert property (@(posedge fab_clk) disable iff (fab_rst)
+    assert property (@(posedge fab_clk) disable iff (fab_rst || !fab_checked)
                      !$past(realign) |->
                      9'(from_gray(retire_gray[macro]) - from_gray($past(retire_gray[macro]))) <= 9'd1)
       else $error("retire pointer %0d moved more than one step", macro);
