@@ -1,9 +1,9 @@
-// APB registers with the crossings of configuration, events, status and
-// counters. Transfers complete without wait states: read data and the error
-// flag are registered in the setup phase and writes take effect in the access
-// phase. Configuration is sent to clk_core again and again as a held bus, as
-// are status and counters in the other direction, so a reset of either side
-// is followed by a fresh copy. Events arrive as pulses and collect in EVENTS.
+// APB registers and the crossings of configuration, events, status and
+// counters. Transfers have no wait states: read data and the error flag are
+// registered in the setup phase, and writes take effect in the access phase.
+// Configuration, status and counters are sent again and again as held buses,
+// so a reset of either side is followed by a fresh copy, while events arrive
+// as pulses and collect in EVENTS.
 module tlw_apb_regs
   import tlw_pkg::*;
 (

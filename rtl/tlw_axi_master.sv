@@ -1,9 +1,9 @@
-// AXI4 write master fed by the FIFO's read-ahead queue. A record is a header
-// word followed by the data words it announces. A one-beat record leaves the
-// queue in one cycle, address and data together; a longer record loads its
-// address once the whole record is visible and then one beat a cycle. The
-// ready inputs load the output registers directly, and bready stays high, so
-// responses are counted in the cycle after they arrive.
+// AXI4 write master fed by the FIFO's read-ahead queue, one burst a record.
+// A one-beat record leaves the queue in one cycle, address and data together,
+// and a longer record loads its address once the whole record is visible and
+// then one beat a cycle. The ready inputs load the output registers directly
+// and bready stays high, so responses are counted a cycle after they arrive.
+// Each response retires its burst's words in the FIFO.
 module tlw_axi_master
   import tlw_pkg::*;
 (

@@ -1,9 +1,9 @@
-// Held bus into another clock domain, qualified by a four-phase handshake.
-// The sender loads the bus and raises request, and holds both until the
-// synchronized acknowledge comes back. The receiver takes the bus once for
-// each request. Both handshake flops reset to 0, so a reset of either side
-// leaves the pair idle, and the sender then waits GUARD_CYCLES before its
-// next request so that the receiver can finish with one that the reset cut.
+// Held bus into another clock domain under a four-phase handshake. The
+// sender loads the bus and raises request until the synchronized acknowledge
+// comes back, and the receiver takes the bus once for each request. Both
+// handshake flops reset to 0, so a reset of either side leaves the pair idle,
+// and the sender then waits GUARD_CYCLES so that the receiver can finish with
+// a request that the reset cut short.
 module tlw_bus_sync #(
   parameter int WIDTH = 8,
   parameter int GUARD_CYCLES = 0,

@@ -1,13 +1,10 @@
 // Two-clock write FIFO from the core to the AXI master. Stream word k is held
 // in macro k mod 2, and each macro has its own Gray pointers, so no pointer
-// moves more than one step a cycle. The core's commit pointer is published
-// one word a cycle per macro, the fab side reads ahead into an eight-word
-// queue, and a retire pointer tells the core when every committed word has
-// been written and answered. The retire pointer counts over 1,024 words,
-// because the bursts still waiting for a response can hold far more words
-// than the macros. A reset of either side stops both through a two-bit
-// Gray-coded state in each direction, and the fab side then takes the core's
-// commit pointer as its own.
+// moves more than one step a cycle. The core publishes its commit pointer one
+// word a cycle, and the fab side reads ahead into an eight-word queue and
+// retires words, over a range of 1,024, as their bursts are answered. A reset
+// of either side stops both through a two-bit Gray-coded state in each
+// direction, after which the fab side takes over the core's commit pointer.
 module tlw_fifo (
   input  logic        core_clk,
   input  logic        core_rst,
@@ -78,7 +75,8 @@ module tlw_fifo (
     return {words1, words0 != words1};
   endfunction
 
-  // Words that can follow stream position `index`, given each macro's count
+  // Words that fit from the next stream position on, given the room in each
+  // macro
   function automatic logic [7:0] stream_room(input logic odd, input logic [6:0] room0,
                                              input logic [6:0] room1);
     logic [7:0] next_macro;
@@ -272,9 +270,6 @@ module tlw_fifo (
                   && retired_core[1] == macro1_words(commit_index_next);
   end
 
-  // The free count holds while the pointers realign, and is computed afresh
-  // as the FIFO comes back. Realignment only empties the FIFO, so the count
-  // held is never more than the space there is.
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
       ready <= 1'b0;
@@ -285,6 +280,9 @@ module tlw_fifo (
     end
   end
 
+  // The free count holds while the pointers realign, and is computed afresh
+  // as the FIFO comes back. Realignment only empties the FIFO, so the count
+  // held is never more than the space there is.
   always_ff @(posedge core_clk) begin
     if (core_state == CORE_IDLE || core_state_next == CORE_IDLE) begin
       free_words <= room_words;
