@@ -141,3 +141,31 @@ proc split_by_location {iterms size} {
   }
   return $groups
 }
+
+# Takes out the buffers that earlier steps put on a net and below it, so the
+# net drives its end loads directly again
+proc unbuffer_net {net} {
+  set block [ord::get_db_block]
+  set removed 0
+  while {1} {
+    set buffer NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+        set buffer [$iterm getInst]
+        break
+      }
+    }
+    if {$buffer eq "NULL"} break
+    set output [[$buffer findITerm Y] getNet]
+    foreach iterm [$output getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm disconnect
+        $iterm connect $net
+      }
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
+    incr removed
+  }
+  return $removed
+}

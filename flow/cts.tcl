@@ -178,16 +178,23 @@ foreach entry $macro_clocks {
   $buffer setPlacementStatus PLACED
   puts "cts: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] beside [$leaf getName]"
 }
-
 set_propagated_clock [all_clocks]
+
+# A macro far from its feed puts a long wire on that net, which slowed the
+# edges of its other loads past the clock slew limit. Long clock wires are
+# buffered once more.
+estimate_parasitics -placement
+repair_clock_nets
+
 detailed_placement
 
 # scan_clk branches
 # In scan_shift, scan_clk enters all three trees through the root muxes. A
 # buffer beside the scan_clk pin drives the three branches, and the branches
 # into the clk_fab and pclk muxes get chains of small buffers until their
-# flops see scan_clk at the mean time of the clk_core flops. SLVT chains
-# track the SLVT trees from the slow to the fast corner.
+# flops see scan_clk SCAN_BALANCE_STEP after the mean time of the clk_core
+# flops at the slow corner. A negative step sets them later than that mean,
+# since the chains gain on the core tree at the fast corner.
 set domain_pins {}
 foreach clock {clk_core clk_fab pclk} {
   foreach pin [all_registers -clock $clock -clock_pins] {
@@ -213,10 +220,28 @@ proc mean_shift_arrival {pins} {
   expr {$total / [llength $pins]}
 }
 
+# The placement's port and wire buffers leave scan_clk, which then gets a
+# root buffer at its pin and a buffered branch to the clk_core mux. All of it
+# is held with dont_touch below, since in the functional mode scan_clk is no
+# clock and later repairs would buffer the long branch again as data.
+set scan_net [[$block findBTerm scan_clk] getNet]
+puts "cts: [unbuffer_net $scan_net] buffers taken off scan_clk"
 lassign [port_center scan_clk] port_x port_y
-insert_buffer -net [get_nets -of_objects [get_ports scan_clk]] -buffer_cell [get_lib_cells */$::env(CLOCK_ROOT_BUFFER)] \
-  -location [list [expr {$port_x / double($dbu)}] [expr {$port_y / double($dbu) + 1.0}]] \
-  -buffer_name scan_clk_root -net_name scan_clk_branch
+set root_location [list [expr {$port_x / double($dbu)}] [expr {$port_y / double($dbu) + 1.0}]]
+insert_buffer -net [get_nets [$scan_net getName]] -buffer_cell [get_lib_cells */$::env(CLOCK_ROOT_BUFFER)] \
+  -location $root_location -buffer_name scan_clk_root -net_name scan_clk_branch
+lassign [[$block findInst u_clk_core_mux.u_mux] getLocation] mux_x mux_y
+set branch_length [expr {abs($mux_x - $port_x) / double($dbu) + abs($mux_y - $port_y) / double($dbu)}]
+set branch_buffers [expr {int($branch_length / $::env(SCAN_BRANCH_STEP))}]
+# Each buffer goes in ahead of the mux pin, so they are laid from the root on
+for {set index 1} {$index <= $branch_buffers} {incr index} {
+  set share [expr {double($index) / ($branch_buffers + 1)}]
+  set x [expr {($port_x + $share * ($mux_x - $port_x)) / double($dbu)}]
+  set y [expr {($port_y + $share * ($mux_y - $port_y)) / double($dbu)}]
+  insert_buffer -load_pins [get_pins u_clk_core_mux.u_mux/B1] -buffer_cell [get_lib_cells */$::env(CLOCK_ROOT_BUFFER)] \
+    -location [list $x $y] -buffer_name scan_clk_core -net_name scan_clk_core
+}
+
 unset_dont_use $::env(SCAN_DELAY_BUFFER)
 set delay_cell [get_lib_cells */$::env(SCAN_DELAY_BUFFER)]
 foreach {clock mux} {clk_fab u_clk_fab_mux.u_mux pclk u_pclk_mux.u_mux} {
@@ -232,6 +257,17 @@ foreach {clock mux} {clk_fab u_clk_fab_mux.u_mux pclk u_pclk_mux.u_mux} {
   puts [format "cts: %d delay buffers ahead of %s, %.1f ps left" $count $mux $gap]
 }
 set_mode func
+
+set scan_cells {}
+set scan_nets {}
+foreach net [buffered_nets $scan_net] {
+  lappend scan_nets [$net getName]
+  set driver [driver_of $net]
+  if {$driver ne "NULL"} {
+    lappend scan_cells [[$driver getInst] getName]
+  }
+}
+set_dont_touch [concat [get_cells $scan_cells] [get_nets $scan_nets]]
 
 detailed_placement
 global_connect

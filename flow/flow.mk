@@ -79,15 +79,16 @@ export TRUNK_WIDTH := 0.16
 export COMBINE_PATTERN := u_core.u_combine_*
 export GATE_BUFFER := BUFx12f_ASAP7_75t_SL
 export GATE_GROUP_SIZE := 10
-export MACRO_CLOCK_BUFFER := BUFx12f_ASAP7_75t_SL
+export MACRO_CLOCK_BUFFER := BUFx16f_ASAP7_75t_SL
 export CTS_MAX_SKEW := 40
 export CTS_OPTIONS :=
 export SCAN_DELAY_BUFFER := BUFx2_ASAP7_75t_SL
 export SCAN_DELAY_LIMIT := 40
-export SCAN_BALANCE_STEP := 10
+export SCAN_BALANCE_STEP := -10
+export SCAN_BRANCH_STEP := 40
 TREE_SETTINGS := CLOCK_WIRE_LAYER CLOCK_MUX_CELL CLOCK_GATE_CELL CLOCK_BUFFERS CLOCK_ROOT_BUFFER TRUNK_BUFFER \
   TRUNK_STEP TRUNK_WIDTH COMBINE_PATTERN GATE_BUFFER GATE_GROUP_SIZE MACRO_CLOCK_BUFFER CTS_MAX_SKEW CTS_OPTIONS SCAN_DELAY_BUFFER \
-  SCAN_DELAY_LIMIT SCAN_BALANCE_STEP MACRO_HALO
+  SCAN_DELAY_LIMIT SCAN_BALANCE_STEP SCAN_BRANCH_STEP MACRO_HALO
 
 # Repair behind the tree and on routed wires
 export SETUP_MARGIN := 10
@@ -255,8 +256,10 @@ $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP).spef &: $(FINA
 
 # Own checks: clock trees on the tree database and the final layout, clock
 # slew, utilization and SLVT share, and the hold-fix report, each also run
-# on a bad case from tests/cases that it must reject
-TREE_DB = $(STAGE_DIR)/5_repair.odb
+# on a bad case from tests/cases that it must reject. The tree database is
+# timed on its global routes, since the placement estimate gives every clock
+# net the resistance of M5 and so overstates the wide M6 and M7 trunk.
+TREE_DB = $(STAGE_DIR)/6_1_groute.odb
 .PHONY: signoff-scripts check-clock-tree check-clock-slew check-utilization report-hold-fix test-signoff-scripts
 signoff-scripts: check-clock-tree check-clock-slew check-utilization report-hold-fix test-signoff-scripts
 

@@ -9,9 +9,11 @@ source $::env(FLOW_DIR)/read_scenes.tcl
 if {[design_is_routed]} {
   extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
   set wires extracted
-} else {
+} elseif {[catch {estimate_parasitics -global_routing}]} {
   estimate_parasitics -placement
-  set wires estimated
+  set wires "placement estimate"
+} else {
+  set wires "global route estimate"
 }
 
 set insertion_limit $::env(INSERTION_BUDGET)

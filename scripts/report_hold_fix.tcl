@@ -1,8 +1,8 @@
 # Hold-fix area by what it serves, against its share of standard-cell area
 #
 # Hold cells are the hold repair's buffers (hold*) and the delay cells of the
-# ECO (eco_hold*). Each is charged to the worst fast-corner hold path through
-# it: a scan segment when the path ends on an SI pin, a macro pin when it ends
+# ECO (eco_hold*). Each is charged to the fast-corner hold path through it
+# with the least slack in either mode: a scan segment when the path ends on an SI pin, a macro pin when it ends
 # on a macro, and otherwise the pair of launch and capture domains. In
 # scan_shift all domains run on scan_clk, so there the pair is named by the
 # clock trees that the two ends hang from.
@@ -11,7 +11,7 @@ set stage_input $::env(STAGE_INPUT)
 source $::env(FLOW_DIR)/read_scenes.tcl
 if {[design_is_routed]} {
   extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-} else {
+} elseif {[catch {estimate_parasitics -global_routing}]} {
   estimate_parasitics -placement
 }
 
@@ -50,16 +50,16 @@ foreach inst [$block getInsts] {
 set groups {}
 foreach inst $hold_cells {
   set output [get_pins [$inst getName]/Y]
-  set target ""
+  set path ""
   foreach scene {func_fast shift_fast} {
     set paths [find_timing_paths -path_delay min -scenes $scene -through $output -group_path_count 1]
-    if {[llength $paths]} {
+    if {![llength $paths]} continue
+    if {$path eq "" || [get_property [lindex $paths 0] slack] < [get_property $path slack]} {
       set path [lindex $paths 0]
       set mode [expr {$scene eq "func_fast" ? "func" : "scan_shift"}]
-      break
     }
   }
-  if {![llength $paths]} {
+  if {$path eq ""} {
     set group "no timed path"
   } else {
     set end [get_property $path endpoint]
