@@ -37,20 +37,45 @@ repair_design
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
 
-# Hold repair can leave a few ends in every round. Each one left gets a delay
-# cell ahead of its pin.
-set delay_cell [get_lib_cells */$::env(ECO_DELAY_CELL)]
-unset_dont_use $::env(ECO_DELAY_CELL)
-set patched 0
+# Hold repair can leave a few ends in every round, and on short paths from
+# the scan inputs the sign-off run has read up to 25 ps less hold slack than
+# this timer. Each end that either one finds short gets a delay cell ahead of
+# its pin. The sign-off run's ends come from its hold reports beside the
+# parasitics.
+set ends {}
 foreach scene {func_fast shift_fast func_slow shift_slow} {
   foreach path [find_timing_paths -path_delay min -scenes $scene -group_path_count 200 -endpoint_path_count 1 -slack_max 0] {
     set pin [get_property $path endpoint]
-    if {[get_property $pin is_port]} continue
-    insert_buffer -load_pins $pin -buffer_cell $delay_cell -buffer_name eco_hold -net_name eco_hold
-    incr patched
+    if {![get_property $pin is_port]} {
+      dict set ends [get_full_name $pin] 1
+    }
   }
 }
-puts "eco: $patched delay cells ahead of hold ends that repair left"
+if {$spef_dir ne ""} {
+  foreach report_file [glob -nocomplain [file dirname $spef_dir]/timing/*/*/hold.rpt] {
+    set channel [open $report_file]
+    set last ""
+    set end ""
+    foreach line [split [read $channel] \n] {
+      if {[string match Startpoint:* $line]} {
+        set end ""
+      } elseif {[regexp {^[-0-9.\s]+[v^]\s+(\S+/\S+)\s+\(} $line -> pin]} {
+        set last $pin
+      } elseif {[string match "*data arrival time" $line] && $end eq ""} {
+        set end $last
+      } elseif {[string match *VIOLATED* $line] && $end ne ""} {
+        dict set ends $end 1
+      }
+    }
+    close $channel
+  }
+}
+set delay_cell [get_lib_cells */$::env(ECO_DELAY_CELL)]
+unset_dont_use $::env(ECO_DELAY_CELL)
+foreach name [dict keys $ends] {
+  insert_buffer -load_pins [get_pins [string map {[ \\[ ] \\]} $name]] -buffer_cell $delay_cell -buffer_name eco_hold -net_name eco_hold
+}
+puts "eco: [dict size $ends] delay cells ahead of hold ends: [dict keys $ends]"
 
 foreach inst $standing {
   if {[$inst getPlacementStatus] eq "PLACED"} {
