@@ -53,3 +53,9 @@ name = "*"
 modes = ["scan_shift"]
 input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
+
+# Outputs that the interface fixes
+[[allow]]
+what = "constant_output"
+names = ["axi_awsize", "axi_awburst", "axi_awlen[4]", "axi_awlen[5]", "axi_awlen[6]", "axi_awlen[7]"]
+reason = "every burst is INCR with 16-byte beats and at most 16 beats, as the interface specifies"
