@@ -20,7 +20,7 @@ include tests/tests.mk
 
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 SIGNOFF_OUT := $(BUILD)/signoff
-CI_CHECKS := lock,design,bench
+CI_CHECKS := lock,design,bench,coverage,mutants
 
 help:
 	@echo "make sim        testbench runs on the RTL"
