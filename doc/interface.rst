@@ -377,8 +377,10 @@ Registers
 
 Registers are 32 bits wide at 4-byte aligned addresses. ``apb_pready`` is high
 in the access phase of every transfer, so no transfer has wait states. An
-address that is not listed reads 0 and answers with ``apb_pslverr``. A write to
-a read-only register is ignored and answers with ``apb_pslverr``.
+address that is not listed, or that is not 4-byte aligned, reads 0 and answers
+with ``apb_pslverr``. A write to a read-only register is ignored and answers
+with ``apb_pslverr``. A write transfer returns ``apb_prdata`` of 0. Counters
+are 32 bits wide, and a walker counts once in ``PRIM_COUNT``.
 
 .. list-table::
    :header-rows: 1
@@ -508,8 +510,9 @@ a read-only register is ignored and answers with ``apb_pslverr``.
 ``apb_irq`` is high while any bit of ``EVENTS & IRQ_ENABLE`` is set. Events are
 raised in the domain where they happen and reach ``EVENTS`` within 12 ``pclk``
 cycles. An event is held in its own domain until ``EVENTS`` has taken it, so a
-reset of ``pclk`` loses none that is still on its way, and a reset of the other
-domain loses only those not yet sent. A clear takes effect in ``EVENTS`` at
+reset of ``pclk`` loses none that is still on its way (those already taken are
+cleared with ``EVENTS``), and a reset of the other domain loses only those not
+yet taken. A clear takes effect in ``EVENTS`` at
 once. An event that reaches ``EVENTS`` in the same cycle as its clear is kept. Counters reach their registers
 within 12 ``pclk`` cycles of changing, and restart from 0 at pass begin.
 
@@ -543,11 +546,14 @@ transfer: ``prim_ready`` is low from the falling edge of ``rst_core_n``,
        was open, and the tails are cleared. A burst whose address the fab side
        has issued is completed; other queued writes are lost.
      - ``prim_ready`` rises within 400 ``clk_core`` cycles after
-       ``rst_core_n`` rises, with ``clk_fab`` running and the fabric answering
+       ``rst_core_n`` rises, with ``clk_fab`` running at its 1.0 ns and the
+       fabric answering
    * - ``rst_fab_n``
      - 8 ``clk_fab`` cycles
      - the pass in flight is dropped as above. Bursts that were not yet
        accepted are lost, and responses to earlier bursts are ignored.
+       ``axi_bready`` is low from 3 ``clk_fab`` cycles after ``rst_fab_n``
+       falls until 1 cycle after it rises.
      - new bursts can start, and ``prim_ready`` rises, within 400 ``clk_core``
        cycles after ``rst_fab_n`` rises
    * - ``rst_apb_n``
@@ -555,13 +561,15 @@ transfer: ``prim_ready`` is low from the falling edge of ``rst_core_n``,
      - the registers return to their reset values and are sent to the other
        domains again. A pass in flight keeps the configuration that it sampled.
        Events and counters are sent to ``EVENTS`` and the counters again.
-     - ``apb_pready`` rises 4 ``pclk`` cycles after ``rst_apb_n`` rises
+     - ``apb_pready`` rises 4 to 6 ``pclk`` cycles after ``rst_apb_n`` rises
 
 The minimum of ``rst_core_n`` is three ``pclk`` periods, so that the ``pclk``
 domain sees every ``clk_core`` reset and can flag a dropped pass. The ``pclk``
 domain decides from its own copy of the pass-open status, so a pass begin or
 pass end that the core took within 12 ``pclk`` cycles before ``rst_core_n``
-fell may or may not count.
+fell may or may not count. A reset during the pass end sequence counts, since
+the pass stays open until ``PASS_DONE``. For ``rst_fab_n`` the core decides, at
+the cycle it sees the reset.
 
 ``rst_fab_n`` is meant to reset the fabric's port of this block too, as AXI4
 requires of a reset. A burst cut short by it is left to the fabric.
