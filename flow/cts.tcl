@@ -126,7 +126,7 @@ for {set index 1} {$index <= $trunk_buffers} {incr index} {
   set x [expr {$mux_x + $share * ($tap_x - $mux_x)}]
   set y [expr {$mux_y + $share * ($tap_y - $mux_y)}]
   set buffer [odb::dbInst_create $block $trunk_master clk_core_trunk_$index]
-  set out [odb::dbNet_create $block clk_core_trunk_$index]
+  set out [odb::dbNet_create $block clk_core_trunk_net_$index]
   $out setSigType CLOCK
   [$buffer findITerm A] connect $feed
   [$buffer findITerm Y] connect $out
@@ -239,7 +239,7 @@ for {set index 1} {$index <= $branch_buffers} {incr index} {
   set x [expr {($port_x + $share * ($mux_x - $port_x)) / double($dbu)}]
   set y [expr {($port_y + $share * ($mux_y - $port_y)) / double($dbu)}]
   insert_buffer -load_pins [get_pins u_clk_core_mux.u_mux/B1] -buffer_cell [get_lib_cells */$::env(CLOCK_ROOT_BUFFER)] \
-    -location [list $x $y] -buffer_name scan_clk_core -net_name scan_clk_core
+    -location [list $x $y] -buffer_name scan_clk_core -net_name scan_clk_core_net
 }
 
 unset_dont_use $::env(SCAN_DELAY_BUFFER)
@@ -252,7 +252,7 @@ foreach {clock mux} {clk_fab u_clk_fab_mux.u_mux pclk u_pclk_mux.u_mux} {
     set gap [expr {[mean_shift_arrival [dict get $domain_pins clk_core]] - [mean_shift_arrival [dict get $domain_pins $clock]]}]
     if {$gap < $::env(SCAN_BALANCE_STEP)} break
     insert_buffer -load_pins [get_pins $mux/B1] -buffer_cell $delay_cell -location $location \
-      -buffer_name scan_clk_delay_$clock -net_name scan_clk_delay_$clock
+      -buffer_name scan_clk_delay_$clock -net_name scan_clk_delay_${clock}_net
   }
   puts [format "cts: %d delay buffers ahead of %s, %.1f ps left" $count $mux $gap]
 }

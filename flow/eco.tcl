@@ -73,7 +73,7 @@ if {$spef_dir ne ""} {
 set delay_cell [get_lib_cells */$::env(ECO_DELAY_CELL)]
 unset_dont_use $::env(ECO_DELAY_CELL)
 foreach name [dict keys $ends] {
-  insert_buffer -load_pins [get_pins [string map {[ \\[ ] \\]} $name]] -buffer_cell $delay_cell -buffer_name eco_hold -net_name eco_hold
+  insert_buffer -load_pins [get_pins [string map {[ \\[ ] \\]} $name]] -buffer_cell $delay_cell -buffer_name eco_hold -net_name eco_hold_net
 }
 puts "eco: [dict size $ends] delay cells ahead of hold ends: [dict keys $ends]"
 

@@ -16,7 +16,8 @@ foreach port [get_ports {test_mode scan_en scan_in[*] scan_out[*]}] {
   set net [get_nets -of_objects $port]
   set pins [get_pins -of_objects $net]
   if {[llength $pins] == 1 && [get_property [get_cells -of_objects $pins] is_buffer]} continue
-  insert_buffer -net $net -buffer_cell $buffer_cell -buffer_name port_[get_name $port] -net_name [get_name $port]_buffered
+  set name [regsub -all {[^A-Za-z0-9]+} [get_name $port] _]
+  insert_buffer -net $net -buffer_cell $buffer_cell -buffer_name port_$name -net_name port_${name}_net
 }
 
 # scan_en fans out to every flop but is constant in the functional mode, so
