@@ -5,13 +5,18 @@ The table records the findings of the review of the plan and what covers them.
 Each finding is a case worked through the plan that broke it. The fixes are
 part of *Jwaneng-TLW specification*. Rows 1 to 13 come from the first review
 of the plan, and rows 14 to 18 from a second review of the plan against the
-requirements. The last column names the testbench run or the script that
-covers each row, and says "planned" while that test is not yet in the
-repository.
+requirements.
+
+The last column names what covers each row in the repository. A testbench run
+is named by its test (``+test=NAME``), and every run starts from random SRAM
+contents with the resets falling at a random time. The RTL carries its own
+assertions, which are armed at the first reset and therefore act in every
+testbench run. They are named by module. Where a row is not covered, the
+column says so and why.
 
 .. list-table::
    :header-rows: 1
-   :widths: 4 38 8 30 20
+   :widths: 4 30 8 24 34
 
    * - row
      - failing case
@@ -28,8 +33,12 @@ repository.
      - ``prim_ready`` is decoded from the word at the pins. A walker holds it
        low until its last cell leaves S1, and at most two words wait in S0 and
        S1. The bound applies to single-cell words.
-     - ``random`` (two seeds) with the eight-cycle assertion, ``directed``
-       (full-window walker then hits), planned
+     - The assertion in ``tlw_core`` that every single-cell word updates its
+       tail within eight cycles of its handshake. It is exercised by
+       ``random`` (seeds 1 and 2, six passes each of walkers, misses and hits)
+       and by ``directed``, which sends the walker x 3 to 4, y 3 to 4 while
+       its four cells close full lines, and a full-window walker followed at
+       once by 16 hits.
    * - 2
      - Reserving FIFO space for all accepted words cannot work for a wide
        word. A full-window box that misses in each cell needs 128 to 384
@@ -38,8 +47,12 @@ repository.
      - high
      - Each cell reserves its worst case in S1, and a walk that lacks space
        stalls only itself.
-     - ``stall`` (full-window walkers with ``axi_awready`` and ``axi_wready``
-       low for 2,000 cycles), planned
+     - ``stall``: 24 full-window walkers, each followed by two tile hits, with
+       ``axi_awready`` and ``axi_wready`` held low for 2,000 ``clk_fab``
+       cycles. The pass must then finish, and its memory image is compared
+       with the reference model. The assertions in ``tlw_core`` that no push
+       exceeds the free space and that reservations never exceed it act
+       throughout.
    * - 3
      - FIFO Gray pointers step by two. Up to two words move a cycle on each
        side, and a two-step Gray change flips two bits, so a read of 2 going to
@@ -47,8 +60,14 @@ repository.
      - high
      - One Gray pointer pair per macro, with word ``k`` in macro ``k mod 2``.
        Each pointer steps at most once a cycle.
-     - ``clock_ratio`` with the one-step assertion, and the sign-off crossing
-       check, planned
+     - The assertions in ``tlw_fifo`` that no commit, issue or retire pointer
+       moves more than one Gray step a cycle, except in the jumps of a
+       realignment. ``clock_ratio`` runs a pass at each of four clock pairs
+       (``clk_core``/``clk_fab`` of 0.889/3.7, 0.889/7.9, 3.1/1.0 and
+       6.7/0.9 ns) with random ready and response delay. The sign-off
+       crossings check does not cover this row yet, because the sign-off
+       configuration lists no crossing schemes. That check does not judge
+       Gray coding in any case.
    * - 4
      - The tail tables are never cleared. After power-up a quarter of the
        random words read as valid with good parity, and the first primitive
@@ -58,7 +77,13 @@ repository.
      - All six tables are swept after each ``clk_core`` reset and dropped pass
        (256 cycles, ``prim_ready`` low). Tags are invalidated at reset and
        pass end, and the allocator restarts. The SRAM models start random.
-     - ``reset_core`` and all runs from random SRAM contents, planned
+     - Every run, since the project's macro models fill themselves with
+       random words and each pass is checked against the reference model.
+       ``reset_core`` resets ``clk_core`` after 250 of 600 words and checks
+       the next full pass. ``random`` checks six passes in a row, which
+       would show tags that survive pass end. The sign-off gatesim check runs
+       the testbench on the synthesized and final netlists from three random
+       starts and from all ones.
    * - 5
      - Back-to-back hits lose the new line at a close. Bin X is at line L1,
        fill 27. Hit A (2 bytes) closes it and gets L2. Hit B, forwarded only
@@ -68,8 +93,12 @@ repository.
      - The whole tail (line, fill, written-out offset, last stamp) is
        forwarded from S4 and S5. The line select is part of the one-cycle
        loop.
-     - ``directed`` (consecutive hits where the first closes the line, each
-       class) and the pipeline protocol model, planned
+     - ``directed``: at all three levels, a line closed by each width class
+       and by deltas of 0 and 2^30, at fills from 9 to 28, each close followed
+       at once by two hits on the same bin. Bin 1 is the case above, closed at
+       fill 27 by a 2-byte entry, and the testbench checks its padding and
+       link bytes directly. The forwarding mutations of the combine buffer
+       model in *Protocol models* (section *Results*) fail its checks.
    * - 6
      - Lower-half bytes are lost. The lower half went out only once the fill
        passed 16, and eviction named only the upper half, so a bin evicted at
@@ -78,8 +107,11 @@ repository.
      - medium
      - At a close, an eviction and pass end, each half with unwritten bytes
        goes out.
-     - ``directed`` (eviction at fill 5 and 10, close on 2^30, short lines at
-       pass end), planned
+     - ``directed``: bins evicted at fill 5, 10, 16 and 17 that later come
+       back, take more entries and close on 2^30, early closes on 2^30 at fill
+       12 and 20, and seven lines left open at fills 4 to 28 at pass end. The
+       assertion in ``tlw_combine_match`` checks that a victim's unwritten
+       bytes lie in one half.
    * - 7
      - A registered AXI ready repeats transfers. With ``axi_awready``
        registered, an always-ready slave sees the address of A again in the
@@ -87,8 +119,13 @@ repository.
      - high
      - ``axi_awready`` and ``axi_wready`` drive the load enables of the output
        registers directly, and ``axi_bready`` is held high.
-     - ``workload`` (always ready) and ``random`` (random ready) with the AXI
-       protocol checks, planned
+     - The testbench's AXI slave in every run. It checks burst size, type,
+       length, alignment and 4 KB crossings, valid and payload held until
+       accepted, ``axi_wlast``, at most 16 bursts outstanding and
+       ``axi_bready`` high while a response waits. A repeated transfer shows
+       in the pass check as bytes written twice. ``tlw_axi_master`` asserts
+       the same hold and ``axi_wlast`` rules. ``workload`` runs with an
+       always-ready fabric and ``random`` with 30 to 100% ready.
    * - 8
      - A core reset in mid-record hangs the reset handshake. The fab side has
        sent the address of a 16-beat dump burst when the core resets after 21
@@ -97,8 +134,12 @@ repository.
      - medium
      - Records are committed whole, and the fab side issues an address only
        when the whole record is visible.
-     - ``reset_core`` and ``reset_min`` (a reset in each cycle of a dump burst
-       and of a half-line record), planned
+     - ``reset_core`` puts a minimum ``clk_core`` reset in each cycle from the
+       primitive that completes a lower half until 6 cycles after that
+       write's address is issued. ``reset_min`` does the same in each cycle
+       from 36 cycles before to 18 cycles after the address of the first bin
+       table burst. Each reset is followed by a pass that is checked against
+       the model.
    * - 9
      - The ``pclk`` reset and the event crossings lose updates. After two
        configuration writes the toggle is back at 0, so a ``pclk`` reset makes
@@ -106,19 +147,25 @@ repository.
        by ``pclk`` with a probability of 0.09, and a toggle cancels two
        adjacent events.
      - medium
-     - Events are sticky in their own domain and cross as a held,
-       toggle-qualified bus that is sent again after a reset of either side.
-       Clears use request and acknowledge, and ``pclk`` sends its
-       configuration again after its reset.
-     - ``reset_apb`` (after an even number of writes) and ``errors`` (two
-       events in adjacent core cycles), planned
+     - Events are sticky in their own domain until ``EVENTS`` has taken them.
+       Configuration, status, counters and events cross as held buses under a
+       four-phase handshake, and the first three are sent continuously, so a
+       reset of either side is followed by a fresh copy.
+     - ``reset_apb`` makes two configuration writes in mid-pass and then
+       resets ``pclk`` for its minimum length. The registers must read their
+       defaults, the pass must finish on its sampled configuration and the
+       next pass must run on the defaults. It also checks that an event still
+       on its way survives a ``pclk`` reset. ``reset_apb`` and ``errors`` send
+       a reserved marker directly followed by a bad box, and both events must
+       be reported.
    * - 10
      - One AXI write per state record needs 1.125 writes per ns when the state
        changes with each primitive, more than one address a fab cycle.
      - low
      - Four records go in one 32-byte line, written as one two-beat burst.
-     - ``workload`` with frequent state changes, state log checked against
-       the model, planned
+     - ``workload``: 1,200 hits with a new state every fourth primitive, and a
+       sustained pass that includes 500 primitives each with a new state. The
+       state log is part of each pass's image checked against the model.
    * - 11
      - The ``clk_core`` insertion budget left out the root clock mux (about
        45 ps), and the tree was too deep. 45 + 120 + 220 is about 385 ps
@@ -128,16 +175,21 @@ repository.
        tree. Each per-entry gate has at most one buffer below it, the combine
        buffer is pulled toward the southwest, and a trial tree on the first
        placement checks the split.
-     - insertion-delay script at SS on the tree database and the final
-       layout, planned
+     - ``scripts/check_clock_tree.tcl`` in ``make signoff``. It holds the
+       insertion delay of ``clk_core`` and ``clk_fab`` to 350 ps in both
+       modes at both corners, on the database after global routing and on
+       the final layout, and a bad case must fail it. It checks the total
+       only. The split into mux, trunk and tree is reported by the trial tree
+       (``make cts-trial``), which ``make signoff`` does not run.
    * - 12
      - ``scan_clk`` skew in ``scan_shift``. The three domain trees differ by
        about 220 ps, plus about 60 ps of ``scan_clk`` wire, against 80 ps.
      - medium
      - The ``scan_clk`` branches into the ``pclk`` and ``clk_fab`` muxes are
        delayed to match the ``clk_core`` tree.
-     - skew script in ``scan_shift`` at SS and FF on the tree database and
-       the final layout, planned
+     - ``scripts/check_clock_tree.tcl``, which in ``scan_shift`` takes
+       ``scan_clk`` as one domain over all three trees and holds its skew to
+       80 ps at both corners, on the same two databases as row 11.
    * - 13
      - The core was sized before scan and tree growth. 21,100 um2 gives 55.9%
        after the scan swap and about 57% at sign-off.
@@ -145,8 +197,10 @@ repository.
      - The core is sized for the area after scan with a tree and hold
        allowance, about 22,500 um2 (164 x 137 um), and the outline is fixed
        from the first placement at RTL freeze.
-     - utilization check in CI's floorplan check, on the placed and final
-       layouts, planned
+     - ``scripts/check_floorplan.tcl`` in CI, which holds the placed design to
+       49 to 55%, and ``scripts/check_utilization.tcl`` in ``make signoff``,
+       which holds the final layout to 54% within 2 points. Each has a bad
+       case that must fail it.
    * - 14
      - The heap has no limit, and a normal pass end does not restart the
        allocator. A heap of 65,536 lines overflows after about 13,000
@@ -157,8 +211,12 @@ repository.
      - Heap and state log limits are sampled at pass begin, and both
        allocators restart at each pass begin. Writes beyond a limit are
        suppressed and raise a sticky overflow event, and the pass completes.
-     - ``errors`` (small ``HEAP_LINES`` and ``STATELOG_LINES`` over several
-       passes), planned
+     - ``errors``: heap limits of 1,400, 1,000, 1,344 and 0 lines, a state log
+       of two lines with 13 records and one of one line with exactly four, and
+       three passes back to back with 1,360 heap lines and a one-line state
+       log, which checks that both allocators restart. ``random`` also sets
+       small limits (1,344 plus 1,500 to 6,000 heap lines and 16 to 1,024
+       state log lines).
    * - 15
      - A full FIFO stalls an accepted hit far past eight cycles. With
        ``axi_awready`` low, a single-cell word accepted with too little FIFO
@@ -168,7 +226,9 @@ repository.
      - Space is reserved before acceptance. ``prim_ready`` rises only when
        the unreserved space covers the worst case of the incoming word and of
        each accepted word that has not reserved yet.
-     - ``stall`` with the eight-cycle and reservation assertions, planned
+     - ``stall``: 240 hits on 40 bins sent while the fabric is held
+       stalled for 600 ``clk_fab`` cycles, with the eight-cycle and
+       reservation assertions of ``tlw_core`` acting throughout.
    * - 16
      - A pass that starts in the state the previous one ended in gets no
        state record. Records were written only when the state ID changed, so
@@ -177,8 +237,10 @@ repository.
      - high
      - A state-known flag, cleared at reset and at pass begin, makes the first
        primitive of each pass write a record.
-     - ``directed`` (two passes in the same state, and state 0 after reset),
-       planned
+     - ``directed``: state 0 in the first pass after reset, and a pass whose
+       first primitive keeps the state that the previous pass ended in, where
+       the testbench reads the record's state byte. ``errors`` runs three
+       passes back to back on one state ID.
    * - 17
      - The reservation of two half-line writes and a state line (11 words) is
        too small. A miss on a bin evicted at fill 4, with a delta of 2^30,
@@ -188,8 +250,12 @@ repository.
      - high
      - Each cell reserves 14 words (three half-line records of three words
        and a five-word state line).
-     - ``directed`` and ``stall`` (this miss with 11 to 13 words free and the
-       fabric stalled), planned
+     - ``directed`` and ``stall`` send this miss (bin 1000, evicted at fill 4,
+       with a delta of 2^30 and a new state) with the fabric stalled, behind
+       30 to 65 queued misses, and the assertion in ``tlw_core`` that no push
+       exceeds the free space acts throughout. The testbench varies the queue
+       length and does not measure the free space, so it does not show that
+       exactly 11 to 13 words were free when the miss arrived.
    * - 18
      - The rest of a dropped pass had no defined treatment. After a reset of
        ``clk_fab`` alone, primitives 501 to 1,000 and pass end would build new
@@ -201,9 +267,17 @@ repository.
        ``clk_fab``, all words are discarded up to the next pass begin. The
        discarded pass end does not set ``PASS_DONE``, and ``PASS_DROPPED`` is
        an event that can raise the interrupt.
-     - ``reset_core`` and ``reset_fab``, planned
+     - ``reset_core`` and ``reset_fab`` reset their clock after 250 of 600
+       words. The rest must be discarded, with ``PASS_DROPPED``, ``STATUS``
+       and no ``PASS_DONE`` checked, and the next pass must be correct.
+       ``reset_core`` also resets with no pass open and in the pass end
+       sequence, and ``reset_fab`` resets with no pass open, after which a
+       primitive must raise ``SEQUENCE``.
 
 Two smaller points were settled in the plan as well. Pseudo-LRU is updated in
-S2, which keeps the victim clear of words in S3 to S5, and an assertion in the
-``random`` runs checks it (planned). The FIFO rate of the miss stream was
-corrected to 1.2 to 1.8 words per ns.
+S2, which keeps the victim clear of words in S3 to S5. An assertion in
+``tlw_combine_match`` checks this on every miss in every run. The FIFO rate of
+the miss stream was corrected to 1.2 to 1.8 words per ns. No test measures
+that rate by itself. The ``workload`` miss figure is taken with an
+always-ready fabric, so a read side that fell behind would show there as a
+slower miss rate.
