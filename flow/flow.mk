@@ -107,7 +107,9 @@ ROUTE_SETTINGS := MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_TRUNK_LAYER ROUT
   $(REPAIR_SETTINGS)
 
 # ECO
-export ECO_PARASITICS ?=
+# The sign-off run leaves its extraction and hold reports under its own
+# folder, which the next ECO reads where they exist
+export ECO_PARASITICS ?= $(BUILD)/signoff/$(TOP)/parasitics
 export ECO_SETUP_MARGIN := 5
 export ECO_HOLD_MARGIN := 8
 export ECO_DELAY_CELL := HB2xp67_ASAP7_75t_R
