@@ -118,9 +118,10 @@ the model were each seen to fail, so the checks can catch them.
    * - write-out engine yields to a stalled S5
      - deadlock
 
-Each of these becomes a directed test at the ports. The tail-forwarding case
-is two primitives in consecutive cycles to one tile bin, the first closing the
-line at fill 27 with a medium entry. The interlock case is a bin evicted at
+These were to become directed tests at the ports, and *Counterexamples in the
+testbench* below lists the ones that did. The tail-forwarding case is two
+primitives in consecutive cycles to one tile bin, the first closing the line
+at fill 27 with a medium entry. The interlock case is a bin evicted at
 fill 10, whose entry is taken at once by a bin that appends at fill 4, with
 ``axi_wready`` held low for 20 cycles.
 
@@ -204,7 +205,8 @@ state this as an integration rule.
 Counterexamples
 ~~~~~~~~~~~~~~~
 
-Each one below is a test. The sequences are given at the ports.
+The sequences are given at the ports. *Counterexamples in the testbench*
+below lists the ones that the testbench has.
 
 .. list-table::
    :header-rows: 1
@@ -297,3 +299,120 @@ With 4 records instead of 3, the FIFO model reaches 11,977,664 states in
 207 s, which leaves too little margin under the limit. The combine model
 with 4 primitives, which was used for the failing changes above, reaches
 55,620 states in 2 s.
+
+In the RTL
+----------
+
+The RTL keeps the rules that the models check, but realises most of the
+combine buffer's decisions differently, because nothing behind S2 ever waits
+in the pipeline that was built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - decision
+     - in the RTL
+   * - 1, victim mask
+     - Not built. Every cell touches the pseudo-LRU tree as it leaves S2, and
+       a tree of five or six levels (32 or 64 entries) never picks any of the
+       last five or six entries touched. S3 to S5 hold at most three, so the
+       victim is never among them. The 4-entry counterexample needs a tree of
+       two levels. An assertion in the combine match checks the rule on every
+       miss.
+   * - 2, write-back register
+     - Not needed. The victim's tail is registered in the lookup cycle and
+       written to its table in the second miss cycle, before any later lookup
+       reads the table, so there is no register to bypass.
+   * - 3, close in two steps
+     - Realised differently. A close writes nothing to the line store. The
+       padding, the link and the new line's opening stamp are merged into the
+       write-out records, and the stamp is written to the line store with the
+       new line's first append, so nothing waits in S5.
+   * - 4, interlock timing
+     - Replaced by fixed read times. Each write-out request reads its half
+       from the line store in the cycle that it is queued, and an eviction's
+       request enters two cycles after its miss, in the S5 bubble that the
+       miss leaves. No half is read and written on one edge, and an assertion
+       in the line store checks this.
+   * - 5, written-out offset
+     - As modelled. An installed tail takes its written-out offset from its
+       fill.
+   * - 6, pass end
+     - The flush starts once S2 to S5 are empty, since there is no write-back
+       register, and walks one combine entry every two cycles.
+
+The model still has the two-step close and the interlock. The forms above are
+covered by the testbench and the assertions, not by the model.
+
+The FIFO carries its handshake in one two-bit phase per side, stepped in Gray
+order, in place of the model's ``request``, ``ack``, ``done``, ``fab_done``
+and ``fab_reset``. These are still numbers rather than levels, so a stale value
+is never taken for an answer. A fab reset puts the fab side into its stopped
+phase, which the core answers with a handshake of its own, so no separate
+toggle is needed. A fab reset does not restore the read pointer to a record
+boundary either. After either reset the fab side moves its read and retire
+pointers to the core's commit pointer, which drops any record that a reset
+cut. The phases, pointers and synchronizers have no reset, and the FIFO
+recovers from any power-up state once the resets have acted. The model does
+not describe this encoding, and the testbench's reset runs are what cover it.
+
+A few further points differ from the message model:
+
+- A write response that arrives with no burst outstanding is ignored, because
+  it can belong to a burst from before a fab reset. The model took it as an
+  error, on the assumption that ``rst_fab_n`` also resets the fabric port.
+- W never leaves the master ahead of its own AW at the register level. The
+  model left W before AW out.
+- ``fifo_free`` holds its value while the pointers realign, and
+  ``writes_idle`` is 0 for the whole realignment.
+- The model's timing condition becomes a rule on the clocks. Each side waits
+  three cycles after its pointers last move before it hands them over, and
+  the crossings into ``pclk`` wait 32 ``clk_core`` or 64 ``clk_fab`` cycles
+  after a reset of their own domain. These counts assume nominal clocks.
+  The reset-to-ready bound of 400 ``clk_core`` cycles holds with ``clk_fab``
+  at 1.0 ns, and took 522 cycles with ``clk_fab`` at 10 ns.
+
+Counterexamples in the testbench
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+These model cases have a matching testbench case. The runs are named by their
+test.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - model case
+     - testbench case
+   * - no S4 or S5 forwarding
+     - ``directed``: tile bin 1 is filled to 27 and closed by a 2-byte entry,
+       and two hits follow at once. The same is done for each width class at
+       all three levels.
+   * - eviction writes only the upper half
+     - ``directed``: bins evicted at fill 5 and 10, which later come back and
+       close.
+   * - close writes only the upper half
+     - ``directed``: closes below fill 16, at fill 9 by a delta of 0 and at
+       fill 12 by a delta of 2^30.
+   * - victim chosen without the mask
+     - every run, through the victim assertion in the combine match
+   * - write-out engine yields to a stalled S5
+     - ``stall``: hits sent while the FIFO is full and the fabric stalled
+   * - CE1
+     - ``reset_core``: a minimum ``rst_core_n`` in each cycle from the
+       primitive that completes a lower half until just after its write's
+       address is issued. ``reset_min`` does the same around the first bin
+       table burst.
+   * - CE5
+     - ``reset_fab``: ``rst_fab_n`` for 8 ``clk_fab`` cycles after 0, 3, 6,
+       9, 12 and 15 beats of a bin table burst. The fabric stays ready, so
+       this is not the model's sequence with ``axi_wready`` held low.
+
+The interlock case has no testbench case of its own. The nearest is
+``directed``, where bins evicted at fill 5 and 10 hand their line store
+entries to new bins whose first primitive writes its stamp there, with the
+fabric ready. CE2, CE3, CE4, CE6, CE7 and CE8 need a further reset while a
+handshake is running, and no run gives one. The resets together, at the start
+of every run and in ``reset_min``, start both sides' handshakes at once, which
+is the nearest case. These remain open.
