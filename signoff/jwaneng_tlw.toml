@@ -57,5 +57,39 @@ output_ns = [0.0, 2.0]
 # Outputs that the interface fixes
 [[allow]]
 what = "constant_output"
-names = ["axi_awsize", "axi_awburst", "axi_awlen[4]", "axi_awlen[5]", "axi_awlen[6]", "axi_awlen[7]"]
-reason = "every burst is INCR with 16-byte beats and at most 16 beats, as the interface specifies"
+names = ["axi_awsize", "axi_awburst", "axi_awlen[4]", "axi_awlen[5]", "axi_awlen[6]", "axi_awlen[7]", "axi_awaddr[0]", "axi_awaddr[1]", "axi_awaddr[2]", "axi_awaddr[3]"]
+reason = "every burst is INCR with 16-byte beats, at most 16 beats and 16-byte aligned, as the interface specifies"
+
+# Crossings
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_core_n", "rst_fab_n", "rst_apb_n"]
+to = ["u_core_reset_sync.first_stage", "u_fab_reset_sync.first_stage", "u_apb_reset_sync.first_stage"]
+reason = "each domain's reset pin is asynchronous and enters through its own three-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.u_config_sync.request", "u_apb.u_config_sync.acknowledge", "u_apb.u_status_sync.request", "u_apb.u_status_sync.acknowledge", "u_apb.u_core_event_sync.u_bus.request", "u_apb.u_core_event_sync.u_bus.acknowledge", "u_apb.u_fab_event_sync.u_bus.request", "u_apb.u_fab_event_sync.u_bus.acknowledge"]
+reason = "four-phase request and acknowledge of the held buses, one bit each way"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fifo.commit_gray", "u_fifo.issue_gray", "u_fifo.retire_gray"]
+reason = "FIFO pointers in Gray code, one pair for each macro, which move at most one step a cycle"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fifo.core_state", "u_fifo.fab_state"]
+reason = "reset handshake of the FIFO, coded so that each change moves one bit"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_reset_sync.rst"]
+to = ["u_apb.u_core_reset_seen_sync.first_stage"]
+reason = "the core's reset as a level, seen in pclk to flag a dropped pass; it lasts at least three pclk periods"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.u_config_sync.held_data", "u_apb.u_status_sync.held_data", "u_apb.u_core_event_sync.u_bus.held_data", "u_apb.u_fab_event_sync.u_bus.held_data"]
+reason = "held buses, loaded on the synchronized request and stable until it is acknowledged"
