@@ -19,7 +19,6 @@ module tlw_combine_match
   input  logic                 cell_move,
   input  logic [10:0]          cell_bin,
   input  logic [31:0]          cell_stamp,
-  input  logic [3:0]           cell_used,
   input  logic                 cell_single,
   input  logic [5:0]           cell_tag,
   output logic                 cell_ready,
@@ -31,7 +30,6 @@ module tlw_combine_match
   output logic [63:0]          s3_table_word,
   output logic [10:0]          s3_bin,
   output logic [31:0]          s3_stamp,
-  output logic [3:0]           s3_used,
   output logic                 s3_single,
   output logic [5:0]           s3_tag,
 
@@ -49,7 +47,6 @@ module tlw_combine_match
   output logic [5:0]           evict_entry,
   output writeout_t            evict_request,
   output logic [1:0]           evict_words,
-  output logic                 evict_reserved,
   input  logic                 evict_ready,
 
   input  logic                 flush_evict,
@@ -74,7 +71,6 @@ module tlw_combine_match
   logic evict_first_q;
   logic [10:0] bin_q;
   logic [31:0] stamp_q;
-  logic [3:0] used_q;
   logic single_q;
   logic [5:0] tag_q;
   logic [63:0] fill_word_q;
@@ -187,7 +183,6 @@ module tlw_combine_match
   assign evict_valid = evict_fire & evict_tag_valid_q & evict_dirty;
   assign evict_entry = 6'(evict_slot_q);
   assign evict_words = writeout_words(evict_request.first[3], evict_request.last[3]);
-  assign evict_reserved = ~flush_evict;
 
   // Transfer to S3
   logic hit_move;
@@ -201,7 +196,6 @@ module tlw_combine_match
   assign s3_table_word = state_q == S2_EVICT && evict_first_q ? lookup_word : fill_word_q;
   assign s3_bin = bin_q;
   assign s3_stamp = stamp_q;
-  assign s3_used = used_q + (evict_valid && !flush_evict ? {2'b00, evict_words} : 4'd0);
   assign s3_single = single_q;
   assign s3_tag = tag_q;
 
@@ -249,11 +243,8 @@ module tlw_combine_match
     if (cell_move) begin
       bin_q <= cell_bin;
       stamp_q <= cell_stamp;
-      used_q <= cell_used;
       single_q <= cell_single;
       tag_q <= cell_tag;
-    end else if (miss_done) begin
-      used_q <= s3_used;
     end
   end
 

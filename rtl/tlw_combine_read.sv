@@ -20,7 +20,6 @@ module tlw_combine_read
   input  logic [63:0]        s3_table_word,
   input  logic [10:0]        s3_bin,
   input  logic [31:0]        s3_stamp,
-  input  logic [3:0]         s3_used,
   input  logic               s3_single,
   input  logic [5:0]         s3_tag,
 
@@ -38,7 +37,6 @@ module tlw_combine_read
   output logic [5:0]         entry,
   output logic [10:0]        bin,
   output logic [31:0]        stamp,
-  output logic [3:0]         used,
   output logic               single,
   output logic [5:0]         tag,
   output tail_t              tail,
@@ -71,7 +69,6 @@ module tlw_combine_read
       table_word_q <= s3_table_word;
       bin <= s3_bin;
       stamp <= s3_stamp;
-      used <= s3_used;
       single <= s3_single;
       tag <= s3_tag;
     end

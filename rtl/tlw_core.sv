@@ -162,11 +162,9 @@ module tlw_core
   logic cell_ready;
   logic [10:0] cell_bin;
   logic [31:0] cell_stamp;
-  logic [3:0] cell_used;
   logic cell_single;
   logic [5:0] cell_tag;
   logic log_ready;
-  logic log_completes;
   logic log_write;
   logic [31:0] log_stamp;
   logic [9:0] log_state;
@@ -190,11 +188,9 @@ module tlw_core
     .cell_room     (avail >= 10'(CELL_RESERVE_WORDS)
                     && slot_avail >= CELL_SLOTS),
     .log_ready     (log_ready),
-    .log_completes (log_completes),
     .cell_move     (cell_move),
     .cell_bin      (cell_bin),
     .cell_stamp    (cell_stamp),
-    .cell_used     (cell_used),
     .cell_single   (cell_single),
     .cell_tag      (cell_tag),
     .log_write     (log_write),
@@ -216,7 +212,6 @@ module tlw_core
   logic [63:0] s3_table_word;
   logic [10:0] s3_bin;
   logic [31:0] s3_stamp;
-  logic [3:0] s3_used;
   logic s3_single;
   logic [5:0] s3_tag;
   logic lookup_enable;
@@ -231,7 +226,6 @@ module tlw_core
   logic [5:0] evict_entry;
   writeout_t evict_request;
   logic [1:0] evict_words;
-  logic evict_reserved;
   logic evict_ready;
   logic flush_evict;
   logic [5:0] flush_index;
@@ -259,7 +253,6 @@ module tlw_core
     .cell_move        (cell_move),
     .cell_bin         (cell_bin),
     .cell_stamp       (cell_stamp),
-    .cell_used        (cell_used),
     .cell_single      (cell_single),
     .cell_tag         (cell_tag),
     .cell_ready       (cell_ready),
@@ -270,7 +263,6 @@ module tlw_core
     .s3_table_word    (s3_table_word),
     .s3_bin           (s3_bin),
     .s3_stamp         (s3_stamp),
-    .s3_used          (s3_used),
     .s3_single        (s3_single),
     .s3_tag           (s3_tag),
     .lookup_enable    (lookup_enable),
@@ -285,7 +277,6 @@ module tlw_core
     .evict_entry      (evict_entry),
     .evict_request    (evict_request),
     .evict_words      (evict_words),
-    .evict_reserved   (evict_reserved),
     .evict_ready      (evict_ready),
     .flush_evict      (flush_evict),
     .flush_index      (flush_index),
@@ -319,7 +310,6 @@ module tlw_core
   // S3
   logic [10:0] s3_bin_q;
   logic [31:0] s3_stamp_q;
-  logic [3:0] s3_used_q;
   logic s3_single_q;
   logic [5:0] s3_tag_q;
   tail_t s3_tail;
@@ -344,7 +334,6 @@ module tlw_core
     .s3_table_word (s3_table_word),
     .s3_bin        (s3_bin),
     .s3_stamp      (s3_stamp),
-    .s3_used       (s3_used),
     .s3_single     (s3_single),
     .s3_tag        (s3_tag),
     .read_select   (read_select),
@@ -359,7 +348,6 @@ module tlw_core
     .entry         (s3_entry_q),
     .bin           (s3_bin_q),
     .stamp         (s3_stamp_q),
-    .used          (s3_used_q),
     .single        (s3_single_q),
     .tag           (s3_tag_q),
     .tail          (s3_tail),
@@ -384,7 +372,6 @@ module tlw_core
   logic s5_request_valid;
   writeout_t s5_request;
   logic [2:0] s5_request_words;
-  logic [3:0] s5_used;
   logic s5_single;
   logic [5:0] s5_tag;
 
@@ -396,7 +383,6 @@ module tlw_core
     .s3_entry         (s3_entry_q),
     .s3_bin           (s3_bin_q),
     .s3_stamp         (s3_stamp_q),
-    .s3_used          (s3_used_q),
     .s3_single        (s3_single_q),
     .s3_tag           (s3_tag_q),
     .s3_tail          (s3_tail),
@@ -423,7 +409,6 @@ module tlw_core
     .s5_request_valid (s5_request_valid),
     .s5_request       (s5_request),
     .s5_request_words (s5_request_words),
-    .s5_used          (s5_used),
     .s5_single        (s5_single),
     .s5_tag           (s5_tag)
   );
@@ -511,7 +496,6 @@ module tlw_core
   logic [63:0] log_word [5];
   logic log_pop;
   logic log_queued;
-  logic log_queued_reserved;
   logic log_overflow;
 
   tlw_state_log u_state_log (
@@ -523,7 +507,6 @@ module tlw_core
     .stamp           (log_stamp),
     .state           (log_state),
     .ready           (log_ready),
-    .completes       (log_completes),
     .flush           (log_flush),
     .flush_idle      (log_idle),
     .base            (statelog_base_q),
@@ -534,7 +517,6 @@ module tlw_core
     .record_word     (log_word),
     .record_pop      (log_pop),
     .queued          (log_queued),
-    .queued_reserved (log_queued_reserved),
     .ev_overflow     (log_overflow),
     .count           (cnt_states)
   );
@@ -674,16 +656,20 @@ module tlw_core
     end
   end
 
-  // Accounting of queued and reserved words
+  // Accounting of queued and reserved words. Each part of a cell's 14 words
+  // is handed back as soon as its use is known, to leave the FIFO room for a
+  // burst of half-line records. The state line part goes in S1, as the line
+  // itself or unused. The victim part goes as the cell leaves S2, where a
+  // dirty victim's record is queued, and the rest goes in S5 with the cell's
+  // own request.
   logic [7:0] queued_words;
   logic [7:0] reserved_words;
   logic [7:0] pushed_words;
   assign queued_words = (s5_commit && s5_request_valid ? 8'(s5_request_words) : 8'd0)
                       + (evict_valid ? 8'(evict_words) : 8'd0)
-                      + (log_queued ? 8'd5 : 8'd0);
-  assign reserved_words = (s5_commit ? 8'(CELL_RESERVE_WORDS) - 8'(s5_used) : 8'd0)
-                        + (evict_valid && evict_reserved ? 8'(evict_words) : 8'd0)
-                        + (log_queued_reserved ? 8'd5 : 8'd0);
+                      + (log_queued ? 8'(STATE_LINE_WORDS) : 8'd0);
+  assign reserved_words = (s5_commit ? 8'(OWN_WORDS) : 8'd0)
+                        + (s3_load ? 8'(VICTIM_WORDS) : 8'd0);
   assign pushed_words = dump_active ? 8'd0 : 8'(fifo_push_count) + 8'(line_dropped);
 
   always_ff @(posedge clk) begin
@@ -692,7 +678,7 @@ module tlw_core
       reserved_q <= '0;
     end else begin
       pending_q <= pending_q + queued_words - pushed_words;
-      reserved_q <= reserved_q + (cell_move ? 8'(CELL_RESERVE_WORDS) : 8'd0) - reserved_words;
+      reserved_q <= reserved_q + (cell_move ? 8'(OWN_WORDS + VICTIM_WORDS) : 8'd0) - reserved_words;
     end
   end
 

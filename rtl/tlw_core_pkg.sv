@@ -36,6 +36,13 @@ package tlw_core_pkg;
   localparam int WRITEOUT_DEPTH = 16;
   localparam int CELL_RESERVE_SLOTS = 2;
 
+  // Parts of the FIFO words that a cell reserves: the state line that it may
+  // complete and its victim's half-line record. The rest covers its own
+  // half-line request, a close with its paired record at most.
+  localparam int STATE_LINE_WORDS = 5;
+  localparam int VICTIM_WORDS = 3;
+  localparam int OWN_WORDS = tlw_pkg::CELL_RESERVE_WORDS - STATE_LINE_WORDS - VICTIM_WORDS;
+
   // Words of a one-beat record: header, then the data words holding a strobed byte
   function automatic logic [1:0] writeout_words(input logic first_high, input logic last_high);
     return 2'd1 + {1'b0, ~first_high} + {1'b0, last_high};

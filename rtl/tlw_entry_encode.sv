@@ -17,7 +17,6 @@ module tlw_entry_encode
   input  logic [5:0]  s3_entry,
   input  logic [10:0] s3_bin,
   input  logic [31:0] s3_stamp,
-  input  logic [3:0]  s3_used,
   input  logic        s3_single,
   input  logic [5:0]  s3_tag,
   input  tail_t       s3_tail,
@@ -47,7 +46,6 @@ module tlw_entry_encode
   output logic        s5_request_valid,
   output writeout_t   s5_request,
   output logic [2:0]  s5_request_words,
-  output logic [3:0]  s5_used,
   output logic        s5_single,
   output logic [5:0]  s5_tag
 );
@@ -55,7 +53,6 @@ module tlw_entry_encode
   // S4 register
   logic valid_q;
   logic [10:0] bin_q;
-  logic [3:0] used_q;
   logic single_q;
   logic [5:0] tag_q;
   tail_t tail_q;
@@ -78,7 +75,6 @@ module tlw_entry_encode
       s4_entry <= s3_entry;
       bin_q <= s3_bin;
       s4_stamp <= s3_stamp;
-      used_q <= s3_used;
       single_q <= s3_single;
       tag_q <= s3_tag;
       tail_q <= s3_tail;
@@ -178,7 +174,6 @@ module tlw_entry_encode
       s5_request_valid <= request_valid;
       s5_request <= request;
       s5_request_words <= request_words(request);
-      s5_used <= used_q;
       s5_single <= single_q;
       s5_tag <= tag_q;
     end

@@ -21,12 +21,10 @@ module tlw_level_select
   input  logic        cell_ready,
   input  logic        cell_room,
   input  logic        log_ready,
-  input  logic        log_completes,
 
   output logic        cell_move,
   output logic [10:0] cell_bin,
   output logic [31:0] cell_stamp,
-  output logic [3:0]  cell_used,
   output logic        cell_single,
   output logic [5:0]  cell_tag,
 
@@ -108,7 +106,6 @@ module tlw_level_select
 
   assign cell_move = binnable & cell_ready & cell_room & (~log_needed | log_ready);
   assign cell_stamp = stamp;
-  assign cell_used = log_needed && log_completes ? 4'd5 : 4'd0;
   assign cell_single = level_4x4;
   assign cell_tag = head_tag;
 

@@ -11,7 +11,6 @@ module tlw_state_log
   input  logic [31:0] stamp,
   input  logic [9:0]  state,
   output logic        ready,
-  output logic        completes,
 
   input  logic        flush,
   output logic        flush_idle,
@@ -26,7 +25,6 @@ module tlw_state_log
   input  logic        record_pop,
 
   output logic        queued,
-  output logic        queued_reserved,
   output logic        ev_overflow,
   output logic [31:0] count
 );
@@ -47,7 +45,6 @@ module tlw_state_log
   // The line on its way leaves in the cycle of its last push, so the next line
   // can take its place on the same edge
   assign ready = ~record_valid | record_pop | index_q[1:0] != 2'd3;
-  assign completes = allowed && index_q[1:0] == 2'd3;
   assign ev_overflow = write && index_q[1:0] == 2'd0 && index_q[31:26] == '0
                     && index_q[25:2] == lines;
   assign flush_idle = ~record_valid & ~partial;
@@ -105,7 +102,6 @@ module tlw_state_log
   end
 
   assign queued = line_full | partial_move;
-  assign queued_reserved = line_full;
 
   assign record_word[0] = header_q;
 
