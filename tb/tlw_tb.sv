@@ -174,6 +174,7 @@ module tlw_tb;
   int unsigned w_handshakes;
   int unsigned fab_cycles_out_of_reset;
   longint ready_low_cycles;
+  int walker_hold;
 
   // Clock generation
   function automatic int high_ps(real period);
@@ -234,9 +235,26 @@ module tlw_tb;
   always @(posedge scan_clk)
     scan_in <= 16'(rng.next());
 
+  // 4x4 cells of a primitive's box, 1 unless it is a walker
+  function automatic int walker_cells(bit [63:0] word);
+    if (word[63:62] != MARKER_PRIMITIVE || word[36:32] > word[46:42] || word[41:37] > word[51:47])
+      return 1;
+    return (int'(word[46:44]) - int'(word[36:34]) + 1) * (int'(word[51:49]) - int'(word[41:39]) + 1);
+  endfunction
+
   // Primitive monitor
   always @(posedge clk_core) begin
     core_cycle++;
+
+    // A walker bins one cell a cycle and holds prim_ready low until its last
+    // cell is binned, so ready stays low for at least its cell count less one
+    if (walker_hold > 0) begin
+      if (checks_on && rst_core_n === 1'b1 && prim_ready === 1'b1)
+        tlw_log::error($sformatf("prim_ready high %0d cycles before a walker can have binned its last cell",
+                                 walker_hold));
+      walker_hold--;
+    end
+
     if (checks_on && rst_core_n === 1'b1 && $isunknown(prim_ready))
       tlw_log::error("prim_ready unknown out of reset");
     if (rst_core_n !== 1'b1 && prim_ready !== 1'b0 && checks_on)
@@ -253,6 +271,8 @@ module tlw_tb;
         last_marker_time = $realtime;
       if (trace)
         $display("TRACE %0.3f ns cycle %0d word %h", $realtime, core_cycle, prim_data);
+      if (model.pass_open && !model.discarding)
+        walker_hold = walker_cells(prim_data) - 1;
       model.accept(prim_data);
       last_accept_cycle = core_cycle;
       if (record_accepts)
@@ -792,14 +812,14 @@ module tlw_tb;
 
   // The pclk side may or may not count a pass begin or end that the core took
   // within 12 pclk cycles before the reset, so PASS_DROPPED is left open then.
-  task automatic core_reset(realtime length);
+  task automatic core_reset(realtime length, int ready_limit = 400);
     if ($realtime - last_marker_time < 12.5 * apb_ns)
       model.uncertain[EV_PASS_DROPPED] = 1'b1;
     model.reset_core();
     rst_core_n = 1'b0;
     #(length);
     rst_core_n = 1'b1;
-    wait_prim_ready("rst_core_n rose");
+    wait_prim_ready("rst_core_n rose", ready_limit);
   endtask
 
   task automatic fab_reset(realtime length);
@@ -906,6 +926,46 @@ module tlw_tb;
   //--------------------------------------------------------------------------
   // Tests
 
+  // Steady-state cycles per 1,000 accepted primitives with prim_valid held
+  // high, on hits over 48 tile bins or on misses over 1,024 that each evict a
+  // written-to victim
+  task automatic measure_throughput(bit misses, string what, output longint cycles);
+    int count;
+    int rotation;
+    int skip;
+    send_begin();
+    if (!misses)
+      for (int b = 0; b < 48; b++)
+        send_bin(b, 1);
+    wait_sent();
+    count = misses ? 2200 : 1200;
+    rotation = misses ? 1024 : 48;
+    skip = misses ? 1100 : 100;
+    accept_cycles.delete();
+    record_accepts = 1'b1;
+    for (int i = 0; i < count; i++) begin
+      if (i % 4 == 0)
+        state_id = 10'(rng.next());
+      send_bin(i % rotation, 1);
+    end
+    wait_sent();
+    record_accepts = 1'b0;
+    cycles = accept_cycles.size() > skip + 1000 ? accept_cycles[skip + 1000] - accept_cycles[skip] : -1;
+    send_end();
+    finish_pass(what);
+  endtask
+
+  // The goals themselves are judged on the workload run's figures, so here a
+  // later measurement is held to an earlier one of the same run
+  task automatic measure_both(string what, output longint hit_cycles, output longint miss_cycles);
+    fabric(100, 4);
+    u_prim.gap_percent = 0;
+    measure_throughput(1'b0, {what, ", hits"}, hit_cycles);
+    measure_throughput(1'b1, {what, ", misses"}, miss_cycles);
+    if (hit_cycles < 0 || miss_cycles < 0)
+      tlw_log::error($sformatf("%s: too few primitives taken to measure throughput", what));
+  endtask
+
   task automatic test_workload();
     longint hit_cycles;
     longint miss_cycles;
@@ -915,40 +975,8 @@ module tlw_tb;
     fabric(100, 4);
     u_prim.gap_percent = 0;
 
-    // Hits, with 48 tile bins in rotation that stay in the combine buffer
-    send_begin();
-    for (int b = 0; b < 48; b++)
-      send_bin(b, 1);
-    wait_sent();
-    accept_cycles.delete();
-    record_accepts = 1'b1;
-    for (int i = 0; i < 1200; i++) begin
-      if (i % 4 == 0)
-        state_id = 10'(rng.next());
-      send_bin(i % 48, 1);
-    end
-    wait_sent();
-    record_accepts = 1'b0;
-    hit_cycles = accept_cycles.size() > 1100 ? accept_cycles[1100] - accept_cycles[100] : -1;
-    send_end();
-    finish_pass("hit workload");
-
-    // Misses over 1,024 tile bins in rotation, each victim written to since it came in
-    send_begin();
-    wait_sent();
-    accept_cycles.delete();
-    record_accepts = 1'b1;
-    for (int i = 0; i < 2200; i++) begin
-      if (i % 4 == 0)
-        state_id = 10'(rng.next());
-      send_bin(i % 1024, 1);
-    end
-    wait_sent();
-    record_accepts = 1'b0;
-    miss_cycles = accept_cycles.size() > 2100 ? accept_cycles[2100] - accept_cycles[1100] : -1;
-    send_end();
-    finish_pass("miss workload");
-
+    measure_throughput(1'b0, "hit workload", hit_cycles);
+    measure_throughput(1'b1, "miss workload", miss_cycles);
     if (hit_cycles < 0 || miss_cycles < 0)
       tlw_log::error("too few primitives taken to measure throughput");
     else begin
@@ -1604,9 +1632,14 @@ module tlw_tb;
   task automatic test_reset_fab();
     mix_t mix;
     int unsigned target;
+    longint clean_hits;
+    longint clean_misses;
+    longint hits;
+    longint misses;
     watchdog_ns = 3.0e5;
     mix = default_mix();
     configure_region(region(0));
+    measure_both("before any dropped pass", clean_hits, clean_misses);
     fabric(70, 10);
     u_prim.gap_percent = 5;
 
@@ -1654,6 +1687,29 @@ module tlw_tb;
     check_events("primitive after an idle clk_fab reset");
     clear_events();
     short_pass("pass after the idle clk_fab reset");
+
+    // Passes dropped while line records and state lines wait for the FIFO
+    // must leave none of their space behind
+    mix.hit = 20;
+    mix.state = 100;
+    for (int drop = 0; drop < 6; drop++) begin
+      fabric(rng.range(20, 60), rng.range(0, 20));
+      target = u_prim.accepted + rng.range(60, 200);
+      send_begin();
+      send_random(300, mix);
+      send_end();
+      wait_accepted(target);
+      if (drop % 2 == 1)
+        u_memory.hold_ready_low = 1'b1;
+      core_cycles(int'(rng.range(0, 40)));
+      #(core_ns / 4.0);
+      fab_reset(8.0 * fab_ns);
+      check_dropped($sformatf("clk_fab reset %0d under back-pressure", drop));
+    end
+    measure_both("after the dropped passes", hits, misses);
+    if (hits > clean_hits + 10 || misses > clean_misses + 10)
+      tlw_log::error($sformatf("cycles per 1,000 hits and misses %0d and %0d after the dropped passes, %0d and %0d before",
+                               hits, misses, clean_hits, clean_misses));
   endtask
 
   task automatic test_reset_apb();
@@ -1794,6 +1850,7 @@ module tlw_tb;
 
   task automatic test_clock_ratio();
     mix_t mix;
+    int unsigned target;
     real core_periods[4];
     real fab_periods[4];
     watchdog_ns = 6.0e5;
@@ -1814,6 +1871,33 @@ module tlw_tb;
       send_random(300, mix);
       send_end();
       finish_pass($sformatf("clk_core %0.3f ns, clk_fab %0.3f ns", core_ns, fab_ns), 1'b0, 1.5e6);
+
+      // A core reset in mid-pass while the FIFO handshake crosses at this ratio
+      if (i < 2) begin
+        target = u_prim.accepted + 120;
+        send_begin();
+        send_random(300, mix);
+        send_end();
+        wait_accepted(target);
+        between_core_edges();
+        core_reset(core_reset_minimum(), 1000);
+        check_dropped($sformatf("clk_core reset at clk_core %0.3f ns, clk_fab %0.3f ns", core_ns, fab_ns));
+      end
+
+      // The dump fills the FIFO behind a long stall and then refills it a
+      // beat at a time, so every burst waits for exactly its own space
+      target = u_prim.accepted + 42;
+      send_begin();
+      send_random(40, mix);
+      send_end();
+      wait_accepted(target);
+      u_memory.hold_ready_low = 1'b1;
+      fab_cycles(300);
+      u_memory.aw_ready_percent = 100;
+      u_memory.w_ready_percent = 20;
+      u_memory.hold_ready_low = 1'b0;
+      finish_pass($sformatf("dump refilled a beat at a time at clk_core %0.3f ns, clk_fab %0.3f ns",
+                            core_ns, fab_ns), 1'b0, 1.5e6);
     end
     core_ns = 0.889;
     fab_ns = 1.0;
@@ -1833,6 +1917,7 @@ module tlw_tb;
     apb_cycle = 0;
     record_accepts = 1'b0;
     ready_low_cycles = 0;
+    walker_hold = 0;
     aw_handshakes = 0;
     w_handshakes = 0;
     fab_cycles_out_of_reset = 0;
