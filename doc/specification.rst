@@ -215,8 +215,11 @@ primitive that misses on a bin whose line was evicted at fill 4, with a delta
 of 2^30 or more. The victim (the entry that the bin replaces) has an unwritten
 half of 3 words. The close of the
 old line needs 3 for the padded lower half and 3 for the upper half with the
-link. The primitive also completes a state line (5 words). Whatever a cell did
-not use is returned once its records have been pushed. A close below fill 16
+link. The primitive also completes a state line (5 words). Each part is handed
+back as soon as it is known to be unused: the state line's 5 words in S1 unless
+the cell completes a line (they then become that queued line), the victim's 3
+words as the cell leaves S2 (a dirty victim's record is queued by then), and
+the cell's own 6 words in S5 when its request is queued. A close below fill 16
 takes a single slot that becomes two records, the lower half and then the
 padded upper half with the link. A full state line goes out at the next record
 boundary, ahead of further line records.
