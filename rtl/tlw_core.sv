@@ -432,6 +432,7 @@ module tlw_core
 
   tlw_line_store u_line_store (
     .clk               (clk),
+    .rst               (rst),
     .write_enable      (s5_commit & s5_write),
     .write_entry       (s5_entry),
     .write_offset      (s5_offset),

@@ -3,6 +3,7 @@
 // same cycle
 module tlw_line_store (
   input  logic         clk,
+  input  logic         rst,
 
   input  logic         write_enable,
   input  logic [5:0]   write_entry,
@@ -90,9 +91,17 @@ module tlw_line_store (
     .rdata (read_data[127:64])
   );
 
+  // Assertions start at the first reset, because flops power up at random
+  logic checks_on;
+  initial checks_on = 1'b0;
+  always_ff @(posedge clk) begin
+    if (rst)
+      checks_on <= 1'b1;
+  end
+
   // No word is read and written on one edge
   for (genvar macro = 0; macro < 2; macro++) begin : g_no_collision
-    assert property (@(posedge clk)
+    assert property (@(posedge clk) disable iff (rst || !checks_on)
       !(read_enable && word_write[macro] && {write_entry, word_index[macro][1]} == {read_entry, read_half}))
       else $error("line store word of entry %0d read and written on one edge", read_entry);
   end

@@ -51,3 +51,27 @@ $(addprefix sim-,$(TB_RUNS)): sim-%: $(TB_BIN)
 
 sim: $(TB_BIN)
 	@printf '%s\n' $(TB_RUNS) | xargs -P $(SIM_JOBS) -I{} $(MAKE) --no-print-directory sim-{}
+
+# The same runs in the four-state simulator, from unknown start values. A run
+# passes with BENCH PASS and a clean exit, so an assertion that meets an
+# unknown value fails it too.
+FOUR_STATE_DIR := $(BUILD)/sim_four_state
+
+.PHONY: sim-four-state $(addprefix sim-four-state-,$(TB_RUNS))
+
+$(FOUR_STATE_DIR)/files.f: $(TB_FILES) $(RTL_FILES) $(TB_MODELS)
+	@mkdir -p $(@D)
+	@printf '%s\n' $(TB_MODELS) $(RTL_FILES) $(TB_FILES) > $@
+
+$(addprefix sim-four-state-,$(TB_RUNS)): sim-four-state-%: $(FOUR_STATE_DIR)/files.f
+	@$(call simulate,$<,$(TB_TOP),$(FOUR_STATE_DIR)/$*.log,$(TB_ARGS_$*) $(TB_PERIOD)); \
+	  status=$$?; \
+	  verdict=$$(grep -E '^BENCH (PASS|FAIL)' $(FOUR_STATE_DIR)/$*.log | tail -n 1); \
+	  errors=$$(grep -c '^ERROR' $(FOUR_STATE_DIR)/$*.log); \
+	  printf '%-12s exit %d, %s, %d errors\n' $* $$status "$${verdict:-no verdict}" $$errors; \
+	  test $$status -eq 0 && test "$$verdict" = "BENCH PASS"
+
+sim-four-state: $(FOUR_STATE_DIR)/files.f
+	@failed=0; for run in $(TB_RUNS); do \
+	  $(MAKE) --no-print-directory sim-four-state-$$run || failed=1; \
+	done; exit $$failed
