@@ -63,6 +63,7 @@ signoff:
 	$(LISTED) test-scan-sim $(MAKE) test-scan-sim
 	$(LISTED) reset-x-sim $(MAKE) reset-x-sim
 	$(LISTED) test-reset-x-sim $(MAKE) test-reset-x-sim
+	$(LISTED) sim-four-state $(MAKE) sim-four-state
 
 model:
 	$(MAKE) -C model
