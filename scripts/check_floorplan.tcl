@@ -229,7 +229,8 @@ check [expr {$above == 0}] "$above pins or grid shapes above M7"
 # Scan chains
 # Each chain runs from scan_in[i] through SI and QN to scan_out[i], and all
 # its flops share one clock domain. Placement may put buffers or inverter
-# pairs between a QN and the next SI.
+# pairs between a QN and the next SI, and on a high-fanout QN the SI can sit
+# under a repair tree of up to a dozen levels.
 source $::env(FLOW_DIR)/scan_domains.tcl
 proc next_stage {net depth} {
   foreach iterm [$net getITerms] {
@@ -238,7 +239,7 @@ proc next_stage {net depth} {
       return $inst
     }
   }
-  if {$depth > 6} {
+  if {$depth > 16} {
     return NULL
   }
   foreach iterm [$net getITerms] {
