@@ -119,4 +119,12 @@ their typical-only timing views and are estimates.
      - 0
      - 8,665, 53.9%
      - `004-full-signoff.rst`
-   * - RELEASE_ROW
+   * - F4 release run, clean checkout of db9f0bc
+     - final, GDS
+     - +23.0
+     - 0
+     - +12.9
+     - 0
+     - 0
+     - 8,665, 53.9%
+     - `005-release-run.rst`
