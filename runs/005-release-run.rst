@@ -13,7 +13,7 @@ Sign-off passed 27 checks and failed one::
    SIGNOFF FAIL jwaneng_tlw (not signed off): 27 passed; failed: goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 That checkout did not yet list the goal in ``signoff/pending``; later commits
-list it, so the same layout reads SIGNOFF OPEN. Some lines of the passing
+list it. No whole run was made on the later commits. Some lines of the passing
 checks::
 
    PASS  slack        36 of 36 items passed
