@@ -8,24 +8,16 @@ module fakeram_256x64 (
   output logic [63:0] rd_out
 );
 
-  logic [63:0] memory [256];
-
-  // Start from random contents so that a missing clear shows up in simulation
-  initial begin
-    for (int index = 0; index < 256; index++) begin
-      memory[index] = {$urandom, $urandom};
-    end
-    rd_out = {$urandom, $urandom};
-  end
-
-  // A write replaces the whole word. Read data is the old word on a write cycle.
-  always @(posedge clk) begin
-    if (ce_in) begin
-      rd_out <= memory[addr_in];
-      if (we_in) begin
-        memory[addr_in] <= wd_in;
-      end
-    end
-  end
+  tlw_model_sram #(
+    .WORDS        (256),
+    .ADDRESS_BITS (8)
+  ) u_memory (
+    .clk     (clk),
+    .ce_in   (ce_in),
+    .we_in   (we_in),
+    .addr_in (addr_in),
+    .wd_in   (wd_in),
+    .rd_out  (rd_out)
+  );
 
 endmodule

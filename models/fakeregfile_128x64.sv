@@ -11,28 +11,19 @@ module fakeregfile_128x64 (
   output logic [63:0] rdata_out
 );
 
-  logic [63:0] memory [128];
-
-  // Start from random contents so that a missing clear shows up in simulation
-  initial begin
-    for (int index = 0; index < 128; index++) begin
-      memory[index] = {$urandom, $urandom};
-    end
-    rdata_out = {$urandom, $urandom};
-  end
-
-  // Write port, one mask bit for each data bit
-  always @(posedge wclk) begin
-    if (wen_in) begin
-      memory[waddr_in] <= (memory[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
-    end
-  end
-
-  // Read port. A read of a word written on the same edge returns the old word.
-  always @(posedge rclk) begin
-    if (ren_in) begin
-      rdata_out <= memory[raddr_in];
-    end
-  end
+  tlw_model_regfile #(
+    .WORDS        (128),
+    .ADDRESS_BITS (7)
+  ) u_memory (
+    .wclk      (wclk),
+    .wen_in    (wen_in),
+    .waddr_in  (waddr_in),
+    .wdata_in  (wdata_in),
+    .wmask_in  (wmask_in),
+    .rclk      (rclk),
+    .ren_in    (ren_in),
+    .raddr_in  (raddr_in),
+    .rdata_out (rdata_out)
+  );
 
 endmodule

@@ -19,19 +19,19 @@ sdc = ["constraints/scan_shift.sdc"]
 # Macros with the project's own models
 [[macro]]
 name = "fakeram_256x64"
-model = ["models/fakeram_256x64.sv"]
+model = ["models/tlw_model_sram.sv", "models/fakeram_256x64.sv"]
 
 [[macro]]
 name = "fakeram7_128x64"
-model = ["models/fakeram7_128x64.sv"]
+model = ["models/tlw_model_sram.sv", "models/fakeram7_128x64.sv"]
 
 [[macro]]
 name = "fakeregfile_128x64"
-model = ["models/fakeregfile_128x64.sv"]
+model = ["models/tlw_model_regfile.sv", "models/fakeregfile_128x64.sv"]
 
 [[macro]]
 name = "fakeregfile_64x64"
-model = ["models/fakeregfile_64x64.sv"]
+model = ["models/tlw_model_regfile.sv", "models/fakeregfile_64x64.sv"]
 
 # Scan
 [[inserted]]

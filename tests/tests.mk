@@ -1,7 +1,7 @@
 # Scan shift and four-state reset simulations, each with a run that must fail
 
 SIM_SEED ?= 1
-MACRO_MODELS := $(wildcard models/fake*.sv)
+MACRO_MODELS := $(wildcard models/tlw_model_*.sv models/fake*.sv)
 RTL_MODELS := models/ICGx1_ASAP7_75t_R.sv models/AO22x2_ASAP7_75t_R.sv $(MACRO_MODELS)
 
 # Kit cell models
