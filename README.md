@@ -6,7 +6,7 @@ binning pipe. It takes primitives from the geometry front end on `clk_core`
 that bounds it (tile, 2x2 or 4x4 level), and sends finished lines, a bin table
 and a state log to memory through a 128-bit AXI4 write master on `clk_fab`
 (1.0 GHz). Software programs it over APB on `pclk`. The block is one flat
-level, `jwaneng_tlw`, built on ASAP7 with about 52,000 placed instances and ten
+level, `jwaneng_tlw`, built on ASAP7 with about 51,000 placed cells and ten
 SRAM macros, in two modes (`func` and `scan_shift`).
 
 ![Final layout](doc/layout.png)
