@@ -128,3 +128,12 @@ their typical-only timing views and are estimates.
      - 0
      - 8,665, 53.9%
      - `005-release-run.rst`
+   * - F5 ``make signoff``, clean checkout of 10c488a
+     - final, GDS, views
+     - +23.0
+     - 0
+     - +12.9
+     - 0
+     - 0
+     - 8,665, 53.9%
+     - `007-make-signoff.rst`

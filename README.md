@@ -13,9 +13,10 @@ SRAM macros, in two modes (`func` and `scan_shift`).
 
 ## Targets and results
 
-Figures come from the release run (runs/005-release-run.rst): a clean
-checkout of commit db9f0bc built by `make layout`, judged by the whole
-sign-off run, and measured by the own checks of `make signoff`. Figures that
+Figures come from `make signoff` on a clean checkout of commit 10c488a
+(runs/007-make-signoff.rst), which rebuilt the layout, ran the whole sign-off
+and the own checks, and gave SIGNOFF OPEN. Its figures equal those of the
+release run of commit db9f0bc (runs/005-release-run.rst) to the last digit. Figures that
 touch the SRAMs (their timing, power and IR drop) rest on the kit's
 typical-only SRAM views and are estimates.
 
@@ -42,9 +43,9 @@ typical-only SRAM views and are estimates.
 
 ## Status
 
-The design is **not signed off**. The release run gave SIGNOFF FAIL with 27
-checks passed and one failed, the hit throughput goal; every layout, timing,
-equivalence, crossing and deck check passed. What is open stands in
+The design is **not signed off**. `make signoff` gave SIGNOFF OPEN with 28
+checks passed and one open, the hit throughput goal; every layout, timing,
+equivalence, crossing, gate-level and deck check passed. What is open stands in
 `signoff/pending`:
 
 - Hit throughput is 1,024 cycles per 1,000 primitives against 1,000. While all
