@@ -25,6 +25,6 @@ and the views, ran the whole sign-off and then every own check, in 15 minutes
 Its figures (setup +23.0 ps, hold +12.9 ps, skew 41.6 ps, utilization 53.88%,
 50,917 placed cells, IR drop 2.41%, power 81.9 mW, insertion 270.7 ps, hold-fix
 cells 2.86%) and its record equal those of run 005, so the layout repeats
-exactly at a fixed thread count. Gate-level simulation, which run 005 did not
-reach with the folded models, passed here. The two open own checks and the
+exactly at a fixed thread count. Gate-level simulation also passed with the
+folded macro models. The two open own checks and the
 goal are the items of ``signoff/pending``.
