@@ -78,3 +78,9 @@ max = 1000
 [[goal]]
 figure = "bench_miss_cycles_per_kprim"
 max = 2000
+
+# Outline at RTL freeze: 54% utilization at 1.2:1 gives a core of
+# 174.204 x 145.26 um and, with its margin, a die of 176.364 x 147.42 um
+[[goal]]
+figure = "die_area_um2"
+max = 26000
