@@ -4,9 +4,10 @@ Jwaneng-TLW integration notes
 Jwaneng-TLW is delivered as one hardened block, ``jwaneng_tlw``, which the GPU
 instantiates twice, once for each geometry pipe. The two instances are
 independent. Each has its own clock branches, resets, APB window, interrupt
-and memory buffers, and no signal runs between them. The core is about 164 by
-137 um on ASAP7. This is the plan's figure, and the outline is fixed from the
-first placement at RTL freeze. The LEF view gives the exact outline.
+and memory buffers, and no signal runs between them. The outline was fixed at
+RTL freeze from the release layout at 54% utilization: the die is 176.364 by
+147.42 um (25,999.6 um2) and the core inside it 174.204 by 145.26 um, with a
+1.08 um margin on each side. The LEF view gives the exact outline.
 
 Port behaviour and registers are specified in *Jwaneng-TLW interface*, and the
 design itself in *Jwaneng-TLW specification*. These notes cover what the chip
