@@ -28,3 +28,66 @@ cells 2.86%) and its record equal those of run 005, so the layout repeats
 exactly at a fixed thread count. Gate-level simulation also passed with the
 folded macro models. The two open own checks and the
 goal are the items of ``signoff/pending``.
+
+Worst paths of the release layout
+---------------------------------
+
+Runs 005 and 007 quoted no path. We rebuilt the same RTL and scripts at commit
+0ba6995 (only documents and the locked limits differ from 10c488a) with
+``make layout`` at eight threads and ran ``signoff run --only slack`` on it.
+The figures came out equal to run 007 (setup +23.0 ps, hold +12.9 ps), so the
+paths below are those of the release layout. They are read from the sign-off
+timing reports (``timing/MODE/CORNER/setup.rpt`` and ``hold.rpt``).
+
+.. list-table:: Three worst setup paths, SS, ``func``
+   :header-rows: 1
+   :widths: 24 28 10 38
+
+   * - start point
+     - end point
+     - slack (ps)
+     - main stages
+   * - ``prim_data[39]`` (input, 355 ps after the mean arrival)
+     - ``u_core.u_prim_in.ready_q``
+     - +23.0
+     - four hold buffers on the input (150 ps), then the walker decode into
+       the ``prim_ready`` flop: XNOR2, AND4, OAI21, OR3, OA33, INV. Data
+       arrives at 1,022.8 ps against 1,045.8 ps required
+   * - ``axi_wready`` (input, 450 ps)
+     - ``u_axi.axi_awvalid_q``
+     - +29.9
+     - input buffer, NOR2, OR3, AO331, then the load enable fanning out to
+       the AW and W output registers through two rebuffers and AO32
+   * - ``u_core.prims_q[0]``
+     - ``u_core.prims_q[30]``
+     - +34.3
+     - the 32-bit primitive counter's carry chain: OR3, seven AND3/AND4
+       stages, then OR2, OR4, OR5 and four NAND2/NOR2 stages into AO32
+
+.. list-table:: Worst hold path at FF in each mode
+   :header-rows: 1
+   :widths: 14 30 26 10 20
+
+   * - mode
+     - start point
+     - end point
+     - slack (ps)
+     - main stages
+   * - ``func``
+     - ``u_fifo.g_fab_sync[0].u_commit_sync.later_stages[0][4]``
+     - ``u_fifo.issue_gray[1][5]`` (scan input)
+     - +12.9
+     - a scan hop between neighbours on ``clk_fab``: QN straight to SI,
+       33 ps of data against 15 ps of clock skew plus 8 ps uncertainty
+   * - ``scan_shift``
+     - the same scan hop
+     - the same
+     - +12.9
+     - both flops are on the ``clk_fab`` branch under ``scan_clk``, so the
+       path and its slack are the same as in ``func``
+
+The worst setup path is the admission decode behind a primitive input. Its
+four hold buffers are needed because the input's minimum delay is 0 ps
+against a clock that arrives 258 ps late at the ``prim_ready`` flop, and the
+23 ps left is the margin of the whole block. The worst hold path is a scan
+hop, and the flow's hold repair left it at its margin.
