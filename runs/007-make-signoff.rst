@@ -83,8 +83,9 @@ timing reports (``timing/MODE/CORNER/setup.rpt`` and ``hold.rpt``).
      - the same scan hop
      - the same
      - +12.9
-     - both flops are on the ``clk_fab`` branch under ``scan_clk``, so the
-       path and its slack are the same as in ``func``
+     - both flops hang below the ``clk_fab`` mux, reached from ``scan_clk``
+       through the root buffer and eleven BUFx2 delay stages, so the skew
+       between them, and the slack, equal the ``func`` figures
 
 The worst setup path is the admission decode behind a primitive input. Its
 four hold buffers are needed because the input's minimum delay is 0 ps
