@@ -36,20 +36,21 @@ define run_check
 endef
 
 # Own checks that must pass: $(1) script, $(2) database, $(3) name of its
-# log and report
+# log and report, $(4) further settings as NAME=value words
 define run_own_check
 	@mkdir -p $(LOG_DIR) $(REPORT_DIR)
-	STAGE_INPUT=$(2) CHECK_NAME=$(3) REPORT_DIR=$(REPORT_DIR) STAGE_DIR=$(STAGE_DIR) \
+	$(4) STAGE_INPUT=$(2) CHECK_NAME=$(3) REPORT_DIR=$(REPORT_DIR) STAGE_DIR=$(STAGE_DIR) \
 	  $(LAYPNR) -threads $(THREADS) -no_splash -exit $(1) > $(LOG_DIR)/$(3).log 2>&1 \
 	  || { grep -E '^FAIL|Error' $(LOG_DIR)/$(3).log | head -40; exit 1; }
 	@grep -E '^(check|report)_[a-z_]+: ' $(LOG_DIR)/$(3).log | tail -1
 endef
 
 # The same check on a bad case, whose settings come from the file $(4) of
-# NAME=value lines; it must end in failure with at least one FAIL line
+# NAME=value lines, after those of $(5); it must end in failure with at
+# least one FAIL line
 define expect_own_failure
 	@mkdir -p $(LOG_DIR) $(REPORT_DIR)
-	! env $$(grep -v '^#' $(4)) STAGE_INPUT=$(2) CHECK_NAME=$(3) REPORT_DIR=$(REPORT_DIR) STAGE_DIR=$(STAGE_DIR) \
+	! env $(5) $$(grep -v '^#' $(4)) STAGE_INPUT=$(2) CHECK_NAME=$(3) REPORT_DIR=$(REPORT_DIR) STAGE_DIR=$(STAGE_DIR) \
 	  $(LAYPNR) -threads $(THREADS) -no_splash -exit $(1) > $(LOG_DIR)/$(3).log 2>&1
 	grep -m 5 '^FAIL' $(LOG_DIR)/$(3).log
 endef
