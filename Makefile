@@ -58,6 +58,7 @@ signoff:
 	$(LISTED) check-clock-slew $(MAKE) check-clock-slew
 	$(LISTED) check-utilization $(MAKE) check-utilization
 	$(LISTED) report-hold-fix $(MAKE) report-hold-fix
+	$(LISTED) test-report-hold-fix $(MAKE) test-report-hold-fix
 	$(LISTED) test-signoff-scripts $(MAKE) test-signoff-scripts
 	$(LISTED) scan-sim $(MAKE) scan-sim
 	$(LISTED) test-scan-sim $(MAKE) test-scan-sim

@@ -262,8 +262,8 @@ $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP).spef &: $(FINA
 # timed on its global routes, since the placement estimate gives every clock
 # net the resistance of M5 and so overstates the wide M6 and M7 trunk.
 TREE_DB = $(STAGE_DIR)/6_1_groute.odb
-.PHONY: signoff-scripts check-clock-tree check-clock-slew check-utilization report-hold-fix test-signoff-scripts
-signoff-scripts: check-clock-tree check-clock-slew check-utilization report-hold-fix test-signoff-scripts
+.PHONY: signoff-scripts check-clock-tree check-clock-slew check-utilization report-hold-fix test-report-hold-fix test-signoff-scripts
+signoff-scripts: check-clock-tree check-clock-slew check-utilization report-hold-fix test-report-hold-fix test-signoff-scripts
 
 check-clock-tree: $(TREE_DB) $(FINAL).def
 	$(call run_own_check,scripts/check_clock_tree.tcl,$(TREE_DB),check_clock_tree_cts)
@@ -275,14 +275,24 @@ check-clock-slew: $(FINAL).def
 check-utilization: $(FINAL).def
 	$(call run_own_check,scripts/check_utilization.tcl,$(FINAL).odb,check_utilization)
 
-report-hold-fix: $(FINAL).def
-	$(call run_own_check,scripts/report_hold_fix.tcl,$(FINAL).odb,hold_fix)
+# The hold-fix report takes a session for each corner. The fast one charges
+# every cell to what it serves and lists them for the slow one, which writes
+# the table.
+HOLD_FIX_LIST = $(REPORT_DIR)/hold_fix_fast.cells
+HOLD_FIX_INPUTS := scripts/report_hold_fix.tcl $(FLOW_DIR)/read_corner.tcl $(SDC_FUNC) $(SDC_SHIFT)
+$(HOLD_FIX_LIST): $(FINAL).def $(HOLD_FIX_INPUTS)
+	$(call run_own_check,scripts/report_hold_fix.tcl,$(FINAL).odb,hold_fix_fast,CHECK_CORNER=fast HOLD_FIX_LIST=$@)
+
+report-hold-fix: $(HOLD_FIX_LIST)
+	$(call run_own_check,scripts/report_hold_fix.tcl,$(FINAL).odb,hold_fix,CHECK_CORNER=slow HOLD_FIX_LIST=$(HOLD_FIX_LIST))
+
+test-report-hold-fix: $(HOLD_FIX_LIST)
+	$(call expect_own_failure,scripts/report_hold_fix.tcl,$(FINAL).odb,test_hold_fix,tests/cases/hold_fix_bad.env,CHECK_CORNER=slow HOLD_FIX_LIST=$(HOLD_FIX_LIST))
 
 test-signoff-scripts: $(TREE_DB) $(FINAL).def
 	$(call expect_own_failure,scripts/check_clock_tree.tcl,$(TREE_DB),test_check_clock_tree,tests/cases/clock_tree_bad.env)
 	$(call expect_own_failure,scripts/check_clock_slew.tcl,$(FINAL).odb,test_check_clock_slew,tests/cases/clock_slew_bad.env)
 	$(call expect_own_failure,scripts/check_utilization.tcl,$(FINAL).odb,test_check_utilization,tests/cases/utilization_bad.env)
-	$(call expect_own_failure,scripts/report_hold_fix.tcl,$(FINAL).odb,test_hold_fix,tests/cases/hold_fix_bad.env)
 
 .PHONY: cts route eco final views layout
 cts: $(STAGE_DIR)/5_repair.odb

@@ -1,41 +1,34 @@
-# Hold-fix area by what it serves, against its share of standard-cell area
-#
-# Hold cells are the hold repair's buffers (hold*) and the delay cells of the
-# ECO (eco_hold*). Each is charged to the fast-corner hold path through it
-# with the least slack in either mode: a scan segment when the path ends on an SI pin, a macro pin when it ends
-# on a macro, and otherwise the pair of launch and capture domains. In
-# scan_shift all domains run on scan_clk, so there the pair is named by the
-# clock trees that the two ends hang from.
+# Hold buffers and delay cells by what they serve, one corner a session
 
+# The corners are timed apart because, with both loaded, the port budgets
+# take one reference register for the two of them, which sign-off does not.
+# The fast session charges every cell and lists it for the slow one, which
+# adds its own slacks, writes the table and judges the area.
 set stage_input $::env(STAGE_INPUT)
-source $::env(FLOW_DIR)/read_scenes.tcl
-if {[design_is_routed]} {
-  extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-} elseif {[catch {estimate_parasitics -global_routing}]} {
-  estimate_parasitics -placement
-}
+source $::env(FLOW_DIR)/read_corner.tcl
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+set report_dir $::env(REPORT_DIR)
+set name $::env(CHECK_NAME)
+set modes {func scan_shift}
+array set scene_of [list func func_$corner scan_shift shift_$corner]
+
 proc area_of {master} {
   global dbu
   expr {[$master getWidth] * double([$master getHeight]) / ($dbu * $dbu)}
 }
 
-# Tree of each register, for names in scan_shift
-set_scene func_slow
-set tree_of {}
-foreach clock {clk_core clk_fab pclk} {
-  foreach pin [all_registers -clock $clock -clock_pins] {
-    dict set tree_of [get_full_name [get_cells -of_objects $pin]] $clock
-  }
-}
-proc tree {pin} {
-  global tree_of
-  set cell [get_full_name [get_cells -of_objects $pin]]
-  expr {[dict exists $tree_of $cell] ? [dict get $tree_of $cell] : "port"}
+proc worst_path {pin scene} {
+  lindex [find_timing_paths -path_delay min -scenes $scene -through $pin -group_path_count 1] 0
 }
 
+proc slack_text {path} {
+  expr {$path eq "" ? "-" : [format %.1f [get_property $path slack]]}
+}
+
+# Standard-cell area, and the hold repair's buffers (hold*) and the ECO's
+# delay cells (eco_hold*)
 set cell_area 0.0
 set hold_cells {}
 foreach inst [$block getInsts] {
@@ -47,57 +40,172 @@ foreach inst [$block getInsts] {
   }
 }
 
+if {$corner eq "fast"} {
+  # Tree of each register
+  set tree_of {}
+  foreach clock {clk_core clk_fab pclk} {
+    foreach pin [all_registers -clock $clock -clock_pins] {
+      dict set tree_of [get_full_name [get_cells -of_objects $pin]] $clock
+    }
+  }
+  proc tree {pin} {
+    global tree_of
+    set cell [get_full_name [get_cells -of_objects $pin]]
+    expr {[dict exists $tree_of $cell] ? "[dict get $tree_of $cell] tree" : "inputs"}
+  }
+
+  # Chain of each scan flop, followed from its scan_in port through the
+  # buffers and delay cells that repair put between a QN and the next SI
+  proc next_flop {net depth} {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[[$iterm getMTerm] getName] eq "SI" && [string match SDFH* [[$inst getMaster] getName]]} {
+        return $inst
+      }
+    }
+    if {$depth > 16} {
+      return NULL
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "A"} {
+        set found [next_flop [[$inst findITerm Y] getNet] [expr {$depth + 1}]]
+        if {$found ne "NULL"} {
+          return $found
+        }
+      }
+    }
+    return NULL
+  }
+  set chain_of {}
+  set chain_group {}
+  for {set index 0} {$index < $::env(SCAN_CHAINS)} {incr index} {
+    set bterm [$block findBTerm "scan_in\[$index\]"]
+    if {$bterm eq "NULL"} {
+      error "report_hold_fix: no port scan_in\[$index\]"
+    }
+    set net [$bterm getNet]
+    while {$net ne "NULL" && [set flop [next_flop $net 0]] ne "NULL"} {
+      set flop_name [get_full_name [sta::db_inst_to_sta $flop]]
+      dict set chain_group $index "scan chain $index ([dict get $tree_of $flop_name])"
+      dict set chain_of $flop_name [dict get $chain_group $index]
+      set net [[$flop findITerm QN] getNet]
+    }
+  }
+  puts "report_hold_fix: [dict size $chain_of] scan flops on $::env(SCAN_CHAINS) chains"
+
+  # What each cell serves
+  # A cell is charged to the fast hold path through it with the least slack
+  # in either mode. A path that ends on an SI pin or a scan_out port serves a
+  # scan segment of its chain, one that ends on a macro serves that macro pin,
+  # and any other the pair of launch and capture domains. In scan_shift all
+  # domains run on scan_clk, so there the pair is named by the trees that the
+  # ends hang from.
+  set list [open $::env(HOLD_FIX_LIST).new w]
+  puts $list "# $stage_input"
+  foreach inst $hold_cells {
+    set output [get_pins [$inst getName]/Y]
+    set path ""
+    set slacks {}
+    foreach mode $modes {
+      set found [worst_path $output $scene_of($mode)]
+      lappend slacks [slack_text $found]
+      if {$found ne "" && ($path eq "" || [get_property $found slack] < [get_property $path slack])} {
+        set path $found
+        set path_mode $mode
+      }
+    }
+    if {$path eq ""} {
+      set group "no timed path"
+    } else {
+      set end [get_property $path endpoint]
+      set end_cell [get_cells -of_objects $end]
+      if {[get_property $end is_port]} {
+        set port [get_full_name $end]
+        if {[regexp {^scan_out\[([0-9]+)\]$} $port -> index]} {
+          set group [dict get $chain_group $index]
+        } else {
+          regsub {\[[0-9]+\]$} $port {} port
+          set group "output $port"
+        }
+      } elseif {[get_property $end_cell is_macro]} {
+        regsub {\[[0-9]+\]$} [get_name $end] {} pin_name
+        set group "macro [get_full_name $end_cell] ([get_property $end_cell ref_name]) pin $pin_name"
+      } elseif {[get_name $end] eq "SI"} {
+        set flop [get_full_name $end_cell]
+        set group [expr {[dict exists $chain_of $flop] ? [dict get $chain_of $flop] : "scan SI off every chain"}]
+      } elseif {$path_mode eq "func"} {
+        set group "[get_name [get_property $path startpoint_clock]] -> [get_name [get_property $path endpoint_clock]]"
+      } else {
+        set group "shift [tree [get_property $path startpoint]] -> [tree $end]"
+      }
+    }
+    puts $list [join [list [$inst getName] [format %.4f [area_of [$inst getMaster]]] $group {*}$slacks] \t]
+  }
+  close $list
+  file rename -force $::env(HOLD_FIX_LIST).new $::env(HOLD_FIX_LIST)
+  puts "report_hold_fix: [llength $hold_cells] hold cells charged at the fast corner in $::env(HOLD_FIX_LIST)"
+  exit
+}
+
+# Slow session: the fast list, checked against this database
+set fast_list $::env(HOLD_FIX_LIST)
+if {![file exists $fast_list]} {
+  error "report_hold_fix: no fast-corner list $fast_list"
+}
+set channel [open $fast_list]
+set lines [split [string trim [read $channel]] \n]
+close $channel
+if {[lindex $lines 0] ne "# $stage_input"} {
+  error "report_hold_fix: $fast_list was written from [lindex $lines 0], not $stage_input"
+}
+set fast {}
+foreach line [lrange $lines 1 end] {
+  lassign [split $line \t] cell area group func_fast shift_fast
+  dict set fast $cell [list $area $group $func_fast $shift_fast]
+}
+if {[lsort [dict keys $fast]] ne [lsort [lmap inst $hold_cells {$inst getName}]]} {
+  error "report_hold_fix: the hold cells of $fast_list differ from those of $stage_input"
+}
+
+# Group totals and worst slacks
+proc worse {old new} {
+  if {$new eq "-"} { return $old }
+  if {$old eq "-"} { return $new }
+  expr {$new < $old ? $new : $old}
+}
 set groups {}
 foreach inst $hold_cells {
-  set output [get_pins [$inst getName]/Y]
-  set path ""
-  foreach scene {func_fast shift_fast} {
-    set paths [find_timing_paths -path_delay min -scenes $scene -through $output -group_path_count 1]
-    if {![llength $paths]} continue
-    if {$path eq "" || [get_property [lindex $paths 0] slack] < [get_property $path slack]} {
-      set path [lindex $paths 0]
-      set mode [expr {$scene eq "func_fast" ? "func" : "scan_shift"}]
-    }
+  set cell [$inst getName]
+  lassign [dict get $fast $cell] area group func_fast shift_fast
+  set output [get_pins $cell/Y]
+  set func_slow [slack_text [worst_path $output $scene_of(func)]]
+  set shift_slow [slack_text [worst_path $output $scene_of(scan_shift)]]
+  if {![dict exists $groups $group]} {
+    dict set groups $group {0 0.0 - - - -}
   }
-  if {$path eq ""} {
-    set group "no timed path"
-  } else {
-    set end [get_property $path endpoint]
-    set start [get_property $path startpoint]
-    set end_cell [get_cells -of_objects $end]
-    if {[get_property $end is_port]} {
-      regsub {\[[0-9]+\]$} [get_full_name $end] {} port_name
-      set group "$mode port $port_name"
-    } elseif {[get_property $end_cell is_macro]} {
-      regsub {\[[0-9]+\]$} [get_name $end] {} pin_name
-      set group "macro pin [get_property $end_cell ref_name]/$pin_name"
-    } elseif {[get_name $end] eq "SI"} {
-      set group "scan segment [tree $end]"
-    } elseif {$mode eq "func"} {
-      set launch [get_name [get_property $path startpoint_clock]]
-      set capture [get_name [get_property $path endpoint_clock]]
-      set group "domains $launch -> $capture"
-    } else {
-      set group "shift domains [tree $start] -> [tree $end]"
-    }
-  }
-  dict lappend groups $group [area_of [$inst getMaster]]
+  lassign [dict get $groups $group] count total worst_func_slow worst_func_fast worst_shift_slow worst_shift_fast
+  dict set groups $group [list [incr count] [expr {$total + $area}] \
+    [worse $worst_func_slow $func_slow] [worse $worst_func_fast $func_fast] \
+    [worse $worst_shift_slow $shift_slow] [worse $worst_shift_fast $shift_fast]]
 }
 
 set total 0.0
-set report [open $::env(REPORT_DIR)/$::env(CHECK_NAME).rpt w]
-puts $report [format "%-48s %7s %10s %8s" "served" cells area_um2 share]
-foreach group [lsort [dict keys $groups]] {
-  set areas [dict get $groups $group]
-  set area [tcl::mathop::+ 0.0 {*}$areas]
+set report [open $report_dir/$name.rpt w]
+puts $report "$stage_input, $wires wires"
+puts $report "hold slack (ps) of the paths through each group's cells, at SS and FF in each mode"
+set row "%-62s %6s %9s %7s %8s %8s %8s %8s"
+puts $report [format $row served cells area_um2 share func_SS func_FF shift_SS shift_FF]
+foreach group [lsort -dictionary [dict keys $groups]] {
+  set worst [lassign [dict get $groups $group] count area]
   set total [expr {$total + $area}]
-  puts $report [format "%-48s %7d %10.2f %7.2f%%" $group [llength $areas] $area [expr {100 * $area / $cell_area}]]
+  puts $report [format $row $group $count [format %.2f $area] [format %.2f%% [expr {100 * $area / $cell_area}]] {*}$worst]
 }
 set share [expr {100 * $total / $cell_area}]
-puts $report [format "%-48s %7d %10.2f %7.2f%%" total [llength $hold_cells] $total $share]
+puts $report [format $row total [llength $hold_cells] [format %.2f $total] [format %.2f%% $share] "" "" "" ""]
 puts $report [format "standard-cell area %.1f um2, budget %s%%" $cell_area $::env(HOLD_AREA_LIMIT)]
 close $report
-puts [read [open $::env(REPORT_DIR)/$::env(CHECK_NAME).rpt]]
+puts [read [open $report_dir/$name.rpt]]
 
 if {$share > $::env(HOLD_AREA_LIMIT)} {
   puts [format "FAIL hold-fix area %.2f%% over %s%%" $share $::env(HOLD_AREA_LIMIT)]
