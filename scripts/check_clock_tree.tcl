@@ -1,4 +1,5 @@
-# Insertion delay and skew of every clock domain, both modes at both corners
+# Insertion delay and skew of every clock domain, both modes at both corners,
+# and scan_clk by tree in scan_shift
 #
 # Insertion is the latest rising arrival at a sink, derates included, and
 # skew the spread of those arrivals over the domain's register and macro
@@ -29,6 +30,7 @@ proc late_rise {pin scene clock} {
 }
 
 set failures 0
+set shift_arrival {}
 set report [open $::env(REPORT_DIR)/$::env(CHECK_NAME).rpt w]
 puts $report "$stage_input, $wires wires"
 puts $report [format "%-11s %-9s %6s %10s %10s %8s  %s" scene clock sinks insertion earliest skew "latest sink"]
@@ -44,6 +46,9 @@ foreach scene {func_slow func_fast shift_slow shift_fast} {
     }
     foreach pin $pins {
       set time [late_rise $pin $scene $clock]
+      if {$clock eq "scan_clk"} {
+        dict set shift_arrival $scene [get_full_name $pin] $time
+      }
       if {$time > $latest} {
         set latest $time
         set latest_pin [get_full_name $pin]
@@ -62,6 +67,43 @@ foreach scene {func_slow func_fast shift_slow shift_fast} {
     }
   }
 }
+
+# scan_clk by tree
+# The branches into the clk_fab and pclk muxes are balanced against the
+# clk_core tree at SS only, so both corners are shown: each tree's mean
+# shift arrival, its offset from the clk_core tree, and the worst shift hold
+# from every tree to every other.
+set_mode func
+set trees {clk_core clk_fab pclk}
+foreach tree $trees {
+  set tree_clock_pins($tree) [all_registers -clock $tree -clock_pins]
+  set tree_data_pins($tree) [all_registers -clock $tree -data_pins]
+}
+puts $report ""
+puts $report [format "%-11s %-9s %6s %10s %8s" scene tree sinks mean offset]
+foreach scene {shift_slow shift_fast} {
+  set arrivals [dict get $shift_arrival $scene]
+  foreach tree $trees {
+    set times [lmap pin $tree_clock_pins($tree) {dict get $arrivals [get_full_name $pin]}]
+    set mean($tree) [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    puts $report [format "%-11s %-9s %6d %10.1f %+8.1f" $scene $tree [llength $times] $mean($tree) \
+      [expr {$mean($tree) - $mean(clk_core)}]]
+  }
+}
+puts $report ""
+puts $report [format "%-11s %-20s %10s" scene "launch -> capture" hold_ps]
+foreach scene {shift_slow shift_fast} {
+  set_scene $scene
+  foreach launch $trees {
+    foreach capture $trees {
+      set path [lindex [find_timing_paths -path_delay min -scenes $scene -from $tree_clock_pins($launch) \
+        -to $tree_data_pins($capture) -group_path_count 1] 0]
+      set slack [expr {$path eq "" ? "-" : [format %.1f [get_property $path slack]]}]
+      puts $report [format "%-11s %-20s %10s" $scene "$launch -> $capture" $slack]
+    }
+  }
+}
+
 close $report
 puts [read [open $::env(REPORT_DIR)/$::env(CHECK_NAME).rpt]]
 
