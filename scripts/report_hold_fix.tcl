@@ -19,8 +19,15 @@ proc area_of {master} {
   expr {[$master getWidth] * double([$master getHeight]) / ($dbu * $dbu)}
 }
 
+# A path through the pin in each group, of which the worst
 proc worst_path {pin scene} {
-  lindex [find_timing_paths -path_delay min -scenes $scene -through $pin -group_path_count 1] 0
+  set worst ""
+  foreach path [find_timing_paths -path_delay min -scenes $scene -through $pin -group_path_count 1] {
+    if {$worst eq "" || [get_property $path slack] < [get_property $worst slack]} {
+      set worst $path
+    }
+  }
+  return $worst
 }
 
 proc slack_text {path} {
