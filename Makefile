@@ -27,6 +27,7 @@ help:
 	@echo "make model      protocol models (outside CI)"
 	@echo "make place      synthesis, floorplan and placement"
 	@echo "make ci         what CI runs"
+	@echo "make handoff    hand-off views, GDS and hold-fix report in build/handoff"
 	@echo "make signoff    every stage to GDS, then the sign-off run and own checks"
 
 # CI: function checks, the flow through placement with its checks,

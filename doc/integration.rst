@@ -16,35 +16,77 @@ must provide and what it gets.
 Views
 -----
 
-``make views`` builds the hand-off views under ``build/jwaneng_tlw/views/``.
+``make handoff`` writes the hand-off views of the final layout into
+``build/handoff/``. Timing views come for SS (0.63 V, 100 C) and FF (0.77 V,
+0 C), the two corners at which the block is signed off.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 84
+   :widths: 34 66
 
-   * - view
+   * - file
      - contents
-   * - GDS
+   * - ``jwaneng_tlw.gds``
      - final layout of the block
-   * - LEF
+   * - ``jwaneng_tlw.lef``
      - abstract with the outline, signal pins, the supply pins on the M7 straps
        and obstructions on M1 to M7
-   * - Liberty
-     - timing model of the routed block at SS (0.63 V, 100 C) and at FF
-       (0.77 V, 0 C), one file for each corner
-   * - netlist
+   * - ``jwaneng_tlw_SS.lib``, ``jwaneng_tlw_FF.lib``
+     - timing model of the routed block in ``func``, one for each corner
+   * - ``jwaneng_tlw.v``
      - final Verilog netlist with the scan chains stitched and the ten macros
        as instances
-   * - SPEF
-     - parasitics extracted from the final layout
-   * - SDC
-     - constraints of the two modes, ``func`` and ``scan_shift``
+   * - ``jwaneng_tlw_SS.spef``, ``jwaneng_tlw_FF.spef``
+     - parasitics extracted from the final layout. The kit has a single set of
+       extraction rules, so the two files hold the same extraction.
+   * - ``jwaneng_tlw_func_SS.sdc``, ``jwaneng_tlw_func_FF.sdc``,
+       ``jwaneng_tlw_scan_shift_SS.sdc``, ``jwaneng_tlw_scan_shift_FF.sdc``
+     - constraints of each mode at each corner, on the block's ports only
+   * - ``jwaneng_tlw_hold_fix.rpt``
+     - hold buffers and delay cells by what they serve, with their area and
+       the worst hold slack of each group at SS and FF in both modes
 
 The memory macros are the kit's abstract fakeram and fakeregfile models. They
 have a LEF and a single typical Liberty view but no layout, and the GDS holds
-them as empty cells. Timing through them is an estimate at SS and FF. The
-Liberty views leave out the driving cell of the ports to avoid counting the
-chip's drivers twice.
+them as empty cells. Timing through them is an estimate at SS and FF.
+
+Timing model
+~~~~~~~~~~~~
+
+Every arc of the Liberty views counts from the block's clock pin, so the
+clock tree inside the block is part of each arc. A setup or hold value at an
+input is the data delay to the capturing register less that register's clock
+insertion, plus its own setup or hold time. A clock-to-output arc holds the
+insertion to the launching register, its clock-to-output delay and the path to
+the pin. Each output has two such arcs, the late one and the early one, which
+is the group with an ``sdf_cond``, so hold at the chip sees the early time.
+The chip must not add the block's insertion to these arcs a second time.
+
+Each clock pin also carries its insertion as the block's own latency, the
+earliest arrival at its registers and macros as ``min_clock_tree_path`` and
+the latest as ``max_clock_tree_path``, without derates. These serve to balance
+the chip's tree and appear in ``report_clock_latency
+-include_internal_latency``. The timer does not add them to the arcs.
+
+The block's derates (5% on cells and nets, 10% on the macros) are already in
+the setup and hold values at the inputs. The clock-to-output arcs are nominal,
+so the chip must derate the block's arcs as it derates its own cells
+(``set_timing_derate -cell_delay``, 0.95 early and 1.05 late), and with that
+they give the block's own output times. The Liberty views are written without
+the ports' driving cell, so that the chip's drivers count once. An input pin's
+capacitance holds the block's wire on the port net as a lumped load, and the
+resistance of that wire is lost. On a port whose net reaches far into the
+block, such as one with a hold buffer away from its pin, the chip's driver then
+reads a faster edge than the block's own timing did, and hold at that input
+reads a few picoseconds better. ``scan_shift`` is not modelled.
+
+The SDC views state the port budgets of *Port budgets* against the clock at
+each port, since a chip cannot name the block's registers. Each delay is the
+budget moved by the clock arrival of the block's reference register at that
+corner, late for a maximum and early for a minimum, so the files differ
+between SS and FF. Where a reset pin's bound reaches an output, it carries a
+bound of its own for those outputs, which keeps the same absolute time as the
+block's constraints.
 
 Clocks and resets
 -----------------

@@ -244,17 +244,36 @@ $(FINAL).png: $(FINAL).def scripts/save_image.tcl
 	  || { tail -20 $(LOG_DIR)/final_image.log; exit 1; }
 
 # Hand-off views
-VIEWS_DIR = $(STAGE_DIR)/views
+# One Liberty view and SPEF for each corner, and the SDC of each mode and
+# corner on the block's ports
+VIEWS_DIR = $(BUILD)/handoff
 export VIEWS_DIR
-VIEW_FILES = $(addprefix $(VIEWS_DIR)/$(TOP),_slow.lib _fast.lib _func.sdc _scan_shift.sdc .lef .v .spef)
-$(VIEWS_DIR)/$(TOP)_%.lib: $(FINAL).def $(FLOW_DIR)/views.tcl $(SDC_FUNC)
-	$(call run_views,liberty,$*,func)
+CORNERS := SS FF
+corner_name = $(if $(filter SS,$(1)),slow,fast)
+VIEW_FILES = $(foreach corner,$(CORNERS),$(addprefix $(VIEWS_DIR)/$(TOP)_,$(corner).lib $(corner).spef func_$(corner).sdc scan_shift_$(corner).sdc)) \
+  $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v
+VIEW_INPUTS := $(FLOW_DIR)/views.tcl $(SDC_FUNC) $(SDC_SHIFT)
 
-$(VIEWS_DIR)/$(TOP)_%.sdc: $(FINAL).def $(FLOW_DIR)/views.tcl $(SDC_FUNC) $(SDC_SHIFT)
-	$(call run_views,constraints,slow,$*)
+$(VIEWS_DIR)/$(TOP)_%.lib $(VIEWS_DIR)/$(TOP)_%.spef &: $(FINAL).def $(VIEW_INPUTS)
+	$(call run_views,liberty,$(call corner_name,$*),func)
 
-$(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP).spef &: $(FINAL).def $(FLOW_DIR)/views.tcl
+$(VIEWS_DIR)/$(TOP)_func_%.sdc: $(FINAL).def $(VIEW_INPUTS)
+	$(call run_views,constraints,$(call corner_name,$*),func)
+
+$(VIEWS_DIR)/$(TOP)_scan_shift_%.sdc: $(FINAL).def $(VIEW_INPUTS)
+	$(call run_views,constraints,$(call corner_name,$*),scan_shift)
+
+$(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v &: $(FINAL).def $(FLOW_DIR)/views.tcl
 	$(call run_views,layout,slow,func)
+
+# The hand-off: views, GDS and the hold-fix report in one folder. The report
+# is made afresh each time, so an area over budget stops the hand-off.
+$(VIEWS_DIR)/$(TOP).gds: $(FINAL).gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_DIR)/$(TOP)_hold_fix.rpt: report-hold-fix
+	cp $(REPORT_DIR)/hold_fix.rpt $@
 
 # Own checks: clock trees on the tree database and the final layout, clock
 # slew, utilization and SLVT share, and the hold-fix report, each also run
@@ -294,7 +313,7 @@ test-signoff-scripts: $(TREE_DB) $(FINAL).def
 	$(call expect_own_failure,scripts/check_clock_slew.tcl,$(FINAL).odb,test_check_clock_slew,tests/cases/clock_slew_bad.env)
 	$(call expect_own_failure,scripts/check_utilization.tcl,$(FINAL).odb,test_check_utilization,tests/cases/utilization_bad.env)
 
-.PHONY: cts route eco final views layout
+.PHONY: cts route eco final views layout handoff
 cts: $(STAGE_DIR)/5_repair.odb
 
 route: $(STAGE_DIR)/6_3_fill.odb
@@ -304,6 +323,8 @@ eco: $(STAGE_DIR)/7_eco.odb
 final: $(FINAL).def $(FINAL).gds $(FINAL).png
 
 views: $(VIEW_FILES)
+
+handoff: views $(VIEWS_DIR)/$(TOP).gds $(VIEWS_DIR)/$(TOP)_hold_fix.rpt
 
 layout: final views
 
