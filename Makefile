@@ -61,6 +61,8 @@ signoff:
 	$(LISTED) report-hold-fix $(MAKE) report-hold-fix
 	$(LISTED) test-report-hold-fix $(MAKE) test-report-hold-fix
 	$(LISTED) test-signoff-scripts $(MAKE) test-signoff-scripts
+	$(LISTED) check-views $(MAKE) check-views
+	$(LISTED) test-check-views $(MAKE) test-check-views
 	$(LISTED) scan-sim $(MAKE) scan-sim
 	$(LISTED) test-scan-sim $(MAKE) test-scan-sim
 	$(LISTED) reset-x-sim $(MAKE) reset-x-sim

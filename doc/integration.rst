@@ -88,6 +88,14 @@ between SS and FF. Where a reset pin's bound reaches an output, it carries a
 bound of its own for those outputs, which keeps the same absolute time as the
 block's constraints.
 
+``make check-views``, part of ``make signoff``, reads the views back. It
+times the flat netlist with its SPEF under the block's constraints and under
+each SDC view, places the LEF and Liberty views as a macro in an empty top of
+the block's outline, and compares the worst setup and hold slack of every
+port with a budget, and the clock pins' insertion. A Liberty view may read at
+most 5 ps more slack than the flat block and at most 20 ps less, and an SDC
+view may move a slack by at most 2 ps.
+
 Clocks and resets
 -----------------
 

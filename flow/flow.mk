@@ -313,6 +313,46 @@ test-signoff-scripts: $(TREE_DB) $(FINAL).def
 	$(call expect_own_failure,scripts/check_clock_slew.tcl,$(FINAL).odb,test_check_clock_slew,tests/cases/clock_slew_bad.env)
 	$(call expect_own_failure,scripts/check_utilization.tcl,$(FINAL).odb,test_check_utilization,tests/cases/utilization_bad.env)
 
+# Read-back of the hand-off views: the flat block at each corner under the
+# constraints and under the SDC view, then the Liberty view as a macro in an
+# empty top, held to the flat block's port slacks. A view that reads more
+# slack than the flat block hides a miss from the top, so it may do so by at
+# most 5 ps, which keeps 3 ps of the 8 ps hold uncertainty. One that reads
+# less only costs the top margin, and 20 ps stays under the 27 ps setup
+# uncertainty of clk_core. The SDC view may move a slack by 2 ps, since the
+# flat reading of the constraints picks its reference register afresh in a
+# timer whose arrivals differ from the router's by about a picosecond. The
+# test reads a hand-off whose SS Liberty view is the FF one.
+VIEW_OPTIMISM := 5
+VIEW_PESSIMISM := 20
+VIEW_SDC_TOLERANCE := 2
+VIEW_RESULTS = $(foreach corner,$(CORNERS),$(addprefix $(REPORT_DIR)/check_views_$(corner),.constraints .flat))
+BAD_VIEWS_DIR = $(STAGE_DIR)/views_bad
+view_session = VIEWS_DIR=$(3) CHECK_CORNER=$(1) VIEW_SESSION=$(2) CHECK_NAME=$(4) REPORT_DIR=$(REPORT_DIR) \
+  FINAL_DEF=$(FINAL).def VIEW_OPTIMISM=$(VIEW_OPTIMISM) VIEW_PESSIMISM=$(VIEW_PESSIMISM) VIEW_SDC_TOLERANCE=$(VIEW_SDC_TOLERANCE) \
+  openroad -no_splash -exit scripts/check_views.tcl > $(LOG_DIR)/$(4).log 2>&1
+view_failure = { grep -E '^FAIL|Error' $(LOG_DIR)/$(1).log; exit 1; }
+
+$(REPORT_DIR)/check_views_%.constraints: $(VIEW_FILES) scripts/check_views.tcl $(SDC_FUNC)
+	$(call view_session,$(call corner_name,$*),constraints,$(VIEWS_DIR),check_views_$*_constraints) \
+	  || $(call view_failure,check_views_$*_constraints)
+
+$(REPORT_DIR)/check_views_%.flat: $(VIEW_FILES) scripts/check_views.tcl
+	$(call view_session,$(call corner_name,$*),flat,$(VIEWS_DIR),check_views_$*_flat) \
+	  || $(call view_failure,check_views_$*_flat)
+
+.PHONY: check-views test-check-views
+check-views: handoff $(VIEW_RESULTS)
+	$(call view_session,slow,model,$(VIEWS_DIR),check_views_SS) || $(call view_failure,check_views_SS)
+	@grep -E '^check_views: ' $(LOG_DIR)/check_views_SS.log
+	$(call view_session,fast,model,$(VIEWS_DIR),check_views_FF) || $(call view_failure,check_views_FF)
+	@grep -E '^check_views: ' $(LOG_DIR)/check_views_FF.log
+
+test-check-views: handoff $(VIEW_RESULTS) tests/cases/views_bad.sh
+	tests/cases/views_bad.sh $(VIEWS_DIR) $(BAD_VIEWS_DIR)
+	! $(call view_session,slow,model,$(BAD_VIEWS_DIR),test_check_views_SS)
+	grep -m 5 '^FAIL' $(LOG_DIR)/test_check_views_SS.log
+
 .PHONY: cts route eco final views layout handoff
 cts: $(STAGE_DIR)/5_repair.odb
 
