@@ -37,8 +37,9 @@ Views
      - final Verilog netlist with the scan chains stitched and the ten macros
        as instances
    * - ``jwaneng_tlw_SS.spef``, ``jwaneng_tlw_FF.spef``
-     - parasitics extracted from the final layout. The kit has a single set of
-       extraction rules, so the two files hold the same extraction.
+     - parasitics extracted from the final layout, with coupling capacitance
+       counted to ground. The kit has a single set of extraction rules, so the
+       two files hold the same extraction.
    * - ``jwaneng_tlw_func_SS.sdc``, ``jwaneng_tlw_func_FF.sdc``,
        ``jwaneng_tlw_scan_shift_SS.sdc``, ``jwaneng_tlw_scan_shift_FF.sdc``
      - constraints of each mode at each corner, on the block's ports only
