@@ -27,6 +27,7 @@ help:
 	@echo "make model      protocol models (outside CI)"
 	@echo "make place      synthesis, floorplan and placement"
 	@echo "make ci         what CI runs"
+	@echo "make handoff    hand-off views, GDS and hold-fix report in build/handoff"
 	@echo "make signoff    every stage to GDS, then the sign-off run and own checks"
 
 # CI: function checks, the flow through placement with its checks,
@@ -58,7 +59,10 @@ signoff:
 	$(LISTED) check-clock-slew $(MAKE) check-clock-slew
 	$(LISTED) check-utilization $(MAKE) check-utilization
 	$(LISTED) report-hold-fix $(MAKE) report-hold-fix
+	$(LISTED) test-report-hold-fix $(MAKE) test-report-hold-fix
 	$(LISTED) test-signoff-scripts $(MAKE) test-signoff-scripts
+	$(LISTED) check-views $(MAKE) check-views
+	$(LISTED) test-check-views $(MAKE) test-check-views
 	$(LISTED) scan-sim $(MAKE) scan-sim
 	$(LISTED) test-scan-sim $(MAKE) test-scan-sim
 	$(LISTED) reset-x-sim $(MAKE) reset-x-sim

@@ -244,17 +244,36 @@ $(FINAL).png: $(FINAL).def scripts/save_image.tcl
 	  || { tail -20 $(LOG_DIR)/final_image.log; exit 1; }
 
 # Hand-off views
-VIEWS_DIR = $(STAGE_DIR)/views
+# One Liberty view and SPEF for each corner, and the SDC of each mode and
+# corner on the block's ports
+VIEWS_DIR = $(BUILD)/handoff
 export VIEWS_DIR
-VIEW_FILES = $(addprefix $(VIEWS_DIR)/$(TOP),_slow.lib _fast.lib _func.sdc _scan_shift.sdc .lef .v .spef)
-$(VIEWS_DIR)/$(TOP)_%.lib: $(FINAL).def $(FLOW_DIR)/views.tcl $(SDC_FUNC)
-	$(call run_views,liberty,$*,func)
+CORNERS := SS FF
+corner_name = $(if $(filter SS,$(1)),slow,fast)
+VIEW_FILES = $(foreach corner,$(CORNERS),$(addprefix $(VIEWS_DIR)/$(TOP)_,$(corner).lib $(corner).spef func_$(corner).sdc scan_shift_$(corner).sdc)) \
+  $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v
+VIEW_INPUTS := $(FLOW_DIR)/views.tcl $(SDC_FUNC) $(SDC_SHIFT)
 
-$(VIEWS_DIR)/$(TOP)_%.sdc: $(FINAL).def $(FLOW_DIR)/views.tcl $(SDC_FUNC) $(SDC_SHIFT)
-	$(call run_views,constraints,slow,$*)
+$(VIEWS_DIR)/$(TOP)_%.lib $(VIEWS_DIR)/$(TOP)_%.spef &: $(FINAL).def $(VIEW_INPUTS)
+	$(call run_views,liberty,$(call corner_name,$*),func)
 
-$(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP).spef &: $(FINAL).def $(FLOW_DIR)/views.tcl
+$(VIEWS_DIR)/$(TOP)_func_%.sdc: $(FINAL).def $(VIEW_INPUTS)
+	$(call run_views,constraints,$(call corner_name,$*),func)
+
+$(VIEWS_DIR)/$(TOP)_scan_shift_%.sdc: $(FINAL).def $(VIEW_INPUTS)
+	$(call run_views,constraints,$(call corner_name,$*),scan_shift)
+
+$(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v &: $(FINAL).def $(FLOW_DIR)/views.tcl
 	$(call run_views,layout,slow,func)
+
+# The hand-off: views, GDS and the hold-fix report in one folder. The report
+# is made afresh each time, so an area over budget stops the hand-off.
+$(VIEWS_DIR)/$(TOP).gds: $(FINAL).gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_DIR)/$(TOP)_hold_fix.rpt: report-hold-fix
+	cp $(REPORT_DIR)/hold_fix.rpt $@
 
 # Own checks: clock trees on the tree database and the final layout, clock
 # slew, utilization and SLVT share, and the hold-fix report, each also run
@@ -262,8 +281,8 @@ $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP).spef &: $(FINA
 # timed on its global routes, since the placement estimate gives every clock
 # net the resistance of M5 and so overstates the wide M6 and M7 trunk.
 TREE_DB = $(STAGE_DIR)/6_1_groute.odb
-.PHONY: signoff-scripts check-clock-tree check-clock-slew check-utilization report-hold-fix test-signoff-scripts
-signoff-scripts: check-clock-tree check-clock-slew check-utilization report-hold-fix test-signoff-scripts
+.PHONY: signoff-scripts check-clock-tree check-clock-slew check-utilization report-hold-fix test-report-hold-fix test-signoff-scripts
+signoff-scripts: check-clock-tree check-clock-slew check-utilization report-hold-fix test-report-hold-fix test-signoff-scripts
 
 check-clock-tree: $(TREE_DB) $(FINAL).def
 	$(call run_own_check,scripts/check_clock_tree.tcl,$(TREE_DB),check_clock_tree_cts)
@@ -275,16 +294,66 @@ check-clock-slew: $(FINAL).def
 check-utilization: $(FINAL).def
 	$(call run_own_check,scripts/check_utilization.tcl,$(FINAL).odb,check_utilization)
 
-report-hold-fix: $(FINAL).def
-	$(call run_own_check,scripts/report_hold_fix.tcl,$(FINAL).odb,hold_fix)
+# The hold-fix report takes a session for each corner. The fast one charges
+# every cell to what it serves and lists them for the slow one, which writes
+# the table.
+HOLD_FIX_LIST = $(REPORT_DIR)/hold_fix_fast.cells
+HOLD_FIX_INPUTS := scripts/report_hold_fix.tcl $(FLOW_DIR)/read_corner.tcl $(SDC_FUNC) $(SDC_SHIFT)
+$(HOLD_FIX_LIST): $(FINAL).def $(HOLD_FIX_INPUTS)
+	$(call run_own_check,scripts/report_hold_fix.tcl,$(FINAL).odb,hold_fix_fast,CHECK_CORNER=fast HOLD_FIX_LIST=$@)
+
+report-hold-fix: $(HOLD_FIX_LIST)
+	$(call run_own_check,scripts/report_hold_fix.tcl,$(FINAL).odb,hold_fix,CHECK_CORNER=slow HOLD_FIX_LIST=$(HOLD_FIX_LIST))
+
+test-report-hold-fix: $(HOLD_FIX_LIST)
+	$(call expect_own_failure,scripts/report_hold_fix.tcl,$(FINAL).odb,test_hold_fix,tests/cases/hold_fix_bad.env,CHECK_CORNER=slow HOLD_FIX_LIST=$(HOLD_FIX_LIST))
 
 test-signoff-scripts: $(TREE_DB) $(FINAL).def
 	$(call expect_own_failure,scripts/check_clock_tree.tcl,$(TREE_DB),test_check_clock_tree,tests/cases/clock_tree_bad.env)
 	$(call expect_own_failure,scripts/check_clock_slew.tcl,$(FINAL).odb,test_check_clock_slew,tests/cases/clock_slew_bad.env)
 	$(call expect_own_failure,scripts/check_utilization.tcl,$(FINAL).odb,test_check_utilization,tests/cases/utilization_bad.env)
-	$(call expect_own_failure,scripts/report_hold_fix.tcl,$(FINAL).odb,test_hold_fix,tests/cases/hold_fix_bad.env)
 
-.PHONY: cts route eco final views layout
+# Read-back of the hand-off views: the flat block at each corner under the
+# constraints and under the SDC view, then the Liberty view as a macro in an
+# empty top, held to the flat block's port slacks. A view that reads more
+# slack than the flat block hides a miss from the top, so it may do so by at
+# most 5 ps, which keeps 3 ps of the 8 ps hold uncertainty. One that reads
+# less only costs the top margin, and 20 ps stays under the 27 ps setup
+# uncertainty of clk_core. The SDC view may move a slack by 2 ps, since the
+# flat reading of the constraints picks its reference register afresh in a
+# timer whose arrivals differ from the router's by about a picosecond. The
+# test reads a hand-off whose SS Liberty view is the FF one.
+VIEW_OPTIMISM := 5
+VIEW_PESSIMISM := 20
+VIEW_SDC_TOLERANCE := 2
+VIEW_RESULTS = $(foreach corner,$(CORNERS),$(addprefix $(REPORT_DIR)/check_views_$(corner),.constraints .flat))
+BAD_VIEWS_DIR = $(STAGE_DIR)/views_bad
+view_session = VIEWS_DIR=$(3) CHECK_CORNER=$(1) VIEW_SESSION=$(2) CHECK_NAME=$(4) REPORT_DIR=$(REPORT_DIR) \
+  FINAL_DEF=$(FINAL).def VIEW_OPTIMISM=$(VIEW_OPTIMISM) VIEW_PESSIMISM=$(VIEW_PESSIMISM) VIEW_SDC_TOLERANCE=$(VIEW_SDC_TOLERANCE) \
+  openroad -no_splash -exit scripts/check_views.tcl > $(LOG_DIR)/$(4).log 2>&1
+view_failure = { grep -E '^FAIL|Error' $(LOG_DIR)/$(1).log; exit 1; }
+
+$(REPORT_DIR)/check_views_%.constraints: $(VIEW_FILES) scripts/check_views.tcl $(SDC_FUNC)
+	$(call view_session,$(call corner_name,$*),constraints,$(VIEWS_DIR),check_views_$*_constraints) \
+	  || $(call view_failure,check_views_$*_constraints)
+
+$(REPORT_DIR)/check_views_%.flat: $(VIEW_FILES) scripts/check_views.tcl
+	$(call view_session,$(call corner_name,$*),flat,$(VIEWS_DIR),check_views_$*_flat) \
+	  || $(call view_failure,check_views_$*_flat)
+
+.PHONY: check-views test-check-views
+check-views: handoff $(VIEW_RESULTS)
+	$(call view_session,slow,model,$(VIEWS_DIR),check_views_SS) || $(call view_failure,check_views_SS)
+	@grep -E '^check_views: ' $(LOG_DIR)/check_views_SS.log
+	$(call view_session,fast,model,$(VIEWS_DIR),check_views_FF) || $(call view_failure,check_views_FF)
+	@grep -E '^check_views: ' $(LOG_DIR)/check_views_FF.log
+
+test-check-views: handoff $(VIEW_RESULTS) tests/cases/views_bad.sh
+	tests/cases/views_bad.sh $(VIEWS_DIR) $(BAD_VIEWS_DIR)
+	! $(call view_session,slow,model,$(BAD_VIEWS_DIR),test_check_views_SS)
+	grep -m 5 '^FAIL' $(LOG_DIR)/test_check_views_SS.log
+
+.PHONY: cts route eco final views layout handoff
 cts: $(STAGE_DIR)/5_repair.odb
 
 route: $(STAGE_DIR)/6_3_fill.odb
@@ -294,6 +363,8 @@ eco: $(STAGE_DIR)/7_eco.odb
 final: $(FINAL).def $(FINAL).gds $(FINAL).png
 
 views: $(VIEW_FILES)
+
+handoff: views $(VIEWS_DIR)/$(TOP).gds $(VIEWS_DIR)/$(TOP)_hold_fix.rpt
 
 layout: final views
 
