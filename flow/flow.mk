@@ -107,9 +107,12 @@ ROUTE_SETTINGS := MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_TRUNK_LAYER ROUT
   $(REPAIR_SETTINGS)
 
 # ECO
-# The sign-off run leaves its extraction and hold reports under its own
-# folder, which the next ECO reads where they exist
-export ECO_PARASITICS ?= $(BUILD)/signoff/$(TOP)/parasitics
+# The ECO times with the router's extraction. A further round can take the
+# sign-off run's extraction and hold reports by naming their folder, as in
+# make eco ECO_PARASITICS=build/signoff/jwaneng_tlw/parasitics. It is never
+# the default, because the own checks of make signoff would then rebuild the
+# ECO from the sign-off run's files and judge a layout that it never saw.
+export ECO_PARASITICS ?=
 export ECO_SETUP_MARGIN := 5
 export ECO_HOLD_MARGIN := 8
 export ECO_DELAY_CELL := HB2xp67_ASAP7_75t_R

@@ -92,3 +92,12 @@ four hold buffers are needed because the input's minimum delay is 0 ps
 against a clock that arrives 258 ps late at the ``prim_ready`` flop, and the
 23 ps left is the margin of the whole block. The worst hold path is a scan
 hop, and the flow's hold repair left it at its margin.
+
+A fault of this run was found later. The ECO stage read the sign-off run's
+extraction from ``build/signoff`` whenever it was there, and its inputs are
+tracked by content, so the first own check after the sign-off run rebuilt the
+ECO and the final layout from the new files. The own checks, and the views,
+therefore judged a second layout that the sign-off run never read (in a later
+run of the same flow the hold cells went from 3,229 to 3,240). The ECO now
+takes the sign-off run's extraction only when ``ECO_PARASITICS`` names it for a
+round of its own, so ``make signoff`` judges one layout throughout.
