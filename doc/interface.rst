@@ -278,21 +278,25 @@ further medium entry closes the line.
 Writes to the heap
 ------------------
 
-A line is written in halves (bytes 0 to 15 and 16 to 31), each as a one-beat
-burst to its own 16-byte address, with ``axi_wstrb`` set for the bytes that
-have not been written to memory before. The bytes of one half that one write
-carries are always contiguous. A half is written:
+A line is written in pieces. Each write is a one-beat burst to one of the
+line's halves (bytes 0 to 15 or 16 to 31), with ``axi_wstrb`` set for the
+bytes that have not been written to memory before, and the bytes that one
+write carries are always contiguous. Writes go out:
 
-- the lower half, as soon as an append leaves the fill at 16 or more (its
-  bytes are then final);
-- every half with unwritten bytes, when the line is closed, when its bin is
-  evicted from the combine buffer, and at pass end.
+- for each 8-byte word (bytes 0 to 7, 8 to 15 and 16 to 23), its unwritten
+  bytes, as soon as an append leaves the fill beyond the word (its bytes are
+  then final);
+- at a close, every unwritten byte of the line with the padding and the link,
+  one write for each half that holds such bytes;
+- when the bin is evicted from the combine buffer and at pass end, the
+  unwritten bytes, which then lie within one word.
 
-So a line is written by one to four writes, and each byte of a line is written
-exactly once in a pass, except that bytes beyond the fill of a line that was
-never closed are never written. The order of writes to different halves is
-free. Two writes of one half carry disjoint strobes, and the earlier write is
-issued first.
+A full line whose bin stays in the combine buffer is written by four writes,
+three as the fill passes bytes 8, 16 and 24 and one at its close. Each byte of
+a line is written exactly once in a pass, except that bytes beyond the fill of
+a line that was never closed are never written. The order of writes to
+different words is free. Two writes that touch one word carry disjoint
+strobes, and the earlier write is issued first.
 
 A write to a line whose number is ``HEAP_LINES`` or more is suppressed, and
 sets ``EVENTS.HEAP_OVERFLOW``. The allocator stops at line 16,777,215, which is
@@ -591,8 +595,8 @@ Requests that meet
 - Two primitives in a row to one bin: the second sees the first's update; its
   entry follows the first's in the same line or in the line that the first
   opened.
-- A line close while a write of its lower half is still queued: both writes go
-  out, the earlier first, with disjoint strobes.
+- A line close while a write of one of its words is still queued: both writes
+  go out, the earlier first, with disjoint strobes.
 - Two writes to one line: they cover different bytes, so their order does not
   change memory.
 - Pass end with traffic in flight: the primitives before the pass end word are

@@ -77,37 +77,67 @@ primitives reach them and their deltas are seldom below 128. A delta of 0 would
 encode as the padding byte, and a delta of 2^30 or more does not fit the long
 class. Either one closes the line and opens a new one with an absolute stamp.
 
-Half-line write-out
-~~~~~~~~~~~~~~~~~~~
+Line write-out
+~~~~~~~~~~~~~~
 
 When a bin is evicted, its entry in the line store is reused and the bytes of
-its open line are gone from the block. A line is therefore written in 16-byte
-halves, one beat each, with strobes for only the bytes that memory does not
-hold yet. The combine buffer keeps a written-out offset beside each tail for
-this. The lower half goes out as soon as an append leaves the fill at 16 or
-more. At a close, an eviction and pass end, each half that still has unwritten
-bytes goes out. A line closed early or evicted at a small fill loses
-nothing. *Writes to the heap* in the interface gives the rules as seen in
-memory.
+its open line are gone from the block. A line is therefore written out piece
+by piece, each piece a one-beat write to the line's 16-byte half with strobes
+for only the bytes that memory does not hold yet. The combine buffer keeps a
+written-out offset beside each tail for this. Each 8-byte word of the line
+goes out as soon as an append leaves the fill beyond it, that is when the fill
+passes byte 8, 16 or 24. At a close, all bytes from the written-out offset to
+the end of the line go out with the padding and the link, in one write for
+each half that holds such bytes. At an eviction and at pass end the unwritten
+bytes go out. A line closed early or evicted at a small fill loses nothing.
+*Writes to the heap* in the interface gives the rules as seen in memory.
+
+Because each word leaves as the fill passes it, the unwritten bytes of a line
+always lie in one word. An entry is at most four bytes, so an append crosses
+at most one word boundary. A write therefore carries at most one word of line
+data, and a close adds only padding and the link to it.
 
 For example, a tile line is opened with its stamp in bytes 0 to 3 and filled to
-11, and then its bin is evicted. The eviction writes bytes 0 to 10. The bin
-later comes back, and appends take the fill to 13, 15 and 17. The append that
-reaches 17 writes bytes 11 to 15. A delta of 2^30 then closes the line, and the
-close writes bytes 16 to 31 with entry bytes at 16, padding in 17 to 27 and the
-link in 28 to 31. Each byte of the line has gone out once, in three writes.
+11, and then its bin is evicted. The append that took the fill past 8 wrote
+bytes 0 to 7, and the eviction writes bytes 8 to 10. The bin later comes back,
+and appends take the fill to 13, 15 and 17. The append that reaches 17 writes
+bytes 11 to 15. A delta of 2^30 then closes the line, and the close writes
+bytes 16 to 31 with the entry byte at 16, padding in 17 to 27 and the link in
+28 to 31. Each byte of the line has gone out once, in four writes.
 
-Write-out requests wait in a 16-slot queue. Each request reads its half from
-the line store in the cycle that it is queued, and the bytes land in its slot
-in the next cycle, so the line store is free again before any later append can
-reach that entry. A close writes nothing to the line store: its padding, link
-and the new line's opening stamp are merged into the records, and the new
-line's stamp is written with its first append. An append whose entry crosses
-byte 16 skips writing the lower half, and the write-out takes those bytes from
-the append itself. An eviction's request is delayed two cycles into the S5
-bubble that its own miss leaves. So at most one line-store read happens a
-cycle, no half is read and written on the same edge (an assertion checks
-this), and S2 to S5 never stall.
+We write words and not halves because of the FIFO's push, which takes at
+most two words a cycle. A write of one data word is two FIFO words (header and
+data), so a stream of them, one a cycle, keeps up with the push. A half would
+be three. *Write-out queue depth* below works this through for the hit
+workload.
+
+Write-out requests wait in a 24-slot queue. Each request reads at most one
+word from the line store, the word that holds its unwritten bytes, in the
+cycle that it is queued. That word, merged with padding, the link, the opening
+stamp or the bytes of a crossing append, lands in the request's slot in the
+next cycle, so the line store is free again before any later append can reach
+that entry. A slot holds this data word, the line number, the half, the first
+and last strobed byte, the link and a pair flag (122 flops). Where the strobes
+of a close reach into the next word, that word holds only padding, or padding
+and the link, and it is made when the record is built. A
+close below fill 16 takes one slot that becomes two records, the rest of the
+lower half and then the upper half with padding and link.
+
+A close writes nothing to the line store. Its padding, link and the new line's
+opening stamp are merged into the records, and the new line's stamp is written
+with its first append, or goes out with it when that append already passes
+byte 8. An append whose entry crosses a word boundary skips writing the word
+that it completes, and the write-out takes those bytes from the append itself.
+The write-out reads that word from one macro while the append writes the next
+word into the other, since even and odd words sit in separate macros. An
+eviction's request is delayed two cycles into the S5 bubble that its own miss
+leaves. So at most one line-store read happens a cycle, no word is read and
+written on the same edge (an assertion checks this), and S2 to S5 never stall.
+
+The queue drains into the FIFO as space allows, oldest first. A record in the
+queue holds no FIFO space, and it moves on once ``fifo_free`` covers it (*Write
+FIFO and records*). The queue is therefore a buffer in front of the FIFO, and
+a burst of writes is held in both.
 
 State log
 ~~~~~~~~~
@@ -129,6 +159,14 @@ state changes with each primitive, more than the one address a fab cycle that
 the master can issue. Packing four to a line brings this down to 0.28. The
 partial last line goes out at pass end.
 
+The log holds the line being filled, up to three records, and one full line
+waiting for the FIFO. The record that completes a line moves it to the waiting
+place, which must then be free. The waiting line goes out at the next record
+boundary once ``fifo_free`` is 5 or more, ahead of further line records. With
+the fabric stalled it waits in the log and not in the FIFO. Admission keeps a
+place in the log for the record of every accepted word (*Admission and
+reservation*), so a word never waits in S1 for the log.
+
 Pipeline
 --------
 
@@ -144,7 +182,7 @@ Pipeline
      - port registers, two-entry skid buffer, ``prim_ready`` from a flop
    * - S1
      - level_select
-     - level, bin, 4x4 walk, marker decode, FIFO reservation
+     - level, bin, 4x4 walk, marker decode, write-out reservation
    * - S2
      - combine_match
      - 64-entry tag match and hit select in one cycle, pseudo-LRU update and
@@ -185,18 +223,18 @@ Misses
 
 A miss stalls S0 to S2 for one cycle. In the first cycle the new bin's tail is
 read from its table and the victim is chosen. In the second the victim's tail
-is written back, its unwritten half is queued for write-out and the new tag is
+is written back, its unwritten bytes are queued for write-out and the new tag is
 installed. The victim's tail is registered in the lookup cycle and written to
 its table in that second cycle, before any later lookup reads the table. There
 is no write-back register, so no bypass from one is needed. When all
 primitives miss, the block takes one primitive in two cycles.
 
-Admission and FIFO reservation
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Admission and reservation
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``prim_ready`` is a flop. Its next value is decoded from the pipeline, from
-the FIFO space and from the word at the pins, and it is high only when all of
-these hold:
+the free write-out slots and state log places and from the word at the pins,
+and it is high only when all of these hold:
 
 - no pass end sequence, table sweep or reset handshake is running, and the
   FIFO is ready
@@ -204,38 +242,122 @@ these hold:
 - no walker is in S0 or S1 (a walker is seen at the pins when ``x0[4:2]``
   differs from ``x1[4:2]`` or ``y0[4:2]`` from ``y1[4:2]``, and it holds
   ``prim_ready`` low until its last cell has left S1)
-- the unreserved FIFO space covers 14 words for each accepted word that has not
-  reserved yet, plus 14 for the word that may arrive next
-- the unreserved write-out slots cover two for each such word and two for the
-  next (the victim's request and the cell's own)
+- the unreserved write-out slots cover two for each accepted word that has
+  not reserved yet, plus two for the word that may arrive next (the victim's
+  request and the cell's own)
+- the free places of the state log cover one for each accepted word that has
+  not left S1, plus one for the word that may arrive next
 
-In S1 each cell reserves 14 FIFO words, its worst case of three half-line
-records of three words and one state line of five. The worst case is a
-primitive that misses on a bin whose line was evicted at fill 4, with a delta
-of 2^30 or more. The victim (the entry that the bin replaces) has an unwritten
-half of 3 words. The close of the
-old line needs 3 for the padded lower half and 3 for the upper half with the
-link. The primitive also completes a state line (5 words). Each part is handed
-back as soon as it is known to be unused: the state line's 5 words in S1 unless
-the cell completes a line (they then become that queued line), the victim's 3
-words as the cell leaves S2 (a dirty victim's record is queued by then), and
-the cell's own 6 words in S5 when its request is queued. A close below fill 16
-takes a single slot that becomes two records, the lower half and then the
-padded upper half with the link. A full state line goes out at the next record
-boundary, ahead of further line records.
+No FIFO space is reserved. What a cell may write waits in the write-out queue
+or the state log until the FIFO has room, so only the slots and the log places
+are counted before a word is accepted.
 
-Because the space is reserved before a word is accepted, an accepted
-single-cell word does not wait for the fabric. A walker is different. A
-full-window box could need 64 times 14 words, far more than the 128-word FIFO,
-so it reserves cell by cell in S1. A cell that finds too little space stalls
-the walker itself, and nothing waits behind it since ``prim_ready`` is low for
-the whole walk.
+In S1 each cell reserves two slots, one for the request of its victim (the
+entry that the bin replaces) and one for its own crossing or close. The
+victim's slot is handed back as the cell leaves S2, unless a dirty victim's
+request has taken it by then, and the cell's own slot goes in S5 in the same
+way. A close below fill 16 needs one slot for its two records. A word writes
+its state record into the log in S1, so its place is taken there and not
+reserved further.
+
+The log's free places are 7 - n when no full line waits and 3 - n when one
+does, where n (0 to 3) is the number of records in the line being filled. In
+the first case the log takes the three open places of that line, the record
+that completes it and three records of the next line. For example, with two
+records in the line being filled and a full line waiting, one place is free.
+If a word waits in S0 it holds that place, and ``prim_ready`` stays low until
+the waiting line has gone to the FIFO.
+
+The largest need of one cell is a primitive that misses on a bin whose line
+was evicted at fill 4, with a delta of 2^30 or more and a new state. It takes
+the victim's slot (one record of 2 FIFO words), its own slot (the close of the
+old line as two records of 3 words) and one log place (at most a full state
+line of 5 words). With the FIFO full, all 13 words wait in the queue and the
+log, and nothing behind S1 waits.
+
+Because the slots and places are reserved before a word is accepted, an
+accepted single-cell word does not wait for the fabric. A walker is different.
+A full-window box could need two slots in each of 64 cells, more than the
+queue holds, so it reserves cell by cell in S1. A cell that finds too few free
+slots stalls the walker itself, and nothing waits behind it since
+``prim_ready`` is low for the whole walk. The walker's state record, if any,
+is written with its first cell, whose place was kept at admission.
 
 This gives the tail-update bound. S2 to S5 never stall, so a single-cell word
 that hits reaches S5 five cycles after its handshake. Only misses add a cycle
 each, its own and those of at most two words ahead of it, so it reaches S5
 within eight cycles. An assertion in the core checks the bound on every
 single-cell word.
+
+Write-out queue depth
+~~~~~~~~~~~~~~~~~~~~~
+
+The queue is sized for the hit workload of *Verification*, in which 48 tile
+bins take one primitive each in turn with a stamp step of one. Every bin
+appends a 1-byte delta of 48 once in 48 cycles, so the 48 lines advance in
+step, and a line holds 25 primitives (its opening stamp and 24 entries). All
+48 lines pass a word boundary within the same 48 cycles, four times per line
+(at bytes 8, 16 and 24, and at the close). A new state every fourth primitive
+completes a state line every 16 cycles. Averaged over a line the stream is
+0.63 FIFO words a cycle, but each of these bursts brings 48 records of 2 words
+and three state lines of 5 words, 111 words in 48 cycles. The FIFO takes at
+most two words a cycle, and a state line takes three push cycles, so 39 of the
+48 records go out during the burst and 9 wait at its end. The FIFO itself
+stays far from full, because the fab side reads about 1.8 words per core
+cycle.
+
+While the burst runs at one primitive a cycle, the slots hold the 9 waiting
+records and the one being captured, two reserved by the cell in S1 and two by
+the cell in S2, one each for S3 to S5, and four that admission keeps free for
+the next two words. That is 21 slots, and 24 leave room for a state line that
+falls at the end of the burst. As an example, take the burst at byte 16. In
+its first cycle the queue is empty. Each cycle then brings one record, and the
+push takes one record a cycle except in the three cycles of each state line,
+so the queue holds 9 records after 48 cycles and is empty again about 12
+cycles later. No primitive waits.
+
+With halves instead of words, the same burst would bring 48 records of 3
+words, 159 words in 48 cycles or 3.3 a cycle, and about 22 records would wait
+at its end. The table compares the ways we looked at. A slot of a half holds
+two data words and has 186 flops.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 10 14 50
+
+   * - write-out
+     - slots
+     - queue flops
+     - effect
+   * - halves, queue as a buffer in front of the FIFO
+     - 34
+     - 6,324
+     - 8-cycle bound, reservation and pass end order as for words, but
+       utilization rises to about 60%
+   * - halves with fewer FIFO words a record
+     -
+     -
+     - not possible, since the header stays one word and a half needs two
+       data words
+   * - lower half at the close, as a two-beat record
+     -
+     -
+     - doubles the burst at the close, and a victim's unwritten bytes span both
+       halves, which needs two line-store reads in the one S5 bubble of a
+       miss and a second miss cycle that breaks the 8-cycle bound
+   * - words, queue as a buffer (chosen)
+     - 24
+     - 2,928
+     - 8-cycle bound kept, two slots and one log place a cell and no FIFO
+       words, pass end order unchanged
+
+At 0.38 um2 for a scan flop the chosen queue is about 1,110 um2, and its read
+multiplexer selects 122 bits from 24 slots. That is about the area of a
+16-slot queue of halves (2,976 flops, 186 bits from 16). A 34-slot queue of
+halves would add about 1,300 um2 of flops and, with its multiplexer, about
+1,600 um2 of standard cells. The words cost FIFO and fabric bandwidth
+instead. A full line goes out as 8 FIFO words in four writes, where halves
+took 6 words in two writes.
 
 Passes
 ------
@@ -265,7 +387,7 @@ The pass end sequence runs in this order:
 
 1. Once S2 to S5 are empty, the flush walks the combine entries, one entry
    every two cycles. Each entry's tail is written back to its table and its
-   unwritten half is queued for write-out. The combine tags are then
+   unwritten bytes are queued for write-out. The combine tags are then
    invalidated.
 2. The partial state line, if any, is written.
 3. The six tables are read and dumped to the bin table in 42 bursts of 16
@@ -280,6 +402,13 @@ The pass end sequence runs in this order:
 Words after the pass end word wait at the input. The dump alone moves 1,386
 FIFO words (42 records of 33). At two words a cycle on the fab side, a pass
 end takes at least about 700 ``clk_fab`` cycles.
+
+The flush reserves nothing. Each entry with unwritten bytes waits for a free
+slot, so with the fabric stalled and the queue full the walk pauses until the
+queue drains. The partial state line waits for the log's waiting place in the
+same way. The dump starts only once the queue, the log and the line stream are
+empty, so every line and state write of the pass is in the FIFO ahead of the
+first bin table record, however full the queue was at pass end.
 
 Each dump burst covers 256 bytes. ``BINTAB_BASE`` holds only bits 39:8, so no
 burst crosses a 4 KB boundary.
@@ -320,7 +449,7 @@ Units and memories
      - six tables, parity check, miss read, write-back, dump and clear
    * - tlw_line_*
      - clk_core
-     - entry encode, line store, heap allocator, half-line write-out
+     - entry encode, line store, heap allocator, line write-out
    * - tlw_state_log, tlw_flush
      - clk_core
      - state records, pass end sequence
@@ -429,7 +558,7 @@ middle of the next record.
      - beats
      - FIFO words
      - data words carried
-   * - half-line write
+   * - line write
      - 1
      - 2 or 3
      - only the words that hold a strobed byte
@@ -446,15 +575,24 @@ The strobed bytes of one write are contiguous, and a first and a last byte
 describe them.
 
 The heaviest stream for the FIFO is a miss that evicts a written-to victim
-once in two core cycles. That is 0.56 writes per ns, and since an eviction
-usually carries one data word, each write takes 2 or 3 FIFO words. The core
-then pushes 1.2 to 1.8 words per ns, against the 2 words per ns that the fab
-side reads (two words a ``clk_fab`` cycle). The header must stay one word. A
-second header word would raise the miss stream to about 2.25 words per ns, more
-than the read side can take.
+once in two core cycles. That is 0.56 evictions per ns, each carrying one data
+word in 2 FIFO words. The missing bin's own append passes a word boundary at
+most every second time (with 4-byte entries), which adds up to 0.28 writes of
+2 words per ns. The core then pushes 1.1 to 1.7 words per ns, against the 2
+words per ns that the fab side reads (two words a ``clk_fab`` cycle). The
+header must stay one word. A second header word would raise the miss stream to
+as much as 2.5 words per ns, more than the read side can take.
 
 On the core side, ``fifo_free`` may understate the free space but not
-overstate it, and the core counts its pushes and reservations against it.
+overstate it, and the core checks each push against it. Nothing is reserved in
+the FIFO. The line stream pushes only while ``fifo_free`` is 6 or more, room
+for the rest of one record and a whole next one, and a state line starts only
+when it is 5 or more. The header of a 3-word line record may go out in the same
+cycle as the last word of the record before it, and the next cycle's two words
+then commit both. A 2-word record never starts in this way. The FIFO commits
+every word pushed so far, so a run of 2-word records that each started beside
+the last word of the one before would never be committed.
+
 ``writes_idle`` tells the core that all committed words have been read and all
 bursts answered. It is computed in ``clk_core`` from the commit pointer and a
 synchronized pointer of answered words, so it can only be late in rising.
@@ -910,7 +1048,8 @@ start from random contents, and each run's resets fall at a random time.
        10, 16 and 17, early closes on a delta of 2^30, short lines at pass
        end, the walker x 3 to 4, y 3 to 4, a full-window walker followed by
        hits, state 0 after reset, a pass whose first primitive keeps the
-       previous pass's state, and the 14-word miss with the fabric stalled
+       previous pass's state, and the largest miss of *Admission and
+       reservation* with the fabric stalled
    * - errors
      - register reset values, unmapped and read-only addresses, words before
        the first pass, reserved marker, bad boxes, sequence errors, the
@@ -919,7 +1058,7 @@ start from random contents, and each run's resets fall at a random time.
    * - stall
      - ``axi_awready`` and ``axi_wready`` held low for 2,000 cycles under
        full-window walkers and single-cell hits, hits while the FIFO is full,
-       the 14-word miss behind 30 to 65 queued misses, and heavy back-pressure
+       that miss behind 30 to 65 queued misses, and heavy back-pressure
    * - reset_core
      - ``rst_core_n`` alone in mid-pass, with no pass open, in the pass end
        sequence, and in each cycle from a half-line write's primitive to its
@@ -955,12 +1094,15 @@ they act in every testbench run:
 
 - a single-cell word updates its tail within eight cycles of its handshake
   (core)
-- no push exceeds ``fifo_free``, and the words and write-out slots that are
-  reserved or queued never exceed the space (core)
+- no push exceeds ``fifo_free``, the write-out slots that are reserved or
+  occupied never exceed the queue, and a single-cell word in S1 always finds
+  its two slots and, for a state record, a free place in the log (core)
+- outside the dump, at most four pushed words wait for their commit (core)
 - the victim never has a word in S3 to S5, and a victim's unwritten bytes lie
-  in one half (combine match)
+  in one word (combine match)
 - an eviction never enters the write-out queue in the cycle of an S5 request,
-  and no request finds the queue full (line write-out)
+  no request finds the queue full, and the line bytes of a request lie in the
+  one word that it reads (line write-out)
 - no line store word is read and written on the same edge (line store)
 - no FIFO commit, issue or retire pointer moves by more than one Gray step a
   cycle outside a realignment (FIFO)
