@@ -4,8 +4,9 @@ Jwaneng-TLW design review
 The table records the findings of the review of the plan and what covers them.
 Each finding is a case worked through the plan that broke it. The fixes are
 part of *Jwaneng-TLW specification*. Rows 1 to 13 come from the first review
-of the plan, and rows 14 to 18 from a second review of the plan against the
-requirements.
+of the plan, rows 14 to 18 from a second review of the plan against the
+requirements, and rows 19 to 26 from the review of the change to line
+write-out by words with the write-out queue as a buffer in front of the FIFO.
 
 The last column names what covers each row in the repository. A testbench run
 is named by its test (``+test=NAME``), and every run starts from random SRAM
@@ -274,10 +275,126 @@ column says so and why.
        sequence, and ``reset_fab`` resets with no pass open, after which a
        primitive must raise ``SEQUENCE``.
 
+   * - 19
+     - Queued records outlive a ``clk_fab`` reset. Hits run with
+       ``axi_awready`` low until the queue holds 24 records and the state log
+       a waiting line. ``rst_fab_n`` drops the pass and the realignment
+       empties the FIFO, but nothing empties the queue or the log. Once the
+       FIFO is ready they are pushed and written, and with a pass begin in
+       the first cycle after ready their headers take the new pass's heap base
+       and limit.
+     - high
+     - A pass dropped by a ``clk_fab`` reset also empties the queue, the
+       records on their way into it, the record being built and pushed, the
+       log's waiting line, the words in S1 to S5 and all reservations, and
+       the discarded words queue nothing until the next pass begin. The RTL
+       kills all of these with the drop.
+     - ``reset_fab`` drops passes in mid-traffic, several with records
+       queued (up to 23 slots in a run measured for this change), and checks
+       the next pass against the model. The assertion in ``tlw_core`` that a dropped pass leaves the
+       queue, the reservations and the log's waiting line empty acts in every
+       run. No run drops a pass with a state line waiting, or sends a pass
+       begin in the first cycle after ``fifo_ready`` rises, so that case is
+       not covered.
+   * - 20
+     - The word trigger is undefined at fill 8, 16 and 24. If an entry that
+       ends exactly at the boundary completes its word, S5 reads the word
+       while the append writes it. If it does not, a line at fill 16 has its
+       written-out offset at 8, and a close there would need three records.
+     - medium
+     - Word k goes out with the append that takes the fill from below
+       8(k+1) to 8(k+1) or more. That append skips writing the word and the
+       write-out takes its bytes from the append, whether the entry ends at
+       the boundary or runs past it, so the offset is never left behind the
+       fill's word.
+     - Every run, through the assertion in ``tlw_line_store`` that no word
+       is read and written on one edge and the assertion in
+       ``tlw_line_writeout`` that a request's line bytes lie in the word that
+       it reads, with each pass's memory image checked against the model.
+       The ``workload`` run's 1-byte entries end on the boundary at every
+       word, and ``random`` sends 4-byte entries at fill 4 about a thousand
+       times a seed. No directed case aims at fill 12 or 20.
+   * - 21
+     - The miss stream is understated. A tile line of 4-byte entries whose
+       every primitive misses makes 11 writes per seven primitives (evictions,
+       the three completed words and the close), 0.92 bursts and 1.94 FIFO
+       words per ns with state lines. Sixteen outstanding bursts then cover a
+       response latency of only 17 ns, not 28.
+     - medium
+     - The heaviest stream is restated with completed words and state lines,
+       and the master section gives the 17 ns that the miss goal assumes. The
+       limit of 16 bursts stays, since the interface states it. With halves
+       the same stream made 9 writes per seven primitives.
+     - Not covered. The ``workload`` miss figure of 2,000 is taken with a
+       slave that answers within 4 ``clk_fab`` cycles and with 2-byte entries,
+       and no run measures the miss rate at a slower fabric.
+   * - 22
+     - The follow rule let a line header go beside the fifth word of a state
+       line, leaving six words uncommitted, which the new commit assertion
+       would reject on legal traffic.
+     - medium
+     - A line header goes beside the last word of a line record only. A
+       state line is pushed as 2, 2 and 1 words and is committed with its
+       fifth word, which goes alone. The RTL's line stream is idle while the
+       log pushes, so it already behaved this way.
+     - The assertion in ``tlw_core`` that outside the dump at most four
+       pushed words wait for their commit, in every run. ``workload`` and
+       ``random`` interleave state lines with line records.
+   * - 23
+     - A dirty victim's slot is handed back as its cell leaves S2, but its
+       request enters the queue two cycles later. With the fabric stalled,
+       the freed slot could go to a new word and the eviction would find the
+       queue full.
+     - low
+     - The request counts as an occupied slot from the edge at which the cell
+       leaves S2, while it waits for the S5 bubble, so the slot passes from
+       reserved to occupied on one edge. The RTL counts the two delay stages
+       as occupied.
+     - The assertions in ``tlw_core`` that reserved and occupied slots never
+       exceed the queue, and in ``tlw_line_writeout`` that no request finds
+       the queue full, in every run. ``stall`` sends misses that evict
+       written-to victims while the fabric is stalled.
+   * - 24
+     - With FIFO space no longer reserved, nothing says when a bin table
+       record may start. A tile record that started at ``fifo_free`` 6 would
+       stop with its table reads in flight.
+     - low
+     - A dump record starts only when ``fifo_free`` is 33 or more, which the
+       RTL already required. The queue and the log are empty by then, so the
+       condition is always reached.
+     - The assertion in ``tlw_core`` that no push exceeds ``fifo_free``, in
+       every run. The pass end of every run dumps the tables, and
+       ``clock_ratio`` does it behind a stalled fabric that frees the FIFO a
+       beat at a time.
+   * - 25
+     - The floorplan's estimate of about 7,000 flops cannot hold a queue of
+       2,928 flops beside 4,100 tail flops, and at about 9,000 flops the
+       utilization would be 57% and the chains 570 flops long.
+     - medium
+     - The estimate was already behind the design. The floorplan section now
+       gives the synthesized flops by unit, 12,624 with words against 12,716
+       with the 16-slot queue of halves, and the scan section the chain length
+       of the first placement (12,904 scan flops, about 800 a chain). The
+       state log's waiting line of 232 flops was part of the design before.
+     - Synthesis of the change gives 6,857 um2 of standard cells against
+       6,953 um2 before it. No layout was built from the change, so its
+       utilization is not measured.
+   * - 26
+     - Text from the half-line write-out is left over, and the combine model
+       still writes halves without the documents saying so.
+     - low
+     - The run table, the assertion list and *Protocol models* are updated,
+       and the combine model's section says that the word write-out, the
+       merge from an append that completes a word and the paired close are
+       left out. CE1 in the FIFO section still speaks of a half-line record,
+       and holds for any line record.
+     - Not covered by the model. The word write-out is covered by the
+       testbench and the assertions named in rows 20, 22 and 23.
+
 Two smaller points were settled in the plan as well. Pseudo-LRU is updated in
 S2, which keeps the victim clear of words in S3 to S5. An assertion in
 ``tlw_combine_match`` checks this on every miss in every run. The FIFO rate of
-the miss stream was corrected to 1.2 to 1.8 words per ns. No test measures
-that rate by itself. The ``workload`` miss figure is taken with an
+the miss stream was corrected to 1.2 to 1.8 words per ns, and row 21 restates
+it for the word write-out. No test measures that rate by itself. The ``workload`` miss figure is taken with an
 always-ready fabric, so a read side that fell behind would show there as a
 slower miss rate.

@@ -284,8 +284,8 @@ bytes that have not been written to memory before, and the bytes that one
 write carries are always contiguous. Writes go out:
 
 - for each 8-byte word (bytes 0 to 7, 8 to 15 and 16 to 23), its unwritten
-  bytes, as soon as an append leaves the fill beyond the word (its bytes are
-  then final);
+  bytes, with the append that takes the fill to the end of the word or past
+  it (8, 16 or 24 or more), since its bytes are then final;
 - at a close, every unwritten byte of the line with the padding and the link,
   one write for each half that holds such bytes;
 - when the bin is evicted from the combine buffer and at pass end, the

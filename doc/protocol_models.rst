@@ -55,9 +55,14 @@ closes the line at any fill. Stamps are the primitive's sequence number.
 Left out: S0 and S1, the ``prim_ready`` flop, the skid buffer, walks and the
 level select (a word can reach S2 in any cycle that S2 takes it), the eight-cycle
 update bound, the delta encoding (the width class comes with the word), parity,
-the state log, pass begin, heap overflow and the FIFO reservation. The six
+the state log, pass begin, heap overflow and the write-out reservation. The six
 tables are one table with one port, and the write-out engine takes the head of
 the queue in any cycle or waits, which covers every back-pressure pattern.
+The model writes a line out by halves. The RTL writes it by 8-byte words
+(*Line write-out* in the specification), with the bytes of an append that
+completes a word merged into its write and a close below fill 16 as one queue
+entry of two records. That form is covered by the testbench and the RTL's
+assertions, not by the model.
 
 Decisions
 ~~~~~~~~~
@@ -330,11 +335,11 @@ in the pipeline that was built.
        write-out records, and the stamp is written to the line store with the
        new line's first append, so nothing waits in S5.
    * - 4, interlock timing
-     - Replaced by fixed read times. Each write-out request reads its half
-       from the line store in the cycle that it is queued, and an eviction's
-       request enters two cycles after its miss, in the S5 bubble that the
-       miss leaves. No half is read and written on one edge, and an assertion
-       in the line store checks this.
+     - Replaced by fixed read times. Each write-out request reads the one word
+       that holds its unwritten bytes in the cycle that it is queued, and an
+       eviction's request enters two cycles after its miss, in the S5 bubble
+       that the miss leaves. No word is read and written on one edge, and an
+       assertion in the line store checks this.
    * - 5, written-out offset
      - As modelled. An installed tail takes its written-out offset from its
        fill.

@@ -84,9 +84,11 @@ When a bin is evicted, its entry in the line store is reused and the bytes of
 its open line are gone from the block. A line is therefore written out piece
 by piece, each piece a one-beat write to the line's 16-byte half with strobes
 for only the bytes that memory does not hold yet. The combine buffer keeps a
-written-out offset beside each tail for this. Each 8-byte word of the line
-goes out as soon as an append leaves the fill beyond it, that is when the fill
-passes byte 8, 16 or 24. At a close, all bytes from the written-out offset to
+written-out offset beside each tail for this. Word k of the line (bytes 8k to
+8k+7, k from 0 to 2) goes out with the append that takes the fill from below
+8(k+1) to 8(k+1) or more. An entry that ends exactly at the boundary (a 4-byte
+entry at fill 4, for example) completes its word in the same way as one that
+crosses it. At a close, all bytes from the written-out offset to
 the end of the line go out with the padding and the link, in one write for
 each half that holds such bytes. At an eviction and at pass end the unwritten
 bytes go out. A line closed early or evicted at a small fill loses nothing.
@@ -125,9 +127,10 @@ lower half and then the upper half with padding and link.
 
 A close writes nothing to the line store. Its padding, link and the new line's
 opening stamp are merged into the records, and the new line's stamp is written
-with its first append, or goes out with it when that append already passes
-byte 8. An append whose entry crosses a word boundary skips writing the word
-that it completes, and the write-out takes those bytes from the append itself.
+with its first append, or goes out with it when that append already completes
+word 0. An append that completes a word skips writing that word, and the
+write-out takes its bytes from the append itself, whether the entry ends at the
+boundary or runs past it.
 The write-out reads that word from one macro while the append writes the next
 word into the other, since even and odd words sit in separate macros. An
 eviction's request is delayed two cycles into the S5 bubble that its own miss
@@ -254,11 +257,13 @@ are counted before a word is accepted.
 
 In S1 each cell reserves two slots, one for the request of its victim (the
 entry that the bin replaces) and one for its own crossing or close. The
-victim's slot is handed back as the cell leaves S2, unless a dirty victim's
-request has taken it by then, and the cell's own slot goes in S5 in the same
-way. A close below fill 16 needs one slot for its two records. A word writes
-its state record into the log in S1, so its place is taken there and not
-reserved further.
+victim's slot is handed back as the cell leaves S2. A dirty victim's request
+counts as an occupied slot from that same edge, while it waits two cycles for
+the S5 bubble, so its slot passes from reserved to occupied and is never free
+in between. The cell's own slot is handed back in S5, on the edge where its own
+request, if any, enters the queue. A close below fill 16 needs one slot for its
+two records. A word writes its state record into the log in S1, so its place is
+taken there and not reserved further.
 
 The log's free places are 7 - n when no full line waits and 3 - n when one
 does, where n (0 to 3) is the number of records in the line being filled. In
@@ -400,8 +405,9 @@ The pass end sequence runs in this order:
 6. ``PASS_DONE`` is raised.
 
 Words after the pass end word wait at the input. The dump alone moves 1,386
-FIFO words (42 records of 33). At two words a cycle on the fab side, a pass
-end takes at least about 700 ``clk_fab`` cycles.
+FIFO words (42 records of 33). A dump record starts only when ``fifo_free`` is
+33 or more, so its table reads never wait for the FIFO. At two words a cycle on
+the fab side, a pass end takes at least about 700 ``clk_fab`` cycles.
 
 The flush reserves nothing. Each entry with unwritten bytes waits for a free
 slot, so with the fabric stalled and the queue full the walk pauses until the
@@ -424,6 +430,16 @@ of the dropped pass therefore writes nothing, and its pass end does not raise
 ``PASS_DONE``. We discard rather than bin these words because after a core
 reset the pass's tails and allocator are gone, and after a fab reset the block
 would report half a pass as done. The next pass begin opens a pass normally.
+
+A pass dropped by a reset of ``clk_fab`` also empties the write-out queue, with
+the records on their way into it, the line being built and pushed, and the
+state log's waiting line. The words in S1 to S5 are dropped with their
+reservations, and nothing is queued until the next pass begin, since the
+discarded words bin nothing. The realignment drops whatever the FIFO held that
+was not committed, so no write of the dropped pass reaches the fabric after
+the handshake. A pass begin in the first cycle after ``fifo_ready`` rises
+starts from an empty queue, and its headers are built from its own sampled
+configuration.
 
 ``PASS_DROPPED`` is an event like the others and raises ``apb_irq`` when it is
 enabled. For a ``clk_fab`` reset the core raises it when ``fifo_ready`` falls
@@ -575,23 +591,30 @@ The strobed bytes of one write are contiguous, and a first and a last byte
 describe them.
 
 The heaviest stream for the FIFO is a miss that evicts a written-to victim
-once in two core cycles. That is 0.56 evictions per ns, each carrying one data
-word in 2 FIFO words. The missing bin's own append passes a word boundary at
-most every second time (with 4-byte entries), which adds up to 0.28 writes of
-2 words per ns. The core then pushes 1.1 to 1.7 words per ns, against the 2
-words per ns that the fab side reads (two words a ``clk_fab`` cycle). The
-header must stay one word. A second header word would raise the miss stream to
-as much as 2.5 words per ns, more than the read side can take.
+once in two core cycles, 0.56 primitives per ns, each write carrying one data
+word in 2 FIFO words. Take a tile line that opens at fill 4, takes a 2-byte
+entry and then 4-byte entries to fill 26, and is closed by the next 4-byte
+entry, while every primitive misses and evicts a written-to victim. Its seven
+primitives make seven evictions, three words completed at 8, 16 and 24 and
+one close, 11 writes in all. That is 0.88 writes and 1.77 FIFO words per ns,
+and a full state line every 16 primitives brings it to 0.92 writes and 1.94
+words per ns. The fab side reads 2 words and issues at most one address a
+``clk_fab`` cycle, so it keeps up. With halves the same stream made 9 writes
+per seven primitives. The header must stay one word. A second header word
+would raise this stream to about 2.9 words per ns, more than the read side can
+take.
 
 On the core side, ``fifo_free`` may understate the free space but not
 overstate it, and the core checks each push against it. Nothing is reserved in
 the FIFO. The line stream pushes only while ``fifo_free`` is 6 or more, room
 for the rest of one record and a whole next one, and a state line starts only
 when it is 5 or more. The header of a 3-word line record may go out in the same
-cycle as the last word of the record before it, and the next cycle's two words
-then commit both. A 2-word record never starts in this way. The FIFO commits
-every word pushed so far, so a run of 2-word records that each started beside
-the last word of the one before would never be committed.
+cycle as the last word of the line record before it, and the next cycle's two
+words then commit both. A state line is pushed as 2, 2 and 1 words and is
+committed with its fifth word, which goes out alone. A 2-word line record never
+starts beside the last word of another. The FIFO commits every word pushed so
+far, so a run of 2-word records that each started beside the last word of the
+one before would never be committed.
 
 ``writes_idle`` tells the core that all committed words have been read and all
 bursts answered. It is computed in ``clk_core`` from the commit pointer and a
@@ -622,13 +645,16 @@ master ahead of its own AW at the register level. A slave that holds
 ``axi_awready`` low can still take the beats before the address, as the
 interface allows.
 
-The master keeps at most 16 bursts outstanding. At the miss rate of 0.56
-bursts per ns this covers a response latency of about 28 ns before the master
-has to wait. A response other than OKAY raises the ``AXI_ERROR`` event in the
-``clk_fab`` domain. A response that arrives with no burst outstanding belongs
-to a burst from before a reset and is ignored. ``awcache`` and ``awprot`` come
-from each record's header.
-No configuration crosses into ``clk_fab``.
+The master keeps at most 16 bursts outstanding. At the heaviest miss stream of
+0.92 bursts per ns (*Write FIFO and records*) this covers a response latency of
+about 17 ns before the master has to wait, and the miss goal assumes a fabric
+that answers within that. A slower fabric slows the miss stream in proportion,
+through the full queue and ``prim_ready``. The testbench's slave answers within
+4 ``clk_fab`` cycles in the workload run. A response other than OKAY raises the
+``AXI_ERROR`` event in the ``clk_fab`` domain. A response that arrives with no
+burst outstanding belongs to a burst from before a reset and is ignored.
+``awcache`` and ``awprot`` come from each record's header. No configuration
+crosses into ``clk_fab``.
 
 Clocks, resets and modes
 ------------------------
@@ -794,8 +820,8 @@ as well. The SRAMs are not scanned.
 Flops are swapped for scan flops after the floorplan and stitched by location
 after the first global placement. The kit's SDFH has only a QN output, and each
 stage inverts. A chain of ``n`` flops gives back its input ``n`` shifts later,
-inverted when ``n`` is odd. With about 7,000 flops, a chain is about 440 flops
-long, or 4.4 us of shift at 10 ns.
+inverted when ``n`` is odd. The first placement had 12,904 scan flops, so a
+chain is about 800 flops long, or 8 us of shift at 10 ns.
 
 The interface holds ``scan_out`` at 0 while ``test_mode`` is low, so each
 chain reaches its ``scan_out`` pin through an AND gate with ``test_mode``. The
@@ -828,6 +854,44 @@ figures at RTL freeze.
 At 54% utilization the core needs 12,150 / 0.54 = 22,500 um2. At 1.2:1 wide
 this is 164 x 137 um. Utilization counts placed cells and macros over the core
 area, as the sign-off figure does, and it is judged on the final layout.
+
+Synthesis found many more flops than the estimate, and the first placement
+(8,662 um2 of cells at 53.6%) fixed the core at 174.204 x 145.26 um. The table
+gives the flops by unit as synthesized with the line write-out by words, 12,624
+in all and 6,857 um2 of standard cells. With the 16-slot queue of halves that
+the first layouts were built from, synthesis gave 12,716 flops and 6,953 um2,
+so the word write-out leaves utilization at about 54%.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - unit
+     - flops
+   * - combine tails
+     - 4,224
+   * - line write-out (2,928 of them in the 24 queue slots)
+     - 3,798
+   * - combine match (tags and pseudo-LRU)
+     - 1,026
+   * - write FIFO
+     - 866
+   * - APB registers and crossings
+     - 776
+   * - entry encode
+     - 401
+   * - state log (232 of them in the waiting line)
+     - 392
+   * - AXI master
+     - 327
+   * - pass end, dump and sweep
+     - 216
+   * - input buffer, combine read, allocator, configuration and counters
+     - 589
+   * - reset synchronizers
+     - 9
+   * - total
+     - 12,624
 
 The tail tables and the line store form a row along the north edge. Each of
 these macros has all its pins on its west edge on M4 and blocks M1 to M4, so
@@ -1061,7 +1125,7 @@ start from random contents, and each run's resets fall at a random time.
        that miss behind 30 to 65 queued misses, and heavy back-pressure
    * - reset_core
      - ``rst_core_n`` alone in mid-pass, with no pass open, in the pass end
-       sequence, and in each cycle from a half-line write's primitive to its
+       sequence, and in each cycle from a line write's primitive to its
        address on the fabric, each followed by a checked pass
    * - reset_fab
      - ``rst_fab_n`` alone in mid-pass, after 0, 3, 6, 9, 12 and 15 beats of
@@ -1095,9 +1159,12 @@ they act in every testbench run:
 - a single-cell word updates its tail within eight cycles of its handshake
   (core)
 - no push exceeds ``fifo_free``, the write-out slots that are reserved or
-  occupied never exceed the queue, and a single-cell word in S1 always finds
-  its two slots and, for a state record, a free place in the log (core)
-- outside the dump, at most four pushed words wait for their commit (core)
+  occupied never exceed the queue, and outside the dump at most four pushed
+  words wait for their commit (core)
+- a dropped pass leaves the write-out queue, the reservations and the state
+  log's waiting line empty in the next cycle (core)
+- a single-cell word in S1 always finds its two slots and, for a state record,
+  a free place in the log (level select)
 - the victim never has a word in S3 to S5, and a victim's unwritten bytes lie
   in one word (combine match)
 - an eviction never enters the write-out queue in the cycle of an S5 request,
