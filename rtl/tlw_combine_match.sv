@@ -46,7 +46,6 @@ module tlw_combine_match
   output logic                 evict_valid,
   output logic [5:0]           evict_entry,
   output writeout_t            evict_request,
-  output logic [1:0]           evict_words,
   input  logic                 evict_ready,
 
   input  logic                 flush_evict,
@@ -152,8 +151,8 @@ module tlw_combine_match
 
   assign evict_dirty = evict_tail_q.written < evict_tail_q.fill;
   // A miss never waits for write-out room, because its cell reserved a slot
-  // and its FIFO words in S1. Only the pass-end flush, which reserves
-  // nothing, waits for a free slot.
+  // in S1. Only the pass-end flush, which reserves nothing, waits for a free
+  // slot.
   assign evict_ok = ~flush_evict | ~(evict_tag_valid_q & evict_dirty) | evict_ready;
   assign miss_done = state_q == S2_EVICT && evict_ok;
   assign flush_evict_done = flush_evict & flush_loaded_q & evict_ok;
@@ -182,7 +181,6 @@ module tlw_combine_match
 
   assign evict_valid = evict_fire & evict_tag_valid_q & evict_dirty;
   assign evict_entry = 6'(evict_slot_q);
-  assign evict_words = writeout_words(evict_request.first[3], evict_request.last[3]);
 
   // Transfer to S3
   logic hit_move;

@@ -2,9 +2,10 @@
 // Primitives pass S0 (input buffer), S1 (level and bin), S2 (combine match),
 // S3 (tail read and delta), S4 (append decision) and S5 (line store and tail
 // update). Half-line records, state lines and the bin table dump share the
-// write side of the FIFO. Every cell reserves its worst case of FIFO words and
-// write-out slots before it leaves S1, and prim_ready admits a word only when
-// the unreserved space covers it, so nothing behind S1 ever waits.
+// write side of the FIFO. Every cell reserves two write-out slots before it leaves
+// S1 and writes its state record there, and prim_ready admits a word only when
+// the unreserved slots and the free state log places cover it, so nothing
+// behind S1 ever waits. Records wait in the queue and the log for FIFO space.
 module tlw_core
   import tlw_pkg::*;
   import tlw_core_pkg::*;
@@ -112,14 +113,6 @@ module tlw_core
     end
   end
 
-  // FIFO space: words queued but not pushed, and words reserved by cells
-  // still in S2 to S5
-  logic [7:0] pending_q;
-  logic [7:0] reserved_q;
-  logic signed [9:0] avail;
-  assign avail = $signed({2'b00, fifo_free}) - $signed({2'b00, pending_q})
-               - $signed({2'b00, reserved_q});
-
   // Write-out slots: in use or on their way in, and reserved by cells still
   // in S2 to S5
   logic [SLOT_WIDTH-1:0] slots_occupied;
@@ -148,7 +141,7 @@ module tlw_core
     .prim_data    (prim_data),
     .prim_ready   (prim_ready),
     .admit_enable (admit_enable),
-    .avail        (avail),
+    .log_room     (log_room),
     .slot_avail   (slot_avail),
     .cell_reserve (cell_move),
     .cycle_tag    (cycle_q),
@@ -185,8 +178,7 @@ module tlw_core
     .discarding    (discarding_q),
     .begin_hold    (sweeping | flush_busy | ~fifo_ready),
     .cell_ready    (cell_ready),
-    .cell_room     (avail >= 10'(CELL_RESERVE_WORDS)
-                    && slot_avail >= CELL_SLOTS),
+    .cell_room     (slot_avail >= CELL_SLOTS),
     .log_ready     (log_ready),
     .cell_move     (cell_move),
     .cell_bin      (cell_bin),
@@ -225,7 +217,6 @@ module tlw_core
   logic evict_valid;
   logic [5:0] evict_entry;
   writeout_t evict_request;
-  logic [1:0] evict_words;
   logic evict_ready;
   logic flush_evict;
   logic [5:0] flush_index;
@@ -276,7 +267,6 @@ module tlw_core
     .evict_valid      (evict_valid),
     .evict_entry      (evict_entry),
     .evict_request    (evict_request),
-    .evict_words      (evict_words),
     .evict_ready      (evict_ready),
     .flush_evict      (flush_evict),
     .flush_index      (flush_index),
@@ -371,7 +361,6 @@ module tlw_core
   logic s5_crossing;
   logic s5_request_valid;
   writeout_t s5_request;
-  logic [2:0] s5_request_words;
   logic s5_single;
   logic [5:0] s5_tag;
 
@@ -408,7 +397,6 @@ module tlw_core
     .s5_crossing      (s5_crossing),
     .s5_request_valid (s5_request_valid),
     .s5_request       (s5_request),
-    .s5_request_words (s5_request_words),
     .s5_single        (s5_single),
     .s5_tag           (s5_tag)
   );
@@ -454,7 +442,6 @@ module tlw_core
   logic [63:0] line_data [2];
   logic line_commit;
   logic heap_overflow;
-  logic [1:0] line_dropped;
   logic line_idle;
 
   tlw_line_writeout u_line_writeout (
@@ -486,7 +473,6 @@ module tlw_core
     .stream_data      (line_data),
     .stream_commit    (line_commit),
     .ev_heap_overflow (heap_overflow),
-    .dropped_words    (line_dropped),
     .idle             (line_idle)
   );
 
@@ -496,7 +482,7 @@ module tlw_core
   logic log_valid;
   logic [63:0] log_word [5];
   logic log_pop;
-  logic log_queued;
+  logic [2:0] log_room;
   logic log_overflow;
 
   tlw_state_log u_state_log (
@@ -517,7 +503,7 @@ module tlw_core
     .record_valid    (log_valid),
     .record_word     (log_word),
     .record_pop      (log_pop),
-    .queued          (log_queued),
+    .room            (log_room),
     .ev_overflow     (log_overflow),
     .count           (cnt_states)
   );
@@ -657,32 +643,6 @@ module tlw_core
     end
   end
 
-  // Accounting of queued and reserved words. Each part of a cell's 14 words
-  // is handed back as soon as its use is known, to leave the FIFO room for a
-  // burst of half-line records. The state line part goes in S1, as the line
-  // itself or unused. The victim part goes as the cell leaves S2, where a
-  // dirty victim's record is queued, and the rest goes in S5 with the cell's
-  // own request.
-  logic [7:0] queued_words;
-  logic [7:0] reserved_words;
-  logic [7:0] pushed_words;
-  assign queued_words = (s5_commit && s5_request_valid ? 8'(s5_request_words) : 8'd0)
-                      + (evict_valid ? 8'(evict_words) : 8'd0)
-                      + (log_queued ? 8'(STATE_LINE_WORDS) : 8'd0);
-  assign reserved_words = (s5_commit ? 8'(OWN_WORDS) : 8'd0)
-                        + (s3_load ? 8'(VICTIM_WORDS) : 8'd0);
-  assign pushed_words = dump_active ? 8'd0 : 8'(fifo_push_count) + 8'(line_dropped);
-
-  always_ff @(posedge clk) begin
-    if (rst || drop) begin
-      pending_q <= '0;
-      reserved_q <= '0;
-    end else begin
-      pending_q <= pending_q + queued_words - pushed_words;
-      reserved_q <= reserved_q + (cell_move ? 8'(OWN_WORDS + VICTIM_WORDS) : 8'd0) - reserved_words;
-    end
-  end
-
   // Accounting of write-out slots. A cell hands back one slot as it leaves
   // S2, where a dirty victim starts to count as occupied, and the other as it
   // leaves S5, where its own request does. The pass-end flush reserves
@@ -756,13 +716,32 @@ module tlw_core
     8'(fifo_push_count) <= fifo_free)
     else $error("push of %0d words with %0d free", fifo_push_count, fifo_free);
 
-  // Reservations cover every queued word and slot
-  assert property (@(posedge clk) disable iff (rst || !checks_on)
-    pass_open_q && !flush_busy |-> avail >= 10'sd0)
-    else $error("reserved and queued words exceed the free space");
-
+  // Reserved and occupied slots never exceed the queue
   assert property (@(posedge clk) disable iff (rst || !checks_on)
     slot_avail >= 7'sd0)
     else $error("reserved and occupied write-out slots exceed the queue");
+
+  // A dropped pass leaves nothing to write
+  assert property (@(posedge clk) disable iff (rst || !checks_on)
+    drop |=> line_idle && slots_reserved_q == '0 && !log_valid)
+    else $error("records of a dropped pass remain");
+
+  // Outside the dump, no more than a record and the next header wait for
+  // their commit
+  logic [2:0] uncommitted_q;
+  logic [3:0] uncommitted;
+  assign uncommitted = {1'b0, uncommitted_q} + 4'(fifo_push_count);
+
+  always_ff @(posedge clk) begin
+    if (rst || drop || fifo_push_commit || dump_active) begin
+      uncommitted_q <= '0;
+    end else begin
+      uncommitted_q <= 3'(uncommitted);
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (rst || !checks_on)
+    !dump_active && !fifo_push_commit |-> uncommitted <= 4'd4)
+    else $error("%0d pushed words wait for their commit", uncommitted);
 
 endmodule

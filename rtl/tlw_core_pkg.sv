@@ -36,22 +36,9 @@ package tlw_core_pkg;
   localparam int WRITEOUT_DEPTH = 16;
   localparam int CELL_RESERVE_SLOTS = 2;
 
-  // Parts of the FIFO words that a cell reserves: the state line that it may
-  // complete and its victim's half-line record. The rest covers its own
-  // half-line request, a close with its paired record at most.
-  localparam int STATE_LINE_WORDS = 5;
-  localparam int VICTIM_WORDS = 3;
-  localparam int OWN_WORDS = tlw_pkg::CELL_RESERVE_WORDS - STATE_LINE_WORDS - VICTIM_WORDS;
-
   // Words of a one-beat record: header, then the data words holding a strobed byte
   function automatic logic [1:0] writeout_words(input logic first_high, input logic last_high);
     return 2'd1 + {1'b0, ~first_high} + {1'b0, last_high};
-  endfunction
-
-  // Words of a request, with the padding record of a pair
-  function automatic logic [2:0] request_words(input writeout_t request);
-    return {1'b0, writeout_words(request.first[3], request.last[3])}
-         + (request.pair ? 3'd3 : 3'd0);
   endfunction
 
   // Table word of a valid tail, with parity over bits 61:0

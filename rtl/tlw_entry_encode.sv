@@ -45,7 +45,6 @@ module tlw_entry_encode
   output logic        s5_crossing,
   output logic        s5_request_valid,
   output writeout_t   s5_request,
-  output logic [2:0]  s5_request_words,
   output logic        s5_single,
   output logic [5:0]  s5_tag
 );
@@ -173,7 +172,6 @@ module tlw_entry_encode
       s5_crossing <= crossing;
       s5_request_valid <= request_valid;
       s5_request <= request;
-      s5_request_words <= request_words(request);
       s5_single <= single_q;
       s5_tag <= tag_q;
     end

@@ -1,8 +1,8 @@
 // S1: marker decode, level and bin of each primitive, and the 4x4 walk.
 // A primitive goes to the finest grid one of whose cells holds its box, and a
 // box that no 4x4 cell holds is sent to every 4x4 cell it touches, one cell a
-// cycle in row order. Each cell reserves its worst case of FIFO words as it
-// leaves, and a walk that finds too little space waits here.
+// cycle in row order. Each cell reserves two write-out slots as it leaves,
+// and a walk that finds too few waits here.
 module tlw_level_select
   import tlw_pkg::*;
 (
@@ -162,5 +162,18 @@ module tlw_level_select
   assign ev_box = is_prim & pass_open & box_bad;
   assign ev_sequence = ((is_prim | is_end) & ~pass_open & ~discarding)
                      | (is_begin & pass_open);
+
+  // Assertions start at the first reset, because flops power up at random
+  logic checks_on;
+  initial checks_on = 1'b0;
+  always_ff @(posedge clk) begin
+    if (rst)
+      checks_on <= 1'b1;
+  end
+
+  // Admission kept two slots and a log place for every single-cell word
+  assert property (@(posedge clk) disable iff (rst || !checks_on)
+    binnable && level_4x4 |-> cell_room && (!log_needed || log_ready))
+    else $error("single-cell word waits in S1 for a slot or a state log place");
 
 endmodule

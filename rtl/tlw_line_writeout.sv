@@ -5,8 +5,9 @@
 // in their S5 cycle. An eviction enters two cycles after its miss, when S5 is
 // empty behind the miss, so the one read port is never asked twice and no
 // half is overwritten before it is read. The oldest slot then becomes one or
-// two one-beat records, and two records are held so that a header can follow
-// the last word of the record before in the same cycle.
+// two one-beat records, which wait for FIFO space, and two records are held so
+// that a header can follow the last word of the record before in the same
+// cycle.
 module tlw_line_writeout
   import tlw_pkg::*;
   import tlw_core_pkg::*;
@@ -47,7 +48,6 @@ module tlw_line_writeout
   output logic         stream_commit,
 
   output logic         ev_heap_overflow,
-  output logic [1:0]   dropped_words,
   output logic         idle
 );
 
@@ -271,7 +271,6 @@ module tlw_line_writeout
   assign overflow = {1'b0, pending_line} >= heap_lines;
 
   assign ev_heap_overflow = build_move & overflow;
-  assign dropped_words = ev_heap_overflow ? writeout_words(pending_first[3], pending_last[3]) : 2'd0;
 
   // Record buffer and word stream
   logic [1:0] buffer_valid_q;
@@ -286,8 +285,12 @@ module tlw_line_writeout
   assign stream_valid = buffer_valid_q[0];
   assign stream_started = index_q != 2'd0;
   assign done = stream_enable & buffer_valid_q[0] & remaining <= 2'd2;
+
+  // Only a 3-word record follows, so that the next cycle commits both. The
+  // FIFO commits every word pushed so far, and 2-word records that each
+  // followed the last would never be committed.
   assign follow = stream_enable & stream_follow & buffer_valid_q[0] & remaining == 2'd1
-                & buffer_valid_q[1];
+                & buffer_valid_q[1] & buffer_words_q[1] == 2'd3;
 
   logic [63:0] second;
   always_comb begin

@@ -12,10 +12,6 @@ package tlw_pkg;
   localparam int FIFO_WORDS = 128;
   localparam int FIFO_FREE_WIDTH = 8;
 
-  // Worst case of FIFO words that one binned cell can add: three half-line
-  // records of three words each and one state line of five words
-  localparam int CELL_RESERVE_WORDS = 14;
-
   // FIFO record header
   localparam int HDR_ADDR_LSB = 0;
   localparam int HDR_ADDR_MSB = 35;

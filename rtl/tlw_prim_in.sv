@@ -1,9 +1,9 @@
 // S0: primitive port registers, two-entry skid buffer and prim_ready.
 // prim_ready is a flop whose next value is decoded from the word at the pins
 // and from the pipeline, so the word at the pins is counted before it is taken.
-// A word is admitted only while at most one other waits here, while the FIFO
-// space and the write-out slots that nobody has reserved cover every waiting
-// word, and while no walker or pass end is waiting.
+// A word is admitted only while at most one other waits here, while the
+// write-out slots that nobody has reserved and the free places of the state
+// log cover every waiting word, and while no walker or pass end is waiting.
 module tlw_prim_in
   import tlw_pkg::*;
   import tlw_core_pkg::*;
@@ -17,7 +17,7 @@ module tlw_prim_in
   output logic               prim_ready,
 
   input  logic               admit_enable,
-  input  logic signed [9:0]  avail,
+  input  logic [2:0]         log_room,
   input  logic signed [6:0]  slot_avail,
   input  logic               cell_reserve,
   input  logic [5:0]         cycle_tag,
@@ -101,17 +101,16 @@ module tlw_prim_in
                    || is_walker(prim_data[63:62], prim_data[36:34], prim_data[41:39],
                                 prim_data[46:44], prim_data[51:49]);
 
-  // Reservation headroom after this cycle's cell reservation
-  logic signed [9:0] headroom;
+  // Headroom after this cycle's cell, which may also write a state record
+  logic signed [3:0] log_headroom;
   logic signed [6:0] slot_headroom;
   logic room_one;
   logic room_two;
-  localparam logic signed [9:0] CELL = 10'(CELL_RESERVE_WORDS);
   localparam logic signed [6:0] CELL_SLOTS = 7'(CELL_RESERVE_SLOTS);
-  assign headroom = avail - (cell_reserve ? CELL : 10'sd0);
+  assign log_headroom = $signed({1'b0, log_room}) - (cell_reserve ? 4'sd1 : 4'sd0);
   assign slot_headroom = slot_avail - (cell_reserve ? CELL_SLOTS : 7'sd0);
-  assign room_one = headroom >= CELL && slot_headroom >= CELL_SLOTS;
-  assign room_two = headroom >= 2 * CELL && slot_headroom >= 2 * CELL_SLOTS;
+  assign room_one = log_headroom >= 4'sd1 && slot_headroom >= CELL_SLOTS;
+  assign room_two = log_headroom >= 4'sd2 && slot_headroom >= 2 * CELL_SLOTS;
 
   // Occupancy after this cycle without the word at the pins
   logic [1:0] remaining;

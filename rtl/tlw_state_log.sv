@@ -24,7 +24,7 @@ module tlw_state_log
   output logic [63:0] record_word [5],
   input  logic        record_pop,
 
-  output logic        queued,
+  output logic [2:0]  room,
   output logic        ev_overflow,
   output logic [31:0] count
 );
@@ -101,7 +101,10 @@ module tlw_state_log
     end
   end
 
-  assign queued = line_full | partial_move;
+  // Records the log takes before a line must leave: the open places of the
+  // line being filled, and with no line waiting also the record that completes
+  // it and three of the next line
+  assign room = record_valid ? 3'd3 - {1'b0, index_q[1:0]} : 3'd7 - {1'b0, index_q[1:0]};
 
   assign record_word[0] = header_q;
 
