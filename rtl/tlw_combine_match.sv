@@ -305,10 +305,10 @@ module tlw_combine_match
       else $error("victim entry %0d has a word in S%0d", evict_slot_q, stage + 3);
   end
 
-  // A victim's unwritten bytes lie in one half
+  // A victim's unwritten bytes lie in one word
   assert property (@(posedge clk) disable iff (rst || !checks_on)
-    evict_valid |-> evict_tail_q.written[4] == evict_end[4])
-    else $error("unwritten bytes of entry %0d span both halves", evict_index);
+    evict_valid |-> evict_tail_q.written[4:3] == evict_end[4:3])
+    else $error("unwritten bytes of entry %0d span two words", evict_index);
 
   // The pseudo-LRU tree needs a power of two
   assert property (@(posedge clk) ENTRIES == 2 ** LEVELS && ENTRIES >= 32 && ENTRIES <= 64)

@@ -1,8 +1,8 @@
 // clk_core pipeline of the tile list writer.
 // Primitives pass S0 (input buffer), S1 (level and bin), S2 (combine match),
 // S3 (tail read and delta), S4 (append decision) and S5 (line store and tail
-// update). Half-line records, state lines and the bin table dump share the
-// write side of the FIFO. Every cell reserves two write-out slots before it leaves
+// update). Line records, state lines and the bin table dump share the write
+// side of the FIFO. Every cell reserves two write-out slots before it leaves
 // S1 and writes its state record there, and prim_ready admits a word only when
 // the unreserved slots and the free state log places cover it, so nothing
 // behind S1 ever waits. Records wait in the queue and the log for FIFO space.
@@ -415,8 +415,8 @@ module tlw_core
   // Line store and write-out
   logic store_read_enable;
   logic [5:0] store_read_entry;
-  logic store_read_half;
-  logic [127:0] store_read_data;
+  logic [1:0] store_read_word;
+  logic [63:0] store_read_data;
 
   tlw_line_store u_line_store (
     .clk               (clk),
@@ -428,10 +428,10 @@ module tlw_core
     .write_bytes       (s5_bytes),
     .write_stamp       (s5_stamp_write),
     .write_stamp_value (s5_prev_last),
-    .write_upper_only  (s5_crossing),
+    .write_skip_first  (s5_crossing),
     .read_enable       (store_read_enable),
     .read_entry        (store_read_entry),
-    .read_half         (store_read_half),
+    .read_word         (store_read_word),
     .read_data         (store_read_data)
   );
 
@@ -459,7 +459,7 @@ module tlw_core
     .occupied         (slots_occupied),
     .read_enable      (store_read_enable),
     .read_entry       (store_read_entry),
-    .read_half        (store_read_half),
+    .read_word        (store_read_word),
     .read_data        (store_read_data),
     .heap_base        (heap_base_q),
     .heap_lines       (heap_lines_q),

@@ -9,12 +9,13 @@ package tlw_core_pkg;
     logic [31:0] last;
   } tail_t;
 
-  // Half-line write on its way to the FIFO. A close pads the line from fill
-  // up to byte 27 and puts the link in bytes 28 to 31. A line that holds only
-  // its opening stamp has not been written to the line store yet, so the stamp
-  // travels with the request. A close below fill 16 also writes the upper
-  // half, which then holds only padding and the link, as a second record of
-  // the same request (pair).
+  // Line write on its way to the FIFO. Its line bytes lie in the one word that
+  // holds its first strobed byte. A close pads the line from fill up to byte 27
+  // and puts the link in bytes 28 to 31. A line that holds only its opening
+  // stamp has not been written to the line store yet, so the stamp travels with
+  // the request. A close below fill 16 also writes the upper half, which then
+  // holds only padding and the link, as a second record of the same request
+  // (pair).
   typedef struct packed {
     logic half;
     logic [3:0] first;
@@ -33,7 +34,7 @@ package tlw_core_pkg;
 
   // Write-out queue slots, and the slots that each cell reserves in S1: one
   // for its victim and one for its own close or crossing
-  localparam int WRITEOUT_DEPTH = 16;
+  localparam int WRITEOUT_DEPTH = 24;
   localparam int CELL_RESERVE_SLOTS = 2;
 
   // Words of a one-beat record: header, then the data words holding a strobed byte

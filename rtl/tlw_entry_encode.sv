@@ -3,7 +3,7 @@
 // fill offset and closing the line for a newly allocated one. When the word
 // ahead is for the same entry, the fill, line and written-out offset come from
 // the S5 register, which is the only one-cycle loop of the pipeline. The
-// half-line write that the decision calls for, and the bytes to append, are
+// line write that the decision calls for, and the bytes to append, are
 // registered into S5 with the new tail, and S5 never waits.
 module tlw_entry_encode
   import tlw_pkg::*;
@@ -107,7 +107,7 @@ module tlw_entry_encode
   assign fits = sum <= 6'd28;
   assign close = present & (force_close_q | ~fits);
   assign append = present & ~close;
-  assign crossing = append & ~fill[4] & sum[4];
+  assign crossing = append & (fill[4:3] != sum[4:3]);
 
   assign alloc_take = valid_q & close;
 
@@ -125,29 +125,31 @@ module tlw_entry_encode
     end else begin
       next_tail.line = line;
       next_tail.fill = sum[4:0];
-      next_tail.written = crossing ? 5'd16 : written;
+      next_tail.written = crossing ? {sum[4:3], 3'b000} : written;
     end
   end
 
-  // Half-line write: the lower half at a crossing of byte 16, or the half of a
-  // closed line that still holds unwritten bytes. Below fill 16 a close also
-  // writes the upper half as padding and link, paired with the lower one.
+  // Line write: the rest of a word that an append leaves behind, or the rest of
+  // a closed line. Below fill 16 a close also writes the upper half as padding
+  // and link, paired with the lower one. The unwritten bytes always lie in the
+  // word of the written-out offset, which is the one word the write-out reads
+  // and whose half the request writes.
   writeout_t request;
   logic request_valid;
   assign request_valid = crossing | close;
 
   always_comb begin
-    request.half = close & written[4];
+    request.half = written[4];
     request.first = written[3:0];
-    request.last = 4'd15;
+    request.last = close ? 4'd15 : {fill[3], 3'b111};
     request.line = line;
     request.close = close;
     request.pair = close & ~written[4];
     request.fill = fill;
-    request.stamp = close && fill == 5'd4;
+    request.stamp = fill == 5'd4;
     request.opening = tail_q.last;
     request.link = alloc_line;
-    request.read = crossing || (close && fill > 5'd4 && written < fill);
+    request.read = fill > 5'd4 && written < fill;
   end
 
   // S5 register

@@ -1,6 +1,6 @@
 // Open lines of the combine entries, words 0 and 2 in one macro and 1 and 3
 // in the other, so an entry that straddles a word boundary writes both in the
-// same cycle
+// same cycle, and a read of one word leaves the other macro free to write
 module tlw_line_store (
   input  logic         clk,
   input  logic         rst,
@@ -12,12 +12,12 @@ module tlw_line_store (
   input  logic [31:0]  write_bytes,
   input  logic         write_stamp,
   input  logic [31:0]  write_stamp_value,
-  input  logic         write_upper_only,
+  input  logic         write_skip_first,
 
   input  logic         read_enable,
   input  logic [5:0]   read_entry,
-  input  logic         read_half,
-  output logic [127:0] read_data
+  input  logic [1:0]   read_word,
+  output logic [63:0]  read_data
 );
 
   logic [4:0] end_byte;
@@ -35,9 +35,9 @@ module tlw_line_store (
   logic [63:0] word_data [2];
   logic [63:0] word_mask [2];
 
-  // A crossing append skips the lower half. Its write-out reads that half in
-  // the same cycle and takes these bytes from the append instead, so a word
-  // is never read and written on one edge.
+  // A crossing append skips the word that it completes. Its write-out reads
+  // that word in the same cycle and takes these bytes from the append instead,
+  // so a word is never read and written on one edge.
   for (genvar macro = 0; macro < 2; macro++) begin : g_word
     always_comb begin
       if (write_offset[3] == 1'(macro)) begin
@@ -47,7 +47,7 @@ module tlw_line_store (
         word_index[macro] = end_byte[4:3];
         word_write[macro] = write_enable && end_byte[3] == 1'(macro);
       end
-      if (write_upper_only && !word_index[macro][1]) begin
+      if (write_skip_first && word_index[macro] == write_offset[4:3]) begin
         word_write[macro] = 1'b0;
       end
 
@@ -67,6 +67,22 @@ module tlw_line_store (
     end
   end
 
+  // Reads
+  logic word_read [2];
+  logic [63:0] macro_data [2];
+  logic read_odd_q;
+
+  assign word_read[0] = read_enable & ~read_word[0];
+  assign word_read[1] = read_enable & read_word[0];
+
+  always_ff @(posedge clk) begin
+    if (read_enable) begin
+      read_odd_q <= read_word[0];
+    end
+  end
+
+  assign read_data = read_odd_q ? macro_data[1] : macro_data[0];
+
   tlw_regfile_128x64 u_line_even (
     .wclk  (clk),
     .wen   (word_write[0]),
@@ -74,9 +90,9 @@ module tlw_line_store (
     .wdata (word_data[0]),
     .wmask (word_mask[0]),
     .rclk  (clk),
-    .ren   (read_enable),
-    .raddr ({read_entry, read_half}),
-    .rdata (read_data[63:0])
+    .ren   (word_read[0]),
+    .raddr ({read_entry, read_word[1]}),
+    .rdata (macro_data[0])
   );
 
   tlw_regfile_128x64 u_line_odd (
@@ -86,9 +102,9 @@ module tlw_line_store (
     .wdata (word_data[1]),
     .wmask (word_mask[1]),
     .rclk  (clk),
-    .ren   (read_enable),
-    .raddr ({read_entry, read_half}),
-    .rdata (read_data[127:64])
+    .ren   (word_read[1]),
+    .raddr ({read_entry, read_word[1]}),
+    .rdata (macro_data[1])
   );
 
   // Assertions start at the first reset, because flops power up at random
@@ -102,7 +118,7 @@ module tlw_line_store (
   // No word is read and written on one edge
   for (genvar macro = 0; macro < 2; macro++) begin : g_no_collision
     assert property (@(posedge clk) disable iff (rst || !checks_on)
-      !(read_enable && word_write[macro] && {write_entry, word_index[macro][1]} == {read_entry, read_half}))
+      !(word_read[macro] && word_write[macro] && {write_entry, word_index[macro][1]} == {read_entry, read_word[1]}))
       else $error("line store word of entry %0d read and written on one edge", read_entry);
   end
 

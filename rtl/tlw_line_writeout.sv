@@ -1,13 +1,13 @@
-// Half-line write-out: request queue, line store reads and record build.
-// Each request reads its half from the line store in the cycle it enters the
-// queue, and the data, merged with padding, link, opening stamp or the bytes
-// of a crossing append, lands in its slot in the next cycle. S5 requests enter
-// in their S5 cycle. An eviction enters two cycles after its miss, when S5 is
-// empty behind the miss, so the one read port is never asked twice and no
-// half is overwritten before it is read. The oldest slot then becomes one or
-// two one-beat records, which wait for FIFO space, and two records are held so
-// that a header can follow the last word of the record before in the same
-// cycle.
+// Line write-out: request queue, line store reads and record build.
+// Each request reads the one word that holds its unwritten bytes in the cycle
+// it enters the queue, and the word, merged with padding, link, opening stamp
+// or the bytes of a crossing append, lands in its slot in the next cycle. S5
+// requests enter in their S5 cycle. An eviction enters two cycles after its
+// miss, when S5 is empty behind the miss, so the one read port is never asked
+// twice and no word is overwritten before it is read. The oldest slot then
+// becomes one or two one-beat records, which wait for FIFO space, and two
+// records are held so that a header can follow the last word of the record
+// before in the same cycle.
 module tlw_line_writeout
   import tlw_pkg::*;
   import tlw_core_pkg::*;
@@ -31,8 +31,8 @@ module tlw_line_writeout
 
   output logic         read_enable,
   output logic [5:0]   read_entry,
-  output logic         read_half,
-  input  logic [127:0] read_data,
+  output logic [1:0]   read_word,
+  input  logic [63:0]  read_data,
 
   input  logic [39:12] heap_base,
   input  logic [24:0]  heap_lines,
@@ -88,7 +88,7 @@ module tlw_line_writeout
 
   assign read_enable = enter & enter_request.read;
   assign read_entry = enter_entry;
-  assign read_half = enter_request.half;
+  assign read_word = {enter_request.half, enter_request.first[3]};
 
   // Request queue
   logic slot_half_q [DEPTH];
@@ -97,7 +97,7 @@ module tlw_line_writeout
   logic [23:0] slot_line_q [DEPTH];
   logic slot_pair_q [DEPTH];
   logic [23:0] slot_link_q [DEPTH];
-  logic [127:0] slot_data_q [DEPTH];
+  logic [63:0] slot_data_q [DEPTH];
   logic [DEPTH-1:0] captured_q;
   logic [POINTER-1:0] head_q;
   logic [POINTER-1:0] tail_q;
@@ -120,7 +120,7 @@ module tlw_line_writeout
   logic capture_q;
   logic [POINTER-1:0] capture_slot_q;
   logic capture_read_q;
-  logic capture_half_q;
+  logic [1:0] capture_word_q;
   logic capture_close_q;
   logic [4:0] capture_fill_q;
   logic capture_stamp_q;
@@ -141,7 +141,7 @@ module tlw_line_writeout
     if (enter) begin
       capture_slot_q <= tail_q;
       capture_read_q <= enter_request.read;
-      capture_half_q <= enter_request.half;
+      capture_word_q <= {enter_request.half, enter_request.first[3]};
       capture_close_q <= enter_request.close;
       capture_fill_q <= enter_request.fill;
       capture_stamp_q <= enter_request.stamp;
@@ -152,29 +152,29 @@ module tlw_line_writeout
     end
   end
 
-  // A crossing entry starts at the fill, and its byte k - fill (mod 4) lands at k
-  logic [7:0] merged_byte [16];
-  logic [127:0] merged;
+  // A crossing entry starts at the fill, and its byte k - fill (mod 4) lands at k.
+  // An entry that completes a word starts at its byte 4 or later, since
+  // entries are at most four bytes.
+  logic [63:0] merged;
   always_comb begin
-    for (int k = 0; k < 16; k++) begin
+    for (int k = 0; k < 8; k++) begin
       logic [4:0] position;
       logic [1:0] lane;
-      position = {capture_half_q, 4'(k)};
+      position = {capture_word_q, 3'(k)};
       lane = 2'(k) - capture_fill_q[1:0];
       if (capture_close_q && position >= 5'(LINE_LINK_BYTE)) begin
-        merged_byte[k] = k == 15 ? 8'h00 : capture_link_q[8 * (k % 4) +: 8];
+        merged[8 * k +: 8] = k == 7 ? 8'h00 : capture_link_q[8 * (k % 4) +: 8];
       end else if (capture_close_q && position >= capture_fill_q) begin
-        merged_byte[k] = 8'h00;
+        merged[8 * k +: 8] = 8'h00;
       end else if (capture_stamp_q && position < 5'd4) begin
-        merged_byte[k] = capture_opening_q[8 * (k % 4) +: 8];
-      end else if (capture_crossing_q && position >= capture_fill_q) begin
-        merged_byte[k] = capture_bytes_q[8 * lane +: 8];
+        merged[8 * k +: 8] = capture_opening_q[8 * (k % 4) +: 8];
+      end else if (capture_crossing_q && k >= 4 && position >= capture_fill_q) begin
+        merged[8 * k +: 8] = capture_bytes_q[8 * lane +: 8];
       end else if (capture_read_q) begin
-        merged_byte[k] = read_data[8 * k +: 8];
+        merged[8 * k +: 8] = read_data[8 * k +: 8];
       end else begin
-        merged_byte[k] = 8'h00;
+        merged[8 * k +: 8] = 8'h00;
       end
-      merged[8 * k +: 8] = merged_byte[k];
     end
   end
 
@@ -218,7 +218,8 @@ module tlw_line_writeout
   logic [3:0] pending_first;
   logic [3:0] pending_last;
   logic [23:0] pending_line;
-  logic [127:0] pending_data;
+  logic [63:0] pending_word;
+  logic [23:0] pending_link;
   logic room;
   logic build_move;
 
@@ -245,16 +246,17 @@ module tlw_line_writeout
   always_ff @(posedge clk) begin
     if (take) begin
       pending_line <= slot_line_q[head_q];
+      pending_link <= slot_link_q[head_q];
       if (second_q) begin
         pending_half <= 1'b1;
         pending_first <= 4'd0;
         pending_last <= 4'd15;
-        pending_data <= {8'h00, slot_link_q[head_q], 96'h0};
+        pending_word <= '0;
       end else begin
         pending_half <= slot_half_q[head_q];
         pending_first <= slot_first_q[head_q];
         pending_last <= slot_last_q[head_q];
-        pending_data <= slot_data_q[head_q];
+        pending_word <= slot_data_q[head_q];
       end
     end
   end
@@ -327,14 +329,11 @@ module tlw_line_writeout
   assign held = {1'b0, buffer_valid_q[0]} + {1'b0, buffer_valid_q[1]} - {1'b0, done};
   assign room = held < 2'd2;
 
-  logic [63:0] low_word;
-  logic [63:0] high_word;
+  // The word after the slot's word is padding, in the upper half with the link
   logic [63:0] built_word [3];
-  assign low_word = pending_data[63:0];
-  assign high_word = pending_data[127:64];
   assign built_word[0] = header;
-  assign built_word[1] = pending_first[3] ? high_word : low_word;
-  assign built_word[2] = high_word;
+  assign built_word[1] = pending_word;
+  assign built_word[2] = pending_half ? {8'h00, pending_link, 32'h0} : 64'h0;
 
   always_ff @(posedge clk) begin
     if (rst || kill) begin
@@ -383,5 +382,14 @@ module tlw_line_writeout
   assert property (@(posedge clk) disable iff (rst || !checks_on)
     enter |-> count_q < (POINTER + 1)'(DEPTH) || pop)
     else $error("write-out queue full");
+
+  // The line bytes of a request lie in the word that it reads
+  logic [4:0] enter_end;
+  assign enter_end = enter_request.fill - 5'd1;
+
+  assert property (@(posedge clk) disable iff (rst || !checks_on)
+    enter && enter_request.read |-> read_word == enter_end[4:3])
+    else $error("line write of entry %0d reads word %0d with fill %0d", enter_entry, read_word,
+                enter_request.fill);
 
 endmodule
