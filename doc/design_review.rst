@@ -376,7 +376,7 @@ column says so and why.
        with the 16-slot queue of halves, and the scan section the chain length
        of the first placement (12,904 scan flops, about 800 a chain). The
        state log's waiting line of 232 flops was part of the design before.
-     - Synthesis of the change gives 6,857 um2 of standard cells against
+     - Synthesis of the change gives 6,901 um2 of standard cells against
        6,953 um2 before it. No layout was built from the change, so its
        utilization is not measured.
    * - 26

@@ -858,7 +858,7 @@ area, as the sign-off figure does, and it is judged on the final layout.
 Synthesis found many more flops than the estimate, and the first placement
 (8,662 um2 of cells at 53.6%) fixed the core at 174.204 x 145.26 um. The table
 gives the flops by unit as synthesized with the line write-out by words, 12,624
-in all and 6,857 um2 of standard cells. With the 16-slot queue of halves that
+in all and 6,901 um2 of standard cells. With the 16-slot queue of halves that
 the first layouts were built from, synthesis gave 12,716 flops and 6,953 um2,
 so the word write-out leaves utilization at about 54%.
 

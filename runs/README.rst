@@ -137,3 +137,12 @@ their typical-only timing views and are estimates.
      - 0
      - 8,665, 53.9%
      - `007-make-signoff.rst`
+   * - S2 synthesis, line write-out by words
+     - synthesis
+     - -278 (estimate before repair)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 11,694 with macros (6,901 cells)
+     - `008-line-write-out-by-words.rst`

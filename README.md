@@ -18,7 +18,11 @@ Figures come from `make signoff` on a clean checkout of commit 10c488a
 and the own checks, and gave SIGNOFF OPEN. Its figures equal those of the
 release run of commit db9f0bc (runs/005-release-run.rst) to the last digit. Figures that
 touch the SRAMs (their timing, power and IR drop) rest on the kit's
-typical-only SRAM views and are estimates.
+typical-only SRAM views and are estimates. The RTL has changed since then: lines
+are now written out by 8-byte words (runs/008-line-write-out-by-words.rst). The
+throughput, coverage and mutant rows come from the sign-off bench, coverage
+and mutant runs of that RTL (commit c251280); the layout has not been rebuilt
+from it, so every other row is still that of the earlier RTL.
 
 | target | specification | measured | judged by |
 |---|---|---|---|
@@ -34,24 +38,22 @@ typical-only SRAM views and are estimates.
 | outline | 1.2:1 wide | core 174.204 x 145.26 um (1.20:1), die 176.364 x 147.42 um | sign-off placement |
 | signal layers | M1 to M7 | M2 to M7 used, none above | sign-off routing |
 | static IR drop per rail, 2 mW per macro | <= 3% | 2.41% VDD, 2.32% VSS | sign-off ir (estimate) |
-| hit throughput | <= 1,000 cycles per 1,000 primitives | 1,024 | sign-off goals: **open** |
-| miss throughput | <= 2,000 cycles per 1,000 primitives | 2,000 | sign-off goals |
+| hit throughput | <= 1,000 cycles per 1,000 primitives | 1,000 | sign-off bench figure |
+| miss throughput | <= 2,000 cycles per 1,000 primitives | 2,000 | sign-off bench figure |
 | placed instances | about 50,000 | 50,917 | sign-off placement |
 | DRC, LVS, routing | clean | 0 violations | sign-off drc, lvs, routing |
-| coverage | >= 90% lines and branches | 99.8% / 99.2% | sign-off coverage |
-| mutants | 26 of 30, 14 of 20 | 26 of 30, 16 of 20 | sign-off mutants |
+| coverage | >= 90% lines and branches | 99.8% / 99.3% | sign-off coverage |
+| mutants | 26 of 30, 14 of 20 | 27 of 30, 16 of 20 | sign-off mutants |
 
 ## Status
 
-The design is **not signed off**. `make signoff` gave SIGNOFF OPEN with 28
-checks passed and one open, the hit throughput goal; every layout, timing,
-equivalence, crossing, gate-level and deck check passed. What is open stands in
-`signoff/pending`:
+The design is **not signed off**. `make signoff` on the earlier RTL gave
+SIGNOFF OPEN with 28 checks passed and one open, the hit throughput goal; every
+layout, timing, equivalence, crossing, gate-level and deck check passed. The
+line write-out by words meets that goal in the sign-off bench (1,000 cycles per
+1,000 primitives), but no layout or whole sign-off run has been made from it.
+What is open stands in `signoff/pending`:
 
-- Hit throughput is 1,024 cycles per 1,000 primitives against 1,000. While all
-  48 bins of the workload cross byte 16 together, their half-line writes and
-  state lines fill the 16-slot write-out queue faster than two FIFO words a
-  cycle drain it. Closing it needs a deeper queue and a wider FIFO push.
 - The four-state reset run passes on the RTL but fails on the synthesized
   netlist: `axi_awvalid`, `axi_wvalid` and `prim_ready` stay unknown, because
   the FIFO's handshake state and pointers have no reset by design. The bench in
@@ -62,15 +64,19 @@ Other known weaknesses: the FIFO reset handshake as built uses a different
 encoding from the one that the Murphi model checked; a tail with bad parity
 cannot be made from the ports, so that path is untested; the 400-cycle
 reset-to-ready bound holds at the nominal `clk_fab` only; seven mutants of the
-draw survive, each with its reason in runs/006-mutants.rst; the scan_clk delay
-chains are balanced at SS and only checked at FF.
+draw survive, each with its reason in runs/006-mutants.rst and
+runs/008-line-write-out-by-words.rst; the scan_clk delay chains are balanced at
+SS and only checked at FF; the combine buffer model still writes lines out by
+halves; the miss goal assumes a fabric that answers within about 17 ns.
 
-The RTL is frozen as of commit 35f9543, which is the release run's RTL with one
-assertion armed at reset. The outline that 54% utilization gives
-from the release run is a die of 176.364 x 147.42 um around a core of
-174.204 x 145.26 um. CI (`make ci`) passes the function checks, coverage,
-mutants, the flow through placement with its checks, the early constraint run
-and the equivalence proof of the placed netlist.
+The release run's RTL, with one assertion armed at reset, was frozen as commit
+35f9543, and the line write-out by words changed the RTL after it. The outline
+that 54% utilization gives from the release run is a die of 176.364 x 147.42 um
+around a core of 174.204 x 145.26 um. On the earlier RTL, CI (`make ci`) passes
+the function checks, coverage, mutants, the flow through placement with its
+checks, the early constraint run and the equivalence proof of the placed
+netlist. On the new RTL the function checks, coverage and mutants pass, and the
+flow has not been run.
 
 ## Tools
 
