@@ -81,31 +81,31 @@ Line write-out
 ~~~~~~~~~~~~~~
 
 When a bin is evicted, its entry in the line store is reused and the bytes of
-its open line are gone from the block. A line is therefore written out piece
-by piece, each piece a one-beat write to the line's 16-byte half with strobes
-for only the bytes that memory does not hold yet. The combine buffer keeps a
+its open line are gone from the block. A line is therefore written out piece by
+piece, each piece a one-beat write to the line's 16-byte half with strobes for
+only the bytes that memory does not hold yet. The combine buffer keeps a
 written-out offset beside each tail for this. Word k of the line (bytes 8k to
 8k+7, k from 0 to 2) goes out with the append that takes the fill from below
 8(k+1) to 8(k+1) or more. An entry that ends exactly at the boundary (a 4-byte
 entry at fill 4, for example) completes its word in the same way as one that
-crosses it. At a close, all bytes from the written-out offset to
-the end of the line go out with the padding and the link, in one write for
-each half that holds such bytes. At an eviction and at pass end the unwritten
-bytes go out. A line closed early or evicted at a small fill loses nothing.
-*Writes to the heap* in the interface gives the rules as seen in memory.
+crosses it. At a close, all bytes from the written-out offset to the end of the
+line go out with the padding and the link, in one write for each half that
+holds such bytes. At an eviction and at pass end the unwritten bytes go out. A
+line closed early or evicted at a small fill loses nothing. *Writes to the
+heap* in the interface gives the rules as seen in memory.
 
-Because each word leaves as the fill passes it, the unwritten bytes of a line
-always lie in one word. An entry is at most four bytes, so an append crosses
-at most one word boundary. A write therefore carries at most one word of line
-data, and a close adds only padding and the link to it.
+Because each word leaves as the fill reaches its end, the unwritten bytes of a
+line always lie in one word. An entry is at most four bytes, so an append
+crosses at most one word boundary. A write therefore carries at most one word
+of line data, and a close adds only padding and the link to it.
 
 For example, a tile line is opened with its stamp in bytes 0 to 3 and filled to
-11, and then its bin is evicted. The append that took the fill past 8 wrote
-bytes 0 to 7, and the eviction writes bytes 8 to 10. The bin later comes back,
-and appends take the fill to 13, 15 and 17. The append that reaches 17 writes
-bytes 11 to 15. A delta of 2^30 then closes the line, and the close writes
-bytes 16 to 31 with the entry byte at 16, padding in 17 to 27 and the link in
-28 to 31. Each byte of the line has gone out once, in four writes.
+11, and then its bin is evicted. The append that took the fill to 8 or past it
+wrote bytes 0 to 7, and the eviction writes bytes 8 to 10. The bin later comes
+back, and appends take the fill to 13, 15 and 17. The append that reaches 17
+writes bytes 11 to 15. A delta of 2^30 then closes the line, and the close
+writes bytes 16 to 31 with the entry byte at 16, padding in 17 to 27 and the
+link in 28 to 31. Each byte of the line has gone out once, in four writes.
 
 We write words and not halves because of the FIFO's push, which takes at
 most two words a cycle. A write of one data word is two FIFO words (header and
@@ -113,29 +113,29 @@ data), so a stream of them, one a cycle, keeps up with the push. A half would
 be three. *Write-out queue depth* below works this through for the hit
 workload.
 
-Write-out requests wait in a 24-slot queue. Each request reads at most one
-word from the line store, the word that holds its unwritten bytes, in the
-cycle that it is queued. That word, merged with padding, the link, the opening
-stamp or the bytes of a crossing append, lands in the request's slot in the
-next cycle, so the line store is free again before any later append can reach
-that entry. A slot holds this data word, the line number, the half, the first
-and last strobed byte, the link and a pair flag (122 flops). Where the strobes
-of a close reach into the next word, that word holds only padding, or padding
-and the link, and it is made when the record is built. A
-close below fill 16 takes one slot that becomes two records, the rest of the
-lower half and then the upper half with padding and link.
+Write-out requests wait in a 24-slot queue. Each request reads at most one word
+from the line store, the word that holds its unwritten bytes, in the cycle that
+it is queued. That word, merged with padding, the link, the opening stamp or
+the bytes of an append that completes the word, lands in the request's slot in
+the next cycle, so the line store is free again before any later append can
+reach that entry. A slot holds this data word, the line number, the half, the
+first and last strobed byte, the link and a pair flag (122 flops). Where the
+strobes of a close reach into the next word, that word holds only padding, or
+padding and the link, and it is made when the record is built. A close below
+fill 16 takes one slot that becomes two records, the rest of the lower half and
+then the upper half with padding and link.
 
 A close writes nothing to the line store. Its padding, link and the new line's
 opening stamp are merged into the records, and the new line's stamp is written
 with its first append, or goes out with it when that append already completes
 word 0. An append that completes a word skips writing that word, and the
 write-out takes its bytes from the append itself, whether the entry ends at the
-boundary or runs past it.
-The write-out reads that word from one macro while the append writes the next
-word into the other, since even and odd words sit in separate macros. An
-eviction's request is delayed two cycles into the S5 bubble that its own miss
-leaves. So at most one line-store read happens a cycle, no word is read and
-written on the same edge (an assertion checks this), and S2 to S5 never stall.
+boundary or runs past it. The write-out reads that word from one macro while
+the append writes its bytes beyond the boundary, if any, into the next word in
+the other, since even and odd words sit in separate macros. An eviction's request is delayed two cycles into the S5 bubble
+that its own miss leaves. So at most one line-store read happens a cycle, no
+word is read and written on the same edge (an assertion checks this), and S2 to
+S5 never stall.
 
 The queue drains into the FIFO as space allows, oldest first. A record in the
 queue holds no FIFO space, and it moves on once ``fifo_free`` covers it (*Write
