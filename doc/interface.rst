@@ -543,25 +543,42 @@ transfer: ``prim_ready`` is low from the falling edge of ``rst_core_n``,
    * - ``rst_core_n``
      - 40 ``clk_core`` cycles
      - the pass in flight is dropped: ``EVENTS.PASS_DROPPED`` is set if a pass
-       was open, and the tails are cleared. A burst whose address the fab side
-       has issued is completed; other queued writes are lost.
-     - ``prim_ready`` rises within 400 ``clk_core`` cycles after
-       ``rst_core_n`` rises, with ``clk_fab`` running at its 1.0 ns and the
-       fabric answering
+       was open, and the tails are cleared. A burst whose address the block
+       has presented is completed; other queued writes are lost.
+     - ``prim_ready`` rises within 262 ``clk_core`` cycles after
+       ``rst_core_n`` rises, and within 20 ``clk_core`` plus 12 ``clk_fab``
+       cycles after the fabric has answered every burst whose address the
+       block presented before ``rst_core_n`` rose, whichever is later
    * - ``rst_fab_n``
      - 8 ``clk_fab`` cycles
      - the pass in flight is dropped as above. Bursts that were not yet
        accepted are lost, and responses to earlier bursts are ignored.
        ``axi_bready`` is low from 3 ``clk_fab`` cycles after ``rst_fab_n``
        falls until 1 cycle after it rises.
-     - new bursts can start, and ``prim_ready`` rises, within 400 ``clk_core``
-       cycles after ``rst_fab_n`` rises
+     - new bursts can start within 16 ``clk_core`` plus 16 ``clk_fab`` cycles
+       after ``rst_fab_n`` rises. ``prim_ready`` rises within 262
+       ``clk_core`` cycles and within 16 ``clk_core`` plus 12 ``clk_fab``
+       cycles after ``rst_fab_n`` rises, whichever is later
    * - ``rst_apb_n``
      - 4 ``pclk`` cycles
      - the registers return to their reset values and are sent to the other
        domains again. A pass in flight keeps the configuration that it sampled.
        Events and counters are sent to ``EVENTS`` and the counters again.
      - ``apb_pready`` rises 4 to 6 ``pclk`` cycles after ``rst_apb_n`` rises
+
+The bounds hold for ``clk_core`` periods from 0.889 to 6.7 ns and ``clk_fab``
+periods from 0.9 to 7.9 ns in any combination, so either clock may be up to
+8.9 times slower than the other. Written as one figure, ``prim_ready`` rises
+within 282 ``clk_core`` plus 12 ``clk_fab`` cycles after ``rst_core_n``
+rises, plus the time that the fabric takes after that edge to answer the
+bursts described above. At 0.889 ns and 7.9 ns this is 389 ``clk_core``
+cycles plus the fabric's time, and at 6.7 ns and 0.9 ns it is 284. If both
+resets act together, the later of the two bounds applies.
+
+For up to 4 ``clk_core`` plus 4 ``clk_fab`` cycles after ``rst_core_n``
+falls, the block may still present the address of a record that the core
+committed before its reset. That burst is completed and answered like any
+other, and its bytes belong to the dropped pass.
 
 The minimum of ``rst_core_n`` is three ``pclk`` periods, so that the ``pclk``
 domain sees every ``clk_core`` reset and can flag a dropped pass. The ``pclk``

@@ -8,7 +8,8 @@ back in S5, and the two-clock FIFO with its reset handshake between
 their RTL. ``make model`` generates each verifier with rumur, compiles it with
 ``cc -O2 -mcx16`` and runs it on two threads. It fails on any error, crash or
 time-out of 300 s. The models are ``model/combine.m`` and
-``model/fifo_reset.m``.
+``model/fifo_reset.m``. It also runs each changed FIFO model in
+``tests/cases`` and fails unless that model stops with the error it names.
 
 Combine buffer pipeline
 -----------------------
@@ -128,153 +129,260 @@ fill 10, whose entry is taken at once by a bin that appends at fill 4, with
 FIFO and reset handshake
 ------------------------
 
-This model is one of messages. Every event on either side, every crossing of a
-synchronizer and every AXI transfer is its own rule, in any order. A
-synchronized pointer moves one step at a time, as a Gray pointer does. The
-core writes records of a header and one or two data words. The fab side issues
-AW only when the whole record is visible, sends its beats after AW is accepted
-and keeps at most two bursts outstanding. Either reset can fire in any state,
-any number of times.
+This model follows the handshake as the RTL builds it, described in *FIFO
+reset handshake* of the specification. Every event on either side, every
+crossing of a synchronizer and every AXI transfer is its own rule, in any
+order, so a synchronized copy can lag its source for any length of time.
+Either reset can come in any state, any number of times. A reset puts its
+side into STOP, clears its view of the other side and, a step later, its
+pointers.
 
-A message that a state does not expect is an error: a data word where a
-header was expected, a read of an empty word, a header sent as a beat, a beat
-without AW or out of order, a B without an outstanding burst, and a record of a
-dropped pass issued after the core has resumed. On resuming, the core must find
-the FIFO empty and no burst open. The fab side must not leave reset in mid-pass
-before the core has dropped its pass. From every state both sides can get back
-to idle with the FIFO aligned (liveness).
+The core writes records of a header and one or two data words and commits
+each with its last word. The fab side reads committed words into a
+read-ahead queue of two words, which frees their places, starts a burst only
+when the whole record is visible, sends its beats after AW and keeps at most
+two bursts outstanding. Responses move the retire pointer.
 
-Size. 4 FIFO words, 3 records of 2 or 3 words, pointers modulo 8, 2
-outstanding bursts.
-
-Left out: timing (only the order of events is modelled), data contents, W
-before AW, the pass end sequence, events crossing to ``pclk``, and the table
-sweep after a core reset. The model takes one timing condition as given. Each
-handshake number has at most one change in flight, because the reset minimums
-(40 ``clk_core``, 8 ``clk_fab`` cycles) and the round trip between two changes
-of one number are longer than a synchronizer. The RTL must keep any two
-changes of one handshake number at least four cycles of the receiving clock
-apart.
-
-Protocol
-~~~~~~~~
-
-The plain level request and acknowledge failed in four ways (CE2 to CE5
-below). The protocol that passes works as follows.
+A crossing is modelled as follows.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 14 64
+   :widths: 24 76
 
-   * - signal
-     - from
-     - meaning
-   * - ``request``
-     - core
-     - 2-bit Gray count, stepped when the core stops for a reset of either side
-   * - ``ack``
-     - fab
-     - copy of ``request`` once any started burst is finished and every response is in
-   * - ``done``
-     - core
-     - copy of ``request`` once the core sees the read pointer equal to its write pointer
-   * - ``fab_done``
-     - fab
-     - copy of ``done``. It is set back one step at every acknowledge.
-   * - ``fab_reset``
-     - fab
-     - toggle, flipped by ``rst_fab_n`` only if the previous one was taken
-   * - ``fab_reset_taken``
-     - core
-     - copy of ``fab_reset``
+   * - what crosses
+     - as modelled
+   * - phase
+     - The view takes the current phase of the other side whenever its rule
+       fires. A reset from RESUME changes both bits, and the view may then
+       show RUN or CLEARED for one sample, in which its side takes one step at
+       most.
+   * - view after an own step
+     - A view sampled before a side's own last step, or before its reset,
+       is not acted on until it has been sampled again.
+   * - Gray pointer, in a step
+     - The copy moves one step at a time towards the source.
+   * - Gray pointer, in a jump
+     - Steps made before the jump can still arrive until the other side has
+       seen the phase step ahead of the jump. After that the copy is
+       undefined until it settles, so any use of it is an error.
 
-None of these, and no synchronizer between the two clocks, is reset. The
-core's handshake state is not reset either. A core reset starts a handshake
-only when none is running. The fab side drops every visible word while
-``request`` differs from ``fab_done``, and the core resumes only when
-``fab_done`` equals ``done``. A fab reset halts the fab side until its toggle
-is taken. The core takes it by starting a handshake, or by starting a new one
-if it is waiting for ``fab_done``. The fab side frees FIFO words, and sends its
-read pointer to the core, only when a record has been read completely, and a
-fab reset returns the read pointer to that point.
+Size. 4 FIFO words, pointers modulo 8, two records of 2 or 3 words in a
+pass, a read-ahead queue of 2 words and 2 outstanding bursts.
 
-We assume that ``rst_fab_n`` also resets the fabric port. Otherwise a slave
-that has taken AW waits for the cut-off beats forever. The interface must
-state this as an integration rule.
+Left out: data contents, the two macros (one pointer stands for the pair,
+and a copy that lags covers every mix of the two), W before AW, the pass end
+sequence and the sweep, the crossings to ``pclk``, and the free count's
+one-cycle delay. The model takes the timing rules of the specification as
+given: a jump reaches the other side no sooner than the phase step before it,
+the copies have settled once a round trip has passed since the other side
+showed CLEARED, and a mixed sample lasts one cycle.
+
+The checks are as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - check
+     - rule
+   * - ownership
+     - No word is read before it is committed, and no word is written over
+       while the fab side can still read it. A word read into the queue frees
+       its place. A word stays readable while it lies between the read
+       pointer and the write pointer of the same start, in the open burst, or
+       below a commit pointer whose jump the fab side has not yet seen.
+   * - order
+     - A burst starts on a header, its beats are the data words of that
+       record in order, and the records of a pass go out in order. No record
+       of a dropped pass goes out once the core runs again.
+   * - pointers in flux
+     - No side uses a copy of the other side's pointers while it is
+       undefined. When either side runs again, the other side's pointers
+       stand at 0 and have not moved during the handshake, no burst is open
+       and no response is owed. ``writes_idle`` never shows a write that has
+       not been answered.
+   * - resets
+     - After a ``rst_fab_n`` in mid-pass the fab side does not run again
+       before the core has dropped its pass.
+   * - deadlock
+     - From every state, once the resets stop, both sides get back to RUN
+       with the FIFO empty and aligned (a rumur liveness property). A state
+       with no rule left is an error.
+
+Decisions
+~~~~~~~~~
+
+The model settled the following, which the specification takes over.
+
+#. **The core leads.** The core takes each step of the handshake and the
+   fab side follows it, so neither side can finish a handshake that the
+   other has not seen.
+#. **A restart goes through STOP.** A core in RESUME that sees the fab side
+   stop starts again from STOP, through one cycle of CLEARED.
+#. **Fresh views.** A side does not act on the other side's phase for two
+   cycles after each step of its own.
+#. **Jumps after the phase.** A side clears its pointers only in STOP and a
+   cycle after entering it, and pointers cross through one flop more than
+   phases.
+#. **Use only while both run.** A side uses the other's pointers only while
+   it is in RUN and sees the other side in RUN or RESUME.
+#. **Answers first.** The fab side clears only when every burst is answered,
+   and it reads the rest of an open burst after it has stopped.
 
 Counterexamples
 ~~~~~~~~~~~~~~~
 
-The sequences are given at the ports. *Counterexamples in the testbench*
-below lists the ones that the testbench has.
+N1 and N2 were found on a first, symmetric form of the protocol, in which
+each side stepped on the other side's phase alone. Each of N3 to N11 is a
+change to the final model that fails, and ``make model`` runs each of them
+from ``tests/cases/fifo_reset_*.sed`` and requires the error named there.
+The sequences are given at the ports. A slow ``clk_fab`` is 7.9 ns against a
+``clk_core`` of 0.889 ns, and a slow ``clk_core`` is 6.7 ns against a
+``clk_fab`` of 0.9 ns.
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 50 44
+   :widths: 6 52 42
 
    * - #
-     - failing sequence
+     - failing sequence and error
      - fix
-   * - CE1
-     - A half-line record is complete in the FIFO. ``rst_core_n`` falls, and
-       the fab side issues AW for that record before the request crosses.
-     - Allowed, because the dropped pass's memory is undefined. The write must
-       complete and be answered before ``prim_ready`` rises. Test: reset in
-       the cycle after the last word of a record is written, then check that
-       the next pass is correct.
-   * - CE2
-     - ``rst_fab_n`` falls while the core waits for the acknowledge to fall.
-       The reset clears the acknowledge, the core resumes, and the fab side
-       takes the old core request as a new one and drops words of the new
-       pass.
-     - The core answers a fab reset explicitly, and the handshake numbers
-       replace levels.
-   * - CE3
-     - ``rst_core_n`` falls again after the core has released. The core sees
-       the previous acknowledge, still high, as the answer to its new request
-       and resumes. The fab side sees the request late and drops the new pass.
-     - A new request waits until the previous one has been answered. With
-       handshake numbers a stale answer cannot match.
-   * - CE4
-     - A second ``rst_core_n`` withdraws the request while the fab side has
-       dropped half a record. The fab side resumes and reads a data word as a
-       header.
-     - A reset never lowers a request. Only the core's pointer check ends a
-       handshake.
-   * - CE5
-     - ``rst_fab_n`` falls after AW of a record is accepted and before its W
-       beats. The read pointer is left inside the record, and after the reset
-       a data word is read as a header.
-     - Read pointer committed at record end, and restored on a fab reset.
-       Test: ``rst_fab_n`` for 8 ``clk_fab`` cycles in the cycle after each
-       AW handshake, with ``axi_wready`` low.
-   * - CE6
-     - Two ``rst_fab_n`` pulses before the core has seen the first cancel the
-       toggle, so the core never drops its pass.
-     - The toggle flips only when the previous one has been taken.
-   * - CE7
-     - The core takes a fab reset while waiting for ``fab_done`` and resumes
-       while the fab side is still in reset. A second ``rst_fab_n`` then merges
-       with the first and is lost.
-     - A fab reset taken during a handshake starts a new one.
-   * - CE8
-     - Four ``rst_fab_n`` pulses, each during a handshake. ``request`` wraps
-       while the core's view of ``fab_done`` still shows an old value, so the
-       core resumes before the fab side has finished.
-     - ``fab_done`` is set back one step at every acknowledge. The remaining
-       alias needs more than one change in flight, which the timing condition
-       above excludes.
+   * - N1
+     - After the power-up resets, ``rst_fab_n`` of minimum length falls while
+       the fab side is in RESUME. The core samples the fab phase as both bits
+       change and sees CLEARED for one cycle, which it takes for the fab
+       side's answer. A second ``rst_core_n`` in RESUME does the same the
+       other way, and the fab side takes the commit pointer before it has
+       settled.
+     - The core leads (decision 1). A step that waits for a round trip is
+       never taken on one mixed sample.
+   * - N2
+     - At a slow ``clk_fab``, ``rst_fab_n`` falls while the core waits in
+       CLEARED. The core still sees the fab side's RESUME from before the
+       reset, runs, commits a record, then sees the fab side stop and goes
+       through a whole handshake within one ``clk_fab`` cycle. The fab side,
+       which stepped on its first view of the core after its reset, never
+       sees that handshake and reads words that the core has freed.
+     - Decisions 1 and 3.
+   * - N3
+     - At a slow ``clk_fab``, ``rst_fab_n`` falls after the fab side has
+       cleared and before the core runs. The core resumes, sees the fab side
+       stop, backs off to CLEARED and resumes again, while the fab side
+       follows a stale RESUME and backs off in turn. The core runs on the
+       fab side's stale RESUME and commits a record, and the fab side resumes
+       against a commit pointer that has moved (commit pointer moved during
+       the handshake).
+     - Decision 2.
+   * - N4
+     - As N3, with the restart through STOP but without the two blind
+       cycles. The core leaves its new STOP on the fab side's STOP from
+       before the restart.
+     - Decision 3.
+   * - N5
+     - ``rst_core_n`` falls while the core is in RESUME and the fab side in
+       CLEARED. If the core may leave STOP on the fab side's CLEARED, both
+       resume on views from before the reset and the core runs before the
+       fab side has followed (commit pointer moved during the handshake).
+     - The core leaves STOP only when the fab side shows STOP.
+   * - N6
+     - At a slow ``clk_fab``, the core commits its first half-line record
+       after a reset, and ``rst_core_n`` falls before the fab side has read
+       it. If the commit pointer jumps to 0 in the cycle that the core
+       enters STOP, the fab side still sees RUN and samples the jumping
+       pointer (no side uses a pointer in flux).
+     - Decision 4.
+   * - N7
+     - At a slow ``clk_core``, ``rst_fab_n`` falls while the fab side reads a
+       record and the core pushes. The issue pointer jumps to 0, and a core
+       that updates ``fifo_free`` in the cycle in which it sees the fab side
+       stop, as the earlier RTL did, reads its copy mid-jump and can
+       overstate the space (no side uses a pointer in flux).
+     - Decision 5.
+   * - N8
+     - ``rst_core_n`` falls while the response of an issued burst is held
+       back by the fabric. If the fab side clears before the response, the
+       late response moves the cleared retire pointer and ``writes_idle`` of
+       the next pass comes too early (pointers rest at zero outside RUN and
+       STOP).
+     - Decision 6.
+   * - N9
+     - ``rst_fab_n`` falls after the core has reached RESUME. A core that
+       waits in RESUME for the fab side's RESUME never gets it, since the
+       fab side waits for the core's CLEARED (deadlock).
+     - Decision 2.
+   * - N10
+     - ``rst_core_n`` falls while the fab side is in CLEARED. A fab side that
+       stays in CLEARED never shows the STOP that the core waits for
+       (deadlock).
+     - The fab side follows the core back to STOP.
+   * - N11
+     - ``rst_core_n`` falls after AW of a 2-beat or 16-beat record whose data
+       words are still in the FIFO, with ``axi_wready`` low. A fab side that
+       stops reading on the core's STOP can never finish the burst
+       (deadlock).
+     - Decision 6.
 
-The following changes to the final model were each seen to fail:
-``rst_fab_n`` always flipping its toggle (CE6), no read pointer restore
-(CE5), the core resuming without ``fab_done``, dropping words while a burst
-is open, no set-back of ``fab_done``, and no new handshake for a fab reset
-taken in the done state.
+The earlier message model found CE1 to CE8 on a protocol whose handshake
+numbers had no reset. Three of them still describe sequences that the new
+protocol must pass. CE1 is now the window given in *Resets* of the
+interface, in which the block may still present the address of a record
+committed before ``rst_core_n`` fell. CE5, a ``rst_fab_n`` between AW and
+the beats of a burst, leaves nothing behind, since the fab side clears its
+pointers and queue. The others are mapped below. Each is reachable from the
+ports, and each row names the case that the testbench needs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 46 46
+
+   * - old
+     - in the new protocol
+     - testbench case
+   * - CE2
+     - A fab reset while the core finishes its handshake. The core in
+       RESUME starts again from STOP (N9), and the core in CLEARED waits for
+       the fab side to clear again.
+     - ``rst_core_n`` at its minimum, then ``rst_fab_n`` at its minimum
+       falling in each ``clk_fab`` cycle from 0 to 30 after ``rst_core_n``
+       rises, at both clock ratios above, followed by a checked pass
+   * - CE3
+     - A second core reset after the core has released. The reset clears the
+       core's view, so an old answer is never taken for a new one, and the
+       fab side falls back to STOP (N5, N10).
+     - two ``rst_core_n`` pulses at their minimum, the second falling in each
+       ``clk_core`` cycle from 0 to 40 after the first rises, at both clock
+       ratios
+   * - CE4
+     - A second core reset while the fab side finishes a burst. The fab side
+       never drops part of a record, and a further reset leaves it
+       finishing (N11).
+     - ``rst_core_n`` after AW of a 16-beat bin table burst with
+       ``axi_wready`` held low, a second ``rst_core_n`` while the beats are
+       held, then ``axi_wready`` released
+   * - CE6
+     - Two fab resets before the core sees the first. There is no toggle to
+       cancel, and the fab side stays in STOP until the core has followed,
+       so the core always drops its pass.
+     - two ``rst_fab_n`` pulses at their minimum, 2 to 10 ``clk_fab`` cycles
+       apart, in mid-pass at a slow ``clk_core``. ``PASS_DROPPED`` is set
+       and the next pass is checked.
+   * - CE7
+     - A fab reset during the handshake of an earlier one. Each reset puts
+       the fab side into STOP, which the core must see before it runs, so
+       none merges with another.
+     - two ``rst_fab_n`` pulses, the second falling in each ``clk_fab``
+       cycle from 0 to 30 after the first rises, at both clock ratios
+   * - CE8
+     - Four fab resets that wrapped a two-bit count. There is no count to
+       wrap, so the aliasing cannot occur.
+     - four ``rst_fab_n`` pulses, each falling during the handshake of the
+       one before, as a stress case
 
 Run figures
 -----------
 
-Both models were run with rumur 2025.02.02 on two threads.
+Both models were run with rumur 2025.02.02 on two threads, as ``make model``
+runs them.
 
 .. list-table::
    :header-rows: 1
@@ -287,18 +395,21 @@ Both models were run with rumur 2025.02.02 on two threads.
    * - ``combine.m``
      - 426,441
      - 1,927,618
-     - 19 s
+     - 20 s
      - no error
    * - ``fifo_reset.m``
-     - 4,624,768
-     - 20,980,480
-     - 69 s
+     - 5,409,400
+     - 37,242,090
+     - 167 s
      - no error
 
-With 4 records instead of 3, the FIFO model reaches 11,977,664 states in
-207 s, which leaves too little margin under the limit. The combine model
-with 4 primitives, which was used for the failing changes above, reaches
-55,620 states in 2 s.
+The FIFO model spends 53 s on the states and the rest on the liveness proof.
+Each of the nine changed FIFO models stops with its error within 2 s, and
+the whole of ``make model`` takes about 4 minutes. A pass of two records
+keeps the FIFO model within the limit. It still fills the four words,
+wraps them and has two bursts outstanding, but never holds three records at
+once. The combine model with 4 primitives, which was used for the failing
+changes above, reaches 55,620 states in 2 s.
 
 In the RTL
 ----------
@@ -345,33 +456,21 @@ in the pipeline that was built.
 The model still has the two-step close and the interlock. The forms above are
 covered by the testbench and the assertions, not by the model.
 
-The FIFO carries its handshake in one two-bit phase per side, stepped in Gray
-order, in place of the model's ``request``, ``ack``, ``done``, ``fab_done``
-and ``fab_reset``. These are still numbers rather than levels, so a stale value
-is never taken for an answer. A fab reset puts the fab side into its stopped
-phase, which the core answers with a handshake of its own, so no separate
-toggle is needed. A fab reset does not restore the read pointer to a record
-boundary either. After either reset the fab side moves its read and retire
-pointers to the core's commit pointer, which drops any record that a reset
-cut. The phases, pointers and synchronizers have no reset, and the FIFO
-recovers from any power-up state once the resets have acted. The model does
-not describe this encoding, and the testbench's reset runs are what cover it.
-
-A few further points differ from the message model:
+The FIFO is built as modelled, with one Gray pointer for each macro in place
+of the model's single pointer. Three points differ:
 
 - A write response that arrives with no burst outstanding is ignored, because
-  it can belong to a burst from before a fab reset. The model took it as an
-  error, on the assumption that ``rst_fab_n`` also resets the fabric port.
+  it can belong to a burst from before a fab reset. The model resets the
+  fabric port with ``rst_fab_n`` and has no such response.
 - W never leaves the master ahead of its own AW at the register level. The
   model left W before AW out.
-- ``fifo_free`` holds its value while the pointers realign, and
-  ``writes_idle`` is 0 for the whole realignment.
-- The model's timing condition becomes a rule on the clocks. Each side waits
-  three cycles after its pointers last move before it hands them over, and
-  the crossings into ``pclk`` wait 32 ``clk_core`` or 64 ``clk_fab`` cycles
-  after a reset of their own domain. These counts assume nominal clocks.
-  The reset-to-ready bound of 400 ``clk_core`` cycles holds with ``clk_fab``
-  at 1.0 ns, and took 522 cycles with ``clk_fab`` at 10 ns.
+- ``fifo_free`` is one cycle late, and the core may push in the cycle in
+  which it sees the fab side stop, within the count of the cycle before.
+  The model lets the core write only while it uses the fab pointers.
+
+The crossings into ``pclk`` wait 32 ``clk_core`` or 64 ``clk_fab`` cycles
+after a reset of their own domain. These counts assume nominal clocks and are
+outside both models.
 
 Counterexamples in the testbench
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -407,12 +506,15 @@ test.
    * - CE5
      - ``reset_fab``: ``rst_fab_n`` for 8 ``clk_fab`` cycles after 0, 3, 6,
        9, 12 and 15 beats of a bin table burst. The fabric stays ready, so
-       this is not the model's sequence with ``axi_wready`` held low.
+       the burst is cut between beats rather than between AW and the first
+       beat.
 
 The interlock case has no testbench case of its own. The nearest is
 ``directed``, where bins evicted at fill 5 and 10 hand their line store
 entries to new bins whose first primitive writes its stamp there, with the
-fabric ready. CE2, CE3, CE4, CE6, CE7 and CE8 need a further reset while a
-handshake is running, and no run gives one. The resets together, at the start
-of every run and in ``reset_min``, start both sides' handshakes at once, which
-is the nearest case. These remain open.
+fabric ready. N1 to N11 and the cases for CE2, CE3, CE4 and CE6 to CE8 in
+the table above need a further reset while a handshake is running, or a
+fabric that holds back a response across a reset, and no run gives one yet.
+The resets together, at the start of every run and in ``reset_min``, start
+both sides' handshakes at once, which is the nearest case. These remain
+open.

@@ -459,11 +459,20 @@ overstate it, and the core counts its pushes and reservations against it.
 bursts answered. It is computed in ``clk_core`` from the commit pointer and a
 synchronized pointer of answered words, so it can only be late in rising.
 
-While the pointers are realigned after a reset, ``fifo_free`` holds the value
-it had when the handshake began, and it is computed afresh once the FIFO is
-ready again. A realignment only empties the FIFO, so the held value never
-overstates the space. ``writes_idle`` is 0 for the whole realignment, so a
-pass end that meets a reset never sees its writes as answered.
+Each macro's pointers are Gray coded, 7 bits for the commit and issue
+pointers and 9 bits for the retire pointer, which runs up to 656 words behind
+the commit pointer (128 words in the FIFO and 16 bursts of 33 words that wait
+for their responses). The other side reads a pointer through three flops, one
+more than a handshake phase, for the reason given in *FIFO reset handshake*.
+
+``fifo_free`` and ``writes_idle`` come from flops that reset to 0. The core
+side computes them from the fab side's pointers only in a cycle in which its
+next phase is RUN, and ``writes_idle`` is 0 in every other cycle. In the
+cycle in which the core sees the fab side stop, and for the whole handshake,
+``fifo_free`` keeps its last value. The pushes that the core still makes in
+that cycle stay within it, and the handshake only empties the FIFO, so the
+kept value never overstates the space. A pass end that meets a reset never
+sees its writes as answered.
 
 AXI4 write master
 -----------------
@@ -529,31 +538,108 @@ edge. So ``prim_ready`` is also gated by the ``rst_core_n`` pin,
 ``axi_awvalid`` and ``axi_wvalid`` by the ``rst_fab_n`` pin, and
 ``apb_pready`` by the ``rst_apb_n`` pin.
 
-Neither FIFO pointer is reset by one side alone. Instead each side publishes a
-two-bit phase that steps in Gray order, so the other side's synchronized copy
-is always the old or the new phase. The core steps through idle, stop, settled
-and release, and the fab side through run, stopped, aligned and leaving. A
-reset of either side, or the other side leaving idle or run, starts the
-handshake:
+FIFO reset handshake
+~~~~~~~~~~~~~~~~~~~~
 
-1. The core drops the words that it has pushed but not committed, and lets its
-   commit pointers settle.
-2. The fab side finishes a burst whose address it has issued (its record is
-   already whole in the FIFO), reads nothing else and waits for every
-   outstanding response.
-3. The fab side moves its read and retire pointers to the core's commit
-   pointer, which drops every record not yet started.
-4. Both sides release, and the FIFO is ready again.
+Every control flop of the FIFO takes a reset from its own domain: the write,
+commit, issue and retire positions, their Gray copies, the synchronizers of
+the other side's pointers and phase, the handshake state and the free count.
+A reset of one side therefore moves that side's pointers back to 0 while the
+other side's pointers may stand anywhere. The handshake brings both sides
+back to an empty FIFO with all pointers at 0, and it runs after every reset
+of either side, alone or together.
 
-Each side waits three cycles after its pointers last moved before it steps to
-the phase that tells the other side to take them, so that the synchronized
-copies have settled. As the FIFO
-model in *Protocol models* settled, the handshake is carried by stepping
-numbers rather than levels, so a stale value is never taken for an answer. The
-phases, the pointers and their synchronizers have no reset. Any power-up state
-leads through stop and stopped to a realignment once the resets have acted,
-so the FIFO recovers from whatever state it powers up in. The pointers are
-realigned before ``prim_ready`` or ``axi_awvalid`` can rise.
+Each side publishes a two-bit phase, RUN (00), STOP (01), CLEARED (11) and
+RESUME (10), which steps one bit at a time. The core leads the handshake and
+the fab side follows it step by step. A reset puts its side into STOP.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 28 60
+
+   * - side
+     - step
+     - taken when
+   * - core
+     - RUN to STOP
+     - ``rst_core_n`` acts, or the fab side shows STOP or CLEARED. The pass in
+       flight is dropped.
+   * - core
+     - STOP to CLEARED
+     - the reset has ended, the pointers have been cleared and the fab side
+       shows STOP
+   * - core
+     - CLEARED to RESUME
+     - the fab side shows CLEARED
+   * - core
+     - RESUME to RUN
+     - the fab side shows RESUME
+   * - core
+     - RESUME to CLEARED to STOP
+     - the fab side shows STOP. The core starts again from STOP, one cycle
+       in CLEARED, because the phase may change only one bit at a time.
+   * - fab
+     - RUN to STOP
+     - ``rst_fab_n`` acts, or the core shows STOP or CLEARED
+   * - fab
+     - STOP to CLEARED
+     - the reset has ended, every burst is answered, the pointers and the
+       read-ahead queue have been cleared and the core shows CLEARED
+   * - fab
+     - CLEARED to RESUME
+     - the core shows RESUME
+   * - fab
+     - CLEARED to STOP
+     - the core shows STOP
+   * - fab
+     - RESUME to RUN
+     - the core shows RUN
+   * - fab
+     - RESUME to CLEARED
+     - the core shows STOP or CLEARED, and then STOP as above
+
+In STOP the core pushes nothing and clears its write and commit positions.
+The fab side starts no new burst, reads from the FIFO only the rest of a
+burst whose address it has issued (that record is whole in the macros, which
+keep their contents), sends its beats and waits for every response. It then
+clears its issue and retire positions and its read-ahead queue. The core
+clears its pointers in every STOP cycle after the first and the fab side in
+every idle one after the first, so a reset clears them from its second
+cycle on.
+
+A side uses the other side's pointers only while it is in RUN and sees the
+other side in RUN or RESUME. The core computes ``fifo_free`` and
+``writes_idle``, and the fab side looks for whole records and starts bursts,
+only then. Three timing rules make this safe.
+
+#. A pointer jumps only in STOP and at least one cycle after its side
+   entered STOP, and the other side reads it through one flop more than the
+   phase. The phase step therefore reaches the other side no later than the
+   jump, as long as the crossing delivers bits launched one source cycle
+   apart in order. The Gray pointers need the same of the crossing, whose
+   maximum delay is one source period.
+#. A side uses the other's pointers again only after a round trip that starts
+   when it first sees the other side in CLEARED, after the jump. The round
+   trip takes at least three cycles of its clock, and the extra pointer flop
+   settles within two.
+#. For two cycles after each step of its own, a side does not act on the
+   other side's phase. Its decisions then rest on samples taken after its
+   step, so a view from before a reset or a restart is never taken for an
+   answer to the step.
+
+A phase changes two bits at once only when a reset finds its side in RESUME.
+The other side may then see RUN or CLEARED for one cycle. Such a sample moves
+it one step at most, and the STOP that follows starts its handshake again. A
+fab side that runs on such a sample finds the core's pointers at 0 and stops
+in the next cycle.
+
+The handshake keeps no state across a reset, so it needs no minimum reset
+length of its own. A reset pin that is low for two cycles of its clock
+reaches its domain, and the side stays in STOP until the other side has
+followed. The minimums in *Resets* of the interface come from the ``pclk``
+side and the synchronizers. The pointers are cleared on both sides before
+``prim_ready`` or ``axi_awvalid`` can rise. The model of this handshake, and
+what it found, are in *Protocol models*.
 
 After each ``clk_core`` reset and each dropped pass, the six tables are swept
 to zero, which is an invalid tail with good parity. The sweep takes 256 cycles
@@ -580,20 +666,30 @@ interface. They follow from the design as below.
 - ``rst_core_n`` must be seen by the ``pclk`` side to flag a dropped pass, and
   its three-flop synchronizer needs three ``pclk`` periods (30 ns). The 40
   ``clk_core`` cycles of the minimum are 35.6 ns.
-- After ``rst_core_n`` rises, the synchronizer takes 3 cycles and the sweep
-  256, so 141 of the 400 cycles to ``prim_ready`` (about 125 ns) are left for
-  the handshake with ``clk_fab``. That covers finishing a started 16-beat
-  burst and waiting for up to 16 outstanding responses from an answering
-  fabric. The handshake runs partly on ``clk_fab``, so the bound holds at the
-  nominal ``clk_fab`` of 1.0 ns. With ``clk_fab`` at 10 ns, ``prim_ready``
-  took 522 cycles.
+- Each step of the handshake is seen on the other side within three of its
+  cycles and taken in the next, and a side's view of the other restarts two
+  cycles after its own reset. After ``rst_core_n`` rises, the core is in RUN
+  again within 16 ``clk_core`` and 8 ``clk_fab`` cycles once the fab side is
+  idle. The fab side is idle once the fabric has taken the beats of a burst
+  already started and answered every burst whose address the block
+  presented before ``rst_core_n`` rose. The sweep ends 259 cycles after
+  ``rst_core_n`` rises, so ``prim_ready`` rises within 262 ``clk_core``
+  cycles, or within 20 ``clk_core`` and 12 ``clk_fab`` cycles after the last
+  such answer, whichever is later.
+- After ``rst_fab_n`` rises, the fab side leaves reset after 3 ``clk_fab``
+  cycles, and the handshake ends within 14 ``clk_core`` and 12 ``clk_fab``
+  cycles of the rise. The fab reset ends every burst, so no answer is waited
+  for. A dropped pass adds the sweep. It starts when the core sees the fab
+  side stop, which is no later than 4 ``clk_core`` cycles after a reset of
+  the minimum length rises, so ``prim_ready`` rises within 262 ``clk_core``
+  cycles and within 16 ``clk_core`` and 12 ``clk_fab`` cycles after
+  ``rst_fab_n`` rises, whichever is later.
 - The minimums of ``rst_fab_n`` and ``rst_apb_n`` cover their
   synchronizers with margin, since no other domain has to see those pins.
 - After a reset of its own domain, a crossing into ``pclk`` waits before it
   sends again, 32 cycles on the ``clk_core`` side and 64 on the ``clk_fab``
   side, so that the ``pclk`` side can finish a transfer that the reset cut
-  short. These counts are sized for the nominal clocks, like the 400-cycle
-  bound above.
+  short. These counts are sized for the nominal clocks.
 
 Crossings
 ---------
@@ -605,18 +701,20 @@ Crossings
    * - signals
      - from, to
      - scheme
-   * - FIFO write pointers, one Gray pair per macro
+   * - FIFO commit pointers, one Gray pointer per macro
      - clk_core to clk_fab
-     - synchronizer (``tlw_sync_*``)
-   * - FIFO read and answered pointers
+     - three-flop synchronizer (``tlw_sync_clear``), cleared by the
+       receiving domain's reset
+   * - FIFO issue and retire pointers
      - clk_fab to clk_core
-     - synchronizer
+     - three-flop synchronizer, cleared by the receiving domain's reset
    * - FIFO data
      - clk_core to clk_fab
      - written into the macros, read once the pointers show the whole record
    * - FIFO handshake phases
      - both ways
-     - two-bit phase stepped in Gray order, through a synchronizer
+     - two-bit phase stepped one bit at a time, through a two-flop
+       synchronizer cleared by the receiving domain's reset
    * - configuration
      - pclk to clk_core
      - held bus under a four-phase request and acknowledge
@@ -963,7 +1061,7 @@ they act in every testbench run:
   and no request finds the queue full (line write-out)
 - no line store word is read and written on the same edge (line store)
 - no FIFO commit, issue or retire pointer moves by more than one Gray step a
-  cycle outside a realignment (FIFO)
+  cycle, except when its side clears it in STOP (FIFO)
 - AW and W are held until accepted, ``axi_wlast`` matches the burst length and
   at most 16 bursts are outstanding (AXI master)
 

@@ -5,12 +5,21 @@ MODEL_THREADS ?= 2
 TIMEOUT ?= 300
 MODELS := combine fifo_reset
 
-.PHONY: all clean
+# Changed FIFO models that must fail, with the failure that each must show
+CASES := $(basename $(notdir $(wildcard ../tests/cases/fifo_reset_*.sed)))
+
+# The FIFO model's pass ends in a state that only repeats itself, so only a
+# state with no rule left counts as a deadlock there
+RUMUR_FLAGS_fifo_reset := --deadlock-detection stuck
+
+.PHONY: all cases clean
 .SECONDARY:
-all: $(MODELS:%=$(OUT)/%.log)
+all: $(MODELS:%=$(OUT)/%.log) cases
+
+cases: $(CASES:%=$(OUT)/cases/%.log)
 
 $(OUT)/%.c: %.m | $(OUT)
-	rumur --threads $(MODEL_THREADS) --colour off --output $@ $<
+	rumur --threads $(MODEL_THREADS) $(RUMUR_FLAGS_$*) --colour off --output $@ $<
 
 $(OUT)/%: $(OUT)/%.c
 	cc -O2 -mcx16 -o $@ $< -lpthread
@@ -23,7 +32,21 @@ $(OUT)/%.log: $(OUT)/%
 	mv $@.tmp $@
 	grep -A2 'State Space Explored' $@ | tail -1
 
-$(OUT):
+# A case passes when its verifier stops with the error named on the case's
+# first line
+$(OUT)/cases/%.m: ../tests/cases/%.sed fifo_reset.m | $(OUT)/cases
+	sed -f $< fifo_reset.m > $@
+	! cmp -s $@ fifo_reset.m || { echo "$<: changes nothing"; exit 1; }
+
+$(OUT)/cases/%.c: $(OUT)/cases/%.m
+	rumur --threads $(MODEL_THREADS) $(RUMUR_FLAGS_fifo_reset) --colour off --output $@ $<
+
+$(OUT)/cases/%.log: $(OUT)/cases/% ../tests/cases/%.sed
+	! timeout $(TIMEOUT) $< > $@.tmp 2>&1
+	grep -F "$$(sed -n '1s/^# expect: //p' ../tests/cases/$*.sed)" $@.tmp || { tail -20 $@.tmp; exit 1; }
+	mv $@.tmp $@
+
+$(OUT) $(OUT)/cases:
 	mkdir -p $@
 
 clean:
