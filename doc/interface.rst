@@ -552,9 +552,9 @@ transfer: ``prim_ready`` is low from the falling edge of ``rst_core_n``,
    * - ``rst_fab_n``
      - 8 ``clk_fab`` cycles
      - the pass in flight is dropped as above. Bursts that were not yet
-       accepted are lost, and responses to earlier bursts are ignored.
-       ``axi_bready`` is low from 3 ``clk_fab`` cycles after ``rst_fab_n``
-       falls until 1 cycle after it rises.
+       accepted are lost, and the fabric's port is reset with them (see
+       below). ``axi_bready`` is low from 3 to 4 ``clk_fab`` cycles after
+       ``rst_fab_n`` falls until 3 to 4 cycles after it rises.
      - new bursts can start within 16 ``clk_core`` plus 16 ``clk_fab`` cycles
        after ``rst_fab_n`` rises. ``prim_ready`` rises within 262
        ``clk_core`` cycles and within 16 ``clk_core`` plus 12 ``clk_fab``
@@ -567,13 +567,15 @@ transfer: ``prim_ready`` is low from the falling edge of ``rst_core_n``,
      - ``apb_pready`` rises 4 to 6 ``pclk`` cycles after ``rst_apb_n`` rises
 
 The bounds hold for ``clk_core`` periods from 0.889 to 6.7 ns and ``clk_fab``
-periods from 0.9 to 7.9 ns in any combination, so either clock may be up to
-8.9 times slower than the other. Written as one figure, ``prim_ready`` rises
-within 282 ``clk_core`` plus 12 ``clk_fab`` cycles after ``rst_core_n``
-rises, plus the time that the fabric takes after that edge to answer the
-bursts described above. At 0.889 ns and 7.9 ns this is 389 ``clk_core``
-cycles plus the fabric's time, and at 6.7 ns and 0.9 ns it is 284. If both
-resets act together, the later of the two bounds applies.
+periods from 1.0 to 7.9 ns in any combination, so ``clk_fab`` may be up to
+8.9 times slower than ``clk_core``, and ``clk_core`` up to 6.7 times slower
+than ``clk_fab``. The block is timed for the fast end of each range, and a
+faster ``clk_fab`` is not supported. Written as one figure, ``prim_ready``
+rises within 282 ``clk_core`` plus 12 ``clk_fab`` cycles after
+``rst_core_n`` rises, plus the time that the fabric takes after that edge to
+answer the bursts described above. At 0.889 ns and 7.9 ns this is 389
+``clk_core`` cycles plus the fabric's time, and at 6.7 ns and 1.0 ns it is
+284. If both resets act together, the later of the two bounds applies.
 
 For up to 4 ``clk_core`` plus 4 ``clk_fab`` cycles after ``rst_core_n``
 falls, the block may still present the address of a record that the core
@@ -588,8 +590,12 @@ fell may or may not count. A reset during the pass end sequence counts, since
 the pass stays open until ``PASS_DONE``. For ``rst_fab_n`` the core decides, at
 the cycle it sees the reset.
 
-``rst_fab_n`` is meant to reset the fabric's port of this block too, as AXI4
-requires of a reset. A burst cut short by it is left to the fabric.
+``rst_fab_n`` must reset the fabric's port of this block too, as AXI4
+requires of a reset, and the block does not support a fabric that keeps its
+port through it. A burst cut short by the reset is then gone from both
+sides. A write response that still arrives while no burst is outstanding is
+ignored, but one that arrives after a new burst has started would be counted
+for it.
 
 After a reset of ``clk_core``, and after a pass dropped by a reset of
 ``clk_fab``, the block discards every word up to the next pass begin word

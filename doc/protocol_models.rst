@@ -172,7 +172,12 @@ pass, a read-ahead queue of 2 words and 2 outstanding bursts.
 Left out: data contents, the two macros (one pointer stands for the pair,
 and a copy that lags covers every mix of the two), W before AW, the pass end
 sequence and the sweep, the crossings to ``pclk``, and the free count's
-one-cycle delay. The model takes the timing rules of the specification as
+one-cycle delay. The pointer widths are left out too. The model counts
+modulo 8 with at most six words in a pass, so it cannot show a pointer that
+is too narrow for the words that wait for their responses, and the
+specification sizes those widths by hand. A crossing whose skew exceeds one
+source period, which lets a Gray copy show a value that its source never
+had, is outside the model as well. The model takes the timing rules of the specification as
 given: a jump reaches the other side no sooner than the phase step before it,
 the copies have settled once a round trip has passed since the other side
 showed CLEARED, and a mixed sample lasts one cycle.
@@ -238,7 +243,7 @@ change to the final model that fails, and ``make model`` runs each of them
 from ``tests/cases/fifo_reset_*.sed`` and requires the error named there.
 The sequences are given at the ports. A slow ``clk_fab`` is 7.9 ns against a
 ``clk_core`` of 0.889 ns, and a slow ``clk_core`` is 6.7 ns against a
-``clk_fab`` of 0.9 ns.
+``clk_fab`` of 1.0 ns.
 
 .. list-table::
    :header-rows: 1

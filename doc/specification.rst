@@ -302,6 +302,17 @@ while a pass is open. A ``clk_core`` reset clears the events held in the core,
 so the ``pclk`` side raises it instead when it sees a synchronized
 ``rst_core_n`` low while its copy of the pass-open status is high.
 
+A pass dropped by a ``clk_fab`` reset leaves nothing behind in the core. In
+the cycle in which ``fifo_ready`` falls, the core empties S1 to S5, the
+write-out queue and the partial state line, hands back every reserved FIFO
+word and write-out slot, and starts the sweep. Words still waiting in S0 are
+discarded as they pass S1. The sweep writes all six
+tables in every cycle and takes the tables' port from a victim write-back,
+so a tail of the dropped pass that is due in the sweep's first cycle is not
+written. The FIFO takes no push until it is ready again, and from then on the
+core pushes nothing of the dropped pass, so the reset-to-ready bound needs no
+time to drain the core.
+
 Units and memories
 ------------------
 
@@ -460,10 +471,15 @@ bursts answered. It is computed in ``clk_core`` from the commit pointer and a
 synchronized pointer of answered words, so it can only be late in rising.
 
 Each macro's pointers are Gray coded, 7 bits for the commit and issue
-pointers and 9 bits for the retire pointer, which runs up to 656 words behind
-the commit pointer (128 words in the FIFO and 16 bursts of 33 words that wait
-for their responses). The other side reads a pointer through three flops, one
-more than a handshake phase, for the reason given in *FIFO reset handshake*.
+pointers, which stay within 64 words of each other, and 9 bits for the retire
+pointer. The retire pointer runs up to 666 words behind the commit position
+(128 words in the FIFO, 10 in the read-ahead queue and on their way to it,
+and 16 bursts of 33 words that wait for their responses), 333 in each macro.
+The core therefore keeps its write and commit positions in 10 bits and
+compares its 9-bit share in each macro with the retire pointer, never the
+7-bit commit pointer. The other side reads a pointer through three flops,
+one more than a handshake phase, for the reason given in *FIFO reset
+handshake*.
 
 ``fifo_free`` and ``writes_idle`` come from flops that reset to 0. The core
 side computes them from the fab side's pointers only in a cycle in which its
@@ -541,11 +557,14 @@ edge. So ``prim_ready`` is also gated by the ``rst_core_n`` pin,
 FIFO reset handshake
 ~~~~~~~~~~~~~~~~~~~~
 
-Every control flop of the FIFO takes a reset from its own domain: the write,
-commit, issue and retire positions, their Gray copies, the synchronizers of
-the other side's pointers and phase, the handshake state and the free count.
-A reset of one side therefore moves that side's pointers back to 0 while the
-other side's pointers may stand anywhere. The handshake brings both sides
+Every control flop of the FIFO is reset from its own domain. The handshake
+state, the synchronizers of the other side's pointers and phase, the free
+count and the read-ahead queue take the domain's reset directly. The write,
+commit, issue and retire positions and their Gray copies are cleared by the
+STOP logic instead, which the reset forces, because wired to the reset line
+they would jump in the same edge as the phase. A reset of one side therefore
+moves that side's pointers back to 0 while the other side's pointers may
+stand anywhere. The handshake brings both sides
 back to an empty FIFO with all pointers at 0, and it runs after every reset
 of either side, alone or together.
 
@@ -616,8 +635,10 @@ only then. Three timing rules make this safe.
    entered STOP, and the other side reads it through one flop more than the
    phase. The phase step therefore reaches the other side no later than the
    jump, as long as the crossing delivers bits launched one source cycle
-   apart in order. The Gray pointers need the same of the crossing, whose
-   maximum delay is one source period.
+   apart in order. The Gray pointers need the same of the crossing. Its
+   maximum delay is therefore the period of the sending clock at its
+   fastest, 0.889 ns from ``clk_core`` and 1.0 ns from ``clk_fab``, and a
+   faster clock needs a tighter constraint.
 #. A side uses the other's pointers again only after a round trip that starts
    when it first sees the other side in CLEARED, after the jump. The round
    trip takes at least three cycles of its clock, and the extra pointer flop
@@ -630,8 +651,9 @@ only then. Three timing rules make this safe.
 A phase changes two bits at once only when a reset finds its side in RESUME.
 The other side may then see RUN or CLEARED for one cycle. Such a sample moves
 it one step at most, and the STOP that follows starts its handshake again. A
-fab side that runs on such a sample finds the core's pointers at 0 and stops
-in the next cycle.
+fab side that runs on such a sample finds the core's pointers at 0, and it
+stops within three cycles, after the two in which it does not act on the
+core's phase.
 
 The handshake keeps no state across a reset, so it needs no minimum reset
 length of its own. A reset pin that is low for two cycles of its clock
@@ -1038,6 +1060,10 @@ start from random contents, and each run's resets fall at a random time.
    * - clock_ratio
      - ``clk_core`` and ``clk_fab`` of 0.889 and 3.7 ns, 0.889 and 7.9 ns,
        3.1 and 1.0 ns, and 6.7 and 0.9 ns, with random back-pressure
+
+The ``clock_ratio`` run's ``clk_fab`` of 0.9 ns lies outside the 1.0 to
+7.9 ns that the block is timed for. It is a simulation of the RTL, whose
+crossings have no delay, and says nothing about the layout at that clock.
 
 The throughput goals are at most 1,000 ``clk_core`` cycles per 1,000
 primitives when all bins hit and at most 2,000 when all primitives miss. Each
