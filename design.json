@@ -29,6 +29,7 @@
     "rtl/tlw_sram_256x64.sv",
     "rtl/tlw_state_log.sv",
     "rtl/tlw_sync_bit.sv",
+    "rtl/tlw_sync_clear.sv",
     "rtl/tlw_tail_tables.sv"
   ],
   "inc": [],

@@ -3,8 +3,9 @@
 // moves more than one step a cycle. The core publishes its commit pointer one
 // word a cycle, and the fab side reads ahead into an eight-word queue and
 // retires words, over a range of 1,024, as their bursts are answered. A reset
-// of either side stops both through a two-bit Gray-coded state in each
-// direction, after which the fab side takes over the core's commit pointer.
+// of either side stops both through a handshake that the core leads and the
+// fab side follows, and both start again from an empty FIFO with every
+// pointer at 0.
 module tlw_fifo (
   input  logic        core_clk,
   input  logic        core_rst,
@@ -30,17 +31,15 @@ module tlw_fifo (
   input  logic        master_idle
 );
 
-  // Core side states, {stop, settled}
-  localparam logic [1:0] CORE_IDLE    = 2'b00;
-  localparam logic [1:0] CORE_STOP    = 2'b10;
-  localparam logic [1:0] CORE_SETTLED = 2'b11;
-  localparam logic [1:0] CORE_RELEASE = 2'b01;
+  // Handshake phases, stepped one bit at a time
+  localparam logic [1:0] RUN     = 2'b00;
+  localparam logic [1:0] STOP    = 2'b01;
+  localparam logic [1:0] CLEARED = 2'b11;
+  localparam logic [1:0] RESUME  = 2'b10;
 
-  // Fab side states, {aligned, stopped}
-  localparam logic [1:0] FAB_RUN      = 2'b00;
-  localparam logic [1:0] FAB_STOPPED  = 2'b01;
-  localparam logic [1:0] FAB_ALIGNED  = 2'b11;
-  localparam logic [1:0] FAB_LEAVING  = 2'b10;
+  // Cycles after a side's own step in which it does not act on the other
+  // side's phase, so that it decides on samples taken after the step
+  localparam logic [1:0] BLIND_CYCLES = 2'd2;
 
   localparam int QUEUE_DEPTH = 8;
 
@@ -71,10 +70,6 @@ module tlw_fifo (
     return 9'(index >> 1);
   endfunction
 
-  function automatic logic [7:0] stream_index(input logic [6:0] words0, input logic [6:0] words1);
-    return {words1, words0 != words1};
-  endfunction
-
   // Words that fit from the next stream position on, given the room in each
   // macro
   function automatic logic [7:0] stream_room(input logic odd, input logic [6:0] room0,
@@ -97,51 +92,58 @@ module tlw_fifo (
   // Core side
   //--------------------------------------------------------------------------
 
+  // Pointers cross through one flop more than the phase, so that a jump
+  // arrives no sooner than the phase step ahead of it.
   logic [6:0] issue_gray_core [2];
   logic [8:0] retire_gray_core [2];
   logic [1:0] fab_view;
 
   for (genvar macro = 0; macro < 2; macro++) begin : g_core_sync
-    tlw_sync_bit #(
-      .WIDTH (7)
+    tlw_sync_clear #(
+      .WIDTH  (7),
+      .STAGES (3)
     ) u_issue_sync (
       .clk      (core_clk),
+      .rst      (core_rst),
       .async_in (issue_gray[macro]),
       .sync_out (issue_gray_core[macro])
     );
 
-    tlw_sync_bit #(
-      .WIDTH (9)
+    tlw_sync_clear #(
+      .WIDTH  (9),
+      .STAGES (3)
     ) u_retire_sync (
       .clk      (core_clk),
+      .rst      (core_rst),
       .async_in (retire_gray[macro]),
       .sync_out (retire_gray_core[macro])
     );
   end
 
-  tlw_sync_bit #(
+  tlw_sync_clear #(
     .WIDTH (2)
   ) u_fab_state_sync (
     .clk      (core_clk),
+    .rst      (core_rst),
     .async_in (fab_state),
     .sync_out (fab_view)
   );
 
-  // Write and commit positions
+  // Write and commit positions, cleared in every STOP cycle after the first
   logic [9:0] write_index;
   logic [9:0] commit_index;
   logic [9:0] write_index_next;
   logic [9:0] commit_index_next;
   logic       accept;
-  logic       zero_now;
+  logic       core_clear;
 
-  assign accept = core_state == CORE_IDLE && ready;
-  assign zero_now = core_state == CORE_STOP && core_rst && fab_view == FAB_STOPPED;
+  assign accept = ready && !core_rst;
+  assign core_clear = core_state == STOP;
 
   always_comb begin
     write_index_next = write_index;
     commit_index_next = commit_index;
-    if (zero_now) begin
+    if (core_clear) begin
       write_index_next = '0;
       commit_index_next = '0;
     end else if (accept) begin
@@ -149,9 +151,6 @@ module tlw_fifo (
       if (push_commit) begin
         commit_index_next = write_index_next;
       end
-    end else if (core_state == CORE_STOP) begin
-      write_index_next = {2'b00, commit_index[7:0]};
-      commit_index_next = {2'b00, commit_index[7:0]};
     end
   end
 
@@ -190,73 +189,89 @@ module tlw_fifo (
   logic [6:0] commit_target [2];
   logic [6:0] commit_words [2];
   logic [6:0] commit_step [2];
-  logic       commit_walked;
+  logic       core_zeroed;
 
   assign commit_target[0] = 7'(macro0_words(commit_index));
   assign commit_target[1] = 7'(macro1_words(commit_index));
 
   always_comb begin
-    commit_walked = 1'b1;
     for (int macro = 0; macro < 2; macro++) begin
       commit_words[macro] = 7'(from_gray(9'(commit_gray[macro])));
       commit_step[macro] = commit_words[macro] + 7'd1;
-      if (commit_words[macro] != commit_target[macro]) begin
-        commit_walked = 1'b0;
-      end
     end
   end
 
   always_ff @(posedge core_clk) begin
     for (int macro = 0; macro < 2; macro++) begin
-      if (zero_now) begin
+      if (core_clear) begin
         commit_gray[macro] <= '0;
-      end else if (commit_words[macro] != commit_target[macro]) begin
+      end else if (!core_rst && commit_words[macro] != commit_target[macro]) begin
         commit_gray[macro] <= 7'(to_gray(9'(commit_step[macro])));
       end
     end
   end
 
-  // Realignment handshake, core side
-  logic [1:0] quiet_count;
+  assign core_zeroed = write_index == '0 && commit_index == '0
+                       && commit_gray[0] == '0 && commit_gray[1] == '0;
+
+  // Handshake, core side. The core leads and the fab side follows each step.
   logic [1:0] core_state_next;
+  logic       core_restart;
+  logic       core_restart_next;
+  logic [1:0] core_blind;
 
   always_comb begin
     core_state_next = core_state;
-    case (core_state)
-      CORE_IDLE:    if (core_rst || fab_view[0]) core_state_next = CORE_STOP;
-      CORE_STOP:    if (quiet_count == 2'd3) core_state_next = CORE_SETTLED;
-      CORE_SETTLED: if (!core_rst && fab_view == FAB_ALIGNED) core_state_next = CORE_RELEASE;
-      CORE_RELEASE: if (fab_view != FAB_ALIGNED) core_state_next = CORE_IDLE;
-      default:      core_state_next = CORE_STOP;
-    endcase
-
-    // A reset leaves RELEASE through IDLE, because the fab side reads these
-    // two bits through separate synchronizers and must see one-bit steps.
-    if (core_rst && core_state != CORE_RELEASE) begin
-      core_state_next = CORE_STOP;
+    core_restart_next = core_restart;
+    if (core_blind == '0) begin
+      case (core_state)
+        RUN:     if (fab_view == STOP || fab_view == CLEARED) core_state_next = STOP;
+        STOP:    if (core_zeroed && fab_view == STOP) core_state_next = CLEARED;
+        CLEARED: if (!core_restart && fab_view == CLEARED) core_state_next = RESUME;
+        default: begin
+          if (fab_view == RESUME) begin
+            core_state_next = RUN;
+          end else if (fab_view == STOP) begin
+            core_state_next = CLEARED;
+            core_restart_next = 1'b1;
+          end
+        end
+      endcase
     end
-  end
 
-  // The fab side takes the commit pointers three quiet cycles after the last
-  // step, once its synchronizers are certain to hold them.
-  always_ff @(posedge core_clk) begin
-    if (core_rst || core_state != CORE_STOP || fab_view != FAB_STOPPED || !commit_walked) begin
-      quiet_count <= '0;
-    end else if (quiet_count != 2'd3) begin
-      quiet_count <= quiet_count + 2'd1;
+    // A fab reset after the fab side has cleared starts the handshake again
+    // from STOP, through one cycle of CLEARED, since RESUME to STOP would
+    // change both bits.
+    if (core_state == CLEARED && core_restart) begin
+      core_state_next = STOP;
+      core_restart_next = 1'b0;
+    end
+
+    if (core_rst) begin
+      core_state_next = STOP;
+      core_restart_next = 1'b0;
     end
   end
 
   always_ff @(posedge core_clk) begin
     core_state <= core_state_next;
+    core_restart <= core_restart_next;
+    if (core_rst || core_state_next != core_state) begin
+      core_blind <= BLIND_CYCLES;
+    end else if (core_blind != '0) begin
+      core_blind <= core_blind - 2'd1;
+    end
   end
 
-  // Free space and idle, from the synchronized fab pointers
+  // Free space and idle, from the synchronized fab pointers. They are taken
+  // only while the core runs on and sees the fab side run or resume, since a
+  // fab reset makes its pointers jump.
   logic [6:0] issued_core [2];
   logic [8:0] retired_core [2];
   logic [6:0] room [2];
   logic [7:0] room_words;
   logic       retired_all;
+  logic       core_takes;
 
   always_comb begin
     for (int macro = 0; macro < 2; macro++) begin
@@ -270,22 +285,22 @@ module tlw_fifo (
                   && retired_core[1] == macro1_words(commit_index_next);
   end
 
+  assign core_takes = core_state_next == RUN && (fab_view == RUN || fab_view == RESUME);
+
+  // The free count keeps its value in the cycle in which the core sees the
+  // fab side stop, and through the handshake. The pushes of that cycle stay
+  // within it, and the handshake only empties the FIFO.
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
       ready <= 1'b0;
       writes_idle <= 1'b0;
+      free_words <= '0;
     end else begin
-      ready <= core_state_next == CORE_IDLE;
-      writes_idle <= core_state_next == CORE_IDLE && retired_all;
-    end
-  end
-
-  // The free count holds while the pointers realign, and is computed afresh
-  // as the FIFO comes back. Realignment only empties the FIFO, so the count
-  // held is never more than the space there is.
-  always_ff @(posedge core_clk) begin
-    if (core_state == CORE_IDLE || core_state_next == CORE_IDLE) begin
-      free_words <= room_words;
+      ready <= core_state_next == RUN;
+      writes_idle <= core_takes && retired_all;
+      if (core_takes) begin
+        free_words <= room_words;
+      end
     end
   end
 
@@ -329,22 +344,31 @@ module tlw_fifo (
   logic [1:0] core_view;
 
   for (genvar macro = 0; macro < 2; macro++) begin : g_fab_sync
-    tlw_sync_bit #(
-      .WIDTH (7)
+    tlw_sync_clear #(
+      .WIDTH  (7),
+      .STAGES (3)
     ) u_commit_sync (
       .clk      (fab_clk),
+      .rst      (fab_rst),
       .async_in (commit_gray[macro]),
       .sync_out (commit_gray_fab[macro])
     );
   end
 
-  tlw_sync_bit #(
+  tlw_sync_clear #(
     .WIDTH (2)
   ) u_core_state_sync (
     .clk      (fab_clk),
+    .rst      (fab_rst),
     .async_in (core_state),
     .sync_out (core_view)
   );
+
+  // The commit pointers are taken only while the fab side runs and sees
+  // the core run or resume
+  logic fab_takes;
+
+  assign fab_takes = fab_state == RUN && (core_view == RUN || core_view == RESUME);
 
   // Visible words ahead of the issue position
   logic [7:0] issue_index;
@@ -352,7 +376,6 @@ module tlw_fifo (
   logic [6:0] issued [2];
   logic [6:0] unread [2];
   logic [7:0] unread_words;
-  logic [9:0] realign_index;
 
   always_comb begin
     for (int macro = 0; macro < 2; macro++) begin
@@ -363,7 +386,6 @@ module tlw_fifo (
     unread[0] = visible[0] - issued[0];
     unread[1] = visible[1] - issued[1];
     unread_words = stream_room(issue_index[0], unread[0], unread[1]);
-    realign_index = {2'b00, stream_index(visible[0], visible[1])};
   end
 
   // Read-ahead queue
@@ -376,20 +398,23 @@ module tlw_fifo (
   logic [6:0]  record_need;
   logic [7:0]  issue_limit;
   logic [1:0]  issue_count;
-  logic        realign;
+  logic        fab_clear;
 
   assign queue_room = 4'(QUEUE_DEPTH) - queue_count - 4'(flight_count);
   assign record_need = 7'(record_remaining) - 7'(queue_count) - 7'(flight_count);
 
-  // Once stopped, only the words of the burst already started are read, since
-  // the commit pointers may be moving back while the core realigns.
+  // Stopped, the fab side reads only the rest of the burst already started.
+  // Its record is whole in the macros, and the commit pointers may be
+  // jumping.
   always_comb begin
-    case (fab_state)
-      FAB_RUN:     issue_limit = unread_words;
-      FAB_STOPPED: issue_limit = record_need[6] ? 8'd0 : 8'(record_need);
-      default:     issue_limit = 8'd0;
-    endcase
-    if (realign) begin
+    if (fab_takes) begin
+      issue_limit = unread_words;
+    end else if (fab_state == RUN || fab_state == STOP) begin
+      issue_limit = record_need[6] ? 8'd0 : 8'(record_need);
+    end else begin
+      issue_limit = 8'd0;
+    end
+    if (fab_rst || fab_clear) begin
       issue_limit = 8'd0;
     end
     issue_count = 2'd2;
@@ -432,16 +457,17 @@ module tlw_fifo (
   end
 
   always_ff @(posedge fab_clk) begin
-    if (fab_rst || realign) begin
+    if (fab_rst || fab_clear) begin
       queue_head <= '0;
       queue_count <= '0;
       flight_count <= '0;
+      flight_first <= 1'b0;
     end else begin
       queue_head <= queue_head + 3'(read_take);
       queue_count <= queue_count + 4'(flight_count) - 4'(read_take);
       flight_count <= issue_count;
+      flight_first <= issue_index[0];
     end
-    flight_first <= issue_index[0];
   end
 
   assign read_word0 = queue[queue_head];
@@ -449,15 +475,19 @@ module tlw_fifo (
   assign read_word2 = queue[queue_head+3'd2];
   assign read_count = queue_count;
   assign read_span = 9'(queue_count) + 9'(flight_count) + 9'(unread_words);
-  assign read_run = fab_state == FAB_RUN;
+  assign read_run = fab_takes;
+
+  // Issue, retire and queue are cleared once every burst is answered, in
+  // every such STOP cycle after the first
+  assign fab_clear = fab_state == STOP && master_idle;
 
   // Issue position and its Gray copies
   logic [7:0] issue_index_next;
   logic [6:0] issued_next [2];
 
   always_comb begin
-    if (realign) begin
-      issue_index_next = realign_index[7:0];
+    if (fab_clear) begin
+      issue_index_next = '0;
     end else begin
       issue_index_next = issue_index + 8'(issue_count);
     end
@@ -478,8 +508,8 @@ module tlw_fifo (
   logic [8:0] retired [2];
 
   always_ff @(posedge fab_clk) begin
-    if (realign) begin
-      retire_index <= realign_index;
+    if (fab_clear) begin
+      retire_index <= '0;
     end else begin
       retire_index <= retire_index + 10'(retired_words);
     end
@@ -496,58 +526,63 @@ module tlw_fifo (
 
   always_ff @(posedge fab_clk) begin
     for (int macro = 0; macro < 2; macro++) begin
-      if (realign) begin
-        retire_gray[macro] <= to_gray(macro == 0 ? macro0_words(realign_index) : macro1_words(realign_index));
+      if (fab_clear) begin
+        retire_gray[macro] <= '0;
       end else if (retired[macro] != retire_target[macro]) begin
         retire_gray[macro] <= to_gray(retired[macro] + 9'd1);
       end
     end
   end
 
-  // Realignment handshake, fab side
-  logic [1:0] align_count;
+  // Handshake, fab side, following the core's steps
+  logic       fab_zeroed;
   logic [1:0] fab_state_next;
+  logic [1:0] fab_blind;
 
-  assign realign = !fab_rst && fab_state == FAB_STOPPED && core_view == CORE_SETTLED && master_idle;
+  assign fab_zeroed = master_idle && issue_index == '0 && retire_index == '0
+                      && issue_gray[0] == '0 && issue_gray[1] == '0
+                      && retire_gray[0] == '0 && retire_gray[1] == '0
+                      && queue_count == '0 && flight_count == '0;
 
   always_comb begin
     fab_state_next = fab_state;
-    case (fab_state)
-      FAB_RUN:     if (fab_rst || core_view[1]) fab_state_next = FAB_STOPPED;
-      FAB_STOPPED: if (align_count == 2'd3) fab_state_next = FAB_ALIGNED;
-      FAB_ALIGNED: begin
-        if (!core_view[0]) begin
-          fab_state_next = FAB_STOPPED;
-        end else if (core_view == CORE_RELEASE) begin
-          fab_state_next = FAB_LEAVING;
+    if (fab_blind == '0) begin
+      case (fab_state)
+        RUN:     if (core_view == STOP || core_view == CLEARED) fab_state_next = STOP;
+        STOP:    if (fab_zeroed && core_view == CLEARED) fab_state_next = CLEARED;
+        CLEARED: begin
+          if (core_view == RESUME) begin
+            fab_state_next = RESUME;
+          end else if (core_view == STOP) begin
+            fab_state_next = STOP;
+          end
         end
-      end
-      FAB_LEAVING: if (core_view != CORE_RELEASE) fab_state_next = FAB_RUN;
-      default:     fab_state_next = FAB_STOPPED;
-    endcase
-
-    // A reset leaves LEAVING through RUN, for the same reason as on the core side
-    if (fab_rst && fab_state != FAB_LEAVING) begin
-      fab_state_next = FAB_STOPPED;
+        default: begin
+          if (core_view == RUN) begin
+            fab_state_next = RUN;
+          end else if (core_view == STOP || core_view == CLEARED) begin
+            fab_state_next = CLEARED;
+          end
+        end
+      endcase
     end
-  end
-
-  // The core sees ALIGNED three cycles after the last jump of the pointers
-  always_ff @(posedge fab_clk) begin
-    if (!realign) begin
-      align_count <= '0;
-    end else if (align_count != 2'd3) begin
-      align_count <= align_count + 2'd1;
+    if (fab_rst) begin
+      fab_state_next = STOP;
     end
   end
 
   always_ff @(posedge fab_clk) begin
     fab_state <= fab_state_next;
+    if (fab_rst || fab_state_next != fab_state) begin
+      fab_blind <= BLIND_CYCLES;
+    end else if (fab_blind != '0) begin
+      fab_blind <= fab_blind - 2'd1;
+    end
   end
 
-  // Every Gray pointer stays or moves one step forward, except in the jumps
-  // that the handshake allows while the other side does not look. The checks
-  // start after three cycles of reset, since the pointers power up at random.
+  // Every Gray pointer stays or moves one step forward, except where its
+  // side clears it in STOP. The checks start after three cycles of reset,
+  // since the flops power up at random.
   logic [2:0] core_reset_cycles;
   logic [2:0] fab_reset_cycles;
   logic       core_checked;
@@ -576,17 +611,17 @@ module tlw_fifo (
 
   for (genvar macro = 0; macro < 2; macro++) begin : g_gray_checks
     assert property (@(posedge core_clk) disable iff (core_rst || !core_checked)
-                     !$past(zero_now) |->
+                     !$past(core_clear) |->
                      gray_distance(commit_gray[macro], $past(commit_gray[macro])) <= 7'd1)
       else $error("commit pointer %0d moved more than one step", macro);
 
     assert property (@(posedge fab_clk) disable iff (fab_rst || !fab_checked)
-                     !$past(realign) |->
+                     !$past(fab_clear) |->
                      gray_distance(issue_gray[macro], $past(issue_gray[macro])) <= 7'd1)
       else $error("issue pointer %0d moved more than one step", macro);
 
     assert property (@(posedge fab_clk) disable iff (fab_rst || !fab_checked)
-                     !$past(realign) |->
+                     !$past(fab_clear) |->
                      9'(from_gray(retire_gray[macro]) - from_gray($past(retire_gray[macro]))) <= 9'd1)
       else $error("retire pointer %0d moved more than one step", macro);
   end

@@ -76,12 +76,14 @@ reason = "four-phase request and acknowledge of the held buses, one bit each way
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_fifo.commit_gray", "u_fifo.issue_gray", "u_fifo.retire_gray"]
-reason = "FIFO pointers in Gray code, one pair for each macro, which move at most one step a cycle"
+gated_by = ["u_core_reset_sync.rst", "u_fab_reset_sync.rst"]
+reason = "FIFO pointers in Gray code, one for each macro, which move at most one step a cycle and jump to 0 only in the handshake's STOP; the receiving three-flop chains clear with their own domain's reset"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_fifo.core_state", "u_fifo.fab_state"]
-reason = "reset handshake of the FIFO, coded so that each change moves one bit"
+gated_by = ["u_core_reset_sync.rst", "u_fab_reset_sync.rst"]
+reason = "reset handshake of the FIFO, stepped one bit at a time except when a reset finds its side in RESUME; the receiving two-flop chains clear with their own domain's reset"
 
 [[crossing]]
 scheme = "synchroniser"
