@@ -52,22 +52,22 @@ equivalence, crossing, gate-level and deck check passed. What is open stands in
   48 bins of the workload cross byte 16 together, their half-line writes and
   state lines fill the 16-slot write-out queue faster than two FIFO words a
   cycle drain it. Closing it needs a deeper queue and a wider FIFO push.
-- The four-state reset run passes on the RTL but fails on the synthesized
-  netlist: `axi_awvalid`, `axi_wvalid` and `prim_ready` stay unknown, because
-  the FIFO's handshake state and pointers have no reset by design. The bench in
-  the four-state simulator reaches BENCH PASS in every run but fails on
-  assertions that meet the same unknown values.
 
-Other known weaknesses: the FIFO reset handshake as built uses a different
-encoding from the one that the Murphi model checked; a tail with bad parity
-cannot be made from the ports, so that path is untested; the 400-cycle
-reset-to-ready bound holds at the nominal `clk_fab` only; seven mutants of the
+Since that run, every control flop of the FIFO has a reset and the FIFO's
+reset handshake has been rebuilt as the Murphi model checks it. The four-state
+reset run now passes on the RTL and the synthesized netlist, and the bench in
+the four-state simulator passes in every run. The layout figures above predate
+this change.
+
+Other known weaknesses: the testbench has no run yet for the FIFO model's
+counterexamples or for resets in each cycle of a transfer; a tail with bad
+parity cannot be made from the ports, so that path is untested; seven mutants of the
 draw survive, each with its reason in runs/006-mutants.rst; the scan_clk delay
 chains are balanced at SS and only checked at FF.
 
-The RTL is frozen as of commit 35f9543, which is the release run's RTL with one
-assertion armed at reset. The outline that 54% utilization gives
-from the release run is a die of 176.364 x 147.42 um around a core of
+The RTL was frozen at commit 35f9543, the release run's RTL with one
+assertion armed at reset, until the FIFO change above. The outline that 54%
+utilization gives from the release run is a die of 176.364 x 147.42 um around a core of
 174.204 x 145.26 um. CI (`make ci`) passes the function checks, coverage,
 mutants, the flow through placement with its checks, the early constraint run
 and the equivalence proof of the placed netlist.
