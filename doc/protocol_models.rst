@@ -469,9 +469,10 @@ of the model's single pointer. Three points differ:
   fabric port with ``rst_fab_n`` and has no such response.
 - W never leaves the master ahead of its own AW at the register level. The
   model left W before AW out.
-- ``fifo_free`` is one cycle late, and the core may push in the cycle in
-  which it sees the fab side stop, within the count of the cycle before.
-  The model lets the core write only while it uses the fab pointers.
+- ``fifo_free`` is one cycle late, and the core may push in the cycles
+  between seeing the fab side stop and leaving RUN, at most three, within
+  the count that it keeps. The model lets the core write only while it uses
+  the fab pointers.
 
 The crossings into ``pclk`` wait 32 ``clk_core`` or 64 ``clk_fab`` cycles
 after a reset of their own domain. These counts assume nominal clocks and are

@@ -483,11 +483,12 @@ handshake*.
 
 ``fifo_free`` and ``writes_idle`` come from flops that reset to 0. The core
 side computes them from the fab side's pointers only in a cycle in which its
-next phase is RUN, and ``writes_idle`` is 0 in every other cycle. In the
-cycle in which the core sees the fab side stop, and for the whole handshake,
-``fifo_free`` keeps its last value. The pushes that the core still makes in
-that cycle stay within it, and the handshake only empties the FIFO, so the
-kept value never overstates the space. A pass end that meets a reset never
+next phase is RUN and it sees the fab side in RUN or RESUME, and
+``writes_idle`` is 0 in every other cycle. From the cycle in which the core
+sees the fab side stop, and for the whole handshake, ``fifo_free`` keeps its
+last value. The pushes that the core still makes before it leaves RUN, in at
+most three cycles, stay within it, and the handshake only empties the FIFO,
+so the kept value never overstates the space. A pass end that meets a reset never
 sees its writes as answered.
 
 AXI4 write master
