@@ -23,48 +23,84 @@ TB_ARGS_reset_apb := +test=reset_apb
 TB_ARGS_reset_min := +test=reset_min
 TB_ARGS_clock_ratio := +test=clock_ratio
 TB_PERIOD := +period_ns=0.889
+
+# The fault run reaches into the design's table macros, so it has a build of
+# its own, which the netlist runs never see
+TB_FAULT_RUNS := parity
+TB_FAULT_DEFINE := TLW_FAULT_INJECTION
+TB_FAULT_BIN := $(SIM_DIR)/obj_fault/$(TB_TOP)
+TB_ARGS_parity := +test=parity
 TB_TIMEOUT := 300
 
 # Every flop, memory and bench variable starts from random values
 TB_SEED ?= 1
 TB_RANDOM_START := +verilator+rand+reset+2 +verilator+seed+$(TB_SEED)
 
-.PHONY: sim $(addprefix sim-,$(TB_RUNS))
+.PHONY: sim test-sim-parity $(addprefix sim-,$(TB_RUNS) $(TB_FAULT_RUNS))
+
+# $(1) output folder, $(2) more options
+define build_bench
+	@mkdir -p $(1)
+	$(VERILATOR) --binary --timing -Wno-fatal -j $(SIM_JOBS) --x-assign unique --x-initial unique \
+	  --top-module $(TB_TOP) $(2) \
+	  -Mdir $(1) -o $(TB_TOP) $(TB_MODELS) $(RTL_FILES) $(TB_FILES) \
+	  > $(1)/build.log 2>&1 || { tail -n 20 $(1)/build.log; exit 1; }
+endef
 
 $(TB_BIN): $(TB_FILES) $(RTL_FILES) $(TB_MODELS)
-	@mkdir -p $(SIM_DIR)
-	$(VERILATOR) --binary --timing -Wno-fatal -j $(SIM_JOBS) --x-assign unique --x-initial unique \
-	  --top-module $(TB_TOP) \
-	  -Mdir $(SIM_DIR)/obj -o $(TB_TOP) $(TB_MODELS) $(RTL_FILES) $(TB_FILES) \
-	  > $(SIM_DIR)/build.log 2>&1 || { tail -n 20 $(SIM_DIR)/build.log; exit 1; }
+	$(call build_bench,$(SIM_DIR)/obj)
 
-# A run passes with a BENCH PASS line, no BENCH FAIL or simulator error, and exit 0
-$(addprefix sim-,$(TB_RUNS)): sim-%: $(TB_BIN)
+$(TB_FAULT_BIN): $(TB_FILES) $(RTL_FILES) $(TB_MODELS)
+	$(call build_bench,$(SIM_DIR)/obj_fault,-D$(TB_FAULT_DEFINE))
+
+# A run passes with a BENCH PASS line, no BENCH FAIL or simulator error, and
+# exit 0: $(1) binary, $(2) run, $(3) plusargs, $(4) log
+define bench_run
 	@start=$$(date +%s.%N); \
-	  timeout $(TB_TIMEOUT) $(TB_BIN) $(TB_RANDOM_START) $(TB_ARGS_$*) $(TB_PERIOD) > $(SIM_DIR)/$*.log 2>&1; \
+	  timeout $(TB_TIMEOUT) $(1) $(TB_RANDOM_START) $(3) $(TB_PERIOD) > $(4) 2>&1; \
 	  status=$$?; \
 	  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
-	  verdict=$$(grep -E '^BENCH (PASS|FAIL)' $(SIM_DIR)/$*.log | tail -n 1); \
-	  printf '%-12s %6.1f s  %s\n' $* $$seconds "$${verdict:-no verdict, exit $$status}"; \
+	  verdict=$$(grep -E '^BENCH (PASS|FAIL)' $(4) | tail -n 1); \
+	  printf '%-12s %6.1f s  %s\n' $(2) $$seconds "$${verdict:-no verdict, exit $$status}"; \
 	  test $$status -eq 0 && test "$$verdict" = "BENCH PASS" \
-	    && ! grep -qE 'BENCH FAIL|%Error' $(SIM_DIR)/$*.log
+	    && ! grep -qE 'BENCH FAIL|%Error' $(4)
+endef
 
-sim: $(TB_BIN)
-	@printf '%s\n' $(TB_RUNS) | xargs -P $(SIM_JOBS) -I{} $(MAKE) --no-print-directory sim-{}
+$(addprefix sim-,$(TB_RUNS)): sim-%: $(TB_BIN)
+	$(call bench_run,$(TB_BIN),$*,$(TB_ARGS_$*),$(SIM_DIR)/$*.log)
+
+$(addprefix sim-,$(TB_FAULT_RUNS)): sim-%: $(TB_FAULT_BIN)
+	$(call bench_run,$(TB_FAULT_BIN),$*,$(TB_ARGS_$*),$(SIM_DIR)/$*.log)
+
+# Each bad case of the parity run (its plusargs in tests/cases) must fail the
+# check that the reopened lines start with the right stamp
+PARITY_BAD_CASES := $(wildcard tests/cases/parity_*.args)
+
+test-sim-parity: $(TB_FAULT_BIN)
+	@for case in $(PARITY_BAD_CASES); do \
+	  log=$(SIM_DIR)/test_$$(basename $$case .args).log; \
+	  timeout $(TB_TIMEOUT) $(TB_FAULT_BIN) $(TB_RANDOM_START) $(TB_ARGS_parity) $$(cat $$case) $(TB_PERIOD) \
+	    > $$log 2>&1; \
+	  grep -q '^BENCH FAIL' $$log || { echo "$$case: the parity run did not fail"; exit 1; }; \
+	  grep -m 1 'reopened it' $$log || { echo "$$case: no failure on a reopened line"; exit 1; }; \
+	done
+
+sim: $(TB_BIN) $(TB_FAULT_BIN)
+	@printf '%s\n' $(TB_RUNS) $(TB_FAULT_RUNS) | xargs -P $(SIM_JOBS) -I{} $(MAKE) --no-print-directory sim-{}
 
 # The same runs in the four-state simulator, from unknown start values. A run
 # passes with BENCH PASS and a clean exit, so an assertion that meets an
 # unknown value fails it too.
 FOUR_STATE_DIR := $(BUILD)/sim_four_state
 
-.PHONY: sim-four-state $(addprefix sim-four-state-,$(TB_RUNS))
+.PHONY: sim-four-state $(addprefix sim-four-state-,$(TB_RUNS) $(TB_FAULT_RUNS))
 
 $(FOUR_STATE_DIR)/files.f: $(TB_FILES) $(RTL_FILES) $(TB_MODELS)
 	@mkdir -p $(@D)
 	@printf '%s\n' $(TB_MODELS) $(RTL_FILES) $(TB_FILES) > $@
 
-$(addprefix sim-four-state-,$(TB_RUNS)): sim-four-state-%: $(FOUR_STATE_DIR)/files.f
-	@$(call simulate,$<,$(TB_TOP),$(FOUR_STATE_DIR)/$*.log,$(TB_ARGS_$*) $(TB_PERIOD)); \
+$(addprefix sim-four-state-,$(TB_RUNS) $(TB_FAULT_RUNS)): sim-four-state-%: $(FOUR_STATE_DIR)/files.f
+	@$(call simulate,$<,$(TB_TOP),$(FOUR_STATE_DIR)/$*.log,$(if $(filter $*,$(TB_FAULT_RUNS)),+define+$(TB_FAULT_DEFINE)) $(TB_ARGS_$*) $(TB_PERIOD)); \
 	  status=$$?; \
 	  verdict=$$(grep -E '^BENCH (PASS|FAIL)' $(FOUR_STATE_DIR)/$*.log | tail -n 1); \
 	  errors=$$(grep -c '^ERROR' $(FOUR_STATE_DIR)/$*.log); \
@@ -72,6 +108,6 @@ $(addprefix sim-four-state-,$(TB_RUNS)): sim-four-state-%: $(FOUR_STATE_DIR)/fil
 	  test $$status -eq 0 && test "$$verdict" = "BENCH PASS"
 
 sim-four-state: $(FOUR_STATE_DIR)/files.f
-	@failed=0; for run in $(TB_RUNS); do \
+	@failed=0; for run in $(TB_RUNS) $(TB_FAULT_RUNS); do \
 	  $(MAKE) --no-print-directory sim-four-state-$$run || failed=1; \
 	done; exit $$failed

@@ -170,6 +170,9 @@ package tlw_ref_pkg;
     bit [31:0] tail_last[BIN_COUNT];
     bit [7:0] line_bytes[BIN_COUNT][32];
 
+    // Bins whose stored tail was corrupted while it stood in its table
+    bit tail_lost[BIN_COUNT];
+
     // Words seen, for the bench's own bookkeeping
     int unsigned words_accepted;
     int unsigned words_discarded;
@@ -210,8 +213,20 @@ package tlw_ref_pkg;
     endfunction
 
     function void clear_tails();
-      for (int b = 0; b < BIN_COUNT; b++)
+      for (int b = 0; b < BIN_COUNT; b++) begin
         tail_valid[b] = 1'b0;
+        tail_lost[b] = 1'b0;
+      end
+    endfunction
+
+    // The table word of bin b has lost its parity. Its eviction has already
+    // written the open line up to the fill, and the next read of the word
+    // takes the bin as empty and raises PARITY.
+    function void lose_tail(int b);
+      if (tail_valid[b])
+        emit_line(b, int'(tail_fill[b]));
+      tail_valid[b] = 1'b0;
+      tail_lost[b] = 1'b1;
     endfunction
 
     // All three resets together
@@ -370,6 +385,11 @@ package tlw_ref_pkg;
       bit [23:0] new_line;
       int fill;
 
+      if (tail_lost[b]) begin
+        events[EV_PARITY] = 1'b1;
+        tail_lost[b] = 1'b0;
+      end
+
       if (!tail_valid[b]) begin
         tail_valid[b] = 1'b1;
         open_line(b, 24'(b), stamp);
@@ -454,6 +474,8 @@ package tlw_ref_pkg;
 
     function void close_pass();
       for (int b = 0; b < BIN_COUNT; b++) begin
+        if (tail_lost[b])
+          events[EV_PARITY] = 1'b1;
         if (tail_valid[b])
           emit_line(b, int'(tail_fill[b]));
         current.expect_word(pass_config.bintab_base + 40'(8 * b), bin_entry(b), 8);

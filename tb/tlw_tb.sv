@@ -1903,6 +1903,188 @@ module tlw_tb;
     fab_ns = 1.0;
   endtask
 
+`ifdef TLW_FAULT_INJECTION
+  //--------------------------------------------------------------------------
+  // Tail table faults. These tasks reach into the table macros' models, so
+  // they are built only into the fault bench and never into the bench that
+  // also runs on the netlists, which have no such instances.
+
+  // Table (tile banks 0 to 3, then 2x2 and 4x4) and word of bin b
+  function automatic void tail_place(int b, output int table_index, output int address);
+    bit [4:0] x;
+    bit [4:0] y;
+    bit [4:0] x1;
+    bit [4:0] y1;
+    bin_box(b, x, y, x1, y1);
+    if (b < 1024) begin
+      table_index = 2 * int'(y[0]) + int'(x[0]);
+      address = int'({y[4:1], x[4:1]});
+    end else if (b < 1280) begin
+      table_index = 4;
+      address = int'({y[4:1], x[4:1]});
+    end else begin
+      table_index = 5;
+      address = int'({1'b0, y[4:2], x[4:2]});
+    end
+  endfunction
+
+  function automatic bit [63:0] stored_tail(int b);
+    int table_index;
+    int address;
+    tail_place(b, table_index, address);
+    case (table_index)
+      0: return dut.u_core.u_tail_tables.u_tail_tile0.u_macro.u_memory.memory[address];
+      1: return dut.u_core.u_tail_tables.u_tail_tile1.u_macro.u_memory.memory[address];
+      2: return dut.u_core.u_tail_tables.u_tail_tile2.u_macro.u_memory.memory[address];
+      3: return dut.u_core.u_tail_tables.u_tail_tile3.u_macro.u_memory.memory[address];
+      4: return dut.u_core.u_tail_tables.u_tail_2x2.u_macro.u_memory.memory[address];
+      default: return dut.u_core.u_tail_tables.u_tail_4x4.u_macro.u_memory.memory[address];
+    endcase
+  endfunction
+
+  task automatic write_stored_tail(int b, bit [63:0] word);
+    int table_index;
+    int address;
+    tail_place(b, table_index, address);
+    case (table_index)
+      0: dut.u_core.u_tail_tables.u_tail_tile0.u_macro.u_memory.memory[address] = word;
+      1: dut.u_core.u_tail_tables.u_tail_tile1.u_macro.u_memory.memory[address] = word;
+      2: dut.u_core.u_tail_tables.u_tail_tile2.u_macro.u_memory.memory[address] = word;
+      3: dut.u_core.u_tail_tables.u_tail_tile3.u_macro.u_memory.memory[address] = word;
+      4: dut.u_core.u_tail_tables.u_tail_2x2.u_macro.u_memory.memory[address] = word;
+      default: dut.u_core.u_tail_tables.u_tail_4x4.u_macro.u_memory.memory[address] = word;
+    endcase
+  endtask
+
+  // Bad cases of this run aim the flip at another bin of the same table, or
+  // leave it out
+  string parity_flip;
+
+  function automatic int flip_target(int b);
+    if (parity_flip != "elsewhere")
+      return b;
+    if (b < 1024)
+      return b + 64;
+    if (b < 1280)
+      return b + 16;
+    return b + 8;
+  endfunction
+
+  // Once the pipeline has drained, the bin's stored word must be the model's
+  // tail, which shows that the tail stands in its table and not in the
+  // combine buffer. One bit of it is then flipped, off the clock edge.
+  task automatic corrupt_tail(int b, int position);
+    int target;
+    bit [63:0] word;
+    wait_sent();
+    core_cycles(16);
+    between_core_edges();
+    target = flip_target(b);
+    word = stored_tail(target);
+    if (word !== model.bin_entry(target))
+      tlw_log::error($sformatf("bench: bin %0d stores %h, expected its tail %h in the table",
+                               target, word, model.bin_entry(target)));
+    if (parity_flip != "none")
+      write_stored_tail(target, word ^ (64'h1 << position));
+    model.lose_tail(b);
+  endtask
+
+  // Misses on 160 other tile bins push every earlier bin out of the combine buffer
+  task automatic evict_all();
+    for (int b = 512; b < 672; b++)
+      send_bin(b, 1);
+  endtask
+
+  task automatic fill_bin(int b, int primitives, bit [31:0] step = 1);
+    repeat (primitives)
+      send_bin(b, step);
+  endtask
+
+  task automatic test_parity();
+    bit [39:0] base;
+    int lookup_bins[6];
+    int lookup_bits[6];
+    int dump_bins[3];
+    int dump_bits[3];
+    bit [31:0] opening[int];
+    bit [7:0] value;
+    watchdog_ns = 2.0e5;
+    if (!$value$plusargs("parity_flip=%s", parity_flip))
+      parity_flip = "every";
+    base = region(0);
+    configure_region(base);
+    fabric(100, 3);
+    u_prim.gap_percent = 0;
+
+    // Tile banks 0 to 3, 2x2 and 4x4, at several fills and lines. Bin 66
+    // stays at fill 10 in its first line, bin 67 has closed a line, bin 98
+    // has written its lower half, bin 99 gets nothing before its fault, and
+    // 4x4 bin 1290 is read by a walker whose other cell is sound.
+    lookup_bins = '{66, 67, 98, 99, 1100, 1290};
+    lookup_bits = '{0, 40, 62, 61, 33, 20};
+    send_begin();
+    fill_bin(66, 7);
+    fill_bin(67, 25);
+    fill_bin(67, 1, 32'h4000_0000);
+    fill_bin(67, 3);
+    fill_bin(98, 17);
+    fill_bin(1100, 5);
+    fill_bin(1290, 3);
+    fill_bin(1291, 3);
+    evict_all();
+    foreach (lookup_bins[i])
+      corrupt_tail(lookup_bins[i], lookup_bits[i]);
+    check_events("faults injected, nothing read yet");
+
+    // Each corrupted tail is read by a miss and taken as an empty bin, so
+    // the list starts again at the bin's first line
+    foreach (lookup_bins[i]) begin
+      if (lookup_bins[i] == 1290)
+        send_box(5'd8, 5'd4, 5'd12, 5'd6, 1);
+      else
+        send_bin(lookup_bins[i], 1);
+      opening[lookup_bins[i]] = stamp;
+      fill_bin(lookup_bins[i], 2);
+      fill_bin(lookup_bins[i], 1, 200);
+    end
+    wait_sent();
+    check_events("corrupted tails read by primitives");
+    send_end();
+    finish_pass("tails with bad parity read by primitives");
+    foreach (lookup_bins[i])
+      for (int k = 0; k < 4; k++) begin
+        value = u_memory.peek(base + 40'(32 * lookup_bins[i] + k));
+        if (value != opening[lookup_bins[i]][8*k +: 8])
+          tlw_log::error($sformatf("line %0d byte %0d is %h, expected %h of the stamp that reopened it",
+                                   lookup_bins[i], k, value, opening[lookup_bins[i]][8*k +: 8]));
+      end
+
+    // Faults that only the dump reads: the tile, 2x2 and 4x4 tables
+    dump_bins = '{131, 1101, 1295};
+    dump_bits = '{5, 45, 60};
+    send_begin();
+    fill_bin(131, 9);
+    fill_bin(1101, 6);
+    fill_bin(1295, 2);
+    evict_all();
+    foreach (dump_bins[i])
+      corrupt_tail(dump_bins[i], dump_bits[i]);
+    check_events("faults injected before pass end");
+    send_end();
+    finish_pass("tails with bad parity found by the dump");
+
+    // The sweep after pass end leaves good words behind
+    send_begin();
+    foreach (lookup_bins[i])
+      fill_bin(lookup_bins[i], 3);
+    foreach (dump_bins[i])
+      fill_bin(dump_bins[i], 3);
+    send_random(200, default_mix());
+    send_end();
+    finish_pass("pass after the faults");
+  endtask
+`endif
+
   //--------------------------------------------------------------------------
   // Run
 
@@ -1966,6 +2148,9 @@ module tlw_tb;
       "reset_apb": test_reset_apb();
       "reset_min": test_reset_min();
       "clock_ratio": test_clock_ratio();
+`ifdef TLW_FAULT_INJECTION
+      "parity": test_parity();
+`endif
       default: tlw_log::error($sformatf("unknown test %s", test_name));
     endcase
 
