@@ -38,6 +38,7 @@ module tlw_axi_memory
   int unsigned aw_ready_percent;
   int unsigned w_ready_percent;
   bit hold_ready_low;
+  int unsigned w_ready_period;
   int unsigned b_delay_min;
   int unsigned b_delay_max;
   int unsigned error_percent;
@@ -105,6 +106,7 @@ module tlw_axi_memory
     aw_ready_percent = 100;
     w_ready_percent = 100;
     hold_ready_low = 1'b0;
+    w_ready_period = 0;
     b_delay_min = 0;
     b_delay_max = 0;
     error_percent = 0;
@@ -128,6 +130,15 @@ module tlw_axi_memory
 
   function void seed(bit [63:0] value);
     random = new(value);
+  endfunction
+
+  // W is either ready at random or for one cycle in every w_ready_period
+  function bit next_wready();
+    if (hold_ready_low)
+      return 1'b0;
+    if (w_ready_period != 0)
+      return cycle % w_ready_period == 0;
+    return random.chance(w_ready_percent);
   endfunction
 
   function void clear_channels();
@@ -261,7 +272,7 @@ module tlw_axi_memory
         tlw_log::error("AXI valid high while rst_fab_n is low");
       clear_channels();
       awready <= !hold_ready_low && random.chance(aw_ready_percent);
-      wready <= !hold_ready_low && random.chance(w_ready_percent);
+      wready <= next_wready();
       bvalid <= 1'b0;
     end else if (active) begin
       if ($isunknown({awvalid, wvalid}))
@@ -316,7 +327,7 @@ module tlw_axi_memory
 
       // Next cycle's ready and response
       awready <= !hold_ready_low && random.chance(aw_ready_percent);
-      wready <= !hold_ready_low && random.chance(w_ready_percent);
+      wready <= next_wready();
       if (!bvalid || bready === 1'b1) begin
         if (b_queue.size() > 0 && b_queue[0].due <= cycle) begin
           bvalid <= 1'b1;

@@ -801,6 +801,7 @@ module tlw_tb;
     u_memory.b_delay_max = delay_max;
     u_memory.error_percent = error_percent;
     u_memory.hold_ready_low = 1'b0;
+    u_memory.w_ready_period = 0;
   endtask
 
   //--------------------------------------------------------------------------
@@ -1511,6 +1512,31 @@ module tlw_tb;
     send_end();
     finish_pass("heavy back-pressure");
     fabric(100, 4);
+
+    // The pass-end flush fills the FIFO with one-beat records behind a
+    // stall, and the fabric then takes one beat in every 56 cycles. The free
+    // count rises two words a beat and is read settled when each bin table
+    // record checks its space, and a record pushed into too little space
+    // lands before the word that it overwrites is read. The bins and one
+    // three-word record move the stream's position from pass to pass.
+    for (int setting = 0; setting < 12; setting++) begin
+      send_begin();
+      for (int b = 0; b < 64 + setting / 2; b++)
+        send_bin(128 + b, 1);
+      if (setting % 2 == 1)
+        repeat (6)
+          send_bin(900, 1);
+      wait_sent();
+      u_memory.hold_ready_low = 1'b1;
+      send_end();
+      fab_cycles(400);
+      u_memory.aw_ready_percent = 100;
+      u_memory.w_ready_period = 56;
+      u_memory.hold_ready_low = 1'b0;
+      fab_cycles(72 * 56);
+      fabric(100, 4);
+      finish_pass($sformatf("dump behind one-beat records taken a beat at a time, setting %0d", setting));
+    end
   endtask
 
   task automatic test_reset_core();
