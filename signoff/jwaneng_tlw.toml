@@ -94,11 +94,9 @@ scheme = "qualified"
 from = ["u_apb.u_config_sync.held_data", "u_apb.u_status_sync.held_data", "u_apb.u_core_event_sync.u_bus.held_data", "u_apb.u_fab_event_sync.u_bus.held_data"]
 reason = "held buses, loaded on the synchronized request and stable until it is acknowledged"
 
-# Tail tables with bad parity. The run flips bits in the table macros' models,
-# which the design's bench must not reach because it also runs on the
-# netlists, so it is a bench of its own build.
+# Tail tables with bad parity. The run needs the fault injector that is bound
+# into the tables' SRAM models, which the design's bench must not hold.
 [[extra_bench]]
 top = "tlw_tb"
-files = ["tb/tlw_tb_pkg.sv", "tb/tlw_ref_model.sv", "tb/tlw_apb_driver.sv", "tb/tlw_prim_driver.sv", "tb/tlw_axi_memory.sv", "tb/tlw_tb.sv"]
-defines = ["TLW_FAULT_INJECTION"]
+files = ["tb/tlw_tb_pkg.sv", "tb/tlw_ref_model.sv", "tb/tlw_apb_driver.sv", "tb/tlw_prim_driver.sv", "tb/tlw_axi_memory.sv", "tb/tlw_tb.sv", "tb/tlw_tail_fault.sv"]
 plusargs = ["+test=parity"]

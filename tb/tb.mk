@@ -24,10 +24,10 @@ TB_ARGS_reset_min := +test=reset_min
 TB_ARGS_clock_ratio := +test=clock_ratio
 TB_PERIOD := +period_ns=0.889
 
-# The fault run reaches into the design's table macros, so it has a build of
-# its own, which the netlist runs never see
+# The parity run needs the fault injector, which is bound into the tables'
+# SRAM models, so it has a build of its own
 TB_FAULT_RUNS := parity
-TB_FAULT_DEFINE := TLW_FAULT_INJECTION
+TB_FAULT_FILES := tb/tlw_tail_fault.sv
 TB_FAULT_BIN := $(SIM_DIR)/obj_fault/$(TB_TOP)
 TB_ARGS_parity := +test=parity
 TB_TIMEOUT := 300
@@ -38,20 +38,20 @@ TB_RANDOM_START := +verilator+rand+reset+2 +verilator+seed+$(TB_SEED)
 
 .PHONY: sim test-sim-parity $(addprefix sim-,$(TB_RUNS) $(TB_FAULT_RUNS))
 
-# $(1) output folder, $(2) more options
+# $(1) output folder, $(2) more bench files
 define build_bench
 	@mkdir -p $(1)
 	$(VERILATOR) --binary --timing -Wno-fatal -j $(SIM_JOBS) --x-assign unique --x-initial unique \
-	  --top-module $(TB_TOP) $(2) \
-	  -Mdir $(1) -o $(TB_TOP) $(TB_MODELS) $(RTL_FILES) $(TB_FILES) \
+	  --top-module $(TB_TOP) \
+	  -Mdir $(1) -o $(TB_TOP) $(TB_MODELS) $(RTL_FILES) $(TB_FILES) $(2) \
 	  > $(1)/build.log 2>&1 || { tail -n 20 $(1)/build.log; exit 1; }
 endef
 
 $(TB_BIN): $(TB_FILES) $(RTL_FILES) $(TB_MODELS)
 	$(call build_bench,$(SIM_DIR)/obj)
 
-$(TB_FAULT_BIN): $(TB_FILES) $(RTL_FILES) $(TB_MODELS)
-	$(call build_bench,$(SIM_DIR)/obj_fault,-D$(TB_FAULT_DEFINE))
+$(TB_FAULT_BIN): $(TB_FILES) $(TB_FAULT_FILES) $(RTL_FILES) $(TB_MODELS)
+	$(call build_bench,$(SIM_DIR)/obj_fault,$(TB_FAULT_FILES))
 
 # A run passes with a BENCH PASS line, no BENCH FAIL or simulator error, and
 # exit 0: $(1) binary, $(2) run, $(3) plusargs, $(4) log
@@ -99,8 +99,14 @@ $(FOUR_STATE_DIR)/files.f: $(TB_FILES) $(RTL_FILES) $(TB_MODELS)
 	@mkdir -p $(@D)
 	@printf '%s\n' $(TB_MODELS) $(RTL_FILES) $(TB_FILES) > $@
 
+$(FOUR_STATE_DIR)/files_fault.f: $(TB_FILES) $(TB_FAULT_FILES) $(RTL_FILES) $(TB_MODELS)
+	@mkdir -p $(@D)
+	@printf '%s\n' $(TB_MODELS) $(RTL_FILES) $(TB_FILES) $(TB_FAULT_FILES) > $@
+
+sim-four-state-parity: $(FOUR_STATE_DIR)/files_fault.f
+
 $(addprefix sim-four-state-,$(TB_RUNS) $(TB_FAULT_RUNS)): sim-four-state-%: $(FOUR_STATE_DIR)/files.f
-	@$(call simulate,$<,$(TB_TOP),$(FOUR_STATE_DIR)/$*.log,$(if $(filter $*,$(TB_FAULT_RUNS)),+define+$(TB_FAULT_DEFINE)) $(TB_ARGS_$*) $(TB_PERIOD)); \
+	@$(call simulate,$(FOUR_STATE_DIR)/$(if $(filter $*,$(TB_FAULT_RUNS)),files_fault.f,files.f),$(TB_TOP),$(FOUR_STATE_DIR)/$*.log,$(TB_ARGS_$*) $(TB_PERIOD)); \
 	  status=$$?; \
 	  verdict=$$(grep -E '^BENCH (PASS|FAIL)' $(FOUR_STATE_DIR)/$*.log | tail -n 1); \
 	  errors=$$(grep -c '^ERROR' $(FOUR_STATE_DIR)/$*.log); \

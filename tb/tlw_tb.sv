@@ -1929,57 +1929,47 @@ module tlw_tb;
     fab_ns = 1.0;
   endtask
 
-`ifdef TLW_FAULT_INJECTION
   //--------------------------------------------------------------------------
-  // Tail table faults. These tasks reach into the table macros' models, so
-  // they are built only into the fault bench and never into the bench that
-  // also runs on the netlists, which have no such instances.
+  // Tail table faults. The injector in tb/tlw_tail_fault.sv is bound into the
+  // tables' SRAM models, so that the run needs no path into the design and
+  // builds on the RTL as on a flattened netlist. Without it the run fails.
 
   // Table (tile banks 0 to 3, then 2x2 and 4x4) and word of bin b
-  function automatic void tail_place(int b, output int table_index, output int address);
+  function automatic void tail_place(int b, output string table_name, output int address);
     bit [4:0] x;
     bit [4:0] y;
     bit [4:0] x1;
     bit [4:0] y1;
     bin_box(b, x, y, x1, y1);
     if (b < 1024) begin
-      table_index = 2 * int'(y[0]) + int'(x[0]);
+      table_name = $sformatf("u_tail_tile%0d.", 2 * int'(y[0]) + int'(x[0]));
       address = int'({y[4:1], x[4:1]});
     end else if (b < 1280) begin
-      table_index = 4;
+      table_name = "u_tail_2x2.";
       address = int'({y[4:1], x[4:1]});
     end else begin
-      table_index = 5;
+      table_name = "u_tail_4x4.";
       address = int'({1'b0, y[4:2], x[4:2]});
     end
   endfunction
 
-  function automatic bit [63:0] stored_tail(int b);
-    int table_index;
-    int address;
-    tail_place(b, table_index, address);
-    case (table_index)
-      0: return dut.u_core.u_tail_tables.u_tail_tile0.u_macro.u_memory.memory[address];
-      1: return dut.u_core.u_tail_tables.u_tail_tile1.u_macro.u_memory.memory[address];
-      2: return dut.u_core.u_tail_tables.u_tail_tile2.u_macro.u_memory.memory[address];
-      3: return dut.u_core.u_tail_tables.u_tail_tile3.u_macro.u_memory.memory[address];
-      4: return dut.u_core.u_tail_tables.u_tail_2x2.u_macro.u_memory.memory[address];
-      default: return dut.u_core.u_tail_tables.u_tail_4x4.u_macro.u_memory.memory[address];
-    endcase
-  endfunction
-
-  task automatic write_stored_tail(int b, bit [63:0] word);
-    int table_index;
-    int address;
-    tail_place(b, table_index, address);
-    case (table_index)
-      0: dut.u_core.u_tail_tables.u_tail_tile0.u_macro.u_memory.memory[address] = word;
-      1: dut.u_core.u_tail_tables.u_tail_tile1.u_macro.u_memory.memory[address] = word;
-      2: dut.u_core.u_tail_tables.u_tail_tile2.u_macro.u_memory.memory[address] = word;
-      3: dut.u_core.u_tail_tables.u_tail_tile3.u_macro.u_memory.memory[address] = word;
-      4: dut.u_core.u_tail_tables.u_tail_2x2.u_macro.u_memory.memory[address] = word;
-      default: dut.u_core.u_tail_tables.u_tail_4x4.u_macro.u_memory.memory[address] = word;
-    endcase
+  // Hands the injector one word to change by the mask given, and takes back
+  // the word that was stored
+  task automatic change_stored_tail(int b, bit [63:0] mask, output bit [63:0] stored);
+    int waited;
+    tail_place(b, tlw_table_fault::table_name, tlw_table_fault::address);
+    tlw_table_fault::mask = mask;
+    tlw_table_fault::requests++;
+    waited = 0;
+    while (tlw_table_fault::served != tlw_table_fault::requests) begin
+      @(posedge clk_core);
+      waited++;
+      if (waited == 100) begin
+        tlw_log::error("no tail table fault injector answered (the parity run needs tb/tlw_tail_fault.sv)");
+        finish_bench();
+      end
+    end
+    stored = tlw_table_fault::stored;
   endtask
 
   // Bad cases of this run aim the flip at another bin of the same table, or
@@ -1998,20 +1988,17 @@ module tlw_tb;
 
   // Once the pipeline has drained, the bin's stored word must be the model's
   // tail, which shows that the tail stands in its table and not in the
-  // combine buffer. One bit of it is then flipped, off the clock edge.
+  // combine buffer. One bit of it is flipped in the same step.
   task automatic corrupt_tail(int b, int position);
     int target;
     bit [63:0] word;
     wait_sent();
     core_cycles(16);
-    between_core_edges();
     target = flip_target(b);
-    word = stored_tail(target);
+    change_stored_tail(target, parity_flip == "none" ? 64'h0 : 64'h1 << position, word);
     if (word !== model.bin_entry(target))
-      tlw_log::error($sformatf("bench: bin %0d stores %h, expected its tail %h in the table",
+      tlw_log::error($sformatf("bench: bin %0d stored %h, expected its tail %h in the table",
                                target, word, model.bin_entry(target)));
-    if (parity_flip != "none")
-      write_stored_tail(target, word ^ (64'h1 << position));
     model.lose_tail(b);
   endtask
 
@@ -2109,7 +2096,6 @@ module tlw_tb;
     send_end();
     finish_pass("pass after the faults");
   endtask
-`endif
 
   //--------------------------------------------------------------------------
   // Run
@@ -2174,9 +2160,7 @@ module tlw_tb;
       "reset_apb": test_reset_apb();
       "reset_min": test_reset_min();
       "clock_ratio": test_clock_ratio();
-`ifdef TLW_FAULT_INJECTION
       "parity": test_parity();
-`endif
       default: tlw_log::error($sformatf("unknown test %s", test_name));
     endcase
 

@@ -21,6 +21,16 @@ package tlw_tb_pkg;
     endfunction
   endclass
 
+  // Requests to the tail table fault injector of the parity run
+  class tlw_table_fault;
+    static int unsigned requests = 0;
+    static int unsigned served = 0;
+    static string table_name;
+    static int address;
+    static bit [63:0] mask;
+    static bit [63:0] stored;
+  endclass
+
   // Markers
   localparam bit [1:0] MARKER_PRIMITIVE = 2'd0;
   localparam bit [1:0] MARKER_BEGIN = 2'd1;
