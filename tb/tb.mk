@@ -36,7 +36,7 @@ TB_TIMEOUT := 300
 TB_SEED ?= 1
 TB_RANDOM_START := +verilator+rand+reset+2 +verilator+seed+$(TB_SEED)
 
-.PHONY: sim test-sim-parity $(addprefix sim-,$(TB_RUNS) $(TB_FAULT_RUNS))
+.PHONY: sim test-sim-parity test-sim-reset-ready $(addprefix sim-,$(TB_RUNS) $(TB_FAULT_RUNS))
 
 # $(1) output folder, $(2) more bench files
 define build_bench
@@ -84,6 +84,15 @@ test-sim-parity: $(TB_FAULT_BIN)
 	  grep -q '^BENCH FAIL' $$log || { echo "$$case: the parity run did not fail"; exit 1; }; \
 	  grep -m 1 'reopened it' $$log || { echo "$$case: no failure on a reopened line"; exit 1; }; \
 	done
+
+# The clock_ratio run must fail with the reset-to-ready bound tightened below
+# the sweep that every dropped pass takes
+test-sim-reset-ready: $(TB_BIN)
+	@log=$(SIM_DIR)/test_reset_ready.log; \
+	  timeout $(TB_TIMEOUT) $(TB_BIN) $(TB_RANDOM_START) $(TB_ARGS_clock_ratio) \
+	    $$(cat tests/cases/reset_ready_tight.args) $(TB_PERIOD) > $$log 2>&1; \
+	  grep -q '^BENCH FAIL' $$log || { echo "the clock_ratio run did not fail"; exit 1; }; \
+	  grep -m 1 'cycles after the reset, bound' $$log
 
 sim: $(TB_BIN) $(TB_FAULT_BIN)
 	@printf '%s\n' $(TB_RUNS) $(TB_FAULT_RUNS) | xargs -P $(SIM_JOBS) -I{} $(MAKE) --no-print-directory sim-{}

@@ -833,6 +833,80 @@ module tlw_tb;
     wait_prim_ready("rst_fab_n rose");
   endtask
 
+  // Time from a rising rst_core_n or rst_fab_n to prim_ready, in clk_core
+  // cycles, as the interface bounds it. The bad case of the clock_ratio run
+  // tightens it with +reset_ready_cycles.
+  localparam int RESET_READY_CYCLES = 400;
+  int reset_ready_cycles = RESET_READY_CYCLES;
+
+  // One side reset at its minimum length, with a prompt fabric, in mid-pass
+  // or just after the address of a bin table burst. The handshake and the
+  // sweep that follow a dropped pass hold prim_ready low for more than 256
+  // cycles, and the time counts to the end of that stretch, since a clk_fab
+  // reset reaches prim_ready only after it has ended.
+  task automatic time_reset_to_ready(bit fab_side, bit in_dump, mix_t mix);
+    int unsigned target;
+    longint rise_cycle;
+    longint cycles;
+    int low_cycles;
+    string what;
+    if (fab_side)
+      what = "rst_fab_n";
+    else
+      what = "rst_core_n";
+    what = $sformatf("%s %s at clk_core %0.3f ns, clk_fab %0.3f ns", what,
+                     in_dump ? "in the dump" : "in mid-pass", core_ns, fab_ns);
+    fabric(100, 4);
+    send_begin();
+    if (in_dump) begin
+      target = u_prim.accepted + 42;
+      send_random(40, mix);
+      send_end();
+      wait_accepted(target);
+      wait_dump_beats(0);
+      #(fab_ns / 4.0);
+    end else begin
+      target = u_prim.accepted + 120;
+      send_random(300, mix);
+      send_end();
+      wait_accepted(target);
+      between_core_edges();
+    end
+    if ($realtime - last_marker_time < 12.5 * apb_ns)
+      model.uncertain[EV_PASS_DROPPED] = 1'b1;
+    if (fab_side) begin
+      model.reset_fab();
+      rst_fab_n = 1'b0;
+      #(8.0 * fab_ns);
+      rst_fab_n = 1'b1;
+    end else begin
+      model.reset_core();
+      rst_core_n = 1'b0;
+      #(core_reset_minimum());
+      rst_core_n = 1'b1;
+    end
+    rise_cycle = core_cycle;
+
+    low_cycles = 0;
+    while (!(prim_ready === 1'b1 && low_cycles > 200)) begin
+      @(posedge clk_core);
+      if (prim_ready !== 1'b1)
+        low_cycles++;
+      else if (low_cycles <= 200)
+        low_cycles = 0;
+      if (core_cycle - rise_cycle > 20000) begin
+        tlw_log::error($sformatf("%s: prim_ready not back within 20,000 clk_core cycles", what));
+        return;
+      end
+    end
+    cycles = core_cycle - rise_cycle;
+    tlw_log::note($sformatf("%s: prim_ready rose %0d clk_core cycles after the reset", what, cycles));
+    if (cycles > reset_ready_cycles)
+      tlw_log::error($sformatf("%s: prim_ready rose %0d clk_core cycles after the reset, bound %0d",
+                               what, cycles, reset_ready_cycles));
+    check_dropped(what);
+  endtask
+
   // apb_pready must come back 4 pclk cycles after the reset
   task automatic apb_reset(realtime length);
     bit [31:0] value;
@@ -1910,6 +1984,13 @@ module tlw_tb;
         check_dropped($sformatf("clk_core reset at clk_core %0.3f ns, clk_fab %0.3f ns", core_ns, fab_ns));
       end
 
+      // Reset to ready at both ends of the range of clock ratios
+      if (i == 1 || i == 3) begin
+        for (int kind = 0; kind < 4; kind++)
+          time_reset_to_ready(kind[0], kind[1], mix);
+        fabric(rng.range(50, 100), rng.range(0, 40));
+      end
+
       // The dump fills the FIFO behind a long stall and then refills it a
       // beat at a time, so every burst waits for exactly its own space
       target = u_prim.accepted + 42;
@@ -2136,6 +2217,7 @@ module tlw_tb;
     trace = $test$plusargs("trace");
     if ($value$plusargs("period_ns=%f", period))
       core_ns = period;
+    void'($value$plusargs("reset_ready_cycles=%d", reset_ready_cycles));
     rng = new({32'(seed), 32'h7D1A_0C05});
     model = new();
     u_memory.model = model;
