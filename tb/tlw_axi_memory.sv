@@ -47,6 +47,7 @@ module tlw_axi_memory
   int unsigned aw_count;
   int unsigned w_count;
   int unsigned b_count;
+  realtime last_b_time;
   int unsigned error_count;
   int unsigned bursts_by_length[3];
   int outstanding;
@@ -301,6 +302,7 @@ module tlw_axi_memory
       if (bvalid) begin
         if (bready === 1'b1) begin
           b_count++;
+          last_b_time = $realtime;
           outstanding--;
           if (bresp != 2'b00) begin
             error_count++;

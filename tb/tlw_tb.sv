@@ -833,11 +833,19 @@ module tlw_tb;
     wait_prim_ready("rst_fab_n rose");
   endtask
 
-  // Time from a rising rst_core_n or rst_fab_n to prim_ready, in clk_core
-  // cycles, as the interface bounds it. The bad case of the clock_ratio run
-  // tightens it with +reset_ready_cycles.
-  localparam int RESET_READY_CYCLES = 400;
-  int reset_ready_cycles = RESET_READY_CYCLES;
+  // Time from a rising rst_core_n or rst_fab_n to prim_ready, as the
+  // interface bounds it. The sweep bound is in clk_core cycles. A clk_core
+  // reset may also wait for the answers to every burst whose address was
+  // presented before the pin rose, and then takes cycles of both clocks, and
+  // a clk_fab reset takes cycles of both clocks after its pin rises. The bad
+  // case of the clock_ratio run tightens the sweep bound with
+  // +reset_ready_cycles.
+  localparam int READY_SWEEP_CYCLES = 262;
+  localparam int READY_ANSWER_CORE_CYCLES = 20;
+  localparam int READY_ANSWER_FAB_CYCLES = 12;
+  localparam int READY_FAB_RESET_CORE_CYCLES = 16;
+  localparam int READY_FAB_RESET_FAB_CYCLES = 12;
+  int reset_ready_cycles = READY_SWEEP_CYCLES;
 
   // One side reset at its minimum length, with a prompt fabric, in mid-pass
   // or just after the address of a bin table burst. The handshake and the
@@ -846,8 +854,12 @@ module tlw_tb;
   // reset reaches prim_ready only after it has ended.
   task automatic time_reset_to_ready(bit fab_side, bit in_dump, mix_t mix);
     int unsigned target;
+    realtime rise_time;
     longint rise_cycle;
     longint cycles;
+    longint bound;
+    int unsigned owed;
+    int unsigned answered;
     int low_cycles;
     string what;
     if (fab_side)
@@ -885,7 +897,10 @@ module tlw_tb;
       #(core_reset_minimum());
       rst_core_n = 1'b1;
     end
+    rise_time = $realtime;
     rise_cycle = core_cycle;
+    owed = u_memory.outstanding + (axi_awvalid === 1'b1 ? 1 : 0);
+    answered = u_memory.b_count;
 
     low_cycles = 0;
     while (!(prim_ready === 1'b1 && low_cycles > 200)) begin
@@ -900,10 +915,24 @@ module tlw_tb;
       end
     end
     cycles = core_cycle - rise_cycle;
-    tlw_log::note($sformatf("%s: prim_ready rose %0d clk_core cycles after the reset", what, cycles));
-    if (cycles > reset_ready_cycles)
+
+    if (fab_side) begin
+      bound = READY_FAB_RESET_CORE_CYCLES + longint'($ceil(READY_FAB_RESET_FAB_CYCLES * fab_ns / core_ns));
+    end else if (owed != 0 && u_memory.b_count >= answered + owed) begin
+      bound = longint'($ceil((u_memory.last_b_time - rise_time) / core_ns)) + READY_ANSWER_CORE_CYCLES
+            + longint'($ceil(READY_ANSWER_FAB_CYCLES * fab_ns / core_ns));
+    end else begin
+      bound = 0;
+      if (owed != 0)
+        tlw_log::error($sformatf("%s: prim_ready rose before the fabric answered %0d bursts", what, owed));
+    end
+    if (bound < reset_ready_cycles)
+      bound = reset_ready_cycles;
+    tlw_log::note($sformatf("%s: prim_ready rose %0d clk_core cycles after the reset, %0d bursts owed, bound %0d",
+                            what, cycles, owed, bound));
+    if (cycles > bound)
       tlw_log::error($sformatf("%s: prim_ready rose %0d clk_core cycles after the reset, bound %0d",
-                               what, cycles, reset_ready_cycles));
+                               what, cycles, bound));
     check_dropped(what);
   endtask
 
