@@ -1977,6 +1977,211 @@ module tlw_tb;
     end
   endtask
 
+  // One reset at its minimum length, off the edges of its own clock
+  task automatic pulse_reset(bit fab_side);
+    if ($realtime - last_marker_time < 12.5 * apb_ns)
+      model.uncertain[EV_PASS_DROPPED] = 1'b1;
+    if (fab_side) begin
+      @(posedge clk_fab);
+      #(fab_ns / 4.0);
+      model.reset_fab();
+      rst_fab_n = 1'b0;
+      #(8.0 * fab_ns);
+      rst_fab_n = 1'b1;
+    end else begin
+      between_core_edges();
+      model.reset_core();
+      rst_core_n = 1'b0;
+      #(core_reset_minimum());
+      rst_core_n = 1'b1;
+    end
+  endtask
+
+  task automatic clock_edges(bit fab_side, int count);
+    if (fab_side)
+      fab_cycles(count);
+    else
+      core_cycles(count);
+  endtask
+
+  // A pass with a half-line record on its way, then two resets at their
+  // minimum, the second falling a number of cycles of its own clock after the
+  // first rises. The first falls as many clk_core cycles after the last word
+  // as the second after the first, so the record meets it at each point of
+  // its crossing. The next pass's words wait at the port through both resets
+  // and are taken from the first cycle after the handshake.
+  task automatic reset_twice(bit first_fab, bit second_fab, int delay, mix_t mix);
+    repeat (13)
+      send_bin(77, 1);
+    send_random(4, mix);
+    wait_sent();
+    core_cycles(delay);
+    pulse_reset(first_fab);
+    clock_edges(second_fab, delay);
+    pulse_reset(second_fab);
+    send_begin();
+    wait_prim_ready($sformatf("%s then %s, %0d cycles apart", first_fab ? "rst_fab_n" : "rst_core_n",
+                              second_fab ? "rst_fab_n" : "rst_core_n", delay), 3000);
+  endtask
+
+  // Resets that meet the FIFO handshake of an earlier one, at a slow clk_fab
+  // and at a slow clk_core
+  task automatic test_reset_handshake();
+    mix_t mix;
+    int unsigned target;
+    real core_periods[2];
+    real fab_periods[2];
+    watchdog_ns = 1.5e6;
+    core_periods = '{0.889, 6.7};
+    fab_periods = '{7.9, 1.0};
+    mix = default_mix();
+    mix.walker = 5;
+    mix.full = 0;
+    foreach (core_periods[i]) begin
+      core_ns = core_periods[i];
+      fab_ns = fab_periods[i];
+      core_cycles(4);
+      fab_cycles(4);
+      configure_region(region(i));
+      fabric(100, 4);
+      u_prim.gap_percent = 0;
+      send_begin();
+
+      // rst_core_n, then rst_fab_n falling in each clk_fab cycle of the
+      // core's handshake and sweep
+      for (int delay = 0; delay <= 30; delay++)
+        reset_twice(1'b0, 1'b1, delay, mix);
+      send_random(20, mix);
+      send_end();
+      finish_pass($sformatf("after rst_core_n then rst_fab_n at clk_core %0.3f ns, clk_fab %0.3f ns",
+                            core_ns, fab_ns), 1'b0, 1.5e6);
+
+      // Two rst_core_n, the second in each clk_core cycle after the first
+      send_begin();
+      for (int delay = 0; delay <= 40; delay++)
+        reset_twice(1'b0, 1'b0, delay, mix);
+      send_random(20, mix);
+      send_end();
+      finish_pass($sformatf("after two rst_core_n at clk_core %0.3f ns, clk_fab %0.3f ns",
+                            core_ns, fab_ns), 1'b0, 1.5e6);
+
+      // Two rst_fab_n, the second in each clk_fab cycle after the first
+      send_begin();
+      for (int delay = 0; delay <= 30; delay++)
+        reset_twice(1'b1, 1'b1, delay, mix);
+      send_random(20, mix);
+      send_end();
+      finish_pass($sformatf("after two rst_fab_n at clk_core %0.3f ns, clk_fab %0.3f ns",
+                            core_ns, fab_ns), 1'b0, 1.5e6);
+
+      // Both resets at once, rst_fab_n falling in each of the first 16
+      // clk_fab cycles of the minimum rst_core_n
+      send_begin();
+      for (int delay = 0; delay <= 16 && delay * fab_ns < core_reset_minimum(); delay++) begin
+        send_random(20, mix);
+        wait_sent();
+        between_core_edges();
+        if ($realtime - last_marker_time < 12.5 * apb_ns)
+          model.uncertain[EV_PASS_DROPPED] = 1'b1;
+        model.reset_core();
+        fork
+          begin
+            rst_core_n = 1'b0;
+            #(core_reset_minimum());
+            rst_core_n = 1'b1;
+          end
+          begin
+            fab_cycles(delay);
+            #(fab_ns / 4.0);
+            rst_fab_n = 1'b0;
+            #(8.0 * fab_ns);
+            rst_fab_n = 1'b1;
+          end
+        join
+        send_begin();
+        wait_prim_ready($sformatf("rst_core_n and rst_fab_n %0d clk_fab cycles apart", delay), 3000);
+      end
+      send_random(20, mix);
+      send_end();
+      finish_pass($sformatf("after both resets at once at clk_core %0.3f ns, clk_fab %0.3f ns",
+                            core_ns, fab_ns), 1'b0, 1.5e6);
+
+      // Four rst_fab_n, each in the handshake of the one before
+      send_begin();
+      send_random(30, mix);
+      wait_sent();
+      for (int pulse = 0; pulse < 4; pulse++) begin
+        pulse_reset(1'b1);
+        fab_cycles(3 + 4 * pulse);
+      end
+      check_dropped($sformatf("four rst_fab_n at clk_core %0.3f ns, clk_fab %0.3f ns", core_ns, fab_ns));
+      short_pass($sformatf("after four rst_fab_n at clk_core %0.3f ns, clk_fab %0.3f ns", core_ns, fab_ns));
+
+      // rst_core_n while the fabric holds back the answer to a burst
+      u_memory.b_delay_min = 300;
+      u_memory.b_delay_max = 300;
+      send_begin();
+      send_random(30, mix);
+      send_end();
+      target = aw_handshakes + 3;
+      while (aw_handshakes < target)
+        @(posedge clk_fab);
+      pulse_reset(1'b0);
+      wait_prim_ready("rst_core_n with answers held back", 6000);
+      fabric(100, 4);
+      short_pass($sformatf("after answers held across rst_core_n at clk_core %0.3f ns, clk_fab %0.3f ns",
+                           core_ns, fab_ns));
+
+      // rst_core_n after the address of a bin table burst and of a state
+      // line, with axi_wready low, a second one while the beats are held,
+      // and then the beats released
+      u_memory.w_ready_percent = 0;
+      send_begin();
+      send_end();
+      wait_dump_beats(0);
+      pulse_reset(1'b0);
+      fab_cycles(40);
+      pulse_reset(1'b0);
+      fab_cycles(100);
+      u_memory.w_ready_percent = 100;
+      wait_prim_ready("two rst_core_n with a bin table burst held", 3000);
+      short_pass($sformatf("after a held bin table burst at clk_core %0.3f ns, clk_fab %0.3f ns",
+                           core_ns, fab_ns));
+      u_memory.w_ready_percent = 0;
+      send_begin();
+      for (int record = 0; record < 4; record++) begin
+        state_id = state_id + 10'd1;
+        send_bin(300 + record, 1);
+      end
+      target = u_memory.bursts_by_length[1] + 1;
+      while (u_memory.bursts_by_length[1] < target)
+        @(posedge clk_fab);
+      pulse_reset(1'b0);
+      fab_cycles(100);
+      u_memory.w_ready_percent = 100;
+      wait_prim_ready("rst_core_n with a state line held", 3000);
+      short_pass($sformatf("after a held state line at clk_core %0.3f ns, clk_fab %0.3f ns",
+                           core_ns, fab_ns));
+    end
+
+    // Two rst_fab_n 2 to 10 clk_fab cycles apart in mid-pass at a slow clk_core
+    core_ns = 6.7;
+    fab_ns = 1.0;
+    for (int gap = 2; gap <= 10; gap++) begin
+      send_begin();
+      send_random(30, mix);
+      wait_sent();
+      pulse_reset(1'b1);
+      fab_cycles(gap);
+      pulse_reset(1'b1);
+      wait_prim_ready("two rst_fab_n in mid-pass", 3000);
+      check_dropped($sformatf("two rst_fab_n %0d clk_fab cycles apart", gap));
+    end
+    short_pass("after pairs of rst_fab_n at a slow clk_core");
+    core_ns = 0.889;
+    fab_ns = 1.0;
+  endtask
+
   task automatic test_clock_ratio();
     mix_t mix;
     int unsigned target;
@@ -2271,6 +2476,7 @@ module tlw_tb;
       "reset_apb": test_reset_apb();
       "reset_min": test_reset_min();
       "clock_ratio": test_clock_ratio();
+      "reset_handshake": test_reset_handshake();
       "parity": test_parity();
       default: tlw_log::error($sformatf("unknown test %s", test_name));
     endcase
