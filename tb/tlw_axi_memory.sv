@@ -38,6 +38,7 @@ module tlw_axi_memory
   int unsigned aw_ready_percent;
   int unsigned w_ready_percent;
   bit hold_ready_low;
+  int unsigned w_ready_period;
   int unsigned b_delay_min;
   int unsigned b_delay_max;
   int unsigned error_percent;
@@ -46,6 +47,7 @@ module tlw_axi_memory
   int unsigned aw_count;
   int unsigned w_count;
   int unsigned b_count;
+  realtime last_b_time;
   int unsigned error_count;
   int unsigned bursts_by_length[3];
   int outstanding;
@@ -105,6 +107,7 @@ module tlw_axi_memory
     aw_ready_percent = 100;
     w_ready_percent = 100;
     hold_ready_low = 1'b0;
+    w_ready_period = 0;
     b_delay_min = 0;
     b_delay_max = 0;
     error_percent = 0;
@@ -128,6 +131,15 @@ module tlw_axi_memory
 
   function void seed(bit [63:0] value);
     random = new(value);
+  endfunction
+
+  // W is either ready at random or for one cycle in every w_ready_period
+  function bit next_wready();
+    if (hold_ready_low)
+      return 1'b0;
+    if (w_ready_period != 0)
+      return cycle % w_ready_period == 0;
+    return random.chance(w_ready_percent);
   endfunction
 
   function void clear_channels();
@@ -261,7 +273,7 @@ module tlw_axi_memory
         tlw_log::error("AXI valid high while rst_fab_n is low");
       clear_channels();
       awready <= !hold_ready_low && random.chance(aw_ready_percent);
-      wready <= !hold_ready_low && random.chance(w_ready_percent);
+      wready <= next_wready();
       bvalid <= 1'b0;
     end else if (active) begin
       if ($isunknown({awvalid, wvalid}))
@@ -290,6 +302,7 @@ module tlw_axi_memory
       if (bvalid) begin
         if (bready === 1'b1) begin
           b_count++;
+          last_b_time = $realtime;
           outstanding--;
           if (bresp != 2'b00) begin
             error_count++;
@@ -316,7 +329,7 @@ module tlw_axi_memory
 
       // Next cycle's ready and response
       awready <= !hold_ready_low && random.chance(aw_ready_percent);
-      wready <= !hold_ready_low && random.chance(w_ready_percent);
+      wready <= next_wready();
       if (!bvalid || bready === 1'b1) begin
         if (b_queue.size() > 0 && b_queue[0].due <= cycle) begin
           bvalid <= 1'b1;

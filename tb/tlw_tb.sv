@@ -801,6 +801,7 @@ module tlw_tb;
     u_memory.b_delay_max = delay_max;
     u_memory.error_percent = error_percent;
     u_memory.hold_ready_low = 1'b0;
+    u_memory.w_ready_period = 0;
   endtask
 
   //--------------------------------------------------------------------------
@@ -830,6 +831,109 @@ module tlw_tb;
     #(length);
     rst_fab_n = 1'b1;
     wait_prim_ready("rst_fab_n rose");
+  endtask
+
+  // Time from a rising rst_core_n or rst_fab_n to prim_ready, as the
+  // interface bounds it. The sweep bound is in clk_core cycles. A clk_core
+  // reset may also wait for the answers to every burst whose address was
+  // presented before the pin rose, and then takes cycles of both clocks, and
+  // a clk_fab reset takes cycles of both clocks after its pin rises. The bad
+  // case of the clock_ratio run tightens the sweep bound with
+  // +reset_ready_cycles.
+  localparam int READY_SWEEP_CYCLES = 262;
+  localparam int READY_ANSWER_CORE_CYCLES = 20;
+  localparam int READY_ANSWER_FAB_CYCLES = 12;
+  localparam int READY_FAB_RESET_CORE_CYCLES = 16;
+  localparam int READY_FAB_RESET_FAB_CYCLES = 12;
+  int reset_ready_cycles = READY_SWEEP_CYCLES;
+
+  // One side reset at its minimum length, with a prompt fabric, in mid-pass
+  // or just after the address of a bin table burst. The handshake and the
+  // sweep that follow a dropped pass hold prim_ready low for more than 256
+  // cycles, and the time counts to the end of that stretch, since a clk_fab
+  // reset reaches prim_ready only after it has ended.
+  task automatic time_reset_to_ready(bit fab_side, bit in_dump, mix_t mix);
+    int unsigned target;
+    realtime rise_time;
+    longint rise_cycle;
+    longint cycles;
+    longint bound;
+    int unsigned owed;
+    int unsigned answered;
+    int low_cycles;
+    string what;
+    if (fab_side)
+      what = "rst_fab_n";
+    else
+      what = "rst_core_n";
+    what = $sformatf("%s %s at clk_core %0.3f ns, clk_fab %0.3f ns", what,
+                     in_dump ? "in the dump" : "in mid-pass", core_ns, fab_ns);
+    fabric(100, 4);
+    send_begin();
+    if (in_dump) begin
+      target = u_prim.accepted + 42;
+      send_random(40, mix);
+      send_end();
+      wait_accepted(target);
+      wait_dump_beats(0);
+      #(fab_ns / 4.0);
+    end else begin
+      target = u_prim.accepted + 120;
+      send_random(300, mix);
+      send_end();
+      wait_accepted(target);
+      between_core_edges();
+    end
+    if ($realtime - last_marker_time < 12.5 * apb_ns)
+      model.uncertain[EV_PASS_DROPPED] = 1'b1;
+    if (fab_side) begin
+      model.reset_fab();
+      rst_fab_n = 1'b0;
+      #(8.0 * fab_ns);
+      rst_fab_n = 1'b1;
+    end else begin
+      model.reset_core();
+      rst_core_n = 1'b0;
+      #(core_reset_minimum());
+      rst_core_n = 1'b1;
+    end
+    rise_time = $realtime;
+    rise_cycle = core_cycle;
+    owed = u_memory.outstanding + (axi_awvalid === 1'b1 ? 1 : 0);
+    answered = u_memory.b_count;
+
+    low_cycles = 0;
+    while (!(prim_ready === 1'b1 && low_cycles > 200)) begin
+      @(posedge clk_core);
+      if (prim_ready !== 1'b1)
+        low_cycles++;
+      else if (low_cycles <= 200)
+        low_cycles = 0;
+      if (core_cycle - rise_cycle > 20000) begin
+        tlw_log::error($sformatf("%s: prim_ready not back within 20,000 clk_core cycles", what));
+        return;
+      end
+    end
+    cycles = core_cycle - rise_cycle;
+
+    if (fab_side) begin
+      bound = READY_FAB_RESET_CORE_CYCLES + longint'($ceil(READY_FAB_RESET_FAB_CYCLES * fab_ns / core_ns));
+    end else if (owed != 0 && u_memory.b_count >= answered + owed) begin
+      bound = longint'($ceil((u_memory.last_b_time - rise_time) / core_ns)) + READY_ANSWER_CORE_CYCLES
+            + longint'($ceil(READY_ANSWER_FAB_CYCLES * fab_ns / core_ns));
+    end else begin
+      bound = 0;
+      if (owed != 0)
+        tlw_log::error($sformatf("%s: prim_ready rose before the fabric answered %0d bursts", what, owed));
+    end
+    if (bound < reset_ready_cycles)
+      bound = reset_ready_cycles;
+    tlw_log::note($sformatf("%s: prim_ready rose %0d clk_core cycles after the reset, %0d bursts owed, bound %0d",
+                            what, cycles, owed, bound));
+    if (cycles > bound)
+      tlw_log::error($sformatf("%s: prim_ready rose %0d clk_core cycles after the reset, bound %0d",
+                               what, cycles, bound));
+    check_dropped(what);
   endtask
 
   // apb_pready must come back 4 pclk cycles after the reset
@@ -1511,6 +1615,31 @@ module tlw_tb;
     send_end();
     finish_pass("heavy back-pressure");
     fabric(100, 4);
+
+    // The pass-end flush fills the FIFO with one-beat records behind a
+    // stall, and the fabric then takes one beat in every 56 cycles. The free
+    // count rises two words a beat and is read settled when each bin table
+    // record checks its space, and a record pushed into too little space
+    // lands before the word that it overwrites is read. The bins and one
+    // three-word record move the stream's position from pass to pass.
+    for (int setting = 0; setting < 12; setting++) begin
+      send_begin();
+      for (int b = 0; b < 64 + setting / 2; b++)
+        send_bin(128 + b, 1);
+      if (setting % 2 == 1)
+        repeat (6)
+          send_bin(900, 1);
+      wait_sent();
+      u_memory.hold_ready_low = 1'b1;
+      send_end();
+      fab_cycles(400);
+      u_memory.aw_ready_percent = 100;
+      u_memory.w_ready_period = 56;
+      u_memory.hold_ready_low = 1'b0;
+      fab_cycles(72 * 56);
+      fabric(100, 4);
+      finish_pass($sformatf("dump behind one-beat records taken a beat at a time, setting %0d", setting));
+    end
   endtask
 
   task automatic test_reset_core();
@@ -1848,6 +1977,211 @@ module tlw_tb;
     end
   endtask
 
+  // One reset at its minimum length, off the edges of its own clock
+  task automatic pulse_reset(bit fab_side);
+    if ($realtime - last_marker_time < 12.5 * apb_ns)
+      model.uncertain[EV_PASS_DROPPED] = 1'b1;
+    if (fab_side) begin
+      @(posedge clk_fab);
+      #(fab_ns / 4.0);
+      model.reset_fab();
+      rst_fab_n = 1'b0;
+      #(8.0 * fab_ns);
+      rst_fab_n = 1'b1;
+    end else begin
+      between_core_edges();
+      model.reset_core();
+      rst_core_n = 1'b0;
+      #(core_reset_minimum());
+      rst_core_n = 1'b1;
+    end
+  endtask
+
+  task automatic clock_edges(bit fab_side, int count);
+    if (fab_side)
+      fab_cycles(count);
+    else
+      core_cycles(count);
+  endtask
+
+  // A pass with a half-line record on its way, then two resets at their
+  // minimum, the second falling a number of cycles of its own clock after the
+  // first rises. The first falls as many clk_core cycles after the last word
+  // as the second after the first, so the record meets it at each point of
+  // its crossing. The next pass's words wait at the port through both resets
+  // and are taken from the first cycle after the handshake.
+  task automatic reset_twice(bit first_fab, bit second_fab, int delay, mix_t mix);
+    repeat (13)
+      send_bin(77, 1);
+    send_random(4, mix);
+    wait_sent();
+    core_cycles(delay);
+    pulse_reset(first_fab);
+    clock_edges(second_fab, delay);
+    pulse_reset(second_fab);
+    send_begin();
+    wait_prim_ready($sformatf("%s then %s, %0d cycles apart", first_fab ? "rst_fab_n" : "rst_core_n",
+                              second_fab ? "rst_fab_n" : "rst_core_n", delay), 3000);
+  endtask
+
+  // Resets that meet the FIFO handshake of an earlier one, at a slow clk_fab
+  // and at a slow clk_core
+  task automatic test_reset_handshake();
+    mix_t mix;
+    int unsigned target;
+    real core_periods[2];
+    real fab_periods[2];
+    watchdog_ns = 1.5e6;
+    core_periods = '{0.889, 6.7};
+    fab_periods = '{7.9, 1.0};
+    mix = default_mix();
+    mix.walker = 5;
+    mix.full = 0;
+    foreach (core_periods[i]) begin
+      core_ns = core_periods[i];
+      fab_ns = fab_periods[i];
+      core_cycles(4);
+      fab_cycles(4);
+      configure_region(region(i));
+      fabric(100, 4);
+      u_prim.gap_percent = 0;
+      send_begin();
+
+      // rst_core_n, then rst_fab_n falling in each clk_fab cycle of the
+      // core's handshake and sweep
+      for (int delay = 0; delay <= 30; delay++)
+        reset_twice(1'b0, 1'b1, delay, mix);
+      send_random(20, mix);
+      send_end();
+      finish_pass($sformatf("after rst_core_n then rst_fab_n at clk_core %0.3f ns, clk_fab %0.3f ns",
+                            core_ns, fab_ns), 1'b0, 1.5e6);
+
+      // Two rst_core_n, the second in each clk_core cycle after the first
+      send_begin();
+      for (int delay = 0; delay <= 40; delay++)
+        reset_twice(1'b0, 1'b0, delay, mix);
+      send_random(20, mix);
+      send_end();
+      finish_pass($sformatf("after two rst_core_n at clk_core %0.3f ns, clk_fab %0.3f ns",
+                            core_ns, fab_ns), 1'b0, 1.5e6);
+
+      // Two rst_fab_n, the second in each clk_fab cycle after the first
+      send_begin();
+      for (int delay = 0; delay <= 30; delay++)
+        reset_twice(1'b1, 1'b1, delay, mix);
+      send_random(20, mix);
+      send_end();
+      finish_pass($sformatf("after two rst_fab_n at clk_core %0.3f ns, clk_fab %0.3f ns",
+                            core_ns, fab_ns), 1'b0, 1.5e6);
+
+      // Both resets at once, rst_fab_n falling in each of the first 16
+      // clk_fab cycles of the minimum rst_core_n
+      send_begin();
+      for (int delay = 0; delay <= 16 && delay * fab_ns < core_reset_minimum(); delay++) begin
+        send_random(20, mix);
+        wait_sent();
+        between_core_edges();
+        if ($realtime - last_marker_time < 12.5 * apb_ns)
+          model.uncertain[EV_PASS_DROPPED] = 1'b1;
+        model.reset_core();
+        fork
+          begin
+            rst_core_n = 1'b0;
+            #(core_reset_minimum());
+            rst_core_n = 1'b1;
+          end
+          begin
+            fab_cycles(delay);
+            #(fab_ns / 4.0);
+            rst_fab_n = 1'b0;
+            #(8.0 * fab_ns);
+            rst_fab_n = 1'b1;
+          end
+        join
+        send_begin();
+        wait_prim_ready($sformatf("rst_core_n and rst_fab_n %0d clk_fab cycles apart", delay), 3000);
+      end
+      send_random(20, mix);
+      send_end();
+      finish_pass($sformatf("after both resets at once at clk_core %0.3f ns, clk_fab %0.3f ns",
+                            core_ns, fab_ns), 1'b0, 1.5e6);
+
+      // Four rst_fab_n, each in the handshake of the one before
+      send_begin();
+      send_random(30, mix);
+      wait_sent();
+      for (int pulse = 0; pulse < 4; pulse++) begin
+        pulse_reset(1'b1);
+        fab_cycles(3 + 4 * pulse);
+      end
+      check_dropped($sformatf("four rst_fab_n at clk_core %0.3f ns, clk_fab %0.3f ns", core_ns, fab_ns));
+      short_pass($sformatf("after four rst_fab_n at clk_core %0.3f ns, clk_fab %0.3f ns", core_ns, fab_ns));
+
+      // rst_core_n while the fabric holds back the answer to a burst
+      u_memory.b_delay_min = 300;
+      u_memory.b_delay_max = 300;
+      send_begin();
+      send_random(30, mix);
+      send_end();
+      target = aw_handshakes + 3;
+      while (aw_handshakes < target)
+        @(posedge clk_fab);
+      pulse_reset(1'b0);
+      wait_prim_ready("rst_core_n with answers held back", 6000);
+      fabric(100, 4);
+      short_pass($sformatf("after answers held across rst_core_n at clk_core %0.3f ns, clk_fab %0.3f ns",
+                           core_ns, fab_ns));
+
+      // rst_core_n after the address of a bin table burst and of a state
+      // line, with axi_wready low, a second one while the beats are held,
+      // and then the beats released
+      u_memory.w_ready_percent = 0;
+      send_begin();
+      send_end();
+      wait_dump_beats(0);
+      pulse_reset(1'b0);
+      fab_cycles(40);
+      pulse_reset(1'b0);
+      fab_cycles(100);
+      u_memory.w_ready_percent = 100;
+      wait_prim_ready("two rst_core_n with a bin table burst held", 3000);
+      short_pass($sformatf("after a held bin table burst at clk_core %0.3f ns, clk_fab %0.3f ns",
+                           core_ns, fab_ns));
+      u_memory.w_ready_percent = 0;
+      send_begin();
+      for (int record = 0; record < 4; record++) begin
+        state_id = state_id + 10'd1;
+        send_bin(300 + record, 1);
+      end
+      target = u_memory.bursts_by_length[1] + 1;
+      while (u_memory.bursts_by_length[1] < target)
+        @(posedge clk_fab);
+      pulse_reset(1'b0);
+      fab_cycles(100);
+      u_memory.w_ready_percent = 100;
+      wait_prim_ready("rst_core_n with a state line held", 3000);
+      short_pass($sformatf("after a held state line at clk_core %0.3f ns, clk_fab %0.3f ns",
+                           core_ns, fab_ns));
+    end
+
+    // Two rst_fab_n 2 to 10 clk_fab cycles apart in mid-pass at a slow clk_core
+    core_ns = 6.7;
+    fab_ns = 1.0;
+    for (int gap = 2; gap <= 10; gap++) begin
+      send_begin();
+      send_random(30, mix);
+      wait_sent();
+      pulse_reset(1'b1);
+      fab_cycles(gap);
+      pulse_reset(1'b1);
+      wait_prim_ready("two rst_fab_n in mid-pass", 3000);
+      check_dropped($sformatf("two rst_fab_n %0d clk_fab cycles apart", gap));
+    end
+    short_pass("after pairs of rst_fab_n at a slow clk_core");
+    core_ns = 0.889;
+    fab_ns = 1.0;
+  endtask
+
   task automatic test_clock_ratio();
     mix_t mix;
     int unsigned target;
@@ -1884,6 +2218,13 @@ module tlw_tb;
         check_dropped($sformatf("clk_core reset at clk_core %0.3f ns, clk_fab %0.3f ns", core_ns, fab_ns));
       end
 
+      // Reset to ready at both ends of the range of clock ratios
+      if (i == 1 || i == 3) begin
+        for (int kind = 0; kind < 4; kind++)
+          time_reset_to_ready(kind[0], kind[1], mix);
+        fabric(rng.range(50, 100), rng.range(0, 40));
+      end
+
       // The dump fills the FIFO behind a long stall and then refills it a
       // beat at a time, so every burst waits for exactly its own space
       target = u_prim.accepted + 42;
@@ -1901,6 +2242,174 @@ module tlw_tb;
     end
     core_ns = 0.889;
     fab_ns = 1.0;
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Tail table faults. The injector in tb/tlw_tail_fault.sv is bound into the
+  // tables' SRAM models, so that the run needs no path into the design and
+  // builds on the RTL as on a flattened netlist. Without it the run fails.
+
+  // Table (tile banks 0 to 3, then 2x2 and 4x4) and word of bin b
+  function automatic void tail_place(int b, output string table_name, output int address);
+    bit [4:0] x;
+    bit [4:0] y;
+    bit [4:0] x1;
+    bit [4:0] y1;
+    bin_box(b, x, y, x1, y1);
+    if (b < 1024) begin
+      table_name = $sformatf("u_tail_tile%0d.", 2 * int'(y[0]) + int'(x[0]));
+      address = int'({y[4:1], x[4:1]});
+    end else if (b < 1280) begin
+      table_name = "u_tail_2x2.";
+      address = int'({y[4:1], x[4:1]});
+    end else begin
+      table_name = "u_tail_4x4.";
+      address = int'({1'b0, y[4:2], x[4:2]});
+    end
+  endfunction
+
+  // Hands the injector one word to change by the mask given, and takes back
+  // the word that was stored
+  task automatic change_stored_tail(int b, bit [63:0] mask, output bit [63:0] stored);
+    int waited;
+    tail_place(b, tlw_table_fault::table_name, tlw_table_fault::address);
+    tlw_table_fault::mask = mask;
+    tlw_table_fault::requests++;
+    waited = 0;
+    while (tlw_table_fault::served != tlw_table_fault::requests) begin
+      @(posedge clk_core);
+      waited++;
+      if (waited == 100) begin
+        tlw_log::error("no tail table fault injector answered (the parity run needs tb/tlw_tail_fault.sv)");
+        finish_bench();
+      end
+    end
+    stored = tlw_table_fault::stored;
+  endtask
+
+  // Bad cases of this run aim the flip at another bin of the same table, or
+  // leave it out
+  string parity_flip;
+
+  function automatic int flip_target(int b);
+    if (parity_flip != "elsewhere")
+      return b;
+    if (b < 1024)
+      return b + 64;
+    if (b < 1280)
+      return b + 16;
+    return b + 8;
+  endfunction
+
+  // Once the pipeline has drained, the bin's stored word must be the model's
+  // tail, which shows that the tail stands in its table and not in the
+  // combine buffer. One bit of it is flipped in the same step.
+  task automatic corrupt_tail(int b, int position);
+    int target;
+    bit [63:0] word;
+    wait_sent();
+    core_cycles(16);
+    target = flip_target(b);
+    change_stored_tail(target, parity_flip == "none" ? 64'h0 : 64'h1 << position, word);
+    if (word !== model.bin_entry(target))
+      tlw_log::error($sformatf("bench: bin %0d stored %h, expected its tail %h in the table",
+                               target, word, model.bin_entry(target)));
+    model.lose_tail(b);
+  endtask
+
+  // Misses on 160 other tile bins push every earlier bin out of the combine buffer
+  task automatic evict_all();
+    for (int b = 512; b < 672; b++)
+      send_bin(b, 1);
+  endtask
+
+  task automatic fill_bin(int b, int primitives, bit [31:0] step = 1);
+    repeat (primitives)
+      send_bin(b, step);
+  endtask
+
+  task automatic test_parity();
+    bit [39:0] base;
+    int lookup_bins[6];
+    int lookup_bits[6];
+    int dump_bins[3];
+    int dump_bits[3];
+    bit [31:0] opening[int];
+    bit [7:0] value;
+    watchdog_ns = 2.0e5;
+    if (!$value$plusargs("parity_flip=%s", parity_flip))
+      parity_flip = "every";
+    base = region(0);
+    configure_region(base);
+    fabric(100, 3);
+    u_prim.gap_percent = 0;
+
+    // Tile banks 0 to 3, 2x2 and 4x4, at several fills and lines. Bin 66
+    // stays at fill 10 in its first line, bin 67 has closed a line, bin 98
+    // has written its lower half, bin 99 gets nothing before its fault, and
+    // 4x4 bin 1290 is read by a walker whose other cell is sound.
+    lookup_bins = '{66, 67, 98, 99, 1100, 1290};
+    lookup_bits = '{0, 40, 62, 61, 33, 20};
+    send_begin();
+    fill_bin(66, 7);
+    fill_bin(67, 25);
+    fill_bin(67, 1, 32'h4000_0000);
+    fill_bin(67, 3);
+    fill_bin(98, 17);
+    fill_bin(1100, 5);
+    fill_bin(1290, 3);
+    fill_bin(1291, 3);
+    evict_all();
+    foreach (lookup_bins[i])
+      corrupt_tail(lookup_bins[i], lookup_bits[i]);
+    check_events("faults injected, nothing read yet");
+
+    // Each corrupted tail is read by a miss and taken as an empty bin, so
+    // the list starts again at the bin's first line
+    foreach (lookup_bins[i]) begin
+      if (lookup_bins[i] == 1290)
+        send_box(5'd8, 5'd4, 5'd12, 5'd6, 1);
+      else
+        send_bin(lookup_bins[i], 1);
+      opening[lookup_bins[i]] = stamp;
+      fill_bin(lookup_bins[i], 2);
+      fill_bin(lookup_bins[i], 1, 200);
+    end
+    wait_sent();
+    check_events("corrupted tails read by primitives");
+    send_end();
+    finish_pass("tails with bad parity read by primitives");
+    foreach (lookup_bins[i])
+      for (int k = 0; k < 4; k++) begin
+        value = u_memory.peek(base + 40'(32 * lookup_bins[i] + k));
+        if (value != opening[lookup_bins[i]][8*k +: 8])
+          tlw_log::error($sformatf("line %0d byte %0d is %h, expected %h of the stamp that reopened it",
+                                   lookup_bins[i], k, value, opening[lookup_bins[i]][8*k +: 8]));
+      end
+
+    // Faults that only the dump reads: the tile, 2x2 and 4x4 tables
+    dump_bins = '{131, 1101, 1295};
+    dump_bits = '{5, 45, 60};
+    send_begin();
+    fill_bin(131, 9);
+    fill_bin(1101, 6);
+    fill_bin(1295, 2);
+    evict_all();
+    foreach (dump_bins[i])
+      corrupt_tail(dump_bins[i], dump_bits[i]);
+    check_events("faults injected before pass end");
+    send_end();
+    finish_pass("tails with bad parity found by the dump");
+
+    // The sweep after pass end leaves good words behind
+    send_begin();
+    foreach (lookup_bins[i])
+      fill_bin(lookup_bins[i], 3);
+    foreach (dump_bins[i])
+      fill_bin(dump_bins[i], 3);
+    send_random(200, default_mix());
+    send_end();
+    finish_pass("pass after the faults");
   endtask
 
   //--------------------------------------------------------------------------
@@ -1942,6 +2451,7 @@ module tlw_tb;
     trace = $test$plusargs("trace");
     if ($value$plusargs("period_ns=%f", period))
       core_ns = period;
+    void'($value$plusargs("reset_ready_cycles=%d", reset_ready_cycles));
     rng = new({32'(seed), 32'h7D1A_0C05});
     model = new();
     u_memory.model = model;
@@ -1966,6 +2476,8 @@ module tlw_tb;
       "reset_apb": test_reset_apb();
       "reset_min": test_reset_min();
       "clock_ratio": test_clock_ratio();
+      "reset_handshake": test_reset_handshake();
+      "parity": test_parity();
       default: tlw_log::error($sformatf("unknown test %s", test_name));
     endcase
 
