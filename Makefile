@@ -37,6 +37,8 @@ LISTED := scripts/run_listed.sh
 
 ci:
 	$(MAKE) ci-function
+	$(LISTED) test-sim-parity $(MAKE) test-sim-parity
+	$(LISTED) test-sim-reset-ready $(MAKE) test-sim-reset-ready
 	$(LISTED) ci-flow $(MAKE) ci-flow
 	$(LISTED) check-floorplan $(MAKE) check-floorplan
 	$(LISTED) test-check-floorplan $(MAKE) test-check-floorplan

@@ -1243,7 +1243,9 @@ start from random contents, and each run's resets fall at a random time.
    * - stall
      - ``axi_awready`` and ``axi_wready`` held low for 2,000 cycles under
        full-window walkers and single-cell hits, hits while the FIFO is full,
-       that miss behind 30 to 65 queued misses, and heavy back-pressure
+       that miss behind 30 to 65 queued misses, heavy back-pressure, and
+       twelve pass-end dumps of one-beat records behind a stalled fabric
+       that then takes one beat in every 56 ``clk_fab`` cycles
    * - reset_core
      - ``rst_core_n`` alone in mid-pass, with no pass open, in the pass end
        sequence, and in each cycle from a line write's primitive to its
@@ -1263,20 +1265,35 @@ start from random contents, and each run's resets fall at a random time.
        next word on offer in the first cycle after each reset
    * - clock_ratio
      - ``clk_core`` and ``clk_fab`` of 0.889 and 3.7 ns, 0.889 and 7.9 ns,
-       3.1 and 1.0 ns, and 6.7 and 0.9 ns, with random back-pressure
-
-The ``clock_ratio`` run's ``clk_fab`` of 0.9 ns lies outside the 1.0 to
-7.9 ns that the block is timed for. It is a simulation of the RTL, whose
-crossings have no delay, and says nothing about the layout at that clock.
+       3.1 and 1.0 ns, and 6.7 and 1.0 ns, with random back-pressure, a
+       minimum ``rst_core_n`` in mid-pass at the first two, a pass-end dump
+       refilled a beat at a time at each, and at 0.889/7.9 and 6.7/1.0 ns
+       (the two ends of the supported ratio) the time from each reset's
+       rising pin to ``prim_ready``, held to the bound of *Resets* in the
+       interface
+   * - reset_handshake
+     - resets that meet the FIFO handshake of an earlier one, at 0.889/7.9
+       and 6.7/1.0 ns: ``rst_fab_n`` in each ``clk_fab`` cycle 0 to 30 after
+       a ``rst_core_n``, a second ``rst_core_n`` in each ``clk_core`` cycle 0
+       to 40 after the first, a second ``rst_fab_n`` in each ``clk_fab``
+       cycle 0 to 30 after the first, both resets at once, four
+       ``rst_fab_n`` each in the handshake of the one before, a
+       ``rst_core_n`` while the fabric holds back its answers, a
+       ``rst_core_n`` after the address of a burst with ``axi_wready`` low
+       and a second one while its beats are held, and two ``rst_fab_n`` 2 to
+       10 cycles apart in mid-pass, each followed by a checked pass
+   * - parity
+     - one bit flipped in a stored tail of each of the six tables, read by
+       primitives and by the pass-end dump, with ``PARITY`` and the restarted
+       lists checked, then a pass that checks the sweep leaves good words.
+       It reaches the table models through a fault injector bound into the
+       SRAM model (``tb/tlw_tail_fault.sv``), so it is built as a bench of
+       its own and never runs on a netlist
 
 The throughput goals are at most 1,000 ``clk_core`` cycles per 1,000
 primitives when all bins hit and at most 2,000 when all primitives miss. Each
 figure counts the cycles taken to accept 1,000 primitives in steady state with
 ``prim_valid`` held high.
-
-The testbench has no case for a tail with bad parity. The sweep leaves every
-table word with good parity and the ports cannot change one, so ``PARITY``
-is not covered.
 
 The RTL asserts these rules. The assertions are armed at the first reset, so
 they act in every testbench run:

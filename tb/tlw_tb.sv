@@ -2189,7 +2189,7 @@ module tlw_tb;
     real fab_periods[4];
     watchdog_ns = 6.0e5;
     core_periods = '{0.889, 0.889, 3.1, 6.7};
-    fab_periods = '{3.7, 7.9, 1.0, 0.9};
+    fab_periods = '{3.7, 7.9, 1.0, 1.0};
     mix = default_mix();
     mix.walker = 25;
     mix.full = 2;
