@@ -228,31 +228,9 @@ check [expr {$above == 0}] "$above pins or grid shapes above M7"
 
 # Scan chains
 # Each chain runs from scan_in[i] through SI and QN to scan_out[i], and all
-# its flops share one clock domain. Placement may put buffers or inverter
-# pairs between a QN and the next SI, and on a high-fanout QN the SI can sit
-# under a repair tree of up to a dozen levels.
+# its flops share one clock domain.
 source $::env(FLOW_DIR)/scan_domains.tcl
-proc next_stage {net depth} {
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[[$iterm getMTerm] getName] eq "SI" && [string match SDFH* [[$inst getMaster] getName]]} {
-      return $inst
-    }
-  }
-  if {$depth > 16} {
-    return NULL
-  }
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "A"} {
-      set found [next_stage [[$inst findITerm Y] getNet] [expr {$depth + 1}]]
-      if {$found ne "NULL"} {
-        return $found
-      }
-    }
-  }
-  return NULL
-}
+source [file join [file dirname [info script]] scan_trace.tcl]
 
 set chain_count [setting SCAN_CHAINS]
 set crossing 0
@@ -266,7 +244,7 @@ for {set index 0} {$index < $chain_count} {incr index} {
   }
   set domains {}
   set length 0
-  while {$net ne "NULL" && [set inst [next_stage $net 0]] ne "NULL"} {
+  while {$net ne "NULL" && [set inst [next_scan_flop $net 0]] ne "NULL"} {
     lappend domains [clock_domain $inst]
     incr length
     set net [[$inst findITerm QN] getNet]

@@ -6,6 +6,7 @@
 # adds its own slacks, writes the table and judges the area.
 set stage_input $::env(STAGE_INPUT)
 source $::env(FLOW_DIR)/read_corner.tcl
+source [file join [file dirname [info script]] scan_trace.tcl]
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -61,29 +62,7 @@ if {$corner eq "fast"} {
     expr {[dict exists $tree_of $cell] ? "[dict get $tree_of $cell] tree" : "inputs"}
   }
 
-  # Chain of each scan flop, followed from its scan_in port through the
-  # buffers and delay cells that repair put between a QN and the next SI
-  proc next_flop {net depth} {
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {[[$iterm getMTerm] getName] eq "SI" && [string match SDFH* [[$inst getMaster] getName]]} {
-        return $inst
-      }
-    }
-    if {$depth > 16} {
-      return NULL
-    }
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {[regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "A"} {
-        set found [next_flop [[$inst findITerm Y] getNet] [expr {$depth + 1}]]
-        if {$found ne "NULL"} {
-          return $found
-        }
-      }
-    }
-    return NULL
-  }
+  # Chain of each scan flop, followed from its scan_in port
   set chain_of {}
   set chain_group {}
   for {set index 0} {$index < $::env(SCAN_CHAINS)} {incr index} {
@@ -92,7 +71,7 @@ if {$corner eq "fast"} {
       error "report_hold_fix: no port scan_in\[$index\]"
     }
     set net [$bterm getNet]
-    while {$net ne "NULL" && [set flop [next_flop $net 0]] ne "NULL"} {
+    while {$net ne "NULL" && [set flop [next_scan_flop $net 0]] ne "NULL"} {
       set flop_name [get_full_name [sta::db_inst_to_sta $flop]]
       dict set chain_group $index "scan chain $index ([dict get $tree_of $flop_name])"
       dict set chain_of $flop_name [dict get $chain_group $index]
