@@ -62,31 +62,76 @@ proc buffered_nets {root} {
   return $found
 }
 
+# Buffers between a root and a net below it
+proc depth_below {net root} {
+  set depth 0
+  while {$net ne $root && $depth < 64} {
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+      return -1
+    }
+    set input [[$driver getInst] findITerm A]
+    if {$input eq "NULL"} {
+      return -1
+    }
+    set net [$input getNet]
+    incr depth
+  }
+  return $depth
+}
+
 # Leaf net below a root that drives register clock pins and whose driver
-# stands nearest a given pin
-proc nearest_leaf_net {iterm root_name} {
+# stands nearest a given pin. Only leaves at the tree's usual depth count,
+# and leaves fed from a net in the list are passed over while any other is
+# left.
+proc nearest_leaf_net {iterm root_name {taken_feeds {}}} {
   set block [ord::get_db_block]
   set root [$block findNet $root_name]
   lassign [$iterm getAvgXY] ok pin_x pin_y
-  set best NULL
-  set best_distance 1e12
+
+  # Leaves and their depth
+  set leaves {}
+  set depth_count {}
   foreach net [buffered_nets $root] {
     set leaf 0
     foreach load [$net getITerms] {
-      if {[$load isInputSignal] && [[[$load getInst] getMaster] isSequential]} {
+      set master [[$load getInst] getMaster]
+      if {[$load isInputSignal] && [$master isSequential] && ![$master isBlock]} {
         set leaf 1
         break
       }
     }
     if {!$leaf} continue
     set driver [driver_of $net]
-    if {$driver eq "NULL"} continue
+    if {$driver eq "NULL" || [[$driver getInst] findITerm A] eq "NULL"} continue
+    set depth [depth_below $net $root]
+    lappend leaves [list $net $driver $depth]
+    dict incr depth_count $depth
+  }
+  set usual_depth -1
+  set most 0
+  dict for {depth count} $depth_count {
+    if {$count > $most} {
+      set usual_depth $depth
+      set most $count
+    }
+  }
+
+  set best NULL
+  set best_distance 1e12
+  foreach leaf $leaves {
+    lassign $leaf net driver depth
+    if {$depth != $usual_depth} continue
+    if {[[[[$driver getInst] findITerm A] getNet] getName] in $taken_feeds} continue
     lassign [[$driver getInst] getLocation] x y
     set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
     if {$distance < $best_distance} {
       set best $net
       set best_distance $distance
     }
+  }
+  if {$best eq "NULL" && [llength $taken_feeds]} {
+    return [nearest_leaf_net $iterm $root_name]
   }
   if {$best eq "NULL"} {
     error "clock_nets: no leaf net below $root_name for [[$iterm getInst] getName]"

@@ -161,12 +161,22 @@ clock_tree_synthesis -clk_nets [lmap name $tree_nets {get_nets $name}] \
 # Each macro clock pin gets a buffer of its own, fed from the net above the
 # nearest leaf buffer, so it sits at the leaf level of the tree. The buffer
 # stands in the first free row beside the macro. Hung on a leaf net directly,
-# the pin and its long wire slowed that net's flops by over 100 ps.
+# the pin and its long wire slowed that net's flops by over 100 ps. A feed
+# net serves one macro at most, because four tail tables on one net slowed
+# its edges to 76 ps at SS. A second clock pin of a macro on the same clock
+# shares the feed of the first.
 set macro_master [[ord::get_db] findMaster $::env(MACRO_CLOCK_BUFFER)]
+set macro_feed {}
 foreach entry $macro_clocks {
   lassign $entry iterm old_name
-  set leaf [nearest_leaf_net $iterm $old_name]
-  set feed [[[[driver_of $leaf] getInst] findITerm A] getNet]
+  set key [list [[$iterm getInst] getName] $old_name]
+  if {[dict exists $macro_feed $key]} {
+    set feed [$block findNet [dict get $macro_feed $key]]
+  } else {
+    set leaf [nearest_leaf_net $iterm $old_name [dict values $macro_feed]]
+    set feed [[[[driver_of $leaf] getInst] findITerm A] getNet]
+    dict set macro_feed $key [$feed getName]
+  }
   set name [regsub -all {[^A-Za-z0-9]+} [[$iterm getInst] getName] _]_[[$iterm getMTerm] getName]
   set buffer [odb::dbInst_create $block $macro_master clkbuf_$name]
   set net [odb::dbNet_create $block clknet_$name]
@@ -176,7 +186,7 @@ foreach entry $macro_clocks {
   $iterm connect $net
   $buffer setLocation {*}[beside_macro_pin $iterm]
   $buffer setPlacementStatus PLACED
-  puts "cts: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] beside [$leaf getName]"
+  puts "cts: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] fed from [$feed getName]"
 }
 set_propagated_clock [all_clocks]
 
