@@ -163,8 +163,9 @@ clock_tree_synthesis -clk_nets [lmap name $tree_nets {get_nets $name}] \
 # stands in the first free row beside the macro. Hung on a leaf net directly,
 # the pin and its long wire slowed that net's flops by over 100 ps. A feed
 # net serves one macro at most, because four tail tables on one net slowed
-# its edges to 76 ps at SS. A second clock pin of a macro on the same clock
-# shares the feed of the first.
+# its edges to 76 ps at SS, and its driver is sized up to the macro buffer,
+# since the wire to the macro still took one feed to 59 ps. A second clock
+# pin of a macro on the same clock shares the feed of the first.
 set macro_master [[ord::get_db] findMaster $::env(MACRO_CLOCK_BUFFER)]
 set macro_feed {}
 foreach entry $macro_clocks {
@@ -176,6 +177,10 @@ foreach entry $macro_clocks {
     set leaf [nearest_leaf_net $iterm $old_name [dict values $macro_feed]]
     set feed [[[[driver_of $leaf] getInst] findITerm A] getNet]
     dict set macro_feed $key [$feed getName]
+    set feed_driver [[driver_of $feed] getInst]
+    if {[string match BUF* [[$feed_driver getMaster] getName]]} {
+      $feed_driver swapMaster $macro_master
+    }
   }
   set name [regsub -all {[^A-Za-z0-9]+} [[$iterm getInst] getName] _]_[[$iterm getMTerm] getName]
   set buffer [odb::dbInst_create $block $macro_master clkbuf_$name]
