@@ -260,10 +260,10 @@ VIEW_INPUTS := $(FLOW_DIR)/views.tcl $(SDC_FUNC) $(SDC_SHIFT)
 $(VIEWS_DIR)/$(TOP)_%.lib $(VIEWS_DIR)/$(TOP)_%.spef &: $(FINAL).def $(VIEW_INPUTS)
 	$(call run_views,liberty,$(call corner_name,$*),func)
 
-$(VIEWS_DIR)/$(TOP)_func_%.sdc: $(FINAL).def $(VIEW_INPUTS)
+$(VIEWS_DIR)/$(TOP)_func_%.sdc: $(FINAL).def $(VIEWS_DIR)/$(TOP)_%.spef $(VIEW_INPUTS)
 	$(call run_views,constraints,$(call corner_name,$*),func)
 
-$(VIEWS_DIR)/$(TOP)_scan_shift_%.sdc: $(FINAL).def $(VIEW_INPUTS)
+$(VIEWS_DIR)/$(TOP)_scan_shift_%.sdc: $(FINAL).def $(VIEWS_DIR)/$(TOP)_%.spef $(VIEW_INPUTS)
 	$(call run_views,constraints,$(call corner_name,$*),scan_shift)
 
 $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v &: $(FINAL).def $(FLOW_DIR)/views.tcl

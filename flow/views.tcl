@@ -44,11 +44,18 @@ if {$kind eq "liberty"} {
 
 # Without -for_timing the extraction reaches the timer only through a SPEF
 # read back, and a model written before that has no wires: its clk_core
-# insertion came out 68 ps short at SS.
+# insertion came out 68 ps short at SS. The SDC views take the clock arrivals
+# from the SPEF view instead, so that a top timing the netlist with that SPEF
+# reads the same budgets. From the internal extraction they were up to 3 ps
+# off.
 set ::clock_tree_built 0
 read_sdc $sdc
 set_propagated_clock [all_clocks]
-extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+if {$kind eq "constraints"} {
+  read_spef $views/${top}_$label.spef
+} else {
+  extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+}
 set ::clock_tree_built 1
 read_sdc $sdc
 
