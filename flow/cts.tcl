@@ -26,6 +26,36 @@ foreach {mux port} {u_clk_core_mux.u_mux clk_core u_clk_fab_mux.u_mux clk_fab u_
   place_beside_port $mux $port
 }
 
+# Root mux selects
+# Synthesis gives the three muxes one inverter of test_mode for the select
+# of the functional clock, and the muxes stand at three edges. The net is
+# constant in both modes, so repair leaves it alone, and the one inverter
+# left edges of 0.34 ns at the far muxes against the 0.32 ns limit. Each mux
+# gets a copy of the inverter beside it.
+set inverter_master [[ord::get_db] findMaster $::env(MUX_SELECT_INVERTER)]
+foreach mux {u_clk_core_mux.u_mux u_clk_fab_mux.u_mux u_pclk_mux.u_mux} {
+  set inst [$block findInst $mux]
+  set select [$inst findITerm A2]
+  set shared [[driver_of [$select getNet]] getInst]
+  if {![string match INV* [[$shared getMaster] getName]]} {
+    error "cts: $mux/A2 is not driven by an inverter"
+  }
+  set name [regsub -all {[^A-Za-z0-9]+} $mux _]
+  set inverter [odb::dbInst_create $block $inverter_master ${name}_select]
+  set net [odb::dbNet_create $block ${name}_select_n]
+  [$inverter findITerm A] connect [[$shared findITerm A] getNet]
+  [$inverter findITerm Y] connect $net
+  $select disconnect
+  $select connect $net
+  $inverter setLocation {*}[$inst getLocation]
+  $inverter setPlacementStatus PLACED
+  set old_net [[$shared findITerm Y] getNet]
+  if {[llength [$old_net getITerms]] == 1} {
+    odb::dbInst_destroy $shared
+    odb::dbNet_destroy $old_net
+  }
+}
+
 # Macro clock pins
 # The builder would give the SRAMs a macro tree of their own, clocked well
 # ahead of the flops. They leave the root nets now and join the nearest leaf
