@@ -247,6 +247,13 @@ $(FINAL).png: $(FINAL).def scripts/save_image.tcl
 	  openroad -no_splash -exit scripts/save_image.tcl > $(LOG_DIR)/final_image.log 2>&1 \
 	  || { tail -20 $(LOG_DIR)/final_image.log; exit 1; }
 
+# The README's picture, 640 pixels wide
+.PHONY: picture
+picture: $(FINAL).def scripts/save_image.tcl
+	QT_QPA_PLATFORM=offscreen PLACED_DEF=$< IMAGE=doc/layout.png IMAGE_WIDTH=640 \
+	  openroad -no_splash -exit scripts/save_image.tcl > $(LOG_DIR)/picture.log 2>&1 \
+	  || { tail -20 $(LOG_DIR)/picture.log; exit 1; }
+
 # Hand-off views
 # One Liberty view and SPEF for each corner, and the SDC of each mode and
 # corner on the block's ports

@@ -1,4 +1,4 @@
-# Picture of the placed layout
+# Picture of a placed or routed layout
 
 read_lef $::env(TECH_LEF)
 foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
@@ -6,4 +6,8 @@ foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
 }
 read_def $::env(PLACED_DEF)
 
-save_image -resolution 0.1 $::env(IMAGE)
+if {[info exists ::env(IMAGE_WIDTH)]} {
+  save_image -width $::env(IMAGE_WIDTH) $::env(IMAGE)
+} else {
+  save_image -resolution 0.1 $::env(IMAGE)
+}
