@@ -8,19 +8,19 @@ every run of the design's bench and the ``reset_handshake`` run on it. Each
 copy also counted the cycles in which the mutant changes its own signal, and a
 copy of the bench printed every event at the ports (each AW, W and B handshake
 with the data under its strobes and the raw data, every change of
-``prim_ready`` and ``apb_irq``, every APB access and every reset edge), so
-that the trace of a mutant could be compared with that of the unchanged RTL
-cycle by cycle.
+``prim_ready`` and ``apb_irq``, every APB access and every reset edge), so that
+the trace of a mutant could be compared with that of the unchanged RTL cycle by
+cycle.
 
 None of the five changes the memory image, the events, the registers,
 ``prim_ready`` or the AXI protocol in any way that the interface defines. Three
 leave every port cycle-identical. Mutant 106 moves writes in time and can let
 one more write of a pass that is being dropped reach the fabric. Mutant 107
 changes only bytes whose strobe is low. We found no input sequence that the
-interface allows and that tells any of them apart from the RTL, so no test
-was added and the draw stays at 27 of 30 and 18 of 20. Only mutant 19 has a
-formal argument, and it is bounded. The others rest on reading the RTL and on
-the runs below.
+interface allows and that tells any of them apart from the RTL, so no test was
+added and the draw stays at 27 of 30 and 18 of 20. Mutant 19 is also proved by
+induction on an abstraction of the front of the core. The others rest on
+reading the RTL and on the runs below.
 
 Verdicts
 --------
@@ -50,7 +50,7 @@ Verdicts
      - survived
      - survives
      - admission reserves a log place for every waiting word, so no record
-       arrives while the term is low
+       arrives while the term is low (proved on an abstraction)
    * - 106, line record committed when the next header follows it
      - control
      - survived
@@ -120,11 +120,18 @@ cycle, covers every word that waits in S0 and the one at the pins. Each record
 lowers ``room`` by at most one, and a pop, a pass begin or a drop only raises
 it. Every word in S0 or S1 that will write a record therefore has a place
 counted in ``room``, and a waiting record with ``room`` at 0 cannot exist. We
-checked this with a bounded model check of S0, S1 and the state log, with the
-rest of the core as free inputs and the pass state kept as in the core, and for
-40 cycles from reset no cell that would move with a record finds the term low.
-An induction proof did not close without further invariants, so this is not
-proved for every depth.
+checked this formally on an abstraction of S0, S1 and the state log, with the
+rest of the core as free inputs. The pass state is kept as in the core, and the
+assumptions read from the core are that a drop comes only with a pass open,
+that nothing is admitted from a pass end until the pass is done, and that the
+log's flush comes only in that interval. Under these, no cell that would move
+with a record finds the term low. A bounded check held for 40 cycles from
+reset, and induction closed at depth 8 once we added five invariants of S0 (at
+most two words wait, the read and write pointers agree with the count, ready is
+high only with at most one word and no walker or pass end waiting, nothing
+waits between a pass end and its done, and a walk in progress has its walker at
+the head). The assumptions come from reading the RTL and were not checked
+formally.
 
 **106.** When a 3-word line record follows the last word of the one before in
 the same cycle, the RTL commits neither and commits both in the next cycle. The
@@ -207,6 +214,7 @@ from seed 2, which changed no count and no trace.
 
 Not checked: the parity run was not repeated on the copies, and neither the
 netlist simulation of the sign-off check nor the four-state runs were repeated.
-No mutant is proved equivalent. Mutant 19 is checked to 40 cycles on an
-abstraction of the core, and the other four rest on the reasons above and on
-these runs. No test was added, so the bench time of sign-off is unchanged.
+No mutant is proved equivalent on the whole design. Mutant 19 is proved on an
+abstraction whose assumptions about the rest of the core were read from the
+RTL, and the other four rest on the reasons above and on these runs. No test
+was added, so the bench time of sign-off is unchanged.
