@@ -8,6 +8,37 @@ set ::clock_tree_built 1
 read_modes
 estimate_parasitics -placement
 
+# Line store write data
+# The word lanes repeat every 32 bits, so one net reaches two write-data
+# pins of a line store macro 4.6 um apart on the same edge. The 32 such nets
+# of a macro ran side by side down its edge on M5, where the router left
+# spacing faults in two runs of four. Each such pin of the upper half gets a
+# buffer of its own beside it.
+source $::env(FLOW_DIR)/clock_nets.tcl
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set split 0
+foreach macro {u_core.u_line_store.u_line_even.u_macro u_core.u_line_store.u_line_odd.u_macro} {
+  set inst [$block findInst $macro]
+  for {set bit 32} {$bit < 64} {incr bit} {
+    set iterm [$inst findITerm "wdata_in\[$bit\]"]
+    set shared 0
+    foreach other [[$iterm getNet] getITerms] {
+      if {[$other getInst] eq $inst && [[$other getMTerm] getName] ne [[$iterm getMTerm] getName]} {
+        set shared 1
+      }
+    }
+    if {!$shared} continue
+    lassign [beside_macro_pin $iterm] x y
+    insert_buffer -load_pins [get_pins [string map {[ \\[ ] \\]} "$macro/wdata_in\[$bit\]"]] \
+      -buffer_cell [get_lib_cells */$::env(PORT_BUFFER)] -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name line_wdata -net_name line_wdata_net
+    incr split
+  }
+}
+puts "cts_repair: $split line store write-data pins buffered apart"
+estimate_parasitics -placement
+
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_pin_swap
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
