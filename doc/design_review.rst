@@ -5,8 +5,10 @@ The table records the findings of the review of the plan and what covers them.
 Each finding is a case worked through the plan that broke it. The fixes are
 part of *Jwaneng-TLW specification*. Rows 1 to 13 come from the first review
 of the plan, rows 14 to 18 from a second review of the plan against the
-requirements, and rows 19 to 26 from the review of the change to line
-write-out by words with the write-out queue as a buffer in front of the FIFO.
+requirements, rows 19 to 26 from the review of the change to line write-out by
+words with the write-out queue as a buffer in front of the FIFO, and rows 27
+to 34 from the review of the FIFO reset handshake, in which every control flop
+of the FIFO takes its own domain's reset.
 
 The last column names what covers each row in the repository. A testbench run
 is named by its test (``+test=NAME``), and every run starts from random SRAM
@@ -275,114 +277,6 @@ column says so and why.
        sequence, and ``reset_fab`` resets with no pass open, after which a
        primitive must raise ``SEQUENCE``.
    * - 19
-     - A ``rst_fab_n`` of 8 ``clk_fab`` cycles drops a pass while the fabric
-       stalls, with 16 requests in the write-out queue, three words in S2 to
-       S5 and a miss in its first cycle. Nothing said that the core empties
-       these. Left in place, the requests would push heap halves of the
-       dropped pass once the FIFO is ready, the miss's victim could be
-       written after the sweep had cleared its row, and the reservations of
-       the dropped words would never come back.
-     - medium
-     - *Dropped passes* states that the core empties S1 to S5, the write-out
-       queue and the partial state line and hands back every reservation in
-       the cycle in which ``fifo_ready`` falls, that the sweep takes the
-       tables' port from a victim write-back, and that no drain time enters
-       the reset-to-ready bound.
-     - The RTL does this through the ``kill`` inputs of the combine stages,
-       the line write-out and the state log, and the reservations clear on
-       the drop. ``reset_fab`` resets in mid-pass, but with the fabric ready,
-       so the queue is not full at the reset. A ``reset_fab`` case with a full
-       write-out queue is not in the testbench yet.
-   * - 20
-     - ``writes_idle`` would compare the 7-bit commit pointer with the 9-bit
-       retire pointer. With 8 dump bursts (132 words in each macro)
-       unanswered, the retire pointer is 128 words behind in each macro after
-       four responses, the two compare equal, and ``PASS_DONE`` comes with 7
-       bursts unanswered.
-     - medium
-     - *Write FIFO and records* gives the widths: the core keeps 10-bit write
-       and commit positions and compares its 9-bit share in each macro with
-       the retire pointer, which runs up to 666 words behind.
-     - The RTL compares the 9-bit share of the 10-bit commit position, as
-       stated. No run holds back more than 256 words of responses, since
-       ``stall`` holds ``axi_awready`` and ``axi_wready`` low and not B, and
-       the model counts modulo 8. Not covered.
-   * - 21
-     - The interface stated the bounds down to a 0.9 ns ``clk_fab``, which the
-       block is not timed for. At 0.9 ns the readies have 420 ps to the flop
-       enables, and a Gray crossing constrained to 1.0 ns can deliver a code
-       that its source never had, so ``fifo_free`` can overstate the space.
-       The text also had ``clk_core`` up to 8.9 times slower, where 6.7
-       times is the most.
-     - medium
-     - The supported ``clk_fab`` is 1.0 to 7.9 ns. The crossing's maximum
-       delay is the period of the sending clock at its fastest, and the
-       ratios are given per clock. The 284-cycle figure is taken at 6.7 and
-       1.0 ns.
-     - Not covered. The ``clock_ratio`` run still uses 6.7 and 0.9 ns, which
-       the specification now marks as outside the timed range, and no check
-       measures crossing skew.
-   * - 22
-     - The interface had ``axi_bready`` rise 1 cycle after ``rst_fab_n``
-       rises, while the fab side leaves reset 3 cycles after the rise. Either
-       a testbench written from the interface fails, or a response would be
-       taken while the logic behind it is still in reset.
-     - medium
-     - The interface states 3 to 4 ``clk_fab`` cycles after each edge of
-       ``rst_fab_n``, which is what the flop reset from the synchronized
-       reset does.
-     - Not covered. The testbench does not check when ``axi_bready`` falls
-       or rises.
-   * - 23
-     - "Responses to earlier bursts are ignored" fails once a new burst is
-       out. With a fabric that keeps its port through ``rst_fab_n``, the late
-       response of burst X is counted for burst Y of the next pass, so
-       ``writes_idle`` comes early and a 17th burst can go out.
-     - medium
-     - The interface requires ``rst_fab_n`` to reset the fabric's port and
-       states that a fabric that keeps its port is not supported. The
-       ignored responses are only those that arrive while no burst is
-       outstanding.
-     - The testbench's slave clears its channels and pending responses while
-       ``rst_fab_n`` is low, and the model resets the fabric with it. A
-       fabric that keeps its port is excluded, so no run has one.
-   * - 24
-     - The counterexamples N1 to N11 of the FIFO model, and the cases for the
-       older CE2 to CE4 and CE6 to CE8, have no testbench run. No run puts a
-       minimum ``rst_fab_n``, or both resets, in each cycle of a transfer, no
-       fabric holds back B across a reset, and ``clock_ratio`` has no fab
-       reset.
-     - medium
-     - None in this change. *Protocol models* lists the case that each
-       counterexample needs, at both ends of the clock range.
-     - ``make model`` checks the sequences in the model, and nine changed
-       models that must fail keep the checks honest. No testbench run covers
-       them yet.
-   * - 25
-     - The list of flops that "take a reset" included the pointers and their
-       Gray copies. Wired straight to the reset line, they would jump in the
-       same edge as the phase, which is counterexample N6.
-     - low
-     - *FIFO reset handshake* says that the positions and Gray copies are
-       cleared by the STOP logic, which the reset forces, and not by the
-       reset line.
-     - The RTL clears them only in STOP. The FIFO's assertions that no
-       pointer moves more than one Gray step, except in the cycle after a
-       STOP clear, act in every run, and ``make model`` requires the changed
-       model with the same-edge jump to fail.
-   * - 26
-     - A fab side that runs on a mixed sample was said to stop in the next
-       cycle. It cannot act on the core's phase for two cycles after its own
-       step, so it stops in its third.
-     - low
-     - The text says "within three cycles".
-     - The model lets a side take one step on a mixed sample and then
-       requires a fresh sample. No run produces a mixed sample.
-
-Rows 19 to 26 come from a review of the FIFO reset handshake, in which every
-control flop of the FIFO takes its own domain's reset.
-
-   * - 19
      - Queued records outlive a ``clk_fab`` reset. Hits run with
        ``axi_awready`` low until the queue holds 24 records and the state log
        a waiting line. ``rst_fab_n`` drops the pass and the realignment
@@ -497,6 +391,110 @@ control flop of the FIFO takes its own domain's reset.
        and holds for any line record.
      - Not covered by the model. The word write-out is covered by the
        testbench and the assertions named in rows 20, 22 and 23.
+   * - 27
+     - A ``rst_fab_n`` of 8 ``clk_fab`` cycles drops a pass while the fabric
+       stalls, with 16 requests in the write-out queue, three words in S2 to
+       S5 and a miss in its first cycle. Nothing said that the core empties
+       these. Left in place, the requests would push heap halves of the
+       dropped pass once the FIFO is ready, the miss's victim could be
+       written after the sweep had cleared its row, and the reservations of
+       the dropped words would never come back.
+     - medium
+     - *Dropped passes* states that the core empties S1 to S5, the write-out
+       queue and the partial state line and hands back every reservation in
+       the cycle in which ``fifo_ready`` falls, that the sweep takes the
+       tables' port from a victim write-back, and that no drain time enters
+       the reset-to-ready bound.
+     - The RTL does this through the ``kill`` inputs of the combine stages,
+       the line write-out and the state log, and the reservations clear on
+       the drop. ``reset_fab`` resets in mid-pass, but with the fabric ready,
+       so the queue is not full at the reset. A ``reset_fab`` case with a full
+       write-out queue is not in the testbench yet.
+   * - 28
+     - ``writes_idle`` would compare the 7-bit commit pointer with the 9-bit
+       retire pointer. With 8 dump bursts (132 words in each macro)
+       unanswered, the retire pointer is 128 words behind in each macro after
+       four responses, the two compare equal, and ``PASS_DONE`` comes with 7
+       bursts unanswered.
+     - medium
+     - *Write FIFO and records* gives the widths: the core keeps 10-bit write
+       and commit positions and compares its 9-bit share in each macro with
+       the retire pointer, which runs up to 666 words behind.
+     - The RTL compares the 9-bit share of the 10-bit commit position, as
+       stated. No run holds back more than 256 words of responses, since
+       ``stall`` holds ``axi_awready`` and ``axi_wready`` low and not B, and
+       the model counts modulo 8. Not covered.
+   * - 29
+     - The interface stated the bounds down to a 0.9 ns ``clk_fab``, which the
+       block is not timed for. At 0.9 ns the readies have 420 ps to the flop
+       enables, and a Gray crossing constrained to 1.0 ns can deliver a code
+       that its source never had, so ``fifo_free`` can overstate the space.
+       The text also had ``clk_core`` up to 8.9 times slower, where 6.7
+       times is the most.
+     - medium
+     - The supported ``clk_fab`` is 1.0 to 7.9 ns. The crossing's maximum
+       delay is the period of the sending clock at its fastest, and the
+       ratios are given per clock. The 284-cycle figure is taken at 6.7 and
+       1.0 ns.
+     - Not covered. The ``clock_ratio`` run still uses 6.7 and 0.9 ns, which
+       the specification now marks as outside the timed range, and no check
+       measures crossing skew.
+   * - 30
+     - The interface had ``axi_bready`` rise 1 cycle after ``rst_fab_n``
+       rises, while the fab side leaves reset 3 cycles after the rise. Either
+       a testbench written from the interface fails, or a response would be
+       taken while the logic behind it is still in reset.
+     - medium
+     - The interface states 3 to 4 ``clk_fab`` cycles after each edge of
+       ``rst_fab_n``, which is what the flop reset from the synchronized
+       reset does.
+     - Not covered. The testbench does not check when ``axi_bready`` falls
+       or rises.
+   * - 31
+     - "Responses to earlier bursts are ignored" fails once a new burst is
+       out. With a fabric that keeps its port through ``rst_fab_n``, the late
+       response of burst X is counted for burst Y of the next pass, so
+       ``writes_idle`` comes early and a 17th burst can go out.
+     - medium
+     - The interface requires ``rst_fab_n`` to reset the fabric's port and
+       states that a fabric that keeps its port is not supported. The
+       ignored responses are only those that arrive while no burst is
+       outstanding.
+     - The testbench's slave clears its channels and pending responses while
+       ``rst_fab_n`` is low, and the model resets the fabric with it. A
+       fabric that keeps its port is excluded, so no run has one.
+   * - 32
+     - The counterexamples N1 to N11 of the FIFO model, and the cases for the
+       older CE2 to CE4 and CE6 to CE8, have no testbench run. No run puts a
+       minimum ``rst_fab_n``, or both resets, in each cycle of a transfer, no
+       fabric holds back B across a reset, and ``clock_ratio`` has no fab
+       reset.
+     - medium
+     - None in this change. *Protocol models* lists the case that each
+       counterexample needs, at both ends of the clock range.
+     - ``make model`` checks the sequences in the model, and nine changed
+       models that must fail keep the checks honest. No testbench run covers
+       them yet.
+   * - 33
+     - The list of flops that "take a reset" included the pointers and their
+       Gray copies. Wired straight to the reset line, they would jump in the
+       same edge as the phase, which is counterexample N6.
+     - low
+     - *FIFO reset handshake* says that the positions and Gray copies are
+       cleared by the STOP logic, which the reset forces, and not by the
+       reset line.
+     - The RTL clears them only in STOP. The FIFO's assertions that no
+       pointer moves more than one Gray step, except in the cycle after a
+       STOP clear, act in every run, and ``make model`` requires the changed
+       model with the same-edge jump to fail.
+   * - 34
+     - A fab side that runs on a mixed sample was said to stop in the next
+       cycle. It cannot act on the core's phase for two cycles after its own
+       step, so it stops in its third.
+     - low
+     - The text says "within three cycles".
+     - The model lets a side take one step on a mixed sample and then
+       requires a fresh sample. No run produces a mixed sample.
 
 Two smaller points were settled in the plan as well. Pseudo-LRU is updated in
 S2, which keeps the victim clear of words in S3 to S5. An assertion in
