@@ -339,7 +339,13 @@ interface, in which the block may still present the address of a record
 committed before ``rst_core_n`` fell. CE5, a ``rst_fab_n`` between AW and
 the beats of a burst, leaves nothing behind, since the fab side clears its
 pointers and queue. The others are mapped below. Each is reachable from the
-ports, and each row names the case that the testbench needs.
+ports, and each row gives the case of the ``reset_handshake`` run that puts
+it there. The clock ratios are the two above, 0.889/7.9 and 6.7/1.0 ns. In
+the CE2, CE3 and CE7 cases the first reset falls as many ``clk_core`` cycles
+after the last word of a pass as the delay of the second, so a record of 13
+hits on bin 77 meets the first reset at a point of its crossing that moves
+with the delay. The words of the next pass wait at the port through both
+resets.
 
 .. list-table::
    :header-rows: 1
@@ -354,39 +360,44 @@ ports, and each row names the case that the testbench needs.
        the fab side to clear again.
      - ``rst_core_n`` at its minimum, then ``rst_fab_n`` at its minimum
        falling in each ``clk_fab`` cycle from 0 to 30 after ``rst_core_n``
-       rises, at both clock ratios above, followed by a checked pass
+       rises, at both clock ratios. A pass is checked after the 31 pairs.
    * - CE3
      - A second core reset after the core has released. The reset clears the
        core's view, so an old answer is never taken for a new one, and the
        fab side falls back to STOP (N5, N10).
      - two ``rst_core_n`` pulses at their minimum, the second falling in each
        ``clk_core`` cycle from 0 to 40 after the first rises, at both clock
-       ratios
+       ratios. A pass is checked after the 41 pairs.
    * - CE4
      - A second core reset while the fab side finishes a burst. The fab side
        never drops part of a record, and a further reset leaves it
        finishing (N11).
      - ``rst_core_n`` after AW of a 16-beat bin table burst with
-       ``axi_wready`` held low, a second ``rst_core_n`` while the beats are
-       held, then ``axi_wready`` released
+       ``axi_wready`` held low, a second ``rst_core_n`` 40 ``clk_fab`` cycles
+       after the first rises while the beats are still held, then
+       ``axi_wready`` released 100 ``clk_fab`` cycles later, at both clock
+       ratios, and a short pass checked
    * - CE6
      - Two fab resets before the core sees the first. There is no toggle to
        cancel, and the fab side stays in STOP until the core has followed,
        so the core always drops its pass.
      - two ``rst_fab_n`` pulses at their minimum, 2 to 10 ``clk_fab`` cycles
-       apart, in mid-pass at a slow ``clk_core``. ``PASS_DROPPED`` is set
-       and the next pass is checked.
+       apart, in mid-pass at 6.7/1.0 ns. ``PASS_DROPPED`` and ``STATUS`` are
+       checked after each pair, and a short pass after the nine pairs.
    * - CE7
      - A fab reset during the handshake of an earlier one. Each reset puts
        the fab side into STOP, which the core must see before it runs, so
        none merges with another.
-     - two ``rst_fab_n`` pulses, the second falling in each ``clk_fab``
-       cycle from 0 to 30 after the first rises, at both clock ratios
+     - two ``rst_fab_n`` pulses at their minimum, the second falling in each
+       ``clk_fab`` cycle from 0 to 30 after the first rises, at both clock
+       ratios. A pass is checked after the 31 pairs.
    * - CE8
      - Four fab resets that wrapped a two-bit count. There is no count to
        wrap, so the aliasing cannot occur.
-     - four ``rst_fab_n`` pulses, each falling during the handshake of the
-       one before, as a stress case
+     - four ``rst_fab_n`` pulses at their minimum in mid-pass, falling 3, 7
+       and 11 ``clk_fab`` cycles after the one before rises, at both clock
+       ratios. ``PASS_DROPPED`` and ``STATUS`` are checked, then a short
+       pass.
 
 Run figures
 -----------
@@ -487,7 +498,8 @@ Counterexamples in the testbench
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 These model cases have a matching testbench case. The runs are named by their
-test.
+test. CE2 to CE4 and CE6 to CE8 are in the table under *Counterexamples*
+above.
 
 .. list-table::
    :header-rows: 1
@@ -519,13 +531,74 @@ test.
        9, 12 and 15 beats of a bin table burst. The fabric stays ready, so
        the burst is cut between beats rather than between AW and the first
        beat.
+   * - N1
+     - ``reset_handshake``: the CE2 case at 0.889/7.9 ns, whose
+       ``rst_fab_n`` also falls while the fab side is in RESUME, and the CE3
+       case at 6.7/1.0 ns, whose second ``rst_core_n`` also falls while the
+       core is in RESUME. The mixed sample itself does not occur in
+       simulation (see below).
+   * - N2, N3, N4, N9
+     - ``reset_handshake``: the CE2 case at 0.889/7.9 ns, whose
+       ``rst_fab_n`` delays span the core's whole handshake
+   * - N5, N10
+     - ``reset_handshake``: the CE3 case at 6.7/1.0 ns, whose second
+       ``rst_core_n`` delays span the whole handshake on both sides
+   * - N6
+     - ``reset_handshake``: the first ``rst_core_n`` of the CE2 and CE3
+       cases at 0.889/7.9 ns, 0 to 40 ``clk_core`` cycles after the last word
+       of a pass, so that it meets the bin 77 record, the first after a
+       reset, at each point of its way to the fab side
+   * - N7
+     - ``reset_handshake``: the first ``rst_fab_n`` of the CE7 case at
+       6.7/1.0 ns, 0 to 30 ``clk_core`` cycles after the last word of a pass,
+       so that it meets the bin 77 record and the words behind it while they
+       are pushed and read
+   * - N8
+     - ``reset_handshake``: ``rst_core_n`` after the third AW of a pass while
+       the fabric holds every response back for 300 ``clk_fab`` cycles, at
+       both clock ratios, then a short pass
+   * - N11
+     - ``reset_handshake``: the CE4 case for a 16-beat bin table burst, and
+       one ``rst_core_n`` after AW of a 2-beat state line with ``axi_wready``
+       held low until 100 ``clk_fab`` cycles after the reset rises, at both
+       clock ratios
 
 The interlock case has no testbench case of its own. The nearest is
 ``directed``, where bins evicted at fill 5 and 10 hand their line store
 entries to new bins whose first primitive writes its stamp there, with the
-fabric ready. N1 to N11 and the cases for CE2, CE3, CE4 and CE6 to CE8 in
-the table above need a further reset while a handshake is running, or a
-fabric that holds back a response across a reset, and no run gives one yet.
-The resets together, at the start of every run and in ``reset_min``, start
-both sides' handshakes at once, which is the nearest case. These remain
-open.
+fabric ready.
+
+Several of the N rows name one clock ratio, because a delay counted in cycles
+of one clock covers very different times at the two. After ``rst_core_n``
+rises, the core runs again within 16 ``clk_core`` and 8 ``clk_fab`` cycles
+once the fab side is idle, about 77 ns at 0.889/7.9 ns and 115 ns at
+6.7/1.0 ns. After ``rst_fab_n`` rises, the handshake ends within 14
+``clk_core`` and 12 ``clk_fab`` cycles, about 107 ns at 0.889/7.9 ns and
+106 ns at 6.7/1.0 ns (*FIFO reset handshake* in the specification). The delays of 0 to 30 ``clk_fab``
+cycles in the CE2 and CE7 cases span 237 ns at 0.889/7.9 ns, past either
+handshake, but only 30 ns, less than five ``clk_core`` cycles, at 6.7/1.0 ns.
+The second ``rst_core_n`` of CE3, at 0 to 40 ``clk_core`` cycles, spans
+268 ns at 6.7/1.0 ns but only 36 ns at 0.889/7.9 ns. The run does not record
+the phase that each reset meets, so the rows rest on these times and not on a
+measurement. The run also puts ``rst_fab_n`` in each of the first 16
+``clk_fab`` cycles of a minimum ``rst_core_n``, as far as the pulse lasts (0
+to 4 cycles at 0.889/7.9 ns), which starts both handshakes together at
+different offsets. No counterexample needs that case.
+
+Two parts of the FIFO model cannot occur in simulation. A synchronizer in the
+RTL is a chain of flops with no skew, so every bit of a phase or a Gray
+pointer is taken on the same edge. No sample is ever mixed, which N1 needs,
+and the copies that the model leaves undefined in N6 and N7 arrive as a clean
+old or new value. For these the run shows only that the block comes back
+from the sequence and writes the next pass correctly. A crossing with skew is
+outside every run.
+
+The ``reset_handshake`` run passes on the RTL. On a copy of the RTL with
+decision 6 undone, whose fab side clears its pointers and queue without
+waiting for its open burst, it fails in the held bin table burst at
+0.889/7.9 ns. Once the beats are released, the fab side reads headers as data
+and issues bursts with ``awcache`` 0 where the pass sampled 3. That copy
+stands for CE4 and N11, and ``reset_min`` and ``clock_ratio`` fail on it as
+well. No copy with another decision undone has been run, so for the other
+rows the run shows that the RTL passes the sequence, not that it would catch
+the fault that the model found.
