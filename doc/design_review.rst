@@ -67,7 +67,9 @@ column says so and why.
        moves more than one Gray step a cycle, except in the jumps of a
        realignment. ``clock_ratio`` runs a pass at each of four clock pairs
        (``clk_core``/``clk_fab`` of 0.889/3.7, 0.889/7.9, 3.1/1.0 and
-       6.7/0.9 ns) with random ready and response delay. The sign-off
+       6.7/1.0 ns) with random ready and response delay, and
+       ``reset_handshake`` realigns the FIFO after each of its resets at
+       0.889/7.9 and 6.7/1.0 ns under the same assertions. The sign-off
        crossings check does not cover this row yet, because the sign-off
        configuration lists no crossing schemes. That check does not judge
        Gray coding in any case.
@@ -84,9 +86,12 @@ column says so and why.
        random words and each pass is checked against the reference model.
        ``reset_core`` resets ``clk_core`` after 250 of 600 words and checks
        the next full pass. ``random`` checks six passes in a row, which
-       would show tags that survive pass end. The sign-off gatesim check runs
-       the testbench on the synthesized and final netlists from three random
-       starts and from all ones.
+       would show tags that survive pass end. ``parity`` flips one bit of a
+       stored tail in each of the six tables, checks that ``PARITY`` is
+       raised and that a bin read with bad parity starts its list again at
+       line ``b``, and then checks a pass on the same bins. The sign-off
+       gatesim check runs the testbench on the synthesized and final
+       netlists from three random starts and from all ones.
    * - 5
      - Back-to-back hits lose the new line at a close. Bin X is at line L1,
        fill 27. Hit A (2 bytes) closes it and gets L2. Hit B, forwarded only
@@ -142,7 +147,10 @@ column says so and why.
        write's address is issued. ``reset_min`` does the same in each cycle
        from 36 cycles before to 18 cycles after the address of the first bin
        table burst. Each reset is followed by a pass that is checked against
-       the model.
+       the model. ``reset_handshake`` resets the core after the address of a
+       bin table burst whose beats the fabric holds back with ``axi_wready``
+       low, and again while they are held, and once after the address of a
+       state line, at 0.889/7.9 and 6.7/1.0 ns.
    * - 9
      - The ``pclk`` reset and the event crossings lose updates. After two
        configuration writes the toggle is back at 0, so a ``pclk`` reset makes
@@ -366,7 +374,11 @@ column says so and why.
      - The assertion in ``tlw_core`` that no push exceeds ``fifo_free``, in
        every run. The pass end of every run dumps the tables, and
        ``clock_ratio`` does it behind a stalled fabric that frees the FIFO a
-       beat at a time.
+       beat at a time. ``stall`` ends twelve passes with 64 to 69 bins at
+       fill 4 behind a stalled fabric, so that the flush fills the FIFO with
+       one-beat records, and then takes one beat in every 56 ``clk_fab``
+       cycles. The free count then rises two words a beat, and each bin table
+       record checks its space against a settled count.
    * - 25
      - The floorplan's estimate of about 7,000 flops cannot hold a queue of
        2,928 flops beside 4,100 tail flops, and at about 9,000 flops the
@@ -409,7 +421,12 @@ column says so and why.
        the line write-out and the state log, and the reservations clear on
        the drop. ``reset_fab`` resets in mid-pass, but with the fabric ready,
        so the queue is not full at the reset. A ``reset_fab`` case with a full
-       write-out queue is not in the testbench yet.
+       write-out queue is not in the testbench yet. ``clock_ratio`` times
+       ``prim_ready`` after a minimum ``rst_core_n`` and ``rst_fab_n``, in
+       mid-pass and just after the address of a bin table burst, at
+       0.889/7.9 and 6.7/1.0 ns, and holds each time to the bound of
+       *Resets* in the interface. It does so with a prompt fabric, so it is
+       not the full-queue case either.
    * - 28
      - ``writes_idle`` would compare the 7-bit commit pointer with the 9-bit
        retire pointer. With 8 dump bursts (132 words in each macro)
@@ -423,7 +440,10 @@ column says so and why.
      - The RTL compares the 9-bit share of the 10-bit commit position, as
        stated. No run holds back more than 256 words of responses, since
        ``stall`` holds ``axi_awready`` and ``axi_wready`` low and not B, and
-       the model counts modulo 8. Not covered.
+       the model counts modulo 8. ``reset_handshake`` holds every response
+       back for 300 ``clk_fab`` cycles, but resets the core after the third
+       address of the pass, so that pass never reaches ``PASS_DONE``. Not
+       covered.
    * - 29
      - The interface stated the bounds down to a 0.9 ns ``clk_fab``, which the
        block is not timed for. At 0.9 ns the readies have 420 ps to the flop
@@ -436,9 +456,14 @@ column says so and why.
        delay is the period of the sending clock at its fastest, and the
        ratios are given per clock. The 284-cycle figure is taken at 6.7 and
        1.0 ns.
-     - Not covered. The ``clock_ratio`` run still uses 6.7 and 0.9 ns, which
-       the specification now marks as outside the timed range, and no check
-       measures crossing skew.
+     - Partly covered. ``clock_ratio`` runs at 6.7/1.0 ns in place of
+       6.7/0.9 ns, so all four of its clock pairs lie in the supported
+       range, and at 0.889/7.9 and 6.7/1.0 ns, the two ends of the ratio, it
+       holds the time from each reset to ``prim_ready`` to the bound of
+       *Resets* in the interface. ``reset_handshake`` runs at the same two
+       pairs. The simulated crossings have no delay and no check measures
+       crossing skew, so the Gray code hazard of a crossing slower than the
+       sending clock is not covered.
    * - 30
      - The interface had ``axi_bready`` rise 1 cycle after ``rst_fab_n``
        rises, while the fab side leaves reset 3 cycles after the rise. Either
@@ -470,11 +495,19 @@ column says so and why.
        fabric holds back B across a reset, and ``clock_ratio`` has no fab
        reset.
      - medium
-     - None in this change. *Protocol models* lists the case that each
-       counterexample needs, at both ends of the clock range.
+     - The ``reset_handshake`` run, whose case for each counterexample is
+       listed in *Protocol models* (section *Counterexamples in the
+       testbench*).
      - ``make model`` checks the sequences in the model, and nine changed
-       models that must fail keep the checks honest. No testbench run covers
-       them yet.
+       models that must fail keep the checks honest. ``reset_handshake``
+       puts each sequence at the ports at 0.889/7.9 and 6.7/1.0 ns and
+       checks a pass after each group, and ``clock_ratio`` adds a minimum
+       ``rst_fab_n`` at both ends of the ratio. Still partly open: the
+       simulated synchronizers have no skew, so the mixed sample of N1 and
+       the undefined pointer copies of N6 and N7 never occur, several cases
+       reach the phase that they need at one of the two clock pairs only, and
+       the run has been seen to fail only on a copy of the RTL without
+       decision 6 (N11 and CE4).
    * - 33
      - The list of flops that "take a reset" included the pointers and their
        Gray copies. Wired straight to the reset line, they would jump in the
@@ -494,7 +527,8 @@ column says so and why.
      - low
      - The text says "within three cycles".
      - The model lets a side take one step on a mixed sample and then
-       requires a fresh sample. No run produces a mixed sample.
+       requires a fresh sample. No run produces a mixed sample, and none can,
+       since the simulated synchronizers take every bit on the same edge.
 
 Two smaller points were settled in the plan as well. Pseudo-LRU is updated in
 S2, which keeps the victim clear of words in S3 to S5. An assertion in
