@@ -70,9 +70,8 @@ column says so and why.
        6.7/1.0 ns) with random ready and response delay, and
        ``reset_handshake`` realigns the FIFO after each of its resets at
        0.889/7.9 and 6.7/1.0 ns under the same assertions. The sign-off
-       crossings check does not cover this row yet, because the sign-off
-       configuration lists no crossing schemes. That check does not judge
-       Gray coding in any case.
+       crossings check holds the pointers to their listed synchronizers,
+       but it does not judge Gray coding.
    * - 4
      - The tail tables are never cleared. After power-up a quarter of the
        random words read as valid with good parity, and the first primitive
