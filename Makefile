@@ -37,8 +37,6 @@ LISTED := scripts/run_listed.sh
 
 ci:
 	$(MAKE) ci-function
-	$(LISTED) test-sim-parity $(MAKE) test-sim-parity
-	$(LISTED) test-sim-reset-ready $(MAKE) test-sim-reset-ready
 	$(LISTED) ci-flow $(MAKE) ci-flow
 	$(LISTED) check-floorplan $(MAKE) check-floorplan
 	$(LISTED) test-check-floorplan $(MAKE) test-check-floorplan
@@ -70,6 +68,8 @@ signoff:
 	$(LISTED) reset-x-sim $(MAKE) reset-x-sim
 	$(LISTED) test-reset-x-sim $(MAKE) test-reset-x-sim
 	$(LISTED) sim-four-state $(MAKE) sim-four-state
+	$(LISTED) test-sim-parity $(MAKE) test-sim-parity
+	$(LISTED) test-sim-reset-ready $(MAKE) test-sim-reset-ready
 
 model:
 	$(MAKE) -C model
