@@ -5,13 +5,15 @@ Jwaneng-TLW is delivered as one hardened block, ``jwaneng_tlw``, which the GPU
 instantiates twice, once for each geometry pipe. The two instances are
 independent. Each has its own clock branches, resets, APB window, interrupt
 and memory buffers, and no signal runs between them. The outline was fixed at
-RTL freeze from the release layout at 54% utilization: the die is 176.364 by
-147.42 um (25,999.6 um2) and the core inside it 174.204 by 145.26 um, with a
-1.08 um margin on each side. The LEF view gives the exact outline.
+RTL freeze from the first full layout at 54% utilization: the die is 176.364
+by 147.42 um (25,999.6 um2) and the core inside it 174.204 by 145.26 um, with
+a 1.08 um margin on each side. The LEF view gives the exact outline.
 
 Port behaviour and registers are specified in *Jwaneng-TLW interface*, and the
 design itself in *Jwaneng-TLW specification*. These notes cover what the chip
-must provide and what it gets.
+must provide and what it gets. Their figures come from the layout of release
+1.0, measured by the sign-off run and the project's own checks that
+*Run 011: closure and release 1.0* records.
 
 Views
 -----
@@ -97,8 +99,8 @@ port with a budget, and the clock pins' insertion. A Liberty view may read at
 most 5 ps more slack than the flat block and at most 20 ps less, and an SDC
 view may move a slack by at most 2 ps.
 
-Clocks and resets
------------------
+Clocks
+------
 
 .. list-table::
    :header-rows: 1
@@ -109,12 +111,10 @@ Clocks and resets
      - what the chip provides
    * - clk_core
      - 0.889 ns
-     - GPU clock generator, into the southwest corner. The block uses at most
-       350 ps of insertion delay at the slow corner, with 80 ps of skew.
+     - GPU clock generator, into the southwest corner
    * - clk_fab
      - 1.0 ns
-     - memory fabric clock, asynchronous to ``clk_core``, east edge. Same
-       insertion and skew limits.
+     - memory fabric clock, asynchronous to ``clk_core``, east edge
    * - pclk
      - 10 ns
      - APB clock, asynchronous to both, south edge
@@ -122,23 +122,103 @@ Clocks and resets
      - 10 ns
      - scan shift clock, used only while ``test_mode`` is high, south edge
 
-The three resets (``rst_core_n``, ``rst_fab_n``, ``rst_apb_n``) are active low
-and may be asserted asynchronously. They may be asserted and released in any
-order, alone or together. Each one must stay low for at least its minimum time
-as given in *Resets* of the interface (40 ``clk_core`` cycles, 8 ``clk_fab``
-cycles and 4 ``pclk`` cycles), and its clock must run meanwhile, because each
-domain resets synchronously behind a three-flop synchronizer. ``pclk`` must
-also run through a ``rst_core_n`` pulse, because the ``pclk`` side is what
-flags a pass dropped by that reset.
+The chip's clock tree must allow for the insertion delay inside the block,
+from the pin to its registers and macros, measured on the release layout with
+extracted wires (``make check-clock-tree``). Skew is the spread of arrivals at
+the registers and macro clock pins of one clock.
 
-After ``rst_core_n`` or ``rst_fab_n``, ``prim_ready`` rises only once both
-sides of the write FIFO are out of reset and aligned. ``clk_fab`` must run and
-the fabric must answer outstanding writes for this to happen within the
-interface's 400 cycles.
+.. list-table::
+   :header-rows: 1
 
-The AXI fabric port should be reset together with ``rst_fab_n``. The block
-cannot finish a burst while its ``clk_fab`` domain is in reset. A port that
-stays out of reset would be left with a partial burst.
+   * - clock
+     - insertion at SS (ps)
+     - earliest at SS (ps)
+     - skew at SS (ps)
+     - insertion at FF (ps)
+     - earliest at FF (ps)
+     - skew at FF (ps)
+   * - clk_core
+     - 271.4
+     - 236.5
+     - 35.0
+     - 174.5
+     - 145.9
+     - 28.6
+   * - clk_fab
+     - 135.9
+     - 122.2
+     - 13.7
+     - 88.8
+     - 79.1
+     - 9.7
+   * - pclk
+     - 105.3
+     - 101.3
+     - 4.0
+     - 67.0
+     - 63.2
+     - 3.9
+   * - scan_clk (``scan_shift``)
+     - 361.6
+     - 315.1
+     - 46.5
+     - 226.3
+     - 197.7
+     - 28.6
+
+The limits are 350 ps of insertion on ``clk_core`` and ``clk_fab`` and 80 ps
+of skew in each domain. The Liberty views carry the same insertion as the
+clock pins' own latency.
+
+Resets
+------
+
+The three resets (``rst_core_n``, ``rst_fab_n``, ``rst_apb_n``) are active
+low and may be asserted asynchronously, in any order, alone or together. Each
+domain resets synchronously behind a three-flop synchronizer, so its clock
+must run while the reset is low.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 62
+
+   * - reset
+     - minimum low time
+     - what it does alone
+   * - ``rst_core_n``
+     - 40 ``clk_core`` cycles, and at least three ``pclk`` periods
+     - drops the pass in flight (``EVENTS.PASS_DROPPED``), clears the tails
+       and the queues of the core, and realigns the write FIFO with the
+       ``clk_fab`` side. A burst whose address is already out is completed.
+   * - ``rst_fab_n``
+     - 8 ``clk_fab`` cycles
+     - drops the pass in flight as above and loses the bursts that were not
+       yet accepted. The fabric's port must be reset with it.
+   * - ``rst_apb_n``
+     - 4 ``pclk`` cycles
+     - returns the registers to their reset values and sends them to the
+       other domains again. A pass in flight keeps its configuration.
+
+After ``rst_core_n`` rises, ``prim_ready`` rises within 262 ``clk_core``
+cycles, or within 20 ``clk_core`` plus 12 ``clk_fab`` cycles after the fabric
+has answered every burst that the block had presented, whichever is later.
+After ``rst_fab_n`` the bound is 262 ``clk_core`` cycles or 16 ``clk_core``
+plus 12 ``clk_fab`` cycles, whichever is later. *Resets* in the interface
+gives the exact rules. The bounds hold for ``clk_core`` from 0.889 to 6.7 ns
+and ``clk_fab`` from 1.0 to 7.9 ns, and the testbench measures them at both
+ends of that range. A ``clk_fab`` faster than 1.0 ns is not supported.
+
+The chip must not do the following.
+
+- Hold a reset low for less than its minimum, or stop its clock while it is
+  low. A shorter ``rst_core_n`` can be missed by the ``pclk`` domain, so a
+  dropped pass goes unflagged.
+- Stop ``pclk`` during a ``rst_core_n`` pulse, for the same reason.
+- Keep the fabric's AXI port out of reset through ``rst_fab_n``. The block
+  cannot finish a burst that the reset cut short, and a late response from
+  before the reset would be counted against a new burst.
+- Hold back write responses. Pass end and the recovery from ``rst_core_n``
+  both wait for every burst to be answered.
 
 Port budgets
 ------------
@@ -192,21 +272,29 @@ with their reset pin after the flop.
 Pins
 ----
 
+Pins stand on the die edge, on the layer whose tracks run across that edge.
+
 .. list-table::
    :header-rows: 1
-   :widths: 20 80
+   :widths: 18 10 72
 
    * - side
+     - layer
      - pins
    * - west
+     - M4
      - ``prim_valid``, ``prim_ready``, ``prim_data[63:0]``, ``rst_core_n``
    * - east
-     - all ``axi_*`` pins on M6, ``clk_fab``, ``rst_fab_n``
+     - M6
+     - all ``axi_*`` pins, over the FIFO macros, then ``clk_fab`` and
+       ``rst_fab_n`` just below them
    * - south
+     - M5
      - all ``apb_*`` pins, ``pclk``, ``rst_apb_n``, ``scan_clk``,
        ``test_mode``, ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]``
-   * - southwest corner
-     - ``clk_core``
+   * - south, at the west end
+     - M5
+     - ``clk_core``, 1 um from the core's southwest corner
 
 The block may be placed mirrored, which swaps the sides above, but not turned
 by 90 degrees, since its macros' pins and rails would then cross the track
@@ -219,27 +307,88 @@ Power
 The chip can route over the block on M8 and M9 only, and connects its grid to
 the M7 straps from above.
 
-The block keeps its own static IR drop within 3% of the supply on each rail,
-measured from its M7 pins. That is 21 mV at the typical 0.7 V. The drop in the
-chip's grid up to those pins adds to it, and the chip's share of the total
-budget is what remains after the block's 3%. The block's analysis counts 2 mW
-for each of its ten macros, which is an estimate.
+The sign-off power analysis of the release layout, with the activity of the
+``workload`` testbench run at TT, gives 81.8 mW in all, of which 63.1 mW are
+the ten macros. The macro figure rests on the kit's typical-only SRAM views
+and is an estimate. The static IR drop within the block is 2.41% of the
+supply on the worse rail (16.9 mV at the typical 0.7 V), against its limit of
+3% on each rail, measured from the M7 pins. The analysis counts 2 mW for each
+macro, also an estimate. The drop in the chip's grid up to those pins adds to
+it, and the chip's share of the total budget is what remains after the
+block's 3%.
 
 Scan
 ----
 
 The block has 16 scan chains, each from ``scan_in[i]`` to ``scan_out[i]``.
 For shift, ``test_mode`` and ``scan_en`` are driven high and ``scan_clk`` is
-run at 10 ns. All domains of the block then run on ``scan_clk``. Each chain
-stays within one clock domain, and the SRAMs are not scanned.
+run at 10 ns. All domains of the block then run on ``scan_clk``, which enters
+the three clock trees through their root muxes. Each chain stays within one
+clock domain, and the SRAMs are not scanned.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - domain
+     - flops each
+   * - 0 to 11
+     - ``clk_core``
+     - 864
+   * - 12
+     - ``clk_core``
+     - 858
+   * - 13, 14
+     - ``clk_fab``
+     - 482
+   * - 15
+     - ``pclk``
+     - 481
 
 Each scan flop inverts. A chain of ``n`` flops gives back its input ``n``
-shifts later, inverted when ``n`` is odd. The chain lengths follow from the
-stitched netlist.
+shifts later, inverted when ``n`` is odd. ``make scan-sim`` shifts a pattern
+through every chain of the placed netlist.
+
+In shift, the ``clk_fab`` and ``pclk`` branches of ``scan_clk`` are delayed
+by buffer chains so that their flops clock close to the ``clk_core`` flops.
+On the release layout their mean arrival lies 17.6 and 34.0 ps (``clk_fab``
+and ``pclk``) after that of the ``clk_core`` flops at SS, and 2.5 and 10.3 ps
+after at FF. The worst shift hold between two trees is 69.2 ps at SS and
+22.8 ps at FF, against 37.8 and 13.9 ps inside the ``clk_core`` tree. FF is
+the worse corner, and the balance holds at both.
 
 In functional use ``test_mode`` and ``scan_en`` must be tied low, and
 ``scan_out`` then stays at 0. The block's constraints cover ``func`` and
 ``scan_shift`` only. No capture mode is timed.
+
+Crossings
+---------
+
+Every signal between the three functional domains passes one of these
+structures, and the sign-off crossing check holds the netlist to the list.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - crossing
+     - structure
+   * - reset pins
+     - each pin enters its own domain through a three-flop synchronizer
+   * - write FIFO, ``clk_core`` to ``clk_fab``
+     - two two-port macros, written on ``clk_core`` and read on ``clk_fab``,
+       with Gray pointers (one set for each macro) through three-flop
+       synchronizers and a reset handshake through two-flop synchronizers
+   * - configuration, status and events, ``pclk`` to and from the others
+     - held buses with a four-phase request and acknowledge
+   * - ``rst_core_n`` seen in ``pclk``
+     - a synchronizer, which is why ``rst_core_n`` must last three ``pclk``
+       periods
+
+Inside the block, the constraints hold the data delay of every crossing
+between ``clk_core``, ``clk_fab`` and ``pclk`` to 0.889 or 1.0 ns. The chip
+treats the block's clocks as asynchronous to each other and needs no
+constraint between them.
 
 Memory fabric
 -------------
@@ -289,3 +438,18 @@ The buffers are sized as follows.
   256-byte bursts and no burst may cross a 4 KB boundary.
 - The state log takes 32 bytes for each line of ``STATELOG_LINES``, which
   holds four records. ``STATE_COUNT`` reports the records of a pass.
+
+Not checked
+-----------
+
+- Timing into and out of the SRAMs rests on the kit's typical-only views,
+  derated by 10% at SS and FF. Setup and hold at the macro pins, the power of
+  the macros and their share of the IR drop are estimates.
+- The macros are abstract views with no layout. The GDS holds them as empty
+  cells, so DRC and LVS inside them and at their pin edges were not run.
+- No capture mode and no at-speed test are timed, and no ATPG was run.
+- The reset-to-ready bounds were measured in RTL simulation, whose crossings
+  have no delay.
+- The Liberty views model ``func`` only. ``scan_shift`` must be timed at the
+  chip from the netlist and SPEF.
+
