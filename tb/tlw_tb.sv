@@ -2026,6 +2026,16 @@ module tlw_tb;
 
   // Resets that meet the FIFO handshake of an earlier one, at a slow clk_fab
   // and at a slow clk_core
+  // Pairs of resets, the second falling 0 to last_delay cycles after the
+  // first, then a checked pass
+  task automatic reset_sweep(bit first_fab, bit second_fab, int last_delay, string label, mix_t mix);
+    for (int delay = 0; delay <= last_delay; delay++)
+      reset_twice(first_fab, second_fab, delay, mix);
+    send_random(20, mix);
+    send_end();
+    finish_pass($sformatf("%s at clk_core %0.3f ns, clk_fab %0.3f ns", label, core_ns, fab_ns), 1'b0, 1.5e6);
+  endtask
+
   task automatic test_reset_handshake();
     mix_t mix;
     int unsigned target;
@@ -2049,30 +2059,15 @@ module tlw_tb;
 
       // rst_core_n, then rst_fab_n falling in each clk_fab cycle of the
       // core's handshake and sweep
-      for (int delay = 0; delay <= 30; delay++)
-        reset_twice(1'b0, 1'b1, delay, mix);
-      send_random(20, mix);
-      send_end();
-      finish_pass($sformatf("after rst_core_n then rst_fab_n at clk_core %0.3f ns, clk_fab %0.3f ns",
-                            core_ns, fab_ns), 1'b0, 1.5e6);
+      reset_sweep(1'b0, 1'b1, 30, "after rst_core_n then rst_fab_n", mix);
 
       // Two rst_core_n, the second in each clk_core cycle after the first
       send_begin();
-      for (int delay = 0; delay <= 40; delay++)
-        reset_twice(1'b0, 1'b0, delay, mix);
-      send_random(20, mix);
-      send_end();
-      finish_pass($sformatf("after two rst_core_n at clk_core %0.3f ns, clk_fab %0.3f ns",
-                            core_ns, fab_ns), 1'b0, 1.5e6);
+      reset_sweep(1'b0, 1'b0, 40, "after two rst_core_n", mix);
 
       // Two rst_fab_n, the second in each clk_fab cycle after the first
       send_begin();
-      for (int delay = 0; delay <= 30; delay++)
-        reset_twice(1'b1, 1'b1, delay, mix);
-      send_random(20, mix);
-      send_end();
-      finish_pass($sformatf("after two rst_fab_n at clk_core %0.3f ns, clk_fab %0.3f ns",
-                            core_ns, fab_ns), 1'b0, 1.5e6);
+      reset_sweep(1'b1, 1'b1, 30, "after two rst_fab_n", mix);
 
       // Both resets at once, rst_fab_n falling in each of the first 16
       // clk_fab cycles of the minimum rst_core_n
