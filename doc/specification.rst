@@ -1088,6 +1088,14 @@ The combine buffer is also pulled toward the southwest, which keeps the trunk
 short. A trial tree on the first placement checks the split. ``clk_fab`` and
 ``pclk`` have short trees next to their pins.
 
+The SRAM clock pins are not left to the tree builder, which would give them a
+tree of their own clocked well ahead of the flops. Each pin gets a buffer
+beside its macro, fed from a net one level above the leaf buffers, so the
+macro is clocked at about the same time as the flops around it. A feed net
+serves one macro and its driver is sized up for the wire, because the four
+tail tables stand side by side and once shared one feed, whose edges then
+missed the 60 ps clock slew limit.
+
 Skew is held to 80 ps within each domain. In ``scan_shift``, ``scan_clk``
 counts as one domain across all three trees. Its branches into the ``pclk``
 and ``clk_fab`` muxes are delayed to match the ``clk_core`` tree, so that the
