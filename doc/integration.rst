@@ -12,8 +12,9 @@ a 1.08 um margin on each side. The LEF view gives the exact outline.
 Port behaviour and registers are specified in *Jwaneng-TLW interface*, and the
 design itself in *Jwaneng-TLW specification*. These notes cover what the chip
 must provide and what it gets. Their figures come from the layout of release
-1.0, measured by the sign-off run and the project's own checks that
-*Run 011: closure and release 1.0* records.
+1.0 (commit 2105b41), measured by ``make signoff`` on a clean checkout of that
+commit, the sign-off run and own checks that *Run 011: closure and release
+1.0* records.
 
 Views
 -----

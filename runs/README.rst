@@ -146,3 +146,84 @@ their typical-only timing views and are estimates.
      - n/a
      - 11,694 with macros (6,901 cells)
      - `008-line-write-out-by-words.rst`
+   * - F6 ``make signoff``, clean checkout of 4691b42
+     - final, GDS, views
+     - +39.6
+     - 0
+     - +14.1
+     - 0
+     - 0
+     - 8,568, 53.5%
+     - `011-closure-and-release-1.0.rst`
+   * - T1 one macro per feed net
+     - detailed route, stopped
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 10 to 16, not converging
+     - n/a
+     - `011-closure-and-release-1.0.rst`
+   * - T2 a macro's second clock pin on the feed of its first
+     - clock tree, stopped
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `011-closure-and-release-1.0.rst`
+   * - T3 feeds at the leaves' usual depth
+     - final
+     - +23.5 (router)
+     - 0
+     - +14.1 (router)
+     - 0
+     - 0
+     - 8,656
+     - `011-closure-and-release-1.0.rst`
+   * - T4 feed drivers sized up
+     - final, sign-off
+     - +31.7 (router)
+     - 0
+     - +13.8 (router)
+     - 0
+     - 0
+     - 8,703
+     - `011-closure-and-release-1.0.rst`
+   * - T5 own mux select inverters, SDC views from the SPEF
+     - detailed route, stopped
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 8 to 21, not converging
+     - n/a
+     - `011-closure-and-release-1.0.rst`
+   * - T6 line store write data split, sign-off with ``--record``
+     - final, sign-off
+     - +47.1
+     - 0
+     - +13.6
+     - 0
+     - 0
+     - 8,637, 53.8%
+     - `011-closure-and-release-1.0.rst`
+   * - F7 ``make signoff``, clean checkout of 2105b41 (release 1.0)
+     - final, GDS, views
+     - +47.1
+     - 0
+     - +13.6
+     - 0
+     - 0
+     - 8,637, 53.8%
+     - `011-closure-and-release-1.0.rst`
+   * - F8 ``signoff run --release`` on the build of F7
+     - sign-off
+     - +47.1
+     - 0
+     - +13.6
+     - 0
+     - 0
+     - 8,637, 53.8%
+     - `011-closure-and-release-1.0.rst`

@@ -1,0 +1,80 @@
+Jwaneng-TLW release notes
+=========================
+
+Release 1.0
+-----------
+
+Release 1.0 of ``jwaneng_tlw`` is commit 2105b41. The block writes the tile
+lists of a GPU binning pipe. It takes one primitive a cycle from the geometry
+front end on ``clk_core`` while bins hit its 64-entry combine buffer, writes
+each one as a stamp delta into the list of the tile, 2x2 or 4x4 bin that
+bounds it, and sends full lines, the bin table and a state log to memory
+through a 128-bit AXI4 write master on ``clk_fab``. Software sets it up over
+APB.
+
+The release was built by ``make signoff`` from a clean checkout of that
+commit, which gave SIGNOFF PASS with every own check passing. *Run 011:
+closure and release 1.0* in ``runs/`` records the run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0
+   * - clocks
+     - ``clk_core`` 0.889 ns, ``clk_fab`` 1.0 ns, ``pclk`` and ``scan_clk``
+       10 ns
+   * - worst setup slack, SS, both modes
+     - +47.1 ps
+   * - worst hold slack, SS and FF, both modes
+     - +13.6 ps
+   * - ``clk_core`` insertion and skew at SS
+     - 271.4 ps, 35.0 ps
+   * - throughput, hits and misses
+     - 1,000 and 2,000 ``clk_core`` cycles per 1,000 primitives
+   * - die
+     - 176.364 x 147.42 um, 53.8% utilization, 51,105 placed cells and ten
+       SRAM macros
+   * - power with the ``workload`` run at TT, IR drop
+     - 81.8 mW (63.1 mW in the macros, an estimate), 2.41%
+   * - hold buffers and delay cells
+     - 3.13% of standard-cell area
+
+The hand-off package comes from ``make handoff`` (GDS, LEF, netlist, Liberty
+and SPEF at SS and FF, the SDC of each mode and corner, and the hold-fix
+report). *Jwaneng-TLW integration notes* says what the chip must provide.
+
+Changes since the first full layout
+-----------------------------------
+
+- Lines are written out by 8-byte words through a 24-slot write-out queue, and
+  admission reserves queue slots instead of FIFO words. The hit workload went
+  from 1,024 to 1,000 cycles per 1,000 primitives.
+- Every control flop of the write FIFO has a reset in its own domain, and a
+  reset handshake led by the core realigns both sides. No control output is
+  unknown after reset, on the RTL or on the netlist.
+- The testbench gained a parity run through a fault injector in the tail
+  table models, a run of resets that meet the FIFO handshake of an earlier
+  one, and reset-to-ready timing at both ends of the clock ratio range.
+- The clock tree hangs each macro on its own feed net, and the line store's
+  shared write-data nets are split at the macro, which closed the clock slew
+  limit and a recurring routing fault.
+
+Known limits
+------------
+
+- Timing, power and IR drop of the SRAMs rest on the kit's typical-only
+  views, derated by 10%, and are estimates. The SRAMs have no layout, so DRC
+  and LVS do not reach inside them.
+- The Liberty views model ``func`` only. No capture mode is timed and no ATPG
+  was run.
+- The miss throughput of 2,000 cycles assumes a fabric that answers a write
+  within about 17 ns.
+- Five mutants of the sign-off draw survive. No port difference was found for
+  any of them, and none is proved equivalent on the whole design.
+- Some reset cases of the design review have no testbench run, and the
+  simulated synchronizers have no skew.
+- The combine buffer's Murphi model still writes lines out by halves.
+
+Later changes go in as new releases, or as ECOs with a configuration of
+their own, so that this release stays buildable from its commit.
