@@ -9,6 +9,9 @@ PYTHON ?= python3
 export FLOW_DIR TOP THREADS
 
 # Kit
+# The flow scripts' ASAP7 platform, where the machine installs them unless
+# FLOW_HOME says otherwise
+FLOW_HOME ?= /opt/orfs/flow
 export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 export TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 export CELL_LEFS := $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
