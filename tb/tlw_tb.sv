@@ -16,6 +16,7 @@ module tlw_tb;
   logic rst_apb_n;
 
   real core_ns = 0.889;
+  real fast_core_ns = 0.889;
   real fab_ns = 1.0;
   real apb_ns = 10.0;
   real scan_ns = 10.0;
@@ -1059,6 +1060,71 @@ module tlw_tb;
     finish_pass(what);
   endtask
 
+  // The heaviest miss stream: 512 tile bins in turn, so that each primitive
+  // misses and evicts a written-to victim, with a state line every 16
+  // primitives. Each line opens at fill 4, takes a 2-byte entry and then
+  // 4-byte entries up to fill 26, and the next entry closes it, so a bin's
+  // lines repeat every seven turns. Bin b is in step (turn + b) mod 7 of that
+  // cycle, so that every seven primitives in a row carry one step each, and
+  // it opens its first line in the turn that makes this so. Stamps are set
+  // slot by slot, as if every bin took part from the first turn, which keeps
+  // them rising. The figure is the mean over seven whole turns.
+  localparam int HEAVY_BINS = 512;
+  localparam int HEAVY_STEPS = 7;
+  localparam bit [31:0] HEAVY_SHORT_DELTA = 32'd16380;
+  localparam bit [31:0] HEAVY_LONG_DELTA = 32'd16390;
+
+  task automatic measure_heavy(string what, output longint cycles);
+    bit [31:0] slot_stamp [HEAVY_BINS];
+    bit [31:0] previous;
+    bit [4:0] x0, y0, x1, y1;
+    int first;
+    int last;
+    int sent;
+    send_begin();
+    accept_cycles.delete();
+    record_accepts = 1'b1;
+    sent = 0;
+    previous = stamp;
+    for (int turn = 0; turn <= 2 * HEAVY_STEPS; turn++) begin
+      if (turn == HEAVY_STEPS)
+        first = sent;
+      if (turn == 2 * HEAVY_STEPS)
+        last = sent;
+      for (int b = 0; b < HEAVY_BINS; b++) begin
+        int step;
+        step = (turn + b) % HEAVY_STEPS;
+        if (turn == 0)
+          slot_stamp[b] = previous + 32;
+        else
+          slot_stamp[b] += step == 1 ? HEAVY_SHORT_DELTA : HEAVY_LONG_DELTA;
+        if (slot_stamp[b] - previous == 0 || slot_stamp[b] - previous > 32'd4096)
+          tlw_log::error($sformatf("bench: heavy stream stamps out of order at bin %0d", b));
+        previous = slot_stamp[b];
+
+        // Bins join in their opening step
+        if (turn >= HEAVY_STEPS || turn >= (HEAVY_STEPS - b % HEAVY_STEPS) % HEAVY_STEPS) begin
+          if (sent % 4 == 0)
+            state_id = 10'(rng.next());
+          bin_box(b, x0, y0, x1, y1);
+          stamp = slot_stamp[b];
+          send(primitive_word(stamp, x0, y0, x1, y1, state_id));
+          sent++;
+        end
+        if (turn == 2 * HEAVY_STEPS && b == 32)
+          break;
+      end
+    end
+    wait_sent();
+    record_accepts = 1'b0;
+    if (accept_cycles.size() > last)
+      cycles = ((accept_cycles[last] - accept_cycles[first]) * 1000 + (last - first) / 2) / (last - first);
+    else
+      cycles = -1;
+    send_end();
+    finish_pass(what);
+  endtask
+
   // The goals themselves are judged on the workload run's figures, so here a
   // later measurement is held to an earlier one of the same run
   task automatic measure_both(string what, output longint hit_cycles, output longint miss_cycles);
@@ -1073,6 +1139,7 @@ module tlw_tb;
   task automatic test_workload();
     longint hit_cycles;
     longint miss_cycles;
+    longint heavy_cycles;
     mix_t mix;
     watchdog_ns = 2.0e5;
     configure_region(region(0));
@@ -1081,11 +1148,13 @@ module tlw_tb;
 
     measure_throughput(1'b0, "hit workload", hit_cycles);
     measure_throughput(1'b1, "miss workload", miss_cycles);
-    if (hit_cycles < 0 || miss_cycles < 0)
+    measure_heavy("heaviest miss stream", heavy_cycles);
+    if (hit_cycles < 0 || miss_cycles < 0 || heavy_cycles < 0)
       tlw_log::error("too few primitives taken to measure throughput");
     else begin
       $display("FIGURE hit_cycles_per_kprim %0d", hit_cycles);
       $display("FIGURE miss_cycles_per_kprim %0d", miss_cycles);
+      $display("FIGURE miss_heavy_cycles_per_kprim %0d", heavy_cycles);
     end
 
     // Sustained pass with realistic traffic for the power estimate, and a
@@ -2042,7 +2111,7 @@ module tlw_tb;
     real core_periods[2];
     real fab_periods[2];
     watchdog_ns = 1.5e6;
-    core_periods = '{0.889, 6.7};
+    core_periods = '{fast_core_ns, 6.7};
     fab_periods = '{7.9, 1.0};
     mix = default_mix();
     mix.walker = 5;
@@ -2173,7 +2242,7 @@ module tlw_tb;
       check_dropped($sformatf("two rst_fab_n %0d clk_fab cycles apart", gap));
     end
     short_pass("after pairs of rst_fab_n at a slow clk_core");
-    core_ns = 0.889;
+    core_ns = fast_core_ns;
     fab_ns = 1.0;
   endtask
 
@@ -2183,7 +2252,7 @@ module tlw_tb;
     real core_periods[4];
     real fab_periods[4];
     watchdog_ns = 6.0e5;
-    core_periods = '{0.889, 0.889, 3.1, 6.7};
+    core_periods = '{fast_core_ns, fast_core_ns, 3.1, 6.7};
     fab_periods = '{3.7, 7.9, 1.0, 1.0};
     mix = default_mix();
     mix.walker = 25;
@@ -2235,7 +2304,7 @@ module tlw_tb;
       finish_pass($sformatf("dump refilled a beat at a time at clk_core %0.3f ns, clk_fab %0.3f ns",
                             core_ns, fab_ns), 1'b0, 1.5e6);
     end
-    core_ns = 0.889;
+    core_ns = fast_core_ns;
     fab_ns = 1.0;
   endtask
 
@@ -2444,8 +2513,10 @@ module tlw_tb;
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     trace = $test$plusargs("trace");
-    if ($value$plusargs("period_ns=%f", period))
+    if ($value$plusargs("period_ns=%f", period)) begin
       core_ns = period;
+      fast_core_ns = period;
+    end
     void'($value$plusargs("reset_ready_cycles=%d", reset_ready_cycles));
     rng = new({32'(seed), 32'h7D1A_0C05});
     model = new();
