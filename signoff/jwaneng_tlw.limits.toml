@@ -79,6 +79,12 @@ max = 1000
 figure = "bench_miss_cycles_per_kprim"
 max = 2000
 
+# The heaviest miss stream: a tile line of 4-byte entries, every primitive
+# missing and evicting a written-to victim, a state line every 16 primitives
+[[goal]]
+figure = "bench_miss_heavy_cycles_per_kprim"
+max = 2000
+
 # Outline at RTL freeze: 54% utilization at 1.2:1 gives a core of
 # 174.204 x 145.26 um and, with its margin, a die of 176.364 x 147.42 um
 [[goal]]
