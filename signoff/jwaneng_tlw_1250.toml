@@ -1,0 +1,10 @@
+# Speed grade 1250, the same design with clk_core at 0.800 ns. Its bench runs
+# at that period, and its constraints come with the closure of its layout.
+include = ["signoff/jwaneng_tlw_1250.limits.toml", "signoff/implementation.toml"]
+design = "design_1250.json"
+patience = 3
+
+[files]
+synth = "build/jwaneng_tlw/synth/jwaneng_tlw.v"
+def = "build/jwaneng_tlw/final/jwaneng_tlw.def"
+gds = "build/jwaneng_tlw/final/jwaneng_tlw.gds"
