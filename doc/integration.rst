@@ -205,9 +205,11 @@ cycles, or within 20 ``clk_core`` plus 12 ``clk_fab`` cycles after the fabric
 has answered every burst that the block had presented, whichever is later.
 After ``rst_fab_n`` the bound is 262 ``clk_core`` cycles or 16 ``clk_core``
 plus 12 ``clk_fab`` cycles, whichever is later. *Resets* in the interface
-gives the exact rules. The bounds hold for ``clk_core`` from 0.889 to 6.7 ns
+gives the exact rules. The bounds hold for ``clk_core`` from 0.800 to 6.7 ns
 and ``clk_fab`` from 1.0 to 7.9 ns, and the testbench measures them at both
-ends of that range. A ``clk_fab`` faster than 1.0 ns is not supported.
+ends of that range, with the fast ``clk_core`` end at 0.889 ns for this
+release and at 0.800 ns for speed grade 1250. This layout is timed at
+0.889 ns only. A ``clk_fab`` faster than 1.0 ns is not supported.
 
 The chip must not do the following.
 

@@ -22,7 +22,7 @@ Ports
    * - ``clk_core``
      - in
      -
-     - core clock, 0.889 ns (1.125 GHz)
+     - core clock, 0.889 ns (1.125 GHz), or 0.800 ns (1.25 GHz) in speed grade 1250
    * - ``clk_fab``
      - in
      -
@@ -570,16 +570,39 @@ transfer: ``prim_ready`` is low from the falling edge of ``rst_core_n``,
        Events and counters are sent to ``EVENTS`` and the counters again.
      - ``apb_pready`` rises 4 to 6 ``pclk`` cycles after ``rst_apb_n`` rises
 
-The bounds hold for ``clk_core`` periods from 0.889 to 6.7 ns and ``clk_fab``
+The bounds hold for ``clk_core`` periods from 0.800 to 6.7 ns and ``clk_fab``
 periods from 1.0 to 7.9 ns in any combination, so ``clk_fab`` may be up to
-8.9 times slower than ``clk_core``, and ``clk_core`` up to 6.7 times slower
-than ``clk_fab``. The block is timed for the fast end of each range, and a
-faster ``clk_fab`` is not supported. Written as one figure, ``prim_ready``
-rises within 282 ``clk_core`` plus 12 ``clk_fab`` cycles after
-``rst_core_n`` rises, plus the time that the fabric takes after that edge to
-answer the bursts described above. At 0.889 ns and 7.9 ns this is 389
-``clk_core`` cycles plus the fabric's time, and at 6.7 ns and 1.0 ns it is
-284. If both resets act together, the later of the two bounds applies.
+9.9 times slower than ``clk_core``, and ``clk_core`` up to 6.7 times slower
+than ``clk_fab``. The block is timed for 0.889 ns or, in speed grade 1250,
+for 0.800 ns, and a faster ``clk_fab`` is not supported. Written as one
+figure, ``prim_ready`` rises within 282 ``clk_core`` plus 12 ``clk_fab``
+cycles after ``rst_core_n`` rises, plus the time that the fabric takes after
+that edge to answer the bursts described above. If both resets act together,
+the later of the two bounds applies.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``clk_core``, ``clk_fab`` (ns)
+     - ratio
+     - after ``rst_core_n`` (``clk_core`` cycles, plus the fabric's time)
+     - after ``rst_fab_n`` (``clk_core`` cycles)
+   * - 0.889, 7.9
+     - 8.9
+     - 389
+     - 262
+   * - 0.800, 7.9
+     - 9.9
+     - 401
+     - 262
+   * - 6.7, 1.0
+     - 0.15
+     - 284
+     - 262
+
+Each reset's minimum holds over the whole range. At 0.800 ns the 40 cycles of
+``rst_core_n`` last 32 ns, more than the three ``pclk`` periods below, and the
+minimums of ``rst_fab_n`` and ``rst_apb_n`` are in their own clocks.
 
 For up to 4 ``clk_core`` plus 4 ``clk_fab`` cycles after ``rst_core_n``
 falls, the block may still present the address of a record that the core

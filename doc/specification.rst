@@ -802,8 +802,8 @@ only then. Three timing rules make this safe.
    jump, as long as the crossing delivers bits launched one source cycle
    apart in order. The Gray pointers need the same of the crossing. Its
    maximum delay is therefore the period of the sending clock at its
-   fastest, 0.889 ns from ``clk_core`` and 1.0 ns from ``clk_fab``, and a
-   faster clock needs a tighter constraint.
+   fastest, 0.889 ns from ``clk_core`` (0.800 ns in speed grade 1250) and
+   1.0 ns from ``clk_fab``, and a faster clock needs a tighter constraint.
 #. A side uses the other's pointers again only after a round trip that starts
    when it first sees the other side in CLEARED, after the jump. The round
    trip takes at least three cycles of its clock, and the extra pointer flop
@@ -1206,6 +1206,58 @@ Hold buffers and delay cells must stay under 8% of the standard-cell area,
 about 520 um2 at the estimate above. A script on the routed database reports
 this area by what each buffer serves (a domain pair, a macro pin or a scan
 segment). SLVT cells may be at most 28% of all cells.
+
+Speed grade 1250
+----------------
+
+A faster grade runs ``clk_core`` at 0.800 ns (1.25 GHz). ``clk_fab``,
+``pclk`` and ``scan_clk`` keep their periods, and every other target is the
+same. One layout is meant to serve both grades, as parts are sorted by speed,
+and is to be closed at 0.800 ns in a later release. Until then the layout and
+the functional constraints of this release stay at 0.889 ns, and the grade's
+configuration ``jwaneng_tlw_1250`` runs only the function checks and the bench
+goals.
+
+The function does not change with the grade. The cycle counts of *Pipeline*
+and the throughput goals hold in ``clk_core`` cycles, the supported
+``clk_core`` range of *Resets* in the interface runs from 0.800 to 6.7 ns, and
+the testbench's crossing, reset-handshake and clock-ratio runs take their fast
+``clk_core`` period from the configuration. At 0.800 ns against a 7.9 ns
+``clk_fab`` the ratio is 9.9, and the reset bounds are given there for it.
+
+Three bounds of the functional constraints follow the ``clk_core`` period and
+must be 800 ps in the grade's constraints, because a Gray step or a handshake
+phase launched one ``clk_core`` cycle after another must not arrive ahead of
+it (rule 1 of *FIFO reset handshake*).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 28 28
+
+   * - bound
+     - 0.889 ns
+     - 0.800 ns
+   * - ``set_max_delay`` from ``clk_core`` to ``clk_fab``
+     - 889 ps
+     - 800 ps
+   * - ``set_max_delay`` from ``rst_core_n``
+     - 889 ps
+     - 800 ps
+   * - ``set_max_delay`` from ``pclk`` to ``clk_core``
+     - 889 ps
+     - 800 ps
+
+The port budgets stay in picoseconds (355 ps on the primitive inputs and on
+``prim_ready``), and so do the uncertainties. A path inside the block then has
+418 ps after the primitive input budget, against 507 ps at 0.889 ns.
+
+The heaviest miss stream (*Write FIFO and records*) makes 1.02 writes and
+2.16 FIFO words per ns at 1.25 GHz, more than the fab side reads. The
+testbench measures 2,177 ``clk_core`` cycles per 1,000 primitives on it at
+0.800 ns, against the goal of 2,000, and 2,000 at 0.889 ns. The grade needs
+fewer writes per miss, for example a completed word and its line's eviction
+sent as one record, which comes with its closure. Until then the figure is
+open in the grade's sign-off.
 
 Verification
 ------------
