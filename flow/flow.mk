@@ -327,6 +327,19 @@ test-signoff-scripts: $(TREE_DB) $(FINAL).def
 	$(call expect_own_failure,scripts/check_clock_slew.tcl,$(FINAL).odb,test_check_clock_slew,tests/cases/clock_slew_bad.env)
 	$(call expect_own_failure,scripts/check_utilization.tcl,$(FINAL).odb,test_check_utilization,tests/cases/utilization_bad.env)
 
+# Setup of the final layout under the bounds of speed grade 1250, a report
+# for the grade's closure and not a check. Its constraints are the functional
+# ones with the clk_core period and the three bounds that follow it at 800 ps.
+GRADE_SDC = $(REPORT_DIR)/func_1250.sdc
+$(GRADE_SDC): $(SDC_FUNC)
+	@mkdir -p $(@D)
+	sed -e 's/^create_clock -name clk_core -period 889 /create_clock -name clk_core -period 800 /' \
+	  -e 's/^set_max_delay 889 /set_max_delay 800 /' $< > $@
+
+.PHONY: report-grade-timing
+report-grade-timing: $(FINAL).def $(GRADE_SDC) scripts/report_grade_timing.tcl
+	$(call run_own_check,scripts/report_grade_timing.tcl,$(FINAL).odb,grade_timing,SDC_FUNC=$(GRADE_SDC))
+
 # Read-back of the hand-off views: the flat block at each corner under the
 # constraints and under the SDC view, then the Liberty view as a macro in an
 # empty top, held to the flat block's port slacks. A view that reads more
