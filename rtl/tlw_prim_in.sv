@@ -3,7 +3,8 @@
 // and from the pipeline, so the word at the pins is counted before it is taken.
 // A word is admitted only while at most one other waits here, while the
 // write-out slots that nobody has reserved and the free places of the state
-// log cover every waiting word, and while no walker or pass end is waiting.
+// log cover every waiting word, and while no walker, pass begin or pass end is
+// waiting.
 module tlw_prim_in
   import tlw_pkg::*;
   import tlw_core_pkg::*;
@@ -67,7 +68,7 @@ module tlw_prim_in
   assign head_tag = tag_q[read_q];
 
   // Words that hold prim_ready low while they wait: walkers, whose box
-  // spans more than one 4x4 cell, and pass ends
+  // spans more than one 4x4 cell, pass begins and pass ends
   function automatic logic is_walker(input logic [1:0] marker, input logic [2:0] x0,
                                      input logic [2:0] y0, input logic [2:0] x1,
                                      input logic [2:0] y1);
@@ -96,8 +97,15 @@ module tlw_prim_in
                 || (count_q == 2'd2 && other_marker == MARK_END);
   assign walker_stays = (head_walker & ~head_take) | other_walker;
 
+  // A pass begin can wait in S1 through a FIFO handshake that starts after
+  // it was taken, so a word behind it would miss the eight-cycle tail update
+  logic begin_waits;
+  assign begin_waits = (count_q != 2'd0 && head_data[63:62] == MARK_BEGIN && !head_take)
+                    || (count_q == 2'd2 && other_marker == MARK_BEGIN);
+
   logic pin_blocks;
   assign pin_blocks = prim_data[63:62] == MARK_END
+                   || prim_data[63:62] == MARK_BEGIN
                    || is_walker(prim_data[63:62], prim_data[36:34], prim_data[41:39],
                                 prim_data[46:44], prim_data[51:49]);
 
@@ -118,9 +126,9 @@ module tlw_prim_in
 
   logic ready_if_idle;
   logic ready_if_taken;
-  assign ready_if_idle = admit_enable & ~walker_stays & ~any_end
+  assign ready_if_idle = admit_enable & ~walker_stays & ~any_end & ~begin_waits
                        & (remaining == 2'd0 ? room_one : remaining == 2'd1 && room_two);
-  assign ready_if_taken = admit_enable & ~walker_stays & ~any_end & ~pin_blocks
+  assign ready_if_taken = admit_enable & ~walker_stays & ~any_end & ~begin_waits & ~pin_blocks
                         & remaining == 2'd0 & room_two;
 
   always_ff @(posedge clk) begin
