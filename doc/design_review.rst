@@ -8,7 +8,10 @@ of the plan, rows 14 to 18 from a second review of the plan against the
 requirements, rows 19 to 26 from the review of the change to line write-out by
 words with the write-out queue as a buffer in front of the FIFO, and rows 27
 to 34 from the review of the FIFO reset handshake, in which every control flop
-of the FIFO takes its own domain's reset.
+of the FIFO takes its own domain's reset. Rows G1 to G4 come from the review of
+speed grade 1250 (*Speed grade 1250* in the specification), and rows 35 and
+36 from the runs that measure the heaviest miss stream and that give the
+synchronizers a random extra cycle.
 
 The last column names what covers each row in the repository. A testbench run
 is named by its test (``+test=NAME``), and every run starts from random SRAM
@@ -460,9 +463,12 @@ column says so and why.
        range, and at 0.889/7.9 and 6.7/1.0 ns, the two ends of the ratio, it
        holds the time from each reset to ``prim_ready`` to the bound of
        *Resets* in the interface. ``reset_handshake`` runs at the same two
-       pairs. The simulated crossings have no delay and no check measures
-       crossing skew, so the Gray code hazard of a crossing slower than the
-       sending clock is not covered.
+       pairs. ``sync-latency-sim`` gives every bit of every synchronizer a
+       random extra destination cycle in ``clock_ratio``,
+       ``reset_handshake`` and ``random`` at 0.889 and 0.800 ns, and a copy
+       of the FIFO with binary pointers fails it while it passes the plain
+       runs. No check measures the crossing delay itself, which is left to
+       the constraints.
    * - 30
      - The interface had ``axi_bready`` rise 1 cycle after ``rst_fab_n``
        rises, while the fab side leaves reset 3 cycles after the rise. Either
@@ -501,12 +507,14 @@ column says so and why.
        models that must fail keep the checks honest. ``reset_handshake``
        puts each sequence at the ports at 0.889/7.9 and 6.7/1.0 ns and
        checks a pass after each group, and ``clock_ratio`` adds a minimum
-       ``rst_fab_n`` at both ends of the ratio. Still partly open: the
-       simulated synchronizers have no skew, so the mixed sample of N1 and
-       the undefined pointer copies of N6 and N7 never occur, several cases
-       reach the phase that they need at one of the two clock pairs only, and
-       the run has been seen to fail only on a copy of the RTL without
-       decision 6 (N11 and CE4).
+       ``rst_fab_n`` at both ends of the ratio. ``sync-latency-sim`` runs
+       ``reset_handshake`` with a random extra cycle on each bit of each
+       synchronizer, where the mixed sample of N1 and the stale pointer
+       copies of N6 and N7 can occur, at three latency seeds and both
+       periods. It does not count how often they occur. Still partly open:
+       several cases reach the phase that they need at one of the two clock
+       pairs only, and the plain run has been seen to fail only on a copy of
+       the RTL without decision 6 (N11 and CE4).
    * - 33
      - The list of flops that "take a reset" included the pointers and their
        Gray copies. Wired straight to the reset line, they would jump in the
@@ -526,8 +534,95 @@ column says so and why.
      - low
      - The text says "within three cycles".
      - The model lets a side take one step on a mixed sample and then
-       requires a fresh sample. No run produces a mixed sample, and none can,
-       since the simulated synchronizers take every bit on the same edge.
+       requires a fresh sample. ``sync-latency-sim`` lets each bit of the
+       phase arrive a cycle late at random, so a run can see a mixed sample,
+       but it does not record whether one occurred.
+   * - 35
+     - The heaviest miss stream is heavier when the bins move in step. If
+       every bin of the stream takes the same step of its seven-primitive
+       line cycle in the same turn, each primitive of the turns that cross
+       bytes 8, 16 and 24 makes two writes, 1.1 per ns at 1.125 GHz. The
+       write-out queue and the FIFO hold about 150 records, so they cannot
+       spread a turn of 512 such primitives over the lighter turns.
+     - medium
+     - None in this release. The figure of the specification is for the
+       stream with its steps spread over the bins, which the ``workload``
+       run measures. The grade's change to fewer writes per miss (a completed
+       word sent with its line's eviction) also takes the second write out of
+       these turns.
+     - ``workload`` with ``+heavy_in_step``: 2,198 cycles per 1,000
+       primitives at 0.889 ns and 2,346 at 0.800 ns (*Run 012: bench for speed grade 1250 and release 1.1*). Not part of
+       sign-off, and not met.
+   * - 36
+     - A word behind a pass begin misses the eight-cycle tail update. With no
+       pass open, the core takes a pass begin and then a primitive in the
+       cycles in which it sees a ``clk_fab`` reset, since ``prim_ready`` is a
+       flop and falls a cycle after the FIFO's ready. The begin waits in S1
+       through the FIFO handshake, and the primitive's tail is updated 16
+       cycles after its handshake. The same window lets a pass begin taken
+       before the core sees the reset fall into the dropped pass.
+     - high
+     - A pass begin holds ``prim_ready`` low while it waits in S0 or S1, as a
+       pass end does. The interface gives the time in which the core sees a
+       falling ``rst_fab_n`` (6 ``clk_fab`` plus 6 ``clk_core`` cycles) and
+       says that a pass begin taken in that time may fall into the dropped
+       pass. ``reset_handshake`` presents its next pass begin after that time.
+     - Found by ``sync-latency-sim`` (``reset_handshake``, latency seed 3 at
+       0.889 ns, the core's assertion that a single-cell word updates its
+       tail within eight cycles). The same runs pass with the change, and
+       the layout was redone from it (*Run 012: bench for speed grade 1250
+       and release 1.1*).
+   * - G1
+     - The heaviest miss stream outruns ``clk_fab`` at 1.25 GHz. A tile line
+       of 4-byte entries, every primitive missing and evicting a written-to
+       victim and a state line every 16 primitives, makes 1.02 writes and
+       2.16 FIFO words per ns at 1.25 GHz against the one address and two
+       words per ns that the fab side reads, about 2,160 cycles per 1,000
+       primitives. The testbench's miss workload uses 2-byte entries and does
+       not show it.
+     - high
+     - Figures corrected in *Write FIFO and records*. The grade needs fewer
+       writes per miss, which comes with its closure.
+     - ``workload`` prints ``miss_heavy_cycles_per_kprim`` for this stream:
+       2,000 at 0.889 ns in the sign-off of ``jwaneng_tlw`` and 2,177 at
+       0.800 ns in the function sign-off of ``jwaneng_tlw_1250``, where the
+       goal is open (*Run 012: bench for speed grade 1250 and release 1.1*).
+   * - G2
+     - The crossing bounds stay at 889 ps. A constraint file that changes
+       only the ``clk_core`` period leaves the bounds on ``clk_core`` to
+       ``clk_fab``, ``rst_core_n`` and ``pclk`` to ``clk_core`` at 889 ps, so
+       two Gray steps launched 800 ps apart can arrive out of order.
+     - high
+     - The grade's constraints set all three to 800 ps (*Speed grade 1250*),
+       and rule 1 of *FIFO reset handshake* names 0.800 ns.
+     - ``make report-grade-timing`` times the release layout at SS with the
+       three bounds at 800 ps: the bounds hold with 276.7 ps to spare (run
+       012). ``sync-latency-sim`` runs the crossing runs at 0.800 ns with a
+       random extra cycle on each bit of every synchronizer, which is the
+       out-of-order arrival in simulation. The grade's own constraint file
+       and its sign-off timing come with its closure.
+   * - G3
+     - The testbench's crossing runs never reach 0.800 ns. ``reset_handshake``
+       and ``clock_ratio`` set 0.889 ns themselves, so at the grade the
+       ratio of 9.9 against a 7.9 ns ``clk_fab`` is never run, beyond the 8.9
+       that the reset bounds assumed.
+     - high
+     - The runs take their fast ``clk_core`` period from ``+period_ns``, and
+       *Resets* in the interface gives the bounds at a ratio of 9.9.
+     - ``clock_ratio`` and ``reset_handshake`` at 0.800 ns in the function
+       sign-off of ``jwaneng_tlw_1250`` (bench, coverage and mutants), and in
+       ``sync-latency-sim`` at both periods (*Run 012: bench for speed grade 1250 and release 1.1*).
+   * - G4
+     - ``prim_data`` to ``prim_ready`` does not fit 418 ps. On the release
+       layout the path carries about 100 ps of hold buffers on the input and
+       a five-gate decode after the input buffer.
+     - high
+     - Budget row in *Speed grade 1250*. Hold repair on the branch after the
+       fork, or an earlier clock tap for the input flops, before any RTL
+       change.
+     - ``make report-grade-timing`` on the release layout: the path misses
+       0.800 ns by 32.6 ps at SS, and the worst ``clk_core`` path by 48.3 ps
+       (*Run 012: bench for speed grade 1250 and release 1.1*). Open until the grade's closure.
 
 Two smaller points were settled in the plan as well. Pseudo-LRU is updated in
 S2, which keeps the victim clear of words in S3 to S5. An assertion in

@@ -617,6 +617,16 @@ fell may or may not count. A reset during the pass end sequence counts, since
 the pass stays open until ``PASS_DONE``. For ``rst_fab_n`` the core decides, at
 the cycle it sees the reset.
 
+The core sees a falling ``rst_fab_n`` within 6 ``clk_fab`` plus 6 ``clk_core``
+cycles, the synchronizers' uncertainty included. A word that the block takes
+in that time may still belong to the pass in flight. A pass begin among such
+words is then discarded with ``SEQUENCE`` if a pass was open, and a pass that
+it opens may be dropped at once. A front end that starts a pass right after a
+reset of ``clk_fab`` should wait that long, or read ``EVENTS`` to learn which
+case occurred. A pass begin that waits at the port while the core handles the
+reset is taken once ``prim_ready`` rises, and no word is taken behind a pass
+begin until the begin has left the input.
+
 ``rst_fab_n`` must reset the fabric's port of this block too, as AXI4
 requires of a reset, and the block does not support a fabric that keeps its
 port through it. A burst cut short by the reset is then gone from both

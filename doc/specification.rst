@@ -245,6 +245,7 @@ and it is high only when all of these hold:
 - no walker is in S0 or S1 (a walker is seen at the pins when ``x0[4:2]``
   differs from ``x1[4:2]`` or ``y0[4:2]`` from ``y1[4:2]``, and it holds
   ``prim_ready`` low until its last cell has left S1)
+- no pass begin or pass end waits in S0 or S1
 - the unreserved write-out slots cover two for each accepted word that has
   not reserved yet, plus two for the word that may arrive next (the victim's
   request and the cell's own)
@@ -374,7 +375,10 @@ state log at record 0 and the three counters, and clears the state-known flag.
 The tables and combine tags are already clear at this point, from the previous
 pass end or from the sweep after a reset. A pass begin word waits in S1 while
 the tables are being swept or the FIFO is not ready, so a pass never opens on
-half-cleared tables or during a reset handshake.
+half-cleared tables or during a reset handshake. No word is taken behind it
+while it waits. A handshake can start after the begin was taken, and a
+primitive behind it would then miss the eight-cycle tail update
+(*Jwaneng-TLW design review*, row 36).
 
 The heap and the state log have limits, both sampled at pass begin. A write to
 a heap line at or above ``HEAP_LINES`` is not pushed to the FIFO and raises
