@@ -42,12 +42,15 @@ module tlw_axi_memory
   int unsigned b_delay_min;
   int unsigned b_delay_max;
   int unsigned error_percent;
+  bit hold_responses;
+  int unsigned response_gap;
 
   // Statistics
   int unsigned aw_count;
   int unsigned w_count;
   int unsigned b_count;
   realtime last_b_time;
+  longint last_b_cycle;
   int unsigned error_count;
   int unsigned bursts_by_length[3];
   int outstanding;
@@ -67,9 +70,11 @@ module tlw_axi_memory
   // Bytes that a later pass overwrote before their own pass was checked
   stored_byte_t earlier[bit [39:0]][$];
 
+  // Each burst carries the pass that was open when its address was taken
   typedef struct {
     bit [39:0] address;
     int        beats;
+    int        pass;
   } burst_t;
 
   typedef struct {
@@ -81,6 +86,7 @@ module tlw_axi_memory
   typedef struct {
     longint   due;
     bit [1:0] response;
+    int       pass;
   } response_t;
 
   burst_t aw_queue[$];
@@ -111,6 +117,9 @@ module tlw_axi_memory
     b_delay_min = 0;
     b_delay_max = 0;
     error_percent = 0;
+    hold_responses = 1'b0;
+    response_gap = 0;
+    last_b_cycle = 0;
     aw_count = 0;
     w_count = 0;
     b_count = 0;
@@ -194,6 +203,7 @@ module tlw_axi_memory
     endcase
     burst.address = awaddr;
     burst.beats = int'(awlen) + 1;
+    burst.pass = model.pass_index;
     aw_queue.push_back(burst);
     outstanding++;
     if (outstanding > max_outstanding)
@@ -259,6 +269,7 @@ module tlw_axi_memory
         beat_index = 0;
         response.due = cycle + longint'(random.range(b_delay_min, b_delay_max));
         response.response = 2'b00;
+        response.pass = burst.pass;
         if (error_percent != 0 && random.chance(error_percent))
           response.response = random.chance(50) ? 2'b10 : 2'b11;
         b_queue.push_back(response);
@@ -303,6 +314,7 @@ module tlw_axi_memory
         if (bready === 1'b1) begin
           b_count++;
           last_b_time = $realtime;
+          last_b_cycle = cycle;
           outstanding--;
           if (bresp != 2'b00) begin
             error_count++;
@@ -331,7 +343,8 @@ module tlw_axi_memory
       awready <= !hold_ready_low && random.chance(aw_ready_percent);
       wready <= next_wready();
       if (!bvalid || bready === 1'b1) begin
-        if (b_queue.size() > 0 && b_queue[0].due <= cycle) begin
+        if (b_queue.size() > 0 && b_queue[0].due <= cycle && !hold_responses
+            && cycle >= last_b_cycle + response_gap) begin
           bvalid <= 1'b1;
           bresp <= b_queue[0].response;
         end else begin
@@ -458,6 +471,19 @@ module tlw_axi_memory
     if (!memory.exists(address))
       return 8'h00;
     return memory[address].value;
+  endfunction
+
+  // Bursts of the pass given, or of earlier ones, that have had no response
+  function int unanswered(int pass);
+    int count;
+    count = 0;
+    foreach (aw_queue[i])
+      if (aw_queue[i].pass <= pass)
+        count++;
+    foreach (b_queue[i])
+      if (b_queue[i].pass <= pass)
+        count++;
+    return count;
   endfunction
 
   function bit quiet();

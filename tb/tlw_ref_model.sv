@@ -159,6 +159,10 @@ package tlw_ref_pkg;
     tlw_pass_result current;
     tlw_pass_result finished[$];
 
+    // A clk_fab reset dropped the pass, so nothing may be written until the
+    // next pass begin
+    bit fab_dropped;
+
     // Expected sticky EVENTS, and bits that may or may not be set
     bit [EVENT_BITS-1:0] events;
     bit [EVENT_BITS-1:0] uncertain;
@@ -240,6 +244,7 @@ package tlw_ref_pkg;
       pass_open = 1'b0;
       end_pending = 1'b0;
       discarding = 1'b1;
+      fab_dropped = 1'b0;
       prim_count = 0;
       line_count = 0;
       state_count = 0;
@@ -265,11 +270,14 @@ package tlw_ref_pkg;
 
     function void reset_core();
       drop_pass();
+      fab_dropped = 1'b0;
     endfunction
 
     function void reset_fab();
-      if (pass_in_flight())
+      if (pass_in_flight()) begin
         drop_pass();
+        fab_dropped = 1'b1;
+      end
     endfunction
 
     function void reset_apb();
@@ -324,6 +332,7 @@ package tlw_ref_pkg;
 
     function void open_pass();
       end_pending = 1'b0;
+      fab_dropped = 1'b0;
       pass_config = decode_config();
       pass_index++;
       current = new();

@@ -173,7 +173,6 @@ module tlw_tb;
   bit [7:0] last_aw_len;
   int unsigned aw_handshakes;
   int unsigned w_handshakes;
-  int unsigned fab_cycles_out_of_reset;
   longint ready_low_cycles;
   int walker_hold;
 
@@ -244,6 +243,8 @@ module tlw_tb;
   endfunction
 
   // Primitive monitor
+  bit begin_taken;
+
   always @(posedge clk_core) begin
     core_cycle++;
 
@@ -255,6 +256,12 @@ module tlw_tb;
                                  walker_hold));
       walker_hold--;
     end
+
+    // No word is taken behind a pass begin until the begin has left the
+    // input, so prim_ready is low in the cycle after a begin is taken
+    if (begin_taken && checks_on && prim_ready === 1'b1)
+      tlw_log::error("prim_ready high in the cycle after a pass begin was taken");
+    begin_taken = prim_valid === 1'b1 && prim_ready === 1'b1 && prim_data[63:62] == MARKER_BEGIN;
 
     if (checks_on && rst_core_n === 1'b1 && $isunknown(prim_ready))
       tlw_log::error("prim_ready unknown out of reset");
@@ -289,15 +296,43 @@ module tlw_tb;
       aw_handshakes++;
       last_aw_cycle = core_cycle;
       last_aw_len = axi_awlen;
+      if (model.fab_dropped)
+        tlw_log::error($sformatf("burst at %h after rst_fab_n dropped the pass, before the next pass begin",
+                                 axi_awaddr));
     end
     if (rst_fab_n === 1'b1 && axi_wvalid === 1'b1 && axi_wready === 1'b1)
       w_handshakes++;
-    if (rst_fab_n !== 1'b1)
-      fab_cycles_out_of_reset = 0;
-    else
-      fab_cycles_out_of_reset++;
-    if (checks_on && fab_cycles_out_of_reset > 6 && axi_bready !== 1'b1)
-      tlw_log::error("axi_bready not high out of reset");
+  end
+
+  // axi_bready takes the level of rst_fab_n on the 4th or 5th clk_fab edge
+  // after each of its edges, the 5th where the synchronizer's first flop
+  // takes the edge a cycle late, and keeps its old level before. A pin edge
+  // that falls on a clock edge is counted from the next one. The flops start
+  // at random, so the check waits for five edges after the first fall.
+  realtime fab_pin_changed;
+  bit fab_pin_fell;
+  bit [4:0] fab_pin_seen;
+  int fab_pin_samples;
+
+  always @(rst_fab_n) begin
+    fab_pin_changed = $realtime;
+    if (rst_fab_n === 1'b0)
+      fab_pin_fell = 1'b1;
+  end
+
+  always @(posedge clk_fab) begin
+    bit level;
+    if (fab_pin_samples >= 5) begin
+      if (fab_pin_seen[4] == fab_pin_seen[3] && axi_bready !== fab_pin_seen[3])
+        tlw_log::error($sformatf("axi_bready %b, but rst_fab_n was %b 4 and 5 clk_fab edges ago",
+                                 axi_bready, fab_pin_seen[3]));
+      else if ($isunknown(axi_bready))
+        tlw_log::error("axi_bready unknown after a reset");
+    end
+    level = $realtime == fab_pin_changed ? !rst_fab_n : rst_fab_n;
+    fab_pin_seen = {fab_pin_seen[3:0], level};
+    if (fab_pin_fell)
+      fab_pin_samples++;
   end
 
   // Outputs forced low from the reset edge
@@ -699,6 +734,17 @@ module tlw_tb;
   //--------------------------------------------------------------------------
   // Passes
 
+  // PASS_DONE, and apb_irq when it is the only enabled event, must not be
+  // seen while a burst of the pass waits for its response
+  function automatic void check_answered(string seen);
+    int pass;
+    int waiting;
+    pass = model.finished[0].pass_index;
+    waiting = u_memory.unanswered(pass);
+    if (waiting != 0)
+      tlw_log::error($sformatf("%s seen with %0d bursts of pass %0d unanswered", seen, waiting, pass));
+  endfunction
+
   task automatic wait_pass_done(bit use_irq, realtime limit_ns, output bit [31:0] events);
     realtime start;
     start = $realtime;
@@ -707,12 +753,16 @@ module tlw_tb;
       if (use_irq) begin
         while (apb_irq !== 1'b1 && $realtime - start < limit_ns)
           @(posedge pclk);
+        if (apb_irq === 1'b1 && model.registers[REG_IRQ_ENABLE] == 32'h1 << EV_PASS_DONE)
+          check_answered("apb_irq of PASS_DONE");
       end else begin
         apb_cycles(4);
       end
       apb_read(REG_EVENTS, events);
-      if (events[EV_PASS_DONE])
+      if (events[EV_PASS_DONE]) begin
+        check_answered("PASS_DONE");
         return;
+      end
       if ($realtime - start >= limit_ns) begin
         tlw_log::error($sformatf("no PASS_DONE within %0.0f ns (EVENTS %h)", limit_ns, events));
         finish_bench();
@@ -803,6 +853,8 @@ module tlw_tb;
     u_memory.error_percent = error_percent;
     u_memory.hold_ready_low = 1'b0;
     u_memory.w_ready_period = 0;
+    u_memory.hold_responses = 1'b0;
+    u_memory.response_gap = 0;
   endtask
 
   //--------------------------------------------------------------------------
@@ -1068,7 +1120,9 @@ module tlw_tb;
   // cycle, so that every seven primitives in a row carry one step each, and
   // it opens its first line in the turn that makes this so. Stamps are set
   // slot by slot, as if every bin took part from the first turn, which keeps
-  // them rising. The figure is the mean over seven whole turns.
+  // them rising. The figure is the mean over seven whole turns. With
+  // +heavy_in_step every bin takes the same step in a turn instead, so that
+  // the words completed in a turn come from every primitive of it.
   localparam int HEAVY_BINS = 512;
   localparam int HEAVY_STEPS = 7;
   localparam bit [31:0] HEAVY_SHORT_DELTA = 32'd16380;
@@ -1081,6 +1135,8 @@ module tlw_tb;
     int first;
     int last;
     int sent;
+    bit in_step;
+    in_step = $test$plusargs("heavy_in_step");
     send_begin();
     accept_cycles.delete();
     record_accepts = 1'b1;
@@ -1093,7 +1149,7 @@ module tlw_tb;
         last = sent;
       for (int b = 0; b < HEAVY_BINS; b++) begin
         int step;
-        step = (turn + b) % HEAVY_STEPS;
+        step = (turn + (in_step ? 0 : b)) % HEAVY_STEPS;
         if (turn == 0)
           slot_stamp[b] = previous + 32;
         else
@@ -1103,7 +1159,7 @@ module tlw_tb;
         previous = slot_stamp[b];
 
         // Bins join in their opening step
-        if (turn >= HEAVY_STEPS || turn >= (HEAVY_STEPS - b % HEAVY_STEPS) % HEAVY_STEPS) begin
+        if (turn >= HEAVY_STEPS || in_step || turn >= (HEAVY_STEPS - b % HEAVY_STEPS) % HEAVY_STEPS) begin
           if (sent % 4 == 0)
             state_id = 10'(rng.next());
           bin_box(b, x0, y0, x1, y1);
@@ -1624,6 +1680,38 @@ module tlw_tb;
       finish_pass($sformatf("back-to-back pass %0d", p));
   endtask
 
+  // The fabric holds back every response from the first bin table burst on
+  // until the bursts waiting for one have stopped growing, which must be nine
+  // or more (over 256 FIFO words), and then answers one in every gap cycles
+  task automatic held_dump_responses(int unsigned gap);
+    int waiting;
+    int settled;
+    string what;
+    what = $sformatf("bin table bursts answered one in %0d cycles after a hold", gap);
+    fabric(100, 4);
+    apb_write(REG_IRQ_ENABLE, 32'h1 << EV_PASS_DONE);
+    send_begin();
+    send_random(100, default_mix());
+    send_end();
+    wait_dump_beats(0);
+    u_memory.hold_responses = 1'b1;
+    waiting = 0;
+    settled = 0;
+    while (settled < 100) begin
+      @(posedge clk_fab);
+      settled = u_memory.b_queue.size() == waiting ? settled + 1 : 0;
+      waiting = u_memory.b_queue.size();
+    end
+    tlw_log::note($sformatf("%s: %0d bursts waited for their response", what, waiting));
+    if (waiting < 9)
+      tlw_log::error($sformatf("bench: only %0d bursts waited for their response", waiting));
+    u_memory.response_gap = gap;
+    u_memory.hold_responses = 1'b0;
+    finish_pass(what, 1'b1);
+    apb_write(REG_IRQ_ENABLE, 32'h0);
+    fabric(100, 4);
+  endtask
+
   task automatic test_stall();
     mix_t mix;
     watchdog_ns = 3.0e5;
@@ -1709,6 +1797,9 @@ module tlw_tb;
       fabric(100, 4);
       finish_pass($sformatf("dump behind one-beat records taken a beat at a time, setting %0d", setting));
     end
+
+    // Bin table bursts whose responses are held back
+    held_dump_responses(50);
   endtask
 
   task automatic test_reset_core();
@@ -1827,6 +1918,136 @@ module tlw_tb;
       fab_wait(waited, "bin table beat");
   endtask
 
+  // State records due from the words taken and those still on offer
+  function automatic int records_due();
+    int count;
+    bit [9:0] last;
+    count = model.state_count;
+    last = model.last_state;
+    foreach (u_prim.items[i])
+      if (u_prim.items[i].word[61:52] != last) begin
+        count++;
+        last = u_prim.items[i].word[61:52];
+      end
+    return count;
+  endfunction
+
+  // A minimum clk_fab reset that drops a pass behind a stalled fabric, with
+  // the write-out queue full and a state line waiting in the log. Hits on 56
+  // bins take 4-byte entries, and half of the bins start one entry ahead, so
+  // that every second hit completes a line word. They run until prim_ready
+  // has stayed low for 300 cycles. The fabric then takes one beat in every
+  // 16 clk_core cycles, and the log's waiting line leaves first. Hits on bin
+  // 60 with a new state each, of which only the first completes a word, close
+  // the log's open line and one more, so that the second line waits while
+  // the first takes the FIFO space. Last comes a miss on bin 700, opened
+  // first so that the later bins push it out of the combine buffer, which
+  // queues its victim and its own word. The reset falls in the cycle after
+  // the miss is taken. The next pass begin is offered during the sweep and
+  // taken in the first cycle of prim_ready. That pass runs on the same
+  // region, so that a record of the dropped pass written after it began
+  // shows over the new pass's lines and state log.
+  task automatic full_queue_reset();
+    string what;
+    int sent;
+    int low_cycles;
+    int new_states;
+    int waited;
+    int unsigned target;
+    longint rise_cycle;
+    longint cycles;
+    longint bound;
+    what = $sformatf("clk_fab reset with the write-out queue full at clk_core %0.3f ns, clk_fab %0.3f ns",
+                     core_ns, fab_ns);
+    fabric(100, 4);
+    u_prim.gap_percent = 0;
+    send_begin();
+    send_bin(700, 1);
+    for (int b = 0; b < 64; b++)
+      send_bin(b < 8 ? 56 + b : b - 8, 1);
+    for (int b = 0; b < 28; b++)
+      send_bin(b, 20000);
+    wait_sent();
+    while (!u_memory.quiet())
+      @(posedge clk_fab);
+
+    // Hits with the fabric stalled
+    u_memory.hold_ready_low = 1'b1;
+    sent = 0;
+    low_cycles = 0;
+    while (low_cycles < 300) begin
+      if (u_prim.items.size() < 2) begin
+        if (sent % 16 == 0)
+          state_id = state_id + 10'd1;
+        send_bin(sent % 2 * 28 + sent / 2 % 28, 300);
+        sent++;
+      end
+      @(posedge clk_core);
+      low_cycles = prim_ready === 1'b1 ? 0 : low_cycles + 1;
+      if (sent == 2000) begin
+        tlw_log::error($sformatf("%s: prim_ready never stayed low", what));
+        return;
+      end
+    end
+
+    // New states up to the miss, taken as the fabric moves a little
+    new_states = 4 + (4 - records_due() % 4) % 4;
+    for (int i = 0; i < new_states; i++) begin
+      state_id = state_id + 10'd1;
+      send_bin(60, i == 0 ? 300 : 1);
+    end
+    send_bin(700, 300);
+    target = u_prim.accepted + u_prim.items.size();
+    u_memory.w_ready_period = 16 * int'($ceil(core_ns / fab_ns));
+    u_memory.hold_ready_low = 1'b0;
+    waited = 0;
+    while (u_prim.accepted < target) begin
+      between_core_edges();
+      if (++waited == 20000) begin
+        tlw_log::error($sformatf("%s: the miss was not taken", what));
+        return;
+      end
+    end
+    u_memory.hold_ready_low = 1'b1;
+    model.reset_fab();
+    rst_fab_n = 1'b0;
+    #(8.0 * fab_ns);
+    rst_fab_n = 1'b1;
+    rise_cycle = core_cycle;
+    fabric(100, 4);
+
+    // Pass begin waiting from the sweep on
+    core_cycles(16);
+    if (prim_ready !== 1'b0)
+      tlw_log::error($sformatf("%s: prim_ready high 16 clk_core cycles after the reset", what));
+    send_begin();
+    while (prim_ready !== 1'b1) begin
+      @(posedge clk_core);
+      if (core_cycle - rise_cycle > 20000) begin
+        tlw_log::error($sformatf("%s: prim_ready not back within 20,000 clk_core cycles", what));
+        return;
+      end
+    end
+    if (prim_valid !== 1'b1 || prim_data[63:62] != MARKER_BEGIN)
+      tlw_log::error($sformatf("bench: %s: pass begin not offered in the first cycle of prim_ready", what));
+    cycles = core_cycle - rise_cycle;
+    bound = READY_FAB_RESET_CORE_CYCLES + longint'($ceil(READY_FAB_RESET_FAB_CYCLES * fab_ns / core_ns));
+    if (bound < reset_ready_cycles)
+      bound = reset_ready_cycles;
+    tlw_log::note($sformatf("%s: prim_ready rose %0d clk_core cycles after the reset, bound %0d",
+                            what, cycles, bound));
+    if (cycles > bound)
+      tlw_log::error($sformatf("%s: prim_ready rose %0d clk_core cycles after the reset, bound %0d",
+                               what, cycles, bound));
+    check_dropped(what);
+
+    for (int i = 0; i < 12; i++)
+      send_bin(5 * i, random_step());
+    send_bin(701, 1);
+    send_end();
+    finish_pass({"pass after a ", what});
+  endtask
+
   task automatic test_reset_fab();
     mix_t mix;
     int unsigned target;
@@ -1904,6 +2125,17 @@ module tlw_tb;
       fab_reset(8.0 * fab_ns);
       check_dropped($sformatf("clk_fab reset %0d under back-pressure", drop));
     end
+
+    // With the write-out queue full, here and at both ends of the clock ratio
+    full_queue_reset();
+    core_ns = fast_core_ns;
+    fab_ns = 7.9;
+    full_queue_reset();
+    core_ns = 6.7;
+    fab_ns = 1.0;
+    full_queue_reset();
+    core_ns = fast_core_ns;
+    fab_ns = 1.0;
     measure_both("after the dropped passes", hits, misses);
     if (hits > clean_hits + 10 || misses > clean_misses + 10)
       tlw_log::error($sformatf("cycles per 1,000 hits and misses %0d and %0d after the dropped passes, %0d and %0d before",
@@ -2047,6 +2279,12 @@ module tlw_tb;
   endtask
 
   // One reset at its minimum length, off the edges of its own clock
+  // The core sees a falling rst_fab_n within 6 clk_fab plus 6 clk_core
+  // cycles, and a pass begin taken before then may fall into the dropped
+  // pass. A pulse lasts 8 clk_fab cycles, so 6 clk_core cycles after it rises
+  // a begin is clear of that time.
+  localparam int FAB_RESET_SEEN_CORE_CYCLES = 6;
+
   task automatic pulse_reset(bit fab_side);
     if ($realtime - last_marker_time < 12.5 * apb_ns)
       model.uncertain[EV_PASS_DROPPED] = 1'b1;
@@ -2088,6 +2326,8 @@ module tlw_tb;
     pulse_reset(first_fab);
     clock_edges(second_fab, delay);
     pulse_reset(second_fab);
+    if (second_fab)
+      core_cycles(FAB_RESET_SEEN_CORE_CYCLES);
     send_begin();
     wait_prim_ready($sformatf("%s then %s, %0d cycles apart", first_fab ? "rst_fab_n" : "rst_core_n",
                               second_fab ? "rst_fab_n" : "rst_core_n", delay), 3000);
@@ -2493,7 +2733,6 @@ module tlw_tb;
     walker_hold = 0;
     aw_handshakes = 0;
     w_handshakes = 0;
-    fab_cycles_out_of_reset = 0;
     last_aw_cycle = 0;
     last_aw_len = 8'h0;
     end_accept_cycle = 0;
