@@ -16,11 +16,15 @@ include flow/flow.mk
 include tb/tb.mk
 include tests/tests.mk
 
-.PHONY: help model ci ci-function ci-early signoff clean
+.PHONY: help model ci ci-function ci-function-1250 ci-early signoff signoff-1250 clean
 
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 SIGNOFF_OUT := $(BUILD)/signoff
 CI_CHECKS := lock,design,bench,coverage,mutants
+
+# Speed grade 1250 runs its function checks and bench goals on this layout
+GRADE_CONFIG := signoff/$(TOP)_1250.toml
+GRADE_CHECKS := lock,design,bench,coverage,mutants,gatesim,placement,goals
 
 help:
 	@echo "make sim        testbench runs on the RTL"
@@ -29,6 +33,7 @@ help:
 	@echo "make ci         what CI runs"
 	@echo "make handoff    hand-off views, GDS and hold-fix report in build/handoff"
 	@echo "make signoff    every stage to GDS, then the sign-off run and own checks"
+	@echo "make signoff-1250  function checks and bench goals of speed grade 1250"
 
 # CI: function checks, the flow through placement with its checks,
 # equivalence of the placed netlist, and the early constraint run
@@ -37,6 +42,7 @@ LISTED := scripts/run_listed.sh
 
 ci:
 	$(MAKE) ci-function
+	$(MAKE) ci-function-1250
 	$(LISTED) ci-flow $(MAKE) ci-flow
 	$(LISTED) check-floorplan $(MAKE) check-floorplan
 	$(LISTED) test-check-floorplan $(MAKE) test-check-floorplan
@@ -45,6 +51,9 @@ ci:
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) --out $(SIGNOFF_OUT)/ci_function
+
+ci-function-1250:
+	signoff run $(GRADE_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/ci_function_1250
 
 ci-early: $(STAGE_DIR)/3_3_detail.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(STAGE_DIR)/3_placed.def --out $(SIGNOFF_OUT)/ci_early
@@ -70,6 +79,13 @@ signoff:
 	$(LISTED) sim-four-state $(MAKE) sim-four-state
 	$(LISTED) test-sim-parity $(MAKE) test-sim-parity
 	$(LISTED) test-sim-reset-ready $(MAKE) test-sim-reset-ready
+	$(LISTED) sync-latency-sim $(MAKE) sync-latency-sim
+	$(LISTED) test-sync-latency-sim $(MAKE) test-sync-latency-sim
+	$(MAKE) signoff-1250
+
+# Open rows of signoff/pending leave this run OPEN, which passes
+signoff-1250:
+	signoff run $(GRADE_CONFIG) --only $(GRADE_CHECKS) --out $(SIGNOFF_OUT)/$(TOP)_1250
 
 model:
 	$(MAKE) -C model

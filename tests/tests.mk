@@ -75,3 +75,102 @@ test-reset-x-sim: $(RESET_SIM_DIR)/rtl.f
 	! $(call simulate,$<,reset_x_tb,$(LOG_DIR)/test_reset_x.log,$(RESET_SIM_OPTIONS) +withhold=apb)
 	grep -E 'RESET-X FAIL: ' $(LOG_DIR)/test_reset_x.log
 	grep -E '^RESET-X: apb_(pready|pslverr|irq)' $(LOG_DIR)/test_reset_x.log
+
+# Synchronizer latency
+# The RTL's synchronizers pass every bit of a bus in the same cycle, so a
+# crossing that relies on that passes every plain run. Here the crossing runs
+# take a model in place of each synchronizer, in which a changed input bit
+# enters the chain in the cycle it is seen or, at random (+sync_seed), one
+# cycle later.
+SYNC_LATENCY_DIR := $(BUILD)/sync_latency
+SYNC_WRAPPERS := rtl/tlw_sync_bit.sv rtl/tlw_sync_clear.sv rtl/tlw_reset_sync.sv
+SYNC_LATENCY_RTL := $(foreach file,$(RTL_FILES),$(if $(filter $(SYNC_WRAPPERS),$(file)),tests/sync_latency/$(notdir $(file)),$(file)))
+SYNC_LATENCY_FILES := tests/sync_latency/tlw_sync_late.sv $(TB_MODELS) $(SYNC_LATENCY_RTL) $(TB_FILES)
+SYNC_LATENCY_RUNS := reset_handshake clock_ratio random-1 random-2
+SYNC_LATENCY_PERIODS := 0.889 0.800
+SYNC_LATENCY_SEEDS := 1 2 3
+
+# Each bad case patches a copy of one RTL file
+SYNC_BAD_CASES := $(basename $(notdir $(wildcard tests/cases/sync_*.sed)))
+SYNC_CASE_FILE_sync_fifo_binary_pointers := rtl/tlw_fifo.sv
+SYNC_CASE_FILE_sync_bus_data_synchronized := rtl/tlw_bus_sync.sv
+
+.PHONY: sync-latency-sim test-sync-latency-sim
+.PRECIOUS: $(SYNC_LATENCY_DIR)/%/files.f
+
+$(SYNC_LATENCY_DIR)/rtl/files.f: $(SYNC_LATENCY_FILES)
+	@mkdir -p $(@D)
+	@printf '%s\n' $(SYNC_LATENCY_FILES) > $@
+
+# A sed script that no longer matches stops here, and not later as a case
+# that is never caught. plain.f builds the copy with the RTL's own
+# synchronizers.
+$(SYNC_LATENCY_DIR)/%/files.f: tests/cases/%.sed $(SYNC_LATENCY_FILES) $(RTL_FILES)
+	@mkdir -p $(@D)
+	sed -f $< $(SYNC_CASE_FILE_$*) > $(@D)/$(notdir $(SYNC_CASE_FILE_$*))
+	@! cmp -s $(SYNC_CASE_FILE_$*) $(@D)/$(notdir $(SYNC_CASE_FILE_$*)) \
+	  || { echo "$<: no line of $(SYNC_CASE_FILE_$*) changed"; exit 1; }
+	@printf '%s\n' $(subst $(SYNC_CASE_FILE_$*),$(@D)/$(notdir $(SYNC_CASE_FILE_$*)),$(SYNC_LATENCY_FILES)) > $@
+	@printf '%s\n' $(subst $(SYNC_CASE_FILE_$*),$(@D)/$(notdir $(SYNC_CASE_FILE_$*)),$(TB_MODELS) $(RTL_FILES) $(TB_FILES)) \
+	  > $(@D)/plain.f
+
+# One run at each period and latency seed ("-" for none): $(1) file list,
+# $(2) verdict file, $(3) run, $(4) seeds. A run passes with exit 0 and
+# BENCH PASS as its last verdict. Each verdict line holds the run, period,
+# seed, seconds and PASS, or FAIL with the first error.
+define sync_latency_run
+	@for period in $(SYNC_LATENCY_PERIODS); do for seed in $(4); do \
+	  log=$(dir $(2))$(3)_$${period}_$${seed}.log; \
+	  latency=; test "$$seed" = - || latency=+sync_seed=$$seed; \
+	  start=$$(date +%s.%N); \
+	  timeout $(TB_TIMEOUT) $(call simulate,$(1),$(TB_TOP),$$log,$(TB_ARGS_$(3)) $$latency +period_ns=$$period); \
+	  status=$$?; \
+	  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+	  verdict=$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -n 1); \
+	  result=PASS; \
+	  test $$status -eq 0 && test "$$verdict" = "BENCH PASS" \
+	    || result="FAIL $$(grep -m 1 '^ERROR' $$log || echo "exit $$status, no error line")"; \
+	  printf '%-16s %s %s %5.1fs %s\n' $(3) $$period $$seed $$seconds "$$result" >> $(2).partial; \
+	done; done
+
+endef
+
+define sync_latency_runs
+	@mkdir -p $(dir $(2))
+	@rm -f $(2).partial
+	$(foreach run,$(SYNC_LATENCY_RUNS),$(call sync_latency_run,$(1),$(2),$(run),$(3)))
+	@mv $(2).partial $(2)
+endef
+
+$(SYNC_LATENCY_DIR)/%/verdicts.txt: $(SYNC_LATENCY_DIR)/%/files.f tests/tests.mk tb/tb.mk
+	$(call sync_latency_runs,$<,$@,$(SYNC_LATENCY_SEEDS))
+
+$(SYNC_LATENCY_DIR)/%/plain.txt: $(SYNC_LATENCY_DIR)/%/files.f tests/tests.mk tb/tb.mk
+	$(call sync_latency_runs,$(@D)/plain.f,$@,-)
+
+sync-latency-sim: $(SYNC_LATENCY_DIR)/rtl/verdicts.txt
+	@cat $<
+	@! grep -q ' FAIL' $<
+
+# Each bad case must fail a run that the unmodified design passes, with a
+# BENCH FAIL line, so that a failing build or a run that the design fails
+# anyway does not count. The plain runs of each copy are listed too.
+test-sync-latency-sim: $(SYNC_LATENCY_DIR)/rtl/verdicts.txt \
+  $(foreach case,$(SYNC_BAD_CASES),$(SYNC_LATENCY_DIR)/$(case)/verdicts.txt $(SYNC_LATENCY_DIR)/$(case)/plain.txt)
+	@failed=0; for case in $(SYNC_BAD_CASES); do \
+	  dir=$(SYNC_LATENCY_DIR)/$$case; \
+	  caught=$$(awk 'NR == FNR { good[$$1 " " $$2 " " $$3] = $$5; next } \
+	    $$5 == "FAIL" && good[$$1 " " $$2 " " $$3] == "PASS" { print $$1 "_" $$2 "_" $$3 }' \
+	    $(SYNC_LATENCY_DIR)/rtl/verdicts.txt $$dir/verdicts.txt); \
+	  first=; for run in $$caught; do \
+	    grep -q '^BENCH FAIL' $$dir/$$run.log && { first=$$run; break; }; \
+	  done; \
+	  plain=$$(grep -c ' PASS$$' $$dir/plain.txt); \
+	  echo "$$case: the plain testbench passes $$plain of $$(wc -l < $$dir/plain.txt) runs"; \
+	  if [ -z "$$first" ]; then \
+	    echo "$$case: no run that the RTL passes failed the testbench"; failed=1; continue; \
+	  fi; \
+	  echo "$$case: $$(echo $$caught | wc -w) runs fail that the RTL passes, first $$first:"; \
+	  grep -m 3 '^ERROR at ' $$dir/$$first.log; \
+	  grep -m 1 '^BENCH FAIL' $$dir/$$first.log; \
+	done; exit $$failed
