@@ -557,8 +557,10 @@ transfer: ``prim_ready`` is low from the falling edge of ``rst_core_n``,
      - 8 ``clk_fab`` cycles
      - the pass in flight is dropped as above. Bursts that were not yet
        accepted are lost, and the fabric's port is reset with them (see
-       below). ``axi_bready`` is low from 3 to 4 ``clk_fab`` cycles after
-       ``rst_fab_n`` falls until 3 to 4 cycles after it rises.
+       below). ``axi_bready`` is low from 3 to 5 ``clk_fab`` cycles after
+       ``rst_fab_n`` falls until 3 to 5 cycles after it rises. It takes the
+       pin's level on the 4th or 5th rising edge of ``clk_fab`` after the
+       pin's edge, the 5th when the synchronizer takes the edge a cycle late.
      - new bursts can start within 16 ``clk_core`` plus 16 ``clk_fab`` cycles
        after ``rst_fab_n`` rises. ``prim_ready`` rises within 262
        ``clk_core`` cycles and within 16 ``clk_core`` plus 12 ``clk_fab``
