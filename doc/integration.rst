@@ -12,9 +12,9 @@ a 1.08 um margin on each side. The LEF view gives the exact outline.
 Port behaviour and registers are specified in *Jwaneng-TLW interface*, and the
 design itself in *Jwaneng-TLW specification*. These notes cover what the chip
 must provide and what it gets. Their figures come from the layout of release
-1.0 (commit 2105b41), measured by ``make signoff`` on a clean checkout of that
-commit, the sign-off run and own checks that *Run 011: closure and release
-1.0* records.
+1.1 (commit b407c0c), measured by ``make signoff`` on a clean checkout of that
+commit, the sign-off run and own checks that *Run 012: bench for speed grade
+1250 and release 1.1* records.
 
 Views
 -----
@@ -139,33 +139,33 @@ the registers and macro clock pins of one clock.
      - earliest at FF (ps)
      - skew at FF (ps)
    * - clk_core
-     - 271.4
-     - 236.5
-     - 35.0
-     - 174.5
-     - 145.9
-     - 28.6
+     - 262.4
+     - 232.0
+     - 30.3
+     - 172.9
+     - 145.4
+     - 27.5
    * - clk_fab
-     - 135.9
-     - 122.2
-     - 13.7
-     - 88.8
-     - 79.1
-     - 9.7
+     - 135.5
+     - 122.4
+     - 13.1
+     - 88.7
+     - 79.5
+     - 9.2
    * - pclk
-     - 105.3
-     - 101.3
-     - 4.0
-     - 67.0
-     - 63.2
+     - 104.2
+     - 99.8
+     - 4.4
+     - 66.4
+     - 62.4
      - 3.9
    * - scan_clk (``scan_shift``)
-     - 361.6
-     - 315.1
-     - 46.5
-     - 226.3
-     - 197.7
-     - 28.6
+     - 359.2
+     - 310.3
+     - 48.9
+     - 224.4
+     - 196.9
+     - 27.5
 
 The limits are 350 ps of insertion on ``clk_core`` and ``clk_fab`` and 80 ps
 of skew in each domain. The Liberty views carry the same insertion as the
@@ -311,7 +311,7 @@ The chip can route over the block on M8 and M9 only, and connects its grid to
 the M7 straps from above.
 
 The sign-off power analysis of the release layout, with the activity of the
-``workload`` testbench run at TT, gives 81.8 mW in all, of which 63.1 mW are
+``workload`` testbench run at TT, gives 82.2 mW in all, of which 63.1 mW are
 the ten macros. The macro figure rests on the kit's typical-only SRAM views
 and is an estimate. The static IR drop within the block is 2.41% of the
 supply on the worse rail (16.9 mV at the typical 0.7 V), against its limit of
@@ -354,10 +354,10 @@ through every chain of the placed netlist.
 
 In shift, the ``clk_fab`` and ``pclk`` branches of ``scan_clk`` are delayed
 by buffer chains so that their flops clock close to the ``clk_core`` flops.
-On the release layout their mean arrival lies 17.6 and 34.0 ps (``clk_fab``
-and ``pclk``) after that of the ``clk_core`` flops at SS, and 2.5 and 10.3 ps
-after at FF. The worst shift hold between two trees is 69.2 ps at SS and
-22.8 ps at FF, against 37.8 and 13.9 ps inside the ``clk_core`` tree. FF is
+On the release layout their mean arrival lies 19.6 and 33.7 ps (``clk_fab``
+and ``pclk``) after that of the ``clk_core`` flops at SS, and 4.0 and 10.2 ps
+after at FF. The worst shift hold between two trees is 69.5 ps at SS and
+19.9 ps at FF, against 37.6 and 13.8 ps inside the ``clk_core`` tree. FF is
 the worse corner, and the balance holds at both.
 
 In functional use ``test_mode`` and ``scan_en`` must be tied low, and

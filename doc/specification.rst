@@ -1258,7 +1258,8 @@ The port budgets stay in picoseconds (355 ps on the primitive inputs and on
 The heaviest miss stream (*Write FIFO and records*) makes 1.02 writes and
 2.16 FIFO words per ns at 1.25 GHz, more than the fab side reads. The
 testbench measures 2,177 ``clk_core`` cycles per 1,000 primitives on it at
-0.800 ns, against the goal of 2,000, and 2,000 at 0.889 ns. The grade needs
+0.800 ns, against the goal of 2,000, and 2,000 at 0.889 ns (*Run 012:
+bench for speed grade 1250 and release 1.1*). The grade needs
 fewer writes per miss, for example a completed word and its line's eviction
 sent as one record, which comes with its closure. Until then the figure is
 open in the grade's sign-off.

@@ -227,3 +227,39 @@ their typical-only timing views and are estimates.
      - 0
      - 8,637, 53.8%
      - `011-closure-and-release-1.0.rst`
+   * - F9 ``make signoff``, clean checkout of 1e5c806 (release 1.0 RTL)
+     - final, GDS, sign-off (record failed)
+     - +47.1
+     - 0
+     - +13.6
+     - 0
+     - 0
+     - 8,637, 53.8%
+     - `012-speed-grade-bench-and-release-1.1.rst`
+   * - F10 ``make signoff``, clean checkout of e87ead0 (pass begin holds ``prim_ready``), then ``--record``
+     - final, GDS, sign-off
+     - +36.3
+     - 0
+     - +13.7
+     - 0
+     - 0
+     - 8,621, 53.7%
+     - `012-speed-grade-bench-and-release-1.1.rst`
+   * - F11 ``make signoff``, clean checkout of b407c0c (release 1.1)
+     - final, GDS, views, own checks
+     - +36.3
+     - 0
+     - +13.7
+     - 0
+     - 0
+     - 8,621, 53.7%
+     - `012-speed-grade-bench-and-release-1.1.rst`
+   * - V1 release 1.1 layout at 0.800 ns (``make report-grade-timing``, own timing)
+     - report
+     - -53.5
+     - -8,490
+     - n/a
+     - n/a
+     - n/a
+     - 8,621, 53.7%
+     - `012-speed-grade-bench-and-release-1.1.rst`
