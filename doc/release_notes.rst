@@ -1,6 +1,65 @@
 Jwaneng-TLW release notes
 =========================
 
+Release 1.1
+-----------
+
+Release 1.1 of ``jwaneng_tlw`` is commit b407c0c. It keeps the
+function of release 1.0 and its 0.889 ns timing, prepares the bench and the
+specification for speed grade 1250 (``clk_core`` at 0.800 ns), and fixes one
+design fault that a new run found. ``make signoff`` from a clean checkout of
+that commit gave SIGNOFF PASS for ``jwaneng_tlw`` with every own check
+passing. *Run 012: bench for speed grade 1250 and release 1.1* records the
+run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.1
+     - release 1.0
+   * - worst setup slack, SS, both modes
+     - +36.3 ps
+     - +47.1 ps
+   * - worst hold slack, SS and FF, both modes
+     - +13.7 ps
+     - +13.6 ps
+   * - ``clk_core`` insertion and skew at SS
+     - 262.4 ps, 30.3 ps
+     - 271.4 ps, 35.0 ps
+   * - throughput: hits, misses, heaviest miss stream
+     - 1,000, 2,000 and 2,000 cycles per 1,000 primitives
+     - 1,000 and 2,000 (heaviest stream not measured)
+   * - power with the ``workload`` run at TT, IR drop
+     - 82.2 mW (63.1 mW in the macros, an estimate), 2.41%
+     - 81.8 mW, 2.41%
+   * - hold buffers and delay cells
+     - 2.90%
+     - 3.13%
+
+Changes:
+
+- A pass begin holds ``prim_ready`` low while it waits at the input. Before,
+  a word taken behind a pass begin that then waited out a FIFO handshake
+  could miss the eight-cycle tail update.
+- The interface gives the time in which the core sees a falling
+  ``rst_fab_n`` (6 ``clk_fab`` plus 6 ``clk_core`` cycles) and what a pass
+  begin in that time may meet, the ``axi_bready`` window after a reset as 3
+  to 5 ``clk_fab`` cycles, and the reset bounds down to a 0.800 ns
+  ``clk_core``.
+- The testbench's crossing runs take their fast ``clk_core`` period from the
+  configuration, the workload run measures the heaviest miss stream, and new
+  cases cover a clk_fab reset with the write-out queue full, responses held
+  back for 16 bursts and the ``axi_bready`` timing.
+- ``make signoff`` runs the crossing runs with synchronizers that take each
+  bit a cycle late at random (``sync-latency-sim``), and the function checks
+  of speed grade 1250 (``make signoff-1250``).
+
+Speed grade 1250 is not closed. Its bench passes at 0.800 ns, and its
+heaviest miss stream takes 2,177 cycles against 2,000, which is open in
+``signoff/pending``. On this layout ``clk_core`` misses 0.800 ns by -53.5 ps at
+SS (``make report-grade-timing``, a report only).
+
 Release 1.0
 -----------
 
@@ -73,7 +132,7 @@ Known limits
 - Five mutants of the sign-off draw survive. No port difference was found for
   any of them, and none is proved equivalent on the whole design.
 - Some reset cases of the design review have no testbench run, and the
-  simulated synchronizers have no skew.
+  simulated synchronizers have no skew. Release 1.1 closes both.
 - The combine buffer's Murphi model still writes lines out by halves.
 
 Later changes go in as new releases, or as ECOs with a configuration of

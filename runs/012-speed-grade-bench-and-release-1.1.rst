@@ -129,7 +129,8 @@ figure. The clean run of e87ead0, with the pass-begin change, gave setup
 The release run was ``make signoff`` on a clean checkout of b407c0c, with
 eight threads. It rebuilt the layout from synthesis, gave SIGNOFF PASS, and
 every own check passed, the synchronizer-latency check and its bad cases
-among them::
+among them. It ended with exit 0 after 4,780 s, most of them in the two
+testbench builds of the parity and reset-to-ready bad cases::
 
    PASS  mutants      2 of 2 items passed, 803 s
    PASS  record       18 of 18 items passed, 0 s
