@@ -9,7 +9,7 @@ function of release 1.0 and its 0.889 ns timing, prepares the bench and the
 specification for speed grade 1250 (``clk_core`` at 0.800 ns), and fixes one
 design fault that a new run found. ``make signoff`` from a clean checkout of
 that commit gave SIGNOFF PASS for ``jwaneng_tlw`` with every own check
-passing. *Run 012: bench for speed grade 1250 and release 1.1* records the
+passing, and ``signoff run --release`` on that build passed. *Run 012: bench for speed grade 1250 and release 1.1* records the
 run.
 
 .. list-table::

@@ -173,6 +173,10 @@ testbench builds of the parity and reset-to-ready bad cases::
      - 27 of 30, 18 of 20
      - 27 of 30, 16 of 20
 
+``signoff run --release`` on the same build also gave SIGNOFF PASS with the
+release bars, and CI passed on the final documents in 765 s with an empty
+HOME.
+
 The worst setup path moved to the primitive input decode, which now also
 looks for a pass begin. Control mutants 95 and 98 (``core_takes`` in
 ``tlw_fifo`` without its test of the core's next phase) were set aside in

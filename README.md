@@ -49,7 +49,8 @@ whose bench and specification are done and whose layout is not yet closed.
 ## Status
 
 The block is signed off at 1.125 GHz: `make signoff` on a clean checkout of
-b407c0c gave SIGNOFF PASS for `jwaneng_tlw`, every own check passed, and the
+b407c0c gave SIGNOFF PASS for `jwaneng_tlw`, `signoff run --release` on that
+build passed the release bars, every own check passed, and the
 function checks of `jwaneng_tlw_1250` passed with only its heavy-stream goal
 open. `signoff/pending` lists that one item. The
 hand-off views build with `make handoff` into `build/handoff/` and are read
