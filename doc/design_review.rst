@@ -595,8 +595,9 @@ column says so and why.
      - high
      - The grade's constraints set all three to 800 ps (*Speed grade 1250*),
        and rule 1 of *FIFO reset handshake* names 0.800 ns.
-     - ``make report-grade-timing`` times the release layout at SS with the
-       three bounds at 800 ps: the bounds hold with 276.7 ps to spare (run
+     - ``make report-grade-timing`` times the layout at SS with the three
+       bounds at 800 ps: they hold with 262.7 ps to spare on the release 1.1
+       layout and 276.7 ps on that of release 1.0 (run
        012). ``sync-latency-sim`` runs the crossing runs at 0.800 ns with a
        random extra cycle on each bit of every synchronizer, which is the
        out-of-order arrival in simulation. The grade's own constraint file
@@ -620,8 +621,10 @@ column says so and why.
      - Budget row in *Speed grade 1250*. Hold repair on the branch after the
        fork, or an earlier clock tap for the input flops, before any RTL
        change.
-     - ``make report-grade-timing`` on the release layout: the path misses
-       0.800 ns by 32.6 ps at SS, and the worst ``clk_core`` path by 48.3 ps
+     - ``make report-grade-timing``: on the release 1.1 layout the path is
+       the worst of the block and misses 0.800 ns by 53.5 ps at SS, since its
+       decode now also looks for a pass begin (row 36). On the release 1.0
+       layout it missed by 32.6 ps, and the worst path by 48.3 ps
        (*Run 012: bench for speed grade 1250 and release 1.1*). Open until the grade's closure.
 
 Two smaller points were settled in the plan as well. Pseudo-LRU is updated in
