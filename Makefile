@@ -22,9 +22,9 @@ SIGNOFF_CONFIG := signoff/$(TOP).toml
 SIGNOFF_OUT := $(BUILD)/signoff
 CI_CHECKS := lock,design,bench,coverage,mutants
 
-# Speed grade 1250 runs its function checks and bench goals on this layout
+# Speed grade 1250 is signed off on the same layout
 GRADE_CONFIG := signoff/$(TOP)_1250.toml
-GRADE_CHECKS := lock,design,bench,coverage,mutants,gatesim,placement,goals
+GRADE_OUT := $(SIGNOFF_OUT)/$(TOP)_1250
 
 help:
 	@echo "make sim        testbench runs on the RTL"
@@ -32,8 +32,8 @@ help:
 	@echo "make place      synthesis, floorplan and placement"
 	@echo "make ci         what CI runs"
 	@echo "make handoff    hand-off views, GDS and hold-fix report in build/handoff"
-	@echo "make signoff    every stage to GDS, then the sign-off run and own checks"
-	@echo "make signoff-1250  function checks and bench goals of speed grade 1250"
+	@echo "make signoff    every stage to GDS, then both grades' sign-off runs and the own checks"
+	@echo "make signoff-1250  the sign-off run of speed grade 1250 on the same layout"
 
 # CI: function checks, the flow through placement with its checks,
 # equivalence of the placed netlist, and the early constraint run
@@ -58,11 +58,13 @@ ci-function-1250:
 ci-early: $(STAGE_DIR)/3_3_detail.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(STAGE_DIR)/3_placed.def --out $(SIGNOFF_OUT)/ci_early
 
-# Sign-off: every stage to GDS and the views, the sign-off run on the final
-# layout, then the project's own checks of what that run does not measure
+# Sign-off: every stage to GDS and the views, the sign-off runs of both
+# speed grades on the one final layout, each in a folder of its own, then the
+# project's own checks of what those runs do not measure
 signoff:
 	$(MAKE) layout
-	signoff run $(SIGNOFF_CONFIG)
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/$(TOP)
+	$(MAKE) signoff-1250
 	$(LISTED) check-floorplan $(MAKE) check-floorplan
 	$(LISTED) check-clock-tree $(MAKE) check-clock-tree
 	$(LISTED) check-clock-slew $(MAKE) check-clock-slew
@@ -81,11 +83,12 @@ signoff:
 	$(LISTED) test-sim-reset-ready $(MAKE) test-sim-reset-ready
 	$(LISTED) sync-latency-sim $(MAKE) sync-latency-sim
 	$(LISTED) test-sync-latency-sim $(MAKE) test-sync-latency-sim
-	$(MAKE) signoff-1250
+	$(LISTED) heavy-in-step-sim $(MAKE) heavy-in-step-sim
+	$(LISTED) test-heavy-in-step-sim $(MAKE) test-heavy-in-step-sim
 
-# Open rows of signoff/pending leave this run OPEN, which passes
+# Open rows of signoff/pending leave a run OPEN, which passes
 signoff-1250:
-	signoff run $(GRADE_CONFIG) --only $(GRADE_CHECKS) --out $(SIGNOFF_OUT)/$(TOP)_1250
+	signoff run $(GRADE_CONFIG) --out $(GRADE_OUT)
 
 model:
 	$(MAKE) -C model

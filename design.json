@@ -111,7 +111,7 @@
   "flow": {
     "config": "flow/flow.mk",
     "sdc": [
-      "constraints/func.sdc",
+      "constraints/func_1250.sdc",
       "constraints/scan_shift.sdc"
     ]
   },

@@ -37,6 +37,32 @@ foreach macro {u_core.u_line_store.u_line_even.u_macro u_core.u_line_store.u_lin
   }
 }
 puts "cts_repair: $split line store write-data pins buffered apart"
+
+# Primitive inputs
+# The primitive inputs have a minimum delay of 0 ps and their registers are
+# clocked after the mean arrival, so they need hold delay. Some of the same
+# nets feed the prim_ready decode, the tightest setup path of the block. The
+# nets between the primitive ports and the prim_ready register are kept from
+# repair, so that hold delay goes onto the input registers' own branches,
+# behind the fork.
+set ready_register [get_cells u_core.u_prim_in.ready_q*]
+if {[llength $ready_register] != 1} {
+  error "cts_repair: expected one prim_ready register, found [llength $ready_register]"
+}
+set from_ports {}
+foreach pin [get_fanout -from [get_ports {prim_valid prim_data*}] -flat] {
+  dict set from_ports [get_full_name $pin] 1
+}
+set decode_nets {}
+foreach pin [get_fanin -to [get_pins [get_full_name $ready_register]/D] -flat] {
+  if {[dict exists $from_ports [get_full_name $pin]]} {
+    dict set decode_nets [get_full_name [get_nets -of_objects $pin]] 1
+  }
+}
+foreach net [dict keys $decode_nets] {
+  set_dont_touch [get_nets [string map {[ \\[ ] \\]} $net]]
+}
+puts "cts_repair: [dict size $decode_nets] nets from the primitive ports to prim_ready kept from repair"
 estimate_parasitics -placement
 
 repair_design

@@ -27,7 +27,13 @@ export TAP_CELL := TAPCELL_ASAP7_75t_R
 export DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*
 
 # Constraints
-SDC_FUNC := constraints/func.sdc
+# One layout serves both speed grades. It is built and repaired against the
+# functional constraints of grade 1250 (clk_core at 800 ps), and the release
+# grade's file differs from them only in that period and the bounds that
+# follow it.
+SDC_FUNC := constraints/func_1250.sdc
+SDC_FUNC_1125 := constraints/func.sdc
+SDC_SHARED := constraints/func_shared.sdc
 SDC_SHIFT := constraints/scan_shift.sdc
 export SDC_FILE := $(SDC_FUNC)
 export SDC_FUNC SDC_SHIFT
@@ -151,13 +157,13 @@ endef
 .PHONY: FORCE
 FORCE:
 
-READ_SCRIPTS := $(FLOW_DIR)/read.tcl $(SDC_FUNC)
+READ_SCRIPTS := $(FLOW_DIR)/read.tcl $(SDC_FUNC) $(SDC_SHARED)
 
 # Synthesis
 RTL_FILES := $(shell jq -r '.files[]' $(DESIGN_JSON) 2>/dev/null)
 RTL_INCLUDES := $(shell jq -r '(.inc // [])[]' $(DESIGN_JSON) 2>/dev/null)
 SYNTH_DIR = $(STAGE_DIR)/synth
-SYNTH_INPUTS := tools/synth.tcl $(SDC_FUNC) $(DESIGN_JSON) $(RTL_FILES)
+SYNTH_INPUTS := tools/synth.tcl $(SDC_FUNC) $(SDC_SHARED) $(DESIGN_JSON) $(RTL_FILES)
 $(eval $(call stamp_rule,synth,$(SYNTH_INPUTS),SYNTH_DONT_USE CELL_LIBS MACRO_LIBS))
 $(NETLIST): $(STAGE_DIR)/stamps/synth.sum
 	$(run_synthesis)
@@ -201,7 +207,7 @@ $(STAGE_DIR)/4_cts.odb: $(STAGE_DIR)/stamps/cts.sum
 	$(call run_layout,cts,$(STAGE_DIR)/3_3_detail.odb,$@)
 
 # Setup and hold repair behind the tree, both modes at both corners
-SCENE_SCRIPTS := $(FLOW_DIR)/read_scenes.tcl $(FLOW_DIR)/report_scenes.tcl $(SDC_FUNC) $(SDC_SHIFT)
+SCENE_SCRIPTS := $(FLOW_DIR)/read_scenes.tcl $(FLOW_DIR)/report_scenes.tcl $(SDC_FUNC) $(SDC_SHARED) $(SDC_SHIFT)
 CTS_REPAIR_INPUTS := $(FLOW_DIR)/cts_repair.tcl $(SCENE_SCRIPTS) $(STAGE_DIR)/4_cts.odb
 $(eval $(call stamp_rule,cts_repair,$(CTS_REPAIR_INPUTS),$(REPAIR_SETTINGS)))
 $(STAGE_DIR)/5_repair.odb: $(STAGE_DIR)/stamps/cts_repair.sum
@@ -266,7 +272,7 @@ CORNERS := SS FF
 corner_name = $(if $(filter SS,$(1)),slow,fast)
 VIEW_FILES = $(foreach corner,$(CORNERS),$(addprefix $(VIEWS_DIR)/$(TOP)_,$(corner).lib $(corner).spef func_$(corner).sdc scan_shift_$(corner).sdc)) \
   $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v
-VIEW_INPUTS := $(FLOW_DIR)/views.tcl $(SDC_FUNC) $(SDC_SHIFT)
+VIEW_INPUTS := $(FLOW_DIR)/views.tcl $(SDC_FUNC) $(SDC_SHARED) $(SDC_SHIFT)
 
 $(VIEWS_DIR)/$(TOP)_%.lib $(VIEWS_DIR)/$(TOP)_%.spef &: $(FINAL).def $(VIEW_INPUTS)
 	$(call run_views,liberty,$(call corner_name,$*),func)
@@ -312,7 +318,7 @@ check-utilization: $(FINAL).def
 # every cell to what it serves and lists them for the slow one, which writes
 # the table.
 HOLD_FIX_LIST = $(REPORT_DIR)/hold_fix_fast.cells
-HOLD_FIX_INPUTS := scripts/report_hold_fix.tcl $(FLOW_DIR)/read_corner.tcl $(SDC_FUNC) $(SDC_SHIFT)
+HOLD_FIX_INPUTS := scripts/report_hold_fix.tcl $(FLOW_DIR)/read_corner.tcl $(SDC_FUNC) $(SDC_SHARED) $(SDC_SHIFT)
 $(HOLD_FIX_LIST): $(FINAL).def $(HOLD_FIX_INPUTS)
 	$(call run_own_check,scripts/report_hold_fix.tcl,$(FINAL).odb,hold_fix_fast,CHECK_CORNER=fast HOLD_FIX_LIST=$@)
 
@@ -327,18 +333,12 @@ test-signoff-scripts: $(TREE_DB) $(FINAL).def
 	$(call expect_own_failure,scripts/check_clock_slew.tcl,$(FINAL).odb,test_check_clock_slew,tests/cases/clock_slew_bad.env)
 	$(call expect_own_failure,scripts/check_utilization.tcl,$(FINAL).odb,test_check_utilization,tests/cases/utilization_bad.env)
 
-# Setup of the final layout under the bounds of speed grade 1250, a report
-# for the grade's closure and not a check. Its constraints are the functional
-# ones with the clk_core period and the three bounds that follow it at 800 ps.
-GRADE_SDC = $(REPORT_DIR)/func_1250.sdc
-$(GRADE_SDC): $(SDC_FUNC)
-	@mkdir -p $(@D)
-	sed -e 's/^create_clock -name clk_core -period 889 /create_clock -name clk_core -period 800 /' \
-	  -e 's/^set_max_delay 889 /set_max_delay 800 /' $< > $@
-
+# Worst setup paths of the final layout at SS under each grade's functional
+# constraints, a report for the run records and not a check
 .PHONY: report-grade-timing
-report-grade-timing: $(FINAL).def $(GRADE_SDC) scripts/report_grade_timing.tcl
-	$(call run_own_check,scripts/report_grade_timing.tcl,$(FINAL).odb,grade_timing,SDC_FUNC=$(GRADE_SDC))
+report-grade-timing: $(FINAL).def scripts/report_grade_timing.tcl $(SDC_FUNC) $(SDC_FUNC_1125) $(SDC_SHARED)
+	$(call run_own_check,scripts/report_grade_timing.tcl,$(FINAL).odb,grade_timing_1250,SDC_FUNC=$(SDC_FUNC) GRADE_PERIOD=800)
+	$(call run_own_check,scripts/report_grade_timing.tcl,$(FINAL).odb,grade_timing_1125,SDC_FUNC=$(SDC_FUNC_1125) GRADE_PERIOD=889)
 
 # Read-back of the hand-off views: the flat block at each corner under the
 # constraints and under the SDC view, then the Liberty view as a macro in an
@@ -360,7 +360,7 @@ view_session = VIEWS_DIR=$(3) CHECK_CORNER=$(1) VIEW_SESSION=$(2) CHECK_NAME=$(4
   openroad -no_splash -exit scripts/check_views.tcl > $(LOG_DIR)/$(4).log 2>&1
 view_failure = { grep -E '^FAIL|Error' $(LOG_DIR)/$(1).log; exit 1; }
 
-$(REPORT_DIR)/check_views_%.constraints: $(VIEW_FILES) scripts/check_views.tcl $(SDC_FUNC)
+$(REPORT_DIR)/check_views_%.constraints: $(VIEW_FILES) scripts/check_views.tcl $(SDC_FUNC) $(SDC_SHARED)
 	$(call view_session,$(call corner_name,$*),constraints,$(VIEWS_DIR),check_views_$*_constraints) \
 	  || $(call view_failure,check_views_$*_constraints)
 
@@ -408,6 +408,7 @@ cts-trial: $(STAGE_DIR)/4_cts_trial.odb
 # CI: synthesis through global placement, then the stage checks
 ci-flow: $(STAGE_DIR)/3_1_global.odb
 	MODE_SDC=$(SDC_FUNC) $(call run_check,scripts/check_stage.tcl,$<,check_func)
+	MODE_SDC=$(SDC_FUNC_1125) $(call run_check,scripts/check_stage.tcl,$<,check_func_1125)
 	MODE_SDC=$(SDC_SHIFT) $(call run_check,scripts/check_stage.tcl,$<,check_scan_shift)
 
 # Equivalence of the CI flow's netlist against the RTL

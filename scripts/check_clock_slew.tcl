@@ -17,13 +17,21 @@ if {[design_is_routed]} {
   set wires "global route estimate"
 }
 
+# The last limit set, following sourced files in order
 proc clock_path_limit {sdc} {
+  set limit ""
   set channel [open $sdc]
-  set text [read $channel]
-  close $channel
-  if {![regexp -line {^\s*set_max_transition\s+([0-9.]+)\s+-clock_path} $text -> limit]} {
-    error "check_clock_slew: $sdc sets no set_max_transition -clock_path"
+  foreach line [split [read $channel] "\n"] {
+    if {[regexp {^\s*source\s+(\S+)} $line -> included] && [file exists $included]} {
+      set found [clock_path_limit $included]
+      if {$found ne ""} {
+        set limit $found
+      }
+    } elseif {[regexp {^\s*set_max_transition\s+([0-9.]+)\s+-clock_path} $line -> found]} {
+      set limit $found
+    }
   }
+  close $channel
   return $limit
 }
 
@@ -63,6 +71,9 @@ puts $report [format "%-11s %-9s %6s %9s %7s  %s" scene clock pins worst_ps limi
 foreach {scene sdc} [list func_slow $::env(SDC_FUNC) func_fast $::env(SDC_FUNC) \
     shift_slow $::env(SDC_SHIFT) shift_fast $::env(SDC_SHIFT)] {
   set limit [clock_path_limit $sdc]
+  if {$limit eq ""} {
+    error "check_clock_slew: $sdc sets no set_max_transition -clock_path"
+  }
   set_scene $scene
   foreach clock [lsort [lmap item [all_clocks] {get_name $item}]] {
     set worst 0.0

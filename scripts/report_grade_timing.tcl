@@ -1,30 +1,20 @@
-# Setup of a routed layout at SS under the bounds of speed grade 1250
-#
-# The constraints are the functional ones with the clk_core period and the
-# three crossing bounds that follow it set to 800 ps. This is a report for
-# the grade's closure, not a check: the layout of this release is built for
-# 0.889 ns.
+# Worst setup paths of a routed layout at SS under one grade's constraints
 
 set stage_input $::env(STAGE_INPUT)
 set sdc $::env(SDC_FUNC)
-
-# The derived constraints must hold the grade's period and bounds
-set channel [open $sdc]
-set text [read $channel]
-close $channel
-set bounds [regexp -all -line {^set_max_delay 800 } $text]
-if {![regexp -line {^create_clock -name clk_core -period 800 } $text] || $bounds != 3} {
-  error "report_grade_timing: $sdc must set clk_core to 800 ps and three bounds to 800 ps, found $bounds bounds"
-}
-if {[regexp -line {^(create_clock -name clk_core|set_max_delay) 889 } $text]} {
-  error "report_grade_timing: $sdc still holds a bound of 889 ps"
-}
+set period $::env(GRADE_PERIOD)
 
 set ::env(CHECK_CORNER) slow
 source $::env(FLOW_DIR)/read_corner.tcl
 
+# The constraints must be the grade's
+set loaded [get_property [get_clocks clk_core] period]
+if {abs($loaded - $period) > 0.5} {
+  error "report_grade_timing: $sdc sets clk_core to $loaded ps, not $period ps"
+}
+
 set report [open $::env(REPORT_DIR)/$::env(CHECK_NAME).rpt w]
-puts $report "Setup at SS with clk_core at 800 ps, parasitics $wires"
+puts $report "Setup at SS with clk_core at $period ps ($sdc), parasitics $wires"
 puts $report [format "\n%-12s %10s %12s %8s" group worst_ps tns_ps failing]
 foreach group {clk_core clk_fab pclk {path delay}} {
   set worst ""
@@ -52,6 +42,24 @@ foreach path [find_timing_paths -path_delay max -scenes func_slow -path_group cl
   puts $report [format "%8.1f  %s -> %s" [get_property $path slack] \
     [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
 }
+# Cells between the primitive ports and the prim_ready register, which must
+# carry no hold delay
+set from_ports {}
+foreach pin [get_fanout -from [get_ports {prim_valid prim_data*}] -flat] {
+  dict set from_ports [get_full_name $pin] 1
+}
+set decode_cells {}
+foreach pin [get_fanin -to [get_pins -of_objects [get_cells u_core.u_prim_in.ready_q*] -filter "direction == input"] -flat] {
+  if {[dict exists $from_ports [get_full_name $pin]] && [get_property $pin is_port] == 0} {
+    dict set decode_cells [get_full_name [get_cells -of_objects $pin]] [get_property [get_cells -of_objects $pin] ref_name]
+  }
+}
+set hold_cells [dict filter $decode_cells script {name master} {expr {[string match hold* $name] || [string match HB* $master]}}]
+puts $report "\nprim_ready decode: [dict size $decode_cells] cells from the primitive ports, [dict size $hold_cells] hold buffers or delay cells"
+dict for {name master} $hold_cells {
+  puts $report "  $name ($master)"
+}
+
 close $report
 
 # The primitive inputs to the prim_ready flop, in full
@@ -61,4 +69,4 @@ report_checks -path_delay max -scenes func_slow -path_group clk_core \
   -format full_clock_expanded -fields {fanout cap slew} -digits 1 >> $::env(REPORT_DIR)/$::env(CHECK_NAME).rpt
 
 set worst [get_property [lindex [find_timing_paths -path_delay max -scenes func_slow -path_group clk_core -group_path_count 1] 0] slack]
-puts [format "report_grade_timing: clk_core worst setup %.1f ps at 0.800 ns" $worst]
+puts [format "report_grade_timing: clk_core worst setup %.1f ps at %s ps, %d hold cells on the prim_ready decode" $worst $period [dict size $hold_cells]]

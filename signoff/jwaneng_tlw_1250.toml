@@ -1,5 +1,4 @@
-# Speed grade 1250, the same design with clk_core at 0.800 ns. Its bench runs
-# at that period, and its constraints come with the closure of its layout.
+# Speed grade 1250, the same design and layout with clk_core at 0.800 ns
 include = ["signoff/jwaneng_tlw_1250.limits.toml", "signoff/implementation.toml"]
 design = "design_1250.json"
 patience = 3
@@ -8,3 +7,12 @@ patience = 3
 synth = "build/jwaneng_tlw/synth/jwaneng_tlw.v"
 def = "build/jwaneng_tlw/final/jwaneng_tlw.def"
 gds = "build/jwaneng_tlw/final/jwaneng_tlw.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/func_1250.sdc"]
+
+[[mode]]
+name = "scan_shift"
+sdc = ["constraints/scan_shift.sdc"]

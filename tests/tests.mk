@@ -174,3 +174,37 @@ test-sync-latency-sim: $(SYNC_LATENCY_DIR)/rtl/verdicts.txt \
 	  grep -m 3 '^ERROR at ' $$dir/$$first.log; \
 	  grep -m 1 '^BENCH FAIL' $$dir/$$first.log; \
 	done; exit $$failed
+
+# Heaviest miss stream with every bin in the same step of its line, at the
+# clk_core period of each speed grade. The turns whose appends cross bytes 8,
+# 16 and 24 bring their word writes all at once, which the stream of the
+# workload goal spreads out. Each period's run must pass and print the
+# stream's figure, at most the goal of the heavy stream.
+IN_STEP_DIR := $(BUILD)/heavy_in_step
+IN_STEP_PERIODS := 0.889 0.800
+IN_STEP_GOAL := 2000
+IN_STEP_FIGURE := miss_heavy_cycles_per_kprim
+IN_STEP_BAD_CASES := $(wildcard tests/cases/heavy_*.log)
+
+.PHONY: heavy-in-step-sim test-heavy-in-step-sim
+
+$(IN_STEP_DIR)/files.f: $(TB_MODELS) $(RTL_FILES) $(TB_FILES)
+	@mkdir -p $(@D)
+	@printf '%s\n' $^ > $@
+
+$(IN_STEP_DIR)/workload_%.log: $(IN_STEP_DIR)/files.f
+	-timeout $(TB_TIMEOUT) $(call simulate,$<,$(TB_TOP),$@,+test=workload +heavy_in_step +period_ns=$*)
+
+heavy-in-step-sim: $(foreach period,$(IN_STEP_PERIODS),$(IN_STEP_DIR)/workload_$(period).log) scripts/judge_figure.sh
+	@failed=0; for period in $(IN_STEP_PERIODS); do \
+	  scripts/judge_figure.sh $(IN_STEP_DIR)/workload_$$period.log $(IN_STEP_FIGURE) $(IN_STEP_GOAL) "in step at $$period ns" \
+	    || failed=1; \
+	done; exit $$failed
+
+# Each bad log (over the goal, a failed run, no figure, an unparsed figure)
+# must be rejected
+test-heavy-in-step-sim: scripts/judge_figure.sh $(IN_STEP_BAD_CASES)
+	@test -n "$(IN_STEP_BAD_CASES)" || { echo "no bad cases in tests/cases"; exit 1; }
+	@for log in $(IN_STEP_BAD_CASES); do \
+	  ! scripts/judge_figure.sh $$log $(IN_STEP_FIGURE) $(IN_STEP_GOAL) "$$(basename $$log .log)" || exit 1; \
+	done
