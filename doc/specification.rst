@@ -1216,11 +1216,10 @@ Speed grade 1250
 
 A faster grade runs ``clk_core`` at 0.800 ns (1.25 GHz). ``clk_fab``,
 ``pclk`` and ``scan_clk`` keep their periods, and every other target is the
-same. One layout is meant to serve both grades, as parts are sorted by speed,
-and is to be closed at 0.800 ns in a later release. Until then the layout and
-the functional constraints of this release stay at 0.889 ns, and the grade's
-configuration ``jwaneng_tlw_1250`` runs only the function checks and the bench
-goals.
+same. One layout serves both grades, as parts are sorted by speed. It is
+synthesized, placed, routed and repaired against the grade's constraints, and
+both sign-off configurations time that one layout: ``jwaneng_tlw`` at
+0.889 ns and ``jwaneng_tlw_1250`` at 0.800 ns.
 
 The function does not change with the grade. The cycle counts of *Pipeline*
 and the throughput goals hold in ``clk_core`` cycles, the supported
@@ -1251,9 +1250,34 @@ it (rule 1 of *FIFO reset handshake*).
      - 889 ps
      - 800 ps
 
+Each grade has its own functional constraint file, and the two differ only
+in the period and these bounds. Both set ``core_period`` and source the shared
+part, ``constraints/func_shared.sdc``, which takes the three bounds from it.
+Scan shift has one file for both grades.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - grade
+     - ``clk_core``
+     - constraints
+   * - 1.125 GHz (``jwaneng_tlw``)
+     - 0.889 ns
+     - ``constraints/func.sdc``, ``constraints/scan_shift.sdc``
+   * - 1250 (``jwaneng_tlw_1250``)
+     - 0.800 ns
+     - ``constraints/func_1250.sdc``, ``constraints/scan_shift.sdc``
+
 The port budgets stay in picoseconds (355 ps on the primitive inputs and on
 ``prim_ready``), and so do the uncertainties. A path inside the block then has
-418 ps after the primitive input budget, against 507 ps at 0.889 ns.
+418 ps after the primitive input budget, against 507 ps at 0.889 ns. That is
+the tightest budget of the block, on the path from ``prim_data`` through the
+walker decode to the ``prim_ready`` flop. The input registers at the same pins
+need hold delay, since the inputs' minimum delay is 0 ps, and it must not land
+ahead of the fork to the decode. The layout keeps the nets between the
+primitive ports and the ``prim_ready`` flop out of repair, so hold delay goes
+onto each input register's own branch.
 
 The heaviest miss stream (*Write FIFO and records*) makes 1.02 writes and
 2.16 FIFO words per ns at 1.25 GHz, more than the fab side reads. The

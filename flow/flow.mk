@@ -36,7 +36,7 @@ SDC_FUNC_1125 := constraints/func.sdc
 SDC_SHARED := constraints/func_shared.sdc
 SDC_SHIFT := constraints/scan_shift.sdc
 export SDC_FILE := $(SDC_FUNC)
-export SDC_FUNC SDC_SHIFT
+export SDC_FUNC SDC_FUNC_1125 SDC_SHIFT
 
 # Synthesis
 DESIGN_JSON ?= design.json
@@ -270,9 +270,10 @@ VIEWS_DIR = $(BUILD)/handoff
 export VIEWS_DIR
 CORNERS := SS FF
 corner_name = $(if $(filter SS,$(1)),slow,fast)
-VIEW_FILES = $(foreach corner,$(CORNERS),$(addprefix $(VIEWS_DIR)/$(TOP)_,$(corner).lib $(corner).spef func_$(corner).sdc scan_shift_$(corner).sdc)) \
+VIEW_FILES = $(foreach corner,$(CORNERS),$(addprefix $(VIEWS_DIR)/$(TOP)_,$(corner).lib $(corner).spef func_$(corner).sdc \
+  func_1125_$(corner).sdc scan_shift_$(corner).sdc)) \
   $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v
-VIEW_INPUTS := $(FLOW_DIR)/views.tcl $(SDC_FUNC) $(SDC_SHARED) $(SDC_SHIFT)
+VIEW_INPUTS := $(FLOW_DIR)/views.tcl $(SDC_FUNC) $(SDC_FUNC_1125) $(SDC_SHARED) $(SDC_SHIFT)
 
 $(VIEWS_DIR)/$(TOP)_%.lib $(VIEWS_DIR)/$(TOP)_%.spef &: $(FINAL).def $(VIEW_INPUTS)
 	$(call run_views,liberty,$(call corner_name,$*),func)
@@ -282,6 +283,9 @@ $(VIEWS_DIR)/$(TOP)_func_%.sdc: $(FINAL).def $(VIEWS_DIR)/$(TOP)_%.spef $(VIEW_I
 
 $(VIEWS_DIR)/$(TOP)_scan_shift_%.sdc: $(FINAL).def $(VIEWS_DIR)/$(TOP)_%.spef $(VIEW_INPUTS)
 	$(call run_views,constraints,$(call corner_name,$*),scan_shift)
+
+$(VIEWS_DIR)/$(TOP)_func_1125_%.sdc: $(FINAL).def $(VIEWS_DIR)/$(TOP)_%.spef $(VIEW_INPUTS)
+	$(call run_views,constraints,$(call corner_name,$*),func_1125)
 
 $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v &: $(FINAL).def $(FLOW_DIR)/views.tcl
 	$(call run_views,layout,slow,func)

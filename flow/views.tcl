@@ -26,15 +26,33 @@ foreach lib [concat $libs $::env(MACRO_LIBS)] {
 read_db $::env(STAGE_INPUT)
 source $::env(PLATFORM_DIR)/setRC.tcl
 
-# Constraints, without port drivers for a timing model
-set sdc [expr {$mode eq "func" ? $::env(SDC_FUNC) : $::env(SDC_SHIFT)}]
-if {$kind eq "liberty"} {
-  set source [open $sdc]
+# Constraints, without port drivers for a timing model. The functional
+# views are of the layout's own constraints (speed grade 1250), and func_1125
+# gives the constraint views of the 1.125 GHz grade.
+set sdc [dict get [dict create func $::env(SDC_FUNC) func_1125 $::env(SDC_FUNC_1125) scan_shift $::env(SDC_SHIFT)] $mode]
+
+# The project's sourced files are taken in, so that the driver lines of the
+# shared part go too
+proc sdc_lines {path} {
+  set source [open $path]
   set text [read $source]
   close $source
+  set lines {}
+  foreach line [split $text \n] {
+    if {[regexp {^\s*source\s+(constraints/\S+)\s*$} $line -> included]} {
+      lappend lines {*}[sdc_lines $included]
+    } else {
+      lappend lines $line
+    }
+  }
+  return $lines
+}
+
+if {$kind eq "liberty"} {
+  set lines [sdc_lines $sdc]
   set sdc $views/$mode.$corner.undriven.sdc
   set plain [open $sdc w]
-  foreach line [split $text \n] {
+  foreach line $lines {
     if {![string match *set_driving_cell* $line]} {
       puts $plain $line
     }

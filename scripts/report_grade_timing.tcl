@@ -36,6 +36,55 @@ foreach group {clk_core clk_fab pclk {path delay}} {
   puts $report [format "%-12s %10.1f %12.1f %8d" [string map {" " _} $group] $worst $total $failing]
 }
 
+# clk_core endpoints by path class, the first class that matches
+set classes {
+  {prim_ready decode} {} {*u_prim_in.ready_q*}
+  {SRAM read} {*u_macro/*} {}
+  {SRAM write} {} {*u_macro/*}
+  {tag match and hit select} {} {*u_combine_match.*}
+  {tail read and entry encode} {} {*u_combine_read.* *u_entry_encode.* *u_combine_tails.*}
+  {write-out and records} {} {*u_line_writeout.* *u_line_store.* *u_state_log.* *u_heap_alloc.* *u_fifo.*}
+  {primitive input} {} {*u_prim_in.* *u_level_select.*}
+  {other} {} {}
+}
+proc path_class {classes start end} {
+  foreach {name starts ends} $classes {
+    set hit [expr {[llength $starts] == 0 && [llength $ends] == 0}]
+    foreach pattern $starts {
+      if {[string match $pattern $start]} {
+        set hit 1
+      }
+    }
+    foreach pattern $ends {
+      if {[string match $pattern $end]} {
+        set hit 1
+      }
+    }
+    if {$hit} {
+      return $name
+    }
+  }
+}
+set class_count {}
+set class_worst {}
+foreach path [find_timing_paths -path_delay max -scenes func_slow -path_group clk_core -group_path_count 100000 -endpoint_path_count 1] {
+  set slack [get_property $path slack]
+  set name [path_class $classes [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+  if {![dict exists $class_worst $name] || $slack < [dict get $class_worst $name]} {
+    dict set class_worst $name $slack
+  }
+  if {$slack < 0} {
+    dict incr class_count $name
+  }
+}
+puts $report [format "\n%-28s %8s %10s" class failing worst_ps]
+foreach {name starts ends} $classes {
+  if {[dict exists $class_worst $name]} {
+    set failing [expr {[dict exists $class_count $name] ? [dict get $class_count $name] : 0}]
+    puts $report [format "%-28s %8d %10.1f" $name $failing [dict get $class_worst $name]]
+  }
+}
+
 # Worst clk_core endpoints
 puts $report "\nworst clk_core endpoints"
 foreach path [find_timing_paths -path_delay max -scenes func_slow -path_group clk_core -group_path_count 25 -endpoint_path_count 1] {
