@@ -5,8 +5,10 @@ MODEL_THREADS ?= 2
 TIMEOUT ?= 300
 MODELS := combine fifo_reset
 
-# Changed FIFO models that must fail, with the failure that each must show
-CASES := $(basename $(notdir $(wildcard ../tests/cases/fifo_reset_*.sed)))
+# Changed models that must fail, with the failure that each must show. A
+# case is named after the model that it changes.
+CASES := $(basename $(notdir $(wildcard $(MODELS:%=../tests/cases/%_*.sed))))
+model_of = $(firstword $(foreach model,$(MODELS),$(if $(filter $(model)_%,$(1)),$(model))))
 
 # The FIFO model's pass ends in a state that only repeats itself, so only a
 # state with no rule left counts as a deadlock there
@@ -34,12 +36,12 @@ $(OUT)/%.log: $(OUT)/%
 
 # A case passes when its verifier stops with the error named on the case's
 # first line
-$(OUT)/cases/%.m: ../tests/cases/%.sed fifo_reset.m | $(OUT)/cases
-	sed -f $< fifo_reset.m > $@
-	! cmp -s $@ fifo_reset.m || { echo "$<: changes nothing"; exit 1; }
+$(OUT)/cases/%.m: ../tests/cases/%.sed $(MODELS:%=%.m) | $(OUT)/cases
+	sed -f $< $(call model_of,$*).m > $@
+	! cmp -s $@ $(call model_of,$*).m || { echo "$<: changes nothing"; exit 1; }
 
 $(OUT)/cases/%.c: $(OUT)/cases/%.m
-	rumur --threads $(MODEL_THREADS) $(RUMUR_FLAGS_fifo_reset) --colour off --output $@ $<
+	rumur --threads $(MODEL_THREADS) $(RUMUR_FLAGS_$(call model_of,$*)) --colour off --output $@ $<
 
 $(OUT)/cases/%.log: $(OUT)/cases/% ../tests/cases/%.sed
 	! timeout $(TIMEOUT) $< > $@.tmp 2>&1

@@ -1,0 +1,3 @@
+# expect: line store word read and written on one edge
+# A hit that completes a word also writes that word to the line store.
+/skipped := old.fill \/ WORD;/d
