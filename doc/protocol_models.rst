@@ -8,26 +8,75 @@ back in S5, and the two-clock FIFO with its reset handshake between
 their RTL. ``make model`` generates each verifier with rumur, compiles it with
 ``cc -O2 -mcx16`` and runs it on two threads. It fails on any error, crash or
 time-out of 300 s. The models are ``model/combine.m`` and
-``model/fifo_reset.m``. It also runs each changed FIFO model in
-``tests/cases`` and fails unless that model stops with the error it names.
+``model/fifo_reset.m``. It also runs each changed model in ``tests/cases``
+and fails unless that model stops with the error it names.
 
 Combine buffer pipeline
 -----------------------
 
 The model steps S2 to S5 once per ``clk_core`` cycle with all the state that
-they share: combine tags and tails (line, fill, written-out offset, last
+they share: combine tags and tails (line, fill, written-out offset ``w``, last
 stamp), the LRU bit, one tail table with its write-back register, the
-allocator, the line store with two halves per entry, the write-out queue and a
-memory image. Every value that a stage reads is taken from the start of the
-cycle. Idle stages, queue slots and unwritten bytes are undefined, so a read of
-one is an error.
+allocator, the line store of each entry, the two-cycle delay of an eviction's
+request, the write-out queue and a memory image. Every value that a stage
+reads is taken from the start of the cycle. Idle stages, queue slots,
+unwritten bytes and the line store bytes of a line that has been evicted or
+closed are undefined, so a read of one is an error.
+
+Lines go out with deferred words (*Line write-out* in the specification). A
+miss leaves the word that it completes in the line store, and the word goes
+out with the line's next write. The model writes as follows, with ``f`` the
+fill.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 28 32 32
+
+   * - kind
+     - when
+     - bytes written
+     - line store
+   * - C
+     - a hit completes the fill's word
+     - ``w`` to the end of that word, with the append's own bytes taken from
+       the append
+     - reads the word of ``w``, which the append skips
+   * - none
+     - a miss completes a word
+     - nothing, and the line is then behind
+     - the append writes both of its words
+   * - B
+     - a hit appends to a line that is behind
+     - ``w`` to the end of the word before the fill's word
+     - reads that word while the append writes the fill's word
+   * - K
+     - a close, by a hit or a miss
+     - ``w`` to the end of the line, padding from ``f`` and the link
+     - reads the word of ``w``, and the next word on a line that is behind
+   * - E
+     - an eviction, two cycles after its install, or the flush
+     - ``w`` to ``f - 1``
+     - as K
+
+A close writes nothing to the line store. A line that holds only its opening
+stamp has not been written there yet, so its requests take the stamp from the
+tail, and the stamp is written with the line's first append. Each request
+takes one queue slot. The slot keeps the line, the link, the first and last
+byte and a window of one word's length from the half-word of ``w``, in which
+each byte sits in its own lane. The queue drains only at pass end. A slot
+holds its own bytes and no stage waits for the queue, so the time at which a
+slot leaves changes neither the pipeline nor the order of the writes. Each
+slot becomes a one-beat record for each half that it reaches, except an
+eviction across the halves, which is one two-beat record of words 1 and 2.
+The padding and link of a close beyond the window are made as its record is
+built.
 
 A reference updates each bin's tail and stamp list at the handshake. The
 checks are as follows.
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 75
+   :widths: 18 82
 
    * - check
      - rule
@@ -37,39 +86,70 @@ checks are as follows.
        equals the reference tail.
    * - data
      - After pass end, walking each bin's chain from line ``b`` gives the
-       reference stamp list. The bin table matches the reference tail, no byte
-       beyond the fill of a last line is written, and no line outside every
-       chain is written.
+       reference stamp list. The bin table matches the reference tail. Every
+       byte of a closed line and every byte below the fill of a last line is
+       written, no byte beyond that fill is, and no line outside every chain
+       is written.
    * - order
-     - No memory byte is written twice. A half is written from low to high
-       bytes. The victim has no word in S3 to S5, and S5 and an install never
-       write one entry in one cycle.
+     - No memory byte is written twice, and the bytes of a line are written
+       from low to high. The victim has no word in S3 to S5, and S5 and an
+       install never write one entry in one cycle.
+   * - write-out
+     - The unwritten bytes of every combine tail and of the tail in S5 lie in
+       one word, or within half a word across one word boundary. A missed
+       cell has no unwritten bytes, and a hit to a line that is behind never
+       completes a word. The line bytes of a request lie in its window, only
+       a close strobes a byte past the window, and a two-beat record holds
+       only words 1 and 2.
+   * - line store
+     - No request takes a byte that the line store does not hold. No word is
+       read and written on one edge, each macro is read at most once a cycle,
+       and an eviction never enters in the same cycle as an S5 request. No
+       eviction is still waiting when the flush starts.
+   * - coverage
+     - Every kind of write occurs. So do C at the half boundary, in the upper
+       half and with the opening stamp, a miss that crosses a boundary, K and
+       E of a behind line across each word boundary, and E across the halves
+       both at a miss and at the flush. rumur reports a cover point that is
+       never hit as an error.
    * - deadlock
      - From every state the pass can be finished (a rumur liveness property).
 
-Size. 2 entries, 3 bins, 5 primitives per pass, one pass at a time. A line has
-six slots (header, four entry slots, link), and the halves are slots 0 to 2
-and 3 to 5. An entry is one or two slots wide, so it can straddle the halves.
-A third class (``BREAK``) stands for a delta of 0 or of 2^30 and more and
-closes the line at any fill. Stamps are the primitive's sequence number.
+Size. 2 entries, 3 bins, 5 primitives per pass, one pass at a time. The line
+is drawn at half scale: 16 bytes in words of 4 and halves of 8, a 2-byte
+stamp and link, entries of 1 or 2 bytes and a 4-byte window. Byte ``b`` of
+the model stands for bytes ``2b`` and ``2b + 1`` of the line, so its word
+boundaries 4, 8 and 12 are the line's 8, 16 and 24. An entry is still at most
+half a word, and the bounds of the rule rest on that. A third class
+(``BREAK``) stands for a delta of 0 or of 2^30 and more and closes the line at
+any fill. Stamps are the primitive's sequence number. A pass starts with
+empty tables, or with bin 0's first line filled to 3, 7 or 11 and written
+out, as a bin evicted earlier in a longer pass would be. Five primitives from
+an empty line bring a miss only to the first boundary, while from one byte
+short of a boundary a miss of either width completes the word or crosses it.
+The queue has 12 slots, enough for a victim and a request of every primitive
+and a flush of both entries.
 
 Left out: S0 and S1, the ``prim_ready`` flop, the skid buffer, walks and the
-level select (a word can reach S2 in any cycle that S2 takes it), the eight-cycle
-update bound, the delta encoding (the width class comes with the word), parity,
-the state log, pass begin, heap overflow and the write-out reservation. The six
-tables are one table with one port, and the write-out engine takes the head of
-the queue in any cycle or waits, which covers every back-pressure pattern.
-The model writes a line out by halves. The RTL writes it by 8-byte words
-(*Line write-out* in the specification), with the bytes of an append that
-completes a word merged into its write and a close below fill 16 as one queue
-entry of two records. That form is covered by the testbench and the RTL's
-assertions, not by the model.
+level select (a word can reach S2 in any cycle that S2 takes it), the
+eight-cycle update bound, the delta encoding (the width class comes with the
+word), parity, the state log, pass begin, dropped passes and resets, heap
+overflow, the write-out reservation and queue depth, and the record buffer,
+FIFO and master. The six tables are one table with one port. The model keeps
+the planned victim mask and write-back register (decisions 1 and 2 below).
+At half scale every fill is even, so a crossing has two line bytes on each
+side of the boundary or ends on it. Crossings with one byte on one side and
+one or three on the other, which odd fills give, are not in the model, and
+neither is a word with three unwritten bytes. Those are left to the
+testbench and the RTL's assertions.
 
 Decisions
 ~~~~~~~~~
 
-The plan leaves these open, and the model takes the following. They go into
-the specification.
+The plan left these open, and the first model took the following, which went
+into the specification. The current model keeps decisions 1, 2, 5 and 6, and
+takes the close and the line store reads in their RTL form (*In the RTL*
+below) in place of 3 and 4.
 
 #. **Victim mask.** The victim is the LRU entry among the entries without a word
    in S3 to S5 at the start of the lookup cycle. A miss with no such entry
@@ -97,8 +177,9 @@ the specification.
 Results
 ~~~~~~~
 
-The planned pipeline with these decisions passes. The following changes to
-the model were each seen to fail, so the checks can catch them.
+The first model, which wrote lines out by halves, passed with these
+decisions. The following changes to it were each seen to fail, so its checks
+could catch them.
 
 .. list-table::
    :header-rows: 1
@@ -130,6 +211,64 @@ primitives in consecutive cycles to one tile bin, the first closing the line
 at fill 27 with a medium entry. The interlock case is a bin evicted at
 fill 10, whose entry is taken at once by a bin that appends at fill 4, with
 ``axi_wready`` held low for 20 cycles.
+
+Deferred words
+~~~~~~~~~~~~~~
+
+The current model passes with no counterexample, in 1,662,652 states and 50 s
+(``make model`` at commit a93a011, *Run figures* below). Every state that it
+reaches keeps the bounds of the rule, including a hit to a line that is behind
+right after the miss that deferred its word, a close of such a line across
+bytes 8, 16 and 24, an eviction across byte 16 at a miss and at the flush, and
+a victim that is behind while the new bin writes the same line store entry.
+The victim's bytes are read in the S5 bubble, one cycle before that first
+write. The flush starts once S2 to S5 are empty, as in the RTL, and no
+eviction is then still waiting, because an eviction enters the queue before
+its own miss reaches S5.
+
+Each change below is a case in ``tests/cases/combine_*.sed``, and ``make
+model`` requires the error named there. The sequences are given in line
+bytes, twice the model's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 46 24
+
+   * - change
+     - failing sequence
+     - error
+   * - a miss that completes a word also queues it, and the line stays behind
+     - Bin 0 was evicted at fill 14. A miss appends a 2-byte entry to 16,
+       and the flush writes bytes 14 and 15 a second time.
+     - byte written to memory twice
+   * - an eviction of a line that is behind writes only the bytes in the
+       fill's word
+     - As above. The fill's word holds no byte, so the flush writes nothing
+       and bytes 14 and 15 never go out.
+     - line has a hole
+   * - an eviction enters one cycle after its install, ahead of the S5
+       bubble
+     - Bins 0 and 1 open, and a hit on bin 1 appends a 4-byte entry at
+       fill 4, completing word 0. A miss on bin 2 evicts bin 0, whose
+       request enters in the cycle of that completion.
+     - eviction meets an S5 request
+   * - a hit that completes a word also writes it to the line store
+     - Bin 0 opens, and two hits append 2-byte entries. The second completes
+       word 0 and writes it as its request reads it.
+     - line store word read and written on one edge
+   * - a hit to a line that is behind appends without writing the earlier
+       word
+     - Bin 0 was evicted at fill 6. A miss appends a 2-byte entry to 8 and
+       a hit a 4-byte entry to 12, which leaves bytes 6 to 11 unwritten.
+     - invariant on the unwritten bytes
+   * - the window starts at the word of ``w`` rather than at its half-word
+     - Bin 0 was evicted at fill 6. A miss appends a 4-byte entry to 10 and
+       a hit closes the line. Bytes 8 and 9 lie beyond a window from byte 0.
+     - line byte of a request outside its window
+   * - a close across the halves goes out as one two-beat record
+     - Bin 0 was evicted at fill 14, and a miss closes it. The close writes
+       bytes 14 to 31, words 1 to 3.
+     - two-beat record outside words 1 and 2
 
 FIFO and reset handshake
 ------------------------
@@ -402,8 +541,8 @@ resets.
 Run figures
 -----------
 
-Both models were run with rumur 2025.02.02 on two threads, as ``make model``
-runs them.
+Both models were run with rumur 2025.02.02 on two threads by ``make model``
+at commit a93a011.
 
 .. list-table::
    :header-rows: 1
@@ -414,23 +553,25 @@ runs them.
      - time
      - result
    * - ``combine.m``
-     - 426,441
-     - 1,927,618
-     - 20 s
+     - 1,662,652
+     - 3,842,722
+     - 50 s
      - no error
    * - ``fifo_reset.m``
      - 5,409,400
      - 37,242,090
-     - 167 s
+     - 138 s
      - no error
 
-The FIFO model spends 53 s on the states and the rest on the liveness proof.
-Each of the nine changed FIFO models stops with its error within 2 s, and
-the whole of ``make model`` takes about 4 minutes. A pass of two records
-keeps the FIFO model within the limit. It still fills the four words,
-wraps them and has two bursts outstanding, but never holds three records at
-once. The combine model with 4 primitives, which was used for the failing
-changes above, reaches 55,620 states in 2 s.
+Most of each run goes to the liveness proof, since the states themselves take
+44 s in the FIFO model and 25 s in the combine model. Each of the nine changed
+FIFO models stops with its error within 2 s and each of the seven changed
+combine models within 16 s. The whole of ``make model`` took 5 min 21 s. A
+pass of two records keeps the FIFO model within the limit. It still fills the
+four words, wraps them and has two bursts outstanding, but never holds three
+records at once. The first combine model, which wrote by halves, reached
+426,441 states in 20 s, and 55,620 states in 2 s with the 4 primitives that
+its failing changes were run with.
 
 In the RTL
 ----------
@@ -462,11 +603,12 @@ in the pipeline that was built.
        write-out records, and the stamp is written to the line store with the
        new line's first append, so nothing waits in S5.
    * - 4, interlock timing
-     - Replaced by fixed read times. Each write-out request reads the one word
-       that holds its unwritten bytes in the cycle that it is queued, and an
-       eviction's request enters two cycles after its miss, in the S5 bubble
-       that the miss leaves. No word is read and written on one edge, and an
-       assertion in the line store checks this.
+     - Replaced by fixed read times. Each write-out request reads the words
+       that hold its unwritten bytes, one or, on a line that is behind, two,
+       in the cycle that it is queued, and an eviction's request enters two
+       cycles after its miss, in the S5 bubble that the miss leaves. No word
+       is read and written on one edge, and an assertion in the line store
+       checks this.
    * - 5, written-out offset
      - As modelled. An installed tail takes its written-out offset from its
        fill.
@@ -474,8 +616,9 @@ in the pipeline that was built.
      - The flush starts once S2 to S5 are empty, since there is no write-back
        register, and walks one combine entry every two cycles.
 
-The model still has the two-step close and the interlock. The forms above are
-covered by the testbench and the assertions, not by the model.
+The model now takes decisions 3 and 4 in these forms. Decisions 1, 2 and 6
+are still modelled as planned, so their forms above are covered by the
+testbench and the assertions, not by the model.
 
 The FIFO is built as modelled, with one Gray pointer for each macro in place
 of the model's single pointer. Three points differ:
