@@ -166,17 +166,15 @@ module tlw_combine_match
   assign evict_end = evict_tail_q.fill - 5'd1;
 
   always_comb begin
-    evict_request.half = evict_tail_q.written[4];
-    evict_request.first = evict_tail_q.written[3:0];
-    evict_request.last = evict_end[3:0];
+    evict_request.first = evict_tail_q.written;
+    evict_request.last = evict_end;
     evict_request.line = evict_tail_q.line;
     evict_request.close = 1'b0;
-    evict_request.pair = 1'b0;
     evict_request.fill = evict_tail_q.fill;
     evict_request.stamp = evict_tail_q.fill == 5'd4;
     evict_request.opening = evict_tail_q.last;
     evict_request.link = '0;
-    evict_request.read = evict_tail_q.fill > 5'd4;
+    evict_request.read = store_reads(evict_tail_q.written, evict_tail_q.fill);
   end
 
   assign evict_valid = evict_fire & evict_tag_valid_q & evict_dirty;
@@ -305,10 +303,11 @@ module tlw_combine_match
       else $error("victim entry %0d has a word in S%0d", evict_slot_q, stage + 3);
   end
 
-  // A victim's unwritten bytes lie in one word
+  // A victim's unwritten bytes lie in one word, or within four bytes across
+  // one word boundary
   assert property (@(posedge clk) disable iff (rst || !checks_on)
-    evict_valid |-> evict_tail_q.written[4:3] == evict_end[4:3])
-    else $error("unwritten bytes of entry %0d span two words", evict_index);
+    evict_valid |-> unwritten_fits(evict_tail_q.written, evict_tail_q.fill))
+    else $error("unwritten bytes of entry %0d span too far", evict_slot_q);
 
   // The pseudo-LRU tree needs a power of two
   assert property (@(posedge clk) ENTRIES == 2 ** LEVELS && ENTRIES >= 32 && ENTRIES <= 64)

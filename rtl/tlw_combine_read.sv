@@ -42,6 +42,7 @@ module tlw_combine_read
   output tail_t              tail,
   output logic               tail_valid,
   output logic               forward,
+  output logic               missed,
   output logic [2:0]         size,
   output logic               force_close,
   output logic [31:0]        entry_bytes,
@@ -104,6 +105,7 @@ module tlw_combine_read
   end
 
   assign tail_valid = from_table_q ? table_word_q[63] & parity_ok : 1'b1;
+  assign missed = from_table_q;
 
   always_comb begin
     tail = current;

@@ -305,6 +305,7 @@ module tlw_core
   tail_t s3_tail;
   logic s3_tail_valid;
   logic s3_forward;
+  logic s3_missed;
   logic [2:0] s3_size;
   logic s3_force_close;
   logic [31:0] s3_entry_bytes;
@@ -343,6 +344,7 @@ module tlw_core
     .tail          (s3_tail),
     .tail_valid    (s3_tail_valid),
     .forward       (s3_forward),
+    .missed        (s3_missed),
     .size          (s3_size),
     .force_close   (s3_force_close),
     .entry_bytes   (s3_entry_bytes),
@@ -377,6 +379,7 @@ module tlw_core
     .s3_tail          (s3_tail),
     .s3_tail_valid    (s3_tail_valid),
     .s3_forward       (s3_forward),
+    .s3_missed        (s3_missed),
     .s3_size          (s3_size),
     .s3_force_close   (s3_force_close),
     .s3_entry_bytes   (s3_entry_bytes),
@@ -416,7 +419,8 @@ module tlw_core
   logic store_read_enable;
   logic [5:0] store_read_entry;
   logic [1:0] store_read_word;
-  logic [63:0] store_read_data;
+  logic store_read_next;
+  logic [63:0] store_read_data [2];
 
   tlw_line_store u_line_store (
     .clk               (clk),
@@ -432,6 +436,7 @@ module tlw_core
     .read_enable       (store_read_enable),
     .read_entry        (store_read_entry),
     .read_word         (store_read_word),
+    .read_next         (store_read_next),
     .read_data         (store_read_data)
   );
 
@@ -460,6 +465,7 @@ module tlw_core
     .read_enable      (store_read_enable),
     .read_entry       (store_read_entry),
     .read_word        (store_read_word),
+    .read_next        (store_read_next),
     .read_data        (store_read_data),
     .heap_base        (heap_base_q),
     .heap_lines       (heap_lines_q),

@@ -9,25 +9,23 @@ package tlw_core_pkg;
     logic [31:0] last;
   } tail_t;
 
-  // Line write on its way to the FIFO. Its line bytes lie in the one word that
-  // holds its first strobed byte. A close pads the line from fill up to byte 27
-  // and puts the link in bytes 28 to 31. A line that holds only its opening
-  // stamp has not been written to the line store yet, so the stamp travels with
-  // the request. A close below fill 16 also writes the upper half, which then
-  // holds only padding and the link, as a second record of the same request
-  // (pair).
+  // Line write on its way to the FIFO: bytes first to last of the line. Its
+  // line bytes below the fill come from the line store, from the words of
+  // first and, when they cross into it, the word after. A close pads the
+  // line from fill up to byte 27 and puts the link in bytes 28 to 31. A line
+  // that holds only its opening stamp has not been written to the line store
+  // yet, so the stamp travels with the request. A request whose bytes reach
+  // both halves becomes two records from one slot.
   typedef struct packed {
-    logic half;
-    logic [3:0] first;
-    logic [3:0] last;
+    logic [4:0] first;
+    logic [4:0] last;
     logic [23:0] line;
     logic close;
-    logic pair;
     logic [4:0] fill;
     logic stamp;
     logic [31:0] opening;
     logic [23:0] link;
-    logic read;
+    logic [1:0] read;
   } writeout_t;
 
   localparam int LINE_LINK_BYTE = 28;
@@ -40,6 +38,27 @@ package tlw_core_pkg;
   // Words of a one-beat record: header, then the data words holding a strobed byte
   function automatic logic [1:0] writeout_words(input logic first_high, input logic last_high);
     return 2'd1 + {1'b0, ~first_high} + {1'b0, last_high};
+  endfunction
+
+  // Line-store words holding the unwritten bytes below end: the word of the
+  // written-out offset, and the word after it when the bytes cross into it
+  function automatic logic [1:0] store_reads(input logic [4:0] written,
+                                             input logic [4:0] end_byte);
+    logic [4:0] last_byte;
+    last_byte = end_byte - 5'd1;
+    return {end_byte > 5'd4 && written < end_byte && written[4:3] != last_byte[4:3],
+            end_byte > 5'd4 && written < end_byte};
+  endfunction
+
+  // The unwritten bytes of a line lie in one word, or within four bytes
+  // across one word boundary
+  function automatic logic unwritten_fits(input logic [4:0] written, input logic [4:0] fill);
+    logic [4:0] last_byte;
+    logic [1:0] next_word;
+    last_byte = fill - 5'd1;
+    next_word = written[4:3] + 2'd1;
+    return written >= fill || written[4:3] == last_byte[4:3]
+        || (next_word == last_byte[4:3] && fill - written <= 5'd4);
   endfunction
 
   // Table word of a valid tail, with parity over bits 61:0

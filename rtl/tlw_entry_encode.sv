@@ -4,7 +4,9 @@
 // ahead is for the same entry, the fill, line and written-out offset come from
 // the S5 register, which is the only one-cycle loop of the pipeline. The
 // line write that the decision calls for, and the bytes to append, are
-// registered into S5 with the new tail, and S5 never waits.
+// registered into S5 with the new tail, and S5 never waits. A cell that missed
+// leaves the word its append completes unwritten, so that it goes out with the
+// bin's eviction.
 module tlw_entry_encode
   import tlw_pkg::*;
   import tlw_core_pkg::*;
@@ -22,6 +24,7 @@ module tlw_entry_encode
   input  tail_t       s3_tail,
   input  logic        s3_tail_valid,
   input  logic        s3_forward,
+  input  logic        s3_missed,
   input  logic [2:0]  s3_size,
   input  logic        s3_force_close,
   input  logic [31:0] s3_entry_bytes,
@@ -57,6 +60,7 @@ module tlw_entry_encode
   tail_t tail_q;
   logic tail_valid_q;
   logic forward_q;
+  logic missed_q;
   logic [2:0] size_q;
   logic force_close_q;
   logic [31:0] bytes_q;
@@ -79,6 +83,7 @@ module tlw_entry_encode
       tail_q <= s3_tail;
       tail_valid_q <= s3_tail_valid;
       forward_q <= s3_forward;
+      missed_q <= s3_missed;
       size_q <= s3_size;
       force_close_q <= s3_force_close;
       bytes_q <= s3_entry_bytes;
@@ -97,17 +102,24 @@ module tlw_entry_encode
   assign written = forward_q ? s5_tail.written : tail_q.written;
   assign present = forward_q | tail_valid_q;
 
-  // Append decision
+  // Append decision. A line is behind when its unwritten bytes start in the
+  // word before the fill's word, which only a deferred crossing leaves.
   logic [5:0] sum;
   logic fits;
   logic close;
   logic append;
   logic crossing;
+  logic crossing_write;
+  logic behind;
+  logic catch_up;
   assign sum = {1'b0, fill} + {3'b000, size_q};
   assign fits = sum <= 6'd28;
   assign close = present & (force_close_q | ~fits);
   assign append = present & ~close;
   assign crossing = append & (fill[4:3] != sum[4:3]);
+  assign crossing_write = crossing & ~missed_q;
+  assign behind = written < {fill[4:3], 3'b000};
+  assign catch_up = append & behind;
 
   assign alloc_take = valid_q & close;
 
@@ -125,31 +137,43 @@ module tlw_entry_encode
     end else begin
       next_tail.line = line;
       next_tail.fill = sum[4:0];
-      next_tail.written = crossing ? {sum[4:3], 3'b000} : written;
+      if (crossing_write) begin
+        next_tail.written = {sum[4:3], 3'b000};
+      end else if (catch_up) begin
+        next_tail.written = {fill[4:3], 3'b000};
+      end else begin
+        next_tail.written = written;
+      end
     end
   end
 
-  // Line write: the rest of a word that an append leaves behind, or the rest of
-  // a closed line. Below fill 16 a close also writes the upper half as padding
-  // and link, paired with the lower one. The unwritten bytes always lie in the
-  // word of the written-out offset, which is the one word the write-out reads
-  // and whose half the request writes.
+  // Line write: the rest of the word that a hit completes, the part of a
+  // behind line before the fill's word, or the rest of a closed line. A
+  // close pads the line and adds the link, in a second record when it starts
+  // below byte 16. The bytes below the fill lie in the written-out offset's
+  // window, the eight bytes from 4 * written[4:2].
   writeout_t request;
   logic request_valid;
-  assign request_valid = crossing | close;
+  logic [4:0] store_end;
+  assign request_valid = crossing_write | catch_up | close;
+  assign store_end = catch_up ? {fill[4:3], 3'b000} : fill;
 
   always_comb begin
-    request.half = written[4];
-    request.first = written[3:0];
-    request.last = close ? 4'd15 : {fill[3], 3'b111};
+    request.first = written;
+    if (close) begin
+      request.last = 5'd31;
+    end else if (catch_up) begin
+      request.last = store_end - 5'd1;
+    end else begin
+      request.last = {fill[4:3], 3'b111};
+    end
     request.line = line;
     request.close = close;
-    request.pair = close & ~written[4];
     request.fill = fill;
     request.stamp = fill == 5'd4;
     request.opening = tail_q.last;
     request.link = alloc_line;
-    request.read = fill > 5'd4 && written < fill;
+    request.read = store_reads(written, store_end);
   end
 
   // S5 register
@@ -171,12 +195,32 @@ module tlw_entry_encode
       s5_bytes <= bytes_q;
       s5_stamp_write <= append && fill == 5'd4;
       s5_prev_last <= tail_q.last;
-      s5_crossing <= crossing;
+      s5_crossing <= crossing_write;
       s5_request_valid <= request_valid;
       s5_request <= request;
       s5_single <= single_q;
       s5_tag <= tag_q;
     end
   end
+
+  // Assertions start at the first reset, because flops power up at random
+  logic checks_on;
+  initial checks_on = 1'b0;
+  always_ff @(posedge clk) begin
+    if (rst)
+      checks_on <= 1'b1;
+  end
+
+  // The unwritten bytes of a tail lie in one word, or within four bytes
+  // across one word boundary
+  assert property (@(posedge clk) disable iff (rst || !checks_on)
+    s5_valid |-> unwritten_fits(s5_tail.written, s5_tail.fill))
+    else $error("unwritten bytes %0d to %0d of entry %0d span too far", s5_tail.written,
+                s5_tail.fill, s5_entry);
+
+  // An append to a behind line never reaches the next word boundary
+  assert property (@(posedge clk) disable iff (rst || !checks_on)
+    valid_q && catch_up |-> !crossing && !missed_q)
+    else $error("append to a behind line of entry %0d crosses a word", s4_entry);
 
 endmodule

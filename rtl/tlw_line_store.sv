@@ -1,6 +1,7 @@
 // Open lines of the combine entries, words 0 and 2 in one macro and 1 and 3
 // in the other, so an entry that straddles a word boundary writes both in the
-// same cycle, and a read of one word leaves the other macro free to write
+// same cycle. A read takes one word, or two neighbours from both macros, and a
+// read of one word leaves the other macro free to write.
 module tlw_line_store (
   input  logic         clk,
   input  logic         rst,
@@ -17,7 +18,8 @@ module tlw_line_store (
   input  logic         read_enable,
   input  logic [5:0]   read_entry,
   input  logic [1:0]   read_word,
-  output logic [63:0]  read_data
+  input  logic         read_next,
+  output logic [63:0]  read_data [2]
 );
 
   logic [4:0] end_byte;
@@ -67,21 +69,15 @@ module tlw_line_store (
     end
   end
 
-  // Reads
+  // Reads: the word asked for from its macro, and the word after it from the
+  // other macro when read_next is set
   logic word_read [2];
-  logic [63:0] macro_data [2];
-  logic read_odd_q;
+  logic [1:0] read_index [2];
 
-  assign word_read[0] = read_enable & ~read_word[0];
-  assign word_read[1] = read_enable & read_word[0];
-
-  always_ff @(posedge clk) begin
-    if (read_enable) begin
-      read_odd_q <= read_word[0];
-    end
+  for (genvar macro = 0; macro < 2; macro++) begin : g_read
+    assign word_read[macro] = read_enable & (read_word[0] == 1'(macro) | read_next);
+    assign read_index[macro] = read_word[0] == 1'(macro) ? read_word : read_word + 2'd1;
   end
-
-  assign read_data = read_odd_q ? macro_data[1] : macro_data[0];
 
   tlw_regfile_128x64 u_line_even (
     .wclk  (clk),
@@ -91,8 +87,8 @@ module tlw_line_store (
     .wmask (word_mask[0]),
     .rclk  (clk),
     .ren   (word_read[0]),
-    .raddr ({read_entry, read_word[1]}),
-    .rdata (macro_data[0])
+    .raddr ({read_entry, read_index[0][1]}),
+    .rdata (read_data[0])
   );
 
   tlw_regfile_128x64 u_line_odd (
@@ -103,8 +99,8 @@ module tlw_line_store (
     .wmask (word_mask[1]),
     .rclk  (clk),
     .ren   (word_read[1]),
-    .raddr ({read_entry, read_word[1]}),
-    .rdata (macro_data[1])
+    .raddr ({read_entry, read_index[1][1]}),
+    .rdata (read_data[1])
   );
 
   // Assertions start at the first reset, because flops power up at random
@@ -118,8 +114,14 @@ module tlw_line_store (
   // No word is read and written on one edge
   for (genvar macro = 0; macro < 2; macro++) begin : g_no_collision
     assert property (@(posedge clk) disable iff (rst || !checks_on)
-      !(word_read[macro] && word_write[macro] && {write_entry, word_index[macro][1]} == {read_entry, read_word[1]}))
+      !(word_read[macro] && word_write[macro]
+        && {write_entry, word_index[macro][1]} == {read_entry, read_index[macro][1]}))
       else $error("line store word of entry %0d read and written on one edge", read_entry);
   end
+
+  // Word 3 has no word after it
+  assert property (@(posedge clk) disable iff (rst || !checks_on)
+    read_enable && read_next |-> read_word != 2'd3)
+    else $error("line store read past word 3 of entry %0d", read_entry);
 
 endmodule

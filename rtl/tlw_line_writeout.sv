@@ -1,13 +1,14 @@
 // Line write-out: request queue, line store reads and record build.
-// Each request reads the one word that holds its unwritten bytes in the cycle
-// it enters the queue, and the word, merged with padding, link, opening stamp
-// or the bytes of a crossing append, lands in its slot in the next cycle. S5
-// requests enter in their S5 cycle. An eviction enters two cycles after its
-// miss, when S5 is empty behind the miss, so the one read port is never asked
-// twice and no word is overwritten before it is read. The oldest slot then
-// becomes one or two one-beat records, which wait for FIFO space, and two
-// records are held so that a header can follow the last word of the record
-// before in the same cycle.
+// Each request reads the words that hold its unwritten bytes, one or two
+// neighbours in the two macros, in the cycle it enters the queue. The eight
+// bytes from 4 * first[4:2], merged with padding, link, opening stamp or the
+// bytes of a crossing append, land in its slot in the next cycle, each byte in
+// the lane of its place in a word. S5 requests enter in their S5 cycle. An
+// eviction enters two cycles after its miss, when S5 is empty behind the
+// miss, so each macro is read once a cycle and no word is overwritten before
+// it is read. The oldest slot then becomes one or two one-beat records, which
+// wait for FIFO space, and two records are held so that a header can follow
+// the last word of the record before in the same cycle.
 module tlw_line_writeout
   import tlw_pkg::*;
   import tlw_core_pkg::*;
@@ -32,7 +33,8 @@ module tlw_line_writeout
   output logic         read_enable,
   output logic [5:0]   read_entry,
   output logic [1:0]   read_word,
-  input  logic [63:0]  read_data,
+  output logic         read_next,
+  input  logic [63:0]  read_data [2],
 
   input  logic [39:12] heap_base,
   input  logic [24:0]  heap_lines,
@@ -86,16 +88,15 @@ module tlw_line_writeout
   assign enter_request = s5_request_valid ? s5_request : delay_request_q[1];
   assign enter_crossing = s5_request_valid & s5_crossing;
 
-  assign read_enable = enter & enter_request.read;
+  assign read_enable = enter & enter_request.read[0];
   assign read_entry = enter_entry;
-  assign read_word = {enter_request.half, enter_request.first[3]};
+  assign read_word = enter_request.first[4:3];
+  assign read_next = enter_request.read[1];
 
   // Request queue
-  logic slot_half_q [DEPTH];
-  logic [3:0] slot_first_q [DEPTH];
-  logic [3:0] slot_last_q [DEPTH];
+  logic [4:0] slot_first_q [DEPTH];
+  logic [4:0] slot_last_q [DEPTH];
   logic [23:0] slot_line_q [DEPTH];
-  logic slot_pair_q [DEPTH];
   logic [23:0] slot_link_q [DEPTH];
   logic [63:0] slot_data_q [DEPTH];
   logic [DEPTH-1:0] captured_q;
@@ -107,11 +108,9 @@ module tlw_line_writeout
 
   always_ff @(posedge clk) begin
     if (enter) begin
-      slot_half_q[tail_q] <= enter_request.half;
       slot_first_q[tail_q] <= enter_request.first;
       slot_last_q[tail_q] <= enter_request.last;
       slot_line_q[tail_q] <= enter_request.line;
-      slot_pair_q[tail_q] <= enter_request.pair;
       slot_link_q[tail_q] <= enter_request.link;
     end
   end
@@ -119,8 +118,8 @@ module tlw_line_writeout
   // Capture, one cycle after the read since the macro output is valid only then
   logic capture_q;
   logic [POINTER-1:0] capture_slot_q;
-  logic capture_read_q;
-  logic [1:0] capture_word_q;
+  logic [1:0] capture_read_q;
+  logic [4:0] capture_first_q;
   logic capture_close_q;
   logic [4:0] capture_fill_q;
   logic capture_stamp_q;
@@ -140,8 +139,10 @@ module tlw_line_writeout
   always_ff @(posedge clk) begin
     if (enter) begin
       capture_slot_q <= tail_q;
-      capture_read_q <= enter_request.read;
-      capture_word_q <= {enter_request.half, enter_request.first[3]};
+      for (int macro = 0; macro < 2; macro++) begin
+        capture_read_q[macro] <= read_enable && (read_word[0] == 1'(macro) || read_next);
+      end
+      capture_first_q <= enter_request.first;
       capture_close_q <= enter_request.close;
       capture_fill_q <= enter_request.fill;
       capture_stamp_q <= enter_request.stamp;
@@ -152,26 +153,30 @@ module tlw_line_writeout
     end
   end
 
-  // A crossing entry starts at the fill, and its byte k - fill (mod 4) lands at k.
-  // An entry that completes a word starts at its byte 4 or later, since
-  // entries are at most four bytes.
+  // Lane k holds the byte at k of the first's word, or with first[2] set
+  // and k below 4, of the word after it. A crossing entry starts at the fill,
+  // and its byte k - fill (mod 4) lands at k.
   logic [63:0] merged;
   always_comb begin
     for (int k = 0; k < 8; k++) begin
-      logic [4:0] position;
+      logic [2:0] word;
+      logic [5:0] position;
+      logic macro;
       logic [1:0] lane;
-      position = {capture_word_q, 3'(k)};
+      word = {1'b0, capture_first_q[4:3]} + ((capture_first_q[2] && k < 4) ? 3'd1 : 3'd0);
+      position = {word, 3'(k)};
+      macro = word[0];
       lane = 2'(k) - capture_fill_q[1:0];
-      if (capture_close_q && position >= 5'(LINE_LINK_BYTE)) begin
+      if (capture_close_q && position >= 6'(LINE_LINK_BYTE)) begin
         merged[8 * k +: 8] = k == 7 ? 8'h00 : capture_link_q[8 * (k % 4) +: 8];
-      end else if (capture_close_q && position >= capture_fill_q) begin
+      end else if (capture_close_q && position >= {1'b0, capture_fill_q}) begin
         merged[8 * k +: 8] = 8'h00;
-      end else if (capture_stamp_q && position < 5'd4) begin
+      end else if (capture_stamp_q && position < 6'd4) begin
         merged[8 * k +: 8] = capture_opening_q[8 * (k % 4) +: 8];
-      end else if (capture_crossing_q && k >= 4 && position >= capture_fill_q) begin
+      end else if (capture_crossing_q && position >= {1'b0, capture_fill_q}) begin
         merged[8 * k +: 8] = capture_bytes_q[8 * lane +: 8];
-      end else if (capture_read_q) begin
-        merged[8 * k +: 8] = read_data[8 * k +: 8];
+      end else if (capture_read_q[macro]) begin
+        merged[8 * k +: 8] = read_data[macro][8 * k +: 8];
       end else begin
         merged[8 * k +: 8] = 8'h00;
       end
@@ -210,22 +215,26 @@ module tlw_line_writeout
 
   assign occupied = count_q + (POINTER + 1)'(delay_valid_q[0]) + (POINTER + 1)'(delay_valid_q[1]);
 
-  // The oldest slot moves to the build register once its data is in. A pair
-  // moves twice, first its own half, then the upper half of padding and link.
+  // The oldest slot moves to the build register once its data is in, and
+  // leaves the queue. A slot whose bytes reach both halves stays there for
+  // two records, first the lower half, then the upper one.
   logic build_valid_q;
   logic second_q;
-  logic pending_half;
-  logic [3:0] pending_first;
-  logic [3:0] pending_last;
+  logic [4:0] pending_first;
+  logic [4:0] pending_last;
   logic [23:0] pending_line;
-  logic [63:0] pending_word;
+  logic [63:0] pending_window;
   logic [23:0] pending_link;
+  logic pair;
+  logic more;
   logic room;
   logic build_move;
 
+  assign pair = pending_first[4] != pending_last[4];
+  assign more = pair & ~second_q;
   assign build_move = build_valid_q & room;
-  assign take = count_q != '0 && captured_q[head_q] && (!build_valid_q || build_move);
-  assign pop = take & (~slot_pair_q[head_q] | second_q);
+  assign take = count_q != '0 && captured_q[head_q] && (!build_valid_q || (build_move && !more));
+  assign pop = take;
 
   always_ff @(posedge clk) begin
     if (rst || kill) begin
@@ -234,29 +243,51 @@ module tlw_line_writeout
     end else begin
       if (take) begin
         build_valid_q <= 1'b1;
-      end else if (build_move) begin
+      end else if (build_move && !more) begin
         build_valid_q <= 1'b0;
       end
       if (take) begin
-        second_q <= slot_pair_q[head_q] & ~second_q;
+        second_q <= 1'b0;
+      end else if (build_move && more) begin
+        second_q <= 1'b1;
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (take) begin
+      pending_first <= slot_first_q[head_q];
+      pending_last <= slot_last_q[head_q];
       pending_line <= slot_line_q[head_q];
       pending_link <= slot_link_q[head_q];
-      if (second_q) begin
-        pending_half <= 1'b1;
-        pending_first <= 4'd0;
-        pending_last <= 4'd15;
-        pending_word <= '0;
-      end else begin
-        pending_half <= slot_half_q[head_q];
-        pending_first <= slot_first_q[head_q];
-        pending_last <= slot_last_q[head_q];
-        pending_word <= slot_data_q[head_q];
+      pending_window <= slot_data_q[head_q];
+    end
+  end
+
+  // Bytes of this record
+  logic [4:0] record_first;
+  logic [4:0] record_last;
+  logic record_half;
+  assign record_first = second_q ? 5'd16 : pending_first;
+  assign record_last = more ? 5'd15 : pending_last;
+  assign record_half = record_first[4];
+
+  // Data words of the record, from the window where it holds them, and
+  // padding or the link past it
+  logic [63:0] data_word [2];
+  always_comb begin
+    for (int i = 0; i < 2; i++) begin
+      logic [2:0] word;
+      word = {1'b0, record_first[4:3]} + 3'(i);
+      for (int k = 0; k < 8; k++) begin
+        if (word == {1'b0, pending_first[4:3]}
+            || (word == {1'b0, pending_first[4:3]} + 3'd1 && pending_first[2] && k < 4)) begin
+          data_word[i][8 * k +: 8] = pending_window[8 * k +: 8];
+        end else if (word == 3'd3 && k >= 4 && k < 7) begin
+          data_word[i][8 * k +: 8] = pending_link[8 * (k - 4) +: 8];
+        end else begin
+          data_word[i][8 * k +: 8] = 8'h00;
+        end
       end
     end
   end
@@ -264,9 +295,9 @@ module tlw_line_writeout
   // Record build
   logic [35:0] address;
   logic [63:0] header;
-  assign address = {heap_base, 8'h00} + {11'h000, pending_line, pending_half};
+  assign address = {heap_base, 8'h00} + {11'h000, pending_line, record_half};
   assign header = {6'h00, axi_prot, axi_cache, 1'b0,
-                   1'b0, pending_last, 1'b0, pending_first,
+                   1'b0, record_last[3:0], 1'b0, record_first[3:0],
                    4'h0, address};
 
   logic overflow;
@@ -329,11 +360,10 @@ module tlw_line_writeout
   assign held = {1'b0, buffer_valid_q[0]} + {1'b0, buffer_valid_q[1]} - {1'b0, done};
   assign room = held < 2'd2;
 
-  // The word after the slot's word is padding, in the upper half with the link
   logic [63:0] built_word [3];
   assign built_word[0] = header;
-  assign built_word[1] = pending_word;
-  assign built_word[2] = pending_half ? {8'h00, pending_link, 32'h0} : 64'h0;
+  assign built_word[1] = data_word[0];
+  assign built_word[2] = data_word[1];
 
   always_ff @(posedge clk) begin
     if (rst || kill) begin
@@ -358,7 +388,7 @@ module tlw_line_writeout
       buffer_word_q[0] <= buffer_word_q[1];
     end
     if (build_move && !overflow) begin
-      buffer_words_q[held[0]] <= writeout_words(pending_first[3], pending_last[3]);
+      buffer_words_q[held[0]] <= writeout_words(record_first[3], record_last[3]);
       buffer_word_q[held[0]] <= built_word;
     end
   end
@@ -383,13 +413,24 @@ module tlw_line_writeout
     enter |-> count_q < (POINTER + 1)'(DEPTH) || pop)
     else $error("write-out queue full");
 
-  // The line bytes of a request lie in the word that it reads
-  logic [4:0] enter_end;
-  assign enter_end = enter_request.fill - 5'd1;
+  // The line bytes of a request lie in its window, and it reads the word
+  // after the first's word only when its bytes below the fill reach into it
+  logic [5:0] enter_end;
+  logic [5:0] enter_base;
+  logic [5:0] enter_stored;
+  assign enter_end = enter_request.close ? {1'b0, enter_request.fill}
+                                         : {1'b0, enter_request.last} + 6'd1;
+  assign enter_base = {1'b0, enter_request.first[4:2], 2'b00};
+  assign enter_stored = {1'b0, enter_request.fill} - 6'd1;
 
   assert property (@(posedge clk) disable iff (rst || !checks_on)
-    enter && enter_request.read |-> read_word == enter_end[4:3])
-    else $error("line write of entry %0d reads word %0d with fill %0d", enter_entry, read_word,
+    enter && {1'b0, enter_request.first} < enter_end |-> enter_end - enter_base <= 6'd8)
+    else $error("line write of entry %0d from byte %0d to %0d leaves its window", enter_entry,
+                enter_request.first, enter_end);
+
+  assert property (@(posedge clk) disable iff (rst || !checks_on)
+    enter && enter_request.read[1] |-> enter_stored[4:3] == enter_request.first[4:3] + 2'd1)
+    else $error("line write of entry %0d reads a second word with fill %0d", enter_entry,
                 enter_request.fill);
 
 endmodule
