@@ -1,7 +1,10 @@
 // AXI4 write master fed by the FIFO's read-ahead queue, one burst a record.
-// A one-beat record leaves the queue in one cycle, address and data together,
-// and a longer record loads its address once the whole record is visible and
-// then one beat a cycle. The ready inputs load the output registers directly
+// A one-beat record leaves the queue in one cycle, address and data together.
+// A two-beat record loads its address with its first beat once the whole
+// record is visible, and a straddling one, which carries only words 1 and 2,
+// leaves the queue at once and sends its second beat from a held word. A
+// 16-beat record loads its address once the whole record is visible and then
+// one beat a cycle. The ready inputs load the output registers directly
 // and bready stays high, so responses are counted a cycle after they arrive.
 // Each response retires its burst's words in the FIFO.
 module tlw_axi_master
@@ -60,7 +63,9 @@ module tlw_axi_master
   logic        header_all;
   logic [3:0]  header_cache;
   logic [2:0]  header_prot;
+  logic        header_straddle;
   logic        one_beat;
+  logic        straddle;
   logic        two_words;
   logic [5:0]  data_words;
   logic [6:0]  record_words;
@@ -72,11 +77,16 @@ module tlw_axi_master
   assign header_all = word0[HDR_ALL_BYTES];
   assign header_cache = word0[HDR_CACHE_MSB:HDR_CACHE_LSB];
   assign header_prot = word0[HDR_PROT_MSB:HDR_PROT_LSB];
+  assign header_straddle = word0[HDR_STRADDLE];
 
-  // A one-beat record carries only the words that hold a strobed byte
+  // A one-beat record carries only the words that hold a strobed byte, and a
+  // straddling two-beat record only words 1 and 2
   assign one_beat = header_beats == 4'd0;
+  assign straddle = header_beats == 4'd1 && header_straddle;
   assign two_words = header_first < 5'd8 && header_last >= 5'd8;
-  assign data_words = one_beat ? (two_words ? 6'd2 : 6'd1) : (6'(header_beats) + 6'd1) << 1;
+
+  assign data_words = one_beat || straddle ? (two_words || straddle ? 6'd2 : 6'd1)
+                                           : (6'(header_beats) + 6'd1) << 1;
   assign record_words = 7'(data_words) + 7'd1;
 
   // Record in progress
@@ -89,6 +99,8 @@ module tlw_axi_master
   logic [4:0] outstanding;
   logic       axi_awvalid_q;
   logic       axi_wvalid_q;
+  logic       second_q;
+  logic [63:0] second_word_q;
 
   assign record_remaining = in_record ? (6'(record_beats) - 6'(beat_index) + 6'd1) << 1 : 6'd0;
 
@@ -97,24 +109,36 @@ module tlw_axi_master
   logic w_free;
   logic may_start;
   logic start_one;
+  logic start_two;
+  logic start_straddle;
+  logic start_pair;
   logic start_long;
   logic next_beat;
+  logic second_beat;
   logic aw_load;
   logic w_load;
 
   assign aw_free = !axi_awvalid_q || axi_awready;
   assign w_free = !axi_wvalid_q || axi_wready;
-  assign may_start = !in_record && run && word_count != 4'd0 && outstanding < 5'(MAX_OUTSTANDING);
+  assign may_start = !in_record && !second_q && run && word_count != 4'd0
+                   && outstanding < 5'(MAX_OUTSTANDING);
   assign start_one = may_start && one_beat && 7'(word_count) >= record_words && aw_free && w_free;
-  assign start_long = may_start && !one_beat && 9'(record_words) <= word_span && aw_free;
+  assign start_two = may_start && header_beats == 4'd1 && word_count >= 4'd3
+                   && (straddle || 9'(record_words) <= word_span) && aw_free && w_free;
+  assign start_straddle = start_two && straddle;
+  assign start_pair = start_two && !straddle;
+  assign start_long = may_start && header_beats > 4'd1 && 9'(record_words) <= word_span && aw_free;
   assign next_beat = in_record && word_count >= 4'd2 && w_free;
-  assign aw_load = start_one || start_long;
-  assign w_load = start_one || next_beat;
+  assign second_beat = second_q && w_free;
+  assign aw_load = start_one || start_two || start_long;
+  assign w_load = start_one || start_two || next_beat || second_beat;
 
   always_comb begin
     take = 2'd0;
-    if (start_one) begin
+    if (start_one || start_straddle) begin
       take = 2'(record_words);
+    end else if (start_pair) begin
+      take = 2'd3;
     end else if (start_long) begin
       take = 2'd1;
     end else if (next_beat) begin
@@ -125,7 +149,7 @@ module tlw_axi_master
   always_ff @(posedge clk) begin
     if (rst) begin
       in_record <= 1'b0;
-    end else if (start_long) begin
+    end else if (start_long || start_pair) begin
       in_record <= 1'b1;
     end else if (next_beat && beat_index == record_beats) begin
       in_record <= 1'b0;
@@ -133,14 +157,31 @@ module tlw_axi_master
   end
 
   always_ff @(posedge clk) begin
-    if (start_long) begin
-      beat_index <= '0;
+    if (start_long || start_two) begin
+      beat_index <= start_pair ? 4'd1 : 4'd0;
       record_beats <= header_beats;
       record_first <= header_first;
       record_last <= header_last;
       record_all <= header_all;
     end else if (next_beat) begin
       beat_index <= beat_index + 4'd1;
+    end
+  end
+
+  // Second beat of a straddling record, sent from the held word
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      second_q <= 1'b0;
+    end else if (start_straddle) begin
+      second_q <= 1'b1;
+    end else if (second_beat) begin
+      second_q <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start_straddle) begin
+      second_word_q <= word2;
     end
   end
 
@@ -194,7 +235,7 @@ module tlw_axi_master
       wlast_q <= 1'b0;
     end else if (w_load) begin
       axi_wvalid_q <= 1'b1;
-      wlast_q <= start_one || beat_index == record_beats;
+      wlast_q <= start_one || second_beat || (next_beat && beat_index == record_beats);
     end else if (axi_wready) begin
       axi_wvalid_q <= 1'b0;
     end
@@ -204,6 +245,15 @@ module tlw_axi_master
     if (start_one) begin
       wdata_q <= {single_high, word1};
       wstrb_q <= byte_strobes(5'd0, header_first, header_last);
+    end else if (start_pair) begin
+      wdata_q <= {word2, word1};
+      wstrb_q <= byte_strobes(5'd0, header_first, header_last);
+    end else if (start_straddle) begin
+      wdata_q <= {word1, word1};
+      wstrb_q <= byte_strobes(5'd0, header_first, header_last);
+    end else if (second_beat) begin
+      wdata_q <= {second_word_q, second_word_q};
+      wstrb_q <= byte_strobes(5'd16, record_first, record_last);
     end else if (next_beat) begin
       wdata_q <= {word1, word0};
       wstrb_q <= record_all ? '1 : byte_strobes(beat_base, record_first, record_last);
@@ -271,7 +321,8 @@ module tlw_axi_master
     end
   end
 
-  assign idle = outstanding == 5'd0 && !axi_awvalid_q && !axi_wvalid_q && !in_record;
+  assign idle = outstanding == 5'd0 && !axi_awvalid_q && !axi_wvalid_q && !in_record
+              && !second_q;
 
   // Protocol checks on the AXI outputs, armed by three cycles of reset
   logic [2:0] reset_cycles;
@@ -338,5 +389,10 @@ module tlw_axi_master
   assert property (@(posedge clk) disable iff (rst || !rst_pin_n || !checked)
                    check_outstanding <= 6'(MAX_OUTSTANDING))
     else $error("more than 16 bursts outstanding");
+
+  // A straddling record's bytes lie in words 1 and 2
+  assert property (@(posedge clk) disable iff (rst || !rst_pin_n || !checked)
+                   start_straddle |-> header_first[4:3] == 2'd1 && header_last[4:3] == 2'd2)
+    else $error("straddling record from byte %0d to %0d", header_first, header_last);
 
 endmodule

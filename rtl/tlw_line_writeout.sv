@@ -6,7 +6,8 @@
 // the lane of its place in a word. S5 requests enter in their S5 cycle. An
 // eviction enters two cycles after its miss, when S5 is empty behind the
 // miss, so each macro is read once a cycle and no word is overwritten before
-// it is read. The oldest slot then becomes one or two one-beat records, which
+// it is read. The oldest slot then becomes one or two one-beat records, or
+// one two-beat record of words 1 and 2 for an eviction across byte 16. These
 // wait for FIFO space, and two records are held so that a header can follow
 // the last word of the record before in the same cycle.
 module tlw_line_writeout
@@ -156,6 +157,9 @@ module tlw_line_writeout
   // Lane k holds the byte at k of the first's word, or with first[2] set
   // and k below 4, of the word after it. A crossing entry starts at the fill,
   // and its byte k - fill (mod 4) lands at k.
+  logic [63:0] capture_link_word;
+  assign capture_link_word = {8'h00, capture_link_q, 32'h0};
+
   logic [63:0] merged;
   always_comb begin
     for (int k = 0; k < 8; k++) begin
@@ -168,7 +172,7 @@ module tlw_line_writeout
       macro = word[0];
       lane = 2'(k) - capture_fill_q[1:0];
       if (capture_close_q && position >= 6'(LINE_LINK_BYTE)) begin
-        merged[8 * k +: 8] = k == 7 ? 8'h00 : capture_link_q[8 * (k % 4) +: 8];
+        merged[8 * k +: 8] = word == 3'd3 ? capture_link_word[8 * k +: 8] : 8'h00;
       end else if (capture_close_q && position >= {1'b0, capture_fill_q}) begin
         merged[8 * k +: 8] = 8'h00;
       end else if (capture_stamp_q && position < 6'd4) begin
@@ -216,8 +220,10 @@ module tlw_line_writeout
   assign occupied = count_q + (POINTER + 1)'(delay_valid_q[0]) + (POINTER + 1)'(delay_valid_q[1]);
 
   // The oldest slot moves to the build register once its data is in, and
-  // leaves the queue. A slot whose bytes reach both halves stays there for
-  // two records, first the lower half, then the upper one.
+  // leaves the queue. A close from below byte 16 stays there for two records,
+  // first the lower half, then the upper one. Other bytes that reach both
+  // halves are at most four, in words 1 and 2, and leave as one straddling
+  // two-beat record.
   logic build_valid_q;
   logic second_q;
   logic [4:0] pending_first;
@@ -225,12 +231,14 @@ module tlw_line_writeout
   logic [23:0] pending_line;
   logic [63:0] pending_window;
   logic [23:0] pending_link;
+  logic straddle;
   logic pair;
   logic more;
   logic room;
   logic build_move;
 
-  assign pair = pending_first[4] != pending_last[4];
+  assign straddle = !pending_first[4] && pending_last[4] && pending_last != 5'd31;
+  assign pair = !pending_first[4] && pending_last == 5'd31;
   assign more = pair & ~second_q;
   assign build_move = build_valid_q & room;
   assign take = count_q != '0 && captured_q[head_q] && (!build_valid_q || (build_move && !more));
@@ -274,6 +282,9 @@ module tlw_line_writeout
 
   // Data words of the record, from the window where it holds them, and
   // padding or the link past it
+  logic [63:0] link_word;
+  assign link_word = {8'h00, pending_link, 32'h0};
+
   logic [63:0] data_word [2];
   always_comb begin
     for (int i = 0; i < 2; i++) begin
@@ -283,8 +294,8 @@ module tlw_line_writeout
         if (word == {1'b0, pending_first[4:3]}
             || (word == {1'b0, pending_first[4:3]} + 3'd1 && pending_first[2] && k < 4)) begin
           data_word[i][8 * k +: 8] = pending_window[8 * k +: 8];
-        end else if (word == 3'd3 && k >= 4 && k < 7) begin
-          data_word[i][8 * k +: 8] = pending_link[8 * (k - 4) +: 8];
+        end else if (word == 3'd3) begin
+          data_word[i][8 * k +: 8] = link_word[8 * k +: 8];
         end else begin
           data_word[i][8 * k +: 8] = 8'h00;
         end
@@ -296,9 +307,9 @@ module tlw_line_writeout
   logic [35:0] address;
   logic [63:0] header;
   assign address = {heap_base, 8'h00} + {11'h000, pending_line, record_half};
-  assign header = {6'h00, axi_prot, axi_cache, 1'b0,
-                   1'b0, record_last[3:0], 1'b0, record_first[3:0],
-                   4'h0, address};
+  assign header = {5'h00, straddle, axi_prot, axi_cache, 1'b0,
+                   straddle, record_last[3:0], 1'b0, record_first[3:0],
+                   3'h0, straddle, address};
 
   logic overflow;
   assign overflow = {1'b0, pending_line} >= heap_lines;
@@ -388,7 +399,8 @@ module tlw_line_writeout
       buffer_word_q[0] <= buffer_word_q[1];
     end
     if (build_move && !overflow) begin
-      buffer_words_q[held[0]] <= writeout_words(record_first[3], record_last[3]);
+      buffer_words_q[held[0]] <= straddle ? 2'd3
+                                          : writeout_words(record_first[3], record_last[3]);
       buffer_word_q[held[0]] <= built_word;
     end
   end
@@ -412,6 +424,12 @@ module tlw_line_writeout
   assert property (@(posedge clk) disable iff (rst || !checks_on)
     enter |-> count_q < (POINTER + 1)'(DEPTH) || pop)
     else $error("write-out queue full");
+
+  // Only bytes in words 1 and 2 leave as a straddling record
+  assert property (@(posedge clk) disable iff (rst || !checks_on)
+    build_valid_q && straddle |-> pending_first[4:3] == 2'd1 && pending_last[4:3] == 2'd2)
+    else $error("straddling record of line %0d from byte %0d to %0d", pending_line, pending_first,
+                pending_last);
 
   // The line bytes of a request lie in its window, and it reads the word
   // after the first's word only when its bytes below the fill reach into it

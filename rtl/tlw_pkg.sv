@@ -26,6 +26,7 @@ package tlw_pkg;
   localparam int HDR_CACHE_MSB = 54;
   localparam int HDR_PROT_LSB = 55;
   localparam int HDR_PROT_MSB = 57;
+  localparam int HDR_STRADDLE = 58;
 
   // EVENTS register bits
   localparam int EV_PASS_DONE = 0;
