@@ -174,3 +174,41 @@ test-sync-latency-sim: $(SYNC_LATENCY_DIR)/rtl/verdicts.txt \
 	  grep -m 3 '^ERROR at ' $$dir/$$first.log; \
 	  grep -m 1 '^BENCH FAIL' $$dir/$$first.log; \
 	done; exit $$failed
+
+# Write-out cover counts
+# Every bench run at both periods, with tests/writeout_cover.sv bound into
+# the core to count the write-out's rarer cases (deferred words, lines left
+# behind, evictions and closes across a word boundary). Each run must pass,
+# and each case must occur in at least one run.
+COVER_DIR := $(BUILD)/writeout_cover
+COVER_PERIODS := 0.889 0.800
+COVER_FILES := $(TB_MODELS) $(RTL_FILES) $(TB_FILES) tests/writeout_cover.sv
+
+.PHONY: writeout-cover-sim
+
+$(COVER_DIR)/files.f $(COVER_DIR)/fault.f &: $(COVER_FILES) $(TB_FAULT_FILES)
+	@mkdir -p $(COVER_DIR)
+	@printf '%s\n' $(COVER_FILES) > $(COVER_DIR)/files.f
+	@printf '%s\n' $(COVER_FILES) $(TB_FAULT_FILES) > $(COVER_DIR)/fault.f
+
+# $(1) file list, $(2) run
+define cover_run
+	@for period in $(COVER_PERIODS); do \
+	  log=$(COVER_DIR)/$(2)_$$period.log; \
+	  timeout $(TB_TIMEOUT) $(call simulate,$(1),$(TB_TOP),$$log,$(TB_ARGS_$(2)) +period_ns=$$period); \
+	  status=$$?; \
+	  verdict=$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -n 1); \
+	  printf '%-16s %s %s\n' $(2) $$period "$${verdict:-no verdict, exit $$status}"; \
+	  test $$status -eq 0 && test "$$verdict" = "BENCH PASS" || echo FAIL >> $(COVER_DIR)/failed; \
+	done
+
+endef
+
+writeout-cover-sim: $(COVER_DIR)/files.f
+	@rm -f $(COVER_DIR)/failed $(COVER_DIR)/*.log
+	$(foreach run,$(TB_RUNS),$(call cover_run,$(COVER_DIR)/files.f,$(run)))
+	$(foreach run,$(TB_FAULT_RUNS),$(call cover_run,$(COVER_DIR)/fault.f,$(run)))
+	@awk '/^COVER / { for (i = 2; i < NF; i += 2) { total[$$i] += $$(i + 1); if (!($$i in seen)) { seen[$$i] = 1; order[++n] = $$i } } } \
+	  END { bad = 0; for (i = 1; i <= n; i++) { printf "%-40s %8d\n", order[i], total[order[i]]; if (total[order[i]] == 0) bad = 1 } \
+	        if (n == 0) { print "no cover counts"; bad = 1 } exit bad }' $(COVER_DIR)/*.log
+	@test ! -f $(COVER_DIR)/failed
