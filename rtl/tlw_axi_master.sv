@@ -179,8 +179,11 @@ module tlw_axi_master
     end
   end
 
+  // The held word loads whenever a straddling record waits at the head, so
+  // that its enable stays off the path from the ready inputs. A record that
+  // waits for a ready loads the same word again.
   always_ff @(posedge clk) begin
-    if (start_straddle) begin
+    if (may_start && straddle && word_count >= 4'd3) begin
       second_word_q <= word2;
     end
   end
