@@ -52,6 +52,7 @@ module tlw_combine_read
 
   logic valid_q;
   logic from_table_q;
+  logic missed_q;
   logic [63:0] table_word_q;
 
   always_ff @(posedge clk) begin
@@ -67,6 +68,7 @@ module tlw_combine_read
       entry <= s3_entry;
       read_select <= s3_select;
       from_table_q <= s3_from_table;
+      missed_q <= s3_from_table;
       table_word_q <= s3_table_word;
       bin <= s3_bin;
       stamp <= s3_stamp;
@@ -105,7 +107,9 @@ module tlw_combine_read
   end
 
   assign tail_valid = from_table_q ? table_word_q[63] & parity_ok : 1'b1;
-  assign missed = from_table_q;
+
+  // A copy for S4, so that the table select of this stage keeps its load
+  assign missed = missed_q;
 
   always_comb begin
     tail = current;
