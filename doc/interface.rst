@@ -278,18 +278,26 @@ further medium entry closes the line.
 Writes to the heap
 ------------------
 
-A line is written in pieces. Each write is a one-beat burst to one of the
-line's halves (bytes 0 to 15 or 16 to 31), with ``axi_wstrb`` set for the
-bytes that have not been written to memory before, and the bytes that one
-write carries are always contiguous. Writes go out:
+A line is written in pieces, each with ``axi_wstrb`` set for the bytes that
+have not been written to memory before, and the bytes that one write carries
+are always contiguous. A write is a one-beat burst to one of the line's halves
+(bytes 0 to 15 or 16 to 31), or a two-beat burst to the whole line when an
+eviction's bytes cross byte 16. Such bytes are at most four, so its strobes
+lie within bytes 8 to 23. Writes go out:
 
 - for each 8-byte word (bytes 0 to 7, 8 to 15 and 16 to 23), its unwritten
-  bytes, with the append that takes the fill to the end of the word or past
-  it (8, 16 or 24 or more), since its bytes are then final;
+  bytes, with the append that takes the fill to the end of the word or past it
+  (8, 16 or 24 or more) when the bin is in the combine buffer. When the bin
+  has to be brought into the combine buffer for that primitive, the word
+  stays unwritten and goes out with the line's next write;
+- with the next append to a line whose unwritten bytes start in a word before
+  the fill's word, those bytes up to the end of that word;
 - at a close, every unwritten byte of the line with the padding and the link,
   one write for each half that holds such bytes;
 - when the bin is evicted from the combine buffer and at pass end, the
-  unwritten bytes, which then lie within one word.
+  unwritten bytes, which then lie within one word or within four bytes across
+  one word boundary. Across byte 8 or 24 they are one one-beat write, across
+  byte 16 one two-beat write.
 
 A full line whose bin stays in the combine buffer is written by four writes,
 three as the fill passes bytes 8, 16 and 24 and one at its close. Each byte of

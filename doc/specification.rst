@@ -82,60 +82,88 @@ Line write-out
 
 When a bin is evicted, its entry in the line store is reused and the bytes of
 its open line are gone from the block. A line is therefore written out piece by
-piece, each piece a one-beat write to the line's 16-byte half with strobes for
-only the bytes that memory does not hold yet. The combine buffer keeps a
-written-out offset beside each tail for this. Word k of the line (bytes 8k to
-8k+7, k from 0 to 2) goes out with the append that takes the fill from below
-8(k+1) to 8(k+1) or more. An entry that ends exactly at the boundary (a 4-byte
-entry at fill 4, for example) completes its word in the same way as one that
-crosses it. At a close, all bytes from the written-out offset to the end of the
-line go out with the padding and the link, in one write for each half that
-holds such bytes. At an eviction and at pass end the unwritten bytes go out. A
-line closed early or evicted at a small fill loses nothing. *Writes to the
-heap* in the interface gives the rules as seen in memory.
+piece, each piece a write with strobes for only the bytes that memory does not
+hold yet. The combine buffer keeps a written-out offset ``w`` beside each tail
+for this, and the unwritten bytes run from ``w`` to the fill ``f``.
 
-Because each word leaves as the fill reaches its end, the unwritten bytes of a
-line always lie in one word. An entry is at most four bytes, so an append
-crosses at most one word boundary. A write therefore carries at most one word
-of line data, and a close adds only padding and the link to it.
+A cell that hits writes word k of the line (bytes 8k to 8k+7, k from 0 to 2)
+with the append that takes the fill from below 8(k+1) to 8(k+1) or more. An
+entry that ends exactly at the boundary (a 4-byte entry at fill 4, for
+example) completes its word in the same way as one that crosses it. A cell
+that missed does not write the word that it completes. Its tail came from the
+table with ``w = f``, and its bin will usually be evicted before it gets
+another primitive, so the word stays in the line store and goes out with the
+line's next write, as one write where it would have been two. A line whose
+unwritten bytes start in a word before the fill's word is called behind. An
+append by a cell that hits a line that is behind writes the part before the
+fill's word. At a close, all bytes from ``w`` to the end of the line go out
+with the padding and the link. At an eviction and at pass end the unwritten
+bytes go out. A line closed early or evicted at a small fill loses nothing.
+*Writes to the heap* in the interface gives the rules as seen in memory.
+
+Only a missed cell leaves a line behind, and only by the bytes of its own
+entry, so the unwritten bytes of a line lie in one word, or within four bytes
+across one word boundary with at most three of them in the fill's word. The
+next append, at most four bytes, cannot reach the next boundary. A cell
+therefore makes at most one request of its own (a completed word, the part
+before the fill's word, or a close), and its victim at most one (an eviction).
+The line bytes of any request lie in the eight bytes from ``4*w[4:2]``, which
+we call its window. Assertions check both rules.
+
+A request becomes one-beat writes to the line's 16-byte halves, one for each
+half that holds its bytes, except that an eviction across byte 16 becomes one
+two-beat write that carries only words 1 and 2. A write of one data word is
+two FIFO words (header and data), a write of two is three.
 
 For example, a tile line is opened with its stamp in bytes 0 to 3 and filled to
-11, and then its bin is evicted. The append that took the fill to 8 or past it
-wrote bytes 0 to 7, and the eviction writes bytes 8 to 10. The bin later comes
-back, and appends take the fill to 13, 15 and 17. The append that reaches 17
-writes bytes 11 to 15. A delta of 2^30 then closes the line, and the close
-writes bytes 16 to 31 with the entry byte at 16, padding in 17 to 27 and the
-link in 28 to 31. Each byte of the line has gone out once, in four writes.
+11 by hits, and then its bin is evicted. The append that took the fill to 8 or
+past it wrote bytes 0 to 7, and the eviction writes bytes 8 to 10. The bin
+later comes back on a miss, and its 4-byte entry takes the fill to 15. A hit
+takes it to 17 and writes bytes 11 to 15. A delta of 2^30 then closes the
+line, and the close writes bytes 16 to 31 with the entry byte at 16, padding in
+17 to 27 and the link in 28 to 31. Each byte of the line has gone out once, in
+four writes. Had the bin been evicted at fill 15 and come back on a miss with a
+2-byte entry, that miss would have taken the fill to 17 and left bytes 15 and
+16 to its eviction, as one two-beat write.
 
-We write words and not halves because of the FIFO's push, which takes at
-most two words a cycle. A write of one data word is two FIFO words (header and
-data), so a stream of them, one a cycle, keeps up with the push. A half would
-be three. *Write-out queue depth* below works this through for the hit
-workload.
+We write words and not halves for hits because of the FIFO's push, which takes
+at most two words a cycle. A write of one data word is two FIFO words, so a
+stream of them, one a cycle, keeps up with the push. A half would be three.
+*Write-out queue depth* below works this through for the hit workload. A
+miss takes two cycles and brings at most two requests, and in the heaviest
+miss stream of *Write FIFO and records* the push is busy about 12 of every 14
+cycles, as it was with words for every cell, since a 3-word record followed by
+a 2-word one takes two push cycles.
 
-Write-out requests wait in a 24-slot queue. Each request reads at most one word
-from the line store, the word that holds its unwritten bytes, in the cycle that
-it is queued. That word, merged with padding, the link, the opening stamp or
-the bytes of an append that completes the word, lands in the request's slot in
-the next cycle, so the line store is free again before any later append can
-reach that entry. A slot holds this data word, the line number, the half, the
-first and last strobed byte, the link and a pair flag (122 flops). Where the
-strobes of a close reach into the next word, that word holds only padding, or
-padding and the link, and it is made when the record is built. A close below
-fill 16 takes one slot that becomes two records, the rest of the lower half and
-then the upper half with padding and link.
+Write-out requests wait in a 24-slot queue. Each request reads the word of
+``w`` from the line store in the cycle that it is queued, and also the word
+after it when its bytes below the fill cross into it. Consecutive words sit in
+different macros, so this is at most one read per macro. The window, merged
+with padding, the link, the opening stamp or the bytes of an append that
+completes a word, lands in the request's slot in the next cycle, so the line
+store is free again before any later append can reach that entry. A window
+byte keeps the lane of its place in a word, so lane l of a slot comes from the
+macro of word ``w[4:3]``, or for l below ``4*w[2]`` from the macro of the next
+word. A slot holds the window, the line number, the first and last byte of the
+request in the line and the link (122 flops). The record builder places the
+window in each data word and fills bytes past it with padding, or with the
+link in bytes 28 to 31, which only a close strobes.
 
 A close writes nothing to the line store. Its padding, link and the new line's
 opening stamp are merged into the records, and the new line's stamp is written
 with its first append, or goes out with it when that append already completes
-word 0. An append that completes a word skips writing that word, and the
-write-out takes its bytes from the append itself, whether the entry ends at the
-boundary or runs past it. The write-out reads that word from one macro while
-the append writes its bytes beyond the boundary, if any, into the next word in
-the other, since even and odd words sit in separate macros. An eviction's request is delayed two cycles into the S5 bubble
-that its own miss leaves. So at most one line-store read happens a cycle, no
-word is read and written on the same edge (an assertion checks this), and S2 to
-S5 never stall.
+word 0. An append by a hit that completes a word skips writing that word, and
+the write-out takes its bytes from the append itself, whether the entry ends
+at the boundary or runs past it. The write-out reads that word from one macro
+while the append writes its bytes beyond the boundary, if any, into the next
+word in the other, since even and odd words sit in separate macros. An append
+by a miss that completes a word writes both words, since no request takes its
+bytes. An append to a line that is behind writes the fill's word while its
+request reads the word before it in the other macro. An eviction's request is
+delayed two cycles into the S5 bubble that its own miss leaves, where nothing
+writes the line store. So each macro is read at most once a cycle, no word is
+read and written on the same edge (an assertion checks this), and S2 to S5
+never stall.
 
 The queue drains into the FIFO as space allows, oldest first. A record in the
 queue holds no FIFO space, and it moves on once ``fifo_free`` covers it (*Write
@@ -275,11 +303,14 @@ If a word waits in S0 it holds that place, and ``prim_ready`` stays low until
 the waiting line has gone to the FIFO.
 
 The largest need of one cell is a primitive that misses on a bin whose line
-was evicted at fill 4, with a delta of 2^30 or more and a new state. It takes
-the victim's slot (one record of 2 FIFO words), its own slot (the close of the
-old line as two records of 3 words) and one log place (at most a full state
-line of 5 words). With the FIFO full, all 13 words wait in the queue and the
-log, and nothing behind S1 waits.
+was evicted at fill 4, with a delta of 2^30 or more and a new state, and
+whose victim is behind across byte 16. It takes the victim's slot (one
+two-beat record of 3 FIFO words), its own slot (the close of the old line as
+two records of 3 words) and one log place (at most a full state line of 5
+words). With the FIFO full, all 14 words wait in the queue and the log, and
+nothing behind S1 waits. Every request takes one slot, whatever its records,
+so the reservation of two slots a cell is as before the change to the line
+write-out.
 
 Because the slots and places are reserved before a word is accepted, an
 accepted single-cell word does not wait for the fabric. A walker is different.
@@ -312,24 +343,53 @@ most two words a cycle, and a state line takes three push cycles, so 39 of the
 stays far from full, because the fab side reads about 1.8 words per core
 cycle.
 
-While the burst runs at one primitive a cycle, the slots hold the 9 waiting
-records and the one being captured, two reserved by the cell in S1 and two by
-the cell in S2, one each for S3 to S5, and four that admission keeps free for
-the next two words. That is 21 slots, and 24 leave room for a state line that
-falls at the end of the burst. As an example, take the burst at byte 16. In
-its first cycle the queue is empty. Each cycle then brings one record, and the
-push takes one record a cycle except in the three cycles of each state line,
-so the queue holds 9 records after 48 cycles and is empty again about 12
-cycles later. No primitive waits.
-
-With halves instead of words, the same burst would bring 48 records of 3
-words, 159 words in 48 cycles or 3.3 a cycle, and about 22 records would wait
-at its end. The table compares the ways we looked at. A slot of a half holds
-two data words and has 186 flops.
+While the burst runs at one primitive a cycle, the slots are taken as the
+table shows, 21 of 24, which leaves room for a state line that falls at the
+end of the burst.
 
 .. list-table::
    :header-rows: 1
-   :widths: 26 10 14 50
+   :widths: 70 30
+
+   * - slots at the end of a hit burst
+     - slots
+   * - records waiting for the push
+     - 9
+   * - the record being captured
+     - 1
+   * - reserved by the cells in S1 and S2, two each
+     - 4
+   * - reserved by the cells in S3 to S5, one each
+     - 3
+   * - kept free by admission for the next two words
+     - 4
+   * - total
+     - 21
+
+As an example, take the burst at byte 16. In its first cycle the queue is
+empty. Each cycle then brings one record, and the push takes one record a
+cycle except in the three cycles of each state line, so the queue holds 9
+records after 48 cycles and is empty again about 12 cycles later. No
+primitive waits.
+
+The deferred words of *Line write-out* do not change this. A cell that hits
+never leaves a word behind, so the hit workload writes exactly as it did with
+words for every cell. Misses come at most one in two cycles, and each brings
+at most its own request and its victim's, each in one slot of one or two
+records.
+
+With halves instead of words, the same burst would bring 48 records of 3
+words, 159 words in 48 cycles or 3.3 a cycle, and about 22 records would wait
+at its end. A slot of a half holds two data words and has 186 flops. For
+misses the question is the other way round, since a missed bin is evicted
+soon after its append and a word completed by it makes a second write to the
+line. The table compares the ways we looked at. The heaviest miss stream is
+the one of *Write FIFO and records*, and its cycle figures are those of the
+testbench's workload run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 14 46
 
    * - write-out
      - slots
@@ -351,19 +411,54 @@ two data words and has 186 flops.
      - doubles the burst at the close, and a victim's unwritten bytes span both
        halves, which needs two line-store reads in the one S5 bubble of a
        miss and a second miss cycle that breaks the 8-cycle bound
-   * - words, queue as a buffer (chosen)
+   * - words for every cell, queue as a buffer
      - 24
      - 2,928
      - 8-cycle bound kept, two slots and one log place a cell and no FIFO
-       words, pass end order unchanged
+       words. The heaviest miss stream makes 11 writes of 22 FIFO words per
+       seven primitives and takes 2,177 cycles per 1,000 primitives at
+       0.800 ns
+   * - words for hits, a missed cell's word with the eviction, its second
+       data word in a side buffer
+     - 24 and 8
+     - 2,928 and 512
+     - each cell also reserves a side word, held by a hit until S5, which
+       adds a term to the ``prim_ready`` decode and about 250 um2
+   * - words for hits, a missed cell's word with the eviction, an
+       eight-byte window a slot
+     - 24
+     - 2,928
+     - slots, reservation, admission and the 8-cycle bound as for words. 9
+       writes of 20 FIFO words per seven primitives, 2,000 cycles at 0.800
+       ns and down to a ``clk_core`` period of 0.790 ns (commit 321ce83)
+   * - as above, and an eviction across byte 16 as one two-beat record
+       started with its first beat (chosen)
+     - 24
+     - 2,928
+     - 8 writes of 19 FIFO words, 2,000 cycles down to 0.770 ns (commit
+       a9d1b65). The master gains a held data word (65 flops), and every
+       two-beat record loads its address with its first beat
+   * - as above, but the two-beat record loading its address first
+     -
+     -
+     - the record costs the master a cycle more than the two records it
+       replaces, and in a cycle model of the fab side the heaviest stream
+       then needs about 1% more than the fab side gives at 0.800 ns
 
 At 0.38 um2 for a scan flop the chosen queue is about 1,110 um2, and its read
 multiplexer selects 122 bits from 24 slots. That is about the area of a
 16-slot queue of halves (2,976 flops, 186 bits from 16). A 34-slot queue of
 halves would add about 1,300 um2 of flops and, with its multiplexer, about
 1,600 um2 of standard cells. The words cost FIFO and fabric bandwidth
-instead. A full line goes out as 8 FIFO words in four writes, where halves
-took 6 words in two writes.
+instead. A full line goes out as 8 FIFO words in four writes when its bin
+hits, where halves took 6 words in two writes.
+
+The deferred words and the straddling write add 72 flops, 65 of them the
+master's held word and its flag. Synthesis of commit a9d1b65 gives 6,978.9 um2
+of standard cells against 6,900.6 um2 for commit c0640ce, 78 um2 more, which
+takes utilization from 53.7% to about 54.0%. Syntheses of small variants of
+the same RTL gave between 42 and 78 um2 more, so the figure holds to about
+that spread.
 
 Passes
 ------
@@ -578,7 +673,10 @@ middle of the next record.
      - ``awcache``
    * - 57:55
      - ``awprot``
-   * - 63:58
+   * - 58
+     - straddling line write: a two-beat record that carries only data words
+       1 and 2 of its 32 bytes
+   * - 63:59
      - zero
 
 .. list-table:: Records
@@ -593,6 +691,10 @@ middle of the next record.
      - 1
      - 2 or 3
      - only the words that hold a strobed byte
+   * - line write across byte 16
+     - 2
+     - 3
+     - words 1 and 2
    * - state line
      - 2
      - 5
@@ -603,21 +705,74 @@ middle of the next record.
      - all 32
 
 The strobed bytes of one write are contiguous, and a first and a last byte
-describe them.
+describe them. A straddling line write carries at most four bytes around byte
+16, so its first byte lies in word 1 and its last in word 2.
 
 The heaviest stream for the FIFO is a miss that evicts a written-to victim
-once in two core cycles, 0.56 primitives per ns, each write carrying one data
-word in 2 FIFO words. Take a tile line that opens at fill 4, takes a 2-byte
-entry and then 4-byte entries to fill 26, and is closed by the next 4-byte
-entry, while every primitive misses and evicts a written-to victim. Its seven
-primitives make seven evictions, three words completed at 8, 16 and 24 and
-one close, 11 writes in all. That is 0.88 writes and 1.77 FIFO words per ns,
-and a full state line every 16 primitives brings it to 0.92 writes and 1.94
-words per ns. The fab side reads 2 words and issues at most one address a
-``clk_fab`` cycle, so it keeps up. With halves the same stream made 9 writes
-per seven primitives. The header must stay one word. A second header word
-would raise this stream to about 2.9 words per ns, more than the read side can
-take.
+once in two core cycles, 0.56 primitives per ns at 1.125 GHz and 0.63 at 1.25
+GHz. Take a tile line that opens at fill 4, takes a 2-byte entry and then
+4-byte entries to fill 26, and is closed by the next 4-byte entry, while every
+primitive misses and evicts a written-to victim. Its seven primitives make
+seven evictions and one close. The entries that cross bytes 8 and 24 leave
+with their evictions as one-beat writes of two data words (bytes 6 to 9 and
+22 to 25), and the one that crosses byte 16 as a straddling write (bytes 14
+to 17). The line costs 8 writes of 19 FIFO words, where words for every cell
+made 11 writes of 22 words, and a full state line every 16 primitives adds a
+two-beat write of 5 words.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 18 18 18
+
+   * - heaviest stream
+     - GHz
+     - writes per ns
+     - FIFO words per ns
+     - W beats per ns
+   * - words for every cell
+     - 1.125
+     - 0.92
+     - 1.94
+     - 0.95
+   * - words for every cell
+     - 1.25
+     - 1.02
+     - 2.16
+     - 1.06
+   * - deferred words (chosen)
+     - 1.125
+     - 0.68
+     - 1.70
+     - 0.79
+   * - deferred words (chosen)
+     - 1.25
+     - 0.75
+     - 1.89
+     - 0.88
+
+The fab side reads at most 2 words a ``clk_fab`` cycle into its 8-word
+read-ahead queue, and the master issues at most one address and one beat a
+cycle. It takes a one-beat record, or a two-beat record with its first beat,
+in one cycle once the record's first words are in the queue. A 3-word record
+that reaches the head with only 2 words in the queue waits a cycle, so in a
+steady stream it costs 1.5 cycles, as its words do at two a cycle. The second
+beat of a two-beat record takes a W cycle but no words. The heaviest stream
+therefore needs about 10.6 ``clk_fab`` cycles per seven primitives, against
+11.2 ns of core time at 0.800 ns. The workload run on the RTL of commit
+a9d1b65 keeps it at 2,000 cycles per 1,000 primitives at 0.889 and 0.800 ns,
+and with
+``+period_ns`` at 0.770 ns, where it needs 1.97 FIFO words per ns. At 0.765
+ns it takes 2,004, so the fab side has about 4% in hand at 0.800 ns.
+
+The plan's aim of 1.8 FIFO words per ns at 1.25 GHz cannot be met with one
+header word a write. Each primitive's bytes must leave before its bin is
+evicted, and the close and the new line's stamp are writes to two lines, so
+the line needs at least 8 writes. Their bytes (0 to 3, 4 to 5, 6 to 9, 10 to
+13, 14 to 17, 18 to 21, 22 to 25 and 26 to 31) span 11 data words, so the
+line needs at least 19 FIFO words, and the stream 1.89 words per ns with its
+state lines. The header must stay one word. A second header word would raise
+this stream to about 2.4 words per ns at 1.125 GHz and 2.7 at 1.25 GHz, more
+than the read side can take.
 
 On the core side, ``fifo_free`` may understate the free space but not
 overstate it, and the core checks each push against it. Nothing is reserved in
@@ -669,22 +824,29 @@ leaves of the 1 ns period after 30 ps of uncertainty. ``axi_bready`` is held
 high from a flop that is set out of reset, and B is registered at the pins.
 
 A one-beat record loads its address and its beat into the output registers
-in the same cycle. A longer record loads its address first, once the whole
-record is visible, and then one beat a cycle. W therefore never leaves the
-master ahead of its own AW at the register level. A slave that holds
-``axi_awready`` low can still take the beats before the address, as the
-interface allows.
+in the same cycle, once all its words are in the read-ahead queue. A two-beat
+record loads its address and its first beat in the same cycle, once the whole
+record is visible and its header and first data words are in the queue, and
+its second beat follows. A straddling line write takes all three of its words
+at once and keeps word 2 in a held register for its second beat, during which
+the master starts no other record. A 16-beat record loads its address first,
+once the whole record is visible, and then one beat a cycle. W therefore never
+leaves the master ahead of its own AW at the register level. A slave that
+holds ``axi_awready`` low can still take the beats before the address, as the
+interface allows. When the fab side stops, the rest of a started burst is
+either still in the FIFO (a state line or dump) or in the held register (a
+straddling write), and it is sent before the fab side clears.
 
 The master keeps at most 16 bursts outstanding. At the heaviest miss stream of
-0.92 bursts per ns (*Write FIFO and records*) this covers a response latency of
-about 17 ns before the master has to wait, and the miss goal assumes a fabric
-that answers within that. A slower fabric slows the miss stream in proportion,
-through the full queue and ``prim_ready``. The testbench's slave answers within
-4 ``clk_fab`` cycles in the workload run. A response other than OKAY raises the
-``AXI_ERROR`` event in the ``clk_fab`` domain. A response that arrives with no
-burst outstanding belongs to a burst from before a reset and is ignored.
-``awcache`` and ``awprot`` come from each record's header. No configuration
-crosses into ``clk_fab``.
+0.75 bursts per ns at 1.25 GHz (*Write FIFO and records*) this covers a
+response latency of about 21 ns before the master has to wait, and the miss
+goal assumes a fabric that answers within that. A slower fabric slows the miss
+stream in proportion, through the full queue and ``prim_ready``. The
+testbench's slave answers within 4 ``clk_fab`` cycles in the workload run. A
+response other than OKAY raises the ``AXI_ERROR`` event in the ``clk_fab``
+domain. A response that arrives with no burst outstanding belongs to a burst
+from before a reset and is ignored. ``awcache`` and ``awprot`` come from each
+record's header. No configuration crosses into ``clk_fab``.
 
 Clocks, resets and modes
 ------------------------
@@ -1255,14 +1417,30 @@ The port budgets stay in picoseconds (355 ps on the primitive inputs and on
 ``prim_ready``), and so do the uncertainties. A path inside the block then has
 418 ps after the primitive input budget, against 507 ps at 0.889 ns.
 
-The heaviest miss stream (*Write FIFO and records*) makes 1.02 writes and
-2.16 FIFO words per ns at 1.25 GHz, more than the fab side reads. The
-testbench measures 2,177 ``clk_core`` cycles per 1,000 primitives on it at
-0.800 ns, against the goal of 2,000, and 2,000 at 0.889 ns (*Run 012:
-bench for speed grade 1250 and release 1.1*). The grade needs
-fewer writes per miss, for example a completed word and its line's eviction
-sent as one record, which comes with its closure. Until then the figure is
-open in the grade's sign-off.
+The heaviest miss stream (*Write FIFO and records*) makes 0.75 writes and
+1.89 FIFO words per ns at 1.25 GHz with the deferred words of *Line
+write-out*. The workload run on the RTL of commit a9d1b65 measures 2,000
+``clk_core`` cycles per 1,000 primitives on it at 0.800 ns and at 0.889 ns,
+which meets the goal. With words for every cell it took 2,177 at 0.800 ns
+(*Run 012: bench for speed grade 1250 and release 1.1*). The grade's sign-off
+lists the figure as open until its own run records the new one.
+
+With every bin of the stream in the same step of its line (``+heavy_in_step``)
+the same run measures 2,155 cycles at 0.800 ns and 2,078 at 0.889 ns, where
+words for every cell took 2,346 and 2,198. No write-out brings this stream to
+2,000. In the turn in which every bin closes its line, each primitive writes
+two lines (the old line's end and the new line's stamp, which must reach
+memory before the bin is evicted, because a tail in a table is always fully
+written), and in the turn across byte 16 each primitive's bytes lie in both
+halves. Either way a primitive needs two W beats, and with its 32 state lines
+a turn of 512 primitives needs 1,088 beats. The fab side sends one beat a
+``clk_fab`` cycle, so these turns take at least 1,088 ns against 910 ns of
+core time at 0.889 ns and 819 ns at 0.800 ns. With the other five turns at
+1,024 cycles, this bounds the stream to at least 2,112 cycles per 1,000
+primitives at 0.889 ns and 2,188 at 0.800 ns, less what the queue and the
+FIFO hold over from one turn to the next (about 100 records). The in-step
+figure is therefore a measured figure beside this bound, and not a goal that
+the write-out can meet.
 
 Verification
 ------------
@@ -1285,9 +1463,11 @@ start from random contents, and each run's resets fall at a random time.
      - what it covers
    * - workload
      - sustained hits, then sustained misses that evict written-to victims,
-       with frequent state changes and an always-ready fabric. It prints
-       ``FIGURE hit_cycles_per_kprim`` and ``FIGURE miss_cycles_per_kprim``
-       and gives the activity for power.
+       then the heaviest miss stream of *Write FIFO and records* (with
+       ``+heavy_in_step``, its bins in step), with frequent state changes and
+       an always-ready fabric. It prints ``FIGURE hit_cycles_per_kprim``,
+       ``FIGURE miss_cycles_per_kprim`` and ``FIGURE
+       miss_heavy_cycles_per_kprim`` and gives the activity for power.
    * - random
      - two seeds, six passes each, of random walkers, misses, hits and state
        changes against a fabric with random ready, with small heap and state
@@ -1372,16 +1552,23 @@ they act in every testbench run:
   log's waiting line empty in the next cycle (core)
 - a single-cell word in S1 always finds its two slots and, for a state record,
   a free place in the log (level select)
+- the unwritten bytes of every tail that S5 writes lie in one word, or within
+  four bytes across one word boundary, and an append to a line that is behind
+  never reaches the next word boundary (entry encode)
 - the victim never has a word in S3 to S5, and a victim's unwritten bytes lie
-  in one word (combine match)
+  in one word, or within four bytes across one word boundary (combine match)
 - an eviction never enters the write-out queue in the cycle of an S5 request,
-  no request finds the queue full, and the line bytes of a request lie in the
-  one word that it reads (line write-out)
-- no line store word is read and written on the same edge (line store)
+  no request finds the queue full, the line bytes of a request lie in its
+  window, a request reads the word after the word of ``w`` only when its bytes
+  below the fill reach into it, and a straddling record holds bytes of words 1
+  and 2 only (line write-out)
+- no line store word is read and written on the same edge, and no read goes
+  past word 3 (line store)
 - no FIFO commit, issue or retire pointer moves by more than one Gray step a
   cycle, except when its side clears it in STOP (FIFO)
-- AW and W are held until accepted, ``axi_wlast`` matches the burst length and
-  at most 16 bursts are outstanding (AXI master)
+- AW and W are held until accepted, ``axi_wlast`` matches the burst length,
+  at most 16 bursts are outstanding, and a straddling record's bytes lie in
+  words 1 and 2 (AXI master)
 
 The testbench itself checks that no port accepts a transfer while its domain
 is in reset, and that ``prim_ready``, the AXI valid outputs and
@@ -1395,6 +1582,16 @@ final layout, clock slew, utilization and SLVT share, the hold-fix area by
 what it serves, and the floorplan targets (utilization, pin sides, macro
 orientation, chains and routing layers), which CI checks on the placed design.
 Each script has a bad case that it must reject.
+
+``make writeout-cover-sim`` runs every testbench run at 0.889 and 0.800 ns with
+a cover module bound into the core (``tests/writeout_cover.sv``). It counts
+the write-out's rarer cases: crossings deferred by a miss, appends to a line
+that is behind, closes of such lines behind bytes 8, 16 and 24, evictions and
+pass-end flushes across each word boundary, an entry written right after a
+two-word read, and a victim across byte 16 whose own cell closes from below
+byte 16. It fails when a run fails or a case never occurs. On commit a9d1b65
+every case occurs, the last one least often (17 times). It has no bad case of
+its own and is not part of ``make signoff``.
 
 Protocol models
 ---------------
