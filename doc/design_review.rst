@@ -11,7 +11,9 @@ to 34 from the review of the FIFO reset handshake, in which every control flop
 of the FIFO takes its own domain's reset. Rows G1 to G4 come from the review of
 speed grade 1250 (*Speed grade 1250* in the specification), and rows 35 and
 36 from the runs that measure the heaviest miss stream and that give the
-synchronizers a random extra cycle.
+synchronizers a random extra cycle. Rows W1 to W6 come from the review of the
+change to deferred words, in which a word completed by a missed cell goes out
+with its line's eviction (*Line write-out* in the specification).
 
 The last column names what covers each row in the repository. A testbench run
 is named by its test (``+test=NAME``), and every run starts from random SRAM
@@ -317,7 +319,9 @@ column says so and why.
        8(k+1) to 8(k+1) or more. That append skips writing the word and the
        write-out takes its bytes from the append, whether the entry ends at
        the boundary or runs past it, so the offset is never left behind the
-       fill's word.
+       fill's word. Since the deferred words (rows W1 to W6) this holds for
+       hits, and a missed cell leaves the offset behind the fill's word by
+       at most four bytes.
      - Every run, through the assertion in ``tlw_line_store`` that no word
        is read and written on one edge and the assertion in
        ``tlw_line_writeout`` that a request's line bytes lie in the word that
@@ -552,7 +556,9 @@ column says so and why.
        these turns.
      - ``workload`` with ``+heavy_in_step``: 2,198 cycles per 1,000
        primitives at 0.889 ns and 2,346 at 0.800 ns (*Run 012: bench for speed grade 1250 and release 1.1*). Not part of
-       sign-off, and not met.
+       sign-off, and not met. With the deferred words, 2,078 and 2,155 on
+       commit a9d1b65, against a bound from W beats of 2,112 and 2,188 less
+       what the queue and FIFO carry over (row W2).
    * - 36
      - A word behind a pass begin misses the eight-cycle tail update. With no
        pass open, the core takes a pass begin and then a primitive in the
@@ -587,6 +593,9 @@ column says so and why.
        2,000 at 0.889 ns in the sign-off of ``jwaneng_tlw`` and 2,177 at
        0.800 ns in the function sign-off of ``jwaneng_tlw_1250``, where the
        goal is open (*Run 012: bench for speed grade 1250 and release 1.1*).
+       With the deferred words (rows W1 to W6) the stream makes 0.75 writes
+       and 1.89 FIFO words per ns, and the ``workload`` run on commit a9d1b65
+       gives 2,000 at both periods.
    * - G2
      - The crossing bounds stay at 889 ps. A constraint file that changes
        only the ``clk_core`` period leaves the bounds on ``clk_core`` to
@@ -626,6 +635,73 @@ column says so and why.
        decode now also looks for a pass begin (row 36). On the release 1.0
        layout it missed by 32.6 ps, and the worst path by 48.3 ps
        (*Run 012: bench for speed grade 1250 and release 1.1*). Open until the grade's closure.
+   * - W1
+     - The heaviest miss stream leaves under 1% in hand at 0.800 ns. With
+       every request as one-beat records it makes 9 writes of 20 FIFO words
+       per seven primitives, 1.98 words per ns at 1.25 GHz, and a cycle model
+       of the fab side gives a load of 0.991. The plan's aim of 1.8 words
+       per ns cannot be met with one-beat records.
+     - high
+     - An eviction across byte 16 is one two-beat record of words 1 and 2
+       (header bit 58), which the master starts with its first beat and
+       finishes from a held word, and every two-beat record loads its
+       address with its first beat. 8 writes of 19 words, 1.89 words per ns.
+       The aim of 1.8 stays out of reach, since a line needs at least 19
+       words (*Write FIFO and records*).
+     - ``workload`` on commit a9d1b65: 2,000 cycles per 1,000 primitives at
+       0.889 and 0.800 ns, and with ``+period_ns`` down to 0.770 ns (2,004
+       at 0.765 ns). On commit 321ce83, with one-beat records only, down to
+       0.790 ns.
+   * - W2
+     - The in-step stream cannot reach 2,000 cycles with any write-out. Its
+       closing turn writes two lines a primitive, and its turn across byte
+       16 two halves a primitive, 1,088 W beats a turn against 910 ns of core
+       time at 0.889 ns.
+     - medium
+     - *Speed grade 1250* gives the in-step figure as measured beside its
+       bound from W beats, not as a goal.
+     - ``workload`` with ``+heavy_in_step`` on commit a9d1b65: 2,078 at 0.889
+       ns and 2,155 at 0.800 ns. Not met, and not a goal.
+   * - W3
+     - The interface and the specification still describe a word written
+       with the append that completes it and an eviction within one word,
+       and the stale figures of the heavy stream, the largest cell need and
+       the response latency that the master covers.
+     - medium
+     - *Writes to the heap* in the interface, and *Line write-out*,
+       *Admission and reservation*, *Write-out queue depth*, *Write FIFO and
+       records*, *AXI4 write master*, *Speed grade 1250* and *Verification*
+       in the specification.
+     - The bench checks the memory image, which the change leaves alone. No
+       run compares the writes themselves with the text.
+   * - W4
+     - No run is shown to reach the new paths: an append to a line left
+       behind, closes of such lines, evictions and flushes across a word
+       boundary, an entry reused right after a two-word read, and the
+       largest cell need.
+     - medium
+     - ``make writeout-cover-sim`` counts these cases over every bench run
+       at both periods and fails if one never occurs.
+     - Every case occurs on commit a9d1b65, the largest cell need (a victim
+       across byte 16 whose own cell closes from below byte 16) 17 times.
+       It counts that cell without its state line.
+   * - W5
+     - The window as first written needed each byte to pick one of two
+       macros at two lane positions, a 4:1 select on the line store's read
+       path.
+     - low
+     - A window byte keeps the lane of its place in a word, so each lane
+       picks one of two macros, and the record builder only places the
+       window.
+     - Synthesis of commit a9d1b65 and every bench run. No layout timing.
+   * - W6
+     - The push side was said to drain faster than misses fill it. A 3-word
+       record followed by a 2-word one takes two push cycles, so the push is
+       busy about 12 of 14 cycles in the heaviest stream, as before.
+     - low
+     - Corrected in *Line write-out*. Admission counts slots, so nothing
+       else changes.
+     - ``workload`` at both periods.
 
 Two smaller points were settled in the plan as well. Pseudo-LRU is updated in
 S2, which keeps the victim clear of words in S3 to S5. An assertion in
