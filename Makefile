@@ -85,6 +85,8 @@ signoff:
 	$(LISTED) test-sync-latency-sim $(MAKE) test-sync-latency-sim
 	$(LISTED) heavy-in-step-sim $(MAKE) heavy-in-step-sim
 	$(LISTED) test-heavy-in-step-sim $(MAKE) test-heavy-in-step-sim
+	$(LISTED) writeout-cover-sim $(MAKE) writeout-cover-sim
+	$(LISTED) test-writeout-cover-sim $(MAKE) test-writeout-cover-sim
 
 # Open rows of signoff/pending leave a run OPEN, which passes
 signoff-1250:

@@ -42,6 +42,7 @@ module tlw_combine_read
   output tail_t              tail,
   output logic               tail_valid,
   output logic               forward,
+  output logic               missed,
   output logic [2:0]         size,
   output logic               force_close,
   output logic [31:0]        entry_bytes,
@@ -51,6 +52,7 @@ module tlw_combine_read
 
   logic valid_q;
   logic from_table_q;
+  logic missed_q;
   logic [63:0] table_word_q;
 
   always_ff @(posedge clk) begin
@@ -66,6 +68,7 @@ module tlw_combine_read
       entry <= s3_entry;
       read_select <= s3_select;
       from_table_q <= s3_from_table;
+      missed_q <= s3_from_table;
       table_word_q <= s3_table_word;
       bin <= s3_bin;
       stamp <= s3_stamp;
@@ -104,6 +107,9 @@ module tlw_combine_read
   end
 
   assign tail_valid = from_table_q ? table_word_q[63] & parity_ok : 1'b1;
+
+  // A copy for S4, so that the table select of this stage keeps its load
+  assign missed = missed_q;
 
   always_comb begin
     tail = current;

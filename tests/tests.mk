@@ -208,3 +208,49 @@ test-heavy-in-step-sim: scripts/judge_figure.sh $(IN_STEP_BAD_CASES)
 	@for log in $(IN_STEP_BAD_CASES); do \
 	  ! scripts/judge_figure.sh $$log $(IN_STEP_FIGURE) $(IN_STEP_GOAL) "$$(basename $$log .log)" || exit 1; \
 	done
+
+# Write-out cover counts
+# Every bench run at both periods, with tests/writeout_cover.sv bound into
+# the core to count the write-out's rarer cases (deferred words, lines left
+# behind, evictions and closes across a word boundary). Each run must pass,
+# and each case must occur in at least one run.
+COVER_DIR := $(BUILD)/writeout_cover
+COVER_PERIODS := 0.889 0.800
+COVER_FILES := $(TB_MODELS) $(RTL_FILES) $(TB_FILES) tests/writeout_cover.sv
+
+.PHONY: writeout-cover-sim
+
+$(COVER_DIR)/files.f $(COVER_DIR)/fault.f &: $(COVER_FILES) $(TB_FAULT_FILES)
+	@mkdir -p $(COVER_DIR)
+	@printf '%s\n' $(COVER_FILES) > $(COVER_DIR)/files.f
+	@printf '%s\n' $(COVER_FILES) $(TB_FAULT_FILES) > $(COVER_DIR)/fault.f
+
+# $(1) file list, $(2) run
+define cover_run
+	@for period in $(COVER_PERIODS); do \
+	  log=$(COVER_DIR)/$(2)_$$period.log; \
+	  timeout $(TB_TIMEOUT) $(call simulate,$(1),$(TB_TOP),$$log,$(TB_ARGS_$(2)) +period_ns=$$period); \
+	  status=$$?; \
+	  verdict=$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -n 1); \
+	  printf '%-16s %s %s\n' $(2) $$period "$${verdict:-no verdict, exit $$status}"; \
+	  test $$status -eq 0 && test "$$verdict" = "BENCH PASS" || echo FAIL >> $(COVER_DIR)/failed; \
+	done
+
+endef
+
+writeout-cover-sim: $(COVER_DIR)/files.f
+	@rm -f $(COVER_DIR)/failed $(COVER_DIR)/*.log
+	$(foreach run,$(TB_RUNS),$(call cover_run,$(COVER_DIR)/files.f,$(run)))
+	$(foreach run,$(TB_FAULT_RUNS),$(call cover_run,$(COVER_DIR)/fault.f,$(run)))
+	scripts/judge_cover.sh $(COVER_DIR)/*.log
+	@test ! -f $(COVER_DIR)/failed
+
+# A case that no run reaches, and logs with no counts, must be rejected
+COVER_BAD_CASES := $(wildcard tests/cases/writeout_cover_*.log)
+
+.PHONY: test-writeout-cover-sim
+test-writeout-cover-sim: scripts/judge_cover.sh $(COVER_BAD_CASES)
+	@test -n "$(COVER_BAD_CASES)" || { echo "no bad cases in tests/cases"; exit 1; }
+	@for log in $(COVER_BAD_CASES); do \
+	  echo "$$log:"; ! scripts/judge_cover.sh $$log || exit 1; \
+	done
