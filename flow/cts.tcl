@@ -219,7 +219,24 @@ foreach entry $macro_clocks {
   [$buffer findITerm A] connect $feed
   [$buffer findITerm Y] connect $net
   $iterm connect $net
-  $buffer setLocation {*}[beside_macro_pin $iterm]
+  # A feed whose driver is far from the macro puts a long wire ahead of the
+  # macro buffer, and one 110 um long slowed its edge to 64 ps at SS. Such a
+  # macro buffer gets a repeater of the same size halfway along that wire.
+  lassign [beside_macro_pin $iterm] x y
+  lassign [[[driver_of $feed] getInst] getLocation] feed_x feed_y
+  if {abs($x - $feed_x) + abs($y - $feed_y) > $::env(MACRO_FEED_REACH) * $dbu} {
+    set repeater [odb::dbInst_create $block $macro_master clkbuf_${name}_feed]
+    set repeated [odb::dbNet_create $block clknet_${name}_feed]
+    $repeated setSigType CLOCK
+    [$repeater findITerm A] connect $feed
+    [$repeater findITerm Y] connect $repeated
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $repeated
+    $repeater setLocation [expr {round(($x + $feed_x) / 2.0)}] [expr {round(($y + $feed_y) / 2.0)}]
+    $repeater setPlacementStatus PLACED
+    puts "cts: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] gets a repeater on its feed"
+  }
+  $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   puts "cts: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] fed from [$feed getName]"
 }

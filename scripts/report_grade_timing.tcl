@@ -112,7 +112,7 @@ dict for {name master} $hold_cells {
 close $report
 
 # The primitive inputs to the prim_ready flop, in full
-report_checks -path_delay max -scenes func_slow -from [get_ports {prim_valid prim_data*}] \
+report_checks -path_delay max -scenes func_slow -from [get_ports {prim_valid prim_data*}] -to [get_cells u_core.u_prim_in.ready_q*] \
   -format full_clock_expanded -fields {fanout cap slew} -digits 1 >> $::env(REPORT_DIR)/$::env(CHECK_NAME).rpt
 report_checks -path_delay max -scenes func_slow -path_group clk_core \
   -format full_clock_expanded -fields {fanout cap slew} -digits 1 >> $::env(REPORT_DIR)/$::env(CHECK_NAME).rpt
