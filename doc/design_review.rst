@@ -554,11 +554,12 @@ column says so and why.
        run measures. The grade's change to fewer writes per miss (a completed
        word sent with its line's eviction) also takes the second write out of
        these turns.
-     - ``workload`` with ``+heavy_in_step``: 2,198 cycles per 1,000
-       primitives at 0.889 ns and 2,346 at 0.800 ns (*Run 012: bench for speed grade 1250 and release 1.1*). Not part of
-       sign-off, and not met. With the deferred words, 2,078 and 2,155 on
-       commit a9d1b65, against a bound from W beats of 2,112 and 2,188 less
-       what the queue and FIFO carry over (row W2).
+     - ``make heavy-in-step-sim``, an own check of ``make signoff``, runs
+       ``workload`` with ``+heavy_in_step`` at both periods and holds it to
+       2,000. It failed with 2,198 and 2,346 on the release 1.1 RTL and fails
+       with 2,078 and 2,155 on the deferred words, against a bound from W
+       beats of 2,112 and 2,188 less what the queue and FIFO carry over (row
+       W2). Open in ``signoff/pending`` (*Run 013: speed grade 1250 closed on one layout, and release 1.2*).
    * - 36
      - A word behind a pass begin misses the eight-cycle tail update. With no
        pass open, the core takes a pass begin and then a primitive in the
@@ -590,12 +591,11 @@ column says so and why.
      - Figures corrected in *Write FIFO and records*. The grade needs fewer
        writes per miss, which comes with its closure.
      - ``workload`` prints ``miss_heavy_cycles_per_kprim`` for this stream:
-       2,000 at 0.889 ns in the sign-off of ``jwaneng_tlw`` and 2,177 at
-       0.800 ns in the function sign-off of ``jwaneng_tlw_1250``, where the
-       goal is open (*Run 012: bench for speed grade 1250 and release 1.1*).
-       With the deferred words (rows W1 to W6) the stream makes 0.75 writes
-       and 1.89 FIFO words per ns, and the ``workload`` run on commit a9d1b65
-       gives 2,000 at both periods.
+       2,000 at 0.889 ns and 2,177 at 0.800 ns on the release 1.1 RTL (*Run
+       012: bench for speed grade 1250 and release 1.1*). With the deferred
+       words (rows W1 to W6) the stream makes 0.75 writes and 1.89 FIFO words
+       per ns, and the goal of 2,000 is met at both periods in the sign-off
+       of ``jwaneng_tlw`` and ``jwaneng_tlw_1250`` (*Run 013: speed grade 1250 closed on one layout, and release 1.2*).
    * - G2
      - The crossing bounds stay at 889 ps. A constraint file that changes
        only the ``clk_core`` period leaves the bounds on ``clk_core`` to
@@ -604,13 +604,13 @@ column says so and why.
      - high
      - The grade's constraints set all three to 800 ps (*Speed grade 1250*),
        and rule 1 of *FIFO reset handshake* names 0.800 ns.
-     - ``make report-grade-timing`` times the layout at SS with the three
-       bounds at 800 ps: they hold with 262.7 ps to spare on the release 1.1
-       layout and 276.7 ps on that of release 1.0 (run
-       012). ``sync-latency-sim`` runs the crossing runs at 0.800 ns with a
-       random extra cycle on each bit of every synchronizer, which is the
-       out-of-order arrival in simulation. The grade's own constraint file
-       and its sign-off timing come with its closure.
+     - ``constraints/func_1250.sdc`` and ``constraints/func.sdc`` differ only
+       in ``core_period``, from which ``constraints/func_shared.sdc`` takes the
+       three bounds; the run record shows the difference of the two files'
+       SDC views. The sign-off of ``jwaneng_tlw_1250`` times the one layout
+       with them, and ``sync-latency-sim`` runs the crossing runs at
+       0.800 ns with a random extra cycle on each bit of every synchronizer
+       (*Run 013: speed grade 1250 closed on one layout, and release 1.2*).
    * - G3
      - The testbench's crossing runs never reach 0.800 ns. ``reset_handshake``
        and ``clock_ratio`` set 0.889 ns themselves, so at the grade the
@@ -619,9 +619,10 @@ column says so and why.
      - high
      - The runs take their fast ``clk_core`` period from ``+period_ns``, and
        *Resets* in the interface gives the bounds at a ratio of 9.9.
-     - ``clock_ratio`` and ``reset_handshake`` at 0.800 ns in the function
-       sign-off of ``jwaneng_tlw_1250`` (bench, coverage and mutants), and in
-       ``sync-latency-sim`` at both periods (*Run 012: bench for speed grade 1250 and release 1.1*).
+     - ``clock_ratio`` and ``reset_handshake`` at 0.800 ns in the bench,
+       coverage and mutant checks of the sign-off of ``jwaneng_tlw_1250``, and
+       in ``sync-latency-sim`` at both periods (*Run 012: bench for speed
+       grade 1250 and release 1.1*, *Run 013: speed grade 1250 closed on one layout, and release 1.2*).
    * - G4
      - ``prim_data`` to ``prim_ready`` does not fit 418 ps. On the release
        layout the path carries about 100 ps of hold buffers on the input and
@@ -630,11 +631,14 @@ column says so and why.
      - Budget row in *Speed grade 1250*. Hold repair on the branch after the
        fork, or an earlier clock tap for the input flops, before any RTL
        change.
-     - ``make report-grade-timing``: on the release 1.1 layout the path is
-       the worst of the block and misses 0.800 ns by 53.5 ps at SS, since its
-       decode now also looks for a pass begin (row 36). On the release 1.0
-       layout it missed by 32.6 ps, and the worst path by 48.3 ps
-       (*Run 012: bench for speed grade 1250 and release 1.1*). Open until the grade's closure.
+     - ``make report-grade-timing``: on the release 1.1 layout the path
+       missed 0.800 ns by 53.5 ps at SS with 16 hold buffers between the
+       primitive ports and the ``prim_ready`` flop. The repair now keeps the
+       54 nets between them out of its reach, so the input registers' hold
+       delay goes behind the fork. On the release 1.2 layout the report finds
+       no hold buffer or delay cell among the decode's 37 cells, and the path
+       has +71.7 ps at 0.800 ns. The RTL decode is unchanged, so the
+       eight-cycle assertion of row 1 still covers it (*Run 013: speed grade 1250 closed on one layout, and release 1.2*).
    * - W1
      - The heaviest miss stream leaves under 1% in hand at 0.800 ns. With
        every request as one-beat records it makes 9 writes of 20 FIFO words

@@ -1250,9 +1250,14 @@ tap gets what remains. A tree of the usual depth there would take about 220 ps
 and bring the total to about 385 ps. We keep it within 185 ps in two ways. The
 combine buffer has one clock gate per entry in place of about 4,000 enable
 muxes, and each gate drives its entry's 64 flops through at most one buffer.
-The combine buffer is also pulled toward the southwest, which keeps the trunk
-short. A trial tree on the first placement checks the split. ``clk_fab`` and
-``pclk`` have short trees next to their pins.
+The plan also pulled the combine buffer toward the southwest to keep the trunk
+short, but the flow places it by timing alone and the tap follows its flops.
+Up to release 1.1 the tap stood at (45.7, 60.4) um with a trunk of 102.5 um.
+With the deferred words of release 1.2 the combine buffer's flops settled
+further east, the tap stands at (104.8, 81.5) um and the trunk is 182.7 um,
+and the insertion is 323 ps at SS against the cap of 350 ps. A trial tree on
+the first placement checks the split. ``clk_fab`` and ``pclk`` have short
+trees next to their pins.
 
 The SRAM clock pins are not left to the tree builder, which would give them a
 tree of their own clocked well ahead of the flops. Each pin gets a buffer
@@ -1260,7 +1265,9 @@ beside its macro, fed from a net one level above the leaf buffers, so the
 macro is clocked at about the same time as the flops around it. A feed net
 serves one macro and its driver is sized up for the wire, because the four
 tail tables stand side by side and once shared one feed, whose edges then
-missed the 60 ps clock slew limit.
+missed the 60 ps clock slew limit. Where the feed's driver is more than 60 um
+from the macro, a repeater of the macro buffer's size stands halfway along the
+wire, since a feed of 110 um slowed the macro buffer's edge to 64 ps.
 
 Skew is held to 80 ps within each domain. In ``scan_shift``, ``scan_clk``
 counts as one domain across all three trees. Its branches into the ``pclk``
@@ -1446,8 +1453,7 @@ The heaviest miss stream (*Write FIFO and records*) makes 0.75 writes and
 write-out*. The workload run on the RTL of commit a9d1b65 measures 2,000
 ``clk_core`` cycles per 1,000 primitives on it at 0.800 ns and at 0.889 ns,
 which meets the goal. With words for every cell it took 2,177 at 0.800 ns
-(*Run 012: bench for speed grade 1250 and release 1.1*). The grade's sign-off
-lists the figure as open until its own run records the new one.
+(*Run 012: bench for speed grade 1250 and release 1.1*).
 
 With every bin of the stream in the same step of its line (``+heavy_in_step``)
 the same run measures 2,155 cycles at 0.800 ns and 2,078 at 0.889 ns, where
