@@ -637,7 +637,7 @@ column says so and why.
        54 nets between them out of its reach, so the input registers' hold
        delay goes behind the fork. On the release 1.2 layout the report finds
        no hold buffer or delay cell among the decode's 37 cells, and the path
-       has +71.7 ps at 0.800 ns. The RTL decode is unchanged, so the
+       has +57.0 ps at 0.800 ns. The RTL decode is unchanged, so the
        eight-cycle assertion of row 1 still covers it (*Run 013: speed grade 1250 closed on one layout, and release 1.2*).
    * - W1
      - The heaviest miss stream leaves under 1% in hand at 0.800 ns. With

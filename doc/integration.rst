@@ -12,9 +12,32 @@ a 1.08 um margin on each side. The LEF view gives the exact outline.
 Port behaviour and registers are specified in *Jwaneng-TLW interface*, and the
 design itself in *Jwaneng-TLW specification*. These notes cover what the chip
 must provide and what it gets. Their figures come from the layout of release
-1.1 (commit b407c0c), measured by ``make signoff`` on a clean checkout of that
-commit, the sign-off run and own checks that *Run 012: bench for speed grade
-1250 and release 1.1* records.
+1.2 (commit 4445604), measured by ``make signoff`` on a clean checkout of that
+commit, the sign-off runs and own checks that *Run 013: speed grade 1250
+closed on one layout, and release 1.2* records.
+
+One layout serves two speed grades, and the chip picks the constraints of the
+grade it runs. Only ``clk_core`` differs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 14 62
+
+   * - grade
+     - ``clk_core``
+     - constraints
+   * - 1.125 GHz
+     - 0.889 ns
+     - ``constraints/func.sdc`` and ``constraints/scan_shift.sdc``; views
+       ``jwaneng_tlw_func_1125_SS.sdc`` and ``_FF.sdc``
+   * - 1250
+     - 0.800 ns
+     - ``constraints/func_1250.sdc`` and ``constraints/scan_shift.sdc``;
+       views ``jwaneng_tlw_func_SS.sdc`` and ``_FF.sdc``
+
+Both functional files source ``constraints/func_shared.sdc`` and differ only
+in the ``clk_core`` period and the three bounds that follow it (``clk_core``
+to ``clk_fab``, ``rst_core_n`` and ``pclk`` to ``clk_core``).
 
 Views
 -----
@@ -44,8 +67,11 @@ Views
        counted to ground. The kit has a single set of extraction rules, so the
        two files hold the same extraction.
    * - ``jwaneng_tlw_func_SS.sdc``, ``jwaneng_tlw_func_FF.sdc``,
+       ``jwaneng_tlw_func_1125_SS.sdc``, ``jwaneng_tlw_func_1125_FF.sdc``,
        ``jwaneng_tlw_scan_shift_SS.sdc``, ``jwaneng_tlw_scan_shift_FF.sdc``
-     - constraints of each mode at each corner, on the block's ports only
+     - constraints of each mode at each corner, on the block's ports only;
+       ``func`` is speed grade 1250, to which the layout is built, and
+       ``func_1125`` the 1.125 GHz grade
    * - ``jwaneng_tlw_hold_fix.rpt``
      - hold buffers and delay cells by what they serve, with their area and
        the worst hold slack of each group at SS and FF in both modes
@@ -111,7 +137,7 @@ Clocks
      - period
      - what the chip provides
    * - clk_core
-     - 0.889 ns
+     - 0.889 ns, or 0.800 ns at speed grade 1250
      - GPU clock generator, into the southwest corner
    * - clk_fab
      - 1.0 ns
@@ -139,33 +165,33 @@ the registers and macro clock pins of one clock.
      - earliest at FF (ps)
      - skew at FF (ps)
    * - clk_core
-     - 262.4
-     - 232.0
-     - 30.3
-     - 172.9
-     - 145.4
-     - 27.5
+     - 323.1
+     - 265.3
+     - 57.7
+     - 202.3
+     - 165.6
+     - 36.8
    * - clk_fab
-     - 135.5
-     - 122.4
-     - 13.1
-     - 88.7
-     - 79.5
-     - 9.2
+     - 158.0
+     - 134.5
+     - 23.5
+     - 104.5
+     - 87.7
+     - 16.8
    * - pclk
-     - 104.2
-     - 99.8
-     - 4.4
-     - 66.4
-     - 62.4
-     - 3.9
+     - 116.0
+     - 113.6
+     - 2.5
+     - 76.0
+     - 73.2
+     - 2.8
    * - scan_clk (``scan_shift``)
-     - 359.2
-     - 310.3
-     - 48.9
-     - 224.4
-     - 196.9
-     - 27.5
+     - 402.9
+     - 345.1
+     - 57.7
+     - 255.0
+     - 218.2
+     - 36.8
 
 The limits are 350 ps of insertion on ``clk_core`` and ``clk_fab`` and 80 ps
 of skew in each domain. The Liberty views carry the same insertion as the
@@ -208,8 +234,8 @@ plus 12 ``clk_fab`` cycles, whichever is later. *Resets* in the interface
 gives the exact rules. The bounds hold for ``clk_core`` from 0.800 to 6.7 ns
 and ``clk_fab`` from 1.0 to 7.9 ns, and the testbench measures them at both
 ends of that range, with the fast ``clk_core`` end at 0.889 ns for this
-release and at 0.800 ns for speed grade 1250. This layout is timed at
-0.889 ns only. A ``clk_fab`` faster than 1.0 ns is not supported.
+release and at 0.800 ns for speed grade 1250. This layout is timed at both
+periods. A ``clk_fab`` faster than 1.0 ns is not supported.
 
 The chip must not do the following.
 
@@ -311,14 +337,15 @@ The chip can route over the block on M8 and M9 only, and connects its grid to
 the M7 straps from above.
 
 The sign-off power analysis of the release layout, with the activity of the
-``workload`` testbench run at TT, gives 82.2 mW in all, of which 63.1 mW are
-the ten macros. The macro figure rests on the kit's typical-only SRAM views
-and is an estimate. The static IR drop within the block is 2.41% of the
-supply on the worse rail (16.9 mV at the typical 0.7 V), against its limit of
-3% on each rail, measured from the M7 pins. The analysis counts 2 mW for each
-macro, also an estimate. The drop in the chip's grid up to those pins adds to
-it, and the chip's share of the total budget is what remains after the
-block's 3%.
+``workload`` testbench run at TT, gives 83.0 mW in all at 1.125 GHz, of which
+63.1 mW are the ten macros, and 88.9 mW at 1.25 GHz (67.2 mW in the macros).
+The macro figures rest on the kit's typical-only SRAM views and are estimates.
+The static IR drop within the block on the worse rail is 2.41% of the supply
+at 1.125 GHz and 2.52% (17.6 mV at the typical 0.7 V) at 1.25 GHz, against
+its limit of 3% on each rail, measured from the M7 pins. The analysis counts
+2 mW for each macro, also an estimate. The drop in the chip's grid up to those
+pins adds to it, and the chip's share of the total budget is what remains
+after the block's 3%.
 
 Scan
 ----
@@ -337,13 +364,16 @@ clock domain, and the SRAMs are not scanned.
      - flops each
    * - 0 to 11
      - ``clk_core``
-     - 864
+     - 865
    * - 12
      - ``clk_core``
-     - 858
-   * - 13, 14
+     - 853
+   * - 13
      - ``clk_fab``
-     - 482
+     - 515
+   * - 14
+     - ``clk_fab``
+     - 514
    * - 15
      - ``pclk``
      - 481
@@ -354,10 +384,11 @@ through every chain of the placed netlist.
 
 In shift, the ``clk_fab`` and ``pclk`` branches of ``scan_clk`` are delayed
 by buffer chains so that their flops clock close to the ``clk_core`` flops.
-On the release layout their mean arrival lies 19.6 and 33.7 ps (``clk_fab``
-and ``pclk``) after that of the ``clk_core`` flops at SS, and 4.0 and 10.2 ps
-after at FF. The worst shift hold between two trees is 69.5 ps at SS and
-19.9 ps at FF, against 37.6 and 13.8 ps inside the ``clk_core`` tree. FF is
+On the release layout their mean arrival lies 21.7 and 21.1 ps (``clk_fab``
+and ``pclk``) after that of the ``clk_core`` flops at SS, and 8.4 and 7.9 ps
+after at FF. The worst shift hold between two trees is 71.7 ps at SS and
+23.4 ps at FF, against 33.9 and 7.5 ps inside the ``clk_core`` tree (the own
+clock tree check, with the router's extraction). FF is
 the worse corner, and the balance holds at both.
 
 In functional use ``test_mode`` and ``scan_en`` must be tied low, and
@@ -389,7 +420,9 @@ structures, and the sign-off crossing check holds the netlist to the list.
        periods
 
 Inside the block, the constraints hold the data delay of every crossing
-between ``clk_core``, ``clk_fab`` and ``pclk`` to 0.889 or 1.0 ns. The chip
+between ``clk_core``, ``clk_fab`` and ``pclk`` to one period of the
+launching or receiving clock (0.889 or 0.800 ns by grade for ``clk_core``,
+1.0 ns for ``clk_fab``). The chip
 treats the block's clocks as asynchronous to each other and needs no
 constraint between them.
 

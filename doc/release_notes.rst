@@ -1,6 +1,80 @@
 Jwaneng-TLW release notes
 =========================
 
+Release 1.2
+-----------
+
+Release 1.2 of ``jwaneng_tlw`` is commit 4445604. It closes speed grade 1250
+(``clk_core`` at 0.800 ns) on the same layout as the 1.125 GHz grade.
+``make signoff`` from a clean checkout of that commit gave SIGNOFF PASS for
+``jwaneng_tlw`` and for ``jwaneng_tlw_1250`` on one GDS, every own check but
+the in-step heavy stream passed, and ``signoff run --release`` passed for
+both. *Run 013: speed grade 1250 closed on one layout, and release 1.2*
+records the run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.2, 0.889 ns
+     - release 1.2, 0.800 ns
+     - release 1.1, 0.889 ns
+   * - worst setup slack, SS, both modes
+     - +41.9 ps
+     - +29.3 ps
+     - +36.3 ps
+   * - worst hold slack, SS and FF, both modes
+     - +6.7 ps
+     - +6.7 ps
+     - +13.7 ps
+   * - ``clk_core`` insertion and skew at SS
+     - 323.1 ps, 57.7 ps
+     - same layout
+     - 262.4 ps, 30.3 ps
+   * - throughput: hits, misses, heaviest miss stream
+     - 1,000, 2,000 and 2,000
+     - 1,000, 2,000 and 2,000
+     - 1,000, 2,000 and 2,000 (2,177 at 0.800 ns)
+   * - power with the ``workload`` run at TT, IR drop
+     - 83.0 mW, 2.41%
+     - 88.9 mW, 2.52%
+     - 82.2 mW, 2.41%
+   * - hold buffers and delay cells, utilization
+     - 3.54%, 54.9%
+     - same layout
+     - 2.90%, 53.7%
+
+Changes:
+
+- A primitive that misses leaves the word it completes in the line store,
+  and the word goes out with the line's next write, in practice its
+  eviction. An eviction across byte 16 is one two-beat write of words 1 and
+  2. Hits write as before. The heaviest miss stream makes 0.75 writes and
+  1.89 FIFO words per ns at 1.25 GHz, down from 1.02 and 2.16, and meets its
+  goal of 2,000 cycles at both periods. *Writes to the heap* in the
+  interface gives the new rule as seen in memory.
+- Each grade has a functional constraint file, ``constraints/func.sdc`` and
+  ``constraints/func_1250.sdc``, which differ only in the ``clk_core``
+  period and the three bounds that follow it. The flow builds and repairs
+  the layout against the grade's file, and the hand-off holds both grades'
+  SDC views.
+- The nets between the primitive ports and the ``prim_ready`` flop are kept
+  out of repair, so the input registers' hold delay no longer lies on the
+  decode.
+- A macro clock feed whose driver stands more than 60 um from the macro
+  gets a repeater halfway.
+- ``make signoff`` runs both grades' sign-off and two new own checks, the
+  in-step heavy stream at both periods (``heavy-in-step-sim``) and the cover
+  counts of the new write-out in every bench run (``writeout-cover-sim``).
+  The combine buffer's Murphi model writes lines out by the new rule.
+
+Known limits: the heaviest miss stream with every bin in the same step of its
+line takes 2,078 and 2,155 cycles, which no write-out brings to 2,000 (its own
+check is open in ``signoff/pending``); at 0.800 ns mutant 30 survives the
+bench, which is held unchanged for the grade; the ``clk_core`` tap follows the
+combine buffer, which now lies centre-east, so the insertion has 27 ps left
+under its cap.
+
 Release 1.1
 -----------
 

@@ -263,3 +263,48 @@ their typical-only timing views and are estimates.
      - n/a
      - 8,621, 53.7%
      - `012-speed-grade-bench-and-release-1.1.rst`
+   * - G5 release 1.1 RTL built against 0.800 ns (0840cbe), grade's timing groups
+     - final, sign-off timing only
+     - +22.1 (0.800 ns)
+     - 0
+     - +13.0
+     - 0
+     - n/a
+     - 8,746, 53.9% (router)
+     - `013-speed-grade-1250-closure-and-release-1.2.rst`
+   * - G6 the same with the ``prim_ready`` decode kept from repair (393b1f3), both grades
+     - final, sign-off
+     - +66.1 (0.889 ns), +36.9 (0.800 ns)
+     - 0
+     - +12.9
+     - 0
+     - 0 (grade run; the first run read a stale GDS)
+     - 8,684, 54.0%
+     - `013-speed-grade-1250-closure-and-release-1.2.rst`
+   * - G7 deferred words (4f37502)
+     - final, sign-off of ``jwaneng_tlw``, own checks
+     - +37.7 (0.889 ns), +16.3 at 0.800 ns (router)
+     - 0
+     - +12.0
+     - 0
+     - 0
+     - 8,894, 54.8%; own clock slew 64.2 ps, failed
+     - `013-speed-grade-1250-closure-and-release-1.2.rst`
+   * - G8 macro feed repeaters (b4919a6), ``--record`` of both grades
+     - final, sign-off of both grades, own checks
+     - +41.9 (0.889 ns), +29.3 (0.800 ns)
+     - 0
+     - +6.7
+     - 0
+     - 0
+     - 8,932, 54.9%
+     - `013-speed-grade-1250-closure-and-release-1.2.rst`
+   * - F12 ``make signoff``, clean checkout of 4445604 (release 1.2), then ``--release`` for both grades
+     - final, GDS, views, both grades' sign-off, own checks
+     - +41.9 (0.889 ns), +29.3 (0.800 ns)
+     - 0
+     - +6.7
+     - 0
+     - 0
+     - 8,932, 54.9%
+     - `013-speed-grade-1250-closure-and-release-1.2.rst`
