@@ -296,6 +296,20 @@ applicable).
      - 54,133, 8,932 um2, 54.9%
      - same layout
 
+The worst ``clk_core`` paths of the grade run from the combine tails through
+the tail select into the entry encoder, one cycle as the plan has it. The
+first ``clk_core`` path of the grade's setup report at SS (release run, ns)::
+
+   0.4539 ^ u_core.u_combine_tails.g_entry[1].stored_q[5]$_DFF_P_/QN (SDFHx1_ASAP7_75t_R)
+   0.5058 ^ _47102_/Y (OA22x2_ASAP7_75t_L)
+   ...
+   0.9411 ^ _64615_/Y (AND2x6_ASAP7_75t_L)
+   0.9754 ^ u_core.u_entry_encode.bytes_q[12]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_R)
+  -0.0270    clock uncertainty
+  -0.0282    library setup time
+   1.0050    data required time
+   0.0297    slack (MET)
+
 At 0.800 ns the mutant draw loses one catch: mutant 30 (``rtl/tlw_fifo.sv``
 line 54, bit 0 of the core's synchronized issue pointer stuck at 1 in its
 Gray decode) survives, where the 0.889 ns bench catches it. The testbench is
