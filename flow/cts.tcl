@@ -82,6 +82,8 @@ set gate_master [[ord::get_db] findMaster $::env(CLOCK_GATE_CELL)]
 set gate_buffer [[ord::get_db] findMaster $::env(GATE_BUFFER)]
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} continue
+  # The spare clock gate drives nothing and keeps its master
+  if {[string match spare_* [$inst getName]]} continue
   $inst swapMaster $gate_master
   set gated [[$inst findITerm GCLK] getNet]
   set loads {}

@@ -151,10 +151,89 @@ foreach region $channels {
 # Power grid
 source $::env(FLOW_DIR)/pdn.tcl
 
+# Spare cells
+source $::env(FLOW_DIR)/spares.tcl
+
 # Pins
 source $::env(FLOW_DIR)/pins.tcl
 
 # Scan flops
 source $::env(FLOW_DIR)/scan_swap.tcl
+
+# Combine buffer region
+# The clk_core trunk runs from the southwest corner to the centroid of the
+# combine buffer's flops, so the combine buffer, the entry encoder, and the
+# flush, write-out and state log flops that share most of its nets are held
+# in one region at the west end of the core, below the macro row. Global
+# placement keeps every other cell out of a region, so a region that cut
+# the combine buffer from the write-out left over 5,000 nets to cross its
+# edge, and routing overflowed. The region is not exclusive in the database,
+# so the tree's and repair's buffers may stand in it.
+set region_north [expr {$row_bottom - $halo}]
+
+# Members: the combine buffer's and the entry encoder's flops, and every
+# gate in their data input and output cones up to the next flop, macro or
+# port. A gate left out of the group could not stand inside the region,
+# since global placement keeps the other cells out of it, and the paths
+# through it would cross the region's edge twice.
+proc cone_gates {pending direction} {
+  set found {}
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master isBlock] || [$master isSequential] || [dict exists $found [$inst getName]]} continue
+      if {$direction eq "in" && ![$iterm isOutputSignal]} continue
+      if {$direction eq "out" && ![$iterm isInputSignal]} continue
+      dict set found [$inst getName] $inst
+      foreach next [$inst getITerms] {
+        if {($direction eq "in" && [$next isInputSignal]) || ($direction eq "out" && [$next isOutputSignal])} {
+          lappend pending [$next getNet]
+        }
+      }
+    }
+  }
+  return $found
+}
+set members {}
+set data_nets {}
+set output_nets {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  set member 0
+  foreach pattern $::env(COMBINE_REGION_FLOPS) {
+    if {[string match $pattern $name]} {
+      set member 1
+    }
+  }
+  if {!$member} continue
+  dict set members $name $inst
+  lappend data_nets [[$inst findITerm D] getNet]
+  lappend output_nets [[$inst findITerm QN] getNet]
+}
+set member_flops [dict size $members]
+set members [dict merge $members [cone_gates $data_nets in] [cone_gates $output_nets out]]
+set member_area 0.0
+foreach inst [dict values $members] {
+  set master [$inst getMaster]
+  set member_area [expr {$member_area + [$master getWidth] * double([$master getHeight]) / ($dbu * $dbu)}]
+}
+
+# The region spans the core's height below the macro row, and is as wide as
+# its members need at COMBINE_REGION_DENSITY
+set region_south $core_bottom
+set region_east [expr {$core_left + $member_area / $::env(COMBINE_REGION_DENSITY) / ($region_north - $region_south)}]
+set region [odb::dbRegion_create $block combine_region]
+odb::dbBox_create $region [expr {round($core_left * $dbu)}] [expr {round($region_south * $dbu)}] \
+  [expr {round($region_east * $dbu)}] [expr {round($region_north * $dbu)}]
+set group [odb::dbGroup_create $region combine_group]
+foreach inst [dict values $members] {
+  $group addInst $inst
+}
+puts [format "floorplan: combine region (%.1f, %.1f) to (%.1f, %.1f), %d cells of %.1f um2 (%d flops)" \
+  $core_left $region_south $region_east $region_north [dict size $members] $member_area $member_flops]
 
 write_db $::env(STAGE_OUTPUT)

@@ -55,8 +55,18 @@ export ROW_MIN_WIDTH := 14
 export PDN_M5_PITCH := 5.4
 export PDN_M6_PITCH := 5.4
 export PDN_M7_PITCH := 10.8
+# Spare clusters every 25 um each way, each within 5 um of its grid point,
+# and no row site further than 30 um from a cluster
+export SPARE_PITCH := 25
+export SPARE_SEARCH := 5
+export SPARE_REACH := 30
+# The combine region is packed to 0.70: at 0.62 and 0.55 the same members
+# spread further and missed 0.800 ns by 36 and 144 ps in the ECO stage's timing
+export COMBINE_REGION_DENSITY := 0.70
+export COMBINE_REGION_FLOPS := u_core.u_combine_* u_core.u_entry_encode.* u_core.u_flush.* u_core.u_line_writeout.* \
+  u_core.u_state_log.* u_core.u_prim_in.* u_core.u_level_select.* u_core_reset_sync.*
 FLOORPLAN_SETTINGS := CORE_WIDTH CORE_HEIGHT CORE_MARGIN MACRO_HALO MACRO_CHANNEL CHANNEL_MOUTH TAP_DISTANCE ROW_MIN_WIDTH \
-  PDN_M5_PITCH PDN_M6_PITCH PDN_M7_PITCH DONT_USE_CELLS
+  PDN_M5_PITCH PDN_M6_PITCH PDN_M7_PITCH SPARE_PITCH SPARE_SEARCH SPARE_REACH COMBINE_REGION_DENSITY COMBINE_REGION_FLOPS DONT_USE_CELLS
 
 # Routing
 export MIN_ROUTING_LAYER := M2
@@ -170,7 +180,7 @@ $(NETLIST): $(STAGE_DIR)/stamps/synth.sum
 	$(run_synthesis)
 
 # Floorplan, power grid, pins and scan swap
-FLOORPLAN_INPUTS := $(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/pdn.tcl $(FLOW_DIR)/pins.tcl \
+FLOORPLAN_INPUTS := $(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/pdn.tcl $(FLOW_DIR)/spares.tcl $(FLOW_DIR)/pins.tcl \
   $(FLOW_DIR)/scan_swap.tcl $(READ_SCRIPTS) $(NETLIST)
 $(eval $(call stamp_rule,floorplan,$(FLOORPLAN_INPUTS),$(FLOORPLAN_SETTINGS)))
 $(STAGE_DIR)/2_floorplan.odb: $(STAGE_DIR)/stamps/floorplan.sum
@@ -263,6 +273,14 @@ picture: $(FINAL).def scripts/save_image.tcl
 	QT_QPA_PLATFORM=offscreen PLACED_DEF=$< IMAGE=doc/layout.png IMAGE_WIDTH=640 \
 	  openroad -no_splash -exit scripts/save_image.tcl > $(LOG_DIR)/picture.log 2>&1 \
 	  || { tail -20 $(LOG_DIR)/picture.log; exit 1; }
+
+# The spare map of the integration notes: macros, the combine region and the
+# spare clusters
+.PHONY: spare-picture
+spare-picture: $(FINAL).def scripts/save_image.tcl
+	QT_QPA_PLATFORM=offscreen PLACED_DEF=$< IMAGE=doc/spares.png IMAGE_WIDTH=640 MARK_SPARES=1 \
+	  openroad -no_splash -exit scripts/save_image.tcl > $(LOG_DIR)/spare_picture.log 2>&1 \
+	  || { tail -20 $(LOG_DIR)/spare_picture.log; exit 1; }
 
 # Hand-off views
 # One Liberty view and SPEF for each corner, and the SDC of each mode and

@@ -45,6 +45,7 @@ set cell_area 0.0
 set macro_area 0.0
 set cells 0
 set taps 0
+set spares 0
 set flops 0
 set scan_flops 0
 set gates 0
@@ -60,6 +61,10 @@ foreach inst [$block getInsts] {
       incr taps
       continue
     }
+    if {[string match spare_* [$inst getName]]} {
+      incr spares
+      continue
+    }
     incr cells
     if {[string match SDFH* $name] || [string match DFF* $name]} { incr flops }
     if {[string match SDFH* $name]} { incr scan_flops }
@@ -68,7 +73,7 @@ foreach inst [$block getInsts] {
 }
 set core [$block getCoreArea]
 set core_area [expr {[$core dx] * double([$core dy]) / ($dbu * $dbu)}]
-puts $summary "\ncells $cells (flops $flops, scan $scan_flops, clock gates $gates), taps $taps"
+puts $summary "\ncells $cells (flops $flops, scan $scan_flops, clock gates $gates), taps $taps, spares $spares"
 puts $summary [format "cell_area_um2 %.1f" $cell_area]
 puts $summary [format "macro_area_um2 %.1f" $macro_area]
 puts $summary [format "core_area_um2 %.1f" $core_area]

@@ -58,9 +58,10 @@ proc synchronizer_first_stage {inst domain} {
 }
 
 # Flops by domain
+# Spare flops have their clock pin tied low and join no chain.
 set flops [dict create]
 foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
+  if {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
     dict lappend flops [clock_domain $inst] $inst
   }
 }

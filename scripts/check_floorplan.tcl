@@ -255,9 +255,10 @@ for {set index 0} {$index < $chain_count} {incr index} {
     incr crossing
   }
 }
+# Spare flops are in no chain
 set flops 0
 foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
+  if {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
     incr flops
   }
 }

@@ -118,4 +118,78 @@ report_checks -path_delay max -scenes func_slow -path_group clk_core \
   -format full_clock_expanded -fields {fanout cap slew} -digits 1 >> $::env(REPORT_DIR)/$::env(CHECK_NAME).rpt
 
 set worst [get_property [lindex [find_timing_paths -path_delay max -scenes func_slow -path_group clk_core -group_path_count 1] 0] slack]
+# One spare gate in each class
+# The worst end of each class gets the nearest cluster's spare NAND2 ahead of
+# its pin in this session only, with the gate's other input held at 1, and
+# both slacks are read on placement-estimated wires, so the difference is
+# what one spare gate and its detour cost there.
+set block [ord::get_db_block]
+set spares {}
+foreach inst [$block getInsts] {
+  if {[string match spare_*_nand_1 [$inst getName]]} {
+    lappend spares $inst
+  }
+}
+if {![llength $spares]} {
+  error "report_grade_timing: no spare NAND2 in the layout"
+}
+set class_end {}
+foreach path [find_timing_paths -path_delay max -scenes func_slow -path_group clk_core -group_path_count 100000 -endpoint_path_count 1] {
+  set name [path_class $classes [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+  if {![dict exists $class_end $name]} {
+    dict set class_end $name [get_full_name [get_property $path endpoint]]
+  }
+}
+proc end_slack {pin} {
+  get_property [lindex [find_timing_paths -path_delay max -scenes func_slow -to [get_pins $pin] -group_path_count 1] 0] slack
+}
+set report [open $::env(REPORT_DIR)/$::env(CHECK_NAME).rpt a]
+estimate_parasitics -placement
+puts $report [format "\n%-28s %10s %10s %8s %8s  %s" class slack_ps with_spare cost_ps detour_um spare]
+foreach {name starts ends} $classes {
+  if {![dict exists $class_end $name]} continue
+  set pin_name [dict get $class_end $name]
+  set pin [get_pins [string map {[ \\[ ] \\]} $pin_name]]
+  set before [end_slack $pin]
+  set iterm [sta::sta_to_db_pin $pin]
+  lassign [[$iterm getInst] getLocation] end_x end_y
+  set best ""
+  foreach inst $spares {
+    lassign [$inst getLocation] x y
+    set distance [expr {abs($x - $end_x) + abs($y - $end_y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  set net [$iterm getNet]
+  set tie_net [[$best findITerm A] getNet]
+  foreach held [list $net $tie_net] {
+    $held setDoNotTouch 0
+  }
+  $best setDoNotTouch 0
+  set spare_net [odb::dbNet_create $block spare_trial_net]
+  $iterm disconnect
+  [$best findITerm A] disconnect
+  [$best findITerm B] disconnect
+  [$best findITerm Y] connect $spare_net
+  [$best findITerm A] connect $net
+  $iterm connect $spare_net
+  set_case_analysis 1 [get_pins [$best getName]/B]
+  estimate_parasitics -placement
+  set after [end_slack $pin]
+  puts $report [format "%-28s %10.1f %10.1f %8.1f %8.1f  %s" $name $before $after [expr {$before - $after}] \
+    [expr {2.0 * $best_distance / [$block getDbUnitsPerMicron]}] [$best getName]]
+  unset_case_analysis [get_pins [$best getName]/B]
+  $iterm disconnect
+  [$best findITerm Y] disconnect
+  [$best findITerm A] disconnect
+  $iterm connect $net
+  [$best findITerm A] connect $tie_net
+  [$best findITerm B] connect $tie_net
+  odb::dbNet_destroy $spare_net
+  estimate_parasitics -placement
+}
+close $report
+
 puts [format "report_grade_timing: clk_core worst setup %.1f ps at %s ps, %d hold cells on the prim_ready decode" $worst $period [dict size $hold_cells]]

@@ -36,12 +36,14 @@ proc slack_text {path} {
 }
 
 # Standard-cell area, and the hold repair's buffers (hold*) and the ECO's
-# delay cells (eco_hold*)
+# delay cells (eco_hold*). Spare cells are no part of the logic that the
+# budget is set against.
 set cell_area 0.0
 set hold_cells {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] || [$master getName] in $::env(FILL_CELLS)} continue
+  if {[string match spare_* [$inst getName]]} continue
   set cell_area [expr {$cell_area + [area_of $master]}]
   if {[regexp {^(hold[0-9]+|eco_hold.*)$} [$inst getName]]} {
     lappend hold_cells $inst

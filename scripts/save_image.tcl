@@ -6,8 +6,38 @@ foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
 }
 read_def $::env(PLACED_DEF)
 
+# Spare map: macros, the combine region and the spare clusters without the
+# wires. Each cluster is marked by a blockage 2 um wider all round, which
+# this session draws and never writes.
+set options {}
+if {[info exists ::env(MARK_SPARES)]} {
+  foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9 V0 V1 V2 V3 V4 V5 V6 V7 V8} {
+    lappend options -display_option [list Layers/$layer false]
+  }
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set clusters {}
+  foreach inst [$block getInsts] {
+    if {![regexp {^(spare_x[0-9]+y[0-9]+)_} [$inst getName] -> cluster]} continue
+    set box [$inst getBBox]
+    if {[dict exists $clusters $cluster]} {
+      lassign [dict get $clusters $cluster] x0 y0 x1 y1
+      dict set clusters $cluster [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
+        [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
+    } else {
+      dict set clusters $cluster [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  dict for {cluster box} $clusters {
+    lassign $box x0 y0 x1 y1
+    create_blockage -region [list [expr {$x0 / double($dbu) - 2}] [expr {$y0 / double($dbu) - 2}] \
+      [expr {$x1 / double($dbu) + 2}] [expr {$y1 / double($dbu) + 2}]]
+  }
+  puts "save_image: [dict size $clusters] spare clusters marked"
+}
+
 if {[info exists ::env(IMAGE_WIDTH)]} {
-  save_image -width $::env(IMAGE_WIDTH) $::env(IMAGE)
+  save_image -width $::env(IMAGE_WIDTH) {*}$options $::env(IMAGE)
 } else {
-  save_image -resolution 0.1 $::env(IMAGE)
+  save_image -resolution 0.1 {*}$options $::env(IMAGE)
 }
