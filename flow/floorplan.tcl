@@ -163,12 +163,12 @@ source $::env(FLOW_DIR)/scan_swap.tcl
 # Combine buffer region
 # The clk_core trunk runs from the southwest corner to the centroid of the
 # combine buffer's flops, so the combine buffer, the entry encoder, and the
-# flush, write-out and state log flops that share most of its nets are held
-# in one region at the west end of the core, below the macro row. Global
-# placement keeps every other cell out of a region, so a region that cut
-# the combine buffer from the write-out left over 5,000 nets to cross its
-# edge, and routing overflowed. The region is not exclusive in the database,
-# so the tree's and repair's buffers may stand in it.
+# flush, write-out, state log and input flops that share most of its nets
+# are held in one region at the west end of the core, below the macro row.
+# Global placement keeps every other cell out of a region, so a region that
+# cut the combine buffer from the write-out left over 5,000 nets to cross
+# its edge, and routing overflowed. The region is not exclusive, and global
+# placement takes it off once the cells stand.
 set region_north [expr {$row_bottom - $halo}]
 
 # Members: the combine buffer's and the entry encoder's flops, and every
