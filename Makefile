@@ -66,6 +66,7 @@ signoff:
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/$(TOP)
 	$(MAKE) signoff-1250
 	$(LISTED) check-floorplan $(MAKE) check-floorplan
+	$(LISTED) check-clock-tree-cts $(MAKE) check-clock-tree-cts
 	$(LISTED) check-clock-tree $(MAKE) check-clock-tree
 	$(LISTED) check-clock-slew $(MAKE) check-clock-slew
 	$(LISTED) check-utilization $(MAKE) check-utilization

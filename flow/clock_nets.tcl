@@ -214,3 +214,55 @@ proc unbuffer_net {net} {
   }
   return $removed
 }
+
+# Clock network: the nets from the clock ports down to the register and
+# macro clock pins, and the cells that drive them, walked through any cell
+# that a clock net enters and stopped at flops and macros. Returns {nets cells}.
+proc clock_network {{ports {clk_core clk_fab pclk scan_clk}}} {
+  set block [ord::get_db_block]
+  set nets {}
+  set cells {}
+  set pending {}
+  foreach port $ports {
+    set bterm [$block findBTerm $port]
+    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+      error "clock_nets: no net on clock port $port"
+    }
+    lappend pending [$bterm getNet]
+  }
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    if {[dict exists $nets [$net getName]]} continue
+    dict set nets [$net getName] $net
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[string match ICG* [$master getName]]} {
+        if {[[$iterm getMTerm] getName] ne "CLK"} continue
+      } elseif {[$master isBlock] || [$master isSequential]} {
+        continue
+      }
+      dict set cells [$inst getName] $inst
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend pending [$output getNet]
+        }
+      }
+    }
+  }
+  list [dict values $nets] [dict values $cells]
+}
+
+# Holds every clock net and the cells on it from repair, so that only the
+# tree stage's own cells stand on clock nets
+proc keep_clock_network {} {
+  lassign [clock_network] nets cells
+  foreach net $nets {
+    $net setDoNotTouch 1
+  }
+  foreach inst $cells {
+    $inst setDoNotTouch 1
+  }
+  puts "clock_nets: [llength $nets] clock nets and [llength $cells] clock cells kept from repair"
+}

@@ -141,6 +141,10 @@ lassign [$root_mux getLocation] mux_x mux_y
 set mux_x [expr {$mux_x / double($dbu)}]
 set mux_y [expr {$mux_y / double($dbu)}]
 set trunk_length [expr {abs($tap_x - $mux_x) + abs($tap_y - $mux_y)}]
+if {$trunk_length > $::env(TRUNK_LIMIT)} {
+  error [format "cts: the tap at (%.1f, %.1f) is %.1f um from the root mux, over the trunk limit of %s um" \
+    $tap_x $tap_y $trunk_length $::env(TRUNK_LIMIT)]
+}
 set trunk_buffers [expr {1 + int(ceil($trunk_length / $::env(TRUNK_STEP)))}]
 
 create_ndr -name clock_trunk -width [list M6:M7 $::env(TRUNK_WIDTH)] -spacing {M6:M7 *2}
@@ -223,18 +227,28 @@ foreach entry $macro_clocks {
   $iterm connect $net
   # A feed whose driver is far from the macro puts a long wire ahead of the
   # macro buffer, and one 110 um long slowed its edge to 64 ps at SS. Such a
-  # macro buffer gets a repeater of the same size halfway along that wire.
+  # macro buffer gets a repeater of the same size, fed from the net one level
+  # above the feed so that the macro stays at the leaf level. The repeater
+  # stands a quarter of the way from that net's driver, so the tree net takes
+  # a short branch and the repeater drives the long wire, and that driver is
+  # sized up to the macro buffer for its added loads.
   lassign [beside_macro_pin $iterm] x y
   lassign [[[driver_of $feed] getInst] getLocation] feed_x feed_y
   if {abs($x - $feed_x) + abs($y - $feed_y) > $::env(MACRO_FEED_REACH) * $dbu} {
+    set upper [[[[driver_of $feed] getInst] findITerm A] getNet]
+    set upper_driver [[driver_of $upper] getInst]
+    if {[string match BUF* [[$upper_driver getMaster] getName]]} {
+      $upper_driver swapMaster $macro_master
+    }
+    lassign [$upper_driver getLocation] upper_x upper_y
     set repeater [odb::dbInst_create $block $macro_master clkbuf_${name}_feed]
     set repeated [odb::dbNet_create $block clknet_${name}_feed]
     $repeated setSigType CLOCK
-    [$repeater findITerm A] connect $feed
+    [$repeater findITerm A] connect $upper
     [$repeater findITerm Y] connect $repeated
     [$buffer findITerm A] disconnect
     [$buffer findITerm A] connect $repeated
-    $repeater setLocation [expr {round(($x + $feed_x) / 2.0)}] [expr {round(($y + $feed_y) / 2.0)}]
+    $repeater setLocation [expr {round($upper_x + 0.25 * ($x - $upper_x))}] [expr {round($upper_y + 0.25 * ($y - $upper_y))}]
     $repeater setPlacementStatus PLACED
     puts "cts: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] gets a repeater on its feed"
   }
@@ -244,11 +258,12 @@ foreach entry $macro_clocks {
 }
 set_propagated_clock [all_clocks]
 
-# A macro far from its feed puts a long wire on that net, which slowed the
-# edges of its other loads past the clock slew limit. Long clock wires are
-# buffered once more.
-estimate_parasitics -placement
-repair_clock_nets
+# Repair's own buffering of long clock wires is left out: it put data
+# buffers onto the trunk and onto gated nets. Macro feeds have their
+# repeaters above, and the trunk its own buffers.
+foreach net [lrange $trunk_nets 0 end-1] {
+  [$block findNet $net] setDoNotTouch 1
+}
 
 detailed_placement
 
@@ -334,6 +349,7 @@ foreach net [buffered_nets $scan_net] {
 set_dont_touch [concat [get_cells $scan_cells] [get_nets $scan_nets]]
 
 detailed_placement
+keep_clock_network
 global_connect
 write_db $::env(STAGE_OUTPUT)
 

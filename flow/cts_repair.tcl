@@ -15,6 +15,7 @@ estimate_parasitics -placement
 # spacing faults in two runs of four. Each such pin of the upper half gets a
 # buffer of its own beside it.
 source $::env(FLOW_DIR)/clock_nets.tcl
+keep_clock_network
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set split 0

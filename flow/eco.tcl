@@ -5,6 +5,8 @@ set stage_input $::env(STAGE_INPUT)
 source $::env(FLOW_DIR)/read_scenes.tcl
 set ::clock_tree_built 1
 read_modes
+source $::env(FLOW_DIR)/clock_nets.tcl
+keep_clock_network
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(MIN_CLOCK_TRUNK_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 # Parasitics

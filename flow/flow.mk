@@ -96,6 +96,9 @@ export TRUNK_STEP := 200
 # The M6 and M7 width tables step from 0.032 to 0.16 um, so the trunk takes
 # 0.16 um where twice the minimum width is not allowed, at twice the spacing
 export TRUNK_WIDTH := 0.16
+# Longest trunk that keeps clk_core insertion at SS 50 ps under its cap, as
+# the specification derives it
+export TRUNK_LIMIT := 110
 export COMBINE_PATTERN := u_core.u_combine_*
 export GATE_BUFFER := BUFx12f_ASAP7_75t_SL
 export GATE_GROUP_SIZE := 10
@@ -108,7 +111,7 @@ export SCAN_DELAY_LIMIT := 40
 export SCAN_BALANCE_STEP := -10
 export SCAN_BRANCH_STEP := 40
 TREE_SETTINGS := CLOCK_WIRE_LAYER CLOCK_MUX_CELL MUX_SELECT_INVERTER CLOCK_GATE_CELL CLOCK_BUFFERS CLOCK_ROOT_BUFFER TRUNK_BUFFER \
-  TRUNK_STEP TRUNK_WIDTH COMBINE_PATTERN GATE_BUFFER GATE_GROUP_SIZE MACRO_CLOCK_BUFFER MACRO_FEED_REACH CTS_MAX_SKEW CTS_OPTIONS SCAN_DELAY_BUFFER \
+  TRUNK_STEP TRUNK_WIDTH TRUNK_LIMIT COMBINE_PATTERN GATE_BUFFER GATE_GROUP_SIZE MACRO_CLOCK_BUFFER MACRO_FEED_REACH CTS_MAX_SKEW CTS_OPTIONS SCAN_DELAY_BUFFER \
   SCAN_DELAY_LIMIT SCAN_BALANCE_STEP SCAN_BRANCH_STEP MACRO_HALO
 
 # Repair behind the tree and on routed wires
@@ -219,13 +222,13 @@ $(STAGE_DIR)/4_cts.odb: $(STAGE_DIR)/stamps/cts.sum
 
 # Setup and hold repair behind the tree, both modes at both corners
 SCENE_SCRIPTS := $(FLOW_DIR)/read_scenes.tcl $(FLOW_DIR)/report_scenes.tcl $(SDC_FUNC) $(SDC_SHARED) $(SDC_SHIFT)
-CTS_REPAIR_INPUTS := $(FLOW_DIR)/cts_repair.tcl $(SCENE_SCRIPTS) $(STAGE_DIR)/4_cts.odb
+CTS_REPAIR_INPUTS := $(FLOW_DIR)/cts_repair.tcl $(FLOW_DIR)/clock_nets.tcl $(SCENE_SCRIPTS) $(STAGE_DIR)/4_cts.odb
 $(eval $(call stamp_rule,cts_repair,$(CTS_REPAIR_INPUTS),$(REPAIR_SETTINGS)))
 $(STAGE_DIR)/5_repair.odb: $(STAGE_DIR)/stamps/cts_repair.sum
 	$(call run_layout,cts_repair,$(STAGE_DIR)/4_cts.odb,$@)
 
 # Global route with repair, detailed route, fill
-GROUTE_INPUTS := $(FLOW_DIR)/route_global.tcl $(SCENE_SCRIPTS) $(STAGE_DIR)/5_repair.odb
+GROUTE_INPUTS := $(FLOW_DIR)/route_global.tcl $(FLOW_DIR)/clock_nets.tcl $(SCENE_SCRIPTS) $(STAGE_DIR)/5_repair.odb
 $(eval $(call stamp_rule,route_global,$(GROUTE_INPUTS),$(ROUTE_SETTINGS)))
 $(STAGE_DIR)/6_1_groute.odb: $(STAGE_DIR)/stamps/route_global.sum
 	$(call run_layout,route_global,$(STAGE_DIR)/5_repair.odb,$@)
@@ -242,7 +245,7 @@ $(STAGE_DIR)/6_3_fill.odb: $(STAGE_DIR)/stamps/fill.sum
 
 # ECO on the routed layout, with the sign-off run's parasitics where
 # ECO_PARASITICS names a folder that holds them
-ECO_INPUTS := $(FLOW_DIR)/eco.tcl $(SCENE_SCRIPTS) $(STAGE_DIR)/6_3_fill.odb \
+ECO_INPUTS := $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/clock_nets.tcl $(SCENE_SCRIPTS) $(STAGE_DIR)/6_3_fill.odb \
   $(wildcard $(addprefix $(ECO_PARASITICS)/,SS.spef FF.spef))
 $(eval $(call stamp_rule,eco,$(ECO_INPUTS),$(ECO_SETTINGS)))
 $(STAGE_DIR)/7_eco.odb: $(STAGE_DIR)/stamps/eco.sum
@@ -324,11 +327,13 @@ $(VIEWS_DIR)/$(TOP)_hold_fix.rpt: report-hold-fix
 # timed on its global routes, since the placement estimate gives every clock
 # net the resistance of M5 and so overstates the wide M6 and M7 trunk.
 TREE_DB = $(STAGE_DIR)/6_1_groute.odb
-.PHONY: signoff-scripts check-clock-tree check-clock-slew check-utilization report-hold-fix test-report-hold-fix test-signoff-scripts
-signoff-scripts: check-clock-tree check-clock-slew check-utilization report-hold-fix test-report-hold-fix test-signoff-scripts
+.PHONY: signoff-scripts check-clock-tree-cts check-clock-tree check-clock-slew check-utilization report-hold-fix test-report-hold-fix test-signoff-scripts
+signoff-scripts: check-clock-tree-cts check-clock-tree check-clock-slew check-utilization report-hold-fix test-report-hold-fix test-signoff-scripts
 
-check-clock-tree: $(TREE_DB) $(FINAL).def
+check-clock-tree-cts: $(TREE_DB)
 	$(call run_own_check,scripts/check_clock_tree.tcl,$(TREE_DB),check_clock_tree_cts)
+
+check-clock-tree: $(FINAL).def
 	$(call run_own_check,scripts/check_clock_tree.tcl,$(FINAL).odb,check_clock_tree_final)
 
 check-clock-slew: $(FINAL).def

@@ -4,6 +4,8 @@ set stage_input $::env(STAGE_INPUT)
 source $::env(FLOW_DIR)/read_scenes.tcl
 set ::clock_tree_built 1
 read_modes
+source $::env(FLOW_DIR)/clock_nets.tcl
+keep_clock_network
 
 # The trunk and the upper levels of the trees reach no register, so they
 # take M6 and M7 with the trunk's double width and spacing.

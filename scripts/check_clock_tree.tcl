@@ -31,6 +31,34 @@ proc late_rise {pin scene clock} {
 
 set failures 0
 set shift_arrival {}
+
+# Cells on clock nets
+# Only the tree stage's own buffers, gates and muxes may stand on a clock
+# net. A cell that repair made (by the names that repair gives) or of any
+# other master fails.
+source $::env(FLOW_DIR)/clock_nets.tcl
+set tree_masters [concat $::env(CLOCK_BUFFERS) $::env(CLOCK_ROOT_BUFFER) $::env(TRUNK_BUFFER) $::env(GATE_BUFFER) \
+  $::env(MACRO_CLOCK_BUFFER) $::env(CLOCK_GATE_CELL) $::env(CLOCK_MUX_CELL) $::env(SCAN_DELAY_BUFFER)]
+lassign [clock_network] clock_nets clock_cells
+set clock_net_names [lmap net $clock_nets {$net getName}]
+foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $clock_cells] {
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  set input ""
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getName] in $clock_net_names} {
+      set input [[$iterm getNet] getName]
+    }
+  }
+  if {[regexp {^(wire|rebuffer|split|hold|clone|eco_hold|input|output)[0-9_]} $name]} {
+    puts "FAIL $name ($master) on clock net $input was made by repair"
+    incr failures
+  } elseif {$master ni $tree_masters} {
+    puts "FAIL $name ($master) on clock net $input is not a clock tree cell"
+    incr failures
+  }
+}
+puts "check_clock_tree: [llength $clock_cells] cells on [llength $clock_nets] clock nets"
 set report [open $::env(REPORT_DIR)/$::env(CHECK_NAME).rpt w]
 puts $report "$stage_input, $wires wires"
 puts $report [format "%-11s %-9s %6s %10s %10s %8s  %s" scene clock sinks insertion earliest skew "latest sink"]
