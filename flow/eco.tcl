@@ -41,16 +41,27 @@ repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent $::
 
 # Hold repair can leave a few ends in every round, and on short paths from
 # the scan inputs the sign-off run has read up to 25 ps less hold slack than
-# this timer. Each end that either one finds short gets a delay cell ahead of
-# its pin. The sign-off run's ends come from its hold reports beside the
+# this timer. Each end that either one finds under ECO_HOLD_TARGET gets a
+# delay cell ahead of its pin, where its setup slack has ECO_DELAY_ROOM for
+# the cell. The sign-off run's ends come from its hold reports beside the
 # parasitics.
+proc setup_room {pin} {
+  set worst 1e6
+  foreach scene {func_slow shift_slow} {
+    foreach path [find_timing_paths -path_delay max -scenes $scene -through $pin -group_path_count 1] {
+      set worst [expr {min($worst, [get_property $path slack])}]
+    }
+  }
+  return $worst
+}
 set ends {}
 foreach scene {func_fast shift_fast func_slow shift_slow} {
-  foreach path [find_timing_paths -path_delay min -scenes $scene -group_path_count 200 -endpoint_path_count 1 -slack_max 0] {
+  foreach path [find_timing_paths -path_delay min -scenes $scene -group_path_count 400 -endpoint_path_count 1 \
+      -slack_max $::env(ECO_HOLD_TARGET)] {
     set pin [get_property $path endpoint]
-    if {![get_property $pin is_port]} {
-      dict set ends [get_full_name $pin] 1
-    }
+    if {[get_property $pin is_port] || [dict exists $ends [get_full_name $pin]]} continue
+    if {[get_property $path slack] >= 0 && [setup_room $pin] < $::env(ECO_DELAY_ROOM)} continue
+    dict set ends [get_full_name $pin] 1
   }
 }
 if {$spef_dir ne ""} {

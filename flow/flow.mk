@@ -137,10 +137,19 @@ ROUTE_SETTINGS := MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_TRUNK_LAYER ROUT
 # the default, because the own checks of make signoff would then rebuild the
 # ECO from the sign-off run's files and judge a layout that it never saw.
 export ECO_PARASITICS ?=
+# Hold is repaired to 15 ps in the ECO and delay cells go ahead of every end
+# still under 12 ps: the block must keep 10 ps at FF, since flat timing at
+# the chip reads hold inside it 4 to 6 ps worse, and the sign-off extraction
+# read the released layout's worst hold end 1.3 ps below this timer. A delay
+# cell takes up to 60 ps of setup at SS, so ends with less room keep the
+# repair's buffers alone.
 export ECO_SETUP_MARGIN := 5
-export ECO_HOLD_MARGIN := 8
+export ECO_HOLD_MARGIN := 15
+export ECO_HOLD_TARGET := 12
+export ECO_DELAY_ROOM := 60
 export ECO_DELAY_CELL := HB2xp67_ASAP7_75t_R
-ECO_SETTINGS := ECO_PARASITICS ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_DELAY_CELL HOLD_BUFFER_PERCENT $(ROUTE_SETTINGS)
+ECO_SETTINGS := ECO_PARASITICS ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_HOLD_TARGET ECO_DELAY_ROOM ECO_DELAY_CELL HOLD_BUFFER_PERCENT \
+  $(ROUTE_SETTINGS)
 
 # Targets of the own checks
 # The core was sized for 54% from the first synthesis. The netlist still moves
