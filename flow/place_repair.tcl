@@ -27,6 +27,16 @@ unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
 
+# Port nets are kept from later repair, whose buffer removal took the port
+# buffer off rst_fab_n. The buffers themselves may still be resized.
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if {[$bterm getSigType] ne "SIGNAL" || [$bterm getName] in {clk_core clk_fab pclk scan_clk}} continue
+  set net [$bterm getNet]
+  if {$net ne "NULL"} {
+    $net setDoNotTouch 1
+  }
+}
+
 repair_tie_fanout -separation 2 TIELOx1_ASAP7_75t_R/L
 repair_tie_fanout -separation 2 TIEHIx1_ASAP7_75t_R/H
 
