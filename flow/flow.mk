@@ -103,7 +103,11 @@ export COMBINE_PATTERN := u_core.u_combine_*
 export GATE_BUFFER := BUFx12f_ASAP7_75t_SL
 export GATE_GROUP_SIZE := 10
 export MACRO_CLOCK_BUFFER := BUFx16f_ASAP7_75t_SL
-export MACRO_FEED_REACH := 60
+# A macro buffer further than this from its feed's driver gets a repeater.
+# With the repeaters fed from one level up, 100 um kept every clock pin under
+# 56 ps at SS with 5 repeaters, and 120 um let two macro buffers' edges reach
+# 65 ps.
+export MACRO_FEED_REACH := 100
 export CTS_MAX_SKEW := 40
 export CTS_OPTIONS :=
 export SCAN_DELAY_BUFFER := BUFx2_ASAP7_75t_SL
