@@ -290,8 +290,7 @@ picture: $(FINAL).def scripts/save_image.tcl
 	  openroad -no_splash -exit scripts/save_image.tcl > $(LOG_DIR)/picture.log 2>&1 \
 	  || { tail -20 $(LOG_DIR)/picture.log; exit 1; }
 
-# The spare map of the integration notes: macros, the combine region and the
-# spare clusters
+# The spare map of the integration notes: macros and spare clusters
 .PHONY: spare-picture
 spare-picture: $(FINAL).def scripts/save_image.tcl
 	QT_QPA_PLATFORM=offscreen PLACED_DEF=$< IMAGE=doc/spares.png IMAGE_WIDTH=640 MARK_SPARES=1 \

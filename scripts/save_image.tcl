@@ -6,9 +6,9 @@ foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
 }
 read_def $::env(PLACED_DEF)
 
-# Spare map: macros, the combine region and the spare clusters without the
-# wires. Each cluster is marked by a blockage 2 um wider all round, which
-# this session draws and never writes.
+# Spare map: macros, channel mouths and the spare clusters without the wires.
+# Each cluster is marked by a region 2 um wider all round, which this
+# session draws and never writes.
 set options {}
 if {[info exists ::env(MARK_SPARES)]} {
   foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9 V0 V1 V2 V3 V4 V5 V6 V7 V8} {
@@ -30,8 +30,9 @@ if {[info exists ::env(MARK_SPARES)]} {
   }
   dict for {cluster box} $clusters {
     lassign $box x0 y0 x1 y1
-    create_blockage -region [list [expr {$x0 / double($dbu) - 2}] [expr {$y0 / double($dbu) - 2}] \
-      [expr {$x1 / double($dbu) + 2}] [expr {$y1 / double($dbu) + 2}]]
+    set margin [expr {2 * $dbu}]
+    odb::dbBox_create [odb::dbRegion_create $block $cluster] [expr {$x0 - $margin}] [expr {$y0 - $margin}] \
+      [expr {$x1 + $margin}] [expr {$y1 + $margin}]
   }
   puts "save_image: [dict size $clusters] spare clusters marked"
 }
