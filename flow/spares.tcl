@@ -1,10 +1,12 @@
 # Spare cell clusters on a regular grid, placed and fixed before global
 # placement so that the placer flows around them
 #
-# A cluster is four rows of cells, about 2.7 by 1.1 um. Its inputs share one
-# tie-low cell, its outputs stay open and its flops' clock pins are tied low,
-# so the spares draw no clock power and stand in no scan chain. The tie cell
-# is LVT, which the placement's tie repair (RVT tie cells only) passes over.
+# A cluster is four rows of cells, about 2.7 by 1.1 um. Its inputs are tied
+# low, its outputs stay open and its flops' clock pins are tied low, so the
+# spares draw no clock power and stand in no scan chain. One tie-low cell
+# takes the two south rows and one the two north rows, since 51 pins on one
+# cell reach 46.2 fF at SS against its 46.1 fF limit. The tie cells are LVT,
+# which the placement's tie repair (RVT tie cells only) passes over.
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -19,7 +21,7 @@ set spare_rows {
     nand NAND2x1_ASAP7_75t_L nand NAND2x1_ASAP7_75t_L}
   {nor NOR2x1_ASAP7_75t_L nor NOR2x1_ASAP7_75t_L nor NOR2x1_ASAP7_75t_L inv INVx1_ASAP7_75t_L
     inv INVx1_ASAP7_75t_L inv INVx1_ASAP7_75t_L inv INVx1_ASAP7_75t_L buf BUFx2_ASAP7_75t_L
-    buf BUFx2_ASAP7_75t_L tie TIELOx1_ASAP7_75t_L}
+    buf BUFx2_ASAP7_75t_L tie TIELOx1_ASAP7_75t_L tie TIELOx1_ASAP7_75t_L}
 }
 set cluster_width 0
 foreach row $spare_rows {
@@ -174,10 +176,13 @@ set spare_count 0
 set spare_area 0
 foreach cluster $clusters {
   lassign $cluster name x pieces
-  set tie_net [odb::dbNet_create $block ${name}_tie_lo]
+  set tie_nets [list [odb::dbNet_create $block ${name}_tie_lo_1] [odb::dbNet_create $block ${name}_tie_lo_2]]
   set kind_count {}
+  set row_index 0
   foreach row $spare_rows piece $pieces {
     lassign $piece y orient
+    set tie_net [lindex $tie_nets [expr {$row_index / 2}]]
+    incr row_index
     set cell_x $x
     foreach {kind master_name} $row {
       set master [$db findMaster $master_name]
@@ -195,7 +200,7 @@ foreach cluster $clusters {
         set iterm [$inst findITerm [$mterm getName]]
         if {$kind eq "tie"} {
           if {[$mterm getIoType] eq "OUTPUT"} {
-            $iterm connect $tie_net
+            $iterm connect [lindex $tie_nets [expr {[dict get $kind_count tie] - 1}]]
           }
         } elseif {[$mterm getIoType] eq "INPUT"} {
           $iterm connect $tie_net
@@ -206,7 +211,9 @@ foreach cluster $clusters {
       }
     }
   }
-  $tie_net setDoNotTouch 1
+  foreach tie_net $tie_nets {
+    $tie_net setDoNotTouch 1
+  }
 }
 global_connect
 
