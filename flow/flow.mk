@@ -88,7 +88,10 @@ CTS_SETTINGS := CTS_BUFFERS CTS_ROOT_BUFFER INSERTION_BUDGET
 export CLOCK_WIRE_LAYER := M5
 export CLOCK_MUX_CELL := AO22x2_ASAP7_75t_SL
 export MUX_SELECT_INVERTER := INVx2_ASAP7_75t_R
-export CLOCK_GATE_CELL := ICGx4_ASAP7_75t_SL
+# An entry's gate drives the buffers of its flop groups across the combine
+# region. ICGx4 slowed that 63 fF net's edge to 184 ps at SS and the group
+# buffers to 107 ps, and the gated flops were the latest sinks.
+export CLOCK_GATE_CELL := ICGx8DC_ASAP7_75t_SL
 export CLOCK_BUFFERS := BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
 export CLOCK_ROOT_BUFFER := BUFx16f_ASAP7_75t_SL
 export TRUNK_BUFFER := BUFx16f_ASAP7_75t_SL
