@@ -13,7 +13,9 @@ speed grade 1250 (*Speed grade 1250* in the specification), and rows 35 and
 36 from the runs that measure the heaviest miss stream and that give the
 synchronizers a random extra cycle. Rows W1 to W6 come from the review of the
 change to deferred words, in which a word completed by a missed cell goes out
-with its line's eviction (*Line write-out* in the specification).
+with its line's eviction (*Line write-out* in the specification). Rows E1 to
+E5 come from the review of the ECO-ready layout of release 1.3 (*Spare cells*
+and *Clock tree* in the specification).
 
 The last column names what covers each row in the repository. A testbench run
 is named by its test (``+test=NAME``), and every run starts from random SRAM
@@ -706,6 +708,61 @@ column says so and why.
      - Corrected in *Line write-out*. Admission counts slots, so nothing
        else changes.
      - ``workload`` at both periods.
+   * - E1
+     - Spare flops stop scan stitching. Flops with their clock tied low reach
+       the stitcher's domain trace, which finds no clock, and if stitching
+       skipped them the floorplan check would still count them off every
+       chain.
+     - high
+     - Scan stitching and its domain trace, the floorplan check's chain
+       count and the hold-fix report leave ``spare_*`` out by name.
+     - CI's placement and floorplan check (``make check-floorplan``: 16
+       chains, every scan flop but the 64 spares on a chain) and
+       ``scan-sim`` through every chain, in the release run of *Run 015:
+       ECO-ready layout and release 1.3*.
+   * - E2
+     - The spare clock gate stops the tree stage, whose gate loop swaps every
+       ICG and reads its open ``GCLK`` net. A clock check that rejects every
+       cell not placed by the tree builder also rejects the flow's own
+       trunk, gate, macro and scan branch buffers.
+     - high
+     - The tree stage leaves ``spare_*`` out. The clock tree check fails on
+       a cell on a clock net that repair made (by its name) or whose master
+       is not one of the tree's cells.
+     - The tree stage of the release run; ``make check-clock-tree`` (826
+       cells on clock nets, none failing) and ``test-signoff-scripts``, and
+       the check seen to fail on release 1.2's layout at ``wire6028`` alone
+       (*Run 015*).
+   * - E3
+     - RVT x1 spares do not fit the tight ``clk_core`` paths: one spare gate
+       with its detour costs about 50 ps at SS, and a metal-only ECO cannot
+       change the master later.
+     - medium
+     - Spare logic and buffers in LVT; the specification lists the path
+       classes where one spare gate does not fit at each grade.
+     - ``make report-grade-timing`` on the release layout, which puts the
+       nearest spare NAND2 ahead of each class's worst end (*Spare cells* in
+       the specification, *Run 015*).
+   * - E4
+     - Placing the tap by design does not shorten the clock path: with the
+       flops still centre-east, a tap in the southwest moves wire from the
+       wide trunk into the thinner tree.
+     - medium
+     - The combine buffer and the cells that share most of its nets are held
+       at the west end by a region in global placement, and the flow stops
+       on a trunk over 110 um.
+     - Tree reports of release 1.2 and the release 1.3 layout in *Run 015*:
+       tap (104.8, 81.5) to (24.9, 60.3) um, trunk 182.7 to 81.5 um, and
+       insertion at SS 323.1 to 295.7 ps, which took entry gates of a larger
+       size as well.
+   * - E5
+     - A short trunk does not bring hold at FF back; release 1.2's +6.7 ps
+       came with the macro feed repeaters.
+     - medium
+     - Hold at FF is a step of its own: the ECO stage repairs to 15 ps and
+       puts delay cells on ends still under 12 ps.
+     - Sign-off hold at FF in both modes of both grades in the release run
+       (*Run 015*).
 
 Two smaller points were settled in the plan as well. Pseudo-LRU is updated in
 S2, which keeps the victim clear of words in S3 to S5. An assertion in

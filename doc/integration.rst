@@ -475,6 +475,93 @@ The buffers are sized as follows.
 - The state log takes 32 bytes for each line of ``STATELOG_LINES``, which
   holds four records. ``STATE_COUNT`` reports the records of a pass.
 
+Spare cells
+-----------
+
+The layout holds 32 clusters of spare cells for metal-only ECOs, on a 25 um
+grid over the standard-cell area. Each cluster has two scan flops
+(SDFHx1_ASAP7_75t_R), a clock gate (ICGx1_ASAP7_75t_R), four inverters, two
+buffers, three NAND2, three NOR2, two AOI22, two OAI22, an AO22 and an XOR2,
+the logic in LVT, and two tie-low cells that hold every input low. Outputs are
+open and the flops' clocks are tied low, so the spares take no clock power
+and sit in no scan chain. A cell's name is ``spare_x<column>y<line>_<kind>_<n>``
+(``spare_x3y1_nand_2``), and *Spare cells* in the specification says how an
+ECO connects them and which layers it may touch.
+
+The table gives each cluster's lower-left corner in um. A cluster is 2.7 um
+wide and four rows (1.08 um) high. Grid points inside the macro row, its
+halos and the FIFO column have none.
+
+.. list-table::
+   :header-rows: 1
+   :stub-columns: 1
+
+   * - line
+     - x0
+     - x1
+     - x2
+     - x3
+     - x4
+     - x5
+     - x6
+   * - y5
+     - none
+     - none
+     - none
+     - none
+     - none
+     - none
+     - (163.8, 138.5)
+   * - y4
+     - none
+     - none
+     - none
+     - none
+     - (110.4, 113.7)
+     - (138.6, 109.6)
+     - (163.8, 113.7)
+   * - y3
+     - (13.6, 88.6)
+     - (34.7, 88.6)
+     - (63.3, 88.6)
+     - (88.9, 88.6)
+     - (110.4, 88.6)
+     - (138.6, 88.6)
+     - (163.8, 88.6)
+   * - y2
+     - (13.6, 63.5)
+     - (34.7, 63.5)
+     - (63.3, 63.5)
+     - (88.9, 63.5)
+     - (110.4, 63.5)
+     - (138.6, 63.5)
+     - (160.5, 63.5)
+   * - y1
+     - (13.6, 38.6)
+     - (34.7, 38.6)
+     - (63.3, 38.6)
+     - (88.9, 38.6)
+     - (110.4, 38.6)
+     - (138.6, 38.6)
+     - (160.5, 38.6)
+   * - y0
+     - (13.6, 13.5)
+     - (34.7, 13.5)
+     - (63.3, 13.5)
+     - (88.9, 13.5)
+     - (110.4, 13.5)
+     - (138.6, 13.5)
+     - (163.8, 13.5)
+
+.. image:: spares.png
+   :width: 640
+   :alt: Macros of the north row and the FIFO column, the channel mouths
+         hatched, and the 32 spare clusters as grey boxes
+
+A spare gate on a tight path costs more than the path has at 0.800 ns. The
+specification's *Spare cells* lists the path classes of each grade into which
+one spare gate does not fit.
+
 Not checked
 -----------
 

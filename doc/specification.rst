@@ -1191,10 +1191,24 @@ in the 164 um core, and 42 um deep. The cell rows next to each channel must
 keep room for hold buffers, which the macro inputs need at both corners.
 
 The two FIFO macros stand on the east edge with their pins facing the core.
-The AXI pins are on M6 and cross over them to the master's flops. The input
-registers and the level selector sit west, the combine buffer in the centre,
-pulled toward the southwest for the clock, and the line write-out east of it.
-The APB registers and the test logic are in the south. No macro is turned by
+The AXI pins are on M6 and cross over them to the master's flops. The APB
+registers and the test logic are in the south.
+
+The combine buffer sets the place of the ``clk_core`` tap (see *Clock tree*),
+so global placement holds it at the west end of the core. A region there takes
+the flops of the combine buffer, the entry encoder, the pass end and sweep,
+the line write-out, the state log, the input registers, the level selector and
+the core's reset synchronizer, with every gate of their input and output
+cones. That is 35,434 cells and 6,470 um2, and at a density of 0.70 the region
+runs from the west edge to x = 92.4 um, over the full height below the macro
+row. Global placement keeps every other cell out of a region, so its members
+must include what shares most nets with the combine buffer. A first region
+that held the combine buffer alone, north of the write-out, cut over 5,000
+nets that the write-out's deferred words share with the combine tails, and
+global routing overflowed. The region is taken off once global placement is
+done, because legalization would also keep the tree's and repair's buffers
+out of it. At densities of 0.62 and 0.55 the same members spread further, and
+the ECO stage's timing missed 0.800 ns by 36 and 144 ps. No macro is turned by
 90 degrees, because that would put its M4 pins and rails across the track
 direction.
 
@@ -1250,14 +1264,28 @@ tap gets what remains. A tree of the usual depth there would take about 220 ps
 and bring the total to about 385 ps. We keep it within 185 ps in two ways. The
 combine buffer has one clock gate per entry in place of about 4,000 enable
 muxes, and each gate drives its entry's 64 flops through at most one buffer.
-The plan also pulled the combine buffer toward the southwest to keep the trunk
-short, but the flow places it by timing alone and the tap follows its flops.
-Up to release 1.1 the tap stood at (45.7, 60.4) um with a trunk of 102.5 um.
-With the deferred words of release 1.2 the combine buffer's flops settled
-further east, the tap stands at (104.8, 81.5) um and the trunk is 182.7 um,
-and the insertion is 323 ps at SS against the cap of 350 ps. A trial tree on
-the first placement checks the split. ``clk_fab`` and ``pclk`` have short
-trees next to their pins.
+The tap follows the combine buffer's flops, which the region of *Floorplan*
+holds at the west end of the core.
+
+Up to release 1.1 the tap stood at (45.7, 60.4) um with a trunk of 102.5 um
+and 262 ps of insertion at SS. With the deferred words of release 1.2 the
+combine buffer settled centre-east, the tap moved to (104.8, 81.5) um, the
+trunk grew to 182.7 um and the insertion to 323 ps. Between the two the trunk
+cost about 0.76 ps a micron, so the flow stops when the trunk would exceed
+110 um, which keeps it within about 6 ps of release 1.1's. With the region the
+tap stands at (24.9, 60.3) um and the trunk is 81.5 um.
+
+The trunk length does not set the insertion alone. The tree below the tap
+must still reach the north macro row and the east end of the core, and a tap
+in the southwest corner lengthens those branches in the thinner tree. A
+placement that put the tap at (39.1, 26.6) um, with a 62.0 um trunk, read
+313.9 ps at SS, and one with an 81.5 um trunk read 325.6 ps. In both the latest
+sinks were combine tails behind their entry gates. Each gate drives the
+buffers of its flop groups across the combine region, and with an ICGx4 that
+net of 63 fF slowed the gate's edge to 184 ps and the group buffer to 107 ps.
+The gates are ICGx8DC, and the release 1.3 layout reads 295.7 ps at SS, 54 ps
+under the cap. The run record of release 1.3 lists the placements that were
+tried.
 
 The SRAM clock pins are not left to the tree builder, which would give them a
 tree of their own clocked well ahead of the flops. Each pin gets a buffer
@@ -1265,9 +1293,23 @@ beside its macro, fed from a net one level above the leaf buffers, so the
 macro is clocked at about the same time as the flops around it. A feed net
 serves one macro and its driver is sized up for the wire, because the four
 tail tables stand side by side and once shared one feed, whose edges then
-missed the 60 ps clock slew limit. Where the feed's driver is more than 60 um
-from the macro, a repeater of the macro buffer's size stands halfway along the
-wire, since a feed of 110 um slowed the macro buffer's edge to 64 ps.
+missed the 60 ps clock slew limit. Where the feed's driver is more than 100 um
+from the macro, the macro buffer gets a repeater of its own size. The repeater is fed
+from the net one level above the feed, so the macro keeps the leaf level, and
+stands a quarter of the way from that net's driver, which is sized up to the
+macro buffer as well. Fed from the feed itself, the repeaters made the tail
+tables the latest sinks, at 329.5 ps against 313.9 ps on the same placement.
+Fed from one level up, a repeater every 60 um put one on 11 of the 13 macro
+clock pins, 100 um on 5 with every clock pin under 56 ps at SS, and 120 um on
+2 with two macro buffers' edges at 65 ps. The release 1.3 layout has 3.
+
+Only the tree stage's own cells stand on clock nets. Every clock net and its
+cells are marked don't-touch when the tree is built and again at the start of
+each later repair, and the resizer's long-wire buffering of clock nets is not
+used, because in release 1.2 it put an RVT data buffer (``wire6028``) into the
+trunk. The clock tree check fails on any cell on a clock net whose name is one
+that repair gives (``wire``, ``rebuffer``, ``split``, ``hold``, ``clone``)
+or whose master is not one of the tree's buffers, gates and muxes.
 
 Skew is held to 80 ps within each domain. In ``scan_shift``, ``scan_clk``
 counts as one domain across all three trees. Its branches into the ``pclk``
@@ -1275,6 +1317,173 @@ and ``clk_fab`` muxes are delayed to match the ``clk_core`` tree, so that the
 three shift-mode insertions agree within the same 80 ps. This matters because
 scan shift merges the domains, and crossings and SRAM pins then become hold
 paths on one clock.
+
+Spare cells
+-----------
+
+A late functional change must be possible as a metal-only ECO, in which every
+cell keeps its master and its place, fill included, and only wires and vias
+change. The layout therefore carries spare cells in clusters on a 25 um grid
+over the standard-cell area. The grid starts half a pitch inside the core, and
+each cluster takes the nearest legal spot within 5 um of its grid point, clear
+of the macros and their halos, the channel mouths, the taps and the M5 straps,
+under which the via stacks from the rails take the M3 and M4 tracks that an
+ECO needs. Points inside the macro row or its halo find no spot and get no
+cluster. The clusters are placed and fixed in the floorplan stage, before
+global placement, so the placer flows around them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 45
+
+   * - cell
+     - count
+     - master
+   * - scan flop
+     - 2
+     - SDFHx1_ASAP7_75t_R
+   * - clock gate
+     - 1
+     - ICGx1_ASAP7_75t_R
+   * - inverter
+     - 4
+     - INVx1_ASAP7_75t_L
+   * - buffer
+     - 2
+     - BUFx2_ASAP7_75t_L
+   * - NAND2, NOR2
+     - 3, 3
+     - NAND2x1_ASAP7_75t_L, NOR2x1_ASAP7_75t_L
+   * - AOI22, OAI22
+     - 2, 2
+     - AOI22x1_ASAP7_75t_L, OAI22x1_ASAP7_75t_L
+   * - AO22, XOR2
+     - 1, 1
+     - AO22x1_ASAP7_75t_L, XOR2x1_ASAP7_75t_L
+   * - tie-low
+     - 2
+     - TIELOx1_ASAP7_75t_L
+
+A cluster is four rows, 2.7 by 1.1 um: the two flops in the first, the gate,
+the XOR, one AOI22 and the AO22 in the second, the OAI22s, the other AOI22 and
+the NAND2s in the third, and the NOR2s, inverters, buffers and tie cells in
+the fourth. The logic gates and buffers are LVT, because a metal-only ECO cannot
+change a master later and an RVT gate with its detour would not fit the
+tightest paths (see below). The flops and the gate are RVT like the design's.
+The layout has 32 clusters, 736 cells and 90.0 um2, which is 1.0% of the
+standard-cell area and 0.36 points of utilization. No row site is more than
+27.0 um of Manhattan distance from a cluster's centre. The floorplan stage
+fails if one is more than 30 um away.
+
+Every input of a cluster, the flops' clock pins included, is tied low, and
+every output is left open, so the spares draw no clock power and stand in no
+scan chain. Two tie cells serve a cluster, one for each pair of rows, because
+its 51 input pins on one cell read up to 46.2 fF at SS against the cell's
+46.1 fF limit. The tie cells are LVT because the placement's tie repair splits
+every RVT tie cell's fanout. The spare logic cells and the tie nets are don't-touch, so no
+repair moves or resizes them. The spare flops are left free, because a
+don't-touch flop stops the tree builder. Every spare's name starts with
+``spare_`` and gives its cluster (``spare_x3y1_nand_2`` is the second NAND2 of
+the cluster in the fourth column and second line of the grid), and every
+script that walks flops, clock gates or clock nets by master leaves
+``spare_*`` out: scan stitching and its domain trace, the floorplan check's
+chain count, the tree stage's clock-gate swap and gate buffers, and the
+hold-fix report's area. No sign-off check needs a list of the spares: the
+structure, equivalence, crossings, LVS and DRC checks pass with them as they
+are.
+
+In an ECO a spare gate takes its inputs by cutting the pin's branch of the
+tie net and routing the new net to it. Unused inputs stay tied. A spare flop
+gets its clock from the nearest leaf net of the domain that it needs, and its
+``SE`` and ``SI`` stay tied low, so the ECO's notes must say that it is not
+scanned. The spare clock gate takes ``CLK`` from a leaf net and ``ENA`` from
+logic, keeps ``SE`` tied, and drives its flops from ``GCLK``. Cells draw on
+M1 and the layers below it, and the signal routes use V1 and M2 to M7, so a
+metal-only change may touch V1 to V6 and M2 to M7. M1, V0 and everything
+below stay as they are, and so do the rails and straps, and M8 and M9, which
+the block leaves to the chip.
+
+A spare gate with its detour costs more than the tightest paths have. The
+grade timing report puts the nearest cluster's NAND2, with its other input
+held at 1, ahead of the worst end of each ``clk_core`` path class in turn,
+and reads the slack before and after on placement-estimated wires. A class
+whose slack turns negative cannot take even one spare gate at that grade, so
+an ECO there needs its logic moved to a register boundary.
+
+At 0.800 ns only the SRAM read class and the other paths can take one spare
+gate at their worst end. The ``prim_ready`` decode, the SRAM writes, the tag
+match, the tail read and entry encode, the write-out and the primitive inputs
+cannot. At 0.889 ns every class can. The figures below are from the release
+1.3 layout (placement-estimated wires, which read the worst ends a few ps
+apart from the extracted timing of the same report).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 12 12 12 12 12
+
+   * - class
+     - slack at 0.800 ns (ps)
+     - with the spare
+     - slack at 0.889 ns (ps)
+     - with the spare
+     - spare and detour cost (ps)
+     - detour (um)
+   * - prim_ready decode
+     - +50.0
+     - -26.3
+     - +139.0
+     - +62.7
+     - 76.3
+     - 51.1
+   * - SRAM read
+     - +43.2
+     - +5.2
+     - +132.2
+     - +94.2
+     - 38.0
+     - 14.1
+   * - SRAM write
+     - +45.3
+     - -12.5
+     - +134.3
+     - +76.5
+     - 57.8
+     - 27.6
+   * - tag match and hit select
+     - +30.7
+     - -16.5
+     - +119.7
+     - +72.5
+     - 47.2
+     - 11.6
+   * - tail read and entry encode
+     - +35.7
+     - -34.7
+     - +124.7
+     - +54.3
+     - 70.4
+     - 34.3
+   * - write-out and records
+     - +39.4
+     - -13.9
+     - +128.4
+     - +75.1
+     - 53.4
+     - 28.8
+   * - primitive input
+     - +9.0
+     - -73.8
+     - +98.0
+     - +15.2
+     - 82.8
+     - 43.3
+   * - other
+     - +49.6
+     - +15.3
+     - +138.6
+     - +104.3
+     - 34.3
+     - 2.8
 
 Power grid
 ----------
@@ -1379,6 +1588,13 @@ Hold buffers and delay cells must stay under 8% of the standard-cell area,
 about 520 um2 at the estimate above. A script on the routed database reports
 this area by what each buffer serves (a domain pair, a macro pin or a scan
 segment). SLVT cells may be at most 28% of all cells.
+
+Hold at FF must be at least +10 ps in both modes, because the chip's flat
+timing reads hold inside a block 4 to 6 ps worse than the block alone. The
+ECO stage on the routed layout repairs hold to a 15 ps margin, since the
+router's extraction read release 1.2's worst hold end 1.3 ps above the
+sign-off run, and it puts a delay cell ahead of every end still under 12 ps
+whose setup slack has 60 ps of room for it.
 
 Speed grade 1250
 ----------------
