@@ -127,3 +127,18 @@ sim-four-state: $(FOUR_STATE_DIR)/files.f
 	@failed=0; for run in $(TB_RUNS) $(TB_FAULT_RUNS); do \
 	  $(MAKE) --no-print-directory sim-four-state-$$run || failed=1; \
 	done; exit $$failed
+
+# Mutants 95 and 98 (core_takes without its RUN term): the FIFO with the
+# mutant's free count and idle flag beside its own, then the pass end
+# sequence and pass state fed either pair
+FORMAL_DIR := $(BUILD)/formal
+
+.PHONY: formal-core-takes
+
+$(FORMAL_DIR)/tlw_fifo.sv: rtl/tlw_fifo.sv tb/formal/fifo_dual.sed
+	@mkdir -p $(@D)
+	sed -f tb/formal/fifo_dual.sed $< > $@
+
+formal-core-takes: $(FORMAL_DIR)/tlw_fifo.sv
+	cd tb/formal && sby -f --prefix ../../$(FORMAL_DIR)/fifo_core_takes fifo_core_takes.sby prove cover
+	cd tb/formal && sby -f --prefix ../../$(FORMAL_DIR)/flush_pair flush_pair.sby prove cover
