@@ -169,8 +169,10 @@ them, the mutant copies compiled at ``-O1`` to save time. All runs used
      - all PASS
      - all PASS
 
-``make sim SIM_JOBS=4`` on the unchanged RTL of this branch had not finished
-when this record was written.
+``make sim SIM_JOBS=4`` on the unchanged RTL with the bench of this branch,
+which is that of release 1.2, passed all 13 runs at 0.889 ns, each in 2.2 s
+or less (``reset_min`` and ``reset_handshake`` 2.2 s, ``clock_ratio`` 1.3 s,
+``stall`` 1.2 s).
 
 Changes to the testbench
 ------------------------
