@@ -39,6 +39,7 @@ module tlw_axi_memory
   int unsigned w_ready_percent;
   bit hold_ready_low;
   int unsigned w_ready_period;
+  int w_beats_left;
   int unsigned b_delay_min;
   int unsigned b_delay_max;
   int unsigned error_percent;
@@ -114,6 +115,7 @@ module tlw_axi_memory
     w_ready_percent = 100;
     hold_ready_low = 1'b0;
     w_ready_period = 0;
+    w_beats_left = -1;
     b_delay_min = 0;
     b_delay_max = 0;
     error_percent = 0;
@@ -142,9 +144,11 @@ module tlw_axi_memory
     random = new(value);
   endfunction
 
-  // W is either ready at random or for one cycle in every w_ready_period
+  // W is either ready at random or for one cycle in every w_ready_period.
+  // A budget of beats (w_beats_left 0 or more) holds wready low once spent,
+  // so that the FIFO's read position can be set exactly from the ports.
   function bit next_wready();
-    if (hold_ready_low)
+    if (hold_ready_low || w_beats_left == 0)
       return 1'b0;
     if (w_ready_period != 0)
       return cycle % w_ready_period == 0;
@@ -215,6 +219,8 @@ module tlw_axi_memory
   function void take_beat();
     beat_t beat;
     w_count++;
+    if (w_beats_left > 0)
+      w_beats_left--;
     beat.data = wdata;
     beat.strobe = wstrb;
     beat.last = wlast;
