@@ -10,7 +10,7 @@ TB_BIN := $(SIM_DIR)/obj/$(TB_TOP)
 
 # Runs and their plusargs. The period of clk_core comes last, as in sign-off.
 TB_RUNS := workload random-1 random-2 directed errors stall reset_core \
-  reset_fab reset_apb reset_min clock_ratio reset_handshake
+  reset_fab reset_apb reset_min clock_ratio reset_handshake fifo_full
 TB_ARGS_workload := +test=workload
 TB_ARGS_random-1 := +test=random +seed=1
 TB_ARGS_random-2 := +test=random +seed=2
@@ -23,6 +23,7 @@ TB_ARGS_reset_apb := +test=reset_apb
 TB_ARGS_reset_min := +test=reset_min
 TB_ARGS_clock_ratio := +test=clock_ratio
 TB_ARGS_reset_handshake := +test=reset_handshake
+TB_ARGS_fifo_full := +test=fifo_full
 TB_PERIOD := +period_ns=0.889
 
 # The parity run needs the fault injector, which is bound into the tables'

@@ -1802,6 +1802,53 @@ module tlw_tb;
     held_dump_responses(50);
   endtask
 
+  // A bin table record that finds exactly 32 words free, with the fab side
+  // stopped at an issue position of 1 modulo 8. The stream after the resets
+  // is counted in FIFO words: a pass with n one-hit bins writes n two-word
+  // records, a five-word state line and 42 dump records of 33 words. The
+  // first pass (1,403 words) leaves the second starting at 3 modulo 8. With
+  // W held from the start, the second pass fills the FIFO behind its first
+  // record and the read-ahead queue (issue position 10), and six beats then
+  // move the issue position to 22 words into the pass, 96 behind the second
+  // dump record. No beat is taken while that record waits.
+  localparam int FULL_FIRST_BINS = 6;
+  localparam int FULL_SECOND_BINS = 40;
+  localparam int FULL_BEATS = 6;
+
+  task automatic test_fifo_full();
+    int unsigned beats;
+    watchdog_ns = 1.0e5;
+    configure_region(region(0));
+    fabric(100, 4);
+    u_prim.gap_percent = 0;
+
+    // Stream offset
+    send_begin();
+    for (int b = 0; b < FULL_FIRST_BINS; b++)
+      send_bin(128 + b, 1);
+    send_end();
+    finish_pass("stream offset");
+
+    // Full FIFO behind a stalled W channel
+    u_memory.w_beats_left = 0;
+    send_begin();
+    for (int b = 0; b < FULL_SECOND_BINS; b++)
+      send_bin(128 + b, 1);
+    beats = w_handshakes;
+    send_end();
+    fab_cycles(600);
+    if (w_handshakes != beats)
+      tlw_log::error($sformatf("bench: %0d beats taken with W held", w_handshakes - beats));
+    beats = w_handshakes;
+    u_memory.w_beats_left = FULL_BEATS;
+    fab_cycles(300);
+    if (w_handshakes - beats != FULL_BEATS)
+      tlw_log::error($sformatf("bench: %0d beats taken during the budget of %0d", w_handshakes - beats,
+                               FULL_BEATS));
+    u_memory.w_beats_left = -1;
+    finish_pass("bin table record with 32 words free");
+  endtask
+
   task automatic test_reset_core();
     int waited;
     mix_t mix;
@@ -2776,6 +2823,7 @@ module tlw_tb;
       "directed": test_directed();
       "errors": test_errors();
       "stall": test_stall();
+      "fifo_full": test_fifo_full();
       "reset_core": test_reset_core();
       "reset_fab": test_reset_fab();
       "reset_apb": test_reset_apb();
