@@ -9,9 +9,10 @@ core side decodes it, so ``issued_core[1]`` is off by one. It was caught by
 ``core_takes``, at two pins of the same net, and survived at both periods.
 We applied each by hand to its own copy of the RTL outside the repository
 (95 and 98 give the same source text). For 95 and 98 we proved formally that
-the change cannot reach the ports. For 30 we found the condition that shows
-it, but the case we wrote did not reach that condition, so no test was added
-for it and it still survives.
+the change cannot reach the ports. For 30 the first cases we wrote did not
+reach the condition that shows it. A later directed run, ``fifo_full``, counts
+the FIFO words from the resets and stops the read side at a chosen word, and
+it catches 30 at both periods.
 
 Verdicts
 --------
@@ -27,9 +28,9 @@ Verdicts
    * - 30, ``issued_core[1]`` bit 0 held at 1
      - all
      - caught by ``clock_ratio`` / survived
-     - survives at 0.800 ns
-     - no case yet, since it needs a waiting state line or bin table
-       record to find one word less than it checks for
+     - caught at both periods
+     - ``fifo_full``, a bin table record that finds 32 words free with the
+       read side stopped at an issue position of 1 modulo 8
    * - 95, ``core_state_next == RUN`` held at 1 in ``core_takes``
      - control
      - survived / survived
@@ -45,14 +46,16 @@ Verdicts
 Mutant 30
 ---------
 
-The decode error makes ``issued_core[1]`` one too high when the issue
-position is 1 modulo 4 and one too low when it is 3 modulo 4. ``fifo_free``
-then overstates the space by exactly one word at the first kind of position,
-and understates it by one at the second. The line stream leaves a word to
+The decode error makes ``issued_core[1]`` one too high when macro 1's issue
+count is 0 modulo 4 and one too low when it is 3 modulo 4. (The first version
+of this record gave 1 modulo 4. Gray code 00 read as 01 decodes to 1, and 10
+read as 11 decodes to 2, so the counts are 0 and 3.) ``fifo_free`` then
+overstates the space by one word at the first kind of count, and
+understates it by one at the second. The line stream leaves a word to
 spare, so only a record that checks for exactly its own size can use the extra
 word: a state line (5 words at a count of 5) or a bin table record (33 at 33).
-If the count settles one short at an issue position of 1 modulo 4 while such a
-record waits, and the fabric takes nothing during its push, the last word
+If the count settles one short at such an issue count while a record of this kind
+waits, and the fabric takes nothing during its push, the last word
 overwrites the oldest unread word and the image or the AXI protocol is wrong.
 
 The ``clock_ratio`` run meets this by chance at 0.889 ns, where the last word
@@ -82,11 +85,78 @@ that puts every pointer at 0, with 64 to 67 one-beat bins and zero to three
 bins of six primitives each. It did not reach a count of 32 either (no
 overflow on the printing copy at 0.800 ns, and ``BENCH PASS`` on the plain
 copy at both periods), and with 48 settings the run hit its 300 us watchdog.
-We did not keep it. What is left is a case that places a record of odd
-length among the last 99 words ahead of the state line, one that holds a
-state line back while the fabric is stalled with 4 words free, or one that
-counts the FIFO words of every burst since a ``clk_fab`` reset and stalls the
-fabric at a chosen stream position.
+We did not keep it.
+
+The fifo_full run
+~~~~~~~~~~~~~~~~~
+
+The sweeps above stall the fabric for set numbers of cycles, so where the
+read side stops depends on how far the core has got. The new run stops it at a chosen word
+instead. The memory model has a budget of W beats, and once it is spent
+``axi_wready`` stays low. A pass whose primitives are single hits on distinct
+bins has a stream that we can count word by word. Its flush writes one
+two-word line record per bin, then the five-word state line, and the dump
+then writes 42 records of 33 words, so a pass with *n* bins moves 2\ *n* +
+1,391 words. We checked these counts on the RTL with a scratch copy of the
+bench that printed the FIFO's pointers after every single beat, for 30 to 56
+bins (a pass with no primitive has no state line and moves 1,386 words). The
+6-bin pass was not printed, and its count is confirmed only by the outcome of
+the run on the mutant. With W held from the pass
+begin, the master takes the first record and the read-ahead queue fills, so
+the read side stops 10 words into the pass, and every beat after that moves it
+two words.
+
+For the overflow, the waiting record must find exactly 32 free words (or a
+state line 4), and the read side must stop where macro 1 is the macro that
+limits ``fifo_free``. Working ``stream_room`` through all positions modulo 16
+gives one case for each count. The issue position must be 1 modulo 8, with
+the waiting record starting 96 words (or 124 for a state line) after it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - stream words
+     - issue position
+   * - pass of 6 bins, fabric free
+     - 0 to 1,402
+     - \-
+   * - pass of 40 bins, W held: 85 words before the dump, the first dump
+       record pushed, the second waits at word 118 of the pass (1,521)
+     - 1,403 to 2,873
+     - 1,413 (10 into the pass)
+   * - budget of six beats, then 300 ``clk_fab`` cycles with W held
+     - \-
+     - 1,425, which is 1 modulo 8 and 96 behind the waiting record
+   * - W released, pass checked
+     - \-
+     - \-
+
+On the unchanged RTL the record waits until W is released. On the mutant
+the core reads 33 free words and pushes the record, and its last word
+overwrites the oldest unread word, the header of a flush record. The master
+then sends a burst with the wrong attributes, and the pass check finds that
+record's four bytes missing and one stray byte at address 0::
+
+   0.889 ns
+   ERROR at 3311.811 ns: awcache 0 awprot 0, the pass sampled 3 and 0
+   ERROR at 4486.013 ns: pass 2: byte 1010001180 never written, expected 4d
+   ERROR at 4486.013 ns: pass 2: byte 0000000000 written (4d) where nothing is expected
+   ERROR at 4486.013 ns: pass 2 image: 10920 bytes expected, 4 missing, 0 wrong, 0 repeated, 1 stray
+   BENCH FAIL test fifo_full: 7 errors
+   0.800 ns
+   ERROR at 3211.811 ns: awcache 0 awprot 0, the pass sampled 3 and 0
+   ERROR at 4316.013 ns: pass 2: byte 1040001180 never written, expected 4d
+   ERROR at 4316.013 ns: pass 2: byte 0000000000 written (4d) where nothing is expected
+   ERROR at 4316.013 ns: pass 2 image: 10920 bytes expected, 4 missing, 0 wrong, 0 repeated, 1 stray
+   BENCH FAIL test fifo_full: 7 errors
+
+The run checks at the ports that no beat was taken while W was held and that
+the budget took exactly six. It cannot check the FIFO positions themselves,
+since it holds no reference into the design. A change to the record sizes,
+the flush or the read-ahead depth moves the positions, and the run would then
+pass without reaching the condition. The counts above must be taken again
+after such a change.
 
 Mutants 95 and 98
 -----------------
@@ -131,6 +201,27 @@ The proof has two parts, both by k-induction with SymbiYosys and Yices.
    flush_pair_prove: successful proof by k-induction (2 s)
    flush_pair_cover: differing inputs with fifo_ready low reached at step 4
 
+To see that part 1 can fail, we ran it on a shadow that loads the free
+count in every RUN cycle, also while the core sees the fab side stopped and
+its pointers may jump (``tests/cases/core_takes_ignores_fab_view.sed`` applied
+to ``tb/formal/fifo_shadow.svh``, with the sby file's ``[files]`` entry for
+the shadow pointed at the result). The proof fails. The base case holds to
+depth 12, which is too short to reach RUN from a reset, and the induction
+step fails at the two assertions that compare the free counts while
+``ready`` is high or has just fallen:
+
+.. code-block:: text
+
+   engine_0.induction: Assert failed in tlw_fifo: fifo_shadow.svh:33.9-33.58
+   engine_0.induction: Assert failed in tlw_fifo: fifo_shadow.svh:35.9-35.50
+   summary: engine_0 (smtbmc yices) returned pass for basecase
+   summary: engine_0 (smtbmc yices) returned FAIL for induction
+   summary: Elapsed clock time [H:MM:SS (secs)]: 0:03:12 (192)
+
+This is a failure to prove, with a counterexample to induction, and not a
+trace from reset. The run takes over three minutes, so it was not added as a
+make target.
+
 The link between the parts is read from the RTL and not proved: that
 ``tlw_core`` reads ``fifo_free`` and ``writes_idle`` nowhere else, and that the
 two starts outside ``tlw_flush`` are gated by ``fifo_ready``. The pass state of
@@ -142,7 +233,12 @@ What was run
 Each mutant copy holds the whole RTL with one line changed in
 ``tlw_fifo.sv``. Benches were built with the simulator as ``tb/tb.mk`` builds
 them, the mutant copies compiled at ``-O1`` to save time. All runs used
-``+verilator+rand+reset+2 +verilator+seed+1``.
+``+verilator+rand+reset+2 +verilator+seed+1``, except where the table gives
+more seeds. The ``fifo_full`` runs on the mutant and the RTL used benches
+compiled at ``-O0`` from the committed bench files (2 minutes a build, against
+about 19 at the default level). Its rows also used the seeds of the sign-off
+repeat command (``+verilator+rand+reset+1 +verilator+seed+1``) and bench
+seeds 2 and 3 (``+verilator+seed+N +seed=N``), all with the same result.
 
 .. list-table::
    :header-rows: 1
@@ -163,11 +259,23 @@ them, the mutant copies compiled at ``-O1`` to save time. All runs used
      - ``stall``, 16 and 48 settings
      - not run
      - PASS with 16, watchdog with 48, no overflow
+   * - 30, this branch's bench
+     - ``fifo_full``, four seed sets
+     - all FAIL (7 errors)
+     - all FAIL (7 errors)
+   * - unchanged RTL, this branch's bench
+     - ``fifo_full``, four seed sets
+     - all PASS, 5 us simulated
+     - all PASS, 5 us simulated
    * - 95 (the same source as 98)
      - ``reset_handshake``, ``reset_core``, ``reset_fab``, ``reset_apb``,
        ``reset_min``, ``clock_ratio``
      - all PASS
      - all PASS
+   * - FIFO with the bad shadow
+     - part 1 of the proof
+     - fails (induction), 192 s
+     - no clock period
 
 ``make sim SIM_JOBS=4`` on the unchanged RTL with the bench of this branch,
 which is that of release 1.2, passed all 13 runs at 0.889 ns, each in 2.2 s
@@ -187,13 +295,33 @@ Changes to the testbench
      - proof of 95 and 98
    * - ``tb/tb.mk``: target ``formal-core-takes``
      - proof of 95 and 98
+   * - ``tb/tlw_axi_memory.sv``: budget of W beats (``w_beats_left``, -1 for
+       none), after which ``axi_wready`` stays low
+     - ``fifo_full``
+   * - ``tb/tlw_tb.sv``: task ``test_fifo_full`` and its test name
+     - ``fifo_full``
+   * - ``tb/tb.mk``: run ``fifo_full`` in ``make sim``
+     - ``fifo_full``
+   * - ``tests/cases/core_takes_ignores_fab_view.sed``
+     - failing input of the proof of 95 and 98
 
-No bench case was added or changed, so the design bench time in sign-off is
-unchanged and no ``signoff/*.toml`` change is needed. The proof is not run
-by sign-off, and the check will still report 95 and 98 as survivors.
+No existing case, check or assertion was removed or changed. The budget is
+off unless a case sets it, so the other runs see the same ``axi_wready`` as
+before.
+
+Sign-off runs the design bench from the list of plusargs in the design
+configuration (``design.json``, ``bench.plusargs``). The new run is not in
+that list, and this branch does not change it. For the mutant check to run it,
+``"+test=fifo_full"`` must be added there. No ``signoff/*.toml`` file needs a
+change, since the run needs no fault injector and is not an extra bench. The
+proof is not run by sign-off, and the check will still report 95 and 98 as
+survivors.
 
 Not done
 --------
 
-Mutant 30 has no case. The netlist simulation of the sign-off check was not
-repeated on any copy.
+The netlist simulation of the sign-off check was not repeated on any copy, so
+``fifo_full`` was not run on a flattened mutant netlist. The run was not tried
+with other values of its counts, and nothing in it checks at the ports that
+the FIFO positions are the ones worked out above. The failing input of the
+proof has no make target, since it takes over three minutes.
