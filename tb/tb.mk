@@ -10,7 +10,7 @@ TB_BIN := $(SIM_DIR)/obj/$(TB_TOP)
 
 # Runs and their plusargs. The period of clk_core comes last, as in sign-off.
 TB_RUNS := workload random-1 random-2 directed errors stall reset_core \
-  reset_fab reset_apb reset_min clock_ratio reset_handshake
+  reset_fab reset_apb reset_min clock_ratio reset_handshake fifo_full
 TB_ARGS_workload := +test=workload
 TB_ARGS_random-1 := +test=random +seed=1
 TB_ARGS_random-2 := +test=random +seed=2
@@ -23,6 +23,7 @@ TB_ARGS_reset_apb := +test=reset_apb
 TB_ARGS_reset_min := +test=reset_min
 TB_ARGS_clock_ratio := +test=clock_ratio
 TB_ARGS_reset_handshake := +test=reset_handshake
+TB_ARGS_fifo_full := +test=fifo_full
 TB_PERIOD := +period_ns=0.889
 
 # The parity run needs the fault injector, which is bound into the tables'
@@ -127,3 +128,18 @@ sim-four-state: $(FOUR_STATE_DIR)/files.f
 	@failed=0; for run in $(TB_RUNS) $(TB_FAULT_RUNS); do \
 	  $(MAKE) --no-print-directory sim-four-state-$$run || failed=1; \
 	done; exit $$failed
+
+# Mutants 95 and 98 (core_takes without its RUN term): the FIFO with the
+# mutant's free count and idle flag beside its own, then the pass end
+# sequence and pass state fed either pair
+FORMAL_DIR := $(BUILD)/formal
+
+.PHONY: formal-core-takes
+
+$(FORMAL_DIR)/tlw_fifo.sv: rtl/tlw_fifo.sv tb/formal/fifo_dual.sed
+	@mkdir -p $(@D)
+	sed -f tb/formal/fifo_dual.sed $< > $@
+
+formal-core-takes: $(FORMAL_DIR)/tlw_fifo.sv
+	cd tb/formal && sby -f --prefix ../../$(FORMAL_DIR)/fifo_core_takes fifo_core_takes.sby prove cover
+	cd tb/formal && sby -f --prefix ../../$(FORMAL_DIR)/flush_pair flush_pair.sby prove cover
