@@ -96,7 +96,8 @@
       "+test=reset_fab",
       "+test=reset_apb",
       "+test=reset_min",
-      "+test=clock_ratio"
+      "+test=clock_ratio",
+      "+test=fifo_full"
     ]
   },
   "spec": "doc/specification.rst",
