@@ -282,6 +282,12 @@ which is that of release 1.2, passed all 13 runs at 0.889 ns, each in 2.2 s
 or less (``reset_min`` and ``reset_handshake`` 2.2 s, ``clock_ratio`` 1.3 s,
 ``stall`` 1.2 s).
 
+With the new run, ``make sim SIM_JOBS=4`` on the unchanged RTL (bench of
+commit 7c92fbd, built at the default level) passed all 14 runs at 0.889 ns.
+``fifo_full`` took 0.1 s of the 40 s, and it also passed at 0.800 ns from
+the same build. The other runs took between 0.3 s (``directed``) and 3.0 s
+(``reset_handshake``).
+
 Changes to the testbench
 ------------------------
 
