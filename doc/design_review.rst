@@ -729,8 +729,9 @@ column says so and why.
      - The tree stage leaves ``spare_*`` out. The clock tree check fails on
        a cell on a clock net that repair made (by its name) or whose master
        is not one of the tree's cells.
-     - The tree stage of the release run; ``make check-clock-tree`` (826
-       cells on clock nets, none failing) and ``test-signoff-scripts``, and
+     - The tree stage of the release run; ``make check-clock-tree`` (825
+       cells on clock nets of the final layout, none failing) and
+       ``test-signoff-scripts``, and
        the check seen to fail on release 1.2's layout at ``wire6028`` alone
        (*Run 015*).
    * - E3

@@ -12,9 +12,9 @@ a 1.08 um margin on each side. The LEF view gives the exact outline.
 Port behaviour and registers are specified in *Jwaneng-TLW interface*, and the
 design itself in *Jwaneng-TLW specification*. These notes cover what the chip
 must provide and what it gets. Their figures come from the layout of release
-1.2 (commit 4445604), measured by ``make signoff`` on a clean checkout of that
-commit, the sign-off runs and own checks that *Run 013: speed grade 1250
-closed on one layout, and release 1.2* records.
+1.3 (commit db59162), measured by ``make signoff`` on a clean checkout of that
+commit, the sign-off runs and own checks that *Run 015: ECO-ready layout, a
+short clock trunk, and release 1.3* records.
 
 One layout serves two speed grades, and the chip picks the constraints of the
 grade it runs. Only ``clk_core`` differs.
@@ -165,33 +165,33 @@ the registers and macro clock pins of one clock.
      - earliest at FF (ps)
      - skew at FF (ps)
    * - clk_core
-     - 323.1
-     - 265.3
-     - 57.7
-     - 202.3
-     - 165.6
-     - 36.8
+     - 295.7
+     - 233.0
+     - 62.7
+     - 206.2
+     - 161.1
+     - 45.2
    * - clk_fab
-     - 158.0
-     - 134.5
-     - 23.5
-     - 104.5
-     - 87.7
-     - 16.8
+     - 148.1
+     - 137.1
+     - 11.0
+     - 97.2
+     - 90.6
+     - 6.6
    * - pclk
-     - 116.0
-     - 113.6
-     - 2.5
-     - 76.0
-     - 73.2
-     - 2.8
+     - 119.9
+     - 116.3
+     - 3.6
+     - 78.2
+     - 75.5
+     - 2.7
    * - scan_clk (``scan_shift``)
-     - 402.9
-     - 345.1
-     - 57.7
-     - 255.0
-     - 218.2
-     - 36.8
+     - 378.4
+     - 313.0
+     - 65.4
+     - 259.0
+     - 213.8
+     - 45.2
 
 The limits are 350 ps of insertion on ``clk_core`` and ``clk_fab`` and 80 ps
 of skew in each domain. The Liberty views carry the same insertion as the
@@ -337,8 +337,8 @@ The chip can route over the block on M8 and M9 only, and connects its grid to
 the M7 straps from above.
 
 The sign-off power analysis of the release layout, with the activity of the
-``workload`` testbench run at TT, gives 83.0 mW in all at 1.125 GHz, of which
-63.1 mW are the ten macros, and 88.9 mW at 1.25 GHz (67.2 mW in the macros).
+``workload`` testbench run at TT, gives 83.2 mW in all at 1.125 GHz, of which
+63.1 mW are the ten macros, and 89.1 mW at 1.25 GHz (67.2 mW in the macros).
 The macro figures rest on the kit's typical-only SRAM views and are estimates.
 The static IR drop within the block on the worse rail is 2.41% of the supply
 at 1.125 GHz and 2.52% (17.6 mV at the typical 0.7 V) at 1.25 GHz, against
@@ -384,11 +384,11 @@ through every chain of the placed netlist.
 
 In shift, the ``clk_fab`` and ``pclk`` branches of ``scan_clk`` are delayed
 by buffer chains so that their flops clock close to the ``clk_core`` flops.
-On the release layout their mean arrival lies 21.7 and 21.1 ps (``clk_fab``
-and ``pclk``) after that of the ``clk_core`` flops at SS, and 8.4 and 7.9 ps
-after at FF. The worst shift hold between two trees is 71.7 ps at SS and
-23.4 ps at FF, against 33.9 and 7.5 ps inside the ``clk_core`` tree (the own
-clock tree check, with the router's extraction). FF is
+On the release layout their mean arrival lies 24.5 and 29.9 ps (``clk_fab``
+and ``pclk``) after that of the ``clk_core`` flops at SS, and 0.8 ps before
+and 0.9 ps after at FF. The worst shift hold between two trees is 61.0 ps at
+SS and 26.3 ps at FF, against 39.9 and 14.9 ps inside the ``clk_core`` tree
+(the own clock tree check, with the router's extraction). FF is
 the worse corner, and the balance holds at both.
 
 In functional use ``test_mode`` and ``scan_en`` must be tied low, and
@@ -573,6 +573,14 @@ Not checked
 - No capture mode and no at-speed test are timed, and no ATPG was run.
 - The reset-to-ready bounds were measured in RTL simulation, whose crossings
   have no delay.
+- The read-back of the hand-off views (``make check-views``) failed at SS on
+  this layout: the SDC views move every clocked port's slack by 2.3 to 2.4 ps
+  against a tolerance of 2 ps, so a top that times the block by the SDC view
+  sees its port budgets that far off. The SS Liberty view read within its
+  limits, and the FF views were not read back.
 - The Liberty views model ``func`` only. ``scan_shift`` must be timed at the
-  chip from the netlist and SPEF.
+  chip from the netlist and SPEF. The block keeps +13.4 ps of hold at FF in
+  ``func``, but in ``scan_shift`` +10.0 ps (9.996 ps) on the path from
+  ``prim_data[39]`` to its input register, so the chip's flat timing, which
+  reads hold inside a block 4 to 6 ps worse, leaves about 4 ps there.
 

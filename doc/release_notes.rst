@@ -1,6 +1,92 @@
 Jwaneng-TLW release notes
 =========================
 
+Release 1.3
+-----------
+
+Release 1.3 of ``jwaneng_tlw`` is commit db59162. It rebuilds the layout of
+both speed grades with spare cells for metal-only ECOs and with a short
+``clk_core`` trunk. ``make signoff`` from a clean checkout of that commit gave
+SIGNOFF PASS for ``jwaneng_tlw`` and for ``jwaneng_tlw_1250`` on one GDS,
+every own check but the in-step heavy stream and the read-back of the SDC
+views passed, and ``signoff run --release`` passed for both. *Run 015: ECO-ready layout, a short clock trunk,
+and release 1.3* records the run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.3, 0.889 ns
+     - release 1.3, 0.800 ns
+     - release 1.2, 0.889 ns / 0.800 ns
+   * - worst setup slack, SS, both modes
+     - +32.7 ps
+     - +19.9 ps
+     - +41.9 ps / +29.3 ps
+   * - worst hold slack at FF, both modes
+     - +10.0 ps (FF, scan_shift; func +13.4 ps)
+     - +10.0 ps (FF, scan_shift; func +13.4 ps)
+     - +6.7 ps
+   * - ``clk_core`` tap, trunk
+     - (24.9, 60.3) um, 81.5 um
+     - same layout
+     - (104.8, 81.5) um, 182.7 um
+   * - ``clk_core`` insertion and skew at SS
+     - 295.7 ps, 62.7 ps
+     - same layout
+     - 323.1 ps, 57.7 ps
+   * - spare cells
+     - 32 clusters, 736 cells, 90.0 um2
+     - same layout
+     - none
+   * - power with the ``workload`` run at TT, IR drop
+     - 83.2 mW (63.1 mW in the macros), 2.41%
+     - 89.1 mW (67.2 mW in the macros), 2.52%
+     - 83.0 mW, 2.41% / 88.9 mW, 2.52%
+   * - hold buffers and delay cells, utilization
+     - 5.08%, 55.6%
+     - same layout
+     - 3.54%, 54.9%
+   * - mutants, whole draw and control draw
+     - 27 of 30, 16 of 20
+     - 27 of 30, 16 of 20
+     - 27 of 30, 16 of 20 / 26 of 30, 16 of 20
+
+Changes:
+
+- 32 clusters of spare cells (two scan flops, a clock gate and 18 LVT gates
+  and buffers each, with two tie-low cells) stand on a 25 um grid, placed and
+  fixed before global placement. Every script that walks flops, gates or
+  clock nets by master leaves ``spare_*`` out. *Spare cells* in the
+  specification gives the cluster, how an ECO connects a spare, the layers a
+  metal-only change may touch and the path classes into which one spare gate
+  does not fit; the integration notes give the map.
+- The combine buffer, the entry encoder and the flush, write-out, state log
+  and input flops, with their logic, are held in a region at the west end of
+  the core during global placement. The ``clk_core`` tap moves from
+  (104.8, 81.5) to (24.9, 60.3) um and the trunk from 182.7 to 81.5 um, and
+  the tree stage stops on a trunk over 110 um.
+- Every clock net is kept from repair, and the resizer's long-wire buffering
+  of clock nets is no longer used. The clock tree check fails on a cell on a
+  clock net that repair made or whose master is not one of the tree's.
+- A macro's feed repeater comes from one level above its feed and is needed
+  only beyond 100 um (3 pins, against 7). The entry gates are ICGx8DC, whose
+  stronger edge brought the insertion at SS from 325.6 to 295.7 ps.
+- The ECO stage repairs hold to 15 ps and puts delay cells on ends still
+  under 12 ps. Port nets are kept from repair after the placement.
+- The testbench has a run ``fifo_full``, which catches FIFO mutant 30 at
+  both periods, and the FIFO proof ``make formal-core-takes`` shows that
+  mutants 95 and 98 cannot reach the ports.
+
+Known limits: the heaviest miss stream with every bin in the same step of its
+line takes 2,078 and 2,155 cycles, which no write-out brings
+to 2,000 (its own check is open in ``signoff/pending``); hold at FF in
+``scan_shift`` is 9.996 ps, 0.004 ps under the 10 ps aim; the SDC views move
+every clocked port's slack by 2.3 to 2.4 ps at SS against the read-back's
+2 ps tolerance (``check-views``, open in ``signoff/pending``); at 0.800 ns one
+spare gate does not fit six of the eight ``clk_core`` path classes; the
+sign-off mutant check still counts the proved mutants 95 and 98 as survivors.
+
 Release 1.2
 -----------
 

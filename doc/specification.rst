@@ -1773,6 +1773,12 @@ start from random contents, and each run's resets fall at a random time.
        ``rst_core_n`` after the address of a burst with ``axi_wready`` low
        and a second one while its beats are held, and two ``rst_fab_n`` 2 to
        10 cycles apart in mid-pass, each followed by a checked pass
+   * - fifo_full
+     - a bin table record that finds exactly 32 words free: after the
+       resets, a pass of 6 one-hit bins and then one of 40 with the fabric's
+       W channel stopped after six beats, so the read side waits at a chosen
+       word of the FIFO while the record is pushed, and the image and the
+       AXI checks then find any word written over
    * - parity
      - one bit flipped in a stored tail of each of the six tables, read by
        primitives and by the pass-end dump, with ``PARITY`` and the restarted

@@ -308,3 +308,39 @@ their typical-only timing views and are estimates.
      - 0
      - 8,932, 54.9%
      - `013-speed-grade-1250-closure-and-release-1.2.rst`
+   * - E1 combine region trials: the buffer's flops and cones alone, then with the write-out, state log and inputs, densities 0.55 to 0.70 (router)
+     - ECO stage, or global route
+     - -143.9 to +30.2 (0.800 ns); the first with cones overflowed global routing
+     - n/a
+     - n/a
+     - 5,051 nets over 3,287 tracks at the first region's edge
+     - n/a
+     - 54.0 to 55.8%
+     - `015-eco-ready-layout-and-release-1.3.rst`
+   * - E2 region at 0.70 with the input flops, taken off after global placement (4fa84d5), 0.800 ns only
+     - final, sign-off of ``jwaneng_tlw_1250``
+     - +11.2 (0.800 ns)
+     - 0
+     - +13.4
+     - 0
+     - 0
+     - 9,137, 55.8%
+     - `015-eco-ready-layout-and-release-1.3.rst`
+   * - E3 spares with two tie cells, entry gates ICGx8DC (dfef6dc), ``--record`` of both grades
+     - final, sign-off of both grades
+     - +32.7 (0.889 ns), +19.9 (0.800 ns)
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 9,101, 55.6%
+     - `015-eco-ready-layout-and-release-1.3.rst`
+   * - F13 ``make signoff``, clean checkout of db59162 (release 1.3; that of dfef6dc stopped at ``check-views``), then ``--release`` for both grades
+     - final, GDS, views, both grades' sign-off, own checks
+     - +32.7 (0.889 ns), +19.9 (0.800 ns)
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 9,101, 55.6%
+     - `015-eco-ready-layout-and-release-1.3.rst`
