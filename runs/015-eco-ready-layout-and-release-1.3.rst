@@ -247,19 +247,14 @@ clone of db59162 then gave:
    SIGNOFF PASS jwaneng_tlw: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
    SIGNOFF PASS jwaneng_tlw_1250: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
    CHECK OPEN check-views (listed in signoff/pending, exit 2)
-   CHECK PASS check-floorplan, check-clock-tree-cts, check-clock-tree, check-clock-slew,
-              check-utilization, report-hold-fix, test-report-hold-fix, test-signoff-scripts,
-              test-check-views, scan-sim, test-scan-sim, reset-x-sim, test-reset-x-sim,
-              sim-four-state, test-sim-parity
-   (test-sim-reset-ready, sync-latency-sim, test-sync-latency-sim, heavy-in-step-sim,
-    test-heavy-in-step-sim, writeout-cover-sim and test-writeout-cover-sim were still
-    running when this record was written; see below)
+   CHECK PASS for the other 21 own checks and tests of make signoff
+   CHECK OPEN heavy-in-step-sim (listed in signoff/pending, exit 2)
+   FAIL in step at 0.889 ns: miss_heavy_cycles_per_kprim 2078, goal at most 2000
+   FAIL in step at 0.800 ns: miss_heavy_cycles_per_kprim 2155, goal at most 2000
 
-Its layout DEF equals that of the ``--record`` runs and of the dfef6dc
-clone. The seven own checks that run last were still running when this
-record was committed. On the working build of the same layout, sync-latency-sim,
-writeout-cover-sim and heavy-in-step-sim gave the same results as in release
-1.2 (heavy-in-step-sim 2,078 cycles at 0.889 ns and 2,155 at 0.800 ns, open). ``signoff run --release`` on that build passed for
+The run took 105 minutes and ended with exit 0. Its layout DEF equals that of the ``--record`` runs and of the dfef6dc
+clone. The in-step heavy stream reads as in release 1.2 and stays listed
+with its figures. ``signoff run --release`` on that build passed for
 ``jwaneng_tlw`` and for ``jwaneng_tlw_1250`` (release true in both reports). CI (``.ci/run`` with only ``PATH`` and an
 empty ``HOME``) passed on db59162 in 822 s and on dfef6dc in 647 s.
 
