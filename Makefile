@@ -15,6 +15,7 @@ include tools/tools.mk
 include flow/flow.mk
 include tb/tb.mk
 include tests/tests.mk
+include eco/eco.mk
 
 .PHONY: help model ci ci-function ci-function-1250 ci-early signoff signoff-1250 clean
 

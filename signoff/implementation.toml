@@ -80,12 +80,3 @@ reason = "the core's reset as a level, seen in pclk to flag a dropped pass; it l
 scheme = "qualified"
 from = ["u_apb.u_config_sync.held_data", "u_apb.u_status_sync.held_data", "u_apb.u_core_event_sync.u_bus.held_data", "u_apb.u_fab_event_sync.u_bus.held_data"]
 reason = "held buses, loaded on the synchronized request and stable until it is acknowledged"
-
-# Tail tables with bad parity, which need the fault injector bound into the
-# tables' SRAM models, and resets that meet the FIFO handshake of an earlier
-# one, a run of about 500 us that the design's bench, held to 40 s in all,
-# has no room for
-[[extra_bench]]
-top = "tlw_tb"
-files = ["tb/tlw_tb_pkg.sv", "tb/tlw_ref_model.sv", "tb/tlw_apb_driver.sv", "tb/tlw_prim_driver.sv", "tb/tlw_axi_memory.sv", "tb/tlw_tb.sv", "tb/tlw_tail_fault.sv"]
-plusargs = ["+test=parity", "+test=reset_handshake"]

@@ -1,4 +1,4 @@
-include = ["signoff/jwaneng_tlw.limits.toml", "signoff/implementation.toml"]
+include = ["signoff/jwaneng_tlw.limits.toml", "signoff/implementation.toml", "signoff/bench.toml"]
 design = "design.json"
 patience = 3
 

@@ -1,5 +1,5 @@
 # Speed grade 1250, the same design and layout with clk_core at 0.800 ns
-include = ["signoff/jwaneng_tlw_1250.limits.toml", "signoff/implementation.toml"]
+include = ["signoff/jwaneng_tlw_1250.limits.toml", "signoff/implementation.toml", "signoff/bench.toml"]
 design = "design_1250.json"
 patience = 3
 
