@@ -124,3 +124,12 @@ RESET_SIM_OPTIONS := --no-assert
 define simulate
 $(POPPY) sim -f $(1) --top $(2) --seed $(SIM_SEED) --threads $(SIM_THREADS) $(4) > $(3) 2>&1
 endef
+
+# ECO steps on a layout read from DEF: $(1) script, $(2) log name, $(3)
+# settings as NAME=value words
+define run_eco_step
+	@mkdir -p $(ECO_LOG_DIR)
+	$(3) $(LAYPNR) -threads $(THREADS) -no_splash -exit $(1) > $(ECO_LOG_DIR)/$(2).log 2>&1 \
+	  || { grep -E '^FAIL|Error' $(ECO_LOG_DIR)/$(2).log | head -40; exit 1; }
+	@grep -E '^(apply|route): ' $(ECO_LOG_DIR)/$(2).log | tail -1
+endef
