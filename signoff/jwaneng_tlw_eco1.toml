@@ -1,5 +1,5 @@
 # ECO 1 on the release 1.3 layout, clk_core at 0.889 ns
-include = ["signoff/jwaneng_tlw_eco1.limits.toml", "signoff/implementation.toml", "signoff/eco1_bench.toml"]
+include = ["signoff/jwaneng_tlw_eco1.limits.toml", "signoff/implementation.toml", "signoff/eco1_bench.toml", "signoff/eco1.toml"]
 design = "design_eco1.json"
 patience = 3
 

@@ -1,5 +1,5 @@
 # ECO 1 on the release 1.3 layout, speed grade 1250 (clk_core at 0.800 ns)
-include = ["signoff/jwaneng_tlw_eco1_1250.limits.toml", "signoff/implementation.toml", "signoff/eco1_bench.toml"]
+include = ["signoff/jwaneng_tlw_eco1_1250.limits.toml", "signoff/implementation.toml", "signoff/eco1_bench.toml", "signoff/eco1.toml"]
 design = "design_eco1_1250.json"
 patience = 3
 
