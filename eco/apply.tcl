@@ -1,8 +1,10 @@
 # Apply a gate-level patch to the base layout
 #
 # Every pin line moves one pin to its net. The nets whose pins change must be
-# exactly those that the patch lists, and each of them loses its wires, so
-# that only they are routed again.
+# exactly those that the patch lists, and only they are routed again. A net
+# that only gains pins keeps its wires, and the router adds the branches to
+# the new pins, so a tapped clock or decode net keeps its old route and its
+# neighbours see the same coupling. Every other changed net loses its wires.
 
 source [file dirname [info script]]/read_layout.tcl
 
@@ -90,8 +92,11 @@ if {$failures > 0} {
   error "apply: $failures nets differ from the patch's list"
 }
 
-# The changed nets lose their wires
+# Unrouting
 foreach name [dict keys $changed] {
+  if {[dict get $changed $name] eq "gains"} {
+    continue
+  }
   set net [$block findNet $name]
   set wire [$net getWire]
   if {$wire ne "NULL"} {
@@ -105,4 +110,5 @@ dict for {name change} $changed {
 }
 close $out
 write_def $::env(ECO_OUTPUT_DEF)
-puts "apply: [llength $moves] pins moved, [dict size $changed] nets changed and unrouted"
+set kept [llength [lsearch -all [dict values $changed] gains]]
+puts "apply: [llength $moves] pins moved, [dict size $changed] nets changed, $kept of them keep their wires"

@@ -84,3 +84,4 @@ $(ECO_FINAL).gds: $(ECO_FINAL).def $(FLOW_DIR)/gds.py
 	$(MAKE) $(ECO_SUBMAKE_ARGS) -o $(ECO_FINAL).def $@
 
 endif
+include eco/endpoints.mk

@@ -55,8 +55,6 @@ def main():
         new = scratch_entries[name]
         if connections(patched, old) != connections(scratch, new):
             sys.exit(f"splice: net {name} connects other pins in the scratch session")
-        if any("+ ROUTED" in line for line in patched[old[0]:old[1] + 1]):
-            sys.exit(f"splice: net {name} still has wiring in the patched DEF")
         replacement[old[0]] = (old[1], scratch[new[0]:new[1] + 1])
 
     out = []

@@ -10,20 +10,19 @@ start = "build/jwaneng_tlw/final/jwaneng_tlw.def"
 keep = ["ports", "base_layers", "placement", "pins", "pin_order", "outline", "clock_tree"]
 layers = ["M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
 except = [
-  "spare_x4y1_flop_1", "spare_x4y1_flop_2",
-  "eco1_events9", "eco1_events9_keep", "eco1_events9_n", "eco1_events9_next", "eco1_events9_next_n", "eco1_id_select",
-  "eco1_irq_enable9_n", "eco1_irq_enable9_next", "eco1_irq_enable9_next_n", "eco1_irq_next", "eco1_pwdata9_n", "eco1_read0",
+  "spare_x4y0_flop_1", "spare_x4y0_flop_2",
+  "eco1_events9", "eco1_events9_keep", "eco1_events9_n", "eco1_events9_next", "eco1_events9_next_n", "eco1_irq_enable9_n",
+  "eco1_irq_enable9_next", "eco1_irq_enable9_next_n", "eco1_irq_next", "eco1_irq_next_n", "eco1_pwdata9_n", "eco1_read0",
   "eco1_read1", "eco1_read9", "eco1_read9_n", "eco1_read_only_write", "eco1_read_only_write_n", "eco1_read_value9",
   "_13842_", "_13853_", "_13855_", "_13866_", "_23343_", "_31537_",
   "_34100_", "_34110_", "_34164_", "_34527_", "_44560_", "_44563_",
-  "net11711", "net7844", "net1464", "clknet_leaf_10__13450_", "clknet_leaf_9__13450_", "_44561_",
-  "_34101_", "_34111_", "_34165_", "spare_x4y0_tie_lo_1", "spare_x4y0_tie_lo_2", "spare_x4y1_tie_lo_1",
-  "spare_x4y1_tie_lo_2", "_44574_"
+  "net11711", "net7844", "net1465", "clknet_leaf_7__13450_", "clknet_leaf_3__13450_", "_44561_",
+  "_34101_", "_34111_", "_34165_", "spare_x4y0_tie_lo_1", "spare_x4y0_tie_lo_2", "_44574_"
 ]
-reason = "the spare flops of cluster x4y1 become EVENTS bit 9 and IRQ_ENABLE bit 9 on the pclk leaf nets clknet_leaf_10__13450_ and clknet_leaf_9__13450_, so the clock tree gains two sinks; the nets are the 44 whose pins the gate-level patch of ECO 1 changes in the patch file of ECO 1, routed again in a session that holds every other net"
+reason = "the spare flops of cluster x4y0 become EVENTS bit 9 and IRQ_ENABLE bit 9 on the pclk leaf nets clknet_leaf_7__13450_ and clknet_leaf_3__13450_, so the clock tree gains two sinks; the nets are the 42 whose pins the gate-level patch of ECO 1 changes, routed again in a session that holds every other net"
 
 # No cell added, removed, moved or resized, and no more nets routed again
-# than the 44 that the patch lists
+# than the 42 that the patch lists
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -42,4 +41,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 44
+max = 42
