@@ -84,4 +84,62 @@ $(ECO_FINAL).gds: $(ECO_FINAL).def $(FLOW_DIR)/gds.py
 	$(MAKE) $(ECO_SUBMAKE_ARGS) -o $(ECO_FINAL).def $@
 
 endif
+
+# The base must be release 1.3 as it was signed off: its final DEF and
+# netlist, rebuilt by make, against the digests recorded from that release.
+# The test reads a copy of the DEF with one character changed.
+BASE_DIGEST := eco/base.sha256
+BASE_FILES := $(TOP)/final/$(TOP).def $(TOP)/final/$(TOP).v
+BAD_BASE_DIR := $(ECO_DIR)/bad_base
+
+.PHONY: base-digest check-base-digest test-check-base-digest
+base-digest: $(addprefix $(BUILD)/,$(BASE_FILES))
+	$(PYTHON) scripts/check_digest.py write $(BASE_DIGEST) $(BUILD) $(BASE_FILES)
+
+check-base-digest: $(addprefix $(BUILD)/,$(BASE_FILES))
+	$(PYTHON) scripts/check_digest.py check $(BASE_DIGEST) $(BUILD)
+
+test-check-base-digest: $(addprefix $(BUILD)/,$(BASE_FILES))
+	@rm -rf $(BAD_BASE_DIR) && mkdir -p $(BAD_BASE_DIR)/$(TOP)/final
+	cp $(BUILD)/$(TOP)/final/$(TOP).v $(BAD_BASE_DIR)/$(TOP)/final/
+	sed '0,/^DESIGN /s/^DESIGN .*/&\n/' $(BUILD)/$(TOP)/final/$(TOP).def > $(BAD_BASE_DIR)/$(TOP)/final/$(TOP).def
+	! $(PYTHON) scripts/check_digest.py check $(BASE_DIGEST) $(BAD_BASE_DIR) > $(BAD_BASE_DIR)/check.log
+	grep -m 1 '^FAIL $(TOP)/final/$(TOP).def' $(BAD_BASE_DIR)/check.log
+
+# Bad cases of the ECO's own checks
+# A layout routed with one held net left free, a clk_core leaf net beside
+# the patch, must fail the endpoint comparison, and a patch list with one
+# net left out must fail the rerouted-net comparison.
+ECO_FREE_NET := clknet_leaf_124_clk_core_trunk_net_2
+ECO_BAD_STAGE := $(ECO_DIR)/bad_route
+ECO_BAD_DEF := $(ECO_BAD_STAGE)/held_net_free.def
+
+ifndef ECO_SUBMAKE
+$(ECO_BAD_STAGE)/scratch.def: $(ECO_STAGE)/patched.def $(ECO_NETS) eco/route.tcl $(ECO_STEP_SCRIPTS)
+	@mkdir -p $(@D)
+	$(call run_eco_step,eco/route.tcl,route_free_net,ECO_INPUT_DEF=$< ECO_NETS=$(ECO_NETS) ECO_FREE_NETS=$(ECO_FREE_NET) \
+	  ECO_REPORT_DIR=$(@D) ECO_OUTPUT_DEF=$@)
+
+$(ECO_BAD_STAGE)/held_net_free.def: $(ECO_STAGE)/patched.def $(ECO_BAD_STAGE)/scratch.def eco/splice.py
+	$(PYTHON) eco/splice.py $(ECO_STAGE)/patched.def $(ECO_BAD_STAGE)/scratch.def $(ECO_NETS) $@ $(ECO_FREE_NET)
+endif
+
 include eco/endpoints.mk
+
+# The frozen check's rerouted nets against the patch's list, read from the
+# sign-off run of each ECO configuration; the test reads the patch with one
+# net left out
+ECO_CONFIGS := $(TOP)_eco1 $(TOP)_eco1_1250
+ECO_SIGNOFF_OUT := $(BUILD)/signoff
+
+.PHONY: check-eco-nets test-check-eco-nets
+check-eco-nets:
+	$(foreach config,$(ECO_CONFIGS),$(PYTHON) scripts/check_eco_nets.py $(ECO_PATCH) signoff/eco1.toml \
+	  $(ECO_SIGNOFF_OUT)/$(config)/report.json &&) true
+
+test-check-eco-nets:
+	@mkdir -p $(ECO_DIR)/bad_list
+	grep -v '^net _44574_ ' $(ECO_PATCH) > $(ECO_DIR)/bad_list/patch.txt
+	! $(PYTHON) scripts/check_eco_nets.py $(ECO_DIR)/bad_list/patch.txt signoff/eco1.toml \
+	  $(ECO_SIGNOFF_OUT)/$(TOP)_eco1/report.json > $(ECO_DIR)/bad_list/check.log
+	grep -m 1 '^FAIL net _44574_ is rerouted but not in' $(ECO_DIR)/bad_list/check.log

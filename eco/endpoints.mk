@@ -5,9 +5,6 @@ ECO_BASE_DEF ?= $(BUILD)/$(TOP)/final/$(TOP).def
 ECO_FINAL_DEF ?= $(BUILD)/eco1/$(TOP)/final/$(TOP).def
 ECO_ENDPOINT_TOLERANCE ?= 1
 
-# Bad case, the base layout with one clk_core leaf net unrouted
-ECO_BAD_NET ?= clknet_leaf_100_clk_core_trunk_net_2
-ECO_BAD_DEF ?= $(ENDPOINT_DIR)/bad/$(ECO_BAD_NET).def
 
 # Readings
 # Setup at SS and hold at FF, under each grade's functional constraints
@@ -73,7 +70,3 @@ test-check-eco-endpoints: $(call endpoint_tables,base) $(call endpoint_tables,ba
 	! $(call compare_endpoints,base,bad) > $(ENDPOINT_DIR)/test_check_eco_endpoints.log 2>&1
 	grep -m 5 '^FAIL .* moved ' $(ENDPOINT_DIR)/test_check_eco_endpoints.log
 	@tail -1 $(ENDPOINT_DIR)/test_check_eco_endpoints.log
-
-$(ENDPOINT_DIR)/bad/%.def: $(ENDPOINT_DIR)/base.sum tests/cases/unrouted_net.py
-	@mkdir -p $(@D)
-	$(PYTHON) tests/cases/unrouted_net.py $(ECO_BASE_DEF) $* $@

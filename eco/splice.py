@@ -1,5 +1,8 @@
 #!/usr/bin/env python3
-"""Splice the routed changed nets of the scratch session into the patched DEF."""
+"""Splice the routed changed nets of the scratch session into the patched DEF.
+
+A bad case names held nets that the scratch session left free, which are
+spliced as well."""
 
 import re
 import sys
@@ -37,6 +40,7 @@ def connections(lines, span):
 
 def main():
     patched_path, scratch_path, nets_path, out_path = sys.argv[1:5]
+    free = sys.argv[5].split() if len(sys.argv) > 5 else []
     with open(patched_path) as handle:
         patched = handle.readlines()
     with open(scratch_path) as handle:
@@ -44,6 +48,7 @@ def main():
     changed = [line.split()[0] for line in open(nets_path) if line.strip()]
     if not changed:
         sys.exit("splice: no changed nets")
+    changed += free
 
     patched_entries = net_entries(patched)
     scratch_entries = net_entries(scratch)
