@@ -390,9 +390,12 @@ Registers
 Registers are 32 bits wide at 4-byte aligned addresses. ``apb_pready`` is high
 in the access phase of every transfer, so no transfer has wait states. An
 address that is not listed, or that is not 4-byte aligned, reads 0 and answers
-with ``apb_pslverr``. A write to a read-only register is ignored and answers
-with ``apb_pslverr``. A write transfer returns ``apb_prdata`` of 0. Counters
-are 32 bits wide, and a walker counts once in ``PRIM_COUNT``.
+with ``apb_pslverr``. A write to a read-only register (``ID``, ``STATUS``,
+``PRIM_COUNT``, ``LINE_COUNT`` or ``STATE_COUNT``) is ignored, completes with
+``apb_pslverr`` low and sets ``EVENTS.RO_WRITE``. A driver can therefore save
+and restore the whole map without bus errors. A write transfer returns
+``apb_prdata`` of 0. Counters are 32 bits wide, and a walker counts once in
+``PRIM_COUNT``.
 
 .. list-table::
    :header-rows: 1
@@ -405,7 +408,7 @@ are 32 bits wide, and a walker counts once in ``PRIM_COUNT``.
    * - 0x000
      - ``ID``
      - RO
-     - 0x544C_5701
+     - 0x544C_5702
      - block ID and version
    * - 0x010
      - ``HEAP_BASE_LO``
@@ -518,6 +521,9 @@ are 32 bits wide, and a walker counts once in ``PRIM_COUNT``.
    * - 8
      - ``SEQUENCE``
      - a pass begin inside a pass, or a primitive or pass end outside one
+   * - 9
+     - ``RO_WRITE``
+     - a write to a read-only register was ignored
 
 ``apb_irq`` is high while any bit of ``EVENTS & IRQ_ENABLE`` is set. Events are
 raised in the domain where they happen and reach ``EVENTS`` within 12 ``pclk``
@@ -528,12 +534,24 @@ yet taken. A clear takes effect in ``EVENTS`` at
 once. An event that reaches ``EVENTS`` in the same cycle as its clear is kept. Counters reach their registers
 within 12 ``pclk`` cycles of changing, and restart from 0 at pass begin.
 
+``RO_WRITE`` is raised in the ``pclk`` domain by the ignored write itself. It
+is set at the clock edge that ends the write's access phase, so the next
+transfer reads it, and ``apb_irq`` rises at the same edge when ``IRQ_ENABLE``
+bit 9 is set. A clear of ``RO_WRITE`` is a write to ``EVENTS``, which is a
+transfer of its own, so the clear and the event never meet in one cycle.
+
 Configuration written over APB reaches the ``clk_core`` domain within 12
 ``pclk`` cycles of the write. A pass uses the configuration that it sampled at
 pass begin, whatever is written during the pass.
 
 A tail read with bad parity is taken as an empty bin, so that bin's list starts
 again at its first line.
+
+This map is that of release 1.4, which is release 1.3 with ECO 1. Release 1.3
+differs in four points only. Its ``ID`` reads 0x544C_5701, a write to a
+read-only register answers with ``apb_pslverr``, ``EVENTS`` bit 9 reads 0, and
+``IRQ_ENABLE`` bit 9 reads 0 and ignores a write. Its ``apb_irq`` therefore
+takes bits 0 to 8 only. Software can tell the two releases apart by ``ID``.
 
 Resets
 ------

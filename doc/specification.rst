@@ -1401,7 +1401,8 @@ logic, keeps ``SE`` tied, and drives its flops from ``GCLK``. Cells draw on
 M1 and the layers below it, and the signal routes use V1 and M2 to M7, so a
 metal-only change may touch V1 to V6 and M2 to M7. M1, V0 and everything
 below stay as they are, and so do the rails and straps, and M8 and M9, which
-the block leaves to the chip.
+the block leaves to the chip. *ECO 1* gives the spares that the first ECO
+uses and those that are left.
 
 A spare gate with its detour costs more than the tightest paths have. The
 grade timing report puts the nearest cluster's NAND2, with its other input
@@ -1484,6 +1485,269 @@ apart from the extracted timing of the same report).
      - +104.3
      - 34.3
      - 2.8
+
+ECO 1
+-----
+
+ECO 1 is the first functional change after release 1.3, and release 1.4 is
+release 1.3 with it. A driver that saves and restores the register map
+writes every address, the read-only ones too, and release 1.3 answered each
+such write with ``apb_pslverr``. With ECO 1 a write to ``ID``, ``STATUS``,
+``PRIM_COUNT``, ``LINE_COUNT`` or ``STATE_COUNT`` is ignored and completes
+with ``apb_pslverr`` low, and it sets a new event, ``RO_WRITE`` (``EVENTS``
+bit 9), whose enable is ``IRQ_ENABLE`` bit 9 and which ``apb_irq`` includes.
+``ID`` reads 0x544C_5702, where release 1.3 read 0x544C_5701. An unlisted or
+unaligned address still answers with ``apb_pslverr``, and nothing else
+changes, the timing of every transfer included. *Registers* in the interface
+gives the whole map.
+
+The change lies in ``tlw_apb_regs`` on ``pclk``. ``RO_WRITE`` is raised by the
+write in the ``pclk`` domain, so it needs no crossing. No port is added, and
+no ``clk_core`` or ``clk_fab`` path changes. The ``pclk`` paths run at 10 ns
+with 5 ns port budgets, which leaves room for spare gates with long
+detours.
+
+It is made as a metal-only ECO on the release 1.3 layout. Every cell keeps its
+master and its place, fill included, and only wires and vias change. The
+released ``rtl/``, ``tb/``, constraints and layout scripts stay as they are,
+so that make rebuilds the release 1.3 layout to the DEF and netlist whose
+digests ``eco/base.sha256`` records. The RTL change is a patch,
+``eco/eco1/rtl.patch``, to ``tlw_apb_regs`` and to the event count in
+``tlw_pkg``, and the bench and its reference model change by
+``eco/eco1/tb.patch``. Make applies both to copies of ``rtl/`` and ``tb/``
+under ``build/eco1/``, which are the design and the bench of release 1.4.
+
+Gate-level patch
+~~~~~~~~~~~~~~~~
+
+No step of the flow derives a gate-level patch from an RTL change. The
+patched RTL is synthesized with the released script, and the difference in
+the cones of the changed registers (``apb_pslverr``, ``apb_prdata`` bits 0, 1
+and 9, ``apb_irq`` and the two new bits) is written in ``eco/eco1/patch.txt``
+as a list of pin moves on spare and existing cells.
+
+Every spare comes from cluster x4y0, at about x 110 to 113 um and y 13.5 to
+14.7 um near the south edge, whose neighbours within 8 um are all ``pclk``
+registers. Cluster x4y1 is nearer to the ``EVENTS`` flops, but it sits among
+the FIFO's input stage registers on ``clk_core``. A patch with wiring there
+moved ``clk_core`` endpoints by up to 5.4 ps, more than the 1 ps that the
+endpoint check allows, while the patch on x4y0 moves none by more than
+0.76 ps (*Run 016: ECO 1 and release 1.4*).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 28 60
+
+   * - cluster
+     - cell
+     - function
+   * - x4y0
+     - ``spare_x4y0_nand_1``, ``spare_x4y0_nor_1``
+     - strobe of a write to a read-only register in its access phase, from
+       the access, write and read-only decode nets
+   * - x4y0
+     - ``spare_x4y0_flop_1``
+     - ``EVENTS`` bit 9 (``RO_WRITE``), clocked by ``clknet_leaf_7__13450_``
+   * - x4y0
+     - ``spare_x4y0_nand_2``
+     - keeps ``RO_WRITE`` unless a write to ``EVENTS`` has bit 9 set
+   * - x4y0
+     - ``spare_x4y0_inv_1``
+     - true value of ``RO_WRITE`` from the flop's ``QN``
+   * - x4y0
+     - ``spare_x4y0_aoi_1``, ``spare_x4y0_nor_2``
+     - next state of ``RO_WRITE`` (set by the strobe, kept, or cleared by
+       write-one), and its synchronous reset from the ``pclk`` reset net
+   * - x4y0
+     - ``spare_x4y0_flop_2``
+     - ``IRQ_ENABLE`` bit 9, clocked by ``clknet_leaf_3__13450_``
+   * - x4y0
+     - ``spare_x4y0_inv_2``
+     - ``apb_pwdata[9]`` inverted
+   * - x4y0
+     - ``spare_x4y0_ao_1``, ``spare_x4y0_nor_3``
+     - next state of ``IRQ_ENABLE`` bit 9 (load on a write to ``IRQ_ENABLE``,
+       else hold), and its reset
+   * - x4y0
+     - ``spare_x4y0_aoi_2``, ``spare_x4y0_inv_3``
+     - next state of ``apb_irq``, the old term ORed with the next
+       ``RO_WRITE`` ANDed with its next enable
+   * - x4y0
+     - ``spare_x4y0_oai_1``, ``spare_x4y0_inv_4``
+     - read value of bit 9 under the ``EVENTS`` and ``IRQ_ENABLE`` decodes
+   * - x4y0
+     - ``spare_x4y0_oai_2``
+     - read data bit 9, the old bit ORed with that value. It serves as a NAND2,
+       with both pins of each pair on one net.
+   * - x4y0
+     - ``spare_x4y0_xor_1``
+     - read data bit 0, the old bit XOR the ``ID`` decode
+   * - x4y0
+     - ``spare_x4y0_nand_3``
+     - read data bit 1, the old bit OR the ``ID`` decode
+
+Bits 0 and 1 of the read data need no new decode. Only ``ID`` drives its
+decode net, and release 1.3's ``ID`` reads bit 0 high and bit 1 low, so XOR
+with the decode clears bit 0 and OR sets bit 1 for ``ID`` alone.
+
+Existing cells keep their masters and places and take new inputs. The AO32
+of ``apb_pslverr``'s next state takes the unmapped decode in place of its
+old error term, so a write to a read-only register no longer raises it. The
+AO32s of ``apb_prdata[0]``, ``[1]`` and ``[9]`` take the new read values,
+and the ``apb_irq`` flop takes its new next state.
+
+In all the patch moves 65 pins and changes the pins of 42 nets. Of these
+nets 18 are new, and 17 gain pins: the decode and strobe nets that the patch
+taps, the buffered net of ``apb_pwdata[9]``, the ``pclk`` reset net
+``net1465`` and the two ``pclk`` leaf nets. Six lose pins (the old D terms of
+``apb_pslverr`` and ``apb_prdata[0]``, ``[1]`` and ``[9]``, and two tie
+nets). The old D net of ``apb_irq`` loses the flop's ``D`` and gains the
+interrupt's term. The file lists each of these nets with its kind, and the
+script that applies the patch fails when the moves change any other set.
+
+The spare SDFHx1 has only a ``QN`` output. Both new flops take their true
+next state on ``D``, and the logic reads ``QN``, through an inverter where it
+needs the true value. Their ``SE`` and ``SI`` stay on the cluster's tie cell,
+so ``spare_x4y0_flop_1`` and ``spare_x4y0_flop_2`` are not scanned. Scan
+shift still passes every chain, as *Scan* describes. In ``scan_shift`` the
+two flops are clocked by ``scan_clk`` through the ``pclk`` tree, and their
+paths are timed there like every other path.
+
+Routing and layers
+~~~~~~~~~~~~~~~~~~
+
+Only wires and vias on V1 to V6 and M2 to M7 change, the layers that
+*Spare cells* allows. The bottom enclosure of a V1 via sits on an M1 pin, so
+M1 is held to the same list of changed nets as the routing layers. No cell
+is added, removed, moved or resized, fill included.
+
+The flow's incremental global and detailed route cannot keep the other nets
+as they are, because the router also moves neighbours and clock trunks
+whatever their wire type. On the release 1.3 layout two to four delay cells
+routed that way moved the router's worst setup from +15.1 to +3.9 ps (*Run
+015: ECO-ready layout, a short clock trunk, and release 1.3*). ECO 1 is
+therefore routed in three steps.
+
+1. ``eco/apply.tcl`` moves the pins on the final DEF of release 1.3. A net that only
+   gains pins keeps every wire and later gets a branch to its new pins, so a
+   tapped clock or decode net keeps its route and its coupling. Every other
+   changed net loses its wires.
+2. ``eco/route.tcl`` reads that DEF in a scratch session, turns every other
+   net into special wiring with its shapes held, and routes the changed nets
+   around them.
+3. ``eco/splice.py`` copies the wiring of the changed nets alone from the
+   scratch session into the patched DEF, and fails if a net connects other
+   pins there.
+
+The two new sinks load two ``pclk`` leaf nets, which moves ``pclk`` skew and
+the clock-pin slew of those nets a little. The clock slew check reads the
+ECO layout as well, because the worst clock-pin slew at SS on the release 1.3
+layout was 54.6 ps against the 60 ps limit (*Run 015*).
+
+Sign-off
+~~~~~~~~
+
+Two configurations sign off the one ECO layout, ``jwaneng_tlw_eco1`` at
+0.889 ns and ``jwaneng_tlw_eco1_1250`` at 0.800 ns. They keep the base's
+limits and add a ``[frozen]`` table that starts from the final DEF of
+release 1.3, because the sign-off tools cannot read the router's database. The table
+keeps the ports, the base layers, the placement, the pins and their order,
+the outline and the clock tree, and its exceptions name the two used spare
+flops and the 42 changed nets. The goals are no cell added, removed, moved or
+resized, and at most 42 nets rerouted. The equivalence check compares the ECO
+netlist with the synthesized patched RTL, and the bench, coverage and mutants
+run on the patched copies of ``rtl/`` and ``tb/`` under ``build/eco1/``.
+
+ECO 1 has own checks of what the sign-off runs do not measure, each with a
+test on a bad case that it must reject.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 44 34
+
+   * - check
+     - what it reads
+     - bad case that must fail
+   * - ``check-base-digest``
+     - the final DEF and netlist of release 1.3 as rebuilt, against
+       ``eco/base.sha256``
+     - ``test-check-base-digest``: a copy of the DEF with one character
+       changed
+   * - ``check-eco-endpoints``
+     - every ``clk_core`` and ``clk_fab`` endpoint, setup at SS and hold at
+       FF under the constraints of both grades, on the base and the ECO
+       layout with the same timer. It fails on a move of more than 1 ps.
+     - ``test-check-eco-endpoints``: a layout routed with the ``clk_core``
+       leaf net ``clknet_leaf_124_clk_core_trunk_net_2`` left free
+   * - ``check-eco-nets``
+     - the nets that the frozen check of each ECO sign-off run finds
+       rerouted, against the patch's list by name
+     - ``test-check-eco-nets``: the patch's list with ``_44574_`` left out
+
+``test-eco1-bench`` runs the new cases of the patched bench on the unpatched
+RTL, where each of them must fail.
+
+The base's own layout and simulation checks run again on the ECO layout, its
+views and netlist and the patched sources. The floorplan check and the
+tree-stage check are left out, because the ECO layout keeps the placement and
+the tree database of release 1.3, which the frozen check holds. The scan
+simulation takes its chains from the stitch report of release 1.3.
+
+Make
+~~~~
+
+``make eco1`` applies the two patches, synthesizes the patched RTL with the
+released script and builds the ECO layout under ``build/eco1/``.
+``make signoff`` rebuilds the base layout, checks its digest, applies ECO 1
+and runs both ECO sign-offs and the own checks. ``make signoff-base`` repeats
+the sign-off of release 1.3 at both grades with its own checks.
+
+Spares left
+~~~~~~~~~~~
+
+A second ECO has 31 untouched clusters. In x4y0 only the clock gate, the two
+buffers and the tie cells are left, and their inputs stay tied.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - cell
+     - used in x4y0
+     - left in x4y0
+     - left in the other 31 clusters
+   * - scan flop
+     - 2
+     - 0
+     - 62
+   * - clock gate
+     - 0
+     - 1
+     - 31
+   * - inverter
+     - 4
+     - 0
+     - 124
+   * - buffer
+     - 0
+     - 2
+     - 62
+   * - NAND2, NOR2
+     - 3, 3
+     - 0, 0
+     - 93, 93
+   * - AOI22, OAI22
+     - 2, 2
+     - 0, 0
+     - 62, 62
+   * - AO22, XOR2
+     - 1, 1
+     - 0, 0
+     - 31, 31
+   * - tie-low
+     - 0
+     - 2
+     - 62
 
 Power grid
 ----------
