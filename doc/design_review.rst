@@ -15,7 +15,8 @@ synchronizers a random extra cycle. Rows W1 to W6 come from the review of the
 change to deferred words, in which a word completed by a missed cell goes out
 with its line's eviction (*Line write-out* in the specification). Rows E1 to
 E5 come from the review of the ECO-ready layout of release 1.3 (*Spare cells*
-and *Clock tree* in the specification).
+and *Clock tree* in the specification). Rows C1 to C3 come from the review of
+ECO 1 and stand in a table of their own under *ECO 1* below.
 
 The last column names what covers each row in the repository. A testbench run
 is named by its test (``+test=NAME``), and every run starts from random SRAM
@@ -772,3 +773,88 @@ the miss stream was corrected to 1.2 to 1.8 words per ns, and row 21 restates
 it for the word write-out. No test measures that rate by itself. The ``workload`` miss figure is taken with an
 always-ready fabric, so a read side that fell behind would show there as a
 slower miss rate.
+
+ECO 1
+-----
+
+Release 1.4 changes the APB registers by ECO 1, a metal-only ECO on the
+release 1.3 layout (*ECO 1* in the specification). Its review took the
+change, the gate-level patch, the routing and the sign-off through normal
+operation, limits, mode changes and the budgets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 24 34
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - The flow's incremental route does not keep the other nets' wires. Its
+       global and detailed route also move neighbours and clock trunks. On
+       the release 1.3 layout two to four delay cells routed that way moved
+       the router's worst setup from +15.1 to +3.9 ps, against +19.9 ps at
+       0.800 ns and a hold at FF of +10.0 ps (*Run 015*). ECO 1's nets lie
+       along the south edge, where the ``clk_core`` trunk runs.
+     - high
+     - Only the patch's nets are routed, in a scratch session from the base
+       DEF in which every other net is special wiring with its shapes held,
+       and their wiring is spliced into the patched DEF. A net that only
+       gains pins keeps its wires. An own check reads every ``clk_core`` and
+       ``clk_fab`` endpoint on the base and the ECO layout with the same
+       timer and fails on a move beyond 1 ps.
+     - ``make check-eco-endpoints``, setup at SS and hold at FF under the
+       constraints of both grades, with ``test-check-eco-endpoints`` on a
+       layout routed with ``clknet_leaf_124_clk_core_trunk_net_2`` left
+       free, and the frozen check's rerouted nets in both ECO sign-off runs.
+       A patch with wiring in cluster x4y1, among the FIFO's input stage
+       registers, moved ``clk_core`` endpoints by up to 5.4 ps, and the patch
+       on x4y0 alone moves none by more than 0.76 ps (*Run 016: ECO 1 and
+       release 1.4*).
+   * - C2
+     - The goal for rerouted nets was short by the nets that gain or lose a
+       pin. It counted the new nets, the cut tie branches and two ``pclk``
+       leaf nets, but the buffered ``apb_pwdata[9]``, the ``pclk`` reset net
+       and the tapped decode nets gain pins, and the old D nets of
+       ``apb_pslverr``, ``apb_prdata[0]``, ``[1]``, ``[9]`` and ``apb_irq``
+       lose them. A correct patch would exceed that goal by 10 to 15 nets,
+       or a goal set from a short list would hide real reroutes.
+     - medium
+     - The patch file lists every net whose pins change (42), the goal's
+       maximum is that count, and an own check compares the frozen check's
+       rerouted nets with the list by name.
+     - The frozen figures of ``jwaneng_tlw_eco1`` and
+       ``jwaneng_tlw_eco1_1250`` and ``make check-eco-nets``, with
+       ``test-check-eco-nets``, which must fail on the list with ``_44574_``
+       left out (*Run 016*).
+   * - C3
+     - The frozen check could not run. Its start named the base's routed
+       database, which the sign-off tools cannot read.
+     - medium
+     - The start is the base's final DEF, which make rebuilds to the same
+       content and ``check-base-digest`` holds to the digest recorded from
+       release 1.3.
+     - The frozen check in the sign-off runs of ``jwaneng_tlw_eco1`` and
+       ``jwaneng_tlw_eco1_1250`` (*Run 016*).
+
+The review settled three smaller points as well. The spare SDFHx1 has only
+a ``QN`` output, so the new flops store their true next state and the logic
+reads ``QN``, through an inverter where it needs the true value. The event
+count is defined in ``tlw_pkg``, so the RTL patch changes that package too.
+The two new clock sinks move the clock-pin slew of their leaf nets, which had
+5.4 ps left under the 60 ps limit on the release 1.3 layout (*Run 015*), so
+the clock slew check runs on the ECO layout.
+
+The review found no fault in the following points:
+
+- an RW1C clear and a write to a read-only register, which cannot meet in
+  one cycle on one APB port
+- the timing of the response and the event across the setup and access
+  phases
+- a reset during an open transfer
+- the crossing bounds, which the change does not touch
+- the scan chain trace with two unscanned flops
+- the estimated gate count against the spares of two or three clusters
+- the APB budgets and hold on the new paths

@@ -14,7 +14,8 @@ design itself in *Jwaneng-TLW specification*. These notes cover what the chip
 must provide and what it gets. Their figures come from the layout of release
 1.3 (commit db59162), measured by ``make signoff`` on a clean checkout of that
 commit, the sign-off runs and own checks that *Run 015: ECO-ready layout, a
-short clock trunk, and release 1.3* records.
+short clock trunk, and release 1.3* records. Release 1.4 is the same layout
+with ECO 1, a metal-only change in the APB registers (see *ECO 1* below).
 
 One layout serves two speed grades, and the chip picks the constraints of the
 grade it runs. Only ``clk_core`` differs.
@@ -382,6 +383,12 @@ Each scan flop inverts. A chain of ``n`` flops gives back its input ``n``
 shifts later, inverted when ``n`` is odd. ``make scan-sim`` shifts a pattern
 through every chain of the placed netlist.
 
+ECO 1 leaves the chains as they are, and its two flops are on none of them.
+``spare_x4y0_flop_1`` holds ``EVENTS`` bit 9 and ``spare_x4y0_flop_2`` holds
+``IRQ_ENABLE`` bit 9. Their ``SE`` and ``SI`` are tied low, and their clock
+comes from the ``pclk`` tree, so in shift they are clocked by ``scan_clk``
+but stand on no chain. Test generation must treat them as non-scan flops.
+
 In shift, the ``clk_fab`` and ``pclk`` branches of ``scan_clk`` are delayed
 by buffer chains so that their flops clock close to the ``clk_core`` flops.
 On the release layout their mean arrival lies 24.5 and 29.9 ps (``clk_fab``
@@ -461,6 +468,12 @@ software drives each pass as follows.
    discards all words up to the next pass begin (``STATUS`` bit 2), and the
    rest of the dropped pass does not set ``PASS_DONE``. Clear the event and
    send the pass again from its pass begin.
+
+A driver may save and restore the whole register map. The writes to the
+read-only registers are then ignored without a bus error and set
+``EVENTS.RO_WRITE``, which the driver clears by writing 1 to bit 9 once the
+restore is done. A driver that must also run on release 1.3 reads ``ID``
+first, since release 1.3 answers those writes with ``apb_pslverr``.
 
 The buffers are sized as follows.
 
@@ -549,7 +562,7 @@ halos and the FIFO column have none.
      - (34.7, 13.5)
      - (63.3, 13.5)
      - (88.9, 13.5)
-     - (110.4, 13.5)
+     - (110.4, 13.5), used by ECO 1
      - (138.6, 13.5)
      - (163.8, 13.5)
 
@@ -561,6 +574,70 @@ halos and the FIFO column have none.
 A spare gate on a tight path costs more than the path has at 0.800 ns. The
 specification's *Spare cells* lists the path classes of each grade into which
 one spare gate does not fit.
+
+ECO 1 takes every spare that it uses from cluster x4y0, whose neighbours are
+``pclk`` registers of the APB block. The other 31 clusters are untouched. In
+x4y0 the clock gate, the two buffers and the two tie cells are left, and the
+tie cells still hold their inputs low.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - cell
+     - used by ECO 1
+     - left in x4y0
+   * - scan flop
+     - ``flop_1``, ``flop_2``
+     - none
+   * - clock gate
+     - none
+     - ``gate_1``
+   * - inverter
+     - ``inv_1`` to ``inv_4``
+     - none
+   * - buffer
+     - none
+     - ``buf_1``, ``buf_2``
+   * - NAND2, NOR2
+     - ``nand_1`` to ``nand_3``, ``nor_1`` to ``nor_3``
+     - none
+   * - AOI22, OAI22
+     - ``aoi_1``, ``aoi_2``, ``oai_1``, ``oai_2``
+     - none
+   * - AO22, XOR2
+     - ``ao_1``, ``xor_1``
+     - none
+   * - tie-low
+     - none
+     - ``tie_1``, ``tie_2``
+
+Each name in the table is prefixed with ``spare_x4y0_``
+(``spare_x4y0_flop_1``). *ECO 1* in the specification
+gives the function of each used cell.
+
+ECO 1
+-----
+
+ECO 1 changes the APB register map and nothing else that the chip sees. The
+ports, pins, outline, clocks, resets, port budgets and crossings are those of
+release 1.3, and no cell of the layout is added, removed, moved or resized.
+With ECO 1 a write to ``ID``, ``STATUS``, ``PRIM_COUNT``, ``LINE_COUNT`` or
+``STATE_COUNT`` is ignored and completes with ``apb_pslverr`` low, and it
+sets ``EVENTS`` bit 9 (``RO_WRITE``). ``IRQ_ENABLE`` bit 9 is its enable,
+with reset value 0, and ``apb_irq`` includes it. ``ID`` reads 0x544C_5702,
+where release 1.3 read 0x544C_5701. *Registers* in the interface gives the
+whole map and what release 1.3 did.
+
+Two flops of the ECO are not scanned (see *Scan*), and its spares come from
+one cluster (see *Spare cells*). The change rewires only the ``pclk``
+domain. The figures in these notes are those of the release 1.3 layout, and
+*Run 016: ECO 1 and release 1.4* gives those of the ECO layout.
+
+The hand-off of release 1.4 is that of the ECO layout. ``make signoff``
+writes it into ``build/eco1/handoff/``, where the views are read back, and
+``make handoff`` still writes the views of the release 1.3 layout into
+``build/handoff/``.
 
 Not checked
 -----------
