@@ -110,6 +110,10 @@ ECO_OWN_CHECKS := $(filter-out check-floorplan check-clock-tree-cts,$(BASE_OWN_C
 ECO_MAKE = $(MAKE) $(ECO_SUBMAKE_ARGS) -o $(ECO_FINAL).def TB_FILES="$(addprefix $(ECO_DIR)/,$(TB_FILES))" \
   SCAN_SIM_DB=$(ECO_FINAL).odb SCAN_REPORT=$(BUILD)/$(TOP)/reports/scan_chains.txt TREE_DB=$(BUILD)/$(TOP)/6_1_groute.odb
 
+# One own check on ECO 1, for instance make eco1-check-scan-sim
+eco1-check-%:
+	$(ECO_MAKE) $*
+
 define newline
 
 
