@@ -143,3 +143,11 @@ test-check-eco-nets:
 	! $(PYTHON) scripts/check_eco_nets.py $(ECO_DIR)/bad_list/patch.txt signoff/eco1.toml \
 	  $(ECO_SIGNOFF_OUT)/$(TOP)_eco1/report.json > $(ECO_DIR)/bad_list/check.log
 	grep -m 1 '^FAIL net _44574_ is rerouted but not in' $(ECO_DIR)/bad_list/check.log
+
+# The run record's picture of ECO 1: its nets' wires over the APB registers
+# and cluster x4y0, with the cells whose pins the patch moves marked
+.PHONY: eco1-picture
+eco1-picture: $(ECO_FINAL).def scripts/save_image.tcl $(ECO_PATCH)
+	QT_QPA_PLATFORM=offscreen PLACED_DEF=$< IMAGE=doc/eco1.png IMAGE_WIDTH=640 MARK_ECO=$(ECO_PATCH) \
+	  IMAGE_AREA="94 0 116 45" openroad -no_splash -exit scripts/save_image.tcl > $(ECO_LOG_DIR)/picture.log 2>&1 \
+	  || { tail -20 $(ECO_LOG_DIR)/picture.log; exit 1; }

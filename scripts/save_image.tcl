@@ -37,6 +37,45 @@ if {[info exists ::env(MARK_SPARES)]} {
   puts "save_image: [dict size $clusters] spare clusters marked"
 }
 
+# ECO map: only the wires of the nets whose pins a patch changes, over the
+# placed cells, with each cell whose pins it moves marked by a region 0.5 um
+# wider all round. This session takes every other wire away and never writes.
+if {[info exists ::env(MARK_ECO)]} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set eco_nets {}
+  set eco_cells {}
+  set patch [open $::env(MARK_ECO)]
+  while {[gets $patch line] >= 0} {
+    set fields [regexp -all -inline {\S+} $line]
+    switch -- [lindex $fields 0] {
+      net { dict set eco_nets [lindex $fields 1] 1 }
+      pin { dict set eco_cells [lindex $fields 1] 1 }
+    }
+  }
+  close $patch
+  foreach net [$block getNets] {
+    if {[dict exists $eco_nets [$net getName]]} continue
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    foreach swire [$net getSWires] {
+      odb::dbSWire_destroy $swire
+    }
+  }
+  set margin [expr {$dbu / 2}]
+  foreach name [dict keys $eco_cells] {
+    set box [[$block findInst $name] getBBox]
+    odb::dbBox_create [odb::dbRegion_create $block eco_$name] [expr {[$box xMin] - $margin}] \
+      [expr {[$box yMin] - $margin}] [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]
+  }
+  foreach option {Layers/M1 Layers/V0 Nets/Power Nets/Ground} {
+    lappend options -display_option [list $option false]
+  }
+  lappend options -area $::env(IMAGE_AREA)
+  puts "save_image: [dict size $eco_nets] nets and [dict size $eco_cells] cells of the patch marked"
+}
+
 if {[info exists ::env(IMAGE_WIDTH)]} {
   save_image -width $::env(IMAGE_WIDTH) {*}$options $::env(IMAGE)
 } else {
