@@ -62,28 +62,14 @@ if {$kind eq "liberty"} {
 
 # Without -for_timing the extraction reaches the timer only through a SPEF
 # read back, and a model written before that has no wires: its clk_core
-# insertion came out 68 ps short at SS. The SDC views take the clock arrivals
-# from the SPEF view instead, so that a top timing the netlist with that SPEF
-# reads the same budgets. From the internal extraction they were up to 3 ps
-# off.
-set ::clock_tree_built 0
-read_sdc $sdc
-set_propagated_clock [all_clocks]
-if {$kind eq "constraints"} {
-  read_spef $views/${top}_$label.spef
-} else {
+# insertion came out 68 ps short at SS.
+if {$kind ne "constraints"} {
+  set ::clock_tree_built 0
+  read_sdc $sdc
+  set_propagated_clock [all_clocks]
   extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-}
-set ::clock_tree_built 1
-read_sdc $sdc
-
-# Rising arrival of a clock at a pin, early and late
-proc clock_arrival {pin} {
-  with_output_to_variable text {report_arrival [get_pins $pin]}
-  if {![regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
-    error "views: no rising clock arrival at $pin"
-  }
-  list $early $late
+  set ::clock_tree_built 1
+  read_sdc $sdc
 }
 
 switch $kind {
@@ -93,17 +79,81 @@ switch $kind {
     write_spef $views/${top}_$label.spef
   }
   constraints {
+    # The router's timer gives a net held by case analysis no slew. OpenROAD,
+    # the sign-off timer, gives it its full slew and lets that set the slew at
+    # the output of the gate it feeds, so the root muxes' select (test_mode,
+    # 220 to 305 ps at SS) makes every late clock arrival 2.3 ps later there.
+    # The budgets are therefore read in OpenROAD, on the netlist and the
+    # corner's SPEF view, as the sign-off run and a top read them.
+    set reading {
+      read_lef $::env(TECH_LEF)
+      foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
+        read_lef $lef
+      }
+      foreach lib $::env(VIEW_LIBS) {
+        read_liberty $lib
+      }
+      read_verilog $::env(VIEW_NETLIST)
+      link_design $::env(TOP)
+      read_spef $::env(VIEW_SPEF)
+      set ::clock_tree_built 0
+      read_sdc $::env(VIEW_SDC)
+      set_propagated_clock [all_clocks]
+      set ::clock_tree_built 1
+      read_sdc $::env(VIEW_SDC)
+      write_sdc -no_timestamp $::env(VIEW_EXPANDED)
+
+      # Rising arrival at each reference register, early and late
+      set channel [open $::env(VIEW_EXPANDED)]
+      set text [read $channel]
+      close $channel
+      set pins {}
+      foreach {match pin} [regexp -all -inline {reference_pin \[get_pins \{([^\}]+)\}} $text] {
+        lappend pins $pin
+      }
+      set channel [open $::env(VIEW_ARRIVALS) w]
+      foreach pin [lsort -unique $pins] {
+        sta::redirect_string_begin
+        report_arrival -digits 4 [get_pins $pin]
+        set report [sta::redirect_string_end]
+        if {![regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $report -> early late]} {
+          error "views: no rising clock arrival at $pin"
+        }
+        puts $channel [list $pin $early $late]
+      }
+      close $channel
+    }
+    set session $views/$mode.$label.reading
+    set ::env(VIEW_LIBS) [concat $libs $::env(MACRO_LIBS)]
+    set ::env(VIEW_NETLIST) $session.v
+    set ::env(VIEW_SPEF) $views/${top}_$label.spef
+    set ::env(VIEW_SDC) $sdc
+    set ::env(VIEW_EXPANDED) $session.sdc
+    set ::env(VIEW_ARRIVALS) $session.arrivals
+    write_verilog -remove_cells [concat $::env(TAP_CELL) $::env(FILL_CELLS)] $session.v
+    set channel [open $session.tcl w]
+    puts $channel $reading
+    close $channel
+    if {[catch {exec openroad -no_splash -exit $session.tcl >@ stdout 2>@ stderr} message]} {
+      file delete {*}[glob $session.*]
+      error "views: OpenROAD's reading failed: $message"
+    }
+
     # The port budgets count from a register near the mean clock arrival,
     # which a top cannot name. Each delay is moved onto the clock at the port
     # by that register's arrival at this corner, late for maxima and early
     # for minima, as the timer reads a reference pin. The macros' derates go
     # too, since the macros are inside.
-    set expanded $views/$mode.$label.expanded.sdc
-    write_sdc $expanded
-    set channel [open $expanded]
+    set channel [open $session.arrivals]
+    set arrivals {}
+    foreach line [split [string trim [read $channel]] \n] {
+      dict set arrivals [lindex $line 0] [lrange $line 1 2]
+    }
+    close $channel
+    set channel [open $session.sdc]
     set text [read $channel]
     close $channel
-    file delete $expanded
+    file delete {*}[glob $session.*]
     set statements [lmap line [split [string map [list \\\n " "] $text] \n] {regsub -all { +} $line " "}]
 
     set boundary {}
@@ -113,7 +163,7 @@ switch $kind {
       if {[regexp {^set_timing_derate .*get_lib_cells} $line]} continue
       if {[regexp {^set_(input|output)_delay ([-0-9.]+) -clock \[get_clocks \{(\S+)\}\] -(min|max) -add_delay -reference_pin \[get_pins \{([^\}]+)\}\] (.*)$} \
           $line -> direction value clock side pin ports]} {
-        lassign [clock_arrival $pin] early late
+        lassign [dict get $arrivals $pin] early late
         set shift [expr {$side eq "max" ? $late : $early}]
         if {$direction eq "input"} {
           set value [expr {$value + $shift}]
