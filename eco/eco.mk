@@ -151,3 +151,13 @@ eco1-picture: $(ECO_FINAL).def scripts/save_image.tcl $(ECO_PATCH)
 	QT_QPA_PLATFORM=offscreen PLACED_DEF=$< IMAGE=doc/eco1.png IMAGE_WIDTH=640 MARK_ECO=$(ECO_PATCH) \
 	  IMAGE_AREA="94 0 116 45" openroad -no_splash -exit scripts/save_image.tcl > $(ECO_LOG_DIR)/picture.log 2>&1 \
 	  || { tail -20 $(ECO_LOG_DIR)/picture.log; exit 1; }
+
+# Setup at SS and hold at FF on every path through ECO 1's changed nets, in
+# both modes of each grade, and the clock pins of its new flops: a report
+# for the run record, not a check
+ECO_PATH_REPORTS := 1125 1250
+.PHONY: report-eco-paths
+report-eco-paths: $(ECO_FINAL).def scripts/report_eco_paths.tcl
+	$(foreach grade,$(ECO_PATH_REPORTS),$(foreach corner,slow fast,$(call run_own_check,scripts/report_eco_paths.tcl,$(ECO_FINAL).def,eco_paths_$(grade)_$(corner),CHECK_CORNER=$(corner) ECO_PATCH=$(ECO_PATCH) SDC_FUNC=$(if $(filter 1125,$(grade)),$(SDC_FUNC_1125),$(SDC_FUNC)) )$(newline)))
+report-eco-paths: private LOG_DIR = $(ECO_LOG_DIR)
+report-eco-paths: private REPORT_DIR = $(ECO_REPORT_DIR)
