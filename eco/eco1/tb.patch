@@ -113,7 +113,25 @@
        value = 32'h0;
 --- a/tb/tlw_tb.sv
 +++ b/tb/tlw_tb.sv
-@@ -513,13 +513,13 @@
+@@ -148,6 +148,8 @@
+   tlw_ref_model model;
+   tlw_random rng;
+   string test_name;
++  string tests[$];
++  realtime test_started_at;
+   int unsigned seed;
+   bit checks_on;
+   bit trace;
+@@ -372,7 +374,7 @@
+   initial begin
+     forever begin
+       #(1000.0);
+-      if (watchdog_ns > 0.0 && $realtime > watchdog_ns) begin
++      if (watchdog_ns > 0.0 && $realtime - test_started_at > watchdog_ns) begin
+         tlw_log::error($sformatf("watchdog: test %s still running", test_name));
+         finish_bench();
+       end
+@@ -513,13 +515,13 @@
    endtask
  
    // Events take up to 12 pclk cycles to arrive, so they are read after that
@@ -131,7 +149,7 @@
    endtask
  
    task automatic clear_events();
-@@ -787,14 +787,14 @@
+@@ -787,14 +789,14 @@
  
      // Another pass already under way changes every bit but PASS_DONE
      quiet = !model.pass_open && !model.discarding && model.finished.size() == 0 && u_prim.idle();
@@ -151,7 +169,7 @@
  
      if (quiet) begin
        check_register(REG_PRIM_COUNT, result.prim_count, 32'hFFFF_FFFF, {what, " PRIM_COUNT"});
-@@ -989,16 +989,21 @@
+@@ -989,16 +991,21 @@
      check_dropped(what);
    endtask
  
@@ -176,7 +194,7 @@
      rst_apb_n = 1'b0;
      #(length);
      @(posedge pclk);
-@@ -1497,17 +1502,18 @@
+@@ -1497,17 +1504,18 @@
      end
      check_register_defaults("after writes to unmapped addresses");
  
@@ -201,7 +219,7 @@
  
      // Writable fields
      for (int i = 0; i < 'h60; i += 4) begin
-@@ -1554,7 +1560,7 @@
+@@ -1554,7 +1562,7 @@
      send_random(20, default_mix());
      send(marker_word(MARKER_RESERVED, 62'(rng.next())));
      wait_sent();
@@ -210,7 +228,7 @@
      apb_cycles(3);
      if (apb_irq !== 1'b0)
        tlw_log::error("apb_irq high with IRQ_ENABLE clear");
-@@ -1566,7 +1572,7 @@
+@@ -1566,7 +1574,7 @@
      // Writing 1 to a clear bit, and 0 to a set one, changes nothing
      apb_write(REG_EVENTS, 32'h1 << EV_BOX);
      apb_write(REG_EVENTS, 32'h0);
@@ -219,7 +237,7 @@
      apb_cycles(3);
      if (apb_irq !== 1'b1)
        tlw_log::error("apb_irq fell without a clear");
-@@ -1574,7 +1580,7 @@
+@@ -1574,7 +1582,7 @@
      apb_cycles(3);
      if (apb_irq !== 1'b0)
        tlw_log::error("apb_irq still high after MARKER was cleared");
@@ -228,7 +246,7 @@
  
      // Bad boxes, one axis at a time and both
      send_box(5'd9, 5'd2, 5'd8, 5'd2, 1);
-@@ -1582,7 +1588,7 @@
+@@ -1582,7 +1590,7 @@
      send_box(5'd31, 5'd31, 5'd0, 5'd0, 1);
      send_random(20, default_mix());
      wait_sent();
@@ -237,7 +255,7 @@
      apb_write(REG_IRQ_ENABLE, 32'h1 << EV_BOX);
      apb_cycles(3);
      if (apb_irq !== 1'b1)
-@@ -1595,7 +1601,7 @@
+@@ -1595,7 +1603,7 @@
      send_box(5'd7, 5'd1, 5'd6, 5'd1, 1);
      send_random(20, default_mix());
      send_end();
@@ -246,7 +264,7 @@
      finish_pass("pass with discarded words", 1'b1);
      apb_cycles(3);
      if (apb_irq !== 1'b0)
-@@ -2764,6 +2770,233 @@
+@@ -2764,6 +2772,275 @@
    endtask
  
    //--------------------------------------------------------------------------
@@ -259,7 +277,7 @@
 +
 +  realtime irq_changed_at;
 +
-+  always @(apb_irq)
++  always @(posedge apb_irq or negedge apb_irq)
 +    irq_changed_at = $realtime;
 +
 +  // EVENTS right after a transfer, for events raised over APB
@@ -476,15 +494,109 @@
 +      tlw_log::error($sformatf("unknown case %s", only));
 +  endtask
 +
++  function automatic void split_tests(string names);
++    int start;
++    start = 0;
++    for (int i = 0; i <= names.len(); i++)
++      if (i == names.len() || names[i] == ",") begin
++        tests.push_back(names.substr(start, i - 1));
++        start = i + 1;
++      end
++  endfunction
++
++  task automatic run_test(string name);
++    case (name)
++      "workload": test_workload();
++      "random": test_random();
++      "directed": test_directed();
++      "errors": test_errors();
++      "stall": test_stall();
++      "fifo_full": test_fifo_full();
++      "reset_core": test_reset_core();
++      "reset_fab": test_reset_fab();
++      "reset_apb": test_reset_apb();
++      "reset_min": test_reset_min();
++      "clock_ratio": test_clock_ratio();
++      "reset_handshake": test_reset_handshake();
++      "parity": test_parity();
++      "registers": test_registers();
++      default: tlw_log::error($sformatf("unknown test %s", name));
++    endcase
++  endtask
++
++  // Nothing may be left over
++  task automatic check_leftovers();
++    wait_sent();
++    fab_cycles(200);
++    if (model.finished.size() != 0)
++      tlw_log::error($sformatf("%0d ended passes never reported PASS_DONE", model.finished.size()));
++    if (u_memory.unchecked_bytes() != 0)
++      tlw_log::error($sformatf("%0d bytes written that no pass check covered", u_memory.unchecked_bytes()));
++    if (!u_memory.quiet())
++      tlw_log::error("AXI traffic still open at the end");
++  endtask
++
 +  //--------------------------------------------------------------------------
    // Run
  
    initial begin
-@@ -2831,6 +3064,7 @@
-       "clock_ratio": test_clock_ratio();
-       "reset_handshake": test_reset_handshake();
-       "parity": test_parity();
-+      "registers": test_registers();
-       default: tlw_log::error($sformatf("unknown test %s", test_name));
-     endcase
+@@ -2785,6 +3062,7 @@
+     end_accept_cycle = 0;
+     last_accept_cycle = 0;
+     config_changed_at = 0.0;
++    test_started_at = 0.0;
+     stamp = 32'h0;
+     state_id = 10'h0;
+     rst_core_n = 1'b1;
+@@ -2813,36 +3091,25 @@
+     watchdog_ns = 2.0e5;
+     clocks_enabled = 1'b1;
+ 
++    // A run may name several tests, separated by commas, with the three
++    // resets between them
++    split_tests(test_name);
++
+     // The resets fall at a random time, from a random start
+     #(real'(rng.range(3000, 20000)) / 1000.0);
+-    reset_all(test_name == "reset_min");
++    reset_all(tests[0] == "reset_min");
+ 
+-    case (test_name)
+-      "workload": test_workload();
+-      "random": test_random();
+-      "directed": test_directed();
+-      "errors": test_errors();
+-      "stall": test_stall();
+-      "fifo_full": test_fifo_full();
+-      "reset_core": test_reset_core();
+-      "reset_fab": test_reset_fab();
+-      "reset_apb": test_reset_apb();
+-      "reset_min": test_reset_min();
+-      "clock_ratio": test_clock_ratio();
+-      "reset_handshake": test_reset_handshake();
+-      "parity": test_parity();
+-      default: tlw_log::error($sformatf("unknown test %s", test_name));
+-    endcase
++    foreach (tests[i]) begin
++      if (i > 0) begin
++        check_leftovers();
++        #(real'(rng.range(3000, 20000)) / 1000.0);
++        reset_all(1'b0);
++        test_started_at = $realtime;
++      end
++      run_test(tests[i]);
++    end
+ 
+-    // Nothing may be left over
+-    wait_sent();
+-    fab_cycles(200);
+-    if (model.finished.size() != 0)
+-      tlw_log::error($sformatf("%0d ended passes never reported PASS_DONE", model.finished.size()));
+-    if (u_memory.unchecked_bytes() != 0)
+-      tlw_log::error($sformatf("%0d bytes written that no pass check covered", u_memory.unchecked_bytes()));
+-    if (!u_memory.quiet())
+-      tlw_log::error("AXI traffic still open at the end");
++    check_leftovers();
+     finish_bench();
+   end
  
