@@ -102,13 +102,16 @@ BASE_OWN_CHECKS := check-floorplan check-clock-tree-cts check-clock-tree check-c
   test-sync-latency-sim heavy-in-step-sim test-heavy-in-step-sim writeout-cover-sim test-writeout-cover-sim
 
 # The same checks on ECO 1: layout checks on the ECO layout and its views,
-# simulations on the patched RTL and bench and the ECO netlist. Placement,
+# simulations on the patched RTL and bench and the ECO netlist, each in a
+# folder of its own under the ECO's build folder. Placement,
 # the tree database and the scan chains are the base's, which the frozen
 # check holds unchanged, so the floorplan check and the tree-stage check are
 # not repeated, and the chains come from the base's stitch report.
 ECO_OWN_CHECKS := $(filter-out check-floorplan check-clock-tree-cts,$(BASE_OWN_CHECKS))
 ECO_MAKE = $(MAKE) $(ECO_SUBMAKE_ARGS) -o $(ECO_FINAL).def TB_FILES="$(addprefix $(ECO_DIR)/,$(TB_FILES))" \
-  SCAN_SIM_DB=$(ECO_FINAL).odb SCAN_REPORT=$(BUILD)/$(TOP)/reports/scan_chains.txt TREE_DB=$(BUILD)/$(TOP)/6_1_groute.odb
+  SCAN_SIM_DB=$(ECO_FINAL).odb SCAN_REPORT=$(BUILD)/$(TOP)/reports/scan_chains.txt TREE_DB=$(BUILD)/$(TOP)/6_1_groute.odb \
+  $(foreach dir,SIM_DIR=sim FOUR_STATE_DIR=sim_four_state RESET_SIM_DIR=reset_x_sim SYNC_LATENCY_DIR=sync_latency \
+    IN_STEP_DIR=heavy_in_step COVER_DIR=writeout_cover,$(subst =,=$(ECO_DIR)/,$(dir)))
 
 # One own check on ECO 1, for instance make eco1-check-scan-sim
 eco1-check-%:

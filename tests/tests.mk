@@ -83,8 +83,9 @@ test-reset-x-sim: $(RESET_SIM_DIR)/rtl.f
 # enters the chain in the cycle it is seen or, at random (+sync_seed), one
 # cycle later.
 SYNC_LATENCY_DIR := $(BUILD)/sync_latency
-SYNC_WRAPPERS := rtl/tlw_sync_bit.sv rtl/tlw_sync_clear.sv rtl/tlw_reset_sync.sv
-SYNC_LATENCY_RTL := $(foreach file,$(RTL_FILES),$(if $(filter $(SYNC_WRAPPERS),$(file)),tests/sync_latency/$(notdir $(file)),$(file)))
+# The RTL may be a patched copy, so files are matched by name
+SYNC_WRAPPERS := tlw_sync_bit.sv tlw_sync_clear.sv tlw_reset_sync.sv
+SYNC_LATENCY_RTL := $(foreach file,$(RTL_FILES),$(if $(filter $(SYNC_WRAPPERS),$(notdir $(file))),tests/sync_latency/$(notdir $(file)),$(file)))
 SYNC_LATENCY_FILES := tests/sync_latency/tlw_sync_late.sv $(TB_MODELS) $(SYNC_LATENCY_RTL) $(TB_FILES)
 SYNC_LATENCY_RUNS := reset_handshake clock_ratio random-1 random-2
 SYNC_LATENCY_PERIODS := 0.889 0.800
@@ -92,8 +93,8 @@ SYNC_LATENCY_SEEDS := 1 2 3
 
 # Each bad case patches a copy of one RTL file
 SYNC_BAD_CASES := $(basename $(notdir $(wildcard tests/cases/sync_*.sed)))
-SYNC_CASE_FILE_sync_fifo_binary_pointers := rtl/tlw_fifo.sv
-SYNC_CASE_FILE_sync_bus_data_synchronized := rtl/tlw_bus_sync.sv
+SYNC_CASE_FILE_sync_fifo_binary_pointers := $(filter %/tlw_fifo.sv,$(RTL_FILES))
+SYNC_CASE_FILE_sync_bus_data_synchronized := $(filter %/tlw_bus_sync.sv,$(RTL_FILES))
 
 .PHONY: sync-latency-sim test-sync-latency-sim
 .PRECIOUS: $(SYNC_LATENCY_DIR)/%/files.f
