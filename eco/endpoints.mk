@@ -16,7 +16,7 @@ endpoint_period_1125 := 889
 endpoint_period_1250 := 800
 endpoint_settings = CHECK_CORNER=$(call corner_name,$(1)) SDC_FUNC=$(endpoint_sdc_$(2)) GRADE_PERIOD=$(endpoint_period_$(2))
 endpoint_tables = $(foreach reading,$(ENDPOINT_READINGS),$(ENDPOINT_DIR)/$(1)_$(reading).tbl)
-ENDPOINT_INPUTS = scripts/check_eco_endpoints.tcl $(SDC_FUNC) $(SDC_FUNC_1125) $(SDC_SHARED)
+ENDPOINT_INPUTS = scripts/check_eco_endpoints.tcl scripts/read_def_corner.tcl $(SDC_FUNC) $(SDC_FUNC_1125) $(SDC_SHARED)
 
 # Layouts
 # A layout's stamp holds its path and the hash of its content, and is

@@ -21,25 +21,10 @@ if {![file isfile $layout]} {
   error "check_eco_endpoints: no layout $layout"
 }
 
-# Kit views
-read_lef $::env(TECH_LEF)
-foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
-  read_lef $lef
-}
-set corner_libs [concat $::env(CELL_LIBS) $::env(CLOCK_LIBS)]
-if {$corner eq "fast"} {
-  set corner_libs [string map {_SS_ _FF_} $corner_libs]
-}
-foreach lib [concat $corner_libs $::env(MACRO_LIBS)] {
-  read_liberty $lib
-}
-
-# Layout
+# Kit views and the layout
 # Both layouts are read from their DEF files, not from a database, so that
 # the comparison sees only what differs in them.
-read_def $layout
-source $::env(PLATFORM_DIR)/setRC.tcl
-set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
+source [file dirname [info script]]/read_def_corner.tcl
 
 # Constraints and parasitics
 # The port budgets take the mean arrival of the extracted tree, so the SDC is

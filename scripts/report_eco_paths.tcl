@@ -10,20 +10,7 @@ if {$corner ni {slow fast}} {
 set delay [dict get {slow max fast min} $corner]
 
 # Kit views and the layout
-read_lef $::env(TECH_LEF)
-foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
-  read_lef $lef
-}
-set corner_libs [concat $::env(CELL_LIBS) $::env(CLOCK_LIBS)]
-if {$corner eq "fast"} {
-  set corner_libs [string map {_SS_ _FF_} $corner_libs]
-}
-foreach lib [concat $corner_libs $::env(MACRO_LIBS)] {
-  read_liberty $lib
-}
-read_def $layout
-source $::env(PLATFORM_DIR)/setRC.tcl
-set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
+source [file dirname [info script]]/read_def_corner.tcl
 
 # The patch's nets and registers
 set nets {}
