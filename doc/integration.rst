@@ -115,7 +115,11 @@ The SDC views state the port budgets of *Port budgets* against the clock at
 each port, since a chip cannot name the block's registers. Each delay is the
 budget moved by the clock arrival of the block's reference register at that
 corner, late for a maximum and early for a minimum, so the files differ
-between SS and FF. Where a reset pin's bound reaches an output, it carries a
+between SS and FF. The reference registers and their arrivals are taken from
+OpenROAD's reading of the constraints on the netlist and SPEF views, as
+sign-off reads them. The router's own timer gives the ``test_mode`` net that
+selects the root clock muxes no slew, and it put every late clock arrival
+2.2 to 2.6 ps earlier at SS. Where a reset pin's bound reaches an output, it carries a
 bound of its own for those outputs, which keeps the same absolute time as the
 block's constraints.
 
@@ -650,14 +654,9 @@ Not checked
 - No capture mode and no at-speed test are timed, and no ATPG was run.
 - The reset-to-ready bounds were measured in RTL simulation, whose crossings
   have no delay.
-- The read-back of the hand-off views (``make check-views``) failed at SS on
-  this layout: the SDC views move every clocked port's slack by 2.3 to 2.4 ps
-  against a tolerance of 2 ps, so a top that times the block by the SDC view
-  sees its port budgets that far off. The SS Liberty view read within its
-  limits, and the FF views were not read back.
 - The Liberty views model ``func`` only. ``scan_shift`` must be timed at the
   chip from the netlist and SPEF. The block keeps +13.4 ps of hold at FF in
-  ``func``, but in ``scan_shift`` +10.0 ps (9.996 ps) on the path from
+  ``func``, but in ``scan_shift`` +10.0 ps (9.995 ps with ECO 1) on the path from
   ``prim_data[39]`` to its input register, so the chip's flat timing, which
   reads hold inside a block 4 to 6 ps worse, leaves about 4 ps there.
 

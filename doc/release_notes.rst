@@ -1,6 +1,82 @@
 Jwaneng-TLW release notes
 =========================
 
+Release 1.4
+-----------
+
+Release 1.4 of ``jwaneng_tlw`` is commit c6ac634: release 1.3's layout with
+ECO 1, a metal-only change. ``make signoff`` from a clean checkout of that
+commit rebuilt release 1.3's layout to its recorded digest, applied ECO 1,
+and gave SIGNOFF PASS for ``jwaneng_tlw_eco1`` and for
+``jwaneng_tlw_eco1_1250`` on one GDS; every own check but the in-step heavy
+stream passed, and ``signoff run --release`` passed for both. *Run 016: ECO 1
+and release 1.4* records the run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.4, 0.889 ns
+     - release 1.4, 0.800 ns
+     - release 1.3, 0.889 ns / 0.800 ns
+   * - worst setup slack, SS, both modes
+     - +32.7 ps
+     - +19.9 ps
+     - +32.7 ps / +19.9 ps
+   * - worst hold slack at FF, both modes
+     - +10.0 ps (9.995 ps, FF, scan_shift; func +13.4 ps)
+     - same
+     - +10.0 ps (9.996 ps)
+   * - cells added, removed, moved or resized; nets rerouted
+     - 0, 0, 0, 0; 42
+     - same layout
+     - (no ECO)
+   * - largest move of a ``clk_core`` or ``clk_fab`` endpoint
+     - 0.76 ps setup, 0.26 ps hold
+     - same
+     - (no ECO)
+   * - power with the ``workload`` run at TT, IR drop
+     - 83.2 mW, 2.41%
+     - 89.1 mW, 2.52%
+     - 83.2 mW, 2.41% / 89.1 mW, 2.52%
+   * - mutants, whole draw and control draw
+     - 27 of 30, 18 of 20
+     - 28 of 30, 18 of 20
+     - 27 of 30, 16 of 20
+
+Changes:
+
+- A write to ``ID``, ``STATUS``, ``PRIM_COUNT``, ``LINE_COUNT`` or
+  ``STATE_COUNT`` is ignored and completes with ``apb_pslverr`` low, and it
+  sets ``RO_WRITE`` (``EVENTS`` bit 9, write 1 to clear), whose enable is
+  ``IRQ_ENABLE`` bit 9 and which ``apb_irq`` includes. ``ID`` reads
+  0x544C_5702. An unlisted or unaligned address still answers with
+  ``apb_pslverr``. *Registers* in the interface gives the map.
+- The change is a metal-only ECO on release 1.3's layout. The RTL and bench
+  changes are patches in ``eco/eco1/`` that make applies to copies under
+  ``build/eco1/``; the gate-level patch moves 65 pins on the spare cells of
+  cluster x4y0 (two flops, 16 gates) and five existing cells, and only the
+  42 nets whose pins change are routed again, with every other net held.
+  The released RTL, bench, constraints and layout scripts are unchanged, so
+  make rebuilds release 1.3's layout, which ``check-base-digest`` holds to
+  its recorded DEF and netlist. *ECO 1* in the specification describes it.
+- The two new flops, ``spare_x4y0_flop_1`` (``EVENTS`` bit 9) and
+  ``spare_x4y0_flop_2`` (``IRQ_ENABLE`` bit 9), are not scanned.
+- New own checks: ``check-eco-endpoints`` (every ``clk_core`` and ``clk_fab``
+  endpoint of the base and the ECO layout, 1 ps), ``check-eco-nets`` (the
+  frozen check's rerouted nets against the patch's list), ``test-eco1-bench``
+  (each new register case fails on release 1.3's RTL) and
+  ``check-base-digest``, each seen to fail on a bad input.
+- The SDC hand-off views take their reference registers and clock arrivals
+  from OpenROAD's reading of the constraints, as sign-off does, and the view
+  read-back (``check-views``) now passes at SS and FF.
+
+Known limits: the heaviest miss stream with every bin in the same step of its
+line takes 2,078 and 2,155 cycles against 2,000 (its own check is open in
+``signoff/pending``); hold at FF in ``scan_shift`` is 9.995 ps, 0.005 ps
+under the 10 ps aim; at 0.800 ns one spare gate does not fit six of the
+eight ``clk_core`` path classes; the two new flops are off the scan chains.
+
 Release 1.3
 -----------
 

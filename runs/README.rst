@@ -344,3 +344,39 @@ their typical-only timing views and are estimates.
      - 0
      - 9,101, 55.6%
      - `015-eco-ready-layout-and-release-1.3.rst`
+   * - G1 ECO 1 on clusters x4y1 and x4y0, 44 nets routed again with every other net held (83a294f)
+     - ECO layout, endpoint check; 22 readings moved over 1 ps, up to 5.37 ps
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 0
+     - 9,101, 55.6%
+     - `016-eco1-and-release-1.4.rst`
+   * - G2 ECO 1 on x4y0 alone, nets that only gain pins keep their wires (8faadeb), sign-off of both ECO configurations but the function group
+     - ECO layout, sign-off; endpoints move at most 0.76 ps
+     - +32.7 (0.889 ns), +19.9 (0.800 ns)
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 9,101, 55.6%
+     - `016-eco1-and-release-1.4.rst`
+   * - G3 ``--record`` of ``jwaneng_tlw_eco1`` and ``jwaneng_tlw_eco1_1250``
+     - ECO layout, sign-off of both configurations
+     - +32.7 (0.889 ns), +19.9 (0.800 ns)
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 9,101, 55.6%
+     - `016-eco1-and-release-1.4.rst`
+   * - F14 ``make signoff``, clean checkout of c6ac634 (release 1.4), then ``--release`` for both ECO configurations
+     - base rebuilt and matched, ECO 1, GDS, views, both ECO sign-offs, own checks
+     - +32.7 (0.889 ns), +19.9 (0.800 ns)
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 9,101, 55.6%
+     - `016-eco1-and-release-1.4.rst`

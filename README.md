@@ -10,33 +10,42 @@ Software programs it over APB on `pclk`. The block is one flat level,
 in two modes (`func` and `scan_shift`). One layout serves two speed grades:
 `clk_core` at 1.125 GHz (0.889 ns, configuration `jwaneng_tlw`) and at
 1.25 GHz (0.800 ns, speed grade 1250, configuration `jwaneng_tlw_1250`), and
-it carries spare cells for metal-only ECOs.
+it carries spare cells for metal-only ECOs. Release 1.4 is release 1.3's
+layout with ECO 1, a metal-only change made from one spare cluster: a write
+to a read-only register no longer raises a bus error and sets the new event
+`RO_WRITE` instead. Its configurations are `jwaneng_tlw_eco1` (0.889 ns) and
+`jwaneng_tlw_eco1_1250` (0.800 ns).
 
 ![Final layout](doc/layout.png)
 
+The picture is the base layout. ECO 1 keeps every cell of it, and its 42
+nets over the APB registers are drawn in `doc/eco1.png`.
+
 ## Targets and results
 
-Release 1.3 is commit db59162. Its figures come from `make signoff` on a clean
-checkout of that commit, which rebuilt everything from synthesis to GDS and
-the hand-off views, ran the sign-off command for both grades on the same GDS
-and every own check, and gave **SIGNOFF PASS** for `jwaneng_tlw` and for
-`jwaneng_tlw_1250` (*Run 015: ECO-ready layout, a short clock trunk, and
-release 1.3* in `runs/`). Figures that touch the SRAMs (their timing, power
-and IR drop) rest on the kit's typical-only SRAM views and are estimates.
-Where a figure does not depend on the clock, the layout's one figure is given
-once.
+Release 1.4 is commit c6ac634. Its figures come from `make signoff` on a clean
+checkout of that commit, which rebuilt release 1.3's layout from synthesis to
+GDS, found its final DEF and netlist equal to the recorded digest, applied
+ECO 1, and gave **SIGNOFF PASS** for `jwaneng_tlw_eco1` and for
+`jwaneng_tlw_eco1_1250` on the one ECO layout (*Run 016: ECO 1 and release
+1.4* in `runs/`). Figures that touch the SRAMs (their timing, power and IR
+drop) rest on the kit's typical-only SRAM views and are estimates. Where a
+figure does not depend on the clock, the layout's one figure is given once.
 
 | target | specification | 1.125 GHz (0.889 ns) | speed grade 1250 (0.800 ns) | judged by |
 |---|---|---|---|---|
 | setup at SS 0.63 V 100 C, 27 ps uncertainty on clk_core | slack >= 0 | +32.7 ps | +19.9 ps | sign-off slack, both modes |
-| hold at SS and FF 0.77 V 0 C, both modes, 8 ps uncertainty | slack >= 0; +10 ps at FF for the chip's flat timing | +10.0 ps (FF, scan_shift; func +13.4 ps) | +10.0 ps (FF, scan_shift; func +13.4 ps) | sign-off slack |
+| hold at SS and FF 0.77 V 0 C, both modes, 8 ps uncertainty | slack >= 0; +10 ps at FF for the chip's flat timing | +10.0 ps (FF, scan_shift, 9.995 ps before rounding; func +13.4 ps) | same | sign-off slack |
 | port budgets (prim 355 ps, AXI 450/500 ps, APB 5 ns) | as specified | met, clk_core port skew 23.4 ps | met | sign-off sdc, slack, clocks |
+| metal-only ECO | no cell added, removed, moved or resized; only V1 to V6 and M2 to M7 | 0 / 0 / 0 / 0 cells, 42 nets rerouted (at most the patch's 42), every other shape kept | same layout | sign-off frozen and goals |
+| rerouted nets against the patch's list | equal by name | equal | same layout | own check (check-eco-nets) |
+| clk_core and clk_fab endpoints, base against ECO layout | move <= 1 ps | at most 0.76 ps setup (SS), 0.26 ps hold (FF), 25,601 endpoints | same | own check (check-eco-endpoints) |
+| base layout | release 1.3's DEF and netlist | equal to the recorded digest | same layout | own check (check-base-digest) |
+| hold at FF on the ECO's changed paths | slack >= 0 | +34.3 ps func, +14.0 ps scan_shift | same | own report and sign-off slack |
 | clock skew per domain | <= 80 ps | 62.7 / 11.0 / 3.6 ps (clk_core / clk_fab / pclk) at SS, scan_clk 65.4 ps | same layout | own check |
 | insertion delay, clk_core and clk_fab | <= 350 ps, aim 300 ps for clk_core | 295.7 / 148.1 ps at SS, 206.2 / 97.2 ps at FF | same layout | own check |
-| clk_core trunk | <= 110 um | 81.5 um, tap at (24.9, 60.3) um | same layout | tree stage |
-| clock-tree pin slew (SDC limit) | <= 60 ps | 54.6 ps | same layout | own check, SS and FF |
-| cells on clock nets | tree cells only | 825 cells on 829 clock nets, none made by repair | same layout | own check |
-| spare cells | a cluster within about 25 um of every cell | 32 clusters, 736 cells, 90.0 um2, reach 27.0 um | same layout | floorplan stage |
+| clock-tree pin slew (SDC limit) | <= 60 ps | 54.6 ps; 33.6 and 33.9 ps at the two new flops | same layout | own check, SS and FF |
+| spare cells | a cluster within about 25 um of every cell | 32 clusters; x4y0 used by ECO 1 (2 flops, 16 gates), 31 untouched | same layout | floorplan stage, patch file |
 | hold buffers and delay cells | < 8% of cell area | 5.08% | same layout | own hold-fix report |
 | SLVT cells | <= 28% | 1.48% (clock network only) | same layout | own check |
 | utilization | 54% +/- 2 points | 55.6% | same layout | sign-off and own check |
@@ -51,28 +60,36 @@ once.
 | placed instances | about 50,000 | 55,794 | same layout | sign-off placement |
 | DRC, LVS, routing | clean | 0 violations | same layout | sign-off drc, lvs, routing |
 | coverage | >= 90% lines and branches | 100.0% / 99.8% | 100.0% / 99.8% | sign-off coverage |
-| mutants | 26 of 30, 14 of 20 | 27 of 30, 16 of 20 | 27 of 30, 16 of 20 | sign-off mutants |
-| no control output unknown after reset | four-state runs pass | pass on RTL and netlist | same RTL | own checks (reset-x-sim, sim-four-state) |
+| mutants | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | 28 of 30, 18 of 20 | sign-off mutants |
+| each new register case fails on release 1.3's RTL | every case | 7 of 7 (id, irq_enable, read_only, unmapped, clear, interrupt, reset) | same bench | own check (test-eco1-bench) |
+| no control output unknown after reset | four-state runs pass | pass on the patched RTL and its netlist | same RTL | own checks (reset-x-sim, sim-four-state) |
 | crossings with a random extra cycle per bit | runs pass | pass at 0.889 and 0.800 ns | pass | own check (sync-latency-sim) |
 
 ## Status
 
-The block is signed off at both grades on one layout: `make signoff` on a
-clean checkout of db59162 gave SIGNOFF PASS for `jwaneng_tlw` and for
-`jwaneng_tlw_1250`, `signoff run --release` passed for each, and every own
-check passed except the two listed below. CI (`.ci/run`, with only `PATH`
-and an empty `HOME`) passed on db59162 in 822 s. Each grade has its own
-functional constraints (`constraints/func.sdc` at 0.889 ns,
-`constraints/func_1250.sdc` at 0.800 ns, both from
-`constraints/func_shared.sdc`), and the layout is built and repaired against
-the faster one. The layout carries 32 clusters of spare
-cells for metal-only ECOs, and the combine buffer is held at the west end of
-the core in global placement, which keeps the `clk_core` trunk at 81.5 um.
-The hand-off views build with `make handoff` into `build/handoff/` and are
-read back by `make check-views`. What the chip must provide, the figures it
-needs for its clock tree, power grid and scan, and the spare map are in
-*Jwaneng-TLW integration notes* (`doc/`). *Jwaneng-TLW release notes* list
-the changes and the known limits.
+ECO 1 is signed off at both grades on one layout: `make signoff` on a clean
+checkout of c6ac634 gave SIGNOFF PASS for `jwaneng_tlw_eco1` and for
+`jwaneng_tlw_eco1_1250`, `signoff run --release` passed for each, and every
+own check that had ended when this was written passed (the last eight were
+still running, see run 016). CI (`.ci/run`, with only
+`PATH` and an empty `HOME`) passed on c6ac634 in 912 s. The base configurations
+`jwaneng_tlw` and `jwaneng_tlw_1250` keep their release 1.3 record on the
+same base layout, which `make signoff-base` runs again.
+
+ECO 1 is made the way a chip team makes a late change after tape-in. The
+released RTL, bench, constraints and layout scripts stay as they are, so
+make rebuilds release 1.3's database, and `eco/` holds the change: the RTL
+and bench patches, which make applies to copies under `build/eco1/`, and the
+gate-level patch, a list of 65 pin moves on the spare cells of cluster x4y0
+and five existing cells. A scratch session routes only the 42 nets whose
+pins change, with every other net held as special wiring, and their wiring is
+spliced into the patched DEF. Equivalence is proved against the patched RTL
+as synthesized by the released script. *ECO 1* in the specification
+describes the change and the spares it used, *Jwaneng-TLW interface* gives
+the register map, and the integration notes list the two new flops, which
+are not scanned. The hand-off views of the ECO layout build into
+`build/eco1/handoff/` and are read back by the view check, which now passes
+at SS and FF.
 
 Open, and known weaknesses that no sign-off bar measures (the figures are
 those of the release run):
@@ -83,15 +100,13 @@ those of the release run):
   primitive, and the fab side sends one a nanosecond, so no write-out reaches
   2,000 there. The own check `heavy-in-step-sim` fails and is listed in
   `signoff/pending`.
-- The own check `check-views` fails and is listed in `signoff/pending`: the
-  SDC views move the slack of every clocked port by 2.3 to 2.4 ps at SS,
-  against the check's tolerance of 2 ps, because the view and the flat
-  reading of the constraints take the reference register's arrival that far
-  apart on this layout. The Liberty view reads within its limits at SS; the
-  FF comparison did not run.
-- Hold at FF in `scan_shift` is +10.0 ps, 9.996 ps before rounding, on the
-  path from `prim_data[39]` to its input register: 0.004 ps under the 10 ps
-  that the chip's flat timing asks for. `func` has +13.4 ps.
+- Hold at FF in `scan_shift` is +10.0 ps, 9.995 ps before rounding, on the
+  path from `prim_data[39]` to its input register: 0.005 ps under the 10 ps
+  that the chip's flat timing asks for (9.996 ps on release 1.3). `func` has
+  +13.4 ps. ECO 1 changes no `clk_core` path.
+- The two flops of ECO 1 (`spare_x4y0_flop_1` and `_2`, `EVENTS` and
+  `IRQ_ENABLE` bit 9) are not on a scan chain, so stuck-at faults in their
+  cones are not tested by scan.
 - At 0.800 ns one spare gate with its detour does not fit the worst path of
   six of the eight `clk_core` path classes (*Spare cells* in the
   specification); an ECO there needs its logic at a register boundary.
@@ -99,39 +114,42 @@ those of the release run):
   1.25 GHz is not met: it makes 1.89, the least that one header word a write
   allows. Its goal of 2,000 cycles holds with about 4% in hand with the
   bench's fabric, which answers within four `clk_fab` cycles.
-- Mutants: at both periods the survivors are 11, 16 and 19 of the whole
-  draw and 95, 98, 107 and 109 of the control draw. Mutant 30 is now caught
-  by the `fifo_full` run. Mutants 95 and 98 are proved unable to reach the
-  ports (`make formal-core-takes`), with the link between the proof's two
-  parts read from the RTL, and the sign-off check still counts them as
-  survivors. 11, 16, 19, 107 and 109 keep the arguments of the earlier run
-  records, none proved on the whole design.
+- Mutants: the survivors are 11, 16 and 19 of the whole draw and 107 and 109
+  of the control draw at 0.889 ns, and 11 and 19, 107 and 109 at 0.800 ns.
+  Mutants 95 and 98, which the FIFO proof (`make formal-core-takes`) shows
+  cannot reach the ports, are set aside by the sign-off check as equivalent
+  in this draw. 11, 16, 19, 107 and 109 keep the arguments of the earlier
+  run records, none proved on the whole design. No mutant of the APB
+  registers survives.
 - The SRAMs are the kit's abstract views with no layout, so their timing is
   an estimate and their inside is not checked by DRC or LVS.
 
 ## Tools
 
 The sign-off command `signoff` is required: it judges every result, and
-`signoff/jwaneng_tlw.toml` and `signoff/jwaneng_tlw_1250.toml` configure
-it. The team's synthesis, place and route, simulation and equivalence tools
-are named, with their versions and the step each one runs, in
-`tools/README.rst`; their command lines stand only in `tools/`. Verilator,
-OpenROAD and KLayout run the bench, the pictures, the view read-back and the
-GDS merge. The protocol models need the `rumur` package (`make model`), and
-the FIFO proof needs SymbiYosys with Yices (`make formal-core-takes`).
+`signoff/jwaneng_tlw_eco1.toml`, `signoff/jwaneng_tlw_eco1_1250.toml`,
+`signoff/jwaneng_tlw.toml` and `signoff/jwaneng_tlw_1250.toml` configure it.
+The team's synthesis, place and route, simulation and equivalence tools are
+named, with their versions and the step each one runs, in `tools/README.rst`;
+their command lines stand only in `tools/`. Verilator, OpenROAD and KLayout
+run the bench, the pictures, the view read-back and the GDS merge. The
+protocol models need the `rumur` package (`make model`), and the FIFO proof
+needs SymbiYosys with Yices (`make formal-core-takes`).
 
 ## Use
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: function checks of both grades, flow through placement with its checks, early constraint run, equivalence of the placed netlist |
-| `make sim` | the thirteen testbench runs and the parity run on the RTL |
+| `make ci` | the test command: function checks of both grades and of ECO 1's bench, flow through placement with its checks, early constraint run, equivalence of the placed netlist |
+| `make sim` | the thirteen testbench runs and the parity run on the released RTL |
 | `make place` | synthesis, floorplan, power grid, scan and placement |
-| `make signoff` | every stage to GDS and the hand-off views, the sign-off runs of both grades and the own checks |
-| `make signoff-1250` | the sign-off run of speed grade 1250 on the same layout |
+| `make eco1` | ECO 1: the patched RTL and bench, their synthesis with the released script, and the ECO layout from the base |
+| `make signoff` | the base layout to GDS and its digest check, ECO 1 on it, both ECO configurations' sign-off runs and the own checks |
+| `make signoff-base` | both grades' sign-off runs and the own checks on the base layout of release 1.3 |
+| `make report-eco-paths` | setup and hold through each of ECO 1's changed nets, a report |
 | `make report-grade-timing` | worst setup paths of the final layout under each grade's constraints, by path class, a report |
 | `make handoff` | GDS, LEF, netlist, Liberty and SPEF at SS and FF, the SDC of each mode and grade, and the hold-fix report in `build/handoff/` |
-| `make picture` | the layout picture above, from the final layout |
+| `make picture`, `make eco1-picture` | the layout picture above, and ECO 1's nets over the APB registers |
 | `make spare-picture` | the spare map of the integration notes |
 | `make formal-core-takes` | the proof that FIFO mutants 95 and 98 cannot reach the ports |
 | `make model` | the Murphi models of the combine buffer and the FIFO reset handshake |
