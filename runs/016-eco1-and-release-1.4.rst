@@ -276,14 +276,23 @@ both sign-off runs and every own check from the start:
    CHECK PASS test-reset-x-sim
    CHECK PASS sim-four-state
 
-The last eight own checks (``test-sim-parity``, ``test-sim-reset-ready``,
-the synchronizer latency runs and their test, ``heavy-in-step-sim`` and its
-test, and the write-out cover runs and their test) were still running when
-this record was written: each of the first two builds a bench of its own,
-which takes over half an hour to compile. In the working build the latency,
-heavy-stream and cover checks had passed on the ECO sources, but for
-``heavy-in-step-sim``, which is listed (2,078 and 2,155 cycles), and the two
-bench builds had not been run there.
+   CHECK PASS test-sim-parity
+   CHECK PASS test-sim-reset-ready
+   CHECK PASS sync-latency-sim
+   CHECK PASS test-sync-latency-sim
+   CHECK OPEN heavy-in-step-sim (listed in signoff/pending, exit 2)
+   CHECK PASS test-heavy-in-step-sim
+   CHECK PASS writeout-cover-sim
+   CHECK PASS test-writeout-cover-sim
+
+The second invocation took 9,809 s with exit 0, most of it in the two bench
+builds of ``test-sim-parity`` and ``test-sim-reset-ready`` (about 50 minutes
+of compilation each) and in the sign-off runs, which shared the machine with
+the ``--release`` runs. The in-step heavy stream measured 2,078 and 2,155
+cycles per 1,000 primitives at 0.889 and 0.800 ns, as on release 1.3::
+
+   FAIL in step at 0.889 ns: miss_heavy_cycles_per_kprim 2078, goal at most 2000
+   FAIL in step at 0.800 ns: miss_heavy_cycles_per_kprim 2155, goal at most 2000
 
 ``signoff run --release`` on that build:
 

@@ -70,8 +70,9 @@ figure does not depend on the clock, the layout's one figure is given once.
 ECO 1 is signed off at both grades on one layout: `make signoff` on a clean
 checkout of c6ac634 gave SIGNOFF PASS for `jwaneng_tlw_eco1` and for
 `jwaneng_tlw_eco1_1250`, `signoff run --release` passed for each, and every
-own check that had ended when this was written passed (the last eight were
-still running, see run 016). CI (`.ci/run`, with only
+own check passed except the one listed below (the run was started a second
+time in the same clone after the first was stopped by a lack of memory, see
+run 016). CI (`.ci/run`, with only
 `PATH` and an empty `HOME`) passed on c6ac634 in 912 s. The base configurations
 `jwaneng_tlw` and `jwaneng_tlw_1250` keep their release 1.3 record on the
 same base layout, which `make signoff-base` runs again.
