@@ -251,7 +251,7 @@ out-of-memory killer during the sign-off of ``jwaneng_tlw_eco1_1250``,
 together with a ``--release`` run beside it, while a leftover simulation
 build of another clone was also running. ``make signoff`` was started again in
 the same clone, where the content stamps kept every built stage, and it ran
-both sign-off runs and every own check from the start:
+both sign-off runs and every own check from the start::
 
    CHECK PASS check-base-digest
    CHECK PASS test-check-base-digest
@@ -294,7 +294,7 @@ cycles per 1,000 primitives at 0.889 and 0.800 ns, as on release 1.3::
    FAIL in step at 0.889 ns: miss_heavy_cycles_per_kprim 2078, goal at most 2000
    FAIL in step at 0.800 ns: miss_heavy_cycles_per_kprim 2155, goal at most 2000
 
-``signoff run --release`` on that build:
+``signoff run --release`` on that build::
 
    SIGNOFF PASS jwaneng_tlw_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults       (release true)
    SIGNOFF PASS jwaneng_tlw_eco1_1250: 30 passed; not applicable: antenna, rebuilt, levels, faults  (release true)
