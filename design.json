@@ -90,7 +90,7 @@
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=directed",
-      "+test=errors",
+      "+test=errors,registers",
       "+test=stall",
       "+test=reset_core",
       "+test=reset_fab",

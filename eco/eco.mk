@@ -161,4 +161,3 @@ report-eco-paths: $(ECO_FINAL).def scripts/report_eco_paths.tcl scripts/read_def
 	$(foreach grade,$(ECO_PATH_REPORTS),$(foreach corner,slow fast,$(call run_own_check,scripts/report_eco_paths.tcl,$(ECO_FINAL).def,eco_paths_$(grade)_$(corner),CHECK_CORNER=$(corner) ECO_PATCH=$(ECO_PATCH) SDC_FUNC=$(if $(filter 1125,$(grade)),$(SDC_FUNC_1125),$(SDC_FUNC)) )$(newline)))
 report-eco-paths: private LOG_DIR = $(ECO_LOG_DIR)
 report-eco-paths: private REPORT_DIR = $(ECO_REPORT_DIR)
-include eco/eco1_bench.mk

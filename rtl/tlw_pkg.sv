@@ -38,7 +38,8 @@ package tlw_pkg;
   localparam int EV_MARKER = 6;
   localparam int EV_BOX = 7;
   localparam int EV_SEQUENCE = 8;
-  localparam int EVENT_COUNT = 9;
+  localparam int EV_RO_WRITE = 9;
+  localparam int EVENT_COUNT = 10;
 
   // Primitive word markers
   localparam logic [1:0] MARK_PRIM = 2'd0;

@@ -59,4 +59,24 @@ module tlw_apb_driver (
     penable <= 1'b0;
   endtask
 
+  // The first phases of a transfer that the caller cuts short with stop()
+  task automatic start(input bit write, input bit [11:0] address, input bit [31:0] write_data,
+                       input bit access);
+    @(posedge pclk);
+    psel <= 1'b1;
+    penable <= 1'b0;
+    pwrite <= write;
+    paddr <= address;
+    pwdata <= write_data;
+    if (access) begin
+      @(posedge pclk);
+      penable <= 1'b1;
+    end
+  endtask
+
+  function void stop();
+    psel = 1'b0;
+    penable = 1'b0;
+  endfunction
+
 endmodule

@@ -22,7 +22,7 @@ package tlw_ref_pkg;
   localparam bit [11:0] REG_LINE_COUNT = 12'h054;
   localparam bit [11:0] REG_STATE_COUNT = 12'h058;
 
-  localparam bit [31:0] ID_VALUE = 32'h544C_5701;
+  localparam bit [31:0] ID_VALUE = 32'h544C_5702;
 
   // EVENTS bits
   localparam int EV_PASS_DONE = 0;
@@ -34,7 +34,9 @@ package tlw_ref_pkg;
   localparam int EV_MARKER = 6;
   localparam int EV_BOX = 7;
   localparam int EV_SEQUENCE = 8;
-  localparam int EVENT_BITS = 9;
+  localparam int EV_RO_WRITE = 9;
+  localparam int EVENT_BITS = 10;
+  localparam bit [31:0] EVENT_MASK = 32'h0000_03FF;
 
   // STATUS bits
   localparam int STATUS_PASS_OPEN = 0;
@@ -72,13 +74,17 @@ package tlw_ref_pkg;
     endcase
   endfunction
 
-  function automatic bit is_mapped(bit [11:0] address);
+  function automatic bit is_read_only(bit [11:0] address);
     case (address)
-      REG_ID, REG_EVENTS, REG_STATUS, REG_PRIM_COUNT, REG_LINE_COUNT, REG_STATE_COUNT:
+      REG_ID, REG_STATUS, REG_PRIM_COUNT, REG_LINE_COUNT, REG_STATE_COUNT:
         return 1'b1;
       default:
-        return is_writable(address);
+        return 1'b0;
     endcase
+  endfunction
+
+  function automatic bit is_mapped(bit [11:0] address);
+    return address == REG_EVENTS || is_read_only(address) || is_writable(address);
   endfunction
 
   function automatic bit [31:0] register_mask(bit [11:0] address);
@@ -92,7 +98,7 @@ package tlw_ref_pkg;
       REG_STATELOG_BASE_HI: return 32'h0000_00FF;
       REG_STATELOG_LINES: return 32'h00FF_FFFF;
       REG_AXI_ATTR: return 32'h0000_007F;
-      REG_IRQ_ENABLE: return 32'h0000_01FF;
+      REG_IRQ_ENABLE: return EVENT_MASK;
       default: return 32'h0;
     endcase
   endfunction
@@ -212,6 +218,8 @@ package tlw_ref_pkg;
         events = events & ~value[EVENT_BITS-1:0];
         uncertain = uncertain & ~value[EVENT_BITS-1:0];
       end
+      else if (is_read_only(address))
+        events[EV_RO_WRITE] = 1'b1;
       else if (is_writable(address))
         registers[address] = value & register_mask(address);
     endfunction
@@ -280,8 +288,11 @@ package tlw_ref_pkg;
       end
     endfunction
 
+    // RO_WRITE is raised in the pclk domain, so the reset always finds it
+    // taken and clears it
     function void reset_apb();
       reset_registers();
+      events[EV_RO_WRITE] = 1'b0;
     endfunction
 
     // Words taken at the primitive port, in order
@@ -508,6 +519,10 @@ package tlw_ref_pkg;
       if (finished.size() == 0)
         end_pending = 1'b0;
       return result;
+    endfunction
+
+    function bit irq();
+      return (events & registers[REG_IRQ_ENABLE][EVENT_BITS-1:0]) != 0;
     endfunction
 
     function bit [31:0] status();

@@ -255,3 +255,20 @@ test-writeout-cover-sim: scripts/judge_cover.sh $(COVER_BAD_CASES)
 	@for log in $(COVER_BAD_CASES); do \
 	  echo "$$log:"; ! scripts/judge_cover.sh $$log || exit 1; \
 	done
+
+# The register map's test of the bench, a run of its own in make sim and in
+# the four-state runs (the sign-off bench runs it with the errors test)
+TB_RUNS += registers
+TB_ARGS_registers := +test=registers
+
+.PHONY: sim-registers sim-four-state-registers
+sim-registers: $(TB_BIN)
+	$(call bench_run,$(TB_BIN),registers,$(TB_ARGS_registers),$(SIM_DIR)/registers.log)
+
+sim-four-state-registers: $(FOUR_STATE_DIR)/files.f
+	@$(call simulate,$(FOUR_STATE_DIR)/files.f,$(TB_TOP),$(FOUR_STATE_DIR)/registers.log,$(TB_ARGS_registers) $(TB_PERIOD)); \
+	  status=$$?; \
+	  verdict=$$(grep -E '^BENCH (PASS|FAIL)' $(FOUR_STATE_DIR)/registers.log | tail -n 1); \
+	  errors=$$(grep -c '^ERROR' $(FOUR_STATE_DIR)/registers.log); \
+	  printf '%-12s exit %d, %s, %d errors\n' registers $$status "$${verdict:-no verdict}" $$errors; \
+	  test $$status -eq 0 && test "$$verdict" = "BENCH PASS"
