@@ -16,6 +16,7 @@ include flow/flow.mk
 include tb/tb.mk
 include tests/tests.mk
 include eco/eco.mk
+include scripts/power.mk
 
 .PHONY: help model ci ci-function ci-function-1250 ci-early signoff signoff-1250 clean
 
