@@ -149,6 +149,7 @@ needs SymbiYosys with Yices (`make formal-core-takes`).
 | `make signoff-base` | both grades' sign-off runs and the own checks on the base layout of release 1.3 |
 | `make report-eco-paths` | setup and hold through each of ECO 1's changed nets, a report |
 | `make report-grade-timing` | worst setup paths of the final layout under each grade's constraints, by path class, a report |
+| `make report-power`, `make test-report-power` | standard-cell power of a finished sign-off run (`POWER_RUN`, `POWER_NETLIST`) by cell class, unit and register group with each group's enable duty, a report in `build/power/`, and its bad cases (a short power-table row, a netlist missing an instance) |
 | `make handoff` | GDS, LEF, netlist, Liberty and SPEF at SS and FF, the SDC of each mode and grade, and the hold-fix report in `build/handoff/` |
 | `make picture`, `make eco1-picture` | the layout picture above, and ECO 1's nets over the APB registers |
 | `make spare-picture` | the spare map of the integration notes |
