@@ -383,6 +383,13 @@ report-grade-timing: $(FINAL).def scripts/report_grade_timing.tcl $(SDC_FUNC) $(
 	$(call run_own_check,scripts/report_grade_timing.tcl,$(FINAL).odb,grade_timing_1250,SDC_FUNC=$(SDC_FUNC) GRADE_PERIOD=800)
 	$(call run_own_check,scripts/report_grade_timing.tcl,$(FINAL).odb,grade_timing_1125,SDC_FUNC=$(SDC_FUNC_1125) GRADE_PERIOD=889)
 
+# Setup of every clock gate's enable at 0.800 ns, after the tree stage and
+# on the final layout: a report, not a check
+.PHONY: report-gate-enables
+report-gate-enables: $(FINAL).def $(STAGE_DIR)/4_cts.odb scripts/report_gate_enables.tcl $(SDC_FUNC) $(SDC_SHARED)
+	$(call run_own_check,scripts/report_gate_enables.tcl,$(STAGE_DIR)/4_cts.odb,gate_enables_tree,SDC_FUNC=$(SDC_FUNC) GRADE_PERIOD=800)
+	$(call run_own_check,scripts/report_gate_enables.tcl,$(FINAL).odb,gate_enables_final,SDC_FUNC=$(SDC_FUNC) GRADE_PERIOD=800)
+
 # Read-back of the hand-off views: the flat block at each corner under the
 # constraints and under the SDC view, then the Liberty view as a macro in an
 # empty top, held to the flat block's port slacks. A view that reads more

@@ -203,7 +203,8 @@ module jwaneng_tlw #(
     .read_take        (read_take),
     .record_remaining (record_remaining),
     .retired_words    (retired_words),
-    .master_idle      (master_idle)
+    .master_idle      (master_idle),
+    .scan_en          (scan_en)
   );
 
   // AXI4 write master

@@ -453,6 +453,7 @@ module tlw_core
     .clk              (clk),
     .rst              (rst),
     .kill             (drop),
+    .scan_en          (scan_en),
     .s5_request_valid (s5_commit & s5_request_valid),
     .s5_entry         (s5_entry),
     .s5_request       (s5_request),

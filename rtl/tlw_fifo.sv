@@ -28,7 +28,9 @@ module tlw_fifo (
   input  logic [1:0]  read_take,
   input  logic [5:0]  record_remaining,
   input  logic [5:0]  retired_words,
-  input  logic        master_idle
+  input  logic        master_idle,
+
+  input  logic        scan_en
 );
 
   // Handshake phases, stepped one bit at a time
@@ -447,12 +449,24 @@ module tlw_fifo (
 
   assign queue_tail = queue_head + 3'(queue_count);
 
-  always_ff @(posedge fab_clk) begin
-    if (flight_count != 2'd0) begin
-      queue[queue_tail] <= read_data[flight_first];
-    end
-    if (flight_count == 2'd2) begin
-      queue[queue_tail+3'd1] <= read_data[!flight_first];
+  // An entry clocks only when a word lands in it
+  for (genvar entry = 0; entry < QUEUE_DEPTH; entry++) begin : g_queue
+    logic first_lands;
+    logic second_lands;
+    logic gated_clk;
+
+    assign first_lands = flight_count != 2'd0 && queue_tail == 3'(entry);
+    assign second_lands = flight_count == 2'd2 && queue_tail + 3'd1 == 3'(entry);
+
+    tlw_clock_gate u_gate (
+      .clk         (fab_clk),
+      .enable      (first_lands || second_lands),
+      .test_enable (scan_en),
+      .gated_clk   (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      queue[entry] <= second_lands ? read_data[!flight_first] : read_data[flight_first];
     end
   end
 

@@ -19,6 +19,7 @@ module tlw_line_writeout
   input  logic         clk,
   input  logic         rst,
   input  logic         kill,
+  input  logic         scan_en,
 
   input  logic         s5_request_valid,
   input  logic [5:0]   s5_entry,
@@ -107,12 +108,23 @@ module tlw_line_writeout
   logic take;
   logic pop;
 
-  always_ff @(posedge clk) begin
-    if (enter) begin
-      slot_first_q[tail_q] <= enter_request.first;
-      slot_last_q[tail_q] <= enter_request.last;
-      slot_line_q[tail_q] <= enter_request.line;
-      slot_link_q[tail_q] <= enter_request.link;
+  // Each slot's request fields have a clock gate of their own, so a slot
+  // clocks only in the cycle that it is entered
+  for (genvar slot = 0; slot < DEPTH; slot++) begin : g_slot_request
+    logic gated_clk;
+
+    tlw_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (enter && tail_q == POINTER'(slot)),
+      .test_enable (scan_en),
+      .gated_clk   (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      slot_first_q[slot] <= enter_request.first;
+      slot_last_q[slot] <= enter_request.last;
+      slot_line_q[slot] <= enter_request.line;
+      slot_link_q[slot] <= enter_request.link;
     end
   end
 
@@ -187,9 +199,19 @@ module tlw_line_writeout
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (capture_q) begin
-      slot_data_q[capture_slot_q] <= merged;
+  // Each slot's data has a clock gate of its own as well
+  for (genvar slot = 0; slot < DEPTH; slot++) begin : g_slot_data
+    logic gated_clk;
+
+    tlw_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (capture_q && capture_slot_q == POINTER'(slot)),
+      .test_enable (scan_en),
+      .gated_clk   (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      slot_data_q[slot] <= merged;
     end
   end
 
