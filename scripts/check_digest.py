@@ -19,12 +19,15 @@ def main():
     if mode == "write":
         names = sys.argv[4:]
         with open(record, "w") as out:
-            out.write("# SHA-256 of the release 1.3 layout as make rebuilds it, relative to the\n")
-            out.write("# build folder. Written by 'make base-digest'; check-base-digest reads it.\n")
+            out.write("# SHA-256 of the released layout as make rebuilds it, relative to the\n")
+            out.write("# build folder. Written by make base-digest at the end of make signoff,\n")
+            out.write("# and read by make check-base-digest before a metal-only ECO.\n")
             for name in names:
                 out.write(f"{digest(os.path.join(root, name))}  {name}\n")
         return
 
+    if not os.path.isfile(record):
+        sys.exit(f"check_base_digest: no record {record}; make base-digest writes it from the released build")
     failures = 0
     checked = 0
     with open(record) as handle:
@@ -47,8 +50,8 @@ def main():
                 failures += 1
     if checked + failures == 0:
         sys.exit("check_base_digest: no digest recorded")
-    verdict = "differs" if failures else "equals"
-    print(f"check_base_digest: {checked} files read, {failures} differ; the base {verdict} release 1.3")
+    verdict = "differs from" if failures else "equals"
+    print(f"check_base_digest: {checked} files read, {failures} differ; the layout {verdict} the released one")
     sys.exit(1 if failures else 0)
 
 
