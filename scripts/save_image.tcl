@@ -40,6 +40,7 @@ if {[info exists ::env(MARK_SPARES)]} {
 # ECO map: only the wires of the nets whose pins a patch changes, over the
 # placed cells, with each cell whose pins it moves marked by a region 0.5 um
 # wider all round. This session takes every other wire away and never writes.
+# The picture covers those cells' bounding box and IMAGE_MARGIN (um) around it.
 if {[info exists ::env(MARK_ECO)]} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -54,6 +55,9 @@ if {[info exists ::env(MARK_ECO)]} {
     }
   }
   close $patch
+  if {![dict size $eco_cells]} {
+    error "save_image: $::env(MARK_ECO) moves no pin"
+  }
   foreach net [$block getNets] {
     if {[dict exists $eco_nets [$net getName]]} continue
     if {[$net getWire] ne "NULL"} {
@@ -64,16 +68,31 @@ if {[info exists ::env(MARK_ECO)]} {
     }
   }
   set margin [expr {$dbu / 2}]
+  set xs {}
+  set ys {}
   foreach name [dict keys $eco_cells] {
-    set box [[$block findInst $name] getBBox]
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "save_image: no cell $name in $::env(PLACED_DEF)"
+    }
+    set box [$inst getBBox]
     odb::dbBox_create [odb::dbRegion_create $block eco_$name] [expr {[$box xMin] - $margin}] \
       [expr {[$box yMin] - $margin}] [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]
+    lappend xs [$box xMin] [$box xMax]
+    lappend ys [$box yMin] [$box yMax]
   }
+  set die [$block getDieArea]
+  set border [expr {$::env(IMAGE_MARGIN) * $dbu}]
+  set area [lmap value [list \
+    [expr {max([$die xMin], [tcl::mathfunc::min {*}$xs] - $border)}] \
+    [expr {max([$die yMin], [tcl::mathfunc::min {*}$ys] - $border)}] \
+    [expr {min([$die xMax], [tcl::mathfunc::max {*}$xs] + $border)}] \
+    [expr {min([$die yMax], [tcl::mathfunc::max {*}$ys] + $border)}]] {expr {double($value) / $dbu}}]
   foreach option {Layers/M1 Layers/V0 Nets/Power Nets/Ground} {
     lappend options -display_option [list $option false]
   }
-  lappend options -area $::env(IMAGE_AREA)
-  puts "save_image: [dict size $eco_nets] nets and [dict size $eco_cells] cells of the patch marked"
+  lappend options -area $area
+  puts "save_image: [dict size $eco_nets] nets and [dict size $eco_cells] cells of the patch marked, area [format {%.1f %.1f %.1f %.1f} {*}$area] um"
 }
 
 if {[info exists ::env(IMAGE_WIDTH)]} {
