@@ -35,6 +35,7 @@ help:
 	@echo "make handoff    hand-off views, GDS and hold-fix report in build/handoff"
 	@echo "make signoff    the layout to GDS, both grades' sign-off runs, the own checks and the layout's digest"
 	@echo "make signoff-1250  the sign-off run of speed grade 1250 on the layout"
+	@echo "make metal-eco ECO=name  a metal-only ECO on the released layout (eco/README.rst)"
 
 # CI: function checks, the flow through placement with its checks,
 # equivalence of the placed netlist, and the early constraint run

@@ -1,8 +1,7 @@
 # Endpoints of clk_core and clk_fab, ECO layout against the base layout
 
-ENDPOINT_DIR := $(BUILD)/eco1/endpoints
-ECO_BASE_DEF ?= $(BUILD)/$(TOP)/final/$(TOP).def
-ECO_FINAL_DEF ?= $(BUILD)/eco1/$(TOP)/final/$(TOP).def
+ENDPOINT_DIR := $(ECO_DIR)/endpoints
+ECO_FINAL_DEF ?= $(ECO_FINAL).def
 ECO_ENDPOINT_TOLERANCE ?= 1
 
 
