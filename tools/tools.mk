@@ -131,5 +131,5 @@ define run_eco_step
 	@mkdir -p $(ECO_LOG_DIR)
 	$(3) $(LAYPNR) -threads $(THREADS) -no_splash -exit $(1) > $(ECO_LOG_DIR)/$(2).log 2>&1 \
 	  || { grep -E '^FAIL|Error' $(ECO_LOG_DIR)/$(2).log | head -40; exit 1; }
-	@grep -E '^(apply|route): ' $(ECO_LOG_DIR)/$(2).log | tail -1
+	@grep -E '^(apply|route|free_net): ' $(ECO_LOG_DIR)/$(2).log | tail -1
 endef
