@@ -144,13 +144,13 @@ needs SymbiYosys with Yices (`make formal-core-takes`).
 | `make ci` | the test command: function checks of both grades and of ECO 1's bench, flow through placement with its checks, early constraint run, equivalence of the placed netlist |
 | `make sim` | the thirteen testbench runs and the parity run on the released RTL |
 | `make place` | synthesis, floorplan, power grid, scan and placement |
-| `make eco1` | ECO 1: the patched RTL and bench, their synthesis with the released script, and the ECO layout from the base |
-| `make signoff` | the base layout to GDS and its digest check, ECO 1 on it, both ECO configurations' sign-off runs and the own checks |
-| `make signoff-base` | both grades' sign-off runs and the own checks on the base layout of release 1.3 |
-| `make report-eco-paths` | setup and hold through each of ECO 1's changed nets, a report |
+| `make metal-eco ECO=name` | a metal-only ECO on the released layout: the patched RTL and bench, their synthesis with the released script, and the ECO layout, from the files that `eco/README.rst` lists |
+| `make signoff` | the layout to GDS, both grades' sign-off runs, the own checks, and the digest of the final DEF and netlist in `eco/base.sha256`, which the next metal-only ECO starts from |
+| `make report-eco-paths ECO=name` | setup and hold through each of the ECO's changed nets, a report |
 | `make report-grade-timing` | worst setup paths of the final layout under each grade's constraints, by path class, a report |
 | `make handoff` | GDS, LEF, netlist, Liberty and SPEF at SS and FF, the SDC of each mode and grade, and the hold-fix report in `build/handoff/` |
-| `make picture`, `make eco1-picture` | the layout picture above, and ECO 1's nets over the APB registers |
+| `make picture` | the layout picture above |
+| `make eco-picture ECO=name` | the ECO's nets over its cells, in `doc/name.png` |
 | `make spare-picture` | the spare map of the integration notes |
 | `make formal-core-takes` | the proof that FIFO mutants 95 and 98 cannot reach the ports |
 | `make model` | the Murphi models of the combine buffer and the FIFO reset handshake |
