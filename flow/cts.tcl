@@ -335,6 +335,7 @@ foreach {clock mux} {clk_fab u_clk_fab_mux.u_mux pclk u_pclk_mux.u_mux} {
   }
   puts [format "cts: %d delay buffers ahead of %s, %.1f ps left" $count $mux $gap]
 }
+source $::env(FLOW_DIR)/scan_reorder.tcl
 set_mode func
 
 set scan_cells {}

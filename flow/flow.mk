@@ -117,9 +117,11 @@ export SCAN_DELAY_BUFFER := BUFx2_ASAP7_75t_SL
 export SCAN_DELAY_LIMIT := 40
 export SCAN_BALANCE_STEP := -10
 export SCAN_BRANCH_STEP := 40
+# About two gate buffer groups of flops along a chain
+export SCAN_REORDER_WINDOW := 24
 TREE_SETTINGS := CLOCK_WIRE_LAYER CLOCK_MUX_CELL MUX_SELECT_INVERTER CLOCK_GATE_CELL CLOCK_BUFFERS CLOCK_ROOT_BUFFER TRUNK_BUFFER \
   TRUNK_STEP TRUNK_WIDTH TRUNK_LIMIT COMBINE_PATTERN GATE_BUFFER GATE_GROUP_SIZE MACRO_CLOCK_BUFFER MACRO_FEED_REACH CTS_MAX_SKEW CTS_OPTIONS SCAN_DELAY_BUFFER \
-  SCAN_DELAY_LIMIT SCAN_BALANCE_STEP SCAN_BRANCH_STEP MACRO_HALO
+  SCAN_DELAY_LIMIT SCAN_BALANCE_STEP SCAN_BRANCH_STEP SCAN_REORDER_WINDOW MACRO_HALO
 
 # Repair behind the tree and on routed wires
 export SETUP_MARGIN := 10
@@ -231,7 +233,7 @@ $(STAGE_DIR)/4_cts_trial.odb: $(STAGE_DIR)/stamps/cts_trial.sum
 	$(call run_layout,cts_trial,$(STAGE_DIR)/3_3_detail.odb,$@)
 
 # Clock trees, and the scan_clk branches balanced in scan_shift
-CTS_STAGE_INPUTS := $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/clock_nets.tcl $(READ_SCRIPTS) $(SDC_SHIFT) $(STAGE_DIR)/3_3_detail.odb
+CTS_STAGE_INPUTS := $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/scan_reorder.tcl $(FLOW_DIR)/clock_nets.tcl $(READ_SCRIPTS) $(SDC_SHIFT) $(STAGE_DIR)/3_3_detail.odb
 $(eval $(call stamp_rule,cts,$(CTS_STAGE_INPUTS),$(TREE_SETTINGS)))
 $(STAGE_DIR)/4_cts.odb: $(STAGE_DIR)/stamps/cts.sum
 	$(call run_layout,cts,$(STAGE_DIR)/3_3_detail.odb,$@)

@@ -1,8 +1,8 @@
 # Scan chains stitched by location, none changing clock domain
 #
-# Chains are shared out between the clock domains by flop count, at least one
-# each. A domain's flops are cut into vertical strips of equal count, one a
-# chain, and each strip is walked in bands from south to north, turning at
+# Chains are shared out between the clock domains, gated and free flops
+# apart, by flop count, at least one each. A set's flops are cut into vertical
+# strips of equal count, one a chain, and each strip is walked in bands from south to north, turning at
 # each band. SDFH has only QN, so every stage inverts the shifted data.
 
 set block [ord::get_db_block]
@@ -58,11 +58,22 @@ proc synchronizer_first_stage {inst domain} {
 }
 
 # Flops by domain
-# Spare flops have their clock pin tied low and join no chain.
+# Spare flops have their clock pin tied low and join no chain. Flops behind
+# a clock gate go on chains of their own: the gate and its buffers clock them
+# later than the free flops beside them, and every shift hop between the two
+# kinds would need hold delay.
+proc behind_gate {inst} {
+  set driver [net_driver [[$inst findITerm CLK] getNet]]
+  if {$driver eq "NULL" || [string match *dbBTerm* $driver]} {
+    return 0
+  }
+  string match ICG* [[[$driver getInst] getMaster] getName]
+}
+
 set flops [dict create]
 foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
-    dict lappend flops [clock_domain $inst] $inst
+    dict lappend flops [list [clock_domain $inst] [behind_gate $inst]] $inst
   }
 }
 set total 0
@@ -100,13 +111,14 @@ proc location {inst} {
 # Strips and bands
 set band_height 5.4
 set chains {}
-foreach domain [lsort [dict keys $flops]] {
+foreach key [lsort [dict keys $flops]] {
+  set domain [lindex $key 0]
   set members {}
-  foreach inst [dict get $flops $domain] {
+  foreach inst [dict get $flops $key] {
     lappend members [list $inst {*}[location $inst]]
   }
   set members [lsort -real -index 1 $members]
-  set strips [dict get $shares $domain]
+  set strips [dict get $shares $key]
   set size [expr {int(ceil([llength $members] / double($strips)))}]
   for {set strip 0} {$strip < $strips} {incr strip} {
     set keyed {}

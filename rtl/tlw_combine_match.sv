@@ -15,6 +15,7 @@ module tlw_combine_match
   input  logic                 clk,
   input  logic                 rst,
   input  logic                 kill,
+  input  logic                 scan_en,
 
   input  logic                 cell_move,
   input  logic [10:0]          cell_bin,
@@ -263,11 +264,28 @@ module tlw_combine_match
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < ENTRIES; i++) begin
-      if (miss_done && evict_slot_q == LEVELS'(i)) begin
-        tag_bin_q[i] <= bin_q;
+  // The bins of four entries share a clock gate, which opens for a fill of
+  // any of them
+  for (genvar group = 0; group < ENTRIES / 4; group++) begin : g_tag_group
+    logic gated_clk;
+
+    tlw_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (miss_done && evict_slot_q[LEVELS-1:2] == (LEVELS - 2)'(group)),
+      .test_enable (scan_en),
+      .gated_clk   (gated_clk)
+    );
+
+    for (genvar member = 0; member < 4; member++) begin : g_member
+      logic [10:0] stored_q;
+
+      always_ff @(posedge gated_clk) begin
+        if (miss_done && evict_slot_q == LEVELS'(4 * group + member)) begin
+          stored_q <= bin_q;
+        end
       end
+
+      assign tag_bin_q[4 * group + member] = stored_q;
     end
   end
 

@@ -241,6 +241,7 @@ module tlw_core
     .clk              (clk),
     .rst              (rst),
     .kill             (drop),
+    .scan_en          (scan_en),
     .cell_move        (cell_move),
     .cell_bin         (cell_bin),
     .cell_stamp       (cell_stamp),

@@ -465,9 +465,13 @@ module tlw_fifo (
       .gated_clk   (gated_clk)
     );
 
+    logic [63:0] word_q;
+
     always_ff @(posedge gated_clk) begin
-      queue[entry] <= second_lands ? read_data[!flight_first] : read_data[flight_first];
+      word_q <= second_lands ? read_data[!flight_first] : read_data[flight_first];
     end
+
+    assign queue[entry] = word_q;
   end
 
   always_ff @(posedge fab_clk) begin

@@ -120,12 +120,22 @@ module tlw_line_writeout
       .gated_clk   (gated_clk)
     );
 
+    logic [4:0] first_q;
+    logic [4:0] last_q;
+    logic [23:0] line_q;
+    logic [23:0] link_q;
+
     always_ff @(posedge gated_clk) begin
-      slot_first_q[slot] <= enter_request.first;
-      slot_last_q[slot] <= enter_request.last;
-      slot_line_q[slot] <= enter_request.line;
-      slot_link_q[slot] <= enter_request.link;
+      first_q <= enter_request.first;
+      last_q <= enter_request.last;
+      line_q <= enter_request.line;
+      link_q <= enter_request.link;
     end
+
+    assign slot_first_q[slot] = first_q;
+    assign slot_last_q[slot] = last_q;
+    assign slot_line_q[slot] = line_q;
+    assign slot_link_q[slot] = link_q;
   end
 
   // Capture, one cycle after the read since the macro output is valid only then
@@ -210,9 +220,13 @@ module tlw_line_writeout
       .gated_clk   (gated_clk)
     );
 
+    logic [63:0] data_q;
+
     always_ff @(posedge gated_clk) begin
-      slot_data_q[slot] <= merged;
+      data_q <= merged;
     end
+
+    assign slot_data_q[slot] = data_q;
   end
 
   always_ff @(posedge clk) begin

@@ -15,3 +15,21 @@ sdc = ["constraints/func.sdc"]
 [[mode]]
 name = "scan_shift"
 sdc = ["constraints/scan_shift.sdc"]
+
+# Power
+# Standard cells at most 15% under release 1.4's 20.1 mW, with the macros
+# and the workload held to the starting layout's figures, so that a lower
+# figure comes from the cells and not from a longer run
+[[goal]]
+figure = "cell_power_mw"
+value = "power_mw - macro_power_mw"
+max = 17.1
+
+[[goal]]
+figure = "macro_power_mw"
+max = 63.123
+
+[[goal]]
+figure = "workload_ns"
+min = 36675.811
+max = 36675.811

@@ -16,3 +16,20 @@ sdc = ["constraints/func_1250.sdc"]
 [[mode]]
 name = "scan_shift"
 sdc = ["constraints/scan_shift.sdc"]
+
+# Power
+# Standard cells at most 15% under release 1.4's 21.9 mW, with the macros
+# and the workload held to the starting layout's figures
+[[goal]]
+figure = "cell_power_mw"
+value = "power_mw - macro_power_mw"
+max = 18.6
+
+[[goal]]
+figure = "macro_power_mw"
+max = 67.173
+
+[[goal]]
+figure = "workload_ns"
+min = 34565.811
+max = 34565.811
