@@ -14,9 +14,10 @@ $(SIM_CELLS): tests/cell_models.py $(KIT_CELL_MODELS)
 	$(PYTHON) tests/cell_models.py $@ $(KIT_CELL_MODELS)
 
 # Scan shift
-# The netlist is written from the placed database unless SCAN_SIM_DB names a
-# later one. The chain lengths come from the stitch report of the same build.
-SCAN_SIM_DB ?= $(STAGE_DIR)/3_3_detail.odb
+# The netlist is written from the final database unless SCAN_SIM_DB names
+# another, since the tree stage reorders the chains. The chain lengths come
+# from the stitch report of the same build.
+SCAN_SIM_DB ?= $(FINAL).odb
 SCAN_SIM_DIR = $(STAGE_DIR)/scan_sim
 SCAN_REPORT = $(REPORT_DIR)/scan_chains.txt
 CUT_CHAIN := 13
