@@ -70,12 +70,16 @@ signoff:
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/$(TOP)
 	$(MAKE) signoff-1250
 	$(foreach check,$(BASE_OWN_CHECKS),$(LISTED) $(check) $(MAKE) $(check)$(newline))
+	$(foreach run,$(TOP) $(TOP)_1250,$(MAKE) report-power POWER_RUN=$(SIGNOFF_OUT)/$(run)$(newline))
+	$(foreach run,$(TOP) $(TOP)_1250,$(MAKE) report-gate-slack GATE_RUN=$(SIGNOFF_OUT)/$(run)$(newline))
+	$(MAKE) report-gate-enables report-grade-timing
 	$(MAKE) base-digest
 
 BASE_OWN_CHECKS := check-floorplan check-clock-tree-cts check-clock-tree check-clock-slew check-utilization \
   report-hold-fix test-report-hold-fix test-signoff-scripts check-views test-check-views scan-sim test-scan-sim \
   reset-x-sim test-reset-x-sim sim-four-state test-sim-parity test-sim-reset-ready sync-latency-sim \
-  test-sync-latency-sim heavy-in-step-sim test-heavy-in-step-sim writeout-cover-sim test-writeout-cover-sim
+  test-sync-latency-sim heavy-in-step-sim test-heavy-in-step-sim writeout-cover-sim test-writeout-cover-sim \
+  check-spares test-check-spares test-report-power test-report-gate-slack
 
 define newline
 

@@ -385,6 +385,39 @@ report-grade-timing: $(FINAL).def scripts/report_grade_timing.tcl $(SDC_FUNC) $(
 	$(call run_own_check,scripts/report_grade_timing.tcl,$(FINAL).odb,grade_timing_1250,SDC_FUNC=$(SDC_FUNC) GRADE_PERIOD=800)
 	$(call run_own_check,scripts/report_grade_timing.tcl,$(FINAL).odb,grade_timing_1125,SDC_FUNC=$(SDC_FUNC_1125) GRADE_PERIOD=889)
 
+# The same enables in a finished sign-off run, setup at SS and hold at FF in
+# both modes; the test drops the enables from one of its tables
+GATE_RUN ?= $(BUILD)/signoff/$(TOP)_1250
+GATE_BAD_RUN = $(BUILD)/gate_slack_bad
+
+.PHONY: report-gate-slack test-report-gate-slack
+report-gate-slack: scripts/report_gate_slack.py
+	$(PYTHON) scripts/report_gate_slack.py $(GATE_RUN) $(REPORT_DIR)/gate_slack_$(notdir $(GATE_RUN)).rpt
+
+test-report-gate-slack: scripts/report_gate_slack.py
+	@rm -rf $(GATE_BAD_RUN) && mkdir -p $(GATE_BAD_RUN)
+	cp -r $(GATE_RUN)/timing $(GATE_BAD_RUN)/
+	grep -v 'u_icg/ENA' $(GATE_RUN)/timing/func/FF/sta.tsv > $(GATE_BAD_RUN)/timing/func/FF/sta.tsv
+	! $(PYTHON) scripts/report_gate_slack.py $(GATE_BAD_RUN) $(GATE_BAD_RUN)/gate_slack.rpt > $(GATE_BAD_RUN)/test.log 2>&1
+	grep -m 1 'func hold FF lacks' $(GATE_BAD_RUN)/test.log
+
+# Spare cells: the final layout's against the floorplan's, master, place
+# and orientation; the test changes one master in a copy of the final list
+SPARE_DIR = $(STAGE_DIR)/spares
+
+.PHONY: check-spares test-check-spares
+$(SPARE_DIR)/%.txt: $(STAGE_DIR)/2_floorplan.odb $(FINAL).odb scripts/list_spares.tcl
+	@mkdir -p $(@D)
+	SPARE_LIST=$@ $(call run_check,scripts/list_spares.tcl,$(if $(filter floorplan,$*),$(STAGE_DIR)/2_floorplan.odb,$(FINAL).odb),list_spares_$*)
+
+check-spares: $(SPARE_DIR)/floorplan.txt $(SPARE_DIR)/final.txt scripts/compare_spares.py
+	$(PYTHON) scripts/compare_spares.py $(SPARE_DIR)/floorplan.txt $(SPARE_DIR)/final.txt
+
+test-check-spares: $(SPARE_DIR)/floorplan.txt $(SPARE_DIR)/final.txt scripts/compare_spares.py
+	sed '0,/ NAND2x1_ASAP7_75t_L / s// NAND2x2_ASAP7_75t_L /' $(SPARE_DIR)/final.txt > $(SPARE_DIR)/resized.txt
+	! $(PYTHON) scripts/compare_spares.py $(SPARE_DIR)/floorplan.txt $(SPARE_DIR)/resized.txt > $(SPARE_DIR)/test.log 2>&1
+	grep -m 1 '^FAIL spare_.* was NAND2x1_ASAP7_75t_L .*, is NAND2x2_ASAP7_75t_L ' $(SPARE_DIR)/test.log
+
 # Setup of every clock gate's enable at 0.800 ns, after the tree stage and
 # on the final layout: a report, not a check
 .PHONY: report-gate-enables
