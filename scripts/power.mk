@@ -36,3 +36,67 @@ test-report-power:
 	  --output $(POWER_BAD_DIR)/netlist.rst 2> $(POWER_BAD_DIR)/netlist.log
 	cat $(POWER_BAD_DIR)/netlist.log
 	grep -qF "$$(cat $(POWER_BAD_DIR)/removed.txt) of the power table is not in the netlist" $(POWER_BAD_DIR)/netlist.log
+
+# Clock gate savings
+# BEFORE_RUN is the sign-off run of the design before gating, and POWER_RUN
+# with POWER_NETLIST the gated one. GATE_ENABLES names the final report of
+# make report-gate-enables on the gated layout, if it is to be read.
+BEFORE_RUN ?=
+GATE_ENABLES ?=
+GATE_FAMILIES ?= g_slot_request,g_slot_data,g_queue,g_tag_group
+GATE_SCRIPT ?= scripts/gate_savings.py
+GATE_ARGS = --families $(GATE_FAMILIES) $(if $(GATE_ENABLES),--enables $(GATE_ENABLES))
+
+.PHONY: report-gates test-report-gates
+
+report-gates:
+	@test -n "$(BEFORE_RUN)" || { echo "report-gates: BEFORE_RUN must name the sign-off run before gating"; exit 1; }
+	$(PYTHON) $(GATE_SCRIPT) $(BEFORE_RUN) $(POWER_RUN) $(POWER_NETLIST) $(GATE_ARGS) \
+	  --output $(POWER_DIR)/gate_savings.rst
+
+# Bad cases
+# A slot data flop renamed in the gated netlist, the same bit taken out of
+# the power table before gating, a family with gates left out of
+# GATE_FAMILIES, and an enable report without one gate must each stop the
+# report with an error.
+GATE_BAD_DIR = $(POWER_DIR)/gates_bad
+GATE_FAMILY_LIST = $(subst $(comma), ,$(GATE_FAMILIES))
+SLOT_DATA_FLOP = u_core\.u_line_writeout\.(g_slot_data\[[0-9]+\]\.data_q|slot_data_q\[[0-9]+\])\[[0-9]+\]
+
+test-report-gates:
+	@test -n "$(BEFORE_RUN)" || { echo "test-report-gates: BEFORE_RUN must name the sign-off run before gating"; exit 1; }
+	@test -n "$(GATE_ENABLES)" || { echo "test-report-gates: GATE_ENABLES must name the gated layout's enable report"; exit 1; }
+	@rm -rf $(GATE_BAD_DIR) && mkdir -p $(GATE_BAD_DIR)/netlist $(GATE_BAD_DIR)/before/power
+
+	awk '!done && $$1 ~ /^SDF/ && $$2 ~ /^\\$(SLOT_DATA_FLOP)\$$_/ { done = 1; print $$2 > "$(GATE_BAD_DIR)/renamed.txt"; $$2 = "renamed_flop" } 1' \
+	  $(POWER_NETLIST) > $(GATE_BAD_DIR)/netlist/$(TOP).v
+	test -s $(GATE_BAD_DIR)/renamed.txt
+	! $(PYTHON) $(GATE_SCRIPT) $(BEFORE_RUN) $(POWER_RUN) $(GATE_BAD_DIR)/netlist/$(TOP).v $(GATE_ARGS) \
+	  --output $(GATE_BAD_DIR)/netlist.rst 2> $(GATE_BAD_DIR)/netlist.log
+	cat $(GATE_BAD_DIR)/netlist.log
+	grep -qF "$$(sed 's/^\\//; s/\$$_[A-Z0-9_]*$$//' $(GATE_BAD_DIR)/renamed.txt)" $(GATE_BAD_DIR)/netlist.log
+	grep -qF "is not behind the gate" $(GATE_BAD_DIR)/netlist.log
+
+	ln -s $(abspath $(BEFORE_RUN))/report.json $(GATE_BAD_DIR)/before/
+	awk -F '\t' '!done && $$1 ~ /^u_core\.u_line_writeout\.slot_data_q\[/ { done = 1; print $$1 > "$(GATE_BAD_DIR)/removed.txt"; next } 1' \
+	  $(BEFORE_RUN)/power/instances.tsv > $(GATE_BAD_DIR)/before/power/instances.tsv
+	test -s $(GATE_BAD_DIR)/removed.txt
+	! $(PYTHON) $(GATE_SCRIPT) $(GATE_BAD_DIR)/before $(POWER_RUN) $(POWER_NETLIST) $(GATE_ARGS) \
+	  --output $(GATE_BAD_DIR)/before.rst 2> $(GATE_BAD_DIR)/before.log
+	cat $(GATE_BAD_DIR)/before.log
+	grep -qF "$$(sed 's/\$$_[A-Z0-9_]*$$//' $(GATE_BAD_DIR)/removed.txt) before gating, and the power table of that run has 0 flops" \
+	  $(GATE_BAD_DIR)/before.log
+
+	! $(PYTHON) $(GATE_SCRIPT) $(BEFORE_RUN) $(POWER_RUN) $(POWER_NETLIST) \
+	  --families $(subst $(space),$(comma),$(wordlist 2,$(words $(GATE_FAMILY_LIST)),$(GATE_FAMILY_LIST))) \
+	  --output $(GATE_BAD_DIR)/families.rst 2> $(GATE_BAD_DIR)/families.log
+	cat $(GATE_BAD_DIR)/families.log
+	grep -qF "but $(firstword $(GATE_FAMILY_LIST)) is not among the families to report" $(GATE_BAD_DIR)/families.log
+
+	awk '!done && $$1 ~ /^u_core\.u_line_writeout\.g_slot_data\[/ { done = 1; print $$1 > "$(GATE_BAD_DIR)/dropped.txt"; next } 1' \
+	  $(GATE_ENABLES) > $(GATE_BAD_DIR)/gate_enables.rpt
+	test -s $(GATE_BAD_DIR)/dropped.txt
+	! $(PYTHON) $(GATE_SCRIPT) $(BEFORE_RUN) $(POWER_RUN) $(POWER_NETLIST) --families $(GATE_FAMILIES) \
+	  --enables $(GATE_BAD_DIR)/gate_enables.rpt --output $(GATE_BAD_DIR)/enables.rst 2> $(GATE_BAD_DIR)/enables.log
+	cat $(GATE_BAD_DIR)/enables.log
+	grep -qF "$$(cat $(GATE_BAD_DIR)/dropped.txt) has no row in" $(GATE_BAD_DIR)/enables.log
