@@ -149,6 +149,7 @@ needs SymbiYosys with Yices (`make formal-core-takes`).
 | `make report-eco-paths ECO=name` | setup and hold through each of the ECO's changed nets, a report |
 | `make report-grade-timing` | worst setup paths of the final layout under each grade's constraints, by path class, a report |
 | `make report-power`, `make test-report-power` | standard-cell power of a finished sign-off run (`POWER_RUN`, `POWER_NETLIST`) by cell class, unit and register group with each group's enable duty, a report in `build/power/`, and its bad cases (a short power-table row, a netlist missing an instance) |
+| `make report-gates`, `make test-report-gates` | power of each clock gate family and each gate (gate cell, gate buffers and flops) in a finished gated run (`POWER_RUN`, `POWER_NETLIST`) against the same register bits in the run before gating (`BEFORE_RUN`), with each gate's enable duty and, from `GATE_ENABLES`, its enable slack at 0.800 ns, a report in `build/power/`. `GATE_FAMILIES` lists the families the gated run has. The bad cases are a flop missing behind its gate, a bit missing before gating, a family with gates left out of the list, and an enable report without one gate |
 | `make handoff` | GDS, LEF, netlist, Liberty and SPEF at SS and FF, the SDC of each mode and grade, and the hold-fix report in `build/handoff/` |
 | `make picture` | the layout picture above |
 | `make eco-picture ECO=name` | the ECO's nets over its cells, in `doc/name.png` |
