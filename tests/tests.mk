@@ -273,3 +273,11 @@ sim-four-state-registers: $(FOUR_STATE_DIR)/files.f
 	  errors=$$(grep -c '^ERROR' $(FOUR_STATE_DIR)/registers.log); \
 	  printf '%-12s exit %d, %s, %d errors\n' registers $$status "$${verdict:-no verdict}" $$errors; \
 	  test $$status -eq 0 && test "$$verdict" = "BENCH PASS"
+
+# The proof of FIFO mutants 95 and 98 (now drawn as 96 and 99) on the FIFO
+# with its read-ahead queue behind clock gates: the bench's own job file
+# lists no clock gate, so this one adds the gate and the cell's model
+.PHONY: formal-core-takes-gated
+formal-core-takes-gated: $(FORMAL_DIR)/tlw_fifo.sv
+	cd tests/formal && sby -f --prefix ../../$(FORMAL_DIR)/gated_core_takes fifo_core_takes.sby prove cover
+	cd tb/formal && sby -f --prefix ../../$(FORMAL_DIR)/flush_pair flush_pair.sby prove cover
