@@ -158,6 +158,22 @@ export ECO_DELAY_CELL := HB2xp67_ASAP7_75t_R
 ECO_SETTINGS := ECO_PARASITICS ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_HOLD_TARGET ECO_DELAY_ROOM ECO_DELAY_CELL HOLD_BUFFER_PERCENT \
   $(ROUTE_SETTINGS)
 
+# Downsizing
+# Data gates and buffers take narrower cells of their function and threshold
+# voltage where every path keeps SIZE_SETUP_MARGIN of setup at 0.800 ns (SS)
+# and the flow's hold margin at FF, and no path under those gets worse. Each
+# trial is judged on the ECO's wires with SIZE_GUARD more, because the route
+# then moves the wires of the resized cells' nets. A new wire within
+# SIZE_REACH of a net whose capacitance moved on a path that got worse, up to
+# two routing levels apart, counts as the cause, and up to SIZE_ROUTE_ROUNDS
+# routes take such cells back.
+export SIZE_SETUP_MARGIN := 50
+export SIZE_HOLD_MARGIN := $(HOLD_MARGIN)
+export SIZE_GUARD := 2
+export SIZE_REACH := 0.2
+export SIZE_ROUTE_ROUNDS := 8
+SIZE_SETTINGS := SIZE_SETUP_MARGIN SIZE_HOLD_MARGIN SIZE_GUARD SIZE_REACH SIZE_ROUTE_ROUNDS $(ROUTE_SETTINGS)
+
 # Targets of the own checks
 # The core was sized for 54% from the first synthesis. The netlist still moves
 # by a few hundred square microns, so utilization is held within 2 points
@@ -267,11 +283,26 @@ $(eval $(call stamp_rule,eco,$(ECO_INPUTS),$(ECO_SETTINGS)))
 $(STAGE_DIR)/7_eco.odb: $(STAGE_DIR)/stamps/eco.sum
 	$(call run_layout,eco,$(STAGE_DIR)/6_3_fill.odb,$@)
 
+# Downsizing on the routed layout. The stage writes its database under
+# another name, and only a read-back of it against the list of cells it
+# started from gives it the stage's name.
+SIZE_DB = $(STAGE_DIR)/7_1_size.odb
+SIZE_UNCHECKED = $(STAGE_DIR)/7_1_size.unchecked.odb
+SIZE_CELLS = $(REPORT_DIR)/size_input.cells
+SIZE_INPUTS := $(FLOW_DIR)/size.tcl $(FLOW_DIR)/kept_cells.tcl $(FLOW_DIR)/clock_nets.tcl $(SCENE_SCRIPTS) $(SDC_FUNC_1125) \
+  scripts/check_size.tcl $(STAGE_DIR)/7_eco.odb
+$(eval $(call stamp_rule,size,$(SIZE_INPUTS),$(SIZE_SETTINGS)))
+$(SIZE_DB): $(STAGE_DIR)/stamps/size.sum
+	$(call run_layout,size,$(STAGE_DIR)/7_eco.odb,$(SIZE_UNCHECKED))
+	@grep -E '^size: ' $(LOG_DIR)/size.log
+	$(call run_own_check,scripts/check_size.tcl,$(SIZE_UNCHECKED),check_size,SIZE_CELLS=$(SIZE_CELLS))
+	mv $(SIZE_UNCHECKED) $@
+
 # Final database, DEF, netlist, GDS and picture
 FINAL_DIR = $(STAGE_DIR)/final
 FINAL = $(FINAL_DIR)/$(TOP)
 export FINAL_DIR
-$(FINAL).def: $(STAGE_DIR)/7_eco.odb $(FLOW_DIR)/final.tcl
+$(FINAL).def: $(SIZE_DB) $(FLOW_DIR)/final.tcl
 	@mkdir -p $(FINAL_DIR)
 	$(call run_layout,final,$<,)
 
@@ -430,12 +461,14 @@ test-check-views: handoff $(VIEW_RESULTS) tests/cases/views_bad.sh
 	! $(call view_session,slow,model,$(BAD_VIEWS_DIR),test_check_views_SS)
 	grep -m 5 '^FAIL' $(LOG_DIR)/test_check_views_SS.log
 
-.PHONY: cts route eco final views layout handoff
+.PHONY: cts route eco size final views layout handoff
 cts: $(STAGE_DIR)/5_repair.odb
 
 route: $(STAGE_DIR)/6_3_fill.odb
 
 eco: $(STAGE_DIR)/7_eco.odb
+
+size: $(SIZE_DB)
 
 final: $(FINAL).def $(FINAL).gds $(FINAL).png
 
