@@ -298,6 +298,15 @@ $(SIZE_DB): $(STAGE_DIR)/stamps/size.sum
 	$(call run_own_check,scripts/check_size.tcl,$(SIZE_UNCHECKED),check_size,SIZE_CELLS=$(SIZE_CELLS))
 	mv $(SIZE_UNCHECKED) $@
 
+# The read-back must fail on the sized layout with one spare, clock,
+# constant-net and hold cell made narrower, each with a line of its own
+SIZE_BAD_DB = $(STAGE_DIR)/size_bad.odb
+.PHONY: test-check-size
+test-check-size: $(SIZE_DB) tests/cases/size_bad.tcl tests/cases/size_bad.env
+	env $$(grep -v '^#' tests/cases/size_bad.env) SIZE_BAD_DB=$(SIZE_BAD_DB) $(call run_check,tests/cases/size_bad.tcl,$(SIZE_DB),size_bad)
+	$(call expect_own_failure,scripts/check_size.tcl,$(SIZE_BAD_DB),test_check_size,tests/cases/size_bad.env,SIZE_CELLS=$(SIZE_CELLS))
+	for kind in spare clock constant hold; do grep -q "^FAIL: $$kind cell " $(LOG_DIR)/test_check_size.log || exit 1; done
+
 # Final database, DEF, netlist, GDS and picture
 FINAL_DIR = $(STAGE_DIR)/final
 FINAL = $(FINAL_DIR)/$(TOP)
