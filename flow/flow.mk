@@ -423,6 +423,15 @@ report-grade-timing: $(FINAL).def scripts/report_grade_timing.tcl $(SDC_FUNC) $(
 	$(call run_own_check,scripts/report_grade_timing.tcl,$(FINAL).odb,grade_timing_1250,SDC_FUNC=$(SDC_FUNC) GRADE_PERIOD=800)
 	$(call run_own_check,scripts/report_grade_timing.tcl,$(FINAL).odb,grade_timing_1125,SDC_FUNC=$(SDC_FUNC_1125) GRADE_PERIOD=889)
 
+# Standard-cell power at TT by cell class before and after the size stage,
+# with every input but the clocks toggling POWER_INPUT_ACTIVITY times a clock
+# period: an estimate for comparing the two, not a check
+POWER_INPUT_ACTIVITY := 0.1
+.PHONY: report-size-power
+report-size-power: $(STAGE_DIR)/7_eco.odb $(SIZE_DB) scripts/report_power_estimate.tcl $(FLOW_DIR)/read_corner.tcl
+	$(call run_own_check,scripts/report_power_estimate.tcl,$(STAGE_DIR)/7_eco.odb,power_estimate_eco,POWER_INPUT_ACTIVITY=$(POWER_INPUT_ACTIVITY))
+	$(call run_own_check,scripts/report_power_estimate.tcl,$(SIZE_DB),power_estimate_size,POWER_INPUT_ACTIVITY=$(POWER_INPUT_ACTIVITY))
+
 # Setup of every clock gate's enable at 0.800 ns, after the tree stage and
 # on the final layout: a report, not a check
 .PHONY: report-gate-enables
