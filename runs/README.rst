@@ -380,3 +380,12 @@ their typical-only timing views and are estimates.
      - 0
      - 9,101, 55.6%
      - `016-eco1-and-release-1.4.rst`
+   * - D1 size stage on the layout of 8375e35, with the stage of 7bb84ad
+     - size stage and final; 1,279 cells resized in 4 route rounds
+     - +3.9 (router, 0.800 ns), unchanged
+     - 0
+     - +14.6 (router, FF), from +15.0
+     - n/a
+     - 0
+     - 8,807, 54.2% (8,840 before)
+     - `017-downsizing-stage.rst`

@@ -150,6 +150,8 @@ needs SymbiYosys with Yices (`make formal-core-takes`).
 | `make report-eco-paths` | setup and hold through each of ECO 1's changed nets, a report |
 | `make report-grade-timing` | worst setup paths of the final layout under each grade's constraints, by path class, a report |
 | `make report-power`, `make test-report-power` | standard-cell power of a finished sign-off run (`POWER_RUN`, `POWER_NETLIST`) by cell class, unit and register group with each group's enable duty, a report in `build/power/`, and its bad cases (a short power-table row, a netlist missing an instance) |
+| `make size`, `make test-check-size` | the size stage between the ECO stage and the final database: data gates and buffers take narrower cells where timing allows, with a read-back of the result, and the read-back's bad case (a spare, clock, constant-net and hold cell made narrower) |
+| `make report-size-power` | standard-cell power at TT by cell class before and after the size stage, an estimate with one activity for every input, in `build/jwaneng_tlw/reports/` |
 | `make handoff` | GDS, LEF, netlist, Liberty and SPEF at SS and FF, the SDC of each mode and grade, and the hold-fix report in `build/handoff/` |
 | `make picture`, `make eco1-picture` | the layout picture above, and ECO 1's nets over the APB registers |
 | `make spare-picture` | the spare map of the integration notes |
