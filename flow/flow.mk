@@ -273,9 +273,11 @@ $(STAGE_DIR)/7_eco.odb: $(STAGE_DIR)/stamps/eco.sum
 FINAL_DIR = $(STAGE_DIR)/final
 FINAL = $(FINAL_DIR)/$(TOP)
 export FINAL_DIR
-$(FINAL).def: $(STAGE_DIR)/7_eco.odb $(FLOW_DIR)/final.tcl
+FINAL_INPUTS := $(FLOW_DIR)/final.tcl $(READ_SCRIPTS) $(STAGE_DIR)/7_eco.odb
+$(eval $(call stamp_rule,final,$(FINAL_INPUTS),TAP_CELL FILL_CELLS))
+$(FINAL).def: $(STAGE_DIR)/stamps/final.sum
 	@mkdir -p $(FINAL_DIR)
-	$(call run_layout,final,$<,)
+	$(call run_layout,final,$(STAGE_DIR)/7_eco.odb,)
 
 $(FINAL).gds: $(FINAL).def $(FLOW_DIR)/gds.py
 	LEF_FILES="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" \
