@@ -36,3 +36,18 @@ test-report-power:
 	  --output $(POWER_BAD_DIR)/netlist.rst 2> $(POWER_BAD_DIR)/netlist.log
 	cat $(POWER_BAD_DIR)/netlist.log
 	grep -qF "$$(cat $(POWER_BAD_DIR)/removed.txt) of the power table is not in the netlist" $(POWER_BAD_DIR)/netlist.log
+
+# Clock network power at TT on a layout, by part of the tree, level and leaf
+# net, with each clock gate's enable at the rate that a sign-off run's
+# workload gives it. make report-clock-power reads the final layout and
+# report-clock-power-tree the database behind the tree's repair.
+GATE_ACTIVITY ?= $(POWER_RUN)/activity/activity.tcl
+GATE_ENABLE_DUTY ?= 0.01
+CLOCK_POWER_SETTINGS = GATE_ACTIVITY=$(GATE_ACTIVITY) GATE_ENABLE_DUTY=$(GATE_ENABLE_DUTY) SDC_FUNC_1125=$(SDC_FUNC_1125)
+
+.PHONY: report-clock-power report-clock-power-tree
+report-clock-power: $(FINAL).def scripts/report_clock_power.tcl $(GATE_ACTIVITY)
+	$(call run_own_check,scripts/report_clock_power.tcl,$(FINAL).odb,clock_power_final,$(CLOCK_POWER_SETTINGS))
+
+report-clock-power-tree: $(STAGE_DIR)/5_repair.odb scripts/report_clock_power.tcl $(GATE_ACTIVITY)
+	$(call run_own_check,scripts/report_clock_power.tcl,$(STAGE_DIR)/5_repair.odb,clock_power_tree,$(CLOCK_POWER_SETTINGS))

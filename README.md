@@ -149,6 +149,7 @@ needs SymbiYosys with Yices (`make formal-core-takes`).
 | `make report-eco-paths ECO=name` | setup and hold through each of the ECO's changed nets, a report |
 | `make report-grade-timing` | worst setup paths of the final layout under each grade's constraints, by path class, a report |
 | `make report-power`, `make test-report-power` | standard-cell power of a finished sign-off run (`POWER_RUN`, `POWER_NETLIST`) by cell class, unit and register group with each group's enable duty, a report in `build/power/`, and its bad cases (a short power-table row, a netlist missing an instance) |
+| `make report-clock-power`, `make report-clock-power-tree` | power of the clock networks at TT on the final layout or behind the tree's repair, by part of the tree, level and leaf net, with each clock gate's enable at the rate of a sign-off run's workload (`POWER_RUN`), a report in the build's reports |
 | `make handoff` | GDS, LEF, netlist, Liberty and SPEF at SS and FF, the SDC of each mode and grade, and the hold-fix report in `build/handoff/` |
 | `make picture` | the layout picture above |
 | `make eco-picture ECO=name` | the ECO's nets over its cells, in `doc/name.png` |
