@@ -1281,11 +1281,23 @@ in the southwest corner lengthens those branches in the thinner tree. A
 placement that put the tap at (39.1, 26.6) um, with a 62.0 um trunk, read
 313.9 ps at SS, and one with an 81.5 um trunk read 325.6 ps. In both the latest
 sinks were combine tails behind their entry gates. Each gate drives the
-buffers of its flop groups across the combine region, and with an ICGx4 that
-net of 63 fF slowed the gate's edge to 184 ps and the group buffer to 107 ps.
-The gates are ICGx8DC, and the release 1.3 layout reads 295.7 ps at SS, 54 ps
-under the cap. The run record of release 1.3 lists the placements that were
-tried.
+buffers of its flop groups across the combine region, and with eight groups
+and an ICGx4 that net of 63 fF slowed the gate's edge to 184 ps and the group
+buffer to 107 ps. Release 1.3 therefore used ICGx8DC and read 295.7 ps at SS,
+54 ps under the cap. The run record of release 1.3 lists the placements that
+were tried.
+
+Every DC gate of the kit has a 6.39 fF clock pin, and the 136 gates hang on
+the ungated tree, where their clock pins and the leaf buffers that drive them
+drew about a fifth of the clock power. The gates are now ICGx5, whose clock
+pin is 2.35 fF, and each drives four groups of up to 17 flops. That halves the
+gate buffers and keeps the gated net light enough for the smaller gate. The
+layout of run C5 reads 278.5 ps at SS, and its clock networks draw 3.59 mW at
+TT against 4.56 mW before, as the run record *Run 017: clock tree power*
+shows. Note that the clock slew check stops at the gates, so the gated nets up
+to the gate buffers are not held to the 60 ps limit. Those of the entry gates
+read up to 188 ps at SS (200 ps before the change), while the flops behind the
+gate buffers read at most 45.5 ps.
 
 The SRAM clock pins are not left to the tree builder, which would give them a
 tree of their own clocked well ahead of the flops. Each pin gets a buffer

@@ -380,3 +380,39 @@ their typical-only timing views and are estimates.
      - 0
      - 9,101, 55.6%
      - `016-eco1-and-release-1.4.rst`
+   * - C0 layout of 17e921d, rebuilt from its stage databases (router)
+     - final
+     - +21.6 (0.800 ns)
+     - 0
+     - +15.1
+     - 0
+     - 0
+     - 8,754, 54.0%
+     - `017-clock-tree-power.rst`
+   * - C1 to C7 clock tree trials on C0's placement: gate grouping, gate cell, leaf slew aim, leaf clusters (router)
+     - tree stage's repair
+     - +4.9 to +26.4 (0.800 ns)
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 8,108 to 8,483
+     - `017-clock-tree-power.rst`
+   * - C3 ICGx5 clock gates (router)
+     - final
+     - +25.7 (0.800 ns)
+     - 0
+     - +16.0
+     - 0
+     - 0
+     - 8,785, 54.1%
+     - `017-clock-tree-power.rst`
+   * - C5 ICGx5 clock gates and four gate buffers per gate (9f26453) (router)
+     - final
+     - +24.3 (0.800 ns)
+     - 0
+     - +15.5
+     - 0
+     - 0
+     - 8,453, 52.8%
+     - `017-clock-tree-power.rst`
