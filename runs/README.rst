@@ -388,4 +388,40 @@ their typical-only timing views and are estimates.
      - n/a
      - 0
      - 8,807, 54.2% (8,840 before)
-     - `017-downsizing-stage.rst`
+     - `019-downsizing-stage.rst`
+   * - C0 layout of 17e921d, rebuilt from its stage databases (router)
+     - final
+     - +21.6 (0.800 ns)
+     - 0
+     - +15.1
+     - 0
+     - 0
+     - 8,754, 54.0%
+     - `018-clock-tree-power.rst`
+   * - C1 to C7 clock tree trials on C0's placement: gate grouping, gate cell, leaf slew aim, leaf clusters (router)
+     - tree stage's repair
+     - +4.9 to +26.4 (0.800 ns)
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 8,108 to 8,483
+     - `018-clock-tree-power.rst`
+   * - C3 ICGx5 clock gates (router)
+     - final
+     - +25.7 (0.800 ns)
+     - 0
+     - +16.0
+     - 0
+     - 0
+     - 8,785, 54.1%
+     - `018-clock-tree-power.rst`
+   * - C5 ICGx5 clock gates and four gate buffers per gate (9f26453) (router)
+     - final
+     - +24.3 (0.800 ns)
+     - 0
+     - +15.5
+     - 0
+     - 0
+     - 8,453, 52.8%
+     - `018-clock-tree-power.rst`

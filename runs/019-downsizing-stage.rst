@@ -1,4 +1,4 @@
-Run 017: downsizing of data gates and buffers
+Run 019: downsizing of data gates and buffers
 =============================================
 
 The size stage sits between the ECO stage and the final database
