@@ -161,22 +161,6 @@ export ECO_DELAY_CELL := HB2xp67_ASAP7_75t_R
 ECO_SETTINGS := ECO_PARASITICS ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_HOLD_TARGET ECO_DELAY_ROOM ECO_DELAY_CELL HOLD_BUFFER_PERCENT \
   $(ROUTE_SETTINGS)
 
-# Downsizing
-# Data gates and buffers take narrower cells of their function and threshold
-# voltage where every path keeps SIZE_SETUP_MARGIN of setup at 0.800 ns (SS)
-# and the flow's hold margin at FF, and no path under those gets worse. Each
-# trial is judged on the ECO's wires with SIZE_GUARD more, because the route
-# then moves the wires of the resized cells' nets. A new wire within
-# SIZE_REACH of a net whose capacitance moved on a path that got worse, up to
-# two routing levels apart, counts as the cause, and up to SIZE_ROUTE_ROUNDS
-# routes take such cells back.
-export SIZE_SETUP_MARGIN := 50
-export SIZE_HOLD_MARGIN := $(HOLD_MARGIN)
-export SIZE_GUARD := 2
-export SIZE_REACH := 0.2
-export SIZE_ROUTE_ROUNDS := 8
-SIZE_SETTINGS := SIZE_SETUP_MARGIN SIZE_HOLD_MARGIN SIZE_GUARD SIZE_REACH SIZE_ROUTE_ROUNDS $(ROUTE_SETTINGS)
-
 # Targets of the own checks
 # The core was sized for 54% from the first synthesis. The netlist still moves
 # by a few hundred square microns, so utilization is held within 2 points
@@ -286,39 +270,15 @@ $(eval $(call stamp_rule,eco,$(ECO_INPUTS),$(ECO_SETTINGS)))
 $(STAGE_DIR)/7_eco.odb: $(STAGE_DIR)/stamps/eco.sum
 	$(call run_layout,eco,$(STAGE_DIR)/6_3_fill.odb,$@)
 
-# Downsizing on the routed layout. The stage writes its database under
-# another name, and only a read-back of it against the list of cells it
-# started from gives it the stage's name.
-SIZE_DB = $(STAGE_DIR)/7_1_size.odb
-SIZE_UNCHECKED = $(STAGE_DIR)/7_1_size.unchecked.odb
-SIZE_CELLS = $(REPORT_DIR)/size_input.cells
-SIZE_INPUTS := $(FLOW_DIR)/size.tcl $(FLOW_DIR)/kept_cells.tcl $(FLOW_DIR)/clock_nets.tcl $(SCENE_SCRIPTS) $(SDC_FUNC_1125) \
-  scripts/check_size.tcl $(STAGE_DIR)/7_eco.odb
-$(eval $(call stamp_rule,size,$(SIZE_INPUTS),$(SIZE_SETTINGS)))
-$(SIZE_DB): $(STAGE_DIR)/stamps/size.sum
-	$(call run_layout,size,$(STAGE_DIR)/7_eco.odb,$(SIZE_UNCHECKED))
-	@grep -E '^size: ' $(LOG_DIR)/size.log
-	$(call run_own_check,scripts/check_size.tcl,$(SIZE_UNCHECKED),check_size,SIZE_CELLS=$(SIZE_CELLS))
-	mv $(SIZE_UNCHECKED) $@
-
-# The read-back must fail on the sized layout with one spare, clock,
-# constant-net and hold cell made narrower, each with a line of its own
-SIZE_BAD_DB = $(STAGE_DIR)/size_bad.odb
-.PHONY: test-check-size
-test-check-size: $(SIZE_DB) tests/cases/size_bad.tcl tests/cases/size_bad.env
-	env $$(grep -v '^#' tests/cases/size_bad.env) SIZE_BAD_DB=$(SIZE_BAD_DB) $(call run_check,tests/cases/size_bad.tcl,$(SIZE_DB),size_bad)
-	$(call expect_own_failure,scripts/check_size.tcl,$(SIZE_BAD_DB),test_check_size,tests/cases/size_bad.env,SIZE_CELLS=$(SIZE_CELLS))
-	for kind in spare clock constant hold; do grep -q "^FAIL: $$kind cell " $(LOG_DIR)/test_check_size.log || exit 1; done
-
 # Final database, DEF, netlist, GDS and picture
 FINAL_DIR = $(STAGE_DIR)/final
 FINAL = $(FINAL_DIR)/$(TOP)
 export FINAL_DIR
-FINAL_INPUTS := $(FLOW_DIR)/final.tcl $(READ_SCRIPTS) $(SIZE_DB)
+FINAL_INPUTS := $(FLOW_DIR)/final.tcl $(READ_SCRIPTS) $(STAGE_DIR)/7_eco.odb
 $(eval $(call stamp_rule,final,$(FINAL_INPUTS),TAP_CELL FILL_CELLS))
 $(FINAL).def: $(STAGE_DIR)/stamps/final.sum
 	@mkdir -p $(FINAL_DIR)
-	$(call run_layout,final,$(SIZE_DB),)
+	$(call run_layout,final,$(STAGE_DIR)/7_eco.odb,)
 
 $(FINAL).gds: $(FINAL).def $(FLOW_DIR)/gds.py
 	LEF_FILES="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" \
@@ -461,15 +421,6 @@ test-check-spares: $(SPARE_DIR)/floorplan.txt $(SPARE_DIR)/final.txt scripts/com
 	! $(PYTHON) scripts/compare_spares.py $(SPARE_DIR)/floorplan.txt $(SPARE_DIR)/resized.txt > $(SPARE_DIR)/test.log 2>&1
 	grep -m 1 '^FAIL spare_.* was NAND2x1_ASAP7_75t_L .*, is NAND2x2_ASAP7_75t_L ' $(SPARE_DIR)/test.log
 
-# Standard-cell power at TT by cell class before and after the size stage,
-# with every input but the clocks toggling POWER_INPUT_ACTIVITY times a clock
-# period: an estimate for comparing the two, not a check
-POWER_INPUT_ACTIVITY := 0.1
-.PHONY: report-size-power
-report-size-power: $(STAGE_DIR)/7_eco.odb $(SIZE_DB) scripts/report_power_estimate.tcl $(FLOW_DIR)/read_corner.tcl
-	$(call run_own_check,scripts/report_power_estimate.tcl,$(STAGE_DIR)/7_eco.odb,power_estimate_eco,POWER_INPUT_ACTIVITY=$(POWER_INPUT_ACTIVITY))
-	$(call run_own_check,scripts/report_power_estimate.tcl,$(SIZE_DB),power_estimate_size,POWER_INPUT_ACTIVITY=$(POWER_INPUT_ACTIVITY))
-
 # Setup of every clock gate's enable at 0.800 ns, after the tree stage and
 # on the final layout: a report, not a check
 .PHONY: report-gate-enables
@@ -517,14 +468,13 @@ test-check-views: handoff $(VIEW_RESULTS) tests/cases/views_bad.sh
 	! $(call view_session,slow,model,$(BAD_VIEWS_DIR),test_check_views_SS)
 	grep -m 5 '^FAIL' $(LOG_DIR)/test_check_views_SS.log
 
-.PHONY: cts route eco size final views layout handoff
+.PHONY: cts route eco final views layout handoff
 cts: $(STAGE_DIR)/5_repair.odb
 
 route: $(STAGE_DIR)/6_3_fill.odb
 
 eco: $(STAGE_DIR)/7_eco.odb
 
-size: $(SIZE_DB)
 
 final: $(FINAL).def $(FINAL).gds $(FINAL).png
 

@@ -1,9 +1,8 @@
 # Kit views at one corner, both modes, and a stage database with its parasitics
 
 set corner $::env(CHECK_CORNER)
-set corner_views {slow _SS_ fast _FF_ typical _TT_}
-if {![dict exists $corner_views $corner]} {
-  error "read_corner: CHECK_CORNER must be slow, fast or typical, not '$corner'"
+if {$corner ni {slow fast}} {
+  error "read_corner: CHECK_CORNER must be slow or fast, not '$corner'"
 }
 
 read_lef $::env(TECH_LEF)
@@ -12,7 +11,10 @@ foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
 }
 
 # The macros have a single view, which serves both corners
-set corner_libs [string map [list _SS_ [dict get $corner_views $corner]] [concat $::env(CELL_LIBS) $::env(CLOCK_LIBS)]]
+set corner_libs [concat $::env(CELL_LIBS) $::env(CLOCK_LIBS)]
+if {$corner eq "fast"} {
+  set corner_libs [string map {_SS_ _FF_} $corner_libs]
+}
 set corner_libs [concat $corner_libs $::env(MACRO_LIBS)]
 foreach lib $corner_libs {
   read_liberty $lib

@@ -150,8 +150,6 @@ needs SymbiYosys with Yices (`make formal-core-takes`).
 | `make report-grade-timing` | worst setup paths of the final layout under each grade's constraints, by path class, a report |
 | `make report-power`, `make test-report-power` | standard-cell power of a finished sign-off run (`POWER_RUN`, `POWER_NETLIST`) by cell class, unit and register group with each group's enable duty, a report in `build/power/`, and its bad cases (a short power-table row, a netlist missing an instance) |
 | `make report-gates`, `make test-report-gates` | power of each clock gate family and each gate (gate cell, gate buffers and flops) in a finished gated run (`POWER_RUN`, `POWER_NETLIST`) against the same register bits in the run before gating (`BEFORE_RUN`), with each gate's enable duty and, from `GATE_ENABLES`, its enable slack at 0.800 ns, a report in `build/power/`. `GATE_FAMILIES` lists the families the gated run has. The bad cases are a flop missing behind its gate, a bit missing before gating, a family with gates left out of the list, and an enable report without one gate |
-| `make size`, `make test-check-size` | the size stage between the ECO stage and the final database: data gates and buffers take narrower cells where timing allows, with a read-back of the result, and the read-back's bad case (a spare, clock, constant-net and hold cell made narrower) |
-| `make report-size-power` | standard-cell power at TT by cell class before and after the size stage, an estimate with one activity for every input, in `build/jwaneng_tlw/reports/` |
 | `make report-clock-power`, `make report-clock-power-tree` | power of the clock networks at TT on the final layout or behind the tree's repair, by part of the tree, level and leaf net, with each clock gate's enable at the rate of a sign-off run's workload (`POWER_RUN`), a report in the build's reports |
 | `make handoff` | GDS, LEF, netlist, Liberty and SPEF at SS and FF, the SDC of each mode and grade, and the hold-fix report in `build/handoff/` |
 | `make picture` | the layout picture above |
