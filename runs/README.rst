@@ -380,6 +380,33 @@ their typical-only timing views and are estimates.
      - 0
      - 9,101, 55.6%
      - `016-eco1-and-release-1.4.rst`
+   * - B1 starting layout: the RTL with ECO 1 under release 1.4's flow (5c8f3fd), power check alone at each grade
+     - final
+     - +22.1 (router, 0.800 ns)
+     - 0
+     - n/a
+     - 0
+     - n/a
+     - 9,088, 55.3%
+     - `017-starting-layout-and-clock-gating.rst`
+   * - B2 write-out slots and read-ahead queue gated (8375e35), sign-off at 0.800 ns
+     - final
+     - +11.0
+     - 0
+     - +13.8
+     - 0
+     - 0
+     - 8,772
+     - `017-starting-layout-and-clock-gating.rst`
+   * - B3 tag bins gated, chains split and reordered by clock arrival (17e921d), sign-off at 0.889 ns
+     - final
+     - +28.6
+     - 0
+     - +13.9
+     - 0
+     - 0
+     - 8,686
+     - `017-starting-layout-and-clock-gating.rst`
    * - D1 size stage on the layout of 8375e35, with the stage of 7bb84ad
      - size stage and final; 1,279 cells resized in 4 route rounds
      - +3.9 (router, 0.800 ns), unchanged
