@@ -409,7 +409,7 @@ and restore the whole map without bus errors. A write transfer returns
      - ``ID``
      - RO
      - 0x544C_5702
-     - block ID and version
+     - block ID and version of the programming interface
    * - 0x010
      - ``HEAP_BASE_LO``
      - RW
@@ -547,11 +547,12 @@ pass begin, whatever is written during the pass.
 A tail read with bad parity is taken as an empty bin, so that bin's list starts
 again at its first line.
 
-This map is that of release 1.4, which is release 1.3 with ECO 1. Release 1.3
-differs in four points only. Its ``ID`` reads 0x544C_5701, a write to a
-read-only register answers with ``apb_pslverr``, ``EVENTS`` bit 9 reads 0, and
-``IRQ_ENABLE`` bit 9 reads 0 and ignores a write. Its ``apb_irq`` therefore
-takes bits 0 to 8 only. Software can tell the two releases apart by ``ID``.
+This map came with ECO 1 in release 1.4, and release 2.0 keeps it unchanged,
+so ``ID`` 0x544C_5702 names this programming interface in both. ``EVENTS`` and
+``IRQ_ENABLE`` have ten bits, and ``RO_WRITE`` is bit 9 of each. Release 1.3
+read ``ID`` as 0x544C_5701, answered a write to a read-only register with
+``apb_pslverr``, and had only bits 0 to 8 in both registers. Software can tell
+the two interfaces apart by ``ID``.
 
 Resets
 ------
