@@ -569,19 +569,22 @@ Units and memories
      - contents
    * - tlw_combine_*
      - clk_core
-     - tag match, tails in flops with a clock gate per entry, pseudo-LRU
+     - tag match, tails in flops with a clock gate per entry, tag bins with
+       a clock gate per four entries, pseudo-LRU
    * - tlw_tail_tables
      - clk_core
      - six tables, parity check, miss read, write-back, dump and clear
    * - tlw_line_*
      - clk_core
-     - entry encode, line store, heap allocator, line write-out
+     - entry encode, line store, heap allocator, line write-out with a
+       clock gate per slot for its request fields and one for its data
    * - tlw_state_log, tlw_flush
      - clk_core
      - state records, pass end sequence
    * - tlw_fifo
      - clk_core, clk_fab
-     - two-clock FIFO with Gray pointers and the reset handshake
+     - two-clock FIFO with Gray pointers and the reset handshake, read-ahead
+       entries with a clock gate each
    * - tlw_axi_master
      - clk_fab
      - AW, W and B channels, outstanding count, response errors
@@ -1098,17 +1101,62 @@ Scan
 ----
 
 The block has 16 scan chains from ``scan_in[15:0]`` to ``scan_out[15:0]``,
-shifted on ``scan_clk`` in ``scan_shift``. No chain changes clock domain.
-Chains are given to the domains in proportion to their flops, at least one
-each, since a chain across two trees would add a hold path between them. The
-SE pin of each clock gate is driven high in test to let gated flops shift
-as well. The SRAMs are not scanned.
+shifted on ``scan_clk`` in ``scan_shift``. Every flop of the design is on a
+chain, and only the spare flops are not. No chain changes clock domain, since
+a chain across two trees would add a hold path between them, and flops behind
+a clock gate go on chains of their own, because the gate and its buffer clock
+them later than the free flops beside them. Chains are given to these five
+groups in proportion to their flops, at least one each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - domain
+     - clock
+     - flops each
+   * - 0 to 3
+     - clk_core
+     - free
+     - 842 to 845
+   * - 4 to 12
+     - clk_core
+     - behind a gate
+     - 872 to 873
+   * - 13
+     - clk_fab
+     - free
+     - 517
+   * - 14
+     - clk_fab
+     - behind a gate
+     - 512
+   * - 15
+     - pclk
+     - free
+     - 483
+
+The test enable of every clock gate is ``scan_en``, so gated flops shift as
+well. The SRAMs are not scanned.
 
 Flops are swapped for scan flops after the floorplan and stitched by location
 after the first global placement. The kit's SDFH has only a QN output, and each
 stage inverts. A chain of ``n`` flops gives back its input ``n`` shifts later,
-inverted when ``n`` is odd. The first placement had 12,904 scan flops, so a
-chain is about 800 flops long, or 8 us of shift at 10 ns.
+inverted when ``n`` is odd. The design has 12,745 scan flops, so a chain is
+about 800 flops long, or 8 us of shift at 10 ns.
+
+A stitch by location often hops from a flop on one gate buffer's net to a
+flop on another that is clocked later, and each such hop needs hold delay in
+shift. Once the tree is built, the tree stage therefore reorders each chain by
+the ``scan_shift`` clock arrival at its flops. A chain keeps its flops and its
+first and last flop, so the stitch report still names its ends. The flops in
+between are taken in windows of 24 along the chain, about two gate buffers'
+groups, and each window is walked from the latest arrival to the earliest, so
+that no hop within a window runs into a later clock. On the layout of commit
+17e921d this took the hops into a later clock from 5,705 to 509 and the
+hold-fix area from 7.83% to 4.76% of the standard cells (*Run 017: starting
+layout and clock gating*). The scan shift simulation reads the final netlist,
+which holds the reordered chains.
 
 The interface holds ``scan_out`` at 0 while ``test_mode`` is low, so each
 chain reaches its ``scan_out`` pin through an AND gate with ``test_mode``. The
@@ -1287,9 +1335,10 @@ buffer to 107 ps. Release 1.3 therefore used ICGx8DC and read 295.7 ps at SS,
 54 ps under the cap. The run record of release 1.3 lists the placements that
 were tried.
 
-Every DC gate of the kit has a 6.39 fF clock pin, and the 136 gates hang on
-the ungated tree, where their clock pins and the leaf buffers that drive them
-drew about a fifth of the clock power. The gates are now ICGx5, whose clock
+Every DC gate of the kit has a 6.39 fF clock pin, and the 136 gates (the 64
+entry gates and the 72 of *Power*) hang on the ungated tree, where their clock
+pins and the leaf buffers that drive them drew about a fifth of the clock
+power. The gates are now ICGx5, whose clock
 pin is 2.35 fF, and each drives four groups of up to 17 flops. That halves the
 gate buffers and keeps the gated net light enough for the smaller gate. The
 layout of run C5 reads 278.5 ps at SS, and its clock networks draw 3.59 mW at
@@ -1413,8 +1462,12 @@ logic, keeps ``SE`` tied, and drives its flops from ``GCLK``. Cells draw on
 M1 and the layers below it, and the signal routes use V1 and M2 to M7, so a
 metal-only change may touch V1 to V6 and M2 to M7. M1, V0 and everything
 below stay as they are, and so do the rails and straps, and M8 and M9, which
-the block leaves to the chip. *ECO 1* gives the spares that the first ECO
-uses and those that are left.
+the block leaves to the chip.
+
+Release 1.4 took the spares of cluster x4y0 for ECO 1 (*ECO 1*). Release 2.0
+has that change in the RTL, so all 32 clusters are untouched, and
+``make check-spares`` holds each of the 736 spare cells to the master, place
+and orientation that the floorplan gave it.
 
 A spare gate with its detour costs more than the tightest paths have. The
 grade timing report puts the nearest cluster's NAND2, with its other input
@@ -1426,9 +1479,11 @@ an ECO there needs its logic moved to a register boundary.
 At 0.800 ns only the SRAM read class and the other paths can take one spare
 gate at their worst end. The ``prim_ready`` decode, the SRAM writes, the tag
 match, the tail read and entry encode, the write-out and the primitive inputs
-cannot. At 0.889 ns every class can. The figures below are from the release
-1.3 layout (placement-estimated wires, which read the worst ends a few ps
-apart from the extracted timing of the same report).
+cannot. At 0.889 ns every class can, the SRAM writes with the least room
+(+31.3 ps). This is as it was on the release 1.3 layout. The figures below
+are those of the release 2.0 layout (``make report-grade-timing`` on the
+final layout of commit c54a242, placement-estimated wires, which read the
+worst ends a few ps apart from the extracted timing of the same report).
 
 .. list-table::
    :header-rows: 1
@@ -1442,108 +1497,112 @@ apart from the extracted timing of the same report).
      - spare and detour cost (ps)
      - detour (um)
    * - prim_ready decode
-     - +50.0
-     - -26.3
-     - +139.0
-     - +62.7
-     - 76.3
-     - 51.1
-   * - SRAM read
-     - +43.2
-     - +5.2
-     - +132.2
-     - +94.2
-     - 38.0
-     - 14.1
-   * - SRAM write
-     - +45.3
-     - -12.5
-     - +134.3
-     - +76.5
-     - 57.8
-     - 27.6
-   * - tag match and hit select
-     - +30.7
+     - +26.0
      - -16.5
-     - +119.7
+     - +115.0
      - +72.5
-     - 47.2
-     - 11.6
+     - 42.5
+     - 31.9
+   * - SRAM read
+     - +52.1
+     - +6.1
+     - +141.1
+     - +95.1
+     - 46.0
+     - 12.9
+   * - SRAM write
+     - +27.0
+     - -57.7
+     - +116.0
+     - +31.3
+     - 84.6
+     - 43.6
+   * - tag match and hit select
+     - +36.2
+     - -27.0
+     - +125.2
+     - +62.0
+     - 63.3
+     - 17.6
    * - tail read and entry encode
-     - +35.7
-     - -34.7
-     - +124.7
-     - +54.3
-     - 70.4
-     - 34.3
+     - +27.1
+     - -55.7
+     - +116.1
+     - +33.3
+     - 82.7
+     - 39.3
    * - write-out and records
-     - +39.4
-     - -13.9
-     - +128.4
-     - +75.1
-     - 53.4
-     - 28.8
+     - +32.5
+     - -11.5
+     - +121.5
+     - +77.5
+     - 44.1
+     - 15.2
    * - primitive input
-     - +9.0
-     - -73.8
-     - +98.0
-     - +15.2
-     - 82.8
-     - 43.3
+     - +44.6
+     - -27.0
+     - +133.6
+     - +62.0
+     - 71.6
+     - 39.4
    * - other
-     - +49.6
-     - +15.3
-     - +138.6
-     - +104.3
-     - 34.3
-     - 2.8
+     - +39.0
+     - +16.7
+     - +128.0
+     - +105.7
+     - 22.3
+     - 10.4
+
+The SRAM read class keeps +6.1 ps with the spare (``spare_x2y3_nand_1``,
+12.9 um of detour), against +5.2 ps on the release 1.3 layout, and the other
+paths +16.7 ps (``spare_x3y0_nand_1``, 10.4 um).
 
 ECO 1
 -----
 
-ECO 1 is the first functional change after release 1.3, and release 1.4 is
-release 1.3 with it. A driver that saves and restores the register map
-writes every address, the read-only ones too, and release 1.3 answered each
-such write with ``apb_pslverr``. With ECO 1 a write to ``ID``, ``STATUS``,
-``PRIM_COUNT``, ``LINE_COUNT`` or ``STATE_COUNT`` is ignored and completes
-with ``apb_pslverr`` low, and it sets a new event, ``RO_WRITE`` (``EVENTS``
-bit 9), whose enable is ``IRQ_ENABLE`` bit 9 and which ``apb_irq`` includes.
-``ID`` reads 0x544C_5702, where release 1.3 read 0x544C_5701. An unlisted or
-unaligned address still answers with ``apb_pslverr``, and nothing else
-changes, the timing of every transfer included. *Registers* in the interface
-gives the whole map.
+ECO 1 is the first functional change after release 1.3. A driver that saves
+and restores the register map writes every address, the read-only ones too,
+and release 1.3 answered each such write with ``apb_pslverr``. With ECO 1 a
+write to ``ID``, ``STATUS``, ``PRIM_COUNT``, ``LINE_COUNT`` or
+``STATE_COUNT`` is ignored and completes with ``apb_pslverr`` low, and it
+sets a new event, ``RO_WRITE`` (``EVENTS`` bit 9), whose enable is
+``IRQ_ENABLE`` bit 9 and which ``apb_irq`` includes. ``ID`` reads
+0x544C_5702, where release 1.3 read 0x544C_5701. An unlisted or unaligned
+address still answers with ``apb_pslverr``, and nothing else changes, the
+timing of every transfer included. *Registers* in the interface gives the
+whole map.
 
 The change lies in ``tlw_apb_regs`` on ``pclk``. ``RO_WRITE`` is raised by the
 write in the ``pclk`` domain, so it needs no crossing. No port is added, and
-no ``clk_core`` or ``clk_fab`` path changes. The ``pclk`` paths run at 10 ns
-with 5 ns port budgets, which leaves room for spare gates with long
-detours.
+no ``clk_core`` or ``clk_fab`` path changes.
 
-It is made as a metal-only ECO on the release 1.3 layout. Every cell keeps its
-master and its place, fill included, and only wires and vias change. The
-released ``rtl/``, ``tb/``, constraints and layout scripts stay as they are,
-so that make rebuilds the release 1.3 layout to the DEF and netlist whose
-digests ``eco/base.sha256`` records. The RTL change is a patch,
-``eco/eco1/rtl.patch``, to ``tlw_apb_regs`` and to the event count in
-``tlw_pkg``, and the bench and its reference model change by
-``eco/eco1/tb.patch``. Make applies both to copies of ``rtl/`` and ``tb/``
-under ``build/eco1/``, which are the design and the bench of release 1.4.
+Release 1.4 made the change as a metal-only ECO on the release 1.3 layout, as
+the subsections below describe. Release 2.0 takes it into the RTL.
+``tlw_apb_regs`` and the event count in ``tlw_pkg`` carry it, ``EVENTS`` bit 9
+and ``IRQ_ENABLE`` bit 9 are ordinary flops on the scan chains, and the bench
+is release 1.3's bench with ECO 1's change to it, whose ``registers`` run the
+sign-off benches of both grades run beside ``errors``. ECO 1's patch files, its
+base digest, its two sign-off configurations (``jwaneng_tlw_eco1`` and
+``jwaneng_tlw_eco1_1250``) and its CI entry were retired with commit 5c8f3fd.
+Release 1.4 stays buildable from commit c6ac634. The metal-only procedure
+stays in ``eco/`` for the next change and now takes the ECO's name
+(*Metal-only procedure* below).
 
 Gate-level patch
 ~~~~~~~~~~~~~~~~
 
 No step of the flow derives a gate-level patch from an RTL change. The
-patched RTL is synthesized with the released script, and the difference in
+patched RTL was synthesized with the released script, and the difference in
 the cones of the changed registers (``apb_pslverr``, ``apb_prdata`` bits 0, 1
-and 9, ``apb_irq`` and the two new bits) is written in ``eco/eco1/patch.txt``
-as a list of pin moves on spare and existing cells.
+and 9, ``apb_irq`` and the two new bits) was written as a list of pin moves
+on spare and existing cells.
 
-Every spare comes from cluster x4y0, at about x 110 to 113 um and y 13.5 to
+Every spare came from cluster x4y0, at about x 110 to 113 um and y 13.5 to
 14.7 um near the south edge, whose neighbours within 8 um are all ``pclk``
 registers. Cluster x4y1 is nearer to the ``EVENTS`` flops, but it sits among
 the FIFO's input stage registers on ``clk_core``. A patch with wiring there
 moved ``clk_core`` endpoints by up to 5.4 ps, more than the 1 ps that the
-endpoint check allows, while the patch on x4y0 moves none by more than
+endpoint check allows, while the patch on x4y0 moved none by more than
 0.76 ps (*Run 016: ECO 1 and release 1.4*).
 
 .. list-table::
@@ -1598,52 +1657,51 @@ endpoint check allows, while the patch on x4y0 moves none by more than
      - ``spare_x4y0_nand_3``
      - read data bit 1, the old bit OR the ``ID`` decode
 
-Bits 0 and 1 of the read data need no new decode. Only ``ID`` drives its
+Bits 0 and 1 of the read data needed no new decode. Only ``ID`` drives its
 decode net, and release 1.3's ``ID`` reads bit 0 high and bit 1 low, so XOR
 with the decode clears bit 0 and OR sets bit 1 for ``ID`` alone.
 
-Existing cells keep their masters and places and take new inputs. The AO32
-of ``apb_pslverr``'s next state takes the unmapped decode in place of its
-old error term, so a write to a read-only register no longer raises it. The
-AO32s of ``apb_prdata[0]``, ``[1]`` and ``[9]`` take the new read values,
-and the ``apb_irq`` flop takes its new next state.
+Existing cells kept their masters and places and took new inputs. The AO32
+of ``apb_pslverr``'s next state took the unmapped decode in place of its old
+error term, so a write to a read-only register no longer raises it. The AO32s
+of ``apb_prdata[0]``, ``[1]`` and ``[9]`` took the new read values, and the
+``apb_irq`` flop took its new next state.
 
-In all the patch moves 65 pins and changes the pins of 42 nets. Of these
-nets 18 are new, and 17 gain pins: the decode and strobe nets that the patch
-taps, the buffered net of ``apb_pwdata[9]``, the ``pclk`` reset net
-``net1465`` and the two ``pclk`` leaf nets. Six lose pins (the old D terms of
+In all the patch moved 65 pins and changed the pins of 42 nets. Of these
+nets 18 were new, and 17 gained pins: the decode and strobe nets that the
+patch taps, the buffered net of ``apb_pwdata[9]``, the ``pclk`` reset net
+``net1465`` and the two ``pclk`` leaf nets. Six lost pins (the old D terms of
 ``apb_pslverr`` and ``apb_prdata[0]``, ``[1]`` and ``[9]``, and two tie
-nets). The old D net of ``apb_irq`` loses the flop's ``D`` and gains the
-interrupt's term. The file lists each of these nets with its kind, and the
-script that applies the patch fails when the moves change any other set.
+nets). The old D net of ``apb_irq`` lost the flop's ``D`` and gained the
+interrupt's term. The patch file listed each of these nets with its kind, and
+the script that applies a patch fails when the moves change any other set.
 
-The spare SDFHx1 has only a ``QN`` output. Both new flops take their true
-next state on ``D``, and the logic reads ``QN``, through an inverter where it
-needs the true value. Their ``SE`` and ``SI`` stay on the cluster's tie cell,
-so ``spare_x4y0_flop_1`` and ``spare_x4y0_flop_2`` are not scanned. Scan
-shift still passes every chain, as *Scan* describes. In ``scan_shift`` the
-two flops are clocked by ``scan_clk`` through the ``pclk`` tree, and their
-paths are timed there like every other path.
+The spare SDFHx1 has only a ``QN`` output. Both new flops took their true
+next state on ``D``, and the logic read ``QN``, through an inverter where it
+needed the true value. Their ``SE`` and ``SI`` stayed on the cluster's tie
+cell, so in release 1.4 ``spare_x4y0_flop_1`` and ``spare_x4y0_flop_2`` were
+not scanned. In ``scan_shift`` they were clocked by ``scan_clk`` through the
+``pclk`` tree, and their paths were timed there like every other path.
 
 Routing and layers
 ~~~~~~~~~~~~~~~~~~
 
-Only wires and vias on V1 to V6 and M2 to M7 change, the layers that
+Only wires and vias on V1 to V6 and M2 to M7 changed, the layers that
 *Spare cells* allows. The bottom enclosure of a V1 via sits on an M1 pin, so
 M1 is held to the same list of changed nets as the routing layers. No cell
-is added, removed, moved or resized, fill included.
+was added, removed, moved or resized, fill included.
 
 The flow's incremental global and detailed route cannot keep the other nets
 as they are, because the router also moves neighbours and clock trunks
 whatever their wire type. On the release 1.3 layout two to four delay cells
 routed that way moved the router's worst setup from +15.1 to +3.9 ps (*Run
-015: ECO-ready layout, a short clock trunk, and release 1.3*). ECO 1 is
-therefore routed in three steps.
+015: ECO-ready layout, a short clock trunk, and release 1.3*). A metal-only
+ECO is therefore routed in three steps.
 
-1. ``eco/apply.tcl`` moves the pins on the final DEF of release 1.3. A net that only
-   gains pins keeps every wire and later gets a branch to its new pins, so a
-   tapped clock or decode net keeps its route and its coupling. Every other
-   changed net loses its wires.
+1. ``eco/apply.tcl`` moves the pins on the released final DEF. A net that
+   only gains pins keeps every wire and later gets a branch to its new pins,
+   so a tapped clock or decode net keeps its route and its coupling. Every
+   other changed net loses its wires.
 2. ``eco/route.tcl`` reads that DEF in a scratch session, turns every other
    net into special wiring with its shapes held, and routes the changed nets
    around them.
@@ -1651,27 +1709,28 @@ therefore routed in three steps.
    scratch session into the patched DEF, and fails if a net connects other
    pins there.
 
-The two new sinks load two ``pclk`` leaf nets, which moves ``pclk`` skew and
-the clock-pin slew of those nets a little. The clock slew check reads the
-ECO layout as well, because the worst clock-pin slew at SS on the release 1.3
-layout was 54.6 ps against the 60 ps limit (*Run 015*).
+ECO 1's two new sinks loaded two ``pclk`` leaf nets, which moved ``pclk``
+skew and the clock-pin slew of those nets a little. The clock slew check read
+the ECO layout as well, because the worst clock-pin slew at SS on the release
+1.3 layout was 54.6 ps against the 60 ps limit (*Run 015*).
 
 Sign-off
 ~~~~~~~~
 
-Two configurations sign off the one ECO layout, ``jwaneng_tlw_eco1`` at
-0.889 ns and ``jwaneng_tlw_eco1_1250`` at 0.800 ns. They keep the base's
-limits and add a ``[frozen]`` table that starts from the final DEF of
-release 1.3, because the sign-off tools cannot read the router's database. The table
-keeps the ports, the base layers, the placement, the pins and their order,
-the outline and the clock tree, and its exceptions name the two used spare
-flops and the 42 changed nets. The goals are no cell added, removed, moved or
-resized, and at most 42 nets rerouted. The equivalence check compares the ECO
-netlist with the synthesized patched RTL, and the bench, coverage and mutants
-run on the patched copies of ``rtl/`` and ``tb/`` under ``build/eco1/``.
+Release 1.4 was signed off by two configurations on the one ECO layout,
+``jwaneng_tlw_eco1`` at 0.889 ns and ``jwaneng_tlw_eco1_1250`` at 0.800 ns.
+They kept the base's limits and added a ``[frozen]`` table that started from
+the final DEF of release 1.3, because the sign-off tools cannot read the
+router's database. The table kept the ports, the base layers, the placement,
+the pins and their order, the outline and the clock tree, and its exceptions
+named the two used spare flops and the 42 changed nets. The goals were no
+cell added, removed, moved or resized, and at most 42 nets rerouted. The
+equivalence check compared the ECO netlist with the synthesized patched RTL,
+and the bench, coverage and mutants ran on the patched copies of ``rtl/`` and
+``tb/``.
 
-ECO 1 has own checks of what the sign-off runs do not measure, each with a
-test on a bad case that it must reject.
+A metal-only ECO has own checks of what the sign-off runs do not measure,
+each with a test on a bad case that it must reject.
 
 .. list-table::
    :header-rows: 1
@@ -1681,85 +1740,50 @@ test on a bad case that it must reject.
      - what it reads
      - bad case that must fail
    * - ``check-base-digest``
-     - the final DEF and netlist of release 1.3 as rebuilt, against
+     - the released final DEF and netlist as rebuilt, against
        ``eco/base.sha256``
-     - ``test-check-base-digest``: a copy of the DEF with one character
-       changed
+     - ``test-check-base-digest``: a copy of the DEF with one line added
    * - ``check-eco-endpoints``
      - every ``clk_core`` and ``clk_fab`` endpoint, setup at SS and hold at
        FF under the constraints of both grades, on the base and the ECO
        layout with the same timer. It fails on a move of more than 1 ps.
-     - ``test-check-eco-endpoints``: a layout routed with the ``clk_core``
-       leaf net ``clknet_leaf_124_clk_core_trunk_net_2`` left free
+     - ``test-check-eco-endpoints``: the ECO routed again with the
+       ``clk_core`` leaf net whose driver stands nearest to a cell of the
+       patch left free, a net found by query on the patched layout
    * - ``check-eco-nets``
      - the nets that the frozen check of each ECO sign-off run finds
        rerouted, against the patch's list by name
-     - ``test-check-eco-nets``: the patch's list with ``_44574_`` left out
+     - ``test-check-eco-nets``: the patch's list without its first net
 
-``test-eco1-bench`` runs the new cases of the patched bench on the unpatched
-RTL, where each of them must fail.
+The base's own layout and simulation checks ran again on the ECO layout of
+release 1.4, its views and netlist and the patched sources. The floorplan
+check and the tree-stage check were left out, because the ECO layout kept the
+placement and the tree database of release 1.3, which the frozen check held.
 
-The base's own layout and simulation checks run again on the ECO layout, its
-views and netlist and the patched sources. The floorplan check and the
-tree-stage check are left out, because the ECO layout keeps the placement and
-the tree database of release 1.3, which the frozen check holds. The scan
-simulation takes its chains from the stitch report of release 1.3.
+Metal-only procedure
+~~~~~~~~~~~~~~~~~~~~
 
-Make
-~~~~
+``make metal-eco ECO=name`` builds an ECO from its own files: the patch and
+the RTL and bench patches under ``eco/NAME/``, its design file, its frozen
+check and the sign-off configurations of both grades. Its results go under
+``build/NAME/``, and ``make eco-signoff ECO=name`` runs both sign-offs. The
+files, targets and variables are listed in ``eco/README.rst``. Without a name
+every ECO target stops with a message.
 
-``make eco1`` applies the two patches, synthesizes the patched RTL with the
-released script and builds the ECO layout under ``build/eco1/``.
-``make signoff`` rebuilds the base layout, checks its digest, applies ECO 1
-and runs both ECO sign-offs and the own checks. ``make signoff-base`` repeats
-the sign-off of release 1.3 at both grades with its own checks.
+``make signoff`` ends by writing the digest of the released final DEF and
+netlist to ``eco/base.sha256`` (``make base-digest``), and the release commits
+it. An ECO's patch is applied only when make has rebuilt the released layout
+to that digest.
 
-Spares left
-~~~~~~~~~~~
-
-A second ECO has 31 untouched clusters. In x4y0 only the clock gate, the two
-buffers and the tie cells are left, and their inputs stay tied.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 28 24 24 24
-
-   * - cell
-     - used in x4y0
-     - left in x4y0
-     - left in the other 31 clusters
-   * - scan flop
-     - 2
-     - 0
-     - 62
-   * - clock gate
-     - 0
-     - 1
-     - 31
-   * - inverter
-     - 4
-     - 0
-     - 124
-   * - buffer
-     - 0
-     - 2
-     - 62
-   * - NAND2, NOR2
-     - 3, 3
-     - 0, 0
-     - 93, 93
-   * - AOI22, OAI22
-     - 2, 2
-     - 0, 0
-     - 62, 62
-   * - AO22, XOR2
-     - 1, 1
-     - 0, 0
-     - 31, 31
-   * - tie-low
-     - 0
-     - 2
-     - 62
+The procedure was last run for ECO 1 on release 1.3 (*Run 016*). Commit
+b8d2331 replayed it in its generic form on the release 1.3 layout, with ECO
+1's files read from outside the tree. The final DEF came out byte-identical
+to that of the release 1.4 build, the worst endpoint moved by 0.758 ps in
+setup and 0.261 ps in hold, and 42 nets were listed and 42 rerouted. Its own
+tests failed on their bad cases: the query freed
+``clknet_leaf_47_clk_core_trunk_net_2``, which moved 212 endpoint readings by
+more than 1 ps. The procedure has not run on release 2.0, since no ECO
+exists on it.
 
 Power grid
 ----------
@@ -2103,7 +2127,7 @@ is in reset, and that ``prim_ready``, the AXI valid outputs and
 ``apb_pready`` fall with their reset pins.
 
 Besides the testbench, short scripts of the project cover a scan shift
-simulation through each chain of the placed netlist, a short four-state
+simulation through each chain of the final netlist, a short four-state
 simulation of the RTL and the synthesized netlist in which no control output
 is unknown after reset, insertion delay and skew on the tree database and the
 final layout, clock slew, utilization and SLVT share, the hold-fix area by
