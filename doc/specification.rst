@@ -1798,6 +1798,313 @@ each macro (20 mW for the ten), which is an estimate since the kit's macros
 have no power data. The chip's drop up to the block's pins comes on top of
 this share.
 
+Power
+-----
+
+Release 2.0 is a new layout of the RTL with ECO 1 in it, made to draw less
+power in the standard cells. The figure is ``power_mw - macro_power_mw`` of
+the sign-off power check, which runs at TT with the activity of the
+``workload`` testbench run. The macros are left out, because their power
+rests on the kit's typical-only views and does not move with the layout
+(63.123 mW at 0.889 ns and 67.173 mW at 0.800 ns in every run below).
+Release 1.4 drew 20.098 mW in the standard cells at 0.889 ns and 21.917 mW at
+0.800 ns (*Run 016: ECO 1 and release 1.4*). Release 2.0 must draw at least
+15% less, at most 17.1 and 18.6 mW, and keep every margin of release 1.4.
+Both sign-off configurations carry the figure as a goal, with the macro power
+and the length of the workload pinned to the starting layout's, so that a
+lower figure can only come from the cells.
+
+``make report-power`` sums the power table of a sign-off run by cell class,
+by unit and by register group, and its classes must add up to the sign-off
+figure within 0.1%. Clock cells are found by tracing the netlist from the
+clock ports, and a flop counts as gated when a clock gate lies on its clock
+path.
+
+Starting layout
+~~~~~~~~~~~~~~~
+
+The starting layout is the RTL of commit 5c8f3fd, ECO 1 included, built by
+the flow of release 1.4 (*Run 017: starting layout and clock gating*). Its
+standard cells draw 19.900 mW at 0.889 ns and 21.701 mW at 0.800 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - cells
+     - 0.889 ns (mW)
+     - 0.800 ns (mW)
+     - share at 0.889 ns
+   * - flops on a free clock
+     - 8,521
+     - 10.798
+     - 11.832
+     - 54.3%
+   * - clock buffers, inverters and muxes
+     - 799
+     - 5.252
+     - 5.758
+     - 26.4%
+   * - data buffers, inverters and ties
+     - 12,450
+     - 2.181
+     - 2.329
+     - 11.0%
+   * - data gates
+     - 22,579
+     - 1.271
+     - 1.352
+     - 6.4%
+   * - flops behind a clock gate
+     - 4,224
+     - 0.147
+     - 0.156
+     - 0.7%
+   * - hold-fix cells
+     - 5,387
+     - 0.146
+     - 0.159
+     - 0.7%
+   * - clock gates
+     - 64
+     - 0.105
+     - 0.115
+     - 0.5%
+   * - spare, tap, fill and decap cells
+     - 336,766
+     - 0.000
+     - 0.000
+     - 0.0%
+   * - total
+     - 390,790
+     - 19.900
+     - 21.701
+     - 100%
+
+More than half of it is drawn by the flops on free clocks. A flop takes most
+of its power in the internal power of its clock pin, at every edge whether
+its data changes or not, about 1.3 uW at 0.889 ns. The 4,224 combine tails,
+which have had a gate per entry since the first layout, draw 0.03 uW each.
+The clock tree that drives the free flops takes another quarter.
+
+The table gives the largest register groups on free clocks at 0.889 ns. The
+duty of a free group is a lower bound on how often it needs the clock: the
+highest toggle rate of any of its outputs over the rate of its clock's edges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - register group
+     - flops
+     - power (mW)
+     - duty
+   * - ``u_core.u_line_writeout.slot_data_q``
+     - 1,536
+     - 1.977
+     - 0.75%
+   * - ``u_core.u_combine_match.tag_bin_q``
+     - 704
+     - 0.883
+     - 0.34%
+   * - ``u_core.u_line_writeout.slot_link_q``
+     - 576
+     - 0.768
+     - 0.71%
+   * - ``u_core.u_line_writeout.slot_line_q``
+     - 576
+     - 0.752
+     - 1.01%
+   * - ``u_fifo.queue`` (``clk_fab``)
+     - 512
+     - 0.632
+     - 8.08%
+   * - ``u_core.u_line_writeout.buffer_word_q``
+     - 384
+     - 0.557
+     - 29.7%
+   * - ``u_core.u_line_writeout.delay_request_q``
+     - 198
+     - 0.270
+     - 23.5%
+   * - ``u_fifo.stage_data``
+     - 128
+     - 0.230
+     - 36.2%
+   * - ``u_core.u_state_log.send_q``
+     - 168
+     - 0.211
+     - 0.99%
+   * - ``u_apb.u_config_sync.recv_data``
+     - 150
+     - 0.204
+     - 0.005%
+   * - ``u_core.u_line_writeout.slot_first_q``
+     - 120
+     - 0.156
+     - 0.35%
+   * - ``u_core.u_line_writeout.slot_last_q``
+     - 120
+     - 0.153
+     - 0.40%
+
+The write-out slots, the tag bins and the FIFO's read-ahead entries hold
+4,144 flops and 5.32 mW. A slot or a tag is loaded in about 1 to 2% of
+cycles and a read-ahead entry in about 18% (the duties of their gates below),
+so these are the groups we gated. Groups with a duty near 30%, such as the
+write-out's buffered words and the FIFO's staged data, are loaded too often
+for a gate to pay. The smaller groups with a low duty, such as the state
+log's waiting line and the configuration copy, stay on free clocks in this
+release.
+
+Clock gates
+~~~~~~~~~~~
+
+Four new families of clock gates clock these groups. Each gate is a
+``tlw_clock_gate``, the kit's integrated gate, whose enable is the group's
+load condition and whose test enable is ``scan_en``, so that its flops shift
+in ``scan_shift``. The gated registers are declared inside their gate's
+generate block and only read out into the arrays, because the sign-off RTL
+check took arrays written from generate blocks for memories.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 7 12 25 8 10 16
+
+   * - family
+     - gates
+     - flops a gate
+     - enable
+     - duty
+     - saving (mW)
+     - enable slack at 0.800 ns (ps)
+   * - ``u_core.u_line_writeout.g_slot_request``
+     - 24
+     - 58 (first, last, line, link)
+     - a request enters the queue at this slot
+     - 1.59%
+     - 1.635
+     - +154.0
+   * - ``u_core.u_line_writeout.g_slot_data``
+     - 24
+     - 64
+     - the slot's capture, the cycle after its line store read
+     - 1.59%
+     - 1.760
+     - +256.1
+   * - ``u_fifo.g_queue`` (``clk_fab``)
+     - 8
+     - 64
+     - a word from the macros lands in this read-ahead entry
+     - 18.2%
+     - 0.273
+     - +237.6
+   * - ``u_core.u_combine_match.g_tag_group``
+     - 16
+     - 44 (four entries of 11)
+     - a miss installs a tag in one of the four entries
+     - 1.73%
+     - 0.803
+     - +76.3
+
+The duty is the mean probability that a gate's ``ENA`` is high over the
+workload at 0.889 ns. The saving is the power of the gate cells, their gate
+buffers and their flops against the same register bits before gating, at
+0.889 ns and with the gate cell and buffers of the time, before the change
+in *Clock tree power* below. For the
+first three families it comes from ``make report-gates`` on the first gated
+layout (commit 8375e35) against the starting layout. The tag bins were gated
+later (commit 17e921d), and their row is summed the same way from the power
+table of that layout's sign-off run at 0.889 ns (both in *Run 017*). The
+enable slack is the router's timing of each family's worst enable at SS on
+the final layout of the release flow (``make report-gate-enables``). The
+FIFO's gates run on ``clk_fab`` at 1.0 ns. The 64 entry gates of the combine
+tails are as before (66 flops each, duty 0.59%, worst enable +149.9 ps).
+
+The first gated layout, with the slots and the FIFO entries, drew 14.899 mW
+at 0.889 ns against 19.900 mW. The sequential power fell from 10.945 to
+6.892 mW, the clock power from 5.348 to 4.619 mW and the combinational power
+from 3.607 to 3.388 mW (*Run 017*). That is more than the families' own
+3.668 mW, because the load multiplexers that the gates replaced and the
+clock tree above the gated flops went as well.
+
+A gate's latch samples its enable at the rising edge at the gate, which comes
+earlier than the edge at its flops by the delay of the gate and its buffer,
+about 80 ps in the router's timing of the release layout. An enable therefore
+has less time than a data path to the same flops. ``make
+report-gate-enables`` times every enable at 0.800 ns after the tree stage and
+on the final layout, and ``make report-gate-slack`` reads each family's
+enable setup at SS and hold at FF from a sign-off run. The tag bins' enables
+are the tightest, because they come from the miss decode (+69.8 ps after the
+tree stage and +76.3 ps routed, router's timer).
+
+No enable has a reset term. None of the four gated groups has a synchronous
+reset or clear, since its contents are only read under state that is reset
+on a free clock: a slot while the queue's count covers it, a read-ahead entry
+while the FIFO's queue count covers it, and a tag while its valid bit is set.
+A gated flop with a synchronous reset would need its gate opened by the reset
+as well, or a reset that found the gate closed would be lost.
+
+The port registers stay on free clocks. Port budgets count from the mean
+clock arrival at the registers, and a gated register is clocked later by its
+gate and buffer. ``axi_awready`` and ``axi_wready`` drive load enables
+directly, and as gate enables they would have to arrive about 80 ps earlier
+within their 520 ps.
+
+The RTL instantiates ``ICGx1_ASAP7_75t_R``. The tree stage swaps every gate
+but the spare for ``ICGx5_ASAP7_75t_SL`` and splits each gate's flops by
+location into four groups, each behind a ``BUFx12f_ASAP7_75t_SL`` gate buffer
+at its centroid (``GATE_GROUP_SIZE`` 17). *Clock tree* gives the reasons.
+
+Clock tree power
+~~~~~~~~~~~~~~~~
+
+Once most large groups were gated, the clock cells became the largest class,
+4.39 mW of 14.90 mW on the first gated layout. *Run 018: clock tree power*
+measured where the clock power of the layout of commit 17e921d goes and tried
+seven settings of the tree stage. The gates' clock pins and the leaf buffers
+that serve them were the largest share that the tree could change. ICGx5
+gates, with a 2.35 fF clock pin against the 6.39 fF of every DC gate, and
+four gate buffers a gate in place of eight took the clock power at TT from
+4.558 to 3.593 mW on the router's extraction. The gates fell from 0.73 to
+0.32 mW, the gate buffers from 0.40 to 0.23 mW, and the leaf and upper
+buffers from 1.53 to 1.15 mW. The ``clk_core`` insertion at SS went from
+287.4 to 278.5 ps, the skew from 40.5 to 45.2 ps and the worst clock-pin slew
+from 45.6 to 47.4 ps, and setup at 0.800 ns from +21.6 to +24.3 ps. The
+hold-fix area fell from 4.76% to 3.91%. A lower leaf slew aim, leaf clusters
+of 64 flops and stronger gate buffers each gained less or cost setup or slew.
+
+Size stage
+~~~~~~~~~~
+
+A size stage between the ECO stage and the final database gave data gates and
+buffers narrower cells of the same function and threshold voltage where setup
+kept 50 ps at 0.800 ns and hold at FF the flow's 10 ps. Spare, clock,
+constant-net, port and hold-fix cells stayed as they were, and a read-back of
+its result, with a bad case of its own, checked that (*Run 019: downsizing of
+data gates and buffers*). On the layout of commit 8375e35 it resized 1,279
+cells, after taking back 1,085 whose new wires had disturbed tight paths, and
+saved 0.171 mW (0.5%) of an estimate at TT with every input at 0.1 toggles a
+cycle. Hold at FF went from 15.0 to 14.6 ps. On the layout of commit 17e921d
+it stopped after its route rounds, with two ends 0.003 and 0.006 ps worse
+than its rules allow, and wrote no database.
+
+We did not take it into the flow (commit ce38b66). Its saving is 0.5% of an
+estimate, it reroutes data nets and lowers hold at FF, which a later
+metal-only ECO relies on, and it could not finish on the gated layout. The final database comes from the ECO stage as before.
+
+Scan chains and hold
+~~~~~~~~~~~~~~~~~~~~
+
+Gating made scan shift costly in hold cells. With the chains stitched by
+location, a shift hop from a flop on one gate buffer's net to a later-clocked
+flop on another needed about one hold cell. The hold-fix area grew from 4.65%
+of the standard cells on the starting layout to 6.4% with the slot and FIFO
+gates and 7.83% with the tag bins, where 7,517 such hops took 7,831 cells.
+The chains are now split into gated and free chains and reordered by clock
+arrival at the tree stage (*Scan*). That took the hold-fix area to 4.76% and
+the layout from 52,601 to 49,041 cells (*Run 017*), and the tree change took
+it to 3.91% and 47,424 cells (*Run 018*).
+
 Timing
 ------
 
