@@ -1983,28 +1983,28 @@ check took arrays written from generate blocks for memories.
      - a request enters the queue at this slot
      - 1.59%
      - 1.635
-     - +154.0
+     - +169.3
    * - ``u_core.u_line_writeout.g_slot_data``
      - 24
      - 64
      - the slot's capture, the cycle after its line store read
      - 1.59%
      - 1.760
-     - +256.1
+     - +263.0
    * - ``u_fifo.g_queue`` (``clk_fab``)
      - 8
      - 64
      - a word from the macros lands in this read-ahead entry
      - 18.2%
      - 0.273
-     - +237.6
+     - +248.1
    * - ``u_core.u_combine_match.g_tag_group``
      - 16
      - 44 (four entries of 11)
      - a miss installs a tag in one of the four entries
      - 1.73%
      - 0.803
-     - +76.3
+     - +81.8
 
 The duty is the mean probability that a gate's ``ENA`` is high over the
 workload at 0.889 ns. The saving is the power of the gate cells, their gate
@@ -2015,10 +2015,11 @@ first three families it comes from ``make report-gates`` on the first gated
 layout (commit 8375e35) against the starting layout. The tag bins were gated
 later (commit 17e921d), and their row is summed the same way from the power
 table of that layout's sign-off run at 0.889 ns (both in *Run 017*). The
-enable slack is the router's timing of each family's worst enable at SS on
-the final layout of the release flow (``make report-gate-enables``). The
-FIFO's gates run on ``clk_fab`` at 1.0 ns. The 64 entry gates of the combine
-tails are as before (66 flops each, duty 0.59%, worst enable +149.9 ps).
+enable slack is each family's worst enable setup at SS in the 0.800 ns
+sign-off run of the release (``make report-gate-slack``, *Run 020: release
+2.0*), where the worst enable hold at FF is +109.1 ps. The FIFO's gates run
+on ``clk_fab`` at 1.0 ns. The 64 entry gates of the combine tails are as
+before (66 flops each, duty 0.59%, worst enable +164.7 ps).
 
 The first gated layout, with the slots and the FIFO entries, drew 14.899 mW
 at 0.889 ns against 19.900 mW. The sequential power fell from 10.945 to
@@ -2034,8 +2035,9 @@ has less time than a data path to the same flops. ``make
 report-gate-enables`` times every enable at 0.800 ns after the tree stage and
 on the final layout, and ``make report-gate-slack`` reads each family's
 enable setup at SS and hold at FF from a sign-off run. The tag bins' enables
-are the tightest, because they come from the miss decode (+69.8 ps after the
-tree stage and +76.3 ps routed, router's timer).
+are the tightest, because they come from the miss decode: +69.8 ps after the
+tree stage and +76.3 ps routed on the router's timer, and +81.8 ps in
+sign-off.
 
 No enable has a reset term. None of the four gated groups has a synchronous
 reset or clear, since its contents are only read under state that is reset
@@ -2104,6 +2106,82 @@ The chains are now split into gated and free chains and reordered by clock
 arrival at the tree stage (*Scan*). That took the hold-fix area to 4.76% and
 the layout from 52,601 to 49,041 cells (*Run 017*), and the tree change took
 it to 3.91% and 47,424 cells (*Run 018*).
+
+Release 2.0 against release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The figures of release 2.0 come from its sign-off runs at both grades on the
+one layout (*Run 020: release 2.0*), except the hold-fix area and the clock
+tree, which come from the own checks on the same layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 2.0, 0.889 ns
+     - 2.0, 0.800 ns
+     - 1.4, 0.889 ns
+     - 1.4, 0.800 ns
+   * - standard-cell power at TT (mW)
+     - 12.963
+     - 14.060
+     - 20.098
+     - 21.917
+   * - clock, sequential, combinational (mW)
+     - 3.523, 6.040, 3.400
+     - 3.848, 6.590, 3.622
+     - 5.467, 10.946, 3.686
+     - 5.998, 11.990, 3.928
+   * - macros (mW)
+     - 63.126
+     - 67.176
+     - 63.123
+     - 67.173
+   * - worst setup at SS, both modes (ps)
+     - +29.6 (``clk_fab``)
+     - +29.6 (``clk_fab``)
+     - +32.7 (``clk_fab``)
+     - +19.9 (``clk_core``)
+   * - worst ``clk_core`` setup at SS (ps)
+     - +122.9
+     - +33.9
+     - +108.9
+     - +19.9
+   * - worst setup into the SRAMs at SS, an estimate (ps)
+     - +132.7
+     - +43.7
+     - +131.4
+     - +53.6
+   * - worst hold at FF, both modes (ps)
+     - +14.4
+     - +14.4
+     - +10.0
+     - +10.0
+   * - static IR drop
+     - 2.41%
+     - 2.52%
+     - 2.41%
+     - 2.52%
+   * - ``clk_core`` insertion and skew at SS (ps)
+     - 278.5, 45.2
+     - same layout
+     - 295.7, 62.7
+     - same layout
+   * - hold-fix area, utilization, placed cells
+     - 3.91%, 52.8%, 47,424
+     - same layout
+     - 5.08%, 55.6%, 55,794
+     - same layout
+
+The standard cells draw 35.5% less than release 1.4's at 0.889 ns and 35.8%
+less at 0.800 ns, against the 15% asked. ``clk_core`` gains 14 ps of setup
+at both grades and hold at FF gains 4.4 ps. Two margins are smaller. The
+worst setup of both grades is the ``clk_fab`` path from ``axi_wready`` to the
+AXI write data registers, 3.1 ps short of release 1.4's, and the paths into
+the SRAMs at 0.800 ns read 9.9 ps less, on the macros' estimated timing.
+Both sign-off runs fail two checks, the slew of the ``test_mode`` net at SS
+and the macro power goal, which *Release 2.0* in the release notes lists as
+open.
 
 Timing
 ------
