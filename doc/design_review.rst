@@ -16,7 +16,8 @@ change to deferred words, in which a word completed by a missed cell goes out
 with its line's eviction (*Line write-out* in the specification). Rows E1 to
 E5 come from the review of the ECO-ready layout of release 1.3 (*Spare cells*
 and *Clock tree* in the specification). Rows C1 to C3 come from the review of
-ECO 1 and stand in a table of their own under *ECO 1* below.
+ECO 1 and stand in a table of their own under *ECO 1* below, and rows P1 to
+P5 from the review of the plan for release 2.0 under *Release 2.0*.
 
 The last column names what covers each row in the repository. A testbench run
 is named by its test (``+test=NAME``), and every run starts from random SRAM
@@ -858,3 +859,106 @@ The review found no fault in the following points:
 - the scan chain trace with two unscanned flops
 - the estimated gate count against the spares of two or three clusters
 - the APB budgets and hold on the new paths
+
+Release 2.0
+-----------
+
+Release 2.0 takes ECO 1 into the RTL and is a new layout whose standard
+cells must draw at least 15% less power than release 1.4's, with every margin
+of release 1.4 kept (*Power* in the specification). The review of its plan
+took the clock gates, the tree stage, a size stage and the retirement of
+ECO 1 through timing, power, resets and later ECOs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 24 34
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - A gate samples its enable at the edge at the gate, about 80 ps ahead
+       of the edge at its flops, and placement and the tree stage see the
+       enable as an ordinary data path. A gated port register would also move
+       its port budget by that much.
+     - high
+     - The port registers stay on free clocks. Every enable is timed at
+       0.800 ns after the tree stage and on the final layout, and each
+       family's enable setup at SS and hold at FF is read from the sign-off
+       runs.
+     - ``make report-gate-enables`` after the tree stage and on the final
+       layout, and ``make report-gate-slack`` on both sign-off runs, with
+       ``test-report-gate-slack`` on a run whose FF table lacks the enables.
+       On the first gated layout the worst enable read +172.2 ps after the
+       tree and +134.0 ps routed, and +146.5 ps in sign-off at 0.800 ns
+       (*Run 017: starting layout and clock gating*). On the release layout
+       the worst, a tag group's, reads +69.8 and +76.3 ps on the router's
+       timer, and +81.8 ps in sign-off at 0.800 ns, with every enable's hold
+       at FF at +109.1 ps or more (*Run 020: release 2.0*).
+   * - P2
+     - A gate draws power of its own, in its cell, its clock pin on the
+       ungated tree and its gate buffers. A family with a high duty or few
+       flops a gate can cost more than it saves, and the plan gave no figure
+       for each family.
+     - medium
+     - Each family's gates, gate buffers and flops are summed against the
+       same register bits before gating, with their enable duty. The tree
+       stage swaps every gate for ICGx5 and gives it four gate buffers.
+     - ``make report-gates`` on the first gated layout against the starting
+       layout: the three families save 3.668 of 4.439 mW, the FIFO entries
+       at 18.2% duty 0.273 of 0.632 mW (*Run 017*), with
+       ``test-report-gates`` on four bad inputs. ICGx5 with four gate
+       buffers took the clock power at TT from 4.558 to 3.593 mW (*Run 018:
+       clock tree power*).
+   * - P3
+     - A size stage on the routed layout reaches cells that no timed path
+       covers, such as the spares and cells on constant nets, and spends the
+       setup and hold room that a spare gate of a later metal-only ECO
+       needs.
+     - high
+     - The stage kept spare, clock, constant-net, port and hold-fix cells,
+       kept 50 ps of setup at 0.800 ns and 10 ps of hold at FF, and read its
+       database back against its input. It was not taken into the flow.
+       ``check-spares`` holds every spare cell's master, place and
+       orientation to the floorplan's, and the spare-fit table is read at
+       both grades.
+     - The stage of commit 7bb84ad with its read-back and
+       ``test-check-size``, which fails with a line for each kind of kept
+       cell (*Run 019: downsizing of data gates and buffers*).
+       ``make check-spares`` on the release layout (736 cells) with
+       ``test-check-spares`` on one NAND2 resized in a copy of the list, and
+       ``make report-grade-timing`` at both grades (*Spare cells* in the
+       specification, *Run 020*).
+   * - P4
+     - A clock gate on a register with a synchronous reset or clear holds
+       the reset off while its enable is low, so a gated register could keep
+       its state through a reset of its domain.
+     - high
+     - None of the four gated groups has a synchronous reset or clear. Their
+       contents are read only under a count or valid bit on a free clock,
+       which the reset clears, so each enable is the load condition alone.
+     - The locked bench's resets of each domain alone (``reset_core``,
+       ``reset_fab``, ``reset_apb`` and ``reset_min``), the four-state runs
+       of the RTL and the final netlist (``reset-x-sim``,
+       ``sim-four-state``), and equivalence in the release run: every one of
+       the 12,745 registers' next state, clock and reset in the final
+       netlist proved equal to the synthesized netlist, and the synthesized
+       netlist compared with the RTL, where 6 of 39,508 compare points rest
+       on 20,000 random cycles (*Run 020*).
+   * - P5
+     - Retiring ECO 1's patch and configurations could leave release 1.4
+       unbuildable, and the metal-only procedure tied to ECO 1's files and
+       to a base that no longer exists, with nothing to show that it still
+       works.
+     - medium
+     - Release 1.4 stays buildable from commit c6ac634 with the locked files
+       of that commit. The procedure takes an ECO's name, its nets from the
+       patch file, and the net that its endpoint test frees by a query.
+       ``make signoff`` writes the base digest of the released layout.
+     - The replay of ECO 1 on the release 1.3 layout from files kept outside
+       the tree (commit b8d2331): a byte-identical final DEF, endpoint moves
+       of 0.758 and 0.261 ps, and both bad cases failing. The base digest of
+       release 2.0 is written by the release run (*Run 020*). The README
+       says that the procedure has not run on release 2.0.
