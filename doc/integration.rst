@@ -11,11 +11,13 @@ a 1.08 um margin on each side. The LEF view gives the exact outline.
 
 Port behaviour and registers are specified in *Jwaneng-TLW interface*, and the
 design itself in *Jwaneng-TLW specification*. These notes cover what the chip
-must provide and what it gets. Their figures come from the layout of release
-1.3 (commit db59162), measured by ``make signoff`` on a clean checkout of that
-commit, the sign-off runs and own checks that *Run 015: ECO-ready layout, a
-short clock trunk, and release 1.3* records. Release 1.4 is the same layout
-with ECO 1, a metal-only change in the APB registers (see *ECO 1* below).
+must provide and what it gets. Release 2.0 is a new layout of the RTL, which
+now holds ECO 1 (see *ECO 1* below), with clock gates on the large register
+groups that are loaded rarely. Its ports, pins, outline, clocks, resets, port
+budgets and crossings are those of release 1.4. The sign-off figures below
+come from the release run, *Run 020: release 2.0*, and the clock tree and
+scan figures from the own checks on the final layout of the release flow
+(commit c54a242).
 
 One layout serves two speed grades, and the chip picks the constraints of the
 grade it runs. Only ``clk_core`` differs.
@@ -170,33 +172,33 @@ the registers and macro clock pins of one clock.
      - earliest at FF (ps)
      - skew at FF (ps)
    * - clk_core
-     - 295.7
-     - 233.0
-     - 62.7
-     - 206.2
-     - 161.1
+     - 278.5
+     - 233.2
      - 45.2
+     - 197.2
+     - 151.6
+     - 45.6
    * - clk_fab
-     - 148.1
-     - 137.1
-     - 11.0
-     - 97.2
-     - 90.6
-     - 6.6
+     - 151.2
+     - 141.1
+     - 10.1
+     - 99.3
+     - 90.8
+     - 8.6
    * - pclk
-     - 119.9
-     - 116.3
+     - 120.9
+     - 117.3
      - 3.6
-     - 78.2
-     - 75.5
-     - 2.7
+     - 79.7
+     - 75.8
+     - 3.9
    * - scan_clk (``scan_shift``)
-     - 378.4
-     - 313.0
-     - 65.4
-     - 259.0
-     - 213.8
-     - 45.2
+     - 364.0
+     - 314.2
+     - 49.8
+     - 250.5
+     - 204.9
+     - 45.6
 
 The limits are 350 ps of insertion on ``clk_core`` and ``clk_fab`` and 80 ps
 of skew in each domain. The Liberty views carry the same insertion as the
@@ -342,9 +344,29 @@ The chip can route over the block on M8 and M9 only, and connects its grid to
 the M7 straps from above.
 
 The sign-off power analysis of the release layout, with the activity of the
-``workload`` testbench run at TT, gives 83.2 mW in all at 1.125 GHz, of which
-63.1 mW are the ten macros, and 89.1 mW at 1.25 GHz (67.2 mW in the macros).
-The macro figures rest on the kit's typical-only SRAM views and are estimates.
+``workload`` testbench run at TT, gives the figures below. The activity comes
+from a simulation without cell delays, so glitch power is not in them, and
+the macro figures rest on the kit's typical-only SRAM views and are
+estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - power at TT (mW)
+     - 1.125 GHz
+     - 1.25 GHz
+   * - standard cells
+     - 13.0
+     - 14.1
+   * - ten macros
+     - 63.1
+     - 67.2
+   * - total
+     - 76.1
+     - 81.2
+
+The standard cells draw about 7.1 and 7.9 mW less than in release 1.4, and
+the macros the same.
 The static IR drop within the block on the worse rail is 2.41% of the supply
 at 1.125 GHz and 2.52% (17.6 mV at the typical 0.7 V) at 1.25 GHz, against
 its limit of 3% on each rail, measured from the M7 pins. The analysis counts
@@ -355,56 +377,97 @@ after the block's 3%.
 Scan
 ----
 
-The block has 16 scan chains, each from ``scan_in[i]`` to ``scan_out[i]``.
-For shift, ``test_mode`` and ``scan_en`` are driven high and ``scan_clk`` is
-run at 10 ns. All domains of the block then run on ``scan_clk``, which enters
-the three clock trees through their root muxes. Each chain stays within one
-clock domain, and the SRAMs are not scanned.
+The block has 16 scan chains, each from ``scan_in[i]`` to ``scan_out[i]``,
+and every flop of the design is on one of them. For shift, ``test_mode`` and
+``scan_en`` are driven high and ``scan_clk`` is run at 10 ns. All domains of
+the block then run on ``scan_clk``, which enters the three clock trees through
+their root muxes. Each chain stays within one clock domain, and the SRAMs are
+not scanned.
+
+The register groups that are loaded rarely (the write-out queue's slots, the
+combine buffer's tails and tag bins and the FIFO's read-ahead entries) are
+clocked through integrated clock gates. Every gate takes ``scan_en`` as its
+test enable, so in shift each gate is open and its flops shift with the rest.
+Flops behind a gate stand on chains of their own.
 
 .. list-table::
    :header-rows: 1
 
    * - chains
      - domain
+     - clock
      - flops each
-   * - 0 to 11
+   * - 0 to 3
      - ``clk_core``
-     - 865
-   * - 12
+     - free
+     - 842 to 845
+   * - 4 to 12
      - ``clk_core``
-     - 853
+     - behind a gate
+     - 872 to 873
    * - 13
      - ``clk_fab``
-     - 515
+     - free
+     - 517
    * - 14
      - ``clk_fab``
-     - 514
+     - behind a gate
+     - 512
    * - 15
      - ``pclk``
-     - 481
+     - free
+     - 483
+
+.. list-table:: Clock gates
+   :header-rows: 1
+
+   * - gates
+     - domain
+     - flops each
+     - clocks
+   * - ``u_core.u_combine_tails.g_entry[0:63]``
+     - ``clk_core``
+     - 66
+     - a combine tail
+   * - ``u_core.u_combine_match.g_tag_group[0:15]``
+     - ``clk_core``
+     - 44
+     - the tag bins of four combine entries
+   * - ``u_core.u_line_writeout.g_slot_request[0:23]``
+     - ``clk_core``
+     - 58
+     - a write-out slot's request fields
+   * - ``u_core.u_line_writeout.g_slot_data[0:23]``
+     - ``clk_core``
+     - 64
+     - a write-out slot's data
+   * - ``u_fifo.g_queue[0:7]``
+     - ``clk_fab``
+     - 64
+     - a FIFO read-ahead entry
 
 Each scan flop inverts. A chain of ``n`` flops gives back its input ``n``
-shifts later, inverted when ``n`` is odd. ``make scan-sim`` shifts a pattern
-through every chain of the placed netlist.
-
-ECO 1 leaves the chains as they are, and its two flops are on none of them.
-``spare_x4y0_flop_1`` holds ``EVENTS`` bit 9 and ``spare_x4y0_flop_2`` holds
-``IRQ_ENABLE`` bit 9. Their ``SE`` and ``SI`` are tied low, and their clock
-comes from the ``pclk`` tree, so in shift they are clocked by ``scan_clk``
-but stand on no chain. Test generation must treat them as non-scan flops.
+shifts later, inverted when ``n`` is odd. The chains are stitched by location
+after placement, and once the clock tree is built each chain is reordered by
+its flops' clock arrival in shift, so that few shift hops run into a later
+clock. Each chain keeps its first and last flop, so those named in the stitch
+report stay, but the order between them is that of the final netlist, which
+test generation must read. ``make scan-sim`` shifts a pattern through every
+chain of the final netlist.
 
 In shift, the ``clk_fab`` and ``pclk`` branches of ``scan_clk`` are delayed
 by buffer chains so that their flops clock close to the ``clk_core`` flops.
-On the release layout their mean arrival lies 24.5 and 29.9 ps (``clk_fab``
-and ``pclk``) after that of the ``clk_core`` flops at SS, and 0.8 ps before
-and 0.9 ps after at FF. The worst shift hold between two trees is 61.0 ps at
-SS and 26.3 ps at FF, against 39.9 and 14.9 ps inside the ``clk_core`` tree
-(the own clock tree check, with the router's extraction). FF is
-the worse corner, and the balance holds at both.
+On the release layout their mean arrival lies 23.4 and 29.1 ps (``clk_fab``
+and ``pclk``) after that of the ``clk_core`` flops at SS, and 2.0 and 4.8 ps
+after it at FF. The worst shift hold between two trees is 74.2 ps at SS and
+22.0 ps at FF, against 42.4 and 15.4 ps inside the ``clk_core`` tree (the own
+clock tree check, with the router's extraction). FF is the worse corner, and
+the balance holds at both.
 
 In functional use ``test_mode`` and ``scan_en`` must be tied low, and
 ``scan_out`` then stays at 0. The block's constraints cover ``func`` and
-``scan_shift`` only. No capture mode is timed.
+``scan_shift`` only. No capture mode is timed, so the gates' enables are not
+timed with ``scan_en`` low and ``scan_clk`` running.
 
 Crossings
 ---------
@@ -566,7 +629,7 @@ halos and the FIFO column have none.
      - (34.7, 13.5)
      - (63.3, 13.5)
      - (88.9, 13.5)
-     - (110.4, 13.5), used by ECO 1
+     - (110.4, 13.5)
      - (138.6, 13.5)
      - (163.8, 13.5)
 
@@ -579,69 +642,33 @@ A spare gate on a tight path costs more than the path has at 0.800 ns. The
 specification's *Spare cells* lists the path classes of each grade into which
 one spare gate does not fit.
 
-ECO 1 takes every spare that it uses from cluster x4y0, whose neighbours are
-``pclk`` registers of the APB block. The other 31 clusters are untouched. In
-x4y0 the clock gate, the two buffers and the two tie cells are left, and the
-tie cells still hold their inputs low.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 30 40 30
-
-   * - cell
-     - used by ECO 1
-     - left in x4y0
-   * - scan flop
-     - ``flop_1``, ``flop_2``
-     - none
-   * - clock gate
-     - none
-     - ``gate_1``
-   * - inverter
-     - ``inv_1`` to ``inv_4``
-     - none
-   * - buffer
-     - none
-     - ``buf_1``, ``buf_2``
-   * - NAND2, NOR2
-     - ``nand_1`` to ``nand_3``, ``nor_1`` to ``nor_3``
-     - none
-   * - AOI22, OAI22
-     - ``aoi_1``, ``aoi_2``, ``oai_1``, ``oai_2``
-     - none
-   * - AO22, XOR2
-     - ``ao_1``, ``xor_1``
-     - none
-   * - tie-low
-     - none
-     - ``tie_1``, ``tie_2``
-
-Each name in the table is prefixed with ``spare_x4y0_``
-(``spare_x4y0_flop_1``). *ECO 1* in the specification
-gives the function of each used cell.
+Release 1.4 used the spares of cluster x4y0 for ECO 1. In release 2.0 that
+change is part of the RTL, so all 32 clusters are untouched and every input
+of a spare is still tied low. ``make check-spares`` holds each of the 736
+spare cells to the master, place and orientation of the floorplan.
 
 ECO 1
 -----
 
-ECO 1 changes the APB register map and nothing else that the chip sees. The
-ports, pins, outline, clocks, resets, port budgets and crossings are those of
-release 1.3, and no cell of the layout is added, removed, moved or resized.
-With ECO 1 a write to ``ID``, ``STATUS``, ``PRIM_COUNT``, ``LINE_COUNT`` or
-``STATE_COUNT`` is ignored and completes with ``apb_pslverr`` low, and it
-sets ``EVENTS`` bit 9 (``RO_WRITE``). ``IRQ_ENABLE`` bit 9 is its enable,
-with reset value 0, and ``apb_irq`` includes it. ``ID`` reads 0x544C_5702,
-where release 1.3 read 0x544C_5701. *Registers* in the interface gives the
-whole map and what release 1.3 did.
+ECO 1 changed the APB register map. A write to ``ID``, ``STATUS``,
+``PRIM_COUNT``, ``LINE_COUNT`` or ``STATE_COUNT`` is ignored and completes
+with ``apb_pslverr`` low, and it sets ``EVENTS`` bit 9 (``RO_WRITE``), whose
+enable is ``IRQ_ENABLE`` bit 9 and which ``apb_irq`` includes. ``ID`` reads
+0x544C_5702. Release 1.4 made the change as a metal-only ECO on release 1.3's
+layout, and two of its flops were off the scan chains. Release 2.0 has it in
+the RTL: the two bits are ordinary flops on chain 15, and the layout, the
+hand-off views in ``build/handoff/`` and every figure in these notes include
+it. *Registers* in the interface gives the whole map and what release 1.3
+did.
 
-Two flops of the ECO are not scanned (see *Scan*), and its spares come from
-one cluster (see *Spare cells*). The change rewires only the ``pclk``
-domain. The figures in these notes are those of the release 1.3 layout, and
-*Run 016: ECO 1 and release 1.4* gives those of the ECO layout.
+Open
+----
 
-The hand-off of release 1.4 is that of the ECO layout. ``make signoff``
-writes it into ``build/eco1/handoff/``, where the views are read back, and
-``make handoff`` still writes the views of the release 1.3 layout into
-``build/handoff/``.
+Both sign-off runs of release 2.0 fail the electrical check on the
+``test_mode`` net at SS. Its slew from the port buffer to the root clock
+muxes' selects and the ``scan_out`` gates reaches 0.364 ns against the
+0.32 ns limit (23 pins). The net holds its value in each mode, so the slew
+acts only when the mode changes (*Run 020: release 2.0*).
 
 Not checked
 -----------
@@ -655,8 +682,13 @@ Not checked
 - The reset-to-ready bounds were measured in RTL simulation, whose crossings
   have no delay.
 - The Liberty views model ``func`` only. ``scan_shift`` must be timed at the
-  chip from the netlist and SPEF. The block keeps +13.4 ps of hold at FF in
-  ``func``, but in ``scan_shift`` +10.0 ps (9.995 ps with ECO 1) on the path from
-  ``prim_data[39]`` to its input register, so the chip's flat timing, which
-  reads hold inside a block 4 to 6 ps worse, leaves about 4 ps there.
+  chip from the netlist and SPEF. The block keeps +14.4 ps of hold at FF in
+  both modes, on a shift hop between two write-out slots, so the chip's flat
+  timing, which reads hold inside a block 4 to 6 ps worse, leaves about 8 ps
+  there.
+- The clock slew check of the block stops at the clock gates, so the nets
+  from each gate to its four gate buffers are not held to the 60 ps limit.
+  The entry gates' nets read up to 188 ps at SS on the router's extraction
+  (*Run 018: clock tree power*). The flops behind the gate buffers are within
+  the limit.
 
