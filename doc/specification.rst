@@ -1580,10 +1580,11 @@ Release 1.4 made the change as a metal-only ECO on the release 1.3 layout, as
 the subsections below describe. Release 2.0 takes it into the RTL.
 ``tlw_apb_regs`` and the event count in ``tlw_pkg`` carry it, ``EVENTS`` bit 9
 and ``IRQ_ENABLE`` bit 9 are ordinary flops on the scan chains, and the bench
-is release 1.3's bench with ECO 1's change to it, whose ``registers`` run the
-sign-off benches of both grades run beside ``errors``. ECO 1's patch files, its
-base digest, its two sign-off configurations (``jwaneng_tlw_eco1`` and
-``jwaneng_tlw_eco1_1250``) and its CI entry were retired with commit 5c8f3fd.
+is release 1.3's bench with ECO 1's change to it. The sign-off benches of
+both grades run its ``registers`` test beside ``errors``, and ``make sim``
+runs it as a run of its own. ECO 1's patch files, its base digest, its two
+sign-off configurations (``jwaneng_tlw_eco1`` and ``jwaneng_tlw_eco1_1250``)
+and its CI entry were retired with commit 5c8f3fd.
 Release 1.4 stays buildable from commit c6ac634. The metal-only procedure
 stays in ``eco/`` for the next change and now takes the ECO's name
 (*Metal-only procedure* below).
@@ -2010,9 +2011,9 @@ The duty is the mean probability that a gate's ``ENA`` is high over the
 workload at 0.889 ns. The saving is the power of the gate cells, their gate
 buffers and their flops against the same register bits before gating, at
 0.889 ns and with the gate cell and buffers of the time, before the change
-in *Clock tree power* below. For the
-first three families it comes from ``make report-gates`` on the first gated
-layout (commit 8375e35) against the starting layout. The tag bins were gated
+in *Clock tree power* below. For the first three families it comes from
+``make report-gates`` on the first gated layout (commit 8375e35) against the
+starting layout. The tag bins were gated
 later (commit 17e921d), and their row is summed the same way from the power
 table of that layout's sign-off run at 0.889 ns (both in *Run 017*). The
 enable slack is each family's worst enable setup at SS in the 0.800 ns
@@ -2060,8 +2061,9 @@ at its centroid (``GATE_GROUP_SIZE`` 17). *Clock tree* gives the reasons.
 Clock tree power
 ~~~~~~~~~~~~~~~~
 
-Once most large groups were gated, the clock cells became the largest class,
-4.39 mW of 14.90 mW on the first gated layout. *Run 018: clock tree power*
+Once most large groups were gated, the clock buffers, inverters and muxes
+drew 4.39 mW of 14.90 mW on the first gated layout, second only to the free
+flops. *Run 018: clock tree power*
 measured where the clock power of the layout of commit 17e921d goes and tried
 seven settings of the tree stage. The gates' clock pins and the leaf buffers
 that serve them were the largest share that the tree could change. ICGx5
@@ -2092,7 +2094,8 @@ than its rules allow, and wrote no database.
 
 We did not take it into the flow (commit ce38b66). Its saving is 0.5% of an
 estimate, it reroutes data nets and lowers hold at FF, which a later
-metal-only ECO relies on, and it could not finish on the gated layout. The final database comes from the ECO stage as before.
+metal-only ECO relies on, and it could not finish on the gated layout. The
+final database comes from the ECO stage as before.
 
 Scan chains and hold
 ~~~~~~~~~~~~~~~~~~~~
