@@ -664,11 +664,13 @@ did.
 Open
 ----
 
-Both sign-off runs of release 2.0 fail the electrical check on the
+Both sign-off runs of release 2.0 failed the electrical check on the
 ``test_mode`` net at SS. Its slew from the port buffer to the root clock
-muxes' selects and the ``scan_out`` gates reaches 0.364 ns against the
-0.32 ns limit (23 pins). The net holds its value in each mode, so the slew
-acts only when the mode changes (*Run 020: release 2.0*).
+muxes' selects and the ``scan_out`` gates reached 0.364 ns against the
+0.32 ns limit (23 pins) (*Run 020: release 2.0*). The net holds its value in
+each mode, so the slew acts only when the mode changes. The ECO stage now
+repairs that net (commit 3a94de7), and the sign-off of the repaired layout
+is not part of the runs these notes quote.
 
 Not checked
 -----------

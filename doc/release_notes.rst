@@ -10,7 +10,7 @@ built so that its standard cells draw at least 15% less power than release
 layout, ``jwaneng_tlw`` at 0.889 ns and ``jwaneng_tlw_1250`` at 0.800 ns.
 *Run 020: release 2.0* records the sign-off runs from which the figures below
 come. Both runs end in SIGNOFF FAIL on two checks, the slew of the
-``test_mode`` net and the macro power goal, which are open (see below).
+``test_mode`` net and the macro power goal (see below).
 
 .. list-table::
    :header-rows: 1
@@ -99,8 +99,10 @@ Changes:
 Known limits: both sign-off runs fail the electrical check on the
 ``test_mode`` net at SS, whose slew reaches 0.364 ns against 0.32 ns on 23
 pins from its port buffer to the root clock muxes and the ``scan_out``
-gates, and the macro power goal, which pins the macros to the starting
-layout's 63.123 and 67.173 mW and which the runs exceed by 0.003 mW. The
+gates. The ECO stage now repairs that net (commit 3a94de7), whose layout
+these runs do not cover. They also fail the macro power goal, which pins the
+macros to the starting layout's 63.123 and 67.173 mW and which the runs
+exceed by 0.003 mW. The
 worst setup of both grades, the ``clk_fab`` path from ``axi_wready`` to the
 AXI write data registers, is 3.1 ps under release 1.4's, and the paths into
 the SRAMs at 0.800 ns read +43.7 ps against +53.6 ps on the macros'

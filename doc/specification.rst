@@ -2182,9 +2182,10 @@ at both grades and hold at FF gains 4.4 ps. Two margins are smaller. The
 worst setup of both grades is the ``clk_fab`` path from ``axi_wready`` to the
 AXI write data registers, 3.1 ps short of release 1.4's, and the paths into
 the SRAMs at 0.800 ns read 9.9 ps less, on the macros' estimated timing.
-Both sign-off runs fail two checks, the slew of the ``test_mode`` net at SS
-and the macro power goal, which *Release 2.0* in the release notes lists as
-open.
+Both sign-off runs fail two checks. The slew of the ``test_mode`` net at SS
+reached 0.364 ns against 0.32 ns, and the ECO stage now repairs that net
+(commit 3a94de7). The macro power goal is exceeded by 0.003 mW, which
+*Release 2.0* in the release notes lists as open.
 
 Timing
 ------
