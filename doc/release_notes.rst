@@ -28,8 +28,8 @@ come. Both runs end in SIGNOFF FAIL on two checks, the slew of the
      - 81.2 mW (67.2 mW in the macros), 2.52%
      - 83.2 mW, 2.41% / 89.1 mW, 2.52%
    * - worst setup slack, SS, both modes
-     - +29.6 ps (``clk_fab``; ``clk_core`` +122.9 ps)
-     - +29.6 ps (``clk_fab``; ``clk_core`` +33.9 ps)
+     - +29.6 ps (``clk_fab``), ``clk_core`` +122.9 ps
+     - +29.6 ps (``clk_fab``), ``clk_core`` +33.9 ps
      - +32.7 ps / +19.9 ps
    * - worst hold slack at FF, both modes
      - +14.4 ps
