@@ -88,9 +88,12 @@ CTS_SETTINGS := CTS_BUFFERS CTS_ROOT_BUFFER INSERTION_BUDGET
 export CLOCK_WIRE_LAYER := M5
 export CLOCK_MUX_CELL := AO22x2_ASAP7_75t_SL
 export MUX_SELECT_INVERTER := INVx2_ASAP7_75t_R
-# The clock pin of ICGx5 is 2.35 fF against 6.39 fF on every DC gate, and the
-# 136 gates sit on the ungated tree. The swap took 0.4 mW off the gates at TT.
-export CLOCK_GATE_CELL := ICGx5_ASAP7_75t_SL
+# An entry's gate drives the buffers of its flop groups across the combine
+# region. ICGx4 slowed that 63 fF net's edge to 184 ps at SS and the group
+# buffers to 107 ps, and the gated flops were the latest sinks. ICGx5 with
+# four buffers a gate takes about 1 mW off the clock at TT, but its layout
+# raised the SRAM outputs' switching above the starting layout's.
+export CLOCK_GATE_CELL := ICGx8DC_ASAP7_75t_SL
 export CLOCK_BUFFERS := BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
 export CLOCK_ROOT_BUFFER := BUFx16f_ASAP7_75t_SL
 export TRUNK_BUFFER := BUFx16f_ASAP7_75t_SL
@@ -103,9 +106,7 @@ export TRUNK_WIDTH := 0.16
 export TRUNK_LIMIT := 110
 export COMBINE_PATTERN := u_core.u_combine_*
 export GATE_BUFFER := BUFx12f_ASAP7_75t_SL
-# Halving stops at four groups of 16 or 17 flops for a 64- or 66-flop gate,
-# which halves the gate buffers and lightens the gated net that ICGx5 drives.
-export GATE_GROUP_SIZE := 17
+export GATE_GROUP_SIZE := 10
 export MACRO_CLOCK_BUFFER := BUFx16f_ASAP7_75t_SL
 # A macro buffer further than this from its feed's driver gets a repeater.
 # With the repeaters fed from one level up, 100 um kept every clock pin under

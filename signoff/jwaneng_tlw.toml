@@ -18,8 +18,8 @@ sdc = ["constraints/scan_shift.sdc"]
 
 # Power
 # Standard cells at most 15% under release 1.4's 20.1 mW, with the macros
-# and the workload held to the starting layout's figures, so that a lower
-# figure comes from the cells and not from a longer run
+# (63.123089 mW) and the workload held to the starting layout's power check, so
+# that a lower figure comes from the cells and not from a longer run
 [[goal]]
 figure = "cell_power_mw"
 value = "power_mw - macro_power_mw"
@@ -27,7 +27,7 @@ max = 17.1
 
 [[goal]]
 figure = "macro_power_mw"
-max = 63.123
+max = 63.12309
 
 [[goal]]
 figure = "workload_ns"

@@ -19,7 +19,7 @@ sdc = ["constraints/scan_shift.sdc"]
 
 # Power
 # Standard cells at most 15% under release 1.4's 21.9 mW, with the macros
-# and the workload held to the starting layout's figures
+# (67.173034 mW) and the workload held to the starting layout's power check
 [[goal]]
 figure = "cell_power_mw"
 value = "power_mw - macro_power_mw"
@@ -27,7 +27,7 @@ max = 18.6
 
 [[goal]]
 figure = "macro_power_mw"
-max = 67.173
+max = 67.17304
 
 [[goal]]
 figure = "workload_ns"
