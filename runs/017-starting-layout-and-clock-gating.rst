@@ -182,8 +182,9 @@ the duties above.
 
 Every enable was timed at 0.800 ns after the tree stage and on the routed
 layout (``make report-gate-enables``, the router's timer): worst +172.2 ps
-after the tree and +134.0 ps routed on the first gated layout, and +69.8 and
-+76.3 ps on the release layout with the tree change of run 018. The sign-off
+after the tree and +134.0 ps routed on the first gated layout, and +54.0 and
++55.3 ps on the release layout (1fa07b2), whose tag-bin enables are the
+tightest. The sign-off
 run of the first gated layout at 0.800 ns read the worst enable at +146.5 ps
 (``make report-gate-slack``).
 
