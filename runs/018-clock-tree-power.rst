@@ -8,7 +8,8 @@ measures where the clock power of the layout of 17e921d goes, tries the tree
 stage's settings that the breakdown points at, and keeps two of them: ICGx5
 clock gates and four gate buffers per gate. Together they take the clock power
 from 4.56 to 3.59 mW on the routed layout, with every clock bound of the
-layout kept.
+layout kept. The pair went into the flow and later came out of it again, as
+*Taken out again* at the end describes.
 
 Figures are the router's own timer and extraction (the flow's stage reports
 and own checks), not a sign-off run.
@@ -300,8 +301,8 @@ against 54,129 um. The trunk is unchanged (2 buffers, 77.1 um).
 Open points
 -----------
 
-- No sign-off run was made, so the sign-off power and timing of C5 are not
-  known. Timing was read at 0.800 ns only.
+- No sign-off run was made on the databases of this run. Timing was read at
+  0.800 ns only. The sign-off of the same tree in the flow is given below.
 - The clock slew check stops at the gates, which the database holds as
   sequential cells, so the gated nets from each gate to its buffers are not
   checked against the 60 ps limit. The entry gates' nets read 200 ps at SS in
@@ -314,3 +315,43 @@ Open points
   ``check-clock-tree``, ``check-clock-slew``, ``check-utilization``,
   ``report-hold-fix``, ``test-signoff-scripts`` and ``test-report-hold-fix``
   ran on C5, besides ``make report-gate-enables``.
+
+Taken out again
+---------------
+
+C5 went into the flow at commit 9f26453, and the record runs of commit
+c54a242 signed off its layout at both grades. Both ended in SIGNOFF FAIL on
+two checks. The electrical check read 0.364 ns of slew at SS on the
+``test_mode`` net against the 0.32 ns limit, which the ECO stage now repairs
+(commit 3a94de7). The macro power goal failed as well. It holds the macros to
+the starting layout's power check, so that a lower standard-cell figure
+cannot come from elsewhere, and the runs read 2.6 and 2.8 uW over it. The
+difference is in the switching of the SRAM outputs. On the new tree, repair
+had resized the first gates behind those outputs, and 176 of the 218 loads
+that changed went from AO221x2 to AO221x1, about 2.7 uW more.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reading at TT, 0.889 and 0.800 ns (mW)
+     - C5, record runs of c54a242
+     - C0 tree, layout of 1fa07b2
+     - goal, at most
+   * - standard cells
+     - 12.963, 14.060
+     - 13.974, 15.164
+     - 17.1, 18.6
+   * - macros
+     - 63.125688, 67.175804
+     - 63.122926, 67.172869
+     - 63.123089, 67.173034
+
+Commit 1fa07b2 therefore put back ICGx8DC gates with one BUFx12f per ten
+flops (``GATE_GROUP_SIZE`` 10), the tree of C0. The middle column comes from
+the sign-off power checks of its layout, with the ECO stage's ``test_mode``
+repair in place and the workload as long as the starting layout's
+(36,675.811 and 34,565.811 ns). The release gives up about 1 mW of clock
+power for the macro goal. On the final layout of 1fa07b2 the flow's own
+checks repeat the C0 column of *Routed* in insertion, skew, clock-pin slew,
+worst hold, hold-fix area, cells and enable slack, and setup at 0.800 ns
+reads +21.5 ps (``make report-grade-timing``).
