@@ -1338,15 +1338,17 @@ were tried.
 Every DC gate of the kit has a 6.39 fF clock pin, and the 136 gates (the 64
 entry gates and the 72 of *Power*) hang on the ungated tree, where their clock
 pins and the leaf buffers that drive them drew about a fifth of the clock
-power. The gates are now ICGx5, whose clock
-pin is 2.35 fF, and each drives four groups of up to 17 flops. That halves the
-gate buffers and keeps the gated net light enough for the smaller gate. The
-layout of run C5 reads 278.5 ps at SS, and its clock networks draw 3.59 mW at
-TT against 4.56 mW before, as the run record *Run 018: clock tree power*
-shows. Note that the clock slew check stops at the gates, so the gated nets up
-to the gate buffers are not held to the 60 ps limit. Those of the entry gates
-read up to 188 ps at SS (200 ps before the change), while the flops behind the
-gate buffers read at most 45.5 ps.
+power. ICGx5 gates, whose clock pin is 2.35 fF, with four gate buffers each
+took about 1 mW off the clock at TT, but the layout built with them drew more
+in the SRAM outputs than the macro power goal of *Power* allows (*Run 018:
+clock tree power*). The release therefore keeps ICGx8DC on every gate, and
+each gate drives eight groups of at most ten flops. On the final layout of
+commit 1fa07b2 ``make check-clock-tree`` reads 287.4 ps of ``clk_core``
+insertion at SS and 203.3 ps at FF, with 40.5 and 41.9 ps of skew. Note that
+the clock slew check stops at the gates, so the gated nets up to the gate
+buffers are not held to the 60 ps limit. On the layout of commit 17e921d,
+which has the same tree, those of the entry gates read up to 200 ps at SS,
+while the flops behind the gate buffers read at most 29.1 ps (*Run 018*).
 
 The SRAM clock pins are not left to the tree builder, which would give them a
 tree of their own clocked well ahead of the flops. Each pin gets a buffer
@@ -1476,14 +1478,15 @@ and reads the slack before and after on placement-estimated wires. A class
 whose slack turns negative cannot take even one spare gate at that grade, so
 an ECO there needs its logic moved to a register boundary.
 
-At 0.800 ns only the SRAM read class and the other paths can take one spare
-gate at their worst end. The ``prim_ready`` decode, the SRAM writes, the tag
-match, the tail read and entry encode, the write-out and the primitive inputs
-cannot. At 0.889 ns every class can, the SRAM writes with the least room
-(+31.3 ps). This is as it was on the release 1.3 layout. The figures below
-are those of the release 2.0 layout (``make report-grade-timing`` on the
-final layout of commit c54a242, placement-estimated wires, which read the
-worst ends a few ps apart from the extracted timing of the same report).
+At 0.800 ns only the other paths can take one spare gate at their worst
+end, from +29.9 to +7.4 ps (``spare_x3y0_nand_1``, 10.4 um of detour). The
+``prim_ready`` decode, the SRAM reads and writes, the tag match, the tail
+read and entry encode, the write-out and the primitive inputs cannot. At
+0.889 ns every class can, the tail read and entry encode with the least room
+(+33.0 ps) and the SRAM writes with +43.7 ps. The figures below are
+those of the release 2.0 layout (``make report-grade-timing`` on the final
+layout of commit 1fa07b2, placement-estimated wires, which read the worst
+ends a few ps apart from the extracted timing of the same report).
 
 .. list-table::
    :header-rows: 1
@@ -1497,65 +1500,70 @@ worst ends a few ps apart from the extracted timing of the same report).
      - spare and detour cost (ps)
      - detour (um)
    * - prim_ready decode
-     - +26.0
-     - -16.5
-     - +115.0
-     - +72.5
-     - 42.5
+     - +34.6
+     - -16.7
+     - +123.6
+     - +72.3
+     - 51.3
      - 31.9
    * - SRAM read
-     - +52.1
-     - +6.1
-     - +141.1
-     - +95.1
-     - 46.0
-     - 12.9
+     - +41.3
+     - -26.4
+     - +130.3
+     - +62.6
+     - 67.7
+     - 33.0
    * - SRAM write
-     - +27.0
-     - -57.7
-     - +116.0
-     - +31.3
-     - 84.6
-     - 43.6
+     - +40.0
+     - -45.3
+     - +129.0
+     - +43.7
+     - 85.3
+     - 51.5
    * - tag match and hit select
-     - +36.2
-     - -27.0
-     - +125.2
-     - +62.0
-     - 63.3
-     - 17.6
+     - +44.6
+     - -40.7
+     - +133.6
+     - +48.3
+     - 85.4
+     - 32.3
    * - tail read and entry encode
-     - +27.1
-     - -55.7
-     - +116.1
-     - +33.3
-     - 82.7
-     - 39.3
+     - +22.3
+     - -56.0
+     - +111.3
+     - +33.0
+     - 78.3
+     - 32.5
    * - write-out and records
-     - +32.5
-     - -11.5
-     - +121.5
-     - +77.5
-     - 44.1
+     - +30.3
+     - -13.3
+     - +119.3
+     - +75.7
+     - 43.6
      - 15.2
    * - primitive input
-     - +44.6
-     - -27.0
-     - +133.6
-     - +62.0
-     - 71.6
-     - 39.4
+     - +32.2
+     - -49.2
+     - +121.2
+     - +39.8
+     - 81.4
+     - 46.0
    * - other
-     - +39.0
-     - +16.7
-     - +128.0
-     - +105.7
-     - 22.3
+     - +29.9
+     - +7.4
+     - +118.9
+     - +96.4
+     - 22.6
      - 10.4
 
-The SRAM read class keeps +6.1 ps with the spare (``spare_x2y3_nand_1``,
-12.9 um of detour), against +5.2 ps on the release 1.3 layout, and the other
-paths +16.7 ps (``spare_x3y0_nand_1``, 10.4 um).
+The SRAM read class no longer takes a spare gate at 0.800 ns, while on the
+release 1.3 layout, which release 1.4 kept, it did with +5.2 ps. Its worst
+end is now the parity event flop behind the tail tables
+(``u_core.ev_parity``), which the new placement puts 16.5 um from the
+nearest cluster, so the detour is 33.0 um and the class goes from +41.3 to
+-26.4 ps. This is open (*Release 2.0* in the release notes). An ECO on that
+path at 0.800 ns needs its logic moved to a register boundary, as in the
+other classes.
 
 ECO 1
 -----
@@ -1806,14 +1814,15 @@ Release 2.0 is a new layout of the RTL with ECO 1 in it, made to draw less
 power in the standard cells. The figure is ``power_mw - macro_power_mw`` of
 the sign-off power check, which runs at TT with the activity of the
 ``workload`` testbench run. The macros are left out, because their power
-rests on the kit's typical-only views and does not move with the layout
-(63.123 mW at 0.889 ns and 67.173 mW at 0.800 ns in every run below).
-Release 1.4 drew 20.098 mW in the standard cells at 0.889 ns and 21.917 mW at
-0.800 ns (*Run 016: ECO 1 and release 1.4*). Release 2.0 must draw at least
-15% less, at most 17.1 and 18.6 mW, and keep every margin of release 1.4.
-Both sign-off configurations carry the figure as a goal, with the macro power
-and the length of the workload pinned to the starting layout's, so that a
-lower figure can only come from the cells.
+rests on the kit's typical-only views and moves with the layout only by a
+few microwatts, in the switching of the nets that they drive. Release 1.4
+drew 20.098 mW in the standard cells at 0.889 ns and 21.917 mW at 0.800 ns
+(*Run 016: ECO 1 and release 1.4*). Release 2.0 must draw at least 15% less,
+at most 17.1 and 18.6 mW, and keep every margin of release 1.4. Both sign-off
+configurations carry the figure as a goal. The macro power is held to at
+most the starting layout's (63.123089 and 67.173034 mW) and the workload to
+its length (36,675.811 and 34,565.811 ns), so that a lower figure can only
+come from the cells.
 
 ``make report-power`` sums the power table of a sign-off run by cell class,
 by unit and by register group, and its classes must add up to the sign-off
@@ -2010,8 +2019,8 @@ check took arrays written from generate blocks for memories.
 The duty is the mean probability that a gate's ``ENA`` is high over the
 workload at 0.889 ns. The saving is the power of the gate cells, their gate
 buffers and their flops against the same register bits before gating, at
-0.889 ns and with the gate cell and buffers of the time, before the change
-in *Clock tree power* below. For the first three families it comes from
+0.889 ns, with the ICGx8DC gates and gate buffers that the release keeps.
+For the first three families it comes from
 ``make report-gates`` on the first gated layout (commit 8375e35) against the
 starting layout. The tag bins were gated
 later (commit 17e921d), and their row is summed the same way from the power
@@ -2036,9 +2045,9 @@ has less time than a data path to the same flops. ``make
 report-gate-enables`` times every enable at 0.800 ns after the tree stage and
 on the final layout, and ``make report-gate-slack`` reads each family's
 enable setup at SS and hold at FF from a sign-off run. The tag bins' enables
-are the tightest, because they come from the miss decode: +69.8 ps after the
-tree stage and +76.3 ps routed on the router's timer, and +81.8 ps in
-sign-off.
+are the tightest, because they come from the miss decode. On the release
+layout they read +54.0 ps after the tree stage and +55.3 ps routed on the
+router's timer.
 
 No enable has a reset term. None of the four gated groups has a synchronous
 reset or clear, since its contents are only read under state that is reset
@@ -2054,28 +2063,37 @@ directly, and as gate enables they would have to arrive about 80 ps earlier
 within their 520 ps.
 
 The RTL instantiates ``ICGx1_ASAP7_75t_R``. The tree stage swaps every gate
-but the spare for ``ICGx5_ASAP7_75t_SL`` and splits each gate's flops by
-location into four groups, each behind a ``BUFx12f_ASAP7_75t_SL`` gate buffer
-at its centroid (``GATE_GROUP_SIZE`` 17). *Clock tree* gives the reasons.
+but the spare for ``ICGx8DC_ASAP7_75t_SL`` and splits each gate's flops by
+location into groups of at most ten, each behind a ``BUFx12f_ASAP7_75t_SL``
+gate buffer at its centroid (``GATE_GROUP_SIZE`` 10). *Clock tree* gives the
+reasons.
 
 Clock tree power
 ~~~~~~~~~~~~~~~~
 
 Once most large groups were gated, the clock buffers, inverters and muxes
 drew 4.39 mW of 14.90 mW on the first gated layout, second only to the free
-flops. *Run 018: clock tree power*
-measured where the clock power of the layout of commit 17e921d goes and tried
-seven settings of the tree stage. The gates' clock pins and the leaf buffers
-that serve them were the largest share that the tree could change. ICGx5
-gates, with a 2.35 fF clock pin against the 6.39 fF of every DC gate, and
-four gate buffers a gate in place of eight took the clock power at TT from
-4.558 to 3.593 mW on the router's extraction. The gates fell from 0.73 to
-0.32 mW, the gate buffers from 0.40 to 0.23 mW, and the leaf and upper
-buffers from 1.53 to 1.15 mW. The ``clk_core`` insertion at SS went from
-287.4 to 278.5 ps, the skew from 40.5 to 45.2 ps and the worst clock-pin slew
-from 45.6 to 47.4 ps, and setup at 0.800 ns from +21.6 to +24.3 ps. The
-hold-fix area fell from 4.76% to 3.91%. A lower leaf slew aim, leaf clusters
+flops. *Run 018: clock tree power* measured where the clock power of the
+layout of commit 17e921d goes and tried seven settings of the tree stage. The
+gates' clock pins and the leaf buffers that serve them were the largest share
+that the tree could change. ICGx5 gates, with a 2.35 fF clock pin against the
+6.39 fF of every DC gate, and four gate buffers a gate in place of eight took
+the clock power at TT from 4.558 to 3.593 mW on the router's extraction and
+the hold-fix area from 4.76% to 3.91%. A lower leaf slew aim, leaf clusters
 of 64 flops and stronger gate buffers each gained less or cost setup or slew.
+
+The ICGx5 tree went into the flow at commit 9f26453 and came out again at
+commit 1fa07b2. The record runs of commit c54a242 on its layout read
+63.125688 and 67.175804 mW in the macros, against the starting layout's
+63.123089 and 67.173034 mW. Repair on the new tree had resized the first
+gates behind the SRAM outputs (176 of the 218 loads that changed went from
+AO221x2 to AO221x1), and the outputs' switching rose by 2.6 and 2.8 uW. The
+macro goal exists so that a lower standard-cell figure can only come from the
+cells, and we kept it. The release has the ICGx8DC gates with one gate buffer
+per ten flops, the tree of the layout of commit 17e921d. Its power checks
+read 13.974 and 15.164 mW in the standard cells and 63.122926 and
+67.172869 mW in the macros, so about 1 mW of clock power is given up for the
+goal (*Run 018*).
 
 Size stage
 ~~~~~~~~~~
@@ -2107,8 +2125,9 @@ of the standard cells on the starting layout to 6.4% with the slot and FIFO
 gates and 7.83% with the tag bins, where 7,517 such hops took 7,831 cells.
 The chains are now split into gated and free chains and reordered by clock
 arrival at the tree stage (*Scan*). That took the hold-fix area to 4.76% and
-the layout from 52,601 to 49,041 cells (*Run 017*), and the tree change took
-it to 3.91% and 47,424 cells (*Run 018*).
+the layout from 52,601 to 49,041 cells (*Run 017*), which the release layout
+keeps (412.5 um2 in ``make report-hold-fix`` on the final layout of commit
+1fa07b2).
 
 Release 2.0 against release 1.4
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
