@@ -17,7 +17,7 @@ groups that are loaded rarely. Its ports, pins, outline, clocks, resets, port
 budgets and crossings are those of release 1.4. The sign-off figures below
 come from the release run, *Run 020: release 2.0*, and the clock tree and
 scan figures from the own checks on the final layout of the release flow
-(commit c54a242).
+(commit 1fa07b2).
 
 One layout serves two speed grades, and the chip picks the constraints of the
 grade it runs. Only ``clk_core`` differs.
@@ -172,33 +172,33 @@ the registers and macro clock pins of one clock.
      - earliest at FF (ps)
      - skew at FF (ps)
    * - clk_core
-     - 278.5
-     - 233.2
-     - 45.2
-     - 197.2
-     - 151.6
-     - 45.6
+     - 287.4
+     - 246.8
+     - 40.5
+     - 203.3
+     - 161.4
+     - 41.9
    * - clk_fab
-     - 151.2
-     - 141.1
-     - 10.1
-     - 99.3
-     - 90.8
-     - 8.6
+     - 165.2
+     - 134.2
+     - 31.0
+     - 109.1
+     - 88.4
+     - 20.7
    * - pclk
-     - 120.9
-     - 117.3
-     - 3.6
-     - 79.7
-     - 75.8
-     - 3.9
+     - 121.1
+     - 117.7
+     - 3.4
+     - 78.4
+     - 75.5
+     - 2.9
    * - scan_clk (``scan_shift``)
-     - 364.0
-     - 314.2
-     - 49.8
-     - 250.5
-     - 204.9
-     - 45.6
+     - 391.4
+     - 329.0
+     - 62.4
+     - 257.6
+     - 215.7
+     - 41.9
 
 The limits are 350 ps of insertion on ``clk_core`` and ``clk_fab`` and 80 ps
 of skew in each domain. The Liberty views carry the same insertion as the
@@ -457,12 +457,12 @@ chain of the final netlist.
 
 In shift, the ``clk_fab`` and ``pclk`` branches of ``scan_clk`` are delayed
 by buffer chains so that their flops clock close to the ``clk_core`` flops.
-On the release layout their mean arrival lies 23.4 and 29.1 ps (``clk_fab``
-and ``pclk``) after that of the ``clk_core`` flops at SS, and 2.0 and 4.8 ps
-after it at FF. The worst shift hold between two trees is 74.2 ps at SS and
-22.0 ps at FF, against 42.4 and 15.4 ps inside the ``clk_core`` tree (the own
-clock tree check, with the router's extraction). FF is the worse corner, and
-the balance holds at both.
+On the release layout their mean arrival lies 28.9 and 32.3 ps (``clk_fab``
+and ``pclk``) after that of the ``clk_core`` flops at SS, and 2.8 ps after it
+at FF. The worst shift hold between two trees is 70.8 ps at SS and 19.3 ps at
+FF, against 42.7 and 15.1 ps inside the ``clk_core`` tree (the own clock tree
+check, with the router's extraction). FF is the worse corner, and the balance
+holds at both.
 
 In functional use ``test_mode`` and ``scan_en`` must be tied low, and
 ``scan_out`` then stays at 0. The block's constraints cover ``func`` and
@@ -689,8 +689,9 @@ Not checked
   timing, which reads hold inside a block 4 to 6 ps worse, leaves about 8 ps
   there.
 - The clock slew check of the block stops at the clock gates, so the nets
-  from each gate to its four gate buffers are not held to the 60 ps limit.
-  The entry gates' nets read up to 188 ps at SS on the router's extraction
-  (*Run 018: clock tree power*). The flops behind the gate buffers are within
-  the limit.
+  from each gate to its eight gate buffers are not held to the 60 ps limit.
+  On the layout of commit 17e921d, which has the release's tree, the entry
+  gates' nets read up to 200 ps at SS on the router's extraction (*Run 018:
+  clock tree power*). The flops behind the gate buffers are within the
+  limit.
 
