@@ -904,14 +904,18 @@ ECO 1 through timing, power, resets and later ECOs.
        for each family.
      - medium
      - Each family's gates, gate buffers and flops are summed against the
-       same register bits before gating, with their enable duty. The tree
-       stage swaps every gate for ICGx5 and gives it four gate buffers.
+       same register bits before gating, with their enable duty. ICGx5
+       gates with four gate buffers each were tried on the tree stage and
+       taken out again, and the release keeps ICGx8DC with a gate buffer
+       per ten flops.
      - ``make report-gates`` on the first gated layout against the starting
        layout: the three families save 3.668 of 4.439 mW, the FIFO entries
        at 18.2% duty 0.273 of 0.632 mW (*Run 017*), with
        ``test-report-gates`` on four bad inputs. ICGx5 with four gate
-       buffers took the clock power at TT from 4.558 to 3.593 mW (*Run 018:
-       clock tree power*).
+       buffers took the clock power at TT from 4.558 to 3.593 mW, but the
+       record runs of commit c54a242 on that tree read the macros 2.6 and
+       2.8 uW over the starting layout's, against the macro power goal
+       (*Run 018: clock tree power*).
    * - P3
      - A size stage on the routed layout reaches cells that no timed path
        covers, such as the spares and cells on constant nets, and spends the
@@ -929,8 +933,12 @@ ECO 1 through timing, power, resets and later ECOs.
        cell (*Run 019: downsizing of data gates and buffers*).
        ``make check-spares`` on the release layout (736 cells) with
        ``test-check-spares`` on one NAND2 resized in a copy of the list, and
-       ``make report-grade-timing`` at both grades (*Spare cells* in the
-       specification, *Run 020*).
+       ``make report-grade-timing`` at both grades on the final layout of
+       commit 1fa07b2 (*Spare cells* in the specification). At 0.800 ns only
+       the class of other paths takes a spare gate (+29.9 to +7.4 ps). The
+       SRAM read class, which took one on release 1.4's layout, goes from
+       +41.3 to -26.4 ps with its 33.0 um detour, which is open. At
+       0.889 ns every class takes one.
    * - P4
      - A clock gate on a register with a synchronous reset or clear holds
        the reset off while its enable is low, so a gated register could keep
