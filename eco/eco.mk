@@ -102,7 +102,7 @@ ECO_FINAL := $(ECO_STAGE)/final/$(TOP)
 ECO_LOG_DIR := $(ECO_STAGE)/logs
 ECO_REPORT_DIR := $(ECO_STAGE)/reports
 ECO_NETS := $(ECO_STAGE)/nets.txt
-ECO_STEP_SCRIPTS := eco/read_layout.tcl
+ECO_STEP_SCRIPTS := eco/read_layout.tcl eco/nets.tcl
 
 ifndef ECO_SUBMAKE
 

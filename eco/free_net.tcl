@@ -4,6 +4,7 @@
 set layout $::env(ECO_INPUT_DEF)
 set corner slow
 source [file dirname [info script]]/../scripts/read_def_corner.tcl
+source [file dirname [info script]]/nets.tcl
 read_sdc $::env(SDC_FUNC)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -27,14 +28,7 @@ if {![dict size $cells]} {
   error "free_net: $::env(ECO_PATCH) moves no pin"
 }
 
-set changed {}
-set list [open $::env(ECO_NETS)]
-while {[gets $list line] >= 0} {
-  if {[llength $line] > 0} {
-    dict set changed [lindex $line 0] 1
-  }
-}
-close $list
+set changed [read_changed_nets $::env(ECO_NETS)]
 
 # Leaf nets: those on the clock pins of the clock's registers
 set clock $::env(ECO_FREE_NET_CLOCK)

@@ -6,15 +6,9 @@
 # of. Only the changed nets' wiring is taken from this session.
 
 source [file dirname [info script]]/read_layout.tcl
+source [file dirname [info script]]/nets.tcl
 
-set changed {}
-set list [open $::env(ECO_NETS)]
-while {[gets $list line] >= 0} {
-  if {[llength $line] > 0} {
-    dict set changed [lindex $line 0] 1
-  }
-}
-close $list
+set changed [read_changed_nets $::env(ECO_NETS)]
 if {[dict size $changed] == 0} {
   error "route: no changed nets in $::env(ECO_NETS)"
 }
