@@ -1993,28 +1993,28 @@ check took arrays written from generate blocks for memories.
      - a request enters the queue at this slot
      - 1.59%
      - 1.635
-     - +169.3
+     - +137.2
    * - ``u_core.u_line_writeout.g_slot_data``
      - 24
      - 64
      - the slot's capture, the cycle after its line store read
      - 1.59%
      - 1.760
-     - +263.0
+     - +236.2
    * - ``u_fifo.g_queue`` (``clk_fab``)
      - 8
      - 64
      - a word from the macros lands in this read-ahead entry
      - 18.2%
      - 0.273
-     - +248.1
+     - +190.2
    * - ``u_core.u_combine_match.g_tag_group``
      - 16
      - 44 (four entries of 11)
      - a miss installs a tag in one of the four entries
      - 1.73%
      - 0.803
-     - +81.8
+     - +62.0
 
 The duty is the mean probability that a gate's ``ENA`` is high over the
 workload at 0.889 ns. The saving is the power of the gate cells, their gate
@@ -2027,9 +2027,9 @@ later (commit 17e921d), and their row is summed the same way from the power
 table of that layout's sign-off run at 0.889 ns (both in *Run 017*). The
 enable slack is each family's worst enable setup at SS in the 0.800 ns
 sign-off run of the release (``make report-gate-slack``, *Run 020: release
-2.0*), where the worst enable hold at FF is +109.1 ps. The FIFO's gates run
+2.0*), where the worst enable hold at FF is +110.9 ps. The FIFO's gates run
 on ``clk_fab`` at 1.0 ns. The 64 entry gates of the combine tails are as
-before (66 flops each, duty 0.59%, worst enable +164.7 ps).
+before (66 flops each, duty 0.59%, worst enable +168.5 ps).
 
 The first gated layout, with the slots and the FIFO entries, drew 14.899 mW
 at 0.889 ns against 19.900 mW. The sequential power fell from 10.945 to
@@ -2047,7 +2047,7 @@ on the final layout, and ``make report-gate-slack`` reads each family's
 enable setup at SS and hold at FF from a sign-off run. The tag bins' enables
 are the tightest, because they come from the miss decode. On the release
 layout they read +54.0 ps after the tree stage and +55.3 ps routed on the
-router's timer.
+router's timer, and +62.0 ps in sign-off.
 
 No enable has a reset term. None of the four gated groups has a synchronous
 reset or clear, since its contents are only read under state that is reset
@@ -2090,10 +2090,10 @@ gates behind the SRAM outputs (176 of the 218 loads that changed went from
 AO221x2 to AO221x1), and the outputs' switching rose by 2.6 and 2.8 uW. The
 macro goal exists so that a lower standard-cell figure can only come from the
 cells, and we kept it. The release has the ICGx8DC gates with one gate buffer
-per ten flops, the tree of the layout of commit 17e921d. Its power checks
+per ten flops, the tree of the layout of commit 17e921d. Its sign-off runs
 read 13.974 and 15.164 mW in the standard cells and 63.122926 and
-67.172869 mW in the macros, so about 1 mW of clock power is given up for the
-goal (*Run 018*).
+67.172869 mW in the macros (*Run 020: release 2.0*), so about 1 mW of clock
+power is given up for the goal.
 
 Size stage
 ~~~~~~~~~~
@@ -2145,38 +2145,38 @@ tree, which come from the own checks on the same layout.
      - 1.4, 0.889 ns
      - 1.4, 0.800 ns
    * - standard-cell power at TT (mW)
-     - 12.963
-     - 14.060
+     - 13.974
+     - 15.164
      - 20.098
      - 21.917
    * - clock, sequential, combinational (mW)
-     - 3.523, 6.040, 3.400
-     - 3.848, 6.590, 3.622
+     - 4.488, 6.044, 3.442
+     - 4.906, 6.594, 3.664
      - 5.467, 10.946, 3.686
      - 5.998, 11.990, 3.928
    * - macros (mW)
-     - 63.126
-     - 67.176
+     - 63.123
+     - 67.173
      - 63.123
      - 67.173
    * - worst setup at SS, both modes (ps)
-     - +29.6 (``clk_fab``)
-     - +29.6 (``clk_fab``)
+     - +28.6 (``clk_fab``)
+     - +28.6 (``clk_fab``)
      - +32.7 (``clk_fab``)
      - +19.9 (``clk_core``)
    * - worst ``clk_core`` setup at SS (ps)
-     - +122.9
-     - +33.9
+     - +122.6
+     - +33.6
      - +108.9
      - +19.9
    * - worst setup into the SRAMs at SS, an estimate (ps)
-     - +132.7
-     - +43.7
+     - +126.7
+     - +48.5
      - +131.4
      - +53.6
    * - worst hold at FF, both modes (ps)
-     - +14.4
-     - +14.4
+     - +13.9
+     - +13.9
      - +10.0
      - +10.0
    * - static IR drop
@@ -2185,26 +2185,25 @@ tree, which come from the own checks on the same layout.
      - 2.41%
      - 2.52%
    * - ``clk_core`` insertion and skew at SS (ps)
-     - 278.5, 45.2
+     - 287.4, 40.5
      - same layout
      - 295.7, 62.7
      - same layout
    * - hold-fix area, utilization, placed cells
-     - 3.91%, 52.8%, 47,424
+     - 4.76%, 54.0%, 49,041
      - same layout
      - 5.08%, 55.6%, 55,794
      - same layout
 
-The standard cells draw 35.5% less than release 1.4's at 0.889 ns and 35.8%
-less at 0.800 ns, against the 15% asked. ``clk_core`` gains 14 ps of setup
-at both grades and hold at FF gains 4.4 ps. Two margins are smaller. The
-worst setup of both grades is the ``clk_fab`` path from ``axi_wready`` to the
-AXI write data registers, 3.1 ps short of release 1.4's, and the paths into
-the SRAMs at 0.800 ns read 9.9 ps less, on the macros' estimated timing.
-Both sign-off runs fail two checks. The slew of the ``test_mode`` net at SS
-reached 0.364 ns against 0.32 ns, and the ECO stage now repairs that net
-(commit 3a94de7). The macro power goal is exceeded by 0.003 mW, which
-*Release 2.0* in the release notes lists as open.
+The standard cells draw 30.5% less than release 1.4's at 0.889 ns and 30.8%
+less at 0.800 ns, against the 15% asked. ``clk_core`` gains 13.7 ps of setup
+at both grades and hold at FF gains 3.9 ps. Two margins are smaller. The
+worst setup of both grades is the ``clk_fab`` path from ``axi_wready`` to
+``u_axi.axi_awvalid_q``, 4.1 ps short of release 1.4's, and the paths into
+the SRAMs read 4.7 and 5.1 ps less, on the macros' estimated timing. Both
+sign-off runs end in SIGNOFF PASS. The electrical check has the least room
+on the ``test_mode`` net that the ECO stage repairs, whose slew at SS reaches
+the ``clk_core`` root mux 0.035 ps under the 0.32 ns limit.
 
 Timing
 ------
