@@ -894,9 +894,9 @@ ECO 1 through timing, power, resets and later ECOs.
        On the first gated layout the worst enable read +172.2 ps after the
        tree and +134.0 ps routed, and +146.5 ps in sign-off at 0.800 ns
        (*Run 017: starting layout and clock gating*). On the release layout
-       the worst, a tag group's, reads +69.8 and +76.3 ps on the router's
-       timer, and +81.8 ps in sign-off at 0.800 ns, with every enable's hold
-       at FF at +109.1 ps or more (*Run 020: release 2.0*).
+       the worst, a tag group's, reads +54.0 and +55.3 ps on the router's
+       timer, and +62.0 ps in sign-off at 0.800 ns, with every enable's hold
+       at FF at +110.9 ps or more (*Run 020: release 2.0*).
    * - P2
      - A gate draws power of its own, in its cell, its clock pin on the
        ungated tree and its gate buffers. A family with a high duty or few
