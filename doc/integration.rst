@@ -356,16 +356,16 @@ estimates.
      - 1.125 GHz
      - 1.25 GHz
    * - standard cells
-     - 13.0
-     - 14.1
+     - 14.0
+     - 15.2
    * - ten macros
      - 63.1
      - 67.2
    * - total
-     - 76.1
-     - 81.2
+     - 77.1
+     - 82.3
 
-The standard cells draw about 7.1 and 7.9 mW less than in release 1.4, and
+The standard cells draw about 6.1 and 6.8 mW less than in release 1.4, and
 the macros the same.
 The static IR drop within the block on the worse rail is 2.41% of the supply
 at 1.125 GHz and 2.52% (17.6 mV at the typical 0.7 V) at 1.25 GHz, against
@@ -664,13 +664,12 @@ did.
 Open
 ----
 
-Both sign-off runs of release 2.0 failed the electrical check on the
-``test_mode`` net at SS. Its slew from the port buffer to the root clock
-muxes' selects and the ``scan_out`` gates reached 0.364 ns against the
-0.32 ns limit (23 pins) (*Run 020: release 2.0*). The net holds its value in
-each mode, so the slew acts only when the mode changes. The ECO stage now
-repairs that net (commit 3a94de7), and the sign-off of the repaired layout
-is not part of the runs these notes quote.
+Both sign-off runs of release 2.0 pass (*Run 020: release 2.0*). The
+``test_mode`` net from the port buffer to the root clock muxes and the
+``scan_out`` gates has the least room in the electrical check. The ECO stage
+repairs it, and its slew at SS at the ``clk_core`` root mux is 0.035 ps
+under the 0.32 ns limit. The net holds its value in each mode, so the slew
+acts only when the mode changes.
 
 Not checked
 -----------
@@ -684,10 +683,10 @@ Not checked
 - The reset-to-ready bounds were measured in RTL simulation, whose crossings
   have no delay.
 - The Liberty views model ``func`` only. ``scan_shift`` must be timed at the
-  chip from the netlist and SPEF. The block keeps +14.4 ps of hold at FF in
-  both modes, on a shift hop between two write-out slots, so the chip's flat
-  timing, which reads hold inside a block 4 to 6 ps worse, leaves about 8 ps
-  there.
+  chip from the netlist and SPEF. The block keeps +13.9 ps of hold at FF in
+  both modes, on a shift hop inside ``u_core.u_combine_match.fill_word_q``,
+  so the chip's flat timing, which reads hold inside a block 4 to 6 ps
+  worse, leaves about 8 ps there.
 - The clock slew check of the block stops at the clock gates, so the nets
   from each gate to its eight gate buffers are not held to the 60 ps limit.
   On the layout of commit 17e921d, which has the release's tree, the entry
