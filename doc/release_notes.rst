@@ -9,8 +9,7 @@ built so that its standard cells draw at least 15% less power than release
 1.4's with every margin of release 1.4 kept. Both grades are timed on one
 layout, ``jwaneng_tlw`` at 0.889 ns and ``jwaneng_tlw_1250`` at 0.800 ns.
 *Run 020: release 2.0* records the sign-off runs from which the figures below
-come. Both runs end in SIGNOFF FAIL on two checks, the slew of the
-``test_mode`` net and the macro power goal (see below).
+come. Both runs end in SIGNOFF PASS.
 
 .. list-table::
    :header-rows: 1
@@ -20,27 +19,27 @@ come. Both runs end in SIGNOFF FAIL on two checks, the slew of the
      - release 2.0, 0.800 ns
      - release 1.4, 0.889 ns / 0.800 ns
    * - standard-cell power with the ``workload`` run at TT
-     - 12.963 mW (goal 17.1 mW)
-     - 14.060 mW (goal 18.6 mW)
+     - 13.974 mW (goal 17.1 mW)
+     - 15.164 mW (goal 18.6 mW)
      - 20.098 mW / 21.917 mW
    * - power in all, IR drop
-     - 76.1 mW (63.1 mW in the macros), 2.41%
-     - 81.2 mW (67.2 mW in the macros), 2.52%
+     - 77.1 mW (63.1 mW in the macros), 2.41%
+     - 82.3 mW (67.2 mW in the macros), 2.52%
      - 83.2 mW, 2.41% / 89.1 mW, 2.52%
    * - worst setup slack, SS, both modes
-     - +29.6 ps (``clk_fab``), ``clk_core`` +122.9 ps
-     - +29.6 ps (``clk_fab``), ``clk_core`` +33.9 ps
+     - +28.6 ps (``clk_fab``), ``clk_core`` +122.6 ps
+     - +28.6 ps (``clk_fab``), ``clk_core`` +33.6 ps
      - +32.7 ps / +19.9 ps
-   * - worst hold slack at FF, both modes
-     - +14.4 ps
-     - +14.4 ps
-     - +10.0 ps (9.995 ps)
+   * - worst hold slack at FF, ``func`` and ``scan_shift``
+     - +13.9 ps, +13.9 ps
+     - +13.9 ps, +13.9 ps
+     - +10.0 ps (9.995 ps in ``scan_shift``)
    * - ``clk_core`` insertion and skew at SS
-     - 278.5 ps, 45.2 ps
+     - 287.4 ps, 40.5 ps
      - same layout
      - 295.7 ps, 62.7 ps
    * - hold buffers and delay cells, utilization, placed cells
-     - 3.91%, 52.8%, 47,424
+     - 4.76%, 54.0%, 49,041
      - same layout
      - 5.08%, 55.6%, 55,794
    * - coverage, lines and branches
@@ -48,13 +47,13 @@ come. Both runs end in SIGNOFF FAIL on two checks, the slew of the
      - 100.0%, 99.8%
      - 100.0%, 99.8%
    * - mutants, whole draw and control draw
-     - 27 of 30, 18 of 20
+     - 27 of 30, 17 of 20
      - 27 of 30, 18 of 20
      - 27 of 30, 18 of 20 / 28 of 30, 18 of 20
 
 The clock tree and hold-fix figures come from the own checks on the same
-layout. The standard cells draw 35.5% less than release 1.4's at 0.889 ns
-and 35.8% less at 0.800 ns.
+layout. The standard cells draw 30.5% less than release 1.4's at 0.889 ns
+and 30.8% less at 0.800 ns.
 
 Changes:
 
@@ -74,14 +73,15 @@ Changes:
   tag bins of each four combine entries, 72 gates on 4,144 flops, each with
   ``scan_en`` as test enable. *Power* in the specification gives each
   family's enable, duty, saving and enable slack.
-- The tree stage puts an ICGx5 in place of every gate and splits each
-  gate's flops into four groups behind their own gate buffers. The clock
-  power at TT fell from 4.558 to 3.593 mW on the router's extraction
-  (*Run 018: clock tree power*).
+- Every gate is an ICGx8DC with a gate buffer for each group of at most ten
+  flops, as the entry gates of release 1.4 have. ICGx5 gates with four gate
+  buffers each took about 1 mW off the clock at TT, but their layout put
+  the macros over the starting layout's power, and they were taken out
+  again (*Run 018: clock tree power*).
 - Flops behind a gate stand on chains of their own, and the tree stage
   reorders every chain by clock arrival in shift, keeping its first and last
-  flop. The hold-fix area fell from 7.83% to 3.91%. The scan simulation
-  reads the final netlist.
+  flop. The hold-fix area fell from 7.83% to 4.76%. The scan simulation
+  reads the final netlist, on which all 16 chains pass.
 - New reports and checks: ``make report-power`` (power by cell class, unit
   and register group), ``make report-gates`` (each gate family's saving),
   ``make report-clock-power`` (the clock network by part of the tree),
@@ -96,27 +96,29 @@ Changes:
   it saved 0.5% of an estimate and could not finish on the gated layout
   (*Run 019: downsizing of data gates and buffers*).
 
-Known limits: both sign-off runs fail the electrical check on the
-``test_mode`` net at SS, whose slew reaches 0.364 ns against 0.32 ns on 23
-pins from its port buffer to the root clock muxes and the ``scan_out``
-gates. The ECO stage now repairs that net (commit 3a94de7), whose layout
-these runs do not cover. They also fail the macro power goal, which pins the
-macros to the starting layout's 63.123 and 67.173 mW and which the runs
-exceed by 0.003 mW. The
-worst setup of both grades, the ``clk_fab`` path from ``axi_wready`` to the
-AXI write data registers, is 3.1 ps under release 1.4's, and the paths into
-the SRAMs at 0.800 ns read +43.7 ps against +53.6 ps on the macros'
-estimated timing. The heaviest miss stream with every bin in the same step
-of its line takes 2,078 and 2,155 cycles against 2,000 (its own check is
-open in ``signoff/pending``). The own clock slew check stops at the gates,
-so the nets from each gate to its gate buffers are not held to the 60 ps
-limit (up to 188 ps at SS on the router's extraction). At 0.800 ns one spare
-gate does not fit six of the eight ``clk_core`` path classes. The mutants
-that survive are 11, 16 and 19 of the whole draw and 109 and 111 of the
-control draw, and the sign-off check sets aside 96 and 99. They are the
-mutations that survived on release 1.4, renumbered where their lines moved
-(96 and 99 were 95 and 98), and they keep the arguments of the earlier run
-records. The FIFO proof shows again that 96 and 99 cannot reach the ports.
+Known limits: the worst setup of both grades, the ``clk_fab`` path from
+``axi_wready`` to ``u_axi.axi_awvalid_q``, is 4.1 ps under release 1.4's,
+and the paths into the SRAMs read +126.7 and +48.5 ps against release
+1.4's +131.4 and +53.6 ps on the macros' estimated timing. The
+``test_mode`` net, which the ECO stage now repairs, reaches the
+``clk_core`` root mux at SS 0.035 ps under the 0.32 ns slew limit. The
+heaviest miss stream with every bin in the same step of its line takes
+2,078 and 2,155 cycles against 2,000 (its own check is open in
+``signoff/pending``). The own clock slew check stops at the gates, so the
+nets from each gate to its gate buffers are not held to the 60 ps limit
+(up to 200 ps at SS on the router's extraction of the same tree, *Run
+018*). At 0.800 ns one spare gate fits only the class of other paths. The
+SRAM read class, which took one on release 1.4's layout, no longer does
+(+41.3 to -26.4 ps on the placement estimate), because its worst end, the
+parity event flop ``u_core.ev_parity``, now lies 33.0 um of detour from
+the nearest cluster. At 0.889 ns every class takes one. The mutants that
+survive are 11, 16 and 19 of the whole draw, and 109 and 111 of the
+control draw at both grades. At 0.889 ns mutant 96 of the control draw
+survives as well and the sign-off check sets aside 99, and at 0.800 ns it
+sets aside 96 and 99. They are the mutations that survived on release 1.4,
+renumbered where their lines moved (96 and 99 were 95 and 98), and they
+keep the arguments of the earlier run records. The FIFO proof shows again
+that 96 and 99 cannot reach the ports.
 
 Release 1.4 is built from commit c6ac634, whose locked files and sign-off
 configurations are those of the ECO layout.
