@@ -350,8 +350,8 @@ Commit 1fa07b2 therefore put back ICGx8DC gates with one BUFx12f per ten
 flops (``GATE_GROUP_SIZE`` 10), the tree of C0. The middle column comes from
 the record runs of that commit (*Run 020: release 2.0*), with the ECO stage's
 ``test_mode`` repair in place and the workload as long as the starting
-layout's (36,675.811 and 34,565.811 ns). Both end in SIGNOFF PASS. The release
-gives up about 1 mW of clock power for the macro goal. On the final layout of 1fa07b2 the flow's own
-checks repeat the C0 column of *Routed* in insertion, skew, clock-pin slew,
-worst hold, hold-fix area, cells and enable slack, and setup at 0.800 ns
-reads +21.5 ps (``make report-grade-timing``).
+layout's (36,675.811 and 34,565.811 ns). Both end in SIGNOFF PASS. The
+release gives up about 1 mW of clock power for the macro goal. On the final
+layout of 1fa07b2 the flow's own checks repeat the C0 column of *Routed* in
+insertion, skew, clock-pin slew, worst hold, hold-fix area, cells and enable
+slack, and setup at 0.800 ns reads +21.5 ps (``make report-grade-timing``).
