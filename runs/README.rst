@@ -452,3 +452,30 @@ their typical-only timing views and are estimates.
      - 0
      - 8,453, 52.8%
      - `018-clock-tree-power.rst`
+   * - C8 ``--record`` of both grades with the C5 tree (c54a242): electrical (``test_mode`` 0.364 ns) and macro power goal fail
+     - final
+     - +29.6 (``clk_fab``; ``clk_core`` +33.9 at 0.800 ns)
+     - 0
+     - +14.4
+     - 0
+     - 0
+     - 8,385, 52.8%
+     - `020-release-2.0.rst`
+   * - H1 ``--record`` of both grades, release 1.4's tree and the ECO stage's ``test_mode`` repair (1fa07b2), both SIGNOFF PASS
+     - final
+     - +28.6 (``clk_fab``; ``clk_core`` +33.6 at 0.800 ns)
+     - 0
+     - +13.9
+     - 0
+     - 0
+     - 8,686, 54.0%
+     - `020-release-2.0.rst`
+   * - F15 ``make signoff``, clean checkout of a26cfb0 (release 2.0), then ``--release`` for both grades
+     - final, both sign-off runs and ``--release``: SIGNOFF PASS
+     - +28.6 (``clk_fab``; ``clk_core`` +122.6 and +33.6)
+     - 0
+     - +13.9
+     - 0
+     - 0
+     - 8,686, 54.0%
+     - `020-release-2.0.rst`
