@@ -257,16 +257,32 @@ tag bin). Coverage 100.0% of lines and 99.8% of branches.
 (release true; 20:06 and 20:15). CI (``.ci/run`` with only ``PATH`` and an
 empty ``HOME``, on a clean clone of a26cfb0) passed in 803 s.
 
-Own checks of the release run, in the order ``make signoff`` runs them,
-when this record was written: ``check-floorplan``, ``check-clock-tree-cts``,
+The own checks, in the order ``make signoff`` runs them, all passed but
+the listed one: ``check-floorplan``, ``check-clock-tree-cts``,
 ``check-clock-tree``, ``check-clock-slew``, ``check-utilization``,
 ``report-hold-fix`` (4.76%) and its test, ``test-signoff-scripts``,
 ``check-views`` (SS and FF) and its test, ``scan-sim`` (16 chains on the
 final netlist) and its test, ``reset-x-sim`` and its test,
-``sim-four-state`` (15 runs) and ``test-sim-parity`` passed. The rest
-(``test-sim-reset-ready``, ``sync-latency-sim``, ``heavy-in-step-sim``,
-``writeout-cover-sim``, ``check-spares``, the reports and the base digest)
-were still running. ``heavy-in-step-sim`` read 2,078 and 2,155 cycles per
-1,000 primitives at 0.889 and 0.800 ns on the same RTL outside the release
-run (it stays listed).
+``sim-four-state`` (15 runs), ``test-sim-parity``, ``test-sim-reset-ready``,
+``sync-latency-sim`` and its test, ``heavy-in-step-sim`` (OPEN, listed),
+its test, ``writeout-cover-sim`` and its test, ``check-spares`` (736 spare
+cells as placed) and its test, ``test-report-power`` and
+``test-report-gate-slack``:
 
+::
+
+   FAIL in step at 0.889 ns: miss_heavy_cycles_per_kprim 2078, goal at most 2000
+   FAIL in step at 0.800 ns: miss_heavy_cycles_per_kprim 2155, goal at most 2000
+   CHECK OPEN heavy-in-step-sim (listed in signoff/pending, exit 2)
+
+The reports followed: the power breakdown of both runs, the gate slack of
+both runs, the enable timing (+54.0 ps after the tree stage, +55.3 ps
+routed) and the grade timing with the spare-fit table (the SRAM read class
+at 0.800 ns does not take a spare gate, -26.4 ps; see *Spare cells* in the
+specification). ``make base-digest`` then wrote ``eco/base.sha256`` (final
+DEF c839d2a4..., netlist b6a85152...), which a later metal-only ECO checks
+its base against. ``make signoff`` ended with exit 0 after 2 h 16 min
+(8 GB at most in one process).
+
+The metal-only ECO procedure was not run on this layout, since no ECO
+exists on it; it was last run for ECO 1 on release 1.3's layout (run 016).

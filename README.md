@@ -61,7 +61,7 @@ not depend on the clock, the layout's one figure is given once.
 | coverage | >= 90% lines and branches | 100.0% / 99.8% | 100.0% / 99.8% | sign-off coverage |
 | mutants | 26 of 30, 14 of 20 | 27 of 30, 17 of 20 | 27 of 30, 18 of 20 | sign-off mutants |
 | no control output unknown after reset | four-state runs pass | pass on the RTL and its netlist | same RTL | own checks (reset-x-sim, sim-four-state) |
-| crossings with a random extra cycle per bit | runs pass | see run 020 (release run still running when written) | same | own check (sync-latency-sim) |
+| crossings with a random extra cycle per bit | runs pass | pass at 0.889 and 0.800 ns | pass | own check (sync-latency-sim) |
 
 ## Status
 
@@ -70,7 +70,7 @@ runs of a26cfb0's layout and `make signoff` on a clean checkout of a26cfb0
 gave SIGNOFF PASS for `jwaneng_tlw` and for `jwaneng_tlw_1250`, with the
 power goals, and `signoff run --release` passed for each on that build. CI
 (`.ci/run`, with only `PATH` and an empty `HOME`) passed on a26cfb0 in
-803 s. When this was written the release run's own checks had passed from the floorplan check through `test-sim-parity` (clock tree, slew, utilization, hold-fix report, views, scan shift, four-state reset and bench runs, each with its bad case), and the rest were still running; run 020 says how they ended. Run 020 gives the release run's lines.
+803 s. In that run every own check passed but the listed in-step heavy stream (`heavy-in-step-sim`, 2,078 and 2,155), and it wrote this layout's digest to `eco/base.sha256`; it took 2 h 16 min. Run 020 gives the release run's lines.
 
 The power comes from clock gates in the RTL, behind `tlw_clock_gate` with
 `scan_en` as test enable: one for each of the 24 write-out slots' request
