@@ -90,3 +90,10 @@ max = 2000
 [[goal]]
 figure = "die_area_um2"
 max = 26000
+
+# Standard-cell power with the bench's workload at TT, 15% under the
+# 20.1 mW of the first tape-out's layout
+[[goal]]
+figure = "std_cell_power_mw"
+value = "power_mw - macro_power_mw"
+max = 17.1

@@ -17,17 +17,18 @@ name = "scan_shift"
 sdc = ["constraints/scan_shift.sdc"]
 
 # Power
-# Standard cells at most 15% under release 1.4's 20.1 mW, with the macros
-# (63.123089 mW) and the workload held to the starting layout's power check, so
-# that a lower figure comes from the cells and not from a longer run
+# Release 2.1 keeps release 2.0's standard-cell power (13.974 mW) within
+# 0.3 mW, and its macro power (63.123 mW) within 0.01 mW, since repair of
+# the SRAM outputs' loads moves their switching by microwatts. The workload
+# stays release 2.0's, so a lower figure comes from the cells.
 [[goal]]
 figure = "cell_power_mw"
 value = "power_mw - macro_power_mw"
-max = 17.1
+max = 14.27
 
 [[goal]]
 figure = "macro_power_mw"
-max = 63.12309
+max = 63.133
 
 [[goal]]
 figure = "workload_ns"

@@ -91,3 +91,10 @@ max = 2000
 [[goal]]
 figure = "die_area_um2"
 max = 26000
+
+# Standard-cell power with the bench's workload at TT, 15% under the
+# 21.9 mW of the first tape-out's layout
+[[goal]]
+figure = "std_cell_power_mw"
+value = "power_mw - macro_power_mw"
+max = 18.6

@@ -18,16 +18,18 @@ name = "scan_shift"
 sdc = ["constraints/scan_shift.sdc"]
 
 # Power
-# Standard cells at most 15% under release 1.4's 21.9 mW, with the macros
-# (67.173034 mW) and the workload held to the starting layout's power check
+# Release 2.1 keeps release 2.0's standard-cell power (15.164 mW) within
+# 0.3 mW, and its macro power (67.173 mW) within 0.01 mW, since repair of
+# the SRAM outputs' loads moves their switching by microwatts. The workload
+# stays release 2.0's, so a lower figure comes from the cells.
 [[goal]]
 figure = "cell_power_mw"
 value = "power_mw - macro_power_mw"
-max = 18.6
+max = 15.46
 
 [[goal]]
 figure = "macro_power_mw"
-max = 67.17304
+max = 67.183
 
 [[goal]]
 figure = "workload_ns"
