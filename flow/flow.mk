@@ -367,7 +367,8 @@ check-utilization: $(FINAL).def
 # every cell to what it serves and lists them for the slow one, which writes
 # the table.
 HOLD_FIX_LIST = $(REPORT_DIR)/hold_fix_fast.cells
-HOLD_FIX_INPUTS := scripts/report_hold_fix.tcl $(FLOW_DIR)/read_corner.tcl $(SDC_FUNC) $(SDC_SHARED) $(SDC_SHIFT)
+HOLD_FIX_INPUTS := scripts/report_hold_fix.tcl $(FLOW_DIR)/read_corner.tcl $(FLOW_DIR)/read_scenes.tcl $(FLOW_DIR)/parasitics.tcl \
+  $(SDC_FUNC) $(SDC_SHARED) $(SDC_SHIFT)
 $(HOLD_FIX_LIST): $(FINAL).def $(HOLD_FIX_INPUTS)
 	$(call run_own_check,scripts/report_hold_fix.tcl,$(FINAL).odb,hold_fix_fast,CHECK_CORNER=fast HOLD_FIX_LIST=$@)
 

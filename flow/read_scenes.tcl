@@ -5,10 +5,20 @@ foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
   read_lef $lef
 }
 
+# The own checks may name one corner
+if {![info exists scene_corners]} {
+  set scene_corners {slow fast}
+}
+
 # The macros have a single view, which serves both corners
-set slow_libs [concat $::env(CELL_LIBS) $::env(CLOCK_LIBS)]
-set fast_libs [string map {_SS_ _FF_} $slow_libs]
-foreach lib [concat $slow_libs $fast_libs $::env(MACRO_LIBS)] {
+set corner_libs(slow) [concat $::env(CELL_LIBS) $::env(CLOCK_LIBS)]
+set corner_libs(fast) [string map {_SS_ _FF_} $corner_libs(slow)]
+foreach corner $scene_corners {
+  foreach lib $corner_libs($corner) {
+    read_liberty $lib
+  }
+}
+foreach lib $::env(MACRO_LIBS) {
   read_liberty $lib
 }
 
@@ -16,10 +26,11 @@ read_db $stage_input
 
 set_mode func
 set_mode scan_shift
-define_scene func_slow -mode func -liberty [concat $slow_libs $::env(MACRO_LIBS)]
-define_scene func_fast -mode func -liberty [concat $fast_libs $::env(MACRO_LIBS)]
-define_scene shift_slow -mode scan_shift -liberty [concat $slow_libs $::env(MACRO_LIBS)]
-define_scene shift_fast -mode scan_shift -liberty [concat $fast_libs $::env(MACRO_LIBS)]
+foreach {prefix mode} {func func shift scan_shift} {
+  foreach corner $scene_corners {
+    define_scene ${prefix}_$corner -mode $mode -liberty [concat $corner_libs($corner) $::env(MACRO_LIBS)]
+  }
+}
 
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)

@@ -7,15 +7,8 @@
 
 set stage_input $::env(STAGE_INPUT)
 source $::env(FLOW_DIR)/read_scenes.tcl
-if {[design_is_routed]} {
-  extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-  set wires extracted
-} elseif {[catch {estimate_parasitics -global_routing}]} {
-  estimate_parasitics -placement
-  set wires "placement estimate"
-} else {
-  set wires "global route estimate"
-}
+source $::env(FLOW_DIR)/parasitics.tcl
+set wires [read_parasitics]
 
 set insertion_limit $::env(INSERTION_BUDGET)
 set skew_limit $::env(SKEW_LIMIT)

@@ -18,15 +18,8 @@ set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
 set ::clock_tree_built 0
 read_sdc $::env(SDC_FUNC_1125)
 set_propagated_clock [all_clocks]
-if {[design_is_routed]} {
-  extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-  set wires extracted
-} elseif {[catch {estimate_parasitics -global_routing}]} {
-  estimate_parasitics -placement
-  set wires "placement estimate"
-} else {
-  set wires "global route estimate"
-}
+source $::env(FLOW_DIR)/parasitics.tcl
+set wires [read_parasitics]
 
 source $::env(FLOW_DIR)/clock_nets.tcl
 set block [ord::get_db_block]
