@@ -343,13 +343,18 @@ $(VIEWS_DIR)/$(TOP)_hold_fix.rpt: report-hold-fix
 	cp $(REPORT_DIR)/hold_fix.rpt $@
 
 # Own checks: clock trees on the tree database and the final layout, clock
-# slew, utilization and SLVT share, and the hold-fix report, each also run
-# on a bad case from tests/cases that it must reject. The tree database is
-# timed on its global routes, since the placement estimate gives every clock
-# net the resistance of M5 and so overstates the wide M6 and M7 trunk.
+# slew after the tree stage and on the final layout, utilization and SLVT
+# share, and the hold-fix report, each also run on a bad case from tests/cases
+# that it must reject. The tree database is timed on its global routes, since
+# the placement estimate gives every clock net the resistance of M5 and so
+# overstates the wide M6 and M7 trunk. The clock slew after the tree stage is
+# read on the repaired tree's placement estimate, as the flow reads it before
+# routing.
 TREE_DB = $(STAGE_DIR)/6_1_groute.odb
-.PHONY: signoff-scripts check-clock-tree-cts check-clock-tree check-clock-slew check-utilization report-hold-fix test-report-hold-fix test-signoff-scripts
-signoff-scripts: check-clock-tree-cts check-clock-tree check-clock-slew check-utilization report-hold-fix test-report-hold-fix test-signoff-scripts
+.PHONY: signoff-scripts check-clock-tree-cts check-clock-tree check-clock-slew-cts check-clock-slew check-utilization \
+  report-hold-fix test-report-hold-fix test-check-clock-slew-cts test-signoff-scripts
+signoff-scripts: check-clock-tree-cts check-clock-tree check-clock-slew-cts check-clock-slew check-utilization \
+  report-hold-fix test-report-hold-fix test-check-clock-slew-cts test-signoff-scripts
 
 check-clock-tree-cts: $(TREE_DB)
 	$(call run_own_check,scripts/check_clock_tree.tcl,$(TREE_DB),check_clock_tree_cts)
@@ -357,8 +362,24 @@ check-clock-tree-cts: $(TREE_DB)
 check-clock-tree: $(FINAL).def
 	$(call run_own_check,scripts/check_clock_tree.tcl,$(FINAL).odb,check_clock_tree_final)
 
+check-clock-slew-cts: $(STAGE_DIR)/5_repair.odb
+	$(call run_own_check,scripts/check_clock_slew.tcl,$(STAGE_DIR)/5_repair.odb,check_clock_slew_cts)
+
 check-clock-slew: $(FINAL).def
 	$(call run_own_check,scripts/check_clock_slew.tcl,$(FINAL).odb,check_clock_slew)
+
+# The tree-stage test moves one gate buffer in a copy of the database away
+# from its gate. Exactly that buffer's input must fail, so a tree that fails
+# elsewhere fails the test too.
+SLEW_BAD_DIR = $(STAGE_DIR)/clock_slew_bad
+SLEW_BAD_CASE := tests/cases/clock_slew_cts_bad.env
+test-check-clock-slew-cts: $(STAGE_DIR)/5_repair.odb tests/cases/move_gate_buffer.tcl $(SLEW_BAD_CASE)
+	@mkdir -p $(SLEW_BAD_DIR)
+	env $$(grep -v '^#' $(SLEW_BAD_CASE)) BAD_DATABASE=$(SLEW_BAD_DIR)/5_repair.odb MOVED_PIN_FILE=$(SLEW_BAD_DIR)/moved_pin.txt \
+	  $(call run_check,tests/cases/move_gate_buffer.tcl,$(STAGE_DIR)/5_repair.odb,move_gate_buffer)
+	$(call expect_own_failure,scripts/check_clock_slew.tcl,$(SLEW_BAD_DIR)/5_repair.odb,test_check_clock_slew_cts,$(SLEW_BAD_CASE))
+	sed -n 's/^FAIL .* at //p' $(LOG_DIR)/test_check_clock_slew_cts.log | sort -u > $(SLEW_BAD_DIR)/failed_pins.txt
+	diff $(SLEW_BAD_DIR)/moved_pin.txt $(SLEW_BAD_DIR)/failed_pins.txt
 
 check-utilization: $(FINAL).def
 	$(call run_own_check,scripts/check_utilization.tcl,$(FINAL).odb,check_utilization)
