@@ -76,7 +76,7 @@ signoff:
 	$(MAKE) base-digest
 
 BASE_OWN_CHECKS := check-floorplan check-clock-tree-cts check-clock-tree check-clock-slew-cts check-clock-slew \
-  test-check-clock-slew-cts check-utilization \
+  test-check-clock-slew-cts check-utilization check-electrical-room test-check-electrical-room \
   report-hold-fix test-report-hold-fix test-signoff-scripts check-views test-check-views scan-sim test-scan-sim \
   reset-x-sim test-reset-x-sim sim-four-state test-sim-parity test-sim-reset-ready sync-latency-sim \
   test-sync-latency-sim heavy-in-step-sim test-heavy-in-step-sim writeout-cover-sim test-writeout-cover-sim \

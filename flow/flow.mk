@@ -344,17 +344,19 @@ $(VIEWS_DIR)/$(TOP)_hold_fix.rpt: report-hold-fix
 
 # Own checks: clock trees on the tree database and the final layout, clock
 # slew after the tree stage and on the final layout, utilization and SLVT
-# share, and the hold-fix report, each also run on a bad case from tests/cases
-# that it must reject. The tree database is timed on its global routes, since
-# the placement estimate gives every clock net the resistance of M5 and so
-# overstates the wide M6 and M7 trunk. The clock slew after the tree stage is
-# read on the repaired tree's placement estimate, as the flow reads it before
-# routing.
+# share, electrical room and the hold-fix report, each also run on a bad case
+# from tests/cases that it must reject. The tree database is timed on its
+# global routes, since the placement estimate gives every clock net the
+# resistance of M5 and so overstates the wide M6 and M7 trunk. The clock slew
+# after the tree stage is read on the repaired tree's placement estimate, as
+# the flow reads it before routing.
 TREE_DB = $(STAGE_DIR)/6_1_groute.odb
 .PHONY: signoff-scripts check-clock-tree-cts check-clock-tree check-clock-slew-cts check-clock-slew check-utilization \
-  report-hold-fix test-report-hold-fix test-check-clock-slew-cts test-signoff-scripts
+  check-electrical-room report-hold-fix test-report-hold-fix test-check-clock-slew-cts test-check-electrical-room \
+  test-signoff-scripts
 signoff-scripts: check-clock-tree-cts check-clock-tree check-clock-slew-cts check-clock-slew check-utilization \
-  report-hold-fix test-report-hold-fix test-check-clock-slew-cts test-signoff-scripts
+  check-electrical-room report-hold-fix test-report-hold-fix test-check-clock-slew-cts test-check-electrical-room \
+  test-signoff-scripts
 
 check-clock-tree-cts: $(TREE_DB)
 	$(call run_own_check,scripts/check_clock_tree.tcl,$(TREE_DB),check_clock_tree_cts)
@@ -383,6 +385,16 @@ test-check-clock-slew-cts: $(STAGE_DIR)/5_repair.odb tests/cases/move_gate_buffe
 
 check-utilization: $(FINAL).def
 	$(call run_own_check,scripts/check_utilization.tcl,$(FINAL).odb,check_utilization)
+
+# Room under the slew and capacitance limits at SS, in percent of each limit.
+# The mode ports are freed, since the sign-off timer reads their full slew.
+ROOM_LIMIT := 10
+check-electrical-room: $(FINAL).def
+	$(call run_own_check,scripts/check_electrical_room.tcl,$(FINAL).odb,check_electrical_room,ROOM_LIMIT=$(ROOM_LIMIT))
+
+test-check-electrical-room: $(FINAL).def
+	$(call expect_own_failure,scripts/check_electrical_room.tcl,$(FINAL).odb,test_check_electrical_room,\
+	  tests/cases/electrical_room_bad.env,ROOM_LIMIT=$(ROOM_LIMIT))
 
 # The hold-fix report takes a session for each corner. The fast one charges
 # every cell to what it serves and lists them for the slow one, which writes
