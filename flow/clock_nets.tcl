@@ -187,6 +187,29 @@ proc split_by_location {iterms size} {
   return $groups
 }
 
+# Half perimeter of the box around the cells of some pins, in database units
+proc pin_spread {iterms} {
+  set xs {}
+  set ys {}
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}
+}
+
+proc pin_centroid {iterms} {
+  set x 0.0
+  set y 0.0
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] cell_x cell_y
+    set x [expr {$x + $cell_x}]
+    set y [expr {$y + $cell_y}]
+  }
+  list [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]
+}
+
 # Takes out the buffers that earlier steps put on a net and below it, so the
 # net drives its end loads directly again
 proc unbuffer_net {net} {
@@ -265,4 +288,83 @@ proc keep_clock_network {} {
     $inst setDoNotTouch 1
   }
   puts "clock_nets: [llength $nets] clock nets and [llength $cells] clock cells kept from repair"
+}
+
+# Nets of the mode ports: the test_mode and scan_en trees, and the scan-out
+# gates' outputs with their buffers up to the scan_out ports
+proc mode_nets {} {
+  set block [ord::get_db_block]
+  set nets {}
+  foreach port {test_mode scan_en} {
+    set bterm [$block findBTerm $port]
+    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+      error "clock_nets: no net on mode port $port"
+    }
+    foreach net [buffered_nets [$bterm getNet]] {
+      dict set nets [$net getName] $net
+    }
+  }
+  foreach bterm [$block getBTerms] {
+    if {![string match scan_out* [$bterm getName]]} continue
+    set net [$bterm getNet]
+    while {$net ne "NULL"} {
+      dict set nets [$net getName] $net
+      set driver [driver_of $net]
+      if {$driver eq "NULL"} break
+      set inst [$driver getInst]
+      if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+        break
+      }
+      set net [[$inst findITerm A] getNet]
+    }
+  }
+  dict values $nets
+}
+
+# test_mode and scan_en are constant under case analysis in both modes, so
+# the timer gives their nets no slew and repair passes them over, while
+# sign-off reads their far pins against the slew limit. Their case analysis
+# is lifted for this repair alone, and every other net is held meanwhile, so
+# that the repair buffers and sizes only the mode nets' own cells and times
+# no functional path by the shift clock.
+proc repair_mode_nets {modes args} {
+  set block [ord::get_db_block]
+  set mode {}
+  foreach net [mode_nets] {
+    dict set mode [$net getName] 1
+  }
+  set held {}
+  foreach net [$block getNets] {
+    if {[dict exists $mode [$net getName]] || [$net isDoNotTouch] || [$net isSpecial]} continue
+    $net setDoNotTouch 1
+    lappend held $net
+  }
+
+  # With no mode named, the session's one mode is the functional one
+  set cases {func {test_mode 0 scan_en 0} scan_shift {test_mode 1 scan_en 1}}
+  foreach mode_name [expr {[llength $modes] ? $modes : {""}}] {
+    if {$mode_name ne ""} {
+      set_mode $mode_name
+    }
+    foreach port {test_mode scan_en} {
+      unset_case_analysis [get_ports $port]
+    }
+  }
+  repair_design {*}$args
+  foreach mode_name [expr {[llength $modes] ? $modes : {func}}] {
+    if {[llength $modes]} {
+      set_mode $mode_name
+    }
+    dict for {port value} [dict get $cases $mode_name] {
+      set_case_analysis $value [get_ports $port]
+    }
+  }
+  if {[llength $modes]} {
+    set_mode func
+  }
+
+  foreach net $held {
+    $net setDoNotTouch 0
+  }
+  puts "clock_nets: [dict size $mode] mode nets repaired with their case analysis lifted"
 }

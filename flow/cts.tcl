@@ -56,6 +56,14 @@ foreach mux {u_clk_core_mux.u_mux u_clk_fab_mux.u_mux u_pclk_mux.u_mux} {
   }
 }
 
+# test_mode tree
+# The one buffer on test_mode drove the three selects and the scan-out gates
+# at three edges of the core, with 0.36 ns edges at SS against the 0.32 ns
+# limit. Its tree is built here, once the muxes and their select inverters
+# stand where they stay.
+estimate_parasitics -placement
+repair_mode_nets {} -slew_margin $::env(ELECTRICAL_MARGIN) -cap_margin $::env(ELECTRICAL_MARGIN)
+
 # Macro clock pins
 # The builder would give the SRAMs a macro tree of their own, clocked well
 # ahead of the flops. They leave the root nets now and join the nearest leaf
@@ -80,6 +88,9 @@ foreach inst [$block getInsts] {
 # nets stay out of its list.
 set gate_master [[ord::get_db] findMaster $::env(CLOCK_GATE_CELL)]
 set gate_buffer [[ord::get_db] findMaster $::env(GATE_BUFFER)]
+set gate_driver [[ord::get_db] findMaster $::env(GATE_DRIVER)]
+set gate_table [open $::env(REPORT_DIR)/cts.gates.rpt w]
+puts $gate_table [format "%-56s %7s %9s %8s %7s" gate buffers spread_um moved_um drivers]
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} continue
   # The spare clock gate drives nothing and keeps its master
@@ -92,12 +103,13 @@ foreach inst [$block getInsts] {
       lappend loads $iterm
     }
   }
+  set name [regsub -all {[^A-Za-z0-9]+} [$inst getName] _]
+  set buffer_inputs {}
   set index 0
   foreach group [split_by_location $loads $::env(GATE_GROUP_SIZE)] {
     lassign $group x y members
-    set name [regsub -all {[^A-Za-z0-9]+} [$inst getName] _]_$index
-    set buffer [odb::dbInst_create $block $gate_buffer clkbuf_$name]
-    set net [odb::dbNet_create $block clknet_$name]
+    set buffer [odb::dbInst_create $block $gate_buffer clkbuf_${name}_$index]
+    set net [odb::dbNet_create $block clknet_${name}_$index]
     $net setSigType CLOCK
     [$buffer findITerm A] connect $gated
     [$buffer findITerm Y] connect $net
@@ -107,9 +119,63 @@ foreach inst [$block getInsts] {
     }
     $buffer setLocation [expr {round($x)}] [expr {round($y)}]
     $buffer setPlacementStatus PLACED
+    lappend buffer_inputs [$buffer findITerm A]
     incr index
   }
+
+  # Gate nets
+  # Placement puts a gate near its enable logic, up to 80 um from its
+  # buffers, and one gate's buffers span up to 36 by 66 um, which slowed the
+  # gate net's edges to 200 ps at SS. The buffers are split by location
+  # until each part spans at most GATE_SPAN um (half perimeter), each part
+  # of several gets a driver at its centroid, and the gate moves to the
+  # centroid of what it then drives.
+  set parts [list $buffer_inputs]
+  set done {}
+  while {[llength $parts]} {
+    set parts [lassign $parts part]
+    if {[llength $part] > 1 && [pin_spread $part] > $::env(GATE_SPAN) * $dbu} {
+      set halves [split_by_location $part [expr {([llength $part] + 1) / 2}]]
+      lappend parts {*}[lmap half $halves {lindex $half 2}]
+    } else {
+      lappend done $part
+    }
+  }
+  set spread [expr {[pin_spread $buffer_inputs] / double($dbu)}]
+  set drivers 0
+  if {[llength $done] > 1} {
+    set index 0
+    foreach part $done {
+      lassign [pin_centroid $part] x y
+      set driver [odb::dbInst_create $block $gate_driver clkdrv_${name}_$index]
+      set net [odb::dbNet_create $block clknet_${name}_drv_$index]
+      $net setSigType CLOCK
+      [$driver findITerm A] connect $gated
+      [$driver findITerm Y] connect $net
+      foreach iterm $part {
+        $iterm disconnect
+        $iterm connect $net
+      }
+      $driver setLocation [expr {round($x)}] [expr {round($y)}]
+      $driver setPlacementStatus PLACED
+      incr index
+    }
+    set drivers $index
+  }
+  set gate_loads {}
+  foreach iterm [$gated getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend gate_loads $iterm
+    }
+  }
+  lassign [pin_centroid $gate_loads] x y
+  lassign [$inst getLocation] old_x old_y
+  $inst setLocation [expr {round($x)}] [expr {round($y)}]
+  $inst setPlacementStatus PLACED
+  puts $gate_table [format "%-56s %7d %9.1f %8.1f %7d" [$inst getName] [llength $buffer_inputs] $spread \
+    [expr {(abs($x - $old_x) + abs($y - $old_y)) / double($dbu)}] $drivers]
 }
+close $gate_table
 
 # clk_core trunk
 # The trunk runs from the root mux to a tap at the centroid of the combine

@@ -66,7 +66,7 @@ foreach net [dict keys $decode_nets] {
 puts "cts_repair: [dict size $decode_nets] nets from the primitive ports to prim_ready kept from repair"
 estimate_parasitics -placement
 
-repair_design
+repair_design -slew_margin $::env(ELECTRICAL_MARGIN) -cap_margin $::env(ELECTRICAL_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_pin_swap
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
 detailed_placement

@@ -36,20 +36,8 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 
-# test_mode is constant in both modes, so the timer gives its net no slew and
-# repair passes it over, while sign-off reads the slew at its far pins (the
-# root mux selects and the scan_out gates) against the 0.32 ns limit. Its
-# case analysis is lifted for the electrical repair.
-foreach {mode value} {func 0 scan_shift 1} {
-  set_mode $mode
-  unset_case_analysis [get_ports test_mode]
-}
-repair_design
-foreach {mode value} {func 0 scan_shift 1} {
-  set_mode $mode
-  set_case_analysis $value [get_ports test_mode]
-}
-set_mode func
+repair_design -slew_margin $::env(ELECTRICAL_MARGIN) -cap_margin $::env(ELECTRICAL_MARGIN)
+repair_mode_nets {func scan_shift} -slew_margin $::env(ELECTRICAL_MARGIN) -cap_margin $::env(ELECTRICAL_MARGIN)
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
 

@@ -76,7 +76,10 @@ export MAX_ROUTING_LAYER := M7
 export SCAN_CHAINS := 16
 export PLACE_DENSITY := 0.62
 export PORT_BUFFER := BUFx2_ASAP7_75t_R
-PLACE_SETTINGS := SCAN_CHAINS PLACE_DENSITY PORT_BUFFER
+# SRAM read ends under this setup slack at placement (ps, 0.800 ns) stand
+# beside a spare cluster
+export SPARE_FIT_SLACK := 60
+PLACE_SETTINGS := SCAN_CHAINS PLACE_DENSITY PORT_BUFFER SPARE_FIT_SLACK
 
 # Trial clock tree
 export CTS_BUFFERS := BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R
@@ -107,6 +110,10 @@ export TRUNK_LIMIT := 110
 export COMBINE_PATTERN := u_core.u_combine_*
 export GATE_BUFFER := BUFx12f_ASAP7_75t_SL
 export GATE_GROUP_SIZE := 10
+# A gate's buffers are split into parts of at most this span (half
+# perimeter, um), each part of several with a driver of its own
+export GATE_SPAN := 60
+export GATE_DRIVER := BUFx16f_ASAP7_75t_SL
 export MACRO_CLOCK_BUFFER := BUFx16f_ASAP7_75t_SL
 # A macro buffer further than this from its feed's driver gets a repeater.
 # With the repeaters fed from one level up, 100 um kept every clock pin under
@@ -122,14 +129,17 @@ export SCAN_BRANCH_STEP := 40
 # About two gate buffer groups of flops along a chain
 export SCAN_REORDER_WINDOW := 24
 TREE_SETTINGS := CLOCK_WIRE_LAYER CLOCK_MUX_CELL MUX_SELECT_INVERTER CLOCK_GATE_CELL CLOCK_BUFFERS CLOCK_ROOT_BUFFER TRUNK_BUFFER \
-  TRUNK_STEP TRUNK_WIDTH TRUNK_LIMIT COMBINE_PATTERN GATE_BUFFER GATE_GROUP_SIZE MACRO_CLOCK_BUFFER MACRO_FEED_REACH CTS_MAX_SKEW CTS_OPTIONS SCAN_DELAY_BUFFER \
-  SCAN_DELAY_LIMIT SCAN_BALANCE_STEP SCAN_BRANCH_STEP SCAN_REORDER_WINDOW MACRO_HALO
+  TRUNK_STEP TRUNK_WIDTH TRUNK_LIMIT COMBINE_PATTERN GATE_BUFFER GATE_GROUP_SIZE GATE_SPAN GATE_DRIVER MACRO_CLOCK_BUFFER MACRO_FEED_REACH CTS_MAX_SKEW CTS_OPTIONS SCAN_DELAY_BUFFER \
+  SCAN_DELAY_LIMIT SCAN_BALANCE_STEP SCAN_BRANCH_STEP SCAN_REORDER_WINDOW MACRO_HALO ELECTRICAL_MARGIN
 
 # Repair behind the tree and on routed wires
 export SETUP_MARGIN := 10
 export HOLD_MARGIN := 10
 export HOLD_BUFFER_PERCENT := 20
-REPAIR_SETTINGS := SETUP_MARGIN HOLD_MARGIN HOLD_BUFFER_PERCENT CLOCK_WIRE_LAYER
+# Slew and capacitance room that electrical repair keeps on every net, in
+# percent of each limit; 10 is the target, read on extracted wires
+export ELECTRICAL_MARGIN := 12
+REPAIR_SETTINGS := SETUP_MARGIN HOLD_MARGIN HOLD_BUFFER_PERCENT CLOCK_WIRE_LAYER ELECTRICAL_MARGIN
 
 # Routing
 export MIN_CLOCK_TRUNK_LAYER := M6
@@ -171,6 +181,9 @@ export UTILIZATION_TARGET := 54
 export UTILIZATION_TOLERANCE := 2
 export SLVT_LIMIT := 28
 export HOLD_AREA_LIMIT := 8
+# SRAM read ends under this setup slack (ps) get the spare trial, above the
+# largest spare cost that the trial has measured (85 ps)
+export SPARE_TRIAL_SLACK := 100
 
 # GDS
 export LAYER_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
@@ -347,9 +360,10 @@ $(VIEWS_DIR)/$(TOP)_hold_fix.rpt: report-hold-fix
 # share, electrical room and the hold-fix report, each also run on a bad case
 # from tests/cases that it must reject. The tree database is timed on its
 # global routes, since the placement estimate gives every clock net the
-# resistance of M5 and so overstates the wide M6 and M7 trunk. The clock slew
-# after the tree stage is read on the repaired tree's placement estimate, as
-# the flow reads it before routing.
+# resistance of M5 and so overstates the wide M6 and M7 trunk and the macro
+# clock feeds (82 ps at the tail tables' pins on the placement estimate of
+# the tree stage, 58.5 ps on the global routes). The clock slew after the
+# tree stage is read there too, before detailed routing.
 TREE_DB = $(STAGE_DIR)/6_1_groute.odb
 .PHONY: signoff-scripts check-clock-tree-cts check-clock-tree check-clock-slew-cts check-clock-slew check-utilization \
   check-electrical-room report-hold-fix test-report-hold-fix test-check-clock-slew-cts test-check-electrical-room \
@@ -364,22 +378,22 @@ check-clock-tree-cts: $(TREE_DB)
 check-clock-tree: $(FINAL).def
 	$(call run_own_check,scripts/check_clock_tree.tcl,$(FINAL).odb,check_clock_tree_final)
 
-check-clock-slew-cts: $(STAGE_DIR)/5_repair.odb
-	$(call run_own_check,scripts/check_clock_slew.tcl,$(STAGE_DIR)/5_repair.odb,check_clock_slew_cts)
+check-clock-slew-cts: $(TREE_DB)
+	$(call run_own_check,scripts/check_clock_slew.tcl,$(TREE_DB),check_clock_slew_cts)
 
 check-clock-slew: $(FINAL).def
 	$(call run_own_check,scripts/check_clock_slew.tcl,$(FINAL).odb,check_clock_slew)
 
 # The tree-stage test moves one gate buffer in a copy of the database away
-# from its gate. Exactly that buffer's input must fail, so a tree that fails
-# elsewhere fails the test too.
+# from its driver and routes it again globally. Exactly that buffer's input
+# must fail, so a tree that fails elsewhere fails the test too.
 SLEW_BAD_DIR = $(STAGE_DIR)/clock_slew_bad
 SLEW_BAD_CASE := tests/cases/clock_slew_cts_bad.env
-test-check-clock-slew-cts: $(STAGE_DIR)/5_repair.odb tests/cases/move_gate_buffer.tcl $(SLEW_BAD_CASE)
+test-check-clock-slew-cts: $(TREE_DB) tests/cases/move_gate_buffer.tcl $(SLEW_BAD_CASE)
 	@mkdir -p $(SLEW_BAD_DIR)
-	env $$(grep -v '^#' $(SLEW_BAD_CASE)) BAD_DATABASE=$(SLEW_BAD_DIR)/5_repair.odb MOVED_PIN_FILE=$(SLEW_BAD_DIR)/moved_pin.txt \
-	  $(call run_check,tests/cases/move_gate_buffer.tcl,$(STAGE_DIR)/5_repair.odb,move_gate_buffer)
-	$(call expect_own_failure,scripts/check_clock_slew.tcl,$(SLEW_BAD_DIR)/5_repair.odb,test_check_clock_slew_cts,$(SLEW_BAD_CASE))
+	env $$(grep -v '^#' $(SLEW_BAD_CASE)) BAD_DATABASE=$(SLEW_BAD_DIR)/6_1_groute.odb MOVED_PIN_FILE=$(SLEW_BAD_DIR)/moved_pin.txt \
+	  $(call run_check,tests/cases/move_gate_buffer.tcl,$(TREE_DB),move_gate_buffer)
+	$(call expect_own_failure,scripts/check_clock_slew.tcl,$(SLEW_BAD_DIR)/6_1_groute.odb,test_check_clock_slew_cts,$(SLEW_BAD_CASE))
 	sed -n 's/^FAIL .* at //p' $(LOG_DIR)/test_check_clock_slew_cts.log | sort -u > $(SLEW_BAD_DIR)/failed_pins.txt
 	diff $(SLEW_BAD_DIR)/moved_pin.txt $(SLEW_BAD_DIR)/failed_pins.txt
 

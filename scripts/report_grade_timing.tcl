@@ -134,21 +134,24 @@ if {![llength $spares]} {
   error "report_grade_timing: no spare NAND2 in the layout"
 }
 set class_end {}
+set sram_ends {}
 foreach path [find_timing_paths -path_delay max -scenes func_slow -path_group clk_core -group_path_count 100000 -endpoint_path_count 1] {
   set name [path_class $classes [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
   if {![dict exists $class_end $name]} {
     dict set class_end $name [get_full_name [get_property $path endpoint]]
   }
+  if {$name eq "SRAM read" && [get_property $path slack] < $::env(SPARE_TRIAL_SLACK)} {
+    lappend sram_ends [get_full_name [get_property $path endpoint]]
+  }
 }
 proc end_slack {pin} {
   get_property [lindex [find_timing_paths -path_delay max -scenes func_slow -to [get_pins $pin] -group_path_count 1] 0] slack
 }
-set report [open $::env(REPORT_DIR)/$::env(CHECK_NAME).rpt a]
-estimate_parasitics -placement
-puts $report [format "\n%-28s %10s %10s %8s %8s  %s" class slack_ps with_spare cost_ps detour_um spare]
-foreach {name starts ends} $classes {
-  if {![dict exists $class_end $name]} continue
-  set pin_name [dict get $class_end $name]
+
+# Slack of an end before and with the nearest spare NAND2 ahead of its pin,
+# as {before after detour_um spare}
+proc spare_trial {pin_name} {
+  global spares block
   set pin [get_pins [string map {[ \\[ ] \\]} $pin_name]]
   set before [end_slack $pin]
   set iterm [sta::sta_to_db_pin $pin]
@@ -178,8 +181,6 @@ foreach {name starts ends} $classes {
   set_case_analysis 1 [get_pins [$best getName]/B]
   estimate_parasitics -placement
   set after [end_slack $pin]
-  puts $report [format "%-28s %10.1f %10.1f %8.1f %8.1f  %s" $name $before $after [expr {$before - $after}] \
-    [expr {2.0 * $best_distance / [$block getDbUnitsPerMicron]}] [$best getName]]
   unset_case_analysis [get_pins [$best getName]/B]
   $iterm disconnect
   [$best findITerm Y] disconnect
@@ -189,6 +190,36 @@ foreach {name starts ends} $classes {
   [$best findITerm B] connect $tie_net
   odb::dbNet_destroy $spare_net
   estimate_parasitics -placement
+  list $before $after [expr {2.0 * $best_distance / [$block getDbUnitsPerMicron]}] [$best getName]
+}
+
+set report [open $::env(REPORT_DIR)/$::env(CHECK_NAME).rpt a]
+estimate_parasitics -placement
+puts $report [format "\n%-28s %10s %10s %8s %8s  %-20s %s" class slack_ps with_spare cost_ps detour_um spare end]
+foreach {name starts ends} $classes {
+  if {![dict exists $class_end $name]} continue
+  set pin_name [dict get $class_end $name]
+  lassign [spare_trial $pin_name] before after detour spare
+  puts $report [format "%-28s %10.1f %10.1f %8.1f %8.1f  %-20s %s" $name $before $after [expr {$before - $after}] \
+    $detour $spare $pin_name]
+}
+
+# Every SRAM read end under SPARE_TRIAL_SLACK, which is above the largest
+# spare cost measured, gets the trial too, since a change may land at any
+# of them and the class's worst end need not be the one furthest from a
+# cluster
+puts $report [format "\nSRAM read ends under %s ps: %d" $::env(SPARE_TRIAL_SLACK) [llength $sram_ends]]
+set lowest ""
+foreach pin_name $sram_ends {
+  lassign [spare_trial $pin_name] before after detour spare
+  puts $report [format "%-28s %10.1f %10.1f %8.1f %8.1f  %-20s %s" "SRAM read end" $before $after [expr {$before - $after}] \
+    $detour $spare $pin_name]
+  if {$lowest eq "" || $after < $lowest} {
+    set lowest $after
+  }
+}
+if {$lowest ne ""} {
+  puts $report [format "SRAM read ends with a spare gate: lowest slack %.1f ps" $lowest]
 }
 close $report
 
