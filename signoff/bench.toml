@@ -6,3 +6,10 @@
 top = "tlw_tb"
 files = ["tb/tlw_tb_pkg.sv", "tb/tlw_ref_model.sv", "tb/tlw_apb_driver.sv", "tb/tlw_prim_driver.sv", "tb/tlw_axi_memory.sv", "tb/tlw_tb.sv", "tb/tlw_tail_fault.sv"]
 plusargs = ["+test=parity", "+test=reset_handshake"]
+
+# Port detail of two corner cases: the unstrobed lanes of a line write, and
+# the latency of a close below byte 16, whose two records commit together
+[[extra_bench]]
+top = "tlw_port_detail_tb"
+files = ["tb/tlw_tb_pkg.sv", "tb/tlw_ref_model.sv", "tb/tlw_apb_driver.sv", "tb/tlw_prim_driver.sv", "tests/tlw_port_detail_tb.sv"]
+plusargs = ["+test=stale_lanes", "+test=close_commit"]
