@@ -281,3 +281,54 @@ sim-four-state-registers: $(FOUR_STATE_DIR)/files.f
 formal-core-takes-gated: $(FORMAL_DIR)/tlw_fifo.sv
 	cd tests/formal && sby -f --prefix ../../$(FORMAL_DIR)/gated_core_takes fifo_core_takes.sby prove cover
 	cd tb/formal && sby -f --prefix ../../$(FORMAL_DIR)/flush_pair flush_pair.sby prove cover
+
+# Port detail bench, also a sign-off extra bench: the unstrobed lanes of a
+# line write and the latency of a close below byte 16, at both periods
+PORT_DETAIL_DIR := $(BUILD)/port_detail
+PORT_DETAIL_TOP := tlw_port_detail_tb
+PORT_DETAIL_FILES := tb/tlw_tb_pkg.sv tb/tlw_ref_model.sv tb/tlw_apb_driver.sv tb/tlw_prim_driver.sv \
+  tests/tlw_port_detail_tb.sv
+PORT_DETAIL_RUNS := stale_lanes close_commit
+PORT_DETAIL_PERIODS := 0.889 0.800
+PORT_DETAIL_CASES := $(basename $(notdir $(wildcard tests/cases/port_detail_*.sed)))
+
+# Each case changes one RTL line and must fail its run with the bench's own
+# error, since the RTL assertions also fire on the first one
+PORT_DETAIL_FILE_port_detail_store_every_word := rtl/tlw_core.sv
+PORT_DETAIL_RUN_port_detail_store_every_word := stale_lanes
+PORT_DETAIL_FILE_port_detail_commit_on_follow := rtl/tlw_line_writeout.sv
+PORT_DETAIL_RUN_port_detail_commit_on_follow := close_commit
+
+.PHONY: port-detail-sim test-port-detail-sim
+
+$(PORT_DETAIL_DIR)/rtl/files.f: $(TB_MODELS) $(RTL_FILES) $(PORT_DETAIL_FILES)
+	@mkdir -p $(@D)
+	@printf '%s\n' $^ > $@
+
+$(PORT_DETAIL_DIR)/%/files.f: tests/cases/%.sed $(TB_MODELS) $(RTL_FILES) $(PORT_DETAIL_FILES)
+	@mkdir -p $(@D)
+	sed -f $< $(PORT_DETAIL_FILE_$*) > $(@D)/$(notdir $(PORT_DETAIL_FILE_$*))
+	@! cmp -s $(PORT_DETAIL_FILE_$*) $(@D)/$(notdir $(PORT_DETAIL_FILE_$*)) \
+	  || { echo "$<: no line of $(PORT_DETAIL_FILE_$*) changed"; exit 1; }
+	@printf '%s\n' $(subst $(PORT_DETAIL_FILE_$*),$(@D)/$(notdir $(PORT_DETAIL_FILE_$*)),$(TB_MODELS) \
+	  $(RTL_FILES) $(PORT_DETAIL_FILES)) > $@
+
+# $(1) copy, $(2) run, $(3) period
+define port_detail_run
+	timeout $(TB_TIMEOUT) $(call simulate,$(PORT_DETAIL_DIR)/$(1)/files.f,$(PORT_DETAIL_TOP),$(PORT_DETAIL_DIR)/$(1)/$(2)_$(3).log,+test=$(2) +period_ns=$(3)); \
+	  verdict=$$(grep -E '^BENCH (PASS|FAIL)' $(PORT_DETAIL_DIR)/$(1)/$(2)_$(3).log | tail -n 1); \
+	  printf '%-40s %-13s %s %s\n' $(1) $(2) $(3) "$${verdict:-no verdict}"
+endef
+
+port-detail-sim: $(PORT_DETAIL_DIR)/rtl/files.f
+	@failed=0; $(foreach run,$(PORT_DETAIL_RUNS),$(foreach period,$(PORT_DETAIL_PERIODS), \
+	  $(call port_detail_run,rtl,$(run),$(period)); \
+	  test "$$verdict" = "BENCH PASS" || failed=1;)) exit $$failed
+
+test-port-detail-sim: $(foreach case,$(PORT_DETAIL_CASES),$(PORT_DETAIL_DIR)/$(case)/files.f)
+	@test -n "$(PORT_DETAIL_CASES)" || { echo "no port detail cases in tests/cases"; exit 1; }
+	@failed=0; $(foreach case,$(PORT_DETAIL_CASES),$(foreach period,$(PORT_DETAIL_PERIODS), \
+	  $(call port_detail_run,$(case),$(PORT_DETAIL_RUN_$(case)),$(period)); \
+	  test "$$verdict" != "BENCH PASS" || failed=1; \
+	  grep -m 1 '^ERROR at ' $(PORT_DETAIL_DIR)/$(case)/$(PORT_DETAIL_RUN_$(case))_$(period).log || failed=1;)) \
+	  exit $$failed
