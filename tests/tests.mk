@@ -332,3 +332,25 @@ test-port-detail-sim: $(foreach case,$(PORT_DETAIL_CASES),$(PORT_DETAIL_DIR)/$(c
 	  test "$$verdict" != "BENCH PASS" || failed=1; \
 	  grep -m 1 '^ERROR at ' $(PORT_DETAIL_DIR)/$(case)/$(PORT_DETAIL_RUN_$(case))_$(period).log || failed=1;)) \
 	  exit $$failed
+
+# Mutant 19 (the state log's ready with its line term held high): no cell
+# that would write a record finds ready low, on S0, S1 and the log with the
+# core's pass state and the rest of the core free. The bad case, a room that
+# ignores the waiting line, must fail from reset.
+STATE_LOG_BAD := $(FORMAL_DIR)/state_log_bad/tlw_state_log.sv
+
+.PHONY: formal-state-log-ready test-formal-state-log-ready
+
+$(STATE_LOG_BAD): tests/cases/state_log_room_ignores_waiting_line.sed rtl/tlw_state_log.sv
+	@mkdir -p $(@D)
+	sed -f $< rtl/tlw_state_log.sv > $@
+	@! cmp -s rtl/tlw_state_log.sv $@ || { echo "$<: no line of rtl/tlw_state_log.sv changed"; exit 1; }
+
+formal-state-log-ready:
+	cd tests/formal && sby -f --prefix ../../$(FORMAL_DIR)/state_log_ready state_log_ready.sby prove cover
+
+test-formal-state-log-ready: $(STATE_LOG_BAD)
+	cd tests/formal && ! sby -f --prefix ../../$(FORMAL_DIR)/state_log_ready state_log_ready.sby bad \
+	  > ../../$(FORMAL_DIR)/state_log_ready_bad.log 2>&1
+	grep -m 1 'Assert failed' $(FORMAL_DIR)/state_log_ready_bad.log
+	grep -m 1 'DONE (FAIL' $(FORMAL_DIR)/state_log_ready_bad.log
