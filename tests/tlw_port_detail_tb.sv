@@ -176,7 +176,7 @@ module tlw_port_detail_tb;
   always @(posedge clk_fab)
     fab_cycle++;
 
-  // Clock of clk_fab at the handshake of one chosen primitive word
+  // clk_fab cycle at the last handshake of one chosen primitive word
   bit [63:0] watched_word;
   longint watched_taken;
 
@@ -407,9 +407,9 @@ module tlw_port_detail_tb;
 
   // Lanes of a line write past its last byte carry what the entry's line
   // store held there. Line 0 of tile bin 0 fills every byte from 4 to 27 with
-  // an entry whose delta is its own position, and its last bin entries are
-  // then a line closed at fill 6 and one flushed at fill 6. Byte 6 of the
-  // flushed write is unstrobed and must still hold line 0's entry.
+  // an entry whose delta is its own position. The bin's next line is closed
+  // at fill 6, and the one after it is flushed at fill 6. Byte 6 of that
+  // flush is unstrobed and must still hold line 0's entry.
   task automatic test_stale_lanes();
     int burst;
     int first_beat;
