@@ -346,15 +346,21 @@ the design bench's three minutes.
 The release bar counts the design's bench alone, which still catches 17 of
 the 20 control mutants.
 
+With the new bench listed, ``signoff run signoff/jwaneng_tlw.toml --only
+lock,bench,coverage`` (into ``build/signoff/check_1125``) also passed: lock
+3 of 3, bench 18 of 18, and coverage 100% of 1,198 lines and 99.8% of 563
+branches, as in release 2.0 (the one branch missed is the ``else`` at line
+226 of the combine match).
+
 Not done
 --------
 
 The runs of ``stale_lanes`` and ``close_commit`` were not made on a
-netlist, and the other checks of sign-off (coverage and the bench check
-among them) were not run with the new bench listed. No proof covers 11 or
+netlist. With the new bench listed, only the mutant checks of both grades
+and the lock, bench and coverage checks at 0.889 ns were run. No proof covers 11 or
 16, whose arguments rest on reading the RTL and on the runs above, and the
 proof of 19 covers an abstraction whose link to the flush sequence was read
 from the RTL. None of the proofs replaces a mutant in the sign-off check,
 so 11, 16 and 19 stay survivors there. The parity run was not repeated on
-the copies, and the new targets are not in ``make signoff``'s list of own
-checks.
+the copies. The new targets are not in ``make signoff``'s list of own
+checks, nor in the steps table of the tools README.
