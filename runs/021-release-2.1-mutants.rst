@@ -12,9 +12,8 @@ survivors and sets 96 and 99 aside.
 
 We applied each mutant by hand to its own copy of the RTL (``build/mutants``),
 with the one line changed as ``mutants.csv`` describes it, and ran the new
-bench and the design's bench on each copy. Copies whose change makes an RTL
-assertion fire were run with assertions off, as the sign-off check runs its
-mutants.
+bench and the design's bench on each copy. The copies were run with the
+RTL's assertions off, as the sign-off check runs its mutants.
 
 Verdicts
 --------
@@ -149,9 +148,9 @@ address. In an S2 lookup, the bin's word takes the write-back bus and the
 lookup still returns the old word. The bin is then in the combine buffer
 (a hit) or enters it in the next cycle (a miss), and every buffer entry is
 written back in full at its eviction or at pass end, before the dump and
-before any later lookup of the bin. A drop or reset starts the sweep. A
-write-back and a lookup never share a cycle, since the write-back has the
-table and S0 to S2 stall in that cycle. So the mutant shows only if a lookup
+before any later lookup of the bin. A drop or reset starts the sweep. In a
+write-back cycle the table takes the write-back, which writes in the RTL as
+well. So the mutant shows only if a lookup
 is followed by neither a write-back nor a sweep, and no path of the core
 allows that.
 
