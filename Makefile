@@ -80,7 +80,8 @@ BASE_OWN_CHECKS := check-floorplan check-clock-tree-cts check-clock-tree check-c
   report-hold-fix test-report-hold-fix test-signoff-scripts check-views test-check-views scan-sim test-scan-sim \
   reset-x-sim test-reset-x-sim sim-four-state test-sim-parity test-sim-reset-ready sync-latency-sim \
   test-sync-latency-sim heavy-in-step-sim test-heavy-in-step-sim writeout-cover-sim test-writeout-cover-sim \
-  check-spares test-check-spares test-report-power test-report-gate-slack
+  check-spares test-check-spares test-report-power test-report-gate-slack port-detail-sim test-port-detail-sim \
+  formal-state-log-ready test-formal-state-log-ready formal-core-takes-gated
 
 define newline
 
