@@ -72,7 +72,7 @@ signoff:
 	$(foreach check,$(BASE_OWN_CHECKS),$(LISTED) $(check) $(MAKE) $(check)$(newline))
 	$(foreach run,$(TOP) $(TOP)_1250,$(MAKE) report-power POWER_RUN=$(SIGNOFF_OUT)/$(run)$(newline))
 	$(foreach run,$(TOP) $(TOP)_1250,$(MAKE) report-gate-slack GATE_RUN=$(SIGNOFF_OUT)/$(run)$(newline))
-	$(MAKE) report-gate-enables report-grade-timing
+	$(MAKE) report-gate-enables report-grade-timing report-grade-timing-tree
 	$(MAKE) base-digest
 
 BASE_OWN_CHECKS := check-floorplan check-clock-tree-cts check-clock-tree check-clock-slew-cts check-clock-slew \

@@ -187,6 +187,17 @@ proc split_by_location {iterms size} {
   return $groups
 }
 
+# Whether a net clocks flops or clock gates
+proc drives_registers {net} {
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$iterm isInputSignal] && [$master isSequential] && ![$master isBlock]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # Half perimeter of the box around the cells of some pins, in database units
 proc pin_spread {iterms} {
   set xs {}

@@ -295,13 +295,21 @@ foreach entry $macro_clocks {
   # macro buffer, and one 110 um long slowed its edge to 64 ps at SS. Such a
   # macro buffer gets a repeater of the same size, fed from the net one level
   # above the feed so that the macro stays at the leaf level. The repeater
-  # stands a quarter of the way from that net's driver, so the tree net takes
-  # a short branch and the repeater drives the long wire, and that driver is
-  # sized up to the macro buffer for its added loads.
+  # stands half way from that net's driver to the macro buffer, so the tree
+  # net and the repeater each drive half the wire, and that driver is sized
+  # up to the macro buffer for its added loads. A quarter of the way left
+  # the repeater 55.4 ps edges at the FIFO's write clock buffer.
   lassign [beside_macro_pin $iterm] x y
   lassign [[[driver_of $feed] getInst] getLocation] feed_x feed_y
   if {abs($x - $feed_x) + abs($y - $feed_y) > $::env(MACRO_FEED_REACH) * $dbu} {
     set upper [[[[driver_of $feed] getInst] findITerm A] getNet]
+    # A net that also clocks flops or gates would carry the repeater's wire
+    # to their pins, and one with six slot data gates and four repeaters
+    # read 61.5 ps on the global routes, so the repeater goes to the first
+    # net above that clocks neither
+    while {[drives_registers $upper] && [[[driver_of $upper] getInst] findITerm A] ne "NULL"} {
+      set upper [[[[driver_of $upper] getInst] findITerm A] getNet]
+    }
     set upper_driver [[driver_of $upper] getInst]
     if {[string match BUF* [[$upper_driver getMaster] getName]]} {
       $upper_driver swapMaster $macro_master
@@ -314,7 +322,7 @@ foreach entry $macro_clocks {
     [$repeater findITerm Y] connect $repeated
     [$buffer findITerm A] disconnect
     [$buffer findITerm A] connect $repeated
-    $repeater setLocation [expr {round($upper_x + 0.25 * ($x - $upper_x))}] [expr {round($upper_y + 0.25 * ($y - $upper_y))}]
+    $repeater setLocation [expr {round($upper_x + 0.5 * ($x - $upper_x))}] [expr {round($upper_y + 0.5 * ($y - $upper_y))}]
     $repeater setPlacementStatus PLACED
     puts "cts: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] gets a repeater on its feed"
   }

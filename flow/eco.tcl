@@ -38,7 +38,14 @@ global_route -start_incremental
 
 repair_design -slew_margin $::env(ELECTRICAL_MARGIN) -cap_margin $::env(ELECTRICAL_MARGIN)
 repair_mode_nets {func scan_shift} -slew_margin $::env(ELECTRICAL_MARGIN) -cap_margin $::env(ELECTRICAL_MARGIN)
+# The AXI input budgets count from the mean clk_fab arrival, which the
+# FIFO queue's gated flops set later than on release 1.4, so setup repair
+# times clk_fab with a larger uncertainty and the constraints are read again
+# after it
+set_mode func
+set_clock_uncertainty -setup $::env(CLK_FAB_REPAIR_UNCERTAINTY) [get_clocks clk_fab]
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap
+read_modes
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
 
 # Hold repair can leave a few ends in every round, and on short paths from

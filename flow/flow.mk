@@ -76,10 +76,14 @@ export MAX_ROUTING_LAYER := M7
 export SCAN_CHAINS := 16
 export PLACE_DENSITY := 0.62
 export PORT_BUFFER := BUFx2_ASAP7_75t_R
-# SRAM read ends under this setup slack at placement (ps, 0.800 ns) stand
-# beside a spare cluster
-export SPARE_FIT_SLACK := 60
-PLACE_SETTINGS := SCAN_CHAINS PLACE_DENSITY PORT_BUFFER SPARE_FIT_SLACK
+# SRAM read ends under this setup slack at placement (ps, 0.800 ns, ideal
+# clocks) stand beside a spare cluster. After the tree they read 20 to 30 ps
+# less, and at 60 ps only the parity event flop moved, which left the flush
+# data registers 28 um from a cluster at a spare cost of their whole slack.
+export SPARE_FIT_SLACK := 100
+export SPARE_FIT_CLASSES := {SRAM read} other
+export SPARE_DETOUR_COST := 1.3
+PLACE_SETTINGS := SCAN_CHAINS PLACE_DENSITY PORT_BUFFER SPARE_FIT_SLACK SPARE_FIT_CLASSES SPARE_DETOUR_COST
 
 # Trial clock tree
 export CTS_BUFFERS := BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R
@@ -118,8 +122,10 @@ export MACRO_CLOCK_BUFFER := BUFx16f_ASAP7_75t_SL
 # A macro buffer further than this from its feed's driver gets a repeater.
 # With the repeaters fed from one level up, 100 um kept every clock pin under
 # 56 ps at SS with 5 repeaters, and 120 um let two macro buffers' edges reach
-# 65 ps.
-export MACRO_FEED_REACH := 100
+# 65 ps. At 100 um one feed net of the gated tree read 59.0 ps at SS, under
+# the 10% of room that every net keeps, and 80 um kept 10.9% with 12
+# repeaters.
+export MACRO_FEED_REACH := 80
 export CTS_MAX_SKEW := 40
 export CTS_OPTIONS :=
 export SCAN_DELAY_BUFFER := BUFx2_ASAP7_75t_SL
@@ -136,10 +142,14 @@ TREE_SETTINGS := CLOCK_WIRE_LAYER CLOCK_MUX_CELL MUX_SELECT_INVERTER CLOCK_GATE_
 export SETUP_MARGIN := 10
 export HOLD_MARGIN := 10
 export HOLD_BUFFER_PERCENT := 20
+# Setup repair times clk_fab with this uncertainty (ps), 30 above the
+# constraints' 30. Repair stops 5 to 10 ps above its aim, and at 45 the AXI
+# input paths kept only 26.7 ps against release 1.4's 32.7.
+export CLK_FAB_REPAIR_UNCERTAINTY := 60
 # Slew and capacitance room that electrical repair keeps on every net, in
 # percent of each limit; 10 is the target, read on extracted wires
 export ELECTRICAL_MARGIN := 12
-REPAIR_SETTINGS := SETUP_MARGIN HOLD_MARGIN HOLD_BUFFER_PERCENT CLOCK_WIRE_LAYER ELECTRICAL_MARGIN
+REPAIR_SETTINGS := CLK_FAB_REPAIR_UNCERTAINTY SETUP_MARGIN HOLD_MARGIN HOLD_BUFFER_PERCENT CLOCK_WIRE_LAYER ELECTRICAL_MARGIN
 
 # Routing
 export MIN_CLOCK_TRUNK_LAYER := M6
@@ -236,7 +246,7 @@ $(STAGE_DIR)/3_2_repair.odb: $(STAGE_DIR)/stamps/place_repair.sum
 	$(call run_layout,place_repair,$(STAGE_DIR)/3_1_global.odb,$@)
 
 # Detailed placement, placed DEF and timing at the slow corner
-DETAIL_INPUTS := $(FLOW_DIR)/place_detail.tcl $(FLOW_DIR)/report_timing.tcl $(READ_SCRIPTS) $(STAGE_DIR)/3_2_repair.odb
+DETAIL_INPUTS := $(FLOW_DIR)/place_detail.tcl $(FLOW_DIR)/path_classes.tcl $(FLOW_DIR)/report_timing.tcl $(READ_SCRIPTS) $(STAGE_DIR)/3_2_repair.odb
 $(eval $(call stamp_rule,place_detail,$(DETAIL_INPUTS),$(PLACE_SETTINGS)))
 $(STAGE_DIR)/3_3_detail.odb: $(STAGE_DIR)/stamps/place_detail.sum
 	$(call run_layout,place_detail,$(STAGE_DIR)/3_2_repair.odb,$@)
@@ -433,9 +443,16 @@ test-signoff-scripts: $(TREE_DB) $(FINAL).def
 # Worst setup paths of the final layout at SS under each grade's functional
 # constraints, a report for the run records and not a check
 .PHONY: report-grade-timing
-report-grade-timing: $(FINAL).def scripts/report_grade_timing.tcl $(SDC_FUNC) $(SDC_FUNC_1125) $(SDC_SHARED)
+report-grade-timing: $(FINAL).def scripts/report_grade_timing.tcl $(FLOW_DIR)/path_classes.tcl $(SDC_FUNC) $(SDC_FUNC_1125) $(SDC_SHARED)
 	$(call run_own_check,scripts/report_grade_timing.tcl,$(FINAL).odb,grade_timing_1250,SDC_FUNC=$(SDC_FUNC) GRADE_PERIOD=800)
 	$(call run_own_check,scripts/report_grade_timing.tcl,$(FINAL).odb,grade_timing_1125,SDC_FUNC=$(SDC_FUNC_1125) GRADE_PERIOD=889)
+
+# The same tables on the tree database, with propagated clocks on the global
+# routes, where the spare fit is first judged
+.PHONY: report-grade-timing-tree
+report-grade-timing-tree: $(TREE_DB) scripts/report_grade_timing.tcl $(FLOW_DIR)/path_classes.tcl $(SDC_FUNC) $(SDC_FUNC_1125) $(SDC_SHARED)
+	$(call run_own_check,scripts/report_grade_timing.tcl,$(TREE_DB),grade_timing_tree_1250,SDC_FUNC=$(SDC_FUNC) GRADE_PERIOD=800)
+	$(call run_own_check,scripts/report_grade_timing.tcl,$(TREE_DB),grade_timing_tree_1125,SDC_FUNC=$(SDC_FUNC_1125) GRADE_PERIOD=889)
 
 # The same enables in a finished sign-off run, setup at SS and hold at FF in
 # both modes; the test drops the enables from one of its tables

@@ -4,14 +4,20 @@ set stage_input $::env(STAGE_INPUT)
 source $::env(FLOW_DIR)/read.tcl
 
 # Spare fit
-# A metal-only change at an SRAM read end puts a spare gate between the end's
-# last gate and its flop. Release 2.0's tightest end, the parity event flop,
-# stood 29 um from its last gate and 16.5 um from the nearest cluster, so the
-# detour cost more than its slack at 0.800 ns. Every SRAM read end under
-# SPARE_FIT_SLACK moves beside the cluster nearest its last gate, so that
-# gate, cluster and flop stand within a few microns, and legalization below
-# finds the flop its site.
+# A metal-only change at an end puts a spare gate between the end's last
+# gate and its flop. Release 2.0's tightest SRAM read end, the parity event
+# flop, stood 29 um from its last gate and 16.5 um from the nearest cluster,
+# so the detour cost more than its slack at 0.800 ns. Every end of the
+# classes in SPARE_FIT_CLASSES under SPARE_FIT_SLACK moves beside the
+# cluster nearest its last gate, so that gate, cluster and flop stand within
+# a few microns, and legalization below finds the flop its site. The trial
+# table of run 021 put a spare's cost at about 1.3 ps for every micron of
+# detour (SPARE_DETOUR_COST), twice the flop's distance to the gate. A move
+# stands only where the worst path through the flop, in or out, loses less
+# than the detour that the move saves and still meets timing, since a flop
+# far from its last gate or its loads can pay more in its own paths.
 estimate_parasitics -placement
+source $::env(FLOW_DIR)/path_classes.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set spare_gates {}
@@ -20,18 +26,43 @@ foreach inst [$block getInsts] {
     lappend spare_gates $inst
   }
 }
-set macros {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    lappend macros [sta::db_inst_to_sta $inst]
+
+proc nearest_spare {x y} {
+  global spare_gates
+  set best 1e12
+  foreach spare $spare_gates {
+    lassign [$spare getLocation] spare_x spare_y
+    set best [expr {min($best, abs($spare_x - $x) + abs($spare_y - $y))}]
   }
+  return $best
+}
+
+proc worst_through {flop} {
+  set name [string map {[ \\[ ] \\]} [$flop getName]]
+  set worst 1e9
+  foreach paths [list [find_timing_paths -path_delay max -to [get_cells $name] -group_path_count 1] \
+      [find_timing_paths -path_delay max -from [get_cells $name] -group_path_count 1]] {
+    foreach path $paths {
+      set worst [expr {min($worst, [get_property $path slack])}]
+    }
+  }
+  return $worst
+}
+
+set candidates {}
+foreach path [find_timing_paths -path_delay max -path_group clk_core -group_path_count 100000 \
+    -endpoint_path_count 1 -slack_max $::env(SPARE_FIT_SLACK)] {
+  set class [path_class $path_classes [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+  if {$class ni $::env(SPARE_FIT_CLASSES)} continue
+  set end [sta::sta_to_db_pin [get_property $path endpoint]]
+  if {![[[$end getInst] getMaster] isSequential]} continue
+  lappend candidates [list $class $end]
 }
 set moved 0
-foreach path [find_timing_paths -path_delay max -from $macros -path_group clk_core -group_path_count 1000 \
-    -endpoint_path_count 1 -slack_max $::env(SPARE_FIT_SLACK)] {
-  set end [sta::sta_to_db_pin [get_property $path endpoint]]
+set kept 0
+foreach candidate $candidates {
+  lassign $candidate class end
   set flop [$end getInst]
-  if {![[$flop getMaster] isSequential]} continue
   foreach iterm [[$end getNet] getITerms] {
     if {[$iterm isOutputSignal]} {
       set gate [$iterm getInst]
@@ -47,14 +78,25 @@ foreach path [find_timing_paths -path_delay max -from $macros -path_group clk_co
       set nearest_distance $distance
     }
   }
+  set before [worst_through $flop]
   lassign [$flop getLocation] old_x old_y
+  set saved [expr {2.0 * ([nearest_spare $old_x $old_y] - [nearest_spare {*}[$nearest getLocation]]) / $dbu}]
   lassign [$nearest getLocation] x y
   $flop setLocation $x [expr {$y - [[$flop getMaster] getHeight]}]
-  puts [format "place_detail: %s (%.1f ps) from %.1f um to beside %s, %.1f um from its last gate" [$flop getName] \
-    [get_property $path slack] [expr {(abs($x - $old_x) + abs($y - $old_y)) / double($dbu)}] [$nearest getName] [expr {$nearest_distance / double($dbu)}]]
+  estimate_parasitics -placement
+  set after [worst_through $flop]
+  if {$after < 0 || $before - $after > $::env(SPARE_DETOUR_COST) * $saved} {
+    $flop setLocation $old_x $old_y
+    estimate_parasitics -placement
+    incr kept
+    continue
+  }
+  puts [format "place_detail: %s end %s (%.1f to %.1f ps) from %.1f um to beside %s, %.1f um from its last gate" $class [$flop getName] \
+    $before $after [expr {(abs($x - $old_x) + abs($y - $old_y)) / double($dbu)}] [$nearest getName] [expr {$nearest_distance / double($dbu)}]]
   incr moved
 }
-puts "place_detail: $moved SRAM read ends moved beside a spare cluster"
+puts "place_detail: $kept ends kept where they stood"
+puts "place_detail: $moved ends moved beside a spare cluster"
 
 detailed_placement
 optimize_mirroring

@@ -36,35 +36,9 @@ foreach group {clk_core clk_fab pclk {path delay}} {
   puts $report [format "%-12s %10.1f %12.1f %8d" [string map {" " _} $group] $worst $total $failing]
 }
 
-# clk_core endpoints by path class, the first class that matches
-set classes {
-  {prim_ready decode} {} {*u_prim_in.ready_q*}
-  {SRAM read} {*u_macro/*} {}
-  {SRAM write} {} {*u_macro/*}
-  {tag match and hit select} {} {*u_combine_match.*}
-  {tail read and entry encode} {} {*u_combine_read.* *u_entry_encode.* *u_combine_tails.*}
-  {write-out and records} {} {*u_line_writeout.* *u_line_store.* *u_state_log.* *u_heap_alloc.* *u_fifo.*}
-  {primitive input} {} {*u_prim_in.* *u_level_select.*}
-  {other} {} {}
-}
-proc path_class {classes start end} {
-  foreach {name starts ends} $classes {
-    set hit [expr {[llength $starts] == 0 && [llength $ends] == 0}]
-    foreach pattern $starts {
-      if {[string match $pattern $start]} {
-        set hit 1
-      }
-    }
-    foreach pattern $ends {
-      if {[string match $pattern $end]} {
-        set hit 1
-      }
-    }
-    if {$hit} {
-      return $name
-    }
-  }
-}
+# clk_core endpoints by path class
+source $::env(FLOW_DIR)/path_classes.tcl
+set classes $path_classes
 set class_count {}
 set class_worst {}
 foreach path [find_timing_paths -path_delay max -scenes func_slow -path_group clk_core -group_path_count 100000 -endpoint_path_count 1] {
