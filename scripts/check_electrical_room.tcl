@@ -94,6 +94,25 @@ foreach row [lsort -real -index 0 [concat $slew_rows $capacitance_rows]] {
   }
 }
 
+# Least room on each mode port's nets, from the port to the last buffer
+source $::env(FLOW_DIR)/clock_nets.tcl
+set mode_least {}
+foreach port {test_mode scan_en} {
+  set names {}
+  foreach net [buffered_nets [[[ord::get_db_block] findBTerm $port] getNet]] {
+    dict set names [$net getName] 1
+  }
+  foreach row [lsort -real -index 0 $slew_rows] {
+    lassign $row room kind pin figure limit
+    lassign [net_of $pin] net driver
+    if {[dict exists $names $net]} {
+      lappend mode_least [format "%-10s %7.3f  %-11s %9.3f %9.3f %-3s  %s  %s  %s" $port $room $kind $figure $limit \
+        [dict get $units $kind] $net $driver $pin]
+      break
+    }
+  }
+}
+
 set report [open $::env(REPORT_DIR)/$::env(CHECK_NAME).rpt w]
 puts $report "$stage_input, $wires wires, SS, func and scan_shift with test_mode and scan_en free"
 puts $report "[llength $slew_rows] pins against slew limits, [llength $capacitance_rows] drivers against capacitance limits"
@@ -102,6 +121,11 @@ puts $report "Ten nets with the least room"
 set header [format "%7s  %-11s %9s %9s %-3s  %s" room_% kind figure limit unit "net  driver  pin"]
 puts $report $header
 foreach line $least {
+  puts $report $line
+}
+puts $report ""
+puts $report "Least room on the mode ports' nets"
+foreach line $mode_least {
   puts $report $line
 }
 puts $report ""
