@@ -1342,13 +1342,14 @@ power. ICGx5 gates, whose clock pin is 2.35 fF, with four gate buffers each
 took about 1 mW off the clock at TT, but the layout built with them drew more
 in the SRAM outputs than the macro power goal of *Power* allows (*Run 018:
 clock tree power*). The release therefore keeps ICGx8DC on every gate, and
-each gate drives eight groups of at most ten flops. On the final layout of
-commit 1fa07b2 ``make check-clock-tree`` reads 287.4 ps of ``clk_core``
-insertion at SS and 203.3 ps at FF, with 40.5 and 41.9 ps of skew. Note that
-the clock slew check stops at the gates, so the gated nets up to the gate
-buffers are not held to the 60 ps limit. On the layout of commit 17e921d,
-which has the same tree, those of the entry gates read up to 200 ps at SS,
-while the flops behind the gate buffers read at most 29.1 ps (*Run 018*).
+each gate buffer drives a group of at most ten flops. *Clock gate nets*
+below describes how a gate reaches its buffers.
+
+On the final layout of release 2.1 (commit a296da8) ``make check-clock-tree``
+reads 263.6 ps of ``clk_core`` insertion at SS and 177.5 ps at FF, with 51.6
+and 31.7 ps of skew (*Run 022: release 2.1*). Release 2.0 read 287.4 and
+203.3 ps with 40.5 and 41.9 ps of skew. The insertion keeps 86.4 ps under
+the 350 ps cap at SS, and the skew 28.4 ps under the 80 ps limit.
 
 The SRAM clock pins are not left to the tree builder, which would give them a
 tree of their own clocked well ahead of the flops. Each pin gets a buffer
@@ -1356,15 +1357,32 @@ beside its macro, fed from a net one level above the leaf buffers, so the
 macro is clocked at about the same time as the flops around it. A feed net
 serves one macro and its driver is sized up for the wire, because the four
 tail tables stand side by side and once shared one feed, whose edges then
-missed the 60 ps clock slew limit. Where the feed's driver is more than 100 um
-from the macro, the macro buffer gets a repeater of its own size. The repeater is fed
-from the net one level above the feed, so the macro keeps the leaf level, and
-stands a quarter of the way from that net's driver, which is sized up to the
-macro buffer as well. Fed from the feed itself, the repeaters made the tail
-tables the latest sinks, at 329.5 ps against 313.9 ps on the same placement.
-Fed from one level up, a repeater every 60 um put one on 11 of the 13 macro
+missed the 60 ps clock slew limit.
+
+Where the feed's driver is more than ``MACRO_FEED_REACH`` (80 um) from the
+macro, the macro buffer gets a repeater of its own size. The repeater is fed
+from the first net above the feed that clocks no flop and no gate, so the
+macro keeps the leaf level and no register pin hangs on the repeater's long
+wire. It stands half way from that net's driver to the macro buffer, so the
+tree net and the repeater each drive half the wire, and that driver is sized
+up to the macro buffer as well. Fed from the feed itself, the repeaters made
+the tail tables the latest sinks, at 329.5 ps against 313.9 ps on the same
+placement. Up to release 2.0 the repeaters started at 100 um, were fed from
+the net one level up and stood a quarter of the way from its driver. On the
+release 1.3 placement a repeater every 60 um put one on 11 of the 13 macro
 clock pins, 100 um on 5 with every clock pin under 56 ps at SS, and 120 um on
-2 with two macro buffers' edges at 65 ps. The release 1.3 layout has 3.
+2 with two macro buffers' edges at 65 ps.
+
+Each of the three changes comes from a trial on the gated tree of release
+2.1. At 100 um one feed
+net (to the macro buffer of ``u_tail_tile1``) read 58.97 ps at SS, 1.7% under
+the 60 ps limit, where 80 um kept 10.9% of room with 12 repeaters. A net one
+level up that also clocked six slot data gates and four repeaters (55 fF)
+read 61.5 ps on the global routes after the tree. A repeater a quarter of
+the way from the farther driver of a higher net left 69.1 ps at the FIFO's
+write clock buffer, and 73.1 ps with 100 um. With 80 um and the repeater
+half way, the worst clock pin after the tree reads 58.8 ps on the global
+routes, at a macro clock pin of ``u_tail_2x2`` (*Run 022: release 2.1*).
 
 Only the tree stage's own cells stand on clock nets. Every clock net and its
 cells are marked don't-touch when the tree is built and again at the start of
@@ -1380,6 +1398,95 @@ and ``clk_fab`` muxes are delayed to match the ``clk_core`` tree, so that the
 three shift-mode insertions agree within the same 80 ps. This matters because
 scan shift merges the domains, and crossings and SRAM pins then become hold
 paths on one clock.
+
+Clock gate nets
+~~~~~~~~~~~~~~~
+
+A gate's net runs from its ``GCLK`` pin to its gate buffers. Placement puts
+each gate near the logic of its enable, and on release 2.0 the combine
+tails' entry gates stood about 77 um from the centroid of their buffers,
+which spanned up to 36 by 66 um. On the router's extraction of release
+2.0's final layout these nets read 152.5 to 200.4 ps at SS against the
+60 ps clock-path limit. The clock slew check of release 2.0 did not see
+them, because it stopped its walk at every sequential cell, and the kit
+marks the gates as sequential.
+
+The tree stage now moves every gate to the centroid of the loads on its net
+before the tree below the tap is built, so the leaf nets are built to the
+gates where they stand. Where a gate's buffers span more than ``GATE_SPAN``
+(60 um of half perimeter), they are split by location into halves until
+each part spans at most that, and each part gets a ``BUFx16f_ASAP7_75t_SL``
+driver at its centroid. The gate then stands at the centroid of its
+drivers. Of the 136 gates on the release 2.1 layout, 48 drive their buffers
+directly, 77 through two drivers and 11 through three.
+``reports/cts.gates.rpt`` lists each gate with its buffers, their spread, how
+far the gate moved and its drivers. A gate net reaches no register, so it
+keeps M6 and M7, which the router gives to every such clock net.
+
+The span was chosen from three layouts. At 75 um the driven parts read at
+most 28.4 ps at SS, but gates left undriven with buffers 72 to 75 um apart
+read 67 to 72 ps. At 50 um no net broke a limit, but the ECO stage's
+``clk_fab`` setup fell to +23.1 ps. At 60 um the worst gate net at SS was
+46.3 ps, ``clk_fab`` kept +27.4 ps and the hold-fix area was 2.7% (*Run 022:
+release 2.1*).
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate family
+     - worst gate net at SS, release 2.0 (ps)
+     - release 2.1 (ps)
+   * - combine tails (entry gates)
+     - 200.4
+     - 39.1
+   * - ``g_slot_request``
+     - 82.1
+     - 46.2
+   * - ``g_slot_data``
+     - 79.9
+     - 35.7
+   * - ``g_tag_group``
+     - 77.9
+     - 41.2
+   * - ``g_queue`` (``clk_fab``)
+     - 46.0
+     - 42.2
+
+At FF the entry gates' nets went from 191.8 to 24.4 ps. Every clock pin of
+the final layout is now within the 60 ps limit at both corners in both
+modes.
+
+The clock slew check walks through the gates from ``CLK`` to ``GCLK``, so it
+reads every net from each clock port to every sink. It reports the worst net
+of each clock and scene with its driver and worst sink, and lists every net
+over the limit in a second report. On release 2.0's final layout it reads
+13,971 ``clk_core`` pins, where the old walk read 3,939, and fails on 113
+gate nets at SS. ``make check-clock-slew`` reads the final layout and
+``make check-clock-slew-cts`` the tree database on its global routes, which
+*Verification* describes with their bad cases.
+
+Mode nets
+~~~~~~~~~
+
+``test_mode`` drives the selects of the three root muxes, through their
+select inverters, and the ``scan_out`` gates at three edges of the core.
+``scan_en`` drives the test enables of the gates and the scan flops. Both
+ports are held by case analysis in each mode, so the router's timer gives
+their nets no slew and repair passes them over, while the sign-off timer
+reads their full slew at the far pins against the 320 ps limit. Release
+2.0 repaired ``test_mode`` in the ECO stage alone, and its net reached the
+``clk_core`` root mux 0.035 ps under the limit in sign-off.
+
+The tree stage now builds the trees of both ports once the root muxes and
+their select inverters stand where they stay, with ``repair_mode_nets`` in
+``flow/clock_nets.tcl``. It lifts the case analysis on ``test_mode`` and
+``scan_en`` and holds every other net while it repairs, so only the mode
+nets' own buffers change and no functional path is timed by the shift
+clock. The ECO stage repeats the same repair on the routed wires after its
+normal electrical repair. On the release 2.1 layout ``test_mode`` reaches
+``u_clk_core_mux.u_mux/B2`` at 199.3 ps, 37.7% under the limit, and the
+worst ``scan_en`` pin, the ``SE`` pin of the gate of ``g_entry[47]``, reads
+261.0 ps, 18.4% under it (*Electrical room* in *Timing*).
 
 Spare cells
 -----------
@@ -1466,104 +1573,122 @@ metal-only change may touch V1 to V6 and M2 to M7. M1, V0 and everything
 below stay as they are, and so do the rails and straps, and M8 and M9, which
 the block leaves to the chip.
 
-Release 1.4 took the spares of cluster x4y0 for ECO 1 (*ECO 1*). Release 2.0
-has that change in the RTL, so all 32 clusters are untouched, and
-``make check-spares`` holds each of the 736 spare cells to the master, place
-and orientation that the floorplan gave it.
+Release 1.4 took the spares of cluster x4y0 for ECO 1 (*ECO 1*). Releases
+2.0 and 2.1 have that change in the RTL, so all 32 clusters are untouched,
+and ``make check-spares`` holds each of the 736 spare cells to the master,
+place and orientation that the floorplan gave it.
 
 A spare gate with its detour costs more than the tightest paths have. The
 grade timing report puts the nearest cluster's NAND2, with its other input
 held at 1, ahead of the worst end of each ``clk_core`` path class in turn,
 and reads the slack before and after on placement-estimated wires. A class
 whose slack turns negative cannot take even one spare gate at that grade, so
-an ECO there needs its logic moved to a register boundary.
+an ECO there needs its logic moved to a register boundary. The worst end of
+a class need not be the one farthest from a cluster, and a change may land
+at any end, so the report also tries the spare on every SRAM read end under
+``SPARE_TRIAL_SLACK`` (100 ps, above the largest spare cost measured,
+85.4 ps). ``make report-grade-timing`` reads the final layout, and ``make
+report-grade-timing-tree`` the tree database on its global routes. The path
+classes are defined once, in ``flow/path_classes.tcl``, which placement
+reads as well.
 
-At 0.800 ns only the other paths can take one spare gate at their worst
-end, from +29.9 to +7.4 ps (``spare_x3y0_nand_1``, 10.4 um of detour). The
-``prim_ready`` decode, the SRAM reads and writes, the tag match, the tail
-read and entry encode, the write-out and the primitive inputs cannot. At
-0.889 ns every class can, the tail read and entry encode with the least room
-(+33.0 ps) and the SRAM writes with +43.7 ps. The figures below are
-those of the release 2.0 layout (``make report-grade-timing`` on the final
-layout of commit 1fa07b2, placement-estimated wires, which read the worst
-ends a few ps apart from the extracted timing of the same report).
+Spare fit at placement
+~~~~~~~~~~~~~~~~~~~~~~
+
+A spare gate goes between an end's last gate and its flop, so where the two
+stand together the detour is about twice the distance to the cluster. On
+release 2.0 the worst SRAM read end, the parity event flop behind the tail
+tables (``u_core.ev_parity``), stood 16.5 um from the nearest cluster, and
+its 33.0 um detour took the class from +41.3 to -26.4 ps at 0.800 ns.
+
+Detailed placement now moves the ends of the SRAM read and other classes
+(``SPARE_FIT_CLASSES``) that have less than ``SPARE_FIT_SLACK`` (100 ps) of
+setup at 0.800 ns with ideal clocks. Each such flop goes beside the cluster
+nearest its last gate, and legalization then gives it a site there. The
+spare trials cost about 1.3 ps for every micron of detour
+(``SPARE_DETOUR_COST``), so a flop that stood 10 um from its nearest cluster
+saves 20 um of detour, or about 26 ps. A move stands only where the worst
+path into or out of the flop loses less than that saving and still meets
+timing, because a flop far from its last gate or its loads can lose more in
+its own paths. On the release layout 183 of the 186 candidate ends moved
+(*Run 022: release 2.1*). With a threshold of 60 ps only the parity event
+flop moved, and the flush data registers, 28 um of detour from a cluster,
+lost their whole slack to a spare (+60.5 to -0.0 ps).
+
+Spare fit of release 2.1
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The table gives each class's worst end at 0.800 ns on the final layout of
+commit a296da8, without and with the spare, beside release 2.0's on the
+final layout of commit 1fa07b2 (``make report-grade-timing``,
+placement-estimated wires, *Run 022: release 2.1*).
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 12 12 12 12 12 12
+   :widths: 32 17 17 17 17
 
    * - class
-     - slack at 0.800 ns (ps)
+     - release 2.0 (ps)
      - with the spare
-     - slack at 0.889 ns (ps)
+     - release 2.1 (ps)
      - with the spare
-     - spare and detour cost (ps)
-     - detour (um)
    * - prim_ready decode
      - +34.6
      - -16.7
-     - +123.6
-     - +72.3
-     - 51.3
-     - 31.9
+     - +31.3
+     - -18.3
    * - SRAM read
      - +41.3
      - -26.4
-     - +130.3
-     - +62.6
-     - 67.7
-     - 33.0
+     - +59.6
+     - +24.0
    * - SRAM write
      - +40.0
      - -45.3
-     - +129.0
-     - +43.7
-     - 85.3
-     - 51.5
+     - +42.8
+     - -10.2
    * - tag match and hit select
      - +44.6
      - -40.7
-     - +133.6
-     - +48.3
-     - 85.4
-     - 32.3
+     - +58.6
+     - -14.5
    * - tail read and entry encode
      - +22.3
      - -56.0
-     - +111.3
-     - +33.0
-     - 78.3
-     - 32.5
+     - +34.1
+     - -44.0
    * - write-out and records
      - +30.3
      - -13.3
-     - +119.3
-     - +75.7
-     - 43.6
-     - 15.2
+     - +35.0
+     - -17.6
    * - primitive input
      - +32.2
      - -49.2
-     - +121.2
-     - +39.8
-     - 81.4
-     - 46.0
+     - +45.7
+     - -38.3
    * - other
      - +29.9
      - +7.4
-     - +118.9
-     - +96.4
-     - 22.6
-     - 10.4
+     - +53.9
+     - +41.7
 
-The SRAM read class no longer takes a spare gate at 0.800 ns, while on the
-release 1.3 layout, which release 1.4 kept, it did with +5.2 ps. Its worst
-end is now the parity event flop behind the tail tables
-(``u_core.ev_parity``), which the new placement puts 16.5 um from the
-nearest cluster, so the detour is 33.0 um and the class goes from +41.3 to
--26.4 ps. This is open (*Release 2.0* in the release notes). An ECO on that
-path at 0.800 ns needs its logic moved to a register boundary, as in the
-other classes.
+At 0.800 ns the SRAM read class now takes a spare gate. Its worst end is
+still ``u_core.ev_parity``, which goes from +59.6 to +24.0 ps with 8.4 um of
+detour, and every SRAM read end under 100 ps takes one, the lowest with
++24.0 ps. The other paths take one at ``u_core.prims_q[31]``, from +53.9 to
++41.7 ps with 2.6 um. The six remaining classes do not take one at
+0.800 ns, as on release 2.0. At 0.889 ns every class takes one, the tail
+read and entry encode with the least room (+45.0 ps with the spare) and the
+primitive input next (+50.7 ps).
+
+After the tree, on the global routes at 0.800 ns (``make
+report-grade-timing-tree``), the SRAM read class goes from +40.2 to +5.3 ps
+at ``u_core.ev_parity``, and +5.3 ps is the lowest of its 127 ends under
+100 ps. The other paths go from +39.3 to +18.2 ps (``u_core.prims_q[9]``).
+The tag match class takes one there too, from +52.2 to +34.6 ps, but not on
+the final layout. The tree database is the first in the flow on which the
+fit is read with the clocks propagated.
 
 ECO 1
 -----
