@@ -2662,10 +2662,92 @@ Besides the testbench, short scripts of the project cover a scan shift
 simulation through each chain of the final netlist, a short four-state
 simulation of the RTL and the synthesized netlist in which no control output
 is unknown after reset, insertion delay and skew on the tree database and the
-final layout, clock slew, utilization and SLVT share, the hold-fix area by
-what it serves, and the floorplan targets (utilization, pin sides, macro
-orientation, chains and routing layers), which CI checks on the placed design.
-Each script has a bad case that it must reject.
+final layout, clock slew on both, the electrical room of every net,
+utilization and SLVT share, the hold-fix area by what it serves, and the
+floorplan targets (utilization, pin sides, macro orientation, chains and
+routing layers), which CI checks on the placed design. Each script has a bad
+case that it must reject.
+
+Release 2.1 adds three of these checks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 40 34
+
+   * - check
+     - what it reads
+     - bad case that must fail
+   * - ``check-clock-slew``
+     - every net of each clock network of the final layout, through the
+       gates from ``CLK`` to ``GCLK`` to every sink, at SS and FF in both
+       modes against the 60 ps clock-path limit
+     - run with the tree-stage case below
+   * - ``check-clock-slew-cts``
+     - the same on the tree database, on its global routes, before detailed
+       routing
+     - ``test-check-clock-slew-cts``: one gate buffer of a tag group gate
+       moved 75 um from its gate in a copy of the tree database and routed
+       again globally. That buffer's input must be the only failing pin.
+   * - ``check-electrical-room``
+     - every pin of the final layout against its slew and capacitance limits
+       at SS in both modes, with ``test_mode`` and ``scan_en`` free. It
+       fails on any net with less than 10% of room and lists the ten nets
+       with the least room and the least room on each mode port's nets.
+     - ``test-check-electrical-room``: the same check asking for 50% of room
+
+The tree-stage bad case moves the buffer far enough to fail with some
+margin. On the trial layouts of release 2.1 the moved buffer's input read
+57.5 ps at 60 um, inside the limit, and 61.8 and 63.8 ps at 70 and 75 um,
+where it was the only pin over (*Run 022: release 2.1*). The placement
+estimate is not used for this check, because it gives every clock net the
+resistance of M5 and read 82.1 ps at the macro clock pins where the global
+routes read 58.5 ps.
+
+A second extra bench, ``tests/tlw_port_detail_tb.sv``, checks two details
+at the ports that the design's bench does not look at. It drives primitives
+and APB with the bench's drivers, answers AXI itself and records every AW
+and W handshake with its ``clk_fab`` cycle. Each run resets the block,
+configures one region and sends one pass.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - run
+     - what it checks
+   * - stale_lanes
+     - the flush of a line at fill 6 strobes bytes 0 to 5, and its unstrobed
+       byte 6 still holds the entry that an earlier line left in the line
+       store (a line store written on every S5 word puts a close's byte
+       there)
+   * - close_commit
+     - the address of the lower half of a line closed at fill 6 comes 19
+       ``clk_fab`` cycles after the handshake of the closing primitive at
+       0.889 ns and 18 at 0.800 ns (a record committed beside the next
+       header goes out one cycle early)
+
+The sign-off bench check lists it as an extra bench, and ``make port-detail-sim``
+runs both tests at both periods. ``make test-port-detail-sim`` applies each
+of the two mutants that the tests were written for (111 and 109 of the
+control draw) to a copy of the RTL, and each must fail its run with the
+bench's own error. The latencies of ``close_commit`` are the RTL's own at
+each period, so a change to the pipeline, the write-out or the FIFO crossing
+will move them, and they must then be measured again (*Run 021: surviving
+mutants of release 2.0*).
+
+``make formal-state-log-ready`` proves on S0, S1 and the state log, with the
+core's pass state and the rest of the core as free inputs, that no cell
+which S1 would move with a record finds the log's ``ready`` low. That is the
+only case in which mutant 19 of the full draw acts. It closes by
+k-induction at depth 12 with eight helper invariants, and ``make
+test-formal-state-log-ready`` runs it on a log whose room ignores the waiting
+line, which must fail. The link between the abstraction's pass end flag and
+the flush sequence was read from the RTL and is not proved. The sign-off
+mutant check does not read the proof, so mutant 19 stays a survivor there,
+as do 11 and 16, whose arguments rest on the RTL and on simulation alone.
+``make signoff`` runs the port detail bench, the state log proof and the
+gated FIFO proof, each with its bad case where it has one, among the own
+checks.
 
 ``make writeout-cover-sim`` runs every testbench run at 0.889 and 0.800 ns with
 a cover module bound into the core (``tests/writeout_cover.sv``). It counts
