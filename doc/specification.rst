@@ -2428,6 +2428,53 @@ router's extraction read release 1.2's worst hold end 1.3 ps above the
 sign-off run, and it puts a delay cell ahead of every end still under 12 ps
 whose setup slack has 60 ps of room for it.
 
+Electrical room
+~~~~~~~~~~~~~~~
+
+Every net must keep 10% of room under its slew and capacitance limits at SS
+in both modes. The slew limit is the SDC's 60 ps on clock pins and the
+Liberty ``max_transition`` elsewhere (320 ps on the mode nets), and the
+capacitance limit is the driver's Liberty ``max_capacitance``. A clock net
+may therefore reach 54 ps and a mode net 288 ps. The room covers the
+difference between the timers. On release 2.0 the router's extraction read
+the ``test_mode`` net at the ``clk_core`` root mux at 309.3 ps, while the
+sign-off run found it 0.035 ps under its limit, about 11 ps more.
+
+Electrical repair after the tree, on the global routes and in the ECO stage
+keeps 12% of room (``ELECTRICAL_MARGIN``), and so does the repair of the mode
+nets (*Mode nets* in *Clock tree*), so that the extracted wires still leave
+10%. ``make check-electrical-room`` reads the final layout with
+``test_mode`` and ``scan_en`` free, as the sign-off timer reads them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure at SS
+     - release 2.0
+     - release 2.1
+   * - nets under 10% of room
+     - 117
+     - none
+   * - of which clock gate nets
+     - 113, over the 60 ps limit
+     -
+   * - least room on any net
+     - gate nets over their limit
+     - 10.47%, 53.7 ps, a macro clock feed
+   * - ``test_mode`` at ``u_clk_core_mux.u_mux/B2``
+     - 3.3%, 309.3 ps
+     - 37.7%, 199.3 ps
+   * - ``scan_en``, least room
+     - 1.2%
+     - 18.4%, 261.0 ps
+
+The other nets under 10% on release 2.0 were the tag group 5 gate net
+(3.5%) and a second ``scan_en`` net (8.1%). The net with the least room on
+release 2.1 is ``clknet_3_6_0``, the feed into the repeater of the odd line
+store's write clock, and the next is the feed of ``u_tail_4x4`` at 14.6%
+(51.2 ps) (*Run 022: release 2.1*).
+
 Speed grade 1250
 ----------------
 
