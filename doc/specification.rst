@@ -1949,6 +1949,15 @@ most the starting layout's (63.123089 and 67.173034 mW) and the workload to
 its length (36,675.811 and 34,565.811 ns), so that a lower figure can only
 come from the cells.
 
+Release 2.1 must keep release 2.0's figures. Its own goals are release 2.0's
+standard-cell power plus 0.3 mW, about 2%, which makes 14.27 and 15.46 mW,
+and its macro power plus 0.01 mW (63.133 and 67.183 mW), because repair of
+the loads on the SRAM outputs moves their switching by a few microwatts. The
+workload keeps release 2.0's length. The locked limits of both grades now
+carry the 15% target of release 2.0, 17.1 and 18.6 mW, as the goal
+``std_cell_power_mw``, which the project's own configurations cannot
+loosen.
+
 ``make report-power`` sums the power table of a sign-off run by cell class,
 by unit and by register group, and its classes must add up to the sign-off
 figure within 0.1%. Clock cells are found by tracing the netlist from the
