@@ -16,8 +16,10 @@ change to deferred words, in which a word completed by a missed cell goes out
 with its line's eviction (*Line write-out* in the specification). Rows E1 to
 E5 come from the review of the ECO-ready layout of release 1.3 (*Spare cells*
 and *Clock tree* in the specification). Rows C1 to C3 come from the review of
-ECO 1 and stand in a table of their own under *ECO 1* below, and rows P1 to
-P5 from the review of the plan for release 2.0 under *Release 2.0*.
+ECO 1 and stand in a table of their own under *ECO 1* below, rows P1 to
+P5 from the review of the plan for release 2.0 under *Release 2.0*, and rows
+H1 to H5 under *Release 2.1* record the weaknesses of release 2.0 that
+release 2.1 fixes.
 
 The last column names what covers each row in the repository. A testbench run
 is named by its test (``+test=NAME``), and every run starts from random SRAM
@@ -970,3 +972,115 @@ ECO 1 through timing, power, resets and later ECOs.
        of 0.758 and 0.261 ps, and both bad cases failing. The base digest of
        release 2.0 is written by the release run (*Run 020*). The README
        says that the procedure has not run on release 2.0.
+
+Release 2.1
+-----------
+
+Release 2.1 is the RTL and bench of release 2.0, unchanged, laid out again
+with five weaknesses of release 2.0 fixed where they arise, and every figure
+of release 2.0 kept. Each row takes a weakness from the case that shows it
+on release 2.0's layout or configuration. *Clock tree*, *Spare cells*,
+*Timing* and *Power* in the specification describe the fixes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 24 34
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - H1
+     - The power goals of release 2.0 were the specification's 17.1 and
+       18.6 mW, 3.1 and 3.4 mW above what its layout draws, and they stood
+       only in the project's own configurations. A new layout could give back
+       most of the saving and still pass, and nothing locked the 15% target.
+     - medium
+     - The own goals are release 2.0's standard-cell power plus 0.3 mW
+       (14.27 and 15.46 mW) and its macro power plus 0.01 mW (63.133 and
+       67.183 mW), with the workload held to release 2.0's length. The
+       locked limits of both grades carry the specification's 17.1 and
+       18.6 mW as the goal ``std_cell_power_mw``.
+     - The power goals in both sign-off runs of release 2.1 (*Run 022:
+       release 2.1*)@H1@.
+   * - H2
+     - No net was held to any room under its limits, and the mode nets had
+       none. ``test_mode``, repaired in the ECO stage alone, reached
+       ``u_clk_core_mux.u_mux/B2`` 0.035 ps under its 320 ps limit in
+       sign-off and at 3.3% of room on the router's extraction. 117 nets of
+       release 2.0 had less than 10%, 113 of them clock gate nets.
+     - medium
+     - The tree stage builds the ``test_mode`` and ``scan_en`` trees once
+       the root muxes and their select inverters stand, by a repair with
+       the mode ports' case analysis lifted and every other net held
+       (``repair_mode_nets``), which the ECO stage repeats on routed wires.
+       Every electrical repair keeps 12% of room. An own check holds every
+       net to 10%.
+     - ``make check-electrical-room`` on the final layout, with
+       ``test-check-electrical-room``, which asks for 50%. It fails on
+       release 2.0's layout with 117 nets, and on release 2.1's no net has
+       less than 10.47%, ``test_mode`` keeps 37.7% and ``scan_en`` 18.4%.
+       The electrical check of both sign-off runs (*Run 022: release
+       2.1*)@H2@.
+   * - H3
+     - At 0.800 ns the SRAM read class could not take a spare gate. Its
+       worst end, ``u_core.ev_parity``, stood 16.5 um from the nearest
+       cluster, and the 33.0 um detour took it from +41.3 to -26.4 ps. The
+       trial read the class's worst end alone, so another end farther from
+       a cluster could fail unseen.
+     - medium
+     - At placement every SRAM read and other-class end under 100 ps moves
+       beside the spare cluster nearest its last gate where the detour it
+       saves, at 1.3 ps a micron, outweighs what the flop's own paths lose
+       and the end still meets timing (183 of 186 moved). The trial runs on
+       every SRAM read end under 100 ps, after the tree and on the final
+       layout.
+     - ``make report-grade-timing`` and ``make report-grade-timing-tree``
+       at both grades (*Run 022: release 2.1*). At 0.800 ns
+       ``u_core.ev_parity`` goes from +59.6 to +24.0 ps with the spare and
+       every SRAM read end keeps +24.0 ps or more, and the other class goes
+       from +53.9 to +41.7 ps. After the tree the lowest are +5.3 and
+       +18.2 ps. At 0.889 ns every class takes one. These are reports and
+       not checks, so no target fails when a class stops taking a spare.
+   * - H4
+     - The worst setup of both grades, the ``clk_fab`` path from
+       ``axi_wready``, fell from release 1.4's +32.7 to +28.6 ps. The loss
+       is in the clock term, capture less reference arrival, which went
+       from -24.1 to -38.5 ps, because the AXI budgets count from the mean
+       ``clk_fab`` arrival and the FIFO queue's gated flops pull it late.
+     - medium
+     - Setup repair after the tree, on the global routes and in the ECO
+       stage times ``clk_fab`` with 60 ps of setup uncertainty, so the data
+       path takes the margin back. Two clock-term fixes, an early tap for
+       the queue gates and a delay buffer on the AXI capture registers'
+       leaves, gained nothing and were dropped.
+     - The setup check of both sign-off runs (*Run 022: release 2.1*)@H4@.
+       The router reads +38.2 ps on ``clk_fab`` on the final layout.
+   * - H5
+     - The own clock slew check stopped at the clock gates, which the kit
+       marks as sequential, so the nets from each gate to its gate buffers
+       were never read. On release 2.0 they reached 200.4 ps at SS against
+       the 60 ps limit, on the combine tails' entry gates, which stood about
+       77 um from the centroid of their buffers.
+     - high
+     - The check walks through every gate from ``CLK`` to ``GCLK`` to every
+       sink and runs after the tree stage on the global routes as well as
+       on the routed layout. The tree stage moves each gate to the centroid
+       of its buffers and drives buffers that span more than 60 um through
+       ``BUFx16f`` drivers at the centroids of their parts.
+     - ``make check-clock-slew`` and ``make check-clock-slew-cts``, with
+       ``test-check-clock-slew-cts``, which moves one tag group gate buffer
+       75 um from its gate in a copy of the tree database and must fail at
+       that buffer's input alone. On release 2.0's layout the check fails on
+       113 gate nets. On release 2.1's the worst clock pin reads 58.8 ps
+       after the tree and every pin is within 60 ps routed, and the worst
+       gate net at SS went from 200.4 to 39.1 ps on the entry gates
+       (*Run 022: release 2.1*).
+
+The release also adds two tests that the mutants of release 2.0 asked for.
+The port detail bench catches mutants 111 and 109 of the control draw at
+both grades, and ``make formal-state-log-ready`` proves that mutant 19 of the
+full draw cannot act. Mutants 11 and 16 keep their arguments, and 11, 16
+and 19 stay survivors of the sign-off check (*Run 021: surviving mutants of
+release 2.0*).

@@ -638,11 +638,15 @@ halos and the FIFO column have none.
    :alt: Macros of the north row and the FIFO column, the channel mouths
          hatched, and the 32 spare clusters as grey boxes
 
-A spare gate on a tight path costs more than the path has at 0.800 ns. The
-specification's *Spare cells* lists the path classes of each grade into which
-one spare gate does not fit.
+A spare gate on a tight path costs more than the path has at 0.800 ns. On
+the release 2.1 layout one spare gate fits the worst end of the SRAM read
+class (+24.0 ps with the spare, and at least that at every SRAM read end)
+and of the other paths (+41.7 ps) at 0.800 ns, and no other class. At
+0.889 ns every class takes one, the tightest with +45.0 ps (*Run 022:
+release 2.1*). The specification's *Spare cells* gives the table of each
+class.
 
-Release 1.4 used the spares of cluster x4y0 for ECO 1. In release 2.0 that
+Release 1.4 used the spares of cluster x4y0 for ECO 1. Since release 2.0 that
 change is part of the RTL, so all 32 clusters are untouched and every input
 of a spare is still tied low. ``make check-spares`` holds each of the 736
 spare cells to the master, place and orientation of the floorplan.
@@ -687,10 +691,3 @@ Not checked
   both modes, on a shift hop inside ``u_core.u_combine_match.fill_word_q``,
   so the chip's flat timing, which reads hold inside a block 4 to 6 ps
   worse, leaves about 8 ps there.
-- The clock slew check of the block stops at the clock gates, so the nets
-  from each gate to its eight gate buffers are not held to the 60 ps limit.
-  On the layout of commit 17e921d, which has the release's tree, the entry
-  gates' nets read up to 200 ps at SS on the router's extraction (*Run 018:
-  clock tree power*). The flops behind the gate buffers are within the
-  limit.
-

@@ -2484,6 +2484,93 @@ release 2.1 is ``clknet_3_6_0``, the feed into the repeater of the odd line
 store's write clock, and the next is the feed of ``u_tail_4x4`` at 14.6%
 (51.2 ps) (*Run 022: release 2.1*).
 
+``clk_fab`` margin
+~~~~~~~~~~~~~~~~~~
+
+The worst ``clk_fab`` setup path starts at ``axi_wready``, which drives load
+enables directly. Its slack is the 1,000 ps period plus the capture clock's
+early arrival, less the setup time, the 30 ps uncertainty, and the arrival
+of the data, which is the reference clock arrival (late), the 450 ps input
+delay and the data path. The reference is the register whose clock the
+input budget counts from. On release 2.0, for example, the slack is
+1,000 + 118.4 - 18.0 - 30 - (156.9 + 450 + 434.9) = +28.6 ps. The table
+splits the path by term in the sign-off runs at SS, where release 2.1 reads
+the same at both grades (*Run 022: release 2.1*). Release 1.4's path is read
+on release 1.3's layout, which release 1.4 kept apart from ECO 1's nets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 19 19 19 19
+
+   * - term (ps)
+     - release 1.4
+     - release 2.0
+     - first layout of 2.1
+     - release 2.1
+   * - end
+     - ``u_axi.outstanding[4]``
+     - ``u_axi.axi_awvalid_q``
+     - ``u_fifo.queue_count[3]``
+     - ``u_axi.axi_awvalid_q``
+   * - reference arrival, late
+     - 147.7
+     - 156.9
+     - 167.6
+     - 163.0
+   * - data path
+     - 431.4
+     - 434.9
+     - 427.9
+     - 430.4
+   * - capture arrival, early
+     - 123.6
+     - 118.4
+     - 136.7
+     - 137.8
+   * - setup time
+     - 31.7
+     - 18.0
+     - 34.0
+     - 21.3
+   * - slack
+     - +32.7
+     - +28.6
+     - +27.2
+     - +43.0
+   * - clock term, capture less reference
+     - -24.1
+     - -38.5
+     - -30.9
+     - -25.2
+
+Release 2.0 lost its 4.1 ps in the clock term, which fell by 14.4 ps. The
+data path lost another 3.5 ps, and the smaller setup time of its end gave
+back 13.7 ps. The AXI budgets
+count from the mean ``clk_fab`` arrival at the registers, and that mean now
+sits with the 512 flops of the FIFO queue behind their gates, which are
+clocked later than the free capture registers of the AXI master. The
+reference registers of release 2.0 and 2.1 are such gated queue flops.
+
+Two fixes of the clock term were tried on the first layouts of release 2.1
+and dropped. An early tap for the queue gates, their ``CLK`` taken from the
+net above their leaf, clocked the queue flops 20 ps ahead of the free ones,
+but the eight gate clock pins on that net made the free ``clk_fab`` flops
+28 ps later, and the router's ``clk_fab`` setup stayed at +31.6 ps. A delay
+buffer ahead of the 12 leaves of the 330 AXI input capture registers took
+it to +40.4 ps with ``BUFx4``, but those leaf nets then read 66.9 and
+62.3 ps at SS, over the 60 ps limit, and with ``BUFx12`` the gain was gone
+(+29.4 ps).
+
+The margin is instead provided in the data path. Setup repair after the
+tree, on the global routes and in the ECO stage times ``clk_fab`` with
+60 ps of setup uncertainty (``CLK_FAB_REPAIR_UNCERTAINTY``), 30 ps more than
+the constraints, and reads the constraints again after. Repair stops 5 to
+10 ps above its aim, and at 45 ps the AXI input paths kept only +26.7 ps.
+On the release layout the router reads +38.2 ps and sign-off +43.0 ps at
+both grades. The clock term there reads -25.2 ps, near release 1.4's, but
+no setting of the flow holds it, and it read -30.9 ps on the first layout
+of release 2.1.
+
 Speed grade 1250
 ----------------
 
