@@ -2339,6 +2339,84 @@ sign-off runs end in SIGNOFF PASS. The electrical check has the least room
 on the ``test_mode`` net that the ECO stage repairs, whose slew at SS reaches
 the ``clk_core`` root mux 0.035 ps under the 0.32 ns limit.
 
+Release 2.1 against release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The figures of release 2.1 come from its record sign-off runs at both grades
+on the layout of commit a296da8 (*Run 022: release 2.1*), except the clock
+tree, the hold-fix area and the electrical room, which come from the own
+checks on the same layout. Both runs end in SIGNOFF PASS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 2.1, 0.889 ns
+     - 2.1, 0.800 ns
+     - 2.0, 0.889 ns
+     - 2.0, 0.800 ns
+   * - standard-cell power at TT (mW)
+     - 14.115
+     - 15.309
+     - 13.974
+     - 15.164
+   * - macros (mW)
+     - 63.123
+     - 67.173
+     - 63.123
+     - 67.173
+   * - worst setup at SS, both modes (ps)
+     - +43.0 (``clk_fab``)
+     - +31.2 (``clk_core``)
+     - +28.6 (``clk_fab``)
+     - +28.6 (``clk_fab``)
+   * - worst ``clk_core`` setup at SS (ps)
+     - +120.2
+     - +31.2
+     - +122.6
+     - +33.6
+   * - worst hold at FF, both modes (ps)
+     - +14.7
+     - +14.7
+     - +13.9
+     - +13.9
+   * - static IR drop
+     - 2.41%
+     - 2.52%
+     - 2.41%
+     - 2.52%
+   * - least slew room in the sign-off electrical check
+     - 21.3% (``scan_en``)
+     - same layout
+     - 0.01% (``test_mode``)
+     - same layout
+   * - ``clk_core`` insertion and skew at SS (ps)
+     - 263.6, 51.6
+     - same layout
+     - 287.4, 40.5
+     - same layout
+   * - hold-fix area, utilization, placed cells
+     - 2.7% (router), 53.5%, 46,913
+     - same layout
+     - 4.76%, 54.0%, 49,041
+     - same layout
+
+The standard cells draw 0.141 and 0.145 mW more than release 2.0's, within
+the 0.3 mW that the goals allow, and still 29.8% and 30.1% less than
+release 1.4's. The power tables of the record runs put the cost in the
+clock network (the gate drivers and the macro feed repeaters, about
++0.13 mW at 0.889 ns) and in the data buffers of the electrical margin and
+the ``clk_fab`` repair (about +0.04 mW), less 0.02 mW in the clock gates. The
+``clk_fab`` path gains 14.4 ps at both grades (*clk_fab margin* in
+*Timing*). One margin is smaller. ``clk_core`` setup reads 2.4 ps less at
+both grades, +31.2 ps at 0.800 ns on the path from
+``u_core.u_combine_read.read_select[55]`` to
+``u_core.u_entry_encode.bytes_q[7]``, which is now the worst setup of that
+grade. The sign-off electrical check has its least room on ``scan_en`` at
+the ``SE`` pin of a combine tails gate (0.2517 ns against 0.32 ns), where
+release 2.0's was ``test_mode`` at the ``clk_core`` root mux, 0.035 ps
+under the limit.
+
 Timing
 ------
 
