@@ -977,10 +977,12 @@ Release 2.1
 -----------
 
 Release 2.1 is the RTL and bench of release 2.0, unchanged, laid out again
-with five weaknesses of release 2.0 fixed where they arise, and every figure
-of release 2.0 kept. Each row takes a weakness from the case that shows it
-on release 2.0's layout or configuration. *Clock tree*, *Spare cells*,
-*Timing* and *Power* in the specification describe the fixes.
+with five weaknesses of release 2.0 fixed where they arise. Every figure of
+release 2.0 is kept within the goals of release 2.1, except that
+``clk_core`` setup reads 2.4 ps less at both grades (*Release 2.1 against
+release 2.0* in the specification). Each row takes a weakness from the case
+that shows it on release 2.0's layout or configuration. *Clock tree*, *Spare
+cells*, *Timing* and *Power* in the specification describe the fixes.
 
 .. list-table::
    :header-rows: 1
@@ -1003,7 +1005,8 @@ on release 2.0's layout or configuration. *Clock tree*, *Spare cells*,
        locked limits of both grades carry the specification's 17.1 and
        18.6 mW as the goal ``std_cell_power_mw``.
      - The power goals in both sign-off runs of release 2.1 (*Run 022:
-       release 2.1*)@H1@.
+       release 2.1*): 14.115 and 15.309 mW in the standard cells,
+       63.123 and 67.173 mW in the macros, with the workload of release 2.0.
    * - H2
      - No net was held to any room under its limits, and the mode nets had
        none. ``test_mode``, repaired in the ECO stage alone, reached
@@ -1021,8 +1024,9 @@ on release 2.0's layout or configuration. *Clock tree*, *Spare cells*,
        ``test-check-electrical-room``, which asks for 50%. It fails on
        release 2.0's layout with 117 nets, and on release 2.1's no net has
        less than 10.47%, ``test_mode`` keeps 37.7% and ``scan_en`` 18.4%.
-       The electrical check of both sign-off runs (*Run 022: release
-       2.1*)@H2@.
+       The electrical check of both sign-off runs, whose least room is
+       now on ``scan_en`` (0.2517 ns against 0.32 ns) (*Run 022: release
+       2.1*).
    * - H3
      - At 0.800 ns the SRAM read class could not take a spare gate. Its
        worst end, ``u_core.ev_parity``, stood 16.5 um from the nearest
@@ -1055,8 +1059,11 @@ on release 2.0's layout or configuration. *Clock tree*, *Spare cells*,
        path takes the margin back. Two clock-term fixes, an early tap for
        the queue gates and a delay buffer on the AXI capture registers'
        leaves, gained nothing and were dropped.
-     - The setup check of both sign-off runs (*Run 022: release 2.1*)@H4@.
-       The router reads +38.2 ps on ``clk_fab`` on the final layout.
+     - The setup check of both sign-off runs, in which the path reads
+       +43.0 ps at both grades, with a clock term of -25.2 ps (*Run 022:
+       release 2.1*). The router reads +38.2 ps on the final layout. No
+       check holds the clock term, which read -30.9 ps on the first layout
+       of release 2.1.
    * - H5
      - The own clock slew check stopped at the clock gates, which the kit
        marks as sequential, so the nets from each gate to its gate buffers
@@ -1080,7 +1087,7 @@ on release 2.0's layout or configuration. *Clock tree*, *Spare cells*,
 
 The release also adds two tests that the mutants of release 2.0 asked for.
 The port detail bench catches mutants 111 and 109 of the control draw at
-both grades, and ``make formal-state-log-ready`` proves that mutant 19 of the
-full draw cannot act. Mutants 11 and 16 keep their arguments, and 11, 16
+both grades, and ``make formal-state-log-ready`` proves, on an abstraction
+of S0, S1 and the state log, that mutant 19 of the full draw cannot act. Mutants 11 and 16 keep their arguments, and 11, 16
 and 19 stay survivors of the sign-off check (*Run 021: surviving mutants of
 release 2.0*).
