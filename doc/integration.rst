@@ -14,10 +14,13 @@ design itself in *Jwaneng-TLW specification*. These notes cover what the chip
 must provide and what it gets. Release 2.0 is a new layout of the RTL, which
 now holds ECO 1 (see *ECO 1* below), with clock gates on the large register
 groups that are loaded rarely. Its ports, pins, outline, clocks, resets, port
-budgets and crossings are those of release 1.4. The sign-off figures below
-come from the release run, *Run 020: release 2.0*, and the clock tree and
-scan figures from the own checks on the final layout of the release flow
-(commit 1fa07b2).
+budgets and crossings are those of release 1.4. Release 2.1 lays the same RTL
+out again, with the clock gates' nets, the mode nets, the spare fit and the
+``clk_fab`` margin repaired, and changes nothing at the ports. Its clock,
+power, electrical and spare figures below come from the record runs, *Run
+022: release 2.1*, and from the own checks on its final layout (commit
+a296da8). The other figures are those of release 2.0 (*Run 020: release
+2.0*) and were not read again on the new layout.
 
 One layout serves two speed grades, and the chip picks the constraints of the
 grade it runs. Only ``clk_core`` differs.
@@ -158,47 +161,45 @@ Clocks
 
 The chip's clock tree must allow for the insertion delay inside the block,
 from the pin to its registers and macros, measured on the release layout with
-extracted wires (``make check-clock-tree``). Skew is the spread of arrivals at
-the registers and macro clock pins of one clock.
+extracted wires (``make check-clock-tree`` on the layout of commit a296da8,
+*Run 022: release 2.1*). Skew is the spread of arrivals at the registers and
+macro clock pins of one clock.
 
 .. list-table::
    :header-rows: 1
 
    * - clock
      - insertion at SS (ps)
-     - earliest at SS (ps)
      - skew at SS (ps)
      - insertion at FF (ps)
-     - earliest at FF (ps)
      - skew at FF (ps)
    * - clk_core
-     - 287.4
-     - 246.8
-     - 40.5
-     - 203.3
-     - 161.4
-     - 41.9
+     - 263.6
+     - 51.6
+     - 177.5
+     - 31.7
    * - clk_fab
-     - 165.2
-     - 134.2
-     - 31.0
-     - 109.1
-     - 88.4
-     - 20.7
+     - 165.5
+     - 8.0
+     -
+     -
    * - pclk
-     - 121.1
-     - 117.7
-     - 3.4
-     - 78.4
-     - 75.5
-     - 2.9
+     - 119.8
+     - 3.3
+     -
+     -
    * - scan_clk (``scan_shift``)
-     - 391.4
-     - 329.0
-     - 62.4
-     - 257.6
-     - 215.7
-     - 41.9
+     - 346.7
+     - 54.3
+     -
+     -
+
+The earliest ``clk_core`` arrival at SS is 212.0 ps. The fast-corner figures
+of the other clocks are not given here for release 2.1. Release 2.0 read
+287.4 ps of ``clk_core`` insertion at SS with 40.5 ps of skew, so the chip
+sees 23.8 ps less insertion and 11.1 ps more skew inside the block. Every
+clock pin, on the nets from the clock gates to their buffers too, is within
+the 60 ps slew limit at SS and FF in both modes (``make check-clock-slew``).
 
 The limits are 350 ps of insertion on ``clk_core`` and ``clk_fab`` and 80 ps
 of skew in each domain. The Liberty views carry the same insertion as the
@@ -356,17 +357,19 @@ estimates.
      - 1.125 GHz
      - 1.25 GHz
    * - standard cells
-     - 14.0
-     - 15.2
+     - 14.1
+     - 15.3
    * - ten macros
      - 63.1
      - 67.2
    * - total
-     - 77.1
-     - 82.3
+     - 77.2
+     - 82.5
 
-The standard cells draw about 6.1 and 6.8 mW less than in release 1.4, and
-the macros the same.
+These are the record sign-off runs of release 2.1 (*Run 022: release 2.1*).
+The standard cells draw about 6.0 and 6.6 mW less than in release 1.4 and
+0.14 mW more than in release 2.0, most of it in the clock gates' drivers and
+the macro feed repeaters, and the macros the same as in both.
 The static IR drop within the block on the worse rail is 2.41% of the supply
 at 1.125 GHz and 2.52% (17.6 mV at the typical 0.7 V) at 1.25 GHz, against
 its limit of 3% on each rail, measured from the M7 pins. The analysis counts
@@ -668,12 +671,15 @@ did.
 Open
 ----
 
-Both sign-off runs of release 2.0 pass (*Run 020: release 2.0*). The
-``test_mode`` net from the port buffer to the root clock muxes and the
-``scan_out`` gates has the least room in the electrical check. The ECO stage
-repairs it, and its slew at SS at the ``clk_core`` root mux is 0.035 ps
-under the 0.32 ns limit. The net holds its value in each mode, so the slew
-acts only when the mode changes.
+Both sign-off runs of release 2.1 pass (*Run 022: release 2.1*). The
+sign-off electrical check has its least room on ``scan_en`` at the ``SE``
+pin of a combine tails clock gate, 0.2517 ns against the 0.32 ns limit.
+The ``test_mode`` net, which release 2.0 left 0.035 ps under its limit,
+now reaches the ``clk_core`` root mux at 199.3 ps on the router's
+extraction, 37.7% under it. Both nets hold their value in each mode, so
+their slew acts only when the mode changes. The block's own check holds
+every net to 10% of room under its limits at SS, and the least is 10.47%,
+on a clock feed net of a macro (53.7 ps against 60 ps).
 
 Not checked
 -----------
@@ -687,7 +693,8 @@ Not checked
 - The reset-to-ready bounds were measured in RTL simulation, whose crossings
   have no delay.
 - The Liberty views model ``func`` only. ``scan_shift`` must be timed at the
-  chip from the netlist and SPEF. The block keeps +13.9 ps of hold at FF in
-  both modes, on a shift hop inside ``u_core.u_combine_match.fill_word_q``,
-  so the chip's flat timing, which reads hold inside a block 4 to 6 ps
-  worse, leaves about 8 ps there.
+  chip from the netlist and SPEF. The block keeps +14.7 ps of hold at FF in
+  both modes, the worst on the path from ``u_fifo.write_index[0]`` to the
+  ``SI`` pin of ``u_apb.u_config_sync.recv_data[145]``, so the chip's flat
+  timing, which reads hold inside a block 4 to 6 ps worse, leaves about
+  9 ps there.
