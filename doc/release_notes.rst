@@ -1,6 +1,140 @@
 Jwaneng-TLW release notes
 =========================
 
+Release 2.1
+-----------
+
+Release 2.1 of ``jwaneng_tlw`` is release 2.0's RTL and bench, unchanged,
+laid out again with five weaknesses of release 2.0 fixed where they arise.
+Release 2.0's figures are kept within the goals of release 2.1, except that
+``clk_core`` setup reads 2.4 ps less. Both grades are timed on the one
+layout of commit a296da8, ``jwaneng_tlw`` at 0.889 ns and
+``jwaneng_tlw_1250`` at 0.800 ns. *Run 022: release 2.1* records the record
+sign-off runs from which the figures below come. Both runs end in SIGNOFF
+PASS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 2.1, 0.889 ns
+     - release 2.1, 0.800 ns
+     - release 2.0, 0.889 ns / 0.800 ns
+   * - standard-cell power with the ``workload`` run at TT
+     - 14.115 mW (goal 14.27 mW, locked 17.1 mW)
+     - 15.309 mW (goal 15.46 mW, locked 18.6 mW)
+     - 13.974 mW / 15.164 mW
+   * - power in all, IR drop
+     - 77.2 mW (63.1 mW in the macros), 2.41%
+     - 82.5 mW (67.2 mW in the macros), 2.52%
+     - 77.1 mW, 2.41% / 82.3 mW, 2.52%
+   * - worst setup slack, SS, both modes
+     - +43.0 ps (``clk_fab``), ``clk_core`` +120.2 ps
+     - +31.2 ps (``clk_core``), ``clk_fab`` +43.0 ps
+     - +28.6 ps (``clk_fab``), ``clk_core`` +122.6 ps / +33.6 ps
+   * - worst hold slack at FF, ``func`` and ``scan_shift``
+     - +14.7 ps
+     - +14.7 ps
+     - +13.9 ps
+   * - ``clk_core`` insertion and skew at SS
+     - 263.6 ps, 51.6 ps
+     - same layout
+     - 287.4 ps, 40.5 ps
+   * - worst clock gate net at SS
+     - 46.2 ps
+     - same layout
+     - 200.4 ps
+   * - nets under 10% of electrical room, ``test_mode`` room
+     - none, 37.7%
+     - same layout
+     - 117, 3.3%
+   * - hold buffers and delay cells, utilization, placed cells
+     - 2.7% (router), 53.5%, 46,913
+     - same layout
+     - 4.76%, 54.0%, 49,041
+   * - coverage, lines and branches
+     - 100.0%, 99.8%
+     - 100.0%, 99.8%
+     - 100.0%, 99.8%
+   * - mutants, whole draw and control draw
+     - 27 of 30, 20 of 20
+     - 27 of 30, 18 of 20
+     - 27 of 30, 17 of 20 / 27 of 30, 18 of 20
+
+The clock tree, gate net, electrical room and hold-fix figures come from the
+own checks on the same layout. The standard cells draw 0.141 and 0.145 mW
+more than release 2.0's, within the goals, mostly in the gate drivers and
+macro feed repeaters of the clock tree, and still 29.8% and 30.1% less than
+release 1.4's. ``clk_fab`` setup gains 14.4 ps at both grades, and
+``clk_core`` setup reads 2.4 ps less, which makes it the worst setup at
+0.800 ns. In the control draw at 0.889 ns the sign-off check set 96 and 99
+aside, and at 0.800 ns both survived.
+
+Changes:
+
+- The clock slew check walks through the clock gates from ``CLK`` to
+  ``GCLK``, so it reads the nets from each gate to its gate buffers, which
+  release 2.0's check never read (up to 200.4 ps at SS on the combine
+  tails' entry gates). It runs on the tree database on its global routes
+  (``make check-clock-slew-cts``, with a bad case that moves one tag group
+  gate buffer 75 um) and on the final layout. The tree stage moves every
+  gate to the centroid of its buffers, and a gate whose buffers span more
+  than ``GATE_SPAN`` (60 um of half perimeter) drives them through
+  ``BUFx16f`` drivers at the centroids of their parts, which
+  ``reports/cts.gates.rpt`` lists by gate. The worst gate net at SS fell
+  from 200.4 to 39.1 ps on the entry gates, 82.1 to 46.2 ps on the slot
+  requests, 79.9 to 35.7 ps on the slot data, 77.9 to 41.2 ps on the tag
+  groups and 46.0 to 42.2 ps on the FIFO queue.
+- Macro clock feeds get a repeater from 80 um (100 um before), on the
+  first net above the feed that clocks no flop or gate, half way to the
+  macro buffer.
+- The ``test_mode`` and ``scan_en`` trees are built in the tree stage, once
+  the root muxes and their select inverters stand, by a repair of the mode
+  nets alone with their case analysis lifted (``repair_mode_nets``), and
+  the ECO stage repeats it on routed wires. Every electrical repair keeps
+  12% of room under the slew and capacitance limits. The new check ``make
+  check-electrical-room`` holds every net to 10% at SS. Release 2.0 had 117
+  nets under 10%, release 2.1 has none, and ``test_mode`` keeps 37.7%
+  (199.3 ps against 320 ps) where it kept 3.3%.
+- At placement every SRAM read and other-class end under 100 ps moves
+  beside the spare cluster nearest its last gate where the detour that it
+  saves outweighs what its own paths lose (183 of 186 moved). The spare
+  trial runs on every SRAM read end under 100 ps, after the tree (``make
+  report-grade-timing-tree``) and on the final layout. At 0.800 ns the
+  SRAM read class takes a spare gate again, ``u_core.ev_parity`` from
+  +59.6 to +24.0 ps.
+- Setup repair times ``clk_fab`` with 60 ps of setup uncertainty
+  (``CLK_FAB_REPAIR_UNCERTAINTY``), which gives back in the data path the
+  margin that the clock term lost to the FIFO queue's gated flops.
+- The own goals are release 2.0's standard-cell power plus 0.3 mW (14.27
+  and 15.46 mW) and its macro power plus 0.01 mW (63.133 and 67.183 mW),
+  with release 2.0's workload. The locked limits of both grades carry the
+  specification's 17.1 and 18.6 mW as the goal ``std_cell_power_mw``.
+- The port detail bench (``tests/tlw_port_detail_tb.sv``), an extra bench of
+  the sign-off check, catches mutants 111 and 109 of the control draw at
+  both grades. ``make formal-state-log-ready`` proves the argument for
+  mutant 19 on an abstraction of S0, S1 and the state log. ``make signoff``
+  runs both, the gated FIFO proof and the new clock slew and electrical
+  room checks, with their bad cases. The own checks read their parasitics
+  through one procedure (``flow/parasitics.tcl``).
+
+Known limits: the heaviest miss stream with every bin in the same step of
+its line takes 2,078 and 2,155 cycles against 2,000 (its own check is open in
+``signoff/pending``). The ``clk_fab`` margin is provided in the data path,
+by repair at 60 ps of uncertainty, and not in the clock term. That term reads -25.2 ps on the
+release layout against release 1.4's -24.1 ps, but no setting holds it, and
+it read -30.9 ps on the first layout of release 2.1. ``clk_core`` setup is
+2.4 ps under release 2.0's at both grades. The least electrical room is
+10.47%, on a macro clock feed net (53.7 ps against the 60 ps limit). The
+mutants that survive are 11, 16 and 19 of the whole draw at both grades,
+with the arguments of *Run 021: surviving mutants of release 2.0*, and 96
+and 99 of the control draw at 0.800 ns, which the sign-off check set aside
+at 0.889 ns and the gated FIFO proof shows cannot reach the ports. The
+proof for 19 is not read by the sign-off check.
+
+Release 2.0 is commit a26cfb0, and the digest of its layout is recorded in
+commit b36a480.
+
 Release 2.0
 -----------
 
