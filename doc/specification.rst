@@ -1916,8 +1916,8 @@ to that of the release 1.4 build, the worst endpoint moved by 0.758 ps in
 setup and 0.261 ps in hold, and 42 nets were listed and 42 rerouted. Its own
 tests failed on their bad cases: the query freed
 ``clknet_leaf_47_clk_core_trunk_net_2``, which moved 212 endpoint readings by
-more than 1 ps. The procedure has not run on release 2.0, since no ECO
-exists on it.
+more than 1 ps. The procedure has not run on release 2.0 or 2.1, since no ECO
+exists on either.
 
 Power grid
 ----------
@@ -2160,7 +2160,7 @@ starting layout. The tag bins were gated
 later (commit 17e921d), and their row is summed the same way from the power
 table of that layout's sign-off run at 0.889 ns (both in *Run 017*). The
 enable slack is each family's worst enable setup at SS in the 0.800 ns
-sign-off run of the release (``make report-gate-slack``, *Run 020: release
+sign-off run of release 2.0 (``make report-gate-slack``, *Run 020: release
 2.0*), where the worst enable hold at FF is +110.9 ps. The FIFO's gates run
 on ``clk_fab`` at 1.0 ns. The 64 entry gates of the combine tails are as
 before (66 flops each, duty 0.59%, worst enable +168.5 ps).
@@ -2174,14 +2174,16 @@ clock tree above the gated flops went as well.
 
 A gate's latch samples its enable at the rising edge at the gate, which comes
 earlier than the edge at its flops by the delay of the gate and its buffer,
-about 80 ps in the router's timing of the release layout. An enable therefore
+about 80 ps in the router's timing of the release 2.0 layout. An enable therefore
 has less time than a data path to the same flops. ``make
 report-gate-enables`` times every enable at 0.800 ns after the tree stage and
 on the final layout, and ``make report-gate-slack`` reads each family's
 enable setup at SS and hold at FF from a sign-off run. The tag bins' enables
 are the tightest, because they come from the miss decode. On the release
-layout they read +54.0 ps after the tree stage and +55.3 ps routed on the
-router's timer, and +62.0 ps in sign-off.
+2.0 layout they read +54.0 ps after the tree stage and +55.3 ps routed on
+the router's timer, and +62.0 ps in sign-off. On the release 2.1 layout the
+worst enable of the 136 gates reads +94.4 ps routed on the router's timer at
+0.800 ns (*Run 022: release 2.1*).
 
 No enable has a reset term. None of the four gated groups has a synchronous
 reset or clear, since its contents are only read under state that is reset
@@ -2259,9 +2261,11 @@ of the standard cells on the starting layout to 6.4% with the slot and FIFO
 gates and 7.83% with the tag bins, where 7,517 such hops took 7,831 cells.
 The chains are now split into gated and free chains and reordered by clock
 arrival at the tree stage (*Scan*). That took the hold-fix area to 4.76% and
-the layout from 52,601 to 49,041 cells (*Run 017*), which the release layout
-keeps (412.5 um2 in ``make report-hold-fix`` on the final layout of commit
-1fa07b2).
+the layout from 52,601 to 49,041 cells (*Run 017*), which the release 2.0
+layout keeps (412.5 um2 in ``make report-hold-fix`` on the final layout of
+commit 1fa07b2). On the release 2.1 layout the router counts 236.3 um2 of
+hold-fix cells, 2.7% of the standard cells, in 46,913 cells (*Run 022:
+release 2.1*).
 
 Release 2.0 against release 1.4
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
