@@ -1374,9 +1374,9 @@ clock pins, 100 um on 5 with every clock pin under 56 ps at SS, and 120 um on
 2 with two macro buffers' edges at 65 ps.
 
 Each of the three changes comes from a trial on the gated tree of release
-2.1. At 100 um one feed
-net (to the macro buffer of ``u_tail_tile1``) read 58.97 ps at SS, 1.7% under
-the 60 ps limit, where 80 um kept 10.9% of room with 12 repeaters. A net one
+2.1. At 100 um one feed net (to the macro buffer of ``u_tail_tile1``) read
+58.97 ps at SS, 1.7% under the 60 ps limit, where 80 um kept 10.9% of room
+with 12 repeaters. A net one
 level up that also clocked six slot data gates and four repeaters (55 fF)
 read 61.5 ps on the global routes after the tree. A repeater a quarter of
 the way from the farther driver of a higher net left 69.1 ps at the FIFO's
@@ -1428,7 +1428,8 @@ most 28.4 ps at SS, but gates left undriven with buffers 72 to 75 um apart
 read 67 to 72 ps. At 50 um no net broke a limit, but the ECO stage's
 ``clk_fab`` setup fell to +23.1 ps. At 60 um the worst gate net at SS was
 46.3 ps, ``clk_fab`` kept +27.4 ps and the hold-fix area was 2.7% (*Run 022:
-release 2.1*).
+release 2.1*). The table gives the worst gate net of each family at SS on
+the final layouts of release 2.0 and 2.1.
 
 .. list-table::
    :header-rows: 1
