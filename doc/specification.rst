@@ -2894,7 +2894,7 @@ floorplan targets (utilization, pin sides, macro orientation, chains and
 routing layers), which CI checks on the placed design. Each script has a bad
 case that it must reject.
 
-Release 2.1 adds three of these checks.
+Release 2.1 extends the clock slew check and adds two checks.
 
 .. list-table::
    :header-rows: 1
@@ -2907,7 +2907,8 @@ Release 2.1 adds three of these checks.
      - every net of each clock network of the final layout, through the
        gates from ``CLK`` to ``GCLK`` to every sink, at SS and FF in both
        modes against the 60 ps clock-path limit
-     - run with the tree-stage case below
+     - ``test-signoff-scripts``: constraints with a clock slew limit that no
+       tree meets
    * - ``check-clock-slew-cts``
      - the same on the tree database, on its global routes, before detailed
        routing
