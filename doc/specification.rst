@@ -1342,13 +1342,14 @@ power. ICGx5 gates, whose clock pin is 2.35 fF, with four gate buffers each
 took about 1 mW off the clock at TT, but the layout built with them drew more
 in the SRAM outputs than the macro power goal of *Power* allows (*Run 018:
 clock tree power*). The release therefore keeps ICGx8DC on every gate, and
-each gate drives eight groups of at most ten flops. On the final layout of
-commit 1fa07b2 ``make check-clock-tree`` reads 287.4 ps of ``clk_core``
-insertion at SS and 203.3 ps at FF, with 40.5 and 41.9 ps of skew. Note that
-the clock slew check stops at the gates, so the gated nets up to the gate
-buffers are not held to the 60 ps limit. On the layout of commit 17e921d,
-which has the same tree, those of the entry gates read up to 200 ps at SS,
-while the flops behind the gate buffers read at most 29.1 ps (*Run 018*).
+each gate buffer drives a group of at most ten flops. *Clock gate nets*
+below describes how a gate reaches its buffers.
+
+On the final layout of release 2.1 (commit a296da8) ``make check-clock-tree``
+reads 263.6 ps of ``clk_core`` insertion at SS and 177.5 ps at FF, with 51.6
+and 31.7 ps of skew (*Run 022: release 2.1*). Release 2.0 read 287.4 and
+203.3 ps with 40.5 and 41.9 ps of skew. The insertion keeps 86.4 ps under
+the 350 ps cap at SS, and the skew 28.4 ps under the 80 ps limit.
 
 The SRAM clock pins are not left to the tree builder, which would give them a
 tree of their own clocked well ahead of the flops. Each pin gets a buffer
@@ -1356,15 +1357,32 @@ beside its macro, fed from a net one level above the leaf buffers, so the
 macro is clocked at about the same time as the flops around it. A feed net
 serves one macro and its driver is sized up for the wire, because the four
 tail tables stand side by side and once shared one feed, whose edges then
-missed the 60 ps clock slew limit. Where the feed's driver is more than 100 um
-from the macro, the macro buffer gets a repeater of its own size. The repeater is fed
-from the net one level above the feed, so the macro keeps the leaf level, and
-stands a quarter of the way from that net's driver, which is sized up to the
-macro buffer as well. Fed from the feed itself, the repeaters made the tail
-tables the latest sinks, at 329.5 ps against 313.9 ps on the same placement.
-Fed from one level up, a repeater every 60 um put one on 11 of the 13 macro
+missed the 60 ps clock slew limit.
+
+Where the feed's driver is more than ``MACRO_FEED_REACH`` (80 um) from the
+macro, the macro buffer gets a repeater of its own size. The repeater is fed
+from the first net above the feed that clocks no flop and no gate, so the
+macro keeps the leaf level and no register pin hangs on the repeater's long
+wire. It stands half way from that net's driver to the macro buffer, so the
+tree net and the repeater each drive half the wire, and that driver is sized
+up to the macro buffer as well. Fed from the feed itself, the repeaters made
+the tail tables the latest sinks, at 329.5 ps against 313.9 ps on the same
+placement. Up to release 2.0 the repeaters started at 100 um, were fed from
+the net one level up and stood a quarter of the way from its driver. On the
+release 1.3 placement a repeater every 60 um put one on 11 of the 13 macro
 clock pins, 100 um on 5 with every clock pin under 56 ps at SS, and 120 um on
-2 with two macro buffers' edges at 65 ps. The release 1.3 layout has 3.
+2 with two macro buffers' edges at 65 ps.
+
+Each of the three changes comes from a trial on the gated tree of release
+2.1. At 100 um one feed net (to the macro buffer of ``u_tail_tile1``) read
+58.97 ps at SS, 1.7% under the 60 ps limit, where 80 um kept 10.9% of room
+with 12 repeaters. A net one
+level up that also clocked six slot data gates and four repeaters (55 fF)
+read 61.5 ps on the global routes after the tree. A repeater a quarter of
+the way from the farther driver of a higher net left 69.1 ps at the FIFO's
+write clock buffer, and 73.1 ps with 100 um. With 80 um and the repeater
+half way, the worst clock pin after the tree reads 58.8 ps on the global
+routes, at a macro clock pin of ``u_tail_2x2`` (*Run 022: release 2.1*).
 
 Only the tree stage's own cells stand on clock nets. Every clock net and its
 cells are marked don't-touch when the tree is built and again at the start of
@@ -1380,6 +1398,96 @@ and ``clk_fab`` muxes are delayed to match the ``clk_core`` tree, so that the
 three shift-mode insertions agree within the same 80 ps. This matters because
 scan shift merges the domains, and crossings and SRAM pins then become hold
 paths on one clock.
+
+Clock gate nets
+~~~~~~~~~~~~~~~
+
+A gate's net runs from its ``GCLK`` pin to its gate buffers. Placement puts
+each gate near the logic of its enable, and on release 2.0 the combine
+tails' entry gates stood about 77 um from the centroid of their buffers,
+which spanned up to 36 by 66 um. On the router's extraction of release
+2.0's final layout these nets read 152.5 to 200.4 ps at SS against the
+60 ps clock-path limit. The clock slew check of release 2.0 did not see
+them, because it stopped its walk at every sequential cell, and the kit
+marks the gates as sequential.
+
+The tree stage now moves every gate to the centroid of the loads on its net
+before the tree below the tap is built, so the leaf nets are built to the
+gates where they stand. Where a gate's buffers span more than ``GATE_SPAN``
+(60 um of half perimeter), they are split by location into halves until
+each part spans at most that, and each part gets a ``BUFx16f_ASAP7_75t_SL``
+driver at its centroid. The gate then stands at the centroid of its
+drivers. Of the 136 gates on the release 2.1 layout, 48 drive their buffers
+directly, 77 through two drivers and 11 through three.
+``reports/cts.gates.rpt`` lists each gate with its buffers, their spread, how
+far the gate moved and its drivers. A gate net reaches no register, so it
+keeps M6 and M7, which the router gives to every such clock net.
+
+The span was chosen from three layouts. At 75 um the driven parts read at
+most 28.4 ps at SS, but gates left undriven with buffers 72 to 75 um apart
+read 67 to 72 ps. At 50 um no net broke a limit, but the ECO stage's
+``clk_fab`` setup fell to +23.1 ps. At 60 um the worst gate net at SS was
+46.3 ps, ``clk_fab`` kept +27.4 ps and the hold-fix area was 2.7% (*Run 022:
+release 2.1*). The table gives the worst gate net of each family at SS on
+the final layouts of release 2.0 and 2.1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate family
+     - worst gate net at SS, release 2.0 (ps)
+     - release 2.1 (ps)
+   * - combine tails (entry gates)
+     - 200.4
+     - 39.1
+   * - ``g_slot_request``
+     - 82.1
+     - 46.2
+   * - ``g_slot_data``
+     - 79.9
+     - 35.7
+   * - ``g_tag_group``
+     - 77.9
+     - 41.2
+   * - ``g_queue`` (``clk_fab``)
+     - 46.0
+     - 42.2
+
+At FF the entry gates' nets went from 191.8 to 24.4 ps. Every clock pin of
+the final layout is now within the 60 ps limit at both corners in both
+modes.
+
+The clock slew check walks through the gates from ``CLK`` to ``GCLK``, so it
+reads every net from each clock port to every sink. It reports the worst net
+of each clock and scene with its driver and worst sink, and lists every net
+over the limit in a second report. On release 2.0's final layout it reads
+13,971 ``clk_core`` pins, where the old walk read 3,939, and fails on 113
+gate nets at SS. ``make check-clock-slew`` reads the final layout and
+``make check-clock-slew-cts`` the tree database on its global routes, which
+*Verification* describes with their bad cases.
+
+Mode nets
+~~~~~~~~~
+
+``test_mode`` drives the selects of the three root muxes, through their
+select inverters, and the ``scan_out`` gates at three edges of the core.
+``scan_en`` drives the test enables of the gates and the scan flops. Both
+ports are held by case analysis in each mode, so the router's timer gives
+their nets no slew and repair passes them over, while the sign-off timer
+reads their full slew at the far pins against the 320 ps limit. Release
+2.0 repaired ``test_mode`` in the ECO stage alone, and its net reached the
+``clk_core`` root mux 0.035 ps under the limit in sign-off.
+
+The tree stage now builds the trees of both ports once the root muxes and
+their select inverters stand where they stay, with ``repair_mode_nets`` in
+``flow/clock_nets.tcl``. It lifts the case analysis on ``test_mode`` and
+``scan_en`` and holds every other net while it repairs, so only the mode
+nets' own buffers change and no functional path is timed by the shift
+clock. The ECO stage repeats the same repair on the routed wires after its
+normal electrical repair. On the release 2.1 layout ``test_mode`` reaches
+``u_clk_core_mux.u_mux/B2`` at 199.3 ps, 37.7% under the limit, and the
+worst ``scan_en`` pin, the ``SE`` pin of the gate of ``g_entry[47]``, reads
+261.0 ps, 18.4% under it (*Electrical room* in *Timing*).
 
 Spare cells
 -----------
@@ -1466,104 +1574,122 @@ metal-only change may touch V1 to V6 and M2 to M7. M1, V0 and everything
 below stay as they are, and so do the rails and straps, and M8 and M9, which
 the block leaves to the chip.
 
-Release 1.4 took the spares of cluster x4y0 for ECO 1 (*ECO 1*). Release 2.0
-has that change in the RTL, so all 32 clusters are untouched, and
-``make check-spares`` holds each of the 736 spare cells to the master, place
-and orientation that the floorplan gave it.
+Release 1.4 took the spares of cluster x4y0 for ECO 1 (*ECO 1*). Releases
+2.0 and 2.1 have that change in the RTL, so all 32 clusters are untouched,
+and ``make check-spares`` holds each of the 736 spare cells to the master,
+place and orientation that the floorplan gave it.
 
 A spare gate with its detour costs more than the tightest paths have. The
 grade timing report puts the nearest cluster's NAND2, with its other input
 held at 1, ahead of the worst end of each ``clk_core`` path class in turn,
 and reads the slack before and after on placement-estimated wires. A class
 whose slack turns negative cannot take even one spare gate at that grade, so
-an ECO there needs its logic moved to a register boundary.
+an ECO there needs its logic moved to a register boundary. The worst end of
+a class need not be the one farthest from a cluster, and a change may land
+at any end, so the report also tries the spare on every SRAM read end under
+``SPARE_TRIAL_SLACK`` (100 ps, above the largest spare cost measured,
+85.4 ps). ``make report-grade-timing`` reads the final layout, and ``make
+report-grade-timing-tree`` the tree database on its global routes. The path
+classes are defined once, in ``flow/path_classes.tcl``, which placement
+reads as well.
 
-At 0.800 ns only the other paths can take one spare gate at their worst
-end, from +29.9 to +7.4 ps (``spare_x3y0_nand_1``, 10.4 um of detour). The
-``prim_ready`` decode, the SRAM reads and writes, the tag match, the tail
-read and entry encode, the write-out and the primitive inputs cannot. At
-0.889 ns every class can, the tail read and entry encode with the least room
-(+33.0 ps) and the SRAM writes with +43.7 ps. The figures below are
-those of the release 2.0 layout (``make report-grade-timing`` on the final
-layout of commit 1fa07b2, placement-estimated wires, which read the worst
-ends a few ps apart from the extracted timing of the same report).
+Spare fit at placement
+~~~~~~~~~~~~~~~~~~~~~~
+
+A spare gate goes between an end's last gate and its flop, so where the two
+stand together the detour is about twice the distance to the cluster. On
+release 2.0 the worst SRAM read end, the parity event flop behind the tail
+tables (``u_core.ev_parity``), stood 16.5 um from the nearest cluster, and
+its 33.0 um detour took the class from +41.3 to -26.4 ps at 0.800 ns.
+
+Detailed placement now moves the ends of the SRAM read and other classes
+(``SPARE_FIT_CLASSES``) that have less than ``SPARE_FIT_SLACK`` (100 ps) of
+setup at 0.800 ns with ideal clocks. Each such flop goes beside the cluster
+nearest its last gate, and legalization then gives it a site there. The
+spare trials cost about 1.3 ps for every micron of detour
+(``SPARE_DETOUR_COST``), so a flop that stood 10 um from its nearest cluster
+saves 20 um of detour, or about 26 ps. A move stands only where the worst
+path into or out of the flop loses less than that saving and still meets
+timing, because a flop far from its last gate or its loads can lose more in
+its own paths. On the release layout 183 of the 186 candidate ends moved
+(*Run 022: release 2.1*). With a threshold of 60 ps only the parity event
+flop moved, and the flush data registers, 28 um of detour from a cluster,
+lost their whole slack to a spare (+60.5 to -0.0 ps).
+
+Spare fit of release 2.1
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The table gives each class's worst end at 0.800 ns on the final layout of
+commit a296da8, without and with the spare, beside release 2.0's on the
+final layout of commit 1fa07b2 (``make report-grade-timing``,
+placement-estimated wires, *Run 022: release 2.1*).
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 12 12 12 12 12 12
+   :widths: 32 17 17 17 17
 
    * - class
-     - slack at 0.800 ns (ps)
+     - release 2.0 (ps)
      - with the spare
-     - slack at 0.889 ns (ps)
+     - release 2.1 (ps)
      - with the spare
-     - spare and detour cost (ps)
-     - detour (um)
    * - prim_ready decode
      - +34.6
      - -16.7
-     - +123.6
-     - +72.3
-     - 51.3
-     - 31.9
+     - +31.3
+     - -18.3
    * - SRAM read
      - +41.3
      - -26.4
-     - +130.3
-     - +62.6
-     - 67.7
-     - 33.0
+     - +59.6
+     - +24.0
    * - SRAM write
      - +40.0
      - -45.3
-     - +129.0
-     - +43.7
-     - 85.3
-     - 51.5
+     - +42.8
+     - -10.2
    * - tag match and hit select
      - +44.6
      - -40.7
-     - +133.6
-     - +48.3
-     - 85.4
-     - 32.3
+     - +58.6
+     - -14.5
    * - tail read and entry encode
      - +22.3
      - -56.0
-     - +111.3
-     - +33.0
-     - 78.3
-     - 32.5
+     - +34.1
+     - -44.0
    * - write-out and records
      - +30.3
      - -13.3
-     - +119.3
-     - +75.7
-     - 43.6
-     - 15.2
+     - +35.0
+     - -17.6
    * - primitive input
      - +32.2
      - -49.2
-     - +121.2
-     - +39.8
-     - 81.4
-     - 46.0
+     - +45.7
+     - -38.3
    * - other
      - +29.9
      - +7.4
-     - +118.9
-     - +96.4
-     - 22.6
-     - 10.4
+     - +53.9
+     - +41.7
 
-The SRAM read class no longer takes a spare gate at 0.800 ns, while on the
-release 1.3 layout, which release 1.4 kept, it did with +5.2 ps. Its worst
-end is now the parity event flop behind the tail tables
-(``u_core.ev_parity``), which the new placement puts 16.5 um from the
-nearest cluster, so the detour is 33.0 um and the class goes from +41.3 to
--26.4 ps. This is open (*Release 2.0* in the release notes). An ECO on that
-path at 0.800 ns needs its logic moved to a register boundary, as in the
-other classes.
+At 0.800 ns the SRAM read class now takes a spare gate. Its worst end is
+still ``u_core.ev_parity``, which goes from +59.6 to +24.0 ps with 8.4 um of
+detour, and every SRAM read end under 100 ps takes one, the lowest with
++24.0 ps. The other paths take one at ``u_core.prims_q[31]``, from +53.9 to
++41.7 ps with 2.6 um. The six remaining classes do not take one at
+0.800 ns, as on release 2.0. At 0.889 ns every class takes one, the tail
+read and entry encode with the least room (+45.0 ps with the spare) and the
+primitive input next (+50.7 ps).
+
+After the tree, on the global routes at 0.800 ns (``make
+report-grade-timing-tree``), the SRAM read class goes from +40.2 to +5.3 ps
+at ``u_core.ev_parity``, and +5.3 ps is the lowest of its 127 ends under
+100 ps. The other paths go from +39.3 to +18.2 ps (``u_core.prims_q[9]``).
+The tag match class takes one there too, from +52.2 to +34.6 ps, but not on
+the final layout. The tree database is the first in the flow on which the
+fit is read with the clocks propagated.
 
 ECO 1
 -----
@@ -1791,8 +1917,8 @@ to that of the release 1.4 build, the worst endpoint moved by 0.758 ps in
 setup and 0.261 ps in hold, and 42 nets were listed and 42 rerouted. Its own
 tests failed on their bad cases: the query freed
 ``clknet_leaf_47_clk_core_trunk_net_2``, which moved 212 endpoint readings by
-more than 1 ps. The procedure has not run on release 2.0, since no ECO
-exists on it.
+more than 1 ps. The procedure has not run on release 2.0 or 2.1, since no ECO
+exists on either.
 
 Power grid
 ----------
@@ -1823,6 +1949,15 @@ configurations carry the figure as a goal. The macro power is held to at
 most the starting layout's (63.123089 and 67.173034 mW) and the workload to
 its length (36,675.811 and 34,565.811 ns), so that a lower figure can only
 come from the cells.
+
+Release 2.1 must keep release 2.0's figures. Its own goals are release 2.0's
+standard-cell power plus 0.3 mW, about 2%, which makes 14.27 and 15.46 mW,
+and its macro power plus 0.01 mW (63.133 and 67.183 mW), because repair of
+the loads on the SRAM outputs moves their switching by a few microwatts. The
+workload keeps release 2.0's length. The locked limits of both grades now
+carry the 15% target of release 2.0, 17.1 and 18.6 mW, as the goal
+``std_cell_power_mw``, which the project's own configurations cannot
+loosen.
 
 ``make report-power`` sums the power table of a sign-off run by cell class,
 by unit and by register group, and its classes must add up to the sign-off
@@ -2026,7 +2161,7 @@ starting layout. The tag bins were gated
 later (commit 17e921d), and their row is summed the same way from the power
 table of that layout's sign-off run at 0.889 ns (both in *Run 017*). The
 enable slack is each family's worst enable setup at SS in the 0.800 ns
-sign-off run of the release (``make report-gate-slack``, *Run 020: release
+sign-off run of release 2.0 (``make report-gate-slack``, *Run 020: release
 2.0*), where the worst enable hold at FF is +110.9 ps. The FIFO's gates run
 on ``clk_fab`` at 1.0 ns. The 64 entry gates of the combine tails are as
 before (66 flops each, duty 0.59%, worst enable +168.5 ps).
@@ -2040,14 +2175,16 @@ clock tree above the gated flops went as well.
 
 A gate's latch samples its enable at the rising edge at the gate, which comes
 earlier than the edge at its flops by the delay of the gate and its buffer,
-about 80 ps in the router's timing of the release layout. An enable therefore
+about 80 ps in the router's timing of the release 2.0 layout. An enable therefore
 has less time than a data path to the same flops. ``make
 report-gate-enables`` times every enable at 0.800 ns after the tree stage and
 on the final layout, and ``make report-gate-slack`` reads each family's
 enable setup at SS and hold at FF from a sign-off run. The tag bins' enables
 are the tightest, because they come from the miss decode. On the release
-layout they read +54.0 ps after the tree stage and +55.3 ps routed on the
-router's timer, and +62.0 ps in sign-off.
+2.0 layout they read +54.0 ps after the tree stage and +55.3 ps routed on
+the router's timer, and +62.0 ps in sign-off. On the release 2.1 layout the
+worst enable of the 136 gates reads +94.4 ps routed on the router's timer at
+0.800 ns (*Run 022: release 2.1*).
 
 No enable has a reset term. None of the four gated groups has a synchronous
 reset or clear, since its contents are only read under state that is reset
@@ -2125,9 +2262,11 @@ of the standard cells on the starting layout to 6.4% with the slot and FIFO
 gates and 7.83% with the tag bins, where 7,517 such hops took 7,831 cells.
 The chains are now split into gated and free chains and reordered by clock
 arrival at the tree stage (*Scan*). That took the hold-fix area to 4.76% and
-the layout from 52,601 to 49,041 cells (*Run 017*), which the release layout
-keeps (412.5 um2 in ``make report-hold-fix`` on the final layout of commit
-1fa07b2).
+the layout from 52,601 to 49,041 cells (*Run 017*), which the release 2.0
+layout keeps (412.5 um2 in ``make report-hold-fix`` on the final layout of
+commit 1fa07b2). On the release 2.1 layout the router counts 236.3 um2 of
+hold-fix cells, 2.7% of the standard cells, in 46,913 cells (*Run 022:
+release 2.1*).
 
 Release 2.0 against release 1.4
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -2204,6 +2343,84 @@ the SRAMs read 4.7 and 5.1 ps less, on the macros' estimated timing. Both
 sign-off runs end in SIGNOFF PASS. The electrical check has the least room
 on the ``test_mode`` net that the ECO stage repairs, whose slew at SS reaches
 the ``clk_core`` root mux 0.035 ps under the 0.32 ns limit.
+
+Release 2.1 against release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The figures of release 2.1 come from its record sign-off runs at both grades
+on the layout of commit a296da8 (*Run 022: release 2.1*), except the clock
+tree, the hold-fix area and the electrical room, which come from the own
+checks on the same layout. Both runs end in SIGNOFF PASS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 2.1, 0.889 ns
+     - 2.1, 0.800 ns
+     - 2.0, 0.889 ns
+     - 2.0, 0.800 ns
+   * - standard-cell power at TT (mW)
+     - 14.115
+     - 15.309
+     - 13.974
+     - 15.164
+   * - macros (mW)
+     - 63.123
+     - 67.173
+     - 63.123
+     - 67.173
+   * - worst setup at SS, both modes (ps)
+     - +43.0 (``clk_fab``)
+     - +31.2 (``clk_core``)
+     - +28.6 (``clk_fab``)
+     - +28.6 (``clk_fab``)
+   * - worst ``clk_core`` setup at SS (ps)
+     - +120.2
+     - +31.2
+     - +122.6
+     - +33.6
+   * - worst hold at FF, both modes (ps)
+     - +14.7
+     - +14.7
+     - +13.9
+     - +13.9
+   * - static IR drop
+     - 2.41%
+     - 2.52%
+     - 2.41%
+     - 2.52%
+   * - least slew room in the sign-off electrical check
+     - 21.3% (``scan_en``)
+     - same layout
+     - 0.01% (``test_mode``)
+     - same layout
+   * - ``clk_core`` insertion and skew at SS (ps)
+     - 263.6, 51.6
+     - same layout
+     - 287.4, 40.5
+     - same layout
+   * - hold-fix area, utilization, placed cells
+     - 2.7% (router), 53.5%, 46,913
+     - same layout
+     - 4.76%, 54.0%, 49,041
+     - same layout
+
+The standard cells draw 0.141 and 0.145 mW more than release 2.0's, within
+the 0.3 mW that the goals allow, and still 29.8% and 30.1% less than
+release 1.4's. The power tables of the record runs put the cost in the
+clock network (the gate drivers and the macro feed repeaters, about
++0.13 mW at 0.889 ns) and in the data buffers of the electrical margin and
+the ``clk_fab`` repair (about +0.04 mW), less 0.02 mW in the clock gates. The
+``clk_fab`` path gains 14.4 ps at both grades (*clk_fab margin* in
+*Timing*). One margin is smaller. ``clk_core`` setup reads 2.4 ps less at
+both grades, +31.2 ps at 0.800 ns on the path from
+``u_core.u_combine_read.read_select[55]`` to
+``u_core.u_entry_encode.bytes_q[7]``, which is now the worst setup of that
+grade. The sign-off electrical check has its least room on ``scan_en`` at
+the ``SE`` pin of a combine tails gate (0.2517 ns against 0.32 ns), where
+release 2.0's was ``test_mode`` at the ``clk_core`` root mux, 0.035 ps
+under the limit.
 
 Timing
 ------
@@ -2302,6 +2519,140 @@ ECO stage on the routed layout repairs hold to a 15 ps margin, since the
 router's extraction read release 1.2's worst hold end 1.3 ps above the
 sign-off run, and it puts a delay cell ahead of every end still under 12 ps
 whose setup slack has 60 ps of room for it.
+
+Electrical room
+~~~~~~~~~~~~~~~
+
+Every net must keep 10% of room under its slew and capacitance limits at SS
+in both modes. The slew limit is the SDC's 60 ps on clock pins and the
+Liberty ``max_transition`` elsewhere (320 ps on the mode nets), and the
+capacitance limit is the driver's Liberty ``max_capacitance``. A clock net
+may therefore reach 54 ps and a mode net 288 ps. The room covers the
+difference between the timers. On release 2.0 the router's extraction read
+the ``test_mode`` net at the ``clk_core`` root mux at 309.3 ps, while the
+sign-off run found it 0.035 ps under its limit, about 11 ps more.
+
+Electrical repair after the tree, on the global routes and in the ECO stage
+keeps 12% of room (``ELECTRICAL_MARGIN``), and so does the repair of the mode
+nets (*Mode nets* in *Clock tree*), so that the extracted wires still leave
+10%. ``make check-electrical-room`` reads the final layout with
+``test_mode`` and ``scan_en`` free, as the sign-off timer reads them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure at SS
+     - release 2.0
+     - release 2.1
+   * - nets under 10% of room
+     - 117
+     - none
+   * - of which clock gate nets
+     - 113, over the 60 ps limit
+     -
+   * - least room on any net
+     - gate nets over their limit
+     - 10.47%, 53.7 ps, a macro clock feed
+   * - ``test_mode`` at ``u_clk_core_mux.u_mux/B2``
+     - 3.3%, 309.3 ps
+     - 37.7%, 199.3 ps
+   * - ``scan_en``, least room
+     - 1.2%
+     - 18.4%, 261.0 ps
+
+The other nets under 10% on release 2.0 were the tag group 5 gate net
+(3.5%) and a second ``scan_en`` net (8.1%). The net with the least room on
+release 2.1 is ``clknet_3_6_0``, the feed into the repeater of the odd line
+store's write clock, and the next is the feed of ``u_tail_4x4`` at 14.6%
+(51.2 ps) (*Run 022: release 2.1*).
+
+``clk_fab`` margin
+~~~~~~~~~~~~~~~~~~
+
+The worst ``clk_fab`` setup path starts at ``axi_wready``, which drives load
+enables directly. Its slack is the 1,000 ps period plus the capture clock's
+early arrival, less the setup time, the 30 ps uncertainty, and the arrival
+of the data, which is the reference clock arrival (late), the 450 ps input
+delay and the data path. The reference is the register whose clock the
+input budget counts from. On release 2.0, for example, the slack is
+1,000 + 118.4 - 18.0 - 30 - (156.9 + 450 + 434.9) = +28.6 ps. The table
+splits the path by term in the sign-off runs at SS, where release 2.1 reads
+the same at both grades (*Run 022: release 2.1*). Release 1.4's path is read
+on release 1.3's layout, which release 1.4 kept apart from ECO 1's nets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 19 19 19 19
+
+   * - term (ps)
+     - release 1.4
+     - release 2.0
+     - first layout of 2.1
+     - release 2.1
+   * - end
+     - ``u_axi.outstanding[4]``
+     - ``u_axi.axi_awvalid_q``
+     - ``u_fifo.queue_count[3]``
+     - ``u_axi.axi_awvalid_q``
+   * - reference arrival, late
+     - 147.7
+     - 156.9
+     - 167.6
+     - 163.0
+   * - data path
+     - 431.4
+     - 434.9
+     - 427.9
+     - 430.4
+   * - capture arrival, early
+     - 123.6
+     - 118.4
+     - 136.7
+     - 137.8
+   * - setup time
+     - 31.7
+     - 18.0
+     - 34.0
+     - 21.3
+   * - slack
+     - +32.7
+     - +28.6
+     - +27.2
+     - +43.0
+   * - clock term, capture less reference
+     - -24.1
+     - -38.5
+     - -30.9
+     - -25.2
+
+Release 2.0 lost its 4.1 ps in the clock term, which fell by 14.4 ps. The
+data path lost another 3.5 ps, and the smaller setup time of its end gave
+back 13.7 ps. The AXI budgets
+count from the mean ``clk_fab`` arrival at the registers, and that mean now
+sits with the 512 flops of the FIFO queue behind their gates, which are
+clocked later than the free capture registers of the AXI master. The
+reference registers of release 2.0 and 2.1 are such gated queue flops.
+
+Two fixes of the clock term were tried on the first layouts of release 2.1
+and dropped. An early tap for the queue gates, their ``CLK`` taken from the
+net above their leaf, clocked the queue flops 20 ps ahead of the free ones,
+but the eight gate clock pins on that net made the free ``clk_fab`` flops
+28 ps later, and the router's ``clk_fab`` setup stayed at +31.6 ps. A delay
+buffer ahead of the 12 leaves of the 330 AXI input capture registers took
+it to +40.4 ps with ``BUFx4``, but those leaf nets then read 66.9 and
+62.3 ps at SS, over the 60 ps limit, and with ``BUFx12`` the gain was gone
+(+29.4 ps).
+
+The margin is instead provided in the data path. Setup repair after the
+tree, on the global routes and in the ECO stage times ``clk_fab`` with
+60 ps of setup uncertainty (``CLK_FAB_REPAIR_UNCERTAINTY``), 30 ps more than
+the constraints, and reads the constraints again after. Repair stops 5 to
+10 ps above its aim, and at 45 ps the AXI input paths kept only +26.7 ps.
+On the release layout the router reads +38.2 ps and sign-off +43.0 ps at
+both grades. The clock term there reads -25.2 ps, near release 1.4's, but
+no setting of the flow holds it, and it read -30.9 ps on the first layout
+of release 2.1.
 
 Speed grade 1250
 ----------------
@@ -2537,10 +2888,93 @@ Besides the testbench, short scripts of the project cover a scan shift
 simulation through each chain of the final netlist, a short four-state
 simulation of the RTL and the synthesized netlist in which no control output
 is unknown after reset, insertion delay and skew on the tree database and the
-final layout, clock slew, utilization and SLVT share, the hold-fix area by
-what it serves, and the floorplan targets (utilization, pin sides, macro
-orientation, chains and routing layers), which CI checks on the placed design.
-Each script has a bad case that it must reject.
+final layout, clock slew on both, the electrical room of every net,
+utilization and SLVT share, the hold-fix area by what it serves, and the
+floorplan targets (utilization, pin sides, macro orientation, chains and
+routing layers), which CI checks on the placed design. Each script has a bad
+case that it must reject.
+
+Release 2.1 extends the clock slew check and adds two checks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 40 34
+
+   * - check
+     - what it reads
+     - bad case that must fail
+   * - ``check-clock-slew``
+     - every net of each clock network of the final layout, through the
+       gates from ``CLK`` to ``GCLK`` to every sink, at SS and FF in both
+       modes against the 60 ps clock-path limit
+     - ``test-signoff-scripts``: constraints with a clock slew limit that no
+       tree meets
+   * - ``check-clock-slew-cts``
+     - the same on the tree database, on its global routes, before detailed
+       routing
+     - ``test-check-clock-slew-cts``: one gate buffer of a tag group gate
+       moved 75 um from its gate in a copy of the tree database and routed
+       again globally. That buffer's input must be the only failing pin.
+   * - ``check-electrical-room``
+     - every pin of the final layout against its slew and capacitance limits
+       at SS in both modes, with ``test_mode`` and ``scan_en`` free. It
+       fails on any net with less than 10% of room and lists the ten nets
+       with the least room and the least room on each mode port's nets.
+     - ``test-check-electrical-room``: the same check asking for 50% of room
+
+The tree-stage bad case moves the buffer far enough to fail with some
+margin. On the trial layouts of release 2.1 the moved buffer's input read
+57.5 ps at 60 um, inside the limit, and 61.8 and 63.8 ps at 70 and 75 um,
+where it was the only pin over (*Run 022: release 2.1*). The placement
+estimate is not used for this check, because it gives every clock net the
+resistance of M5 and read 82.1 ps at the macro clock pins where the global
+routes read 58.5 ps.
+
+A second extra bench, ``tests/tlw_port_detail_tb.sv``, checks two details
+at the ports that the design's bench does not look at. It drives primitives
+and APB with the bench's drivers, answers AXI itself and records every AW
+and W handshake with its ``clk_fab`` cycle. Each run resets the block,
+configures one region and sends one pass.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - run
+     - what it checks
+   * - stale_lanes
+     - the flush of a line at fill 6 strobes bytes 0 to 5, and its unstrobed
+       byte 6 still holds the entry that an earlier line left in the line
+       store (a line store written on every S5 word puts a close's byte
+       there)
+   * - close_commit
+     - the address of the lower half of a line closed at fill 6 comes 19
+       ``clk_fab`` cycles after the handshake of the closing primitive at
+       0.889 ns and 18 at 0.800 ns (a record committed beside the next
+       header goes out one cycle early)
+
+The sign-off bench check lists it as an extra bench, and ``make port-detail-sim``
+runs both tests at both periods. ``make test-port-detail-sim`` applies each
+of the two mutants that the tests were written for (111 and 109 of the
+control draw) to a copy of the RTL, and each must fail its run with the
+bench's own error. The latencies of ``close_commit`` are the RTL's own at
+each period, so a change to the pipeline, the write-out or the FIFO crossing
+will move them, and they must then be measured again (*Run 021: surviving
+mutants of release 2.0*).
+
+``make formal-state-log-ready`` proves on S0, S1 and the state log, with the
+core's pass state and the rest of the core as free inputs, that no cell
+which S1 would move with a record finds the log's ``ready`` low. That is the
+only case in which mutant 19 of the full draw acts. It closes by
+k-induction at depth 12 with eight helper invariants, and ``make
+test-formal-state-log-ready`` runs it on a log whose room ignores the waiting
+line, which must fail. The link between the abstraction's pass end flag and
+the flush sequence was read from the RTL and is not proved. The sign-off
+mutant check does not read the proof, so mutant 19 stays a survivor there,
+as do 11 and 16, whose arguments rest on the RTL and on simulation alone.
+``make signoff`` runs the port detail bench, the state log proof and the
+gated FIFO proof, each with its bad case where it has one, among the own
+checks.
 
 ``make writeout-cover-sim`` runs every testbench run at 0.889 and 0.800 ns with
 a cover module bound into the core (``tests/writeout_cover.sv``). It counts
