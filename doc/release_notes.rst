@@ -49,7 +49,7 @@ PASS.
      - same layout
      - 117, 3.3%
    * - hold buffers and delay cells, utilization, placed cells
-     - 2.7% (router), 53.5%, 46,913
+     - 2.76%, 53.5%, 46,913
      - same layout
      - 4.76%, 54.0%, 49,041
    * - coverage, lines and branches

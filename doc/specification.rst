@@ -1427,7 +1427,7 @@ The span was chosen from three layouts. At 75 um the driven parts read at
 most 28.4 ps at SS, but gates left undriven with buffers 72 to 75 um apart
 read 67 to 72 ps. At 50 um no net broke a limit, but the ECO stage's
 ``clk_fab`` setup fell to +23.1 ps. At 60 um the worst gate net at SS was
-46.3 ps, ``clk_fab`` kept +27.4 ps and the hold-fix area was 2.7% (*Run 022:
+46.3 ps, ``clk_fab`` kept +27.4 ps and the router counted 2.7% of hold-fix area (*Run 022:
 release 2.1*). The table gives the worst gate net of each family at SS on
 the final layouts of release 2.0 and 2.1.
 
@@ -2264,9 +2264,9 @@ The chains are now split into gated and free chains and reordered by clock
 arrival at the tree stage (*Scan*). That took the hold-fix area to 4.76% and
 the layout from 52,601 to 49,041 cells (*Run 017*), which the release 2.0
 layout keeps (412.5 um2 in ``make report-hold-fix`` on the final layout of
-commit 1fa07b2). On the release 2.1 layout the router counts 236.3 um2 of
-hold-fix cells, 2.7% of the standard cells, in 46,913 cells (*Run 022:
-release 2.1*).
+commit 1fa07b2). On the release 2.1 layout ``make report-hold-fix`` counts
+3,106 hold-fix cells of 236.3 um2, 2.76% of the standard-cell area, in 46,913
+cells (*Run 022: release 2.1*).
 
 Release 2.0 against release 1.4
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -2401,7 +2401,7 @@ checks on the same layout. Both runs end in SIGNOFF PASS.
      - 287.4, 40.5
      - same layout
    * - hold-fix area, utilization, placed cells
-     - 2.7% (router), 53.5%, 46,913
+     - 2.76%, 53.5%, 46,913
      - same layout
      - 4.76%, 54.0%, 49,041
      - same layout
