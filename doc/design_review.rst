@@ -977,12 +977,13 @@ Release 2.1
 -----------
 
 Release 2.1 is the RTL and bench of release 2.0, unchanged, laid out again
-with five weaknesses of release 2.0 fixed where they arise. Every figure of
-release 2.0 is kept within the goals of release 2.1, except that
-``clk_core`` setup reads 2.4 ps less at both grades (*Release 2.1 against
-release 2.0* in the specification). Each row takes a weakness from the case
-that shows it on release 2.0's layout or configuration. *Clock tree*, *Spare
-cells*, *Timing* and *Power* in the specification describe the fixes.
+with five weaknesses of release 2.0 fixed where they arise. The plan for it
+was reviewed against the requirements, the released documents, run records
+018 and 020, the flow's tree, repair and ECO scripts, the clock slew check
+and the constraints, and the five faults below were found in it and fixed in
+the plan. Every figure of release 2.0 is kept within the goals of release
+2.1, except that ``clk_core`` setup reads 2.4 ps less at both grades
+(*Release 2.1 against release 2.0* in the specification).
 
 .. list-table::
    :header-rows: 1
@@ -994,11 +995,13 @@ cells*, *Timing* and *Power* in the specification describe the fixes.
      - fix
      - covered by
    * - H1
-     - The power goals of release 2.0 were the specification's 17.1 and
-       18.6 mW, 3.1 and 3.4 mW above what its layout draws, and they stood
-       only in the project's own configurations. A new layout could give back
-       most of the saving and still pass, and nothing locked the 15% target.
-     - medium
+     - A macro power goal held to release 2.0's figure to the microwatt
+       fails on any change behind the SRAMs. The tree trial of run 018
+       missed such a goal by 2.6 and 2.8 uW when repair resized 176 AO221
+       loads of the SRAM outputs, and release 2.1 changes the gate stage,
+       places the SRAM read ends anew and repairs every net to 10% room,
+       each of which moves those loads.
+     - high
      - The own goals are release 2.0's standard-cell power plus 0.3 mW
        (14.27 and 15.46 mW) and its macro power plus 0.01 mW (63.133 and
        67.183 mW), with the workload held to release 2.0's length. The
@@ -1008,12 +1011,15 @@ cells*, *Timing* and *Power* in the specification describe the fixes.
        release 2.1*): 14.115 and 15.309 mW in the standard cells,
        63.123 and 67.173 mW in the macros, with the workload of release 2.0.
    * - H2
-     - No net was held to any room under its limits, and the mode nets had
-       none. ``test_mode``, repaired in the ECO stage alone, reached
-       ``u_clk_core_mux.u_mux/B2`` 0.035 ps under its 320 ps limit in
-       sign-off and at 3.3% of room on the router's extraction. 117 nets of
-       release 2.0 had less than 10%, 113 of them clock gate nets.
-     - medium
+     - A ``test_mode`` tree built at placement is rewired by the tree
+       stage, which moves the three root muxes to their clock pins and puts
+       a select inverter beside each. With case analysis restored, later
+       repairs skip the net, and without the ECO stage's repair the routed
+       net returns to 0.364 ns against 0.32 ns, as in run 018's record runs.
+       A room list read with the mode constraints would leave the net out,
+       since the timer gives constant nets no slew. On release 2.0 the net
+       reached ``u_clk_core_mux.u_mux/B2`` 0.035 ps under its limit.
+     - high
      - The tree stage builds the ``test_mode`` and ``scan_en`` trees once
        the root muxes and their select inverters stand, by a repair with
        the mode ports' case analysis lifted and every other net held
@@ -1028,11 +1034,13 @@ cells*, *Timing* and *Power* in the specification describe the fixes.
        now on ``scan_en`` (0.2517 ns against 0.32 ns) (*Run 022: release
        2.1*).
    * - H3
-     - At 0.800 ns the SRAM read class could not take a spare gate. Its
-       worst end, ``u_core.ev_parity``, stood 16.5 um from the nearest
-       cluster, and the 33.0 um detour took it from +41.3 to -26.4 ps. The
-       trial read the class's worst end alone, so another end farther from
-       a cluster could fail unseen.
+     - Moving ``u_core.ev_parity`` alone, which stood 16.5 um from the
+       nearest cluster and lost the SRAM read class its spare gate at
+       0.800 ns (+41.3 to -26.4 ps), passes the judgement to the next SRAM
+       read end, since the trial reads only each class's worst end. The
+       clusters cannot leave their 5 um window, and a table read at
+       placement with ideal clocks cannot judge a margin measured with
+       propagated clocks and about 40 ps of skew.
      - medium
      - At placement every SRAM read and other-class end under 100 ps moves
        beside the spare cluster nearest its last gate where the detour it
@@ -1048,34 +1056,44 @@ cells*, *Timing* and *Power* in the specification describe the fixes.
        +18.2 ps. At 0.889 ns every class takes one. These are reports and
        not checks, so no target fails when a class stops taking a spare.
    * - H4
-     - The worst setup of both grades, the ``clk_fab`` path from
-       ``axi_wready``, fell from release 1.4's +32.7 to +28.6 ps. The loss
-       is in the clock term, capture less reference arrival, which went
-       from -24.1 to -38.5 ps, because the AXI budgets count from the mean
-       ``clk_fab`` arrival and the FIFO queue's gated flops pull it late.
+     - The plan compared the ``clk_fab`` margin with the wrong path and
+       named a fix that cannot work. Release 1.4's +32.7 ps ended at
+       ``u_axi.outstanding[4]``, not at release 2.0's ``u_axi.axi_awvalid_q``
+       (+28.6 ps). The AXI pins stand across the FIFO macros at the east
+       edge, so no logic can move nearer, and the input budget counts from
+       the mean ``clk_fab`` arrival, which moves with the delay behind the
+       FIFO queue's gates that the slew fix changes.
      - medium
-     - Setup repair after the tree, on the global routes and in the ECO
+     - The worst ``axi_wready`` ends of release 1.4, 2.0 and 2.1 are split
+       into reference arrival, capture clock, data delay and setup time.
+       Setup repair after the tree, on the global routes and in the ECO
        stage times ``clk_fab`` with 60 ps of setup uncertainty, so the data
-       path takes the margin back. Two clock-term fixes, an early tap for
-       the queue gates and a delay buffer on the AXI capture registers'
-       leaves, gained nothing and were dropped.
+       path keeps the margin. Two clock-term fixes, an early tap for the
+       queue gates and a delay buffer on the AXI capture registers' leaves,
+       gained nothing and were dropped. The port budgets were read again on
+       the new layout.
      - The setup check of both sign-off runs, in which the path reads
        +43.0 ps at both grades, with a clock term of -25.2 ps (*Run 022:
        release 2.1*). The router reads +38.2 ps on the final layout. No
        check holds the clock term, which read -30.9 ps on the first layout
        of release 2.1.
    * - H5
-     - The own clock slew check stopped at the clock gates, which the kit
-       marks as sequential, so the nets from each gate to its gate buffers
-       were never read. On release 2.0 they reached 200.4 ps at SS against
-       the 60 ps limit, on the combine tails' entry gates, which stood about
-       77 um from the centroid of their buffers.
+     - The extended slew check's bad case named release 2.0's layout, which
+       a clean checkout of release 2.1 cannot build without a two-hour run of
+       another commit, so the test could not run. One fix option, leaf nets
+       that carry the gate's span, moves long wire off M6 and M7 onto the
+       leaf layers, and run 018's trial of it read 76 ps at the flops. The
+       check itself stopped at the clock gates, which the kit marks as
+       sequential, and never read the gate nets (200.4 ps at SS on
+       release 2.0).
      - high
      - The check walks through every gate from ``CLK`` to ``GCLK`` to every
        sink and runs after the tree stage on the global routes as well as
-       on the routed layout. The tree stage moves each gate to the centroid
-       of its buffers and drives buffers that span more than 60 um through
-       ``BUFx16f`` drivers at the centroids of their parts.
+       on the routed layout, and its bad case is made from release 2.1's own
+       tree database. The tree stage moves each gate to the centroid of its
+       buffers and drives buffers that span more than 60 um through
+       ``BUFx16f`` drivers at the centroids of their parts; the leaf-net
+       option was dropped and the gate nets stay on M6 and M7.
      - ``make check-clock-slew`` and ``make check-clock-slew-cts``, with
        ``test-check-clock-slew-cts``, which moves one tag group gate buffer
        75 um from its gate in a copy of the tree database and must fail at
