@@ -977,11 +977,10 @@ Release 2.1
 -----------
 
 Release 2.1 is the RTL and bench of release 2.0, unchanged, laid out again
-with five weaknesses of release 2.0 fixed where they arise. The plan for it
-was reviewed against the requirements, the released documents, run records
-018 and 020, the flow's tree, repair and ECO scripts, the clock slew check
-and the constraints, and the five faults below were found in it and fixed in
-the plan. Every figure of release 2.0 is kept within the goals of release
+with five weaknesses of release 2.0 fixed where they arise. The review of
+its plan took the gate nets, the mode nets, the spare fit, the ``clk_fab``
+margin and the power goals through the tree, repair and ECO stages, the
+clock slew check and the constraints. Every figure of release 2.0 is kept within the goals of release
 2.1, except that ``clk_core`` setup reads 2.4 ps less at both grades
 (*Release 2.1 against release 2.0* in the specification).
 

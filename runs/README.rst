@@ -479,3 +479,30 @@ their typical-only timing views and are estimates.
      - 0
      - 8,686, 54.0%
      - `020-release-2.0.rst`
+   * - J1 first layout of release 2.1 (7df8ea9): gates at their buffers' centroid with drivers, ``test_mode`` tree at the tree stage; ``--only`` timing, electrical, clocks and power at 0.800 ns
+     - final, partial sign-off run
+     - +27.2 (``clk_fab``; ``clk_core`` +25.3 on the router)
+     - 0
+     - +14.6
+     - 0
+     - 0
+     - 8,629, 53.5% (router)
+     - `022-release-2.1.rst`
+   * - J2 trials E1 to E6 and L5 to L10b: spare-fit moves, ``clk_fab`` clock and repair terms, macro feed repeaters
+     - final, router and own checks
+     - +26.7 to +40.4 (``clk_fab``, router)
+     - 0
+     - +40.7 to +45.4 (router, SS)
+     - 0
+     - 0
+     - 8,630 to 8,675
+     - `022-release-2.1.rst`
+   * - J3 ``--record`` of both grades on the layout of a296da8, both SIGNOFF PASS
+     - final
+     - +43.0 (``clk_fab``; ``clk_core`` +120.2 and +31.2)
+     - 0
+     - +14.7
+     - 0
+     - 0
+     - 8,579, 53.5%
+     - `022-release-2.1.rst`
