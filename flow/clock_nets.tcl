@@ -198,6 +198,24 @@ proc drives_registers {net} {
   return 0
 }
 
+# Puts a buffer at (x, y) between a net and some of its loads, which move to
+# a new clock net, and returns the buffer
+proc buffer_loads {master inst_name net_name feed loads x y} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block $master $inst_name]
+  set net [odb::dbNet_create $block $net_name]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $net
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
 # Half perimeter of the box around the cells of some pins, in database units
 proc pin_spread {iterms} {
   set xs {}

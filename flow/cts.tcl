@@ -108,17 +108,7 @@ foreach inst [$block getInsts] {
   set index 0
   foreach group [split_by_location $loads $::env(GATE_GROUP_SIZE)] {
     lassign $group x y members
-    set buffer [odb::dbInst_create $block $gate_buffer clkbuf_${name}_$index]
-    set net [odb::dbNet_create $block clknet_${name}_$index]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect $gated
-    [$buffer findITerm Y] connect $net
-    foreach iterm $members {
-      $iterm disconnect
-      $iterm connect $net
-    }
-    $buffer setLocation [expr {round($x)}] [expr {round($y)}]
-    $buffer setPlacementStatus PLACED
+    set buffer [buffer_loads $gate_buffer clkbuf_${name}_$index clknet_${name}_$index $gated $members $x $y]
     lappend buffer_inputs [$buffer findITerm A]
     incr index
   }
@@ -147,17 +137,7 @@ foreach inst [$block getInsts] {
     set index 0
     foreach part $done {
       lassign [pin_centroid $part] x y
-      set driver [odb::dbInst_create $block $gate_driver clkdrv_${name}_$index]
-      set net [odb::dbNet_create $block clknet_${name}_drv_$index]
-      $net setSigType CLOCK
-      [$driver findITerm A] connect $gated
-      [$driver findITerm Y] connect $net
-      foreach iterm $part {
-        $iterm disconnect
-        $iterm connect $net
-      }
-      $driver setLocation [expr {round($x)}] [expr {round($y)}]
-      $driver setPlacementStatus PLACED
+      buffer_loads $gate_driver clkdrv_${name}_$index clknet_${name}_drv_$index $gated $part $x $y
       incr index
     }
     set drivers $index

@@ -1,4 +1,5 @@
-# Path classes of clk_core endpoints, by the worst path's start and end.
+# Path classes of clk_core endpoints, by the worst path's start and end,
+# and the spare gates that a change at their ends would take
 # An end takes the first class whose start or end patterns match.
 set path_classes {
   {prim_ready decode} {} {*u_prim_in.ready_q*}
@@ -27,4 +28,33 @@ proc path_class {classes start end} {
       return $name
     }
   }
+}
+
+# The spare NAND2 of every cluster
+proc spare_nand_gates {} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match spare_*_nand_1 [$inst getName]]} {
+      lappend found $inst
+    }
+  }
+  if {![llength $found]} {
+    error "path_classes: no spare NAND2 in the layout"
+  }
+  return $found
+}
+
+# The spare gate nearest a point and its distance, in database units
+proc nearest_spare_gate {spares x y} {
+  set best ""
+  set best_distance 0
+  foreach spare $spares {
+    lassign [$spare getLocation] spare_x spare_y
+    set distance [expr {abs($spare_x - $x) + abs($spare_y - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $spare
+      set best_distance $distance
+    }
+  }
+  list $best $best_distance
 }

@@ -20,22 +20,7 @@ estimate_parasitics -placement
 source $::env(FLOW_DIR)/path_classes.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set spare_gates {}
-foreach inst [$block getInsts] {
-  if {[string match spare_*_nand_1 [$inst getName]]} {
-    lappend spare_gates $inst
-  }
-}
-
-proc nearest_spare {x y} {
-  global spare_gates
-  set best 1e12
-  foreach spare $spare_gates {
-    lassign [$spare getLocation] spare_x spare_y
-    set best [expr {min($best, abs($spare_x - $x) + abs($spare_y - $y))}]
-  }
-  return $best
-}
+set spare_gates [spare_nand_gates]
 
 proc worst_through {flop} {
   set name [string map {[ \\[ ] \\]} [$flop getName]]
@@ -68,19 +53,11 @@ foreach candidate $candidates {
       set gate [$iterm getInst]
     }
   }
-  lassign [$gate getLocation] gate_x gate_y
-  set nearest ""
-  foreach spare $spare_gates {
-    lassign [$spare getLocation] x y
-    set distance [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
-    if {$nearest eq "" || $distance < $nearest_distance} {
-      set nearest $spare
-      set nearest_distance $distance
-    }
-  }
+  lassign [nearest_spare_gate $spare_gates {*}[$gate getLocation]] nearest nearest_distance
   set before [worst_through $flop]
   lassign [$flop getLocation] old_x old_y
-  set saved [expr {2.0 * ([nearest_spare $old_x $old_y] - [nearest_spare {*}[$nearest getLocation]]) / $dbu}]
+  set saved [expr {2.0 * ([lindex [nearest_spare_gate $spare_gates $old_x $old_y] 1] \
+    - [lindex [nearest_spare_gate $spare_gates {*}[$nearest getLocation]] 1]) / $dbu}]
   lassign [$nearest getLocation] x y
   $flop setLocation $x [expr {$y - [[$flop getMaster] getHeight]}]
   estimate_parasitics -placement

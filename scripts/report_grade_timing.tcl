@@ -98,15 +98,7 @@ set worst [get_property [lindex [find_timing_paths -path_delay max -scenes func_
 # both slacks are read on placement-estimated wires, so the difference is
 # what one spare gate and its detour cost there.
 set block [ord::get_db_block]
-set spares {}
-foreach inst [$block getInsts] {
-  if {[string match spare_*_nand_1 [$inst getName]]} {
-    lappend spares $inst
-  }
-}
-if {![llength $spares]} {
-  error "report_grade_timing: no spare NAND2 in the layout"
-}
+set spares [spare_nand_gates]
 set class_end {}
 set sram_ends {}
 foreach path [find_timing_paths -path_delay max -scenes func_slow -path_group clk_core -group_path_count 100000 -endpoint_path_count 1] {
@@ -129,16 +121,7 @@ proc spare_trial {pin_name} {
   set pin [get_pins [string map {[ \\[ ] \\]} $pin_name]]
   set before [end_slack $pin]
   set iterm [sta::sta_to_db_pin $pin]
-  lassign [[$iterm getInst] getLocation] end_x end_y
-  set best ""
-  foreach inst $spares {
-    lassign [$inst getLocation] x y
-    set distance [expr {abs($x - $end_x) + abs($y - $end_y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $inst
-      set best_distance $distance
-    }
-  }
+  lassign [nearest_spare_gate $spares {*}[[$iterm getInst] getLocation]] best best_distance
   set net [$iterm getNet]
   set tie_net [[$best findITerm A] getNet]
   foreach held [list $net $tie_net] {
