@@ -64,7 +64,7 @@ PASS.
 The clock tree, gate net, electrical room and hold-fix figures come from the
 own checks on the same layout. The standard cells draw 0.141 and 0.145 mW
 more than release 2.0's, within the goals, mostly in the gate drivers and
-macro feed repeaters of the clock tree, and still 29.8% and 30.1% less than
+macro feed repeaters of the clock tree, and still 29.8% and 30.2% less than
 release 1.4's. ``clk_fab`` setup gains 14.4 ps at both grades, and
 ``clk_core`` setup reads 2.4 ps less, which makes it the worst setup at
 0.800 ns. In the control draw at 0.889 ns the sign-off check set 96 and 99

@@ -2407,7 +2407,7 @@ checks on the same layout. Both runs end in SIGNOFF PASS.
      - same layout
 
 The standard cells draw 0.141 and 0.145 mW more than release 2.0's, within
-the 0.3 mW that the goals allow, and still 29.8% and 30.1% less than
+the 0.3 mW that the goals allow, and still 29.8% and 30.2% less than
 release 1.4's. The power tables of the record runs put the cost in the
 clock network (the gate drivers and the macro feed repeaters, about
 +0.13 mW at 0.889 ns) and in the data buffers of the electrical margin and

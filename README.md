@@ -71,7 +71,13 @@ layout's one figure is given once.
 
 ## Status
 
-RELEASE_STATUS
+Release 2.1 is signed off at both grades on one layout. The `--record`
+runs of c154291's layout and `make signoff` on a clean checkout of c154291
+gave SIGNOFF PASS for `jwaneng_tlw` and for `jwaneng_tlw_1250`, with the
+power goals, and `signoff run --release` passed for each on that build. The
+release build's final DEF is the recorded one. OWN_STATUS CI (`.ci/run`,
+with only `PATH` and an empty `HOME`) passed on 5c04c5d in 1,043 s. Run 022
+gives the release run's lines.
 
 The gate nets are short because each clock gate now stands at the centroid
 of its buffers, and a gate whose buffers span more than 60 um drives them
