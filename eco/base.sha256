@@ -1,5 +1,5 @@
 # SHA-256 of the released layout as make rebuilds it, relative to the
 # build folder. Written by make base-digest at the end of make signoff,
 # and read by make check-base-digest before a metal-only ECO.
-c839d2a40a2c9f72d96d1b9c4cc9d93002d6a1b719d99d0e226265d334ff3ecb  jwaneng_tlw/final/jwaneng_tlw.def
-b6a851528b3b6cb1c5b0c7f6b90f9a6e9317fa0919e9f32a896ab10a36e6e3ba  jwaneng_tlw/final/jwaneng_tlw.v
+f50dafb15c41bcf9b0c2a20f2807b22f67c261a2b4a918121be096b2cf3a4c42  jwaneng_tlw/final/jwaneng_tlw.def
+66ca27b96b341aa6e17a3df2a2e4f3da3eb0e5944ccd0c35d952dbdfd9cfd7a4  jwaneng_tlw/final/jwaneng_tlw.v
