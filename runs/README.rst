@@ -506,3 +506,12 @@ their typical-only timing views and are estimates.
      - 0
      - 8,579, 53.5%
      - `022-release-2.1.rst`
+   * - F16 ``make signoff``, clean checkout of c154291 (release 2.1), then ``--release`` for both grades
+     - final, both sign-off runs and ``--release``: SIGNOFF PASS
+     - +43.0 (``clk_fab``; ``clk_core`` +120.2 and +31.2)
+     - 0
+     - +14.7
+     - 0
+     - 0
+     - 8,579, 53.5%
+     - `022-release-2.1.rst`

@@ -75,8 +75,10 @@ Release 2.1 is signed off at both grades on one layout. The `--record`
 runs of c154291's layout and `make signoff` on a clean checkout of c154291
 gave SIGNOFF PASS for `jwaneng_tlw` and for `jwaneng_tlw_1250`, with the
 power goals, and `signoff run --release` passed for each on that build. The
-release build's final DEF is the recorded one. OWN_STATUS CI (`.ci/run`,
-with only `PATH` and an empty `HOME`) passed on 5c04c5d in 1,043 s. Run 022
+release build's final DEF is the recorded one. In that run every own check
+passed but the listed in-step heavy stream (`heavy-in-step-sim`, 2,078 and
+2,155), and it wrote this layout's digest to `eco/base.sha256`. CI (`.ci/run`,
+with only `PATH` and an empty `HOME`) passed on 80ed175 in 949 s. Run 022
 gives the release run's lines.
 
 The gate nets are short because each clock gate now stands at the centroid
