@@ -94,7 +94,7 @@
       "+test=stall",
       "+test=reset_core",
       "+test=reset_fab",
-      "+test=reset_apb",
+      "+test=reset_apb,reset_apb_events",
       "+test=reset_min",
       "+test=clock_ratio",
       "+test=fifo_full"

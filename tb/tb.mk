@@ -19,7 +19,7 @@ TB_ARGS_errors := +test=errors
 TB_ARGS_stall := +test=stall
 TB_ARGS_reset_core := +test=reset_core
 TB_ARGS_reset_fab := +test=reset_fab
-TB_ARGS_reset_apb := +test=reset_apb
+TB_ARGS_reset_apb := +test=reset_apb,reset_apb_events
 TB_ARGS_reset_min := +test=reset_min
 TB_ARGS_clock_ratio := +test=clock_ratio
 TB_ARGS_reset_handshake := +test=reset_handshake

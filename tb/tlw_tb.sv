@@ -2998,6 +2998,209 @@ module tlw_tb;
       tlw_log::error($sformatf("unknown case %s", only));
   endtask
 
+  //--------------------------------------------------------------------------
+  // Events across a pclk reset
+
+  realtime pclk_rose_at;
+
+  always @(posedge pclk)
+    pclk_rose_at = $realtime;
+
+  // Kinds of event raised around a pclk reset
+  localparam int RAISE_PASS_DONE = 0;
+  localparam int RAISE_SEQUENCE = 1;
+  localparam int RAISE_AXI_ERROR = 2;
+
+  // Trigger to event, as last seen, so that a planned offset can put the
+  // fall of the reset before an event that has not happened yet
+  realtime raise_latency[3] = '{600.0, 2.0, 2.0};
+
+  int unsigned raise_target;
+  int unsigned raise_errors;
+
+  // rst_apb_n for exactly its minimum of 4 pclk cycles, with the fall kept
+  // clear of a pclk edge. apb_irq is a flop of EVENTS & IRQ_ENABLE, so its
+  // level at the fall shows whether EVENTS already held the event.
+  task automatic apb_reset_minimum(output bit held, output realtime fall_time);
+    if ($realtime - pclk_rose_at < 0.05 || pclk_rose_at + apb_ns - $realtime < 0.05)
+      #(0.1);
+    held = apb_irq === 1'b1;
+    fall_time = $realtime;
+    model.reset_apb();
+    rst_apb_n = 1'b0;
+    #(4.0 * apb_ns);
+    rst_apb_n = 1'b1;
+    config_changed_at = $realtime;
+  endtask
+
+  task automatic raise_event(int kind);
+    case (kind)
+      RAISE_PASS_DONE: begin
+        send_end();
+        send(marker_word(MARKER_RESERVED, 62'(rng.next())));
+        raise_target = u_prim.accepted + 2;
+      end
+      RAISE_SEQUENCE: begin
+        send_bin(int'(rng.range(0, BIN_COUNT - 1)), 1);
+        raise_target = u_prim.accepted + 1;
+      end
+      default: begin
+        raise_errors = u_memory.error_count + 1;
+        u_memory.hold_responses = 1'b0;
+      end
+    endcase
+  endtask
+
+  // PASS_DONE is raised in the cycle that takes the reserved word behind the
+  // pass end, and AXI_ERROR at the error response
+  task automatic wait_raised(int kind, output realtime raised_at);
+    if (kind == RAISE_AXI_ERROR) begin
+      wait (u_memory.error_count >= raise_errors);
+      raised_at = u_memory.last_b_time;
+    end else begin
+      wait (u_prim.accepted >= raise_target);
+      raised_at = $realtime;
+    end
+  endtask
+
+  // One event raised at lead ns before the fall of a minimum rst_apb_n (after
+  // it when lead is negative). EVENTS must hold it after the reset unless it
+  // already held it at the fall, and nothing else. Only the first misses of
+  // a sweep are logged one by one, so that every sweep is seen to its end.
+  task automatic apb_reset_event(int kind, int watched, bit [31:0] unsure, realtime lead,
+                                 inout realtime lead_low, inout realtime lead_high,
+                                 inout int misses);
+    bit [31:0] raised;
+    bit [31:0] expected;
+    bit [31:0] value;
+    bit held;
+    realtime triggered_at;
+    realtime raised_at;
+    realtime fall_time;
+    realtime fall_delay;
+    string what;
+
+    clear_events();
+    apb_write(REG_IRQ_ENABLE, 32'h1 << watched);
+    apb_cycles(2);
+
+    raised = 32'h1 << watched | unsure;
+    triggered_at = $realtime;
+    if (lead >= 0.0) begin
+      raise_event(kind);
+      wait_raised(kind, raised_at);
+      #(lead);
+      apb_reset_minimum(held, fall_time);
+    end else begin
+      fall_delay = raise_latency[kind] + lead;
+      fork
+        begin
+          if (fall_delay < 0.0)
+            #(-fall_delay);
+          raise_event(kind);
+          wait_raised(kind, raised_at);
+        end
+        begin
+          if (fall_delay > 0.0)
+            #(fall_delay);
+          apb_reset_minimum(held, fall_time);
+        end
+      join
+      if (fall_delay < 0.0)
+        triggered_at = triggered_at - fall_delay;
+    end
+    raise_latency[kind] = raised_at - triggered_at;
+    if (fall_time - raised_at < lead_low)
+      lead_low = fall_time - raised_at;
+    if (fall_time - raised_at > lead_high)
+      lead_high = fall_time - raised_at;
+
+    apb_cycles(40);
+    apb_read(REG_EVENTS, value);
+    expected = held ? 32'h0 : 32'h1 << watched;
+    what = $sformatf("event bit %0d raised %0.1f ns before a pclk reset, apb_irq %0d at the fall",
+                     watched, fall_time - raised_at, held);
+    if ((value & ~unsure) != expected || (value & ~raised) != 32'h0) begin
+      misses++;
+      if (misses <= 3)
+        tlw_log::error($sformatf("%s: EVENTS %h, expected %h (bits %h may be set)", what, value, expected,
+                                 unsure));
+    end
+    model.events = value[EVENT_BITS-1:0];
+  endtask
+
+  function automatic void sweep_result(string what, int tries, int misses, realtime lead_low,
+                                       realtime lead_high);
+    tlw_log::note($sformatf("%s: %0d pclk resets from %0.1f to %0.1f ns after the event", what, tries,
+                            lead_low, lead_high));
+    if (misses != 0)
+      tlw_log::error($sformatf("%s: EVENTS wrong after %0d of %0d pclk resets", what, misses, tries));
+  endfunction
+
+  task automatic test_reset_apb_events();
+    localparam int TRIES = 31;
+    realtime lead;
+    realtime lead_low;
+    realtime lead_high;
+    int misses;
+    watchdog_ns = 3.0e5;
+    fabric(100, 4);
+    u_prim.gap_percent = 0;
+
+    // PASS_DONE, with the MARKER of the word behind it watched every second try
+    lead_low = 1.0e9;
+    lead_high = -1.0e9;
+    misses = 0;
+    for (int i = 0; i < TRIES; i++) begin
+      lead = 50.0 - 2.0 * i;
+      configure_region(region(i % 4));
+      send_begin();
+      for (int p = 0; p < 20; p++)
+        send_bin(int'(rng.range(0, BIN_COUNT - 1)), rng.range(1, 200));
+      wait_sent();
+      if (i % 2 == 0)
+        apb_reset_event(RAISE_PASS_DONE, EV_PASS_DONE, 32'h1 << EV_MARKER, lead, lead_low, lead_high, misses);
+      else
+        apb_reset_event(RAISE_PASS_DONE, EV_MARKER, 32'h1 << EV_PASS_DONE, lead, lead_low, lead_high, misses);
+      void'(u_memory.check_pass(model.pass_done()));
+      passes_checked++;
+    end
+    sweep_result("PASS_DONE and MARKER", TRIES, misses, lead_low, lead_high);
+
+    // SEQUENCE from a primitive with no pass open
+    lead_low = 1.0e9;
+    lead_high = -1.0e9;
+    misses = 0;
+    for (int i = 0; i < TRIES; i++)
+      apb_reset_event(RAISE_SEQUENCE, EV_SEQUENCE, 32'h0, 50.0 - 2.0 * i, lead_low, lead_high, misses);
+    sweep_result("SEQUENCE", TRIES, misses, lead_low, lead_high);
+
+    // AXI_ERROR from the first of the held responses to a state line, in one pass
+    lead_low = 1.0e9;
+    lead_high = -1.0e9;
+    misses = 0;
+    configure_region(region(1));
+    send_begin();
+    for (int i = 0; i < TRIES; i++) begin
+      u_memory.hold_responses = 1'b1;
+      for (int p = 0; p < 4; p++) begin
+        state_id = state_id + 10'd1;
+        send_bin(int'(rng.range(0, BIN_COUNT - 1)), rng.range(1, 200));
+      end
+      wait_sent();
+      fab_cycles(60);
+      if (u_memory.b_queue.size() == 0)
+        tlw_log::error("bench: no burst waits for its response");
+      else
+        u_memory.b_queue[0].response = 2'b10;
+      apb_reset_event(RAISE_AXI_ERROR, EV_AXI_ERROR, 32'h0, 50.0 - 2.0 * i, lead_low, lead_high, misses);
+    end
+    sweep_result("AXI_ERROR", TRIES, misses, lead_low, lead_high);
+    clear_events();
+    send_end();
+    finish_pass("pass with the error responses");
+  endtask
+
   function automatic void split_tests(string names);
     int start;
     start = 0;
@@ -3024,6 +3227,7 @@ module tlw_tb;
       "reset_handshake": test_reset_handshake();
       "parity": test_parity();
       "registers": test_registers();
+      "reset_apb_events": test_reset_apb_events();
       default: tlw_log::error($sformatf("unknown test %s", name));
     endcase
   endtask
