@@ -92,7 +92,7 @@
       "+test=directed",
       "+test=errors,registers",
       "+test=stall",
-      "+test=reset_core",
+      "+test=reset_core,reset_core_pass",
       "+test=reset_fab",
       "+test=reset_apb,reset_apb_events",
       "+test=reset_min",

@@ -17,7 +17,7 @@ TB_ARGS_random-2 := +test=random +seed=2
 TB_ARGS_directed := +test=directed
 TB_ARGS_errors := +test=errors
 TB_ARGS_stall := +test=stall
-TB_ARGS_reset_core := +test=reset_core
+TB_ARGS_reset_core := +test=reset_core,reset_core_pass
 TB_ARGS_reset_fab := +test=reset_fab
 TB_ARGS_reset_apb := +test=reset_apb,reset_apb_events
 TB_ARGS_reset_min := +test=reset_min

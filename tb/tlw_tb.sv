@@ -3201,6 +3201,97 @@ module tlw_tb;
     finish_pass("pass with the error responses");
   endtask
 
+  //--------------------------------------------------------------------------
+  // A clk_core reset at either end of a pass
+
+  // A minimum rst_core_n at a swept delay after the pass begin handshake, or
+  // after the end of the pass end sequence, which the reserved word behind the
+  // pass end marks. Either way the pass ends with exactly one of PASS_DONE and
+  // PASS_DROPPED.
+  task automatic core_reset_in_pass(bit after_end, realtime delay, inout int misses);
+    tlw_pass_result result;
+    bit [31:0] value;
+    bit [31:0] unsure;
+    int unsigned target;
+    string what;
+    string expected;
+
+    clear_events();
+    send_begin();
+    target = u_prim.accepted + 1;
+    for (int p = 0; p < 30; p++)
+      send_bin(int'(rng.range(0, BIN_COUNT - 1)), rng.range(1, 200));
+    if (after_end) begin
+      send_end();
+      send(marker_word(MARKER_RESERVED, 62'(rng.next())));
+      target = u_prim.accepted + 33;
+    end
+    wait (u_prim.accepted >= target);
+    #(delay);
+
+    // The pass end sequence has ended, so the model's pass is done unless
+    // the reset retracts PASS_DONE before EVENTS has taken it
+    result = null;
+    if (after_end)
+      result = model.pass_done();
+    model.reset_core();
+    rst_core_n = 1'b0;
+    #(core_reset_minimum());
+    rst_core_n = 1'b1;
+    wait_prim_ready("rst_core_n rose");
+    apb_cycles(20);
+    core_cycles(100);
+    wait_sent();
+
+    apb_read(REG_EVENTS, value);
+    what = "pass begin handshake";
+    if (after_end)
+      what = "end of the pass end sequence";
+    what = $sformatf("rst_core_n %0.1f ns after the %s", delay, what);
+    expected = "PASS_DROPPED";
+    if (after_end)
+      expected = "PASS_DONE or PASS_DROPPED";
+    unsure = after_end ? 32'h1 << EV_MARKER : 32'h0;
+    if (value[EV_PASS_DONE] == value[EV_PASS_DROPPED] || (!after_end && value[EV_PASS_DONE])
+        || (value & ~unsure & ~32'h3) != 32'h0) begin
+      misses++;
+      if (misses <= 3)
+        tlw_log::error($sformatf("%s: EVENTS %h, expected %s alone", what, value, expected));
+    end
+    check_register(REG_STATUS, 32'h4, 32'h7, {what, ", STATUS"});
+
+    if (result != null) begin
+      if (value[EV_PASS_DONE]) begin
+        void'(u_memory.check_pass(result));
+        passes_checked++;
+      end else begin
+        model.dropped[result.pass_index] = 1'b1;
+      end
+    end
+    model.events = value[EVENT_BITS-1:0];
+  endtask
+
+  task automatic test_reset_core_pass();
+    localparam int TRIES = 31;
+    int misses;
+    watchdog_ns = 3.0e5;
+    configure_region(region(0));
+    apb_write(REG_IRQ_ENABLE, EVENT_MASK);
+    fabric(100, 4);
+    u_prim.gap_percent = 0;
+    misses = 0;
+    for (int i = 0; i < TRIES; i++)
+      core_reset_in_pass(1'b0, core_ns / 4.0 + 5.0 * i, misses);
+    if (misses != 0)
+      tlw_log::error($sformatf("pass begin: EVENTS wrong after %0d of %0d clk_core resets", misses, TRIES));
+    misses = 0;
+    for (int i = 0; i < TRIES; i++)
+      core_reset_in_pass(1'b1, core_ns / 4.0 + 5.0 * i, misses);
+    if (misses != 0)
+      tlw_log::error($sformatf("pass end: EVENTS wrong after %0d of %0d clk_core resets", misses, TRIES));
+    clear_events();
+  endtask
+
   function automatic void split_tests(string names);
     int start;
     start = 0;
@@ -3228,6 +3319,7 @@ module tlw_tb;
       "parity": test_parity();
       "registers": test_registers();
       "reset_apb_events": test_reset_apb_events();
+      "reset_core_pass": test_reset_core_pass();
       default: tlw_log::error($sformatf("unknown test %s", name));
     endcase
   endtask
