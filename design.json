@@ -86,7 +86,7 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
+      "+test=workload,state_stream",
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=directed",

@@ -3292,6 +3292,67 @@ module tlw_tb;
     clear_events();
   endtask
 
+  //--------------------------------------------------------------------------
+  // Hits with a new state on every primitive
+
+  // 3,000 primitives over four tile bins with prim_valid held high, each a
+  // short entry and each with a new state, so that every primitive writes a
+  // state record. The bins stay in the combine buffer, so the block must take
+  // one a cycle.
+  task automatic test_state_stream();
+    localparam int COUNT = 3000;
+    localparam int SKIP = 99;
+    int stream_bins[4];
+    bit [31:0] last[4];
+    bit [4:0] x0, y0, x1, y1;
+    int pick;
+    longint cycles;
+    watchdog_ns = 1.0e5;
+    configure_region(region(0));
+    fabric(100, 4);
+    u_memory.b_delay_min = 1;
+    u_prim.gap_percent = 0;
+
+    foreach (stream_bins[i]) begin
+      stream_bins[i] = int'(rng.range(0, 1023));
+      for (int j = 0; j < i; j++)
+        if (stream_bins[j] == stream_bins[i])
+          stream_bins[i] = (stream_bins[i] + 1 + j) % 1024;
+      last[i] = stamp + 32'(1000 * i);
+    end
+
+    send_begin();
+    wait_sent();
+    accept_cycles.delete();
+    record_accepts = 1'b1;
+    for (int i = 0; i < COUNT; i++) begin
+      pick = int'(rng.range(0, 3));
+      last[pick] = last[pick] + rng.range(1, 99);
+      bin_box(stream_bins[pick], x0, y0, x1, y1);
+      send(primitive_word(last[pick], x0, y0, x1, y1, 10'(i)));
+    end
+    wait_sent();
+    record_accepts = 1'b0;
+    foreach (last[i])
+      if (last[i] - stamp < 32'h8000_0000)
+        stamp = last[i];
+    state_id = 10'(COUNT - 1);
+
+    if (accept_cycles.size() != COUNT) begin
+      tlw_log::error($sformatf("state stream: %0d of %0d primitives recorded", accept_cycles.size(), COUNT));
+    end else begin
+      cycles = ((accept_cycles[COUNT - 1] - accept_cycles[SKIP]) * 1000 + longint'(COUNT - 1 - SKIP) / 2)
+               / longint'(COUNT - 1 - SKIP);
+      tlw_log::note($sformatf("state stream at %0.3f ns: %0d clk_core cycles per 1,000 primitives",
+                              core_ns, cycles));
+      if (cycles > 1000)
+        tlw_log::error($sformatf("state stream: %0d clk_core cycles per 1,000 primitives, bound 1,000",
+                                 cycles));
+    end
+    send_end();
+    finish_pass("state stream");
+  endtask
+
   function automatic void split_tests(string names);
     int start;
     start = 0;
@@ -3320,6 +3381,7 @@ module tlw_tb;
       "registers": test_registers();
       "reset_apb_events": test_reset_apb_events();
       "reset_core_pass": test_reset_core_pass();
+      "state_stream": test_state_stream();
       default: tlw_log::error($sformatf("unknown test %s", name));
     endcase
   endtask
