@@ -86,10 +86,10 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload,state_stream",
+      "+test=workload",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=directed",
+      "+test=directed,state_stream",
       "+test=errors,registers",
       "+test=stall",
       "+test=reset_core,reset_core_pass",

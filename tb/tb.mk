@@ -11,10 +11,10 @@ TB_BIN := $(SIM_DIR)/obj/$(TB_TOP)
 # Runs and their plusargs. The period of clk_core comes last, as in sign-off.
 TB_RUNS := workload random-1 random-2 directed errors stall reset_core \
   reset_fab reset_apb reset_min clock_ratio reset_handshake fifo_full
-TB_ARGS_workload := +test=workload,state_stream
+TB_ARGS_workload := +test=workload
 TB_ARGS_random-1 := +test=random +seed=1
 TB_ARGS_random-2 := +test=random +seed=2
-TB_ARGS_directed := +test=directed
+TB_ARGS_directed := +test=directed,state_stream
 TB_ARGS_errors := +test=errors
 TB_ARGS_stall := +test=stall
 TB_ARGS_reset_core := +test=reset_core,reset_core_pass
