@@ -263,6 +263,11 @@ module tlw_apb_regs
   );
 
   // Events from clk_core and clk_fab
+  // EVENTS holds a taken event from the next cycle, and the reset synchronizer
+  // shows the pin of that cycle three cycles later. The acknowledge waits
+  // until then, so an event that the reset clears from EVENTS is sent again.
+  localparam int EVENT_CONFIRM_CYCLES = 4;
+
   logic [CORE_EVENTS-1:0] core_events;
   logic [CORE_EVENTS-1:0] core_events_taken;
   logic                   fab_error_taken;
@@ -272,8 +277,9 @@ module tlw_apb_regs
                         ev_pass_dropped, ev_pass_done};
 
   tlw_event_sync #(
-    .WIDTH        (CORE_EVENTS),
-    .GUARD_CYCLES (32)
+    .WIDTH          (CORE_EVENTS),
+    .GUARD_CYCLES   (80),
+    .CONFIRM_CYCLES (EVENT_CONFIRM_CYCLES)
   ) u_core_event_sync (
     .send_clk    (core_clk),
     .send_rst    (core_rst),
@@ -284,8 +290,9 @@ module tlw_apb_regs
   );
 
   tlw_event_sync #(
-    .WIDTH        (1),
-    .GUARD_CYCLES (64)
+    .WIDTH          (1),
+    .GUARD_CYCLES   (64),
+    .CONFIRM_CYCLES (EVENT_CONFIRM_CYCLES)
   ) u_fab_event_sync (
     .send_clk    (fab_clk),
     .send_rst    (fab_rst),

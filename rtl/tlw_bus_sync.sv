@@ -3,10 +3,13 @@
 // comes back, and the receiver takes the bus once for each request. Both
 // handshake flops reset to 0, so a reset of either side leaves the pair idle,
 // and the sender then waits GUARD_CYCLES so that the receiver can finish with
-// a request that the reset cut short.
+// a request that the reset cut short. With CONFIRM_CYCLES above 0 the receiver
+// acknowledges that many cycles after it takes the bus, and a receiver reset
+// in between cancels the acknowledge, so the sender delivers the bus again.
 module tlw_bus_sync #(
   parameter int WIDTH = 8,
   parameter int GUARD_CYCLES = 0,
+  parameter int CONFIRM_CYCLES = 0,
   parameter bit RESET_DATA = 1'b0,
   parameter logic [WIDTH-1:0] RESET_VALUE = '0
 ) (
@@ -77,6 +80,8 @@ module tlw_bus_sync #(
   // Receiver
   logic request_synced;
   logic take;
+  logic confirming;
+  logic confirmed;
 
   tlw_sync_bit u_request_sync (
     .clk      (recv_clk),
@@ -84,16 +89,41 @@ module tlw_bus_sync #(
     .sync_out (request_synced)
   );
 
-  assign take = !recv_rst && request_synced && !acknowledge;
+  assign take = !recv_rst && request_synced && !acknowledge && !confirming;
 
   always_ff @(posedge recv_clk) begin
     if (recv_rst) begin
       acknowledge <= 1'b0;
       recv_valid <= 1'b0;
     end else begin
-      acknowledge <= request_synced;
+      acknowledge <= acknowledge ? request_synced : confirmed;
       recv_valid <= take;
     end
+  end
+
+  // Acknowledge delay
+  if (CONFIRM_CYCLES > 0) begin : g_confirm
+    localparam int CONFIRM_WIDTH = $clog2(CONFIRM_CYCLES + 1);
+
+    logic [CONFIRM_WIDTH-1:0] confirm_count;
+
+    always_ff @(posedge recv_clk) begin
+      if (recv_rst) begin
+        confirm_count <= '0;
+      end else if (take) begin
+        confirm_count <= CONFIRM_WIDTH'(CONFIRM_CYCLES);
+      end else if (confirm_count != '0) begin
+        confirm_count <= confirm_count - 1'b1;
+      end
+    end
+
+    assign confirming = confirm_count != '0;
+    // A request that the sender's reset withdrew is not acknowledged, so
+    // that no late acknowledge meets the sender's next request
+    assign confirmed = confirm_count == CONFIRM_WIDTH'(1) && request_synced;
+  end else begin : g_no_confirm
+    assign confirming = 1'b0;
+    assign confirmed = request_synced;
   end
 
   always_ff @(posedge recv_clk) begin

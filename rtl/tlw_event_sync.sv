@@ -1,10 +1,12 @@
 // Event pulses into the APB clock domain. Events collect in their own domain
 // until the bus is free, then cross as a held bus; each one reaches the
 // receiver as a single-cycle pulse. A reset of the sending domain loses the
-// events that the receiver has not yet taken.
+// events that the receiver has not yet taken, and a reset of the receiving
+// domain within CONFIRM_CYCLES of a take has them sent again.
 module tlw_event_sync #(
   parameter int WIDTH = 1,
-  parameter int GUARD_CYCLES = 32
+  parameter int GUARD_CYCLES = 32,
+  parameter int CONFIRM_CYCLES = 0
 ) (
   input  logic             send_clk,
   input  logic             send_rst,
@@ -34,8 +36,9 @@ module tlw_event_sync #(
   end
 
   tlw_bus_sync #(
-    .WIDTH        (WIDTH),
-    .GUARD_CYCLES (GUARD_CYCLES)
+    .WIDTH          (WIDTH),
+    .GUARD_CYCLES   (GUARD_CYCLES),
+    .CONFIRM_CYCLES (CONFIRM_CYCLES)
   ) u_bus (
     .send_clk   (send_clk),
     .send_rst   (send_rst),
