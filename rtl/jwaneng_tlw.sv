@@ -115,6 +115,7 @@ module jwaneng_tlw #(
   logic        ev_box;
   logic        ev_sequence;
   logic        st_pass_open;
+  logic        st_pass_begin;
   logic        st_pass_end_busy;
   logic        st_discarding;
   logic [31:0] cnt_prims;
@@ -156,6 +157,7 @@ module jwaneng_tlw #(
     .ev_box               (ev_box),
     .ev_sequence          (ev_sequence),
     .st_pass_open         (st_pass_open),
+    .st_pass_begin        (st_pass_begin),
     .st_pass_end_busy     (st_pass_end_busy),
     .st_discarding        (st_discarding),
     .cnt_prims            (cnt_prims),
@@ -275,6 +277,7 @@ module jwaneng_tlw #(
     .ev_box               (ev_box),
     .ev_sequence          (ev_sequence),
     .st_pass_open         (st_pass_open),
+    .st_pass_begin        (st_pass_begin),
     .st_pass_end_busy     (st_pass_end_busy),
     .st_discarding        (st_discarding),
     .cnt_prims            (cnt_prims),

@@ -3,7 +3,9 @@
 // registered in the setup phase, and writes take effect in the access phase.
 // Configuration, status and counters are sent again and again as held buses,
 // so a reset of either side is followed by a fresh copy, while events arrive
-// as pulses and collect in EVENTS.
+// as pulses and collect in EVENTS. At a clk_core reset we raise PASS_DROPPED
+// when the core's count of pass begins, which the reset freezes, differs from
+// its count of pass closures in the last event bundle that EVENTS took.
 module tlw_apb_regs
   import tlw_pkg::*;
 (
@@ -39,6 +41,7 @@ module tlw_apb_regs
   input  logic         ev_box,
   input  logic         ev_sequence,
   input  logic         st_pass_open,
+  input  logic         st_pass_begin,
   input  logic         st_pass_end_busy,
   input  logic         st_discarding,
   input  logic [31:0]  cnt_prims,
@@ -268,9 +271,49 @@ module tlw_apb_regs
   // until then, so an event that the reset clears from EVENTS is sent again.
   localparam int EVENT_CONFIRM_CYCLES = 4;
 
-  logic [CORE_EVENTS-1:0] core_events;
-  logic [CORE_EVENTS-1:0] core_events_taken;
-  logic                   fab_error_taken;
+  // Pass begins and closures, counted in clk_core. Both counts hold through
+  // a clk_core reset and for RESTART_CYCLES after it, so that the pclk side
+  // can read the begin count, and then restart. No pass can begin or close in
+  // that time, since the table sweep holds the next pass begin. Four bits are
+  // enough, since a pass end takes far longer than the two round trips of the
+  // event crossing that can separate the last bundle taken from the reset.
+  localparam int PASS_COUNT_WIDTH = 4;
+  localparam int RESTART_CYCLES = 32;
+
+  logic [5:0]                  restart_count;
+  logic                        restart;
+  logic [PASS_COUNT_WIDTH-1:0] begin_count;
+  logic [PASS_COUNT_WIDTH-1:0] begin_count_next;
+  logic [PASS_COUNT_WIDTH-1:0] begin_gray;
+  logic [PASS_COUNT_WIDTH-1:0] closure_count;
+  logic                        pass_closed;
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      restart_count <= 6'(RESTART_CYCLES);
+    end else if (restart_count != '0) begin
+      restart_count <= restart_count - 1'b1;
+    end
+  end
+
+  assign restart = restart_count == 6'd1;
+  assign pass_closed = ev_pass_done || ev_pass_dropped;
+  assign begin_count_next = (restart ? '0 : begin_count) + PASS_COUNT_WIDTH'(st_pass_begin);
+
+  // A closure counts in the cycle in which its event joins the pending ones
+  always_ff @(posedge core_clk) begin
+    if (!core_rst) begin
+      begin_count <= begin_count_next;
+      begin_gray <= begin_count_next ^ (begin_count_next >> 1);
+      closure_count <= (restart ? '0 : closure_count) + PASS_COUNT_WIDTH'(pass_closed);
+    end
+  end
+
+  logic [CORE_EVENTS-1:0]      core_events;
+  logic [CORE_EVENTS-1:0]      core_events_taken;
+  logic                        core_bundle_taken;
+  logic [PASS_COUNT_WIDTH-1:0] core_bundle_closures;
+  logic                        fab_error_taken;
 
   assign core_events = {ev_sequence, ev_box, ev_marker, ev_parity,
                         ev_statelog_overflow, ev_heap_overflow,
@@ -278,15 +321,19 @@ module tlw_apb_regs
 
   tlw_event_sync #(
     .WIDTH          (CORE_EVENTS),
+    .TAG_WIDTH      (PASS_COUNT_WIDTH),
     .GUARD_CYCLES   (80),
     .CONFIRM_CYCLES (EVENT_CONFIRM_CYCLES)
   ) u_core_event_sync (
     .send_clk    (core_clk),
     .send_rst    (core_rst),
     .events      (core_events),
+    .send_tag    (closure_count),
     .recv_clk    (clk),
     .recv_rst    (rst),
-    .recv_events (core_events_taken)
+    .recv_events (core_events_taken),
+    .recv_taken  (core_bundle_taken),
+    .recv_tag    (core_bundle_closures)
   );
 
   tlw_event_sync #(
@@ -297,15 +344,22 @@ module tlw_apb_regs
     .send_clk    (fab_clk),
     .send_rst    (fab_rst),
     .events      (ev_axi_error),
+    .send_tag    (1'b0),
     .recv_clk    (clk),
     .recv_rst    (rst),
-    .recv_events (fab_error_taken)
+    .recv_events (fab_error_taken),
+    .recv_taken  (),
+    .recv_tag    ()
   );
 
-  // A clk_core reset that finds a pass open drops it
-  logic core_reset_seen;
-  logic core_reset_seen_last;
-  logic core_reset_drop;
+  // A clk_core reset drops a pass that it finds open and a closure that EVENTS
+  // has not taken
+  logic                        core_reset_seen;
+  logic [2:0]                  core_reset_delayed;
+  logic [PASS_COUNT_WIDTH-1:0] begin_gray_synced;
+  logic [PASS_COUNT_WIDTH-1:0] closures_taken;
+  logic [PASS_COUNT_WIDTH-1:0] closures_seen;
+  logic                        core_reset_drop;
 
   tlw_sync_bit u_core_reset_seen_sync (
     .clk      (clk),
@@ -313,15 +367,33 @@ module tlw_apb_regs
     .sync_out (core_reset_seen)
   );
 
+  tlw_sync_bit #(
+    .WIDTH (PASS_COUNT_WIDTH)
+  ) u_begin_count_sync (
+    .clk      (clk),
+    .async_in (begin_gray),
+    .sync_out (begin_gray_synced)
+  );
+
+  // The decision waits two cycles after the reset is seen, for the frozen
+  // begin count to settle and for a bundle that the reset cut short to be
+  // taken. The taken count must survive a pclk reset alone, so neither these
+  // flops nor the count have a reset of their own. The count restarts when
+  // the end of the clk_core reset has been seen, before the sender's guard
+  // lets the next bundle go.
+  assign closures_seen = core_bundle_taken ? core_bundle_closures : closures_taken;
+
   always_ff @(posedge clk) begin
-    if (rst) begin
-      core_reset_seen_last <= 1'b0;
-    end else begin
-      core_reset_seen_last <= core_reset_seen;
+    core_reset_delayed <= {core_reset_delayed[1:0], core_reset_seen};
+    if (core_reset_delayed[2] && !core_reset_delayed[1]) begin
+      closures_taken <= '0;
+    end else if (core_bundle_taken) begin
+      closures_taken <= core_bundle_closures;
     end
   end
 
-  assign core_reset_drop = core_reset_seen && !core_reset_seen_last && pass_open;
+  assign core_reset_drop = core_reset_delayed[1] && !core_reset_delayed[2]
+                           && begin_gray_synced != (closures_seen ^ (closures_seen >> 1));
 
   // EVENTS and the interrupt
   logic [EVENT_COUNT-1:0] events_raised;

@@ -39,6 +39,7 @@ module tlw_core
   output logic        ev_sequence,
 
   output logic        st_pass_open,
+  output logic        st_pass_begin,
   output logic        st_pass_end_busy,
   output logic        st_discarding,
   output logic [31:0] cnt_prims,
@@ -681,6 +682,7 @@ module tlw_core
 
   assign cnt_prims = prims_q;
   assign st_pass_open = pass_open_q;
+  assign st_pass_begin = pass_begin;
   assign st_pass_end_busy = flush_busy;
   assign st_discarding = discarding_q;
 

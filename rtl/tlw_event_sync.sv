@@ -2,26 +2,31 @@
 // until the bus is free, then cross as a held bus; each one reaches the
 // receiver as a single-cycle pulse. A reset of the sending domain loses the
 // events that the receiver has not yet taken, and a reset of the receiving
-// domain within CONFIRM_CYCLES of a take has them sent again.
+// domain within CONFIRM_CYCLES of a take has them sent again. A tag that the
+// sender keeps in step with the events it collects travels with each bundle.
 module tlw_event_sync #(
   parameter int WIDTH = 1,
+  parameter int TAG_WIDTH = 1,
   parameter int GUARD_CYCLES = 32,
   parameter int CONFIRM_CYCLES = 0
 ) (
-  input  logic             send_clk,
-  input  logic             send_rst,
-  input  logic [WIDTH-1:0] events,
+  input  logic                 send_clk,
+  input  logic                 send_rst,
+  input  logic [WIDTH-1:0]     events,
+  input  logic [TAG_WIDTH-1:0] send_tag,
 
-  input  logic             recv_clk,
-  input  logic             recv_rst,
-  output logic [WIDTH-1:0] recv_events
+  input  logic                 recv_clk,
+  input  logic                 recv_rst,
+  output logic [WIDTH-1:0]     recv_events,
+  output logic                 recv_taken,
+  output logic [TAG_WIDTH-1:0] recv_tag
 );
 
-  logic [WIDTH-1:0] pending;
-  logic             send_ready;
-  logic             send_valid;
-  logic             recv_valid;
-  logic [WIDTH-1:0] recv_data;
+  logic [WIDTH-1:0]           pending;
+  logic                       send_ready;
+  logic                       send_valid;
+  logic                       recv_valid;
+  logic [WIDTH+TAG_WIDTH-1:0] recv_data;
 
   assign send_valid = |pending;
 
@@ -36,14 +41,14 @@ module tlw_event_sync #(
   end
 
   tlw_bus_sync #(
-    .WIDTH          (WIDTH),
+    .WIDTH          (WIDTH + TAG_WIDTH),
     .GUARD_CYCLES   (GUARD_CYCLES),
     .CONFIRM_CYCLES (CONFIRM_CYCLES)
   ) u_bus (
     .send_clk   (send_clk),
     .send_rst   (send_rst),
     .send_valid (send_valid),
-    .send_data  (pending),
+    .send_data  ({send_tag, pending}),
     .send_ready (send_ready),
     .recv_clk   (recv_clk),
     .recv_rst   (recv_rst),
@@ -51,6 +56,8 @@ module tlw_event_sync #(
     .recv_data  (recv_data)
   );
 
-  assign recv_events = recv_valid ? recv_data : '0;
+  assign recv_events = recv_valid ? recv_data[WIDTH-1:0] : '0;
+  assign recv_taken = recv_valid;
+  assign recv_tag = recv_data[WIDTH+TAG_WIDTH-1:WIDTH];
 
 endmodule
