@@ -590,8 +590,7 @@ module tlw_core
 
   // FIFO push, two words a cycle. Line records stream back to back. A state
   // line that waits goes out at the next record boundary, ahead of any further
-  // line record, so it has left before the next one can be complete. A line
-  // record that waits for it holds only its reserved slot.
+  // line record. A line record that waits for it holds only its reserved slot.
   logic log_owner_q;
   logic log_start;
   logic log_active;

@@ -1,4 +1,7 @@
-// State log: records collected four to a line, each line a two-beat record
+// State log: records are collected four to a line, and each full line goes out
+// as a two-beat record. Two full lines can wait for the FIFO, the head that the
+// push reads and one behind it, so a new state on every primitive keeps
+// prim_ready high while the head is pushed.
 module tlw_state_log
   import tlw_pkg::*;
 (
@@ -32,6 +35,7 @@ module tlw_state_log
   logic [31:0] index_q;
   logic [41:0] record_q [3];
   logic flushed_q;
+  logic behind_valid;
 
   logic allowed;
   logic line_full;
@@ -42,9 +46,9 @@ module tlw_state_log
   assign partial = index_q[1:0] != 2'd0 && allowed && !flushed_q;
   assign partial_move = flush & partial & ~record_valid;
 
-  // The line on its way leaves in the cycle of its last push, so the next line
-  // can take its place on the same edge
-  assign ready = ~record_valid | record_pop | index_q[1:0] != 2'd3;
+  // The line at the head leaves in the cycle of its last push, so a full line
+  // behind it and the next line can both move up on the same edge
+  assign ready = ~behind_valid | record_pop | index_q[1:0] != 2'd3;
   assign ev_overflow = write && index_q[1:0] == 2'd0 && index_q[31:26] == '0
                     && index_q[25:2] == lines;
   assign flush_idle = ~record_valid & ~partial;
@@ -73,24 +77,42 @@ module tlw_state_log
     end
   end
 
-  // Line on its way to the FIFO
+  // Lines on their way to the FIFO: the head, which the push reads, and one
+  // full line behind it
   logic [41:0] send_q [4];
   logic [63:0] header_q;
+  logic [41:0] behind_q [4];
   logic [35:0] address;
+  logic load;
+  logic head_from_behind;
+  logic head_from_new;
+  logic behind_from_new;
   assign address = {base, 1'b0} + {11'h000, index_q[25:2], 1'b0};
+  assign load = line_full | partial_move;
+  assign head_from_behind = behind_valid & record_pop;
+  assign head_from_new = load & (~record_valid | (record_pop & ~behind_valid));
+  assign behind_from_new = load & record_valid & (behind_valid | ~record_pop);
 
   always_ff @(posedge clk) begin
     if (rst || kill) begin
       record_valid <= 1'b0;
-    end else if (line_full || partial_move) begin
-      record_valid <= 1'b1;
-    end else if (record_pop) begin
-      record_valid <= 1'b0;
+      behind_valid <= 1'b0;
+    end else begin
+      record_valid <= load | behind_valid | (record_valid & ~record_pop);
+      behind_valid <= behind_from_new | (behind_valid & ~record_pop);
     end
   end
 
+  // The line behind is always full and follows the head in the log, so its
+  // header is the head's with the address one line on
   always_ff @(posedge clk) begin
-    if (line_full || partial_move) begin
+    if (head_from_behind) begin
+      send_q[0] <= behind_q[0];
+      send_q[1] <= behind_q[1];
+      send_q[2] <= behind_q[2];
+      send_q[3] <= behind_q[3];
+      header_q[35:0] <= header_q[35:0] + 36'd2;
+    end else if (head_from_new) begin
       send_q[0] <= record_q[0];
       send_q[1] <= record_q[1];
       send_q[2] <= record_q[2];
@@ -101,10 +123,20 @@ module tlw_state_log
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (behind_from_new) begin
+      behind_q[0] <= record_q[0];
+      behind_q[1] <= record_q[1];
+      behind_q[2] <= record_q[2];
+      behind_q[3] <= {state, stamp};
+    end
+  end
+
   // Records the log takes before a line must leave: the open places of the
-  // line being filled, and with no line waiting also the record that completes
-  // it and three of the next line
-  assign room = record_valid ? 3'd3 - {1'b0, index_q[1:0]} : 3'd7 - {1'b0, index_q[1:0]};
+  // line being filled, and with a place free behind the head also the record
+  // that completes it and three of the next line. With no line waiting the
+  // log takes four more, which admission never needs.
+  assign room = behind_valid ? 3'd3 - {1'b0, index_q[1:0]} : 3'd7 - {1'b0, index_q[1:0]};
 
   assign record_word[0] = header_q;
 
