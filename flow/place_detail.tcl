@@ -39,7 +39,9 @@ foreach path [find_timing_paths -path_delay max -path_group clk_core -group_path
     -endpoint_path_count 1 -slack_max $::env(SPARE_FIT_SLACK)] {
   set class [path_class $path_classes [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
   if {$class ni $::env(SPARE_FIT_CLASSES)} continue
+  # A path to an output port has no flop to move
   set end [sta::sta_to_db_pin [get_property $path endpoint]]
+  if {$end eq "NULL"} continue
   if {![[[$end getInst] getMaster] isSequential]} continue
   lappend candidates [list $class $end]
 }
