@@ -223,15 +223,17 @@ module tlw_apb_regs
   tlw_bus_sync #(
     .WIDTH (CONFIG_WIDTH)
   ) u_config_sync (
-    .send_clk   (clk),
-    .send_rst   (rst),
-    .send_valid (1'b1),
-    .send_data  (config_send),
-    .send_ready (),
-    .recv_clk   (core_clk),
-    .recv_rst   (core_rst),
-    .recv_valid (),
-    .recv_data  (config_core)
+    .send_clk     (clk),
+    .send_rst     (rst),
+    .send_valid   (1'b1),
+    .send_data    (config_send),
+    .send_ready   (),
+    .recv_clk     (core_clk),
+    .recv_rst     (core_rst),
+    .recv_valid   (),
+    .recv_data    (config_core),
+    .recv_pending (),
+    .recv_kept    ()
   );
 
   assign {cfg_axi_prot, cfg_axi_cache, cfg_statelog_lines, cfg_statelog_base,
@@ -253,16 +255,18 @@ module tlw_apb_regs
     .RESET_DATA   (1'b1),
     .RESET_VALUE  (STATUS_RESET)
   ) u_status_sync (
-    .send_clk   (core_clk),
-    .send_rst   (core_rst),
-    .send_valid (1'b1),
-    .send_data  (status_core),
-    .send_ready (),
-    .recv_clk   (clk),
-    .recv_rst   (rst),
-    .recv_valid (),
-    .recv_data  ({discarding, pass_end_busy, pass_open,
-                  state_count, line_count, prim_count})
+    .send_clk     (core_clk),
+    .send_rst     (core_rst),
+    .send_valid   (1'b1),
+    .send_data    (status_core),
+    .send_ready   (),
+    .recv_clk     (clk),
+    .recv_rst     (rst),
+    .recv_valid   (),
+    .recv_data    ({discarding, pass_end_busy, pass_open,
+                    state_count, line_count, prim_count}),
+    .recv_pending (),
+    .recv_kept    ()
   );
 
   // Events from clk_core and clk_fab
@@ -311,7 +315,8 @@ module tlw_apb_regs
 
   logic [CORE_EVENTS-1:0]      core_events;
   logic [CORE_EVENTS-1:0]      core_events_taken;
-  logic                        core_bundle_taken;
+  logic                        core_bundle_pending;
+  logic                        core_bundle_kept;
   logic [PASS_COUNT_WIDTH-1:0] core_bundle_closures;
   logic                        fab_error_taken;
 
@@ -325,15 +330,16 @@ module tlw_apb_regs
     .GUARD_CYCLES   (80),
     .CONFIRM_CYCLES (EVENT_CONFIRM_CYCLES)
   ) u_core_event_sync (
-    .send_clk    (core_clk),
-    .send_rst    (core_rst),
-    .events      (core_events),
-    .send_tag    (closure_count),
-    .recv_clk    (clk),
-    .recv_rst    (rst),
-    .recv_events (core_events_taken),
-    .recv_taken  (core_bundle_taken),
-    .recv_tag    (core_bundle_closures)
+    .send_clk     (core_clk),
+    .send_rst     (core_rst),
+    .events       (core_events),
+    .send_tag     (closure_count),
+    .recv_clk     (clk),
+    .recv_rst     (rst),
+    .recv_events  (core_events_taken),
+    .recv_pending (core_bundle_pending),
+    .recv_kept    (core_bundle_kept),
+    .recv_tag     (core_bundle_closures)
   );
 
   tlw_event_sync #(
@@ -341,15 +347,16 @@ module tlw_apb_regs
     .GUARD_CYCLES   (64),
     .CONFIRM_CYCLES (EVENT_CONFIRM_CYCLES)
   ) u_fab_event_sync (
-    .send_clk    (fab_clk),
-    .send_rst    (fab_rst),
-    .events      (ev_axi_error),
-    .send_tag    (1'b0),
-    .recv_clk    (clk),
-    .recv_rst    (rst),
-    .recv_events (fab_error_taken),
-    .recv_taken  (),
-    .recv_tag    ()
+    .send_clk     (fab_clk),
+    .send_rst     (fab_rst),
+    .events       (ev_axi_error),
+    .send_tag     (1'b0),
+    .recv_clk     (clk),
+    .recv_rst     (rst),
+    .recv_events  (fab_error_taken),
+    .recv_pending (),
+    .recv_kept    (),
+    .recv_tag     ()
   );
 
   // A clk_core reset drops a pass that it finds open and a closure that EVENTS
@@ -377,17 +384,19 @@ module tlw_apb_regs
 
   // The decision waits two cycles after the reset is seen, for the frozen
   // begin count to settle and for a bundle that the reset cut short to be
-  // taken. The taken count must survive a pclk reset alone, so neither these
-  // flops nor the count have a reset of their own. The count restarts when
-  // the end of the clk_core reset has been seen, before the sender's guard
-  // lets the next bundle go.
-  assign closures_seen = core_bundle_taken ? core_bundle_closures : closures_taken;
+  // taken. The closure count is taken over only once EVENTS keeps its bundle,
+  // since a pclk reset in the meantime has the bundle sent again or, after a
+  // clk_core reset, lost. The kept count must survive a pclk reset alone, so
+  // neither these flops nor the count have a reset of their own. The count
+  // restarts when the end of the clk_core reset has been seen, before the
+  // sender's guard lets the next bundle go.
+  assign closures_seen = core_bundle_pending ? core_bundle_closures : closures_taken;
 
   always_ff @(posedge clk) begin
     core_reset_delayed <= {core_reset_delayed[1:0], core_reset_seen};
     if (core_reset_delayed[2] && !core_reset_delayed[1]) begin
       closures_taken <= '0;
-    end else if (core_bundle_taken) begin
+    end else if (core_bundle_kept) begin
       closures_taken <= core_bundle_closures;
     end
   end

@@ -22,7 +22,9 @@ module tlw_bus_sync #(
   input  logic             recv_clk,
   input  logic             recv_rst,
   output logic             recv_valid,
-  output logic [WIDTH-1:0] recv_data
+  output logic [WIDTH-1:0] recv_data,
+  output logic             recv_pending,
+  output logic             recv_kept
 );
 
   // Sender
@@ -119,12 +121,17 @@ module tlw_bus_sync #(
 
     assign confirming = confirm_count != '0;
     // A request that the sender's reset withdrew is not acknowledged, so
-    // that no late acknowledge meets the sender's next request
+    // that no late acknowledge meets the sender's next request. The bus is
+    // kept all the same, since the receiver's own reset did not cancel it.
     assign confirmed = confirm_count == CONFIRM_WIDTH'(1) && request_synced;
+    assign recv_kept = confirm_count == CONFIRM_WIDTH'(1) && !recv_rst;
   end else begin : g_no_confirm
     assign confirming = 1'b0;
     assign confirmed = request_synced;
+    assign recv_kept = recv_valid;
   end
+
+  assign recv_pending = confirming;
 
   always_ff @(posedge recv_clk) begin
     if (RESET_DATA && recv_rst) begin

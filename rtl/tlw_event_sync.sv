@@ -18,7 +18,8 @@ module tlw_event_sync #(
   input  logic                 recv_clk,
   input  logic                 recv_rst,
   output logic [WIDTH-1:0]     recv_events,
-  output logic                 recv_taken,
+  output logic                 recv_pending,
+  output logic                 recv_kept,
   output logic [TAG_WIDTH-1:0] recv_tag
 );
 
@@ -52,12 +53,13 @@ module tlw_event_sync #(
     .send_ready (send_ready),
     .recv_clk   (recv_clk),
     .recv_rst   (recv_rst),
-    .recv_valid (recv_valid),
-    .recv_data  (recv_data)
+    .recv_valid   (recv_valid),
+    .recv_data    (recv_data),
+    .recv_pending (recv_pending),
+    .recv_kept    (recv_kept)
   );
 
   assign recv_events = recv_valid ? recv_data[WIDTH-1:0] : '0;
-  assign recv_taken = recv_valid;
   assign recv_tag = recv_data[WIDTH+TAG_WIDTH-1:WIDTH];
 
 endmodule
