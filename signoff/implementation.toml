@@ -77,6 +77,12 @@ to = ["u_apb.u_core_reset_seen_sync.first_stage"]
 reason = "the core's reset as a level, seen in pclk to flag a dropped pass; it lasts at least three pclk periods"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.begin_gray"]
+to = ["u_apb.u_begin_count_sync.first_stage"]
+reason = "count of pass begins in Gray code, which steps one bit at a time, at most once a pass, and holds through a clk_core reset, when pclk reads it"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_apb.u_config_sync.held_data", "u_apb.u_status_sync.held_data", "u_apb.u_core_event_sync.u_bus.held_data", "u_apb.u_fab_event_sync.u_bus.held_data"]
 reason = "held buses, loaded on the synchronized request and stable until it is acknowledged"
