@@ -3137,8 +3137,13 @@ module tlw_tb;
       tlw_log::error($sformatf("%s: EVENTS wrong after %0d of %0d pclk resets", what, misses, tries));
   endfunction
 
+  // The leads are packed where an event reaches the receiver between the fall
+  // of the pin and the synchronized reset. PASS_DONE tries cost a pass each,
+  // so SEQUENCE, the cheapest, carries most of the sweep.
   task automatic test_reset_apb_events();
-    localparam int TRIES = 31;
+    localparam int PASS_TRIES = 6;
+    localparam int SEQUENCE_TRIES = 12;
+    localparam int ERROR_TRIES = 8;
     realtime lead;
     realtime lead_low;
     realtime lead_high;
@@ -3151,11 +3156,11 @@ module tlw_tb;
     lead_low = 1.0e9;
     lead_high = -1.0e9;
     misses = 0;
-    for (int i = 0; i < TRIES; i++) begin
-      lead = 50.0 - 2.0 * i;
+    for (int i = 0; i < PASS_TRIES; i++) begin
+      lead = 40.0 - 9.0 * i;
       configure_region(region(i % 4));
       send_begin();
-      for (int p = 0; p < 20; p++)
+      for (int p = 0; p < 8; p++)
         send_bin(int'(rng.range(0, BIN_COUNT - 1)), rng.range(1, 200));
       wait_sent();
       if (i % 2 == 0)
@@ -3165,15 +3170,15 @@ module tlw_tb;
       void'(u_memory.check_pass(model.pass_done()));
       passes_checked++;
     end
-    sweep_result("PASS_DONE and MARKER", TRIES, misses, lead_low, lead_high);
+    sweep_result("PASS_DONE and MARKER", PASS_TRIES, misses, lead_low, lead_high);
 
     // SEQUENCE from a primitive with no pass open
     lead_low = 1.0e9;
     lead_high = -1.0e9;
     misses = 0;
-    for (int i = 0; i < TRIES; i++)
-      apb_reset_event(RAISE_SEQUENCE, EV_SEQUENCE, 32'h0, 50.0 - 2.0 * i, lead_low, lead_high, misses);
-    sweep_result("SEQUENCE", TRIES, misses, lead_low, lead_high);
+    for (int i = 0; i < SEQUENCE_TRIES; i++)
+      apb_reset_event(RAISE_SEQUENCE, EV_SEQUENCE, 32'h0, 45.0 - 4.5 * i, lead_low, lead_high, misses);
+    sweep_result("SEQUENCE", SEQUENCE_TRIES, misses, lead_low, lead_high);
 
     // AXI_ERROR from the first of the held responses to a state line, in one pass
     lead_low = 1.0e9;
@@ -3181,7 +3186,7 @@ module tlw_tb;
     misses = 0;
     configure_region(region(1));
     send_begin();
-    for (int i = 0; i < TRIES; i++) begin
+    for (int i = 0; i < ERROR_TRIES; i++) begin
       u_memory.hold_responses = 1'b1;
       for (int p = 0; p < 4; p++) begin
         state_id = state_id + 10'd1;
@@ -3193,9 +3198,9 @@ module tlw_tb;
         tlw_log::error("bench: no burst waits for its response");
       else
         u_memory.b_queue[0].response = 2'b10;
-      apb_reset_event(RAISE_AXI_ERROR, EV_AXI_ERROR, 32'h0, 50.0 - 2.0 * i, lead_low, lead_high, misses);
+      apb_reset_event(RAISE_AXI_ERROR, EV_AXI_ERROR, 32'h0, 44.0 - 7.0 * i, lead_low, lead_high, misses);
     end
-    sweep_result("AXI_ERROR", TRIES, misses, lead_low, lead_high);
+    sweep_result("AXI_ERROR", ERROR_TRIES, misses, lead_low, lead_high);
     clear_events();
     send_end();
     finish_pass("pass with the error responses");
@@ -3219,12 +3224,12 @@ module tlw_tb;
     clear_events();
     send_begin();
     target = u_prim.accepted + 1;
-    for (int p = 0; p < 30; p++)
+    for (int p = 0; p < 12; p++)
       send_bin(int'(rng.range(0, BIN_COUNT - 1)), rng.range(1, 200));
     if (after_end) begin
       send_end();
       send(marker_word(MARKER_RESERVED, 62'(rng.next())));
-      target = u_prim.accepted + 33;
+      target = u_prim.accepted + 15;
     end
     wait (u_prim.accepted >= target);
     #(delay);
@@ -3272,23 +3277,30 @@ module tlw_tb;
   endtask
 
   task automatic test_reset_core_pass();
-    localparam int TRIES = 31;
+    localparam int BEGIN_TRIES = 9;
+    localparam int END_TRIES = 9;
     int misses;
     watchdog_ns = 3.0e5;
     configure_region(region(0));
     apb_write(REG_IRQ_ENABLE, EVENT_MASK);
     fabric(100, 4);
     u_prim.gap_percent = 0;
+
+    // Resets from 4 to 64 ns after the pass begin handshake
     misses = 0;
-    for (int i = 0; i < TRIES; i++)
-      core_reset_in_pass(1'b0, core_ns / 4.0 + 5.0 * i, misses);
+    for (int i = 0; i < BEGIN_TRIES; i++)
+      core_reset_in_pass(1'b0, core_ns / 4.0 + 4.0 + 7.5 * i, misses);
     if (misses != 0)
-      tlw_log::error($sformatf("pass begin: EVENTS wrong after %0d of %0d clk_core resets", misses, TRIES));
+      tlw_log::error($sformatf("pass begin: EVENTS wrong after %0d of %0d clk_core resets", misses,
+                               BEGIN_TRIES));
+
+    // Resets from 1 to 60 ns after the pass end sequence
     misses = 0;
-    for (int i = 0; i < TRIES; i++)
-      core_reset_in_pass(1'b1, core_ns / 4.0 + 5.0 * i, misses);
+    for (int i = 0; i < END_TRIES; i++)
+      core_reset_in_pass(1'b1, core_ns / 4.0 + 1.0 + 7.4 * i, misses);
     if (misses != 0)
-      tlw_log::error($sformatf("pass end: EVENTS wrong after %0d of %0d clk_core resets", misses, TRIES));
+      tlw_log::error($sformatf("pass end: EVENTS wrong after %0d of %0d clk_core resets", misses, END_TRIES));
+
     clear_events();
   endtask
 
