@@ -3276,10 +3276,81 @@ module tlw_tb;
     model.events = value[EVENT_BITS-1:0];
   endtask
 
+  // rst_apb_n falls lead ns after PASS_DONE is raised, so that the receiver
+  // takes the bundle in the cycles before the synchronized reset and the
+  // reset cancels the take. rst_core_n then falls gap ns after rst_apb_n
+  // rises, before the sender can deliver the bundle again, and withdraws it.
+  // EVENTS must end with PASS_DROPPED, or PASS_DONE alone when the bundle got
+  // through, and with neither when EVENTS held PASS_DONE at the fall.
+  task automatic core_reset_after_cancelled_take(realtime lead, realtime gap, inout int misses,
+                                                 inout int dropped);
+    tlw_pass_result result;
+    bit [31:0] value;
+    bit held;
+    bit bad;
+    realtime fall_time;
+    int unsigned target;
+    string what;
+    string expected;
+
+    configure_region(region(1));
+    apb_write(REG_IRQ_ENABLE, 32'h1 << EV_PASS_DONE);
+    clear_events();
+    send_begin();
+    for (int p = 0; p < 12; p++)
+      send_bin(int'(rng.range(0, BIN_COUNT - 1)), rng.range(1, 200));
+    send_end();
+    send(marker_word(MARKER_RESERVED, 62'(rng.next())));
+    target = u_prim.accepted + 15;
+    wait (u_prim.accepted >= target);
+    result = model.pass_done();
+
+    #(lead);
+    apb_reset_minimum(held, fall_time);
+    #(gap);
+    model.reset_core();
+    rst_core_n = 1'b0;
+    #(core_reset_minimum());
+    rst_core_n = 1'b1;
+    wait_prim_ready("rst_core_n rose");
+    apb_cycles(20);
+    core_cycles(100);
+
+    apb_read(REG_EVENTS, value);
+    what = $sformatf("rst_apb_n %0.1f ns after PASS_DONE, rst_core_n %0.1f ns after its rise, apb_irq %0d at the fall",
+                     lead, gap, held);
+    if (held) begin
+      bad = value[EV_PASS_DONE] || value[EV_PASS_DROPPED];
+      expected = "neither PASS_DONE nor PASS_DROPPED";
+    end else begin
+      bad = value[EV_PASS_DONE] == value[EV_PASS_DROPPED];
+      expected = "PASS_DONE or PASS_DROPPED alone";
+    end
+    if (bad || (value & ~(32'h1 << EV_MARKER) & ~32'h3) != 32'h0) begin
+      misses++;
+      if (misses <= 3)
+        tlw_log::error($sformatf("%s: EVENTS %h, expected %s", what, value, expected));
+    end
+    if (!held && value[EV_PASS_DROPPED])
+      dropped++;
+
+    if (held || value[EV_PASS_DONE]) begin
+      void'(u_memory.check_pass(result));
+      passes_checked++;
+    end else begin
+      model.dropped[result.pass_index] = 1'b1;
+    end
+    model.events = value[EVENT_BITS-1:0];
+  endtask
+
   task automatic test_reset_core_pass();
     localparam int BEGIN_TRIES = 9;
     localparam int END_TRIES = 9;
+    localparam int CANCEL_TRIES = 4;
+    realtime cancel_lead[CANCEL_TRIES] = '{3.0, 9.0, 15.0, 21.0};
+    realtime cancel_gap[CANCEL_TRIES] = '{1.0, 4.0, 1.0, 6.0};
     int misses;
+    int dropped;
     watchdog_ns = 3.0e5;
     configure_region(region(0));
     apb_write(REG_IRQ_ENABLE, EVENT_MASK);
@@ -3301,6 +3372,19 @@ module tlw_tb;
     if (misses != 0)
       tlw_log::error($sformatf("pass end: EVENTS wrong after %0d of %0d clk_core resets", misses, END_TRIES));
 
+    // A cancelled take of PASS_DONE, then a clk_core reset
+    misses = 0;
+    dropped = 0;
+    for (int i = 0; i < CANCEL_TRIES; i++)
+      core_reset_after_cancelled_take(cancel_lead[i], cancel_gap[i], misses, dropped);
+    tlw_log::note($sformatf("cancelled take: PASS_DROPPED after %0d of %0d tries", dropped, CANCEL_TRIES));
+    if (misses != 0)
+      tlw_log::error($sformatf("cancelled take: EVENTS wrong after %0d of %0d resets", misses, CANCEL_TRIES));
+    if (dropped == 0)
+      tlw_log::error("cancelled take: no try left PASS_DONE to the clk_core reset");
+
+    configure_region(region(0));
+    apb_write(REG_IRQ_ENABLE, EVENT_MASK);
     clear_events();
   endtask
 
