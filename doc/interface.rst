@@ -361,8 +361,9 @@ at ``STATELOG_BASE + 8*k`` for the k-th record of the pass.
      - zero
 
 Records are collected four to a 32-byte line and each line goes out as a
-two-beat burst once it is full. At pass end a partial last line goes out with
-strobes only for its records. Record ``k`` is written only while
+two-beat burst once it is full. At pass end a partial last line goes out as a
+two-beat burst with strobes only for its records, so the second beat of a line
+with one or two records has no strobe set. Record ``k`` is written only while
 ``k < 4*STATELOG_LINES``; the first record beyond sets
 ``EVENTS.STATELOG_OVERFLOW``, and later ones are dropped.
 
@@ -370,27 +371,41 @@ AXI4 write master
 -----------------
 
 Every burst is INCR with 16-byte beats. The master has no ID signals and keeps
-at most 16 bursts outstanding. ``axi_awvalid`` and ``axi_wvalid`` stay high
-until accepted and their payload is stable meanwhile. ``axi_wvalid`` can come
-before, with or after ``axi_awvalid`` of the same burst. A response other than
+at most 16 bursts outstanding, counted from a burst's address handshake to its
+response. ``axi_awvalid`` and ``axi_wvalid`` stay high until accepted and
+their payload is stable meanwhile. ``axi_wvalid`` can come before, with or
+after ``axi_awvalid`` of the same burst. A response other than
 OKAY sets ``EVENTS.AXI_ERROR``; the write is not retried and the pass completes.
 
 Throughput
 ----------
 
 With the fabric always ready and ``prim_valid`` held high, the block accepts
-one primitive per ``clk_core`` cycle while its bins hit in the 64-entry combine
-buffer, and one per two cycles when every primitive misses and evicts a
-written-to bin. ``prim_ready`` falls for a walker until its last cell has been
-binned, and while the write path is short of space.
+one primitive per ``clk_core`` cycle while its bins hit in the combine buffer,
+as long as the stream's writes need no more than one W beat and two FIFO words
+a ``clk_fab`` cycle, and one per two cycles when every primitive misses and
+evicts a written-to bin. ``prim_ready`` falls for a walker until its last cell
+has been binned, and while the write path is short of space. The word after a
+walker of n cells is taken at least n + 1 cycles after the walker's handshake.
+While the write path has room, it is taken at most n + 1 cycles after it when
+every cell hits, plus one for each miss among the walker's cells and the up to
+two cells ahead of it.
+
+The combine buffer holds the tails of ``COMBINE_ENTRIES`` bins (64, or 32) and
+replaces by a tree pseudo-LRU over all its entries. Every cell updates the
+tree, hit or miss, and empty entries are not preferred, so a miss never evicts
+an entry that one of the last six cells touched (five with 32 entries).
 
 Registers
 ---------
 
-Registers are 32 bits wide at 4-byte aligned addresses. ``apb_pready`` is high
-in the access phase of every transfer, so no transfer has wait states. An
-address that is not listed, or that is not 4-byte aligned, reads 0 and answers
-with ``apb_pslverr``. A write to a read-only register (``ID``, ``STATUS``,
+Registers are 32 bits wide at 4-byte aligned addresses. Bits outside a
+register's fields read 0 and ignore writes. ``apb_pready`` is high in the
+access phase of every transfer, except that a transfer which starts before
+``apb_pready`` has risen after ``rst_apb_n`` waits for it. An address that is
+not listed, or that is not 4-byte aligned, reads 0 and answers with
+``apb_pslverr``. A write to such an address changes nothing and does not set
+``RO_WRITE``. A write to a read-only register (``ID``, ``STATUS``,
 ``PRIM_COUNT``, ``LINE_COUNT`` or ``STATE_COUNT``) is ignored, completes with
 ``apb_pslverr`` low and sets ``EVENTS.RO_WRITE``. A driver can therefore save
 and restore the whole map without bus errors. A write transfer returns
@@ -505,7 +520,7 @@ and restore the whole map without bus errors. A write transfer returns
      - a write to a line at or above ``HEAP_LINES`` was suppressed
    * - 3
      - ``STATELOG_OVERFLOW``
-     - a state record beyond the state log was dropped
+     - the first state record beyond the state log was dropped
    * - 4
      - ``AXI_ERROR``
      - a write response was not OKAY
@@ -531,8 +546,9 @@ cycles. An event is held in its own domain until ``EVENTS`` has taken it, so a
 reset of ``pclk`` loses none that is still on its way (those already taken are
 cleared with ``EVENTS``), and a reset of the other domain loses only those not
 yet taken. A clear takes effect in ``EVENTS`` at
-once. An event that reaches ``EVENTS`` in the same cycle as its clear is kept. Counters reach their registers
-within 12 ``pclk`` cycles of changing, and restart from 0 at pass begin.
+once. An event that reaches ``EVENTS`` in the same cycle as its clear is kept.
+``STATUS`` and the counters reach their registers within 12 ``pclk`` cycles of
+changing, and the counters restart from 0 at pass begin.
 
 ``RO_WRITE`` is raised in the ``pclk`` domain by the ignored write itself. It
 is set at the clock edge that ends the write's access phase, so the next
@@ -576,6 +592,8 @@ transfer: ``prim_ready`` is low from the falling edge of ``rst_core_n``,
      - the pass in flight is dropped: ``EVENTS.PASS_DROPPED`` is set if a pass
        was open, and the tails are cleared. A burst whose address the block
        has presented is completed; other queued writes are lost.
+       ``PRIM_COUNT``, ``LINE_COUNT`` and ``STATE_COUNT`` then read 0 once
+       the core sends its status again.
      - ``prim_ready`` rises within 262 ``clk_core`` cycles after
        ``rst_core_n`` rises, and within 20 ``clk_core`` plus 12 ``clk_fab``
        cycles after the fabric has answered every burst whose address the
