@@ -257,6 +257,12 @@ The chip must not do the following.
 - Hold back write responses. Pass end and the recovery from ``rst_core_n``
   both wait for every burst to be answered.
 
+A clock may stop at any other time, and the block waits for it, except that
+``clk_core`` and ``clk_fab`` must run during a ``rst_apb_n`` pulse. If one of
+them is stopped through the pulse, an event of its domain that ``EVENTS`` took
+just before the stop can be set again, and ``clk_core`` can capture the
+configuration while the ``pclk`` side loads it again.
+
 Port budgets
 ------------
 
