@@ -384,7 +384,8 @@ With the fabric always ready and ``prim_valid`` held high, the block accepts
 one primitive per ``clk_core`` cycle while its bins hit in the combine buffer,
 as long as the stream's writes need no more than one W beat and two FIFO words
 a ``clk_fab`` cycle, and one per two cycles when every primitive misses and
-evicts a written-to bin. ``prim_ready`` falls for a walker until its last cell
+evicts a written-to bin. A new state on every primitive keeps the rate of
+one a cycle on hits. ``prim_ready`` falls for a walker until its last cell
 has been binned, and while the write path is short of space. The word after a
 walker of n cells is taken at least n + 1 cycles after the walker's handshake.
 While the write path has room, it is taken at most n + 1 cycles after it when
@@ -541,11 +542,17 @@ and restore the whole map without bus errors. A write transfer returns
      - a write to a read-only register was ignored
 
 ``apb_irq`` is high while any bit of ``EVENTS & IRQ_ENABLE`` is set. Events are
-raised in the domain where they happen and reach ``EVENTS`` within 12 ``pclk``
-cycles. An event is held in its own domain until ``EVENTS`` has taken it, so a
-reset of ``pclk`` loses none that is still on its way (those already taken are
-cleared with ``EVENTS``), and a reset of the other domain loses only those not
-yet taken. A clear takes effect in ``EVENTS`` at
+raised in the domain where they happen and reach ``EVENTS`` within 16 ``pclk``
+cycles. An event is held in its own domain until the ``pclk`` side has seen,
+through its reset synchronizer, that ``rst_apb_n`` was high at the edge at
+which ``EVENTS`` took the event, three ``pclk`` cycles later. A reset of
+``pclk`` therefore loses no event that is still on its way and delivers none
+twice that ``EVENTS`` held before ``rst_apb_n`` fell, while a reset of the
+other domain loses only the events that ``EVENTS`` has not taken. One case
+remains. An event that ``EVENTS`` takes at the ``pclk`` edge at which
+``rst_apb_n`` falls inside the setup and hold window of the reset
+synchronizer's first flop can be released in its own domain and then cleared
+with ``EVENTS``, and it is lost. A clear takes effect in ``EVENTS`` at
 once. An event that reaches ``EVENTS`` in the same cycle as its clear is kept.
 ``STATUS`` and the counters reach their registers within 12 ``pclk`` cycles of
 changing, and the counters restart from 0 at pass begin.
@@ -589,11 +596,22 @@ transfer: ``prim_ready`` is low from the falling edge of ``rst_core_n``,
      - ready again
    * - ``rst_core_n``
      - 40 ``clk_core`` cycles
-     - the pass in flight is dropped: ``EVENTS.PASS_DROPPED`` is set if a pass
-       was open, and the tails are cleared. A burst whose address the block
-       has presented is completed; other queued writes are lost.
-       ``PRIM_COUNT``, ``LINE_COUNT`` and ``STATE_COUNT`` then read 0 once
-       the core sends its status again.
+     - the pass in flight is dropped and the tails are cleared. A burst whose
+       address the block has presented is completed, and other queued writes
+       are lost. ``PRIM_COUNT``, ``LINE_COUNT`` and ``STATE_COUNT`` then read
+       0 once the core sends its status again. Every pass that the core opened
+       ends with exactly one of ``PASS_DONE`` and ``PASS_DROPPED``:
+       ``PASS_DONE`` if it reached ``EVENTS``, else ``PASS_DROPPED``. There
+       are three exceptions. A pass begin word that was taken but has not yet
+       opened its pass when the reset acts (it waits behind a pass end, the
+       table sweep or a full FIFO) sets neither event. ``PASS_DROPPED`` is
+       not set when ``rst_apb_n`` also acts in the cycles in which the flag
+       would enter ``EVENTS``. If ``rst_apb_n`` is
+       held while 16 or more passes end and a ``clk_core`` reset follows
+       before the ``pclk`` side has taken an event from the core, the
+       block's counts of passes can wrap, and the pass can end with neither
+       event. ``rst_core_n`` must stay high for at least 40 ns (four
+       ``pclk`` periods) between two pulses.
      - ``prim_ready`` rises within 262 ``clk_core`` cycles after
        ``rst_core_n`` rises, and within 20 ``clk_core`` plus 12 ``clk_fab``
        cycles after the fabric has answered every burst whose address the
@@ -614,7 +632,9 @@ transfer: ``prim_ready`` is low from the falling edge of ``rst_core_n``,
      - 4 ``pclk`` cycles
      - the registers return to their reset values and are sent to the other
        domains again. A pass in flight keeps the configuration that it sampled.
-       Events and counters are sent to ``EVENTS`` and the counters again.
+       Events and counters are sent to ``EVENTS`` and the counters again,
+       including an event that ``EVENTS`` took at most three ``pclk`` cycles
+       before the reset acted.
      - ``apb_pready`` rises 4 to 6 ``pclk`` cycles after ``rst_apb_n`` rises
 
 The bounds hold for ``clk_core`` periods from 0.800 to 6.7 ns and ``clk_fab``
@@ -657,12 +677,13 @@ committed before its reset. That burst is completed and answered like any
 other, and its bytes belong to the dropped pass.
 
 The minimum of ``rst_core_n`` is three ``pclk`` periods, so that the ``pclk``
-domain sees every ``clk_core`` reset and can flag a dropped pass. The ``pclk``
-domain decides from its own copy of the pass-open status, so a pass begin or
-pass end that the core took within 12 ``pclk`` cycles before ``rst_core_n``
-fell may or may not count. A reset during the pass end sequence counts, since
-the pass stays open until ``PASS_DONE``. For ``rst_fab_n`` the core decides, at
-the cycle it sees the reset.
+domain sees every ``clk_core`` reset and can flag a dropped pass. The
+``pclk`` domain decides from counts of passes opened and closed that the core
+keeps through its reset, so the decision does not depend on when the pass
+began or ended. A reset during the pass end sequence drops the pass, since
+``PASS_DONE`` is raised only at its end. The minimum high time gives the
+counts time to restart after one reset before the ``pclk`` domain decides on
+the next. For ``rst_fab_n`` the core decides, at the cycle it sees the reset.
 
 The core sees a falling ``rst_fab_n`` within 6 ``clk_fab`` plus 6 ``clk_core``
 cycles, the synchronizers' uncertainty included. A word that the block takes
