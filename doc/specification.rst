@@ -190,11 +190,18 @@ state changes with each primitive, more than the one address a fab cycle that
 the master can issue. Packing four to a line brings this down to 0.28. The
 partial last line goes out at pass end.
 
-The log holds the line being filled, up to three records, and one full line
-waiting for the FIFO. The record that completes a line moves it to the waiting
-place, which must then be free. The waiting line goes out at the next record
-boundary once ``fifo_free`` is 5 or more, ahead of further line records. With
-the fabric stalled it waits in the log and not in the FIFO. Admission keeps a
+The log holds the line being filled, up to three records, and up to two full
+lines waiting for the FIFO: the head, which the push reads, and one line behind
+it. The record that completes a line moves the line to the head place if that
+is free, and behind the head otherwise. The line behind moves up on the edge of
+the head's last push. The head goes out at the next record boundary once
+``fifo_free`` is 5 or more, ahead of further line records, and takes three push
+cycles. With a new state on every primitive a line completes every four cycles,
+so the second place lets the next line complete while the head waits for its
+boundary, and such a stream runs at one primitive a cycle. The line behind is
+always the next full line of the log, so its header is the head's with the
+address one line (32 bytes) on, and only its four records are stored. With the
+fabric stalled the lines wait in the log and not in the FIFO. Admission keeps a
 place in the log for the record of every accepted word (*Admission and
 reservation*), so a word never waits in S1 for the log.
 
@@ -294,13 +301,13 @@ request, if any, enters the queue. A close below fill 16 needs one slot for its
 two records. A word writes its state record into the log in S1, so its place is
 taken there and not reserved further.
 
-The log's free places are 7 - n when no full line waits and 3 - n when one
-does, where n (0 to 3) is the number of records in the line being filled. In
-the first case the log takes the three open places of that line, the record
-that completes it and three records of the next line. For example, with two
-records in the line being filled and a full line waiting, one place is free.
-If a word waits in S0 it holds that place, and ``prim_ready`` stays low until
-the waiting line has gone to the FIFO.
+The log's free places are 7 - n while the place behind the head is free and
+3 - n while two full lines wait, where n (0 to 3) is the number of records in
+the line being filled. In the first case the log takes the three open places
+of that line, the record that completes it and three records of the next
+line. For example, with two records in the line being filled and two full
+lines waiting, one place is free. If a word waits in S0 it holds that place,
+and ``prim_ready`` stays low until the head line has gone to the FIFO.
 
 The largest need of one cell is a primitive that misses on a bin whose line
 was evicted at fill 4, with a delta of 2^30 or more and a new state, and
@@ -510,10 +517,10 @@ the fab side, a pass end takes at least about 700 ``clk_fab`` cycles.
 
 The flush reserves nothing. Each entry with unwritten bytes waits for a free
 slot, so with the fabric stalled and the queue full the walk pauses until the
-queue drains. The partial state line waits for the log's waiting place in the
-same way. The dump starts only once the queue, the log and the line stream are
-empty, so every line and state write of the pass is in the FIFO ahead of the
-first bin table record, however full the queue was at pass end.
+queue drains. The partial state line waits in the same way until no full line
+waits in the log. The dump starts only once the queue, the log and the line
+stream are empty, so every line and state write of the pass is in the FIFO
+ahead of the first bin table record, however full the queue was at pass end.
 
 Each dump burst covers 256 bytes. ``BINTAB_BASE`` holds only bits 39:8, so no
 burst crosses a 4 KB boundary.
@@ -531,8 +538,8 @@ reset the pass's tails and allocator are gone, and after a fab reset the block
 would report half a pass as done. The next pass begin opens a pass normally.
 
 A pass dropped by a reset of ``clk_fab`` also empties the write-out queue, with
-the records on their way into it, the line being built and pushed, and the
-state log's waiting line. The words in S1 to S5 are dropped with their
+the records on their way into it, the line being built and pushed, and both
+of the state log's waiting lines. The words in S1 to S5 are dropped with their
 reservations, and nothing is queued until the next pass begin, since the
 discarded words bin nothing. The realignment drops whatever the FIFO held that
 was not committed, so no write of the dropped pass reaches the fabric after
@@ -543,8 +550,34 @@ configuration.
 ``PASS_DROPPED`` is an event like the others and raises ``apb_irq`` when it is
 enabled. For a ``clk_fab`` reset the core raises it when ``fifo_ready`` falls
 while a pass is open. A ``clk_core`` reset clears the events held in the core,
-so the ``pclk`` side raises it instead when it sees a synchronized
-``rst_core_n`` low while its copy of the pass-open status is high.
+so the ``pclk`` side decides instead, from two 4-bit counts kept in
+``clk_core``. One counts pass begins. The other counts pass closures
+(``PASS_DONE`` or the core's own ``PASS_DROPPED``) in the cycle in which the
+event joins the core's pending events. The core reset does not clear them.
+They hold while it is asserted and for 32 ``clk_core`` cycles after it, and
+then restart from 0, a begin in that cycle included. No pass can begin or
+close in that time, since the 256-cycle sweep holds the next pass begin.
+
+The begin count crosses into ``pclk`` in Gray code through a two-flop
+synchronizer. The closure count travels with every bundle of core events, and
+the ``pclk`` side keeps the count of the last bundle that ``EVENTS`` kept. It
+takes the count over at the acknowledge decision and not at the take
+(*Crossings*), and its copy has no reset, so it survives a reset of ``pclk``
+alone. Two ``pclk`` cycles after the ``pclk`` side sees the core reset, it
+raises ``PASS_DROPPED`` if the synchronized begin count differs from the kept
+closure count, or from the count of a bundle still waiting for its decision.
+It clears its copy two cycles after it sees the reset end, before the core's
+80-cycle guard lets the next bundle go. Four bits are enough, since a pass
+takes far longer than the two round trips of the event crossing that can lie
+between the last bundle kept and the reset.
+
+For example, a reset in mid-pass finds the begins one ahead of the closures
+and raises ``PASS_DROPPED``. A ``PASS_DONE`` that ``EVENTS`` kept brings the
+closures level, so a reset after it raises nothing. A ``PASS_DONE`` still in
+the core when the reset comes is cleared with the other pending events, while
+the kept closure count is still one behind, so ``PASS_DROPPED`` takes its
+place. Every pass that the core opens therefore ends with exactly one of the
+two, apart from the cases that *Resets* in the interface lists.
 
 A pass dropped by a ``clk_fab`` reset leaves nothing behind in the core. In
 the cycle in which ``fifo_ready`` falls, the core empties S1 to S5, the
@@ -1007,8 +1040,9 @@ A reset of ``pclk`` alone returns the registers to their reset values. The
 configuration is sent to ``clk_core`` continuously, so the defaults arrive
 there within about six ``pclk`` cycles. A pass in flight keeps the
 configuration that it sampled. Status and counters are sent continuously as
-well, and events that ``EVENTS`` has not taken yet are still held in their
-own domain, so none of them is lost.
+well. An event is held in its own domain until the ``pclk`` side has seen that
+``rst_apb_n`` was high when ``EVENTS`` took it (*Crossings*), so a reset of
+``pclk`` loses none that is on its way.
 
 The ``clk_core`` copy of the configuration has no reset and keeps its value
 through a core reset, so a pass that begins after a core reset uses the
@@ -1022,6 +1056,15 @@ interface. They follow from the design as below.
 - ``rst_core_n`` must be seen by the ``pclk`` side to flag a dropped pass, and
   its three-flop synchronizer needs three ``pclk`` periods (30 ns). The 40
   ``clk_core`` cycles of the minimum are 35.6 ns.
+- ``rst_core_n`` must stay high for at least four ``pclk`` periods (40 ns)
+  between two pulses. The pass counts restart 32 ``clk_core`` cycles after the
+  core leaves reset, about 31 ns after the pin rises at 0.889 ns. The ``pclk``
+  side clears its closure count about 60 ns after the rise at the latest,
+  with one late synchronizer resolution. For a reset that falls 40 ns after
+  the last one rose, it reads the counts no earlier than about 70 ns after
+  that rise, so it finds both restarted. A shorter gap can find the begin
+  count still frozen and the closure count cleared, and raise
+  ``PASS_DROPPED`` with no pass open.
 - Each step of the handshake is seen on the other side within three of its
   cycles and taken in the next, and a side's view of the other restarts two
   cycles after its own reset. After ``rst_core_n`` rises, the core is in RUN
@@ -1042,10 +1085,16 @@ interface. They follow from the design as below.
   ``rst_fab_n`` rises, whichever is later.
 - The minimums of ``rst_fab_n`` and ``rst_apb_n`` cover their
   synchronizers with margin, since no other domain has to see those pins.
-- After a reset of its own domain, a crossing into ``pclk`` waits before it
-  sends again, 32 cycles on the ``clk_core`` side and 64 on the ``clk_fab``
-  side, so that the ``pclk`` side can finish a transfer that the reset cut
-  short. These counts are sized for the nominal clocks.
+- After a reset of its own domain, an event crossing into ``pclk`` waits
+  before it sends again, 80 cycles on the ``clk_core`` side and 64 on the
+  ``clk_fab`` side, 64 ns at 0.800 ns and at 1.0 ns. The ``pclk`` side can
+  take the bundle that the reset withdrew up to two ``pclk`` edges after the
+  request falls, and it decides on the acknowledge four cycles after the
+  take, from the request as it then sees it. It is therefore busy with the
+  withdrawn request for up to about 50 ns, and a new request that it saw in
+  that time would be acknowledged for the old bundle and then lost. The
+  guard must exceed 50 ns at the fastest sender clock. The status crossing
+  has no acknowledge delay and waits 32 ``clk_core`` cycles.
 
 Crossings
 ---------
@@ -1081,21 +1130,42 @@ Crossings
    * - events
      - clk_core and clk_fab to pclk
      - collected in their own domain and carried by a held bus under a
-       four-phase request and acknowledge (``tlw_event_sync``)
+       four-phase request and acknowledge (``tlw_event_sync``), which the
+       receiver acknowledges four cycles after the take
    * - ``clk_core`` reset
      - clk_core to pclk
      - synchronizer, for ``PASS_DROPPED``
+   * - count of pass begins
+     - clk_core to pclk
+     - 4-bit Gray code through a two-flop synchronizer, held through a
+       ``clk_core`` reset, for ``PASS_DROPPED``
 
 A round trip of the four-phase handshake takes about 5 to 6 ``pclk`` cycles,
-which is how often the configuration, status and counters are sent again.
+which is how often the configuration, status and counters are sent again, so
+``STATUS`` and the counters reach their registers within 12 ``pclk`` cycles.
+An event crossing acknowledges four cycles later, and its round trip takes
+about 9 to 10 ``pclk`` cycles. An event alone reaches ``EVENTS`` in about
+five ``pclk`` cycles. One that joins the pending events just after a bundle
+left waits for that bundle's round trip and reaches ``EVENTS`` within 14
+``pclk`` cycles, or 16 when synchronizers resolve late.
 
 No event crosses as a single pulse. A one-cycle pulse of ``clk_core`` would be
 caught by ``pclk`` only about one time in eleven, and a toggle alone would
 cancel two events in adjacent cycles. Events collect in the domain that raises
 them instead, and a held bus carries them until ``EVENTS`` has taken them. An
-event counts as sent once ``EVENTS`` has taken it. A reset of its own domain
-retracts the events that are not taken yet. Software clears ``EVENTS`` in the
-``pclk`` domain, so a clear needs no crossing.
+event counts as sent once it is acknowledged. The receiver takes a bundle at
+edge T and ``EVENTS`` loads it at T+1. The acknowledge rises at T+4, the first
+edge at which the ``pclk`` reset synchronizer shows ``rst_apb_n`` as sampled
+at T+1, and only while the request is still seen. A ``pclk`` reset from T+1
+to T+4 clears ``EVENTS`` and the pending acknowledge, and the sender, which
+still holds its request, delivers the bundle again after the reset. So no
+event on its way is lost, and none that ``EVENTS`` held before ``rst_apb_n``
+fell is delivered twice. An event that ``EVENTS`` loads at the edge at which
+``rst_apb_n`` falls inside the setup and hold window of the synchronizer's
+first flop can still be acknowledged and then cleared. A reset of its own
+domain retracts the events that are not taken yet, and a bundle that
+``EVENTS`` has taken is kept without an acknowledge. Software clears
+``EVENTS`` in the ``pclk`` domain, so a clear needs no crossing.
 
 Scan
 ----
@@ -1195,7 +1265,10 @@ Synthesis found many more flops than the estimate, and the first placement
 gives the flops by unit as synthesized with the line write-out by words, 12,624
 in all and 6,901 um2 of standard cells. With the 16-slot queue of halves that
 the first layouts were built from, synthesis gave 12,716 flops and 6,953 um2,
-so the word write-out leaves utilization at about 54%.
+so the word write-out leaves utilization at about 54%. The table also counts
+the state log's second waiting line (169 flops) and the pass counts and
+acknowledge delays of the event crossings (47), which bring the total to
+12,840.
 
 .. list-table::
    :header-rows: 1
@@ -1212,11 +1285,11 @@ so the word write-out leaves utilization at about 54%.
    * - write FIFO
      - 866
    * - APB registers and crossings
-     - 776
+     - 823
    * - entry encode
      - 401
-   * - state log (232 of them in the waiting line)
-     - 392
+   * - state log (400 of them in the two waiting lines)
+     - 561
    * - AXI master
      - 327
    * - pass end, dump and sweep
@@ -1226,7 +1299,7 @@ so the word write-out leaves utilization at about 54%.
    * - reset synchronizers
      - 9
    * - total
-     - 12,624
+     - 12,840
 
 The tail tables and the line store form a row along the north edge. Each of
 these macros has all its pins on its west edge on M4 and blocks M1 to M4, so
