@@ -245,12 +245,23 @@ ends of that range, with the fast ``clk_core`` end at 0.889 ns for this
 release and at 0.800 ns for speed grade 1250. This layout is timed at both
 periods. A ``clk_fab`` faster than 1.0 ns is not supported.
 
+At power-on, ``pclk`` must run while ``rst_core_n`` is low. The ``pclk``
+side's count of closed passes and its synchronizer of the core reset have no
+reset of their own, and the end of a core reset that ``pclk`` sees sets them.
+
 The chip must not do the following.
 
 - Hold a reset low for less than its minimum, or stop its clock while it is
   low. A shorter ``rst_core_n`` can be missed by the ``pclk`` domain, so a
   dropped pass goes unflagged.
-- Stop ``pclk`` during a ``rst_core_n`` pulse, for the same reason.
+- Pulse ``rst_core_n`` again less than 40 ns (four ``pclk`` periods) after it
+  rose. The block's pass counts must restart before the ``pclk`` domain
+  decides on the next reset, or it can flag a dropped pass when none was open.
+- Stop ``pclk`` during a ``rst_core_n`` or ``rst_fab_n`` pulse, or in the
+  80 ``clk_core`` or 64 ``clk_fab`` cycles after it. The ``pclk`` domain must
+  see every ``rst_core_n``, and it must finish with the events that a reset
+  withdrew before their domain sends events again, or it can acknowledge the
+  next ones without taking them.
 - Keep the fabric's AXI port out of reset through ``rst_fab_n``. The block
   cannot finish a burst that the reset cut short, and a late response from
   before the reset would be counted against a new burst.
@@ -501,6 +512,8 @@ structures, and the sign-off crossing check holds the netlist to the list.
    * - ``rst_core_n`` seen in ``pclk``
      - a synchronizer, which is why ``rst_core_n`` must last three ``pclk``
        periods
+   * - count of pass begins, ``clk_core`` to ``pclk``
+     - Gray code through a two-flop synchronizer
 
 Inside the block, the constraints hold the data delay of every crossing
 between ``clk_core``, ``clk_fab`` and ``pclk`` to one period of the
@@ -533,9 +546,11 @@ software drives each pass as follows.
    they must be in place before the front end sends pass begin. A write during
    a pass takes effect at the next pass begin.
 2. Let the front end send pass begin, the primitives and pass end.
-3. Wait for ``EVENTS.PASS_DONE``, by interrupt or by polling. Once it is set,
-   every write of the pass has been answered and the lists, bin table and state
-   log are complete in memory. Clear it by writing 1.
+3. Wait for ``EVENTS.PASS_DONE`` or ``EVENTS.PASS_DROPPED``, by interrupt or
+   by polling. A pass ends with exactly one of them, apart from the cases that
+   *Resets* in the interface lists. Once ``PASS_DONE`` is set, every write of
+   the pass has been answered and the lists, bin table and state log are
+   complete in memory. Clear it by writing 1.
 4. Check ``HEAP_OVERFLOW``, ``STATELOG_OVERFLOW``, ``AXI_ERROR`` and
    ``PARITY``, and clear them. After an overflow the pass has completed, but
    lines at or above ``HEAP_LINES`` and records beyond the state log were not
