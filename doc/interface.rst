@@ -542,7 +542,7 @@ and restore the whole map without bus errors. A write transfer returns
      - a write to a read-only register was ignored
 
 ``apb_irq`` is high while any bit of ``EVENTS & IRQ_ENABLE`` is set. Events are
-raised in the domain where they happen and reach ``EVENTS`` within 16 ``pclk``
+raised in the domain where they happen and reach ``EVENTS`` within 18 ``pclk``
 cycles. An event is held in its own domain until the ``pclk`` side has seen,
 through its reset synchronizer, that ``rst_apb_n`` was high at the edge at
 which ``EVENTS`` took the event, three ``pclk`` cycles later. A reset of

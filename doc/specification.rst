@@ -1147,7 +1147,8 @@ An event crossing acknowledges four cycles later, and its round trip takes
 about 9 to 10 ``pclk`` cycles. An event alone reaches ``EVENTS`` in about
 five ``pclk`` cycles. One that joins the pending events just after a bundle
 left waits for that bundle's round trip and reaches ``EVENTS`` within 14
-``pclk`` cycles, or 16 when synchronizers resolve late.
+``pclk`` cycles, or 17 when each of the three ``pclk`` synchronizations on that
+path resolves a cycle late. The interface gives 18.
 
 No event crosses as a single pulse. A one-cycle pulse of ``clk_core`` would be
 caught by ``pclk`` only about one time in eleven, and a toggle alone would

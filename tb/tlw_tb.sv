@@ -514,10 +514,10 @@ module tlw_tb;
                                what, address, value, expected, mask));
   endtask
 
-  // Events take up to 12 pclk cycles to arrive, so they are read after that
+  // Events take up to 18 pclk cycles to arrive, so they are read after that
   task automatic check_events(string what, bit [31:0] care = EVENT_MASK);
     bit [31:0] value;
-    apb_cycles(14);
+    apb_cycles(18);
     apb_read(REG_EVENTS, value);
     care = care & ~32'(model.uncertain);
     if ((value & care) != (32'(model.events) & care))
