@@ -275,10 +275,9 @@ foreach entry $macro_clocks {
   # macro buffer, and one 110 um long slowed its edge to 64 ps at SS. Such a
   # macro buffer gets a repeater of the same size, fed from the net one level
   # above the feed so that the macro stays at the leaf level. The repeater
-  # stands half way from that net's driver to the macro buffer, so the tree
-  # net and the repeater each drive half the wire, and that driver is sized
-  # up to the macro buffer for its added loads. A quarter of the way left
-  # the repeater 55.4 ps edges at the FIFO's write clock buffer.
+  # stands half way from that net's driver to the macro buffer, so its own
+  # driver and the repeater each drive half the wire. A quarter of the way
+  # left the repeater 55.4 ps edges at the FIFO's write clock buffer.
   lassign [beside_macro_pin $iterm] x y
   lassign [[[driver_of $feed] getInst] getLocation] feed_x feed_y
   if {abs($x - $feed_x) + abs($y - $feed_y) > $::env(MACRO_FEED_REACH) * $dbu} {
@@ -290,15 +289,27 @@ foreach entry $macro_clocks {
     while {[drives_registers $upper] && [[[driver_of $upper] getInst] findITerm A] ne "NULL"} {
       set upper [[[[driver_of $upper] getInst] findITerm A] getNet]
     }
+    # The repeater's driver is a copy of that net's driver beside it, fed
+    # like it, so that the tree net keeps only its own loads. Hung on the
+    # tree net itself, seven repeaters and eight tree buffers on one net
+    # slowed its edges to 82 ps at SS.
     set upper_driver [[driver_of $upper] getInst]
-    if {[string match BUF* [[$upper_driver getMaster] getName]]} {
-      $upper_driver swapMaster $macro_master
-    }
     lassign [$upper_driver getLocation] upper_x upper_y
+    set upper_input [$upper_driver findITerm A]
+    if {$upper_input eq "NULL"} {
+      error "cts: the driver of [$upper getName] above the feed of [[$iterm getInst] getName] has no input to copy"
+    }
+    set repeater_driver [odb::dbInst_create $block $macro_master clkbuf_${name}_feed_driver]
+    set driven [odb::dbNet_create $block clknet_${name}_feed_driver]
+    $driven setSigType CLOCK
+    [$repeater_driver findITerm A] connect [$upper_input getNet]
+    [$repeater_driver findITerm Y] connect $driven
+    $repeater_driver setLocation $upper_x $upper_y
+    $repeater_driver setPlacementStatus PLACED
     set repeater [odb::dbInst_create $block $macro_master clkbuf_${name}_feed]
     set repeated [odb::dbNet_create $block clknet_${name}_feed]
     $repeated setSigType CLOCK
-    [$repeater findITerm A] connect $upper
+    [$repeater findITerm A] connect $driven
     [$repeater findITerm Y] connect $repeated
     [$buffer findITerm A] disconnect
     [$buffer findITerm A] connect $repeated
