@@ -397,3 +397,84 @@ proc repair_mode_nets {modes args} {
   }
   puts "clock_nets: [dict size $mode] mode nets repaired with their case analysis lifted"
 }
+
+# Clock drivers under the margin
+# The tree builder sizes clock buffers on placement estimates, and on one
+# routed layout a leaf net of nine clock gates read 54.3 ps against its
+# 60 ps limit behind the largest clock buffer. Each clock net whose slew
+# leaves less than the margin gets the next larger of the clock buffers as
+# its driver, and a net whose driver is already the largest has half of its
+# loads, split by location, moved to a copy of the driver at their centroid,
+# fed like it. This goes round by round, but a net is split once, since its
+# extracted wire still reaches the loads it gave away. Returns the new and
+# resized instances.
+proc size_clock_drivers {masters margin rounds} {
+  set block [ord::get_db_block]
+  set changed_insts {}
+  set split_nets {}
+  for {set round 1} {$round <= $rounds} {incr round} {
+    with_output_to_variable text {
+      report_check_types -max_slew -max_count 10000000 -digits 3 -no_line_splits
+    }
+    set drivers {}
+    foreach line [split $text "\n"] {
+      if {![regexp {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+[-0-9.]+ \((MET|VIOLATED)\)$} $line -> name limit figure]} continue
+      if {$limit <= 0 || 100.0 * ($limit - $figure) / $limit >= $margin} continue
+      set pin [get_pins -quiet $name]
+      if {![llength $pin]} continue
+      set net [[sta::sta_to_db_pin $pin] getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+      set driver [driver_of $net]
+      if {$driver eq "NULL"} continue
+      dict set drivers [[$driver getInst] getName] [$driver getInst]
+    }
+    set sized 0
+    set split 0
+    dict for {name inst} $drivers {
+      set index [lsearch -exact $masters [[$inst getMaster] getName]]
+      if {$index < 0} {
+        puts "clock_nets: $name drives a clock net under the margin and is no clock buffer"
+        continue
+      }
+      # The clock network is don't-touch for the repairs, so each change
+      # lifts the mark on what it edits and sets it again
+      if {$index < [llength $masters] - 1} {
+        $inst setDoNotTouch 0
+        $inst swapMaster [[ord::get_db] findMaster [lindex $masters [expr {$index + 1}]]]
+        $inst setDoNotTouch 1
+        dict set changed_insts $name $inst
+        incr sized
+        continue
+      }
+      set net [[$inst findITerm Y] getNet]
+      if {[dict exists $split_nets [$net getName]]} continue
+      set loads {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend loads $iterm
+        }
+      }
+      if {[llength $loads] < 2} {
+        puts "clock_nets: $name drives one load under the margin, which no split can help"
+        continue
+      }
+      lassign [lindex [split_by_location $loads [expr {([llength $loads] + 1) / 2}]] end] x y members
+      set input [[$inst findITerm A] getNet]
+      set edited [concat [list $input $net] [lmap iterm $members {$iterm getInst}]]
+      foreach object $edited {
+        $object setDoNotTouch 0
+      }
+      set copy [buffer_loads [$inst getMaster] ${name}_split [$net getName]_split $input $members $x $y]
+      foreach object [concat $edited [list [[$copy findITerm Y] getNet] $copy]] {
+        $object setDoNotTouch 1
+      }
+      dict set changed_insts [$copy getName] $copy
+      dict set split_nets [$net getName] 1
+      dict set split_nets [$net getName]_split 1
+      incr split
+    }
+    puts "clock_nets: round $round, $sized clock drivers sized up and $split clock nets split"
+    if {!$sized && !$split} break
+  }
+  return [dict values $changed_insts]
+}

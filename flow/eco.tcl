@@ -36,6 +36,11 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 
+# Clock drivers go first, so that the later repairs see the clocks they leave
+foreach inst [size_clock_drivers $::env(CLOCK_BUFFERS) $::env(ELECTRICAL_MARGIN) 3] {
+  set standing [lsearch -all -inline -not -exact $standing $inst]
+}
+
 repair_design -slew_margin $::env(ELECTRICAL_MARGIN) -cap_margin $::env(ELECTRICAL_MARGIN)
 repair_mode_nets {func scan_shift} -slew_margin $::env(ELECTRICAL_MARGIN) -cap_margin $::env(ELECTRICAL_MARGIN)
 # The AXI input budgets count from the mean clk_fab arrival, which the
