@@ -1108,3 +1108,104 @@ both grades, and ``make formal-state-log-ready`` proves, on an abstraction
 of S0, S1 and the state log, that mutant 19 of the full draw cannot act. Mutants 11 and 16 keep their arguments, and 11, 16
 and 19 stay survivors of the sign-off check (*Run 021: surviving mutants of
 release 2.0*).
+
+Release 2.2
+-----------
+
+Release 2.2 mends three faults of release 2.1 in the RTL and lays the block
+out again: events on their way to ``EVENTS`` were lost when ``rst_apb_n``
+fell, ``PASS_DROPPED`` after a ``clk_core`` reset rested on a lagging copy of
+the pass state, and a hitting stream with a new state on every primitive ran
+at 1.5 cycles a primitive. The review took the three changes as the
+specification states them (*Crossings*, *Clocks, resets and modes*, *State
+log*, *Admission and reservation*) through concrete cases cycle by cycle,
+against the clocks, the reset synchronizers and the write-out's sizing
+stream, with the requirements and the plan alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 24 34
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - ``pclk`` takes the bundle carrying ``PASS_DONE`` at 100 ns and
+       ``rst_apb_n`` falls at 105 ns, so ``EVENTS`` loads it after the fall
+       and the ``pclk`` reset cancels the take. ``rst_core_n`` falls at
+       151 ns, just after the shortest ``rst_apb_n`` pulse, and withdraws
+       the request before the bundle is sent again. The ``pclk`` side had
+       already taken the bundle's closure count, so the begin and closure
+       counts agree and the pass ends with neither flag.
+     - medium
+     - The ``pclk`` side takes over a bundle's closure count only at the
+       acknowledge decision, four cycles after the take, and decides
+       against the count of a bundle whose decision is still pending.
+     - The last case of ``reset_core_pass`` in the ``reset_core`` run,
+       which fails 4 of 4 tries before the fix and passes after it, at both
+       grades (*Run 023: release 2.2*).
+   * - R2
+     - An event that joins the pending set just after a bundle left waits
+       for that bundle's round trip, which the acknowledge delay lengthens
+       from 5 to 6 ``pclk`` cycles to 9 to 10, so it reaches ``EVENTS``
+       after 14 ``pclk`` cycles, beyond the interface's 12.
+     - medium
+     - The interface gives 18 ``pclk`` cycles, which covers a late
+       resolution at each of the three ``pclk`` synchronizations on that
+       path. ``STATUS`` and the counters keep 12.
+     - The bench reads ``EVENTS`` 18 cycles after an event. ``make
+       sync-latency-sim`` saw one ``PASS_DROPPED`` arrive after the old
+       14-cycle wait and passes with 18.
+   * - R3
+     - Two ``rst_core_n`` pulses 22 ns apart at 0.800 ns: the second acts
+       before the pass counts restart, 32 ``clk_core`` cycles after the
+       first, while ``pclk`` has already cleared its closure count, so it
+       raises ``PASS_DROPPED`` with no pass open.
+     - low
+     - ``rst_core_n`` must stay high for 40 ns (four ``pclk`` periods)
+       between two pulses, stated in the interface and the integration
+       notes.
+     - No test. The rule binds the chip.
+   * - R4
+     - The write-out's sizing stream, 48 bins whose lines close in one
+       burst, with a new state on every primitive: the burst needs 84 push
+       cycles in 48, more than the queue and the second waiting line can
+       defer, so the stream cannot take one primitive a cycle.
+     - medium
+     - The interface's hit rate already holds only while the writes need no
+       more than one W beat and two FIFO words a ``clk_fab`` cycle, which
+       this burst exceeds. The specification states the case.
+     - Measured with a bench stream outside the twelve runs at
+       1,069 cycles per 1,000 primitives at both grades (1,500 on
+       release 2.1). One bin with a new state on every primitive, or every
+       second, runs at 1,000 (*Run 023: release 2.2*).
+   * - R5
+     - The specification said that a dropped pass empties "the state log's
+       waiting line". If the line behind the head were kept, it would move
+       up after the next pass's first full line and go out one line off.
+     - low
+     - A dropped pass empties both places, as the RTL's kill does, and the
+       specification says so.
+     - The ``reset_fab`` run drops passes mid-stream, with every line of
+       the next pass checked against the model. Whether a line waited
+       behind the head at one of those drops was not measured.
+
+Three questions were left open by the plan and are settled in the RTL and
+the documents. The ``pclk`` side's view of the core reset and its closure
+count have no reset of their own, so an APB reset alone leaves them, and at
+power-on ``pclk`` must run while ``rst_core_n`` is low. The core reset
+clears a crossing's request but not its held bundle, so a bundle that
+``pclk`` takes late still carries whole counts. A single bin with stamps one
+apart and a new state on every primitive needs 1.96 FIFO words per ns at
+0.800 ns against the fab side's 2.0, and runs at 1,000 cycles per 1,000
+primitives at both grades. Also checked with no fault found: a ``pclk``
+reset in the four cycles after a take, the acknowledge decision against the
+reset synchronizer's own chain, a sender reset while an acknowledge is
+pending, the guards of 80 ``clk_core`` and 64 ``clk_fab`` cycles against the
+50 ns in which ``pclk`` can still act on a withdrawn request, the latest take
+of a bundle against the drop decision, the width of the pass counts, a
+``clk_fab`` drop followed by a core reset, the free-place count through each
+move of the state log, the eight-cycle tail update, the largest need of one
+cell, the pass end order and the state log's overflow rule.
