@@ -395,17 +395,21 @@ check-clock-slew: $(FINAL).def
 	$(call run_own_check,scripts/check_clock_slew.tcl,$(FINAL).odb,check_clock_slew)
 
 # The tree-stage test moves one gate buffer in a copy of the database away
-# from its driver and routes it again globally. Exactly that buffer's input
-# must fail, so a tree that fails elsewhere fails the test too.
+# from its driver and routes it again globally. That buffer's input must
+# fail, and no pin off the gate net that it hangs on, so a tree that fails
+# elsewhere fails the test too. The longer gate net slows the gate's edge at
+# every pin it drives, so the other pins of that net may fail with it.
 SLEW_BAD_DIR = $(STAGE_DIR)/clock_slew_bad
 SLEW_BAD_CASE := tests/cases/clock_slew_cts_bad.env
 test-check-clock-slew-cts: $(TREE_DB) tests/cases/move_gate_buffer.tcl $(SLEW_BAD_CASE)
 	@mkdir -p $(SLEW_BAD_DIR)
 	env $$(grep -v '^#' $(SLEW_BAD_CASE)) BAD_DATABASE=$(SLEW_BAD_DIR)/6_1_groute.odb MOVED_PIN_FILE=$(SLEW_BAD_DIR)/moved_pin.txt \
-	  $(call run_check,tests/cases/move_gate_buffer.tcl,$(TREE_DB),move_gate_buffer)
+	  NET_PINS_FILE=$(SLEW_BAD_DIR)/net_pins.txt $(call run_check,tests/cases/move_gate_buffer.tcl,$(TREE_DB),move_gate_buffer)
 	$(call expect_own_failure,scripts/check_clock_slew.tcl,$(SLEW_BAD_DIR)/6_1_groute.odb,test_check_clock_slew_cts,$(SLEW_BAD_CASE))
+	! grep -q 'more pins over' $(LOG_DIR)/test_check_clock_slew_cts.log
 	sed -n 's/^FAIL .* at //p' $(LOG_DIR)/test_check_clock_slew_cts.log | sort -u > $(SLEW_BAD_DIR)/failed_pins.txt
-	diff $(SLEW_BAD_DIR)/moved_pin.txt $(SLEW_BAD_DIR)/failed_pins.txt
+	grep -qxF -f $(SLEW_BAD_DIR)/moved_pin.txt $(SLEW_BAD_DIR)/failed_pins.txt
+	! grep -vxF -f $(SLEW_BAD_DIR)/net_pins.txt $(SLEW_BAD_DIR)/failed_pins.txt
 
 check-utilization: $(FINAL).def
 	$(call run_own_check,scripts/check_utilization.tcl,$(FINAL).odb,check_utilization)

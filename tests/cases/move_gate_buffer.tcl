@@ -28,6 +28,7 @@ set driver [$block findInst $gate_name]
 set buffers [dict get $gates $gate_name]
 set moved_pin [lindex [lsort [dict keys $buffers]] 0]
 set buffer [dict get $buffers $moved_pin]
+set net [[$driver findITerm GCLK] getNet]
 
 # The wires follow by an incremental global route, as in the flow's repairs
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(MIN_CLOCK_TRUNK_LAYER)-$::env(MAX_ROUTING_LAYER)
@@ -50,6 +51,11 @@ file mkdir [file dirname $::env(BAD_DATABASE)]
 write_db $::env(BAD_DATABASE)
 set channel [open $::env(MOVED_PIN_FILE) w]
 puts $channel $moved_pin
+close $channel
+set channel [open $::env(NET_PINS_FILE) w]
+foreach iterm [$net getITerms] {
+  puts $channel "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
 close $channel
 puts [format "move_gate_buffer: %s behind %s moved from (%.1f, %.1f) to (%.1f, %.1f) um" [$buffer getName] [$driver getName] \
   [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [expr {double($driver_x + $distance) / $dbu}] [expr {double($y) / $dbu}]]
