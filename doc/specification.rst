@@ -1437,9 +1437,12 @@ Where the feed's driver is more than ``MACRO_FEED_REACH`` (80 um) from the
 macro, the macro buffer gets a repeater of its own size. The repeater is fed
 from the first net above the feed that clocks no flop and no gate, so the
 macro keeps the leaf level and no register pin hangs on the repeater's long
-wire. It stands half way from that net's driver to the macro buffer, so the
-tree net and the repeater each drive half the wire, and that driver is sized
-up to the macro buffer as well. Fed from the feed itself, the repeaters made
+wire. It stands half way from that net's driver to the macro buffer and is
+driven by a copy of that driver, placed beside it and fed like it, so the
+copy and the repeater each drive half the wire and the tree net keeps only
+its own loads. Hung on the tree net itself, as up to release 2.1, the seven
+repeaters of release 2.2's tree shared one net with eight tree buffers,
+whose edges then reached 82 ps at SS. Fed from the feed itself, the repeaters made
 the tail tables the latest sinks, at 329.5 ps against 313.9 ps on the same
 placement. Up to release 2.0 the repeaters started at 100 um, were fed from
 the net one level up and stood a quarter of the way from its driver. On the
@@ -2609,7 +2612,12 @@ sign-off run found it 0.035 ps under its limit, about 11 ps more.
 Electrical repair after the tree, on the global routes and in the ECO stage
 keeps 12% of room (``ELECTRICAL_MARGIN``), and so does the repair of the mode
 nets (*Mode nets* in *Clock tree*), so that the extracted wires still leave
-10%. ``make check-electrical-room`` reads the final layout with
+10%. The repairs leave clock nets alone, so the ECO stage first gives each
+routed clock net with less than 12% of room the next larger clock buffer as
+its driver, and where that driver is already ``BUFx16f`` it moves half of
+the net's loads, split by location, to a copy of the driver at their
+centroid. On release 2.2 one leaf net of nine tag group gates was split so,
+after it read 54.3 ps (9.5% of room) behind a ``BUFx16f``. ``make check-electrical-room`` reads the final layout with
 ``test_mode`` and ``scan_en`` free, as the sign-off timer reads them.
 
 .. list-table::
