@@ -497,6 +497,7 @@ module tlw_core
   tlw_state_log u_state_log (
     .clk             (clk),
     .rst             (rst),
+    .scan_en         (scan_en),
     .kill            (drop),
     .pass_begin      (pass_begin),
     .write           (log_write),

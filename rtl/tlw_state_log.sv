@@ -7,6 +7,7 @@ module tlw_state_log
 (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
   input  logic        kill,
   input  logic        pass_begin,
 
@@ -123,13 +124,31 @@ module tlw_state_log
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (behind_from_new) begin
-      behind_q[0] <= record_q[0];
-      behind_q[1] <= record_q[1];
-      behind_q[2] <= record_q[2];
-      behind_q[3] <= {state, stamp};
+  // The line behind loads only while two lines wait, so each of its records
+  // takes a clock gate of its own rather than a clock on every cycle. One
+  // gate for all 168 flops drove 17 gate buffers, whose edges reached 99 ps.
+  logic [41:0] behind_next [4];
+  assign behind_next[0] = record_q[0];
+  assign behind_next[1] = record_q[1];
+  assign behind_next[2] = record_q[2];
+  assign behind_next[3] = {state, stamp};
+
+  for (genvar slot = 0; slot < 4; slot++) begin : g_behind
+    logic gated_clk;
+    logic [41:0] data_q;
+
+    tlw_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (behind_from_new),
+      .test_enable (scan_en),
+      .gated_clk   (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      data_q <= behind_next[slot];
     end
+
+    assign behind_q[slot] = data_q;
   end
 
   // Records the log takes before a line must leave: the open places of the

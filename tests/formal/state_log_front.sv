@@ -157,6 +157,7 @@ module state_log_front
   tlw_state_log u_state_log (
     .clk          (clk),
     .rst          (rst),
+    .scan_en      (1'b0),
     .kill         (drop),
     .pass_begin   (pass_begin),
     .write        (log_write),

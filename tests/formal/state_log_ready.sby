@@ -15,7 +15,7 @@ bad: depth 32
 smtbmc yices
 
 [script]
-read_slang --top state_log_front --single-unit --ignore-assertions tlw_pkg.sv tlw_core_pkg.sv tlw_prim_in.sv tlw_level_select.sv tlw_state_log.sv state_log_front.sv
+read_slang --top state_log_front --single-unit --ignore-assertions tlw_pkg.sv tlw_core_pkg.sv tlw_prim_in.sv tlw_level_select.sv clock_gate_pass.sv tlw_state_log.sv state_log_front.sv
 read_verilog -formal -sv state_log_check.sv
 prep -top state_log_check
 
@@ -27,5 +27,6 @@ prep -top state_log_check
 prove: ../../rtl/tlw_state_log.sv
 cover: ../../rtl/tlw_state_log.sv
 bad: ../../build/formal/state_log_bad/tlw_state_log.sv
+clock_gate_pass.sv
 state_log_front.sv
 state_log_check.sv
