@@ -200,8 +200,11 @@ cycles. With a new state on every primitive a line completes every four cycles,
 so the second place lets the next line complete while the head waits for its
 boundary, and such a stream runs at one primitive a cycle. The line behind is
 always the next full line of the log, so its header is the head's with the
-address one line (32 bytes) on, and only its four records are stored. With the
-fabric stalled the lines wait in the log and not in the FIFO. Admission keeps a
+address one line (32 bytes) on, and only its four records are stored. Each of
+those records has a clock gate of its own (``g_behind``), enabled by the move
+into that place, so its 168 flops take no clock while one line or none
+waits. With the fabric stalled the lines wait in the log and not in the
+FIFO. Admission keeps a
 place in the log for the record of every accepted word (*Admission and
 reservation*), so a word never waits in S1 for the log.
 
@@ -1409,8 +1412,9 @@ buffer to 107 ps. Release 1.3 therefore used ICGx8DC and read 295.7 ps at SS,
 54 ps under the cap. The run record of release 1.3 lists the placements that
 were tried.
 
-Every DC gate of the kit has a 6.39 fF clock pin, and the 136 gates (the 64
-entry gates and the 72 of *Power*) hang on the ungated tree, where their clock
+Every DC gate of the kit has a 6.39 fF clock pin, and the 140 gates (the 64
+entry gates, the 72 of *Power* and the four of the state log's line behind)
+hang on the ungated tree, where their clock
 pins and the leaf buffers that drive them drew about a fifth of the clock
 power. ICGx5 gates, whose clock pin is 2.35 fF, with four gate buffers each
 took about 1 mW off the clock at TT, but the layout built with them drew more
