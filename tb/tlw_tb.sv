@@ -3447,6 +3447,65 @@ module tlw_tb;
     end
     send_end();
     finish_pass("state stream");
+
+    // Fabric held off
+    held_state_stream(stream_bins);
+  endtask
+
+  // The same four bins with a new state on every primitive, while the fabric
+  // holds off AW and W, then W alone, then AW alone. Each hold lasts until
+  // prim_ready has been low for HELD_LOW cycles, so the FIFO is full and
+  // lines complete while the head of the state log waits, and the log keeps
+  // a second full line behind it. Two of the bins start with stamp bit 17
+  // set and two with it clear, so both values pass through the line behind.
+  localparam int HELD_COUNT = 320;
+  localparam int HELD_LOW = 100;
+
+  task automatic held_state_stream(int stream_bins[4]);
+    bit [31:0] last[4];
+    bit [31:0] base;
+    bit [4:0] x0, y0, x1, y1;
+    int pick;
+    int waited;
+    base = (stamp + 32'h0004_0000) & ~32'h0003_FFFF;
+    foreach (last[i])
+      last[i] = base + 32'(i % 2) * 32'h0002_0000 + 32'(1000 * i);
+
+    send_begin();
+    wait_sent();
+    for (int hold = 0; hold < 3; hold++) begin
+      case (hold)
+        0: u_memory.hold_ready_low = 1'b1;
+        1: u_memory.w_beats_left = 0;
+        default: u_memory.aw_ready_percent = 0;
+      endcase
+      ready_low_cycles = 0;
+      for (int i = 0; i < HELD_COUNT; i++) begin
+        pick = int'(rng.range(0, 3));
+        last[pick] = last[pick] + rng.range(1, 99);
+        bin_box(stream_bins[pick], x0, y0, x1, y1);
+        send(primitive_word(last[pick], x0, y0, x1, y1, 10'(hold * HELD_COUNT + i)));
+      end
+
+      waited = 0;
+      while (ready_low_cycles < HELD_LOW && waited < 4000) begin
+        @(posedge clk_core);
+        waited++;
+      end
+      if (ready_low_cycles < HELD_LOW)
+        tlw_log::error($sformatf("held state stream %0d: prim_ready low for only %0d cycles", hold,
+                                 ready_low_cycles));
+      u_memory.w_beats_left = -1;
+      fabric(100, 4);
+      u_memory.b_delay_min = 1;
+      wait_sent();
+    end
+    foreach (last[i])
+      if (last[i] - stamp < 32'h8000_0000)
+        stamp = last[i];
+    state_id = 10'(3 * HELD_COUNT - 1);
+    send_end();
+    finish_pass("state stream, fabric held off");
   endtask
 
   function automatic void split_tests(string names);
