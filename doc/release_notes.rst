@@ -1,6 +1,99 @@
 Jwaneng-TLW release notes
 =========================
 
+Release 2.2
+-----------
+
+Release 2.2 of ``jwaneng_tlw`` mends three faults of release 2.1 in the RTL
+and is laid out again from synthesis. Both grades are timed on the one
+layout of commit ef86275, ``jwaneng_tlw`` at 0.889 ns and
+``jwaneng_tlw_1250`` at 0.800 ns. *Run 023: release 2.2* records the record
+sign-off runs from which the figures below come. Both runs end in SIGNOFF
+PASS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 2.2, 0.889 ns
+     - release 2.2, 0.800 ns
+     - release 2.1, 0.889 ns / 0.800 ns
+   * - standard-cell power with the ``workload`` run at TT
+     - 13.980 mW (goal 14.27 mW, locked 17.1 mW)
+     - 15.167 mW (goal 15.46 mW, locked 18.6 mW)
+     - 14.115 mW / 15.309 mW
+   * - power in all, IR drop
+     - 77.1 mW (63.1 mW in the macros), 2.41%
+     - 82.3 mW (67.2 mW in the macros), 2.52%
+     - 77.2 mW, 2.41% / 82.5 mW, 2.52%
+   * - worst setup slack, SS, both modes
+     - +40.9 ps (``clk_fab``), ``clk_core`` +117.5 ps
+     - +26.1 ps (``clk_core``), ``clk_fab`` +40.9 ps
+     - +43.0 ps, ``clk_core`` +120.2 ps / +31.2 ps
+   * - worst hold slack at FF, ``func`` and ``scan_shift``
+     - +14.3 ps
+     - +14.3 ps
+     - +14.7 ps
+   * - hits with a new state on every primitive, four bins
+     - 1,000 cycles per 1,000 primitives
+     - 1,000
+     - 1,500 / 1,500
+   * - ``clk_core`` insertion and skew at SS, ``scan_clk`` skew
+     - 252.7 ps, 58.4 ps, 77.9 ps
+     - same layout
+     - 263.6 ps, 51.6 ps, 54.3 ps
+   * - least electrical room, ``test_mode`` room
+     - 16.1%, 42.1%
+     - same layout
+     - 10.5%, 37.7%
+   * - hold buffers and delay cells, utilization, placed cells
+     - 2.53%, 53.8%, 47,145
+     - same layout
+     - 2.76%, 53.5%, 46,913
+   * - coverage, lines and branches
+     - 99.2%, 98.6%
+     - 99.2%, 98.6%
+     - 100.0%, 99.8%
+   * - mutants, whole draw and control draw
+     - 27 of 30, 19 of 20
+     - 27 of 30, 19 of 20
+     - 27 of 30, 20 of 20 / 27 of 30, 18 of 20
+
+Changes:
+
+- Events into ``pclk`` from ``clk_core`` and ``clk_fab`` are acknowledged
+  four ``pclk`` cycles after ``EVENTS`` takes them, once the reset
+  synchronizer shows that ``rst_apb_n`` was high at that edge, so a reset of
+  ``pclk`` no longer loses an event on its way. Events reach ``EVENTS`` within
+  18 ``pclk`` cycles (12 before), and the ``clk_core`` sender waits 80 cycles
+  after its own reset (32 before).
+- ``PASS_DROPPED`` at a ``clk_core`` reset is decided from a count of pass
+  begins that the reset freezes against the closure count of the last event
+  bundle that ``EVENTS`` kept, so every pass that the core opened ends with
+  exactly one of ``PASS_DONE`` and ``PASS_DROPPED``, apart from the three
+  cases that the interface's ``rst_core_n`` row names. ``rst_core_n`` must
+  stay high for 40 ns between two pulses.
+- The state log holds a second full line behind the one at the FIFO push,
+  with a clock gate on each of its four records, so hits with a new state on
+  every primitive run at one primitive a cycle.
+- The bench has three new tests, each failing on release 2.1's RTL:
+  ``reset_apb_events`` in the ``reset_apb`` run, ``reset_core_pass`` in the
+  ``reset_core`` run and ``state_stream`` in the ``directed`` run, whose
+  second pass holds the fabric off so that full lines wait behind the head.
+  The bench reads ``EVENTS`` 18 ``pclk`` cycles after an event.
+- Each macro feed repeater is driven by a copy of the tree driver above it,
+  and the ECO stage sizes up or splits routed clock nets with less than 12% of
+  room under the clock slew limit. The spare fit skips paths that end at an
+  output port.
+- The interface and integration notes state the partial last state-log line,
+  unmapped writes, bits outside fields, ``apb_pready`` after ``rst_apb_n``,
+  the counters after ``rst_core_n``, the outstanding-burst count, the walker
+  bounds, the combine buffer's replacement and when a clock may stop.
+
+The spare gate no longer fits the "other" path class at 0.800 ns
+(``u_core.slots_reserved_q[4]``, -15.8 ps with the gate), which release 2.1
+met.
+
 Release 2.1
 -----------
 

@@ -515,3 +515,30 @@ their typical-only timing views and are estimates.
      - 0
      - 8,579, 53.5%
      - `022-release-2.1.rst`
+   * - K1 layouts of release 2.2's RTL: spare fit stopped at an output port, then the tree's clock slew (82.0 ps routed) and one leaf net's room (9.5%), mended by the repeater drivers and the ECO stage's clock nets
+     - final, router and own checks
+     - +19.8 to +39.9 (``clk_core``, router, 0.800 ns)
+     - 0
+     - +39.9 to +40.7 (router, SS)
+     - 0
+     - 0
+     - 8,701 to 8,748 (router)
+     - `023-release-2.2.rst`
+   * - K2 ``--record`` of 1250 on the layout with every line behind clocked: goals failed, standard cells 15.487 mW against 15.46
+     - final, SIGNOFF FAIL (goals)
+     - +23.7 (``clk_core``)
+     - 0
+     - +14.2
+     - 0
+     - 0
+     - 8,665.5
+     - `023-release-2.2.rst`
+   * - K3 ``--record`` of both grades on the layout of 63a86d1, both SIGNOFF PASS
+     - final
+     - +40.9 (``clk_fab``; ``clk_core`` +117.5 and +26.1)
+     - 0
+     - +14.3
+     - 0
+     - 0
+     - 8,648, 53.8%
+     - `023-release-2.2.rst`
