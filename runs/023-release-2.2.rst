@@ -293,12 +293,31 @@ Release run
 -----------
 
 ``make signoff`` on a clean clone of ef86275 (eight threads) rebuilt the
-layout from synthesis in about 7 minutes, and its final DEF and netlist equal
-those of the record runs (SHA-256 de9f39d0... and 32404b01...). The two bench
-binaries of ``test-sim-parity`` and ``test-sim-reset-ready`` were built by
-``make`` in the same clone beside it, so that they were ready when the own
-checks reached them. Its sign-off runs, own checks and ``--release`` runs had
-not ended when this record was written.
+layout from synthesis to GDS in about 7 minutes, and its final DEF and
+netlist equal those of the record runs (SHA-256 de9f39d0... and
+32404b01...). Both sign-off runs passed, the record check included:
+
+.. code-block:: text
+
+   SIGNOFF PASS jwaneng_tlw: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS jwaneng_tlw_1250: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   note: all: 93.3% by the design's own bench alone (both grades; survivors 11 and 16)
+   note: control: 95.0% by the design's own bench alone (both grades)
+
+Mutant 17 of the whole draw, which survived the record runs, failed the
+bench's held-fabric pass in both.
+
+The own checks then passed one by one: check-floorplan, check-clock-tree-cts,
+check-clock-tree, check-clock-slew-cts, check-clock-slew,
+test-check-clock-slew-cts, check-utilization, check-electrical-room,
+test-check-electrical-room, report-hold-fix, test-report-hold-fix,
+test-signoff-scripts, check-views, test-check-views, scan-sim, test-scan-sim,
+reset-x-sim, test-reset-x-sim and sim-four-state. Beside it, ``make`` built
+the two bench binaries of ``test-sim-parity`` and ``test-sim-reset-ready`` in
+the same clone so that they would be ready, but the fault-injecting one was
+not done when the own checks reached it, so the run's own make started that
+build again and the side build of it was stopped; each build of the bench's
+largest C++ file takes about an hour here. The other own checks and ``--release`` of both grades were still running when this record was written.
 
 What was not run
 ----------------

@@ -65,7 +65,7 @@ layout's one figure is given once.
 | placed instances | about 50,000 | 47,145 (46,913) | same layout | sign-off placement |
 | DRC, LVS, routing | clean | 0 violations | same layout | sign-off drc, lvs, routing |
 | coverage | >= 90% lines and branches | 99.2% / 98.6% (100.0% / 99.8%) | 99.2% / 98.6% | sign-off coverage |
-| mutants | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 (27 of 30, 20 of 20) | 27 of 30, 19 of 20 (27 of 30, 18 of 20) | sign-off mutants |
+| mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 in the release run, 27 of 30 in the record run (27 of 30, 20 of 20) | 28 of 30, 19 of 20 in the release run, 27 of 30 in the record run (27 of 30, 18 of 20) | sign-off mutants |
 | no control output unknown after reset | four-state runs pass | pass on the RTL and its netlist | same RTL | own checks (reset-x-sim, sim-four-state) |
 | crossings with a random extra cycle per bit | runs pass | pass at 0.889 and 0.800 ns | pass | own check (sync-latency-sim) |
 
@@ -75,9 +75,8 @@ Release 2.2 is signed off at both grades on one layout. The `--record` runs
 on the layout of 63a86d1, whose RTL and flow are those of ef86275, gave
 SIGNOFF PASS for `jwaneng_tlw` and for `jwaneng_tlw_1250` (28 passed each),
 with the power goals. `make signoff` on a clean checkout of ef86275 rebuilt
-that layout exactly (final DEF SHA-256 de9f39d0...). Its sign-off runs, its
-own checks and `signoff run --release` had not ended when this was written,
-so the release is not yet confirmed by that run.
+that layout exactly (final DEF SHA-256 de9f39d0...) and gave SIGNOFF PASS for
+both configurations (29 passed each, the record included). The own checks from `check-floorplan` to `sim-four-state` passed in that run; the others and `signoff run --release` of both grades were still running when this was written.
 
 The three mends are in the RTL. The event crossings into `pclk` acknowledge a
 bundle only once the reset synchronizer shows that `rst_apb_n` was high when
@@ -121,7 +120,7 @@ Open, and known weaknesses that no sign-off bar measures:
   behind the head, also survived, since no run put a line there. The second
   pass of `state_stream` now holds the fabric off so that lines wait behind
   the head, and it fails on two copies of that mutation made by hand
-  (*Run 023*). The draw of the release run was not yet read.
+  (*Run 023*). In the release run's draw, 17 failed that pass at both grades, so 27 of 30 became 28 of 30.
 - The metal-only ECO procedure in `eco/` was last run for ECO 1 on release
   1.3's layout (run 016). No ECO exists on release 2.2, so it was not run on
   this layout; the release run records this layout's digest in
