@@ -1,5 +1,5 @@
 # SHA-256 of the released layout as make rebuilds it, relative to the
 # build folder. Written by make base-digest at the end of make signoff,
 # and read by make check-base-digest before a metal-only ECO.
-f50dafb15c41bcf9b0c2a20f2807b22f67c261a2b4a918121be096b2cf3a4c42  jwaneng_tlw/final/jwaneng_tlw.def
-66ca27b96b341aa6e17a3df2a2e4f3da3eb0e5944ccd0c35d952dbdfd9cfd7a4  jwaneng_tlw/final/jwaneng_tlw.v
+de9f39d0f823c24bc337c22db655266bb96af0ddd87889a5f3e6dedbc7313f84  jwaneng_tlw/final/jwaneng_tlw.def
+32404b01e002564db402d35f33611ec8192e8ddc53c3e874b46dd0a519a9f1b5  jwaneng_tlw/final/jwaneng_tlw.v
