@@ -317,7 +317,18 @@ the two bench binaries of ``test-sim-parity`` and ``test-sim-reset-ready`` in
 the same clone so that they would be ready, but the fault-injecting one was
 not done when the own checks reached it, so the run's own make started that
 build again and the side build of it was stopped; each build of the bench's
-largest C++ file takes about an hour here. The other own checks and ``--release`` of both grades were still running when this record was written.
+largest C++ file takes about an hour here. The remaining own checks of ``make signoff`` (sync-latency-sim and its
+test, heavy-in-step-sim and its test, writeout-cover-sim and its test,
+check-spares and its test, port-detail-sim and its test, the two state log
+proofs and the gated FIFO proof, test-report-power, test-report-gate-slack),
+the reports and ``make base-digest`` ran with the same make targets on a
+checkout of e6eeddf whose build holds the same layout (final DEF de9f39d0...)
+and the two record runs. All passed but ``heavy-in-step-sim``, which is listed
+(2,078 and 2,155), and the port detail bench's ``close_commit`` latencies are
+unchanged. ``make base-digest`` wrote the digest now in ``eco/base.sha256``.
+``signoff run --release`` of both grades and the release run's
+``test-sim-parity`` and ``test-sim-reset-ready`` were still running when this
+record was written.
 
 What was not run
 ----------------
