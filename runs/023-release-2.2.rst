@@ -326,9 +326,19 @@ checkout of e6eeddf whose build holds the same layout (final DEF de9f39d0...)
 and the two record runs. All passed but ``heavy-in-step-sim``, which is listed
 (2,078 and 2,155), and the port detail bench's ``close_commit`` latencies are
 unchanged. ``make base-digest`` wrote the digest now in ``eco/base.sha256``.
-``signoff run --release`` of both grades and the release run's
-``test-sim-parity`` and ``test-sim-reset-ready`` were still running when this
-record was written.
+``signoff run --release`` on the release build passed for both grades:
+
+.. code-block:: text
+
+   SIGNOFF PASS jwaneng_tlw: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS jwaneng_tlw_1250: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   report.json: verdict PASS, release true, not_run [] (both)
+   note: survivor 109 (control): rtl/tlw_fifo.sv:581, which only the port detail bench kills
+
+``test-sim-reset-ready`` passed on the release build's bench binary. When
+this record was written the release run was still building the bench of
+``test-sim-parity``, and that check did not end in any build of this
+release.
 
 What was not run
 ----------------
