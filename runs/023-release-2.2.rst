@@ -317,8 +317,10 @@ the two bench binaries of ``test-sim-parity`` and ``test-sim-reset-ready`` in
 the same clone so that they would be ready, but the fault-injecting one was
 not done when the own checks reached it, so the run's own make started that
 build again and the side build of it was stopped; each build of the bench's
-largest C++ file takes about an hour here. The remaining own checks of ``make signoff`` (sync-latency-sim and its
-test, heavy-in-step-sim and its test, writeout-cover-sim and its test,
+largest C++ file takes about an hour here.
+
+Before the release run reached them, the remaining own checks
+(sync-latency-sim and its test, heavy-in-step-sim and its test, writeout-cover-sim and its test,
 check-spares and its test, port-detail-sim and its test, the two state log
 proofs and the gated FIFO proof, test-report-power, test-report-gate-slack),
 the reports and ``make base-digest`` ran with the same make targets on a
@@ -335,10 +337,14 @@ unchanged. ``make base-digest`` wrote the digest now in ``eco/base.sha256``.
    report.json: verdict PASS, release true, not_run [] (both)
    note: survivor 109 (control): rtl/tlw_fifo.sv:581, which only the port detail bench kills
 
-``test-sim-reset-ready`` passed on the release build's bench binary. When
-this record was written the release run was still building the bench of
-``test-sim-parity``, and that check did not end in any build of this
-release.
+The release run's own make then built the fault bench again and ran the
+remaining own checks: test-sim-parity, test-sim-reset-ready, sync-latency-sim
+and its test, test-heavy-in-step-sim, writeout-cover-sim and its test,
+check-spares and its test, test-report-power, test-report-gate-slack,
+port-detail-sim and its test and the three proofs passed, and
+``heavy-in-step-sim`` stayed open as listed. The reports and ``make
+base-digest`` followed, and ``make signoff`` ended with exit 0 after
+1 h 57 min. The digest that it wrote equals the committed one.
 
 What was not run
 ----------------

@@ -542,3 +542,12 @@ their typical-only timing views and are estimates.
      - 0
      - 8,648, 53.8%
      - `023-release-2.2.rst`
+   * - F17 ``make signoff``, clean checkout of ef86275 (release 2.2), then ``--release`` for both grades
+     - final, both sign-off runs and ``--release``: SIGNOFF PASS
+     - +40.9 (``clk_fab``; ``clk_core`` +117.5 and +26.1)
+     - 0
+     - +14.3
+     - 0
+     - 0
+     - 8,648, 53.8%
+     - `023-release-2.2.rst`

@@ -77,15 +77,11 @@ SIGNOFF PASS for `jwaneng_tlw` and for `jwaneng_tlw_1250` (28 passed each),
 with the power goals. `make signoff` on a clean checkout of ef86275 rebuilt
 that layout exactly (final DEF SHA-256 de9f39d0...) and gave SIGNOFF PASS
 for both configurations (29 passed each, the record included), and `signoff
-run --release` passed for each on that build (release true). In that run the
-own checks from `check-floorplan` to `sim-four-state` passed, and
-`test-sim-reset-ready` passed on its bench binary. The run was still
-building the fault bench of `test-sim-parity` when this was written, so the
-own checks after it ran with the same make targets on a checkout of e6eeddf
-whose build holds the same layout and the record runs: all passed but the
-listed in-step heavy stream (`heavy-in-step-sim`, 2,078 and 2,155), and the
-digest that they wrote is in `eco/base.sha256`. `test-sim-parity` did not end
-in either build.
+run --release` passed for each on that build (release true). In that run
+every own check passed but the listed in-step heavy stream
+(`heavy-in-step-sim`, 2,078 and 2,155), and `make signoff` ended with exit 0
+after 1 h 57 min, writing this layout's digest to `eco/base.sha256`
+(unchanged from the committed one).
 
 The three mends are in the RTL. The event crossings into `pclk` acknowledge a
 bundle only once the reset synchronizer shows that `rst_apb_n` was high when
