@@ -542,9 +542,10 @@ software drives each pass as follows.
 1. Program ``HEAP_BASE_LO``, ``HEAP_BASE_HI``, ``HEAP_LINES``,
    ``BINTAB_BASE_LO``, ``BINTAB_BASE_HI``, ``STATELOG_BASE_LO``,
    ``STATELOG_BASE_HI``, ``STATELOG_LINES``, ``AXI_ATTR`` and
-   ``IRQ_ENABLE``. The values reach the core within 12 ``pclk`` cycles, and
-   they must be in place before the front end sends pass begin. A write during
-   a pass takes effect at the next pass begin.
+   ``IRQ_ENABLE``. The values reach the core within 8 ``pclk`` cycles plus
+   12 ``clk_core`` cycles of the last write, and they must be in place before
+   the front end sends pass begin. A write during a pass takes effect at the
+   next pass begin.
 2. Let the front end send pass begin, the primitives and pass end.
 3. Wait for ``EVENTS.PASS_DONE`` or ``EVENTS.PASS_DROPPED``, by interrupt or
    by polling. A pass ends with exactly one of them, apart from the cases that

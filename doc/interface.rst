@@ -542,10 +542,11 @@ and restore the whole map without bus errors. A write transfer returns
      - a write to a read-only register was ignored
 
 ``apb_irq`` is high while any bit of ``EVENTS & IRQ_ENABLE`` is set. Events are
-raised in the domain where they happen and reach ``EVENTS`` within 18 ``pclk``
-cycles. An event is held in its own domain until the ``pclk`` side has seen,
-through its reset synchronizer, that ``rst_apb_n`` was high at the edge at
-which ``EVENTS`` took the event, three ``pclk`` cycles later. A reset of
+raised in the domain where they happen and reach ``EVENTS`` within 17 ``pclk``
+cycles plus 8 ``clk_core`` cycles, or plus 8 ``clk_fab`` cycles for
+``AXI_ERROR``. An event is held in its own domain until the ``pclk`` side has
+seen, through its reset synchronizer, that ``rst_apb_n`` was high at the edge
+at which ``EVENTS`` took the event, three ``pclk`` cycles later. A reset of
 ``pclk`` therefore loses no event that is still on its way and delivers none
 twice that ``EVENTS`` held before ``rst_apb_n`` fell, while a reset of the
 other domain loses only the events that ``EVENTS`` has not taken. One case
@@ -554,8 +555,9 @@ remains. An event that ``EVENTS`` takes at the ``pclk`` edge at which
 synchronizer's first flop can be released in its own domain and then cleared
 with ``EVENTS``, and it is lost. A clear takes effect in ``EVENTS`` at
 once. An event that reaches ``EVENTS`` in the same cycle as its clear is kept.
-``STATUS`` and the counters reach their registers within 12 ``pclk`` cycles of
-changing, and the counters restart from 0 at pass begin.
+``STATUS`` and the counters reach their registers within 12 ``pclk`` cycles
+plus 8 ``clk_core`` cycles of changing, and the counters restart from 0 at
+pass begin.
 
 ``RO_WRITE`` is raised in the ``pclk`` domain by the ignored write itself. It
 is set at the clock edge that ends the write's access phase, so the next
@@ -563,9 +565,10 @@ transfer reads it, and ``apb_irq`` rises at the same edge when ``IRQ_ENABLE``
 bit 9 is set. A clear of ``RO_WRITE`` is a write to ``EVENTS``, which is a
 transfer of its own, so the clear and the event never meet in one cycle.
 
-Configuration written over APB reaches the ``clk_core`` domain within 12
-``pclk`` cycles of the write. A pass uses the configuration that it sampled at
-pass begin, whatever is written during the pass.
+Configuration written over APB reaches the ``clk_core`` domain within 8
+``pclk`` cycles plus 12 ``clk_core`` cycles of the write. A pass uses the
+configuration that it sampled at pass begin, whatever is written during the
+pass.
 
 A tail read with bad parity is taken as an empty bin, so that bin's list starts
 again at its first line.

@@ -65,8 +65,9 @@ Changes:
   four ``pclk`` cycles after ``EVENTS`` takes them, once the reset
   synchronizer shows that ``rst_apb_n`` was high at that edge, so a reset of
   ``pclk`` no longer loses an event on its way. Events reach ``EVENTS`` within
-  18 ``pclk`` cycles (12 before), and the ``clk_core`` sender waits 80 cycles
-  after its own reset (32 before).
+  17 ``pclk`` cycles plus 8 cycles of the sending clock, four ``pclk`` cycles
+  more than before, and the ``clk_core`` sender waits 80 cycles after its own
+  reset (32 before).
 - ``PASS_DROPPED`` at a ``clk_core`` reset is decided from a count of pass
   begins that the reset freezes against the closure count of the last event
   bundle that ``EVENTS`` kept, so every pass that the core opened ends with

@@ -1041,7 +1041,8 @@ start from random contents, a missing sweep shows up in simulation.
 
 A reset of ``pclk`` alone returns the registers to their reset values. The
 configuration is sent to ``clk_core`` continuously, so the defaults arrive
-there within about six ``pclk`` cycles. A pass in flight keeps the
+there within 8 ``pclk`` cycles plus 12 ``clk_core`` cycles after ``rst_apb_n``
+rises, the bound of a write (*Crossings*). A pass in flight keeps the
 configuration that it sampled. Status and counters are sent continuously as
 well. An event is held in its own domain until the ``pclk`` side has seen that
 ``rst_apb_n`` was high when ``EVENTS`` took it (*Crossings*), so a reset of
@@ -1143,15 +1144,28 @@ Crossings
      - 4-bit Gray code through a two-flop synchronizer, held through a
        ``clk_core`` reset, for ``PASS_DROPPED``
 
-A round trip of the four-phase handshake takes about 5 to 6 ``pclk`` cycles,
-which is how often the configuration, status and counters are sent again, so
-``STATUS`` and the counters reach their registers within 12 ``pclk`` cycles.
-An event crossing acknowledges four cycles later, and its round trip takes
-about 9 to 10 ``pclk`` cycles. An event alone reaches ``EVENTS`` in about
-five ``pclk`` cycles. One that joins the pending events just after a bundle
-left waits for that bundle's round trip and reaches ``EVENTS`` within 14
-``pclk`` cycles, or 17 when each of the three ``pclk`` synchronizations on that
-path resolves a cycle late. The interface gives 18.
+Each change of a handshake flop reaches the other side within three cycles
+of the receiving clock, two in the synchronizer and one to act on it, or four
+when the synchronizer resolves a cycle late. A round trip of the four-phase
+handshake crosses twice each way, so it takes up to 6 ``pclk`` cycles plus 6
+cycles of the other clock, and it is how often the configuration, status and
+counters are sent again. A value that changes just after the bus was loaded
+waits for that round trip and one more crossing. ``STATUS`` and the counters
+reach their registers within 9 ``pclk`` cycles plus 6 ``clk_core`` cycles of
+changing, or 12 ``pclk`` plus 8 ``clk_core`` cycles when each of the three
+``pclk`` and two ``clk_core`` synchronizations on the way resolves late. The
+configuration reaches ``clk_core`` within 6 ``pclk`` cycles plus 9
+``clk_core`` cycles of the write, or 8 ``pclk`` plus 12 ``clk_core`` cycles
+late (two ``pclk`` and three ``clk_core`` synchronizations). An event
+crossing acknowledges four ``pclk`` cycles after the take, so its round trip
+takes up to 10 ``pclk`` cycles plus 6 ``clk_core`` cycles. An event alone
+reaches ``EVENTS`` within 4 ``pclk`` cycles plus 2 ``clk_core`` cycles, or 5
+plus 2 when late. One that joins the pending events just after a
+bundle left waits for that bundle's round trip and reaches ``EVENTS`` within
+14 ``pclk`` cycles plus 6 ``clk_core`` cycles, or 17 ``pclk`` plus 8
+``clk_core`` cycles when each of the three ``pclk`` and two ``clk_core``
+synchronizations on that path resolves late. The interface gives the late
+figures, with ``clk_fab`` in place of ``clk_core`` for ``AXI_ERROR``.
 
 No event crosses as a single pulse. A one-cycle pulse of ``clk_core`` would be
 caught by ``pclk`` only about one time in eleven, and a toggle alone would
