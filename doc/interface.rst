@@ -606,10 +606,11 @@ transfer: ``prim_ready`` is low from the falling edge of ``rst_core_n``,
        ends with exactly one of ``PASS_DONE`` and ``PASS_DROPPED``:
        ``PASS_DONE`` if it reached ``EVENTS``, else ``PASS_DROPPED``. There
        are three exceptions. A pass begin word that was taken but has not yet
-       opened its pass when the reset acts (it waits behind a pass end, the
-       table sweep or a full FIFO) sets neither event. ``PASS_DROPPED`` is
-       not set when ``rst_apb_n`` also acts in the cycles in which the flag
-       would enter ``EVENTS``. If ``rst_apb_n`` is
+       opened its pass when the reset acts (it was taken as the core saw a
+       reset of ``clk_fab``, and waits for the FIFO's reset handshake that
+       follows, and for the table sweep if that reset dropped a pass) sets
+       neither event. ``PASS_DROPPED`` is not set when ``rst_apb_n`` also
+       acts in the cycles in which the flag would enter ``EVENTS``. If ``rst_apb_n`` is
        held while 16 or more passes end and a ``clk_core`` reset follows
        before the ``pclk`` side has taken an event from the core, the
        block's counts of passes can wrap, and the pass can end with neither
