@@ -39,8 +39,9 @@ For example, the box x 4 to 5, y 6 to 7 fits in 2x2 cell (2, 3) and goes to bin
 border between 2x2 cells 2 and 3 and therefore goes to 4x4 bin 1,281.
 
 A box that no single 4x4 cell holds is called a walker. It is written to each
-4x4 cell that it touches, one cell a cycle, and the input stalls meanwhile. A
-full-window box takes 64 cycles.
+4x4 cell that it touches, one cell a cycle, and the input stalls meanwhile.
+The 64 cells of a full-window box take 64 cycles, and the next word is taken
+one cycle later at the earliest.
 
 Tails and lists
 ~~~~~~~~~~~~~~~
